@@ -91,6 +91,20 @@ crossings: pnr
 planted:
 	python3 scripts/planted_bugs.py check
 
+.PHONY: ooc-filter
+ooc-filter:
+	mkdir -p $(BUILD)/ooc_filter
+	verilator --lint-only -Wall --top-module template_filter sim/prims/MULT18X18D.v rtl/shape/template_filter.sv
+	yosys -q -l $(BUILD)/ooc_filter/yosys.log -c flow/ooc/template_filter.tcl
+	python3 flow/ooc/check_mult.py $(BUILD)/ooc_filter/template_filter.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(BUILD)/ooc_filter/template_filter.json \
+	  --pack-only --log $(BUILD)/ooc_filter/pack_filter.log > /dev/null 2>&1
+	for shape in free split; do \
+	  bash flow/ooc/nextpnr.sh $$shape 1 & first=$$!; bash flow/ooc/nextpnr.sh $$shape 2 & second=$$!; \
+	  wait $$first || true; wait $$second || true; \
+	done
+	python3 flow/ooc/summary.py
+
 release:
 	bash flow/release.sh
 

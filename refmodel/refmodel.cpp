@@ -1130,6 +1130,84 @@ int stream(long long k, long long written, std::vector<uint16_t>& out)
   return 0;
 }
 
+// template filter
+
+int signed18(int value)
+{
+  value &= 0x3ffff;
+  return value >= 0x20000 ? value - 0x40000 : value;
+}
+
+int shape_clamp(int sample, int baseline)
+{
+  return int(clamp((long long)(sample & 0x3ffff) - (baseline & 0x3ffff), -131072, 131071));
+}
+
+int shape_decision(long long sum, int threshold)
+{
+  return sum > 256LL * threshold;
+}
+
+struct ShapeOutput {
+  long long sum;
+  int decision;
+  int tag;
+};
+
+// taps are indexed by age, so x[0] is the first tap of the output being formed
+struct ShapeFilter {
+  int latency = 0;
+  bool started = false;
+  bool pending = false;
+  long long clean = 0;
+  int x[RM_SHAPE_TAPS] = {};
+  int tags[RM_SHAPE_TAPS] = {};
+  int working[RM_SHAPE_TAPS] = {};
+  std::vector<ShapeOutput> line;
+
+  void init(int cycles)
+  {
+    *this = ShapeFilter();
+    latency = std::max(cycles, 0);
+    line.assign(size_t(latency) + 1, ShapeOutput{0, 0, 0});
+  }
+
+  int cycle(bool reset, int sample, int tag, int baseline, int threshold, const int bank[RM_SHAPE_TAPS], bool load,
+            ShapeOutput& out)
+  {
+    int valid = !started ? -1 : clean >= latency + RM_SHAPE_TAPS - 1;
+
+    std::copy(x + 1, x + RM_SHAPE_TAPS, x);
+    std::copy(tags + 1, tags + RM_SHAPE_TAPS, tags);
+    x[RM_SHAPE_TAPS - 1] = shape_clamp(sample, baseline);
+    tags[RM_SHAPE_TAPS - 1] = tag & 0xff;
+
+    // a load in the previous cycle takes the bank as it is now
+    if (pending)
+      for (int k = 0; k < RM_SHAPE_TAPS; ++k)
+        working[k] = signed18(bank[k]);
+    pending = load && !reset;
+
+    long long sum = 0;
+    for (int k = 0; k < RM_SHAPE_TAPS; ++k)
+      sum += (long long)working[k] * x[k];
+    std::copy(line.begin() + 1, line.end(), line.begin());
+    line.back() = {sum, shape_decision(sum, threshold), tags[0]};
+
+    if (reset)
+      std::fill(working, working + RM_SHAPE_TAPS, 0);
+    clean = reset ? 0 : clean + 1;
+    started = started || reset;
+
+    out = line.front();
+    if (valid != 1)
+      out.decision = 0;
+    return valid;
+  }
+};
+
+ShapeFilter shape_filters[RM_SHAPE_FILTERS];
+
 }
 
 extern "C" {
@@ -1137,6 +1215,8 @@ extern "C" {
 void rm_reset(void)
 {
   get().reset();
+  for (ShapeFilter& filter : shape_filters)
+    filter.init(0);
 }
 
 int rm_config(const char* name, long long value)
@@ -1441,6 +1521,40 @@ int rm_errors(void)
 const char* rm_last_error(void)
 {
   return get().last_error.c_str();
+}
+
+int rm_shape_clamp(int sample, int baseline)
+{
+  return shape_clamp(sample, baseline);
+}
+
+int rm_shape_decision(long long sum, int threshold)
+{
+  return shape_decision(sum, threshold);
+}
+
+void rm_shape_init(int filter, int latency)
+{
+  if (filter < 0 || filter >= RM_SHAPE_FILTERS) {
+    get().error("no shape filter " + std::to_string(filter));
+    return;
+  }
+  shape_filters[filter].init(latency);
+}
+
+int rm_shape_cycle(int filter, int reset, int sample, int tag, int baseline, int threshold,
+                   const int coefficient[RM_SHAPE_TAPS], int load, long long* sum, int* decision, int* decision_tag)
+{
+  if (filter < 0 || filter >= RM_SHAPE_FILTERS) {
+    get().error("no shape filter " + std::to_string(filter));
+    return -1;
+  }
+  ShapeOutput out{0, 0, 0};
+  int valid = shape_filters[filter].cycle(reset != 0, sample, tag, baseline, threshold, coefficient, load != 0, out);
+  *sum = out.sum;
+  *decision = out.decision;
+  *decision_tag = out.tag;
+  return valid;
 }
 
 }

@@ -13,7 +13,9 @@ enum {
   RM_TRIG_HOLDOFF = 3,
   RM_SLOTS = 4,
   RM_HEADER_WORDS = 32,
-  RM_REQUEST_WINDOW = 1024
+  RM_REQUEST_WINDOW = 1024,
+  RM_SHAPE_TAPS = 28,
+  RM_SHAPE_FILTERS = 3
 };
 
 /* configuration */
@@ -65,6 +67,13 @@ int rm_stream_words(long long k, long long written, unsigned short* buf, int max
 int rm_stream_word(long long k, long long written, int index);
 int rm_errors(void);
 const char* rm_last_error(void);
+
+/* template filter, one call per clk_sys cycle; the result is output_valid, or -1 before the first reset */
+int rm_shape_clamp(int sample, int baseline);
+int rm_shape_decision(long long sum, int threshold);
+void rm_shape_init(int filter, int latency);
+int rm_shape_cycle(int filter, int reset, int sample, int tag, int baseline, int threshold,
+                   const int coefficient[RM_SHAPE_TAPS], int load, long long* sum, int* decision, int* decision_tag);
 
 #ifdef __cplusplus
 }

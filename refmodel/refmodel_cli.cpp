@@ -5,11 +5,14 @@
 #include <cstdlib>
 #include <fstream>
 #include <iostream>
+#include <map>
 #include <sstream>
 #include <string>
 #include <vector>
 
 namespace {
+
+constexpr long long never_cycle = 1LL << 62;
 
 struct Line {
   int number;
@@ -236,12 +239,137 @@ void report()
     std::printf("input errors %d, last: %s\n", rm_errors(), rm_last_error());
 }
 
+// template filter stimulus, replayed cycle by cycle from the first to the last cycle named
+
+struct ShapeOutput {
+  int valid;
+  long long sum;
+  int decision;
+  int tag;
+};
+
+struct ShapeRun {
+  int latency = 0;
+  std::vector<Line> lines;
+  std::map<long long, ShapeOutput> outputs;
+};
+
+ShapeRun shape;
+
+void shape_line(const Run& run, const Line& line)
+{
+  const std::string& op = line.words[0];
+  if (op == "shapelatency") {
+    need(run, line, 2);
+    shape.latency = int(arg(run, line, 1));
+    return;
+  }
+  static const std::map<std::string, size_t> fields = {{"shapebaseline", 3}, {"shapethreshold", 3},
+                                                       {"shapecoeff", 4},    {"shapebank", 3},
+                                                       {"shapebankfill", 3}, {"shapeload", 2},
+                                                       {"shapereset", 3},    {"shapesample", 4}};
+  auto field = fields.find(op);
+  if (field == fields.end())
+    fatal(run, line, "unknown command " + op);
+  need(run, line, field->second);
+  for (size_t i = 1; i < line.words.size(); ++i)
+    arg(run, line, i);
+  if (op == "shapebank" && line.words.size() > 2 + RM_SHAPE_TAPS)
+    fatal(run, line, "more than 28 coefficients");
+  if (op == "shapecoeff" && (arg(run, line, 2) < 0 || arg(run, line, 2) >= RM_SHAPE_TAPS))
+    fatal(run, line, "no coefficient " + line.words[2]);
+  shape.lines.push_back(line);
+}
+
+void shape_replay(const Run& run, const std::vector<Line>& expects)
+{
+  if (shape.lines.empty())
+    return;
+  long long first = never_cycle, last = -never_cycle;
+  for (const Line& line : shape.lines) {
+    long long from = arg(run, line, 1);
+    long long to = line.words[0] == "shapereset" || line.words[0] == "shapesample" ? arg(run, line, 2) : from;
+    first = std::min(first, from);
+    last = std::max(last, to);
+  }
+  for (const Line& line : expects)
+    if (line.words.size() > 2 && line.words[1] == "shape")
+      last = std::max(last, arg(run, line, 2));
+
+  int bank[RM_SHAPE_TAPS] = {};
+  int baseline = 0, threshold = 0;
+  rm_shape_init(0, shape.latency);
+  for (long long cycle = first; cycle <= last; ++cycle) {
+    int sample = 0, tag = int(cycle & 0xff), reset = 0, load = 0;
+    for (const Line& line : shape.lines) {
+      const std::string& op = line.words[0];
+      long long from = arg(run, line, 1);
+      bool ranged = op == "shapereset" || op == "shapesample";
+      if (ranged ? cycle < from || cycle > arg(run, line, 2) : cycle != from)
+        continue;
+      if (op == "shapebaseline")
+        baseline = int(arg(run, line, 2));
+      else if (op == "shapethreshold")
+        threshold = int(arg(run, line, 2));
+      else if (op == "shapecoeff")
+        bank[arg(run, line, 2)] = int(arg(run, line, 3));
+      else if (op == "shapebank")
+        for (int k = 0; k < RM_SHAPE_TAPS; ++k)
+          bank[k] = size_t(2 + k) < line.words.size() ? int(arg(run, line, size_t(2 + k))) : 0;
+      else if (op == "shapebankfill")
+        std::fill(bank, bank + RM_SHAPE_TAPS, int(arg(run, line, 2)));
+      else if (op == "shapeload")
+        load = 1;
+      else if (op == "shapereset")
+        reset = 1;
+      else if (op == "shapesample") {
+        sample = int(arg(run, line, 3));
+        if (line.words.size() > 4)
+          tag = int(arg(run, line, 4));
+      }
+    }
+    ShapeOutput out{0, 0, 0, 0};
+    out.valid = rm_shape_cycle(0, reset, sample, tag, baseline, threshold, bank, load, &out.sum, &out.decision, &out.tag);
+    shape.outputs[cycle] = out;
+  }
+}
+
+void shape_evaluate(Run& run, const Line& line)
+{
+  const std::string& what = line.words[1];
+  if (what == "clamp") {
+    need(run, line, 5);
+    result(run, line, "clamp", arg(run, line, 4), rm_shape_clamp(int(arg(run, line, 2)), int(arg(run, line, 3))));
+    return;
+  }
+  if (what == "decision") {
+    need(run, line, 5);
+    result(run, line, "decision", arg(run, line, 4), rm_shape_decision(arg(run, line, 2), int(arg(run, line, 3))));
+    return;
+  }
+  need(run, line, 4);
+  long long cycle = arg(run, line, 2);
+  std::string name = "shape output in cycle " + std::to_string(cycle);
+  auto out = shape.outputs.find(cycle);
+  if (out == shape.outputs.end()) {
+    result(run, line, name + " present", 1, 0);
+    return;
+  }
+  const long long got[] = {out->second.valid, out->second.sum, out->second.decision, out->second.tag};
+  const char* field[] = {" valid", " sum", " decision", " tag"};
+  for (size_t i = 3; i < line.words.size() && i < 7; ++i)
+    if (line.words[i] != "x")
+      result(run, line, name + field[i - 3], arg(run, line, i), got[i - 3]);
+}
+
 void evaluate(Run& run, const Line& line)
 {
   const std::vector<std::string>& w = line.words;
   need(run, line, 2);
   const std::string& what = w[1];
-  if (what == "merge") {
+  if (what == "shape" || what == "clamp" || what == "decision") {
+    shape_evaluate(run, line);
+  } else if (what == "merge") {
     need(run, line, 10);
     int got = rm_merge(int(arg(run, line, 2)), int(arg(run, line, 3)), int(arg(run, line, 4)), int(arg(run, line, 5)),
                        int(arg(run, line, 6)), int(arg(run, line, 7)), int(arg(run, line, 8)));
@@ -395,10 +523,12 @@ void finish(Run& run, std::vector<Action>& actions, std::vector<Line>& expects,
   rm_flush();
   if (!run.check)
     report();
+  shape_replay(run, expects);
   for (const Line& line : expects)
     evaluate(run, line);
   actions.clear();
   expects.clear();
+  shape = ShapeRun();
 }
 
 }
@@ -458,6 +588,8 @@ int main(int argc, char** argv)
         rm_set_copy_time(arg(run, line, 1));
       } else if (op == "expect") {
         expects.push_back(line);
+      } else if (op.compare(0, 5, "shape") == 0) {
+        shape_line(run, line);
       } else {
         expand(run, line, actions, configs);
       }

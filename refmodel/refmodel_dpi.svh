@@ -45,3 +45,11 @@ import "DPI-C" function int rm_event_word(input longint k, input int index);
 import "DPI-C" function int rm_stream_word(input longint k, input longint written, input int index);
 import "DPI-C" function int rm_errors();
 import "DPI-C" function string rm_last_error();
+
+import "DPI-C" function int rm_shape_clamp(input int sample, input int baseline);
+import "DPI-C" function int rm_shape_decision(input longint sum, input int threshold);
+import "DPI-C" function void rm_shape_init(input int filter, input int latency);
+import "DPI-C" function int rm_shape_cycle(input int filter, input int reset, input int sample, input int tag,
+                                          input int baseline, input int threshold, input int coefficient[28],
+                                          input int load, output longint sum, output int decision,
+                                          output int decision_tag);

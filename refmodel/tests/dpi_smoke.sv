@@ -36,6 +36,8 @@ module dpi_smoke;
     if (rm_trig_out(280) != 1 || rm_trig_out(284) != 0) failures++;
     rm_timestamp(300, second, count, flags);
     if (count != 300 || flags != 0) failures++;
+    if (rm_shape_clamp(0, 262143) != -131072 || rm_shape_clamp(262143, 0) != 131071) failures++;
+    if (rm_shape_decision(2560, 10) != 0 || rm_shape_decision(2561, 10) != 1) failures++;
     if (rm_errors() != 0) failures++;
 
     if (failures == 0) $display("dpi smoke passed");

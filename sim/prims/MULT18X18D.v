@@ -3,6 +3,7 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off PROCASSINIT */
 module MULT18X18D #(
   parameter REG_INPUTA_CLK = "NONE",
   parameter REG_INPUTA_CE = "CE0",

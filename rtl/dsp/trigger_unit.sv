@@ -1,6 +1,9 @@
 module trigger_unit
   import digitizer_pkg::*;
-(
+#(
+  parameter int INPUT_STAGES = 0,
+  parameter int PIN_STAGES = 0
+) (
   input  logic                          clk_sys,
   input  logic                          rst_sys,
   input  sys_config_t                   cfg,
@@ -34,10 +37,12 @@ module trigger_unit
 
   // every offset below counts clk_sys cycles from the reference cycle c_ref,
   // the cycle in which the reference sample is on the capture output. Merged
-  // samples arrive at MERGE_IN. A type decides at its DECIDE offset and is
-  // padded to ALIGN_STAGE, where the holdoff merge takes TRIG_HOLDOFF + 1
-  // cycles, so trig_accept is high at L_TRIG - 1 and trig_out at L_TRIG.
-  localparam int MERGE_IN = L_MERGE;
+  // samples reach the ports at L_MERGE and the logic behind the input stages at
+  // MERGE_IN. A type decides at its DECIDE offset and is padded to ALIGN_STAGE,
+  // where the holdoff merge takes TRIG_HOLDOFF + 1 cycles. The accept leaves the
+  // merge at L_TRIG - 1 - PIN_STAGES, and the pin stages and the output delay of
+  // the accept fields bring trig_accept to L_TRIG - 1 and trig_out to L_TRIG.
+  localparam int MERGE_IN = L_MERGE + INPUT_STAGES;
   localparam int DECIDE_SOFT = 1;
   localparam int DECIDE_AUX = MERGE_IN + 2;
   localparam int DECIDE_T1 = MERGE_IN + 4;
@@ -45,11 +50,53 @@ module trigger_unit
   localparam int DECIDE_TOT = MERGE_IN + 5;
   localparam int SHAPE_IN = SHAPE_RESERVE;
   localparam int DECIDE_SHAPE = SHAPE_IN + 3;
-  localparam int ALIGN_STAGE = L_TRIG - TRIG_HOLDOFF - 2;
+  localparam int ALIGN_STAGE = L_TRIG - TRIG_HOLDOFF - 2 - PIN_STAGES;
   localparam int REFERENCE_IN = MERGE_IN + 2;
+
+  if (INPUT_STAGES < 0 || INPUT_STAGES > 3 || PIN_STAGES < 0 || PIN_STAGES > 3) begin : bad_stages
+    $error("trigger_unit takes 0 to 3 input stages and 0 to 3 pin stages");
+  end
 
   if (DECIDE_SHAPE >= ALIGN_STAGE || DECIDE_TOT >= ALIGN_STAGE) begin : late_type
     $error("a trigger type decides after the alignment stage");
+  end
+
+  // input stages
+  // they carry the merge outputs across the device. Only the valid strobe is
+  // cleared, as aux_sample_valid is, so that no sample from before the reset is
+  // taken as an auxiliary sample after it.
+  logic [PMTS-1:0][MERGED_W-1:0] merged_in;
+  logic [PMTS-1:0] pmt_dead_in;
+  logic aux_valid_in, aux_dead_in;
+  logic [1:0][11:0] aux_cal_in;
+
+  if (INPUT_STAGES == 0) begin : direct_input
+    assign merged_in = merged;
+    assign pmt_dead_in = pmt_dead;
+    assign aux_valid_in = aux_cal_valid;
+    assign aux_cal_in = aux_cal;
+    assign aux_dead_in = aux_cal_dead;
+  end else begin : input_stage
+    logic [INPUT_STAGES-1:0][PMTS*MERGED_W+PMTS+25-1:0] carry;
+    logic [INPUT_STAGES-1:0] valid_carry;
+
+    always_ff @(posedge clk_sys) begin
+      carry[0] <= {merged, pmt_dead, aux_cal, aux_cal_dead};
+      for (int k = 1; k < INPUT_STAGES; k++)
+        carry[k] <= carry[k-1];
+    end
+
+    always_ff @(posedge clk_sys)
+      if (rst_sys)
+        valid_carry <= '0;
+      else begin
+        valid_carry[0] <= aux_cal_valid;
+        for (int k = 1; k < INPUT_STAGES; k++)
+          valid_carry[k] <= valid_carry[k-1];
+      end
+
+    assign {merged_in, pmt_dead_in, aux_cal_in, aux_dead_in} = carry[INPUT_STAGES-1];
+    assign aux_valid_in = valid_carry[INPUT_STAGES-1];
   end
 
   function automatic logic [1:0] live_count(input logic [PMTS-1:0] live);
@@ -88,11 +135,37 @@ module trigger_unit
   logic [RESTART_LAST:0] restart;
   logic [RESTART_LAST:1] restart_pipe;
 
+  // reset copies
+  // Registers whose next value after reset is their reset value anyway take a
+  // registered copy of rst_sys, which keeps every control net near 64 loads. The
+  // copies need rst_sys held for two cycles or more. Registers that see a port in
+  // the first cycle after reset, and those that drive trig_accept, trig_type,
+  // trig_holdoff and trig_out, keep rst_sys itself.
+  logic reset_restart, reset_candidate, reset_count;
+
+  (* keep *)
   always_ff @(posedge clk_sys)
+    reset_restart <= rst_sys;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    reset_candidate <= rst_sys;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    reset_count <= rst_sys;
+
+  always_ff @(posedge clk_sys) begin
     if (rst_sys)
-      restart_pipe <= '0;
+      restart_pipe[1] <= 1'b0;
     else
-      restart_pipe <= restart[RESTART_LAST-1:0];
+      restart_pipe[1] <= restart[0];
+
+    if (reset_restart)
+      restart_pipe[RESTART_LAST:2] <= '0;
+    else
+      restart_pipe[RESTART_LAST:2] <= restart[RESTART_LAST-1:1];
+  end
 
   assign restart = {restart_pipe, cfg_update};
 
@@ -146,7 +219,7 @@ module trigger_unit
 
   // type enables, cleared at once when the configuration is withdrawn
   always_ff @(posedge clk_sys)
-    if (rst_sys || !cfg_valid) begin
+    if (reset_candidate || !cfg_valid) begin
       enable_aux <= 1'b0;
       enable_t1 <= 1'b0;
       enable_mult <= 1'b0;
@@ -171,17 +244,17 @@ module trigger_unit
 
   always_ff @(posedge clk_sys) begin
     for (int p = 0; p < PMTS; p++) begin
-      hit_t1[p] <= !pmt_dead[p] && merged[p] > threshold_t1;
-      hit_tot[p] <= !pmt_dead[p] && merged[p] > threshold_tot;
-      hit_mult[p] <= !pmt_dead[p] && merged[p] > threshold_mult;
+      hit_t1[p] <= !pmt_dead_in[p] && merged_in[p] > threshold_t1;
+      hit_tot[p] <= !pmt_dead_in[p] && merged_in[p] > threshold_tot;
+      hit_mult[p] <= !pmt_dead_in[p] && merged_in[p] > threshold_mult;
     end
-    live_compare <= ~pmt_dead;
-    aux_hit <= !aux_cal_dead && ((aux_enable[0] && aux_cal[0] > threshold_aux) ||
-                                 (aux_enable[1] && aux_cal[1] > threshold_aux));
+    live_compare <= ~pmt_dead_in;
+    aux_hit <= !aux_dead_in && ((aux_enable[0] && aux_cal_in[0] > threshold_aux) ||
+                                (aux_enable[1] && aux_cal_in[1] > threshold_aux));
     if (rst_sys)
       aux_sample_valid <= 1'b0;
     else
-      aux_sample_valid <= aux_cal_valid;
+      aux_sample_valid <= aux_valid_in;
   end
 
   // hit stretch, offset MERGE_IN + 2
@@ -286,19 +359,22 @@ module trigger_unit
     if (restart[DECIDE_AUX-1] || aux_sample_valid)
       aux_last <= aux_sample_valid && aux_hit;
 
-    if (rst_sys) begin
+    if (reset_candidate) begin
       candidate_t1 <= 1'b0;
       candidate_mult <= 1'b0;
       candidate_tot <= 1'b0;
       candidate_aux <= 1'b0;
-      candidate_soft <= 1'b0;
     end else begin
       candidate_t1 <= enable_t1 && t1_cond && !t1_before;
       candidate_mult <= enable_mult && mult_cond && !mult_before;
       candidate_tot <= enable_tot && tot_cond && !tot_before;
       candidate_aux <= enable_aux && aux_sample_valid && aux_hit && !aux_before;
-      candidate_soft <= soft_trigger && cfg_valid && cfg.run && cfg.trig_mask[TYPE_SOFT];
     end
+
+    if (rst_sys)
+      candidate_soft <= 1'b0;
+    else
+      candidate_soft <= soft_trigger && cfg_valid && cfg.run && cfg.trig_mask[TYPE_SOFT];
   end
 
   // shape decisions, release 2
@@ -306,7 +382,7 @@ module trigger_unit
   logic shape_cond, shape_last, candidate_shape;
 
   pipe_delay #(.WIDTH(PMTS), .DEPTH(SHAPE_IN - MERGE_IN)) shape_live_delay (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .d(~pmt_dead), .q(live_shape_in)
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .d(~pmt_dead_in), .q(live_shape_in)
   );
 
   always_ff @(posedge clk_sys) begin
@@ -317,7 +393,7 @@ module trigger_unit
     shape_cond <= coincidence(shape_hit, live_shape, shape_coinc);
     shape_before = !restart[DECIDE_SHAPE-1] && shape_last;
     shape_last <= shape_cond;
-    if (rst_sys)
+    if (reset_candidate)
       candidate_shape <= 1'b0;
     else
       candidate_shape <= enable_shape && shape_cond && !shape_before;
@@ -326,22 +402,22 @@ module trigger_unit
   // latency padding up to ALIGN_STAGE, one chain per type
   logic [5:0] candidate;
 
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_T1)) pad_t1 (
+  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_T1), .DIRECT_ENDS(1'b0)) pad_t1 (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_t1), .q(candidate[TYPE_T1])
   );
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_TOT)) pad_tot (
+  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_TOT), .DIRECT_ENDS(1'b0)) pad_tot (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_tot), .q(candidate[TYPE_TOT])
   );
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_MULT)) pad_mult (
+  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_MULT), .DIRECT_ENDS(1'b0)) pad_mult (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_mult), .q(candidate[TYPE_MULT])
   );
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_AUX)) pad_aux (
+  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_AUX), .DIRECT_ENDS(1'b0)) pad_aux (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_aux), .q(candidate[TYPE_AUX])
   );
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_SOFT)) pad_soft (
+  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_SOFT), .DIRECT_ENDS(1'b0)) pad_soft (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_soft), .q(candidate[TYPE_SOFT])
   );
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_SHAPE)) pad_shape (
+  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_SHAPE), .DIRECT_ENDS(1'b0)) pad_shape (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_shape), .q(candidate[TYPE_SHAPE])
   );
 
@@ -351,11 +427,11 @@ module trigger_unit
   logic aux_at_reference_1, aux_at_reference_2;
 
   always_ff @(posedge clk_sys) begin
-    merged_1 <= merged;
+    merged_1 <= merged_in;
     merged_2 <= merged_1;
-    dead_1 <= {aux_cal_dead, pmt_dead};
+    dead_1 <= {aux_dead_in, pmt_dead_in};
     dead_2 <= dead_1;
-    aux_at_reference_1 <= aux_cal_valid;
+    aux_at_reference_1 <= aux_valid_in;
     aux_at_reference_2 <= aux_at_reference_1;
   end
 
@@ -369,21 +445,20 @@ module trigger_unit
   // holdoff merge
   // a candidate at ALIGN_STAGE with no accept in the three cycles before it
   // opens a trigger. Candidates of the next TRIG_HOLDOFF cycles fold their
-  // type bits into it, and it leaves at L_TRIG - 1 with the complete mask.
+  // type bits into it, and it leaves PIN_STAGES before L_TRIG - 1 with the
+  // complete mask.
   logic [1:0] holdoff_left;
   logic [5:0] gathered_type;
   logic gathered_merge;
+  logic accept_early, holdoff_early;
+  logic [5:0] type_early;
 
   always_ff @(posedge clk_sys)
-    if (rst_sys) begin
+    if (reset_candidate) begin
       holdoff_left <= '0;
       gathered_type <= '0;
       gathered_merge <= 1'b0;
-      trig_accept <= 1'b0;
-      trig_type <= '0;
-      trig_holdoff <= 1'b0;
     end else begin
-      trig_accept <= 1'b0;
       if (holdoff_left == 2'd0) begin
         if (candidate != '0) begin
           holdoff_left <= 2'(TRIG_HOLDOFF);
@@ -396,13 +471,32 @@ module trigger_unit
           gathered_type <= gathered_type | candidate;
           gathered_merge <= 1'b1;
         end
-        if (holdoff_left == 2'd1) begin
-          trig_accept <= 1'b1;
-          trig_type <= gathered_type | candidate;
-          trig_holdoff <= gathered_merge || candidate != '0;
-        end
       end
     end
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys) begin
+      accept_early <= 1'b0;
+      type_early <= '0;
+      holdoff_early <= 1'b0;
+    end else begin
+      accept_early <= holdoff_left == 2'd1;
+      if (holdoff_left == 2'd1) begin
+        type_early <= gathered_type | candidate;
+        holdoff_early <= gathered_merge || candidate != '0;
+      end
+    end
+
+  // accept fields delayed to L_TRIG - 1
+  if (PIN_STAGES == 0) begin : accept_direct
+    assign {trig_accept, trig_type, trig_holdoff} = {accept_early, type_early, holdoff_early};
+  end else begin : accept_delay
+    pipe_delay #(.WIDTH(8), .DEPTH(PIN_STAGES)) fields (
+      .clk_sys(clk_sys), .rst_sys(rst_sys),
+      .d({accept_early, type_early, holdoff_early}),
+      .q({trig_accept, trig_type, trig_holdoff})
+    );
+  end
 
   // counters
   // each count becomes visible in the cycle its trigger would reach the pin,
@@ -411,12 +505,12 @@ module trigger_unit
 
   assign merge_seen = !rst_sys && holdoff_left != 2'd0 && candidate != '0;
 
-  pipe_delay #(.WIDTH(1), .DEPTH(L_TRIG - 1 - ALIGN_STAGE)) merge_count_delay (
+  pipe_delay #(.WIDTH(1), .DEPTH(L_TRIG - 1 - ALIGN_STAGE), .DIRECT_ENDS(1'b0)) merge_count_delay (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(merge_seen), .q(merge_visible)
   );
 
   always_ff @(posedge clk_sys)
-    if (rst_sys) begin
+    if (reset_count) begin
       trigger_count <= '0;
       holdoff_count <= '0;
     end else begin
@@ -432,21 +526,47 @@ module trigger_unit
     end
 
   // trigger line, four cycles from L_TRIG
+  // trig_out_enable gates the last register before the pin, so that it acts in
+  // the same cycle whatever the number of pin stages.
   logic [1:0] pulse_left;
+  logic line, line_enable;
+
+  assign line_enable = (PIN_STAGES == 0) ? trig_out_enable : 1'b1;
 
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
       pulse_left <= '0;
-      trig_out <= 1'b0;
+      line <= 1'b0;
     end else begin
-      if (trig_accept) begin
+      if (accept_early) begin
         pulse_left <= 2'(TRIG_PULSE - 1);
-        trig_out <= trig_out_enable;
+        line <= line_enable;
       end else begin
         if (pulse_left != 2'd0)
           pulse_left <= pulse_left - 2'd1;
-        trig_out <= trig_out_enable && pulse_left != 2'd0;
+        line <= line_enable && pulse_left != 2'd0;
       end
     end
+
+  // pin stages toward bank 0
+  if (PIN_STAGES == 0) begin : pin_direct
+    assign trig_out = line;
+  end else begin : pin_delay
+    logic line_late;
+
+    if (PIN_STAGES == 1) begin : one
+      assign line_late = line;
+    end else begin : more
+      pipe_delay #(.WIDTH(1), .DEPTH(PIN_STAGES - 1)) pin (
+        .clk_sys(clk_sys), .rst_sys(rst_sys), .d(line), .q(line_late)
+      );
+    end
+
+    always_ff @(posedge clk_sys)
+      if (rst_sys)
+        trig_out <= 1'b0;
+      else
+        trig_out <= line_late && trig_out_enable;
+  end
 
 endmodule

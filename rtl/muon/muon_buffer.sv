@@ -1,6 +1,8 @@
 module muon_buffer
   import muon_pkg::*;
-(
+#(
+  parameter int INPUT_STAGES = 0
+) (
   input  logic             clk_sys,
   input  logic             rst_sys,
 
@@ -15,22 +17,62 @@ module muon_buffer
   output logic [15:0]      read_data
 );
 
-  // configuration, registered at the boundary because the central copy is far away
-  muon_config_t config_r;
+  if (INPUT_STAGES < 0 || INPUT_STAGES > 3) begin : bad_stages
+    $error("muon_buffer takes 0 to 3 input stages");
+  end
 
-  always_ff @(posedge clk_sys)
-    config_r <= config_in;
+  // input stages
+  // the samples and the configuration are delayed alike, so that windows, their
+  // times and the configuration that applies to them stay as seen at the ports
+  logic [2:0][17:0] merged_in;
+  logic [2:0]       dead_in;
+  muon_config_t     config_late;
+
+  if (INPUT_STAGES == 0) begin : direct_input
+    assign merged_in = merged;
+    assign dead_in = pmt_dead;
+    assign config_late = config_in;
+  end else begin : input_stage
+    logic [INPUT_STAGES-1:0][2:0][17:0] merged_carry;
+    logic [INPUT_STAGES-1:0][2:0]       dead_carry;
+    muon_config_t                       config_carry [INPUT_STAGES];
+
+    always_ff @(posedge clk_sys) begin
+      merged_carry[0] <= merged;
+      dead_carry[0] <= pmt_dead;
+      config_carry[0] <= config_in;
+      for (int k = 1; k < INPUT_STAGES; k++) begin
+        merged_carry[k] <= merged_carry[k-1];
+        dead_carry[k] <= dead_carry[k-1];
+        config_carry[k] <= config_carry[k-1];
+      end
+    end
+
+    assign merged_in = merged_carry[INPUT_STAGES-1];
+    assign dead_in = dead_carry[INPUT_STAGES-1];
+    assign config_late = config_carry[INPUT_STAGES-1];
+  end
+
+  // configuration, registered at the boundary because the central copy is far away, one
+  // copy per channel to keep the loads of each bit low
+  muon_config_t config_r [3];
+
+  for (genvar p = 0; p < 3; p++) begin : g_config
+    (* keep *)
+    always_ff @(posedge clk_sys)
+      config_r[p] <= config_late;
+  end
 
   // time base, zero in the first cycle after reset
   logic [31:0] now;
   logic [31:0] input_time;
 
-  // a channel starts a window two cycles after its trigger sample was at the input, so it
-  // is given the time of two cycles ago from a counter of its own
+  // a channel starts a window two cycles after its trigger sample was at the stage output,
+  // so it is given the time of 2 + INPUT_STAGES cycles ago from a counter of its own
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       now <= '0;
-      input_time <= -32'sd2;
+      input_time <= -32'(2 + INPUT_STAGES);
     end else begin
       now <= now + 1'b1;
       input_time <= input_time + 1'b1;
@@ -44,11 +86,13 @@ module muon_buffer
   logic [3:0]              drain_count;
   logic                    active_bank;
   logic                    ready;
+  logic                    ready_next;
   logic [31:0]             swap_time;
   logic                    swap_start;
   logic                    stream_open;
 
   assign ready = state != INIT;
+  assign ready_next = state != INIT || sweep_bin == '1;
   assign swap_start = hist_swap && state == IDLE;
   assign stream_open = state == IDLE;
 
@@ -110,6 +154,42 @@ module muon_buffer
     assign pop[p] = read_strobe && read_address[11:10] == 2'b01 && read_address[9:8] == 2'(p);
   end
 
+  // window enables, one register per channel
+  // enable_early is the enable of the original boundary register one cycle ahead and is
+  // delayed with the samples, so a window starts under the same READY and ENABLE as
+  // without input stages
+  logic       enable_early;
+  logic       enable_late;
+  logic [2:0] channel_enable;
+
+  assign enable_early = config_in.enable && ready_next;
+
+  if (INPUT_STAGES == 0) begin : direct_enable
+    assign enable_late = enable_early;
+  end else begin : enable_stage
+    logic [INPUT_STAGES-1:0] enable_carry;
+
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys)
+        enable_carry <= '0;
+      else begin
+        enable_carry[0] <= enable_early;
+        for (int k = 1; k < INPUT_STAGES; k++)
+          enable_carry[k] <= enable_carry[k-1];
+      end
+
+    assign enable_late = enable_carry[INPUT_STAGES-1];
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_enable
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys)
+        channel_enable[p] <= 1'b0;
+      else
+        channel_enable[p] <= enable_late;
+  end
+
   // channels
   logic [2:0]                         window_done;
   logic [2:0]                         window_overflow;
@@ -125,14 +205,14 @@ module muon_buffer
     muon_channel #(.PMT(2'(p))) u_channel (
       .clk_sys         (clk_sys),
       .rst_sys         (rst_sys),
-      .sample_in       (merged[p]),
-      .dead_in         (pmt_dead[p]),
-      .enable          (config_r.enable && ready),
-      .threshold       (config_r.threshold[p]),
-      .pre_samples     (config_r.pre_samples),
-      .window_length   (config_r.window_length),
-      .charge_shift    (config_r.charge_shift),
-      .peak_shift      (config_r.peak_shift),
+      .sample_in       (merged_in[p]),
+      .dead_in         (dead_in[p]),
+      .enable          (channel_enable[p]),
+      .threshold       (config_r[p].threshold[p]),
+      .pre_samples     (config_r[p].pre_samples),
+      .window_length   (config_r[p].window_length),
+      .charge_shift    (config_r[p].charge_shift),
+      .peak_shift      (config_r[p].peak_shift),
       .time_stamp      (input_time),
       .pop             (pop[p]),
       .pop_hit         (pop_hit[p]),

@@ -368,17 +368,30 @@ module muon_channel
   logic [31:0] e1_charge_above;
   logic [31:0] e1_peak_above;
 
-  assign charge_above[31] = sum[31];
-  assign peak_above[31] = highest[25];
+  // bit i is the or of bits 31 down to i, built as a radix-4 prefix of three levels
+  // because an or chain of 31 stages was the slowest path of the device
+  function automatic logic [31:0] or_above(input logic [31:0] value);
+    logic [31:0] span4;
+    logic [31:0] span16;
+    logic [31:0] span64;
+    span4 = value;
+    for (int i = 0; i < 32; i++)
+      for (int k = 1; k < 4; k++)
+        if (i + k < 32)
+          span4[i] = span4[i] | value[i+k];
+    span16 = span4;
+    for (int i = 0; i < 32; i++)
+      for (int k = 1; k < 4; k++)
+        if (i + 4 * k < 32)
+          span16[i] = span16[i] | span4[i+4*k];
+    span64 = span16;
+    for (int i = 0; i < 16; i++)
+      span64[i] = span64[i] | span16[i+16];
+    return span64;
+  endfunction
 
-  for (genvar i = 0; i < 31; i++) begin : g_above
-    assign charge_above[i] = charge_above[i+1] | sum[i];
-    if (i < 26) begin : g_low
-      assign peak_above[i] = peak_above[i+1] | highest[i];
-    end else begin : g_high
-      assign peak_above[i] = peak_above[i+1] | highest[25];
-    end
-  end
+  assign charge_above = or_above(sum);
+  assign peak_above = or_above(32'(highest));
 
   logic                    e2_charge_negative;
   logic                    e2_charge_full;

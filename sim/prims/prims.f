@@ -9,3 +9,5 @@ sim/prims/BB.v
 sim/prims/OFS1P3DX.v
 sim/prims/IFS1P3DX.v
 sim/prims/TBUF.v
+sim/prims/DP16KD.v
+sim/prims/MULT18X18D.v

@@ -1,5 +1,8 @@
-module tb_dsp;
+module tb_dsp
   import digitizer_pkg::*;
+#(
+  parameter int STAGES = 0
+);
 
   localparam int N_MAX = 24000;
   localparam int NO_CYCLE = -1000000;
@@ -91,7 +94,8 @@ module tb_dsp;
     .merged, .pmt_dead, .raw_sample, .aux_cal_valid, .aux_cal, .aux_cal_dead, .aux_raw
   );
 
-  trigger_unit triggers (
+  // input and pin stages of the trigger unit, which must not move any output cycle
+  trigger_unit #(.INPUT_STAGES(STAGES), .PIN_STAGES(STAGES)) triggers (
     .clk_sys, .rst_sys, .cfg, .cfg_valid, .cfg_update,
     .merged, .pmt_dead, .aux_cal_valid, .aux_cal, .aux_cal_dead,
     .soft_trigger, .shape_candidate, .shape_coinc, .trig_out_enable, .counters_clear,
@@ -898,7 +902,7 @@ module tb_dsp;
       stim[base + 750 + SHAPE_RESERVE].shape[round] = 1'b1;
       refs_shape.push_back(base + 750);
     end
-    run_scenario("trigger latency");
+    run_scenario($sformatf("trigger latency, %0d input and %0d pin stages", STAGES, STAGES));
     check_latency("T1", TYPE_T1, refs_t1);
     check_latency("TOT", TYPE_TOT, refs_tot);
     check_latency("MULT", TYPE_MULT, refs_mult);

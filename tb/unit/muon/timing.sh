@@ -25,6 +25,11 @@ wait
 status=0
 for seed in $seeds; do
   result=$(grep -E "Max frequency for clock" "$build/pnr_seed$seed.log" | tail -1)
+  if grep -q "^ERROR" "$build/pnr_seed$seed.log" || [ ! -s "$build/report_seed$seed.json" ]; then
+    echo "seed $seed: FAIL, nextpnr did not finish, see $build/pnr_seed$seed.log"
+    status=1
+    continue
+  fi
   if [ -z "$result" ]; then
     echo "seed $seed: no timing result, see $build/pnr_seed$seed.log"
     status=1

@@ -34,7 +34,34 @@ module sys_status_regs (
 );
 
 
-  // every input registered here first, so the wide read multiplexer starts from local flops
+  // every input registered twice, the first stage near its source and the second
+  // beside the read multiplexer, because the sources lie across the device
+  logic [31:0] ts_second_far;
+  logic [26:0] ts_count_far;
+  logic [26:0] pps_latch_far;
+  logic [15:0] pps_rejected_far;
+  logic [15:0] pps_missing_far;
+  logic [15:0] pps_reacquired_far;
+  logic pps_locked_far;
+  logic [31:0] trigger_count_far;
+  logic [15:0] lost_count_far;
+  logic [15:0] holdoff_count_far;
+  logic [3:0][2:0] slot_state_far;
+  logic config_valid_far;
+  logic [7:0] config_copies_far;
+  logic [2:0] chip_trained_far;
+  logic [2:0] chip_training_far;
+  logic [2:0] chip_failed_far;
+  logic [2:0] chip_dead_far;
+  logic [2:0] chip_fill_warning_far;
+  logic [2:0][1:0] chip_phase_far;
+  logic [2:0][2:0] chip_read_offset_far;
+  logic [2:0][3:0] chip_fill_far;
+  logic [2:0][15:0] retrain_count_far;
+  logic aux_locked_far;
+  logic aux_dead_far;
+  logic [35:0][6:0] lane_tap_far;
+  logic [35:0][1:0] lane_slip_far;
   logic [31:0] ts_second;
   logic [26:0] ts_count;
   logic [26:0] pps_latch;
@@ -63,32 +90,61 @@ module sys_status_regs (
   logic [35:0][1:0] lane_slip;
 
   always_ff @(posedge clk_sys) begin
-    ts_second <= ts_second_in;
-    ts_count <= ts_count_in;
-    pps_latch <= pps_latch_in;
-    pps_rejected <= pps_rejected_in;
-    pps_missing <= pps_missing_in;
-    pps_reacquired <= pps_reacquired_in;
-    pps_locked <= pps_locked_in;
-    trigger_count <= trigger_count_in;
-    lost_count <= lost_count_in;
-    holdoff_count <= holdoff_count_in;
-    slot_state <= slot_state_in;
-    config_valid <= config_valid_in;
-    config_copies <= config_copies_in;
-    chip_trained <= chip_trained_in;
-    chip_training <= chip_training_in;
-    chip_failed <= chip_failed_in;
-    chip_dead <= chip_dead_in;
-    chip_fill_warning <= chip_fill_warning_in;
-    chip_phase <= chip_phase_in;
-    chip_read_offset <= chip_read_offset_in;
-    chip_fill <= chip_fill_in;
-    retrain_count <= retrain_count_in;
-    aux_locked <= aux_locked_in;
-    aux_dead <= aux_dead_in;
-    lane_tap <= lane_tap_in;
-    lane_slip <= lane_slip_in;
+    ts_second_far <= ts_second_in;
+    ts_count_far <= ts_count_in;
+    pps_latch_far <= pps_latch_in;
+    pps_rejected_far <= pps_rejected_in;
+    pps_missing_far <= pps_missing_in;
+    pps_reacquired_far <= pps_reacquired_in;
+    pps_locked_far <= pps_locked_in;
+    trigger_count_far <= trigger_count_in;
+    lost_count_far <= lost_count_in;
+    holdoff_count_far <= holdoff_count_in;
+    slot_state_far <= slot_state_in;
+    config_valid_far <= config_valid_in;
+    config_copies_far <= config_copies_in;
+    chip_trained_far <= chip_trained_in;
+    chip_training_far <= chip_training_in;
+    chip_failed_far <= chip_failed_in;
+    chip_dead_far <= chip_dead_in;
+    chip_fill_warning_far <= chip_fill_warning_in;
+    chip_phase_far <= chip_phase_in;
+    chip_read_offset_far <= chip_read_offset_in;
+    chip_fill_far <= chip_fill_in;
+    retrain_count_far <= retrain_count_in;
+    aux_locked_far <= aux_locked_in;
+    aux_dead_far <= aux_dead_in;
+    lane_tap_far <= lane_tap_in;
+    lane_slip_far <= lane_slip_in;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    ts_second <= ts_second_far;
+    ts_count <= ts_count_far;
+    pps_latch <= pps_latch_far;
+    pps_rejected <= pps_rejected_far;
+    pps_missing <= pps_missing_far;
+    pps_reacquired <= pps_reacquired_far;
+    pps_locked <= pps_locked_far;
+    trigger_count <= trigger_count_far;
+    lost_count <= lost_count_far;
+    holdoff_count <= holdoff_count_far;
+    slot_state <= slot_state_far;
+    config_valid <= config_valid_far;
+    config_copies <= config_copies_far;
+    chip_trained <= chip_trained_far;
+    chip_training <= chip_training_far;
+    chip_failed <= chip_failed_far;
+    chip_dead <= chip_dead_far;
+    chip_fill_warning <= chip_fill_warning_far;
+    chip_phase <= chip_phase_far;
+    chip_read_offset <= chip_read_offset_far;
+    chip_fill <= chip_fill_far;
+    retrain_count <= retrain_count_far;
+    aux_locked <= aux_locked_far;
+    aux_dead <= aux_dead_far;
+    lane_tap <= lane_tap_far;
+    lane_slip <= lane_slip_far;
   end
 
   // the low word of a wide value latches the rest, so a pair of reads is coherent

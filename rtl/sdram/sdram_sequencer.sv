@@ -74,9 +74,29 @@ module sdram_sequencer #(
   logic        refresh_pending;
   logic        waited;
 
-  assign waited    = wait_count == '0;
-  assign cmd_ready = state == STATE_IDLE && waited && !refresh_pending && !rst_sdram;
-  assign wr_ready  = state == STATE_ACCESS && waited && write_burst && !rst_sdram;
+  assign waited = wait_count == '0;
+
+  // The ready outputs are registers set a cycle ahead from the moves into IDLE
+  // and ACCESS with the wait count run out. The reset gate stays after them,
+  // because the first cycle of a reset must not take a transfer either.
+  logic refresh_due;
+  logic command_open;
+  logic write_open;
+
+  assign cmd_ready = command_open && !rst_sdram;
+  assign wr_ready  = write_open && !rst_sdram;
+
+  assign refresh_due = init_done && refresh_timer == 10'(REFRESH_INTERVAL - 1);
+
+  always_ff @(posedge clk_sdram)
+    if (rst_sdram) begin
+      command_open <= 1'b0;
+      write_open   <= 1'b0;
+    end else begin
+      command_open <= state == STATE_IDLE && !refresh_due &&
+                      (waited ? !refresh_pending && !cmd_valid : wait_count == 15'd1 && !refresh_pending);
+      write_open   <= state == STATE_ACCESS && write_burst && (waited ? words_left != 9'd1 : wait_count == 15'd1);
+    end
 
   // refresh timer runs from the end of initialization
   always_ff @(posedge clk_sdram)
@@ -214,5 +234,13 @@ module sdram_sequencer #(
   end
 
   assign rd_valid = read_valid && !rst_sdram;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sdram)
+    if (!rst_sdram)
+      assert (command_open == (state == STATE_IDLE && waited && !refresh_pending) &&
+              write_open == (state == STATE_ACCESS && waited && write_burst))
+        else $error("registered ready differs from the state decode");
+`endif
 
 endmodule

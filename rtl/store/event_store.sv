@@ -3,7 +3,10 @@ module event_store
   import digitizer_pkg::*;
 #(
   parameter int RING = RING_RECORDS,
-  parameter int LATEST = REQUEST_WINDOW
+  parameter int LATEST = REQUEST_WINDOW,
+  // registered stages on the sample inputs and on the trigger inputs, 0 to 3 each
+  parameter int SAMPLE_STAGES = 0,
+  parameter int TRIGGER_STAGES = 0
 ) (
   // clk_sys: samples, triggers, configuration
   input  logic                 clk_sys,
@@ -124,6 +127,71 @@ module event_store
     .empty (header_empty)
   );
 
+  // Transport stages on the inputs. The samples and the triggers may take
+  // different numbers of stages, so the slot manager's accept delay is moved by
+  // the difference and every trace keeps its reference sample.
+  typedef struct packed {
+    logic [5:0] trig_type;
+    logic [2:0][17:0] trig_merged;
+    logic [1:0] trig_mult;
+    logic trig_holdoff;
+    logic [3:0] trig_dead;
+    logic [31:0] ts_second;
+    logic [26:0] ts_count;
+    logic [26:0] aux_ref_count;
+    logic pps_missing;
+    logic pps_rejected;
+    logic ts_unlocked;
+    logic aux_ts_unlocked;
+    logic [15:0] pps_rejected_count;
+    logic [15:0] pps_missing_count;
+    logic [11:0] trace_len;
+    logic [10:0] pretrig_len;
+  } trigger_fields_t;
+
+  logic [SAMPLE_STAGES:0][5:0][11:0] sample_stage;
+  logic [SAMPLE_STAGES:0][2:0] cap_dead_stage;
+  logic [SAMPLE_STAGES:0][1:0][11:0] aux_sample_stage;
+  logic [SAMPLE_STAGES:0] aux_dead_stage;
+  logic [SAMPLE_STAGES:0] aux_valid_stage;
+  logic [TRIGGER_STAGES:0] accept_stage;
+  logic [TRIGGER_STAGES:0] cfg_valid_stage;
+  trigger_fields_t [TRIGGER_STAGES:0] trigger_stage;
+
+  assign sample_stage[0] = cap_sample;
+  assign cap_dead_stage[0] = cap_dead;
+  assign aux_sample_stage[0] = aux_sample;
+  assign aux_dead_stage[0] = aux_dead;
+  assign aux_valid_stage[0] = aux_valid;
+  assign accept_stage[0] = trig_accept;
+  assign cfg_valid_stage[0] = cfg_valid;
+  assign trigger_stage[0] = '{trig_type, trig_merged, trig_mult, trig_holdoff, trig_dead, ts_second,
+                              ts_count, aux_ref_count, pps_missing, pps_rejected, ts_unlocked,
+                              aux_ts_unlocked, pps_rejected_count, pps_missing_count, trace_len,
+                              pretrig_len};
+
+  // a valid bit in flight is dropped by a reset, as the first input register does
+  for (genvar i = 1; i <= SAMPLE_STAGES; i++) begin : g_sample_stage
+    always_ff @(posedge clk_sys) begin
+      sample_stage[i] <= sample_stage[i-1];
+      cap_dead_stage[i] <= cap_dead_stage[i-1];
+      aux_sample_stage[i] <= aux_sample_stage[i-1];
+      aux_dead_stage[i] <= aux_dead_stage[i-1];
+      aux_valid_stage[i] <= aux_valid_stage[i-1] && !rst_sys;
+    end
+  end
+
+  for (genvar i = 1; i <= TRIGGER_STAGES; i++) begin : g_trigger_stage
+    always_ff @(posedge clk_sys) begin
+      trigger_stage[i] <= trigger_stage[i-1];
+      accept_stage[i] <= accept_stage[i-1] && !rst_sys;
+      cfg_valid_stage[i] <= cfg_valid_stage[i-1] && !rst_sys;
+    end
+  end
+
+  trigger_fields_t trigger_late;
+  assign trigger_late = trigger_stage[TRIGGER_STAGES];
+
   // trace slots
   logic [ADDRESS_W-1:0] pmt_address;
   logic [ADDRESS_W-1:0] aux_address;
@@ -151,32 +219,36 @@ module event_store
     .read_data    (read_data)
   );
 
-  slot_manager u_manager (
+  logic [11:0] slot_state_now;
+
+  slot_manager #(
+    .ACCEPT_DELAY (L_TRIG - 1 + TRIGGER_STAGES - SAMPLE_STAGES)
+  ) u_manager (
     .clk_sys            (clk_sys),
     .rst_sys            (rst_sys),
-    .cap_sample         (cap_sample),
-    .cap_dead           (cap_dead),
-    .aux_valid          (aux_valid),
-    .aux_sample         (aux_sample),
-    .aux_dead           (aux_dead),
-    .trig_accept        (trig_accept),
-    .trig_type          (trig_type),
-    .trig_merged        (trig_merged),
-    .trig_mult          (trig_mult),
-    .trig_holdoff       (trig_holdoff),
-    .trig_dead          (trig_dead),
-    .ts_second          (ts_second),
-    .ts_count           (ts_count),
-    .aux_ref_count      (aux_ref_count),
-    .pps_missing        (pps_missing),
-    .pps_rejected       (pps_rejected),
-    .ts_unlocked        (ts_unlocked),
-    .aux_ts_unlocked    (aux_ts_unlocked),
-    .pps_rejected_count (pps_rejected_count),
-    .pps_missing_count  (pps_missing_count),
-    .trace_len          (trace_len),
-    .pretrig_len        (pretrig_len),
-    .cfg_valid          (cfg_valid),
+    .cap_sample         (sample_stage[SAMPLE_STAGES]),
+    .cap_dead           (cap_dead_stage[SAMPLE_STAGES]),
+    .aux_valid          (aux_valid_stage[SAMPLE_STAGES]),
+    .aux_sample         (aux_sample_stage[SAMPLE_STAGES]),
+    .aux_dead           (aux_dead_stage[SAMPLE_STAGES]),
+    .trig_accept        (accept_stage[TRIGGER_STAGES]),
+    .trig_type          (trigger_late.trig_type),
+    .trig_merged        (trigger_late.trig_merged),
+    .trig_mult          (trigger_late.trig_mult),
+    .trig_holdoff       (trigger_late.trig_holdoff),
+    .trig_dead          (trigger_late.trig_dead),
+    .ts_second          (trigger_late.ts_second),
+    .ts_count           (trigger_late.ts_count),
+    .aux_ref_count      (trigger_late.aux_ref_count),
+    .pps_missing        (trigger_late.pps_missing),
+    .pps_rejected       (trigger_late.pps_rejected),
+    .ts_unlocked        (trigger_late.ts_unlocked),
+    .aux_ts_unlocked    (trigger_late.aux_ts_unlocked),
+    .pps_rejected_count (trigger_late.pps_rejected_count),
+    .pps_missing_count  (trigger_late.pps_missing_count),
+    .trace_len          (trigger_late.trace_len),
+    .pretrig_len        (trigger_late.pretrig_len),
+    .cfg_valid          (cfg_valid_stage[TRIGGER_STAGES]),
     .link_run           (sys_link_run),
     .full_toggle        (full_toggle),
     .free_seen          (free_seen),
@@ -191,7 +263,7 @@ module event_store
     .aux_write          (aux_write),
     .lost_total         (lost_count),
     .dropped_total      (dropped_count),
-    .slot_state         (slot_state),
+    .slot_state         (slot_state_now),
     .protocol_error     (sys_protocol_error),
     .slot_claimed       (slot_claimed)
   );
@@ -232,6 +304,18 @@ module event_store
     .filled         (filled),
     .protocol_error (sdram_protocol_error)
   );
+
+  // ring counts to the read DMA through a register, which takes the route between
+  // the two DMAs off the availability arithmetic and keeps the three consistent
+  logic [31:0] written_q;
+  logic [10:0] write_record_q;
+  logic [10:0] filled_q;
+
+  always_ff @(posedge clk_sdram) begin
+    written_q <= written;
+    write_record_q <= write_record;
+    filled_q <= filled;
+  end
 
   // request from clk_bus
   logic bus_link_run;
@@ -286,6 +370,7 @@ module event_store
 
   // read DMA
   logic read_valid;
+  logic read_busy;
   logic read_grant;
   logic [23:0] read_addr;
   logic [8:0] read_len;
@@ -300,9 +385,9 @@ module event_store
     .request_valid  (request_valid),
     .request_number (request_number),
     .out_run        (out_run),
-    .written        (written),
-    .write_record   (write_record),
-    .filled         (filled),
+    .written        (written_q),
+    .write_record   (write_record_q),
+    .filled         (filled_q),
     .first_grant    (first_grant),
     .cmd_valid      (read_valid),
     .cmd_grant      (read_grant),
@@ -315,7 +400,7 @@ module event_store
     .out_data       (out_data),
     .out_full       (out_full),
     .read_status    (read_status),
-    .busy           (read_active)
+    .busy           (read_busy)
   );
 
   // arbiter, the writer has priority and an aborted read gets no grant in the same cycle
@@ -331,7 +416,15 @@ module event_store
   assign events_written = written;
   assign ring_filled = filled;
   assign ring_write_record = write_record;
-  assign copy_active = copying;
+
+  // status outputs registered at the boundary, a cycle after the state they report
+  always_ff @(posedge clk_sdram) begin
+    copy_active <= copying;
+    read_active <= read_busy;
+  end
+
+  always_ff @(posedge clk_sys)
+    slot_state <= slot_state_now;
 
   // readout fifo into clk_bus
   logic fifo_read;

@@ -1,7 +1,10 @@
 module slot_manager
   import store_pkg::*;
   import digitizer_pkg::L_TRIG;
-(
+#(
+  // cycles from the reference sample on pmt_data's input to the accept pulse, less one
+  parameter int ACCEPT_DELAY = L_TRIG - 1
+) (
   input  logic                   clk_sys,
   input  logic                   rst_sys,
 
@@ -51,8 +54,6 @@ module slot_manager
   output logic                   protocol_error,
   output logic                   slot_claimed
 );
-
-  localparam int ACCEPT_DELAY = L_TRIG - 1;
 
   // toggles are never reset, so a reset can not make an edge
   initial full_toggle = '0;
@@ -126,6 +127,8 @@ module slot_manager
   logic [11:0] trace_length;
   logic [10:0] pretrig_length;
   logic [10:0] post_length;
+  logic [12:0] post_above;
+  logic [12:0] post_below;
   logic [10:0] post_pmt_start;
   logic [11:0] refill_pmt;
   logic post_pmt_none;
@@ -139,9 +142,12 @@ module slot_manager
       trace_length <= {trace_len[11:4], 4'd0};
     pretrig_length <= ({1'b0, pretrig_len} >= trace_length) ? 11'(trace_length - 1'b1) : pretrig_len;
     post_length <= 11'(trace_length - {1'b0, pretrig_length} - 1'b1);
+    // from the 11-bit length, which wraps for a cycle when the trace length falls
+    post_above <= {2'b0, 11'(trace_length - {1'b0, pretrig_length} - 1'b1)} + 13'd1;
+    post_below <= {2'b0, 11'(trace_length - {1'b0, pretrig_length} - 1'b1)} - 13'd1;
     post_pmt_start <= (post_length > 11'(ACCEPT_DELAY)) ? 11'(post_length - ACCEPT_DELAY) : 11'd0;
     post_pmt_none <= post_length <= 11'(ACCEPT_DELAY);
-    refill_pmt <= {1'b0, pretrig_length} + 12'(L_TRIG);
+    refill_pmt <= {1'b0, pretrig_length} + 12'(ACCEPT_DELAY + 1);
   end
 
   // write addresses
@@ -193,8 +199,6 @@ module slot_manager
   // counted a cycle ahead from the incoming strobe
   logic [ACCEPT_DELAY-1:0] aux_recent;
   logic [6:0] aux_after;
-  logic [10:0] aux_post_start;
-  logic aux_post_none;
 
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
@@ -205,31 +209,34 @@ module slot_manager
       aux_after <= aux_after - 7'(aux_recent[ACCEPT_DELAY-2]) + 7'(aux_valid);
     end
 
-  // auxiliary post-trigger count for the window count of this cycle. The window
-  // count moves by at most one a cycle, so the three possible results are taken
-  // from the previous count and the step of this cycle picks one. This keeps the
-  // subtraction off the claim path.
-  logic [2:0][10:0] aux_post_option;
-  logic [2:0] aux_none_option;
+  // Auxiliary post-trigger count for a claim in the next cycle. The window count
+  // moves by at most one a cycle, so the differences for the three possible moves
+  // are formed side by side and this cycle's step picks one into a register.
+  logic [3:0][12:0] aux_gap;
+  logic [1:0] aux_step;
+  logic [10:0] aux_post_start;
+  logic aux_post_none;
+  logic [7:0] aux_lag;
 
+  always_comb begin
+    aux_gap[3] = post_above - 13'(aux_after);
+    aux_gap[2] = 13'(post_length) - 13'(aux_after);
+    aux_gap[1] = post_below - 13'(aux_after);
+    aux_gap[0] = post_below - 13'(aux_after) - 13'd1;
+    aux_step = 2'd1 + 2'(aux_recent[ACCEPT_DELAY-2]) - 2'(aux_valid);
+  end
+
+  always_ff @(posedge clk_sys) begin
+    aux_post_none <= aux_gap[aux_step][12];
+    aux_post_start <= aux_gap[aux_step][12] ? 11'd0 : aux_gap[aux_step + 1'b1][10:0];
+  end
+
+  // window count plus one less the strobe, for the header arithmetic of the next cycle
   always_ff @(posedge clk_sys)
-    for (int step = 0; step < 3; step++) begin
-      aux_post_option[step] <= ({1'b0, post_length} + 12'(step) > 12'(aux_after) + 12'd1)
-                             ? 11'({1'b0, post_length} + 12'(step) - 12'(aux_after) - 12'd1) : 11'd0;
-      aux_none_option[step] <= {1'b0, post_length} + 12'(step) <= 12'(aux_after) + 12'd1;
-    end
-
-  always_comb
-    if (aux_recent[ACCEPT_DELAY-1] && !aux_strobe) begin
-      aux_post_start = aux_post_option[2];
-      aux_post_none = aux_none_option[2];
-    end else if (!aux_recent[ACCEPT_DELAY-1] && aux_strobe) begin
-      aux_post_start = aux_post_option[0];
-      aux_post_none = aux_none_option[0];
-    end else begin
-      aux_post_start = aux_post_option[1];
-      aux_post_none = aux_none_option[1];
-    end
+    if (rst_sys)
+      aux_lag <= 8'd1;
+    else
+      aux_lag <= 8'(aux_after) + 8'd1 - 8'(aux_recent[ACCEPT_DELAY-2]);
 
   // slot table, one flag per state and slot, held when none is set
   logic [3:0] filling;
@@ -254,6 +261,7 @@ module slot_manager
   logic [11:0] aux_recorded [4];
   logic [3:0] refill_ready;
   logic [16:0] carried [4];
+  logic [16:0] carried_more [4];
   logic [3:0] free_last;
   logic [15:0] lost_pending;
   logic link_up;
@@ -263,38 +271,48 @@ module slot_manager
   logic [3:0] drop_slot;
   logic [3:0] free_edge;
   logic [3:0] claim_slot;
-  logic [3:0] chosen_slot;
   logic [1:0] chosen;
-  logic any_free;
   logic claim_gate;
+  logic gate_next;
+  logic starting;
 
   logic claim;
   logic lost;
   logic [16:0] drop_add;
+  logic [16:0] drop_more;
   logic claimed_any;
 
   // exact while the link runs, because slots are dropped only while it is down
   always_ff @(posedge clk_sys)
     claimed_any <= claimed_mask != '0;
 
-  logic [16:0] drop_add_q;
-  logic lost_trigger;
+  logic [16:0] lost_add;
   logic claim_q;
 
   // lowest free slot of the previous cycle, still free because claims are spaced
-  always_ff @(posedge clk_sys) begin
-    chosen <= free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
-    for (int s = 0; s < 4; s++)
-      chosen_slot[s] <= free[s] && (free & ((4'd1 << s) - 4'd1)) == '0 && !claim;
-    any_free <= free != '0 && !claim;
-  end
-
-  // valid_q, run, link_up and fifo_full as they will be in the next cycle
   always_ff @(posedge clk_sys)
-    if (rst_sys)
+    chosen <= free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
+
+  // claim, loss and the claimed slot decided a cycle ahead from the accept pulse,
+  // with valid_q, run, link_up and fifo_full as they will be in the next cycle
+  assign gate_next = cfg_valid && link_run && !header_full && run && (link_up || !claimed_any);
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys) begin
       claim_gate <= 1'b0;
-    else
-      claim_gate <= cfg_valid && link_run && !header_full && run && (link_up || !claimed_any);
+      claim <= 1'b0;
+      lost <= 1'b0;
+      claim_slot <= '0;
+      starting <= 1'b0;
+    end else begin
+      claim_gate <= gate_next;
+      claim <= trig_accept && gate_next && free != '0 && !claim;
+      lost <= trig_accept && cfg_valid && !(gate_next && free != '0 && !claim);
+      for (int s = 0; s < 4; s++)
+        claim_slot[s] <= trig_accept && gate_next && free[s] && (free & ((4'd1 << s) - 4'd1)) == '0 && !claim;
+      // run and neither link_up nor a claimed slot in the next cycle
+      starting <= link_run && !(run && (link_up || !claimed_any)) && (post | handed) == '0;
+    end
 
   always_comb begin
     recording = filling | free;
@@ -312,17 +330,18 @@ module slot_manager
       aux_complete[s] = aux_done[s] || (aux_closed[s] && (aux_cleared[s] || !dead_now));
       drop_slot[s] = claimed_mask[s] && (claimed_mask & ((4'd1 << s) - 4'd1)) == '0;
       free_edge[s] = run && free_seen[s] != free_last[s];
-      claim_slot[s] = trigger && claim_gate && chosen_slot[s];
     end
-    claim = trigger && claim_gate && any_free;
-    lost = trigger && valid_q && !claim;
     slot_claimed = claim;
 
     // a dropped event gives back the lost count that its header carried, plus itself
+    // with a lost trigger in the same cycle the sum is taken from counts kept one higher
     drop_add = '0;
+    drop_more = 17'd1;
     for (int s = 0; s < 4; s++)
-      if (!run && drop_slot[s])
+      if (!run && drop_slot[s]) begin
         drop_add = drop_add | carried[s];
+        drop_more = carried_more[s];
+      end
   end
 
   // header entry: values registered at the claim, entry assembled and pushed a cycle later
@@ -355,8 +374,8 @@ module slot_manager
   always_ff @(posedge clk_sys) begin
     header_write <= claim && !rst_sys;
     reference_address <= pmt_address - 11'(ACCEPT_DELAY);
-    aux_reference <= aux_position + 11'(aux_strobe) - 11'd1 - 11'(aux_after);
-    aux_before <= {1'b0, aux_recorded[chosen]} + 13'(aux_strobe) - 13'(aux_after) - 13'd1;
+    aux_reference <= aux_position - 11'(aux_lag);
+    aux_before <= {1'b0, aux_recorded[chosen]} - 13'(aux_lag);
     if (claim) begin
       entry_q.slot <= chosen;
       entry_q.trig_type <= type_q;
@@ -434,11 +453,11 @@ module slot_manager
         pmt_recorded[s] <= '0;
         aux_recorded[s] <= '0;
         carried[s] <= '0;
+        carried_more[s] <= 17'd1;
       end
       free_last <= free_seen;
       lost_pending <= '0;
-      drop_add_q <= '0;
-      lost_trigger <= 1'b0;
+      lost_add <= '0;
       claim_q <= 1'b0;
       lost_total <= '0;
       dropped_total <= '0;
@@ -447,9 +466,11 @@ module slot_manager
     end else begin
       // recording and post-trigger counts, each done flag equal to its count being zero
       for (int s = 0; s < 4; s++) begin
-        if (pmt_write[s] && pmt_recorded[s] != 12'hFFF)
+        // The counts are read only while the slot records, so they stop at its claim,
+        // and they stop at 3,072 or more, above every threshold they are compared with.
+        if (recording[s] && pmt_recorded[s][11:10] != 2'b11)
           pmt_recorded[s] <= pmt_recorded[s] + 1'b1;
-        if (sample_write[s] && aux_recorded[s] != 12'hFFF)
+        if (recording[s] && aux_strobe && aux_recorded[s][11:10] != 2'b11)
           aux_recorded[s] <= aux_recorded[s] + 1'b1;
         // the auxiliary part of the refill rule is waived while the channels are dead
         refill_ready[s] <= pmt_recorded[s] >= refill_pmt && (aux_recorded[s] >= {1'b0, pretrig_length} || dead_now);
@@ -490,6 +511,7 @@ module slot_manager
           // the window of the claim is checked by the fill enable from the next cycle on
           aux_cleared[s] <= sweep_full[s] && !aux_strobe;
           carried[s] <= lost_pending + 1'b1;
+          carried_more[s] <= 17'(lost_pending) + 17'd2;
         end
       end
 
@@ -498,9 +520,8 @@ module slot_manager
         lost_total <= saturate_add(lost_total, 17'd1);
       // added a cycle late, which is safe because accept pulses are at least 2 cycles apart
       claim_q <= claim;
-      lost_trigger <= lost;
-      drop_add_q <= drop_add;
-      lost_pending <= saturate_add(claim_q ? 16'd0 : lost_pending, drop_add_q + 17'(lost_trigger));
+      lost_add <= lost ? drop_more : drop_add;
+      lost_pending <= saturate_add(claim_q ? 16'd0 : lost_pending, lost_add);
 
       // free toggles, an edge outside HANDED is a protocol error
       free_last <= free_seen;
@@ -518,7 +539,7 @@ module slot_manager
             post[s] <= 1'b0;
             handed[s] <= 1'b0;
           end
-        end else if (!link_up && !claimed_any) begin
+        end else if (starting) begin
           filling[s] <= 1'b1;
           free[s] <= 1'b0;
           pmt_recorded[s] <= '0;
@@ -556,7 +577,7 @@ module slot_manager
         link_up <= 1'b0;
         if (claimed_mask != '0)
           dropped_total <= saturate_add(dropped_total, 17'd1);
-      end else if (!link_up && !claimed_any)
+      end else if (starting)
         link_up <= 1'b1;
     end
 

@@ -4,7 +4,7 @@ package store_pkg;
   localparam int SAMPLE_W = 13;
 
   // clk_sdram cycles from read_address to read_data of the trace slots
-  localparam int SLOT_READ_LATENCY = 4;
+  localparam int SLOT_READ_LATENCY = 6;
 
   // one header fifo entry, written at claim
   typedef struct packed {

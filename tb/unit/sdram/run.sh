@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=$(cd "${1:-$root/rtl/sdram}" && pwd)
 bench=$root/tb/unit/sdram
-out=$root/build/sdram/unit
+out=${BUILD:-$root/build/sdram/unit}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
@@ -51,15 +51,23 @@ corner clock_late pass +clock_out=5.0 +pin_out=4.5 +trace=0.6 +verilator+seed+5
 # beyond its far end, and the check must see it
 corner long_round_trip_detected fail +clock_out=7.5 +pin_out=7.5 +trace=1.0 +verilator+seed+6
 
-# unit timing, clk_sdram a third above 100 MHz
+# unit timing, clk_sdram a third above 100 MHz, two seeds side by side; the io
+# cells of sdram_controller can not be placed out of context, so the sequencer
+# behind them is timed
 (cd "$out" &&
-  yosys -p "read_slang $rtl/sdram_sequencer.sv --top sdram_sequencer; synth_ecp5 -top sdram_sequencer -json sequencer.json; tee -o synth_stat.txt stat" > synth.log 2>&1 &&
-  timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json sequencer.json \
-    --freq 133 --seed 1 --report pnr_report.json > pnr.log 2>&1)
-if grep -q "Max frequency for clock 'clk_sdram'.*PASS at 133.00 MHz" "$out/pnr.log" 2>/dev/null &&
-   ! grep -q "FAIL at" "$out/pnr.log"
-then record "timing sdram_sequencer 133 MHz" pass; else record "timing sdram_sequencer 133 MHz" fail; fi
-grep "Max frequency" "$out/pnr.log" 2>/dev/null | tail -1
+  yosys -p "read_slang $rtl/sdram_sequencer.sv --top sdram_sequencer; synth_ecp5 -top sdram_sequencer -json sequencer.json; tee -o synth_stat.txt stat" > synth.log 2>&1)
+for seed in 1 2; do
+  (cd "$out" && timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json sequencer.json \
+    --freq 133 --seed $seed --report pnr_report_seed$seed.json > pnr_seed$seed.log 2>&1) &
+done
+wait
+for seed in 1 2; do
+  log="$out/pnr_seed$seed.log"
+  if grep -q "Max frequency for clock 'clk_sdram'.*PASS at 133.00 MHz" "$log" 2>/dev/null &&
+     ! grep -q "FAIL at" "$log"
+  then record "timing sdram_sequencer 133 MHz seed $seed" pass; else record "timing sdram_sequencer 133 MHz seed $seed" fail; fi
+  grep "Max frequency" "$log" 2>/dev/null | tail -1
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

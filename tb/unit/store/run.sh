@@ -11,7 +11,7 @@ sources="$rtl_root/common/digitizer_pkg.sv $rtl_root/store/store_pkg.sv
   $rtl_root/common/cdc_async_fifo.sv $rtl_root/common/cdc_handshake.sv
   $rtl_root/store/trace_slots.sv $rtl_root/store/slot_manager.sv
   $rtl_root/store/write_dma.sv $rtl_root/store/read_dma.sv $rtl_root/store/event_store.sv
-  $root/tb/unit/store/tb_event_store.sv"
+  $root/sim/prims/DP16KD.v $root/tb/unit/store/tb_event_store.sv"
 
 build_model() {
   name=$1
@@ -26,7 +26,7 @@ failed=0
 passed=0
 
 # elaboration by slang as well, which is stricter than the simulator on declarations
-rtl=$(echo "$sources" | tr ' ' '\n' | grep -v /tb/ | tr '\n' ' ')
+rtl=$(echo "$sources" | tr ' ' '\n' | grep -v -e /tb/ -e /sim/ | tr '\n' ' ')
 if TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$build/elaborate.log" -p "read_slang $rtl --top event_store" \
      > /dev/null 2>&1; then
   passed=$((passed + 1))
@@ -39,7 +39,9 @@ fi
 
 build_model small
 build_model sweep -GLATEST=5
-for model in small sweep; do
+build_model staged -GSAMPLE_STAGES=2 -GTRIGGER_STAGES=2
+build_model skewed -GSAMPLE_STAGES=3 -GTRIGGER_STAGES=1
+for model in small sweep staged skewed; do
   if [ ! -x "$build/$model/sim" ]; then
     echo "build of $model failed, see $build/$model.build.log"
     tail -20 "$build/$model.build.log"
@@ -50,15 +52,16 @@ done
 run() {
   model=$1
   test=$2
+  label=${3:-$test}
   if [ -x "$build/$model/sim" ] &&
-     timeout 600 "$build/$model/sim" +test="$test" > "$build/$test.log" 2>&1 &&
-     grep -q "^PASS $test" "$build/$test.log"; then
+     timeout 600 "$build/$model/sim" +test="$test" > "$build/$label.log" 2>&1 &&
+     grep -q "^PASS $test" "$build/$label.log"; then
     passed=$((passed + 1))
-    echo "pass $test"
+    echo "pass $label"
   else
     failed=$((failed + 1))
-    echo "FAIL $test"
-    grep -i "error" "$build/$test.log" | head -5
+    echo "FAIL $label"
+    grep -i "error" "$build/$label.log" | head -5
   fi
 }
 
@@ -68,6 +71,12 @@ for test in basic r1_overlap refill lost sdram_reset_pending free_in_flight \
   run small "$test"
 done
 run sweep abort_sweep
+
+# transport stages on the inputs: every trace and header exactly as without them
+for test in basic r1_overlap refill lost aux_dead first_cycle; do
+  run staged "$test" "staged_$test"
+  run skewed "$test" "skewed_$test"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,9 @@
 
 module tb_event_store #(
   parameter int RING = 6,
-  parameter int LATEST = 4
+  parameter int LATEST = 4,
+  parameter int SAMPLE_STAGES = 0,
+  parameter int TRIGGER_STAGES = 0
 );
   import digitizer_pkg::*;
 
@@ -76,7 +78,12 @@ module tb_event_store #(
   logic event_read;
   logic event_link_up;
 
-  event_store #(.RING(RING), .LATEST(LATEST)) dut (.*);
+  event_store #(
+    .RING           (RING),
+    .LATEST         (LATEST),
+    .SAMPLE_STAGES  (SAMPLE_STAGES),
+    .TRIGGER_STAGES (TRIGGER_STAGES)
+  ) dut (.*);
 
   // sample stream: cycle n carries sample n
   int unsigned cycle = 0;

@@ -46,7 +46,7 @@ module read_dma
   logic [10:0] record_index;
   logic [2:0] channel;
   logic [9:0] offset;
-  logic [9:0] channel_words;
+  logic [10:0] channel_words;
   logic [3:0] header_count;
   logic [8:0] outstanding;
   logic [2:0] busy_owed;
@@ -86,8 +86,8 @@ module read_dma
 
   always_comb begin
     burst_length = (state == R_HEADER_COMMAND) ? 9'd16
-                 : (channel_words - offset >= 10'(BURST_WORDS)) ? 9'(BURST_WORDS)
-                 : 9'(channel_words - offset);
+                 : (channel_words - 11'(offset) >= 11'(BURST_WORDS)) ? 9'(BURST_WORDS)
+                 : 9'(channel_words - 11'(offset));
     cmd_len = burst_length_q;
     cmd_addr = (state == R_HEADER_COMMAND) ? header_address(record_index)
              : sample_address(record_index, channel, offset);
@@ -192,9 +192,10 @@ module read_dma
           // the sample bursts need the trace length from header word 12
           if (rd_valid) begin
             header_count <= header_count + 1'b1;
+            // a full trace is 1,024 words, so eleven bits
             if (header_count == 4'd6)
-              channel_words <= (rd_data[11:0] > 12'd2048 || rd_data[11:4] == '0) ? 10'd8
-                             : 10'(rd_data[11:1]);
+              channel_words <= (rd_data[11:0] > 12'd2048 || rd_data[11:4] == '0) ? 11'd8
+                             : rd_data[11:1];
           end
           if (read_abort)
             state <= R_DRAIN;
@@ -205,7 +206,7 @@ module read_dma
           if (read_abort)
             state <= R_DRAIN;
           else if (cmd_valid && cmd_grant) begin
-            if (offset + 10'(burst_length_q) == channel_words) begin
+            if (11'(offset) + 11'(burst_length_q) == channel_words) begin
               offset <= '0;
               channel <= channel + 1'b1;
               if (channel == 3'd7)
@@ -310,6 +311,12 @@ module read_dma
     if (!rst_sdram && single_push)
       assert (11'(skid_count) + 11'(outstanding) + 11'd1 < 11'(SKID_DEPTH) && !rd_valid)
         else $error("single word without space in the skid buffer");
+
+  // the sequencer takes a length of 0 as 512 words
+  always_ff @(posedge clk_sdram)
+    if (!rst_sdram && cmd_valid && cmd_grant)
+      assert (cmd_len != '0)
+        else $error("read burst of length 0");
 `endif
 
 endmodule

@@ -48,6 +48,28 @@ for expect in tests/cases/constraints/*.expect; do
 done
 [ $count -ge 4 ] || report "only $count bad copies in tests/cases/constraints"
 
+# floorplan: regions as derived, and no release-1 cell in the area
+if python3 flow/floorplan_derive.py --check flow/floorplan_regions.py > "$work/derive.log" 2>&1; then
+    echo "pass: floorplan regions match their derivation"
+else
+    cat "$work/derive.log"
+    report "floorplan regions differ from their derivation"
+fi
+if python3 scripts/ring_utilisation.py --trial tests/cases/floorplan/clean > "$work/ring.log" 2>&1; then
+    echo "pass: clean placement accepted"
+else
+    cat "$work/ring.log"
+    report "clean placement rejected"
+fi
+python3 scripts/ring_utilisation.py --trial tests/cases/floorplan/inside > "$work/ring.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -qF "1 release-1 cells inside the shape-trigger area" "$work/ring.log"; then
+    echo "pass: release-1 cell inside the area rejected"
+else
+    cat "$work/ring.log"
+    report "release-1 cell inside the area: exit status $status, expected 1 with its message"
+fi
+
 if [ $failures -ne 0 ]; then
     echo "test_constraints: $failures failures"
     exit 1

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: flow/ooc/nextpnr.sh free|split SEED
+# usage: flow/ooc/nextpnr.sh free|split|band SEED
 set -eo pipefail
 
 shape=$1
@@ -10,6 +10,7 @@ mkdir -p "$out"
 case "$shape" in
   free) place=() ;;
   split) place=(--pre-place flow/ooc/split_rows.py) ;;
+  band) place=(--pre-place flow/ooc/band_row.py) ;;
   *) echo "nextpnr.sh: unknown shape $shape" >&2; exit 2 ;;
 esac
 

@@ -3,7 +3,7 @@ import re
 import sys
 
 build = "build/ooc_filter"
-runs = [(shape, seed) for shape in ("free", "split") for seed in (1, 2)]
+runs = [(shape, seed) for shape in ("free", "split", "band") for seed in (1, 2)]
 target = 160.0
 
 

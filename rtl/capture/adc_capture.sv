@@ -1,11 +1,14 @@
 module adc_capture #(
   parameter int CHIPS = 3,
   parameter int TAP_PS = 25,
-  parameter int BIT_PS = 4167
+  parameter int BIT_PS = 4167,
+  parameter int SERIAL_STAGES = 2,
+  parameter int CONFIG_STAGES = 1
 ) (
   input  logic                        clk_sys,
   input  logic                        clk_sys90,
   input  logic                        rst_sys,
+  input  logic [CHIPS-1:0]            rst_chip,
 
   input  logic [CHIPS-1:0]            clk_adc,
   input  logic [CHIPS-1:0]            adc_lock,
@@ -68,13 +71,13 @@ module adc_capture #(
       .rate_toggle(rate_toggle)
     );
 
-    // boundary registers, so each chip's training logic can sit by its own pins and
-    // only register-to-register wires cross the device; the serial port's gap of
-    // GAP cycles after done covers the extra cycle each way of its request level
-    (* keep *) logic [7:0] round_trip_q;
-    (* keep *) logic [23:0] stable_time_q;
-    (* keep *) logic auto_retrain_q;
-    logic train_q;
+    // boundary registers, so each chip's training logic can sit by its own pins and only
+    // register-to-register wires cross the device; the configuration and the train command
+    // pass CONFIG_STAGES registers of the chip's own
+    (* keep *) logic [CONFIG_STAGES-1:0][7:0] round_trip_q;
+    (* keep *) logic [CONFIG_STAGES-1:0][23:0] stable_time_q;
+    (* keep *) logic [CONFIG_STAGES-1:0] auto_retrain_q;
+    (* keep *) logic [CONFIG_STAGES-1:0] train_q;
     logic request_local;
     logic [12:0] address_local;
     logic [7:0] data_local;
@@ -88,14 +91,16 @@ module adc_capture #(
     logic [11:0][1:0] slip_local;
 
     always_ff @(posedge clk_sys) begin
-      round_trip_q <= round_trip;
-      stable_time_q <= stable_time;
-      auto_retrain_q <= auto_retrain;
-      train_q <= train_cmd[chip] && !rst_sys;
-      serial_request[chip] <= request_local && !rst_sys;
-      serial_address[chip] <= address_local;
-      serial_data[chip] <= data_local;
-      done_q <= serial_done[chip] && !rst_sys;
+      round_trip_q[0] <= round_trip;
+      stable_time_q[0] <= stable_time;
+      auto_retrain_q[0] <= auto_retrain;
+      train_q[0] <= train_cmd[chip] && !rst_chip[chip];
+      for (int stage = 1; stage < CONFIG_STAGES; stage++) begin
+        round_trip_q[stage] <= round_trip_q[stage-1];
+        stable_time_q[stage] <= stable_time_q[stage-1];
+        auto_retrain_q[stage] <= auto_retrain_q[stage-1];
+        train_q[stage] <= train_q[stage-1] && !rst_chip[chip];
+      end
       cap_trained[chip] <= trained_local;
       cap_training[chip] <= training_local;
       cap_train_failed[chip] <= failed_local;
@@ -110,6 +115,31 @@ module adc_capture #(
 
     assign cap_dead[chip] = dead_local;
 
+    // the serial port sits by bank 0, so its handshake crosses the device in SERIAL_STAGES
+    // registers each way; its gap of GAP cycles after done covers the request's round trip
+    logic [SERIAL_STAGES-1:0] request_pipe;
+    logic [SERIAL_STAGES-1:0][12:0] address_pipe;
+    logic [SERIAL_STAGES-1:0][7:0] data_pipe;
+    logic [SERIAL_STAGES-1:0] done_pipe;
+
+    always_ff @(posedge clk_sys) begin
+      request_pipe[0] <= request_local && !rst_chip[chip];
+      address_pipe[0] <= address_local;
+      data_pipe[0] <= data_local;
+      done_pipe[0] <= serial_done[chip] && !rst_sys;
+      for (int stage = 1; stage < SERIAL_STAGES; stage++) begin
+        request_pipe[stage] <= request_pipe[stage-1] && !rst_sys;
+        address_pipe[stage] <= address_pipe[stage-1];
+        data_pipe[stage] <= data_pipe[stage-1];
+        done_pipe[stage] <= done_pipe[stage-1] && !rst_chip[chip];
+      end
+    end
+
+    assign serial_request[chip] = request_pipe[SERIAL_STAGES-1];
+    assign serial_address[chip] = address_pipe[SERIAL_STAGES-1];
+    assign serial_data[chip] = data_pipe[SERIAL_STAGES-1];
+    assign done_q = done_pipe[SERIAL_STAGES-1];
+
     capture_align #(
       .LANES(12),
       .TAP_PS(TAP_PS),
@@ -117,7 +147,7 @@ module adc_capture #(
     ) align (
       .clk_sys(clk_sys),
       .clk_sys90(clk_sys90),
-      .rst_sys(rst_sys),
+      .rst_sys(rst_chip[chip]),
       .read_address(read_address),
       .read_data(read_data),
       .write_gray(write_gray),
@@ -126,10 +156,10 @@ module adc_capture #(
       .delay_loadn(delay_loadn),
       .delay_move(delay_move),
       .delay_direction(delay_direction),
-      .round_trip(round_trip_q),
-      .stable_time(stable_time_q),
-      .auto_retrain(auto_retrain_q),
-      .train_command(train_q),
+      .round_trip(round_trip_q[CONFIG_STAGES-1]),
+      .stable_time(stable_time_q[CONFIG_STAGES-1]),
+      .auto_retrain(auto_retrain_q[CONFIG_STAGES-1]),
+      .train_command(train_q[CONFIG_STAGES-1]),
       .serial_request(request_local),
       .serial_address(address_local),
       .serial_data(data_local),

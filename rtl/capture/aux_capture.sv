@@ -2,7 +2,8 @@ module aux_capture #(
   parameter int COUNT_W = 27,
   parameter logic [COUNT_W-1:0] PERIOD_RESET = 27'd100_000_000,
   parameter logic [15:0] WINDOW_RESET = 16'd10_000,
-  parameter int AW = 4
+  parameter int AW = 4,
+  parameter int DEAD_COPIES = 1
 ) (
   input  logic                  clk_sys,
   input  logic                  rst_sys,
@@ -20,6 +21,7 @@ module aux_capture #(
   output logic [1:0][11:0]      aux_sample,
   output logic [COUNT_W-1:0]    aux_count,
   output logic                  aux_dead,
+  output logic [DEAD_COPIES-1:0] aux_dead_copy,
   output logic                  aux_locked,
 
   // the aux crossings take this reset asynchronously, the logic here synchronously
@@ -180,18 +182,27 @@ module aux_capture #(
     .empty(read_empty)
   );
 
+  // the dead flag is replicated in the same cycle, one flop for each distant consumer
+  (* keep *) logic [DEAD_COPIES-1:0] dead_copy;
+
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       aux_valid <= 1'b0;
       aux_dead <= 1'b1;
+      dead_copy <= '1;
     end else begin
       aux_valid <= !read_empty && !aux_hold;
-      if (aux_hold)
+      if (aux_hold) begin
         aux_dead <= 1'b1;
-      else if (aux_valid)
+        dead_copy <= '1;
+      end else if (aux_valid) begin
         aux_dead <= 1'b0;
+        dead_copy <= '0;
+      end
     end
   end
+
+  assign aux_dead_copy = dead_copy;
 
   assign aux_sample[0] = read_entry[COUNT_W +: 12];
   assign aux_sample[1] = read_entry[COUNT_W + 12 +: 12];

@@ -84,6 +84,7 @@ module capture_align #(
   logic step_at_0, step_at_2, step_at_3, step_at_observe, step_below_2, step_settled;
   logic step_exit;
   logic step_clear;
+  logic training_begun;
 
   // clock presence and rate, registered once more so the override starts from flops
   logic clock_good;
@@ -148,8 +149,10 @@ module capture_align #(
   logic above_10, above_20, above_21, above_30, above_31, above_32;
   logic late;
   logic [2:0] pointer_safe;
+  logic [9:0] round_trip_ahead;
   logic [9:0] round_trip_sum;
   logic [4:0] cycles;
+  logic [4:0] cycles_near;
 
   // largest count in two registered steps, the lowest quarter wins a tie
   always_ff @(posedge clk_sys) begin
@@ -175,11 +178,17 @@ module capture_align #(
   // registered, so the read address and fill below count one cycle more
   always_ff @(posedge clk_sys)
     pointer_safe <= pointer_now[quarter + 2'd2];
-  assign round_trip_sum = {2'b00, round_trip} + 10'd3 - {7'd0, quarter, 1'b0};
-
-  // registered, the quarter is set three cycles before the read offset is taken
+  // the configured sum is registered a cycle ahead, so only the quarter is subtracted after it
   always_ff @(posedge clk_sys)
+    round_trip_ahead <= {2'b00, round_trip} + 10'd3;
+
+  assign round_trip_sum = round_trip_ahead - {7'd0, quarter, 1'b0};
+
+  // registered twice, the quarter is set three cycles before the read offset is taken
+  always_ff @(posedge clk_sys) begin
     cycles <= round_trip_sum[7:3];
+    cycles_near <= cycles;
+  end
 
   // read side data path
   logic [2*LANES-1:0] history_1, history_2, history_3;
@@ -547,30 +556,53 @@ module capture_align #(
       end
   end
 
-  // stable time counted down from the limit less one, reached when the count turns negative
+  // the stable count follows its configuration and may be placed far from the state
+  // machine, so its reload and its result cross in registers, and it stops two cycles
+  // short; its result is combined with the reloads of those two cycles, which keeps the wait exact
   logic [24:0] stable_limit;
+  logic [24:0] stable_restart;
   logic [24:0] stable_remaining;
+  logic stable_counted;
+  logic stable_reload;
+  logic stable_reload_sent;
+  (* keep *) logic stable_history;
+  logic stable_window_1, stable_window_2;
   logic stable_reached;
 
   // a new stable time, such as the first configuration copy after reset, restarts the
-  // count at once, so a wait begun with the reset value never outlasts the setting
-  logic [24:0] stable_limit_last;
+  // count at once with the full time, so a wait begun with the reset value never outlasts the setting
+  logic [23:0] stable_time_last;
   logic stable_changed;
 
   always_ff @(posedge clk_sys) begin
-    stable_limit <= {1'b0, stable_time} - 25'd1;
-    stable_limit_last <= stable_limit;
-    stable_changed <= stable_limit_last != stable_limit;
+    stable_limit <= {1'b0, stable_time} - 25'd3;
+    stable_restart <= {1'b0, stable_time} - 25'd1;
+    stable_time_last <= stable_time;
+    stable_changed <= stable_time_last != stable_time;
+    stable_window_1 <= stable_time != 24'd0;
+    stable_window_2 <= stable_time > 24'd1;
   end
 
-  assign stable_reached = stable_remaining[24];
+  assign stable_counted = stable_remaining[24];
+
+  always_ff @(posedge clk_sys)
+    if (stable_changed)
+      stable_remaining <= stable_restart;
+    else if (stable_reload_sent)
+      stable_remaining <= stable_limit;
+    else if (!stable_counted)
+      stable_remaining <= stable_remaining - 25'd1;
 
   // only waiting and failed states use the count, every other state reloads it
-  always_ff @(posedge clk_sys)
-    if (rst_sys || !clock_ok || stable_changed || !(state[WAIT_CLOCK] || state[FAIL]))
-      stable_remaining <= stable_limit;
-    else if (!stable_reached)
-      stable_remaining <= stable_remaining - 25'd1;
+  assign stable_reload = rst_sys || !clock_ok || !(state[WAIT_CLOCK] || state[FAIL]);
+
+  // the result is registered beside the state machine, with a copy of the sent reload
+  always_ff @(posedge clk_sys) begin
+    stable_reload_sent <= stable_reload;
+    stable_history <= stable_reload;
+    stable_reached <= stable_counted && !(stable_window_1 && stable_reload) &&
+                      !(stable_window_2 && stable_history);
+  end
 
   // states that never read the step clear it on every cycle, the others at their exit
   assign step_clear = clock_lost || step_exit || state[WAIT_CLOCK] || state[FAIL] || state[RUN] ||
@@ -596,6 +628,7 @@ module capture_align #(
       read_offset <= '0;
       fill <= '0;
       retrain_count <= '0;
+      training_begun <= 1'b0;
       slip <= '0;
       observe_first <= 1'b1;
       lane_select <= '0;
@@ -612,6 +645,7 @@ module capture_align #(
       {step_at_2, step_at_3, step_at_observe, step_settled, step_exit} <= '0;
     end else begin
       begin_training = 1'b0;
+      training_begun <= 1'b0;
       parity <= !parity;
       read_address <= read_address + 1'b1;
       delay_direction <= 1'b0;
@@ -650,8 +684,8 @@ module capture_align #(
             if (step_at_3)
               quarter <= quarter_best;
             if (step_exit) begin
-              read_address <= pointer_safe + cycles[2:0] + {2'b00, late};
-              read_offset <= cycles;
+              read_address <= pointer_safe + cycles_near[2:0] + {2'b00, late};
+              read_offset <= cycles_near;
               state <= to_state(CHECK_FILL);
             end
           end
@@ -827,12 +861,14 @@ module capture_align #(
         endcase
 
         // a training starts only from waiting, failed or running
-        if (begin_training) begin
+        if (begin_training)
           state <= to_state(MEASURE);
-          if (retrain_count != 8'hFF)
-            retrain_count <= retrain_count + 1'b1;
-        end
+        training_begun <= begin_training;
       end
+
+      // counted a cycle late from a register, the count is status only
+      if (training_begun && retrain_count != 8'hFF)
+        retrain_count <= retrain_count + 1'b1;
 
       // the flags hold the compares of the step the counter takes next, and a state
       // never changes without a clear, so the exit flag can follow the present state

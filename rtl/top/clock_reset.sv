@@ -1,4 +1,12 @@
-module clock_reset (
+module clock_reset #(
+  parameter int PARTS = 1,
+  parameter int SYS_COPIES = 1,
+  parameter int SDRAM_COPIES = 1,
+  parameter int BUS_COPIES = 1,
+  parameter logic [SYS_COPIES-1:0][7:0] SYS_PART = '0,
+  parameter logic [SDRAM_COPIES-1:0][7:0] SDRAM_PART = '0,
+  parameter logic [BUS_COPIES-1:0][7:0] BUS_PART = '0
+) (
   input  logic       bus_clk_pin,
   input  logic       bus_reset_n,
   input  logic [2:0] adc_dco,
@@ -17,7 +25,11 @@ module clock_reset (
 
   output logic       rst_sys,
   output logic       rst_sdram,
-  output logic       rst_bus
+  output logic       rst_bus,
+
+  output logic [SYS_COPIES-1:0]   rst_sys_copy,
+  output logic [SDRAM_COPIES-1:0] rst_sdram_copy,
+  output logic [BUS_COPIES-1:0]   rst_bus_copy
 );
 
   // system pll, fed back from the bus clock output so clk_bus is aligned to its pin
@@ -127,23 +139,59 @@ module clock_reset (
     );
   end
 
-  // domain resets, asynchronous assert and synchronous release
-  reset_sync bus_reset (
+  // domain resets, asynchronous assert and synchronous release, with the second flop
+  // replicated for each part of the device and the third for each unit, so no reset net
+  // spans the device; copy 0 is the domain reset itself
+  reset_copies #(.PARTS(PARTS), .COPIES(BUS_COPIES + 1), .PART({BUS_PART, 8'd0})) bus_reset (
     .clk(clk_bus),
     .arst(!bus_reset_n || !pll0_lock),
-    .rst(rst_bus)
+    .rst({rst_bus_copy, rst_bus})
   );
 
-  reset_sync sys_reset (
+  reset_copies #(.PARTS(PARTS), .COPIES(SYS_COPIES + 1), .PART({SYS_PART, 8'd0})) sys_reset (
     .clk(clk_sys),
     .arst(!pll0_lock || sys_reset_request),
-    .rst(rst_sys)
+    .rst({rst_sys_copy, rst_sys})
   );
 
-  reset_sync sdram_reset (
+  reset_copies #(.PARTS(PARTS), .COPIES(SDRAM_COPIES + 1), .PART({SDRAM_PART, 8'd0})) sdram_reset (
     .clk(clk_sdram),
     .arst(!pll0_lock || sdram_reset_request),
-    .rst(rst_sdram)
+    .rst({rst_sdram_copy, rst_sdram})
   );
+
+endmodule
+
+// three flops from assertion to release like reset_sync, the second one replicated for each
+// part and the third for each copy, so every copy asserts at once and releases on the same edge
+module reset_copies #(
+  parameter int PARTS = 1,
+  parameter int COPIES = 1,
+  parameter logic [COPIES-1:0][7:0] PART = '0
+) (
+  input  logic              clk,
+  input  logic              arst,
+  output logic [COPIES-1:0] rst
+);
+
+  (* keep *) logic sync_reset = 1'b1;
+  (* keep *) logic [PARTS-1:0] part_reset = '1;
+  (* keep *) logic [COPIES-1:0] copy = '1;
+
+  always_ff @(posedge clk or posedge arst)
+    if (arst) begin
+      sync_reset <= 1'b1;
+      part_reset <= '1;
+      copy <= '1;
+    end else begin
+      sync_reset <= 1'b0;
+      part_reset <= {PARTS{sync_reset}};
+      for (int index = 0; index < COPIES; index++)
+        for (int part = 0; part < PARTS; part++)
+          if (PART[index] == 8'(part))
+            copy[index] <= part_reset[part];
+    end
+
+  assign rst = copy;
 
 endmodule

@@ -1,7 +1,9 @@
 module digitizer_top
   import digitizer_pkg::*;
 #(
-  parameter bit IMAGE = 1'b0
+  parameter bit IMAGE = 1'b0,
+  parameter bit SHAPE_TRIAL = 1'b0,
+  parameter int SDRAM_POWER_UP_CYCLES = 20000
 ) (
   // adc chips
   input  logic [2:0]  adc_dco,
@@ -54,7 +56,43 @@ module digitizer_top
   logic rst_sys, rst_sdram, rst_bus, rst_aux;
   logic reset_sys_request, reset_sdram_request;
 
-  clock_reset u_clock (
+  // reset copies, one for each unit, fed through one flop for each part of the ring
+  localparam logic [7:0] TOP_BAND = 8'd0;
+  localparam logic [7:0] BOTTOM_BAND = 8'd1;
+  localparam logic [7:0] LEFT_STRIP = 8'd2;
+  localparam logic [7:0] RIGHT_STRIP = 8'd3;
+
+  localparam int RESET_SERIAL = 3;
+  localparam int RESET_AUX = 4;
+  localparam int RESET_MERGE = 5;
+  localparam int RESET_TRIGGER = 6;
+  localparam int RESET_MUON = 7;
+  localparam int RESET_TIME = 8;
+  localparam int RESET_STORE = 9;
+  localparam int RESET_BUS = 10;
+  localparam int SYS_COPIES = 11;
+
+  logic [SYS_COPIES-1:0] rst_sys_copy;
+  logic [2:0] rst_sdram_copy;
+  logic [1:0] rst_bus_copy;
+  logic rst_sys_bus, rst_sdram_bus;
+
+  assign rst_sys_bus = rst_sys_copy[RESET_BUS];
+  assign rst_sdram_bus = rst_sdram_copy[2];
+
+  // index by copy: bus, store, time, muon, trigger, merge, aux, serial, chips 2 to 0
+  localparam logic [SYS_COPIES-1:0][7:0] SYS_PART = {TOP_BAND, BOTTOM_BAND, TOP_BAND, TOP_BAND,
+    BOTTOM_BAND, LEFT_STRIP, RIGHT_STRIP, TOP_BAND, RIGHT_STRIP, LEFT_STRIP, LEFT_STRIP};
+
+  clock_reset #(
+    .PARTS(4),
+    .SYS_COPIES(SYS_COPIES),
+    .SDRAM_COPIES(3),
+    .BUS_COPIES(2),
+    .SYS_PART(SYS_PART),
+    .SDRAM_PART({TOP_BAND, BOTTOM_BAND, TOP_BAND}),
+    .BUS_PART({BOTTOM_BAND, TOP_BAND})
+  ) u_clock (
     .bus_clk_pin(bus_clk),
     .bus_reset_n,
     .adc_dco,
@@ -71,7 +109,10 @@ module digitizer_top
     .adc_lock,
     .rst_sys,
     .rst_sdram,
-    .rst_bus
+    .rst_bus,
+    .rst_sys_copy,
+    .rst_sdram_copy,
+    .rst_bus_copy
   );
 
   assign clk_aux = aux_clk;
@@ -89,11 +130,58 @@ module digitizer_top
   sys_config_t sys_config;
   aux_config_t aux_config;
   muon_pkg::muon_config_t muon_config;
-  logic cfg_valid, cfg_loaded, aux_cfg_valid, aux_cfg_loaded;
+  logic cfg_valid, cfg_loaded, cfg_update, aux_cfg_valid, aux_cfg_loaded;
   logic [7:0] cfg_copies;
   logic trig_out_enable, soft_trigger, clear_counters, hist_swap, second_arm;
   logic [2:0] train;
   logic [31:0] second_set;
+
+  // configuration transport, CONFIG_STAGES registers for each unit with the update strobe,
+  // the valid flag and the commands delayed alike, so every unit changes over in one cycle
+  localparam int CONFIG_STAGES = 2;
+
+  sys_config_t [CONFIG_STAGES-1:0] merge_config, trigger_config;
+  muon_pkg::muon_config_t [CONFIG_STAGES-1:0] muon_config_stage;
+  logic [CONFIG_STAGES-1:0][23:0] aux_stable_time;
+  logic [CONFIG_STAGES-1:0] trigger_valid, trigger_update, store_valid;
+  logic [CONFIG_STAGES-1:0] trigger_enable, trigger_soft, trigger_clear;
+  logic [CONFIG_STAGES-1:0] muon_clear, muon_swap, time_clear;
+  logic cfg_valid_trigger, cfg_update_trigger, cfg_valid_store;
+
+  always_ff @(posedge clk_sys) begin
+    merge_config[0] <= sys_config;
+    trigger_config[0] <= sys_config;
+    muon_config_stage[0] <= muon_config;
+    aux_stable_time[0] <= sys_config.stable_time;
+    trigger_valid[0] <= cfg_valid;
+    trigger_update[0] <= cfg_update;
+    store_valid[0] <= cfg_valid;
+    trigger_enable[0] <= trig_out_enable;
+    trigger_soft[0] <= soft_trigger;
+    trigger_clear[0] <= clear_counters;
+    muon_clear[0] <= clear_counters;
+    muon_swap[0] <= hist_swap;
+    time_clear[0] <= clear_counters;
+    for (int stage = 1; stage < CONFIG_STAGES; stage++) begin
+      merge_config[stage] <= merge_config[stage-1];
+      trigger_config[stage] <= trigger_config[stage-1];
+      muon_config_stage[stage] <= muon_config_stage[stage-1];
+      aux_stable_time[stage] <= aux_stable_time[stage-1];
+      trigger_valid[stage] <= trigger_valid[stage-1];
+      trigger_update[stage] <= trigger_update[stage-1];
+      store_valid[stage] <= store_valid[stage-1];
+      trigger_enable[stage] <= trigger_enable[stage-1];
+      trigger_soft[stage] <= trigger_soft[stage-1];
+      trigger_clear[stage] <= trigger_clear[stage-1];
+      muon_clear[stage] <= muon_clear[stage-1];
+      muon_swap[stage] <= muon_swap[stage-1];
+      time_clear[stage] <= time_clear[stage-1];
+    end
+  end
+
+  assign cfg_valid_trigger = trigger_valid[CONFIG_STAGES-1];
+  assign cfg_update_trigger = trigger_update[CONFIG_STAGES-1];
+  assign cfg_valid_store = store_valid[CONFIG_STAGES-1];
 
   // capture
   logic [5:0][11:0] cap_sample;
@@ -105,10 +193,14 @@ module digitizer_top
   logic [35:0][6:0] cap_lane_tap;
   logic [35:0][1:0] cap_lane_slip;
 
-  adc_capture u_capture (
+  adc_capture #(
+    .SERIAL_STAGES(2),
+    .CONFIG_STAGES(CONFIG_STAGES + 1)
+  ) u_capture (
     .clk_sys,
     .clk_sys90,
-    .rst_sys,
+    .rst_sys(rst_sys_copy[RESET_SERIAL]),
+    .rst_chip(rst_sys_copy[2:0]),
     .clk_adc({clk_adc2, clk_adc1, clk_adc0}),
     .adc_lock,
     .lane_in(adc_lane),
@@ -138,21 +230,25 @@ module digitizer_top
   logic [COUNT_W-1:0] aux_count, aux_count_aux;
   logic aux_locked_aux;
   logic [15:0] aux_overflow;
+  logic [1:0] aux_dead_copy;
 
-  aux_capture u_capture_aux (
+  aux_capture #(
+    .DEAD_COPIES(2)
+  ) u_capture_aux (
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_copy[RESET_AUX]),
     .clk_aux,
     .aux_data0,
     .aux_data1,
     .gps_pps,
     .aux_period(aux_config.pps_period),
     .aux_window(aux_config.pps_window),
-    .stable_time(sys_config.stable_time),
+    .stable_time(aux_stable_time[CONFIG_STAGES-1]),
     .aux_valid,
     .aux_sample,
     .aux_count,
     .aux_dead,
+    .aux_dead_copy,
     .aux_locked,
     .rst_aux,
     .aux_count_aux,
@@ -169,8 +265,8 @@ module digitizer_top
 
   calib_merge u_dsp_merge (
     .clk_sys,
-    .rst_sys,
-    .cfg(sys_config),
+    .rst_sys(rst_sys_copy[RESET_MERGE]),
+    .cfg(merge_config[CONFIG_STAGES-1]),
     .cap_sample,
     .cap_dead,
     .aux_valid,
@@ -192,26 +288,49 @@ module digitizer_top
   logic [3:0] trig_dead;
   logic [31:0] trigger_count;
   logic [15:0] holdoff_count;
-  logic cfg_update;
   logic [11:0] trig_trace_len;
   logic [10:0] trig_pretrig_len;
 
-  trigger_unit u_dsp_trigger (
+  // shape-trigger trial build, three filters in the reserved area
+  logic [2:0] shape_candidate;
+  logic [1:0] shape_coinc;
+
+  if (SHAPE_TRIAL) begin : trial
+    shape_trial u_shape_trial (
+      .clk_sys,
+      .rst_sys,
+      .merged,
+      .coefficient_shift(soft_trigger),
+      .coefficient_load(cfg_update),
+      .baseline(sys_config.mult_threshold),
+      .threshold({14'd0, sys_config.tot_threshold}),
+      .shape_candidate
+    );
+    assign shape_coinc = 2'd1;
+  end else begin : release1
+    assign shape_candidate = '0;
+    assign shape_coinc = 2'd0;
+  end
+
+  trigger_unit #(
+    .INPUT_STAGES(2),
+    .PIN_STAGES(2)
+  ) u_dsp_trigger (
     .clk_sys,
-    .rst_sys,
-    .cfg(sys_config),
-    .cfg_valid,
-    .cfg_update,
+    .rst_sys(rst_sys_copy[RESET_TRIGGER]),
+    .cfg(trigger_config[CONFIG_STAGES-1]),
+    .cfg_valid(cfg_valid_trigger),
+    .cfg_update(cfg_update_trigger),
     .merged,
     .pmt_dead,
     .aux_cal_valid,
     .aux_cal,
     .aux_cal_dead,
-    .soft_trigger,
-    .shape_candidate(3'b000),
-    .shape_coinc(2'd0),
-    .trig_out_enable,
-    .counters_clear(clear_counters),
+    .soft_trigger(trigger_soft[CONFIG_STAGES-1]),
+    .shape_candidate,
+    .shape_coinc,
+    .trig_out_enable(trigger_enable[CONFIG_STAGES-1]),
+    .counters_clear(trigger_clear[CONFIG_STAGES-1]),
     .trig_accept,
     .trig_type,
     .trig_holdoff,
@@ -233,14 +352,16 @@ module digitizer_top
   logic [11:0] muon_read_address;
   logic [15:0] muon_read_data;
 
-  muon_buffer u_muon (
+  muon_buffer #(
+    .INPUT_STAGES(2)
+  ) u_muon (
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_copy[RESET_MUON]),
     .merged,
     .pmt_dead,
-    .config_in(muon_config),
-    .hist_swap,
-    .clear_counters,
+    .config_in(muon_config_stage[CONFIG_STAGES-1]),
+    .hist_swap(muon_swap[CONFIG_STAGES-1]),
+    .clear_counters(muon_clear[CONFIG_STAGES-1]),
     .read_strobe(muon_read_strobe),
     .read_address(muon_read_address),
     .read_data(muon_read_data)
@@ -255,13 +376,13 @@ module digitizer_top
 
   timestamp u_bus_timestamp (
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_copy[RESET_TIME]),
     .gps_pps,
     .period(sys_config.pps_period),
     .window(sys_config.pps_window),
     .second_arm,
     .second_set,
-    .clear_counters,
+    .clear_counters(time_clear[CONFIG_STAGES-1]),
     .trig_accept,
     .slot_claimed,
     .second(ts_second),
@@ -286,14 +407,14 @@ module digitizer_top
   logic [COUNT_W-1:0] aux_last_count, aux_ref_count;
 
   always_ff @(posedge clk_sys)
-    if (rst_sys)
+    if (rst_sys_copy[RESET_TIME])
       aux_last_count <= '0;
     else if (aux_valid)
       aux_last_count <= aux_count;
 
   ram_delay #(.WIDTH(COUNT_W), .DELAY(L_TRIG - 2)) aux_reference_delay (
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_copy[RESET_TIME]),
     .d(aux_last_count),
     .q(aux_ref_count)
   );
@@ -316,14 +437,17 @@ module digitizer_top
   logic [15:0] event_data;
   logic event_valid, event_read, event_link_up;
 
-  event_store u_store (
+  event_store #(
+    .SAMPLE_STAGES(2),
+    .TRIGGER_STAGES(1)
+  ) u_store (
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_copy[RESET_STORE]),
     .cap_sample,
     .cap_dead,
     .aux_valid,
     .aux_sample,
-    .aux_dead,
+    .aux_dead(aux_dead_copy[0]),
     .trig_accept,
     .trig_type,
     .trig_merged,
@@ -341,14 +465,14 @@ module digitizer_top
     .pps_missing_count(ref_pps_missing),
     .trace_len(trig_trace_len),
     .pretrig_len(trig_pretrig_len),
-    .cfg_valid,
+    .cfg_valid(cfg_valid_store),
     .lost_count,
     .dropped_count,
     .slot_state,
     .sys_protocol_error,
     .slot_claimed,
     .clk_sdram,
-    .rst_sdram,
+    .rst_sdram(rst_sdram_copy[1]),
     .init_done,
     .cmd_valid,
     .cmd_ready,
@@ -367,7 +491,7 @@ module digitizer_top
     .read_active,
     .sdram_protocol_error,
     .clk_bus,
-    .rst_bus,
+    .rst_bus(rst_bus_copy[1]),
     .event_request,
     .event_number(event_request_number),
     .event_request_busy,
@@ -377,22 +501,26 @@ module digitizer_top
     .event_read
   );
 
-  // claim and loss pulses in the accept cycle
+  // the loss pulse and the store's status cross to the bus side in registers
   logic [15:0] lost_count_last;
+  logic [11:0] slot_state_status;
   logic lost_trigger;
 
   always_ff @(posedge clk_sys)
-    if (rst_sys)
+    if (rst_sys_bus) begin
       lost_count_last <= '0;
-    else
+      slot_state_status <= '0;
+      lost_trigger <= 1'b0;
+    end else begin
       lost_count_last <= lost_count;
-
-  assign lost_trigger = lost_count != lost_count_last;
+      slot_state_status <= slot_state;
+      lost_trigger <= lost_count != lost_count_last;
+    end
 
   // sdram controller
-  sdram_controller u_sdram (
+  sdram_controller #(.POWER_UP_CYCLES(SDRAM_POWER_UP_CYCLES)) u_sdram (
     .clk_sdram,
-    .rst_sdram,
+    .rst_sdram(rst_sdram_copy[0]),
     .cmd_valid,
     .cmd_ready,
     .cmd_write,
@@ -419,12 +547,41 @@ module digitizer_top
   logic event_written;
 
   always_ff @(posedge clk_sdram)
-    if (rst_sdram)
+    if (rst_sdram_bus)
       events_written_last <= '0;
     else
       events_written_last <= events_written;
 
   assign event_written = events_written != events_written_last;
+
+  // capture and trigger status cross to the bus side in one more register, read through a handshake
+  logic [2:0] status_trained, status_training, status_failed, status_dead, status_fill_warning;
+  logic [2:0][1:0] status_phase;
+  logic [2:0][4:0] status_read_offset;
+  logic [2:0][2:0] status_fill;
+  logic [2:0][7:0] status_retrain_count;
+  logic [35:0][6:0] status_lane_tap;
+  logic [35:0][1:0] status_lane_slip;
+  logic status_aux_dead;
+  logic [31:0] status_trigger_count;
+  logic [15:0] status_holdoff_count;
+
+  always_ff @(posedge clk_sys) begin
+    status_trained <= cap_trained;
+    status_training <= cap_training;
+    status_failed <= cap_train_failed;
+    status_dead <= cap_dead;
+    status_fill_warning <= cap_fill_warning;
+    status_phase <= cap_phase;
+    status_read_offset <= cap_read_offset;
+    status_fill <= cap_fill;
+    status_retrain_count <= cap_retrain_count;
+    status_lane_tap <= cap_lane_tap;
+    status_lane_slip <= cap_lane_slip;
+    status_aux_dead <= aux_dead_copy[1];
+    status_trigger_count <= trigger_count;
+    status_holdoff_count <= holdoff_count;
+  end
 
   // host bus, registers, flash bridge
   logic [15:0] bus_ad_out;
@@ -438,11 +595,11 @@ module digitizer_top
 
   bus_unit #(.IMAGE(IMAGE)) u_bus (
     .clk_bus,
-    .rst_bus,
+    .rst_bus(rst_bus_copy[0]),
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_bus),
     .clk_sdram,
-    .rst_sdram,
+    .rst_sdram(rst_sdram_bus),
     .clk_aux,
     .rst_aux,
     .bus_cs_n,
@@ -481,10 +638,10 @@ module digitizer_top
     .aux_cfg_valid,
     .aux_cfg_loaded,
     .pll0_lock,
-    .chip_trained(cap_trained),
-    .chip_dead(cap_dead),
-    .aux_dead,
-    .aux_alive(!aux_dead),
+    .chip_trained(status_trained),
+    .chip_dead(status_dead),
+    .aux_dead(status_aux_dead),
+    .aux_alive(!status_aux_dead),
     .sdram_ready(init_done),
     .readout_busy(read_active),
     .lost_trigger,
@@ -519,7 +676,7 @@ module digitizer_top
   logic read_active_last;
 
   always_ff @(posedge clk_sdram)
-    if (rst_sdram)
+    if (rst_sdram_bus)
       read_active_last <= 1'b0;
     else
       read_active_last <= read_active;
@@ -534,7 +691,7 @@ module digitizer_top
   // status muxes in their own domains
   sys_status_regs u_bus_sys_status (
     .clk_sys,
-    .rst_sys,
+    .rst_sys(rst_sys_bus),
     .read_strobe(sys_read_strobe),
     .read_address(sys_read_address),
     .read_data(sys_read_data),
@@ -545,30 +702,30 @@ module digitizer_top
     .pps_missing_in(pps_missing),
     .pps_reacquired_in(pps_reacquired),
     .pps_locked_in(ts_locked),
-    .trigger_count_in(trigger_count),
-    .lost_count_in(lost_count),
-    .holdoff_count_in(holdoff_count),
-    .slot_state_in(slot_state),
+    .trigger_count_in(status_trigger_count),
+    .lost_count_in(lost_count_last),
+    .holdoff_count_in(status_holdoff_count),
+    .slot_state_in(slot_state_status),
     .config_valid_in(cfg_valid),
     .config_copies_in(cfg_copies),
-    .chip_trained_in(cap_trained),
-    .chip_training_in(cap_training),
-    .chip_failed_in(cap_train_failed),
-    .chip_dead_in(cap_dead),
-    .chip_fill_warning_in(cap_fill_warning),
-    .chip_phase_in(cap_phase),
-    .chip_read_offset_in({cap_read_offset[2][2:0], cap_read_offset[1][2:0], cap_read_offset[0][2:0]}),
-    .chip_fill_in({1'b0, cap_fill[2], 1'b0, cap_fill[1], 1'b0, cap_fill[0]}),
-    .retrain_count_in({8'd0, cap_retrain_count[2], 8'd0, cap_retrain_count[1], 8'd0, cap_retrain_count[0]}),
+    .chip_trained_in(status_trained),
+    .chip_training_in(status_training),
+    .chip_failed_in(status_failed),
+    .chip_dead_in(status_dead),
+    .chip_fill_warning_in(status_fill_warning),
+    .chip_phase_in(status_phase),
+    .chip_read_offset_in({status_read_offset[2][2:0], status_read_offset[1][2:0], status_read_offset[0][2:0]}),
+    .chip_fill_in({1'b0, status_fill[2], 1'b0, status_fill[1], 1'b0, status_fill[0]}),
+    .retrain_count_in({8'd0, status_retrain_count[2], 8'd0, status_retrain_count[1], 8'd0, status_retrain_count[0]}),
     .aux_locked_in(aux_locked),
-    .aux_dead_in(aux_dead),
-    .lane_tap_in(cap_lane_tap),
-    .lane_slip_in(cap_lane_slip)
+    .aux_dead_in(status_aux_dead),
+    .lane_tap_in(status_lane_tap),
+    .lane_slip_in(status_lane_slip)
   );
 
   sdram_status_regs u_bus_sdram_status (
     .clk_sdram,
-    .rst_sdram,
+    .rst_sdram(rst_sdram_bus),
     .read_strobe(sdram_read_strobe),
     .read_address(sdram_read_address),
     .read_data(sdram_read_data),

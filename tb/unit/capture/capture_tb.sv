@@ -93,7 +93,7 @@ module capture_tb;
   logic [12*CHIPS-1:0][1:0] cap_lane_slip;
 
   adc_capture dut (
-    .clk_sys(clk_sys), .clk_sys90(clk_sys90), .rst_sys(rst_sys),
+    .clk_sys(clk_sys), .clk_sys90(clk_sys90), .rst_sys(rst_sys), .rst_chip({CHIPS{rst_sys}}),
     .clk_adc(clk_adc), .adc_lock(adc_lock), .lane_in(lane_in),
     .round_trip(round_trip), .stable_time(stable_time), .auto_retrain(auto_retrain), .train_cmd(train_cmd),
     .cap_sample(cap_sample), .cap_dead(cap_dead),
@@ -152,8 +152,10 @@ module capture_tb;
   always @(posedge clk_sys) begin
     system_cycles <= system_cycles + 1;
     for (int chip = 0; chip < CHIPS; chip++) begin
-      if (cap_training[chip] && !training_last[chip])
+      if (cap_training[chip] && !training_last[chip]) begin
         training_since[chip] = system_cycles;
+        $display("chip %0d training began in cycle %0d", chip, system_cycles);
+      end
       if (!cap_training[chip] && training_last[chip])
         $display("chip %0d training took %0d cycles, %s", chip, system_cycles - training_since[chip],
                  cap_trained[chip] ? "trained" : "not trained");
@@ -163,13 +165,27 @@ module capture_tb;
 
   // the stable count and the step flags must follow the step, and no tap may pass its target
   logic [CHIPS-1:0][26:0] state_last = '0;
+  logic [CHIPS-1:0] training_before = '0;
+
+  // the stable wait ends once the count's reload has been low for exactly stable_time cycles
+  longint quiet_cycles [CHIPS];
+
+  initial
+    for (int chip = 0; chip < CHIPS; chip++)
+      quiet_cycles[chip] = 0;
 
   for (genvar chip = 0; chip < CHIPS; chip++) begin : invariants
     always @(negedge clk_sys)
       if (!rst_sys) begin
-        if (cap_training[chip] && dut.chip_capture[chip].align.stable_remaining != 25'(stable_time) - 25'd1)
+        if (cap_training[chip] && training_before[chip] &&
+            dut.chip_capture[chip].align.stable_remaining != 25'(stable_time) - 25'd3)
           fail($sformatf("chip %0d stable count not reloaded while training", chip));
-        if (dut.chip_capture[chip].align.stable_reached && dut.chip_capture[chip].align.stable_remaining != '1)
+        training_before[chip] = cap_training[chip];
+        if (dut.chip_capture[chip].align.stable_reached != (quiet_cycles[chip] >= longint'(stable_time)))
+          fail($sformatf("chip %0d stable wait ends after %0d quiet cycles, expected %0d", chip,
+                         quiet_cycles[chip], stable_time));
+        if (stable_time >= 24'd3 && dut.chip_capture[chip].align.stable_counted &&
+            dut.chip_capture[chip].align.stable_remaining != '1)
           fail($sformatf("chip %0d stable count past its end", chip));
         if (dut.chip_capture[chip].align.step_at_0 != (dut.chip_capture[chip].align.step == 10'd0) ||
             dut.chip_capture[chip].align.step_at_2 != (dut.chip_capture[chip].align.step == 10'd2) ||
@@ -179,13 +195,15 @@ module capture_tb;
         if (dut.chip_capture[chip].align.state != state_last[chip] && dut.chip_capture[chip].align.step != '0)
           fail($sformatf("chip %0d state changed without a step clear", chip));
         state_last[chip] = dut.chip_capture[chip].align.state;
+        quiet_cycles[chip] = dut.chip_capture[chip].align.stable_reload ? 0 : quiet_cycles[chip] + 1;
         if ($countones(dut.chip_capture[chip].align.state) != 1)
           fail($sformatf("chip %0d state not one-hot", chip));
         if (dut.chip_capture[chip].align.state[dut.chip_capture[chip].align.SET_MOVE])
           for (int lane = 0; lane < 12; lane++)
             if (dut.chip_capture[chip].align.tap[lane] > dut.chip_capture[chip].align.target[lane])
               fail($sformatf("chip %0d lane %0d stepped past its target", chip, lane));
-      end
+      end else
+        quiet_cycles[chip] = 0;
   end
 
   // auxiliary capture with its own clock and pps

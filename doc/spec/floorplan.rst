@@ -1,0 +1,436 @@
+Floorplan
+=========
+
+The shape trigger of release 2 takes one reserved area of three bands, one around each multiplier row, and release 1 places every one of its cells in the ring of parts around and between the bands. Coordinates are nextpnr tile coordinates of the LFE5U-85F, column x counted from the left edge and row y from the top edge. ``flow/floorplan_derive.py`` derives the area, the parts and the unit assignment from the template filter's out-of-context cell counts and writes them into ``flow/floorplan_regions.py``, which the place-and-route script reads.
+
+Device grid
+-----------
+
+Logic tiles of 8 LUTs and 8 flip-flops fill columns 2 to 124 of 85 rows. Rows 10, 34 and 58 hold 52 MULT18X18D each, in 13 groups of nine columns starting at columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114, with the multipliers at the first, second, fifth and sixth column of a group. Rows 22, 46, 70 and 82 hold 52 EBRs each in the same groups, at the first, third, fifth and seventh column. A pin's PIO site names its place on the edge: PL and PR sites are rows of the left and right edge, PT and PB sites columns of the top and bottom edge.
+
+Sizing the area
+---------------
+
+The area must hold three template filters and the second template bank's tenth at 70% occupancy, with 84 multipliers and 12 EBRs. The filter's packed counts come from the template filter's out-of-context run record (resources table, the filter alone): 1,554 LUTs, 1,780 flip-flops, no EBR and 28 multipliers. Flip-flops are the larger count, so the area needs
+
+.. code-block:: text
+
+   3 x 1.1 x 1,780 / 0.70 / 8 = 1,049 logic tiles
+
+Each band spans the seven multiplier groups of columns 40 to 104 and grows a row at a time, below and above its multiplier row in turn, until it holds a third of the need. Bands of 7 rows (rows 7 to 13 and 55 to 61) hold 390 logic tiles each, 63% of their flip-flops for one filter and its tenth. The bands hold no EBR at that height, so the middle band reaches down to EBR row 46 and holds 910 tiles. The area is therefore 1,690 tiles, and the filters fill 43.4% of its flip-flops and 37.9% of its LUTs. The architecture's estimate of 6,500 LUTs a filter is four times the built filter, which shrinks the area from the architecture's 37% of the device to 16%.
+
+Choice of shape
+---------------
+
+.. list-table:: Shapes at the filter's counts
+   :header-rows: 1
+
+   * -
+     - three rows of 28 (chosen)
+     - two rows of 42
+   * - area
+     - columns 40 to 104, rows 7 to 13, 31 to 46 and 55 to 61
+     - columns 22 to 115, rows 34 to 58
+   * - logic tiles, flip-flop and LUT occupancy
+     - 1,690, 43.4%, 37.9%
+     - 2,068, 35.5%, 31.0% (set by the two multiplier rows)
+   * - EBRs in the area
+     - 28, all in the middle band
+     - 41
+   * - filter split
+     - none, 28 multipliers in one row over 65 columns
+     - every filter, 14 multipliers in each row
+   * - release-1 parts
+     - strips of 38 and 20 columns down to row 61, full-width bottom band, three inner strips
+     - full-height strips of 20 and 9 columns, top band of rows 2 to 33, bottom band of rows 59 to 93
+   * - fullest part, estimated
+     - right strip, 62%
+     - right strip, 48%
+   * - longest release-1 crossing
+     - 173 tiles
+     - 173 tiles
+   * - longest detour around the area
+     - 2 tiles
+     - 38 tiles
+   * - top-edge pins above the area
+     - none
+     - none
+
+The three bands are chosen for release 1. Release 1 crosses the device between the bands, and no crossing goes more than 2 tiles out of its way, while the block sends every crossing between its top and bottom band through the edge strips, up to 38 tiles out of its way. On seed 1 the block's release-1 build reached a higher clk_sys than the bands' (106.17 against 100.35 MHz, within the seed spread of about 5% seen in earlier runs), but it needed 1,331 s of routing against 158 s, the congestion that kept seeds of earlier floorplans from finishing routing. The longest crossings in either shape run from chip C's lanes to the register file beside bank 0, and the pins, not the area, set their length. Every top-edge pin keeps logic beside it, because the top band stays below row 6.
+
+The price is the filter's shape. The filter was built as two rows of 14 taps and timed out of context split over rows 34 and 58. In a band it lies in one row of 28 multipliers over 65 columns, so its two row sums meet about 32 columns apart, and it must be timed out of context again in that shape. Bands 0 and 2 leave 3 and 4 logic rows on either side of their multiplier row for the delay line and the adder levels.
+
+Area
+----
+
+.. list-table:: Reserved area and the filters' shares in the trial build
+   :header-rows: 1
+
+   * - region
+     - columns
+     - rows
+     - logic tiles
+     - MULT18X18D
+     - EBR
+   * - band 0, photomultiplier 0
+     - 40 to 104
+     - 7 to 13
+     - 390
+     - 28
+     - 0
+   * - band 1, photomultiplier 1
+     - 40 to 104
+     - 31 to 46
+     - 910
+     - 28
+     - 28
+   * - band 2, photomultiplier 2
+     - 40 to 104
+     - 55 to 61
+     - 390
+     - 28
+     - 0
+
+The bands are given to the photomultipliers so that the longest distance from a merge to its band is shortest.
+
+Ring
+----
+
+.. list-table:: Parts of the ring
+   :header-rows: 1
+
+   * - part
+     - columns
+     - rows
+     - LUTs
+     - EBRs
+     - MULT18X18D
+     - estimated load
+   * - left strip
+     - 2 to 39
+     - 2 to 61
+     - 16,720
+     - 32
+     - 48
+     - 7,094 LUTs (42%)
+   * - right strip
+     - 105 to 124
+     - 2 to 61
+     - 8,800
+     - 16
+     - 24
+     - 5,463 LUTs (62%)
+   * - bottom band
+     - 2 to 124
+     - 62 to 93
+     - 29,520
+     - 104
+     - 0
+     - 8,643 LUTs (29%)
+   * - top strip
+     - 40 to 104
+     - 2 to 6
+     - 2,600
+     - 0
+     - 0
+     - none assigned
+   * - upper inner strip
+     - 40 to 104
+     - 14 to 30
+     - 8,320
+     - 28
+     - 0
+     - none assigned
+   * - lower inner strip
+     - 40 to 104
+     - 47 to 54
+     - 4,160
+     - 0
+     - 0
+     - none assigned
+
+The estimated load takes the architecture's unit estimates scaled to the release-1 build's 21,200 LUTs and puts each unit where its pins or EBR rows are. The inner strips and the top strip take no unit of their own; the placer fills them with the logic of the units beside them and with the registered stages of the crossings. The measured load of a routed run is printed by ``scripts/ring_utilisation.py``.
+
+.. list-table:: Release-1 units and their parts
+   :header-rows: 1
+
+   * - unit
+     - hierarchy
+     - part
+     - reason
+   * - capture, chip A
+     - ``u_capture.chip_capture[0]``
+     - left strip
+     - lanes on PL20 to PL53
+   * - capture, chips B and C
+     - ``u_capture.chip_capture[1]``, ``[2]``
+     - bottom band
+     - lanes on PL47 to PL86 and PR50 to PR92, most of them below row 61
+   * - auxiliary capture
+     - ``u_capture_aux``
+     - right strip
+     - inputs on PR35 to PR44 and PB107 to PB119
+   * - merge, photomultipliers 0 and 1
+     - ``u_dsp_merge.pmt[0]``, ``[1]``
+     - left strip
+     - the multipliers of rows 34 and 58 nearest their capture
+   * - merge, photomultiplier 2 and auxiliary channels
+     - ``u_dsp_merge.pmt[2]``, ``u_dsp_merge.aux``
+     - right strip
+     - the multipliers of rows 34 and 58 at columns 118 and 119
+   * - triggers
+     - ``u_dsp_trigger``
+     - bottom band
+     - beside the slots that take its accepts
+   * - trace slots, write and read DMA
+     - ``u_store``
+     - bottom band
+     - 64 slot EBRs in rows 70 and 82
+   * - muon buffer and histograms
+     - ``u_muon``
+     - left strip
+     - 20 EBRs in rows 22 and 46, read by the register file
+   * - SDRAM controller
+     - ``u_sdram``
+     - right strip
+     - pins on PT69 to PT121 and PR11 to PR35
+   * - bus, registers, timestamps, flash bridge
+     - ``u_bus`` and ``u_bus_*``
+     - left strip
+     - bank 0 pins on PT4 to PT63, with the PPS input
+
+Crossings
+---------
+
+A crossing is a signal group between units, measured as the shortest path in tiles that keeps out of the area, from the unit's pins or EBR rows. At 0.31 ns a tile and about 2.1 ns of clock-to-output, setup and one LUT on every stage, a register-to-register hop reaches 20 tiles in clk_sys, 25 in clk_sdram and 73 in clk_bus. A crossing of ``d`` tiles therefore needs ``ceil(d / reach) - 1`` registered stages between its launching and its capturing register.
+
+.. list-table:: Crossings between parts
+   :header-rows: 1
+
+   * - signal group
+     - from
+     - to
+     - clock
+     - bits
+     - tiles
+     - stages
+   * - merged samples, photomultiplier 0, to the triggers
+     - left strip
+     - bottom band
+     - clk_sys
+     - 18
+     - 76
+     - 3
+   * - merged samples, photomultiplier 1, to the triggers
+     - left strip
+     - bottom band
+     - clk_sys
+     - 18
+     - 52
+     - 2
+   * - merged samples, photomultiplier 2, to the triggers
+     - right strip
+     - bottom band
+     - clk_sys
+     - 18
+     - 95
+     - 4
+   * - calibrated auxiliary samples to the triggers
+     - right strip
+     - bottom band
+     - clk_sys
+     - 28
+     - 119
+     - 5
+   * - merged samples, photomultiplier 2, to the muon buffer
+     - right strip
+     - left strip
+     - clk_sys
+     - 18
+     - 143
+     - 7
+   * - raw samples, chip A, to the slots
+     - left strip
+     - bottom band
+     - clk_sys
+     - 25
+     - 83
+     - 4
+   * - auxiliary samples to the slots
+     - right strip
+     - bottom band
+     - clk_sys
+     - 52
+     - 110
+     - 5
+   * - trigger line to its pin
+     - bottom band
+     - top strip
+     - clk_sys
+     - 1
+     - 92
+     - 4
+   * - trigger accept to the timestamp
+     - bottom band
+     - left strip
+     - clk_sys
+     - 1
+     - 86
+     - 4
+   * - reference timestamp to the slots
+     - left strip
+     - bottom band
+     - clk_sys
+     - 70
+     - 98
+     - 4
+   * - configuration to capture, chips A and B
+     - left strip
+     - bottom band
+     - clk_sys
+     - 64
+     - 94
+     - 4
+   * - configuration to capture, chip C
+     - left strip
+     - bottom band
+     - clk_sys
+     - 64
+     - 173
+     - 8
+   * - configuration to merge and triggers
+     - left strip
+     - bottom band
+     - clk_sys
+     - 400
+     - 86
+     - 4
+   * - configuration to merge, photomultiplier 2
+     - left strip
+     - right strip
+     - clk_sys
+     - 90
+     - 149
+     - 7
+   * - chip status, chip C, to the status registers
+     - bottom band
+     - left strip
+     - clk_sys
+     - 40
+     - 173
+     - 8
+   * - ADC serial port, chip C, to its pins
+     - bottom band
+     - top strip
+     - clk_sys
+     - 3
+     - 138
+     - 6
+   * - slot read data to the write DMA and SDRAM controller
+     - bottom band
+     - right strip
+     - clk_sdram
+     - 40
+     - 126
+     - 4
+   * - SDRAM read data to the readout FIFO
+     - right strip
+     - left strip
+     - clk_sdram
+     - 34
+     - 82
+     - 3
+   * - flash bridge to its pins
+     - left strip
+     - bottom band
+     - clk_bus
+     - 3
+     - 105
+     - 1
+
+Some groups stay inside one part but are long: the merged samples of photomultiplier 1 to the muon buffer (44 tiles, 2 stages), the raw samples of chips B and C to the slots (52 and 75 tiles, 2 and 3 stages) and the muon reads to the register file (34 tiles, 1 stage). The stages on the merged samples and on the trigger line count in ``L_TRIG`` and come out of the trigger unit's padding, so no trigger latency changes. The PPS input is asynchronous and reaches each synchronizer without registered stages.
+
+Trial build
+-----------
+
+The trial build is release 1 with ``SHAPE_TRIAL = 1`` on ``digitizer_top``, which places ``shape_trial`` between the merged samples and the trigger unit's ``shape_candidate`` input and ties ``shape_coinc`` to 1. ``shape_trial`` carries three ``template_filter`` instances, one a photomultiplier, each with its transport stages.
+
+.. code-block:: text
+
+   T_IN + L_FILTER + T_OUT + T_PAD = 3 + 6 + 3 + 5 = 17
+
+.. table:: shape_trial ports (clk_sys)
+
+   ====================  =========  ====================================================
+   port                  width      meaning
+   ====================  =========  ====================================================
+   clk_sys               1          clock
+   rst_sys               1          synchronous reset
+   merged                3 x 18     merged samples as they leave the merge
+   coefficient_shift     1          shift every bank by one coefficient
+   coefficient_load      1          load the banks into the filters' working sets
+   baseline              18         baseline of every filter
+   threshold             32         threshold of every filter
+   shape_candidate       3          decision for reference sample n in cycle n + L_CAP + 48
+   ====================  =========  ====================================================
+
+The trial has no register path to the coefficient banks. Each bank is a 28-word shift chain that takes its photomultiplier's own transported sample on ``coefficient_shift``, driven by the soft-trigger command, and the banks load on ``coefficient_load``, driven by the configuration update. The baseline is the MULT_THRESHOLD field and the threshold the zero-extended TOT_THRESHOLD field. Every coefficient and compare input therefore depends on live data or configuration, so synthesis keeps all 84 multipliers. The trial's decisions are timing stimulus only and are not checked against the model.
+
+In trial mode the place-and-route script holds the three filters in the area. The transport and pad stages and the banks are free to sit in the ring or the area, and every release-1 cell stays outside the area. Holding each filter in its own share of the table above is available, but the placer could not legalise it, as described below, so the trial build lets the three filters share the whole area.
+
+The trial runs nextpnr with the options of release 1. Holding each filter in a share of its own failed in two ways. nextpnr limits its attempts to legalise a cell to the larger of 10,000 and the square of the cell count over 8, computed in a 32-bit integer, which overflows above 46,341 cells, so for the trial's 50,000 cells the limit is 10,000 and the placer gave up on a filter's carry chain. With the limit lifted (``--placer-heap-cell-placement-timeout 0``) it made no progress in 8 minutes. With the three filters sharing the whole area the analytic placer finishes within the default limit. Release 2 will have the trial's cell count, so its flow must not hold a filter to a share of its own.
+
+Place and route
+---------------
+
+``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. With ``FLOORPLAN_PARTS=1`` each release-1 unit is held in its part of the ring. With ``FLOORPLAN_TRIAL=1`` each filter is held in its share, and with ``FLOORPLAN_SHARED=1`` as well the three filters share the whole area. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``python3 flow/floorplan_derive.py --record RECORD --write flow/floorplan_regions.py``
+     - derives both shapes, prints the comparison, parts and crossings, writes the chosen shape
+   * - ``python3 flow/floorplan_derive.py --check flow/floorplan_regions.py``
+     - fails when the regions file differs from a fresh derivation from its own inputs
+   * - ``make pnr-trial SEED=n``
+     - synthesizes the trial build into ``build/trial/synth``, routes it into ``build/trial/seedn`` with the options of ``flow/pnr_options.txt`` and prints its utilisation
+   * - ``python3 scripts/ring_utilisation.py [--trial] RUN``
+     - prints the use of every part, of the area and of each share, and the fmax of every clock, and fails when a release-1 cell lies in the area
+   * - ``python3 scripts/placement_png.py RUN/placement.tsv PNG``
+     - draws the placement with the area, the parts and, for a trial run, the shares outlined
+
+The constraints test runs the regions check and the utilisation check on ``tests/cases/floorplan``, where the clean placement must pass and the placement with one release-1 cell in the area must fail.
+
+Sign-off builds
+---------------
+
+The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and one of three others. The runs below are of the committed sources with the trial's top-level parameter, seed 1 only, each shape once.
+
+.. list-table:: Runs on seed 1
+   :header-rows: 1
+
+   * - build
+     - shape
+     - clk_sys
+     - clk_sdram
+     - clk_aux
+     - clk_bus
+     - place / route
+   * - release 1
+     - bands, rows 7 to 14, 31 to 46 and 55 to 62
+     - 100.35 MHz
+     - 104.41 MHz
+     - 107.46 MHz
+     - 91.25 MHz
+     - 360 s / 158 s
+   * - release 1
+     - block, columns 22 to 115, rows 34 to 58
+     - 106.17 MHz
+     - 112.60 MHz
+     - 121.37 MHz
+     - 101.78 MHz
+     - 390 s / 1,331 s
+
+No release-1 cell was placed in the area in either run. clk_sys misses 120 MHz in both, so neither build signs off yet. The trial build was placed by the analytic placer in both shapes (341 s for the bands, 256 s for the block), but the annealing refinement that follows made no progress in more than 12 minutes, and both runs were stopped, so the trial has no timing or utilisation figures yet. The bands of the release-1 run were derived from a synthesis-only count of the filter (1,986 flip-flops) and are a row taller at bands 0 and 2 than the bands derived from the filter's record.

@@ -1,0 +1,2 @@
+../../rtl/shape/template_filter.sv
+../../rtl/shape/shape_trial.sv

@@ -46,7 +46,12 @@ The boundary registers are 632 flip-flops (582 inputs, 50 outputs) and belong to
 | 6 | split | 1 | 168.63 MHz | 2.89 / 3.04 ns | `quad[1]` to `row_test` |
 | 6 | split | 2 | 165.45 MHz | 2.84 / 3.21 ns | `quad[1]` to `row_sum[0]` |
 
-Every run met 160 MHz. L_FILTER = 6 is the smallest tried that does, so it is the chosen value. Its margin is 0.21 to 0.33 ns, all in the four-operand last row level. The split shape's long hop is the clamp output to tap 27 in row 58, about 2.3 ns of routing:
+| 6 | band | 1 | 159.21 MHz | 2.89 / 3.39 ns | `quad[1]` (49,57) to `row_test` (65,57), last row level |
+| 6 | band | 2 | 163.56 MHz | 2.95 / 3.16 ns | `quad[1]` (51,57) to `row_test` (68,56), last row level |
+
+The band shape was added after the floorplan chose three bands: `flow/ooc/band_row.py` holds the filter's cells (not the wrapper's boundary registers, which stand in for transport stages outside the band) in band 2 of the reserved area, columns 40 to 104 and rows 55 to 61, with all 28 multipliers in row 58. Its worst path is still the four-operand last row level, now stretched over 16 columns, and seed 1 misses the unit rule of 160 MHz by 0.8 MHz (0.5%). L_FILTER = 7 would add a stage there and leave T_PAD = 4; that choice is left to the release that builds the whole shape-trigger unit, and the miss is listed.
+
+Every free and split run met 160 MHz, and L_FILTER = 6 is the smallest tried that does, so it is the chosen value. Its margin is 0.21 to 0.33 ns, all in the four-operand last row level. The split shape's long hop is the clamp output to tap 27 in row 58, about 2.3 ns of routing:
 
 ```
 Info:    routing  2.33  5.52 Net filter.x[12] (69,33) -> (63,58)

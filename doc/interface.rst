@@ -670,7 +670,7 @@ Status of clk_sdram and clk_aux
      - 0 locked
    * - 0x303
      - AUX_OVERFLOW
-     - auxiliary FIFO overflows
+     - auxiliary samples dropped because the crossing FIFO was full; samples dropped while the FIFO's reset handshake runs are not counted
 
 Event data port
 ~~~~~~~~~~~~~~~

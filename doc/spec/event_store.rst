@@ -16,10 +16,13 @@ The store has 4 slots. Each holds 8 channels of 2,048 samples, one RAM per slot
 and channel, because every free slot writes at the same time. A RAM is 2,048
 words of 13 bits (raw code and dead bit) and maps to two DP16KD in 2048x9 mode,
 so the slots take 64 EBRs. The write port is in ``clk_sys`` and the read port
-in ``clk_sdram``. The write port is registered once more inside the RAM block,
-and the read path has a register behind every RAM and two registered 4:1
-stages, so a read returns its data ``SLOT_READ_LATENCY`` (4) ``clk_sdram``
-cycles after its address.
+in ``clk_sdram``. The write port is registered once more inside the RAM block.
+A read passes a read address register per slot, the DP16KD with its output
+register (``REGMODE_B`` ``OUTREG``, two cycles), a register behind every RAM and
+two registered 4:1 stages, so it returns its data ``SLOT_READ_LATENCY`` (6)
+``clk_sdram`` cycles after its address. The selects of the two 4:1 stages are
+kept in copies, one per channel and one per output, so that none drives more
+than about 40 LUTs.
 
 The PMT channels (0 to 5) share one write address that advances every
 ``clk_sys`` cycle. The auxiliary channels (6 and 7) share a second address that
@@ -116,10 +119,9 @@ later. If the channels come back before the sweep is done, the slot is handed
 over at once, and its positions that were not swept hold older data.
 
 A trigger is counted as lost when no slot is FREE, when the slot link is not
-running, or when the header FIFO refuses the entry. The count since the
-previous event goes into the next event header (word 11), and ``lost_count``
-counts all such triggers (saturating). ``trig_accept`` with ``cfg_valid`` low
-is ignored. Accept pulses must be at least 2 cycles apart, which the trigger
+running, or when the header FIFO refuses the entry. ``lost_count`` counts all
+such triggers (saturating), and the next event header reports them as given
+under Lost events. ``trig_accept`` with ``cfg_valid`` low is ignored. Accept pulses must be at least 2 cycles apart, which the trigger
 holdoff guarantees. The lost count is added a cycle late, and a simulation
 assertion checks the spacing.
 
@@ -130,10 +132,13 @@ Slot ownership crosses between ``clk_sys`` and ``clk_sdram`` on one
 ``cdc_reset_pair`` (the slot link), with ``clk_sys`` as lead and ``clk_sdram`` as
 follow. Its ``drained_follow`` input is low while the write DMA copies a slot.
 Each slot has a full toggle (``clk_sys`` to ``clk_sdram``) and a free toggle
-(back), each a flop and a two-flop ``cdc_sync``. The toggles are never reset.
-A source flips only while its end of the link runs, and a destination acts on
-an edge only while its end runs, so a reset can neither create an edge nor let
-an old one through.
+(back), each a flop and a two-flop ``cdc_sync``. The toggles are never reset,
+so a reset can not create an edge. The slot manager flips a full toggle only
+while the link is up, and the write DMA acts on a full edge only while its end
+runs. The write DMA flips the free toggle of a slot at every commit, also while
+its end of the link is down, and the slot manager frees the slot on that edge
+only while the link is up. An edge that arrives earlier only marks the event
+as written (see Lost events).
 
 The header of an event is written into a ``cdc_async_fifo`` (4 entries of 263
 bits) one cycle after its claim. It carries the trigger inputs, the lost count,
@@ -172,6 +177,52 @@ ring tables advance and the free toggle is sent.
 Records 0 to RING-1 (2,044) fit below the header table. No burst crosses a
 512-word row.
 
+Lost events
+-----------
+
+The lost field of an event header (word 11) counts the accepted triggers since
+the previous event that reached the ring which have no record in the ring.
+These are the triggers refused at the claim, and the claimed events that a
+reset of ``clk_sys``, of ``clk_sdram`` or of both dropped before their record
+was written, each with the lost field that it carried. The field saturates at
+65,535. Word 4 bit 12 is set when the field is not 0, and bit 14 (link reset
+flag) marks the first event that the write DMA takes after any link reset.
+``dropped_count`` (DROPPED_BY_RESET) counts the dropped events and is cleared
+by ``rst_sys``, so after a ``clk_sys`` reset it counts the events that this
+reset dropped.
+
+The slot manager keeps one in-flight bit per slot, set at the claim and cleared
+when the free toggle of the commit of that slot arrives. With each bit it keeps
+the lost field of its event plus one, and it keeps the count of triggers
+refused since the last claim. These registers have power-on values and no
+reset, because ``rst_sys`` is asserted asynchronously and PLL0 may stop
+``clk_sys`` while it is asserted. When the slot link goes down every slot stops.
+The link runs again only after the write DMA has finished the copy that it was
+making, and 3 ``clk_sys`` cycles later, when the free toggle of that commit has
+arrived, the slot manager takes one remaining in-flight bit a cycle, adds its
+stored count to the pending count, clears the bit and counts the event in
+``dropped_count``. Then it releases the slots (``link_up``), which start in
+FILLING, and the first event claimed afterwards carries the sum.
+
+.. list-table:: Claimed event at a reset
+   :header-rows: 1
+
+   * - State of its slot
+     - clk_sys reset
+     - clk_sdram reset, or both
+   * - POST (recording its post-trigger samples)
+     - dropped and counted
+     - dropped and counted
+   * - HANDED, waiting for the write DMA
+     - dropped and counted
+     - dropped and counted
+   * - HANDED, being copied
+     - the copy completes, the event is written
+     - dropped and counted
+   * - written, free toggle on its way
+     - written
+     - written
+
 Ring tables and requests
 ------------------------
 
@@ -189,7 +240,7 @@ bursts of up to 128 words and ends with a trailer. Commands wait for room in a
 skid buffer of 512 words (one EBR) in front of the readout FIFO, counting the
 words still to come from the controller.
 
-The writer has priority. When its first command of a record is granted while
+When the write DMA's first command of a record is granted while
 the read DMA owns the same record (from the status decision to the end of its
 last burst), ``read_abort`` is set. The arbiter grants no read command while
 ``read_abort`` is high, evaluated in the same cycle, and the read DMA ends the
@@ -220,8 +271,14 @@ Status and trailer words have bit 12 set and sample words never do.
 Arbiter
 -------
 
-``cmd_valid`` is the write DMA's command if it has one, else the read DMA's
-command unless ``read_abort`` is high, both only while ``init_done`` is high.
+``cmd_valid`` is high while ``init_done`` is high and the write DMA has a
+command or the read DMA has one with ``read_abort`` low. When both have a
+command, the burst goes to the one that did not take the last grant, so the two
+alternate; alone, either takes every burst. A copy that kept every burst would
+hold the read DMA off for the whole copy (89 us measured), longer than the
+readout buffers cover at the bus rate, and the data port would time out in the
+middle of an event. With alternation a copy under a readout at the full bus
+rate takes about 164 us, the case of the slot-loss table that gives 8.82e-5.
 ``wr_ready`` always belongs to the write DMA and ``rd_valid`` to the read DMA,
 because the controller serves commands in order. The read DMA may withdraw a
 command that was not accepted, so the controller must take a command only in a
@@ -255,10 +312,10 @@ Resets of one domain alone
      - Events in flight
      - Afterwards
    * - clk_sys
-     - Claimed slots and the headers in the FIFO are lost. A copy in progress completes and is written, and every slot is held without recording until the write DMA is idle. The lost count restarts at 0.
-     - The next event header has the link reset flag (word 4 bit 14). Numbering continues.
+     - The headers in the FIFO are discarded. A copy in progress completes and is written, and every slot is held without recording until the write DMA is idle. Every other claimed event is dropped and counted as given under Lost events.
+     - The next event header has the link reset flag (word 4 bit 14) and the lost field of Lost events. Numbering continues.
    * - clk_sdram
-     - The DMAs stop. Every claimed slot is dropped and counted in ``dropped_count`` and in the next header's lost field, together with the lost count that its own header carried. A record written just before the reset, whose free toggle was lost, is counted as dropped too, so the count is an upper bound. The ring is empty.
+     - The DMAs stop and a copy in progress is abandoned. Every claimed event that is not written is dropped and counted as given under Lost events. The ring is empty.
      - Numbering restarts at 0, and event 0 has the link reset flag. The port shows 0x5A02 meanwhile.
    * - clk_bus
      - The rest of a stream is dropped. The readout FIFO is emptied on both sides.
@@ -309,7 +366,7 @@ Ports
    * - slot_claimed
      - out
      - 1
-     - the trigger of the previous cycle's trig_accept claimed a slot
+     - the trigger of the trig_accept TRIGGER_STAGES + 1 cycles earlier claimed a slot
    * - trace_len, pretrig_len, cfg_valid
      - in
      - 12, 11, 1
@@ -321,7 +378,7 @@ Ports
    * - slot_state
      - out
      - 12
-     - SLOT_STATE
+     - SLOT_STATE, registered, one cycle after the slot table
    * - sys_protocol_error
      - out
      - 1
@@ -361,7 +418,7 @@ Ports
    * - copy_active, read_active
      - out
      - 1, 1
-     - DMA busy
+     - DMA busy, registered, one cycle after the DMA state
    * - sdram_protocol_error
      - out
      - 1
@@ -384,8 +441,34 @@ Ports
      - readout port, one word per cycle
 
 Each domain also has its clock and its active-high reset (``clk_sys`` and
-``rst_sys``, ``clk_sdram`` and ``rst_sdram``, ``clk_bus`` and ``rst_bus``). The
-parameters are RING (2,044) and LATEST (1,024).
+``rst_sys``, ``clk_sdram`` and ``rst_sdram``, ``clk_bus`` and ``rst_bus``).
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - RING
+     - 2,044
+     - records in the SDRAM ring
+   * - LATEST
+     - 1,024
+     - latest events that can be requested, below RING
+   * - SAMPLE_STAGES
+     - 0
+     - registers (0 to 3) on cap_sample, cap_dead, aux_valid, aux_sample and aux_dead before the slot manager
+   * - TRIGGER_STAGES
+     - 0
+     - registers (0 to 3) on trig_accept, the trigger, timestamp and PPS fields, trace_len, pretrig_len and cfg_valid before the slot manager
+
+The stages carry signals across the device and change no trace or header.
+The slot manager's accept delay is L_TRIG - 1 + TRIGGER_STAGES - SAMPLE_STAGES
+cycles, so trig_accept is still asserted in cycle ref + 63 at the ports and
+every trace keeps its reference sample. A reset drops a valid bit in flight
+(aux_valid, trig_accept, cfg_valid), as the first input register does. Only
+the claim outputs move: ``slot_claimed``, ``lost_count`` and the slot states
+follow trig_accept TRIGGER_STAGES cycles later than with no stages.
 
 Protocol models
 ---------------
@@ -462,9 +545,19 @@ The models decided the following.
 - The sdram end's ownership table and the level that lets ``clk_sys`` see the link come up are reset with the link end. With the DMA's own view instead, ``clk_sys`` resumed recording into a slot that ``clk_sdram`` still owned.
 - A copy in progress at a ``clk_sys`` reset completes, and ``clk_sys`` holds every slot until the write DMA is idle (``drained_follow``).
 - A ``clk_sys`` reset followed by a ``clk_sdram`` reset before the DMA had seen the first left the DMA's event uncounted. Any link reset therefore sets a flag that goes into the header taken next (word 4 bit 14).
-- A dropped event gives back the lost count that its header carried. The check first passed without this, because every ``clk_sdram`` reset also sets the flag, and the flag now waives the count only after a ``clk_sys`` reset.
-- A record written just before a ``clk_sdram`` reset can be counted as dropped as well, because its free toggle is lost. This is accepted and the count is an upper bound.
+- A dropped event gives back the lost count that its header carried. The check first passed without this, because every ``clk_sdram`` reset also sets the flag, and in the model the flag waives the count only after a ``clk_sys`` reset.
+- In the model a record written just before a ``clk_sdram`` reset can be counted as dropped as well, because its free toggle is lost.
 - The read status stage cleared ``read_abort`` in the same cycle as the writer's first grant set it, and the abort was lost. The flag is now cleared only when a request is taken.
+
+The rule under Lost events came after the models. It counts the events in
+flight at a ``clk_sys`` reset, which the model leaves to the link reset flag,
+and the write DMA sends the free toggle of a commit also while the link is
+down, where the model sends none, so a record written just before a
+``clk_sdram`` reset is no longer counted as dropped. The handover model has not
+been run with either change. Its count check is therefore weaker than the rule,
+which the unit tests ``sys_reset_recording``, ``sys_reset_handed``,
+``sdram_reset_states``, ``pll_reset_states``, ``sys_reset_copy`` and
+``free_in_flight`` cover.
 
 .. list-table:: Counterexamples and their directed tests
    :header-rows: 1
@@ -572,14 +665,26 @@ LATEST 4, and ``abort_sweep`` uses LATEST 5.
      - two handovers pending at a clk_sdram reset, dropped and reported
      - pass
    * - free_in_flight, sys_then_sdram_reset, sys_reset_copy, dropped_carry
-     - model counterexamples
+     - model counterexamples, with a lost field of exactly 0 for the event written before the reset in free_in_flight and after the copy in sys_reset_copy
+     - pass
+   * - sys_reset_recording
+     - clk_sys reset with a slot in POST, lost field 1 and one dropped event
+     - pass
+   * - sys_reset_handed
+     - clk_sys reset with one slot being copied and two handed over, the copy written, lost field 2 in the next event
+     - pass
+   * - sdram_reset_states
+     - clk_sdram reset with slots being copied, handed over (two) and in POST, and one trigger lost after the last claim, lost field 5 and four dropped
+     - pass
+   * - pll_reset_states
+     - both resets asserted between clock edges with both clocks stopped for 5 us, slots being copied, handed over and in POST, lost field 3 and three dropped
      - pass
    * - window
      - requests outside the latest 4 and not yet written are refused
      - pass
    * - abort, abort_sweep
      - overwrite during a read
-     - pass (sweep: 48 complete, 10 aborted, 2 refused)
+     - pass (sweep: 50 complete, 9 aborted, 1 refused)
    * - bus_reset_stream, sdram_reset_stream
      - reset alone in the middle of a stream
      - pass
@@ -588,6 +693,9 @@ LATEST 4, and ``abort_sweep`` uses LATEST 5.
      - pass
    * - aux_dead
      - four triggers while the auxiliary channels are dead, a fifth in a slot released while dead (word 24 is 0), and the channels dying 100 cycles after a reference, each with word 24 and every auxiliary position exact
+     - pass
+   * - staged_*, skewed_*
+     - basic, r1_overlap, refill, lost, aux_dead and first_cycle with SAMPLE_STAGES and TRIGGER_STAGES of 2 and 2, and of 3 and 1
      - pass
 
 The checks were seen to fail on planted faults in copies of the RTL. A free
@@ -601,9 +709,9 @@ Unit timing
 ``tb/unit/store/timing.sh`` runs ``synth_ecp5`` and ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 8 --out-of-context`` with ``clk_sys`` at 160 MHz,
 ``clk_sdram`` at 133 MHz and ``clk_bus`` at 53.3 MHz (``tb/unit/store/clocks.py``).
-The unit uses 2,323 LUT4, 506 CCU2C, 3,459 flip-flops, 66 distributed RAM
+The unit uses 2,484 LUT4, 551 CCU2C, 3,514 flip-flops, 66 distributed RAM
 cells for the header FIFO and 67 DP16KD (64 slots, staging RAM, skid buffer,
-readout FIFO).
+readout FIFO). ``SEEDS="3 4"`` runs two further seeds.
 
 .. list-table:: Maximum frequency, MHz
    :header-rows: 1
@@ -613,40 +721,41 @@ readout FIFO).
      - clk_sdram (133)
      - clk_bus (53.3)
    * - 1
-     - 160.6
-     - 125.6
-     - 177.9
+     - 161.1
+     - 149.7
+     - 172.9
    * - 2
-     - 165.8
-     - 132.9
-     - 229.4
+     - 171.5
+     - 146.6
+     - 169.9
    * - 3
-     - 170.9
-     - 131.7
-     - 218.9
+     - 172.0
+     - 153.3
+     - 184.4
    * - 4
-     - 160.9
-     - 127.3
-     - 169.8
+     - 160.0
+     - 153.1
+     - 186.6
 
 The first build reached 113 MHz in ``clk_sys`` and 93 MHz in ``clk_sdram``. The
-slot read path (EBR clock-to-out and a 32:1 mux across the die), the claim and
-lost-count arithmetic, the header assembly, the auxiliary post-count, the RAM
-write enables and the write DMA block sizes were pipelined or computed a cycle
-ahead, each with the reason written beside it in the RTL.
+slot read path, the claim and lost-count arithmetic, the header assembly, the
+auxiliary post-count, the RAM write enables and the write DMA block sizes were
+pipelined or computed a cycle ahead, the slot states became one flag each, and
+the slot RAMs were instantiated to use the DP16KD output register, each with
+the reason written beside it in the RTL.
 
-A second pass removed the paths that were left at 134 to 136 MHz in
-``clk_sys`` and 110 to 138 MHz in ``clk_sdram``. The slot states are one flag
-each, the claim gate and the lowest free slot are registered, the post-trigger
-counts carry a done flag, and the refill comparison and the header arithmetic
-are registered. The readout FIFO registers ``full``, the skid buffer is built
-without collision logic, and the space for a single status word is taken a
-cycle early.
-
-Seed 1 was rerun with the auxiliary fill of the dead channels, and seeds 2 to 4
-are from the build before it and were not rerun. ``clk_sys`` meets its target
-on every seed listed. ``clk_sdram`` does not. Its
-worst path on all four seeds is from a slot RAM output to the register behind
-it, 4.26 ns of EBR clock-to-out and one route of 3.3 to 3.6 ns, which leaves no
-logic to remove. The EBR output register would shorten it, but it is not
-inferred and needs the RAM to be instantiated.
+The last pass cut the nets that drove more than about 64 loads. Before it,
+the slot select of the read multiplexer drove 312 and 208 LUTs, the header
+word load and the entry load of the write DMA 303 and 263 clock enables, the
+header word select about 125 LUTs and the claim 226 clock enables. The selects
+are now kept in copies (39 and 26 loads each), the header words and the header
+entry of the slot manager are registered in every cycle without an enable,
+the sample pipeline has no enable, the write DMA uses the header FIFO's output
+register as its entry instead of a copy of it, and the header word select is
+kept twice (73 loads at most). Apart from the resets, one net far above that is left: the read
+enable of the header FIFO loads the 263 flops of the FIFO's output register,
+inside ``cdc_async_fifo``. The worst ``clk_sys`` paths run from the free toggle
+edge through the slot table to the recording counts (seed 4, 0.02% margin) and
+through the full flag of the header FIFO into its write enable, which also
+drives its 66 LUT RAMs (seed 1). ``clk_sys`` has less than 1% margin on
+two of the four seeds.

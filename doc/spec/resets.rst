@@ -39,13 +39,13 @@ COMMAND.RESET_SYS and COMMAND.RESET_SDRAM hold their domain in reset for 16 clk_
      - bus_ad released, bus_wait_n high, bus_irq_n high.
      - The first access after release is served normally.
    * - clk_sys
-     - Samples in the capture elastic buffers, the merge and trigger pipelines and the trace slots are discarded. Slots that were handed to the write DMA are copied by it, and its free toggles are dropped with the reset of both ends. Events not yet handed over are lost and counted in the next event header.
+     - Samples in the capture elastic buffers, the merge and trigger pipelines and the trace slots are discarded. A copy that the write DMA has begun completes and its event is written. Every other claimed event is dropped, counted in DROPPED_BY_RESET and in the lost field of the next event header, with the link reset flag, by the rule of the event store section (Lost events).
      - trig_out low. A status read of 0x1xx returns 0xDEAD with ACCESS_ERROR within 64 clk_bus cycles.
      - clk_sys requests a full configuration copy and keeps every trigger off until it has arrived. The chips are retrained, because the elastic buffer offsets were lost. The auxiliary domain, whose only consumer is clk_sys, is reset with it and its PPS window starts unlocked.
    * - clk_sdram
-     - The write DMA and read DMA stop. Slots whose handover was pending are returned to clk_sys with the reset of both toggle ends, and their events are counted in DROPPED_BY_RESET and in the next event header's lost field. The ring is empty after release and event numbering restarts at 0. The readout FIFO is emptied with both its sides.
+     - The write DMA and read DMA stop, and a copy in progress is abandoned. Every claimed event that is not written is dropped and counted in DROPPED_BY_RESET and in the lost field of the next event header by the same rule. The ring is empty after release and event numbering restarts at 0. The readout FIFO is emptied with both its sides.
      - Every read of the event data port returns STREAM_SDRAM_RESET (0x5A02) without wait. A status read of 0x2xx returns 0xDEAD with ACCESS_ERROR.
-     - The SDRAM is initialized again, then event copying resumes.
+     - The controller closes every row with PRECHARGE all and repeats the refreshes and the mode register load without the power-up wait, as the SDRAM controller section states, then event copying resumes.
    * - clk_aux
      - The auxiliary FIFO is emptied on both sides. The auxiliary channels are marked dead, read as 0 with the dead bit, and leave every trigger.
      - A status read of 0x3xx returns 0xDEAD with ACCESS_ERROR.

@@ -166,10 +166,11 @@ at CL 3, rounded up to whole cycles of 10 ns.
      - 5
      - last READ to the next WRITE through PRECHARGE, ACTIVE and tRCD
 
-Initialization follows reset: CKE high and COMMAND INHIBIT for 200 us
+Initialization after power-up is CKE high and COMMAND INHIBIT for 200 us
 (``POWER_UP_CYCLES`` = 20000), PRECHARGE all banks, 8 AUTO REFRESH, then LOAD MODE with ``0x030`` (burst length 1,
 sequential, CL 3, programmed write burst). DQM is high until LOAD MODE and low
-afterwards.
+afterwards. After a controller reset the same sequence runs with a wait of
+tRAS instead of 200 us (see Reset).
 
 Refresh
 -------
@@ -220,12 +221,25 @@ Reset
 pin registers take COMMAND INHIBIT with CKE high (the pins follow one edge
 later), the burst in progress stops, reads in
 flight are dropped and neither ``wr_ready`` nor ``rd_valid`` is given again for
-them. The controller then repeats the whole initialization, so the port is
-closed for 200 us and the SDRAM content must be taken as lost. CKE is never
-driven low, because the SDRAM stays powered through a controller reset and CKE
-low with the banks idle would enter power-down. The JEDEC power-up sequence
-asks for stable clock and NOP (or INHIBIT) during the wait, which needs CKE
-high.
+them. CKE is never driven low, because the SDRAM stays powered through a
+controller reset and CKE low with the banks idle would enter power-down. The
+JEDEC power-up sequence asks for stable clock and NOP (or INHIBIT) during the
+wait, which needs CKE high.
+
+The SDRAM stays powered and initialized through a controller reset, and a row
+that the reset left open stays open. The 200 us wait is therefore needed only
+after power-up. A flag set when that wait has passed is cleared only by its
+power-on value, which the FPGA configuration loads, and never by ``rst_sdram``.
+With the flag set, every reset edge loads the wait counter with T_RAS - 1, so
+the first command after the reset comes 5 cycles after the last reset edge and
+at least 6 cycles after the last command before it, which covers tRAS and tWR
+of a burst that the reset cut off. That command is PRECHARGE all. The 8 AUTO
+REFRESH that follow make up for the refreshes that the reset held off, and
+LOAD MODE ends the sequence. ``init_done`` returns 63 cycles after the reset
+ends, so a row is open for at most the length of the reset plus 0.1 us, well
+inside tRAS max (120 us) for a command reset of 16 ``clk_bus`` cycles. A reset
+by PLL0 losing lock also stops the SDRAM clock and the refresh, so the SDRAM
+content must be taken as lost after any controller reset.
 
 External timing
 ---------------
@@ -322,10 +336,28 @@ command and write word at the SDRAM pins, bus contention, and the refresh
 gap (at most 7812.5 + 2700 ns) and average rate. The model drives the inverted
 word outside the read window, so a capture on the wrong edge shows as a data
 error. The client issues its first command in the first cycle after reset,
-runs about 800 random bursts of both directions (1 to 256 words, 30% of them
+runs about 850 random bursts of both directions (1 to 256 words, 30% of them
 256) compared word by word, and resets the controller in the middle of a
 256-word write and again with read words in flight, each time followed by a
-command in the first cycle after the reset.
+command in the first cycle after the reset. A third reset lasts one cycle on the
+edge after a command is taken, so that the ACTIVE reaches the SDRAM during the
+reset and tRAS alone spaces it from the PRECHARGE all.
+
+The testbench uses the full power-up wait of 20,000 cycles. Its model keeps the
+rows and the mode register through a controller reset, as the device does, and
+is told only when the reset has ended. It then checks that the first command is
+PRECHARGE all, that LOAD MODE comes after 8 AUTO REFRESH and before any ACTIVE,
+and that no bank stays open beyond tRAS max (120 us). The testbench checks that
+a row is open at the first two resets and that ``init_done`` returns within
+200 cycles (it returns after 63). With the earlier controller, which waited
+200 us after every reset, the model reports tRAS max for the open row (120 us)
+and the testbench a port closed for 20,058 cycles.
+
+Each step of the testbench has a limit in simulated time (300 us to 3 ms), and
+the whole run one of 8 ms. A step over its limit prints a watchdog error and
+the FAIL line and ends the run, so a controller that stops answering fails in
+about a second of wall time instead of hanging. ``run.sh`` keeps a wall-clock
+limit of 90 s per corner behind it.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +392,8 @@ full design.
    * - run
      - result
    * - synth_ecp5, sdram_sequencer
-     - 180 LUT4, 23 CCU2C, 153 TRELLIS_FF
+     - 175 LUT4, 23 CCU2C, 155 TRELLIS_FF
    * - nextpnr-ecp5 out of context, seed 1, 133 MHz
-     - 220.0 MHz after routing (189.3 MHz after placement)
+     - 233.1 MHz after routing (220.5 MHz after placement)
+   * - nextpnr-ecp5 out of context, seed 2, 133 MHz
+     - 222.3 MHz after routing (208.1 MHz after placement)

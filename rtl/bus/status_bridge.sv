@@ -1,7 +1,8 @@
 module status_bridge
   import digitizer_pkg::*;
 #(
-  parameter int ADDRESS_W = 8
+  parameter int ADDRESS_W = 8,
+  parameter int STAGES = 0
 ) (
   input  logic        clk_bus,
   input  logic        rst_bus,
@@ -118,8 +119,41 @@ module status_bridge
   logic       answer_issue;
   logic       answer_req_last;
 
-  assign read_strobe = request_valid;
-  assign read_address = request_q[ADDRESS_W-1:0];
+  // transport stages to a destination across the device and back, so the
+  // answer is taken 2 * STAGES cycles later than the destination's own two
+  logic [STAGES:0] strobe_stage;
+  logic [STAGES:0][ADDRESS_W-1:0] address_stage;
+  logic [STAGES:0][15:0] data_stage;
+  logic [2*STAGES:0] issue_delay;
+
+  assign strobe_stage[0] = request_valid;
+  assign address_stage[0] = request_q[ADDRESS_W-1:0];
+  assign data_stage[0] = read_data;
+  assign issue_delay[0] = request_valid;
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : transport
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst)
+        strobe_stage[stage] <= 1'b0;
+      else
+        strobe_stage[stage] <= strobe_stage[stage-1];
+
+    always_ff @(posedge clk_dst) begin
+      address_stage[stage] <= address_stage[stage-1];
+      data_stage[stage] <= data_stage[stage-1];
+    end
+  end
+
+  for (genvar stage = 1; stage <= 2 * STAGES; stage++) begin : answer_wait
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst)
+        issue_delay[stage] <= 1'b0;
+      else
+        issue_delay[stage] <= issue_delay[stage-1];
+  end
+
+  assign read_strobe = strobe_stage[STAGES];
+  assign read_address = address_stage[STAGES];
   assign answer_req = answer_issue && !answer_busy;
 
   always_ff @(posedge clk_dst or posedge rst_dst)
@@ -129,7 +163,7 @@ module status_bridge
       answer_issue <= 1'b0;
       answer_req_last <= 1'b0;
     end else begin
-      strobe_last <= request_valid;
+      strobe_last <= issue_delay[2*STAGES];
       answer_req_last <= answer_req;
       if (request_valid)
         tag_seen <= request_q[ADDRESS_W+1:ADDRESS_W];
@@ -143,7 +177,7 @@ module status_bridge
     .clk_src (clk_dst),
     .rst_src (rst_dst),
     .req     (answer_req),
-    .data    ({tag_seen, read_data}),
+    .data    ({tag_seen, data_stage[STAGES]}),
     .busy    (answer_busy),
     .ack     (),
     .clk_dst (clk_bus),

@@ -1,6 +1,8 @@
 module timestamp
   import digitizer_pkg::*;
-(
+#(
+  parameter int CLAIM_LAG = 1
+) (
   input  logic               clk_sys,
   input  logic               rst_sys,
   input  logic               gps_pps,
@@ -168,26 +170,42 @@ module timestamp
     end
 
   // header flags since the previous trigger that claimed a slot
-  // slot_claimed comes a cycle after trig_accept, so the flags of the cycle in between
-  // already belong to the next event and are kept when the claim clears the rest
+  // slot_claimed comes CLAIM_LAG cycles after trig_accept, so the flags of the
+  // cycles in between already belong to the next event and are kept when the
+  // claim clears the rest
   logic missing_seen;
   logic rejected_seen;
-  logic accept_last;
+  logic [CLAIM_LAG-1:0] accept_history;
+  logic [CLAIM_LAG-1:0] missing_history;
+  logic [CLAIM_LAG-1:0] rejected_history;
+  logic missing_after, rejected_after;
 
   assign ref_missing = missing_seen || missing_late;
   assign ref_rejected = rejected_seen || reject_late;
   assign ref_unlocked = !ref_locked;
 
+  if (CLAIM_LAG > 1) begin : since_accept
+    assign missing_after = |missing_history[CLAIM_LAG-2:0];
+    assign rejected_after = |rejected_history[CLAIM_LAG-2:0];
+  end else begin : at_accept
+    assign missing_after = 1'b0;
+    assign rejected_after = 1'b0;
+  end
+
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       missing_seen <= 1'b0;
       rejected_seen <= 1'b0;
-      accept_last <= 1'b0;
+      accept_history <= '0;
+      missing_history <= '0;
+      rejected_history <= '0;
     end else begin
-      accept_last <= trig_accept;
-      if (accept_last && slot_claimed) begin
-        missing_seen <= missing_late;
-        rejected_seen <= reject_late;
+      accept_history <= CLAIM_LAG'({accept_history, trig_accept});
+      missing_history <= CLAIM_LAG'({missing_history, missing_late});
+      rejected_history <= CLAIM_LAG'({rejected_history, reject_late});
+      if (accept_history[CLAIM_LAG-1] && slot_claimed) begin
+        missing_seen <= missing_late || missing_after;
+        rejected_seen <= reject_late || rejected_after;
       end else begin
         missing_seen <= ref_missing;
         rejected_seen <= ref_rejected;

@@ -74,10 +74,10 @@ module adc_capture #(
     // boundary registers, so each chip's training logic can sit by its own pins and only
     // register-to-register wires cross the device; the configuration and the train command
     // pass CONFIG_STAGES registers of the chip's own
-    (* keep *) logic [CONFIG_STAGES-1:0][7:0] round_trip_q;
-    (* keep *) logic [CONFIG_STAGES-1:0][23:0] stable_time_q;
-    (* keep *) logic [CONFIG_STAGES-1:0] auto_retrain_q;
-    (* keep *) logic [CONFIG_STAGES-1:0] train_q;
+    logic [CONFIG_STAGES-1:0][7:0] round_trip_q;
+    logic [CONFIG_STAGES-1:0][23:0] stable_time_q;
+    logic [CONFIG_STAGES-1:0] auto_retrain_q;
+    logic [CONFIG_STAGES-1:0] train_q;
     logic request_local;
     logic [12:0] address_local;
     logic [7:0] data_local;
@@ -90,6 +90,8 @@ module adc_capture #(
     logic [11:0][6:0] tap_local;
     logic [11:0][1:0] slip_local;
 
+    // keep on the process, because yosys merges equal flops of the three chips
+    (* keep *)
     always_ff @(posedge clk_sys) begin
       round_trip_q[0] <= round_trip;
       stable_time_q[0] <= stable_time;

@@ -133,6 +133,7 @@ module aux_capture #(
   // the fifo drops writes until its reset handshake ends, so the window is held
   // until then and the first sample that crosses carries count 0
   logic write_full;
+  logic write_stopped;
   logic write_started;
   logic window_reset;
 
@@ -175,6 +176,7 @@ module aux_capture #(
     .wen(!rst_aux),
     .wdata({data1_in, data0_in, pps_count}),
     .full(write_full),
+    .stopped(write_stopped),
     .rclk(clk_sys),
     .rrst(aux_hold),
     .ren(1'b1),
@@ -183,8 +185,10 @@ module aux_capture #(
   );
 
   // the dead flag is replicated in the same cycle, one flop for each distant consumer
-  (* keep *) logic [DEAD_COPIES-1:0] dead_copy;
+  logic [DEAD_COPIES-1:0] dead_copy;
 
+  // keep on the process, because yosys merges equal flops whatever the signal's attributes
+  (* keep *)
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       aux_valid <= 1'b0;
@@ -215,7 +219,7 @@ module aux_capture #(
   always_ff @(posedge clk_aux)
     if (rst_aux)
       aux_overflow <= '0;
-    else if (write_full && aux_overflow != 16'hFFFF)
+    else if (write_full && !write_stopped && aux_overflow != 16'hFFFF)
       aux_overflow <= aux_overflow + 1'b1;
 
   cdc_sync #(.W(1), .STAGES(2)) locked_output (

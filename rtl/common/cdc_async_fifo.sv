@@ -7,6 +7,7 @@ module cdc_async_fifo #(
   input  logic         wen,
   input  logic [W-1:0] wdata,
   output logic         full,
+  output logic         stopped,
 
   input  logic         rclk,
   input  logic         rrst,
@@ -74,6 +75,7 @@ module cdc_async_fifo #(
   assign write_gray_next = write_next ^ (write_next >> 1);
   assign read_gray_full  = read_gray_seen ^ FULL_GRAY;
   assign full            = !write_run || full_count;
+  assign stopped         = !write_run;
   assign write_accept    = wen && !full;
 
   always_ff @(posedge wclk) begin

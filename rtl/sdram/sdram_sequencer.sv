@@ -76,6 +76,18 @@ module sdram_sequencer #(
 
   assign waited = wait_count == '0;
 
+  // Set once the power-up wait has passed and cleared only by the power-on value,
+  // because the SDRAM stays powered and initialized through a controller reset.
+  // A reset then waits out tRAS and tWR of a burst it cut off, and the first
+  // command is PRECHARGE all, so a row left open is closed within tRAS max.
+  logic powered;
+
+  initial powered = 1'b0;
+
+  always_ff @(posedge clk_sdram)
+    if (!rst_sdram && state == STATE_POWER_UP && waited)
+      powered <= 1'b1;
+
   // The ready outputs are registers set a cycle ahead from the moves into IDLE
   // and ACCESS with the wait count run out. The reset gate stays after them,
   // because the first cycle of a reset must not take a transfer either.
@@ -122,7 +134,7 @@ module sdram_sequencer #(
 
     if (rst_sdram) begin
       state          <= STATE_POWER_UP;
-      wait_count     <= 15'(POWER_UP_CYCLES - 1);
+      wait_count     <= powered ? 15'(T_RAS - 1) : 15'(POWER_UP_CYCLES - 1);
       active_count   <= '0;
       init_refreshes <= '0;
       init_done      <= 1'b0;

@@ -120,6 +120,7 @@ module event_store
     .wen   (header_write),
     .wdata (header_entry),
     .full  (header_full),
+    .stopped (),
     .rclk  (clk_sdram),
     .rrst  (rst_sdram),
     .ren   (header_read),
@@ -403,14 +404,26 @@ module event_store
     .busy           (read_busy)
   );
 
-  // arbiter, the writer has priority and an aborted read gets no grant in the same cycle
+  // arbiter, bursts alternate when both DMAs request, because a copy that
+  // kept every burst would starve the readout port for the whole 89 us copy.
+  // An aborted read gets no grant in the same cycle.
+  logic last_write;
+  logic take_write;
+
+  always_ff @(posedge clk_sdram)
+    if (rst_sdram)
+      last_write <= 1'b0;
+    else if (write_grant || read_grant)
+      last_write <= write_grant;
+
   always_comb begin
+    take_write = write_valid && !(last_write && read_valid && !read_abort);
     cmd_valid = init_done && (write_valid || (read_valid && !read_abort));
-    cmd_write = write_valid;
-    cmd_addr = write_valid ? write_addr : read_addr;
-    cmd_len = write_valid ? write_len : read_len;
-    write_grant = init_done && write_valid && cmd_ready;
-    read_grant = init_done && !write_valid && read_valid && !read_abort && cmd_ready;
+    cmd_write = take_write;
+    cmd_addr = take_write ? write_addr : read_addr;
+    cmd_len = take_write ? write_len : read_len;
+    write_grant = init_done && take_write && cmd_ready;
+    read_grant = init_done && !take_write && read_valid && !read_abort && cmd_ready;
   end
 
   assign events_written = written;
@@ -440,6 +453,7 @@ module event_store
     .wen   (out_write),
     .wdata (out_data),
     .full  (out_full),
+    .stopped (),
     .rclk  (clk_bus),
     .rrst  (rst_bus),
     .ren   (fifo_read),

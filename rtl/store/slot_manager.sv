@@ -260,15 +260,11 @@ module slot_manager
   logic [11:0] pmt_recorded [4];
   logic [11:0] aux_recorded [4];
   logic [3:0] refill_ready;
-  logic [16:0] carried [4];
-  logic [16:0] carried_more [4];
-  logic [3:0] free_last;
-  logic [15:0] lost_pending;
   logic link_up;
 
   logic [3:0] recording;
-  logic [3:0] claimed_mask;
   logic [3:0] drop_slot;
+  logic [3:0] free_commit;
   logic [3:0] free_edge;
   logic [3:0] claim_slot;
   logic [1:0] chosen;
@@ -280,14 +276,34 @@ module slot_manager
   logic lost;
   logic [16:0] drop_add;
   logic [16:0] drop_more;
-  logic claimed_any;
+  logic [1:0] run_age;
+  logic counting;
 
-  // exact while the link runs, because slots are dropped only while it is down
-  always_ff @(posedge clk_sys)
-    claimed_any <= claimed_mask != '0;
-
+  // Claimed events not yet written, the lost count each one carries and the
+  // count since the last claim. Only the power-on values clear them, because a
+  // reset of clk_sys may stop its clock and must not forget an event. After any
+  // link reset these events are counted as lost once the link runs again, which
+  // is when the write DMA is idle and every free toggle of its last commit has
+  // arrived.
+  logic [3:0] in_flight;
+  logic [16:0] carried [4];
+  logic [16:0] carried_more [4];
+  logic [3:0] free_last;
+  logic [15:0] lost_pending;
   logic [16:0] lost_add;
   logic claim_q;
+
+  initial begin
+    in_flight = '0;
+    free_last = '0;
+    lost_pending = '0;
+    lost_add = '0;
+    claim_q = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      carried[s] = '0;
+      carried_more[s] = 17'd1;
+    end
+  end
 
   // lowest free slot of the previous cycle, still free because claims are spaced
   always_ff @(posedge clk_sys)
@@ -295,7 +311,7 @@ module slot_manager
 
   // claim, loss and the claimed slot decided a cycle ahead from the accept pulse,
   // with valid_q, run, link_up and fifo_full as they will be in the next cycle
-  assign gate_next = cfg_valid && link_run && !header_full && run && (link_up || !claimed_any);
+  assign gate_next = cfg_valid && link_run && !header_full && run && (link_up || starting);
 
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
@@ -310,13 +326,13 @@ module slot_manager
       lost <= trig_accept && cfg_valid && !(gate_next && free != '0 && !claim);
       for (int s = 0; s < 4; s++)
         claim_slot[s] <= trig_accept && gate_next && free[s] && (free & ((4'd1 << s) - 4'd1)) == '0 && !claim;
-      // run and neither link_up nor a claimed slot in the next cycle
-      starting <= link_run && !(run && (link_up || !claimed_any)) && (post | handed) == '0;
+      // once the events left over from a link reset are counted
+      starting <= run && run_age == 2'd3 && !link_up && !starting && in_flight == '0;
     end
 
   always_comb begin
     recording = filling | free;
-    claimed_mask = post | handed;
+    counting = run && run_age == 2'd3 && !link_up && in_flight != '0;
     for (int s = 0; s < 4; s++) begin
       pmt_write[s] = recording[s] || (post[s] && !pmt_done[s]);
       aux_open[s] = recording[s] || (post[s] && !aux_done[s]);
@@ -328,8 +344,9 @@ module slot_manager
       aux_write[s] = sample_write[s] || (fill_strobe && fill_write[s]);
       // a closed group waits for the sweep, or hands over as it is when the channels come back
       aux_complete[s] = aux_done[s] || (aux_closed[s] && (aux_cleared[s] || !dead_now));
-      drop_slot[s] = claimed_mask[s] && (claimed_mask & ((4'd1 << s) - 4'd1)) == '0;
-      free_edge[s] = run && free_seen[s] != free_last[s];
+      drop_slot[s] = in_flight[s] && (in_flight & ((4'd1 << s) - 4'd1)) == '0;
+      free_commit[s] = free_seen[s] != free_last[s];
+      free_edge[s] = link_up && free_commit[s];
     end
     slot_claimed = claim;
 
@@ -338,13 +355,15 @@ module slot_manager
     drop_add = '0;
     drop_more = 17'd1;
     for (int s = 0; s < 4; s++)
-      if (!run && drop_slot[s]) begin
-        drop_add = drop_add | carried[s];
+      if (counting && drop_slot[s]) begin
+        drop_add = carried[s];
         drop_more = carried_more[s];
       end
   end
 
-  // header entry: values registered at the claim, entry assembled and pushed a cycle later
+  // Header entry: values registered in every cycle, so those of the claim cycle are
+  // there in the next, when the entry is assembled and pushed. No enable, because
+  // one would load about 230 flops.
   typedef struct packed {
     logic [1:0] slot;
     logic [5:0] trig_type;
@@ -376,26 +395,24 @@ module slot_manager
     reference_address <= pmt_address - 11'(ACCEPT_DELAY);
     aux_reference <= aux_position - 11'(aux_lag);
     aux_before <= {1'b0, aux_recorded[chosen]} - 13'(aux_lag);
-    if (claim) begin
-      entry_q.slot <= chosen;
-      entry_q.trig_type <= type_q;
-      entry_q.dead <= dead_q;
-      entry_q.pps_missing <= missing_q;
-      entry_q.pps_rejected <= rejected_q;
-      entry_q.ts_unlocked <= unlocked_q;
-      entry_q.aux_ts_unlocked <= aux_ts_unlocked;
-      entry_q.holdoff <= holdoff_q;
-      entry_q.second <= second_q;
-      entry_q.count <= count_q;
-      entry_q.aux_count <= aux_count_q;
-      entry_q.lost <= lost_pending;
-      entry_q.trace_len <= trace_length;
-      entry_q.pretrig_len <= pretrig_length;
-      entry_q.mult <= mult_q;
-      entry_q.merged <= merged_q;
-      entry_q.pps_rejected_count <= rejected_count_q;
-      entry_q.pps_missing_count <= missing_count_q;
-    end
+    entry_q.slot <= chosen;
+    entry_q.trig_type <= type_q;
+    entry_q.dead <= dead_q;
+    entry_q.pps_missing <= missing_q;
+    entry_q.pps_rejected <= rejected_q;
+    entry_q.ts_unlocked <= unlocked_q;
+    entry_q.aux_ts_unlocked <= aux_ts_unlocked;
+    entry_q.holdoff <= holdoff_q;
+    entry_q.second <= second_q;
+    entry_q.count <= count_q;
+    entry_q.aux_count <= aux_count_q;
+    entry_q.lost <= lost_pending;
+    entry_q.trace_len <= trace_length;
+    entry_q.pretrig_len <= pretrig_length;
+    entry_q.mult <= mult_q;
+    entry_q.merged <= merged_q;
+    entry_q.pps_rejected_count <= rejected_count_q;
+    entry_q.pps_missing_count <= missing_count_q;
   end
 
   // the fifo can not fill while a slot is free, so full here means the link is down
@@ -452,13 +469,8 @@ module slot_manager
         aux_remaining[s] <= '0;
         pmt_recorded[s] <= '0;
         aux_recorded[s] <= '0;
-        carried[s] <= '0;
-        carried_more[s] <= 17'd1;
       end
-      free_last <= free_seen;
-      lost_pending <= '0;
-      lost_add <= '0;
-      claim_q <= 1'b0;
+      run_age <= '0;
       lost_total <= '0;
       dropped_total <= '0;
       link_up <= 1'b0;
@@ -510,21 +522,20 @@ module slot_manager
           aux_closed[s] <= 1'b0;
           // the window of the claim is checked by the fill enable from the next cycle on
           aux_cleared[s] <= sweep_full[s] && !aux_strobe;
-          carried[s] <= lost_pending + 1'b1;
-          carried_more[s] <= 17'(lost_pending) + 17'd2;
         end
       end
 
       // count as lost
       if (lost)
         lost_total <= saturate_add(lost_total, 17'd1);
-      // added a cycle late, which is safe because accept pulses are at least 2 cycles apart
-      claim_q <= claim;
-      lost_add <= lost ? drop_more : drop_add;
-      lost_pending <= saturate_add(claim_q ? 16'd0 : lost_pending, lost_add);
+
+      // link age, the free toggles of a commit during a link reset arrive before it counts
+      if (!run)
+        run_age <= '0;
+      else if (run_age != 2'd3)
+        run_age <= run_age + 1'b1;
 
       // free toggles, an edge outside HANDED is a protocol error
-      free_last <= free_seen;
       for (int s = 0; s < 4; s++)
         if (free_edge[s] && !handed[s])
           protocol_error <= 1'b1;
@@ -532,13 +543,11 @@ module slot_manager
       // state, the cases of one slot exclude each other while the link runs
       for (int s = 0; s < 4; s++)
         if (!run) begin
-          // link down: stop every slot and give back the counts of claimed ones, one a cycle
-          if (!claimed_mask[s] || drop_slot[s]) begin
-            filling[s] <= 1'b0;
-            free[s] <= 1'b0;
-            post[s] <= 1'b0;
-            handed[s] <= 1'b0;
-          end
+          // link down: stop every slot, the claimed ones are counted when it runs again
+          filling[s] <= 1'b0;
+          free[s] <= 1'b0;
+          post[s] <= 1'b0;
+          handed[s] <= 1'b0;
         end else if (starting) begin
           filling[s] <= 1'b1;
           free[s] <= 1'b0;
@@ -573,13 +582,30 @@ module slot_manager
           free[s] <= 1'b1;
         end
 
-      if (!run) begin
+      if (counting)
+        dropped_total <= saturate_add(dropped_total, 17'd1);
+      if (!run)
         link_up <= 1'b0;
-        if (claimed_mask != '0)
-          dropped_total <= saturate_add(dropped_total, 17'd1);
-      end else if (starting)
+      else if (starting)
         link_up <= 1'b1;
     end
+
+  // events in flight and lost counts, through every reset
+  always_ff @(posedge clk_sys) begin
+    free_last <= free_seen;
+    for (int s = 0; s < 4; s++)
+      if (claim_slot[s]) begin
+        in_flight[s] <= 1'b1;
+        carried[s] <= lost_pending + 1'b1;
+        carried_more[s] <= 17'(lost_pending) + 17'd2;
+      end else if (free_commit[s] || (counting && drop_slot[s]))
+        in_flight[s] <= 1'b0;
+
+    // added a cycle late, which is safe because accept pulses are at least 2 cycles apart
+    claim_q <= claim;
+    lost_add <= lost ? drop_more : drop_add;
+    lost_pending <= saturate_add(claim_q ? 16'd0 : lost_pending, lost_add);
+  end
 
   always_comb
     for (int s = 0; s < 4; s++)
@@ -591,7 +617,7 @@ module slot_manager
     assert (!(trig_accept && trigger)) else $error("trig_accept in two consecutive cycles");
 
   always_ff @(posedge clk_sys)
-    if (!rst_sys && run)
+    if (!rst_sys && link_up)
       for (int s = 0; s < 4; s++)
         assert (!(free_seen[s] != free_last[s] && !handed[s]))
           else $error("free toggle for slot %0d in state %0d", s, slot_state[3*s +: 3]);

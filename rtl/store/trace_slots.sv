@@ -77,8 +77,11 @@ module trace_slots
   logic [3:0][7:0][SAMPLE_W-1:0] ram_q;
   logic [3:0][7:0][SAMPLE_W-1:0] ram_r;
   logic [7:0][SAMPLE_W-1:0] slot_q;
-  logic [1:0] slot_select [4];
-  logic [1:0] pair_select [5];
+  logic [1:0] slot_select [3];
+  logic [1:0] slot_select_inverse [3];
+  logic [7:0][1:0] slot_copy;
+  logic [1:0] pair_select [4];
+  logic [1:0][1:0] pair_copy;
 
   // one ram per slot and channel, because every free slot writes at once
   for (genvar s = 0; s < 4; s++) begin : g_slot
@@ -158,19 +161,41 @@ module trace_slots
     end
   end
 
+  // Mux selects in copies, one slot select per channel and one pair select per
+  // output, so that none drives more than about 40 LUTs. Synthesis merges flops
+  // with the same input and power-on value, so the copies come from a true and
+  // an inverted chain, half of them invert once more, and they start from two
+  // power-on values. slot_copy[c] holds the slot number XOR select_flip(c).
+  function automatic logic [1:0] select_flip(int c);
+    return {2{c[2] ^ c[0]}};
+  endfunction
+
+  initial slot_copy = {2{8'b11110000}};
+
+  always_ff @(posedge clk_sdram) begin
+    slot_select[0] <= read_slot;
+    slot_select_inverse[0] <= ~read_slot;
+    for (int i = 1; i < 3; i++) begin
+      slot_select[i] <= slot_select[i-1];
+      slot_select_inverse[i] <= slot_select_inverse[i-1];
+    end
+    for (int c = 0; c < 8; c++)
+      slot_copy[c] <= (c[2] ? slot_select_inverse[2] : slot_select[2]) ^ {2{c[0] == 1}};
+
+    pair_select[0] <= read_pair;
+    for (int i = 1; i < 4; i++)
+      pair_select[i] <= pair_select[i-1];
+    pair_copy <= {~pair_select[3], pair_select[3]};
+  end
+
   // a register behind every ram output register, then two 4:1 stages, so the
   // routes from the EBR rows and the wide mux each get a cycle of their own
   always_ff @(posedge clk_sdram) begin
     ram_r <= ram_q;
-    slot_select[0] <= read_slot;
-    for (int i = 1; i < 4; i++)
-      slot_select[i] <= slot_select[i-1];
-    pair_select[0] <= read_pair;
-    for (int i = 1; i < 5; i++)
-      pair_select[i] <= pair_select[i-1];
-    slot_q <= ram_r[slot_select[3]];
-    read_data[0] <= slot_q[{pair_select[4], 1'b0}];
-    read_data[1] <= slot_q[{pair_select[4], 1'b1}];
+    for (int c = 0; c < 8; c++)
+      slot_q[c] <= ram_r[slot_copy[c] ^ select_flip(c)][c];
+    read_data[0] <= slot_q[{pair_copy[0], 1'b0}];
+    read_data[1] <= slot_q[{~pair_copy[1], 1'b1}];
   end
 
 endmodule

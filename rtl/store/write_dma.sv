@@ -177,30 +177,31 @@ module write_dma
       end
 
       stage_valid <= {stage_valid[LAST-1:0], issue};
-      stage_odd <= {stage_odd[LAST-1:0], filler_index[0]};
-      stage_last <= {stage_last[LAST-1:0], filler_wrap};
-      stage_sample <= {stage_sample[LAST-1:0], {filler_block[2:0], filler_index}};
-      stage_word <= {stage_word[LAST-1:0], filler_index[7:1]};
-      stage_half <= {stage_half[LAST-1:0], filler_half};
-
-      // data stage
-      odd_pending <= 1'b0;
-      if (stage_valid[LAST]) begin
-        if (!stage_odd[LAST])
-          low_half <= {odd_sample, even_sample};
-        else begin
-          odd_pending <= 1'b1;
-          odd_word <= {odd_sample, low_half[1]};
-          odd_address <= {stage_half[LAST], 1'b1, stage_word[LAST]};
-          odd_last <= stage_last[LAST];
-        end
-      end
+      odd_pending <= stage_valid[LAST] && stage_odd[LAST];
       if (odd_pending && odd_last)
         half_full[odd_address[8]] <= 1'b1;
 
       if (burst_release)
         half_full[burst_half] <= 1'b0;
     end
+
+  // Sample pipeline and data stage without reset or enable, since only the valid
+  // bits above need one. Gated by the copy state they would take 263 clock enables.
+  always_ff @(posedge clk_sdram) begin
+    stage_odd <= {stage_odd[LAST-1:0], filler_index[0]};
+    stage_last <= {stage_last[LAST-1:0], filler_wrap};
+    stage_sample <= {stage_sample[LAST-1:0], {filler_block[2:0], filler_index}};
+    stage_word <= {stage_word[LAST-1:0], filler_index[7:1]};
+    stage_half <= {stage_half[LAST-1:0], filler_half};
+
+    if (stage_valid[LAST] && !stage_odd[LAST])
+      low_half <= {odd_sample, even_sample};
+    if (stage_valid[LAST] && stage_odd[LAST]) begin
+      odd_word <= {odd_sample, low_half[1]};
+      odd_address <= {stage_half[LAST], 1'b1, stage_word[LAST]};
+      odd_last <= stage_last[LAST];
+    end
+  end
 
   // descriptor of the block going into each half
   always_ff @(posedge clk_sdram)
@@ -226,6 +227,7 @@ module write_dma
   logic started;
   logic last_block;
   logic [3:0] header_index;
+  logic [3:0] header_index_high;
   logic [15:0][31:0] header_pairs;
 
   assign last_block = half_pair[burst_half] == 2'd3 && half_block[burst_half] == last_block_index;
@@ -240,7 +242,8 @@ module write_dma
     cmd_addr = burst == B_HEADER_COMMAND ? header_address(write_record)
              : sample_address(write_record, {half_pair[burst_half], burst_odd},
                               {half_block[burst_half][2:0], 7'd0});
-    wr_data = burst == B_HEADER_DATA ? header_pairs[header_index] : stage_q;
+    wr_data = burst == B_HEADER_DATA ? {header_pairs[header_index_high][31:16], header_pairs[header_index][15:0]}
+                                     : stage_q;
     first_grant = cmd_grant && !started;
     burst_release = burst == B_DATA && burst_odd && wr_ready && data_count == cmd_len - 1'b1;
   end
@@ -253,6 +256,7 @@ module write_dma
       started <= 1'b0;
       data_count <= '0;
       header_index <= '0;
+      header_index_high <= '0;
       stage_index <= '0;
     end else
       case (burst)
@@ -290,11 +294,13 @@ module write_dma
         B_HEADER_COMMAND:
           if (cmd_grant) begin
             header_index <= '0;
+            header_index_high <= '0;
             burst <= B_HEADER_DATA;
           end
         B_HEADER_DATA:
           if (wr_ready) begin
             header_index <= header_index + 1'b1;
+            header_index_high <= header_index_high + 1'b1;
             if (header_index == 4'd15)
               burst <= B_DONE;
           end
@@ -336,11 +342,15 @@ module write_dma
       checksum = checksum ^ header_words[i];
   end
 
-  // registered at the copy start, the number and flag are fixed by then
+  // registered in every cycle, since the entry, number and flag hold from the
+  // take to the commit, and an enable would load about 300 flops
   always_ff @(posedge clk_sdram)
-    if (state == M_WAIT)
-      for (int i = 0; i < 16; i++)
-        header_pairs[i] <= {i == 15 ? checksum : header_words[2*i+1], header_words[2*i]};
+    for (int i = 0; i < 16; i++)
+      header_pairs[i] <= {i == 15 ? checksum : header_words[2*i+1], header_words[2*i]};
+
+  // the header fifo holds its output register from one read to the next, so it
+  // serves as the entry from M_TAKE to the commit
+  assign entry = header_data;
 
   // main sequence and ring tables
   always_ff @(posedge clk_sdram)
@@ -370,7 +380,6 @@ module write_dma
           if (link_run && !header_empty)
             state <= M_TAKE;
         M_TAKE: begin
-          entry <= header_data;
           entry_flag <= link_reset_flag;
           if (link_run)
             link_reset_flag <= 1'b0;
@@ -390,8 +399,8 @@ module write_dma
           if (filled != 11'(RING))
             filled <= filled + 1'b1;
           owned[entry.slot] <= 1'b0;
-          if (link_run)
-            free_toggle[entry.slot] <= ~free_toggle[entry.slot];
+          // also while the link is down, so that clk_sys counts a copy that ended in its reset as written
+          free_toggle[entry.slot] <= ~free_toggle[entry.slot];
           state <= M_IDLE;
         end
         default: state <= M_IDLE;

@@ -174,23 +174,34 @@ module reset_copies #(
   output logic [COPIES-1:0] rst
 );
 
-  (* keep *) logic sync_reset = 1'b1;
-  (* keep *) logic [PARTS-1:0] part_reset = '1;
-  (* keep *) logic [COPIES-1:0] copy = '1;
+  // keep on each process, because yosys merges equal flops whatever the signal's attributes
+  logic sync_reset = 1'b1;
+  logic [PARTS-1:0] part_reset = '1;
+  logic [COPIES-1:0] copy = '1;
 
   always_ff @(posedge clk or posedge arst)
-    if (arst) begin
+    if (arst)
       sync_reset <= 1'b1;
-      part_reset <= '1;
-      copy <= '1;
-    end else begin
+    else
       sync_reset <= 1'b0;
-      part_reset <= {PARTS{sync_reset}};
-      for (int index = 0; index < COPIES; index++)
-        for (int part = 0; part < PARTS; part++)
-          if (PART[index] == 8'(part))
-            copy[index] <= part_reset[part];
-    end
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_part
+    (* keep *)
+    always_ff @(posedge clk or posedge arst)
+      if (arst)
+        part_reset[part] <= 1'b1;
+      else
+        part_reset[part] <= sync_reset;
+  end
+
+  for (genvar index = 0; index < COPIES; index++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge arst)
+      if (arst)
+        copy[index] <= 1'b1;
+      else
+        copy[index] <= part_reset[int'(PART[index])];
+  end
 
   assign rst = copy;
 

@@ -148,6 +148,8 @@ module digitizer_top
   logic [CONFIG_STAGES-1:0] muon_clear, muon_swap, time_clear;
   logic cfg_valid_trigger, cfg_update_trigger, cfg_valid_store;
 
+  // keep on the process, because yosys merges the equal copies whatever the signal's attributes
+  (* keep *)
   always_ff @(posedge clk_sys) begin
     merge_config[0] <= sys_config;
     trigger_config[0] <= sys_config;
@@ -374,7 +376,10 @@ module digitizer_top
   logic [15:0] pps_rejected, pps_missing, pps_reacquired, ref_pps_rejected, ref_pps_missing;
   logic slot_claimed;
 
-  timestamp u_bus_timestamp (
+  // the store's claim answer comes STORE_TRIGGER_STAGES cycles later than its own one
+  localparam int STORE_TRIGGER_STAGES = 1;
+
+  timestamp #(.CLAIM_LAG(1 + STORE_TRIGGER_STAGES)) u_bus_timestamp (
     .clk_sys,
     .rst_sys(rst_sys_copy[RESET_TIME]),
     .gps_pps,
@@ -439,7 +444,7 @@ module digitizer_top
 
   event_store #(
     .SAMPLE_STAGES(2),
-    .TRIGGER_STAGES(1)
+    .TRIGGER_STAGES(STORE_TRIGGER_STAGES)
   ) u_store (
     .clk_sys,
     .rst_sys(rst_sys_copy[RESET_STORE]),

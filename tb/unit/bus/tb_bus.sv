@@ -77,6 +77,7 @@ module tb_bus;
     .wen   (stream_wen),
     .wdata (stream_wdata),
     .full  (stream_full),
+    .stopped (),
     .rclk  (clk_bus),
     .rrst  (rst_bus),
     .ren   (event_ren),

@@ -24,6 +24,7 @@ module fifo_formal (
     .wen   (wen),
     .wdata (wdata),
     .full  (full),
+    .stopped (),
     .rclk  (rclk),
     .rrst  (rrst),
     .ren   (ren),

@@ -47,6 +47,7 @@ module tb_cdc_async_fifo;
     .wen   (wen),
     .wdata (wdata),
     .full  (full),
+    .stopped (),
     .rclk  (rclk),
     .rrst  (rrst),
     .ren   (ren),

@@ -38,7 +38,7 @@ corner() {
     if [ "$expect" = fail ] && grep -q "^FAIL $name" "$log" && grep -q "ERROR read" "$log"; then result=pass; fi
   fi
   record "$name" $result
-  grep -E "^$name:|words per cycle" "$log" 2>/dev/null
+  grep -E "^$name:|words per cycle|watchdog" "$log" 2>/dev/null
 }
 
 corner nominal pass +clock_out=3.5 +pin_out=3.5 +trace=0.5 +verilator+seed+1

@@ -23,6 +23,7 @@ module sdram_model #(
   // -7 grade, CL 3
   localparam real T_RC  = 63.0;
   localparam real T_RAS = 42.0;
+  localparam real T_RAS_MAX = 120000.0;
   localparam real T_RCD = 15.0;
   localparam real T_RP  = 15.0;
   localparam real T_RRD = 14.0;
@@ -82,6 +83,7 @@ module sdram_model #(
   real      bank_activate [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
   real      bank_precharge [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
   int       bank_write_cycle [4] = '{-100, -100, -100, -100};
+  bit       bank_too_long [4];
   real      any_activate = -1000.0;
   bit [2:0] mode_latency = 0;
 
@@ -101,6 +103,20 @@ module sdram_model #(
   endtask
 
   always @(negedge cke) restart();
+
+  // A controller reset leaves the device powered and initialized. The testbench
+  // calls this when the reset ends, and the controller must then close every row
+  // with PRECHARGE all first and load the mode register before any ACTIVE.
+  bit reinit = 0;
+  bit reinit_first = 0;
+  int reinit_refreshes = 0;
+  int reinits = 0;
+
+  task automatic controller_reset();
+    reinit = 1;
+    reinit_first = 1;
+    reinit_refreshes = 0;
+  endtask
 
   function automatic bit all_idle();
     for (int b = 0; b < 4; b++) if (bank_open[b]) return 0;
@@ -125,12 +141,20 @@ module sdram_model #(
     command = {ras_n, cas_n, we_n};
     last_sampled = cke && !cs_n && command != 3'b111;
     if (!cke && initialized_once) fail("cke low after initialization");
+    for (int b = 0; b < 4; b++)
+      if (bank_open[b] && !bank_too_long[b] && $realtime - bank_activate[b] > T_RAS_MAX) begin
+        bank_too_long[b] = 1;
+        fail($sformatf("tRAS max, bank %0d open for %.0f ns", b, $realtime - bank_activate[b]));
+      end
     if (last_sampled && $realtime - control_change < T_IS) fail("command setup");
     write_now = 0;
     read_now = 0;
 
     if (cke && !cs_n && command != 3'b111) begin
       commands++;
+      if (reinit_first && !(command == 3'b010 && a[10]))
+        fail($sformatf("first command after a controller reset is %b, not PRECHARGE all", command));
+      reinit_first = 0;
       case (command)
         3'b010: begin
           if (phase == PHASE_POWER_UP) begin
@@ -162,25 +186,32 @@ module sdram_model #(
             refresh_reference = $realtime;
             refreshes++;
           end else init_refreshes++;
+          if (reinit) reinit_refreshes++;
           last_refresh = $realtime;
         end
 
         3'b000: begin
-          if (phase != PHASE_PRECHARGED) fail("mode register outside initialization");
-          if (init_refreshes < INIT_REFRESHES) fail($sformatf("%0d refreshes before mode register", init_refreshes));
+          if (phase == PHASE_POWER_UP || (phase == PHASE_READY && !reinit)) fail("mode register outside initialization");
+          if (phase == PHASE_PRECHARGED && init_refreshes < INIT_REFRESHES)
+            fail($sformatf("%0d refreshes before mode register", init_refreshes));
+          if (reinit && reinit_refreshes < INIT_REFRESHES)
+            fail($sformatf("%0d refreshes before mode register after a controller reset", reinit_refreshes));
+          if (reinit) reinits++;
+          reinit = 0;
           if (!all_idle()) fail("mode register with a bank open");
           if (a[2:0] != 3'b000 || a[3] || a[6:4] != 3'b011 || a[9]) fail($sformatf("mode %h", a));
           if ($realtime - last_refresh < T_RFC - 0.01) fail("tRFC before mode register");
           mode_latency = a[6:4];
           mode_cycle = cycle;
           phase = PHASE_READY;
+          if (!initialized_once) init_time = $realtime;
           initialized_once = 1;
-          init_time = $realtime;
           refresh_reference = $realtime;
         end
 
         3'b011: begin
           if (phase != PHASE_READY) fail("activate before initialization");
+          if (reinit) fail("activate before the mode register after a controller reset");
           if (cycle - mode_cycle < T_MRD_CYCLES) fail("tMRD");
           if (bank_open[ba]) fail("activate to an open bank");
           if ($realtime - bank_activate[ba] < T_RC - 0.01) fail("tRC");
@@ -188,6 +219,7 @@ module sdram_model #(
           if ($realtime - any_activate < T_RRD - 0.01) fail("tRRD");
           if ($realtime - last_refresh < T_RFC - 0.01) fail("tRFC before activate");
           bank_open[ba] = 1;
+          bank_too_long[ba] = 0;
           bank_row[ba] = int'(a);
           bank_activate[ba] = $realtime;
           any_activate = $realtime;

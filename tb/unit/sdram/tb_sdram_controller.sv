@@ -2,7 +2,7 @@
 
 module tb_sdram_controller;
 
-  localparam int POWER_UP_CYCLES = 2000;
+  localparam int POWER_UP_CYCLES = 20000;
 
   logic clk_sdram = 0;
   logic rst_sdram = 1;
@@ -89,12 +89,6 @@ module tb_sdram_controller;
   always @(model_drive) return_drive <= #(trace) model_drive;
 
   assign sdram_dq = return_drive ? return_out : 'z;
-
-  // the pins take COMMAND INHIBIT one edge into the reset, and the board adds its delay
-  always @(posedge rst_sdram) begin
-    repeat (3) @(posedge board_clk);
-    model.restart();
-  end
 
   sdram_model #(
     .POWER_UP (POWER_UP_CYCLES * 10.0)
@@ -238,6 +232,51 @@ module tb_sdram_controller;
 
   string corner;
 
+  // watchdog: each step has a limit in simulated time and the whole run has one,
+  // so a controller that stops answering fails at once instead of hanging
+  localparam realtime RUN_LIMIT = 8ms;
+  string step_name = "power-up";
+  realtime step_end = 400us;
+
+  task automatic step(input string name, input realtime limit);
+    step_name = name;
+    step_end = $realtime + limit;
+  endtask
+
+  always @(posedge clk_sdram)
+    if ($realtime > step_end || $realtime > RUN_LIMIT) begin
+      $display("%t ERROR watchdog, step %s over its limit", $realtime, step_name);
+      $display("FAIL %s", corner);
+      $finish;
+    end
+
+  // Controller reset with a row open. The SDRAM keeps its rows through the reset,
+  // so the model is told only when the reset ends, and it checks that PRECHARGE
+  // all comes first, that tRAS max holds and that the mode register is loaded
+  // again before any ACTIVE. The port must be back within 2 us.
+  task automatic reset_with_row_open(input int cycles, input bit row_seen = 1);
+    int start;
+    int reinits;
+    if (row_seen && model.all_idle()) fail("no row open at the reset");
+    reinits = model.reinits;
+    rst_sdram = 1;
+    repeat (cycles) @(negedge clk_sdram);
+    rst_sdram = 0;
+    start = cycle;
+    repeat (2) @(posedge board_clk);
+    #1 model.controller_reset();
+    @(posedge clk_sdram iff init_done);
+    $display("%s: %0d-cycle reset, init_done %0d cycles after it", corner, cycles, cycle - start);
+    if (cycle - start > 200) fail($sformatf("port closed for %0d cycles after a controller reset", cycle - start));
+    repeat (2) @(posedge clk_sdram);
+    if (model.reinits != reinits + 1) fail("mode register not loaded again after the reset");
+    expected.delete();
+    read_addresses.delete();
+    written_bursts.delete();
+    written_lengths.delete();
+    write_expected = write_words;
+  endtask
+
   initial begin
     if ($value$plusargs("clock_out=%f", clock_out)) ;
     if ($value$plusargs("pin_out=%f", pin_out)) ;
@@ -249,50 +288,59 @@ module tb_sdram_controller;
     cmd_valid = 1;
 
     // access from the first cycle out of reset
+    step("first access", 300us);
     issue(1, 24'h000100, 8);
     issue(0, 24'h000100, 8);
 
+    step("random bursts", 3ms);
     for (int i = 0; i < 600; i++) random_burst(30);
 
+    step("throughput", 2ms);
     measure("256-word bursts, write and read alternating", 200, 256);
     measure("64-word bursts, write and read alternating", 400, 64);
 
-    // reset in mid-burst, then access in the first cycle after it
+    // reset in mid-burst with the row open, then access in the first cycle after it
+    step("reset in a write burst", 500us);
     fork
-      begin
-        issue(1, 24'h123400, 256);
-      end
+      issue(1, 24'h123400, 256);
       begin
         repeat (100) @(negedge clk_sdram);
-        rst_sdram = 1;
+        reset_with_row_open(4);
       end
     join
-    repeat (4) @(negedge clk_sdram);
-    rst_sdram = 0;
-    expected.delete();
-    read_addresses.delete();
-    written_bursts.delete();
-    written_lengths.delete();
-    write_expected = write_words;
     issue(1, 24'h000200, 16);
     issue(0, 24'h000200, 16);
     for (int i = 0; i < 100; i++) random_burst(30);
 
-    // reset during a read burst, with reads in flight
+    // reset during a read burst, with the row open and reads in flight
+    step("reset in a read burst", 500us);
     wait_idle;
     issue(0, 24'h000200, 16);
     repeat (9) @(negedge clk_sdram);
-    rst_sdram = 1;
-    repeat (3) @(negedge clk_sdram);
-    rst_sdram = 0;
-    expected.delete();
-    read_addresses.delete();
-    written_bursts.delete();
-    written_lengths.delete();
+    reset_with_row_open(3);
     issue(1, 24'h000300, 16);
     issue(0, 24'h000300, 16);
     for (int i = 0; i < 100; i++) random_burst(30);
 
+    // a reset of one cycle on the edge after ACTIVE, which reaches the SDRAM
+    // pins only during the reset, so tRAS alone bounds the precharge
+    step("short reset after activate", 500us);
+    wait_idle;
+    fork
+      issue(1, 24'h0A0000, 64);
+      begin
+        realtime reset_time;
+        @(posedge clk_sdram iff (cmd_valid && cmd_ready));
+        @(negedge clk_sdram);
+        reset_time = $realtime;
+        reset_with_row_open(1, 0);
+        if (model.bank_activate[0] < reset_time) fail("no ACTIVE at the short reset");
+      end
+    join
+    issue(0, 24'h0A0000, 64);
+    for (int i = 0; i < 50; i++) random_burst(30);
+
+    step("drain", 100us);
     wait_idle;
     if (read_addresses.size() != 0) fail($sformatf("%0d read words missing", read_addresses.size()));
     if (model.refreshes < int'(($realtime - model.init_time) / 7812.5) - 1)

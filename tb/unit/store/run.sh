@@ -67,7 +67,8 @@ run() {
 
 for test in basic r1_overlap refill lost sdram_reset_pending free_in_flight \
             sys_then_sdram_reset sys_reset_copy window abort bus_reset_stream \
-            sdram_reset_stream first_cycle dropped_carry aux_dead; do
+            sdram_reset_stream first_cycle dropped_carry aux_dead sys_reset_recording \
+            sys_reset_handed sdram_reset_states pll_reset_states; do
   run small "$test"
 done
 run sweep abort_sweep

@@ -14,8 +14,9 @@ module tb_event_store #(
   logic clk_sys = 0;
   logic clk_sdram = 0;
   logic clk_bus = 0;
-  always #4.1667 clk_sys = ~clk_sys;
-  always #5.0 clk_sdram = ~clk_sdram;
+  logic clocks_stopped = 0;
+  always #4.1667 clk_sys = clocks_stopped ? clk_sys : ~clk_sys;
+  always #5.0 clk_sdram = clocks_stopped ? clk_sdram : ~clk_sdram;
   always #12.5 clk_bus = ~clk_bus;
 
   logic rst_sys = 1;

@@ -116,7 +116,8 @@
     collect(s);
     check_event(s, 0, id, 1);
     lost_field = s.size() > 12 ? s[12] : 16'hFFFF;
-    if (lost_field > 1) fail($sformatf("lost field %0d, at most 1 expected", lost_field));
+    if (lost_field != 0) fail($sformatf("lost field %0d, the written event counted as lost", lost_field));
+    if (dropped_count != 0) fail($sformatf("dropped count %0d, expected 0", dropped_count));
     trigger_in(400);
     wait_written(2);
     read_event(1, id, 0, 0);
@@ -424,6 +425,103 @@
     if (lost_count != 0) fail("trigger lost");
   endtask
 
+  // clk_sys reset with slot 0 recording its post-trigger samples
+  task automatic test_sys_reset_recording();
+    int unsigned id;
+    trigger_in(300);
+    wait (slot_state[2:0] == 3'd3);
+    reset_sys(10);
+    wait_sys(400);
+    if (dropped_count != 1) fail($sformatf("dropped count %0d, expected 1", dropped_count));
+    if (events_written != 0) fail("event written");
+    trigger_in(400);
+    wait_written(1);
+    read_event(0, id, 1, 1);
+    if (id != 2) fail($sformatf("event 0 holds trigger %0d", id));
+  endtask
+
+  // clk_sys reset with slot 0 being copied and slots 1 and 2 handed over behind it
+  task automatic test_sys_reset_handed();
+    int unsigned id;
+    sdram_hold = 1;
+    for (int i = 0; i < 3; i++)
+      trigger_in(300 + 300 * i);
+    wait (pending.size() == 0);
+    wait_sys(300);
+    if (!copy_active || state_of(1) != 3'd4 || state_of(2) != 3'd4) fail("slots not copied and handed");
+    reset_sys(10);
+    sdram_hold = 0;
+    wait_written(1);
+    wait_sys(400);
+    if (dropped_count != 2) fail($sformatf("dropped count %0d, expected 2", dropped_count));
+    read_event(0, id, 1, 0);
+    if (id != 1) fail($sformatf("event 0 holds trigger %0d", id));
+    trigger_in(400);
+    wait_written(2);
+    read_event(1, id, 1, 2);
+    if (id != 4) fail($sformatf("event 1 holds trigger %0d", id));
+  endtask
+
+  // clk_sdram reset alone with slot 0 being copied, slots 1 and 2 handed over,
+  // slot 3 recording and a trigger lost after its claim, so the lost field is 4 + 1
+  task automatic test_sdram_reset_states();
+    int unsigned id;
+    sdram_hold = 1;
+    for (int i = 0; i < 4; i++)
+      trigger_in(300 + 300 * i);
+    trigger_in(1240);
+    wait (pending.size() == 0);
+    if (state_of(3) != 3'd3 || !copy_active || state_of(1) != 3'd4 || state_of(2) != 3'd4)
+      fail("slots not copied, handed and recording");
+    reset_sdram(10);
+    sdram_hold = 0;
+    wait_sys(600);
+    if (lost_count != 1) fail($sformatf("lost count %0d, expected 1", lost_count));
+    if (dropped_count != 4) fail($sformatf("dropped count %0d, expected 4", dropped_count));
+    trigger_in(400);
+    wait_written(1);
+    read_event(0, id, 1, 5);
+    if (id != 6) fail($sformatf("event 0 holds trigger %0d", id));
+  endtask
+
+  // Both domains reset as by PLL0 losing lock: the resets are asserted between
+  // edges and both clocks stop for 5 us. Slot 0 is being copied, slot 1 handed
+  // over and slot 2 recording, and all three are counted in the next header.
+  task automatic test_pll_reset_states();
+    int unsigned id;
+    sdram_hold = 1;
+    for (int i = 0; i < 3; i++)
+      trigger_in(300 + 300 * i);
+    wait (pending.size() == 0);
+    wait (slot_state[8:6] == 3'd3);
+    if (!copy_active || state_of(1) != 3'd4) fail("slots not copied and handed");
+    @(posedge clk_sys);
+    #2.3;
+    rst_sys = 1;
+    rst_sdram = 1;
+    clocks_stopped = 1;
+    #5us;
+    clocks_stopped = 0;
+    sdram_hold = 0;
+    fork
+      begin
+        repeat (20) @(posedge clk_sys);
+        rst_sys <= 0;
+      end
+      begin
+        repeat (20) @(posedge clk_sdram);
+        rst_sdram <= 0;
+      end
+    join
+    wait_sys(600);
+    if (dropped_count != 3) fail($sformatf("dropped count %0d, expected 3", dropped_count));
+    if (events_written != 0) fail("event written across the reset");
+    trigger_in(400);
+    wait_written(1);
+    read_event(0, id, 1, 3);
+    if (id != 4) fail($sformatf("event 0 holds trigger %0d", id));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "basic": test_basic();
@@ -442,6 +540,10 @@
       "first_cycle": test_first_cycle();
       "dropped_carry": test_dropped_carry();
       "aux_dead": test_aux_dead();
+      "sys_reset_recording": test_sys_reset_recording();
+      "sys_reset_handed": test_sys_reset_handed();
+      "sdram_reset_states": test_sdram_reset_states();
+      "pll_reset_states": test_pll_reset_states();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -12,12 +12,62 @@ PNR_OPTIONS := $(shell grep -v '^\s*\#' flow/pnr_options.txt 2>/dev/null)
 STAGE := python3 flow/stage.py
 RTL_SOURCES := $(patsubst ../%,%,$(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null | grep -v '^\s*[-+]'))
 
-.PHONY: test lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash \
-        model cover gatesim xcheck crossings planted release clean
+.PHONY: test ci-checks-units ci-sim ci-implement ci-planted lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash flash-test \
+        model cover gatesim xcheck crossings planted release clean pnr-trial pnr-trial-seeds
 
-# ci list
-test: lint refmodel-test pins-test constraints unit sim synth pack planted
-	@echo "ci list complete"
+# ci list: four groups side by side, each step with its own log under build/ci
+CI_LOGS := $(BUILD)/ci
+CI_STEPS := lint refmodel-test pins-test constraints flash-test unit sim synth pack planted
+CORES := $(shell nproc)
+
+# one core for the checks, synthesis and packing, a quarter for the units, a
+# sixth for the planted rows and the rest for the top-level tests, each job
+# counted as one core because the builds with two are short
+CI_UNIT_JOBS := $(shell echo $$(( $(CORES) / 4 > 2 ? $(CORES) / 4 : 2 )))
+CI_PLANTED_JOBS := $(shell echo $$(( $(CORES) / 6 > 1 ? $(CORES) / 6 : 1 )))
+CI_SIM_JOBS := $(shell echo $$(( $(CORES) - 1 - $(CI_UNIT_JOBS) - $(CI_PLANTED_JOBS) > 2 ? \
+  $(CORES) - 1 - $(CI_UNIT_JOBS) - $(CI_PLANTED_JOBS) : 2 )))
+
+# verilator objects that an earlier build made are taken from the cache
+ifneq ($(shell command -v ccache),)
+  export OBJCACHE := ccache
+  export CCACHE_DIR ?= $(abspath $(BUILD))/ccache
+  export CCACHE_NOHASHDIR := 1
+endif
+
+test:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci: $(CORES) cores, jobs: top-level tests $(CI_SIM_JOBS), units $(CI_UNIT_JOBS), planted rows $(CI_PLANTED_JOBS)"
+	@$(MAKE) --no-print-directory -j 4 ci-checks-units ci-sim ci-implement ci-planted
+	@[ -z "$(OBJCACHE)" ] || ccache --show-stats > $(CI_LOGS)/ccache.log 2>&1 || true
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  read -r status seconds 2>/dev/null < $(CI_LOGS)/$$step.status || { status=missing; seconds=0; }; \
+	  if [ "$$status" = 0 ]; then echo "== $$step passed in $$seconds s"; \
+	  else echo "== $$step FAILED (exit $$status) in $$seconds s, log $(CI_LOGS)/$$step.log"; failed=1; fi; \
+	  if [ "$$status" != 0 ]; then tail -n 20 $(CI_LOGS)/$$step.log; \
+	  else grep -E "^(PASS|FAIL|KNOWN MISS|planted |units: )|[0-9]+ passed, [0-9]+ failed|known misses" $(CI_LOGS)/$$step.log \
+	    || tail -n 3 $(CI_LOGS)/$$step.log; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "ci list complete" || { echo "ci list FAILED"; exit 1; }
+
+ci-checks-units:
+	@$(call ci_step,lint); $(call ci_step,refmodel-test); $(call ci_step,pins-test); $(call ci_step,constraints); \
+	  $(call ci_step,flash-test); $(call ci_step,unit,UNIT_JOBS=$(CI_UNIT_JOBS))
+
+ci-sim:
+	@$(call ci_step,sim,TBTOP_JOBS=$(CI_SIM_JOBS))
+
+ci-implement:
+	@$(call ci_step,synth); $(call ci_step,pack)
+
+ci-planted:
+	@$(call ci_step,planted,PLANTED_JOBS=$(CI_PLANTED_JOBS))
+
+# one step of a group: its log, exit status and seconds
+ci_step = begun=$$(date +%s); status=0; \
+  $(2) $(MAKE) --no-print-directory -j 1 $(1) > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
+  echo "$$status $$(( $$(date +%s) - begun ))" > $(CI_LOGS)/$(1).status
 
 lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
@@ -65,6 +115,24 @@ pnr-seeds: synth
 	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s & done; wait
 	python3 scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
+# trial build: release 1 with three template filters in the reserved area
+TRIAL := $(BUILD)/trial
+
+$(TRIAL)/synth/$(TOP).json: FORCE
+	mkdir -p $(TRIAL)/synth
+	$(STAGE) --name trial-synth --inputs $(RTL_FILES) flow/trial/rtl_files.f flow/trial/synth.tcl flow/ecp5_io_cells.v --outputs $@ -- \
+	  yosys -q -l $(TRIAL)/synth/yosys.log -c flow/trial/synth.tcl
+
+pnr-trial: $(TRIAL)/synth/$(TOP).json
+	mkdir -p $(TRIAL)/seed$(SEED)
+	$(STAGE) --name trial-pnr$(SEED) --inputs $(TRIAL)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/trial/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/post_route.py \
+	  --outputs $(TRIAL)/seed$(SEED)/$(TOP).config $(TRIAL)/seed$(SEED)/report.json -- \
+	  bash flow/trial/nextpnr.sh $(TRIAL)/seed$(SEED) $(SEED)
+	python3 scripts/ring_utilisation.py --trial $(TRIAL)/seed$(SEED)
+
+pnr-trial-seeds: $(TRIAL)/synth/$(TOP).json
+	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr-trial SEED=$$s & done; wait
+
 bit: pnr
 	mkdir -p $(BUILD)/bit
 	$(STAGE) --name bit --inputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config --outputs $(BUILD)/bit/$(TOP).bit -- \
@@ -72,6 +140,9 @@ bit: pnr
 
 flash: bit
 	bash flow/flash.sh $(BUILD)
+
+flash-test:
+	bash tests/test_flash.sh
 
 model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
@@ -99,7 +170,7 @@ ooc-filter:
 	python3 flow/ooc/check_mult.py $(BUILD)/ooc_filter/template_filter.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(BUILD)/ooc_filter/template_filter.json \
 	  --pack-only --log $(BUILD)/ooc_filter/pack_filter.log > /dev/null 2>&1
-	for shape in free split; do \
+	for shape in free split band; do \
 	  bash flow/ooc/nextpnr.sh $$shape 1 & first=$$!; bash flow/ooc/nextpnr.sh $$shape 2 & second=$$!; \
 	  wait $$first || true; wait $$second || true; \
 	done
@@ -112,3 +183,11 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# full-length run at the specification's event rate, outside CI
+.PHONY: full-run
+full-run:
+	check=0; run=0; \
+	TBTOP_BUILD=$(abspath $(BUILD))/fullrun sh tb/top/run.sh rate_check || check=1; \
+	TBTOP_BUILD=$(abspath $(BUILD))/fullrun TBTOP_THREADS=$${TBTOP_THREADS:-1} sh tb/top/run.sh rate || run=1; \
+	[ $$check -eq 0 ] && [ $$run -eq 0 ]

@@ -540,6 +540,276 @@ readout failed in the same way, and the full CI list would not fit in the
 8-minute target: the design simulates at about 4.5 us a second, so one
 bring-up takes 50 s. The full-length run was not made.
 
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset source of the specification's table of resets of one domain alone
+has a test that applies it in mid-traffic. Events are in the ring, the stream
+of one event is being read and a burst of the event data port is in progress
+when the reset starts. The stream is compared word for word with the model
+event of the same timestamp before and after the reset, and the events
+triggered around it are read out and compared in full. Every test makes an
+access in the first bus cycle after the reset ends, which is the first edge
+after the probed reset falls. The tests are in ``tb/top/tb_tests_reset.svh``.
+The PLL0 lock loss is made by a 3% step of the controller clock period for
+four edges, which the PLL model takes as a loss of lock, and it resets
+clk_bus, clk_sys and clk_sdram together.
+
+.. list-table:: Resets of one domain
+   :header-rows: 1
+   :widths: 10 18 16 56
+
+   * - domain
+     - reset source
+     - test
+     - what it checks
+   * - clk_bus
+     - ``bus_reset_n`` low for about 6 us, from the ninth word of a 24-word data
+       port burst
+     - reset_bus
+     - the words before the reset continue the stream, ``bus_ad`` released
+       (a pattern driven by the controller reads back unchanged), ``bus_wait_n``
+       and ``bus_irq_n`` high in every cycle of the reset with an interrupt
+       pending before it, a write during the reset not taken, SCRATCH 0x0000
+       in the first cycle after, configuration registers and IRQ_ENABLE at
+       their reset values, SYS_READY and SDRAM_READY kept, an event triggered
+       during the reset written, a twofold coincidence after it triggering with
+       the clk_sys copy kept, four events compared, accounting
+   * - clk_sys
+     - COMMAND.RESET_SYS, with an event in its post-trigger time
+     - reset_sys_command
+     - the data port burst during the reset continues the stream, 0x10F read
+       in reset gives 0xDEAD with ACCESS_ERROR and ERROR_ADDR, ``trig_out``
+       low in reset, 0x10F in the first cycle after a second reset answers
+       without ACCESS_ERROR, retraining, the rest of the stream, the event in
+       its post-trigger time not written and counted in word 11 of the next
+       header, which has the link reset flag
+   * - clk_sys, clk_sdram, clk_bus
+     - PLL0 out of lock, from the ninth word of a data port burst
+     - reset_sys_pll
+     - as for clk_bus while in reset, ID in the first cycle after the relock,
+       clk_sys and clk_sdram reset too, ``trig_out`` low, PLL0_LOCK, registers
+       at their reset values and the copy of them in clk_sys, the ring empty
+       after the board is programmed again, the lost event counted in word 11
+       of the first event after
+   * - clk_sdram
+     - COMMAND.RESET_SDRAM while an event is copied
+     - reset_sdram_command
+     - a 12-word data port burst across the reset gives stream words, then
+       only 0x5A02 without wait (1 and 11 seen), DROPPED_BY_RESET at least 1,
+       0x203 read in a second reset gives 0xDEAD with ACCESS_ERROR,
+       EVENTS_WRITTEN 0 without ACCESS_ERROR in the first cycle after a third,
+       the data port then gives 0x5A02 or waits, accounting across the resets,
+       word 11 of event 0 at least DROPPED_BY_RESET, SDRAM timing throughout
+   * - clk_aux
+     - auxiliary clock stopped during a data port burst, restarted 20 us
+       later
+     - reset_aux_clock
+     - the burst continues the stream, 0x300 gives 0xDEAD with ACCESS_ERROR,
+       AUX_DEAD set and AUX_ALIVE clear, a twofold coincidence triggers at
+       its latency, AUX_PPS_STATE in the first cycle after the clk_aux reset
+       answers unlocked and without ACCESS_ERROR, the rest of the stream,
+       every auxiliary FIFO word against the pins, four events compared,
+       accounting
+   * - clk_adc[k]
+     - DCO of chip A, B or C stopped during a data port burst, then restarted
+     - reset_adc_a, reset_adc_b, reset_adc_c
+     - the burst continues the stream, only chip k dead within 512 cycles in
+       ``cap_dead`` and STATUS, a coincidence of the two live chips triggers at
+       its latency and one with the dead chip does not, that event has the
+       dead mask of chip k and 0x8000 (0xA000 at the reference) in both its
+       channels, CHIP_STATUS trained and not dead in the first cycle after
+       the chip rejoins, a coincidence completed by the returned chip at its
+       own sample (same L_CAP), three events compared
+
+In the clk_bus reset and the PLL0 lock loss, the controller drives a pattern
+on ``bus_ad`` while the design is in reset, and the bus model reports any
+other level as contention, so a design that keeps driving the bus fails.
+
+Flash bridge
+~~~~~~~~~~~~
+
+``tb/top/flash_model.sv`` is a behavioural SPI NOR flash of 16 MiB with 64 KiB
+sectors and 256-byte pages on ``flash_cs_n``, ``flash_mosi``, ``flash_miso``
+and the ``USRMCLK`` clock net. It answers READ ID (0x9F, bytes 0xEF 0x40
+0x18), READ (0x03), WRITE ENABLE (0x06), PAGE PROGRAM (0x02, wrapping in the
+page and clearing bits only), SECTOR ERASE (0xD8, 64 KiB), SUBSECTOR ERASE
+(0x20, 4 KiB) and READ STATUS (0x05, write-in-progress and write-enable bits).
+A program takes 20 us and an erase 40 us. It reports as an error any command
+but 0x05 while it is busy, a program or erase without write enable, a
+transaction that ends off a byte boundary, a select edge with the clock high,
+a half period below 24 ns, a select high time below 150 ns, a first clock edge
+less than 45 ns after the select falls, and ``flash_mosi`` changing within
+10 ns of a rising clock edge.
+
+The test ``flash_bridge`` reads the identification, erases one sector of the
+field image with a command written while busy (IGNORED set, the erase
+completes, BUSY low only after the flash is idle, one sector erase and no
+subsector erase, the whole sector blank and its neighbours kept), programs one
+page and reads it back through the bridge, and reads the following page as
+blank. PAGE_PROGRAM and SECTOR_ERASE at 0x400000, 0x5A1234, 0x7FFF00, 0xFF0000
+and 0xFFFF00 are refused with REFUSED set, BUSY clear, FLASH_COMMAND showing
+the command and no SPI transaction, and the protected pages keep their
+contents. Erases of the last field sector (0x3F0000) and the first free
+sector (0x800000) are accepted and clear REFUSED.
+
+Results
+~~~~~~~
+
+The tests were run on the committed design with Verilator on 2 cores, two
+tests at a time. ``flash_bridge`` is in the CI list and the others, which
+take over a minute each, are in the full list.
+
+.. table:: Reset and flash tests
+
+   ===================  ======  ========  =============================================
+   test                 result  wall (s)  failure
+   ===================  ======  ========  =============================================
+   flash_bridge         PASS    19        none, 32 checks, 163 SPI transactions
+   reset_bus            PASS    78        none, 13 checks
+   reset_sys_command    FAIL    101       word 11 of the first event after the reset is
+                                          0 (the link reset flag is set), and the model
+                                          completes no event after the reset
+   reset_sys_pll        FAIL    139       as reset_sys_command, and tRAS max (bank 0
+                                          open 202.9 us)
+   reset_sdram_command  FAIL    125       tRAS max (bank 0 open 204.3 us), the 15 reset
+                                          checks pass
+   reset_aux_clock      PASS    125       none, 12 checks
+   reset_adc_a          PASS    104       none, 12 checks
+   reset_adc_b          PASS    99        none, 12 checks
+   reset_adc_c          PASS    104       none, 12 checks
+   ===================  ======  ========  =============================================
+
+A clk_sdram reset with a row open leaves the row open through the 200 us
+initialization wait that the SDRAM section of the specification prescribes,
+which exceeds tRAS max. The reset table of the specification counts the events
+lost in a clk_sys reset in the next event header, while the event store
+section restarts the lost count and sets the link reset flag instead, which
+is what the design does. The three failures are listed as known misses.
+
+Every check of these tests goes through one function, and the plusarg
+``+invert_reset_checks`` inverts each of them. With it every test reported
+FAIL, and the count of failed checks equalled the count of checks that pass
+without it: 32 of 32 in ``flash_bridge``, 13 of 13 in ``reset_bus``, 13 of
+14 in ``reset_sys_command`` and 11 of 12 in ``reset_sys_pll`` (whose word 11
+check then passes), 15 of 15 in ``reset_sdram_command`` and 12 of 12 in
+``reset_aux_clock`` and in each ``reset_adc`` test. The timing checks inside the flash model
+reach the test only as one count and were not seen to fail one by one.
+
+Line coverage
+-------------
+
+Line coverage is measured with Verilator's ``--coverage-line`` on the
+top-level testbench. ``tb/top/run.sh --coverage LIST`` builds the
+instrumented testbench, merges the data of every test and prints the table
+below through ``tb/top/coverage_report.py``, which fails below 90%, on a
+missing or malformed data file and when a unit has no line in the data. The
+CI and full lists together are measured by naming their tests, for example
+``run.sh --coverage $(cat tests_ci.list)``, with the full list's lines quoted.
+Lines that no input can reach are listed with their reason in
+``tb/top/coverage_exclusions.txt``, and the report fails when a listed line is
+covered or its text has changed. Its rows name the lines of the current
+tree, moved from those of d2b550a with the same text.
+
+.. table:: Line coverage, commit d2b550a, CI and full lists together
+
+   ===========  =====  =======  =======  ========
+   unit         lines  covered  percent  excluded
+   ===========  =====  =======  =======  ========
+   rtl/capture  576    566      98.3%    3
+   rtl/dsp      278    269      96.8%    0
+   rtl/store    748    737      98.5%    4
+   rtl/sdram    99     99       100.0%   1
+   rtl/bus      834    827      99.2%    0
+   rtl/muon     444    430      96.8%    0
+   rtl/common   177    175      98.9%    1
+   rtl/top      21     21       100.0%   0
+   total        3177   3124     98.3%    9
+   ===========  =====  =======  =======  ========
+
+The figures are from one run of the committed RTL of d2b550a with the
+testbench of the working tree. The full list was run without ``rate_run``
+(2.15 s of simulated time) and without ``full_length``, which had not
+finished its 20,000 us limit in 45 minutes of the instrumented run. The 90%
+target is met on every unit.
+
+.. table:: Coverage before and after the coverage tests
+
+   =======================================  =======  =====
+   tests                                    commit   total
+   =======================================  =======  =====
+   CI list of 16 tests                      fca66cd  88.6%
+   CI list without the coverage tests       d2b550a  92.7%
+   full list without the coverage tests     d2b550a  88.0%
+   both lists without the coverage tests    d2b550a  92.9%
+   CI list                                  d2b550a  98.0%
+   full list                                d2b550a  91.0%
+   both lists                               d2b550a  98.3%
+   =======================================  =======  =====
+
+The first row has no exclusions, and the CI list of the later rows also has
+flash_bridge. Before the coverage tests the muon unit
+had 71.8%, because no test set MUON_CONTROL, and the gains, switch codes and
+muon registers were never written or read.
+
+.. table:: Coverage tests (``tb/top/tb_tests_cover.svh``)
+
+   ===================  =====  =========  =====================================================
+   test                 list   simulated  content
+   ===================  =====  =========  =====================================================
+   cover_registers      CI     515 us     reset value, all ones, 0x5AA5 and zero in every
+                                          clk_bus register, read-only and unlisted words,
+                                          CONFIG_STATUS per APPLY, CHIP_STATUS fill against
+                                          ROUND_TRIP and phase, SLOT_STATE, TS and PPS
+                                          registers against the model, aux and SDRAM status,
+                                          unlisted addresses of every domain, TRAIN_A twice in
+                                          four cycles, READ_STATUS
+   cover_calibration    CI     545 us     clamped stretch, windows, occupancy and
+                                          coincidences, TRACE_LEN 4095 and 5, GAIN and SWITCH
+                                          with merged and auxiliary samples saturated, events
+                                          against the model
+   cover_muon           CI     487 us     window records against the model's merged samples,
+                                          an entry above 16 bits and LAST_ENTRY, counters,
+                                          MUON_TIME, HIST_SWAP twice, SWAP_PENDING reads, PMT1
+                                          charge bins against the baseline bound, rewind, 30
+                                          one-sample windows 6 to 8 samples apart in one bin,
+                                          CLEAR_COUNTERS
+   cover_errors         CI     382 us     data port time-out with ERROR_ADDR 0x400, a request
+                                          during a stream answered 0x5A03, refused requests
+   cover_aux_overflow   CI     78 us      AUX_OVERFLOW after start-up (a known miss)
+   cover_muon_overflow  full   639 us     a full FIFO, two windows dropped, the next record
+                                          with LOST, a window turned dead and discarded
+   cover_ring           full   2.93 ms    1,030 events of 16 samples, the newest and the
+                                          oldest of the latest 1,024 read, the one before
+                                          and event 0 refused with 0x5A01
+   ===================  =====  =========  =====================================================
+
+Uninstrumented, the first four CI tests took 60 to 85 s on a loaded machine
+(6.7 to 7.4 us a second), close to smoke, and cover_aux_overflow 4 s.
+cover_muon_overflow took 91 s uninstrumented and cover_ring 10 minutes
+instrumented, so both are in the full list. ``+cover_plant=1`` shifts one expectation in
+each group (a GAIN reset value, the sample index of the muon records, the
+PMT1 bin count and the busy word), and the tests then fail.
+
+Of the 53 lines still uncovered, these are known:
+
+- capture training failures (10 lines), because no test makes a training
+  fail,
+- the read abort of an overwritten record (8 lines in ``read_dma``), which
+  needs about 1,020 events written during one stalled read and is covered
+  by the event store's unit tests, and the read DMA's offset step to a
+  channel's next burst (1 line),
+- bodies of functions called in clocked blocks (the trigger unit's clamps,
+  the muon counters' saturation and the timestamp counters' clear, 14
+  lines), which Verilator reports as never run although the tests see their
+  results,
+- two protocol error flags, reached only by a protocol fault,
+- muon windows above 64 samples, pre-sample taps 5, 6, 9 and 10, negative
+  and overflowing bins and the stream's wrap (9 lines),
+- the flash bridge's time-out and two of its branches (4 lines), a
+  configuration APPLY during a copy in flight and one reset pair branch
+  (4 lines), and the time-over-threshold window above 1 (1 line).
+
 Four-state check
 ----------------
 

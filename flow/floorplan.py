@@ -113,5 +113,26 @@ for name, target in targets.items():
         ctx.constrainCellToRegion(name, target)
 record.close()
 
+# the trial's multipliers go on the sites of the filter's own out-of-context band run,
+# one band per photomultiplier, because the placer's refinement did not finish with
+# every multiplier site of the area in use and free to move
+if trial:
+    import re
+    from trial.multiplier_sites import sites
+
+    bands = [box for name, box in sorted(reserved.items())]
+    pinned = 0
+    for name, cell in ctx.cells:
+        found = re.search(r"u_shape_trial\.pmt\[(\d)\]\..*tap\[(\d+)\]", name)
+        if cell.type != "MULT18X18D" or found is None:
+            continue
+        x0, y0, x1, y1 = bands[int(found.group(1))]
+        row = next(y for y in (10, 34, 58) if y0 <= y <= y1)
+        column, index = sites[int(found.group(2))]
+        cell.setAttr("BEL", f"X{column}/Y{row}/MULT18_{index}")
+        pinned += 1
+    if pinned != 84:
+        raise RuntimeError(f"floorplan: {pinned} trial multipliers pinned, expected 84")
+
 summary = ", ".join(f"{k} {v}" for k, v in sorted(counts.items()))
 print(f"floorplan: area {area}, {open_bels} bels open to release 1; cells by region: {summary}")

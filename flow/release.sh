@@ -5,93 +5,135 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 dry_run=0
 [ "${1:-}" = --dry-run ] && dry_run=1
 
-for tool in git make python3 yosys nextpnr-ecp5 ecppack ecpmulti verilator verilator_coverage iverilog; do
+for tool in git make python3 yosys yosys-config nextpnr-ecp5 ecppack ecpmulti ecpunpack verilator verilator_coverage \
+    iverilog vvp; do
   command -v $tool > /dev/null || { echo "release: $tool is not installed" >&2; exit 1; }
 done
 
 commit=$(git -C "$root" rev-parse --short=12 HEAD) || exit 1
 record=$root/runs/release-$commit
-[ $dry_run -eq 1 ] && record=$root/build/release_dry_run/release-$commit
+summary=$root/runs/release-summary.md
+if [ $dry_run -eq 1 ]; then
+  record=$root/build/release_dry_run/release-$commit
+  summary=$record/summary.md
+fi
+rm -rf "$record"
 mkdir -p "$record"
-summary=$record/summary.txt
-: > "$summary"
+steps=$record/steps.tsv
+: > "$steps"
 failed=0
 
 # clean checkout
 # the release runs in its own clone, so neither local changes nor an old
 # build folder can enter its figures
-work=${RELEASE_WORK:-/tmp/release-$commit}
+note=""
+[ $dry_run -eq 1 ] && note="Dry run: the full-size steps were listed and not run, and the judge steps read the run folders that were there."
 if [ -n "$(git -C "$root" status --porcelain --untracked-files=no)" ]; then
-  echo "note: the working tree has uncommitted changes, the release uses commit $commit only" >> "$summary"
+  note="$note The working tree had uncommitted changes, which the release does not contain."
 fi
-if [ $dry_run -eq 0 ]; then
+work=${RELEASE_WORK:-/tmp/release-$commit}
+if [ $dry_run -eq 1 ]; then
+  work=$root
+else
   rm -rf "$work"
   git clone -q --no-hardlinks "$root" "$work" && git -C "$work" checkout -q --detach "$commit" ||
     { echo "release: cannot clone $commit into $work" >&2; exit 1; }
 fi
+logs=$work/build/release
+[ $dry_run -eq 1 ] && logs=$record/logs
+build=$work/build
+[ $dry_run -eq 1 ] && build=${RELEASE_DRY_BUILD:-$root/build}
+mkdir -p "$logs"
 
-# step NAME EXCERPT COMMAND...
-# runs one step in the clone, keeps its log in the clone's build folder and
-# writes the lines that EXCERPT selects (a grep pattern) to the record
+# committed seed and three others
+committed=$(awk '$1 == "--seed" {print $2}' "$work/flow/pnr_options.txt")
+case "$committed" in
+  ''|*[!0-9]*) echo "release: no --seed in flow/pnr_options.txt" >&2; exit 1 ;;
+esac
+seeds=$committed
+for seed in 1 2 3 4; do
+  [ "$seed" != "$committed" ] && [ $(wc -w <<< "$seeds") -lt 4 ] && seeds="$seeds $seed"
+done
+
+# step NAME KIND COMMAND...
+# runs one step in the clone with its log in build/release, keeps the lines that
+# matter in the record and one line in the step list. A seed step only runs the
+# seeds and the judge steps decide on them. A dry run lists the full-size steps
+# and runs the judge steps on the build folder that RELEASE_DRY_BUILD names.
 step() {
-  local name=$1 pattern=$2
+  local name=$1 kind=$2
   shift 2
-  local log=$work/build/release/$name.log
-  local start=$SECONDS status
-  if [ $dry_run -eq 1 ]; then
-    echo "dry run: (cd $work && $*)"
+  local log=$logs/$name.log start=$SECONDS status target
+  if [ "$1" = make ]; then
+    for target in "$@"; do
+      case "$target" in make|-*|*=*|pnr) continue ;; esac
+      grep -qE "^$target:" "$work/Makefile" && continue
+      echo "release: the Makefile has no target $target" > "$log"
+      kind=run
+      status=1
+    done
+  fi
+  if [ -n "${status:-}" ]; then
+    :
+  elif [ $dry_run -eq 1 ] && [ "$kind" != judge ]; then
+    echo "dry run: (cd $work && $*)" | tee "$log"
     status=0
     case " ${RELEASE_DRY_FAIL:-} " in *" $name "*) status=1 ;; esac
-    echo "dry run of $name, exit $status" > "$record/$name.txt"
   else
-    mkdir -p "$(dirname "$log")"
     (cd "$work" && "$@") > "$log" 2>&1
     status=$?
-    {
-      echo "command: $*"
-      echo "exit: $status"
-      echo
-      grep -E "$pattern" "$log" | head -80
-      echo
-      echo "last lines:"
-      tail -15 "$log"
-    } > "$record/$name.txt"
   fi
-  printf '%-10s %-5s %6d s\n' "$name" "$([ $status -eq 0 ] && echo PASS || echo FAIL)" $((SECONDS - start)) >> "$summary"
-  [ $status -eq 0 ] || failed=1
-  return $status
+  {
+    echo "command: $*"
+    echo "exit: $status"
+    echo
+    grep -E '^(PASS|FAIL|KNOWN MISS|ERROR|problem|release|stage|crossings|flash|[0-9]+ passed)|^\| |^Info: Max frequency|Max frequency|    [0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C)$' "$log" | head -120
+    echo
+    echo "last lines:"
+    tail -15 "$log"
+  } > "$record/$name.txt"
+  local result=PASS
+  [ $dry_run -eq 1 ] && [ "$kind" != judge ] && result=listed
+  if [ $status -ne 0 ]; then
+    result=FAIL
+    [ "$kind" = seeds ] && result=ran
+  fi
+  [ "$result" = FAIL ] && failed=1
+  printf '%s\t%s\t%d\t%d\t%s\n' "$name" "$result" $((SECONDS - start)) $status "$*" >> "$steps"
+  printf '%-16s %-5s %6d s\n' "$name" "$result" $((SECONDS - start))
 }
 
-step synth 'LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|ERROR|Error' make synth
+step synth run make synth
 
 # four seeds side by side, one core each
-for seed in 1 2 3 4; do
-  step pnr$seed 'Max frequency|ERROR|FAIL|PASS|hold|slack' make pnr SEED=$seed &
-done
-wait
-for seed in 1 2 3 4; do
-  grep -q "^pnr$seed " "$summary" || printf '%-10s %-5s\n' pnr$seed FAIL >> "$summary"
-done
+# a dry run judges the folders of RELEASE_DRY_BUILD, a release those of its clone
+runs=build
+[ $dry_run -eq 1 ] && runs=$build
+release1=$(for seed in $seeds; do printf '%s/pnr/seed%s ' "$runs" $seed; done)
+step pnr-seeds seeds make pnr-seeds SEEDS="$seeds"
+step pnr-judge judge python3 scripts/release_summary.py judge release1 --committed $committed $release1
 
-# every clock and hold on the committed seed and on at least one other;
-# a seed step above fails on its own gap, and only this step decides
-step timing '.' bash -c '
-  python3 scripts/timing_summary.py build/pnr/seed1 build/pnr/seed2 build/pnr/seed3 build/pnr/seed4
-  met=""
-  for seed in 1 2 3 4; do
-    python3 scripts/timing_summary.py build/pnr/seed$seed > /dev/null 2>&1 && met="$met $seed"
-  done
-  echo "seeds meeting every clock and hold:${met:- none}"
-  case "$met" in " 1 "*) true ;; *) false ;; esac'
-step crossings '.' python3 scripts/crossings.py build/pnr/seed1
-step bit 'ecppack|ERROR|stage' make bit
-step flash '^(PASS|FAIL) |flash:' bash flow/flash.sh build
-step full '^(PASS|FAIL) |passed,' bash tb/top/run.sh full
-step cover '%|^(PASS|FAIL)|passed,|uncovered|^ +[0-9]+ +rtl/' bash tb/top/run.sh --coverage
-step gatesim '^(PASS|FAIL) |passed,' bash tb/top/run.sh --gate build/synth/digitizer_top.json
-step xcheck '^(PASS|FAIL) |passed,' bash tb/top/xcheck.sh
+trial=$(for seed in $seeds; do printf '%s/trial/seed%s ' "$runs" $seed; done)
+step pnr-trial-seeds seeds make pnr-trial-seeds SEEDS="$seeds"
+step trial-judge judge python3 scripts/release_summary.py judge trial --committed $committed $trial
+
+# the committed seed's run as it is: pnr is not redone, and its timing verdict is the judge's
+step crossings run make -o pnr crossings SEED=$committed
+step flash run make -o pnr flash SEED=$committed
+
+step gatesim run make gatesim
+step xcheck run make xcheck
+step cover run make cover
+step full-run run make full-run
+
+# summary
+if ! (cd "$work" && python3 scripts/release_summary.py write --steps "$steps" --logs "$logs" --build "$build" \
+    --commit "$commit" --date "$(date -u +%Y-%m-%d)" --committed $committed --seeds $seeds --note "$note" \
+    --output "$summary"); then
+  echo "release: the summary could not be written" >&2
+  failed=1
+fi
 
 [ $failed -eq 0 ] && result=PASS || result=FAIL
-echo "release $commit: $result" >> "$summary"
-cat "$summary"
+echo "release $commit: $result, summary in ${summary#$root/}"
 exit $failed

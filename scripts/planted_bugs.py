@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Plants faults drawn from a fixed list of operators and checks that the project catches each one."""
 import argparse
+import concurrent.futures
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -138,34 +140,53 @@ def apply(root, row):
     open(path, "w").write("\n".join(lines))
 
 
-def check(selected):
+def run_row(row, files):
+    with tempfile.TemporaryDirectory(prefix="planted_") as root:
+        for name in files:
+            os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
+            shutil.copy2(name, os.path.join(root, name))
+        os.makedirs(os.path.join(root, "build"), exist_ok=True)
+        apply(root, row)
+        # the check runs in its own process group, so a time-out ends its simulators too
+        process = subprocess.Popen(row["check"], shell=True, cwd=root, stdout=subprocess.DEVNULL,
+                                   stderr=subprocess.DEVNULL, start_new_session=True)
+        try:
+            return process.wait(timeout=600)
+        except subprocess.TimeoutExpired:
+            # a check that hangs on the fault has not passed it
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "time-out"
+
+
+def check(selected, jobs):
     rows = read_table()
     if not rows:
         sys.exit(f"planted: {TABLE} has no rows")
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    caught = missed = 0
+    rows = [row for row in rows if not selected or row["id"] in selected]
+
+    # rows run side by side, the first row of every check ahead of the second,
+    # and their lines keep the order of the table
+    seen = {}
+    rank = []
     for row in rows:
-        if selected and row["id"] not in selected:
-            continue
-        with tempfile.TemporaryDirectory(prefix="planted_") as root:
-            for name in files:
-                os.makedirs(os.path.join(root, os.path.dirname(name)), exist_ok=True)
-                shutil.copy2(name, os.path.join(root, name))
-            os.makedirs(os.path.join(root, "build"), exist_ok=True)
-            apply(root, row)
-            try:
-                result = subprocess.run(row["check"], shell=True, cwd=root, capture_output=True, text=True,
-                                        timeout=600)
-                status = result.returncode
-            except subprocess.TimeoutExpired:
-                # a check that hangs on the fault has not passed it
-                status = "time-out"
-        if status != 0:
-            caught += 1
-            print(f"planted {row['id']}: caught, check exit {status} ({row['operator']} in {row['file']}: {row['line'][:60]})")
-        else:
-            missed += 1
-            print(f"planted {row['id']}: MISSED ({row['operator']} in {row['file']}: {row['line'][:60]})")
+        seen[row["check"]] = seen.get(row["check"], 0) + 1
+        rank.append(seen[row["check"]])
+    order = sorted(range(len(rows)), key=lambda i: rank[i])
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        submitted = {i: pool.submit(run_row, rows[i], files) for i in order}
+        statuses = [submitted[i] for i in range(len(rows))]
+        caught = missed = 0
+        for row, future in zip(rows, statuses):
+            status = future.result()
+            if status != 0:
+                caught += 1
+                print(f"planted {row['id']}: caught, check exit {status} ({row['operator']} in {row['file']}: {row['line'][:60]})",
+                      flush=True)
+            else:
+                missed += 1
+                print(f"planted {row['id']}: MISSED ({row['operator']} in {row['file']}: {row['line'][:60]})", flush=True)
     print(f"{caught} passed, {missed} failed")
     return 1 if missed else 0
 
@@ -178,12 +199,13 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("files", nargs="+")
     c = sub.add_parser("check")
+    c.add_argument("--jobs", type=int, default=int(os.environ.get("PLANTED_JOBS", "1")))
     c.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.files)
         return 0
-    return check(set(args.ids))
+    return check(set(args.ids), args.jobs)
 
 
 if __name__ == "__main__":

@@ -17,4 +17,5 @@ esac
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed "$seed" \
   --json build/ooc_filter/template_filter_ooc.json --pre-pack flow/ooc/clock.py "${place[@]}" \
   --report "$out/report.json" --detailed-timing-report --placed-svg "$out/placement.svg" --log "$out/pnr.log" \
+  --write "$out/placed.json" \
   > "$out/stdout.log" 2>&1

@@ -3,25 +3,87 @@ import os
 import sys
 
 TARGET = 90.0
+UNITS = ["rtl/capture", "rtl/dsp", "rtl/store", "rtl/sdram", "rtl/bus", "rtl/muon", "rtl/common", "rtl/top"]
+EXCLUSIONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "coverage_exclusions.txt")
+
+# lcov records that verilator_coverage writes and this script reads or skips
+SKIPPED = ("TN:", "BRDA:", "BRF:", "BRH:", "LF:", "LH:", "FN:", "FNDA:", "FNF:", "FNH:")
+
+
+class Malformed(Exception):
+    pass
 
 
 def read_info(path, root):
     lines = {}
     source = None
-    for text in open(path):
+    records = 0
+    for number, text in enumerate(open(path, errors="strict"), 1):
         text = text.strip()
+        if not text:
+            continue
         if text.startswith("SF:"):
+            if source is not None:
+                raise Malformed(f"{path}:{number}: SF inside an open record")
             name = text[3:]
+            if not name:
+                raise Malformed(f"{path}:{number}: empty SF")
             if not os.path.isabs(name):
                 name = os.path.join(root, name)
-            source = os.path.relpath(os.path.realpath(name), root)
-        elif text.startswith("DA:") and source is not None:
-            number, count = text[3:].split(",")[:2]
-            key = (source, int(number))
-            lines[key] = max(lines.get(key, 0), int(count))
+            source = os.path.relpath(os.path.realpath(name), os.path.realpath(root))
+        elif text.startswith("DA:"):
+            if source is None:
+                raise Malformed(f"{path}:{number}: DA outside a record")
+            fields = text[3:].split(",")
+            if len(fields) < 2 or not fields[0].isdigit() or not fields[1].lstrip("-").isdigit():
+                raise Malformed(f"{path}:{number}: unparsed line: {text}")
+            key = (source, int(fields[0]))
+            lines[key] = max(lines.get(key, 0), int(fields[1]))
         elif text == "end_of_record":
+            if source is None:
+                raise Malformed(f"{path}:{number}: end_of_record without SF")
             source = None
+            records += 1
+        elif text.startswith(SKIPPED):
+            if not text.startswith("TN:") and source is None:
+                raise Malformed(f"{path}:{number}: {text.split(':')[0]} outside a record")
+        else:
+            raise Malformed(f"{path}:{number}: unparsed line: {text[:60]}")
+    if source is not None:
+        raise Malformed(f"{path}: last record has no end_of_record")
+    if records == 0:
+        raise Malformed(f"{path}: no record")
     return lines
+
+
+# one exclusion a line: path:line<TAB>source text of that line<TAB>reason
+def read_exclusions(path, root, lines):
+    excluded = {}
+    if not os.path.exists(path):
+        return excluded
+    for number, text in enumerate(open(path), 1):
+        text = text.rstrip("\n")
+        if not text.strip() or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if len(fields) != 3 or ":" not in fields[0] or not fields[2].strip():
+            raise Malformed(f"{path}:{number}: needs path:line, source text and reason, tab separated")
+        source, line = fields[0].rsplit(":", 1)
+        if not line.isdigit():
+            raise Malformed(f"{path}:{number}: bad line number {line}")
+        key = (source, int(line))
+        try:
+            actual = open(os.path.join(root, source)).read().splitlines()[key[1] - 1].strip()
+        except (OSError, IndexError):
+            raise Malformed(f"{path}:{number}: {fields[0]} does not exist")
+        if actual != fields[1].strip():
+            raise Malformed(f"{path}:{number}: {fields[0]} reads '{actual}', not '{fields[1].strip()}'")
+        if key not in lines:
+            raise Malformed(f"{path}:{number}: {fields[0]} is not a line of the coverage data")
+        if lines[key]:
+            raise Malformed(f"{path}:{number}: {fields[0]} is covered, so its exclusion is wrong")
+        excluded[key] = fields[2].strip()
+    return excluded
 
 
 def uncovered_blocks(lines):
@@ -38,31 +100,52 @@ def uncovered_blocks(lines):
     return sorted(blocks, key=lambda block: -block[3])
 
 
-def main(info, root):
+def main(info, root, uncovered_out):
     if not os.path.isfile(info):
-        sys.exit(f"FAIL coverage: {info} is missing")
-    lines = {key: count for key, count in read_info(info, root).items() if key[0].startswith("rtl/")}
-    if not lines:
-        sys.exit("FAIL coverage: no line of rtl/ in the coverage data")
+        print(f"FAIL coverage: {info} is missing")
+        return 1
+    try:
+        lines = {key: count for key, count in read_info(info, root).items() if key[0].startswith("rtl/")}
+        if not lines:
+            raise Malformed("no line of rtl/ in the coverage data")
+        excluded = read_exclusions(EXCLUSIONS, root, lines)
+    except (Malformed, UnicodeDecodeError) as problem:
+        print(f"FAIL coverage: {problem}")
+        return 1
+    for key in excluded:
+        del lines[key]
 
-    # per unit directory
     units = {}
     for (source, _), count in lines.items():
         unit = os.path.dirname(source)
         hit, total = units.get(unit, (0, 0))
         units[unit] = (hit + (count > 0), total + 1)
-    print(f"{'unit':16} {'lines':>7} {'covered':>8} {'percent':>8}")
-    for unit, (hit, total) in sorted(units.items()):
-        print(f"{unit:16} {total:7d} {hit:8d} {100.0 * hit / total:7.1f}%")
+    missing = [unit for unit in UNITS if unit not in units]
+    others = sorted(unit for unit in units if unit not in UNITS)
+
+    print(f"{'unit':16} {'lines':>7} {'covered':>8} {'percent':>8} {'excluded':>9}")
+    for unit in UNITS + others:
+        if unit not in units:
+            continue
+        hit, total = units[unit]
+        count = sum(1 for source, _ in excluded if os.path.dirname(source) == unit)
+        print(f"{unit:16} {total:7d} {hit:8d} {100.0 * hit / total:7.1f}% {count:9d}")
     hit = sum(h for h, _ in units.values())
     total = sum(t for _, t in units.values())
     percent = 100.0 * hit / total
-    print(f"{'total':16} {total:7d} {hit:8d} {percent:7.1f}%")
+    print(f"{'total':16} {total:7d} {hit:8d} {percent:7.1f}% {len(excluded):9d}")
 
     print("\nlargest uncovered blocks (lines, gaps of up to 2 covered or blank lines joined)")
     for source, first, last, count in uncovered_blocks(lines)[:15]:
         print(f"  {count:4d}  {source}:{first}-{last}")
+    if uncovered_out:
+        with open(uncovered_out, "w") as out:
+            for source, number in sorted(key for key, count in lines.items() if not count):
+                out.write(f"{source}:{number}\n")
 
+    if missing:
+        print(f"\nFAIL coverage: no line of {', '.join(missing)} in the coverage data")
+        return 1
     if percent < TARGET:
         print(f"\nFAIL coverage: {percent:.1f}% of rtl/ lines, below the {TARGET:.0f}% target")
         return 1
@@ -71,6 +154,12 @@ def main(info, root):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: coverage_report.py MERGED.info ROOT")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    arguments = sys.argv[1:]
+    uncovered_out = None
+    if len(arguments) == 4 and arguments[2] == "--uncovered":
+        uncovered_out = arguments[3]
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        print("usage: coverage_report.py MERGED.info ROOT [--uncovered FILE]")
+        sys.exit(2)
+    sys.exit(main(arguments[0], arguments[1], uncovered_out))

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|loopback|selfcheck|TEST...]
+# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|rate|rate_check|loopback|selfcheck|TEST...]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -32,12 +32,16 @@ case "$mode:$list" in
   coverage:*) variant=coverage ;;
   gate:*) variant=gate ;;
   *:loopback|*:selfcheck) variant=loopback ;;
+  rtl:rate) variant=rate ;;
+  rtl:rate_check) variant=ratecheck ;;
+  rtl:ci) variant=ci ;;
   *) variant=design ;;
 esac
 
 logs="$build/logs"
 [ "$mode" = rtl ] || logs="$build/$variant/logs"
 [ "$variant" = coverage ] && rm -rf "$build/$variant/coverage"
+case "$variant" in rate|ratecheck) logs="$build/$variant/logs" ;; esac
 mkdir -p "$build/$variant" "$logs"
 binary="$build/$variant/obj/tb_top"
 
@@ -107,6 +111,20 @@ elif [ "$variant" = gate ]; then
 else
   coverage_options=""
   [ "$variant" = coverage ] && coverage_options=--coverage-line
+
+  # the rate run forces the capture outputs and leaves the chips silent,
+  # the rate check builds the real capture with the same probes
+  variant_options=""
+  case "$variant" in
+    rate) variant_options="-DFAST_FRONT -DRATE_PROBES -O3 -CFLAGS -O2 --threads ${TBTOP_THREADS:-1}" ;;
+    ratecheck) variant_options="-DRATE_PROBES -O3 -CFLAGS -O2" ;;
+    ci) variant_options="-DSDRAM_POWER_UP_CYCLES=${TBTOP_POWER_UP_CYCLES:-2000}" ;;
+  esac
+  if [ -n "$variant_options" ]; then
+    for file in DP16KD MULT18X18D; do
+      grep -q "$file.v" "$root/sim/prims/prims.f" || variant_options="$variant_options sim/prims/$file.v"
+    done
+  fi
   if [ ! -f "$root/rtl/top/digitizer_top.sv" ] || [ ! -f "$root/flow/rtl_files.f" ]; then
     echo "FAIL build: rtl/top/digitizer_top.sv or flow/rtl_files.f missing"
     echo "0 passed, 1 failed"
@@ -114,7 +132,7 @@ else
   fi
   cd "$root" || exit 1
   verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module tb_top -I"$here" -I"$root/refmodel" -I"$root/rtl/common" $coverage_options \
+    --top-module tb_top -I"$here" -I"$root/refmodel" -I"$root/rtl/common" $coverage_options $variant_options \
     --Mdir "$build/$variant/obj" -o tb_top \
     -f sim/prims/prims.f -F flow/rtl_files.f $tb_sources \
     "$root/refmodel/refmodel.cpp" -CFLAGS "-I$root/refmodel" \
@@ -132,7 +150,9 @@ fi
 [ $# -eq 0 ] && set -- "$list"
 case "$list" in
   ci) tests=$(cat "$here/tests_ci.list") ;;
-  full) tests=$(cat "$here/tests_full.list") ;;
+  full) tests=$(grep -v '^rate_run' "$here/tests_full.list") ;;
+  rate) tests=$(grep '^rate_run' "$here/tests_full.list") ;;
+  rate_check) tests="rate_run +rate_ms=0.4 +rate_hz=10000 +timeout_us=2000" ;;
   loopback) tests=$(cat "$here/tests_loopback.list") ;;
   selfcheck) tests=$(cat "$here/tests_selfcheck.list") ;;
   *) tests=$(printf '%s\n' "$@") ;;

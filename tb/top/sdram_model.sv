@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module sdram_model (
+module sdram_model #(
+  parameter real POWER_UP = 200000.0
+) (
   input  logic        clk,
   input  logic        cke,
   input  logic        cs_n,
@@ -31,7 +33,6 @@ module sdram_model (
   localparam real T_IS = 1.5;
   localparam real T_IH = 0.8;
   localparam real T_CK_MIN = 7.0;
-  localparam real POWER_UP = 200000.0;
 
   // refresh: 7.8125 us average; the 64 ms rule is scaled to 64 commands
   // in every 500 us, and eight commands may be postponed
@@ -263,8 +264,8 @@ module sdram_model (
         if (command != CMD_PRECHARGE || !auto_pre)
           violation($sformatf("initialization starts with %s, not precharge all", command.name()));
         if (now - first_clock < POWER_UP)
-          violation($sformatf("command %s %.1f us after the first clock, before the 200 us power-up",
-                              command.name(), (now - first_clock) / 1000.0));
+          violation($sformatf("command %s %.1f us after the first clock, before the %.0f us power-up",
+                              command.name(), (now - first_clock) / 1000.0, POWER_UP / 1000.0));
         init_step = 1;
       end
       case (command)

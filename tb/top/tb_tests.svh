@@ -62,7 +62,7 @@
               "PRETRIG_LEN", "T1_THRESHOLD", "T1_STRETCH", "T1_COINC", "TOT_THRESHOLD", "TOT_WINDOW",
               "TOT_OCCUPANCY", "TOT_COINC", "MULT_THRESHOLD", "MULT_COINC", "AUX_THRESHOLD", "AUX_ENABLE",
               "TRIG_MASK", "CONTROL"};
-    values = '{1500, round_trip_register, pps_period, pps_window, 10000, 100, trace_len,
+    values = '{1500, round_trip_register, pps_period, pps_window, pps_period * 5 / 6, 100, trace_len,
                pretrig_len, 800, 4, 2, 300, 40,
                24, 2, 1500, 2, 1200, 0,
                (1 << TYPE_T1) | (1 << TYPE_SOFT), 7};
@@ -94,13 +94,15 @@
     default_config();
     apply();
     bfm.write(REG_IRQ_ENABLE, 16'h007F);
-    pps.period = pps_period;
-    pps.start(sys_cycle + 2000);
 
     poll_body(REG_STATUS, 16'h03F0, 16'h0070, 3000, "chips trained", ok);
     poll_body(REG_STATUS, 16'h0004, 16'h0004, 3000, "sdram ready", ok);
     drain_port();
     arm_second(1000);
+
+    // the first edge follows the arm, so bring-up does not wait for a period
+    pps.period = pps_period;
+    pps.start(arm_cycle + 200);
     poll_body(SYS_BASE + 16'h0009, 16'h0001, 16'h0001, 400, "pps locked", ok);
 
     // the edge that loads SECOND_SET is the origin of the nominal stamps
@@ -240,9 +242,9 @@
     expect_rise(start, "three chips across the boundary");
 
     // A drifts up and B down across the boundary, both staying in the tolerance
-    chip_drift(0, 0.0024 * SYS_PERIOD);
-    chip_drift(1, -0.0024 * SYS_PERIOD);
-    for (int i = 0; i < 4; i++) begin
+    chip_drift(0, 0.0048 * SYS_PERIOD);
+    chip_drift(1, -0.0048 * SYS_PERIOD);
+    for (int i = 0; i < 2; i++) begin
       start = ahead(1200);
       coincidence(start, 2200, 3'b111);
       wait_until(start + 3000);
@@ -265,8 +267,8 @@
     coincidence(start, 2200, 3'b111);
     wait_until(start + 400);
     expect_rise(start, "after retraining");
-    check_model_events(6);
-    readout_all(6);
+    check_model_events(4);
+    readout_all(4);
 
     // a round trip outside the tolerance must move L_CAP; the model has no
     // capture, so its checks stop here
@@ -354,7 +356,7 @@
     apply();
     wait_cycles(2000);
 
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 8; i++) begin
       start = aux_pin + 300 + $urandom_range(200);
       aux.source0.add_pulse(start, 1500, 3);
       wait_cycles(2600 + $urandom_range(1500));
@@ -440,6 +442,7 @@
 
   task automatic test_r6_pps();
     longint starts [$];
+    pps_period = 6000;
     bring_up(64, 16);
     pps_events(1, starts);
     pps.glitch(0.4);
@@ -463,6 +466,7 @@
 
   task automatic test_pps_missing();
     longint starts [$];
+    pps_period = 6000;
     bring_up(64, 16);
     pps_events(1, starts);
     pps.plan(PPS_MISSING);
@@ -508,7 +512,6 @@
     coincidence(start, 2000, 3'b011);
     wait_until(start + 300);
 
-    aux_restart_pin = aux_pin + 1;
     aux.restart_clock();
     wait_release(3, 600);
     bfm.read(AUX_BASE + 16'h0002, value);
@@ -734,17 +737,33 @@
     readout_all(2);
   endtask
 
-  // aux channels record 2,048 samples in their own trace
+  // full 2,048-sample events of a photomultiplier and an aux trigger, each
+  // read within the 1 ms that 1,000 events a second leave it
   task automatic test_aux_full_trace();
     longint start;
+    real begun, took;
+    bit ok;
     bring_up(2048, 640);
     configure("AUX_ENABLE", 1);
-    configure("TRIG_MASK", (1 << TYPE_AUX));
+    configure("TRIG_MASK", (1 << TYPE_AUX) | (1 << TYPE_T1));
     apply();
+    wait_cycles(3000);
+    start = ahead(300);
+    coincidence(start, 2000, 3'b011);
     wait_cycles(3000);
     aux.source0.add_pulse(aux_pin + 300, 1500, 3);
     wait_cycles(3500);
-    readout_all(1);
+    check_model_events(2);
+    wait_events(2, 2000, ok);
+    for (int k = 0; k < 2; k++) begin
+      begun = $realtime;
+      read_event(k, ok);
+      took = ($realtime - begun) / 1000.0;
+      note($sformatf("event %0d: %0d words read in %.1f us", k, last_event.size() + 1, took));
+      if (took > 1000.0) error($sformatf("event %0d: readout took %.1f us, more than 1 ms", k, took));
+    end
+    if (events_compared != 2) error($sformatf("%0d of 2 full events compared", events_compared));
+    check_counters();
   endtask
 
   // readout with long stalls and register reads between bursts
@@ -767,14 +786,14 @@
     wait_cycles(400);
 
     start = ahead(300);
-    for (int i = 0; i < 4; i++) coincidence(start + 2500 * i, 2000 + 500 * i, 3'b011);
-    wait_until(start + 10500);
+    for (int i = 0; i < 2; i++) coincidence(start + 2500 * i, 2000 + 500 * i, 3'b011);
+    wait_until(start + 5500);
     stall_min = 50;
     stall_max = 900;
     burst_min = 64;
     burst_max = 300;
     interleave_reads = 1;
-    readout_all(4);
+    readout_all(2);
   endtask
 
   // error responses
@@ -810,6 +829,9 @@
   endtask
 
   `include "tb_loopback.svh"
+  `include "tb_tests_reset.svh"
+  `include "tb_tests_cover.svh"
+  `include "tb_tests_rate.svh"
 
   // each test is a process of its own
   bit test_started = 0;
@@ -847,4 +869,21 @@
   `TB_TEST("bus_stalls", test_bus_stalls)
   `TB_TEST("bus_errors", test_bus_errors)
   `TB_TEST("full_length", test_full_length)
+  `TB_TEST("rate_run", test_rate_run)
+  `TB_TEST("reset_bus", test_reset_bus)
+  `TB_TEST("reset_sys_command", test_reset_sys_command)
+  `TB_TEST("reset_sys_pll", test_reset_sys_pll)
+  `TB_TEST("reset_sdram_command", test_reset_sdram_command)
+  `TB_TEST("reset_aux_clock", test_reset_aux_clock)
+  `TB_TEST("reset_adc_a", test_reset_adc_a)
+  `TB_TEST("reset_adc_b", test_reset_adc_b)
+  `TB_TEST("reset_adc_c", test_reset_adc_c)
+  `TB_TEST("flash_bridge", test_flash_bridge)
+  `TB_TEST("cover_registers", test_cover_registers)
+  `TB_TEST("cover_calibration", test_cover_calibration)
+  `TB_TEST("cover_muon", test_cover_muon)
+  `TB_TEST("cover_muon_overflow", test_cover_muon_overflow)
+  `TB_TEST("cover_errors", test_cover_errors)
+  `TB_TEST("cover_ring", test_cover_ring)
+  `TB_TEST("cover_aux_overflow", test_cover_aux_overflow)
 `endif

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "flash_model.sv"
+
 `ifndef DUT_MODULE
 `define DUT_MODULE digitizer_top
 `endif
@@ -30,9 +32,17 @@ module tb_top;
   wire  [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
   wire         flash_cs_n, flash_mosi;
-  logic        flash_miso = 1'b1;
+  wire         flash_miso;
 
+  // the ci build shortens the design's SDRAM power-up wait, and the model
+  // checks the same wait
+`ifdef SDRAM_POWER_UP_CYCLES
+  localparam int POWER_UP_CYCLES = `SDRAM_POWER_UP_CYCLES;
+  `DUT_MODULE #(.SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
+`else
+  localparam int POWER_UP_CYCLES = 20000;
   `DUT_MODULE dut (.*);
+`endif
 
   `include "tb_probes.svh"
 
@@ -54,9 +64,17 @@ module tb_top;
 
   pps_gen pps (.clk_sys(probe_clk_sys), .pps(gps_pps));
 
-  sdram_model sdram (.clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-                     .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
-                     .dqm(sdram_dqm), .dq(sdram_dq));
+  sdram_model #(.POWER_UP(POWER_UP_CYCLES * 10.0))
+    sdram (.clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+           .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a),
+           .dqm(sdram_dqm), .dq(sdram_dq));
+
+`ifdef LOOPBACK
+  wire flash_sclk = 1'b0;
+`else
+  wire flash_sclk = dut.flash_clock.MCLK;
+`endif
+  flash_model flash (.sclk(flash_sclk), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
   bus_bfm bfm (.bus_clk(bus_clk), .bus_reset_n(bus_reset_n), .bus_cs_n(bus_cs_n), .bus_ale(bus_ale),
                .bus_rnw(bus_rnw), .bus_ad(bus_ad), .bus_wait_n(bus_wait_n), .bus_irq_n(bus_irq_n));
@@ -329,11 +347,16 @@ module tb_top;
   longint aux_exit_pin [$];
   real aux_exit_pin_time [$];
 
-  // a restart of the crossing alone (a clk_sys reset) leaves the aux count
-  // running, while a reset of clk_aux restarts it
+  // a restart of the crossing alone leaves the aux count running, while a
+  // reset of clk_aux (alone or with clk_sys) restarts it; the first word
+  // after that reset is searched from the pin sample of its release, because
+  // the pin words repeat every 3,599 samples
   bit aux_domain_reset = 0;
   real aux_latency = -1.0;
-  always @(negedge probe_rst_aux) aux_domain_reset = 1;
+  always @(negedge probe_rst_aux) begin
+    aux_domain_reset = 1;
+    aux_restart_pin = aux_pin;
+  end
 
   // the pin sample of a word after the crossing restarted, nearest to the
   // usual FIFO latency, because the pin codes repeat every 59 samples
@@ -672,6 +695,12 @@ module tb_top;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("readout_wait_us=%d", readout_wait_us));
+
+    // a slower controller for the readout, unless the test sets its own
+    void'($value$plusargs("burst_min=%d", burst_min));
+    void'($value$plusargs("burst_max=%d", burst_max));
+    void'($value$plusargs("stall_min=%d", stall_min));
+    void'($value$plusargs("stall_max=%d", stall_max));
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d", test_name, seed));
     #1;

@@ -47,6 +47,21 @@ It lints the whole design with Verilator, runs the reference model's tests, the 
 
 Each stage is redone only when the content of its inputs changes.
 
+`make test` runs its steps in four groups side by side: the checks followed by the unit testbenches, the top-level CI list, synthesis followed by packing, and the planted-fault check, whose rows also run side by side. The jobs of each group are shared out from `nproc`: a quarter of the cores (at least two) for the units, a sixth (at least one) for the planted rows, one for synthesis and the checks, and the rest for the top-level tests. Each step writes its log to `build/ci/<step>.log`, the summary of every step is printed when all have finished, and the target fails if any step fails. `.ci/run` installs ccache where it is missing, so the Verilator builds share their compiled objects through `build/ccache`, and a planted row recompiles little more than the module that carries its fault.
+
+The CI list is built with an SDRAM power-up wait of 2,000 cycles (20 us) through the `SDRAM_POWER_UP_CYCLES` parameter of `digitizer_top`, and the SDRAM model checks the same wait. The full list, the coverage run, the netlist and the synthesized design keep the specification's 200 us.
+
+The times below are of `.ci/run` on a clean copy of the repository, limited to 8 of the machine's 15 cores, which other work was sharing. Before, the steps ran one after another, the CI list had 16 tests and no flash check, and one planted row ran into the 600 s time-out of its check.
+
+| step | before | after | jobs after |
+|---|---|---|---|
+| lint, reference model, pin plan, constraints, flash | 37 s | 87 s | 1 |
+| unit testbenches | 694 s | 513 s | 2 |
+| top-level CI list (22 tests after, 16 before) | 569 s | 568 s | 4 |
+| synthesis and packing | 135 s | 162 s | 1 |
+| planted faults | 857 s | 227 s | 1 |
+| `.ci/run` in all | 2,292 s | 601 s | 8 cores |
+
 ## Status
 
 Figures come from the runs recorded in `runs/`, each named with its commit.

@@ -9,12 +9,14 @@ MURPHI_CC ?= cc
 RUMUR_FLAGS := --threads 2
 
 # model name and rumur options
-MODELS := store_handover store_pipeline
+MODELS := store_handover store_pipeline store_count
 store_handover_FLAGS := --deadlock-detection stuck
 store_pipeline_FLAGS :=
+store_count_FLAGS :=
 
 # negative tests: model, constant switched to 1
-BROKEN := store_handover:BROKEN_R8 store_handover:BROKEN_ABORT store_pipeline:BROKEN_GATE
+BROKEN := store_handover:BROKEN_R8 store_handover:BROKEN_ABORT store_handover:BROKEN_FREE_DOWN \
+  store_handover:BROKEN_IN_FLIGHT store_handover:BROKEN_SETTLE store_pipeline:BROKEN_GATE store_count:BROKEN_LATE
 
 .PHONY: model model-good model-broken
 model: model-good model-broken

@@ -473,27 +473,57 @@ follow trig_accept TRIGGER_STAGES cycles later than with no stages.
 Protocol models
 ---------------
 
-The protocol was model-checked with rumur before the RTL was written. The
-models are ``murphi/store_handover.m`` and ``murphi/store_pipeline.m``, and
-``make -f murphi/Makefile model`` compiles each with ``rumur --threads 2``,
-builds the C with ``cc -O2 -mcx16``, runs it and fails on any error or a run
-that does not end with "No error found". The same target builds three broken
-variants by switching a constant to 1 and fails unless each of them reports its
-error.
+The protocol was model-checked with rumur before the RTL was written, and the
+message model was brought up to the rule under Lost events afterwards. The
+models are ``murphi/store_handover.m``, ``murphi/store_pipeline.m`` and
+``murphi/store_count.m``, and ``make model`` compiles each with ``rumur
+--threads 2``, builds the C with ``cc -O2 -mcx16``, runs it and fails on any
+error or a run that does not end with "No error found". The same target builds
+seven broken variants by switching a constant to 1 and fails unless each of
+them reports its error.
 
 The message model has 2 slots, 4 triggers, a ring of 3 records with a window of
-2, 2 controller requests and one reset of each domain, with both link ends
-reset together and each side's view of the link lagging. A state that receives
-a toggle it does not expect raises an error. It checks that a slot is never
-written while the DMA copies it or owns it, that a record being read is never
-written, that every read returns the requested event, that events enter the
-ring in trigger order, that every trigger is written or counted (exactly when
-no reset intervened, at least once after a ``clk_sdram`` reset, and by the
-link reset flag after a ``clk_sys`` reset), and that the only state without
-successors is the drained one. It leaves out sample values, the two sample
-groups (one completion event stands for both), the refill time (a free choice),
-the ``clk_bus`` reset and the readout FIFO, saturation of the counts and
-configuration changes.
+2, 2 controller requests and 2 resets in any order (``clk_sys`` twice,
+``clk_sdram`` twice, or one of each, which also stands for both at once), with
+both link ends reset together and each side's view of the link lagging. The
+toggles are never reset, the edge detector and the in-flight bits of
+``clk_sys`` take a free toggle also during its reset, and the write DMA sends
+the free toggle of every commit. A state that receives a toggle it does not
+expect raises an error, and so does a free toggle for a slot with no event in
+flight. Each trigger has a ghost account (refused or dropped and pending,
+carried in the lost count of a claimed event, claimed, written, or reported by
+a written record). In every state the model checks that a slot is never
+written while the DMA copies it or owns it, that the in-flight bits equal the
+claimed slots while ``link_up`` is set, that a claimed event has exactly one
+in-flight bit, that an in-flight bit of a written event has its free toggle on
+the way, that the pending count and every carried count and header lost field
+equal the triggers they stand for, and that a record being read is never
+written. On each step it checks that no event is written after it was counted
+as lost or counted after it was written, that every read returns the requested
+event and that events enter the ring in trigger order. The only state without
+successors is the drained one, in which every trigger is written, reported or
+pending. Two timing facts are taken as conditions of a step: the
+``clk_sdram`` end runs again only after every full toggle sent before has
+arrived, and ``clk_sys`` settles (3 cycles) only after every free toggle sent
+before has arrived. The model leaves out sample values, the two sample groups
+(one completion event stands for both), the refill time (a free choice), the
+header FIFO's own reset pair (the FIFO is emptied at either reset), the link
+reset flag, the ``clk_bus`` reset and the readout FIFO, saturation of the
+counts and configuration changes.
+
+The count model is the ``clk_sys`` slot manager cycle by cycle, with the link,
+the accept pulse (at least 2 cycles apart), refill, handover and the arrival of
+a free toggle as free inputs and 5 triggers. It has the claim and loss
+decision of the previous cycle, the in-flight bits with their carried counts,
+the lost count added a cycle late and cleared a cycle after a claim, the link
+age and the counting of one event a cycle. It checks that every accepted
+trigger is in exactly one of the written events with their lost fields, the
+pending count, the count being added, a claim or loss being decided, or a
+carried count, that the in-flight bits equal the claimed slots while
+``link_up`` is set, and that the slots are always released again and every
+event in flight is eventually written or counted. A free toggle may arrive
+only for a slot in flight whose copy can have begun and not once the link has
+settled, which the message model shows.
 
 The pipeline model is the ``clk_sdram`` side, one rule per clock edge with
 controller ready, command completion, slot arrival, FIFO space and requests as
@@ -514,30 +544,58 @@ It leaves out burst lengths, the data phase of a write and the link resets.
      - Time
      - Result
    * - store_handover
-     - 1,057,356
-     - 4,340,076
-     - 9 s
+     - 1,667,551
+     - 7,250,062
+     - 27 s
      - no error
    * - store_pipeline
      - 34,068
      - 4,905,792
-     - 15 s
+     - 14 s
+     - no error
+   * - store_count
+     - 6,721
+     - 111,048
+     - 1 s
      - no error
    * - store_handover, BROKEN_R8
-     - 55,993
-     - 215,887
+     - 5,935
+     - 20,239
      - 1 s
-     - free toggle for a slot that is not handed over
+     - an in-flight bit of a written event has its free toggle on the way
    * - store_handover, BROKEN_ABORT
-     - 304,489
-     - 1,263,581
-     - 3 s
-     - a record being read is written
+     - 614,849
+     - 2,566,238
+     - 10 s
+     - a record being read is never written
+   * - store_handover, BROKEN_FREE_DOWN
+     - 31,254
+     - 124,746
+     - 1 s
+     - an in-flight bit of a written event has its free toggle on the way
+   * - store_handover, BROKEN_IN_FLIGHT
+     - 84
+     - 150
+     - 1 s
+     - a claimed event keeps exactly one in-flight bit
+   * - store_handover, BROKEN_SETTLE
+     - 71,029
+     - 303,789
+     - 1 s
+     - event both written and counted as lost
    * - store_pipeline, BROKEN_GATE
-     - 744
-     - 98,820
+     - 747
+     - 99,684
      - 1 s
      - read data that is not the requested event
+   * - store_count, BROKEN_LATE
+     - 142
+     - 1,433
+     - 1 s
+     - every accepted trigger is written, reported or counted exactly once
+
+A broken variant stops at its first error, and with two threads its counts
+differ a little from run to run.
 
 The models decided the following.
 
@@ -549,23 +607,26 @@ The models decided the following.
 - In the model a record written just before a ``clk_sdram`` reset can be counted as dropped as well, because its free toggle is lost.
 - The read status stage cleared ``read_abort`` in the same cycle as the writer's first grant set it, and the abort was lost. The flag is now cleared only when a request is taken.
 
-The rule under Lost events came after the models. It counts the events in
-flight at a ``clk_sys`` reset, which the model leaves to the link reset flag,
-and the write DMA sends the free toggle of a commit also while the link is
-down, where the model sends none, so a record written just before a
-``clk_sdram`` reset is no longer counted as dropped. The handover model has not
-been run with either change. Its count check is therefore weaker than the rule,
-which the unit tests ``sys_reset_recording``, ``sys_reset_handed``,
-``sdram_reset_states``, ``pll_reset_states``, ``sys_reset_copy`` and
-``free_in_flight`` cover.
+The rule under Lost events came after the models, and the message model now
+follows it. The checks found no fault in it. The items above on the flag that
+waives the count and on a record written just before a ``clk_sdram`` reset
+describe the earlier model, which left the events in flight at a ``clk_sys``
+reset to the link reset flag and sent no free toggle while the link was down.
+The rule relies on the 3 cycles of settling. Without the wait (BROKEN_SETTLE) a
+commit during a ``clk_sys`` reset whose free toggle is still on its way is
+counted as lost as well as written. The margin is a timing fact that the models
+take as given. After the last commit the link passes 2 synchronizer stages, the
+lead's run flop, the slot manager's run register and 3 cycles of age before the
+first event is counted, while the free toggle passes 2 synchronizer stages and
+the edge register, so it arrives about 4 ``clk_sys`` cycles early.
 
 .. list-table:: Counterexamples and their directed tests
    :header-rows: 1
 
    * - Counterexample
      - Directed test
-   * - BROKEN_R8: after a commit and its free toggle, a ``clk_sdram`` reset that clears only its own end makes a second free edge for a slot that is refilling
-     - ``free_in_flight``: reset ``clk_sdram`` right after a commit, then check no protocol error and two clean events
+   * - BROKEN_R8 (free toggle reset with ``rst_sdram``): a commit, then a ``clk_sdram`` reset that clears the toggle on its way, leaves a written event in flight, to be counted as lost as well
+     - ``free_in_flight``: reset ``clk_sdram`` right after a commit, then check no protocol error, a lost field of 0 and two clean events
    * - BROKEN_ABORT: the writer starts the record that an accepted read still owns and the read goes on
      - ``abort``: stall the bus, write past the ring, check the abort trailer and the data before it
    * - BROKEN_GATE: a read command pending at the writer's first grant is granted in the next cycle and executes after the overwrite
@@ -580,6 +641,14 @@ which the unit tests ``sys_reset_recording``, ``sys_reset_handed``,
      - ``dropped_carry``: drop four slots, one carrying a lost trigger, check a lost field of 5
    * - ``clk_sdram`` reset with handovers pending
      - ``sdram_reset_pending``
+   * - BROKEN_FREE_DOWN: a copy running at a ``clk_sys`` reset commits while the link is down and sends no free toggle, so its written event stays in flight
+     - ``sys_reset_copy``
+   * - BROKEN_IN_FLIGHT: the in-flight bits cleared by ``rst_sys`` lose a claimed event that is neither written nor counted
+     - ``sys_reset_recording``, ``sys_reset_handed``
+   * - BROKEN_SETTLE: a commit during a ``clk_sys`` reset, link up again, counting before the free toggle arrives
+     - ``sys_reset_copy``
+   * - BROKEN_LATE: the lost count not cleared in the cycle after a claim is reported by two headers
+     - ``dropped_carry``, whose lost field would be 6
 
 Slot loss
 ---------

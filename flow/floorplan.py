@@ -52,7 +52,7 @@ def hierarchy_name(name, cell):
 def target_of(label):
     if trial_prefix in label:
         if not trial or any(stage in label for stage in transport):
-            return None if trial else "release1"
+            return "release1"
         for index in range(len(filters)):
             if f"{trial_prefix}pmt[{index}]." in label:
                 return "shape" if shared else f"filter{index}"

@@ -58,7 +58,7 @@ Choice of shape
 
 The three bands are chosen for release 1. Release 1 crosses the device between the bands, and no crossing goes more than 2 tiles out of its way, while the block sends every crossing between its top and bottom band through the edge strips, up to 38 tiles out of its way. On seed 1 the block's release-1 build reached a higher clk_sys than the bands' (106.17 against 100.35 MHz, within the seed spread of about 5% seen in earlier runs), but it needed 1,331 s of routing against 158 s, the congestion that kept seeds of earlier floorplans from finishing routing. The longest crossings in either shape run from chip C's lanes to the register file beside bank 0, and the pins, not the area, set their length. Every top-edge pin keeps logic beside it, because the top band stays below row 6.
 
-The price is the filter's shape. The filter was built as two rows of 14 taps and timed out of context split over rows 34 and 58. In a band it lies in one row of 28 multipliers over 65 columns, so its two row sums meet about 32 columns apart, and it must be timed out of context again in that shape. Bands 0 and 2 leave 3 and 4 logic rows on either side of their multiplier row for the delay line and the adder levels.
+The price is the filter's shape. The filter was built as two rows of 14 taps and timed out of context split over rows 34 and 58. In a band it lies in one row of 28 multipliers over 65 columns. Timed out of context in band 2 it reaches 159.21 and 163.56 MHz on seeds 1 and 2 (run r06), so seed 1 misses the unit rule of 160 MHz by 0.5%, in the last row level of its adder tree. Bands 0 and 2 leave 3 and 4 logic rows on either side of their multiplier row for the delay line and the adder levels.
 
 Area
 ----
@@ -376,14 +376,14 @@ The trial build is release 1 with ``SHAPE_TRIAL = 1`` on ``digitizer_top``, whic
 
 The trial has no register path to the coefficient banks. Each bank is a 28-word shift chain that takes its photomultiplier's own transported sample on ``coefficient_shift``, driven by the soft-trigger command, and the banks load on ``coefficient_load``, driven by the configuration update. The baseline is the MULT_THRESHOLD field and the threshold the zero-extended TOT_THRESHOLD field. Every coefficient and compare input therefore depends on live data or configuration, so synthesis keeps all 84 multipliers. The trial's decisions are timing stimulus only and are not checked against the model.
 
-In trial mode the place-and-route script holds the three filters in the area. The transport and pad stages and the banks are free to sit in the ring or the area, and every release-1 cell stays outside the area. Holding each filter in its own share of the table above is available, but the placer could not legalise it, as described below, so the trial build lets the three filters share the whole area.
+In trial mode the place-and-route script holds the three filters in the area and pins each filter's 28 multipliers on the multiplier row of its own band, at the columns and tile positions that the filter took when it was placed alone in one band (``flow/trial/multiplier_sites.py``, written by ``flow/trial/make_multiplier_sites.py`` from the out-of-context band run of seed 2). The transport and pad stages and the banks are held in the ring with release 1, because a free stage packed into one slice with a release-1 flop took that flop into the area (two flops in the area on seed 4 of run r10), and every release-1 cell stays outside the area.
 
-The trial runs nextpnr with the options of release 1. Holding each filter in a share of its own failed in two ways. nextpnr limits its attempts to legalise a cell to the larger of 10,000 and the square of the cell count over 8, computed in a 32-bit integer, which overflows above 46,341 cells, so for the trial's 50,000 cells the limit is 10,000 and the placer gave up on a filter's carry chain. With the limit lifted (``--placer-heap-cell-placement-timeout 0``) it made no progress in 8 minutes. With the three filters sharing the whole area the analytic placer finishes within the default limit. Release 2 will have the trial's cell count, so its flow must not hold a filter to a share of its own.
+The pinning is needed because the area holds exactly 84 multiplier sites. With every site in use and every multiplier free to move, the placer's annealing refinement made no progress for more than 12 minutes after the analytic placement, and the runs were stopped. Holding each filter in a share of its own did not place either: nextpnr limits its attempts to legalise a cell to the larger of 10,000 and the square of the cell count over 8, computed in a 32-bit integer, which overflows above 46,341 cells, so for the trial's 50,000 cells the limit is 10,000 and the placer gave up on a filter's carry chain. With the multipliers pinned, the three filters' other cells share the whole area and the refinement finishes. Release 2 has the trial's cell count and its multiplier count, so its flow pins the multipliers the same way.
 
 Place and route
 ---------------
 
-``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. With ``FLOORPLAN_PARTS=1`` each release-1 unit is held in its part of the ring. With ``FLOORPLAN_TRIAL=1`` each filter is held in its share, and with ``FLOORPLAN_SHARED=1`` as well the three filters share the whole area. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run.
+``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. With ``FLOORPLAN_PARTS=1`` each release-1 unit is held in its part of the ring. With ``FLOORPLAN_TRIAL=1`` each filter is held in its share, and with ``FLOORPLAN_SHARED=1`` as well the three filters share the whole area; in both the trial's multipliers are pinned as described above. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run.
 
 .. list-table:: Commands
    :header-rows: 1

@@ -369,11 +369,11 @@ module muon_channel
   logic [31:0] e1_peak_above;
 
   // bit i is the or of bits 31 down to i, built as a radix-4 prefix of three levels
-  // because an or chain of 31 stages was the slowest path of the device
-  function automatic logic [31:0] or_above(input logic [31:0] value);
+  // because an or chain of 31 stages was the slowest path of the device; the first
+  // two levels come before the e1 register and the last one after it
+  function automatic logic [31:0] or_above_near(input logic [31:0] value);
     logic [31:0] span4;
     logic [31:0] span16;
-    logic [31:0] span64;
     span4 = value;
     for (int i = 0; i < 32; i++)
       for (int k = 1; k < 4; k++)
@@ -384,14 +384,24 @@ module muon_channel
       for (int k = 1; k < 4; k++)
         if (i + 4 * k < 32)
           span16[i] = span16[i] | span4[i+4*k];
+    return span16;
+  endfunction
+
+  function automatic logic [31:0] or_above_far(input logic [31:0] span16);
+    logic [31:0] span64;
     span64 = span16;
     for (int i = 0; i < 16; i++)
       span64[i] = span64[i] | span16[i+16];
     return span64;
   endfunction
 
-  assign charge_above = or_above(sum);
-  assign peak_above = or_above(32'(highest));
+  logic [31:0] e1_charge_all;
+  logic [31:0] e1_peak_all;
+
+  assign charge_above = or_above_near(sum);
+  assign peak_above = or_above_near(32'(highest));
+  assign e1_charge_all = or_above_far(e1_charge_above);
+  assign e1_peak_all = or_above_far(e1_peak_above);
 
   logic                    e2_charge_negative;
   logic                    e2_charge_full;
@@ -407,10 +417,10 @@ module muon_channel
     e1_peak_above <= peak_above;
 
     e2_charge_negative <= e1_charge[31];
-    e2_charge_full <= e1_charge_above[FRACTION + CHARGE_BIN_W + 32'(charge_shift)];
+    e2_charge_full <= e1_charge_all[FRACTION + CHARGE_BIN_W + 32'(charge_shift)];
     e2_charge_field <= CHARGE_BIN_W'(e1_charge[FRACTION + 32'(charge_shift) +: CHARGE_BIN_W]);
     e2_peak_negative <= e1_peak[31];
-    e2_peak_full <= e1_peak_above[FRACTION + PEAK_BIN_W + 32'(peak_shift)];
+    e2_peak_full <= e1_peak_all[FRACTION + PEAK_BIN_W + 32'(peak_shift)];
     e2_peak_field <= PEAK_BIN_W'(e1_peak[FRACTION + 32'(peak_shift) +: PEAK_BIN_W]);
 
     if (e2_charge_negative)

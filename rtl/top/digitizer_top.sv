@@ -70,7 +70,8 @@ module digitizer_top
   localparam int RESET_TIME = 8;
   localparam int RESET_STORE = 9;
   localparam int RESET_BUS = 10;
-  localparam int SYS_COPIES = 11;
+  localparam int RESET_MANAGER = 11;
+  localparam int SYS_COPIES = 12;
 
   logic [SYS_COPIES-1:0] rst_sys_copy;
   logic [2:0] rst_sdram_copy;
@@ -80,8 +81,8 @@ module digitizer_top
   assign rst_sys_bus = rst_sys_copy[RESET_BUS];
   assign rst_sdram_bus = rst_sdram_copy[2];
 
-  // index by copy: bus, store, time, muon, trigger, merge, aux, serial, chips 2 to 0
-  localparam logic [SYS_COPIES-1:0][7:0] SYS_PART = {TOP_BAND, BOTTOM_BAND, TOP_BAND, TOP_BAND,
+  // index by copy: slot manager, bus, store, time, muon, trigger, merge, aux, serial, chips 2 to 0
+  localparam logic [SYS_COPIES-1:0][7:0] SYS_PART = {BOTTOM_BAND, TOP_BAND, BOTTOM_BAND, TOP_BAND, TOP_BAND,
     BOTTOM_BAND, LEFT_STRIP, RIGHT_STRIP, TOP_BAND, RIGHT_STRIP, LEFT_STRIP, LEFT_STRIP};
 
   clock_reset #(
@@ -90,7 +91,7 @@ module digitizer_top
     .SDRAM_COPIES(3),
     .BUS_COPIES(2),
     .SYS_PART(SYS_PART),
-    .SDRAM_PART({TOP_BAND, BOTTOM_BAND, TOP_BAND}),
+    .SDRAM_PART({TOP_BAND, BOTTOM_BAND, RIGHT_STRIP}),
     .BUS_PART({BOTTOM_BAND, TOP_BAND})
   ) u_clock (
     .bus_clk_pin(bus_clk),
@@ -448,6 +449,7 @@ module digitizer_top
   ) u_store (
     .clk_sys,
     .rst_sys(rst_sys_copy[RESET_STORE]),
+    .rst_sys_manager(rst_sys_copy[RESET_MANAGER]),
     .cap_sample,
     .cap_dead,
     .aux_valid,

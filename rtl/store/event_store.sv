@@ -11,6 +11,7 @@ module event_store
   // clk_sys: samples, triggers, configuration
   input  logic                 clk_sys,
   input  logic                 rst_sys,
+  input  logic                 rst_sys_manager,
   input  logic [5:0][11:0]     cap_sample,
   input  logic [2:0]           cap_dead,
   input  logic                 aux_valid,
@@ -226,7 +227,7 @@ module event_store
     .ACCEPT_DELAY (L_TRIG - 1 + TRIGGER_STAGES - SAMPLE_STAGES)
   ) u_manager (
     .clk_sys            (clk_sys),
-    .rst_sys            (rst_sys),
+    .rst_sys            (rst_sys_manager),
     .cap_sample         (sample_stage[SAMPLE_STAGES]),
     .cap_dead           (cap_dead_stage[SAMPLE_STAGES]),
     .aux_valid          (aux_valid_stage[SAMPLE_STAGES]),

@@ -20,6 +20,9 @@ module tb_event_store #(
   always #12.5 clk_bus = ~clk_bus;
 
   logic rst_sys = 1;
+  logic rst_sys_manager;
+
+  assign rst_sys_manager = rst_sys;
   logic rst_sdram = 1;
   logic rst_bus = 1;
 

@@ -1,6 +1,7 @@
 module cdc_async_fifo #(
   parameter int W  = 8,
-  parameter int AW = 4
+  parameter int AW = 4,
+  parameter int GROUP_W = 64
 ) (
   input  logic         wclk,
   input  logic         wrst,
@@ -19,6 +20,8 @@ module cdc_async_fifo #(
   localparam int DEPTH = 2 ** AW;
   localparam logic [AW:0] FULL_FILL = 1 << AW;
   localparam logic [AW:0] FULL_GRAY = FULL_FILL ^ (FULL_FILL >> 1);
+  localparam int GROUPS = (W + GROUP_W - 1) / GROUP_W;
+  localparam int SLICE = (W + GROUPS - 1) / GROUPS;
 
   logic write_run;
   logic read_run;
@@ -33,9 +36,6 @@ module cdc_async_fifo #(
   logic [AW:0] read_gray   = '0;
   logic [AW:0] write_gray_seen;
   logic [AW:0] read_gray_seen;
-
-  logic [W-1:0] memory [DEPTH];
-  (* keep *) logic [W-1:0] xfer_rdata;
 
   cdc_reset_pair u_pair (
     .clk_lead       (wclk),
@@ -81,7 +81,6 @@ module cdc_async_fifo #(
   always_ff @(posedge wclk) begin
     full_count <= write_accept ? write_gray_next == read_gray_full : write_gray == read_gray_full;
     if (write_accept) begin
-      memory[write_count[AW-1:0]] <= wdata;
       write_count <= write_next;
       write_gray  <= write_gray_next;
     end
@@ -93,16 +92,90 @@ module cdc_async_fifo #(
   assign read_drained = read_gray == write_gray_seen;
   assign empty        = !read_run || read_drained;
 
-  always_ff @(posedge rclk) begin
-    if (ren && !empty)
-      xfer_rdata <= memory[read_count[AW-1:0]];
+  always_ff @(posedge rclk)
     if ((ren && !empty) || (!read_run && !read_drained)) begin
       read_count <= read_next;
       read_gray  <= read_next ^ (read_next >> 1);
     end
-  end
 
-  assign rdata = xfer_rdata;
+  // Data in groups of at most GROUP_W bits, each with its own copy of both
+  // pointers and of full, so that no enable or address drives more than about
+  // 64 loads and full reaches each write enable through one LUT. The copies
+  // sit in kept processes because synthesis would merge them back otherwise.
+  // A single group uses the pointers themselves.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = g * SLICE;
+    localparam int WIDTH = (W - LOW < SLICE) ? W - LOW : SLICE;
+
+    logic [AW-1:0] group_write_address;
+    logic group_full;
+    logic [AW-1:0] group_read_address;
+    logic [AW:0] group_read_gray;
+    logic group_accept;
+    logic group_drained;
+    logic group_read;
+    logic [WIDTH-1:0] memory [DEPTH];
+    (* keep *) logic [WIDTH-1:0] xfer_rdata;
+
+    assign group_accept  = wen && write_run && !group_full;
+    assign group_drained = group_read_gray == write_gray_seen;
+    assign group_read    = ren && read_run && !group_drained;
+
+    if (GROUPS == 1) begin : g_pointers
+      assign group_write_address = write_count[AW-1:0];
+      assign group_full          = full_count;
+      assign group_read_address  = read_count[AW-1:0];
+      assign group_read_gray     = read_gray;
+    end else begin : g_copies
+      logic [AW:0] write_count_copy = '0;
+      logic [AW:0] write_gray_copy  = '0;
+      logic full_copy = 1'b0;
+      logic [AW:0] read_count_copy  = '0;
+      logic [AW:0] read_gray_copy   = '0;
+      logic [AW:0] write_next_copy;
+      logic [AW:0] read_next_copy;
+
+      assign write_next_copy = write_count_copy + 1'b1;
+      assign read_next_copy  = read_count_copy + 1'b1;
+
+      (* keep *) always_ff @(posedge wclk) begin
+        full_copy <= group_accept ? (write_next_copy ^ (write_next_copy >> 1)) == read_gray_full
+                                  : write_gray_copy == read_gray_full;
+        if (group_accept) begin
+          write_count_copy <= write_next_copy;
+          write_gray_copy  <= write_next_copy ^ (write_next_copy >> 1);
+        end
+      end
+
+      (* keep *) always_ff @(posedge rclk)
+        if (group_read || (!read_run && !group_drained)) begin
+          read_count_copy <= read_next_copy;
+          read_gray_copy  <= read_next_copy ^ (read_next_copy >> 1);
+        end
+
+      assign group_write_address = write_count_copy[AW-1:0];
+      assign group_full          = full_copy;
+      assign group_read_address  = read_count_copy[AW-1:0];
+      assign group_read_gray     = read_gray_copy;
+
+`ifdef FORMAL
+      always @($global_clock)
+        assert (write_count_copy == write_count && write_gray_copy == write_gray &&
+                full_copy == full_count && read_count_copy == read_count &&
+                read_gray_copy == read_gray);
+`endif
+    end
+
+    always_ff @(posedge wclk)
+      if (group_accept)
+        memory[group_write_address] <= wdata[LOW +: WIDTH];
+
+    always_ff @(posedge rclk)
+      if (group_read)
+        xfer_rdata <= memory[group_read_address];
+
+    assign rdata[LOW +: WIDTH] = xfer_rdata;
+  end
 
 `ifdef FORMAL
   // pointer properties, any clocks and resets

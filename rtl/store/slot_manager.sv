@@ -62,6 +62,8 @@ module slot_manager
   logic [1:0][SAMPLE_W-1:0] aux_word;
   logic aux_strobe;
   logic fill_strobe;
+  logic aux_strobe_inverse;
+  logic fill_strobe_inverse;
   logic dead_now;
   logic trigger;
   logic [5:0] type_q;
@@ -108,6 +110,8 @@ module slot_manager
     if (rst_sys) begin
       aux_strobe <= 1'b0;
       fill_strobe <= 1'b0;
+      aux_strobe_inverse <= 1'b1;
+      fill_strobe_inverse <= 1'b1;
       dead_now <= 1'b0;
       trigger <= 1'b0;
       valid_q <= 1'b0;
@@ -116,6 +120,8 @@ module slot_manager
     end else begin
       aux_strobe <= aux_valid;
       fill_strobe <= aux_dead && !aux_valid;
+      aux_strobe_inverse <= !aux_valid;
+      fill_strobe_inverse <= !(aux_dead && !aux_valid);
       dead_now <= aux_dead;
       trigger <= trig_accept;
       valid_q <= cfg_valid;
@@ -243,8 +249,8 @@ module slot_manager
   logic [3:0] free;
   logic [3:0] post;
   logic [3:0] handed;
-  logic [10:0] pmt_remaining [4];
-  logic [10:0] aux_remaining [4];
+  logic [3:0][10:0] pmt_remaining;
+  logic [3:0][10:0] aux_remaining;
   logic [3:0] pmt_done;
   logic [3:0] aux_done;
   logic [3:0] aux_closed;
@@ -257,10 +263,25 @@ module slot_manager
   logic [3:0] fill_allowed;
   logic [3:0] fill_room;
   logic [3:0] sample_write;
-  logic [11:0] pmt_recorded [4];
-  logic [11:0] aux_recorded [4];
+  logic [3:0][11:0] pmt_recorded;
+  logic [3:0][11:0] aux_recorded;
   logic [3:0] refill_ready;
   logic link_up;
+
+  // Inverted copies of the slot state for the write enables. Sharing the flops
+  // let synthesis merge the write enables with the counters' clock enables, and
+  // the merged LUTs were placed beside the trace slots, away from the counters.
+  // The inversion keeps synthesis from merging the copies back.
+  logic [3:0] filling_inverse;
+  logic [3:0] free_inverse;
+  logic [3:0] post_inverse;
+  logic [3:0] pmt_done_inverse;
+  logic [3:0] aux_done_inverse;
+  logic [3:0] aux_closed_inverse;
+  logic [3:0] write_recording;
+  logic [3:0] write_aux_open;
+  logic [3:0] write_fill_allowed;
+  logic [3:0] write_fill;
 
   logic [3:0] recording;
   logic [3:0] drop_slot;
@@ -334,14 +355,20 @@ module slot_manager
     recording = filling | free;
     counting = run && run_age == 2'd3 && !link_up && in_flight != '0;
     for (int s = 0; s < 4; s++) begin
-      pmt_write[s] = recording[s] || (post[s] && !pmt_done[s]);
       aux_open[s] = recording[s] || (post[s] && !aux_done[s]);
       // a claimed slot takes fill only from the start of a sweep up to the end of its window
       fill_allowed[s] = recording[s] || (post[s] && !aux_done[s] && !aux_cleared[s]);
       fill_room[s] = fill_offset < aux_remaining[s];
       fill_write[s] = recording[s] || (fill_allowed[s] && (fill_first || (sweep_started[s] && fill_room[s])));
       sample_write[s] = aux_strobe && aux_open[s] && !aux_closed[s];
-      aux_write[s] = sample_write[s] || (fill_strobe && fill_write[s]);
+
+      write_recording[s] = !(filling_inverse[s] && free_inverse[s]);
+      pmt_write[s] = write_recording[s] || (!post_inverse[s] && pmt_done_inverse[s]);
+      write_aux_open[s] = write_recording[s] || (!post_inverse[s] && aux_done_inverse[s]);
+      write_fill_allowed[s] = write_recording[s] || (!post_inverse[s] && aux_done_inverse[s] && !aux_cleared[s]);
+      write_fill[s] = write_recording[s] || (write_fill_allowed[s] && (fill_first || (sweep_started[s] && fill_room[s])));
+      aux_write[s] = (!aux_strobe_inverse && write_aux_open[s] && aux_closed_inverse[s])
+                  || (!fill_strobe_inverse && write_fill[s]);
       // a closed group waits for the sweep, or hands over as it is when the channels come back
       aux_complete[s] = aux_done[s] || (aux_closed[s] && (aux_cleared[s] || !dead_now));
       drop_slot[s] = in_flight[s] && (in_flight & ((4'd1 << s) - 4'd1)) == '0;
@@ -460,6 +487,12 @@ module slot_manager
       pmt_done <= '1;
       aux_done <= '1;
       aux_closed <= '0;
+      filling_inverse <= '1;
+      free_inverse <= '1;
+      post_inverse <= '1;
+      pmt_done_inverse <= '0;
+      aux_done_inverse <= '0;
+      aux_closed_inverse <= '1;
       sweep_started <= '0;
       sweep_full <= '0;
       aux_cleared <= '0;
@@ -489,15 +522,19 @@ module slot_manager
         if (post[s] && !pmt_done[s]) begin
           pmt_remaining[s] <= pmt_remaining[s] - 1'b1;
           pmt_done[s] <= pmt_remaining[s] == 11'd1;
+          pmt_done_inverse[s] <= pmt_remaining[s] != 11'd1;
         end
         if (post[s] && sample_write[s]) begin
           aux_remaining[s] <= aux_remaining[s] - 1'b1;
           aux_done[s] <= aux_remaining[s] == 11'd1;
+          aux_done_inverse[s] <= aux_remaining[s] != 11'd1;
         end
 
         // close the auxiliary group in the first dead cycle once the pmt group is complete
-        if (post[s] && pmt_done[s] && !aux_done[s] && dead_now)
+        if (post[s] && pmt_done[s] && !aux_done[s] && dead_now) begin
           aux_closed[s] <= 1'b1;
+          aux_closed_inverse[s] <= 1'b0;
+        end
 
         // positions ahead of the next sample that hold fill since the slot last saw a sample
         if (aux_strobe) begin
@@ -520,6 +557,9 @@ module slot_manager
           pmt_done[s] <= post_pmt_none;
           aux_done[s] <= aux_post_none;
           aux_closed[s] <= 1'b0;
+          pmt_done_inverse[s] <= !post_pmt_none;
+          aux_done_inverse[s] <= !aux_post_none;
+          aux_closed_inverse[s] <= 1'b1;
           // the window of the claim is checked by the fill enable from the next cycle on
           aux_cleared[s] <= sweep_full[s] && !aux_strobe;
         end
@@ -548,9 +588,14 @@ module slot_manager
           free[s] <= 1'b0;
           post[s] <= 1'b0;
           handed[s] <= 1'b0;
+          filling_inverse[s] <= 1'b1;
+          free_inverse[s] <= 1'b1;
+          post_inverse[s] <= 1'b1;
         end else if (starting) begin
           filling[s] <= 1'b1;
           free[s] <= 1'b0;
+          filling_inverse[s] <= 1'b0;
+          free_inverse[s] <= 1'b1;
           pmt_recorded[s] <= '0;
           aux_recorded[s] <= '0;
           refill_ready[s] <= 1'b0;
@@ -558,9 +603,11 @@ module slot_manager
           sweep_full[s] <= 1'b0;
           aux_cleared[s] <= 1'b0;
           aux_closed[s] <= 1'b0;
+          aux_closed_inverse[s] <= 1'b1;
         end else if (free_edge[s] && handed[s]) begin
           handed[s] <= 1'b0;
           filling[s] <= 1'b1;
+          filling_inverse[s] <= 1'b0;
           pmt_recorded[s] <= '0;
           aux_recorded[s] <= '0;
           refill_ready[s] <= 1'b0;
@@ -568,18 +615,24 @@ module slot_manager
           sweep_full[s] <= 1'b0;
           aux_cleared[s] <= 1'b0;
           aux_closed[s] <= 1'b0;
+          aux_closed_inverse[s] <= 1'b1;
         end else if (claim_slot[s]) begin
           free[s] <= 1'b0;
           post[s] <= 1'b1;
+          free_inverse[s] <= 1'b1;
+          post_inverse[s] <= 1'b0;
         end else if (link_up && post[s] && pmt_done[s] && aux_complete[s]) begin
           // hand over a complete slot
           full_toggle[s] <= ~full_toggle[s];
           post[s] <= 1'b0;
           handed[s] <= 1'b1;
+          post_inverse[s] <= 1'b1;
         end else if (filling[s] && refill_ready[s]) begin
           // refill rule, from the counts of the previous cycle
           filling[s] <= 1'b0;
           free[s] <= 1'b1;
+          filling_inverse[s] <= 1'b1;
+          free_inverse[s] <= 1'b0;
         end
 
       if (counting)
@@ -637,6 +690,8 @@ module slot_manager
         assert (aux_post_start == (post_length_last > 11'(aux_after) ? 11'(post_length_last - aux_after) : 11'd0) &&
                 aux_post_none == (aux_post_start == '0))
           else $error("auxiliary post-trigger count differs from its window");
+      assert (aux_strobe_inverse == !aux_strobe && fill_strobe_inverse == !fill_strobe)
+        else $error("strobe copies differ");
       assert (claim_gate == (valid_q && run && link_up && !fifo_full))
         else $error("claim gate differs from its inputs");
       for (int s = 0; s < 4; s++) begin
@@ -644,6 +699,13 @@ module slot_manager
           else $error("done flag of slot %0d differs from its count", s);
         assert (4'(filling[s]) + 4'(free[s]) + 4'(post[s]) + 4'(handed[s]) <= 4'd1)
           else $error("slot %0d in two states", s);
+        assert ({filling_inverse[s], free_inverse[s], post_inverse[s], pmt_done_inverse[s],
+                 aux_done_inverse[s], aux_closed_inverse[s]} ==
+                ~{filling[s], free[s], post[s], pmt_done[s], aux_done[s], aux_closed[s]})
+          else $error("write enable copies of slot %0d differ from the slot state", s);
+        assert (pmt_write[s] == (recording[s] || (post[s] && !pmt_done[s])) &&
+                aux_write[s] == (sample_write[s] || (fill_strobe && fill_write[s])))
+          else $error("write enables of slot %0d differ from the slot state", s);
         assert (!(fill_strobe && !fill_first && post[s] && aux_write[s]) || fill_offset < aux_remaining[s])
           else $error("fill of slot %0d outside its window", s);
         assert (!(link_up && post[s] && pmt_done[s] && aux_closed[s] && !aux_cleared[s] && !aux_done[s] && !dead_now))

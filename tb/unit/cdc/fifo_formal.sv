@@ -18,7 +18,7 @@ module fifo_formal (
   reset_sync u_write_reset (.clk(wclk), .arst(write_arst), .rst(wrst));
   reset_sync u_read_reset  (.clk(rclk), .arst(read_arst),  .rst(rrst));
 
-  cdc_async_fifo #(.W(4), .AW(2)) dut (
+  cdc_async_fifo #(.W(4), .AW(2), .GROUP_W(2)) dut (
     .wclk  (wclk),
     .wrst  (wrst),
     .wen   (wen),

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=$(cd "${1:-$root/rtl/common}" && pwd)
 bench=$root/tb/unit/cdc
-out=$root/build/sdram/cdc
+out=${BUILD:-$root/build/sdram/cdc}
 mkdir -p "$out"
 export TMPDIR=/tmp
 

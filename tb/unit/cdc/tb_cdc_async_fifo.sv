@@ -41,7 +41,7 @@ module tb_cdc_async_fifo;
   logic         full;
   logic         empty;
 
-  cdc_async_fifo #(.W(W), .AW(AW)) dut (
+  cdc_async_fifo #(.W(W), .AW(AW), .GROUP_W(10)) dut (
     .wclk  (wclk),
     .wrst  (wrst),
     .wen   (wen),

@@ -88,6 +88,10 @@ high. The model computes every auxiliary count itself. A count passed to
    ``rm_soft_trigger(cycle)``                       synchronized soft trigger command
    ``rm_second_arm(cycle, value)``                  SECOND_ARM with SECOND_SET
    ``rm_clear_counters(cycle)``                     CLEAR_COUNTERS
+   ``rm_sys_reset(cycle)``                          clk_sys reset asserted (see Slot model)
+   ``rm_sys_release(cycle)``                        clk_sys reset released
+   ``rm_sdram_reset(cycle)``                        clk_sdram reset asserted
+   ``rm_sdram_release(cycle)``                      clk_sdram reset released
    ``rm_flush()``                                   end of input
    ``rm_trigger_count()``                           accepted triggers so far
    ``rm_trigger_get(i, &ref, &mask, &merged,``      trigger ``i``, slot and event -1 when lost,
@@ -95,6 +99,7 @@ high. The model computes every auxiliary count itself. A count passed to
    ``rm_trig_out(cycle)``                           expected ``trig_out`` level
    ``rm_counters(cycle, &accepted, &lost,``         TRIGGER_COUNT, LOST_COUNT, HOLDOFF_COUNT
    ``&holdoff)``
+   ``rm_dropped_count(cycle)``                      DROPPED_BY_RESET
    ``rm_timestamp(cycle, &second, &count,``         TS_SECOND and TS_COUNT in any cycle, flags bit 0
    ``&flags)``                                      locked
    ``rm_pps_status(cycle, &latch, &rejected,``      PPS_LATCH and the three PPS counters
@@ -103,11 +108,14 @@ high. The model computes every auxiliary count itself. A count passed to
    ``rm_aux_count_mismatches()``                    of differences from the given counts
    ``rm_merged(n, pmt)``,                           merged and calibrated values, -1 when no longer
    ``rm_aux_calibrated(j, channel)``                held (the last 65,536 samples are kept)
-   ``rm_event_count()``                             events complete so far
-   ``rm_event_words(k, buf, max)``,                 header and traces of event ``k``, -1 while it
-   ``rm_event_word(k, index)``                      is not complete
-   ``rm_stream_words(k, written, buf, max)``,       readout stream of a request for event ``k``
-   ``rm_stream_word(k, written, index)``            with ``written`` events in the ring
+   ``rm_event_count()``                             claimed events so far that are complete or
+                                                    dropped, in claim order
+   ``rm_event_words(k, buf, max)``,                 header and traces of the ``k``-th claimed
+   ``rm_event_word(k, index)``                      event, -1 while it is not complete and when
+                                                    a reset dropped it
+   ``rm_stream_words(k, written, buf, max)``,       readout stream of a request for the event
+   ``rm_stream_word(k, written, index)``            numbered ``k`` since the last clk_sdram reset,
+                                                    with ``written`` events in the ring
    ``rm_errors()``, ``rm_last_error()``             rejected inputs
    ===============================================  ==============================================
 
@@ -153,9 +161,20 @@ simplifications are these:
   statuses and the abort trailer are not modelled. ``rm_stream_words`` gives
   0x5A01 for a request outside the latest 1,024 written events and the full
   stream otherwise.
-- A reset of clk_sys or clk_sdram alone, capture training, auxiliary FIFO
-  overflow, TRIG_OUT_ENABLE, the muon buffer, the histograms and the shape
-  trigger are not modelled. ``rm_reset`` resets everything.
+- Capture training, auxiliary FIFO overflow, TRIG_OUT_ENABLE, the muon
+  buffer, the histograms and the shape trigger are not modelled. ``rm_reset``
+  resets everything.
+- A reset drops events by the rule of the event store section (Lost events)
+  at the cycle given. After a clk_sys reset alone the event whose copy has
+  begun is written, and every other claimed event that is not written is
+  dropped. After a clk_sdram reset, or both, the copy in progress is dropped
+  too, numbering restarts at 0 and the ring is empty. A dropped event adds its
+  lost field plus one to the count that the next claimed event carries in
+  word 11, and that count is never cleared by a reset. The slots are held
+  until both domains are out of reset and the kept copy has ended, and the
+  dropped events are counted then. The first event claimed after ``rm_reset``
+  and after each reset has the link reset flag. The copy start is the model's
+  own estimate, so a test must not reset within a few cycles of one.
 - A change of AUX_PPS_PERIOD or AUX_PPS_WINDOW takes effect at the first
   auxiliary sample that leaves the FIFO after the copy arrives in clk_sys,
   not at the copy's arrival in clk_aux.
@@ -189,11 +208,13 @@ belong to the next ``apply``. ``reset`` ends a scenario and starts the next.
                                            ``P``-th (from 0)
    ``pps E``, ``auxpps J``                 PPS edges
    ``soft C``, ``arm C V``, ``clear C``    soft trigger, SECOND_ARM, CLEAR_COUNTERS
+   ``sysreset C``, ``sysrelease C``        clk_sys reset and its release
+   ``sdramreset C``, ``sdramrelease C``    clk_sdram reset and its release
    ``expect ...``                          merge, hg, lg, auxcal, merged, auxvalue,
                                            triggers, trigger, trigout, timestamp, pps,
-                                           counters, auxcount, mismatches, events, word,
-                                           words, trace, checksum, stream, streamlen,
-                                           errors
+                                           counters, dropped, auxcount, mismatches,
+                                           events, word, words, trace, checksum, stream,
+                                           streamlen, errors
    ======================================  ===================================================
 
 Results
@@ -228,10 +249,14 @@ with the arithmetic in the case's comments. A run on 12 million samples with
    startup           119     trace window and lost triggers after reset
    config            79      register clamps, configuration epoch of a sample,
                              restart on a copy, RUN
+   resets            168     clk_sys, clk_sdram and both reset with events written,
+                             being copied, waiting for the DMA and in their
+                             post-trigger time, word 11, numbering, link reset
+                             flag, DROPPED_BY_RESET, counters, stream
    C interface       27      C linkage, buffers, rejected inputs, and a random run in
                              which events and lost triggers add up to the triggers
    dpi               1       Verilator build and prototype check
-   total             1001    1001 passed, 0 failed
+   total             1169    1169 passed, 0 failed
    ================  ======  ==========================================================
 
 The checks were seen to fail on bad input. A wrong expected merged value
@@ -582,8 +607,9 @@ clk_bus, clk_sys and clk_sdram together.
        in reset gives 0xDEAD with ACCESS_ERROR and ERROR_ADDR, ``trig_out``
        low in reset, 0x10F in the first cycle after a second reset answers
        without ACCESS_ERROR, retraining, the rest of the stream, the event in
-       its post-trigger time not written and counted in word 11 of the next
-       header, which has the link reset flag
+       its post-trigger time not written, DROPPED_BY_RESET after the first
+       reset, and word 11, number and link reset flag of the next event, each
+       equal to the model's
    * - clk_sys, clk_sdram, clk_bus
      - PLL0 out of lock, from the ninth word of a data port burst
      - reset_sys_pll
@@ -591,7 +617,8 @@ clk_bus, clk_sys and clk_sdram together.
        clk_sys and clk_sdram reset too, ``trig_out`` low, PLL0_LOCK, registers
        at their reset values and the copy of them in clk_sys, the ring empty
        after the board is programmed again, the lost event counted in word 11
-       of the first event after
+       of the first event after, which with its number, its link reset flag and
+       DROPPED_BY_RESET equals the model's
    * - clk_sdram
      - COMMAND.RESET_SDRAM while an event is copied
      - reset_sdram_command
@@ -600,7 +627,9 @@ clk_bus, clk_sys and clk_sdram together.
        0x203 read in a second reset gives 0xDEAD with ACCESS_ERROR,
        EVENTS_WRITTEN 0 without ACCESS_ERROR in the first cycle after a third,
        the data port then gives 0x5A02 or waits, accounting across the resets,
-       word 11 of event 0 at least DROPPED_BY_RESET, SDRAM timing throughout
+       word 11 of event 0 at least DROPPED_BY_RESET and, with its number, its
+       link reset flag and DROPPED_BY_RESET, equal to the model's, SDRAM timing
+       throughout
    * - clk_aux
      - auxiliary clock stopped during a data port burst, restarted 20 us
        later
@@ -667,32 +696,27 @@ take over a minute each, are in the full list.
    ===================  ======  ========  =============================================
    flash_bridge         PASS    19        none, 32 checks, 163 SPI transactions
    reset_bus            PASS    78        none, 13 checks
-   reset_sys_command    FAIL    101       word 11 of the first event after the reset is
-                                          0 (the link reset flag is set), and the model
-                                          completes no event after the reset
-   reset_sys_pll        FAIL    139       as reset_sys_command, and tRAS max (bank 0
-                                          open 202.9 us)
-   reset_sdram_command  FAIL    125       tRAS max (bank 0 open 204.3 us), the 15 reset
-                                          checks pass
+   reset_sys_command    PASS    119       none, 16 checks
+   reset_sys_pll        PASS    142       none, 14 checks
+   reset_sdram_command  PASS    81        none, 17 checks
    reset_aux_clock      PASS    125       none, 12 checks
    reset_adc_a          PASS    104       none, 12 checks
    reset_adc_b          PASS    99        none, 12 checks
    reset_adc_c          PASS    104       none, 12 checks
    ===================  ======  ========  =============================================
 
-A clk_sdram reset with a row open leaves the row open through the 200 us
-initialization wait that the SDRAM section of the specification prescribes,
-which exceeds tRAS max. The reset table of the specification counts the events
-lost in a clk_sys reset in the next event header, while the event store
-section restarts the lost count and sets the link reset flag instead, which
-is what the design does. The three failures are listed as known misses.
+The three clk_sys and clk_sdram tests failed before the SDRAM controller closed
+its rows first after a reset of its own and before the event store and the
+reference model followed the rule under Lost events of the event store
+section. They were rerun on the current tree with Verilator on 4 cores, four
+tests at a time, and the wall times of those three rows are from that run.
 
 Every check of these tests goes through one function, and the plusarg
 ``+invert_reset_checks`` inverts each of them. With it every test reported
 FAIL, and the count of failed checks equalled the count of checks that pass
-without it: 32 of 32 in ``flash_bridge``, 13 of 13 in ``reset_bus``, 13 of
-14 in ``reset_sys_command`` and 11 of 12 in ``reset_sys_pll`` (whose word 11
-check then passes), 15 of 15 in ``reset_sdram_command`` and 12 of 12 in
+without it: 32 of 32 in ``flash_bridge``, 13 of 13 in ``reset_bus``, 16 of
+16 in ``reset_sys_command``, 14 of 14 in ``reset_sys_pll``, 17 of 17 in
+``reset_sdram_command`` and 12 of 12 in
 ``reset_aux_clock`` and in each ``reset_adc`` test. The timing checks inside the flash model
 reach the test only as one count and were not seen to fail one by one.
 

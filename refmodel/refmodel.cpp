@@ -394,9 +394,11 @@ struct Trigger {
 
 struct Event {
   long long number;
+  long long ring_epoch;
   int trigger;
   int slot;
   long long lost;
+  bool link_flag;
   long long release;
   int aux_filled;
   long long previous_ref;
@@ -404,6 +406,7 @@ struct Event {
   long long pmt_done;
   long long aux_done = -1;
   long long full = -1;
+  long long copy_start = -1;
   long long dma_done = -1;
   bool pmt_built = false;
   bool aux_built = false;
@@ -462,6 +465,15 @@ struct Model {
   long long dma_free = 0;
   std::vector<size_t> building;
 
+  // write DMA numbering and the slot link
+  long long next_number = 0;
+  long long ring_epoch = 0;
+  bool link_flag = true;
+  bool sys_down = false;
+  bool sdram_down = false;
+  long long drops_pending = 0;
+  std::vector<long long> dropped_visible, sys_resets;
+
   void reset()
   {
     staged.clear();
@@ -507,6 +519,14 @@ struct Model {
     dma_i = 0;
     dma_free = 0;
     building.clear();
+    next_number = 0;
+    ring_epoch = 0;
+    link_flag = true;
+    sys_down = false;
+    sdram_down = false;
+    drops_pending = 0;
+    dropped_visible.clear();
+    sys_resets.clear();
   }
 
   void error(const std::string& text)
@@ -864,10 +884,14 @@ struct Model {
     }
 
     Event ev;
-    ev.number = (long long)events.size();
+    long long index = (long long)events.size();
+    ev.number = next_number++;
+    ev.ring_epoch = ring_epoch;
     ev.trigger = int(&trigger - &triggers[0]);
     ev.slot = chosen;
     ev.lost = lost_pending;
+    ev.link_flag = link_flag;
+    link_flag = false;
     ev.release = slots[chosen].release;
     long long first = std::max({trigger.j_ref - trigger.pretrig, 0LL, aux_first_from(ev.release)});
     ev.aux_filled = int(std::max(0LL, trigger.j_ref - first));
@@ -879,8 +903,8 @@ struct Model {
     has_claimed = true;
     last_claimed_ref = trigger.ref;
     trigger.slot = chosen;
-    trigger.event = ev.number;
-    slots[chosen].event = ev.number;
+    trigger.event = index;
+    slots[chosen].event = index;
     events.push_back(std::move(ev));
     building.push_back(events.size() - 1);
   }
@@ -901,7 +925,8 @@ struct Model {
         ++dma_i;
         continue;
       }
-      ev.dma_done = std::max(ev.full, dma_free) + length_of_copy(triggers[size_t(ev.trigger)]);
+      ev.copy_start = std::max(ev.full, dma_free);
+      ev.dma_done = ev.copy_start + length_of_copy(triggers[size_t(ev.trigger)]);
       dma_free = ev.dma_done;
       ++dma_i;
     }
@@ -999,6 +1024,8 @@ struct Model {
       flags |= 1 << 12;
     if (trigger.merged)
       flags |= 1 << 13;
+    if (ev.link_flag)
+      flags |= 1 << 14;
 
     w[0] = 0xEB01;
     w[1] = uint16_t(ev.number & 0xffff);
@@ -1031,9 +1058,58 @@ struct Model {
     w[31] = sum;
   }
 
-  // clk_sys reset: the configuration is invalid until the next copy, triggers in the
-  // pipeline and claimed slots that are not complete are lost, the counters restart,
-  // and the auxiliary stream and the events already complete are kept
+  // A reset of clk_sys, of clk_sdram or of both drops every claimed event that
+  // is not written. After a clk_sys reset alone a copy that has begun
+  // completes. Each dropped event gives its lost count plus itself to the next
+  // event claimed, and the slots are held until the link runs again.
+  void drop_unwritten(long long cycle, bool keep_copy)
+  {
+    long long free_after = -1;
+    for (Event& ev : events) {
+      if (ev.dropped)
+        continue;
+      bool written = ev.dma_done >= 0 && ev.dma_done <= cycle;
+      bool copying = ev.copy_start >= 0 && ev.copy_start <= cycle && !written;
+      if (written || (copying && keep_copy)) {
+        free_after = std::max(free_after, ev.dma_done);
+        continue;
+      }
+      ev.dropped = true;
+      std::vector<uint16_t>().swap(ev.words);
+      lost_pending += ev.lost + 1;
+      ++drops_pending;
+    }
+    building.clear();
+    dma_i = events.size();
+    dma_free = std::max(free_after, 0LL);
+    next_number = 0;
+    for (const Event& ev : events)
+      if (!ev.dropped && ev.ring_epoch == ring_epoch)
+        next_number = std::max(next_number, ev.number + 1);
+    for (Slot& slot : slots) {
+      slot.release = never;
+      slot.event = -1;
+    }
+    link_flag = true;
+  }
+
+  // the slots start filling when both ends of the link are out of reset and
+  // the write DMA has finished the copy that it kept, and the dropped events
+  // are counted then
+  void relink(long long cycle)
+  {
+    if (sys_down || sdram_down)
+      return;
+    long long up = std::max(cycle, dma_free);
+    for (; drops_pending > 0; --drops_pending)
+      dropped_visible.push_back(up);
+    for (Slot& slot : slots)
+      slot.release = up;
+  }
+
+  // clk_sys reset: the configuration is invalid until the next copy, triggers
+  // in the pipeline are lost, the counters restart, and the auxiliary stream
+  // and the written events are kept
   void sys_reset(long long cycle)
   {
     if (late(cycle, "clk_sys reset"))
@@ -1047,16 +1123,9 @@ struct Model {
       epochs.push_back({cycle, config});
     candidates.clear();
     triggers.resize(claim_i);
-    for (size_t i : building) {
-      events[i].dropped = true;
-      std::vector<uint16_t>().swap(events[i].words);
-    }
-    building.clear();
-    for (Slot& slot : slots) {
-      slot.release = std::max(cycle, dma_free);
-      slot.event = -1;
-    }
-    lost_pending = 0;
+    sys_resets.push_back(cycle + 1);
+    drop_unwritten(cycle, !sdram_down);
+    sys_down = true;
     has_claimed = false;
     last_claimed_ref = 0;
     for (std::vector<long long>* list : {&accepted_visible, &lost_visible, &holdoff_visible})
@@ -1073,7 +1142,50 @@ struct Model {
     advance(cycle);
     const Config& config = config_at(cycle);
     sys_pps.reset(cycle, config.pps_period, config.pps_window);
+    if (sys_down) {
+      sys_down = false;
+      relink(cycle);
+    }
     pump();
+  }
+
+  // clk_sdram reset: the DMAs stop, the copy in progress is abandoned, the
+  // ring is empty and numbering restarts at 0
+  void sdram_reset(long long cycle)
+  {
+    if (late(cycle, "clk_sdram reset"))
+      return;
+    advance(cycle);
+    pump();
+    drop_unwritten(cycle, false);
+    dma_free = cycle;
+    next_number = 0;
+    ++ring_epoch;
+    sdram_down = true;
+  }
+
+  void sdram_release(long long cycle)
+  {
+    if (late(cycle, "clk_sdram release"))
+      return;
+    advance(cycle);
+    if (sdram_down) {
+      sdram_down = false;
+      dma_free = std::max(dma_free, cycle);
+      relink(cycle);
+    }
+    pump();
+  }
+
+  long long dropped(long long cycle) const
+  {
+    long long from = LLONG_MIN;
+    for (long long k : sys_resets)
+      if (k <= cycle)
+        from = k;
+    auto low = std::lower_bound(dropped_visible.begin(), dropped_visible.end(), from);
+    auto high = std::upper_bound(dropped_visible.begin(), dropped_visible.end(), cycle);
+    return high > low ? (long long)(high - low) : 0;
   }
 
   void flush()
@@ -1098,7 +1210,20 @@ struct Model {
     if (k < 0 || k >= (long long)events.size())
       return nullptr;
     const Event& ev = events[size_t(k)];
-    return ev.complete && !ev.words.empty() ? &ev : nullptr;
+    return ev.complete && !ev.dropped && !ev.words.empty() ? &ev : nullptr;
+  }
+
+  // the event that the write DMA numbered k since the last clk_sdram reset
+  const Event* written_event(long long k) const
+  {
+    for (size_t i = events.size(); i-- > 0;) {
+      const Event& ev = events[i];
+      if (ev.ring_epoch != ring_epoch)
+        break;
+      if (ev.number == k && !ev.dropped)
+        return event((long long)i);
+    }
+    return nullptr;
   }
 };
 
@@ -1121,7 +1246,7 @@ int stream(long long k, long long written, std::vector<uint16_t>& out)
     out.push_back(0x5A01);
     return 0;
   }
-  const Event* ev = get().event(k);
+  const Event* ev = get().written_event(k);
   if (!ev)
     return -1;
   out.push_back(0x5A00);
@@ -1298,6 +1423,21 @@ void rm_sys_release(long long cycle)
   get().sys_release(cycle);
 }
 
+void rm_sdram_reset(long long cycle)
+{
+  get().sdram_reset(cycle);
+}
+
+void rm_sdram_release(long long cycle)
+{
+  get().sdram_release(cycle);
+}
+
+long long rm_dropped_count(long long cycle)
+{
+  return std::min(get().dropped(cycle), 65535LL);
+}
+
 void rm_aux_reset(long long cycle)
 {
   Model& m = get();
@@ -1464,7 +1604,8 @@ int rm_event_count(void)
 {
   Model& m = get();
   int complete = 0;
-  while (complete < int(m.events.size()) && m.events[size_t(complete)].complete)
+  while (complete < int(m.events.size()) &&
+         (m.events[size_t(complete)].complete || m.events[size_t(complete)].dropped))
     ++complete;
   return complete;
 }

@@ -38,6 +38,8 @@ void rm_aux_reset(long long j);
 void rm_aux_lost(long long cycle, int pps);
 void rm_sys_reset(long long cycle);
 void rm_sys_release(long long cycle);
+void rm_sdram_reset(long long cycle);
+void rm_sdram_release(long long cycle);
 void rm_pps(long long e);
 void rm_aux_pps(long long j);
 void rm_soft_trigger(long long cycle);
@@ -50,6 +52,7 @@ int rm_trigger_count(void);
 int rm_trigger_get(int i, long long* ref_cycle, int* type_mask, int* merged_flag, int* slot, long long* event);
 int rm_trig_out(long long cycle);
 void rm_counters(long long cycle, long long* accepted, long long* lost, long long* holdoff);
+long long rm_dropped_count(long long cycle);
 
 /* timestamps */
 void rm_timestamp(long long cycle, long long* second, long long* count, int* flags);

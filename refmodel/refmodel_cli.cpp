@@ -117,6 +117,14 @@ void feed(Run& run, const Action& action)
     rm_second_arm(action.cycle, arg(run, line, 2));
   } else if (op == "clear") {
     rm_clear_counters(action.cycle);
+  } else if (op == "sysreset") {
+    rm_sys_reset(action.cycle);
+  } else if (op == "sysrelease") {
+    rm_sys_release(action.cycle);
+  } else if (op == "sdramreset") {
+    rm_sdram_reset(action.cycle);
+  } else if (op == "sdramrelease") {
+    rm_sdram_release(action.cycle);
   }
 }
 
@@ -124,7 +132,8 @@ int order_of(const std::string& op)
 {
   if (op == "apply")
     return 0;
-  if (op == "auxreset" || op == "auxstate")
+  if (op == "auxreset" || op == "auxstate" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" ||
+      op == "sdramrelease")
     return 1;
   if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear")
     return 2;
@@ -200,7 +209,7 @@ void expand(Run& run, const Line& line, std::vector<Action>& actions, std::vecto
       actions.push_back({c, 4, actions.size(), one, {}});
     }
   } else if (op == "auxstate" || op == "auxreset" || op == "soft" || op == "pps" || op == "auxpps" || op == "arm" ||
-             op == "clear") {
+             op == "clear" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" || op == "sdramrelease") {
     need(run, line, 2);
     action.cycle = arg(run, line, 1);
     actions.push_back(action);
@@ -437,6 +446,10 @@ void evaluate(Run& run, const Line& line)
     result(run, line, name + " accepted", arg(run, line, 3), accepted);
     result(run, line, name + " lost", arg(run, line, 4), lost);
     result(run, line, name + " holdoff", arg(run, line, 5), holdoff);
+  } else if (what == "dropped") {
+    need(run, line, 4);
+    long long cycle = arg(run, line, 2);
+    result(run, line, "dropped at " + std::to_string(cycle), arg(run, line, 3), rm_dropped_count(cycle));
   } else if (what == "auxcount") {
     need(run, line, 5);
     long long count = -1;

@@ -17,6 +17,8 @@ import "DPI-C" function void rm_aux_reset(input longint cycle);
 import "DPI-C" function void rm_aux_lost(input longint cycle, input int pps);
 import "DPI-C" function void rm_sys_reset(input longint cycle);
 import "DPI-C" function void rm_sys_release(input longint cycle);
+import "DPI-C" function void rm_sdram_reset(input longint cycle);
+import "DPI-C" function void rm_sdram_release(input longint cycle);
 import "DPI-C" function void rm_pps(input longint e);
 import "DPI-C" function void rm_aux_pps(input longint j);
 import "DPI-C" function void rm_soft_trigger(input longint cycle);
@@ -30,6 +32,7 @@ import "DPI-C" function int rm_trigger_get(input int i, output longint ref_cycle
 import "DPI-C" function int rm_trig_out(input longint cycle);
 import "DPI-C" function void rm_counters(input longint cycle, output longint accepted, output longint lost,
                                          output longint holdoff);
+import "DPI-C" function longint rm_dropped_count(input longint cycle);
 
 import "DPI-C" function void rm_timestamp(input longint cycle, output longint second, output longint count,
                                           output int flags);

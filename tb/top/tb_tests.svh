@@ -534,6 +534,7 @@
     longint start, written_before, written_after, model_accepted, model_lost, model_holdoff;
     bit ok, timed_out;
     bring_up(256, 64);
+    follow_sdram_reset = 1;
 
     start = ahead(400);
     coincidence(start, 2000, 3'b011);

@@ -176,6 +176,29 @@
     require(int'(last_event[11]) >= lost,
             $sformatf("%s: event %0d counts %0d lost in word 11, at least %0d were lost", what, k, last_event[11],
                       lost));
+
+    // lost field, numbering and link reset flag by the model's drop rule
+    if (last_model_event >= 0) begin
+      int model_flags = rm_event_word(last_model_event, 4);
+      require(int'(last_event[11]) == rm_event_word(last_model_event, 11) &&
+              int'(last_event[1]) == rm_event_word(last_model_event, 1) &&
+              int'(last_event[2]) == rm_event_word(last_model_event, 2) && last_event[4][14] == model_flags[14],
+              $sformatf("%s: event %0d word 11 %0d, number %0d, link reset flag %0d, model %0d, %0d, %0d", what, k,
+                        last_event[11], {last_event[2], last_event[1]}, last_event[4][14],
+                        rm_event_word(last_model_event, 11), rm_event_word(last_model_event, 1), model_flags[14]));
+    end
+  endtask
+
+  // DROPPED_BY_RESET against the model, read at a quiet time
+  task automatic check_dropped(string what);
+    logic [15:0] value;
+    longint model_dropped;
+    wait_model();
+    read_register(SDRAM_BASE + 16'h0004, value);
+    model_dropped = rm_dropped_count(sys_cycle - LAG);
+    note($sformatf("%s: DROPPED_BY_RESET %0d, model %0d", what, value, model_dropped));
+    require(longint'(value) == model_dropped,
+            $sformatf("%s: DROPPED_BY_RESET %0d, model %0d", what, value, model_dropped));
   endtask
 
   // register reset values, which clk_bus takes on with PLL0 out of lock
@@ -315,6 +338,7 @@
     require(sys_reset_cycles > cycles_before && sys_reset_trig_high == 0,
             $sformatf("trig_out high in %0d clk_sys cycles of reset", sys_reset_trig_high));
     poll(REG_STATUS, 16'h0002, 16'h0002, 500, "sys ready", ok);
+    check_dropped("after the clk_sys reset with an event in its post-trigger time");
 
     // a second reset for the access in its first cycle after
     clear_access_error();
@@ -352,6 +376,7 @@
     int reads_before, sys_before;
     bring_up(256, 64);
     follow_sys_reset = 1;
+    follow_sdram_reset = 1;
 
     start = ahead(400);
     coincidence(start, 2000, 3'b011);
@@ -413,6 +438,7 @@
     wait_events(1, 500, ok);
     relaxed_numbering = 1;
     check_lost_header(0, 1, "first event after the PLL0 relock");
+    check_dropped("after the PLL0 relock");
     report_checks();
   endtask
 
@@ -426,6 +452,7 @@
     longint start, written_before, written_after;
     bit ok, timed_out, in_reset;
     bring_up(256, 64);
+    follow_sdram_reset = 1;
 
     start = ahead(400);
     coincidence(start, 2000, 3'b011);
@@ -488,6 +515,7 @@
     relaxed_numbering = 1;
     check_lost_header(0, int'(dropped), "first event after the clk_sdram reset");
     read_events(1, written_after - 1);
+    check_dropped("after three clk_sdram resets");
     report_checks();
   endtask
 

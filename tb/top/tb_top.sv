@@ -157,7 +157,7 @@ module tb_top;
   // inputs known only later (a soft trigger seen at the pin) stay in order
   typedef enum int {FEED_SAMPLE, FEED_AUX, FEED_AUX_LOST, FEED_AUX_PPS, FEED_AUX_RESET, FEED_AUX_STATE, FEED_PPS,
                     FEED_SOFT, FEED_CONFIG, FEED_APPLY, FEED_ARM, FEED_CLEAR, FEED_SYS_RESET,
-                    FEED_SYS_RELEASE} feed_kind_t;
+                    FEED_SYS_RELEASE, FEED_SDRAM_RESET, FEED_SDRAM_RELEASE} feed_kind_t;
   typedef struct {
     longint stamp;
     feed_kind_t kind;
@@ -235,6 +235,8 @@ module tb_top;
       FEED_AUX_PPS: rm_aux_pps(model_aux_received - 1);
       FEED_SYS_RESET: rm_sys_reset(item.stamp);
       FEED_SYS_RELEASE: rm_sys_release(item.stamp);
+      FEED_SDRAM_RESET: rm_sdram_reset(item.stamp);
+      FEED_SDRAM_RELEASE: rm_sdram_release(item.stamp);
       FEED_AUX_RESET: rm_aux_reset(item.stamp);
       FEED_AUX_STATE: rm_aux_state(item.stamp, int'(item.value));
       FEED_PPS: rm_pps(item.index);
@@ -568,6 +570,18 @@ module tb_top;
       end
     end
     rst_sys_previous = probe_rst_sys;
+  end
+
+  // the model drops the events of a clk_sdram reset where the design did,
+  // counted in clk_sys cycles
+  bit follow_sdram_reset = 0;
+  logic rst_sdram_previous = 1'b0;
+  always @(negedge probe_clk_sys) begin
+    if (follow_sdram_reset && probe_rst_sdram === 1'b1 && rst_sdram_previous !== 1'b1)
+      feed_simple(FEED_SDRAM_RESET, sys_cycle);
+    if (follow_sdram_reset && probe_rst_sdram !== 1'b1 && rst_sdram_previous === 1'b1)
+      feed_simple(FEED_SDRAM_RELEASE, sys_cycle);
+    rst_sdram_previous = probe_rst_sdram;
   end
 
   // the next release of a domain's reset, then the first bus cycle after it

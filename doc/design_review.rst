@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time from the requirements and the plan alone, by working concrete cases through it. The table keeps every fault that held, in the project's terms, with the fix taken and the test or run that covers it. A case whose test does not exist yet says so.
+The plan was reviewed twice before design work and once more when the floorplan changed after the first full-device runs (rows F1 to F3), each time from the requirements and the plan alone, by working concrete cases through it. The table keeps every fault that held, in the project's terms, with the fix taken and the test or run that covers it. A case whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -46,12 +46,12 @@ The plan was reviewed twice before design work, each time from the requirements 
      - A stopped clk_aux reset the FIFO write pointer but not the read pointer, so stale entries were read as new. The readout FIFO failed the same way on a clk_sdram reset in mid-burst, and the bus kept serving words from logic in reset.
      - high
      - Both sides of every asynchronous FIFO and handshake reset together, and the reader stays empty until the writer leaves reset. The event data port returns a status word while clk_sdram is in reset.
-     - CDC unit tests (either side reset alone in mid-traffic, stopped clock, first-cycle transfers); top-level tests r7_aux_stop and r8_sdram_reset. All pass.
+     - CDC unit tests (either side reset alone in mid-traffic, stopped clock, first-cycle transfers); top-level tests r7_aux_stop, r8_sdram_reset, reset_aux_clock and reset_sdram_command, each with a bus access in the first cycle after the reset. All pass.
    * - R8
      - A PLL0 relock reset clk_sys and clk_sdram but not clk_bus, so the working configuration went back to reset values while readback showed the programmed ones. A clk_sdram reset with a handover pending freed a slot that was never copied, uncounted.
      - high
      - A domain leaving reset requests a full configuration copy and keeps triggers off until it arrives. Both ends of each toggle pair reset together, and a dropped event is counted.
-     - Murphi models of the event store with the one-sided reset as a broken variant; store unit tests sdram_reset_pending and free_in_flight; top-level tests r8_sdram_reset (passing) and r8_sys_reset (a listed known miss on the auxiliary count after the reset).
+     - Murphi models of the event store with the one-sided reset and the lost-event rule's faults as broken variants; store unit tests sdram_reset_pending, free_in_flight, sys_reset_recording, sys_reset_handed, sdram_reset_states and pll_reset_states; top-level tests r8_sdram_reset, r8_sys_reset, reset_sys_command, reset_sys_pll and reset_sdram_command, which check the configuration in use and that every lost event is counted in the next header. All pass.
    * - R9
      - A 32-cycle reserve was too short for a 28-tap shape trigger, which decides about 39 cycles after its first tap.
      - medium
@@ -91,4 +91,19 @@ The plan was reviewed twice before design work, each time from the requirements 
      - The auxiliary channels at 100 MSps on the shared 120 MHz write address filled 341 of 2,048 locations with repeated or old values.
      - medium
      - The auxiliary channels have their own write address, trigger position and post-trigger count, and a slot is handed over when both groups are complete.
-     - Top-level test aux_full_trace (an auxiliary trigger recording 2,048 auxiliary samples), a listed known miss: the readout of the full event does not finish within the test's limit. Store unit tests of the separate auxiliary address pass.
+     - Top-level test aux_full_trace (a photomultiplier and an auxiliary trigger, each a full 2,048-sample event on all eight channels, compared with the model and each read within 1 ms) and the store unit tests of the separate auxiliary address. Passing; the test had failed until the read DMA's channel word count was widened to 11 bits.
+   * - F1
+     - A central block of 37% of the device leaves release 1 a top and a bottom band joined by narrow strips, so slot RAM to write DMA and ADC B and C to the trigger pin cross 45 rows, about 14 ns.
+     - high
+     - The area is derived from the built filter (1,554 LUTs, 1,780 FFs, 28 multipliers), which makes it 16% of the device: three bands of columns 40 to 104 around the multiplier rows, with release 1 in a ring of six parts. Every unit is assigned to a part, every crossing between parts has its registered stages, and replicated resets and configuration are kept apart per unit.
+     - Floorplan section (derivation, parts, crossings); runs r09, r10 and r11 (release 1 and the trial on seeds 1 to 4). clk_sys is not met: 109.70 MHz best in release 1 and 104.79 MHz in the trial (r11), limited by logic depth in the muon status multiplexer, no longer by distance.
+   * - F2
+     - A 5% cost rule on an empty area cannot decide and tests the wrong build.
+     - high
+     - Sign-off on two builds, release 1 with the area reserved and a trial build with three real filters in the area, each on the committed seed and one of three others, with an unrouted seed a miss.
+     - make release with scripts/release_summary.py; r11: both builds route on all four seeds and meet every clock and hold except clk_sys, so both fail sign-off.
+   * - F3
+     - A centred block leaves the left strip 64 to 79% full with the capture and merge of 27 LVDS pairs.
+     - medium
+     - The left strip is 38 columns wide and the right one 20, with the bands shifted right of centre.
+     - r11 seed 1: left strip 32% of its LUTs in release 1 and 43% in the trial (per-part table in the run record, placement pictures in runs/).

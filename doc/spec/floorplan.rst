@@ -406,31 +406,4 @@ The constraints test runs the regions check and the utilisation check on ``tests
 Sign-off builds
 ---------------
 
-The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and one of three others. The runs below are of the committed sources with the trial's top-level parameter, seed 1 only, each shape once.
-
-.. list-table:: Runs on seed 1
-   :header-rows: 1
-
-   * - build
-     - shape
-     - clk_sys
-     - clk_sdram
-     - clk_aux
-     - clk_bus
-     - place / route
-   * - release 1
-     - bands, rows 7 to 14, 31 to 46 and 55 to 62
-     - 100.35 MHz
-     - 104.41 MHz
-     - 107.46 MHz
-     - 91.25 MHz
-     - 360 s / 158 s
-   * - release 1
-     - block, columns 22 to 115, rows 34 to 58
-     - 106.17 MHz
-     - 112.60 MHz
-     - 121.37 MHz
-     - 101.78 MHz
-     - 390 s / 1,331 s
-
-No release-1 cell was placed in the area in either run. clk_sys misses 120 MHz in both, so neither build signs off yet. The trial build was placed by the analytic placer in both shapes (341 s for the bands, 256 s for the block), but the annealing refinement that follows made no progress in more than 12 minutes, and both runs were stopped, so the trial has no timing or utilisation figures yet. The bands of the release-1 run were derived from a synthesis-only count of the filter (1,986 flip-flops) and are a row taller at bands 0 and 2 than the bands derived from the filter's record.
+The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and at least one of three others, with every clock and hold met and a seed that does not finish routing counted as a miss. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Neither build signs off yet, because clk_sys misses 120 MHz on every seed of both. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart) and r11 (the closing round). The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.

@@ -1,6 +1,6 @@
 # Front-end digitizer for ground-array detector stations
 
-FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. Floorplan regions for the shape trigger of the next release are kept empty.
+FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. Three thin bands around the multiplier rows, sized from the first template filter of the next release's shape trigger, are kept empty, and a trial build fills them with three such filters.
 
 The reference manual is in `doc/`: `specification.rst` (with its sections in `doc/spec/`), `interface.rst` (ports, bus protocol, register map), `design_review.rst` (review findings and the tests that cover them) and `verification.rst` (reference model, testbenches, test list).
 
@@ -8,7 +8,7 @@ The reference manual is in `doc/`: `specification.rst` (with its sections in `do
 
 | folder | contents |
 |---|---|
-| `rtl/` | synthesizable SystemVerilog, one folder per unit (`capture`, `dsp`, `store`, `sdram`, `bus`, `muon`, `common`, `top`) |
+| `rtl/` | synthesizable SystemVerilog, one folder per unit (`capture`, `dsp`, `store`, `sdram`, `bus`, `muon`, `common`, `top`), and `shape` with the template filter and the trial wrapper, which are outside the release-1 image |
 | `sim/prims/` | the project's simulation models of the ECP5 primitives, used only in simulation |
 | `refmodel/` | the C++ reference model, shared by its own tests and the top-level testbench through DPI-C |
 | `tb/unit/`, `tb/top/` | unit testbenches and the self-checking top-level testbench with its board models |
@@ -39,10 +39,13 @@ It lints the whole design with Verilator, runs the reference model's tests, the 
 | `make synth`, `make pack` | yosys `synth_ecp5` of the whole design, nextpnr packing |
 | `make pnr SEED=n` | full place and route with the committed options and the given seed, then the timing summary |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make pnr-trial SEED=n`, `make pnr-trial-seeds` | the trial build, release 1 with three template filters in the reserved bands |
+| `make ooc-filter` | the template filter alone out of context at 160 MHz, free, split over two rows and in one band |
 | `make crossings` | every clock-domain crossing of a routed run with its routed delay |
-| `make bit`, `make flash` | bitstream, and the flash image with the fallback |
+| `make bit`, `make flash`, `make flash-test` | bitstream, the flash image with the fallback, and the flash check against eight bad images |
 | `make model` | Murphi models of the event store, with their broken variants |
 | `make cover`, `make gatesim`, `make xcheck` | line coverage, netlist smoke test, four-state run |
+| `make full-run` | the full-length run at 1,000 events a second with the capture outputs forced |
 | `make release` | every full-size step from a clean checkout, figures into `runs/` |
 
 Each stage is redone only when the content of its inputs changes.
@@ -64,7 +67,7 @@ The times below are of `.ci/run` on a clean copy of the repository, limited to 8
 
 ## Status
 
-Figures come from the runs recorded in `runs/`, each named with its commit.
+Figures come from the runs recorded in `runs/`, each named with its commit. The closing place-and-route round is r11, commit 51343d1, whose RTL is that of the current tree.
 
 **Met**
 
@@ -72,44 +75,42 @@ Figures come from the runs recorded in `runs/`, each named with its commit.
 |---|---|---|
 | every port on its ball and standard, bank voltages, pair legality, three-ball and three-pad spacing | checked by `scripts/pinplan.py`, with 8 bad inputs rejected | `make pins-test` |
 | clock constraints, I/O standards, balls and nextpnr options against the specification's tables | 16 bad copies rejected | `make constraints` |
-| the whole design synthesizes, packs and places and routes on the LFE5U-85F-8 | 21,119 LUTs (25 %), 18,273 FFs, 92 EBRs, 8 multipliers, 155 I/O, 4 PLLs | run r04, commit f6cdc01, seed 2 |
-| no release-1 cell in the reserved shape-trigger regions | 0 cells | runs r03, r04 |
-| clk_adc0, 1, 2 and clk_sys90 | 440 MHz and above against 120 MHz | run r04, all seeds |
-| clk_bus | 75.8 to 91.4 MHz against 40 MHz | run r04 |
-| hold, from routed minimum delays with a 0.3 ns clock-skew allowance | worst +0.108 ns (r04, seed 2), +0.027 ns (r05, seed 3) | runs r04, r05 |
-| every clock crossing synchronized and bounded in the routed delays | every crossing lands on a synchronizer, handshake data register, the capture phase sampler or a reset input; worst 5.94 ns into clk_bus against 25 ns | `scripts/crossings.py` on run r05, seed 3 |
-| slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
-| event-store protocol model-checked, broken variants caught | 1,057,356 and 34,068 states, no error; three broken variants give their counterexamples | `make model` |
-| reference model against hand-worked cases | 1,001 passed, 0 failed | `make refmodel-test` |
-| unit testbenches | capture 12, dsp 74, cdc 14, sdram 8, bus 6,029, store 17, muon 109,168, primitive models 14 checks, all passing | `make unit` |
-| four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` |
-| smoke test on the synthesized netlist | PASS (netlist of the tree at 16:52, built in 17 to 19 minutes) | `make gatesim` |
-| flash image with fallback and jump table | layout checks pass on the bitstream of run r03 | `make flash` |
+| the whole design synthesizes, packs and places and routes on the LFE5U-85F-8 | 21,774 LUTs (26%), 22,228 FFs, 92 EBRs, 8 multipliers, 155 I/O, 4 PLLs | r11, seed 1 |
+| every seed finishes routing, release 1 and trial | 4 of 4 and 4 of 4, 140 to 580 s of routing | r11 |
+| clk_sdram 100, clk_aux 100, clk_bus 40, clk_adc0 to 2 and clk_sys90 120 MHz, on every seed of both builds | clk_sdram 106.64 to 133.28, clk_aux 108.98 to 126.53, clk_bus 77.59 to 97.45 MHz | r11 |
+| hold, from routed minimum delays with a 0.3 ns clock-skew allowance | worst +0.016 ns (trial seed 2), +0.108 ns on every release-1 seed | r11 |
+| no release-1 cell in the reserved area | 0 cells in every release-1 and trial run | r09 to r11, `scripts/ring_utilisation.py` |
+| every clock crossing synchronized and bounded in the routed delays | worst 2.52 ns into clk_sys against 8.33 ns, the capture sampler hop 1.13 ns against 2.08 ns | `scripts/crossings.py` on r11 seed 1 |
+| the reserved area sized from a real template filter | 1,554 LUTs, 1,780 FFs, 28 multipliers, 165 to 170 MHz out of context free and split | r06, `make ooc-filter` |
+| template filter bit for bit against the model, coefficient loads in mid-stream | 35 checks pass | `tb/unit/shape/run.sh` |
+| slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
+| event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
+| reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
+| top-level testbench against the reference model | CI list 22 of 22, full list 11 of 11, no known misses | commit 23e0206 (tests run on the tree of 23:02 to 23:12, which lacked the last three timing commits; the reset tests were rerun on 51343d1) |
+| each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: all pass | full list, verification section "Resets of one domain" |
+| flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
+| flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
+| line coverage of the RTL by the top-level testbench, 90% | 98.3% over the CI and full lists, every unit above 96% | commit d2b550a, verification section "Line coverage" |
 | planted faults caught | 6 of 6 | `make planted` |
-| top-level testbench against the reference model, CI list | 14 of 16 pass; r8_sys_reset and aux_full_trace are listed known misses | `make sim` at commit ea834b0, clean clone |
+| CI within about twenty minutes | 601 s on 8 cores | README table above |
 
 **Open**
 
 | item | best figure | limit |
 |---|---|---|
-| clk_sys at 120 MHz on the real pins | 81.41 MHz with the regions reserved, 96.63 MHz without them (r04); 71.32 MHz on r05 seed 3 | runs r04, r05; see the known issues |
-| clk_sdram at 100 MHz on every seed | 106.16 MHz on seed 1, 89.61 MHz on seed 2 | run r04 |
-| clk_aux at 100 MHz on every seed | 104.83 MHz on seed 2, 98.80 MHz on seed 1 | run r04 |
-| line coverage of the RTL by the top-level testbench, 90 % | 86.4 % after 5 of the 16 CI tests | `make cover`, not run to the end |
-| full-length run at the stated rates | not run | `tb/top/run.sh full` |
+| clk_sys at 120 MHz on the real pins, release 1 | 109.70 MHz (seed 4), 100.07 MHz on the committed seed 1 | r11; the muon status read multiplexer (10 to 12 LUT levels), see known issue 1 |
+| clk_sys at 120 MHz, trial build | 104.79 MHz (seed 4), 103.14 MHz on seed 1 | r11, same path |
+| full-length run, 2,044 or more events to wrap the SDRAM ring | 400 ms at 1,000 events a second run instead, see known issue 3 | r07 |
 
 ## Known issues
 
-1. clk_sys does not meet 120 MHz on the full device. Runs r01 to r04, each after a fix of the reported cause (slot decisions a cycle ahead, capture training shared and registered at its boundaries, PPS window compares registered, muon pipeline), took it from 71.8 to 81.4 MHz with the shape-trigger regions reserved; r05, after capture's training logic became one-hot with registered decode (176 to 186 MHz out of context), reached 71.3 MHz because of the two new paths of item 8. Up to r04 capture's per-chip training logic was the limit in every run, followed by the merge multipliers, whose product registers sit outside the MULT18X18D because yosys does not absorb them.
-2. The reserved regions cost about 15 MHz of clk_sys and make routing four to five times slower (run r04: 81.4 MHz with them, 96.6 MHz without). They are sized from the shape trigger's estimate, not yet from an out-of-context build of one template filter, which does not exist yet.
-3. clk_sdram and clk_aux miss their targets on some seeds (run r04). The worst clk_sdram path is the slot RAM's clock-to-output into the write DMA; yosys does not use the DP16KD output register for inferred memories.
-4. Out of context the event store's clk_sdram side (125.6 MHz) misses the unit rule of 133 MHz, limited by the slot RAM's clock-to-output. Capture (176 to 186 MHz), the muon unit (164.5 to 171.9 MHz), the store's clk_sys side (160.6 MHz on seed 1) and calibration with triggers (175.5 to 177.3 MHz) meet the 160 MHz rule, which the full device shows is not enough margin for paths that cross the reserved regions.
-5. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
-6. Resource use differs from the specification's estimates, which stay as they are: capture about 5,300 logic cells against 2,800, the muon unit about 6,100 against 3,000, the bus unit about 3,700 against 2,500; calibration and merge (434) and triggers (840) are far below theirs.
-7. r8_sys_reset (design-review row R8) is a listed known miss of the top-level testbench (`tb/top/known_misses.list`): after a clk_sys reset, which also resets the auxiliary domain, the design's auxiliary PPS window ignores an auxiliary PPS edge on which the model locks, so header word 9 (auxiliary count) differs. The cause is not found yet. Its remaining errors are this header word.
-8. Run r05 showed two long paths that the units' out-of-context runs did not catch: the muon unit's 31-stage OR chain that finds the leading bit of the charge sum (14.0 ns), and the slot manager's auxiliary post-trigger choice added with the auxiliary dead-time fix (11.1 ns, 385 endpoints).
-9. aux_full_trace (second-review case on the auxiliary trace) is a listed known miss: the readout of a full 2,048-sample event with an auxiliary trigger does not finish within the test's 4,000 us limit, about half of the 16,418 words move. The cause is not found; the store unit test and the shorter top-level tests read complete events.
-10. Line coverage has been measured only on 5 of the 16 CI tests (86.4 %), below the 90 % target; the flash bridge has no top-level test.
-11. The full-length run at 1,000 events a second, which measures the slot loss and the stated rates, has not been run.
-12. The gate-level smoke test ran on a netlist synthesized before the last RTL changes, and its build takes 17 to 19 minutes, so it is a release step, not a CI step.
-13. The CI run takes about 35 minutes on a clean checkout (units 10, top-level list 9, synthesis, packing and the planted faults the rest), above the 20 minutes aimed at.
+1. clk_sys does not meet 120 MHz on the full device in release 1 or in the trial build. The attempts since the floorplan changed worked on the reported causes in turn: the thin bands sized from the real filter with registered crossings (r09, 97.80 to 109.03 MHz), the replicated resets and configuration kept apart after yosys had merged every copy (r10, 102.24 to 104.72 MHz, clk_sdram now met), and the slot manager's enables and the status transport (r11, 100.07 to 109.70 MHz in release 1, 103.14 to 104.79 MHz in the trial). In r11 all eight worst paths are the muon unit's status read multiplexer, from the bridge's last address stage to `answer_word`: 2.2 to 2.6 ns of logic over 10 to 12 LUT levels and 6.7 to 7.6 ns of routing in short hops inside the unit, so its limit is depth, not distance. Behind it lie the muon `e1_charge_above` path (9.60 ns), capture's alignment reset term (9.00 ns) and the status lane multiplexer (8.75 ns), listed with their causes in r11. The next attempt is to split both status multiplexers into registered levels.
+2. The template filter placed alone in one band misses the 160 MHz unit rule on seed 1 (159.21 MHz, 163.56 MHz on seed 2, r06) in its last adder level; L_FILTER = 7 would leave T_PAD = 4 of the shape-trigger budget. Out of context the event store's clk_sdram side misses the 133 MHz unit rule on seeds 1 and 4 (128.39 and 128.62 MHz) in the read DMA's skid count, although clk_sdram meets 100 MHz on every full-device seed of r11.
+3. The full-length run cannot reach the 2,044 events that wrap the SDRAM ring in a session: with the capture outputs forced it simulates about 53 us a second, so 2.15 s takes 10 to 12 hours. A 400 ms run at 1,000 Poisson triggers a second was made instead (r07), which reads every event in bursts and requests events inside and outside the latest 1,024; the ring wrap is covered only by `cover_ring` (1,030 events), not at the specification's rate. Capture and training are bypassed in that run and covered by the CI list instead. About 100 events cannot measure a loss rate near 1e-4; the run counts every loss.
+4. The lost-event rule after a domain reset relies on a free toggle arriving about four clk_sys cycles before the slot manager starts counting after the link runs again. The Murphi model takes that as a condition, and neither a proof nor an RTL assertion covers it.
+5. The placer keeps release 1 in rows 2 to 69 and leaves the bottom band almost empty, so the inner strips between the bands are 64 to 77% full (r11); the option to hold each unit in its part of the ring (`FLOORPLAN_PARTS=1`) has not been run.
+6. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
+7. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
+8. The coverage figure is of commit d2b550a; a measurement over both lists on the current tree was started and is recorded in the verification section only if it finished. The full list's `full_length` test did not finish within the coverage run's time and is not in the figure.
+9. The gate-level smoke test and the four-state run were last passed on the netlist of the tree at 21:01 and earlier; the gate build takes about 24 minutes, so both are release steps, not CI steps.
+10. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).

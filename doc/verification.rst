@@ -539,31 +539,43 @@ Results
 ~~~~~~~
 
 The loopback test and the self-check list pass (1 passed and 4 passed, the
-four planted faults each failing the test as planted). Against the design,
-the testbench was built (1 min 16 s on 2 cores) and smoke, r9_latency and
-r1_overlap were run. Bring-up completes in 221 us (training of every chip,
-SDRAM initialization without a timing violation, PPS lock). In all three
-tests ``trig_out`` matched the model in every cycle, and every independent
-latency check held, for T1, TOT, MULT, two types in one cycle and a holdoff
-merge. The soft trigger's reference came 6 cycles after the command write.
+four planted faults each failing the test as planted). Against the design
+both lists pass with no known miss. The times below are of the CI list in
+576 s and the full list 11 of 11 in 872 s, each on 4 cores of the shared
+machine, on a working tree that lacked the last three timing commits
+(ad0440f, 58e40c4, 51343d1), which change no behaviour at the ports; the
+reset tests were run again on them and pass, and ``.ci/run`` on a clean clone
+of commit 7284b32 passed the CI list 22 of 22 in 466 s on 9 cores. The rate
+run is not in the full list's run.
 
-.. table:: Runs against the design
+.. table:: CI and full lists, wall time of each test in seconds
 
-   ===========  ======  ======================================================
-   test         result  failure
-   ===========  ======  ======================================================
-   smoke        FAIL    every event request answered with 0x5A02 although
-                        SDRAM_READY is set, and READOUT_BUSY then stays set
-   r9_latency   FAIL    the first three requests answered with 0x5A02, events
-                        3 to 5 compared equal to the model word for word
-   r1_overlap   FAIL    as smoke; the pin matched the model for all six
-                        triggers, and 6 accepted = 4 written + 2 lost
-   ===========  ======  ======================================================
-
-The other tests of the CI list were not run against the design, because every
-readout failed in the same way, and the full CI list would not fit in the
-8-minute target: the design simulates at about 4.5 us a second, so one
-bring-up takes 50 s. The full-length run was not made.
+   ===================  ====  ====================  ====
+   CI list              s     full list             s
+   ===================  ====  ====================  ====
+   smoke                45    full_length           267
+   r1_overlap           78    reset_bus             88
+   r3_boundary          134   reset_sys_command     119
+   r4_relock            64    reset_sys_pll         142
+   r5_aux_drift         98    reset_sdram_command   81
+   r6_pps               168   reset_aux_clock       118
+   pps_missing          99    reset_adc_a           101
+   r7_aux_stop          93    reset_adc_b           99
+   r8_sdram_reset       73    reset_adc_c           98
+   r8_sys_reset         112   cover_muon_overflow   98
+   r9_latency           50    cover_ring            508
+   slot_reuse           85
+   one_edge             104
+   aux_full_trace       234
+   bus_stalls           73
+   bus_errors           32
+   flash_bridge         16
+   cover_registers      78
+   cover_calibration    85
+   cover_muon           73
+   cover_errors         40
+   cover_aux_overflow   5
+   ===================  ====  ====================  ====
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -735,27 +747,31 @@ Lines that no input can reach are listed with their reason in
 covered or its text has changed. Its rows name the lines of the current
 tree, moved from those of d2b550a with the same text.
 
-.. table:: Line coverage, commit d2b550a, CI and full lists together
+.. table:: Line coverage, commit 23e0206, CI and full lists together
 
    ===========  =====  =======  =======  ========
    unit         lines  covered  percent  excluded
    ===========  =====  =======  =======  ========
-   rtl/capture  576    566      98.3%    3
-   rtl/dsp      278    269      96.8%    0
-   rtl/store    748    737      98.5%    4
-   rtl/sdram    99     99       100.0%   1
-   rtl/bus      834    827      99.2%    0
-   rtl/muon     444    430      96.8%    0
-   rtl/common   177    175      98.9%    1
-   rtl/top      21     21       100.0%   0
-   total        3177   3124     98.3%    9
+   rtl/capture  605    594      98.2%    3
+   rtl/dsp      293    286      97.6%    0
+   rtl/store    836    826      98.8%    4
+   rtl/sdram    112    112      100.0%   1
+   rtl/bus      878    871      99.2%    0
+   rtl/muon     461    447      97.0%    0
+   rtl/common   195    193      99.0%    1
+   rtl/top      86     86       100.0%   0
+   total        3466   3415     98.5%    9
    ===========  =====  =======  =======  ========
 
-The figures are from one run of the committed RTL of d2b550a with the
-testbench of the working tree. The full list was run without ``rate_run``
-(2.15 s of simulated time) and without ``full_length``, which had not
-finished its 20,000 us limit in 45 minutes of the instrumented run. The 90%
-target is met on every unit.
+The figures are from one run of the 33 tests of both lists on commit
+23e0206, whose RTL is that of the closing place-and-route round, with every
+test passing, ``full_length`` included (on 4 cores, with the full 200 us
+SDRAM power-up). The full list was run without ``rate_run`` (its length makes
+an instrumented run impractical). The first report of that run failed
+because two exclusion rows still named the slot manager's lines before its
+last change; the rows were moved to the same text at its new lines and the
+report passed on the same data. The 90% target is met on every unit. An
+earlier measurement on d2b550a, without ``full_length``, gave 98.3%.
 
 .. table:: Coverage before and after the coverage tests
 

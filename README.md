@@ -65,6 +65,8 @@ The times below are of `.ci/run` on a clean copy of the repository, limited to 8
 | planted faults | 857 s | 227 s | 1 |
 | `.ci/run` in all | 2,292 s | 601 s | 8 cores |
 
+A later clean clone (commit 7284b32, all 15 cores, with other simulations and a gate-level build running beside it) took 12 min 1 s: lint 10 s, reference model 32 s, pin plan 6 s, constraints 11 s, flash check 53 s, unit testbenches 609 s (store 609 s, capture 163 s, sdram 138 s, dsp 135 s, the rest under a minute), top-level CI list 466 s (22 of 22), synthesis 185 s, packing 23 s and the planted faults 115 s (6 of 6), with the four groups side by side.
+
 ## Status
 
 Figures come from the runs recorded in `runs/`, each named with its commit. The closing place-and-route round is r11, commit 51343d1, whose RTL is that of the current tree.
@@ -86,13 +88,15 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI list 22 of 22, full list 11 of 11, no known misses | commit 23e0206 (tests run on the tree of 23:02 to 23:12, which lacked the last three timing commits; the reset tests were rerun on 51343d1) |
+| top-level testbench against the reference model | CI list 22 of 22 and no known misses on commit 7284b32 (`.ci/run`); full list 11 of 11 on the tree before the last three timing commits, whose reset tests were run again on 51343d1 | `.ci/run`, verification section |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: all pass | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
-| line coverage of the RTL by the top-level testbench, 90% | 98.3% over the CI and full lists, every unit above 96% | commit d2b550a, verification section "Line coverage" |
+| line coverage of the RTL by the top-level testbench, 90% | 98.5% over the 33 tests of the CI and full lists, every unit 97.0% or above | commit 23e0206 (the current RTL), verification section "Line coverage" |
+| four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 7284b32 |
+| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r11 seed 1 | `flow/flash.sh` |
 | planted faults caught | 6 of 6 | `make planted` |
-| CI within about twenty minutes | 601 s on 8 cores | README table above |
+| CI within about twenty minutes | 12 min 1 s for `.ci/run` on a clean clone of commit 7284b32 (15 cores, shared with other runs); 601 s on 8 cores in the table above | `.ci/run` |
 
 **Open**
 
@@ -111,6 +115,6 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 5. The placer keeps release 1 in rows 2 to 69 and leaves the bottom band almost empty, so the inner strips between the bands are 64 to 77% full (r11); the option to hold each unit in its part of the ring (`FLOORPLAN_PARTS=1`) has not been run.
 6. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
 7. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
-8. The coverage figure is of commit d2b550a; a measurement over both lists on the current tree was started and is recorded in the verification section only if it finished. The full list's `full_length` test did not finish within the coverage run's time and is not in the figure.
-9. The gate-level smoke test and the four-state run were last passed on the netlist of the tree at 21:01 and earlier; the gate build takes about 24 minutes, so both are release steps, not CI steps.
+8. The gate-level smoke test last passed on the netlist of the tree at 21:01; its run on the current netlist is recorded here only if it finished. The build takes about 24 minutes, so the test is a release step, not a CI step. The four-state run passes on the current tree (14 of 14).
+9. The full-length run found one disagreement between the design and the model (r07): event 235, 244.7 ms into the run, has 599 auxiliary samples before its reference in header word 24 where the model expects 640, so a slot claimed soon after its refill holds less auxiliary history in one of the two. The cause is not found.
 10. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).

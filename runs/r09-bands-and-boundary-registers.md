@@ -1,6 +1,6 @@
 # r09: three bands, boundary registers, seeds 1 to 4 and the first trial build
 
-Commit cfb4c87: the three shape-trigger bands of the floorplan section, the merge products in the MULT18X18D, the muon prefix OR, the slot decisions a cycle ahead, the slot RAM output register, capture's local control and the top's transport stages. `make synth`, then `make pnr` on seeds 1 to 4 side by side, then `make pnr-trial SEED=1`. The machine ran the helpers' simulations at the same time, which slows the runs but does not change their figures.
+Commit cfb4c87: the three shape-trigger bands of the floorplan section, the merge products in the MULT18X18D, the muon prefix OR, the slot decisions a cycle ahead, the slot RAM output register, capture's local control and the top's transport stages. `make synth`, then `make pnr` on seeds 1 to 4 side by side, then `make pnr-trial SEED=1`. The machine ran other simulations at the same time, which slows the runs but does not change their figures.
 
 | seed | clk_sys | clk_sdram | clk_aux | clk_bus | place / route |
 |---|---|---|---|---|---|

@@ -87,9 +87,17 @@ elif [ "$variant" = gate ]; then
 
   # the flattened netlist keeps the probed nets as top-level wires, the
   # auxiliary words as one 24-bit vector
-  for net in clk_sys aux_valid aux_sample aux_count cap_dead cap_sample aux_dead rst_bus rst_sys rst_sdram rst_aux; do
+  # the domain resets themselves drive nothing in the design, so synthesis
+  # leaves them undriven and the probes take each domain's first unit copy,
+  # which releases on the same edge
+  for net in clk_sys aux_valid aux_sample aux_count cap_dead cap_sample aux_dead rst_bus_copy rst_sys_copy rst_sdram_copy rst_aux; do
     if ! grep -qE "^ *wire( \[[0-9]+:0\])? $net;" "$gate_netlist"; then
       echo "FAIL gate: probe net $net is not in the netlist"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    if grep -qE "^ *assign $net(\[[0-9]+\])? = [0-9]*'h?x" "$gate_netlist"; then
+      echo "FAIL gate: probe net $net is not driven in the netlist"
       echo "0 passed, 1 failed"
       exit 1
     fi
@@ -99,7 +107,7 @@ elif [ "$variant" = gate ]; then
     -DPROBE_CLK_SYS=dut.clk_sys -DPROBE_AUX_VALID=dut.aux_valid \
     -DPROBE_AUX_DATA0='dut.aux_sample[11:0]' -DPROBE_AUX_DATA1='dut.aux_sample[23:12]' \
     -DPROBE_AUX_COUNT=dut.aux_count -DPROBE_CAP_DEAD=dut.cap_dead -DPROBE_CAP_SAMPLE=dut.cap_sample -DPROBE_AUX_DEAD=dut.aux_dead \
-    -DPROBE_RST_BUS=dut.rst_bus -DPROBE_RST_SYS=dut.rst_sys -DPROBE_RST_SDRAM=dut.rst_sdram \
+    -DPROBE_RST_BUS='dut.rst_bus_copy[0]' -DPROBE_RST_SYS='dut.rst_sys_copy[0]' -DPROBE_RST_SDRAM='dut.rst_sdram_copy[0]' \
     -DPROBE_RST_AUX=dut.rst_aux \
     --Mdir "$build/$variant/obj" -o tb_top \
     sim/prims/TRELLIS_IO.v "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/prims/DP16KD.v sim/prims/MULT18X18D.v \

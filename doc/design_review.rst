@@ -21,7 +21,7 @@ The plan was reviewed twice before design work and once more when the floorplan 
      - The loss bound assumed four slots draining in parallel (7.4e-5). One write DMA drains them in turn, which gives 1.5e-4 with a 0.2 ms copy.
      - medium
      - The loss is derived from the write DMA's real SDRAM share and measured in the full-length run.
-     - Slot-loss derivation by Monte Carlo, scripts/slot_loss.py (worst case 4.6e-5). The full-length Verilator run that measures the loss (tb/top full list) has not been run yet.
+     - Slot-loss derivation by Monte Carlo, scripts/slot_loss.py (worst case 4.6e-5, 8.82e-5 with the copy at 164 us). Full-length run r07 (make full-run, 400 ms at 1,000 Poisson triggers a second): 409 events, none lost, copies of 99.9 us mean and 120.5 us longest, within the derivation's 132.8 us; too few triggers to measure a rate near 1e-4, and the ring wrap was not reached.
    * - R3
      - The sample boundary came from the DCO phase alone, so two chips 0.4 ns apart across the boundary were captured a cycle apart, and drift tracking with a delay line shorter than a bit moved a chip's latency by a cycle.
      - high

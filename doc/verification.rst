@@ -452,6 +452,15 @@ Running
                                     output after reset
    ===============================  ==============================================
 
+``tb/top/run.sh rate`` builds the rate variant for the full-length run
+(``make full-run``), in which the three ADC models stay silent and the
+testbench forces the capture unit's outputs with the samples they would
+have delivered, so everything from the capture outputs on is the real RTL.
+``run.sh rate_check`` builds the real capture with the same comparison of
+the capture outputs against the expected samples, which shows that the forced
+stream is the one that trained capture delivers. The run and its figures are
+in run record r07.
+
 The ADC model carries each word over the round trip as a task argument and
 adds only the lane skew by a delayed assignment, because Verilator reads the
 right-hand side of a delayed assignment when the delay ends. A word sent with

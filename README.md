@@ -94,6 +94,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
 | line coverage of the RTL by the top-level testbench, 90% | 98.5% over the 33 tests of the CI and full lists, every unit 97.0% or above | commit 23e0206 (the current RTL), verification section "Line coverage" |
 | four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 7284b32 |
+| smoke test on the synthesized netlist | PASS on the netlist of the current RTL | `tb/top/run.sh --gate`, commit cd53f4b |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r11 seed 1 | `flow/flash.sh` |
 | planted faults caught | 6 of 6 | `make planted` |
 | CI within about twenty minutes | 12 min 1 s for `.ci/run` on a clean clone of commit 7284b32 (15 cores, shared with other runs); 601 s on 8 cores in the table above | `.ci/run` |
@@ -104,17 +105,17 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 |---|---|---|
 | clk_sys at 120 MHz on the real pins, release 1 | 109.70 MHz (seed 4), 100.07 MHz on the committed seed 1 | r11; the muon status read multiplexer (10 to 12 LUT levels), see known issue 1 |
 | clk_sys at 120 MHz, trial build | 104.79 MHz (seed 4), 103.14 MHz on seed 1 | r11, same path |
-| full-length run, 2,044 or more events to wrap the SDRAM ring | 400 ms at 1,000 events a second run instead, see known issue 3 | r07 |
+| full-length run, 2,044 or more events to wrap the SDRAM ring, every event equal to the model | 409 events in 400 ms at 1,000 a second, 408 equal to the model, see known issues 3 and 9 | r07 |
 
 ## Known issues
 
 1. clk_sys does not meet 120 MHz on the full device in release 1 or in the trial build. The attempts since the floorplan changed worked on the reported causes in turn: the thin bands sized from the real filter with registered crossings (r09, 97.80 to 109.03 MHz), the replicated resets and configuration kept apart after yosys had merged every copy (r10, 102.24 to 104.72 MHz, clk_sdram now met), and the slot manager's enables and the status transport (r11, 100.07 to 109.70 MHz in release 1, 103.14 to 104.79 MHz in the trial). In r11 all eight worst paths are the muon unit's status read multiplexer, from the bridge's last address stage to `answer_word`: 2.2 to 2.6 ns of logic over 10 to 12 LUT levels and 6.7 to 7.6 ns of routing in short hops inside the unit, so its limit is depth, not distance. Behind it lie the muon `e1_charge_above` path (9.60 ns), capture's alignment reset term (9.00 ns) and the status lane multiplexer (8.75 ns), listed with their causes in r11. The next attempt is to split both status multiplexers into registered levels.
 2. The template filter placed alone in one band misses the 160 MHz unit rule on seed 1 (159.21 MHz, 163.56 MHz on seed 2, r06) in its last adder level; L_FILTER = 7 would leave T_PAD = 4 of the shape-trigger budget. Out of context the event store's clk_sdram side misses the 133 MHz unit rule on seeds 1 and 4 (128.39 and 128.62 MHz) in the read DMA's skid count, although clk_sdram meets 100 MHz on every full-device seed of r11.
-3. The full-length run cannot reach the 2,044 events that wrap the SDRAM ring in a session: with the capture outputs forced it simulates about 53 us a second, so 2.15 s takes 10 to 12 hours. A 400 ms run at 1,000 Poisson triggers a second was made instead (r07), which reads every event in bursts and requests events inside and outside the latest 1,024; the ring wrap is covered only by `cover_ring` (1,030 events), not at the specification's rate. Capture and training are bypassed in that run and covered by the CI list instead. About 100 events cannot measure a loss rate near 1e-4; the run counts every loss.
+3. The full-length run cannot reach the 2,044 events that wrap the SDRAM ring in a session: with the capture outputs forced it simulates about 72 us a second, so 2.15 s takes 10 to 12 hours. A 400 ms run at 1,000 Poisson triggers a second was made instead (r07, commit 8c87212): 409 events, none lost, write 33.55 MB/s and read 37.74 MB/s, the bus selected 49.3% of the time, copies of 99.9 us on average and 120.5 us at most, 51 of 51 requests inside the latest 1,024 complete, and the longest request-to-first-header-word 1.80 us. No request outside the latest 1,024 was made and the ring did not wrap; `cover_ring` (1,030 events) covers the request window at a higher rate. Capture and training are bypassed in that run and covered by the CI list instead. About 400 triggers cannot measure a loss rate near 1e-4.
 4. The lost-event rule after a domain reset relies on a free toggle arriving about four clk_sys cycles before the slot manager starts counting after the link runs again. The Murphi model takes that as a condition, and neither a proof nor an RTL assertion covers it.
 5. The placer keeps release 1 in rows 2 to 69 and leaves the bottom band almost empty, so the inner strips between the bands are 64 to 77% full (r11); the option to hold each unit in its part of the ring (`FLOORPLAN_PARTS=1`) has not been run.
 6. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
 7. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
-8. The gate-level smoke test last passed on the netlist of the tree at 21:01; its run on the current netlist is recorded here only if it finished. The build takes about 24 minutes, so the test is a release step, not a CI step. The four-state run passes on the current tree (14 of 14).
-9. The full-length run found one disagreement between the design and the model (r07): event 235, 244.7 ms into the run, has 599 auxiliary samples before its reference in header word 24 where the model expects 640, so a slot claimed soon after its refill holds less auxiliary history in one of the two. The cause is not found.
+8. The gate-level smoke test passes on the netlist of the current RTL (commit 51343d1's synthesis), but its build takes about 24 to 35 minutes, so it is a release step, not a CI step. It had failed on that netlist until its probes moved to each domain's first reset copy, because the domain resets themselves drive nothing and synthesis leaves them undriven.
+9. The full-length run fails on one disagreement between the design and the model (r07): event 235, 244.7 ms into the run, reports 599 auxiliary samples before its reference in header word 24 where the model expects 640, with every sample word equal, for a slot claimed soon after its refill. The cause is not found.
 10. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).

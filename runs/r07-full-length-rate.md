@@ -4,7 +4,7 @@ The run drives the top-level testbench with Poisson triggers at an average of 1,
 
 `make full-run` builds and runs it (`tb/top/run.sh rate_check`, then `tb/top/run.sh rate`, output under `build/fullrun`). The test is `rate_run` in `tb/top/tb_tests_rate.svh`, and its plusargs `+rate_ms`, `+rate_hz` and `+rate_aux_percent` set the length, the rate and the auxiliary share.
 
-The design is the working tree as it stood at 21:15, head d2b550a with the uncommitted changes of that time (among them the 11-bit channel word count in `rtl/store/read_dma.sv` and the input stages of `rtl/store/event_store.sv`). Verilator 5.046, one thread, on the shared 15-core machine at a load of 15 to 18.
+Two designs were run. The first runs used the working tree of 21:15 (head d2b550a with the uncommitted changes of that time) and found the fault described below. The recorded run used commit 8c87212, which alternates the two DMAs' SDRAM bursts, with the rate run's length set to 400 ms (`+rate_ms=400 +timeout_us=600000` in place of the list's 2,150 ms). Verilator 5.046, one thread, on the shared 15-core machine at a load of 15 to 18.
 
 ## Capture bypass
 
@@ -28,7 +28,7 @@ The rate build is compiled with `-O3 -CFLAGS -O2`. A profile of the rate build s
 
 Two runs were therefore started. The fitted run covers 600 ms of triggers, about 600 events in about 3.3 hours, and does not wrap the ring. The full-count run covers 2,150 ms, about 2,150 events and one wrap, projected at 12 hours.
 
-## Fault found: data port time-out while the write DMA copies
+## Fault found in the first runs: data port time-out while the write DMA copies
 
 Every run at the full trace length inserts 0xDEAD into the event stream when a readout overlaps the copy of a later event. In a 4 ms check run at 2,000 triggers a second the first fault came in cycle 100,821, while event 0 was read, at word 10,784 of 16,418, and the first header word can be hit as well (event 2):
 
@@ -44,11 +44,51 @@ A copy takes 89.0 us on average (longest 90.1 us). The arbiter gives the write D
 
 The controller model now reads single words after a failed stream until the port is empty and READOUT_BUSY is clear, so the events after a fault are compared cleanly and the fault is counted once for each event it hits. At 1,000 events a second a 470 us readout overlaps a copy for most events.
 
-The fault is not the `aux_full_trace` stall. That test is no longer listed as a known miss, its fix appears to be the 11-bit channel word count that this build contains, and it reads its two events only after both are written, so no copy overlaps its readout. No CI test reads a full event while another one is copied. The fix belongs to the event store and bus readout and needs either a share of the SDRAM for the read DMA during a copy, or readout buffering and a port time-out that together outlast a copy (89 us measured, 132.8 us in the slot-loss derivation). The full-length run has to be repeated once that fix is in.
+The fault is not the `aux_full_trace` stall. That test is no longer listed as a known miss, its fix appears to be the 11-bit channel word count that this build contains, and it reads its two events only after both are written, so no copy overlaps its readout. No CI test reads a full event while another one is copied. The fix belongs to the event store and bus readout and needs either a share of the SDRAM for the read DMA during a copy, or readout buffering and a port time-out that together outlast a copy (89 us measured, 132.8 us in the slot-loss derivation). The arbiter now alternates the two DMAs' bursts when both request (commit c9e2574), and the run of commit 8c87212 below had no readout time-out.
 
-## Results
+## Results, commit 8c87212
 
-The 7 ms check run at 2,000 triggers a second ran the whole chain, and its figures are below. The two long runs had not finished when this record was written, and their last progress lines are given under Runs in progress.
+The run covered 400.19 ms of Poisson triggers at 1,000 a second and took 5,695 s of wall time (71.8 us of simulated time a second).
+
+| figure | value |
+|---|---|
+| triggers planned (auxiliary), accepted, events written | 409 (86), 409, 409 |
+| slot losses (LOST_COUNT, model) | 0, 0 |
+| free slots at each accept: 0, 1, 2, 3, 4 | 0, 1, 7, 35, 366 |
+| write DMA copies, mean and longest | 409, 99.9 us, 120.5 us |
+| write rate, read rate | 33.55 MB/s, 37.74 MB/s |
+| bus selected (cs_n low) | 49.3% of 16,007,601 clk_bus cycles |
+| SDRAM cycles in copies, in reads | 10.2%, 47.0% |
+| events read in order: complete, failed | 408, 1 |
+| requests inside the latest 1,024 | 51 of 51 complete |
+| requests outside the latest 1,024 | none made, since fewer than 1,100 events were written |
+| streams compared with the model, failed | 460, 1 |
+| longest request to first word, to first header word | 0.47 us, 1.80 us (event 247) |
+| data port time-outs | 2: the bring-up drain of the empty port, and the resynchronization after the failed event |
+| ring wraps | 0 (409 events against 2,044 records) |
+| capture view compared with the forwarded-edge samples | 200,000 cycles, 0 differ |
+
+With the bursts alternating, the copy takes 99.9 us on average and 120.5 us at most while the readout runs, within the 132.8 us of the slot-loss derivation, and no readout timed out. No trigger was lost and no trigger found fewer than one free slot. About 400 triggers cannot measure a loss rate near the specification's 1e-4 (0.02 losses expected at the derived 4.6e-5), so the figure that counts is the derivation, and the run shows its inputs: the copy time and the free slots at each accept.
+
+One stream disagreed with the model:
+
+```
+[244729565000] ERROR: event 235 (model 235): header word 24 is 0x0257, model 0x0280
+[244729565000] ERROR: event 235 (model 235): header word 31 is 0xec09, model 0xecde
+[244729565000] ERROR: event 235: 2 words differ from the model
+```
+
+Header word 24 is the number of auxiliary samples written before the auxiliary reference: the design reports 599, the model 640 (PRETRIG_LEN), and the checksum follows. Every sample word of the event matched, so the traces are the same and only the count of valid auxiliary history differs; the slot was claimed soon after its refill, where the refill rule counts PRETRIG_LEN auxiliary samples. The cause is not found, and the test stays failed.
+
+## Not checked
+
+- The ring wrap and the requests outside the latest 1,024 events: at the measured speed the 2,044 events that wrap the ring take 10 to 12 hours, longer than a session allows, so the list's 2,150 ms run was not made. `cover_ring` in the full list covers the request window with 1,030 events at a higher rate.
+- Capture and training, which the rate build bypasses.
+- A PPS period of one real second, because bring-up waits for the second PPS edge after arming.
+
+## Earlier runs and the fault they found
+
+The 7 ms check run at 2,000 triggers a second on the tree of 21:15 ran the whole chain before the fault was fixed, with the figures below.
 
 | figure | check run, 2,000 a second |
 |---|---|
@@ -67,20 +107,3 @@ The 7 ms check run at 2,000 triggers a second ran the whole chain, and its figur
 
 The specification's slot-loss bound is 1e-4 a trigger. Its derivation (event store, Slot loss) takes a copy time of 132.8 us, and the copy measured here is 89.0 us, so the loss at 1,000 triggers a second is lower than the derived 4.6e-5. A run of about 2,000 triggers cannot measure a rate of that size (0.1 losses expected at the derived figure), so the run counts the losses, checks that each is reported, and records the free slots at each accept, which show how close the run came to a loss.
 
-## Runs in progress
-
-| run | command | log | started | last progress line | projected end |
-|---|---|---|---|---|---|
-| fitted, 600 ms | `tb_top_rate_v2 +test=rate_run +rate_ms=600 +timeout_us=900000` in `build/fullrun` | `build/fullrun/fit/rate_run_600ms.log` | 21:22 | 40 ms at 21:34: 38 events, 38 compared, 13 failed, 14 resynchronized | about 00:15 |
-| full count, 2,150 ms | `tb/top/run.sh rate` | `build/fullrun/v2/rate/logs/1-rate_run.log` | 21:20 | 50 ms at 21:34: 51 events, 52 compared, 22 failed, 23 resynchronized | about 07:40 |
-
-Both run at about 58 us/s. Every failed event in them so far follows a data port time-out, and every trigger so far has given a model event and a written event.
-
-A first full-count run with the controller model that did not resynchronize was stopped at 60 ms of triggers (`build/fullrun/first_full_run_stopped.log`). By then it had 64 triggers, 64 model events and 64 written events with no loss, and events 0 to 4 were complete and equal to the model before the first time-out, in cycle 594,657 at word 12,064 of event 5.
-
-## Not checked
-
-- The ring wrap and the requests outside the latest 1,024 are reached only by the full-count run, which had not finished at the time of writing.
-- The read rate and bus occupancy at 1,000 events a second, and every readout comparison after a data port time-out, are void until the fault above is fixed.
-- Capture and training, which the rate build bypasses.
-- A PPS period of one real second, because bring-up waits for the second PPS edge after arming.

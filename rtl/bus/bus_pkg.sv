@@ -7,6 +7,9 @@ package bus_pkg;
   localparam int FLASH_POLL_LIMIT = 1 << 22;
   localparam int RESET_REQUEST_CYCLES = 16;
 
+  // clk_sys cycles from the status bridge's read strobe to sys_status_regs' read data
+  localparam int SYS_STATUS_LATENCY = 2;
+
   // flash window
   localparam logic [15:0] REG_FLASH_COMMAND = 16'h0500;
   localparam logic [15:0] REG_FLASH_STATUS = 16'h0501;

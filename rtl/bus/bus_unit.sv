@@ -386,7 +386,7 @@ module bus_unit
   );
 
   // status reads
-  status_bridge #(.STAGES(2)) u_sys_bridge (
+  status_bridge #(.STAGES(2), .LATENCY(SYS_STATUS_LATENCY)) u_sys_bridge (
     .clk_bus      (clk_bus),
     .rst_bus      (rst_bus),
     .start        (sys_start),
@@ -431,7 +431,7 @@ module bus_unit
     .read_data    (aux_read_data)
   );
 
-  status_bridge #(.ADDRESS_W(12), .STAGES(2)) u_muon_bridge (
+  status_bridge #(.ADDRESS_W(12), .STAGES(2), .LATENCY(muon_pkg::STATUS_READ_LATENCY)) u_muon_bridge (
     .clk_bus      (clk_bus),
     .rst_bus      (rst_bus),
     .start        (muon_start),

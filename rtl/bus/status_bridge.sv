@@ -2,7 +2,10 @@ module status_bridge
   import digitizer_pkg::*;
 #(
   parameter int ADDRESS_W = 8,
-  parameter int STAGES = 0
+  parameter int STAGES = 0,
+  // destination cycles from read_strobe to its read_data (2 for a unit whose answer
+  // register is followed by its output register)
+  parameter int LATENCY = 2
 ) (
   input  logic        clk_bus,
   input  logic        rst_bus,
@@ -100,6 +103,10 @@ module status_bridge
       end
     end
 
+  if (LATENCY < 2) begin : latency_check
+    $error("status_bridge: LATENCY below 2 is not supported");
+  end
+
   cdc_handshake #(.W(ADDRESS_W + 2)) u_request (
     .clk_src (clk_bus),
     .rst_src (rst_bus),
@@ -120,11 +127,12 @@ module status_bridge
   logic       answer_req_last;
 
   // transport stages to a destination across the device and back, so the
-  // answer is taken 2 * STAGES cycles later than the destination's own two
+  // answer is taken 2 * STAGES cycles later than the destination's own LATENCY
   logic [STAGES:0] strobe_stage;
   logic [STAGES:0][ADDRESS_W-1:0] address_stage;
   logic [STAGES:0][15:0] data_stage;
-  logic [2*STAGES:0] issue_delay;
+  localparam int WAIT = 2 * STAGES + LATENCY - 2;
+  logic [WAIT:0] issue_delay;
 
   assign strobe_stage[0] = request_valid;
   assign address_stage[0] = request_q[ADDRESS_W-1:0];
@@ -144,7 +152,7 @@ module status_bridge
     end
   end
 
-  for (genvar stage = 1; stage <= 2 * STAGES; stage++) begin : answer_wait
+  for (genvar stage = 1; stage <= WAIT; stage++) begin : answer_wait
     always_ff @(posedge clk_dst or posedge rst_dst)
       if (rst_dst)
         issue_delay[stage] <= 1'b0;
@@ -163,7 +171,7 @@ module status_bridge
       answer_issue <= 1'b0;
       answer_req_last <= 1'b0;
     end else begin
-      strobe_last <= issue_delay[2*STAGES];
+      strobe_last <= issue_delay[WAIT];
       answer_req_last <= answer_req;
       if (request_valid)
         tag_seen <= request_q[ADDRESS_W+1:ADDRESS_W];

@@ -1,6 +1,9 @@
 package muon_pkg;
 
   // sizes
+  // clk_sys cycles from the status bridge's read strobe to the muon unit's read data
+  localparam int STATUS_READ_LATENCY = 2;
+
   localparam int FIFO_DEPTH = 1024;
   localparam int FIFO_ADDRESS_W = 10;
   localparam int ENTRY_W = 18;

@@ -376,7 +376,7 @@ The trial build is release 1 with ``SHAPE_TRIAL = 1`` on ``digitizer_top``, whic
 
 The trial has no register path to the coefficient banks. Each bank is a 28-word shift chain that takes its photomultiplier's own transported sample on ``coefficient_shift``, driven by the soft-trigger command, and the banks load on ``coefficient_load``, driven by the configuration update. The baseline is the MULT_THRESHOLD field and the threshold the zero-extended TOT_THRESHOLD field. Every coefficient and compare input therefore depends on live data or configuration, so synthesis keeps all 84 multipliers. The trial's decisions are timing stimulus only and are not checked against the model.
 
-In trial mode the place-and-route script holds the three filters in the area and pins each filter's 28 multipliers on the multiplier row of its own band, at the columns and tile positions that the filter took when it was placed alone in one band (``flow/trial/multiplier_sites.py``, written by ``flow/trial/make_multiplier_sites.py`` from the out-of-context band run of seed 2). The transport and pad stages and the banks are held in the ring with release 1, because a free stage packed into one slice with a release-1 flop took that flop into the area (two flops in the area on seed 4 of run r10), and every release-1 cell stays outside the area.
+In trial mode the place-and-route script holds the three filters in the area and pins each filter's 28 multipliers on the multiplier row of its own band, at the columns and tile positions that the filter took when it was placed alone in one band (``flow/trial/multiplier_sites.py``, written by ``flow/trial/make_multiplier_sites.py`` from the out-of-context band run of seed 2). The transport and pad stages and the banks are held in the ring with release 1, because a free stage packed into one slice with a release-1 flop took that flop into the area (two flops in the area on seed 4 of run r10), and every release-1 cell stays outside the area. The last of the T_IN stages and a copy of the baseline and threshold are registers of the filter's own and sit in its band, so the clamp that feeds tap 27 starts beside the multipliers instead of across the ring's edge (the trial's worst group of r11, 8.48 ns into the tap 27 input).
 
 The pinning is needed because the area holds exactly 84 multiplier sites. With every site in use and every multiplier free to move, the placer's annealing refinement made no progress for more than 12 minutes after the analytic placement, and the runs were stopped. Holding each filter in a share of its own did not place either: nextpnr limits its attempts to legalise a cell to the larger of 10,000 and the square of the cell count over 8, computed in a 32-bit integer, which overflows above 46,341 cells, so for the trial's 50,000 cells the limit is 10,000 and the placer gave up on a filter's carry chain. With the multipliers pinned, the three filters' other cells share the whole area and the refinement finishes. Release 2 has the trial's cell count and its multiplier count, so its flow pins the multipliers the same way.
 

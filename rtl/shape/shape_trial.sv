@@ -20,18 +20,33 @@ module shape_trial
   localparam int DECISION_DUE = SHAPE_RESERVE - (TAPS - 1) - L_MERGE;
   localparam int T_PAD = DECISION_DUE - T_IN - L_FILTER - T_OUT;
 
-  if (T_IN < 1 || T_OUT < 1 || T_PAD < 0) begin : budget
+  if (T_IN < 2 || T_OUT < 1 || T_PAD < 0) begin : budget
     $error("shape_trial: %0d transport and %0d filter cycles exceed the %0d-cycle share", T_IN + T_OUT, L_FILTER,
            DECISION_DUE);
   end
 
   for (genvar p = 0; p < PMTS; p++) begin : pmt
-    logic [MERGED_W-1:0] sample;
+    logic [MERGED_W-1:0] sample_ring, sample;
+    logic [MERGED_W-1:0] baseline_local;
+    logic signed [31:0] threshold_local;
     logic decision, decision_late;
 
-    pipe_delay #(.WIDTH(MERGED_W), .DEPTH(T_IN)) transport_in (
-      .clk_sys, .rst_sys, .d(merged[p]), .q(sample)
+    pipe_delay #(.WIDTH(MERGED_W), .DEPTH(T_IN - 1)) transport_in (
+      .clk_sys, .rst_sys, .d(merged[p]), .q(sample_ring)
     );
+
+    // the last input stage and the settings land in the filter's own band, so the
+    // clamp that feeds the last tap starts beside it
+    always_ff @(posedge clk_sys)
+      if (rst_sys)
+        sample <= '0;
+      else
+        sample <= sample_ring;
+
+    always_ff @(posedge clk_sys) begin
+      baseline_local <= baseline;
+      threshold_local <= threshold;
+    end
 
     // The trial has no register path to the bank, so each shift takes the photomultiplier's own
     // sample. The coefficients then depend on live data and synthesis keeps every multiplier.
@@ -53,8 +68,8 @@ module shape_trial
       .rst_sys,
       .sample,
       .sample_tag(8'd0),
-      .baseline,
-      .threshold,
+      .baseline(baseline_local),
+      .threshold(threshold_local),
       .coefficient(bank),
       .coefficient_load,
       .sum,

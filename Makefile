@@ -125,7 +125,7 @@ $(TRIAL)/synth/$(TOP).json: FORCE
 
 pnr-trial: $(TRIAL)/synth/$(TOP).json
 	mkdir -p $(TRIAL)/seed$(SEED)
-	$(STAGE) --name trial-pnr$(SEED) --inputs $(TRIAL)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/trial/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/post_route.py \
+	$(STAGE) --name trial-pnr$(SEED) --inputs $(TRIAL)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/trial/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/post_route.py \
 	  --outputs $(TRIAL)/seed$(SEED)/$(TOP).config $(TRIAL)/seed$(SEED)/report.json -- \
 	  bash flow/trial/nextpnr.sh $(TRIAL)/seed$(SEED) $(SEED)
 	python3 scripts/ring_utilisation.py --trial $(TRIAL)/seed$(SEED)

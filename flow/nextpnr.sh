@@ -4,7 +4,7 @@ set -eo pipefail
 mode=$1
 out=$2
 seed=${3:-}
-json=build/synth/digitizer_top.json
+json=${PNR_JSON:-build/synth/digitizer_top.json}
 lpf=constraints/digitizer.lpf
 mapfile -t options < <(grep -v '^\s*#' flow/pnr_options.txt | grep -v '^\s*$')
 

@@ -82,6 +82,15 @@ handshake round trip. The four cycles are needed because the FIFO head is
 held in registers behind the EBR output, which take three cycles to follow a
 pop, and because the stream is prefetched one bin ahead (see Read sub-map).
 
+The address is decoded in the strobe cycle into registered one-hot selects,
+and the answer is selected in the next cycle from registers that hold every
+source as it was in the strobe cycle. The counters run one cycle behind
+their events and CLEAR_COUNTERS for this reason, and the other sources are
+copied. A stream read, a rewind and the latch of a high word take effect in
+the cycle after the strobe, which the strobe spacing hides. A pop acts in
+the strobe cycle, because the FIFO space that decides whether a window is
+recorded counts it.
+
 Configuration
 -------------
 
@@ -470,17 +479,46 @@ default).
    ============  ==========  =========  ==========  =======  =====  ========
    seed          clk_sys     LUT4       CCU2C       FF       EBR    MULT18
    ============  ==========  =========  ==========  =======  =====  ========
-   1             171.9 MHz   5,577      560         4,895    21     0
-   2             164.5 MHz   5,577      560         4,895    21     0
+   1             186.6 MHz   4,770      585         5,244    21     0
+   2             180.5 MHz   4,770      585         5,244    21     0
    ============  ==========  =========  ==========  =======  =====  ========
 
-The 180 MHz target is not met. On both seeds the worst path is the EBR
-clock-to-output of a window FIFO (4.26 ns) and the route of 1.6 to 1.8 ns
+The 180 MHz target is met on both seeds. The worst path of both is the EBR
+clock-to-output of a window FIFO (4.26 ns) and the route of 1.1 to 1.3 ns
 into the register right behind it, which has no logic in front of it. The
 histogram banks have the same structure. Only the output register of the
 DP16KD removes this delay, and ``synth_ecp5`` does not use it for an
-inferred memory. The fix needs the primitive instantiated with
-``REGMODE`` OUTREG and a simulation model of it.
+inferred memory.
+
+Every clk_sys register input of the unit is at five LUT levels or fewer, as
+counted by ``scripts/logic_depth.py`` on the out-of-context netlist (a
+CCU2C entered on a data input is one level, each further CCU2C of a chain a
+tenth). The groups that were deeper before the read multiplexer was split
+are listed below.
+
+.. table:: LUT levels, out-of-context netlist
+
+   ================================================  ======  =====
+   endpoint group                                    before  after
+   ================================================  ======  =====
+   status answer (``read_data``)                     7.0     5.0
+   stream position and half, swap and rewind         7.0     5.0
+   charge full-scale flag (``e2_charge_full``)       7.0     3.0
+   last entry and its pop select (``popped``)        6.0     3.0
+   fetch position (``fetch_histogram``)              6.0     4.0
+   running peak (``highest``)                        6.0     3.2
+   FIFO space (``room_ready``)                       6.0     2.5
+   FIFO occupancy (``used``)                         5.5     4.0
+   FIFO entry word (``w_data``)                      5.2     4.0
+   baseline                                          5.1     4.2
+   ================================================  ======  =====
+
+The read is split into the registered decode and the answer select
+described under Ports. The full-scale flags are the or of the upper bits of
+the value under a mask decoded with the shift instead of a prefix or, the space, peak
+and threshold compares are subtractions on the carry chain, the occupancy
+sums are formed ahead of the commit and the pop, and the rounding bit of the
+baseline is registered with it.
 
 .. table:: Timing runs, 180 MHz target
 
@@ -492,6 +530,7 @@ inferred memory. The fix needs the primitive instantiated with
    window end flags from the start           164.6 MHz  164.5 MHz
    occupancy counter, older forwards early   169.4 MHz  169.4 MHz
    pre-sample tap as two 4-way selects       171.9 MHz  164.5 MHz
+   read decode registered, five LUT levels   186.6 MHz  180.5 MHz
    ========================================  =========  =========
 
 The second row registers the bank address, registers each bank output twice,
@@ -501,7 +540,7 @@ Earlier runs at the 160 MHz target were limited by the baseline loop (two
 carry chains in series, now one carry-save row and one chain), the FIFO
 occupancy compare and the pre-sample tap.
 
-The logic is about 1.9 times the estimate of 3,000 LUTs. Most of it is the
+The logic is about 1.6 times the estimate of 3,000 LUTs. Most of it is the
 three delay lines with their taps, the six read-modify-write
 pipelines with their forwarding and bank multiplexers, the 32-bit charge
 sums and the read multiplexer. The pipeline registers added for timing cost

@@ -56,11 +56,22 @@ module muon_buffer
   // configuration, registered at the boundary because the central copy is far away, one
   // copy per channel to keep the loads of each bit low
   muon_config_t config_r [3];
+  logic [2:0][15:0] charge_mask;
+  logic [2:0][16:0] peak_mask;
 
+  // the full-scale masks of the bin stage are decoded from the shifts alongside
   for (genvar p = 0; p < 3; p++) begin : g_config
     (* keep *)
     always_ff @(posedge clk_sys)
       config_r[p] <= config_late;
+
+    (* keep *)
+    always_ff @(posedge clk_sys)
+      for (int j = 0; j < 17; j++) begin
+        if (j < 16)
+          charge_mask[p][j] <= 5'(j) >= 5'(config_late.charge_shift);
+        peak_mask[p][j] <= 5'(j) >= 5'(config_late.peak_shift);
+      end
   end
 
   // time base, zero in the first cycle after reset
@@ -86,13 +97,12 @@ module muon_buffer
   logic [3:0]              drain_count;
   logic                    active_bank;
   logic                    ready;
-  logic                    ready_next;
+  logic                    ready_soon;
   logic [31:0]             swap_time;
   logic                    swap_start;
   logic                    stream_open;
 
   assign ready = state != INIT;
-  assign ready_next = state != INIT || sweep_bin == '1;
   assign swap_start = hist_swap && state == IDLE;
   assign stream_open = state == IDLE;
 
@@ -133,6 +143,13 @@ module muon_buffer
       endcase
     end
 
+  // ready one cycle ahead, set in the last but one cycle of the first sweep
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys)
+      ready_soon <= 1'b0;
+    else if (state == INIT && sweep_bin == CHARGE_BIN_W'((1 << CHARGE_BIN_W) - 2))
+      ready_soon <= 1'b1;
+
   logic [1:0] clear_banks;
 
   always_comb
@@ -145,10 +162,12 @@ module muon_buffer
   // read decode
   logic       status_read;
   logic       stream_read;
+  logic       rewind;
   logic [2:0] pop;
 
   assign status_read = read_strobe && read_address[11:10] == 2'b00;
   assign stream_read = read_strobe && read_address[11] && stream_open;
+  assign rewind = status_read && read_address == MUON_HIST_REWIND;
 
   for (genvar p = 0; p < 3; p++) begin : g_pop
     assign pop[p] = read_strobe && read_address[11:10] == 2'b01 && read_address[9:8] == 2'(p);
@@ -162,7 +181,7 @@ module muon_buffer
   logic       enable_late;
   logic [2:0] channel_enable;
 
-  assign enable_early = config_in.enable && ready_next;
+  assign enable_early = config_in.enable && ready_soon;
 
   if (INPUT_STAGES == 0) begin : direct_enable
     assign enable_late = enable_early;
@@ -213,6 +232,8 @@ module muon_buffer
       .window_length   (config_r[p].window_length),
       .charge_shift    (config_r[p].charge_shift),
       .peak_shift      (config_r[p].peak_shift),
+      .charge_mask     (charge_mask[p]),
+      .peak_mask       (peak_mask[p]),
       .time_stamp      (input_time),
       .pop             (pop[p]),
       .pop_hit         (pop_hit[p]),
@@ -232,13 +253,30 @@ module muon_buffer
   logic [CHARGE_BIN_W-1:0] stream_bin;
   logic                    stream_half;
   logic [13:0]             stream_position;
-  logic                    rewind;
-  logic                    stream_next_bin;
   logic [2:0]              fetch_histogram;
   logic [CHARGE_BIN_W-1:0] fetch_bin;
 
-  assign rewind = status_read && read_address == MUON_HIST_REWIND;
-  assign stream_next_bin = stream_read && stream_half;
+  // a stream read or rewind moves the stream in the cycle after its strobe, from a
+  // registered decode. The answer is taken from copies of the strobe cycle, the next
+  // strobe comes four cycles later, and a swap in the strobe cycle cancels the move as
+  // it would have overridden it.
+  logic stream_step;
+  logic stream_step_bin;
+  logic rewind_step;
+  logic rewind_open;
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
+      stream_step <= 1'b0;
+      stream_step_bin <= 1'b0;
+      rewind_step <= 1'b0;
+      rewind_open <= 1'b0;
+    end else begin
+      stream_step <= stream_read && !swap_start;
+      stream_step_bin <= stream_read && stream_half && !swap_start;
+      rewind_step <= rewind;
+      rewind_open <= rewind && stream_open && !swap_start;
+    end
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -246,12 +284,12 @@ module muon_buffer
       stream_bin <= '0;
       stream_half <= 1'b0;
       stream_position <= '0;
-    end else if (swap_start || rewind) begin
+    end else if (swap_start || rewind_step) begin
       stream_histogram <= '0;
       stream_bin <= '0;
       stream_half <= 1'b0;
       stream_position <= '0;
-    end else if (stream_read) begin
+    end else if (stream_step) begin
       stream_half <= !stream_half;
       stream_position <= (stream_position == 14'(STREAM_WORDS - 1)) ? '0 : stream_position + 1'b1;
       if (stream_half) begin
@@ -262,7 +300,7 @@ module muon_buffer
 
   // prefetch, the fetch position runs one bin ahead of the stream and the banks answer it
   // six cycles later into ahead_count, which is in time because a bin is read by two
-  // strobes at least four cycles apart. A rewind restarts from head_count, the copy of
+  // strobes at least four cycles apart and the stream moves one cycle after each. A rewind restarts from head_count, the copy of
   // the first bin taken after each swap, because the readable banks do not change
   // between swaps.
   logic                    fetch_end;
@@ -285,10 +323,10 @@ module muon_buffer
       fetch_bin <= '0;
     end else if (state == DRAIN && drain_count == 4'(DRAIN_FETCH_NEXT)) begin
       fetch_bin <= CHARGE_BIN_W'(1);
-    end else if (rewind && stream_open) begin
+    end else if (rewind_open) begin
       fetch_histogram <= '0;
       fetch_bin <= CHARGE_BIN_W'(1);
-    end else if (stream_next_bin) begin
+    end else if (stream_step_bin) begin
       fetch_bin <= fetch_end ? '0 : fetch_bin + 1'b1;
       if (fetch_end)
         fetch_histogram <= (fetch_histogram == 3'd5) ? 3'd0 : fetch_histogram + 1'b1;
@@ -308,9 +346,9 @@ module muon_buffer
     end else if (state == DRAIN && drain_count == 4'(DRAIN_HEAD)) begin
       stream_count <= ahead_count;
       head_count <= ahead_count;
-    end else if (rewind && stream_open && !swap_start) begin
+    end else if (rewind_open) begin
       stream_count <= head_count;
-    end else if (stream_next_bin && !swap_start && !rewind) begin
+    end else if (stream_step_bin) begin
       stream_count <= ahead_count;
     end
 
@@ -344,7 +382,13 @@ module muon_buffer
     );
   end
 
-  // counters
+  // counters, one cycle behind the events and the clear, so that they read as copies of
+  // the strobe cycle; the clear is registered once per counter to keep its loads low
+  logic [2:0]       done_late;
+  logic [2:0]       overflow_late;
+  logic [2:0]       abort_late;
+  logic [2:0]       update_late;
+  logic [2:0][4:0]  clear_late;
   logic [2:0][15:0] windows;
   logic [2:0][15:0] overflows;
   logic [2:0][15:0] aborts;
@@ -362,105 +406,216 @@ module muon_buffer
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
+      done_late <= '0;
+      overflow_late <= '0;
+      abort_late <= '0;
+      update_late <= '0;
+    end else begin
+      done_late <= window_done;
+      overflow_late <= window_overflow;
+      abort_late <= window_abort;
+      update_late <= update_valid;
+    end
+
+  for (genvar p = 0; p < 3; p++) begin : g_clear
+    for (genvar k = 0; k < 5; k++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk_sys or posedge rst_sys)
+        if (rst_sys)
+          clear_late[p][k] <= 1'b0;
+        else
+          clear_late[p][k] <= clear_counters;
+    end
+  end
+
+  logic [2:0][31:0] pulses_next;
+
+  always_comb
+    for (int p = 0; p < 3; p++)
+      pulses_next[p] = pulses[p] + 32'(update_late[p]);
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
       windows <= '0;
       overflows <= '0;
       aborts <= '0;
       pulses <= '0;
     end else
       for (int p = 0; p < 3; p++) begin
-        windows[p] <= saturating(windows[p], window_done[p], clear_counters);
-        overflows[p] <= saturating(overflows[p], window_overflow[p], clear_counters);
-        aborts[p] <= saturating(aborts[p], window_abort[p], clear_counters);
-        if (clear_counters)
-          pulses[p] <= 32'(update_valid[p]);
-        else
-          pulses[p] <= pulses[p] + 32'(update_valid[p]);
+        windows[p] <= saturating(windows[p], done_late[p], clear_late[p][0]);
+        overflows[p] <= saturating(overflows[p], overflow_late[p], clear_late[p][1]);
+        aborts[p] <= saturating(aborts[p], abort_late[p], clear_late[p][2]);
+        pulses[p][15:0] <= clear_late[p][3] ? 16'(update_late[p]) : pulses_next[p][15:0];
+        pulses[p][31:16] <= clear_late[p][4] ? 16'd0 : pulses_next[p][31:16];
       end
 
-  // status words, the low word of a wide value latches the rest
-  logic [15:0]      time_high;
-  logic [15:0]      swap_time_high;
-  logic [2:0][15:0] pulses_high;
-  logic [15:0]      status_word;
-  logic [ENTRY_W-1:0] last_entry;
-
-  always_comb begin
-    status_word = '0;
-    case (read_address)
-      MUON_STATUS: status_word = {13'd0, !active_bank, !stream_open && ready, ready};
-      MUON_HIST_POSITION: status_word = {2'b00, stream_position};
-      MUON_LAST_LOW: status_word = last_entry[15:0];
-      MUON_LAST_HIGH: status_word = 16'(last_entry[17:16]);
-      MUON_TIME_LOW: status_word = now[15:0];
-      MUON_TIME_HIGH: status_word = time_high;
-      MUON_SWAP_TIME_LOW: status_word = swap_time[15:0];
-      MUON_SWAP_TIME_HIGH: status_word = swap_time_high;
-      default:
-        for (int p = 0; p < 3; p++) begin
-          if (read_address == MUON_FIFO_WORDS + 12'(p)) status_word = 16'(fifo_words[p]);
-          if (read_address == MUON_WINDOWS + 12'(p)) status_word = windows[p];
-          if (read_address == MUON_OVERFLOWS + 12'(p)) status_word = overflows[p];
-          if (read_address == MUON_ABORTS + 12'(p)) status_word = aborts[p];
-          if (read_address == MUON_PULSES + 12'(2 * p)) status_word = pulses[p][15:0];
-          if (read_address == MUON_PULSES + 12'(2 * p + 1)) status_word = pulses_high[p];
-        end
-    endcase
-  end
-
-  // first read stage
-  logic               answer_load;
-  logic [15:0]        answer_word;
-  logic [ENTRY_W-1:0] popped;
-  logic               popped_hit;
-
-  always_comb begin
-    popped = '0;
-    popped_hit = 1'b0;
-    for (int p = 0; p < 3; p++)
-      if (pop[p]) begin
-        popped = pop_data[p];
-        popped_hit = pop_hit[p];
-      end
-  end
+  // read selects, one-hot, and copies of the other sources as they are in the strobe cycle
+  logic       answer_load;
+  logic       select_status;
+  logic       select_position;
+  logic       select_last_low;
+  logic       select_last_high;
+  logic       select_time_low;
+  logic       select_time_high;
+  logic       select_swap_low;
+  logic       select_swap_high;
+  logic       select_stream;
+  logic [2:0] select_words;
+  logic [2:0] select_windows;
+  logic [2:0] select_overflows;
+  logic [2:0] select_aborts;
+  logic [2:0] select_pulses_low;
+  logic [2:0] select_pulses_high;
+  logic [2:0] select_pop;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       answer_load <= 1'b0;
-      answer_word <= '0;
-      time_high <= '0;
-      swap_time_high <= '0;
-      pulses_high <= '0;
+      select_status <= 1'b0;
+      select_position <= 1'b0;
+      select_last_low <= 1'b0;
+      select_last_high <= 1'b0;
+      select_time_low <= 1'b0;
+      select_time_high <= 1'b0;
+      select_swap_low <= 1'b0;
+      select_swap_high <= 1'b0;
+      select_stream <= 1'b0;
+      select_words <= '0;
+      select_windows <= '0;
+      select_overflows <= '0;
+      select_aborts <= '0;
+      select_pulses_low <= '0;
+      select_pulses_high <= '0;
+      select_pop <= '0;
     end else begin
       answer_load <= read_strobe;
-      if (read_strobe) begin
-        if (status_read)
-          answer_word <= status_word;
-        else if (pop != '0 && popped_hit)
-          answer_word <= (popped[17:16] != 2'b00) ? 16'hFFFF : popped[15:0];
-        else if (stream_read)
-          answer_word <= stream_half ? 16'(stream_count[COUNT_W-1:16]) : stream_count[15:0];
-        else
-          answer_word <= '0;
-        if (status_read && read_address == MUON_TIME_LOW)
-          time_high <= now[31:16];
-        if (status_read && read_address == MUON_SWAP_TIME_LOW)
-          swap_time_high <= swap_time[31:16];
-        for (int p = 0; p < 3; p++)
-          if (status_read && read_address == MUON_PULSES + 12'(2 * p))
-            pulses_high[p] <= pulses[p][31:16];
+      select_status <= status_read && read_address == MUON_STATUS;
+      select_position <= status_read && read_address == MUON_HIST_POSITION;
+      select_last_low <= status_read && read_address == MUON_LAST_LOW;
+      select_last_high <= status_read && read_address == MUON_LAST_HIGH;
+      select_time_low <= status_read && read_address == MUON_TIME_LOW;
+      select_time_high <= status_read && read_address == MUON_TIME_HIGH;
+      select_swap_low <= status_read && read_address == MUON_SWAP_TIME_LOW;
+      select_swap_high <= status_read && read_address == MUON_SWAP_TIME_HIGH;
+      select_stream <= stream_read;
+      for (int p = 0; p < 3; p++) begin
+        select_words[p] <= status_read && read_address == MUON_FIFO_WORDS + 12'(p);
+        select_windows[p] <= status_read && read_address == MUON_WINDOWS + 12'(p);
+        select_overflows[p] <= status_read && read_address == MUON_OVERFLOWS + 12'(p);
+        select_aborts[p] <= status_read && read_address == MUON_ABORTS + 12'(p);
+        select_pulses_low[p] <= status_read && read_address == MUON_PULSES + 12'(2 * p);
+        select_pulses_high[p] <= status_read && read_address == MUON_PULSES + 12'(2 * p + 1);
+        select_pop[p] <= pop[p] && pop_hit[p];
       end
     end
 
-  // second read stage
+  logic [2:0]              status_copy;
+  logic [13:0]             position_copy;
+  logic [31:0]             time_copy;
+  logic [31:0]             swap_time_copy;
+  logic [15:0]             stream_copy;
+  logic [2:0][FIFO_ADDRESS_W:0] words_copy;
+  logic [2:0][15:0]        pop_word_copy;
+  logic [2:0][ENTRY_W-1:0] pop_entry_copy;
+
+  always_ff @(posedge clk_sys) begin
+    status_copy <= {!active_bank, !stream_open && ready, ready};
+    position_copy <= stream_position;
+    time_copy <= now;
+    swap_time_copy <= swap_time;
+    stream_copy <= stream_half ? 16'(stream_count[COUNT_W-1:16]) : stream_count[15:0];
+    words_copy <= fifo_words;
+    for (int p = 0; p < 3; p++)
+      pop_word_copy[p] <= (pop_data[p][17:16] != 2'b00) ? 16'hFFFF : pop_data[p][15:0];
+    pop_entry_copy <= pop_data;
+  end
+
+  // answer, the low word of a wide value latches the rest
+  logic [15:0]        time_high;
+  logic [15:0]        swap_time_high;
+  logic [2:0][15:0]   pulses_high;
+  logic [ENTRY_W-1:0] last_entry;
+  logic [15:0]        answer;
+  logic [ENTRY_W-1:0] popped;
+
+  always_comb begin
+    answer = {16{select_status}} & 16'(status_copy);
+    answer |= {16{select_position}} & 16'(position_copy);
+    answer |= {16{select_last_low}} & last_entry[15:0];
+    answer |= {16{select_last_high}} & 16'(last_entry[17:16]);
+    answer |= {16{select_time_low}} & time_copy[15:0];
+    answer |= {16{select_time_high}} & time_high;
+    answer |= {16{select_swap_low}} & swap_time_copy[15:0];
+    answer |= {16{select_swap_high}} & swap_time_high;
+    answer |= {16{select_stream}} & stream_copy;
+    popped = '0;
+    for (int p = 0; p < 3; p++) begin
+      answer |= {16{select_words[p]}} & 16'(words_copy[p]);
+      answer |= {16{select_windows[p]}} & windows[p];
+      answer |= {16{select_overflows[p]}} & overflows[p];
+      answer |= {16{select_aborts[p]}} & aborts[p];
+      answer |= {16{select_pulses_low[p]}} & pulses[p][15:0];
+      answer |= {16{select_pulses_high[p]}} & pulses_high[p];
+      answer |= {16{select_pop[p]}} & pop_word_copy[p];
+      popped |= {ENTRY_W{select_pop[p]}} & pop_entry_copy[p];
+    end
+  end
+
+  // the latch enables are kept apart from the selects, which load the answer
+  logic       latch_last;
+  logic       latch_time;
+  logic       latch_swap_time;
+  logic [2:0] latch_pulses;
+
+  (* keep *)
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
+      latch_last <= 1'b0;
+      latch_time <= 1'b0;
+      latch_swap_time <= 1'b0;
+      latch_pulses <= '0;
+    end else begin
+      latch_last <= (pop & pop_hit) != '0;
+      latch_time <= status_read && read_address == MUON_TIME_LOW;
+      latch_swap_time <= status_read && read_address == MUON_SWAP_TIME_LOW;
+      for (int p = 0; p < 3; p++)
+        latch_pulses[p] <= status_read && read_address == MUON_PULSES + 12'(2 * p);
+    end
+
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       read_data <= '0;
       last_entry <= '0;
+      time_high <= '0;
+      swap_time_high <= '0;
+      pulses_high <= '0;
     end else begin
-      if (read_strobe && pop != '0 && popped_hit)
-        last_entry <= popped;
       if (answer_load)
-        read_data <= answer_word;
+        read_data <= answer;
+      if (latch_last)
+        last_entry <= popped;
+      if (latch_time)
+        time_high <= time_copy[31:16];
+      if (latch_swap_time)
+        swap_time_high <= swap_time_copy[31:16];
+      for (int p = 0; p < 3; p++)
+        if (latch_pulses[p])
+          pulses_high[p] <= pulses[p][31:16];
     end
+
+`ifndef SYNTHESIS
+  // the moves and latches that act a cycle after their strobe rely on strobes at least
+  // four cycles apart, which the status bridge's handshake gives
+  logic [2:0] strobe_history;
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys)
+      strobe_history <= '0;
+    else begin
+      strobe_history <= {strobe_history[1:0], read_strobe};
+      assert (!(read_strobe && strobe_history != '0))
+        else $error("read strobes less than four cycles apart");
+    end
+`endif
 
 endmodule

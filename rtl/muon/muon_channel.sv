@@ -15,6 +15,8 @@ module muon_channel
   input  logic [6:0]               window_length,
   input  logic [3:0]               charge_shift,
   input  logic [3:0]               peak_shift,
+  input  logic [15:0]              charge_mask,
+  input  logic [16:0]              peak_mask,
   input  logic [31:0]              time_stamp,
 
   input  logic                     pop,
@@ -57,6 +59,9 @@ module muon_channel
   logic        dead2;
   logic        above2;
   logic        above_last;
+  logic [18:0] threshold_margin;
+
+  assign threshold_margin = {1'b0, threshold} - {1'b0, sample1};
 
   always_ff @(posedge clk_sys) begin
     sample1 <= sample_in;
@@ -70,7 +75,7 @@ module muon_channel
       above2 <= 1'b0;
       above_last <= 1'b0;
     end else begin
-      above2 <= !dead1 && sample1 > threshold;
+      above2 <= !dead1 && threshold_margin[18];
       above_last <= above2;
     end
 
@@ -96,13 +101,17 @@ module muon_channel
   logic        lost_pending;
   logic [31:0] stamp;
   logic [23:0] baseline;
+  logic        baseline_round;
   logic        baseline_valid;
   logic [23:0] window_baseline;
 
   logic [FIFO_ADDRESS_W:0] write_pointer;
   logic [FIFO_ADDRESS_W:0] read_pointer;
   logic [FIFO_ADDRESS_W:0] used;
-  logic [FIFO_ADDRESS_W:0] used_step;
+  logic [FIFO_ADDRESS_W:0] used_added;
+  logic [FIFO_ADDRESS_W:0] used_added_less;
+  logic [FIFO_ADDRESS_W:0] used_less;
+  logic [FIFO_ADDRESS_W+1:0] room_margin;
 
   logic start;
   logic room;
@@ -110,6 +119,7 @@ module muon_channel
   logic emit;
   logic emit_record;
   logic [6:0] emit_index;
+  logic       emit_sample;
   logic [18:0] tapped;
 
   assign start = enable && above2 && !above_last && !busy;
@@ -117,6 +127,7 @@ module muon_channel
   assign room = room_ready;
   assign emit_record = start ? room : recording;
   assign emit_index = index;
+  assign emit_sample = emit_index[6:2] != '0 || emit_index[1:0] == 2'd3;
   // the tap is selected in two steps, each reading one stage nearer the input, so that
   // tapped follows the sample PRE entries ahead of the current one by two cycles
   logic [3:0][18:0] tap_group;
@@ -173,7 +184,8 @@ module muon_channel
 
   // baseline follows idle live samples below threshold, rounded to the nearest step
   // b + ((64 s - b + 32) >>> 6) is b + s - (b >> 6) - (b[5:0] > 32), which is added as
-  // one carry-save row and one carry chain because the loop has a single cycle
+  // one carry-save row and one carry chain because the loop has a single cycle. The
+  // rounding bit is registered with b, from the low bits of the value that b takes.
   logic [23:0] baseline_sum;
   logic [23:0] baseline_carry;
   logic [23:0] baseline_next;
@@ -185,18 +197,22 @@ module muon_channel
   assign baseline_sum = baseline ^ operand_sample ^ operand_fraction;
   assign baseline_carry = (baseline & operand_sample) | (baseline & operand_fraction)
                           | (operand_sample & operand_fraction);
-  assign baseline_next = baseline_sum + {baseline_carry[22:0], !(baseline[5:0] > 6'd32)};
+  assign baseline_next = baseline_sum + {baseline_carry[22:0], baseline_round};
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       baseline <= '0;
+      baseline_round <= 1'b1;
       baseline_valid <= 1'b0;
     end else if (!dead2 && !above2 && !busy) begin
       baseline_valid <= 1'b1;
-      if (baseline_valid)
+      if (baseline_valid) begin
         baseline <= baseline_next;
-      else
+        baseline_round <= !(baseline_next[5:0] > 6'd32);
+      end else begin
         baseline <= {sample2, 6'd0};
+        baseline_round <= 1'b1;
+      end
     end
 
   // entry stage
@@ -210,6 +226,7 @@ module muon_channel
   logic [FIFO_ADDRESS_W-1:0] w_address;
   logic [ENTRY_W-1:0]        w_data;
   logic [6:0]                w_entries;
+  logic [6:0]                w_entries_less;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -219,7 +236,7 @@ module muon_channel
       w_last <= 1'b0;
     end else begin
       w_write <= emit && emit_record;
-      w_sample <= emit && emit_index >= 7'(HEADER_ENTRIES);
+      w_sample <= emit && emit_sample;
       w_first <= emit && emit_index == 7'(HEADER_ENTRIES);
       w_last <= emitting && index == emit_last;
     end
@@ -229,12 +246,15 @@ module muon_channel
     w_dead <= tapped[18];
     w_recording <= emit_record;
     w_entries <= entries;
-    case (emit_index)
-      7'd0: w_data <= {2'b00, HEADER_MARKER, PMT, lost_pending, 2'b00, length_limit};
-      7'd1: w_data <= {2'b00, stamp[15:0]};
-      7'd2: w_data <= {2'b00, stamp[31:16]};
-      default: w_data <= tapped[17:0];
-    endcase
+    w_entries_less <= emit_last;
+    if (emit_sample)
+      w_data <= tapped[17:0];
+    else
+      case (emit_index[1:0])
+        2'd0: w_data <= {2'b00, HEADER_MARKER, PMT, lost_pending, 2'b00, length_limit};
+        2'd1: w_data <= {2'b00, stamp[15:0]};
+        default: w_data <= {2'b00, stamp[31:16]};
+      endcase
   end
 
   always_ff @(posedge clk_sys)
@@ -252,12 +272,15 @@ module muon_channel
   // the head register needs two cycles after a pop or after the first commit into an empty fifo
   assign read_moved = pop && pop_hit;
 
-  // occupancy kept as a count of its own, so the space compare has one carry chain
-  always_comb
-    if (w_last && w_recording && !window_dead)
-      used_step = read_moved ? 11'(w_entries) - 1'b1 : 11'(w_entries);
-    else
-      used_step = read_moved ? '1 : '0;
+  // occupancy kept as a count of its own, so the space compare has one carry chain. The
+  // sums are formed ahead of the commit and the pop, which comes late from the read address.
+  logic commit;
+
+  assign commit = w_last && w_recording && !window_dead;
+  assign used_added = used + 11'(w_entries);
+  assign used_added_less = used + 11'(w_entries_less);
+  assign used_less = used - 1'b1;
+  assign room_margin = {1'b0, space_limit} - {1'b0, used};
   assign pop_hit = settle == 2'd2;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
@@ -272,15 +295,18 @@ module muon_channel
       window_done <= 1'b0;
       window_abort <= 1'b0;
     end else begin
-      window_done <= w_last && w_recording && !window_dead;
+      window_done <= commit;
       window_abort <= w_last && window_dead;
-      if (w_last && w_recording && !window_dead)
+      if (commit)
         write_pointer <= write_pointer + 11'(w_entries);
-      used <= used + used_step;
+      if (read_moved)
+        used <= commit ? used_added_less : used_less;
+      else if (commit)
+        used <= used_added;
       if (read_moved)
         read_pointer <= read_pointer + 1'b1;
       empty <= used == '0;
-      room_ready <= used <= space_limit;
+      room_ready <= !room_margin[FIFO_ADDRESS_W+1];
       fifo_words <= used;
       if (read_moved || empty)
         settle <= '0;
@@ -329,10 +355,14 @@ module muon_channel
   logic               a_last;
   logic               a_live;
 
+  logic [26:0] highest_margin;
+
+  assign highest_margin = 27'(highest) - 27'(d_diff);
+
   always_ff @(posedge clk_sys)
     if (d_valid) begin
       sum <= (d_first ? 32'sd0 : sum) + 32'(d_diff);
-      highest <= (d_first || d_diff > highest) ? d_diff : highest;
+      highest <= (d_first || highest_margin[26]) ? d_diff : highest;
     end
 
   always_ff @(posedge clk_sys or posedge rst_sys)
@@ -361,47 +391,9 @@ module muon_channel
       update_valid <= e2_valid;
     end
 
-  // a field of the value selected by the shift, full scale when a higher bit is set, with
-  // the flags of the higher bits taken from the sums a stage early
-  logic [31:0] charge_above;
-  logic [31:0] peak_above;
-  logic [31:0] e1_charge_above;
-  logic [31:0] e1_peak_above;
-
-  // bit i is the or of bits 31 down to i, built as a radix-4 prefix of three levels
-  // because an or chain of 31 stages was the slowest path of the device; the first
-  // two levels come before the e1 register and the last one after it
-  function automatic logic [31:0] or_above_near(input logic [31:0] value);
-    logic [31:0] span4;
-    logic [31:0] span16;
-    span4 = value;
-    for (int i = 0; i < 32; i++)
-      for (int k = 1; k < 4; k++)
-        if (i + k < 32)
-          span4[i] = span4[i] | value[i+k];
-    span16 = span4;
-    for (int i = 0; i < 32; i++)
-      for (int k = 1; k < 4; k++)
-        if (i + 4 * k < 32)
-          span16[i] = span16[i] | span4[i+4*k];
-    return span16;
-  endfunction
-
-  function automatic logic [31:0] or_above_far(input logic [31:0] span16);
-    logic [31:0] span64;
-    span64 = span16;
-    for (int i = 0; i < 16; i++)
-      span64[i] = span64[i] | span16[i+16];
-    return span64;
-  endfunction
-
-  logic [31:0] e1_charge_all;
-  logic [31:0] e1_peak_all;
-
-  assign charge_above = or_above_near(sum);
-  assign peak_above = or_above_near(32'(highest));
-  assign e1_charge_all = or_above_far(e1_charge_above);
-  assign e1_peak_all = or_above_far(e1_peak_above);
+  // a field of the value selected by the shift, full scale when a bit at or above the field's
+  // top is set, found as the or of the upper bits under the mask of the shift (bit j set
+  // for j >= shift), which comes decoded with the shifts
 
   logic                    e2_charge_negative;
   logic                    e2_charge_full;
@@ -413,14 +405,12 @@ module muon_channel
   always_ff @(posedge clk_sys) begin
     e1_charge <= sum;
     e1_peak <= 32'(highest);
-    e1_charge_above <= charge_above;
-    e1_peak_above <= peak_above;
 
     e2_charge_negative <= e1_charge[31];
-    e2_charge_full <= e1_charge_all[FRACTION + CHARGE_BIN_W + 32'(charge_shift)];
+    e2_charge_full <= (e1_charge[31:FRACTION + CHARGE_BIN_W] & charge_mask) != '0;
     e2_charge_field <= CHARGE_BIN_W'(e1_charge[FRACTION + 32'(charge_shift) +: CHARGE_BIN_W]);
     e2_peak_negative <= e1_peak[31];
-    e2_peak_full <= e1_peak_all[FRACTION + PEAK_BIN_W + 32'(peak_shift)];
+    e2_peak_full <= (e1_peak[31:FRACTION + PEAK_BIN_W] & peak_mask) != '0;
     e2_peak_field <= PEAK_BIN_W'(e1_peak[FRACTION + 32'(peak_shift) +: PEAK_BIN_W]);
 
     if (e2_charge_negative)

@@ -30,10 +30,15 @@
       @(negedge clk_sys);
   endtask
 
-  // read port, one strobe every four cycles as the status bridge allows at most
+  // read port, one strobe every four cycles as the status bridge allows at most;
+  // +strobe_gap=3 breaks that rule for the unit's own check
+  int strobe_gap = 4;
+
+  initial void'($value$plusargs("strobe_gap=%d", strobe_gap));
+
   task automatic bus_read(input logic [11:0] address, output logic [15:0] value);
     longint at;
-    wait_cycles(2);
+    wait_cycles(strobe_gap - 2);
     read_strobe <= 1'b1;
     read_address <= address;
     at = cycle;

@@ -41,7 +41,8 @@ run() {
 }
 
 if [ "${1:-}" = "--bad-input" ]; then
-  # a configuration that differs from the model, and a histogram without forwarding
+  # a configuration that differs from the model, a histogram without forwarding, and
+  # read strobes closer than the buffer's assertion allows
   build_model unit_bad tb_muon $rtl tb/unit/muon/tb_muon.sv
   sed 's/match5 <= valid3 \&\&/match5 <= 1'"'"'b0 \&\&/' rtl/muon/muon_histogram.sv > "$build/histogram_unforwarded.sv"
   build_model histogram_bad tb_histogram "$build/histogram_unforwarded.sv" tb/unit/muon/tb_histogram.sv
@@ -51,11 +52,14 @@ if [ "${1:-}" = "--bad-input" ]; then
   failed=0
   run histogram_bad
   [ "$failed" -gt 0 ] && caught=$((caught + 1))
-  if [ "$caught" -ne 2 ]; then
-    echo "bad input was not detected ($caught of 2)"
+  failed=0
+  timeout 600 "$build/unit_bad/sim" +strobe_gap=3 > "$build/unit_strobe_gap.log" 2>&1
+  grep -q "read strobes less than four cycles apart" "$build/unit_strobe_gap.log" && caught=$((caught + 1))
+  if [ "$caught" -ne 3 ]; then
+    echo "bad input was not detected ($caught of 3)"
     exit 1
   fi
-  echo "bad input detected (2 of 2)"
+  echo "bad input detected (3 of 3)"
   exit 0
 fi
 

@@ -73,6 +73,11 @@ high. The model computes every auxiliary count itself. A count passed to
    ``rm_apply(cycle)``                              the staged copy arrives in clk_sys in ``cycle``
    ``rm_set_copy_time(cycles)``                     write DMA copy time of one event, in clk_sys
                                                     cycles (default ``5 TRACE_LEN + 64``)
+   ``rm_give_releases()``                           the caller gives every slot release from now
+                                                    on (releases mode, see Slot model)
+   ``rm_slot_release(cycle, slot)``                 slot ``slot`` is released in ``cycle``; an
+                                                    error unless it holds the next event to be
+                                                    written
    ``rm_calibrate_hg/lg/aux(raw, ped, gain)``       ``h``, ``l`` before saturation, and ``a``
    ``rm_merge(raw_hg, raw_lg, ped_hg, ped_lg,``     merged value, pure function
    ``gain_hg, gain_lg, switch_code)``
@@ -153,6 +158,16 @@ complete as stated under Triggers. The DMA copies full slots in trigger order,
 each for the set copy time, and releases a slot when its copy ends. The
 simplifications are these:
 
+- In releases mode (``rm_give_releases``) the caller gives each slot's
+  release ``R`` instead, and the claim follows the design's offsets exactly:
+  a slot is claimable in ``a`` when ``a >= R + PRETRIG_LEN + 67`` and at least
+  PRETRIG_LEN auxiliary samples arrived in cycles ``R`` to ``a - 5``, the
+  auxiliary part waived when the auxiliary channels were dead in any cycle
+  from ``R + PRETRIG_LEN + 63`` to ``a - 4``. The rate builds of the top-level
+  testbench give the cycle in which the free toggle reaches clk_sys, minus 2,
+  because a copy's length depends on the read traffic. A link reset in this
+  mode is a model error, since the model does not follow it there.
+
 - The slot records a sample in the sample's capture cycle, with no write
   latency, and a released slot records from its release cycle on.
 - The copy time is one fixed number of cycles, with no SDRAM refresh, no read
@@ -162,8 +177,9 @@ simplifications are these:
   0x5A01 for a request outside the latest 1,024 written events and the full
   stream otherwise.
 - Capture training, auxiliary FIFO overflow, TRIG_OUT_ENABLE, the muon
-  buffer, the histograms and the shape trigger are not modelled. ``rm_reset``
-  resets everything.
+  buffer and the histograms are not modelled, and the shape trigger only as
+  one template filter on its own (the ``shape`` cases). ``rm_reset`` resets
+  everything.
 - A reset drops events by the rule of the event store section (Lost events)
   at the cycle given. After a clk_sys reset alone the event whose copy has
   begun is written, and every other claimed event that is not written is
@@ -197,6 +213,8 @@ belong to the next ``apply``. ``reset`` ends a scenario and starts the next.
    ``config NAME VALUE``                   stage a register
    ``apply C``                             the staged copy arrives in cycle ``C``
    ``copytime T``                          write DMA copy time
+   ``releases``, ``release C S``           releases mode, and slot ``S`` released in
+                                           cycle ``C``
    ``sample N r0 .. r5 [dead]``            one photomultiplier sample
    ``fill N0 N1 r0 .. r5 [dead]``          constant samples ``N0 .. N1``
    ``ramp N0 N1 b0 .. b5 [dead]``          raw code ``b + n - N0`` on each channel
@@ -253,10 +271,17 @@ with the arithmetic in the case's comments. A run on 12 million samples with
                              being copied, waiting for the DMA and in their
                              post-trigger time, word 11, numbering, link reset
                              flag, DROPPED_BY_RESET, counters, stream
+   release           104     releases mode: one cycle before and at the
+                             photomultiplier and auxiliary claim limits, the
+                             release edge, the dead waiver at both edges, the
+                             nominal copy time for comparison, a wrong-slot
+                             release
+   shape             190     template filter arithmetic and timing: clamp,
+                             sums, decision, coefficient loads, tags
    C interface       27      C linkage, buffers, rejected inputs, and a random run in
                              which events and lost triggers add up to the triggers
    dpi               1       Verilator build and prototype check
-   total             1169    1169 passed, 0 failed
+   total             1463    1463 passed, 0 failed
    ================  ======  ==========================================================
 
 The checks were seen to fail on bad input. A wrong expected merged value

@@ -425,6 +425,11 @@ struct Model {
   std::vector<std::pair<long long, Config>> epochs;
   long long copy_time = -1;
 
+  // slot releases given by the caller in place of the copy time
+  bool releases_given = false;
+  std::vector<std::pair<long long, int>> releases;
+  size_t release_i = 0;
+
   long long watermark = 0;
   int errors = 0;
   std::string last_error;
@@ -482,6 +487,9 @@ struct Model {
     epochs.clear();
     epochs.push_back({0, make_config(staged, false)});
     copy_time = -1;
+    releases_given = false;
+    releases.clear();
+    release_i = 0;
     watermark = 0;
     errors = 0;
     last_error.clear();
@@ -565,6 +573,30 @@ struct Model {
   long long length_of_copy(const Trigger& trigger) const
   {
     return copy_time >= 0 ? copy_time : 5LL * trigger.trace_len + 64;
+  }
+
+  // Refill rule. With releases given it follows the store to the cycle, because the
+  // slot manager sees the accept one stage late, the samples 3 cycles late and
+  // frees a slot on the counts of two cycles before. A claim in accept cycle a then
+  // needs a >= release + PRETRIG_LEN + 67 and PRETRIG_LEN aux samples through
+  // a - 5, and aux_dead in any cycle from release + PRETRIG_LEN + 63 to a - 4
+  // waives the aux part, since a FREE slot stays free. Without releases the
+  // release is an estimate, and the simpler rule of the verification manual stays.
+  long long refill_lead() const
+  {
+    return releases_given ? RM_L_TRIG + 3 : RM_L_TRIG;
+  }
+
+  long long aux_lag() const
+  {
+    return releases_given ? 4 : 0;
+  }
+
+  bool aux_waived(long long filled, long long a) const
+  {
+    if (!releases_given)
+      return aux_dead_at(a);
+    return first_dead_in(filled + RM_L_TRIG - 1, a - 3) >= 0;
   }
 
   // configuration
@@ -867,14 +899,13 @@ struct Model {
         slot.event = -1;
       }
     }
-    bool aux_waived = aux_dead_at(a);
     int chosen = -1;
     for (int i = 0; i < RM_SLOTS && chosen < 0; ++i) {
       const Slot& slot = slots[i];
-      if (slot.event >= 0 || a - slot.release < trigger.pretrig + RM_L_TRIG)
+      if (slot.event >= 0 || a - slot.release < trigger.pretrig + refill_lead())
         continue;
-      long long aux_recorded = aux_first_from(a) - aux_first_from(slot.release);
-      if (aux_waived || aux_recorded >= trigger.pretrig)
+      long long aux_recorded = aux_first_from(a - aux_lag()) - aux_first_from(slot.release);
+      if (aux_recorded >= trigger.pretrig || aux_waived(slot.release + trigger.pretrig, a))
         chosen = i;
     }
     if (chosen < 0) {
@@ -925,8 +956,21 @@ struct Model {
         ++dma_i;
         continue;
       }
-      ev.copy_start = std::max(ev.full, dma_free);
-      ev.dma_done = ev.copy_start + length_of_copy(triggers[size_t(ev.trigger)]);
+      if (ev.copy_start < 0)
+        ev.copy_start = std::max(ev.full, dma_free);
+      if (releases_given) {
+        // the copy ends when the design says so, because its length follows the SDRAM traffic
+        if (release_i >= releases.size())
+          break;
+        if (releases[release_i].second != ev.slot)
+          error("slot " + std::to_string(releases[release_i].second) + " released in cycle " +
+                std::to_string(releases[release_i].first) + " while event " + std::to_string(ev.number) +
+                " in slot " + std::to_string(ev.slot) + " is the next to be written");
+        ev.dma_done = std::max(releases[release_i].first, ev.copy_start);
+        ++release_i;
+      } else {
+        ev.dma_done = ev.copy_start + length_of_copy(triggers[size_t(ev.trigger)]);
+      }
       dma_free = ev.dma_done;
       ++dma_i;
     }
@@ -1064,6 +1108,8 @@ struct Model {
   // event claimed, and the slots are held until the link runs again.
   void drop_unwritten(long long cycle, bool keep_copy)
   {
+    if (releases_given)
+      error("link reset in cycle " + std::to_string(cycle) + " while slot releases are given, which the model does not follow");
     long long free_after = -1;
     for (Event& ev : events) {
       if (ev.dropped)
@@ -1186,6 +1232,25 @@ struct Model {
     auto low = std::lower_bound(dropped_visible.begin(), dropped_visible.end(), from);
     auto high = std::upper_bound(dropped_visible.begin(), dropped_visible.end(), cycle);
     return high > low ? (long long)(high - low) : 0;
+  }
+
+  // the first cycle whose samples a slot records again after its copy, ahead of
+  // the watermark because it is known before the inputs of that cycle arrive
+  void slot_release(long long cycle, int slot)
+  {
+    if (!releases_given || slot < 0 || slot >= RM_SLOTS) {
+      error("slot release of slot " + std::to_string(slot) + " in cycle " + std::to_string(cycle) +
+            (releases_given ? " is out of range" : " without rm_give_releases"));
+      return;
+    }
+    if (late(cycle, "slot release"))
+      return;
+    if (!releases.empty() && cycle < releases.back().first) {
+      error("slot release in cycle " + std::to_string(cycle) + " is behind cycle " +
+            std::to_string(releases.back().first));
+      return;
+    }
+    releases.push_back({cycle, slot});
   }
 
   void flush()
@@ -1371,6 +1436,16 @@ void rm_apply(long long cycle)
 void rm_set_copy_time(long long cycles)
 {
   get().copy_time = cycles;
+}
+
+void rm_give_releases(void)
+{
+  get().releases_given = true;
+}
+
+void rm_slot_release(long long cycle, int slot)
+{
+  get().slot_release(cycle, slot);
 }
 
 int rm_calibrate_hg(int raw, int ped, int gain)

@@ -23,6 +23,8 @@ void rm_reset(void);
 int rm_config(const char* name, long long value);
 void rm_apply(long long cycle);
 void rm_set_copy_time(long long cycles);
+void rm_give_releases(void);
+void rm_slot_release(long long cycle, int slot);
 
 /* arithmetic */
 int rm_calibrate_hg(int raw, int ped, int gain);

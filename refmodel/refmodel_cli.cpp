@@ -125,6 +125,8 @@ void feed(Run& run, const Action& action)
     rm_sdram_reset(action.cycle);
   } else if (op == "sdramrelease") {
     rm_sdram_release(action.cycle);
+  } else if (op == "release") {
+    rm_slot_release(action.cycle, int(arg(run, line, 2)));
   }
 }
 
@@ -135,7 +137,7 @@ int order_of(const std::string& op)
   if (op == "auxreset" || op == "auxstate" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" ||
       op == "sdramrelease")
     return 1;
-  if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear")
+  if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear" || op == "release")
     return 2;
   if (op == "soft")
     return 3;
@@ -177,7 +179,7 @@ void expand(Run& run, const Line& line, std::vector<Action>& actions, std::vecto
         one.words.push_back(line.words[9]);
       actions.push_back({n + RM_L_CAP, 5, actions.size(), one, {}});
     }
-  } else if (op == "auxlost") {
+  } else if (op == "auxlost" || op == "release") {
     need(run, line, 3);
     action.cycle = arg(run, line, 1);
     actions.push_back(action);
@@ -599,6 +601,8 @@ int main(int argc, char** argv)
       } else if (op == "copytime") {
         need(run, line, 2);
         rm_set_copy_time(arg(run, line, 1));
+      } else if (op == "releases") {
+        rm_give_releases();
       } else if (op == "expect") {
         expects.push_back(line);
       } else if (op.compare(0, 5, "shape") == 0) {

@@ -2,6 +2,8 @@ import "DPI-C" function void rm_reset();
 import "DPI-C" function int rm_config(input string name, input longint value);
 import "DPI-C" function void rm_apply(input longint cycle);
 import "DPI-C" function void rm_set_copy_time(input longint cycles);
+import "DPI-C" function void rm_give_releases();
+import "DPI-C" function void rm_slot_release(input longint cycle, input int slot);
 
 import "DPI-C" function int rm_calibrate_hg(input int raw, input int ped, input int gain);
 import "DPI-C" function int rm_calibrate_lg(input int raw, input int ped, input int gain);

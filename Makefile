@@ -187,7 +187,8 @@ FORCE:
 # full-length run at the specification's event rate, outside CI
 .PHONY: full-run
 full-run:
-	check=0; run=0; \
+	check=0; directed=0; run=0; \
 	TBTOP_BUILD=$(abspath $(BUILD))/fullrun sh tb/top/run.sh rate_check || check=1; \
+	TBTOP_BUILD=$(abspath $(BUILD))/fullrun TBTOP_THREADS=$${TBTOP_THREADS:-1} sh tb/top/run.sh rate_directed || directed=1; \
 	TBTOP_BUILD=$(abspath $(BUILD))/fullrun TBTOP_THREADS=$${TBTOP_THREADS:-1} sh tb/top/run.sh rate || run=1; \
-	[ $$check -eq 0 ] && [ $$run -eq 0 ]
+	[ $$check -eq 0 ] && [ $$directed -eq 0 ] && [ $$run -eq 0 ]

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|rate|rate_check|loopback|selfcheck|TEST...]
+# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|rate|rate_directed|rate_check|loopback|selfcheck|TEST...]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -32,7 +32,7 @@ case "$mode:$list" in
   coverage:*) variant=coverage ;;
   gate:*) variant=gate ;;
   *:loopback|*:selfcheck) variant=loopback ;;
-  rtl:rate) variant=rate ;;
+  rtl:rate|rtl:rate_directed) variant=rate ;;
   rtl:rate_check) variant=ratecheck ;;
   rtl:ci) variant=ci ;;
   *) variant=design ;;
@@ -159,7 +159,8 @@ fi
 case "$list" in
   ci) tests=$(cat "$here/tests_ci.list") ;;
   full) tests=$(grep -v '^rate_run' "$here/tests_full.list") ;;
-  rate) tests=$(grep '^rate_run' "$here/tests_full.list") ;;
+  rate) tests=$(grep -E '^rate_run( |$)' "$here/tests_full.list") ;;
+  rate_directed) tests=$(grep '^rate_run_' "$here/tests_full.list") ;;
   rate_check) tests="rate_run +rate_ms=0.4 +rate_hz=10000 +timeout_us=2000" ;;
   loopback) tests=$(cat "$here/tests_loopback.list") ;;
   selfcheck) tests=$(cat "$here/tests_selfcheck.list") ;;

@@ -83,8 +83,15 @@ module sdram_model #(
   int count_refresh = 0;
   int violations = 0;
 
-  // storage, sparse
-  logic [31:0] memory [int unsigned];
+  // storage, every word of the 64 MB part; a sparse array grew to one
+  // node a word over a ring wrap and slowed every access
+  localparam int WORDS = 1 << 24;
+  logic [31:0] memory [];
+
+  initial begin
+    memory = new[WORDS];
+    foreach (memory[i]) memory[i] = 32'hDEADBEEF;
+  end
 
   // bursts in flight
   typedef struct packed {
@@ -106,8 +113,10 @@ module sdram_model #(
   longint edge_count = 0;
   real now;
 
-  logic clk_pin;
-  always @(clk) clk_pin <= #(clock_delay) clk;
+  // the pin edge lies clock_delay after clk, and the model works on clk
+  // with its times moved by that delay, because a delayed copy of the clock
+  // cost two more time steps a cycle; the inputs never change in between,
+  // since the design launches them on the opposite clock edge
 
   function automatic void violation(string message);
     violations++;
@@ -229,13 +238,13 @@ module sdram_model #(
     endcase
   endfunction
 
-  always @(posedge clk_pin) begin
+  always @(posedge clk) begin
     command_t command;
     int b;
     int column;
     int length;
     bit auto_pre;
-    now = $realtime;
+    now = $realtime + clock_delay;
     edge_count++;
 
     if (first_clock < 0.0) first_clock = now;
@@ -404,7 +413,7 @@ module sdram_model #(
       word = write_words.pop_front();
       if (now - dq_change < T_IS)
         violation($sformatf("write data changed %.2f ns before the clock edge (tDS)", now - dq_change));
-      stored = memory.exists(word.address) ? memory[word.address] : 32'hDEADBEEF;
+      stored = memory[word.address];
       for (int i = 0; i < 4; i++)
         if (!dqm[i]) stored[8*i +: 8] = dq[8*i +: 8];
       memory[word.address] = stored;
@@ -447,7 +456,7 @@ module sdram_model #(
     end
 
     if (next_valid) begin
-      value = memory.exists(next_word.address) ? memory[next_word.address] : 32'hDEADBEEF;
+      value = memory[next_word.address];
       for (int i = 0; i < 4; i++)
         if (dqm_history[1][i]) value[8*i +: 8] = ~value[8*i +: 8];
       drive_later(value, 1'b1, data_delay + (strict_data_window ? T_AC : T_OH));
@@ -459,7 +468,7 @@ module sdram_model #(
   task automatic drive_later(logic [31:0] value, bit enable, real delay);
     fork
       begin
-        #(delay);
+        #(clock_delay + delay);
         dq_drive = value;
         dq_enable = enable;
       end

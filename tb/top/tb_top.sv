@@ -50,15 +50,29 @@ module tb_top;
   logic [11:0] code_high [3];
   logic [11:0] code_low [3];
 
-  adc_chip #(0) chip_a (.sample_clk(sample_clk_out), .code_high(code_high[0]), .code_low(code_low[0]),
+  // the rate build keeps the chips silent, so they get neither the
+  // forwarded clock nor the serial port, which keeps their processes asleep
+`ifdef FAST_FRONT
+  wire       chip_sample_clock = 1'b0;
+  wire       chip_sclk = 1'b0;
+  wire       chip_sdata = 1'b0;
+  wire [2:0] chip_csb = 3'b111;
+`else
+  wire       chip_sample_clock = sample_clk_out;
+  wire       chip_sclk = adc_sclk;
+  wire       chip_sdata = adc_sdata;
+  wire [2:0] chip_csb = adc_csb;
+`endif
+
+  adc_chip #(0) chip_a (.sample_clk(chip_sample_clock), .code_high(code_high[0]), .code_low(code_low[0]),
                         .dco(adc_dco[0]), .lane(adc_lane[11:0]),
-                        .sclk(adc_sclk), .sdata(adc_sdata), .csb(adc_csb[0]));
-  adc_chip #(1) chip_b (.sample_clk(sample_clk_out), .code_high(code_high[1]), .code_low(code_low[1]),
+                        .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[0]));
+  adc_chip #(1) chip_b (.sample_clk(chip_sample_clock), .code_high(code_high[1]), .code_low(code_low[1]),
                         .dco(adc_dco[1]), .lane(adc_lane[23:12]),
-                        .sclk(adc_sclk), .sdata(adc_sdata), .csb(adc_csb[1]));
-  adc_chip #(2) chip_c (.sample_clk(sample_clk_out), .code_high(code_high[2]), .code_low(code_low[2]),
+                        .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[1]));
+  adc_chip #(2) chip_c (.sample_clk(chip_sample_clock), .code_high(code_high[2]), .code_low(code_low[2]),
                         .dco(adc_dco[2]), .lane(adc_lane[35:24]),
-                        .sclk(adc_sclk), .sdata(adc_sdata), .csb(adc_csb[2]));
+                        .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[2]));
 
   aux_adc aux (.aux_clk(aux_clk), .data0(aux_data0), .data1(aux_data1));
 
@@ -81,8 +95,39 @@ module tb_top;
 
   // controller clock
   real bus_ppm = 0.0;
+
+`ifdef FAST_FRONT
+  // the rate build drives clk_sys, clk_sdram and clk_bus from this process
+  // and holds the system pll still, because its four output processes and
+  // clk_sys90 cost most of the time steps; edges fall on the pll's grid of
+  // half vco periods (1/1200 us) in the pll's phase, and lock comes after
+  // 66 reference cycles as in the model (+pll_clocks keeps the pll)
+  logic fast_sys = 1'b0;
+  logic fast_sdram = 1'b0;
+
+  initial begin
+    longint slot = 0;
+    if (!$test$plusargs("pll_clocks")) begin
+      force dut.u_clock.pll_system.running = 1'b0;
+      force dut.u_clock.pll_system.locked = 1'b0;
+      force dut.u_clock.pll_system.level = {1'b0, bus_clk, fast_sdram, fast_sys};
+      forever begin
+        do slot++; while (slot % 5 != 0 && slot % 6 != 3 && slot % 15 != 0);
+        #(real'(slot) * BUS_PERIOD / 30.0 - $realtime);
+        if (slot % 5 == 0) fast_sys = ~fast_sys;
+        if (slot % 6 == 3) fast_sdram = ~fast_sdram;
+        if (slot % 15 == 0) bus_clk = ~bus_clk;
+        if (slot == 66 * 30) force dut.u_clock.pll_system.locked = 1'b1;
+      end
+    end
+  end
+`endif
+
   initial begin
     real next_time = 0.0;
+`ifdef FAST_FRONT
+    if (!$test$plusargs("pll_clocks")) wait (0);
+`endif
     forever begin
       next_time += BUS_PERIOD / 2.0 * (1.0 + 1.0e-6 * bus_ppm);
       #(next_time - $realtime);
@@ -126,7 +171,15 @@ module tb_top;
     end
   end
 
-  always @(posedge sample_clk_out) begin
+  // the rate build takes the edge from clk_sys, which the forwarded clock
+  // follows in the same time step
+`ifdef FAST_FRONT
+  wire forwarded_clock = probe_clk_sys;
+`else
+  wire forwarded_clock = sample_clk_out;
+`endif
+
+  always @(posedge forwarded_clock) begin
     longint n;
     int high, low;
     #0.001;
@@ -698,6 +751,7 @@ module tb_top;
 
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_tests_aux_history.svh"
 
   // test selection
   string test_name;

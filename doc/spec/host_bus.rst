@@ -88,25 +88,36 @@ handshakes. The unit testbench measures these latencies with clk_sys at
    ==========  ====================================================
    domain      edges from the address phase to the taken word
    ==========  ====================================================
-   clk_sys     8
-   muon        8
+   clk_sys     10
+   muon        10
    clk_sdram   9
    clk_aux     9
    ==========  ====================================================
 
-Every further word of a status burst adds nine edges in the testbench,
-because the next request starts only after the controller has taken the
-previous word and is still selected one edge later. That rule is what the
-muon window needs, because its pops and stream reads change state. A word
-is requested only when the controller wants it, so a burst pops one FIFO
-entry or advances the histogram stream once per word taken. A 256-word burst
-over a muon FIFO takes 2,303 edges.
+The clk_sys and muon bridges add two registered transport stages each way.
+Every further word of a clk_sys or muon status burst adds eleven edges in the
+testbench, because the next request starts only after the controller has
+taken the previous word and is still selected one edge later. That rule is
+what the muon window needs, because its pops and stream reads change state.
+A word is requested only when the controller wants it, so a burst pops one
+FIFO entry or advances the histogram stream once per word taken. A 256-word
+burst over a muon FIFO takes 2,815 edges.
+
+Each bridge takes its destination's answer a fixed number of clk_sys cycles
+after its read strobe (parameter ``LATENCY``), and the destination holds the
+word until its next strobe. ``sys_status_regs`` registers every input twice,
+registers the address with the strobe, picks the words in groups of four (six
+groups of status words from 0x00 and nine groups of lane words from 0x20)
+and then picks one group, so its word is ready in cycle ``t + 3`` for a strobe
+in cycle ``t`` (``bus_pkg::SYS_STATUS_LATENCY``). The low word of a wide value
+latches the rest in the cycle in which its group word is taken. The third
+cycle still falls within the tenth clk_bus edge of the table above.
 
 The muon bridge is a fourth ``status_bridge`` with a 12-bit address into
-clk_sys. The muon buffer answers a strobe of cycle ``t`` from cycle ``t + 2``
-and needs its strobes four or more cycles apart. The bridge samples the
-answer in cycle ``t + 2``, and its strobes are a full handshake round trip
-apart.
+clk_sys. The muon buffer answers a strobe of cycle ``t`` from cycle
+``t + muon_pkg::STATUS_READ_LATENCY`` and needs its strobes four or more
+cycles apart. The bridge samples the answer in that cycle, and its strobes
+are a full handshake round trip apart.
 
 A status read is never served if its far domain is in reset on a clk_bus edge
 from the address phase until the word is ready. Each bridge takes the far
@@ -228,7 +239,17 @@ claim on ``slot_claimed``, one cycle after ``trig_accept``. The claim clears
 what the claimed event carried and keeps the event of the cycle in between,
 which belongs to the next reference interval.
 
-The window module limits the clk_sys timing of the timestamp (below).
+The window forms every decision within two LUT levels of registers. The
+flags of ``count + 1`` (inside the window, at the late limit) are compared a
+cycle ahead on the count before its step, against limits prepared for that
+purpose. After an accept, a missing pulse or a reset the count jumps, and the
+flags of the jumped count come from constants derived from the same limits,
+while a saturated count holds them. The rejected-edge gap is handled the same
+way. Each group of loads (count, gap, each half of the second, the missing
+decision and the remaining flags) forms its accept decision from its own copy
+of the window state, so no decision net drives more than about 30 loads. The
+timestamp duplicates the last stage of each delay line per group of loads in
+the same way.
 
 Reset of clk_bus alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -267,36 +288,42 @@ resets in mid-traffic, copy atomicity in every clk_sys and clk_aux cycle, the
 muon registers and their copy, the muon window against a stand-in for the
 read port of the muon buffer (offsets, FIFO bursts of random length and of
 256 words, bursts past the last entry, stream bursts, an abandoned read, the
-strobe spacing and a read while clk_sys is in reset), the
+strobe spacing and a read while clk_sys is in reset), every lane word of the
+clk_sys status page with a distinct tap and slip on each lane, the
 PPS cases of the timestamp section against a cycle model with PPS_PERIOD 2000
-and PPS_WINDOW 20, and the flash refusals against an SPI flash model.
+and PPS_WINDOW 20, and the flash refusals against an SPI flash model. The
+stand-in answers ``muon_pkg::STATUS_READ_LATENCY`` cycles after each strobe,
+so the testbench follows that value.
 ``run.sh --bad-input`` runs it against a register table with one wrong reset
-value and against a copy of ``host_bus`` that requests the next slow word as
-soon as the last one is offered, and passes only if both are caught, and ``run.sh --coverage`` reports
-line coverage. ``tb/unit/bus/timing.sh`` synthesizes the unit and places and
-routes it out of context.
+value, against a copy of ``host_bus`` that requests the next slow word as
+soon as the last one is offered and against a copy of ``sys_status_regs``
+whose lane multiplexer picks the next group of lanes, and passes only if all
+three are caught, and ``run.sh --coverage`` reports line coverage.
+``tb/unit/bus/timing.sh`` synthesizes the bus unit and the timestamp with the
+clk_sys status multiplexer (``timestamp_unit``, every status input a port),
+counts the LUT levels of every clk_sys register input with
+``scripts/logic_depth.py`` and places and routes both out of context. It fails
+if any clk_sys register input lies more than five LUT levels from a register
+or if a clock misses its target. Both scripts write into ``build/bus``, or
+into the folder that ``BUS_BUILD`` names.
 
 .. table:: Out-of-context timing, seeds 1 and 2
 
-   ==============  =========  ======  ================  ================
-   build           clock      target  seed 1            seed 2
-   ==============  =========  ======  ================  ================
-   bus_unit        clk_bus    53 MHz  108.4 MHz         105.1 MHz
-   bus_unit        clk_sys    160     201.4             188.3
-   bus_unit        clk_sdram  133     370.9             358.3
-   bus_unit        clk_aux    133     339.8             299.0
-   timestamp       clk_sys    160     125.7, not met    121.4, not met
-   ==============  =========  ======  ================  ================
+   ==============  =========  ======  =========  =========
+   build           clock      target  seed 1     seed 2
+   ==============  =========  ======  =========  =========
+   bus_unit        clk_bus    53 MHz  90.3 MHz   96.4 MHz
+   bus_unit        clk_sys    160     189.9      201.9
+   bus_unit        clk_sdram  133     307.2      341.1
+   bus_unit        clk_aux    133     270.9      245.8
+   timestamp_unit  clk_sys    160     197.8      214.5
+   ==============  =========  ======  =========  =========
 
-The table was taken before the muon window was added. With the muon bridge
-and the muon registers, seed 1 gives 104.4 MHz on clk_bus, 188.7 MHz on
-clk_sys, 321.3 MHz on clk_sdram and 308.2 MHz on clk_aux, all above target,
-with 2,489 LUT and carry cells, 36 distributed RAM cells and 3,669
-flip-flops. Seed 2 has not been repeated. Before the muon window the bus unit
-used 2,387 LUT and carry cells, 36 distributed RAM cells and 3,238
-flip-flops, and the timestamp with the clk_sys status multiplexer uses
-1,321 and 685. The timestamp misses its target in the window module, whose
-path from the count through the window comparison into the count reset is
-7.9 ns. With the window replaced by a stub the rest reaches 218.7 MHz, and
-with the window limits registered one trial reached 148 MHz. At 121.4 MHz on
-seed 2 the window only just meets the 120 MHz clock.
+The bus unit uses 2,405 LUT and carry cells, 36 distributed RAM cells and
+3,788 flip-flops, and ``timestamp_unit`` 1,803, 15 and 2,417. The deepest
+clk_sys register input is 4.6 levels in the bus unit (the clamped
+configuration copy) and 4.3 in ``timestamp_unit`` (limits derived from the
+period and window). In the synthesized full design the window flags reach at
+most 4 levels and the status multiplexer 4, where the window's compare
+reached 9 and the lane multiplexer 7 before the flags were compared a cycle
+ahead and the multiplexer was split into its registered stages.

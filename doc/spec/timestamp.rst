@@ -26,9 +26,11 @@ Registers
    SECOND_SET      32 bits          0             second loaded after SECOND_ARM
    ==============  ===============  ============  ==============================
 
-A PPS_PERIOD of 0 is clamped to 1. A new period or window is in effect from
-the cycle in which the configuration copy arrives and applies to the next
-decision of the window. A copy does not restart the window.
+A PPS_PERIOD of 0 is clamped to 1. The window derives its limits in
+registers, so a new period or window is in effect for every decision from
+cycle ``a + 5``, with ``a`` the cycle in which the configuration copy
+arrives. A decision in the four cycles before may still use the previous
+values. A copy does not restart the window.
 
 .. table:: Timestamp status
 

@@ -8,7 +8,7 @@ package bus_pkg;
   localparam int RESET_REQUEST_CYCLES = 16;
 
   // clk_sys cycles from the status bridge's read strobe to sys_status_regs' read data
-  localparam int SYS_STATUS_LATENCY = 2;
+  localparam int SYS_STATUS_LATENCY = 3;
 
   // flash window
   localparam logic [15:0] REG_FLASH_COMMAND = 16'h0500;

@@ -153,81 +153,116 @@ module sys_status_regs (
   logic [10:0] latch_high;
   logic [15:0] trigger_high;
 
-  logic [5:0] lane;
-  assign lane = 6'(read_address - 8'h20);
+  // read pipeline of SYS_STATUS_LATENCY cycles, the address registered with the
+  // strobe, then words picked in groups of four, then one group
+  localparam int MAIN_GROUPS = 6;
+  localparam int LANE_GROUPS = 9;
+  localparam int GROUPS = MAIN_GROUPS + LANE_GROUPS;
 
-  logic [1:0] chip;
-  assign chip = read_address[1:0];
+  logic              valid_address;
+  logic              valid_group;
+  logic [7:0]        address;
+  logic [GROUPS-1:0][1:0] entry;
+  logic [1:0]        take_second;
+  logic              take_latch;
+  logic              take_trigger;
 
-  logic [15:0] main_word;
+  // address stage, the entry select copied per group to keep its fanout low
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) valid_address <= 1'b0;
+    else         valid_address <= read_strobe;
 
+  always_ff @(posedge clk_sys) begin
+    address <= read_address;
+    take_latch <= read_strobe && read_address == 8'h04;
+    take_trigger <= read_strobe && read_address == 8'h0A;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : take_copy
+    (* keep *)
+    always_ff @(posedge clk_sys)
+      take_second[copy] <= read_strobe && read_address == 8'h00;
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : entry_copy
+    (* keep *)
+    always_ff @(posedge clk_sys)
+      entry[group] <= read_address[1:0];
+  end
+
+  // snapshots, taken with the low word's group word
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
-      main_word <= '0;
       second_high <= '0;
       count_snapshot <= '0;
       latch_high <= '0;
       trigger_high <= '0;
-    end else if (read_strobe) begin
-      main_word <= '0;
-      case (read_address)
-        8'h00: begin
-          main_word <= ts_second[15:0];
-          second_high <= ts_second[31:16];
-          count_snapshot <= ts_count;
-        end
-        8'h01: main_word <= second_high;
-        8'h02: main_word <= count_snapshot[15:0];
-        8'h03: main_word <= 16'(count_snapshot[26:16]);
-        8'h04: begin
-          main_word <= pps_latch[15:0];
-          latch_high <= pps_latch[26:16];
-        end
-        8'h05: main_word <= 16'(latch_high);
-        8'h06: main_word <= pps_rejected;
-        8'h07: main_word <= pps_missing;
-        8'h08: main_word <= pps_reacquired;
-        8'h09: main_word <= 16'(pps_locked);
-        8'h0A: begin
-          main_word <= trigger_count[15:0];
-          trigger_high <= trigger_count[31:16];
-        end
-        8'h0B: main_word <= trigger_high;
-        8'h0C: main_word <= lost_count;
-        8'h0D: main_word <= holdoff_count;
-        8'h0E: main_word <= 16'(slot_state);
-        8'h0F: main_word <= {config_copies, 7'd0, config_valid};
-        8'h10, 8'h11, 8'h12:
-          main_word <= {1'b0, chip_fill[chip], chip_read_offset[chip], 1'b0, chip_phase[chip],
-                        chip_fill_warning[chip], chip_dead[chip], chip_failed[chip],
-                        chip_training[chip], chip_trained[chip]};
-        8'h13: main_word <= retrain_count[0];
-        8'h14: main_word <= retrain_count[1];
-        8'h15: main_word <= retrain_count[2];
-        8'h16: main_word <= {14'd0, aux_dead, aux_locked};
-        default: ;
-      endcase
+    end else begin
+      if (take_second[0])
+        second_high <= ts_second[31:16];
+      if (take_second[1])
+        count_snapshot <= ts_count;
+      if (take_latch)
+        latch_high <= pps_latch[26:16];
+      if (take_trigger)
+        trigger_high <= trigger_count[31:16];
     end
 
-  // lane words apart from the rest, then one pick in a second stage: the status
-  // bridge takes the answer two cycles after the strobe, as the muon port's does
-  logic [15:0] lane_word;
-  logic        lane_pick;
-  logic        pick_valid;
+  // words by group and entry, main words from 0x00 and lane words from 0x20
+  logic [MAIN_GROUPS-1:0][3:0][15:0] main_words;
+  logic [LANE_GROUPS-1:0][3:0][15:0] lane_words;
+  logic [3:0][15:0] chip_words;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++)
+      chip_words[index] = {1'b0, chip_fill[index], chip_read_offset[index], 1'b0, chip_phase[index],
+                           chip_fill_warning[index], chip_dead[index], chip_failed[index],
+                           chip_training[index], chip_trained[index]};
+    chip_words[3] = retrain_count[0];
+
+    main_words[0] = {16'(count_snapshot[26:16]), count_snapshot[15:0], second_high, ts_second[15:0]};
+    main_words[1] = {pps_missing, pps_rejected, 16'(latch_high), pps_latch[15:0]};
+    main_words[2] = {trigger_high, trigger_count[15:0], 16'(pps_locked), pps_reacquired};
+    main_words[3] = {{config_copies, 7'd0, config_valid}, 16'(slot_state), holdoff_count, lost_count};
+    main_words[4] = chip_words;
+    main_words[5] = {16'd0, {14'd0, aux_dead, aux_locked}, retrain_count[2], retrain_count[1]};
+
+    for (int lane = 0; lane < 4 * LANE_GROUPS; lane++)
+      lane_words[lane / 4][lane % 4] = {6'd0, lane_slip[lane], 1'b0, lane_tap[lane]};
+  end
+
+  // group stage
+  logic [GROUPS-1:0][15:0] group_word;
+  logic [GROUPS-1:0]       group_hit;
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) valid_group <= 1'b0;
+    else         valid_group <= valid_address;
 
   always_ff @(posedge clk_sys) begin
-    lane_word <= {6'd0, lane_slip[lane], 1'b0, lane_tap[lane]};
-    lane_pick <= read_address >= 8'h20 && read_address < 8'h44;
+    for (int group = 0; group < MAIN_GROUPS; group++) begin
+      group_word[group] <= main_words[group][entry[group]];
+      group_hit[group] <= address[7:5] == 3'd0 && address[4:2] == 3'(group);
+    end
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      group_word[MAIN_GROUPS + group] <= lane_words[group][entry[MAIN_GROUPS + group]];
+      group_hit[MAIN_GROUPS + group] <= address[7:2] == 6'(8 + group);
+    end
+  end
+
+  // answer stage
+  logic [15:0] answer;
+
+  always_comb begin
+    answer = '0;
+    for (int group = 0; group < GROUPS; group++)
+      answer |= group_hit[group] ? group_word[group] : 16'd0;
   end
 
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) begin
+    if (rst_sys)
       read_data <= '0;
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= read_strobe;
-      if (pick_valid)
-        read_data <= lane_pick ? lane_word : main_word;
-    end
+    else if (valid_group)
+      read_data <= answer;
 
 endmodule

@@ -81,10 +81,13 @@ module timestamp
   assign pps_fault = missing || reject;
 
   // counters
+  // the carry out of the increment marks a saturated counter
   function automatic logic [15:0] bump(input logic [15:0] value, input logic clear, input logic event_seen);
+    logic [16:0] sum;
+    sum = {1'b0, value} + 17'(event_seen);
     if (clear)
       return 16'(event_seen);
-    return (value == '1) ? value : value + 16'(event_seen);
+    return sum[16] ? value : sum[15:0];
   endfunction
 
   always_ff @(posedge clk_sys or posedge rst_sys)
@@ -105,8 +108,9 @@ module timestamp
   logic               ref_run;
   logic               ref_locked;
   logic               step;
-  logic [LAG-2:0]     step_delay;
-  logic               step_due;
+  logic [LAG-3:0]     step_delay;
+  logic [2:0]         step_due;
+  logic [COUNT_W:0]   ref_count_inc;
   logic [31:0]        queue_second [EVENT_DEPTH];
   logic [COUNT_W-1:0] queue_count [EVENT_DEPTH];
   logic               queue_locked [EVENT_DEPTH];
@@ -115,7 +119,15 @@ module timestamp
 
   // leaving reset counts as a step, so the copy holds the reset state until it has passed through
   assign step = accept || missing || first_cycle;
-  assign step_due = step_delay[LAG-2];
+  assign ref_count_inc = {1'b0, ref_count} + 1'b1;
+
+  // the last delay stage three times, for the count, the low second and the rest
+  for (genvar copy = 0; copy < 3; copy++) begin : due_copy
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys) step_due[copy] <= 1'b0;
+      else         step_due[copy] <= step_delay[LAG-3];
+  end
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -129,18 +141,25 @@ module timestamp
       ref_count <= '0;
     end else begin
       first_cycle <= 1'b0;
-      step_delay <= {step_delay[LAG-3:0], step};
+      step_delay <= {step_delay[LAG-4:0], step};
       if (step)
         queue_write <= queue_write + 1'b1;
 
-      if (step_due) begin
+      if (step_due[1]) begin
         ref_run <= 1'b1;
-        ref_second <= queue_second[queue_read];
-        ref_count <= queue_count[queue_read];
+        ref_second[15:0] <= queue_second[queue_read][15:0];
         ref_locked <= queue_locked[queue_read];
+      end
+
+      if (step_due[2]) begin
+        ref_second[31:16] <= queue_second[queue_read][31:16];
         queue_read <= queue_read + 1'b1;
-      end else if (ref_run && ref_count != '1)
-        ref_count <= ref_count + 1'b1;
+      end
+
+      if (step_due[0])
+        ref_count <= queue_count[queue_read];
+      else if (ref_run && !ref_count_inc[COUNT_W])
+        ref_count <= ref_count_inc[COUNT_W-1:0];
     end
 
   always_ff @(posedge clk_sys)
@@ -150,13 +169,22 @@ module timestamp
       queue_locked[queue_write] <= locked;
     end
 
-  // window events and counter clears, LAG cycles late
-  logic [LAG-1:0][2:0] event_delay;
+  // window events and counter clears, LAG cycles late, the last stage once for the
+  // flags and once for each counter
+  logic [LAG-2:0][2:0] event_delay;
+  logic [2:0][2:0]     event_late;
   logic                missing_late;
   logic                reject_late;
-  logic                clear_late;
 
-  assign {missing_late, reject_late, clear_late} = event_delay[LAG-1];
+  assign missing_late = event_late[0][2];
+  assign reject_late = event_late[0][1];
+
+  for (genvar copy = 0; copy < 3; copy++) begin : late_copy
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys) event_late[copy] <= '0;
+      else         event_late[copy] <= event_delay[LAG-2];
+  end
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -164,9 +192,9 @@ module timestamp
       ref_pps_rejected <= '0;
       ref_pps_missing <= '0;
     end else begin
-      event_delay <= {event_delay[LAG-2:0], {missing, reject, clear_counters}};
-      ref_pps_rejected <= bump(ref_pps_rejected, clear_late, reject_late);
-      ref_pps_missing <= bump(ref_pps_missing, clear_late, missing_late);
+      event_delay <= {event_delay[LAG-3:0], {missing, reject, clear_counters}};
+      ref_pps_rejected <= bump(ref_pps_rejected, event_late[1][0], event_late[1][1]);
+      ref_pps_missing <= bump(ref_pps_missing, event_late[2][0], event_late[2][2]);
     end
 
   // header flags since the previous trigger that claimed a slot

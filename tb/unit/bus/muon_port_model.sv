@@ -55,7 +55,9 @@ module muon_port_model (
       return {4'hC, address};
   endfunction
 
-  logic [15:0] stage;
+  // the answer leaves STATUS_READ_LATENCY cycles after its strobe
+  localparam int LATENCY = muon_pkg::STATUS_READ_LATENCY;
+  logic [LATENCY-2:0][15:0] stage;
 
   always @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -66,7 +68,9 @@ module muon_port_model (
         head[pmt] = tail[pmt];
       stream_position = 0;
     end else begin
-      read_data <= stage;
+      read_data <= stage[LATENCY-2];
+      for (int index = 1; index < LATENCY - 1; index++)
+        stage[index] <= stage[index-1];
       if (since_strobe < 1000)
         since_strobe++;
       if (read_strobe) begin
@@ -77,7 +81,7 @@ module muon_port_model (
           close_strobes++;
         since_strobe = 0;
         last_address = read_address;
-        stage <= answer(read_address);
+        stage[0] <= answer(read_address);
         if (read_address[11]) begin
           stream_reads++;
           stream_position = (stream_position == STREAM_WORDS - 1) ? 0 : stream_position + 1;

@@ -2,7 +2,7 @@
 # unit testbench of the host bus, registers, bridges, timestamp and flash bridge
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/bus/sim"
+build="${BUS_BUILD:-$root/build/bus}/sim"
 cases="$root/tests/cases/bus_register_reset.txt"
 mkdir -p "$build"
 cd "$root"
@@ -44,7 +44,16 @@ if [ "${1:-}" = "--bad-input" ]; then
     echo "prefetching bus was not detected"
     exit 1
   fi
-  echo "bad input detected (2 of 2)"
+  # a lane multiplexer that picks the next group of lanes must be caught by the lane words
+  sed 's/address\[7:2\] == 6.(8 + group)/address[7:2] == 6'"'"'(9 + group)/' \
+    rtl/bus/sys_status_regs.sv > "$build/sys_status_shifted.sv"
+  cmp -s rtl/bus/sys_status_regs.sv "$build/sys_status_shifted.sv" && { echo "lane edit did not apply"; exit 1; }
+  bench "$build/shifted" "$(echo "$files" | sed "s#rtl/bus/sys_status_regs.sv#$build/sys_status_shifted.sv#")"
+  if run "$cases" "$build/shifted.run.log" "$build/shifted"; then
+    echo "shifted lane words were not detected"
+    exit 1
+  fi
+  echo "bad input detected (3 of 3)"
   exit 0
 fi
 

@@ -256,6 +256,15 @@ module tb_bus;
     .ref_pps_missing  (ref_pps_missing)
   );
 
+  // a distinct tap and slip on every lane
+  logic [35:0][6:0] lane_tap;
+  logic [35:0][1:0] lane_slip;
+
+  for (genvar lane = 0; lane < 36; lane++) begin : lane_values
+    assign lane_tap[lane] = 7'(5 + 3 * lane);
+    assign lane_slip[lane] = 2'(lane + lane / 4);
+  end
+
   sys_status_regs u_sys_status (
     .clk_sys           (clk_sys),
     .rst_sys           (rst_sys),
@@ -286,8 +295,8 @@ module tb_bus;
     .retrain_count_in  ({16'd33, 16'd22, 16'd11}),
     .aux_locked_in     (1'b1),
     .aux_dead_in       (aux_dead),
-    .lane_tap_in       ('0),
-    .lane_slip_in      ('0)
+    .lane_tap_in       (lane_tap),
+    .lane_slip_in      (lane_slip)
   );
 
   sdram_status_regs u_sdram_status (

@@ -331,8 +331,15 @@
           && words[9] == 16'd9, "pps latch, state and holdoff count");
     bus_read(16'h0113, 3, words, cycles);
     check(words[0] == 16'd11 && words[1] == 16'd22 && words[2] == 16'd33, "retrain counts");
-    expect_read(16'h0120, 16'h0000, "lane tap 0");
-    expect_read(16'h0143, 16'h0000, "lane tap 35");
+    bus_read(16'h0118, 48, words, cycles);
+    for (int index = 0; index < 48; index++) begin
+      logic [15:0] expected;
+      int lane;
+      lane = index - 8;
+      expected = (lane >= 0 && lane < 36) ? {6'd0, 2'(lane + lane / 4), 1'b0, 7'(5 + 3 * lane)} : 16'h0000;
+      check(words.size() == 48 && words[index] === expected,
+            $sformatf("lane word at %h: %h, expected %h", 16'(16'h0118 + index), words[index], expected));
+    end
     expect_read(16'h0205, 16'h0000, "undefined sdram address");
     expect_read(16'h0304, 16'h0000, "undefined aux address");
     // a read given up before its answer must not answer the next one

@@ -256,8 +256,10 @@ Wait
 ``bus_wait_n`` is low during a read while the word is not ready. For a status
 register of clk_sys (0x1xx), clk_sdram (0x2xx) or clk_aux (0x3xx), and for
 the muon window in clk_sys (0x1000 to 0x1FFF), the word is fetched through a
-request/acknowledge handshake, which takes about 8 to 9 edges for the first
-word and 9 edges for each further word of a burst. For the event data port ``bus_wait_n`` is low while the readout FIFO is
+request/acknowledge handshake, which takes about 8 to 10 edges for the first
+word and 9 to 11 edges for each further word of a burst, the most for the
+clk_sys status registers and the muon window (10 and 11 in the bus unit
+testbench), whose answers cross more registered stages. For the event data port ``bus_wait_n`` is low while the readout FIFO is
 empty.
 
 Every status read completes. If the far domain does not answer, because its

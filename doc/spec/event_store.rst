@@ -204,6 +204,20 @@ stored count to the pending count, clears the bit and counts the event in
 ``dropped_count``. Then it releases the slots (``link_up``), which start in
 FILLING, and the first event claimed afterwards carries the sum.
 
+The count is exact only if the free toggle of every commit made while the link
+was down reaches the slot manager before the event of its slot is counted.
+A toggle that arrives in or after that cycle would mark the event as written
+and as dropped. The write DMA flips the toggle in its commit cycle and ends its
+copy there, so the link end in ``clk_sdram`` can run at the earliest one
+``clk_sdram`` cycle after the toggle has left. The toggle then passes 2
+synchronizer stages and ``free_last``. The link passes 2 synchronizer stages,
+the lead's run flop, the slot manager's ``run`` register and 3 cycles of
+``run_age``, and the first event is counted at the next edge. The toggle is
+therefore taken at least 5 ``clk_sys`` cycles before the first count, with one
+cycle allowed for a late resolving synchronizer. A simulation assertion in the
+slot manager fails when a free toggle arrives for a slot that has no event in
+flight or in the cycle in which its event is counted.
+
 .. list-table:: Claimed event at a reset
    :header-rows: 1
 
@@ -615,10 +629,8 @@ reset to the link reset flag and sent no free toggle while the link was down.
 The rule relies on the 3 cycles of settling. Without the wait (BROKEN_SETTLE) a
 commit during a ``clk_sys`` reset whose free toggle is still on its way is
 counted as lost as well as written. The margin is a timing fact that the models
-take as given. After the last commit the link passes 2 synchronizer stages, the
-lead's run flop, the slot manager's run register and 3 cycles of age before the
-first event is counted, while the free toggle passes 2 synchronizer stages and
-the edge register, so it arrives about 4 ``clk_sys`` cycles early.
+take as given. It is derived under Lost events and checked in simulation by
+the slot manager's assertion on the free toggles.
 
 .. list-table:: Counterexamples and their directed tests
    :header-rows: 1
@@ -704,7 +716,7 @@ field, the checksum and every sample word of each stream it reads, the slot
 ownership during copies, the protocol error outputs and that every
 ``slot_claimed`` pulse is followed by a header write. Simulation assertions in
 the RTL compare each pipelined decision of the slot manager (claim gate, done
-flags, auxiliary post-trigger count) and the read DMA (skid buffer space and
+flags, auxiliary post-trigger count, the counting after a link reset) and the read DMA (skid buffer space and
 addresses) with the value that it stands for. The script deletes each model
 before building it, so a failed build fails every case. The ring has RING 6 and
 LATEST 4, and ``abort_sweep`` uses LATEST 5.
@@ -770,7 +782,9 @@ LATEST 4, and ``abort_sweep`` uses LATEST 5.
 The checks were seen to fail on planted faults in copies of the RTL. A free
 toggle reset with ``rst_sdram`` (the R8 fault) fails ``free_in_flight`` and
 ``sdram_reset_stream``, and a write DMA that never sets ``read_abort`` fails
-``abort`` and ``abort_sweep``.
+``abort`` and ``abort_sweep``. A free toggle synchronizer of 12 stages instead
+of 2 breaks the margin under Lost events, and the slot manager's assertion on
+free toggles stops ``sys_reset_copy`` and ``sys_reset_handed``.
 
 Unit timing
 -----------
@@ -828,3 +842,105 @@ edge through the slot table to the recording counts (seed 4, 0.02% margin) and
 through the full flag of the header FIFO into its write enable, which also
 drives its 66 LUT RAMs (seed 1). ``clk_sys`` has less than 1% margin on
 two of the four seeds.
+
+Logic depth
+-----------
+
+On the full device every LUT level costs about 0.85 ns with its route, so each
+``clk_sys`` register input of the store is held at 5 LUT levels or fewer, as
+counted by ``scripts/logic_depth.py`` on the netlist of ``synth_ecp5
+-nowidelut`` with the stages of the top (SAMPLE_STAGES 2, TRIGGER_STAGES 1).
+The decisions that took more were moved onto registers without changing a
+cycle at the ports.
+
+- The counting after a link reset is registered from the next values of the
+  link state and the in-flight bits (``settled``, ``counting``, ``dropping``),
+  so the lost-count adder and the in-flight bits start from flops.
+- The loss decision is registered in two halves, with and without the link
+  and FIFO terms, and ``lost`` is their OR.
+- The handover toggle is enabled by ``live`` (``run`` and ``link_up``,
+  registered) instead of the end of the state chain.
+- The header FIFO keeps the Gray code of its next write count in a register in
+  every group, so ``full`` selects between two compares of flops.
+- Every slot has its own copy of both write addresses next to its 16 EBRs.
+
+In ``clk_sdram`` the read DMA counts its skid buffer with one adder, and a
+plain register behind the skid RAM takes the RAM's output, which has no output
+register, before the two-word queue. A pop counts the words in both stages.
+
+.. list-table:: LUT levels of ``clk_sys`` endpoint groups, unit netlist
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - After
+   * - ``lost_add``
+     - 7.0
+     - 4.0
+   * - ``in_flight``
+     - 6.0
+     - 2.0
+   * - ``claim``, ``claim_slot``
+     - 6.0
+     - 4.0
+   * - ``lost`` (after: ``lost_refused``, ``lost_link``)
+     - 6.0
+     - 4.0, 3.0
+   * - ``full_toggle``
+     - 4.0
+     - 3.0
+   * - header FIFO ``full_copy``
+     - 7.0
+     - 4.0
+   * - ``post_above``, ``post_below``, ``aux_post_start``, ``trace_length``
+     - 3.5, 3.5, 4.6, 4.0
+     - unchanged
+   * - slot write enables of the auxiliary channels, ``aux_cleared``
+     - 5.4
+     - 5.4
+
+The auxiliary write enables of the slots and ``aux_cleared`` stay at 5.4
+levels, which misses the rule. The compare of the fill offset with a slot's
+remaining auxiliary count is an 11-bit carry chain of 1.5 levels, and the fill
+enable logic behind it takes 4 more. Registering the compare from the next
+values of both counts would remove it from the path and has not been done.
+
+.. list-table:: ``tb/unit/store/timing.sh``, seeds 1 and 2, MHz
+   :header-rows: 1
+
+   * - Build
+     - Seed
+     - clk_sys (160)
+     - clk_sdram (133)
+     - clk_bus (53.3)
+   * - before the changes above
+     - 1
+     - 177.8
+     - 141.0
+     - 150.4
+   * - before the changes above
+     - 2
+     - 173.6
+     - 137.7
+     - 164.0
+   * - skid count with one adder only
+     - 1
+     - 180.9
+     - 125.5
+     - 139.5
+   * - after
+     - 1
+     - 175.1
+     - 145.4
+     - 224.8
+   * - after
+     - 2
+     - 172.8
+     - 146.8
+     - 196.5
+
+The run with the skid count change alone failed on seed 1 on the path from
+the skid RAM's output (4.1 ns clock to output) through the queue multiplexer,
+which the register behind the RAM removed. The worst ``clk_sdram`` paths
+after it are the availability check of the read DMA (seed 1, 6.87 ns) and the
+skid count (seed 2, 6.81 ns), against 7.52 ns.

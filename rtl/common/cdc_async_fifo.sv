@@ -64,15 +64,20 @@ module cdc_async_fifo #(
   // write side
   // full is registered from the count after this edge and the read pointer
   // seen before it. The read pointer only moves on, so full can only be late
-  // to fall, by one write edge, and never late to rise.
+  // to fall, by one write edge, and never late to rise. The Gray code of the
+  // next count is kept in a register, so that both compares are formed beside
+  // each other and the accept only selects between them.
+  localparam logic [AW:0] GRAY_ONE = 1;
+
   logic [AW:0] write_next;
-  logic [AW:0] write_gray_next;
+  logic [AW:0] write_after;
+  logic [AW:0] write_gray_next = GRAY_ONE;
   logic [AW:0] read_gray_full;
   logic write_accept;
   logic full_count = 1'b0;
 
   assign write_next      = write_count + 1'b1;
-  assign write_gray_next = write_next ^ (write_next >> 1);
+  assign write_after     = write_count + (AW + 1)'(2);
   assign read_gray_full  = read_gray_seen ^ FULL_GRAY;
   assign full            = !write_run || full_count;
   assign stopped         = !write_run;
@@ -81,8 +86,9 @@ module cdc_async_fifo #(
   always_ff @(posedge wclk) begin
     full_count <= write_accept ? write_gray_next == read_gray_full : write_gray == read_gray_full;
     if (write_accept) begin
-      write_count <= write_next;
-      write_gray  <= write_gray_next;
+      write_count     <= write_next;
+      write_gray      <= write_gray_next;
+      write_gray_next <= write_after ^ (write_after >> 1);
     end
   end
 
@@ -129,21 +135,24 @@ module cdc_async_fifo #(
     end else begin : g_copies
       logic [AW:0] write_count_copy = '0;
       logic [AW:0] write_gray_copy  = '0;
+      logic [AW:0] write_gray_next_copy = GRAY_ONE;
       logic full_copy = 1'b0;
       logic [AW:0] read_count_copy  = '0;
       logic [AW:0] read_gray_copy   = '0;
       logic [AW:0] write_next_copy;
+      logic [AW:0] write_after_copy;
       logic [AW:0] read_next_copy;
 
-      assign write_next_copy = write_count_copy + 1'b1;
-      assign read_next_copy  = read_count_copy + 1'b1;
+      assign write_next_copy  = write_count_copy + 1'b1;
+      assign write_after_copy = write_count_copy + (AW + 1)'(2);
+      assign read_next_copy   = read_count_copy + 1'b1;
 
       (* keep *) always_ff @(posedge wclk) begin
-        full_copy <= group_accept ? (write_next_copy ^ (write_next_copy >> 1)) == read_gray_full
-                                  : write_gray_copy == read_gray_full;
+        full_copy <= group_accept ? write_gray_next_copy == read_gray_full : write_gray_copy == read_gray_full;
         if (group_accept) begin
-          write_count_copy <= write_next_copy;
-          write_gray_copy  <= write_next_copy ^ (write_next_copy >> 1);
+          write_count_copy     <= write_next_copy;
+          write_gray_copy      <= write_gray_next_copy;
+          write_gray_next_copy <= write_after_copy ^ (write_after_copy >> 1);
         end
       end
 
@@ -161,8 +170,8 @@ module cdc_async_fifo #(
 `ifdef FORMAL
       always @($global_clock)
         assert (write_count_copy == write_count && write_gray_copy == write_gray &&
-                full_copy == full_count && read_count_copy == read_count &&
-                read_gray_copy == read_gray);
+                write_gray_next_copy == write_gray_next && full_copy == full_count &&
+                read_count_copy == read_count && read_gray_copy == read_gray);
 `endif
     end
 
@@ -194,6 +203,7 @@ module cdc_async_fifo #(
     assert ((read_step & (read_step - 1'b1)) == '0);
     assert (write_count - read_count <= FULL_FILL);
     assert (write_gray == (write_count ^ (write_count >> 1)));
+    assert (write_gray_next == (write_next ^ (write_next >> 1)));
     assert (read_gray == (read_count ^ (read_count >> 1)));
   end
 `endif

@@ -80,6 +80,9 @@ module trigger_unit
     logic [INPUT_STAGES-1:0][PMTS*MERGED_W+PMTS+25-1:0] carry;
     logic [INPUT_STAGES-1:0] valid_carry;
 
+    // kept, because the muon unit registers the same merge outputs and synthesis
+    // would otherwise share one set of flops between the two far apart
+    (* keep *)
     always_ff @(posedge clk_sys) begin
       carry[0] <= {merged, pmt_dead, aux_cal, aux_cal_dead};
       for (int k = 1; k < INPUT_STAGES; k++)
@@ -115,6 +118,11 @@ module trigger_unit
   function automatic logic coincidence(input logic [PMTS-1:0] on, input logic [PMTS-1:0] live,
                                        input logic [1:0] programmed);
     return live != '0 && live_count(on & live) >= coincidence_need(live, programmed);
+  endfunction
+
+  // compares as a subtraction, which maps to one carry chain
+  function automatic logic above(input logic [17:0] value, input logic [17:0] limit);
+    return 1'((19'(limit) - 19'(value)) >> 18);
   endfunction
 
   function automatic logic [9:0] clamp_length(input logic [9:0] value);
@@ -173,7 +181,7 @@ module trigger_unit
   logic [11:0] threshold_aux;
   logic [1:0] aux_enable;
   logic [8:0] window_read;
-  logic [9:0] window_update, occupancy;
+  logic [9:0] occupancy;
   logic [5:0] stretch_last;
   logic [1:0] coinc_t1, coinc_mult, coinc_tot;
   logic enable_aux, enable_t1, enable_mult, enable_tot, enable_shape;
@@ -193,7 +201,6 @@ module trigger_unit
     end
 
     if (rst_sys || restart[MERGE_IN]) begin
-      window_update <= clamp_length(cfg.tot_window);
       stretch = cfg.t1_stretch;
       if (stretch == 7'd0)
         stretch = 7'd1;
@@ -244,13 +251,13 @@ module trigger_unit
 
   always_ff @(posedge clk_sys) begin
     for (int p = 0; p < PMTS; p++) begin
-      hit_t1[p] <= !pmt_dead_in[p] && merged_in[p] > threshold_t1;
-      hit_tot[p] <= !pmt_dead_in[p] && merged_in[p] > threshold_tot;
-      hit_mult[p] <= !pmt_dead_in[p] && merged_in[p] > threshold_mult;
+      hit_t1[p] <= !pmt_dead_in[p] && above(merged_in[p], threshold_t1);
+      hit_tot[p] <= !pmt_dead_in[p] && above(merged_in[p], threshold_tot);
+      hit_mult[p] <= !pmt_dead_in[p] && above(merged_in[p], threshold_mult);
     end
     live_compare <= ~pmt_dead_in;
-    aux_hit <= !aux_dead_in && ((aux_enable[0] && aux_cal_in[0] > threshold_aux) ||
-                                (aux_enable[1] && aux_cal_in[1] > threshold_aux));
+    aux_hit <= !aux_dead_in && ((aux_enable[0] && above(18'(aux_cal_in[0]), 18'(threshold_aux))) ||
+                                (aux_enable[1] && above(18'(aux_cal_in[1]), 18'(threshold_aux))));
     if (rst_sys)
       aux_sample_valid <= 1'b0;
     else
@@ -282,10 +289,14 @@ module trigger_unit
   (* ram_style = "block", no_rw_check *)
   logic [PMTS-1:0] tot_history [512];
   logic [8:0] history_write;
-  logic [PMTS-1:0] history_read, history_leaving;
-  logic [PMTS-1:0] hit_tot_1, hit_tot_2;
+  logic [PMTS-1:0] history_read;
+  logic [PMTS-1:0] hit_tot_1;
   logic [9:0] history_fill;
   logic [PMTS-1:0][9:0] tot_count;
+  logic window_one, window_two;
+  logic [9:0] window_less;
+  logic [PMTS-1:0] leaving;
+  logic leaving_valid;
 
   always_ff @(posedge clk_sys) begin
     if (rst_sys)
@@ -294,32 +305,49 @@ module trigger_unit
       history_write <= history_write + 9'd1;
     tot_history[history_write] <= hit_tot;
     history_read <= tot_history[history_write + 9'd2 - window_read];
-    history_leaving <= history_read;
     hit_tot_1 <= hit_tot;
-    hit_tot_2 <= hit_tot_1;
   end
 
+  // The leaving bit and its valid flag are registered a cycle ahead. The flag
+  // rises when the fill reaches the window, and both only differ from the
+  // unregistered form in the cycles after a restart, in which the flag is low.
   always_ff @(posedge clk_sys) begin
-    logic [PMTS-1:0] leaving;
-    logic leaving_valid;
+    if (rst_sys || restart[MERGE_IN]) begin
+      window_one <= clamp_length(cfg.tot_window) == 10'd1;
+      window_two <= clamp_length(cfg.tot_window) == 10'd2;
+      if (cfg.tot_window == 10'd0)
+        window_less <= 10'd0;
+      else if (cfg.tot_window > 10'd512)
+        window_less <= 10'd511;
+      else
+        window_less <= cfg.tot_window - 10'd1;
+    end
 
-    if (rst_sys || restart[MERGE_IN])
+    if (rst_sys || restart[MERGE_IN]) begin
       history_fill <= '0;
-    else if (history_fill != 10'd512)
-      history_fill <= history_fill + 10'd1;
+      leaving_valid <= 1'b0;
+    end else begin
+      if (history_fill != 10'd512)
+        history_fill <= history_fill + 10'd1;
+      if (history_fill == window_less)
+        leaving_valid <= 1'b1;
+    end
 
-    leaving_valid = history_fill >= window_update;
-    if (window_update == 10'd1)
-      leaving = hit_tot_1;
-    else if (window_update == 10'd2)
-      leaving = hit_tot_2;
+    if (window_one)
+      leaving <= hit_tot;
+    else if (window_two)
+      leaving <= hit_tot_1;
     else
-      leaving = history_leaving;
+      leaving <= history_read;
 
+    // one adder, with a step of +1, -1 or 0
     for (int p = 0; p < PMTS; p++) begin
       logic [9:0] previous;
+      logic up, down;
       previous = restart[MERGE_IN+1] ? 10'd0 : tot_count[p];
-      tot_count[p] <= previous + 10'(hit_tot[p]) - 10'(leaving_valid && leaving[p]);
+      up = hit_tot[p] && !(leaving_valid && leaving[p]);
+      down = !hit_tot[p] && leaving_valid && leaving[p];
+      tot_count[p] <= previous + {{9{down}}, up || down};
     end
   end
 

@@ -62,7 +62,9 @@ module read_dma
   logic [32:0] skid_push_data;
   logic skid_pop;
   logic [32:0] skid_q;
+  logic [32:0] skid_r;
   logic skid_inflight;
+  logic skid_arriving;
   logic [1:0][32:0] queue;
   logic [1:0] queue_count;
   logic skid_high;
@@ -248,8 +250,10 @@ module read_dma
 
   assign busy = state != R_IDLE;
 
-  // skid buffer, then a two-word queue in the fabric that keeps the ram outputs off the control
-  assign skid_pop = skid_count != '0 && 2'(queue_count + skid_inflight) < 2'd2;
+  // Skid buffer, a plain register behind the ram, then a two-word queue in the
+  // fabric. The register takes the ram's slow output without logic, and a pop
+  // counts both words on their way to the queue.
+  assign skid_pop = skid_count != '0 && 3'(queue_count) + 3'(skid_inflight) + 3'(skid_arriving) < 3'd2;
   // full is taken a cycle late, so a write follows only a cycle without one
   assign out_write = queue_count != '0 && out_run && !full_q && !wrote;
   assign consume = out_write && (queue[0][32] || skid_high);
@@ -263,6 +267,9 @@ module read_dma
     if (skid_pop)
       skid_q <= skid[skid_read_pointer];
 
+  always_ff @(posedge clk_sdram)
+    skid_r <= skid_q;
+
   always_ff @(posedge clk_sdram) begin
     full_q <= out_full;
     wrote <= out_write;
@@ -274,6 +281,7 @@ module read_dma
       skid_read_pointer <= '0;
       skid_count <= '0;
       skid_inflight <= 1'b0;
+      skid_arriving <= 1'b0;
       queue_count <= '0;
       skid_high <= 1'b0;
     end else begin
@@ -281,17 +289,19 @@ module read_dma
         skid_write_pointer <= skid_write_pointer + 1'b1;
       if (skid_pop)
         skid_read_pointer <= skid_read_pointer + 1'b1;
-      skid_count <= skid_count + skid_push - skid_pop;
+      // one adder, with a step of +1, -1 or 0
+      skid_count <= skid_count + {{9{skid_pop && !skid_push}}, skid_push != skid_pop};
       skid_inflight <= skid_pop;
+      skid_arriving <= skid_inflight;
 
-      // queue: shift out the head on consume, append the word read last cycle
+      // queue: shift out the head on consume, append the word read two cycles ago
       if (consume) begin
         queue[0] <= queue[1];
-        if (skid_inflight)
-          queue[queue_count - 1'b1] <= skid_q;
-        queue_count <= queue_count - 1'b1 + skid_inflight;
-      end else if (skid_inflight) begin
-        queue[queue_count[0]] <= skid_q;
+        if (skid_arriving)
+          queue[queue_count - 1'b1] <= skid_r;
+        queue_count <= queue_count - 1'b1 + skid_arriving;
+      end else if (skid_arriving) begin
+        queue[queue_count[0]] <= skid_r;
         queue_count <= queue_count + 1'b1;
       end
 

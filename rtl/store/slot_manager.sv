@@ -295,10 +295,19 @@ module slot_manager
 
   logic claim;
   logic lost;
+  logic lost_refused;
+  logic lost_link;
   logic [16:0] drop_add;
   logic [16:0] drop_more;
   logic [1:0] run_age;
+  logic settled;
   logic counting;
+  logic [3:0] dropping;
+  logic [3:0] in_flight_next;
+  logic settled_next;
+  logic live;
+  (* keep *) logic [3:0] accept_slot;
+  logic [3:0] hand;
 
   // Claimed events not yet written, the lost count each one carries and the
   // count since the last claim. Only the power-on values clear them, because a
@@ -332,28 +341,48 @@ module slot_manager
 
   // claim, loss and the claimed slot decided a cycle ahead from the accept pulse,
   // with valid_q, run, link_up and fifo_full as they will be in the next cycle
-  assign gate_next = cfg_valid && link_run && !header_full && run && (link_up || starting);
+  // the link and fifo terms formed apart from the slot choice, each kept as a net
+  (* keep *) logic link_running;
+  (* keep *) logic fifo_open;
+  (* keep *) logic claim_ready;
+  (* keep *) logic accept_any;
+  logic link_open;
+
+  assign link_running = link_run;
+  assign fifo_open = !header_full;
+  assign link_open = link_running && fifo_open;
+  assign claim_ready = cfg_valid && run && (link_up || starting);
+  assign gate_next = claim_ready && link_open;
+  assign accept_any = trig_accept && !claim && free != '0;
+
+  always_comb
+    for (int s = 0; s < 4; s++)
+      accept_slot[s] = trig_accept && !claim && free[s] && (free & ((4'd1 << s) - 4'd1)) == '0;
 
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
       claim_gate <= 1'b0;
       claim <= 1'b0;
-      lost <= 1'b0;
+      lost_refused <= 1'b0;
+      lost_link <= 1'b0;
       claim_slot <= '0;
       starting <= 1'b0;
     end else begin
       claim_gate <= gate_next;
-      claim <= trig_accept && gate_next && free != '0 && !claim;
-      lost <= trig_accept && cfg_valid && !(gate_next && free != '0 && !claim);
+      claim <= accept_any && gate_next;
+      // the loss in two halves, without and with the link and fifo terms
+      lost_refused <= trig_accept && cfg_valid && !(accept_any && claim_ready);
+      lost_link <= trig_accept && cfg_valid && !link_open;
       for (int s = 0; s < 4; s++)
-        claim_slot[s] <= trig_accept && gate_next && free[s] && (free & ((4'd1 << s) - 4'd1)) == '0 && !claim;
+        claim_slot[s] <= accept_slot[s] && gate_next;
       // once the events left over from a link reset are counted
-      starting <= run && run_age == 2'd3 && !link_up && !starting && in_flight == '0;
+      starting <= settled && !starting && in_flight == '0;
     end
+
+  assign lost = lost_refused || lost_link;
 
   always_comb begin
     recording = filling | free;
-    counting = run && run_age == 2'd3 && !link_up && in_flight != '0;
     for (int s = 0; s < 4; s++) begin
       aux_open[s] = recording[s] || (post[s] && !aux_done[s]);
       // a claimed slot takes fill only from the start of a sweep up to the end of its window
@@ -374,19 +403,43 @@ module slot_manager
       drop_slot[s] = in_flight[s] && (in_flight & ((4'd1 << s) - 4'd1)) == '0;
       free_commit[s] = free_seen[s] != free_last[s];
       free_edge[s] = link_up && free_commit[s];
+      hand[s] = live && post[s] && pmt_done[s] && aux_complete[s];
     end
     slot_claimed = claim;
 
     // a dropped event gives back the lost count that its header carried, plus itself
     // with a lost trigger in the same cycle the sum is taken from counts kept one higher
     drop_add = '0;
-    drop_more = 17'd1;
-    for (int s = 0; s < 4; s++)
-      if (counting && drop_slot[s]) begin
-        drop_add = carried[s];
-        drop_more = carried_more[s];
-      end
+    drop_more = (dropping == '0) ? 17'd1 : '0;
+    for (int s = 0; s < 4; s++) begin
+      drop_add |= dropping[s] ? carried[s] : '0;
+      drop_more |= dropping[s] ? carried_more[s] : '0;
+    end
   end
+
+  // Counting of the events left over from a link reset, registered from the next
+  // values of run, run_age, link_up and the in-flight bits. settled is run with
+  // run_age at 3 and link_up low, counting adds that a bit is left, dropping picks
+  // the lowest, and live is run with link_up.
+  always_comb begin
+    settled_next = link_run && run && run_age[1] && !starting && !link_up;
+    for (int s = 0; s < 4; s++)
+      in_flight_next[s] = claim_slot[s] || (in_flight[s] && !free_commit[s] && !dropping[s]);
+  end
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys) begin
+      settled <= 1'b0;
+      counting <= 1'b0;
+      dropping <= '0;
+      live <= 1'b0;
+    end else begin
+      settled <= settled_next;
+      counting <= settled_next && in_flight_next != '0;
+      for (int s = 0; s < 4; s++)
+        dropping[s] <= settled_next && in_flight_next[s] && (in_flight_next & ((4'd1 << s) - 4'd1)) == '0;
+      live <= link_run && run && (link_up || starting);
+    end
 
   // Header entry: values registered in every cycle, so those of the claim cycle are
   // there in the next, when the entry is assembled and pushed. No enable, because
@@ -621,9 +674,8 @@ module slot_manager
           post[s] <= 1'b1;
           free_inverse[s] <= 1'b1;
           post_inverse[s] <= 1'b0;
-        end else if (link_up && post[s] && pmt_done[s] && aux_complete[s]) begin
+        end else if (hand[s]) begin
           // hand over a complete slot
-          full_toggle[s] <= ~full_toggle[s];
           post[s] <= 1'b0;
           handed[s] <= 1'b1;
           post_inverse[s] <= 1'b1;
@@ -643,16 +695,23 @@ module slot_manager
         link_up <= 1'b1;
     end
 
+  // The full toggle apart from the state chain. hand excludes every earlier case
+  // of the chain, because live holds link_up, which starting never does, and a
+  // POST slot is neither HANDED nor claimed.
+  always_ff @(posedge clk_sys)
+    for (int s = 0; s < 4; s++)
+      if (!rst_sys && hand[s])
+        full_toggle[s] <= ~full_toggle[s];
+
   // events in flight and lost counts, through every reset
   always_ff @(posedge clk_sys) begin
     free_last <= free_seen;
+    in_flight <= in_flight_next;
     for (int s = 0; s < 4; s++)
       if (claim_slot[s]) begin
-        in_flight[s] <= 1'b1;
         carried[s] <= lost_pending + 1'b1;
         carried_more[s] <= 17'(lost_pending) + 17'd2;
-      end else if (free_commit[s] || (counting && drop_slot[s]))
-        in_flight[s] <= 1'b0;
+      end
 
     // added a cycle late, which is safe because accept pulses are at least 2 cycles apart
     claim_q <= claim;
@@ -675,6 +734,14 @@ module slot_manager
         assert (!(free_seen[s] != free_last[s] && !handed[s]))
           else $error("free toggle for slot %0d in state %0d", s, slot_state[3*s +: 3]);
 
+  // The free toggle of a commit made while the link was down must arrive before
+  // the event of its slot is counted as dropped, else that event is written and
+  // lost at once. Checked in every cycle, through resets.
+  always_ff @(posedge clk_sys)
+    for (int s = 0; s < 4; s++)
+      assert (!(free_commit[s] && (!in_flight[s] || dropping[s])))
+        else $error("free toggle for slot %0d after its event was counted as dropped", s);
+
   // pipelined decisions against what they stand for
   logic [10:0] post_length_last;
   logic started = 1'b0;
@@ -694,6 +761,9 @@ module slot_manager
         else $error("strobe copies differ");
       assert (claim_gate == (valid_q && run && link_up && !fifo_full))
         else $error("claim gate differs from its inputs");
+      assert (settled == (run && run_age == 2'd3 && !link_up) && counting == (settled && in_flight != '0) &&
+              dropping == (counting ? drop_slot : 4'd0) && live == (run && link_up))
+        else $error("counting registers differ from the link state");
       for (int s = 0; s < 4; s++) begin
         assert (pmt_done[s] == (pmt_remaining[s] == '0) && aux_done[s] == (aux_remaining[s] == '0))
           else $error("done flag of slot %0d differs from its count", s);

@@ -49,16 +49,12 @@ module trace_slots
 );
 
   // write port one cycle behind the slot manager, so the enables come straight from flops
-  logic [ADDRESS_W-1:0] pmt_address_q;
-  logic [ADDRESS_W-1:0] aux_address_q;
   logic [5:0][SAMPLE_W-1:0] pmt_data_q;
   logic [1:0][SAMPLE_W-1:0] aux_data_q;
   logic [3:0] pmt_write_q;
   logic [3:0] aux_write_q;
 
   always_ff @(posedge clk_sys) begin
-    pmt_address_q <= pmt_address;
-    aux_address_q <= aux_address;
     pmt_data_q <= pmt_data;
     aux_data_q <= aux_data;
     pmt_write_q <= pmt_write;
@@ -85,17 +81,27 @@ module trace_slots
 
   // one ram per slot and channel, because every free slot writes at once
   for (genvar s = 0; s < 4; s++) begin : g_slot
+    // write addresses kept once per slot, each beside the 16 EBRs of its slot
+    logic [ADDRESS_W-1:0] slot_pmt_address;
+    logic [ADDRESS_W-1:0] slot_aux_address;
+
+    (* keep *)
+    always_ff @(posedge clk_sys) begin
+      slot_pmt_address <= pmt_address;
+      slot_aux_address <= aux_address;
+    end
+
     for (genvar c = 0; c < 8; c++) begin : g_channel
       logic [ADDRESS_W-1:0] write_address;
       logic [SAMPLE_W-1:0] write_data;
       logic write_enable;
 
       if (c < 6) begin : g_pmt
-        assign write_address = pmt_address_q;
+        assign write_address = slot_pmt_address;
         assign write_data = pmt_data_q[c];
         assign write_enable = pmt_write_q[s];
       end else begin : g_aux
-        assign write_address = aux_address_q;
+        assign write_address = slot_aux_address;
         assign write_data = aux_data_q[c-6];
         assign write_enable = aux_write_q[s];
       end

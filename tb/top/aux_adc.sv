@@ -56,10 +56,22 @@ module aux_adc (
   end
 
   // sample j is the word registered on rising edge j
+`ifdef FAST_FRONT
+  // the rate build changes the data on the falling edge, a time step that
+  // exists anyway, since the design registers it on the rising edge only
+  always @(posedge aux_clk)
+    edges++;
+
+  always @(negedge aux_clk) begin
+    data0 <= 12'(source0.code(edges + 1));
+    data1 <= 12'(source1.code(edges + 1));
+  end
+`else
   always @(posedge aux_clk) begin
     edges++;
     data0 <= #(CLOCK_TO_OUT) 12'(source0.code(edges + 1));
     data1 <= #(CLOCK_TO_OUT) 12'(source1.code(edges + 1));
   end
+`endif
 
 endmodule

@@ -84,18 +84,14 @@ module pps_gen (
     edges_sent++;
   endtask
 
-  always @(posedge clk_sys) begin
-    bit level;
-    #0.001;
-    for (int i = pulse_end.size() - 1; i >= 0; i--)
-      if (pulse_end[i] <= cycle) pulse_end.delete(i);
-    level = pulse_end.size() > 0;
-    pps <= #(offset - 0.001) level;
-  end
+  // one process, so the level is taken after this cycle's pulses are fired, and
+  // the delayed assignment is scheduled only when the level changes
+  bit level_sent = 1'b0;
 
   always @(posedge clk_sys) begin
     pps_kind_t kind;
     int amount;
+    bit level;
     cycle++;
     if (enabled && cycle == glitch_at) begin
       fire(cycle, glitch_width);
@@ -125,6 +121,14 @@ module pps_gen (
       end
       next_edge += period;
       schedule_early();
+    end
+
+    for (int i = pulse_end.size() - 1; i >= 0; i--)
+      if (pulse_end[i] <= cycle) pulse_end.delete(i);
+    level = pulse_end.size() > 0;
+    if (level != level_sent) begin
+      pps <= #(offset) level;
+      level_sent = level;
     end
   end
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|rate|rate_directed|rate_check|loopback|selfcheck|TEST...]
+# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|rate [TEST...]|rate_directed|rate_check|loopback|selfcheck|TEST...]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -159,7 +159,9 @@ fi
 case "$list" in
   ci) tests=$(cat "$here/tests_ci.list") ;;
   full) tests=$(grep -v '^rate_run' "$here/tests_full.list") ;;
-  rate) tests=$(grep -E '^rate_run( |$)' "$here/tests_full.list") ;;
+  rate)
+    # run.sh rate TEST... runs the named tests in the rate build instead of the list's
+    if [ $# -gt 1 ]; then shift; tests=$(printf '%s\n' "$@"); else tests=$(grep -E '^rate_run( |$)' "$here/tests_full.list"); fi ;;
   rate_directed) tests=$(grep '^rate_run_' "$here/tests_full.list") ;;
   rate_check) tests="rate_run +rate_ms=0.4 +rate_hz=10000 +timeout_us=2000" ;;
   loopback) tests=$(cat "$here/tests_loopback.list") ;;

@@ -28,7 +28,7 @@ A training of chip k runs these steps, with the chip's channels dead throughout:
 #. All 24 bits of both channels are checked for 32 cycles to alternate between 0xAAA and 0x555 and to agree between the channels. A failure here fails the training.
 #. Register 0x0D is written with 0x00 and 0xFF with 0x01, and after 512 cycles the chip's channels rejoin.
 
-A training of one chip takes 11,694 ``clk_sys`` cycles (97.5 us) in the testbench. When three chips start together they share the serial port, and the last one is trained after 13,398 cycles (111.7 us). A failed training sets ``train_failed`` and is repeated after ``STABLE_TIME``, or at once on command.
+A training of one chip takes 11,698 ``clk_sys`` cycles (97.5 us) in the testbench. When three chips start together they share the serial port, and the last one is trained after 13,402 cycles (111.7 us). A failed training sets ``train_failed`` and is repeated after ``STABLE_TIME``, or at once on command.
 
 Only the delay controls, the IDDRX1F inputs, the buffer write and the slip multiplexer are built once per lane. The training logic is built once per chip and visits the lanes one at a time. The sweep record of every lane (open run, run start, edge count, the first two edge centres, and the last stable rotation) is kept in distributed RAM. After each tap it is updated one lane a cycle while the next tap is moved and settles, so the record adds no time to the sweep. The eye centres are computed one lane a cycle, and the slip observation runs on one lane at a time with its results kept in distributed RAM. The lane-by-lane slip observation adds 352 cycles to a training, and the record of the last tap, the centre pipeline and the slip write add 25.
 
@@ -79,7 +79,7 @@ Drift. The read offset never moves while a chip runs. The PLL follows the ADC's 
 Dead detection
 ~~~~~~~~~~~~~~
 
-A chip is dead while it trains, while it waits for its clock, and after a failed training. Its two channels then read 0 and ``cap_dead[k]`` is 1, registered together with the samples. The clock is bad when the synchronized PLL LOCK is low, when the count of rising edges of ``clk_adc/16`` in a window of 256 ``clk_sys`` cycles is outside 15 to 17, or when no such edge has come for 48 cycles. The monitor's verdict is registered once more before it reaches the training logic, which adds one cycle to every bound below.
+A chip is dead while it trains, while it waits for its clock, and after a failed training. Its two channels then read 0 and ``cap_dead[k]`` is 1, registered together with the samples. The clock is bad when the synchronized PLL LOCK is low, when the count of rising edges of ``clk_adc/16`` in a window of 256 ``clk_sys`` cycles is outside 15 to 17, or when no such edge has come for 48 cycles. The monitor's verdict is registered once more before it reaches the training logic, which adds one cycle to every bound below. The registered verdict is kept in one copy for each group of flops that it restarts.
 
 .. list-table:: Dead detection times, in ``clk_sys`` cycles
    :header-rows: 1
@@ -92,7 +92,7 @@ A chip is dead while it trains, while it waits for its clock, and after a failed
      - 18 after the DCO stopped (the PLL model drops LOCK after 2.5 reference periods)
    * - clock stops with LOCK held high
      - 56 after the last rising edge of ``clk_adc/16``
-     - 53 after the last ``clk_adc`` edge (65 after the model stopped, because the edges already launched over the round trip still arrive)
+     - 49 after the last ``clk_adc`` edge (61 after the model stopped, because the edges already launched over the round trip still arrive)
    * - rate error above 2/16
      - 512 + 4
      - not run
@@ -131,7 +131,7 @@ Resets of one domain
    * - ``clk_aux`` alone (aux clock absent)
      - The aux domain and both ends of the aux FIFO are reset together. Entries in the FIFO are dropped, ``aux_valid`` stays low and ``aux_dead`` is 1. No stale entry is read after the release.
    * - ``rst_sys``
-     - All chips restart from waiting for their clocks, and a serial frame in progress is cut (the ADC ignores an incomplete frame). The aux domain is held as well.
+     - All chips restart from waiting for their clocks, and a serial frame in progress is cut (the ADC ignores an incomplete frame). The aux domain is held as well. The chip states, the clock monitors and the restart terms take ``rst_sys`` itself. The other training registers, the status outputs and the serial port take registered copies of it, so they are reset and released one cycle later, which a chip never sees because it waits for its clock monitor's first window after the release.
 
 Ports
 ~~~~~
@@ -259,6 +259,51 @@ Ports
      - sys
      - aux clock absent, aux PPS locked
 
+Logic depth
+~~~~~~~~~~~
+
+Every ``clk_sys`` register input of the unit is at most 5 LUT levels deep, because each level costs about 0.85 ns with its route in the full device. The state register is one-hot, and each state flop takes its next value from a few single flops: its own state, the exit flag, the state before it and, for a training start, the command and configuration flops. The step compares and the exit flag are registered from the step before, with the exit flag in two copies, one for the state and one for the other registers. The restart of a chip (reset or clock lost) is a register of its own, in one copy for each half of the state register, the step timer, the step flags, the delay controls and the rest, and the chip reset is registered again beside each group of about 25 flops. The record and centre passes, the slip observation and the slip set each count lanes on a counter of their own, and the last-lane flags of the two slip passes are registered beside their counters. The slip observation and the verify check run one cycle behind the state on registered lane picks and word compares, the eye centre is picked from registered candidates, and the fill check is registered, so the fill step decides on the fill of its second cycle, which equals that of its third while the write pointer advances once a cycle. In the serial port the frame start and the shift enable are registered a cycle ahead, in one copy for each half of the shift register.
+
+.. list-table:: LUT levels of the worst ``clk_sys`` input of each group (``scripts/logic_depth.py`` on the unit synthesized alone, worst of the three chips)
+   :header-rows: 1
+
+   * - group
+     - before
+     - after
+   * - ``align.state`` (with ``trained``)
+     - 8
+     - 4
+   * - ``align.lane_select``, now ``lane_record``, ``lane_observe``, ``lane_slip``
+     - 7
+     - 4
+   * - ``align.train_failed``
+     - 6
+     - 4
+   * - ``align.step``, ``step_exit`` and the step flags
+     - 6
+     - 4
+   * - ``align.words_good``
+     - 6
+     - 2
+   * - ``align.slip_good``, ``slip_phase``
+     - 5
+     - 4
+   * - ``align.centre_result``
+     - 5.1
+     - 2
+   * - ``serial.adc_sdata``
+     - 6
+     - 4
+   * - ``serial.shift``
+     - 5
+     - 4
+   * - ``aux_valid``
+     - 5
+     - 4
+   * - worst input of the unit
+     - 8
+     - 4.2
+
 Out-of-context figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -273,13 +318,13 @@ Out-of-context figures
      - distributed RAM
      - EBR
    * - ``adc_capture``
-     - 4,392
-     - 3,037
+     - 4,697
+     - 3,726
      - 45 x 16x4
      - 0
    * - ``aux_capture``
-     - 890
-     - 425
+     - 867
+     - 427
      - 13 x 16x4
      - 0
 
@@ -294,36 +339,36 @@ Out-of-context figures
      - seed 4
    * - ``clk_sys`` (``adc_capture``)
      - 160
-     - 180.9
-     - 176.5
-     - 178.7
-     - 185.6
+     - 209.6
+     - 201.0
+     - 183.8
+     - 214.5
    * - ``clk_adc[0..2]``
      - 160
-     - 318.1
-     - 353.6
-     - 435.9
-     - 351.1
+     - 354.4
+     - 368.5
+     - 359.7
+     - 308.1
    * - ``clk_sys90``
      - 160
+     - 486
      - 836
-     - 817
-     - 827
-     - 731
+     - 613
+     - 1271
    * - ``clk_aux``
      - 133
-     - 179.7
-     - 184.1
-     - 185.6
-     - 185.4
+     - 186.5
+     - 178.1
+     - 184.5
+     - 188.8
    * - ``clk_sys`` (``aux_capture``)
      - 160
-     - 259.5
-     - 252.6
-     - 258.1
-     - 241.6
+     - 216.4
+     - 248.5
+     - 212.8
+     - 239.9
 
-The ``clk_adc`` row gives the slowest of the three clocks. Every clock meets its target on every seed. The state register is one-hot, the step compares and the exit of every state are registered from the step before, and states that never read the step clear it on every cycle, so the step clear is a few flops in one gate. The remaining worst ``clk_sys`` paths, at 5.4 to 5.7 ns, run from the lane select into the slip observation, from a state flop into the clear of another state, and from a state flop into the tap registers, with about 4 ns in routing. The capture unit uses 5,282 LUT4 and carry cells together, against the estimate of 2,800 for capture and alignment.
+The ``clk_adc`` row gives the slowest of the three clocks. Every clock meets its target on every seed. The worst ``clk_sys`` paths of ``adc_capture``, at 4.7 to 5.4 ns, run from the read address through the buffer and the slip multiplexer into the sample register, from a state flop into the clear of the step flags, and from the held slip options into the clear of their range registers, each of at most four LUT levels with about 4 ns in routing. In ``aux_capture`` the worst ``clk_sys`` path runs from the read pointer of the sample crossing through its empty compare into ``aux_valid``. The capture unit uses 5,564 LUT4 and carry cells together, against the estimate of 2,800 for capture and alignment.
 
 Primitive models
 ~~~~~~~~~~~~~~~~

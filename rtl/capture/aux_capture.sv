@@ -78,6 +78,16 @@ module aux_capture #(
     end
   end
 
+  // a copy of the hold beside the output flags, so the crossing's reset has its own
+  logic output_hold;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    if (rst_sys || !aux_good)
+      output_hold <= 1'b1;
+    else if (aux_hold && stable_count >= stable_time)
+      output_hold <= 1'b0;
+
   reset_sync aux_reset (
     .clk(clk_aux),
     .arst(aux_hold),
@@ -195,8 +205,8 @@ module aux_capture #(
       aux_dead <= 1'b1;
       dead_copy <= '1;
     end else begin
-      aux_valid <= !read_empty && !aux_hold;
-      if (aux_hold) begin
+      aux_valid <= !read_empty && !output_hold;
+      if (output_hold) begin
         aux_dead <= 1'b1;
         dead_copy <= '1;
       end else if (aux_valid) begin

@@ -139,10 +139,18 @@ else
     exit 1
   fi
   cd "$root" || exit 1
+
+  # the rate build replaces the ADC capture, whose outputs it forces, by a stub
+  rtl_list="-F flow/rtl_files.f"
+  if [ "$variant" = rate ]; then
+    sed -e "s#^\.\./#$root/#" -e '/\/rtl\/capture\/adc_capture\.sv$/d' flow/rtl_files.f > "$build/$variant/rtl_files.f"
+    echo "$here/adc_capture_stub.sv" >> "$build/$variant/rtl_files.f"
+    rtl_list="-f $build/$variant/rtl_files.f"
+  fi
   verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_top -I"$here" -I"$root/refmodel" -I"$root/rtl/common" $coverage_options $variant_options \
     --Mdir "$build/$variant/obj" -o tb_top \
-    -f sim/prims/prims.f -F flow/rtl_files.f $tb_sources \
+    -f sim/prims/prims.f $rtl_list $tb_sources \
     "$root/refmodel/refmodel.cpp" -CFLAGS "-I$root/refmodel" \
     > "$logs/build_$variant.log" 2>&1
   status=$?

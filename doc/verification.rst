@@ -470,6 +470,9 @@ Running
    ``tb/top/run.sh loopback``       the models against the stand-in
    ``tb/top/run.sh selfcheck``      the planted faults, each must fail
    ``tb/top/run.sh NAME ...``       the named tests
+   ``tb/top/run.sh rate [NAME]``    the full-length run, or the named tests, in
+                                    the rate build
+   ``tb/top/run.sh rate_directed``  the slot-release tests in the rate build
    ``tb/top/run.sh --coverage``     the CI list with line coverage, the rtl/ figure
                                     per unit, fails below 90%
    ``tb/top/run.sh --gate JSON``    smoke on the synthesized netlist
@@ -478,13 +481,23 @@ Running
    ===============================  ==============================================
 
 ``tb/top/run.sh rate`` builds the rate variant for the full-length run
-(``make full-run``), in which the three ADC models stay silent and the
-testbench forces the capture unit's outputs with the samples they would
-have delivered, so everything from the capture outputs on is the real RTL.
+(``make full-run``), in which the three ADC models stay silent, the ADC
+capture is replaced by a stub (``tb/top/adc_capture_stub.sv``) and the
+testbench forces the capture outputs with the samples they would have
+delivered, so everything from the capture outputs on is the real RTL.
 ``run.sh rate_check`` builds the real capture with the same comparison of
 the capture outputs against the expected samples, which shows that the forced
-stream is the one that trained capture delivers. The run and its figures are
-in run record r07.
+stream is the one that trained capture delivers. To save time steps the rate
+variant also drives the reference, clk_sys, clk_sdram and clk_bus from one
+process on the PLL's grid with the system PLL held (``+pll_clocks`` gives the
+PLL model back), changes the auxiliary data on the falling edge, and gives
+the silent chips no clock. In the rate builds the model takes every slot's
+release from the design (see Slot model); ``run.sh rate_directed`` runs
+``rate_run_aux_history``, a claim about 20 cycles after a refill as in event
+235 of run r07, and the two claim sweeps, which move a second pulse across the
+photomultiplier and auxiliary claim limits one cycle at a time (12 and 14
+runs) and compare the claimed slot and header word 24 with the model. The
+runs and their figures are in run records r07 and r13.
 
 The ADC model carries each word over the round trip as a task argument and
 adds only the lane skew by a delayed assignment, because Verilator reads the

@@ -69,6 +69,16 @@ reports (3 bits per slot, slot 0 in the low bits).
 The refill rule is evaluated on the counts of the previous cycle, so a slot
 becomes FREE one cycle after it has recorded the required samples.
 
+In the cycles of ``cap_sample`` and the auxiliary FIFO output at the top level
+(SAMPLE_STAGES 2, TRIGGER_STAGES 1), let R be two cycles before the one in
+which the slot's free toggle is seen in clk_sys. The slot records from cycle
+R + 3 on, and a trigger accepted in cycle a claims it when a >= R +
+PRETRIG_LEN + 67 and at least PRETRIG_LEN auxiliary samples left the FIFO in
+cycles R to a - 5. The auxiliary part is waived, and stays waived, once
+``aux_dead`` is high in any cycle from R + PRETRIG_LEN + 63 to a - 4. The
+reference model follows these offsets when the testbench gives it each
+release.
+
 ``trig_accept`` is asserted in cycle ref + 63, where ref is the cycle in which
 the reference sample was on ``cap_sample``. It claims the lowest FREE slot. At
 that moment the slot has already recorded 63 samples after the reference, so it

@@ -69,7 +69,7 @@ A later clean clone (commit 7284b32, all 15 cores, with other simulations and a 
 
 ## Status
 
-Figures come from the runs recorded in `runs/`, each named with its commit. The closing place-and-route round is r11, commit 51343d1, whose RTL is that of the current tree.
+Figures come from the runs recorded in `runs/`, each named with its commit. The closing place-and-route round is r12, commit 6aedcfa, whose RTL is that of the current tree.
 
 **Met**
 
@@ -77,12 +77,13 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 |---|---|---|
 | every port on its ball and standard, bank voltages, pair legality, three-ball and three-pad spacing | checked by `scripts/pinplan.py`, with 8 bad inputs rejected | `make pins-test` |
 | clock constraints, I/O standards, balls and nextpnr options against the specification's tables | 16 bad copies rejected | `make constraints` |
-| the whole design synthesizes, packs and places and routes on the LFE5U-85F-8 | 21,774 LUTs (26%), 22,228 FFs, 92 EBRs, 8 multipliers, 155 I/O, 4 PLLs | r11, seed 1 |
-| every seed finishes routing, release 1 and trial | 4 of 4 and 4 of 4, 140 to 580 s of routing | r11 |
-| clk_sdram 100, clk_aux 100, clk_bus 40, clk_adc0 to 2 and clk_sys90 120 MHz, on every seed of both builds | clk_sdram 106.64 to 133.28, clk_aux 108.98 to 126.53, clk_bus 77.59 to 97.45 MHz | r11 |
-| hold, from routed minimum delays with a 0.3 ns clock-skew allowance | worst +0.016 ns (trial seed 2), +0.108 ns on every release-1 seed | r11 |
-| no release-1 cell in the reserved area | 0 cells in every release-1 and trial run | r09 to r11, `scripts/ring_utilisation.py` |
-| every clock crossing synchronized and bounded in the routed delays | worst 2.52 ns into clk_sys against 8.33 ns, the capture sampler hop 1.13 ns against 2.08 ns | `scripts/crossings.py` on r11 seed 1 |
+| the whole design synthesizes, packs and places and routes on the LFE5U-85F-8 | 22,080 LUTs (26%), 23,527 FFs, 92 EBRs, 8 multipliers, 155 I/O, 4 PLLs | r12, seed 1 |
+| every clock at its target on the real pins, with hold, release 1 with the area reserved: clk_sys 120, clk_sdram 100, clk_aux 100, clk_bus 40, clk_adc0 to 2 and clk_sys90 120 MHz | clk_sys 135.56 / 128.24 / 135.23 / 136.35 MHz on seeds 1 (committed) to 4; clk_sdram 118.55 to 135.52, clk_aux 101.08 to 134.14, clk_bus 89.47 to 93.15 MHz; `release_summary.py judge`: committed seed met, 3 of 3 others met | r12 |
+| the same in the trial build (three template filters in the area) | clk_sys 141.52 / 144.51 / 139.18 / 133.56 MHz; clk_sdram 103.54 to 126.36, clk_aux 126.77 to 139.22 MHz; committed seed met, 3 of 3 others | r12 |
+| every seed finishes routing, release 1 and trial | 4 of 4 and 4 of 4, 168 to 579 s of routing | r12 |
+| hold, from routed minimum delays with a 0.3 ns clock-skew allowance | worst +0.027 ns (release-1 seed 1, trial seed 3), +0.108 ns on the other six runs | r12 |
+| no release-1 cell in the reserved area | 0 cells in every release-1 and trial run | r09 to r12, `scripts/ring_utilisation.py` |
+| every clock crossing synchronized and bounded in the routed delays | worst 1.648 ns into clk_sys against 8.33 ns, 2.535 ns into clk_bus against 25 ns, the capture sampler hop 1.124 ns against 2.083 ns | `scripts/crossings.py` on r12 release-1 seeds 1 to 4 and trial seed 1 |
 | the reserved area sized from a real template filter | 1,554 LUTs, 1,780 FFs, 28 multipliers, 165 to 170 MHz out of context free and split | r06, `make ooc-filter` |
 | template filter bit for bit against the model, coefficient loads in mid-stream | 35 checks pass | `tb/unit/shape/run.sh` |
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
@@ -92,10 +93,10 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: all pass | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
-| line coverage of the RTL by the top-level testbench, 90% | 98.5% over the 33 tests of the CI and full lists, every unit 97.0% or above | commit 23e0206 (the current RTL), verification section "Line coverage" |
+| line coverage of the RTL by the top-level testbench, 90% | 98.5% over the 33 tests of the CI and full lists, every unit 97.0% or above | commit 23e0206, the RTL before the logic-depth round (known issue 8), verification section "Line coverage" |
 | four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 7284b32 |
 | smoke test on the synthesized netlist | PASS on the netlist of the current RTL | `tb/top/run.sh --gate`, commit cd53f4b |
-| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r11 seed 1 | `flow/flash.sh` |
+| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r12 seed 1 | `make flash`, commit 6aedcfa |
 | planted faults caught | 6 of 6 | `make planted` |
 | CI within about twenty minutes | 12 min 1 s for `.ci/run` on a clean clone of commit 7284b32 (15 cores, shared with other runs); 601 s on 8 cores in the table above | `.ci/run` |
 
@@ -103,19 +104,17 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 
 | item | best figure | limit |
 |---|---|---|
-| clk_sys at 120 MHz on the real pins, release 1 | 109.70 MHz (seed 4), 100.07 MHz on the committed seed 1 | r11; the muon status read multiplexer (10 to 12 LUT levels), see known issue 1 |
-| clk_sys at 120 MHz, trial build | 104.79 MHz (seed 4), 103.14 MHz on seed 1 | r11, same path |
-| full-length run, 2,044 or more events to wrap the SDRAM ring, every event equal to the model | 409 events in 400 ms at 1,000 a second, 408 equal to the model, see known issues 3 and 9 | r07 |
+| full-length run, 2,044 or more events to wrap the SDRAM ring, every event equal to the model | 409 events in 400 ms at 1,000 a second, 408 equal to the model (r07); the disagreement's cause found in the model and fixed; a 2,150 ms run of the current tree is in progress | known issue 1 |
 
 ## Known issues
 
-1. clk_sys does not meet 120 MHz on the full device in release 1 or in the trial build. The attempts since the floorplan changed worked on the reported causes in turn: the thin bands sized from the real filter with registered crossings (r09, 97.80 to 109.03 MHz), the replicated resets and configuration kept apart after yosys had merged every copy (r10, 102.24 to 104.72 MHz, clk_sdram now met), and the slot manager's enables and the status transport (r11, 100.07 to 109.70 MHz in release 1, 103.14 to 104.79 MHz in the trial). In r11 all eight worst paths are the muon unit's status read multiplexer, from the bridge's last address stage to `answer_word`: 2.2 to 2.6 ns of logic over 10 to 12 LUT levels and 6.7 to 7.6 ns of routing in short hops inside the unit, so its limit is depth, not distance. Behind it lie the muon `e1_charge_above` path (9.60 ns), capture's alignment reset term (9.00 ns) and the status lane multiplexer (8.75 ns), listed with their causes in r11. The next attempt is to split both status multiplexers into registered levels.
-2. The template filter placed alone in one band misses the 160 MHz unit rule on seed 1 (159.21 MHz, 163.56 MHz on seed 2, r06) in its last adder level; L_FILTER = 7 would leave T_PAD = 4 of the shape-trigger budget. Out of context the event store's clk_sdram side misses the 133 MHz unit rule on seeds 1 and 4 (128.39 and 128.62 MHz) in the read DMA's skid count, although clk_sdram meets 100 MHz on every full-device seed of r11.
-3. The full-length run cannot reach the 2,044 events that wrap the SDRAM ring in a session: with the capture outputs forced it simulates about 72 us a second, so 2.15 s takes 10 to 12 hours. A 400 ms run at 1,000 Poisson triggers a second was made instead (r07, commit 8c87212): 409 events, none lost, write 33.55 MB/s and read 37.74 MB/s, the bus selected 49.3% of the time, copies of 99.9 us on average and 120.5 us at most, 51 of 51 requests inside the latest 1,024 complete, and the longest request-to-first-header-word 1.80 us. No request outside the latest 1,024 was made and the ring did not wrap; `cover_ring` (1,030 events) covers the request window at a higher rate. Capture and training are bypassed in that run and covered by the CI list instead. About 400 triggers cannot measure a loss rate near 1e-4.
-4. The lost-event rule after a domain reset relies on a free toggle arriving about four clk_sys cycles before the slot manager starts counting after the link runs again. The Murphi model takes that as a condition, and neither a proof nor an RTL assertion covers it.
-5. The placer keeps release 1 in rows 2 to 69 and leaves the bottom band almost empty, so the inner strips between the bands are 64 to 77% full (r11); the option to hold each unit in its part of the ring (`FLOORPLAN_PARTS=1`) has not been run.
-6. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
-7. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
-8. The gate-level smoke test passes on the netlist of the current RTL (commit 51343d1's synthesis), but its build takes about 24 to 35 minutes, so it is a release step, not a CI step. It had failed on that netlist until its probes moved to each domain's first reset copy, because the domain resets themselves drive nothing and synthesis leaves them undriven.
-9. The full-length run fails on one disagreement between the design and the model (r07): event 235, 244.7 ms into the run, reports 599 auxiliary samples before its reference in header word 24 where the model expects 640, with every sample word equal, for a slot claimed soon after its refill. The cause is not found.
-10. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
+1. The full-length run has not yet wrapped the SDRAM ring. The 400 ms run of r07 (commit 8c87212) gave 409 events, none lost, write 33.55 MB/s and read 37.74 MB/s, the bus selected 49.3% of the time, copies of 99.9 us on average and 120.5 us at most, 51 of 51 requests inside the latest 1,024 complete and the longest request-to-first-header-word 1.80 us; no request outside the latest 1,024 was made. Its one disagreement (event 235, header word 24: 599 auxiliary samples before the reference against the model's 640) came from the model, which released each slot after a fixed copy time while the real copy is longer and varies with the read traffic; the specification's word 24 is the samples actually written, so the design was right. The rate builds now give the model each slot's release and the model claims with the design's exact offsets (hand-worked case `release`, the directed test `rate_run_aux_history` and two claim sweeps that move a pulse across both claim limits one cycle at a time, all passing). The rate build simulates 155 us a second on an idle machine (a stub for the forced ADC capture, fewer time steps), so 2,150 ms takes about 4 to 6 hours; `rate_run` stays a listed miss until such a run passes. About 2,000 triggers cannot measure a loss rate near 1e-4; the figure that counts is the derivation of the event-store section.
+2. The template filter placed alone in one band misses the 160 MHz unit rule on seed 1 (159.21 MHz, 163.56 MHz on seed 2, r06) in its last adder level; L_FILTER = 7 would leave T_PAD = 4 of the shape-trigger budget. The event store's clk_sdram side, which missed the 133 MHz unit rule out of context on seeds 1 and 4 (128.39 and 128.62 MHz), now reaches 145.4 and 146.8 MHz on seeds 1 and 2 (`tb/unit/store/timing.sh`, commit 6859732); seed 4 was not run again.
+3. Six clk_sys register inputs of the full netlist still have 6 LUT levels (the auxiliary sample crossing's `follow_hold` and `aux_valid`, capture's `step_exit`, `state_none` and `cap_training`) and the slots' auxiliary write enables 5.4, above the five of this round's rule, although every clock meets its target on every seed of r12. The smallest margins of r12 are routing, not depth: clk_aux 101.08 MHz on release-1 seed 3 (the sample crossing's reset into the auxiliary PPS window counter, 8.41 ns of routing) and clk_sdram 103.54 MHz on trial seed 3 (the SDRAM-side reset copy into the write DMA's staging register, 7.72 ns of routing).
+4. The placer keeps release 1 in rows 2 to 69 and leaves the bottom band almost empty, so the inner strips between the bands are 64 to 85% full (r12); the option to hold each unit in its part of the ring (`FLOORPLAN_PARTS=1`) has not been run.
+5. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
+6. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
+7. The gate-level smoke test's build takes about 24 to 35 minutes, so it is a release step, not a CI step. It had failed on the netlist of commit 51343d1 until its probes moved to each domain's first reset copy, because the domain resets themselves drive nothing and synthesis leaves them undriven.
+8. The line coverage figure (98.5%) and the four-state run (14 of 14) are of the RTL before the logic-depth round (commits 23e0206 and 7284b32); the round rewrote parts of nine units, whose coverage on the current RTL is not yet measured.
+9. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
+10. The PPS window flags a missing pulse when the configured period plus window reaches exactly 2^27 cycles, which the specification and the reference model say is never reached; which of the two is right is not decided.

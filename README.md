@@ -94,7 +94,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
 | line coverage of the RTL by the top-level testbench, 90% | 98.5% over the 33 tests of the CI and full lists, every unit 97.0% or above | commit 23e0206, the RTL before the logic-depth round (known issue 8), verification section "Line coverage" |
-| four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 7284b32 |
+| four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 4370eb0 (the RTL of r12) |
 | smoke test on the synthesized netlist | PASS on the netlist of the current RTL | `tb/top/run.sh --gate`, commit cd53f4b |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r12 seed 1 | `make flash`, commit 6aedcfa |
 | planted faults caught | 6 of 6 | `make planted` |
@@ -115,6 +115,6 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 5. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
 6. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
 7. The gate-level smoke test's build takes about 24 to 35 minutes, so it is a release step, not a CI step. It had failed on the netlist of commit 51343d1 until its probes moved to each domain's first reset copy, because the domain resets themselves drive nothing and synthesis leaves them undriven.
-8. The line coverage figure (98.5%) and the four-state run (14 of 14) are of the RTL before the logic-depth round (commits 23e0206 and 7284b32); the round rewrote parts of nine units, whose coverage on the current RTL is not yet measured.
+8. The line coverage figure (98.5%) is of the RTL before the logic-depth round (commit 23e0206); the round rewrote parts of nine units, whose coverage on the current RTL is not yet measured.
 9. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
 10. The PPS window flags a missing pulse when the configured period plus window reaches exactly 2^27 cycles, which the specification and the reference model say is never reached; which of the two is right is not decided.

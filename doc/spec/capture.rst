@@ -304,6 +304,48 @@ Every ``clk_sys`` register input of the unit is at most 5 LUT levels deep, becau
      - 8
      - 4.2
 
+In the full design synthesis maps a wide decode deeper than in the unit alone, because it builds one term from another that it needs anyway. The alignment exit decode, the state OR behind ``training`` and ``state_none``, the compare behind ``stable_changed`` and the empty compare of the auxiliary crossing are therefore cut into kept nets of at most four inputs, and the state groups of the exit decode are disjoint. The auxiliary crossing holds its 51 data bits in two groups of 26 and 25, each with its own pointer copies, so no read enable reaches more than 26 flops. The serial port keeps the end of its gap as a flag beside the gap counter. None of these changes moves a sample, ``aux_valid`` or any status output by a cycle.
+
+.. list-table:: LUT levels of the worst ``clk_sys`` input of each group in the full design (``scripts/logic_depth.py`` on the synthesized top, worst of the three chips)
+   :header-rows: 1
+
+   * - group
+     - before
+     - after
+   * - ``align.step_exit``, ``step_exit_state``
+     - 6
+     - 5
+   * - ``align.state_none``
+     - 6
+     - 4
+   * - ``cap_training``
+     - 6
+     - 3
+   * - ``align.stable_changed``
+     - 5
+     - 3
+   * - ``aux_valid``
+     - 6
+     - 3
+   * - ``sample_crossing.u_pair.follow_hold``
+     - 6
+     - 4
+   * - ``sample_crossing`` data enables
+     - 5
+     - 3
+   * - ``serial.state``
+     - 5
+     - 4
+   * - ``serial.adc_sdata``
+     - 5
+     - 3
+   * - inputs of the unit at 6 levels
+     - 11
+     - 0
+   * - inputs of the unit at 5 levels
+     - 200
+     - 78
+
 Out-of-context figures
 ~~~~~~~~~~~~~~~~~~~~~~
 

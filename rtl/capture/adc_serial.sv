@@ -24,6 +24,7 @@ module adc_serial #(
   logic [4:0] bit_count;
   logic [$clog2(2*HALF_PERIOD)-1:0] phase;
   logic [$clog2(GAP+1)-1:0] gap_count;
+  logic gap_over;
 
   // the start and the shift enable reach 24 flops each, so both are registered a cycle
   // ahead and kept in two copies, one for each half of the shift register
@@ -59,7 +60,7 @@ module adc_serial #(
   end
 
   // idle with the gap over in the next cycle, and the last phase of a bit that is not the last
-  assign ready_next = state == IDLE && (gap_count == 1 || (gap_count == 0 && !any_request));
+  assign ready_next = state == IDLE && (gap_count == 1 || (gap_over && !any_request));
   assign tick_next = state == SHIFT && phase == $bits(phase)'(2 * HALF_PERIOD - 2) && bit_count != 5'd23;
 
   for (genvar copy = 0; copy < 2; copy++) begin : enable_copy
@@ -98,6 +99,7 @@ module adc_serial #(
       bit_count <= '0;
       phase <= '0;
       gap_count <= '0;
+      gap_over <= 1'b1;
       done <= '0;
       adc_sclk <= 1'b0;
       adc_sdata <= 1'b0;
@@ -110,9 +112,10 @@ module adc_serial #(
         IDLE: begin
           phase <= '0;
           bit_count <= '0;
-          if (gap_count != 0)
+          if (!gap_over) begin
             gap_count <= gap_count - 1'b1;
-          else if (start[1]) begin
+            gap_over <= gap_count == 1;
+          end else if (start[1]) begin
             owner <= first_chip;
             adc_csb <= ~(CHIPS'(1) << first_chip);
             adc_sdata <= 1'b0;
@@ -137,6 +140,7 @@ module adc_serial #(
           adc_csb <= '1;
           adc_sdata <= 1'b0;
           gap_count <= GAP[$clog2(GAP+1)-1:0];
+          gap_over <= GAP == 0;
           done[owner] <= 1'b1;
           state <= IDLE;
         end

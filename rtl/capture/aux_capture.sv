@@ -177,9 +177,11 @@ module aux_capture #(
   logic read_empty;
   logic [ENTRY_W-1:0] read_entry;
 
+  // two data groups, so that no read enable reaches more than 26 flops
   cdc_async_fifo #(
     .W(ENTRY_W),
-    .AW(AW)
+    .AW(AW),
+    .GROUP_W(26)
   ) sample_crossing (
     .wclk(clk_aux),
     .wrst(rst_aux),

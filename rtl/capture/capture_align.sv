@@ -85,7 +85,6 @@ module capture_align #(
   logic step_at_phase, step_at_set, step_at_pattern;
   logic step_exit;
   logic step_exit_state;
-  logic step_clear;
   logic training_begun;
 
   // the chip reset reaches some 200 flops, so every group takes a registered copy of its own
@@ -684,11 +683,23 @@ module capture_align #(
   logic [23:0] stable_time_last;
   logic stable_changed;
 
+  // the change compare in kept pairs and groups, three LUTs deep
+  (* keep *) logic [11:0] stable_pair_changed;
+  (* keep *) logic [2:0] stable_group_changed;
+
+  for (genvar pair = 0; pair < 12; pair++) begin : stable_pair
+    assign stable_pair_changed[pair] = stable_time_last[2*pair +: 2] != stable_time[2*pair +: 2];
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : stable_group
+    assign stable_group_changed[group] = |stable_pair_changed[4*group +: 4];
+  end
+
   always_ff @(posedge clk_sys) begin
     stable_limit <= {1'b0, stable_time} - 25'd3;
     stable_restart <= {1'b0, stable_time} - 25'd1;
     stable_time_last <= stable_time;
-    stable_changed <= stable_time_last != stable_time;
+    stable_changed <= |stable_group_changed;
     stable_window_1 <= stable_time != 24'd0;
     stable_window_2 <= stable_time > 24'd1;
   end
@@ -777,9 +788,24 @@ module capture_align #(
     state_next[FAIL] = fail_entry || (state[FAIL] && !begin_wait);
   end
 
+  // the state OR in kept groups of four, so that training and state_none stay three LUTs deep
+  (* keep *) logic [6:0] state_group;
+  (* keep *) logic [1:0] training_half;
+
+  if (int'(PATTERN_OFF_WAIT) - int'(MEASURE) != 23) begin : g_training_span
+    $error("the training states must fill six groups of four");
+  end
+
+  for (genvar group = 0; group < 6; group++) begin : training_group
+    assign state_group[group] = |state[int'(MEASURE) + 4*group +: 4];
+  end
+  assign state_group[6] = state[WAIT_CLOCK] || state[RUN] || state[FAIL];
+  assign training_half[0] = |state_group[2:0];
+  assign training_half[1] = |state_group[5:3];
+
   // an empty state, which reset never leaves, is caught a cycle late and restarts like a lost clock
   always_ff @(posedge clk_sys)
-    state_none <= !(|state);
+    state_none <= !(training_half[0] || training_half[1] || state_group[6]);
 
   assign state_reset[0] = rst_sys || lost[LOST_LOW] || state_none;
   assign state_reset[1] = rst_sys || lost[LOST_HIGH] || state_none;
@@ -873,52 +899,63 @@ module capture_align #(
     end
 
   // states that never read the step clear it on every cycle, the others at their exit
-  logic step_quiet;
-  logic flag_clear;
-
-  assign step_quiet = state[WAIT_CLOCK] || state[FAIL] || state[RUN] || state[PATTERN_ON] ||
-                      state[PATTERN_ON_STROBE] || state[PATTERN_OFF] || state[PATTERN_OFF_STROBE] ||
-                      state[SWEEP_RECORD] || state[ALIGN_SET] || state[VERIFY_DECIDE];
-  assign step_clear = lost[LOST_STEP] || step_exit || step_quiet;
-  assign flag_clear = lost[LOST_FLAGS] || step_exit || step_quiet;
-
-  logic pattern_step;
-  assign pattern_step = state[PATTERN_ON] || state[PATTERN_ON_STROBE] || state[PATTERN_OFF] ||
-                        state[PATTERN_OFF_STROBE];
-
-  // the step timer and its flags, the exit flag in two copies for the state and the rest
+  // The decode is cut into kept nets of at most four inputs over disjoint groups of
+  // states, so it stays three LUTs deep. Synthesis of the full design chains it six
+  // deep otherwise, through any kept net that is part of another.
+  (* keep *) logic [1:0] quiet_term;
+  (* keep *) logic step_stop;
+  (* keep *) logic flag_stop;
+  (* keep *) logic step_hold;
+  (* keep *) logic flag_hold;
+  (* keep *) logic [3:0] exit_term;
+  (* keep *) logic [2:0] exit_group;
+  (* keep *) logic settle_ready;
+  (* keep *) logic [1:0] exit_any;
   logic exit_next;
 
-  assign exit_next = !step_clear && (
-      (state[MEASURE] && step_at_phase) ||
-      (state[CALIBRATE] && step_at_5) ||
-      ((state[PATTERN_ON_WAIT] || state[PATTERN_OFF_WAIT]) && step_at_pattern) ||
-      (state[CHECK_FILL] && step_at_1) ||
-      ((state[SWEEP_LOAD] || state[SWEEP_MOVE] || state[SET_LOAD] || state[ALIGN_CHOOSE]) && step_at_2) ||
-      ((state[SWEEP_SETTLE] || state[ALIGN_SETTLE] || state[VERIFY_SETTLE]) &&
-       (step_settled || step_at_settle) && !parity && !record_busy) ||
-      ((state[SWEEP_OBSERVE] || state[ALIGN_OBSERVE] || state[VERIFY_OBSERVE]) && step_at_exit_observe) ||
-      (state[CENTRE] && step_at_lanes) ||
-      (state[SET_MOVE] && step_at_set));
+  assign quiet_term[0] = state[PATTERN_ON] || state[PATTERN_ON_STROBE] || state[PATTERN_OFF] ||
+                         state[PATTERN_OFF_STROBE];
+  assign quiet_term[1] = state[SWEEP_RECORD] || state[ALIGN_SET] || state[VERIFY_DECIDE];
+  assign step_stop = reset_copy[RESET_STEP] || lost[LOST_STEP] || step_exit;
+  assign flag_stop = reset_copy[RESET_STEP] || lost[LOST_FLAGS] || step_exit;
+  assign step_hold = state_group[6] || quiet_term[0] || quiet_term[1] || step_stop;
+  assign flag_hold = state_group[6] || quiet_term[0] || quiet_term[1] || flag_stop;
+
+  logic pattern_step;
+  assign pattern_step = quiet_term[0];
+
+  assign exit_term[0] = (state[MEASURE] && step_at_phase) || (state[CALIBRATE] && step_at_5);
+  assign exit_term[1] = (state[PATTERN_ON_WAIT] || state[PATTERN_OFF_WAIT]) && step_at_pattern;
+  assign exit_term[2] = (state[CHECK_FILL] && step_at_1) || (state[CENTRE] && step_at_lanes);
+  assign exit_term[3] = state[SET_MOVE] && step_at_set;
+  assign exit_group[0] = state[SWEEP_LOAD] || state[SWEEP_MOVE] || state[SET_LOAD] || state[ALIGN_CHOOSE];
+  assign exit_group[1] = state[SWEEP_SETTLE] || state[ALIGN_SETTLE] || state[VERIFY_SETTLE];
+  assign exit_group[2] = (state[SWEEP_OBSERVE] || state[ALIGN_OBSERVE] || state[VERIFY_OBSERVE]) &&
+                         step_at_exit_observe;
+  assign settle_ready = (step_settled || step_at_settle) && !parity && !record_busy;
+
+  assign exit_any[0] = |exit_term;
+  assign exit_any[1] = (exit_group[0] && step_at_2) || (exit_group[1] && settle_ready);
+  assign exit_next = !step_hold && (exit_any[0] || exit_any[1] || exit_group[2]);
 
   (* keep *)
   always_ff @(posedge clk_sys)
-    step_exit <= !reset_copy[RESET_STEP] && exit_next;
+    step_exit <= exit_next;
 
   (* keep *)
   always_ff @(posedge clk_sys)
-    step_exit_state <= !reset_copy[RESET_STEP] && exit_next;
+    step_exit_state <= exit_next;
 
   // the flags hold the compares of the step the counter takes next, and a state
   // never changes without a clear, so the exit flag can follow the present state
   always_ff @(posedge clk_sys)
-    if (reset_copy[RESET_STEP] || step_clear)
+    if (step_hold)
       step <= '0;
     else
       step <= step + 1'b1;
 
   always_ff @(posedge clk_sys)
-    if (reset_copy[RESET_STEP] || flag_clear) begin
+    if (flag_hold) begin
       step_at_0 <= 1'b1;
       step_below_2 <= 1'b1;
       {step_at_1, step_at_2, step_at_3, step_at_5, step_at_lanes, step_at_settle, step_at_exit_observe,
@@ -1079,7 +1116,7 @@ module capture_align #(
   end
 
   assign trained = state[RUN];
-  assign training = |state[PATTERN_OFF_WAIT:MEASURE];
+  assign training = training_half[0] || training_half[1];
   assign phase = quarter;
 
 endmodule

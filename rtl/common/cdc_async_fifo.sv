@@ -93,9 +93,20 @@ module cdc_async_fifo #(
   end
 
   // read side
+  // The empty compare is cut into kept pairs of bits, so that it stays two LUTs deep
+  // for up to eight pointer bits. Synthesis of the full design chained it four deep.
+  localparam int PAIRS = AW / 2 + 1;
+
   logic [AW:0] read_next;
+  (* keep *) logic [PAIRS-1:0] read_pair_equal;
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_read_pair
+    localparam int HIGH = 2 * pair + 1 > AW ? AW : 2 * pair + 1;
+    assign read_pair_equal[pair] = read_gray[HIGH:2*pair] == write_gray_seen[HIGH:2*pair];
+  end
+
   assign read_next    = read_count + 1'b1;
-  assign read_drained = read_gray == write_gray_seen;
+  assign read_drained = &read_pair_equal;
   assign empty        = !read_run || read_drained;
 
   always_ff @(posedge rclk)
@@ -119,12 +130,18 @@ module cdc_async_fifo #(
     logic [AW:0] group_read_gray;
     logic group_accept;
     logic group_drained;
+    (* keep *) logic [PAIRS-1:0] group_pair_equal;
     logic group_read;
     logic [WIDTH-1:0] memory [DEPTH];
     (* keep *) logic [WIDTH-1:0] xfer_rdata;
 
     assign group_accept  = wen && write_run && !group_full;
-    assign group_drained = group_read_gray == write_gray_seen;
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      localparam int HIGH = 2 * pair + 1 > AW ? AW : 2 * pair + 1;
+      assign group_pair_equal[pair] = group_read_gray[HIGH:2*pair] == write_gray_seen[HIGH:2*pair];
+    end
+
+    assign group_drained = &group_pair_equal;
     assign group_read    = ren && read_run && !group_drained;
 
     if (GROUPS == 1) begin : g_pointers

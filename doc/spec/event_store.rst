@@ -873,6 +873,15 @@ cycle at the ports.
 - The header FIFO keeps the Gray code of its next write count in a register in
   every group, so ``full`` selects between two compares of flops.
 - Every slot has its own copy of both write addresses next to its 16 EBRs.
+- The room for fill in a claimed slot (``fill_offset`` below the slot's
+  ``aux_remaining``) is a register, ``fill_room``, loaded from the next values
+  of both counts. The next offset is zero, ``fill_offset_ahead`` (the offset
+  plus one, kept in its own register) or the offset itself, picked by
+  ``fill_restart`` and ``fill_step``, which are registered a cycle ahead from
+  the auxiliary strobes. A claim compares it with ``aux_post_start``, any
+  other cycle with ``aux_remaining``, and the last sample of a POST slot
+  clears it. The simulation asserts in every cycle that ``fill_room`` equals
+  the compare of the counts.
 
 In ``clk_sdram`` the read DMA counts its skid buffer with one adder, and a
 plain register behind the skid RAM takes the RAM's output, which has no output
@@ -909,11 +918,46 @@ register, before the two-word queue. A pop counts the words in both stages.
      - 5.4
      - 5.4
 
-The auxiliary write enables of the slots and ``aux_cleared`` stay at 5.4
-levels, which misses the rule. The compare of the fill offset with a slot's
-remaining auxiliary count is an 11-bit carry chain of 1.5 levels, and the fill
-enable logic behind it takes 4 more. Registering the compare from the next
-values of both counts would remove it from the path and has not been done.
+The auxiliary write enables and ``aux_cleared`` were left at 5.4 levels by the
+changes above, because the compare of the fill offset with a slot's remaining
+auxiliary count, an 11-bit carry chain of 1.5 levels, sat in front of 4 LUTs
+of fill enable logic. With ``fill_room`` registered the compare moved behind a
+flop. The figures below are from the whole design (``synth_ecp5 -nowidelut``
+of ``digitizer_top``), before and after that change.
+
+.. list-table:: LUT levels of ``clk_sys`` endpoint groups, full design
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - After
+   * - slot write enables of the auxiliary channels (``g_channel[6]``)
+     - 5.4
+     - 3.0
+   * - ``aux_cleared``
+     - 5.4
+     - 5.0
+   * - ``handed``, ``free``, ``free_inverse`` (clock enables)
+     - 5.0
+     - 3.0
+   * - ``filling``, ``filling_inverse`` (clock enables)
+     - 5.0
+     - 4.0
+   * - ``dropping``
+     - 5.0
+     - 5.0
+   * - ``fill_room`` (new)
+     -
+     - 4.5
+   * - ``sweep_started``, ``sweep_full``
+     - 4.0
+     - 4.0
+
+``aux_cleared`` stays at 5 levels, a wide function of about 14 flops (the
+sweep flags, the strobes, the slot state and the link terms) in 5 LUTs. The
+worst path of ``dropping`` starts at the slot link's run flag, which arrives
+through 2 LUT levels of the reset pair. The state flags took no change of
+their own, and their depth moves by a level between syntheses.
 
 .. list-table:: ``tb/unit/store/timing.sh``, seeds 1 and 2, MHz
    :header-rows: 1

@@ -160,6 +160,7 @@ module slot_manager
   logic [ADDRESS_W-1:0] aux_position;
   logic [ADDRESS_W-1:0] fill_address;
   logic [10:0] fill_offset;
+  logic [11:0] fill_offset_ahead;
   logic fill_last;
   logic fill_first;
 
@@ -182,17 +183,20 @@ module slot_manager
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
       fill_offset <= '0;
+      fill_offset_ahead <= 12'd1;
       fill_address <= '1;
       fill_last <= 1'b0;
       fill_first <= 1'b1;
       last_word <= {2{1'b1, 12'd0}};
     end else if (aux_strobe) begin
       fill_offset <= '0;
+      fill_offset_ahead <= 12'd1;
       fill_address <= aux_position;
       fill_first <= 1'b1;
       last_word <= aux_word;
     end else if (fill_strobe) begin
       fill_offset <= fill_first ? 11'd0 : fill_offset + 1'b1;
+      fill_offset_ahead <= fill_first ? 12'd1 : fill_offset_ahead + 1'b1;
       fill_first <= fill_last && !fill_first;
       fill_address <= (fill_last && !fill_first) ? aux_position - 1'b1 : fill_address + 1'b1;
       fill_last <= fill_first ? post_length <= 11'd1 : fill_offset + 11'd2 >= post_length;
@@ -387,7 +391,6 @@ module slot_manager
       aux_open[s] = recording[s] || (post[s] && !aux_done[s]);
       // a claimed slot takes fill only from the start of a sweep up to the end of its window
       fill_allowed[s] = recording[s] || (post[s] && !aux_done[s] && !aux_cleared[s]);
-      fill_room[s] = fill_offset < aux_remaining[s];
       fill_write[s] = recording[s] || (fill_allowed[s] && (fill_first || (sweep_started[s] && fill_room[s])));
       sample_write[s] = aux_strobe && aux_open[s] && !aux_closed[s];
 
@@ -695,6 +698,48 @@ module slot_manager
         link_up <= 1'b1;
     end
 
+  // Room for fill in a claimed slot (fill_offset below aux_remaining), registered
+  // from the next values of both counts so that no compare sits before the write
+  // enables. The offset of the next cycle is zero, fill_offset_ahead or fill_offset,
+  // picked by restart and step flags that are themselves registered a cycle ahead.
+  // A POST slot never records, so its last auxiliary sample needs no recording term.
+  logic fill_first_next;
+  logic fill_restart;
+  logic fill_step;
+  logic [11:0] fill_next;
+  (* keep *) logic claim_room;
+  (* keep *) logic [3:0] room_kept;
+
+  always_comb
+    fill_first_next = aux_strobe || (fill_strobe ? fill_last && !fill_first : fill_first);
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys) begin
+      fill_restart <= 1'b0;
+      fill_step <= 1'b0;
+    end else begin
+      fill_restart <= aux_valid || (aux_dead && fill_first_next);
+      fill_step <= aux_dead && !aux_valid && !fill_first_next;
+    end
+
+  always_comb begin
+    fill_next = fill_step ? fill_offset_ahead : fill_restart ? 12'd0 : 12'(fill_offset);
+    claim_room = fill_next < 12'(aux_post_start);
+    for (int s = 0; s < 4; s++)
+      if (fill_restart || fill_step)
+        room_kept[s] = fill_next < 12'(aux_remaining[s])
+                    && !(aux_strobe && post[s] && !aux_closed[s] && aux_remaining[s] == 11'd1);
+      else
+        room_kept[s] = fill_room[s];
+  end
+
+  always_ff @(posedge clk_sys)
+    for (int s = 0; s < 4; s++)
+      if (rst_sys)
+        fill_room[s] <= 1'b0;
+      else
+        fill_room[s] <= claim_slot[s] ? claim_room : room_kept[s];
+
   // The full toggle apart from the state chain. hand excludes every earlier case
   // of the chain, because live holds link_up, which starting never does, and a
   // POST slot is neither HANDED nor claimed.
@@ -759,6 +804,8 @@ module slot_manager
           else $error("auxiliary post-trigger count differs from its window");
       assert (aux_strobe_inverse == !aux_strobe && fill_strobe_inverse == !fill_strobe)
         else $error("strobe copies differ");
+      assert (fill_restart == (aux_strobe || (fill_strobe && fill_first)) && fill_step == (fill_strobe && !fill_first))
+        else $error("fill restart and step differ from the strobes");
       assert (claim_gate == (valid_q && run && link_up && !fifo_full))
         else $error("claim gate differs from its inputs");
       assert (settled == (run && run_age == 2'd3 && !link_up) && counting == (settled && in_flight != '0) &&
@@ -767,6 +814,8 @@ module slot_manager
       for (int s = 0; s < 4; s++) begin
         assert (pmt_done[s] == (pmt_remaining[s] == '0) && aux_done[s] == (aux_remaining[s] == '0))
           else $error("done flag of slot %0d differs from its count", s);
+        assert (fill_room[s] == (fill_offset < aux_remaining[s]) && fill_offset_ahead == 12'(fill_offset) + 12'd1)
+          else $error("fill room of slot %0d differs from its counts", s);
         assert (4'(filling[s]) + 4'(free[s]) + 4'(post[s]) + 4'(handed[s]) <= 4'd1)
           else $error("slot %0d in two states", s);
         assert ({filling_inverse[s], free_inverse[s], post_inverse[s], pmt_done_inverse[s],

@@ -90,6 +90,36 @@ the outputs in cycle ``t + L_FILTER``, with ``decision_tag`` equal to the tag
 that sample ``n`` carried. The bus side holds ``baseline``, ``threshold`` and
 the bank stable between configuration copies. L_FILTER is 6.
 
+Filter pipeline
+---------------
+
+The clamped sample goes straight into the A input register of tap 27 and
+into a 27-stage delay line that feeds the A input registers of the other
+taps. The working coefficient set is held in the B input registers and each
+product in the multiplier's output register, with the pipeline register
+bypassed. Taps 0 to 13 and taps 14 to 27 form two rows, each summed in three
+registered levels, and a last level adds the two rows.
+
+.. table:: template_filter pipeline
+
+   ===============================  ======  ============================
+   stage                            cycles  operands of each adder
+   ===============================  ======  ============================
+   multiplier input registers       1
+   multiplier output registers      1
+   row level 1, 7 sums a row        1       2
+   row level 2, 3 sums a row        1       3, 2 and 2
+   row level 3, the row sum         1       3
+   ``sum`` and ``decision``         1       2 and 3
+   L_FILTER                         6
+   ===============================  ======  ============================
+
+No adder takes more than three operands, so each one is at most one rank of
+3:2 compressors ahead of a single carry chain. The decision is the sign of
+``256 T - y(n)``, formed in 41 bits from ``T`` and the two row sums, so no
+compare follows the last level. The threshold enters the pipeline only at
+that level.
+
 Coefficient loading
 -------------------
 

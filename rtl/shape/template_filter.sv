@@ -122,37 +122,21 @@ module template_filter #(
     /* verilator lint_on PINMISSING */
   end
 
-  // each row of 14 products sums on its own, row 0 also forms the sum less 256 T + 1
-  logic signed [39:0] threshold_term;
+  // row sums in three levels
+  // no level adds more than three operands, so each maps to at most one rank of 3:2 compressors and one carry chain
   logic signed [38:0] row_sum [2];
-  logic signed [40:0] row_test;
-
-  assign threshold_term = ~{threshold, 8'd0};
 
   for (genvar r = 0; r < 2; r++) begin : row
     logic signed [36:0] pair [7];
-    logic signed [37:0] quad [4];
-    logic signed [38:0] lower;
+    logic signed [37:0] group [3];
 
     always_ff @(posedge clk_sys) begin
       for (int i = 0; i < 7; i++)
         pair[i] <= 37'(signed'(product[ROW_TAPS * r + 2 * i])) + 37'(signed'(product[ROW_TAPS * r + 2 * i + 1]));
-      for (int i = 0; i < 3; i++)
-        quad[i] <= 38'(pair[2 * i]) + 38'(pair[2 * i + 1]);
-      quad[3] <= 38'(pair[6]);
-      row_sum[r] <= lower + (39'(quad[2]) + 39'(quad[3]));
-    end
-
-    // the last row level adds four operands in one cycle
-    assign lower = 39'(quad[0]) + 39'(quad[1]);
-
-    if (r == 0) begin : test
-      logic signed [40:0] quad_test;
-
-      always_ff @(posedge clk_sys) begin
-        quad_test <= 41'(pair[6]) + 41'(threshold_term);
-        row_test <= 41'(lower) + (41'(quad[2]) + quad_test);
-      end
+      group[0] <= 38'(pair[0]) + 38'(pair[1]) + 38'(pair[2]);
+      group[1] <= 38'(pair[3]) + 38'(pair[4]);
+      group[2] <= 38'(pair[5]) + 38'(pair[6]);
+      row_sum[r] <= 39'(group[0]) + 39'(group[1]) + 39'(group[2]);
     end
   end
 
@@ -172,12 +156,18 @@ module template_filter #(
       output_valid <= filled;
     end
 
+  // sum and decision
+  // the decision is the sign of 256 T - y, a three-operand sum that needs no compare and no inverter after it
+  logic signed [40:0] threshold_term;
+
+  assign threshold_term = 41'(signed'({threshold, 8'd0}));
+
   always_ff @(posedge clk_sys) begin
     sum <= 40'(row_sum[0]) + 40'(row_sum[1]);
     if (rst_sys || !filled)
       decision <= 1'b0;
     else
-      decision <= row_test + 41'(row_sum[1]) >= 41'sd0;
+      decision <= threshold_term - 41'(row_sum[0]) - 41'(row_sum[1]) < 41'sd0;
   end
 
   // tags

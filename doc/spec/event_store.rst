@@ -887,6 +887,15 @@ In ``clk_sdram`` the read DMA counts its skid buffer with one adder, and a
 plain register behind the skid RAM takes the RAM's output, which has no output
 register, before the two-word queue. A pop counts the words in both stages.
 
+The write DMA's staging RAM carries ``no_rw_check``. Without it yosys keeps
+the read-before-write behaviour of the RTL across the two ports of the EBR
+with an address compare and a bypass register, which put three LUT levels
+behind the read address, whose adder already sits behind ``wr_ready``. The
+burster reads only a half that the filler has finished, so the simulation
+asserts instead that no word taken by the SDRAM came from a read that met a
+write at its address. With the filler allowed into a half that is being read,
+the event-store unit testbench fails on that assertion.
+
 .. list-table:: LUT levels of ``clk_sys`` endpoint groups, unit netlist
    :header-rows: 1
 

@@ -108,7 +108,9 @@ module write_dma
   logic staging_write;
   logic [8:0] staging_write_address;
   logic [31:0] staging_write_data;
-  logic [31:0] staging [512];
+  // the burster reads only a half that the filler has finished, so a read never meets a
+  // write at its address, and yosys need not build collision logic in front of the ram
+  (* no_rw_check *) logic [31:0] staging [512];
 
   function automatic logic [15:0] sample_word(logic [SAMPLE_W-1:0] stored, logic reference);
     logic dead;
@@ -409,5 +411,17 @@ module write_dma
 
   assign header_read = state == M_IDLE && link_run && !header_empty;
   assign copying = state == M_COPY || state == M_COMMIT;
+
+`ifndef SYNTHESIS
+  logic staging_collision;
+
+  always_ff @(posedge clk_sdram)
+    staging_collision <= staging_write && staging_write_address == stage_read_address;
+
+  always_ff @(posedge clk_sdram)
+    if (!rst_sdram)
+      assert (!(staging_collision && wr_ready && burst == B_DATA))
+        else $error("staging word taken from a read that met a write at its address");
+`endif
 
 endmodule

@@ -96,14 +96,14 @@ The plan was reviewed twice before design work and once more when the floorplan 
      - A central block of 37% of the device leaves release 1 a top and a bottom band joined by narrow strips, so slot RAM to write DMA and ADC B and C to the trigger pin cross 45 rows, about 14 ns.
      - high
      - The area is derived from the built filter (1,554 LUTs, 1,780 FFs, 28 multipliers), which makes it 16% of the device: three bands of columns 40 to 104 around the multiplier rows, with release 1 in a ring of six parts. Every unit is assigned to a part, every crossing between parts has its registered stages, and replicated resets and configuration are kept apart per unit.
-     - Floorplan section (derivation, parts, crossings); runs r09 to r12 (release 1 and the trial on seeds 1 to 4). r12 meets every clock with hold on all four seeds of both builds: clk_sys 128.24 to 136.35 MHz in release 1 and 133.56 to 144.51 MHz in the trial, after r11 showed the limit to be logic depth, not distance.
+     - Floorplan section (derivation, parts, crossings); runs r09 to r14 (release 1 and the trial on seeds 1 to 4). r14 meets every clock with hold on all four seeds of both builds: clk_sys 134.83 to 149.10 MHz in release 1 and 126.73 to 139.45 MHz in the trial, after r11 showed the limit to be logic depth, not distance, and r12 cut it.
    * - F2
      - A 5% cost rule on an empty area cannot decide and tests the wrong build.
      - high
      - Sign-off on two builds, release 1 with the area reserved and a trial build with three real filters in the area, each on the committed seed and one of three others, with an unrouted seed a miss.
-     - make release with scripts/release_summary.py; r12: both builds route on all four seeds and meet every clock and hold, and both pass sign-off (committed seed and 3 of 3 others).
+     - make release with scripts/release_summary.py; r14 (commit 84b8ef6): both builds route on all four seeds and meet every clock and hold, and both pass sign-off (committed seed and 3 of 3 others).
    * - F3
      - A centred block leaves the left strip 64 to 79% full with the capture and merge of 27 LVDS pairs.
      - medium
      - The left strip is 38 columns wide and the right one 20, with the bands shifted right of centre.
-     - r12 seed 1: left strip 33% of its LUTs in release 1 and 38% in the trial, area 30% with all 84 multipliers in the trial (per-part table in the run record, placement pictures in runs/).
+     - r14 seed 1: left strip 35% of its LUTs in release 1 and 44% in the trial, area 31% with all 84 multipliers in the trial (per-part table in the run record, placement pictures in runs/).

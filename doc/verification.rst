@@ -794,31 +794,34 @@ Lines that no input can reach are listed with their reason in
 covered or its text has changed. Its rows name the lines of the current
 tree, moved from those of d2b550a with the same text.
 
-.. table:: Line coverage, commit 23e0206, CI and full lists together
+.. table:: Line coverage, commit dcd9e16, CI and full lists together
 
    ===========  =====  =======  =======  ========
    unit         lines  covered  percent  excluded
    ===========  =====  =======  =======  ========
-   rtl/capture  605    594      98.2%    3
-   rtl/dsp      293    286      97.6%    0
-   rtl/store    836    826      98.8%    4
+   rtl/capture  701    696      99.3%    1
+   rtl/dsp      304    296      97.4%    0
+   rtl/store    892    881      98.8%    4
    rtl/sdram    112    112      100.0%   1
-   rtl/bus      878    871      99.2%    0
-   rtl/muon     461    447      97.0%    0
-   rtl/common   195    193      99.0%    1
+   rtl/bus      899    892      99.2%    0
+   rtl/muon     527    513      97.3%    0
+   rtl/common   228    226      99.1%    1
    rtl/top      86     86       100.0%   0
-   total        3466   3415     98.5%    9
+   total        3749   3702     98.7%    7
    ===========  =====  =======  =======  ========
 
 The figures are from one run of the 33 tests of both lists on commit
-23e0206, whose RTL is that of the closing place-and-route round, with every
-test passing, ``full_length`` included (on 4 cores, with the full 200 us
-SDRAM power-up). The full list was run without ``rate_run`` (its length makes
-an instrumented run impractical). The first report of that run failed
-because two exclusion rows still named the slot manager's lines before its
-last change; the rows were moved to the same text at its new lines and the
-report passed on the same data. The 90% target is met on every unit. An
-earlier measurement on d2b550a, without ``full_length``, gave 98.3%.
+dcd9e16, whose RTL is that of the closing place-and-route round r14 (commit
+84b8ef6), with every test passing, ``full_length`` included (on 3 cores,
+with the full 200 us SDRAM power-up, 21 minutes from the start of the build).
+The full list was run without ``rate_run`` and its three directed tests,
+which need the rate build (their length makes an instrumented run
+impractical). A first run on 8d6de4f failed in the report, because the
+exclusion list still named two lines of the capture alignment's former
+default item and four lines that later changes had moved; the two rows were
+removed, the four moved to the same text at their new lines, and the run
+above passed. The 90% target is met on every unit. Earlier measurements gave
+98.5% on 23e0206 and 98.3% on d2b550a.
 
 .. table:: Coverage before and after the coverage tests
 
@@ -952,6 +955,8 @@ and the muon channels and histograms.
    after   known                                         known
    ======  ============================================  ===========================
 
+The check passes 14 of 14 on commit dcd9e16, the RTL of the closing round r14.
+
 Gate-level models
 -----------------
 
@@ -1046,5 +1051,8 @@ with the same bring-up, events and counters as the RTL run.
 
 The build time makes the gate-level test a release check rather than a CI
 step, while the run itself is at about half the speed of the RTL run
-(8.4 us/s). The netlist was synthesized before the reset fixes of the
-four-state check, so those fixes have not been run at gate level.
+(8.4 us/s). The table is from the first netlist run. The test was run again
+on the netlist of commit 84b8ef6, the RTL of the closing round r14 (build
+880 s on 2 threads, smoke 397 us simulated in 67 s): it passes with 3 events
+accepted, none lost, 0 SDRAM timing violations and the same counters as the
+RTL run.

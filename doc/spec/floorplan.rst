@@ -58,7 +58,7 @@ Choice of shape
 
 The three bands are chosen for release 1. Release 1 crosses the device between the bands, and no crossing goes more than 2 tiles out of its way, while the block sends every crossing between its top and bottom band through the edge strips, up to 38 tiles out of its way. On seed 1 the block's release-1 build reached a higher clk_sys than the bands' (106.17 against 100.35 MHz, within the seed spread of about 5% seen in earlier runs), but it needed 1,331 s of routing against 158 s, the congestion that kept seeds of earlier floorplans from finishing routing. The longest crossings in either shape run from chip C's lanes to the register file beside bank 0, and the pins, not the area, set their length. Every top-edge pin keeps logic beside it, because the top band stays below row 6.
 
-The price is the filter's shape. The filter was built as two rows of 14 taps and timed out of context split over rows 34 and 58. In a band it lies in one row of 28 multipliers over 65 columns. Timed out of context in band 2 it reaches 159.21 and 163.56 MHz on seeds 1 and 2 (run r06), so seed 1 misses the unit rule of 160 MHz by 0.5%, in the last row level of its adder tree. Bands 0 and 2 leave 3 and 4 logic rows on either side of their multiplier row for the delay line and the adder levels.
+The price is the filter's shape. The filter was built as two rows of 14 taps and timed out of context split over rows 34 and 58. In a band it lies in one row of 28 multipliers over 65 columns. Timed out of context in band 2 it reached 159.21 and 163.56 MHz on seeds 1 and 2 (run r06), so seed 1 missed the unit rule of 160 MHz by 0.5%, in the last row level of its adder tree. With that level cut to three operands it reaches 214.73 and 225.07 MHz in band 2 and at least 161.94 MHz in every shape (run r15). The rebuilt filter is 1,455 LUTs and 1,624 flip-flops, 9% fewer flip-flops than the counts above, and the area stays derived from r06's counts, so the filters fill a little less of it than this section gives. Bands 0 and 2 leave 3 and 4 logic rows on either side of their multiplier row for the delay line and the adder levels.
 
 Area
 ----
@@ -406,4 +406,4 @@ The constraints test runs the regions check and the utilisation check on ``tests
 Sign-off builds
 ---------------
 
-The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and at least one of three others, with every clock and hold met and a seed that does not finish routing counted as a miss. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Both builds sign off in r12, on all four seeds, after the logic-depth round cut every clk_sys register input of the named groups to five LUT levels or fewer. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart), r11 (the round that showed depth, not distance, as the limit) and r12 (the logic-depth round). The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.
+The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and at least one of three others, with every clock and hold met and a seed that does not finish routing counted as a miss. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Both builds sign off in r12 and again in r14, on all four seeds, after the logic-depth round cut every clk_sys register input of the named groups to five LUT levels or fewer; in r14 no clk_sys input of the full netlist is deeper than five. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart), r11 (the round that showed depth, not distance, as the limit), r12 (the logic-depth round) and r14 (the closing round). The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.

@@ -147,8 +147,10 @@ flash-test:
 model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
+# line coverage over the CI list and the full list, whose rate tests need the rate build
 cover:
-	TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh --coverage
+	tests=$$(cat tb/top/tests_ci.list; grep -v '^rate_run' tb/top/tests_full.list); \
+	  IFS=$$'\n'; set -f; TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh --coverage $$tests
 
 gatesim: synth
 	sh tb/top/run.sh --gate $(BUILD)/synth/$(TOP).json

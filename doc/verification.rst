@@ -787,8 +787,9 @@ top-level testbench. ``tb/top/run.sh --coverage LIST`` builds the
 instrumented testbench, merges the data of every test and prints the table
 below through ``tb/top/coverage_report.py``, which fails below 90%, on a
 missing or malformed data file and when a unit has no line in the data. The
-CI and full lists together are measured by naming their tests, for example
-``run.sh --coverage $(cat tests_ci.list)``, with the full list's lines quoted.
+CI and full lists together are measured by naming their tests, which
+``make cover`` does with every line of the CI list and every line of the full
+list except the rate tests.
 Lines that no input can reach are listed with their reason in
 ``tb/top/coverage_exclusions.txt``, and the report fails when a listed line is
 covered or its text has changed. Its rows name the lines of the current

@@ -1007,3 +1007,34 @@ the skid RAM's output (4.1 ns clock to output) through the queue multiplexer,
 which the register behind the RAM removed. The worst ``clk_sdram`` paths
 after it are the availability check of the read DMA (seed 1, 6.87 ns) and the
 skid count (seed 2, 6.81 ns), against 7.52 ns.
+
+With the registered fill room and the staging RAM without collision logic
+(commit 84b8ef6) the four seeds give the figures below. Seed 1 misses the
+133 MHz rule by 0.04 MHz on the single-word push into the skid RAM's data
+input, 1.29 ns of logic and 6.23 ns of routing, most of it the last hop
+(2.77 ns) to where the placer put the skid EBR. In the whole design the read
+DMA is not the worst ``clk_sdram`` path on any seed of run r14.
+
+.. list-table:: ``tb/unit/store/timing.sh``, commit 84b8ef6, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_sys (160)
+     - clk_sdram (133)
+     - clk_bus (53.3)
+   * - 1
+     - 178.3
+     - 132.96 (miss)
+     - 191.6
+   * - 2
+     - 185.6
+     - 153.6
+     - 199.8
+   * - 3
+     - 183.4
+     - 157.8
+     - 200.7
+   * - 4
+     - 178.4
+     - 145.6
+     - 193.1

@@ -65,11 +65,11 @@ The times below are of `.ci/run` on a clean copy of the repository, limited to 8
 | planted faults | 857 s | 227 s | 1 |
 | `.ci/run` in all | 2,292 s | 601 s | 8 cores |
 
-A later clean clone (commit 7284b32, all 15 cores, with other simulations and a gate-level build running beside it) took 12 min 1 s: lint 10 s, reference model 32 s, pin plan 6 s, constraints 11 s, flash check 53 s, unit testbenches 609 s (store 609 s, capture 163 s, sdram 138 s, dsp 135 s, the rest under a minute), top-level CI list 466 s (22 of 22), synthesis 185 s, packing 23 s and the planted faults 115 s (6 of 6), with the four groups side by side.
+A later clean clone (commit 7284b32, all 15 cores, with other simulations and a gate-level build running beside it) took 12 min 1 s: lint 10 s, reference model 32 s, pin plan 6 s, constraints 11 s, flash check 53 s, unit testbenches 609 s (store 609 s, capture 163 s, sdram 138 s, dsp 135 s, the rest under a minute), top-level CI list 466 s (22 of 22), synthesis 185 s, packing 23 s and the planted faults 115 s (6 of 6), with the four groups side by side. A clean clone of commit 64481c5 (13 of the 15 cores, one simulation running beside it) took 6 min 57 s: lint 5 s, reference model 15 s (1,463 passed), pin plan 2 s, constraints 7 s, flash check 26 s, unit testbenches 358 s (store 358 s), top-level CI list 358 s (22 of 22), synthesis 88 s, packing 9 s and the planted faults 77 s.
 
 ## Status
 
-Figures come from the runs recorded in `runs/`, each named with its commit. The closing place-and-route round is r12, commit 6aedcfa, whose RTL is that of the current tree.
+Figures come from the runs recorded in `runs/`, each named with its commit. The closing place-and-route round is r14 (its second round, commit 84b8ef6), whose RTL is that of the current tree.
 
 **Met**
 
@@ -77,26 +77,28 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 |---|---|---|
 | every port on its ball and standard, bank voltages, pair legality, three-ball and three-pad spacing | checked by `scripts/pinplan.py`, with 8 bad inputs rejected | `make pins-test` |
 | clock constraints, I/O standards, balls and nextpnr options against the specification's tables | 16 bad copies rejected | `make constraints` |
-| the whole design synthesizes, packs and places and routes on the LFE5U-85F-8 | 22,080 LUTs (26%), 23,527 FFs, 92 EBRs, 8 multipliers, 155 I/O, 4 PLLs | r12, seed 1 |
-| every clock at its target on the real pins, with hold, release 1 with the area reserved: clk_sys 120, clk_sdram 100, clk_aux 100, clk_bus 40, clk_adc0 to 2 and clk_sys90 120 MHz | clk_sys 135.56 / 128.24 / 135.23 / 136.35 MHz on seeds 1 (committed) to 4; clk_sdram 118.55 to 135.52, clk_aux 101.08 to 134.14, clk_bus 89.47 to 93.15 MHz; `release_summary.py judge`: committed seed met, 3 of 3 others met | r12 |
-| the same in the trial build (three template filters in the area) | clk_sys 141.52 / 144.51 / 139.18 / 133.56 MHz; clk_sdram 103.54 to 126.36, clk_aux 126.77 to 139.22 MHz; committed seed met, 3 of 3 others | r12 |
-| every seed finishes routing, release 1 and trial | 4 of 4 and 4 of 4, 168 to 579 s of routing | r12 |
-| hold, from routed minimum delays with a 0.3 ns clock-skew allowance | worst +0.027 ns (release-1 seed 1, trial seed 3), +0.108 ns on the other six runs | r12 |
-| no release-1 cell in the reserved area | 0 cells in every release-1 and trial run | r09 to r12, `scripts/ring_utilisation.py` |
-| every clock crossing synchronized and bounded in the routed delays | worst 1.648 ns into clk_sys against 8.33 ns, 2.535 ns into clk_bus against 25 ns, the capture sampler hop 1.124 ns against 2.083 ns | `scripts/crossings.py` on r12 release-1 seeds 1 to 4 and trial seed 1 |
-| the reserved area sized from a real template filter | 1,554 LUTs, 1,780 FFs, 28 multipliers, 165 to 170 MHz out of context free and split | r06, `make ooc-filter` |
+| the whole design synthesizes, packs and places and routes on the LFE5U-85F-8 | 22,224 LUTs (27%), 23,527 FFs, 92 EBRs, 8 multipliers, 155 I/O, 4 PLLs | r14, seed 1 |
+| every clock at its target on the real pins, with hold, release 1 with the area reserved: clk_sys 120, clk_sdram 100, clk_aux 100, clk_bus 40, clk_adc0 to 2 and clk_sys90 120 MHz | clk_sys 134.83 / 149.10 / 148.92 / 138.62 MHz on seeds 1 (committed) to 4; clk_sdram 105.63 to 125.80, clk_aux 109.90 to 120.37, clk_bus 91.02 to 95.43 MHz; `release_summary.py judge`: committed seed met, 3 of 3 others met | r14 |
+| the same in the trial build (three template filters in the area) | clk_sys 139.45 / 126.73 / 139.12 / 138.52 MHz; clk_sdram 101.44 to 122.49, clk_aux 117.86 to 154.01 MHz; committed seed met, 3 of 3 others | r14 |
+| every seed finishes routing, release 1 and trial | 4 of 4 and 4 of 4, 87 to 275 s of routing | r14 |
+| hold, from routed minimum delays with a 0.3 ns clock-skew allowance | worst +0.027 ns (release-1 seed 2, trial seeds 2 and 3), +0.108 ns on the other five runs | r14 |
+| no release-1 cell in the reserved area | 0 cells in every release-1 and trial run | r09 to r14, `scripts/ring_utilisation.py` |
+| every clock crossing synchronized and bounded in the routed delays | worst 1.796 ns into clk_sys against 8.33 ns, 4.126 ns into clk_bus against 25 ns, 1.652 ns into clk_sdram against 10 ns, the capture sampler hop 1.179 ns against 2.083 ns | `scripts/crossings.py` on r14 release-1 seeds 1 to 4 and trial seed 1 |
+| the reserved area sized from a real template filter | sized from 1,554 LUTs, 1,780 FFs, 28 multipliers (r06); the filter now takes 1,455 LUTs and 1,624 FFs | r06, r15, `make ooc-filter` |
+| template filter at the unit rule of 160 MHz out of context | 161.94 to 179.92 MHz free and split, 214.73 and 225.07 MHz in its band, seeds 1 and 2 | r15, `make ooc-filter` |
 | template filter bit for bit against the model, coefficient loads in mid-stream | 35 checks pass | `tb/unit/shape/run.sh` |
+| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | 2,150 ms, 2,161 events, 1 wrap, 0 lost, 2,431 streams compared with 0 failed, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 10,527 s of wall time | r13, commit 1e48131 (RTL of r12), `make full-run` |
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI list 22 of 22 and no known misses on commit 7284b32 (`.ci/run`); full list 11 of 11 on the tree before the last three timing commits, whose reset tests were run again on 51343d1 | `.ci/run`, verification section |
+| top-level testbench against the reference model | full list 11 of 11 and CI list 22 of 22 in the coverage build of commit dcd9e16; rate check and the three slot-release tests pass in the rate builds of dcd9e16 | coverage run, `run.sh rate_check`, `run.sh rate_directed` |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: all pass | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
-| line coverage of the RTL by the top-level testbench, 90% | 98.5% over the 33 tests of the CI and full lists, every unit 97.0% or above | commit 23e0206, the RTL before the logic-depth round (known issue 8), verification section "Line coverage" |
-| four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 4370eb0 (the RTL of r12) |
-| smoke test on the synthesized netlist | PASS on the netlist of the current RTL | `tb/top/run.sh --gate`, commit cd53f4b |
-| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r12 seed 1 | `make flash`, commit 6aedcfa |
+| line coverage of the RTL by the top-level testbench, 90% | 98.7% over the 33 tests of the CI and full lists, every unit 97.3% or above | commit dcd9e16 (the RTL of r14), verification section "Line coverage" |
+| four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit dcd9e16 (the RTL of r14) |
+| smoke test on the synthesized netlist | PASS on the netlist of the current RTL (build 880 s, run 67 s) | `tb/top/run.sh --gate` on the synthesis of commit 84b8ef6 |
+| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r14 seed 1 | `make flash`, commit 84b8ef6 |
 | planted faults caught | 6 of 6 | `make planted` |
 | CI within about twenty minutes | 12 min 1 s for `.ci/run` on a clean clone of commit 7284b32 (15 cores, shared with other runs); 601 s on 8 cores in the table above | `.ci/run` |
 
@@ -104,17 +106,17 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 
 | item | best figure | limit |
 |---|---|---|
-| full-length run, 2,044 or more events to wrap the SDRAM ring, every event equal to the model | 409 events in 400 ms at 1,000 a second, 408 equal to the model (r07); the disagreement's cause found in the model and fixed; a 2,150 ms run of the current tree is in progress | known issue 1 |
+| event store out of context at 133 MHz in clk_sdram on every seed | 132.96 / 153.63 / 157.75 / 145.56 MHz on seeds 1 to 4 | known issue 2 |
 
 ## Known issues
 
-1. The full-length run has not yet wrapped the SDRAM ring. The 400 ms run of r07 (commit 8c87212) gave 409 events, none lost, write 33.55 MB/s and read 37.74 MB/s, the bus selected 49.3% of the time, copies of 99.9 us on average and 120.5 us at most, 51 of 51 requests inside the latest 1,024 complete and the longest request-to-first-header-word 1.80 us; no request outside the latest 1,024 was made. Its one disagreement (event 235, header word 24: 599 auxiliary samples before the reference against the model's 640) came from the model, which released each slot after a fixed copy time while the real copy is longer and varies with the read traffic; the specification's word 24 is the samples actually written, so the design was right. The rate builds now give the model each slot's release and the model claims with the design's exact offsets (hand-worked case `release`, the directed test `rate_run_aux_history` and two claim sweeps that move a pulse across both claim limits one cycle at a time, all passing). The rate build simulates 155 us a second on an idle machine (a stub for the forced ADC capture, fewer time steps), so 2,150 ms takes about 4 to 6 hours; `rate_run` stays a listed miss until such a run passes. About 2,000 triggers cannot measure a loss rate near 1e-4; the figure that counts is the derivation of the event-store section.
-2. The template filter placed alone in one band misses the 160 MHz unit rule on seed 1 (159.21 MHz, 163.56 MHz on seed 2, r06) in its last adder level; L_FILTER = 7 would leave T_PAD = 4 of the shape-trigger budget. The event store's clk_sdram side, which missed the 133 MHz unit rule out of context on seeds 1 and 4 (128.39 and 128.62 MHz), now reaches 145.4 and 146.8 MHz on seeds 1 and 2 (`tb/unit/store/timing.sh`, commit 6859732); seed 4 was not run again.
-3. Six clk_sys register inputs of the full netlist still have 6 LUT levels (the auxiliary sample crossing's `follow_hold` and `aux_valid`, capture's `step_exit`, `state_none` and `cap_training`) and the slots' auxiliary write enables 5.4, above the five of this round's rule, although every clock meets its target on every seed of r12. The smallest margins of r12 are routing, not depth: clk_aux 101.08 MHz on release-1 seed 3 (the sample crossing's reset into the auxiliary PPS window counter, 8.41 ns of routing) and clk_sdram 103.54 MHz on trial seed 3 (the SDRAM-side reset copy into the write DMA's staging register, 7.72 ns of routing).
-4. The placer keeps release 1 in rows 2 to 69 and leaves the bottom band almost empty, so the inner strips between the bands are 64 to 85% full (r12); the option to hold each unit in its part of the ring (`FLOORPLAN_PARTS=1`) has not been run.
+1. The full-length run (r13) ran on commit 1e48131, the RTL of r12. The later RTL changes of r14 (capture depth cuts, the slot manager's registered fill room, the staging RAM without collision logic) were run in the CI and full lists, the rate check and the three slot-release tests of the rate build, not at 2,150 ms. About 2,000 triggers cannot measure a loss rate near 1e-4; the figure that counts is the derivation of the event-store section.
+2. The event store out of context (`tb/unit/store/timing.sh`, commit 84b8ef6, r14) reaches clk_sdram 132.96, 153.63, 157.75 and 145.56 MHz on seeds 1 to 4, so seed 1 misses the 133 MHz unit rule by 0.04 MHz. Its path is the read DMA's single-word push into the skid RAM's data input, 6.23 of its 7.52 ns routing, most of it one hop to where the placer put the skid EBR. In the whole design clk_sdram meets 100 MHz on every seed, and this path is not its worst.
+3. The smallest margins of r14 have causes that were read but not changed: clk_sdram 101.44 MHz on trial seed 3 (the write DMA's last-word compare uses `cmd_len`, which the SDRAM sequencer also uses, so the path leaves the write DMA and comes back, 2.14 and 1.99 ns hops) and 105.63 MHz on release-1 seed 1 (the read DMA's availability carry chain on `written_q` with four LUT levels behind it), clk_sys 126.73 MHz on trial seed 2 (the trigger's time-over-threshold history EBR is read without its output register, about 4.4 ns clock to output), clk_aux 109.90 MHz on release-1 seed 4 (the auxiliary crossing's reset into the auxiliary PPS window counter, 7.70 ns of routing). Every clk_sys register input of the full netlist is at most 5 LUT levels deep.
+4. The placer leaves the bottom band 18% full while the lower inner strip is 86% full (r14). The option that holds each unit in its part of the ring (`FLOORPLAN_PARTS=1`) was run once on seeds 1 and 2 of r14's netlist and neither found a legal placement (a write DMA cell in the bottom band's share); its cause was not looked into.
 5. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured.
-6. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,554 LUTs, 0 EBRs) a quarter of the shape trigger's per-photomultiplier estimate.
-7. The gate-level smoke test's build takes about 24 to 35 minutes, so it is a release step, not a CI step. It had failed on the netlist of commit 51343d1 until its probes moved to each domain's first reset copy, because the domain resets themselves drive nothing and synthesis leaves them undriven.
-8. The line coverage figure (98.5%) is of the RTL before the logic-depth round (commit 23e0206); the round rewrote parts of nine units, whose coverage on the current RTL is not yet measured.
-9. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
-10. The PPS window flags a missing pulse when the configured period plus window reaches exactly 2^27 cycles, which the specification and the reference model say is never reached; which of the two is right is not decided.
+6. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,455 LUTs, 0 EBRs, r15) a quarter of the shape trigger's per-photomultiplier estimate. The reserved area stays derived from r06's filter counts (1,554 LUTs, 1,780 FFs), so the trial's filters fill a little less of it than the floorplan section gives.
+7. The gate-level smoke test's build takes about 15 minutes (880 s on two threads for the netlist of 84b8ef6), so it is a release step, not a CI step.
+8. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
+9. The PPS window flags a missing pulse when the configured period plus window reaches exactly 2^27 cycles, which the specification and the reference model say is never reached; which of the two is right is not decided.
+10. `scripts/crossings.py` checks where each crossing lands, not what drives it. Four crossing nets into clk_bus synchronizers are driven by a LUT that inverts one register (the three configuration copies' `!valid` and `aux_alive`), which cannot glitch (r14); a LUT of several inputs there would not be flagged.

@@ -66,6 +66,8 @@ The trial's three filters use 45%, 19% and 45% of the LUTs of their shares; 1,65
 
 `scripts/crossings.py` on release 1 seeds 1 to 4 and trial seed 1 lists every crossing as landing on a synchronizer, a handshake data register, the capture phase sampler, a delay-line control or an asynchronous reset input, each within its bound. The worst into clk_bus is 4.126 ns against 25 ns (seed 2, the clk_sys reset copy into the muon bridge's reset synchronizer), into clk_sdram 1.652 ns against 10 ns, into clk_sys 1.796 ns against 8.33 ns (the clk_sys reset's asynchronous input), and the clk_sys90 to clk_sys sampler hop 1.179 ns against 2.083 ns.
 
+`scripts/crossings.py` checks where a crossing lands but not what drives it. A scan of the same reports for crossing nets whose driver is not a flop's Q found, on release-1 seed 1 and trial seed 1, the two asynchronous reset nets (`arst` of the clk_sys and clk_sdram reset trees, an OR of PLL lock and the reset request, into LSR pins) and four data nets into clk_bus synchronizers: the three configuration copies' `!valid` and `aux_alive` (`!status_aux_dead`). Each of the four is the inverse of one register in a LUT, which cannot glitch, so they are left as they are; the script does not flag such a driver.
+
 ## Worst paths
 
 | run | clock | delay | logic / routing | cells | from | to | longest hop |

@@ -48,11 +48,12 @@ module pps_window #(
   end
 
   // the window holds a count x if x <= late_less and x >= early_bound, and the ahead
-  // limits test x + 1 the same way. a miss leaves the count at W + 1 (W with a late limit
-  // of exactly 2^COUNT_W, which differs only far below the window)
+  // limits test x + 1 the same way. a miss leaves the count at W + 1
   always_ff @(posedge clk) begin
     late_less <= late_limit - 1'b1;
-    late_less_ahead <= (late_limit == (COUNT_W+1)'(1)) ? '0 : late_limit - (COUNT_W+1)'(2);
+    // a late limit of 2^COUNT_W or more is above the saturated count and never due
+    late_less_ahead <= late_limit[COUNT_W] ? '1
+                       : (late_limit == (COUNT_W+1)'(1)) ? '0 : late_limit - (COUNT_W+1)'(2);
     early_bound <= (early_limit[COUNT_W] || early_limit == '0) ? '0 : early_limit - 1'b1;
     early_ahead <= (early_limit[COUNT_W] || early_limit <= (COUNT_W+1)'(1)) ? '0 : early_limit - (COUNT_W+1)'(2);
     zero_in <= early_limit[COUNT_W] || early_limit == '0;

@@ -255,7 +255,7 @@ module pps_window #(
         reject_run <= '0;
       end
 
-      if (pps_rise && locked_copy[COUNT_COPY] && in_window_copy[COUNT_COPY])
+      if (take_copy[COUNT_COPY])
         latch <= count;
 
       if (reject_copy[FLAG_COPY])

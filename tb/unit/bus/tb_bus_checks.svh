@@ -621,8 +621,7 @@
       if (rise && (!model_locked || in_window || (model_reject_run == 2 && spaced))) begin
         if (model_locked && !in_window)
           model_reacquired++;
-        if (model_locked && in_window)
-          model_latch = model_count;
+        model_latch = model_count;
         model_count = 0;
         model_locked = 1;
         model_second = model_armed ? model_armed_second : model_second + 1;

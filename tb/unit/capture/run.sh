@@ -40,6 +40,17 @@ if iverilog -g2012 -o "$out/pps.vvp" rtl/common/pps_window.sv "$bench/pps_window
    vvp -n "$out/pps.vvp" > "$out/pps_icarus.log" 2>&1 && grep -q "^PASS pps_window" "$out/pps_icarus.log"
 then record "pps_window icarus" pass; else record "pps_window icarus" fail; fi
 
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module pps_window_limit_tb \
+     -Mdir "$out/obj_pps_limit" -o pps_window_limit_tb rtl/common/pps_window.sv "$bench/pps_window_limit_tb.sv" \
+     > "$out/build_pps_limit.log" 2>&1 && "$out/obj_pps_limit/pps_window_limit_tb" > "$out/pps_limit_verilator.log" 2>&1 &&
+   grep -q "^PASS pps_window_limit" "$out/pps_limit_verilator.log"
+then record "pps_window_limit verilator" pass; else record "pps_window_limit verilator" fail; fi
+
+if iverilog -g2012 -o "$out/pps_limit.vvp" rtl/common/pps_window.sv "$bench/pps_window_limit_tb.sv" \
+     > "$out/build_pps_limit_icarus.log" 2>&1 &&
+   vvp -n "$out/pps_limit.vvp" > "$out/pps_limit_icarus.log" 2>&1 && grep -q "^PASS pps_window_limit" "$out/pps_limit_icarus.log"
+then record "pps_window_limit icarus" pass; else record "pps_window_limit icarus" fail; fi
+
 # capture testbench, one build and one run per case
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module capture_tb \
        -Mdir "$out/obj_tb" -o capture_tb $library $capture -f sim/prims/prims.f \

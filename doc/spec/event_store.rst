@@ -423,9 +423,9 @@ Ports
      - out, in, out, out, out
      - 1, 1, 1, 24, 9
      - SDRAM controller client port
-   * - wr_data, wr_ready, rd_data, rd_valid
-     - out, in, in, in
-     - 32, 1, 32, 1
+   * - wr_data, wr_ready, wr_open, rd_data, rd_valid
+     - out, in, in, in, in
+     - 32, 1, 1, 32, 1
      - SDRAM controller client port
    * - events_written
      - out
@@ -890,7 +890,7 @@ register, before the two-word queue. A pop counts the words in both stages.
 The write DMA's staging RAM carries ``no_rw_check``. Without it yosys keeps
 the read-before-write behaviour of the RTL across the two ports of the EBR
 with an address compare and a bypass register, which put three LUT levels
-behind the read address, whose adder already sits behind ``wr_ready``. The
+behind the read address, whose adder already sits behind ``wr_open``. The
 burster reads only a half that the filler has finished, so the simulation
 asserts instead that no word taken by the SDRAM came from a read that met a
 write at its address. With the filler allowed into a half that is being read,

@@ -70,6 +70,9 @@ Client interface
    * - ``wr_ready``
      - out
      - one cycle per write word, exactly ``cmd_len`` times per write command
+   * - ``wr_open``
+     - out
+     - ``wr_ready`` without the reset gate, for a look-ahead read address only
    * - ``rd_data[31:0]``
      - out
      - read word, valid with ``rd_valid``
@@ -85,7 +88,10 @@ Client interface
 low while ``rst_sdram`` is high. The client must present the first word of a write burst from
 the cycle after the command is taken and move to the next word after each
 cycle with ``wr_ready`` high, which a look-ahead read address on the trace
-buffer gives. Cycle numbers below count from the edge A on which a command is
+buffer gives. The look-ahead address is taken from ``wr_open``, which differs
+from ``wr_ready`` only in the first cycle of a reset, so the reset, whose copy
+is placed beside its synchronizer, does not reach the RAM address. A word read
+ahead in that cycle is never used, because the client restarts its burst. Cycle numbers below count from the edge A on which a command is
 taken.
 
 .. list-table::

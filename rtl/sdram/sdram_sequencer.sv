@@ -12,6 +12,7 @@ module sdram_sequencer #(
   input  logic [8:0]  cmd_len,
   input  logic [31:0] wr_data,
   output logic        wr_ready,
+  output logic        wr_open,
   output logic [31:0] rd_data,
   output logic        rd_valid,
   output logic        init_done,
@@ -97,6 +98,9 @@ module sdram_sequencer #(
 
   assign cmd_ready = command_open && !rst_sdram;
   assign wr_ready  = write_open && !rst_sdram;
+
+  // ungated copy for read-ahead only, so the far reset copy stays out of the write DMA's RAM address
+  assign wr_open   = write_open;
 
   assign refresh_due = init_done && refresh_timer == 10'(REFRESH_INTERVAL - 1);
 

@@ -24,6 +24,7 @@ module write_dma
   output logic [23:0]            cmd_addr,
   output logic [8:0]             cmd_len,
   input  logic                   wr_ready,
+  input  logic                   wr_open,
   output logic [31:0]            wr_data,
   output logic                   first_grant,
 
@@ -233,7 +234,8 @@ module write_dma
   logic [15:0][31:0] header_pairs;
 
   assign last_block = half_pair[burst_half] == 2'd3 && half_block[burst_half] == last_block_index;
-  assign stage_read_address = stage_index + (burst == B_DATA && wr_ready);
+  // a read ahead in a reset cycle is discarded, because the burst restarts from B_IDLE
+  assign stage_read_address = stage_index + (burst == B_DATA && wr_open);
 
   always_ff @(posedge clk_sdram)
     stage_q <= staging[stage_read_address];

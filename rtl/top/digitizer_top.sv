@@ -427,7 +427,7 @@ module digitizer_top
 
   // event store
   logic init_done;
-  logic cmd_valid, cmd_ready, cmd_write, wr_ready, rd_valid;
+  logic cmd_valid, cmd_ready, cmd_write, wr_ready, wr_open, rd_valid;
   logic [23:0] cmd_addr;
   logic [8:0] cmd_len;
   logic [31:0] wr_data, rd_data;
@@ -488,6 +488,7 @@ module digitizer_top
     .cmd_len,
     .wr_data,
     .wr_ready,
+    .wr_open,
     .rd_data,
     .rd_valid,
     .events_written,
@@ -535,6 +536,7 @@ module digitizer_top
     .cmd_len,
     .wr_data,
     .wr_ready,
+    .wr_open,
     .rd_data,
     .rd_valid,
     .init_done,

@@ -64,6 +64,7 @@ module tb_event_store #(
   logic [8:0] cmd_len;
   logic [31:0] wr_data;
   logic wr_ready;
+  logic wr_open;
   logic [31:0] rd_data;
   logic rd_valid;
   logic [31:0] events_written;
@@ -193,6 +194,7 @@ module tb_event_store #(
 
   assign cmd_ready = !rst_sdram && !sdram_hold && queue.size() < 2 && !gap;
   assign wr_ready = active && current.write && active_wait == 0 && !gap;
+  assign wr_open = wr_ready;
 
   always_ff @(posedge clk_sdram)
     if (rst_sdram) begin

@@ -1057,3 +1057,41 @@ on the netlist of commit 84b8ef6, the RTL of the closing round r14 (build
 880 s on 2 threads, smoke 397 us simulated in 67 s): it passes with 3 events
 accepted, none lost, 0 SDRAM timing violations and the same counters as the
 RTL run.
+
+Crossing report
+---------------
+
+``scripts/crossings.py`` reads a routed run's detailed net timings and the
+driver of every net, which the post-route step writes to ``drivers.tsv``. It
+fails on a crossing that lands on anything but a synchronizer, an ``xfer_``
+register, the capture sampler, a delay-line control or an asynchronous reset
+input, on a routed delay above the bound of the clock crossings section, and
+on a crossing net driven by anything but a flop or a LUT whose function
+depends on one flop alone. A LUT in front of an asynchronous reset input is
+listed as a reset gate. A missing report section or driver file, or a driver
+line that cannot be parsed, is a failure.
+
+``tests/test_crossings.sh`` runs the script on the cases in
+``tests/cases/crossings``, written by ``make_cases.py`` beside them, and
+compares the exit status and the lines of each with its ``expect`` file. It
+is a step of ``make test``.
+
+.. table:: Crossing report cases
+
+   ===================  =====================================================  ======
+   case                 content                                                exit
+   ===================  =====================================================  ======
+   clean                flop, one-flop inverter, reset OR, ``xfer_`` data      0
+   two_input_lut        OR of two flops into a synchronizer                    1
+   carry_driver         carry cell into a synchronizer                         1
+   lut_of_lut           inverter of a LUT into a synchronizer                  1
+   unsynchronized       flop of another clock into an ordinary register        1
+   slow_route           routed delay above the bound                           1
+   missing_driver       crossing net without a driver line                     1
+   unparsed_driver      driver line of one field                               1
+   no_drivers           no ``drivers.tsv``                                     1
+   no_net_timings       report without detailed net timings                    1
+   ===================  =====================================================  ======
+
+The script fails on each bad case above, and the harness was seen to fail
+when the expected exit of ``two_input_lut`` was set to 0.

@@ -4,7 +4,11 @@ Clock crossings
 Every signal that passes between two of the clocks in the clock table goes
 through one of the library modules in ``rtl/common``. A flop never samples a
 signal of another clock directly, and no combinational logic sits between the
-source flop and the synchronizer. Single bits cross as levels or toggles,
+source flop and the synchronizer, except an inverter, which synthesis may place
+in a LUT of that one flop. An asynchronous reset input is the exception: the
+reset of clk_sys and clk_sdram is the OR of PLL0 losing lock and the domain's
+reset request, because a glitch there can only come from a source that changes,
+and the ``reset_sync`` behind it releases the domain in its own clock. Single bits cross as levels or toggles,
 counters cross as Gray codes, and wider data crosses only while it is held
 stable by a protocol whose control has been synchronized.
 
@@ -37,6 +41,10 @@ crossing from these names alone.
      - data register loaded from a value held stable in the source clock
        (``xfer_rdata`` of the FIFO, ``xfer_q`` of the handshake)
      - one destination period
+
+The crossing report also reads the driver of every crossing net in the routed
+design and fails on any driver but a flop or a LUT that depends on one flop
+alone, other than into an asynchronous reset input, where it lists the gate.
 
 The bound into ``sync_meta`` keeps the bits of two successive Gray codes
 apart at the destination, and it bounds the latency of levels and toggles.

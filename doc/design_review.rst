@@ -66,7 +66,7 @@ The plan was reviewed twice before design work and once more when the floorplan 
      - After a missing PPS the count kept running from the last accepted edge, so a stamp at 11.5 s read 12.5 s. Restarting the count at the window end instead made stamps 12,000 samples early and rejected every edge after two misses.
      - high
      - On a missing pulse the second advances and one period is subtracted from the count, which keeps the window centred on the expected edge. First acquisition and reacquisition after three consistently spaced rejected edges are defined.
-     - Top-level test pps_missing and the pps_window unit test (one and two missing pulses, reacquisition). Passing.
+     - Top-level test pps_missing and the pps_window unit test (one and two missing pulses, reacquisition), and the pps_window_limit unit test (period plus window at the top of the count range, where a missing pulse is flagged only below 2^COUNT_W). Passing.
    * - S2
      - A slot freed by the DMA and claimed 2 us later held only 240 new samples, so 784 of a 1,024-sample pre-trigger history were left from the previous event.
      - high
@@ -96,14 +96,14 @@ The plan was reviewed twice before design work and once more when the floorplan 
      - A central block of 37% of the device leaves release 1 a top and a bottom band joined by narrow strips, so slot RAM to write DMA and ADC B and C to the trigger pin cross 45 rows, about 14 ns.
      - high
      - The area is derived from the built filter (1,554 LUTs, 1,780 FFs, 28 multipliers), which makes it 16% of the device: three bands of columns 40 to 104 around the multiplier rows, with release 1 in a ring of six parts. Every unit is assigned to a part, every crossing between parts has its registered stages, and replicated resets and configuration are kept apart per unit.
-     - Floorplan section (derivation, parts, crossings); runs r09 to r14 (release 1 and the trial on seeds 1 to 4). r14 meets every clock with hold on all four seeds of both builds: clk_sys 134.83 to 149.10 MHz in release 1 and 126.73 to 139.45 MHz in the trial, after r11 showed the limit to be logic depth, not distance, and r12 cut it.
+     - Floorplan section (derivation, parts, crossings); runs r09 to r14 (release 1 and the trial on seeds 1 to 4). r14 meets every clock with hold on all four seeds of both builds: clk_sys 134.83 to 149.10 MHz in release 1 and 126.73 to 139.45 MHz in the trial, after r11 showed the limit to be logic depth, not distance, and r12 cut it. r16 (commit 989277f) meets every clock with hold on all four release-1 seeds (clk_sys 137.46 to 141.92 MHz) and on trial seeds 1, 2 and 4 (132.14 to 145.45 MHz); trial seed 3 found no legal placement within the placer's attempt limit.
    * - F2
      - A 5% cost rule on an empty area cannot decide and tests the wrong build.
      - high
      - Sign-off on two builds, release 1 with the area reserved and a trial build with three real filters in the area, each on the committed seed and one of three others, with an unrouted seed a miss.
-     - make release with scripts/release_summary.py; r14 (commit 84b8ef6): both builds route on all four seeds and meet every clock and hold, and both pass sign-off (committed seed and 3 of 3 others).
+     - make release with scripts/release_summary.py; r14 (commit 84b8ef6): both builds route on all four seeds and meet every clock and hold, and both pass sign-off (committed seed and 3 of 3 others). r16 (commit 989277f): release 1 passes with 3 of 3 others, the trial with 2 of 3 others (seed 3 unplaced, a miss).
    * - F3
      - A centred block leaves the left strip 64 to 79% full with the capture and merge of 27 LVDS pairs.
      - medium
      - The left strip is 38 columns wide and the right one 20, with the bands shifted right of centre.
-     - r14 seed 1: left strip 35% of its LUTs in release 1 and 44% in the trial, area 31% with all 84 multipliers in the trial (per-part table in the run record, placement pictures in runs/).
+     - r14 seed 1: left strip 35% of its LUTs in release 1 and 44% in the trial, area 31% with all 84 multipliers in the trial. r16 seed 1: left strip 35% and 39%, area 31% (per-part tables in the run records, placement pictures of r16 in runs/).

@@ -795,7 +795,7 @@ Lines that no input can reach are listed with their reason in
 covered or its text has changed. Its rows name the lines of the current
 tree, moved from those of d2b550a with the same text.
 
-.. table:: Line coverage, commit dcd9e16, CI and full lists together
+.. table:: Line coverage, commit 989277f, CI and full lists together
 
    ===========  =====  =======  =======  ========
    unit         lines  covered  percent  excluded
@@ -806,15 +806,18 @@ tree, moved from those of d2b550a with the same text.
    rtl/sdram    112    112      100.0%   1
    rtl/bus      899    892      99.2%    0
    rtl/muon     527    513      97.3%    0
-   rtl/common   228    226      99.1%    1
+   rtl/common   229    227      99.1%    1
    rtl/top      86     86       100.0%   0
-   total        3749   3702     98.7%    7
+   total        3750   3703     98.7%    7
    ===========  =====  =======  =======  ========
 
 The figures are from one run of the 33 tests of both lists on commit
-dcd9e16, whose RTL is that of the closing place-and-route round r14 (commit
-84b8ef6), with every test passing, ``full_length`` included (on 3 cores,
-with the full 200 us SDRAM power-up, 21 minutes from the start of the build).
+989277f, whose RTL is that of the closing place-and-route round r16, with
+every test passing, ``full_length`` included (on 6 cores, with the full
+200 us SDRAM power-up, 15 minutes from the start of the build). Before it
+the two exclusion rows of the SDRAM sequencer and the write DMA were moved to
+the same text at their new lines. The same lists gave 98.7% on dcd9e16, the
+RTL of r14.
 The full list was run without ``rate_run`` and its three directed tests,
 which need the rate build (their length makes an instrumented run
 impractical). A first run on 8d6de4f failed in the report, because the
@@ -956,7 +959,8 @@ and the muon channels and histograms.
    after   known                                         known
    ======  ============================================  ===========================
 
-The check passes 14 of 14 on commit dcd9e16, the RTL of the closing round r14.
+The check passes 14 of 14 on commit 989277f, the RTL of the closing round
+r16, as it did on dcd9e16, the RTL of r14.
 
 Gate-level models
 -----------------
@@ -1056,7 +1060,9 @@ step, while the run itself is at about half the speed of the RTL run
 on the netlist of commit 84b8ef6, the RTL of the closing round r14 (build
 880 s on 2 threads, smoke 397 us simulated in 67 s): it passes with 3 events
 accepted, none lost, 0 SDRAM timing violations and the same counters as the
-RTL run.
+RTL run. On the netlist of commit 989277f, the RTL of r16, it passes again
+(build about 15 minutes on 2 threads, 397 us simulated, 3 events accepted,
+none lost, 0 SDRAM timing violations).
 
 Crossing report
 ---------------

@@ -1038,3 +1038,35 @@ DMA is not the worst ``clk_sdram`` path on any seed of run r14.
      - 178.4
      - 145.6
      - 193.1
+
+With the write DMA's look-ahead address taken from ``wr_open`` (commit
+989277f) the same script gives the figures below. Seeds 1, 2 and 4 end on
+the same single-word push into the skid RAM, with 6.17 to 7.95 ns of routing,
+and seed 3 on the slot RAM's read data into the staging RAM. Neither path
+changed, so the spread is the placement of the two EBRs out of context. The
+rule is missed on seeds 2, 3 and 4. In the whole design clk_sdram meets
+100 MHz on every routed seed of run r16, at 109.22 MHz or more in release 1.
+
+.. list-table:: ``tb/unit/store/timing.sh``, commit 989277f, MHz
+   :header-rows: 1
+
+   * - Seed
+     - clk_sys (160)
+     - clk_sdram (133)
+     - clk_bus (53.3)
+   * - 1
+     - 177.8
+     - 137.36
+     - 149.9
+   * - 2
+     - 179.0
+     - 122.96 (miss)
+     - 146.8
+   * - 3
+     - 175.5
+     - 131.75 (miss)
+     - 195.4
+   * - 4
+     - 185.7
+     - 108.19 (miss)
+     - 143.1

@@ -406,4 +406,4 @@ The constraints test runs the regions check and the utilisation check on ``tests
 Sign-off builds
 ---------------
 
-The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and at least one of three others, with every clock and hold met and a seed that does not finish routing counted as a miss. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Both builds sign off in r12 and again in r14, on all four seeds, after the logic-depth round cut every clk_sys register input of the named groups to five LUT levels or fewer; in r14 no clk_sys input of the full netlist is deeper than five. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart), r11 (the round that showed depth, not distance, as the limit), r12 (the logic-depth round) and r14 (the closing round). The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.
+The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and at least one of three others, with every clock and hold met and a seed that does not finish routing counted as a miss. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Both builds sign off in r12 and again in r14, on all four seeds, after the logic-depth round cut every clk_sys register input of the named groups to five LUT levels or fewer; in r14 no clk_sys input of the full netlist is deeper than five. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart), r11 (the round that showed depth, not distance, as the limit), r12 (the logic-depth round), r14 and r16 (the closing rounds). In r16 release 1 signs off on all four seeds and the trial on the committed seed and two of three others, its seed 3 stopping at the placer's legalisation attempt limit. The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.

@@ -98,7 +98,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | line coverage of the RTL by the top-level testbench, 90% | 98.7% over the 33 tests of the CI and full lists, every unit 97.3% or above | commit 989277f (the RTL of r16), verification section "Line coverage" |
 | four-state run, no unknown control output after reset | 14 passed, 0 failed | `make xcheck` on commit 989277f (the RTL of r16) |
 | smoke test on the synthesized netlist | PASS on the netlist of the current RTL (build about 15 minutes, 397 us simulated) | `tb/top/run.sh --gate` on the synthesis of commit 989277f |
-| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r14 seed 1 | `make flash`, commit 84b8ef6 |
+| flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r16 seed 1 | `make flash`, commit 7787d38 (the RTL of 989277f) |
 | planted faults caught | 6 of 6 | `make planted` |
 | CI within about twenty minutes | 12 min 1 s for `.ci/run` on a clean clone of commit 7284b32 (15 cores, shared with other runs); 601 s on 8 cores in the table above | `.ci/run` |
 

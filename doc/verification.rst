@@ -497,7 +497,7 @@ release from the design (see Slot model); ``run.sh rate_directed`` runs
 235 of run r07, and the two claim sweeps, which move a second pulse across the
 photomultiplier and auxiliary claim limits one cycle at a time (12 and 14
 runs) and compare the claimed slot and header word 24 with the model. The
-runs and their figures are in run records r07 and r13.
+runs and their figures are in run records r07, r13 and r17.
 
 The ADC model carries each word over the round trip as a task argument and
 adds only the lane skew by a delayed assignment, because Verilator reads the

@@ -65,7 +65,7 @@ The times below are of `.ci/run` on a clean copy of the repository, limited to 8
 | planted faults | 857 s | 227 s | 1 |
 | `.ci/run` in all | 2,292 s | 601 s | 8 cores |
 
-A later clean clone (commit 7284b32, all 15 cores, with other simulations and a gate-level build running beside it) took 12 min 1 s: lint 10 s, reference model 32 s, pin plan 6 s, constraints 11 s, flash check 53 s, unit testbenches 609 s (store 609 s, capture 163 s, sdram 138 s, dsp 135 s, the rest under a minute), top-level CI list 466 s (22 of 22), synthesis 185 s, packing 23 s and the planted faults 115 s (6 of 6), with the four groups side by side. A clean clone of commit 64481c5 (13 of the 15 cores, one simulation running beside it) took 6 min 57 s: lint 5 s, reference model 15 s (1,463 passed), pin plan 2 s, constraints 7 s, flash check 26 s, unit testbenches 358 s (store 358 s), top-level CI list 358 s (22 of 22), synthesis 88 s, packing 9 s and the planted faults 77 s.
+A later clean clone (commit 7284b32, all 15 cores, with other simulations and a gate-level build running beside it) took 12 min 1 s: lint 10 s, reference model 32 s, pin plan 6 s, constraints 11 s, flash check 53 s, unit testbenches 609 s (store 609 s, capture 163 s, sdram 138 s, dsp 135 s, the rest under a minute), top-level CI list 466 s (22 of 22), synthesis 185 s, packing 23 s and the planted faults 115 s (6 of 6), with the four groups side by side. A clean clone of commit 64481c5 (13 of the 15 cores, one simulation running beside it) took 6 min 57 s: lint 5 s, reference model 15 s (1,463 passed), pin plan 2 s, constraints 7 s, flash check 26 s, unit testbenches 358 s (store 358 s), top-level CI list 358 s (22 of 22), synthesis 88 s, packing 9 s and the planted faults 77 s. A clean clone of commit 7787d38 (15 cores, one simulation running beside it) took 6 min 40 s: lint 5 s, reference model 13 s, pin plan 4 s, constraints 5 s, crossing-report cases 1 s (10 of 10), flash check 26 s, unit testbenches 343 s (store 342 s), top-level CI list 266 s (22 of 22), synthesis 96 s, packing 8 s and the planted faults 70 s (6 of 6).
 
 ## Status
 
@@ -87,7 +87,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | the reserved area sized from a real template filter | sized from 1,554 LUTs, 1,780 FFs, 28 multipliers (r06); the filter now takes 1,455 LUTs and 1,624 FFs | r06, r15, `make ooc-filter` |
 | template filter at the unit rule of 160 MHz out of context | 161.94 to 179.92 MHz free and split, 214.73 and 225.07 MHz in its band, seeds 1 and 2 | r15, `make ooc-filter` |
 | template filter bit for bit against the model, coefficient loads in mid-stream | 35 checks pass | `tb/unit/shape/run.sh` |
-| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | 2,150 ms, 2,161 events, 1 wrap, 0 lost, 2,431 streams compared with 0 failed, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 10,527 s of wall time | r13, commit 1e48131 (RTL of r12), `make full-run` |
+| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | 2,150 ms, 2,161 events, 1 wrap, 0 lost, 2,431 streams compared with 0 failed, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 9,607 s of wall time | r17, commit 989277f (the RTL of r16), `make full-run`; r13 gave the same on 1e48131 |
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
@@ -100,7 +100,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | smoke test on the synthesized netlist | PASS on the netlist of the current RTL (build about 15 minutes, 397 us simulated) | `tb/top/run.sh --gate` on the synthesis of commit 989277f |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of r16 seed 1 | `make flash`, commit 7787d38 (the RTL of 989277f) |
 | planted faults caught | 6 of 6 | `make planted` |
-| CI within about twenty minutes | 12 min 1 s for `.ci/run` on a clean clone of commit 7284b32 (15 cores, shared with other runs); 601 s on 8 cores in the table above | `.ci/run` |
+| CI within about twenty minutes | 6 min 40 s for `.ci/run` on a clean clone of commit 7787d38 (15 cores, one simulation beside it); 601 s on 8 cores in the table above | `.ci/run` |
 
 **Open**
 
@@ -111,7 +111,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 
 ## Known issues
 
-1. The full-length run (r13) ran on commit 1e48131, the RTL of r12. The later RTL changes of r14 and r16 (capture depth cuts, the slot manager's registered fill room, the staging RAM without collision logic, the PPS window's limit and latch, the write DMA's `wr_open`) were run in the CI and full lists, the rate check and the three slot-release tests of the rate build, not at 2,150 ms. About 2,000 triggers cannot measure a loss rate near 1e-4; the figure that counts is the derivation of the event-store section.
+1. About 2,000 triggers of the full-length run (r17, commit 989277f) cannot measure a loss rate near 1e-4; the figure that counts is the derivation of the event-store section. The rate build bypasses capture and training, and its second is 12,000 cycles.
 2. The event store out of context (`tb/unit/store/timing.sh`, commit 989277f, r16) reaches clk_sdram 137.36, 122.96, 131.75 and 108.19 MHz on seeds 1 to 4, so seeds 2 to 4 miss the 133 MHz unit rule (on 84b8ef6 only seed 1 missed, by 0.04 MHz). Seeds 1, 2 and 4 end on the read DMA's single-word push into the skid RAM's data input, with 6.17 to 7.95 ns of routing, most of it the hop to where the placer put the skid EBR, and seed 3 on the slot RAM's read data into the staging RAM. Neither path changed since 84b8ef6. In the whole design clk_sdram meets 100 MHz on every routed seed, at 109.22 MHz or more in release 1, and these paths are not its worst.
 3. The smallest margins of r16 have causes that were read but not changed: clk_aux 100.99 MHz on release-1 seed 4 (the auxiliary reset through the sample crossing's write-accept into the auxiliary PPS window counter's reset, 8.50 ns of routing between (48,47), (106,31) and (51,17)), clk_sdram 109.22 MHz on release-1 seed 2 (the header FIFO's empty compare into the load enable of its read register, 7.86 ns of routing), and clk_sys 132.14 MHz on trial seed 1 (the configuration copy's load enable, one LUT at (3,18) driving the copy registers across the device to (95,64), 5.99 ns). r14's limits remain in the netlist: the write DMA's last-word compare on `cmd_len`, the read DMA's availability carry chain, and the trigger's time-over-threshold history EBR read without its output register. Every clk_sys register input of the full netlist is at most 5 LUT levels deep (r14).
 4. Trial seed 3 of r16 stopped in placement: the HeAP legaliser found no legal place for a muon line-buffer flop within its 10,000 attempts. With the attempt limit removed (`--placer-heap-cell-placement-timeout 0`, a probe outside the flow) the same seed placed and met every clock (clk_sys 137.34 MHz, 738 s of routing), so the limit is the number of attempts, not a full region; the committed options were not changed. The lower inner strip is 93% full in release 1 and the bottom band 16% (r16 seed 1). The option that holds each unit in its part of the ring (`FLOORPLAN_PARTS=1`) was run once on seeds 1 and 2 of r14's netlist and neither found a legal placement (a write DMA cell in the bottom band's share); its cause was not looked into.

@@ -304,7 +304,7 @@ Every ``clk_sys`` register input of the unit is at most 5 LUT levels deep, becau
      - 8
      - 4.2
 
-In the full design synthesis maps a wide decode deeper than in the unit alone, because it builds one term from another that it needs anyway. The alignment exit decode, the state OR behind ``training`` and ``state_none``, the compare behind ``stable_changed`` and the empty compare of the auxiliary crossing are therefore cut into kept nets of at most four inputs, and the state groups of the exit decode are disjoint. The auxiliary crossing holds its 51 data bits in two groups of 26 and 25, each with its own pointer copies, so no read enable reaches more than 26 flops. The serial port keeps the end of its gap as a flag beside the gap counter. None of these changes moves a sample, ``aux_valid`` or any status output by a cycle.
+In the full design synthesis maps a wide decode deeper than in the unit alone, because it builds one term from another that it needs anyway. The alignment exit decode, the state OR behind ``training`` and ``state_none`` and the compare behind ``stable_changed`` are therefore cut into kept nets of at most four inputs, and the state groups of the exit decode are disjoint. The auxiliary crossing's empty flag is registered (crossings section). The auxiliary crossing holds its 51 data bits in two groups of 26 and 25, each with its own pointer copies, so no read enable reaches more than 26 flops. The serial port keeps the end of its gap as a flag beside the gap counter. None of these changes moves a sample, ``aux_valid`` or any status output by a cycle.
 
 .. list-table:: LUT levels of the worst ``clk_sys`` input of each group in the full design (``scripts/logic_depth.py`` on the synthesized top, worst of the three chips)
    :header-rows: 1

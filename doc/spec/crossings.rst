@@ -6,9 +6,14 @@ through one of the library modules in ``rtl/common``. A flop never samples a
 signal of another clock directly, and no combinational logic sits between the
 source flop and the synchronizer, except an inverter, which synthesis may place
 in a LUT of that one flop. An asynchronous reset input is the exception: the
-reset of clk_sys and clk_sdram is the OR of PLL0 losing lock and the domain's
-reset request, because a glitch there can only come from a source that changes,
-and the ``reset_sync`` behind it releases the domain in its own clock. Single bits cross as levels or toggles,
+resets of clk_bus, clk_sys and clk_sdram are each the OR of PLL0 losing lock and
+one other source (``bus_reset_n`` low for clk_bus, the domain's reset request
+from clk_bus for the other two), because a glitch there can only come from a
+source that changes, and the three-flop chain of ``reset_copies`` behind it
+releases the domain in its own clock. The crossing report lists the clk_sys and
+clk_sdram gates, whose request comes from a clk_bus flop. The clk_bus gate takes
+only a pin and the PLL lock, neither of which is in a timed clock, so it is not a
+crossing and the report does not list it. Single bits cross as levels or toggles,
 counters cross as Gray codes, and wider data crosses only while it is held
 stable by a protocol whose control has been synchronized.
 
@@ -29,7 +34,7 @@ crossing from these names alone.
      - kind
      - routed delay bound into it
    * - ``*.sync_meta``
-     - first stage of a ``cdc_sync``, the end of a control crossing
+     - first stage of a ``cdc_sync``, or the row of flops that takes an asynchronous FIFO's write pointer, the end of a control crossing
      - below the smaller of the source and destination periods
    * - ``*.sync_stage``
      - later stages of a ``cdc_sync``
@@ -54,9 +59,15 @@ destination edges before the load.
 Resets
 ------
 
-Each domain has an active-high reset ``rst_<domain>`` from a ``reset_sync``,
-asserted asynchronously and released on the third edge of its own clock. It
-asserts even while the clock is stopped.
+Each domain has an active-high reset ``rst_<domain>``, asserted asynchronously
+and released on the third edge of its own clock. It asserts even while the clock
+is stopped. The resets of clk_bus, clk_sys and clk_sdram come from
+``reset_copies`` in ``clock_reset``, a chain like ``reset_sync`` whose
+first flop (``sync_reset``) is kept once, whose second (``part_reset``) is
+replicated for each part of the device and whose third (``copy``) is replicated
+for each unit. Each clk_adc reset comes from a ``reset_sync`` in its chip's
+capture, and the clk_aux reset from a chain of the same kind in the auxiliary
+capture.
 
 The two ends of a FIFO, pulse or handshake are reset together by a reset
 handshake (``cdc_reset_pair``). Either end's reset blocks its own port at once
@@ -164,7 +175,10 @@ cdc_handshake
 
 A ``req`` pulse while ``busy`` is low captures ``data`` and raises ``busy``.
 The destination loads ``q`` and gives a one-cycle ``valid``, and ``q`` holds
-its value until the next request. One destination edge later, once the client
+its value until the next request. A copy wider than ``LOAD_W`` (64) bits is
+loaded one destination edge later than a narrow one, by a flop for every 64
+bits, so that no load enable of a configuration copy passes through a LUT or
+drives more than 64 flops; ``q`` and ``valid`` still change on the same edge. One destination edge later, once the client
 has had ``valid`` outside reset, the answer goes back and the source gives
 ``ack`` and drops ``busy``. A request made while either end is in reset or in
 the reset handshake is dropped and ``busy`` stays low. A request in flight when
@@ -240,6 +254,14 @@ The storage is inferred as distributed RAM for small depths and as EBR for
 large ones. ``xfer_rdata`` is a plain register with no reset, so a word read
 before a reset stays on ``rdata`` until the next read.
 
+The write pointer crosses into one stage of flops (``sync_meta``). The
+not-empty flags of the reader and of each data group are its second stage.
+Each flag is registered from that stage and from the read pointer after the
+edge, so it always equals the compare of the read pointer with a two-stage
+synchronizer, and neither ``empty`` nor any read enable waits for a compare.
+A flag samples a net that can be metastable, so the compare in front of it is
+kept to a few LUTs.
+
 Verification
 ------------
 
@@ -264,4 +286,6 @@ idle source produce no pulse and no request.
 The model check (``fifo_formal.sby``, 60 steps of the global clock with both
 clocks and both resets free) proves that each Gray counter changes by at most
 one bit per step, that the writer never runs more than ``2**AW`` words ahead
-of the reader, and that the reader never passes the writer.
+of the reader, that the reader never passes the writer, and that every
+not-empty flag equals the compare of the read pointer with the write pointer
+as a second synchronizer stage would hold it.

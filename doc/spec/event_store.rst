@@ -886,6 +886,11 @@ cycle at the ports.
 In ``clk_sdram`` the read DMA counts its skid buffer with one adder, and a
 plain register behind the skid RAM takes the RAM's output, which has no output
 register, before the two-word queue. A pop counts the words in both stages.
+A word pushed into the skid RAM is registered beside the RAM and written one
+cycle later, so the push has a whole cycle to reach the EBR wherever the placer
+puts it. A pop of the word whose write is still pending takes it from a
+two-stage bypass, selected after the RAM's output register, so the RAM output
+still has no logic behind it.
 
 The write DMA's staging RAM carries ``no_rw_check``. Without it yosys keeps
 the read-before-write behaviour of the RTL across the two ports of the EBR

@@ -22,10 +22,17 @@ Every clock domain has its own reset, asserted asynchronously and released synch
      - clk_aux absent, as seen by the clock monitor in clk_sys, or clk_sys in reset
      - after clk_aux has been present for STABLE_TIME clk_sys cycles and clk_sys is out of reset
    * - clk_adc[k]
-     - PLL k out of lock, or clk_adc[k] outside its frequency window
-     - after lock and frequency have been stable for STABLE_TIME clk_sys cycles, followed by training
+     - PLL k+1 out of lock. The frequency window does not reset clk_adc[k], because it is watched in clk_sys.
+     - three clk_adc[k] edges after PLL k+1 locks. The chip stays dead in clk_sys until lock and frequency have been good for STABLE_TIME clk_sys cycles, and it is then trained.
 
 COMMAND.RESET_SYS and COMMAND.RESET_SDRAM hold their domain in reset for 16 clk_bus cycles.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronizer of clk_sys, clk_sdram and clk_bus keeps its first flop once, replicates its second flop for each of four parts of the device and its third flop for each unit, so every unit has a registered copy of its domain's reset of its own. All copies assert together with the asynchronous source and release on the same edge, three edges after it, so the release order of the units is that of the domain. The auxiliary reset is built the same way inside the auxiliary capture, with one copy for the crossing's write side, one for the PPS window logic and one for the bus side. The clk_adc resets stay inside each chip's capture.
+
+The placer puts a flop that drives a whole unit from one input beside that input, which is the shared flop it copies, so a copy's route to a distant unit took 4 to 6 ns in r16. Before routing, ``flow/place_copies.py`` moves every copy to the free flop site nearest the centre of its loads' bounding box, outside the reserved area, and then every second-stage flop to the centre of its copies. The path from a second-stage flop to a copy is a single route between two flops, with the whole period for it. The script writes every move to ``copies.tsv`` beside the run.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -36,7 +43,7 @@ COMMAND.RESET_SYS and COMMAND.RESET_SDRAM hold their domain in reset for 16 clk_
      - On release
    * - clk_bus
      - A bus access in progress is abandoned. The configuration registers return to their reset values, and clk_sys and clk_aux keep the copies they hold until the next APPLY.
-     - bus_ad released, bus_wait_n high, bus_irq_n high.
+     - bus_ad released, bus_wait_n high, bus_irq_n high, flash_cs_n high.
      - The first access after release is served normally.
    * - clk_sys
      - Samples in the capture elastic buffers, the merge and trigger pipelines and the trace slots are discarded. A copy that the write DMA has begun completes and its event is written. Every other claimed event is dropped, counted in DROPPED_BY_RESET and in the lost field of the next event header, with the link reset flag, by the rule of the event store section (Lost events).
@@ -49,7 +56,7 @@ COMMAND.RESET_SYS and COMMAND.RESET_SDRAM hold their domain in reset for 16 clk_
    * - clk_aux
      - The auxiliary FIFO is emptied on both sides. The auxiliary channels are marked dead, read as 0 with the dead bit, and leave every trigger.
      - A status read of 0x3xx returns 0xDEAD with ACCESS_ERROR.
-     - The auxiliary PPS window starts unlocked. Samples rejoin when the FIFO delivers its first word.
+     - The auxiliary PPS window starts unlocked. The window counter is held until the FIFO's reset handshake has ended and one write edge more, and the first sample written after it carries count 0. Samples rejoin when the FIFO delivers its first word.
    * - clk_adc[k]
      - The chip's elastic buffer is abandoned and its two channels are dead.
      - The other chips' channels keep triggering.

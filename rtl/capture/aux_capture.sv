@@ -88,11 +88,37 @@ module aux_capture #(
     else if (aux_hold && stable_count >= stable_time)
       output_hold <= 1'b0;
 
-  reset_sync aux_reset (
-    .clk(clk_aux),
-    .arst(aux_hold),
-    .rst(rst_aux)
-  );
+  // three flops from assertion to release as in reset_sync, the third one replicated for
+  // the crossing's write side, the window logic and the bus side
+  logic [1:0] aux_sync = '1;
+  // the crossing takes this copy asynchronously, the logic here synchronously
+  /* verilator lint_off SYNCASYNCNET */
+  logic write_reset = 1'b1;
+  /* verilator lint_on SYNCASYNCNET */
+  logic window_side_reset = 1'b1;
+  logic bus_side_reset = 1'b1;
+
+  always_ff @(posedge clk_aux or posedge aux_hold)
+    if (aux_hold) aux_sync <= '1;
+    else          aux_sync <= {aux_sync[0], 1'b0};
+
+  // keep on each process, because yosys merges equal flops whatever the signal's attributes
+  (* keep *)
+  always_ff @(posedge clk_aux or posedge aux_hold)
+    if (aux_hold) write_reset <= 1'b1;
+    else          write_reset <= aux_sync[1];
+
+  (* keep *)
+  always_ff @(posedge clk_aux or posedge aux_hold)
+    if (aux_hold) window_side_reset <= 1'b1;
+    else          window_side_reset <= aux_sync[1];
+
+  (* keep *)
+  always_ff @(posedge clk_aux or posedge aux_hold)
+    if (aux_hold) bus_side_reset <= 1'b1;
+    else          bus_side_reset <= aux_sync[1];
+
+  assign rst_aux = bus_side_reset;
 
   // the window configuration already arrives in clk_aux, as the register file's own copy
   // into that domain, which it sends again whenever clk_aux leaves reset
@@ -100,7 +126,7 @@ module aux_capture #(
   logic [15:0] window_aux;
 
   always_ff @(posedge clk_aux) begin
-    if (rst_aux) begin
+    if (window_side_reset) begin
       period_aux <= PERIOD_RESET;
       window_aux <= WINDOW_RESET;
     end else begin
@@ -133,7 +159,7 @@ module aux_capture #(
   );
 
   always_ff @(posedge clk_aux)
-    if (rst_aux)
+    if (window_side_reset)
       pps_last <= 1'b1;
     else
       pps_last <= pps_sync;
@@ -142,18 +168,22 @@ module aux_capture #(
 
   // the fifo drops writes until its reset handshake ends, so the window is held
   // until then and the first sample that crosses carries count 0
+  // The hold is registered, so the window counter's reset does not wait on the
+  // crossing's full flag through logic, and one more write is held back to match.
   logic write_full;
   logic write_stopped;
   logic write_started;
-  logic window_reset;
+  logic window_reset = 1'b1;
 
   always_ff @(posedge clk_aux)
-    if (rst_aux)
+    if (write_reset)
       write_started <= 1'b0;
     else if (!write_full)
       write_started <= 1'b1;
 
-  assign window_reset = rst_aux || (!write_started && write_full);
+  always_ff @(posedge clk_aux or posedge aux_hold)
+    if (aux_hold) window_reset <= 1'b1;
+    else          window_reset <= window_side_reset || (!write_started && write_full);
 
   pps_window #(.COUNT_W(COUNT_W)) aux_window_counter (
     .clk(clk_aux),
@@ -184,8 +214,8 @@ module aux_capture #(
     .GROUP_W(26)
   ) sample_crossing (
     .wclk(clk_aux),
-    .wrst(rst_aux),
-    .wen(!rst_aux),
+    .wrst(write_reset),
+    .wen(!write_reset && !window_reset),
     .wdata({data1_in, data0_in, pps_count}),
     .full(write_full),
     .stopped(write_stopped),
@@ -229,7 +259,7 @@ module aux_capture #(
   assign aux_locked_aux = locked_aux;
 
   always_ff @(posedge clk_aux)
-    if (rst_aux)
+    if (write_reset)
       aux_overflow <= '0;
     else if (write_full && !write_stopped && aux_overflow != 16'hFFFF)
       aux_overflow <= aux_overflow + 1'b1;

@@ -34,7 +34,6 @@ module cdc_async_fifo #(
   logic [AW:0] write_gray  = '0;
   logic [AW:0] read_count  = '0;
   logic [AW:0] read_gray   = '0;
-  logic [AW:0] write_gray_seen;
   logic [AW:0] read_gray_seen;
 
   cdc_reset_pair u_pair (
@@ -45,13 +44,6 @@ module cdc_async_fifo #(
     .rst_follow     (rrst),
     .drained_follow (read_drained),
     .run_follow     (read_run)
-  );
-
-  cdc_sync #(.W(AW + 1)) u_write_gray_sync (
-    .clk (rclk),
-    .rst (1'b0),
-    .d   (write_gray),
-    .q   (write_gray_seen)
   );
 
   cdc_sync #(.W(AW + 1)) u_read_gray_sync (
@@ -93,33 +85,43 @@ module cdc_async_fifo #(
   end
 
   // read side
-  // The empty compare is cut into kept pairs of bits, so that it stays two LUTs deep
-  // for up to eight pointer bits. Synthesis of the full design chained it four deep.
-  localparam int PAIRS = AW / 2 + 1;
-
-  logic [AW:0] read_next;
-  (* keep *) logic [PAIRS-1:0] read_pair_equal;
-
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_read_pair
-    localparam int HIGH = 2 * pair + 1 > AW ? AW : 2 * pair + 1;
-    assign read_pair_equal[pair] = read_gray[HIGH:2*pair] == write_gray_seen[HIGH:2*pair];
-  end
-
-  assign read_next    = read_count + 1'b1;
-  assign read_drained = &read_pair_equal;
-  assign empty        = !read_run || read_drained;
+  // The write pointer crosses into one stage of flops. The not-empty flags of
+  // the reader and of each group are its second stage, registered from that
+  // stage and the read pointer after the edge, so each flag equals the compare
+  // against a two-stage synchronizer and no read enable waits for a compare.
+  // A flag samples a net that can be metastable, so the compare in front of it
+  // must stay a few LUTs deep.
+  (* keep, async_reg *) logic [AW:0] sync_meta = '0;
 
   always_ff @(posedge rclk)
-    if ((ren && !empty) || (!read_run && !read_drained)) begin
-      read_count <= read_next;
-      read_gray  <= read_next ^ (read_next >> 1);
+    sync_meta <= write_gray;
+
+  logic [AW:0] read_next;
+  logic [AW:0] read_after;
+  logic [AW:0] read_gray_next = GRAY_ONE;
+  logic read_filled = 1'b0;
+  logic read_advance;
+
+  assign read_next    = read_count + 1'b1;
+  assign read_after   = read_count + (AW + 1)'(2);
+  assign read_drained = !read_filled;
+  assign empty        = !read_run || !read_filled;
+  assign read_advance = read_filled && (ren || !read_run);
+
+  always_ff @(posedge rclk) begin
+    read_filled <= read_advance ? read_gray_next != sync_meta : read_gray != sync_meta;
+    if (read_advance) begin
+      read_count     <= read_next;
+      read_gray      <= read_gray_next;
+      read_gray_next <= read_after ^ (read_after >> 1);
     end
+  end
 
   // Data in groups of at most GROUP_W bits, each with its own copy of both
-  // pointers and of full, so that no enable or address drives more than about
-  // 64 loads and full reaches each write enable through one LUT. The copies
-  // sit in kept processes because synthesis would merge them back otherwise.
-  // A single group uses the pointers themselves.
+  // pointers, of full and of the not-empty flag, so that no enable or address
+  // drives more than about 64 loads and full reaches each write enable through
+  // one LUT. The copies sit in kept processes because synthesis would merge
+  // them back otherwise. A single group uses the pointers themselves.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int LOW = g * SLICE;
     localparam int WIDTH = (W - LOW < SLICE) ? W - LOW : SLICE;
@@ -127,28 +129,20 @@ module cdc_async_fifo #(
     logic [AW-1:0] group_write_address;
     logic group_full;
     logic [AW-1:0] group_read_address;
-    logic [AW:0] group_read_gray;
     logic group_accept;
-    logic group_drained;
-    (* keep *) logic [PAIRS-1:0] group_pair_equal;
+    logic group_filled;
     logic group_read;
     logic [WIDTH-1:0] memory [DEPTH];
     (* keep *) logic [WIDTH-1:0] xfer_rdata;
 
-    assign group_accept  = wen && write_run && !group_full;
-    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-      localparam int HIGH = 2 * pair + 1 > AW ? AW : 2 * pair + 1;
-      assign group_pair_equal[pair] = group_read_gray[HIGH:2*pair] == write_gray_seen[HIGH:2*pair];
-    end
-
-    assign group_drained = &group_pair_equal;
-    assign group_read    = ren && read_run && !group_drained;
+    assign group_accept = wen && write_run && !group_full;
+    assign group_read   = ren && read_run && group_filled;
 
     if (GROUPS == 1) begin : g_pointers
       assign group_write_address = write_count[AW-1:0];
       assign group_full          = full_count;
       assign group_read_address  = read_count[AW-1:0];
-      assign group_read_gray     = read_gray;
+      assign group_filled        = read_filled;
     end else begin : g_copies
       logic [AW:0] write_count_copy = '0;
       logic [AW:0] write_gray_copy  = '0;
@@ -156,13 +150,17 @@ module cdc_async_fifo #(
       logic full_copy = 1'b0;
       logic [AW:0] read_count_copy  = '0;
       logic [AW:0] read_gray_copy   = '0;
+      logic [AW:0] read_gray_next_copy = GRAY_ONE;
+      logic read_filled_copy = 1'b0;
       logic [AW:0] write_next_copy;
       logic [AW:0] write_after_copy;
-      logic [AW:0] read_next_copy;
+      logic [AW:0] read_after_copy;
+      logic group_advance;
 
       assign write_next_copy  = write_count_copy + 1'b1;
       assign write_after_copy = write_count_copy + (AW + 1)'(2);
-      assign read_next_copy   = read_count_copy + 1'b1;
+      assign read_after_copy  = read_count_copy + (AW + 1)'(2);
+      assign group_advance    = read_filled_copy && (ren || !read_run);
 
       (* keep *) always_ff @(posedge wclk) begin
         full_copy <= group_accept ? write_gray_next_copy == read_gray_full : write_gray_copy == read_gray_full;
@@ -173,22 +171,27 @@ module cdc_async_fifo #(
         end
       end
 
-      (* keep *) always_ff @(posedge rclk)
-        if (group_read || (!read_run && !group_drained)) begin
-          read_count_copy <= read_next_copy;
-          read_gray_copy  <= read_next_copy ^ (read_next_copy >> 1);
+      (* keep *) always_ff @(posedge rclk) begin
+        read_filled_copy <= group_advance ? read_gray_next_copy != sync_meta
+                                          : read_gray_copy != sync_meta;
+        if (group_advance) begin
+          read_count_copy     <= read_count_copy + 1'b1;
+          read_gray_copy      <= read_gray_next_copy;
+          read_gray_next_copy <= read_after_copy ^ (read_after_copy >> 1);
         end
+      end
 
       assign group_write_address = write_count_copy[AW-1:0];
       assign group_full          = full_copy;
       assign group_read_address  = read_count_copy[AW-1:0];
-      assign group_read_gray     = read_gray_copy;
+      assign group_filled        = read_filled_copy;
 
 `ifdef FORMAL
       always @($global_clock)
         assert (write_count_copy == write_count && write_gray_copy == write_gray &&
                 write_gray_next_copy == write_gray_next && full_copy == full_count &&
-                read_count_copy == read_count && read_gray_copy == read_gray);
+                read_count_copy == read_count && read_gray_copy == read_gray &&
+                read_gray_next_copy == read_gray_next && read_filled_copy == read_filled);
 `endif
     end
 
@@ -207,11 +210,15 @@ module cdc_async_fifo #(
   // pointer properties, any clocks and resets
   logic [AW:0] write_gray_last = '0;
   logic [AW:0] read_gray_last  = '0;
+  logic [AW:0] write_gray_seen = '0;
   logic [AW:0] write_step;
   logic [AW:0] read_step;
 
   assign write_step = write_gray ^ write_gray_last;
   assign read_step  = read_gray ^ read_gray_last;
+
+  always_ff @(posedge rclk)
+    write_gray_seen <= sync_meta;
 
   always @($global_clock) begin
     write_gray_last <= write_gray;
@@ -222,6 +229,8 @@ module cdc_async_fifo #(
     assert (write_gray == (write_count ^ (write_count >> 1)));
     assert (write_gray_next == (write_next ^ (write_next >> 1)));
     assert (read_gray == (read_count ^ (read_count >> 1)));
+    assert (read_gray_next == (read_next ^ (read_next >> 1)));
+    assert (read_filled == (read_gray != write_gray_seen));
   end
 `endif
 

@@ -1,5 +1,6 @@
 module cdc_handshake #(
-  parameter int W = 8
+  parameter int W = 8,
+  parameter int LOAD_W = 64
 ) (
   input  logic         clk_src,
   input  logic         rst_src,
@@ -23,6 +24,8 @@ module cdc_handshake #(
   logic answer_toggle = 1'b0;
   logic answer_seen;
   logic answer_last = 1'b0;
+
+  localparam int LOADS = (W + LOAD_W - 1) / LOAD_W;
 
   logic [W-1:0] data_hold;
   (* keep *) logic [W-1:0] xfer_q;
@@ -83,15 +86,44 @@ module cdc_handshake #(
   // destination: capture, then answer once the client has had valid
   always_ff @(posedge clk_dst) begin
     request_last <= request_seen;
-    if (run_dst && request_seen != request_last)
-      xfer_q <= data_hold;
     if (copy_valid)
       answer_toggle <= ~answer_toggle;
   end
 
-  always_ff @(posedge clk_dst or posedge rst_dst)
-    if (rst_dst) copy_valid <= 1'b0;
-    else         copy_valid <= run_dst && request_seen != request_last;
+  if (W > LOAD_W) begin : g_wide
+    // A copy wider than LOAD_W is loaded one cycle after the request is seen,
+    // by a flop for every LOAD_W bits, so no enable of a wide copy goes through
+    // a LUT or drives more than LOAD_W flops. data_hold stays put until the
+    // answer, which follows valid.
+    logic [LOADS-1:0] load = '0;
+
+    // keep on each process, because yosys merges equal flops whatever the signal's attributes
+    for (genvar part = 0; part < LOADS; part++) begin : g_load
+      localparam int LOW = part * LOAD_W;
+      localparam int WIDTH = W - LOW < LOAD_W ? W - LOW : LOAD_W;
+
+      (* keep *)
+      always_ff @(posedge clk_dst or posedge rst_dst)
+        if (rst_dst) load[part] <= 1'b0;
+        else         load[part] <= run_dst && request_seen != request_last;
+
+      always_ff @(posedge clk_dst)
+        if (load[part])
+          xfer_q[LOW +: WIDTH] <= data_hold[LOW +: WIDTH];
+    end
+
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst) copy_valid <= 1'b0;
+      else         copy_valid <= load[0];
+  end else begin : g_narrow
+    always_ff @(posedge clk_dst)
+      if (run_dst && request_seen != request_last)
+        xfer_q <= data_hold;
+
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst) copy_valid <= 1'b0;
+      else         copy_valid <= run_dst && request_seen != request_last;
+  end
 
   assign valid = copy_valid;
 

@@ -52,14 +52,23 @@ module read_dma
   logic [2:0] busy_owed;
 
   // skid buffer, 32-bit words and single 16-bit status words
-  // a pop never reads the word being pushed, because the space checks keep
-  // fewer than SKID_DEPTH words in it, so no collision logic is built
+  // The space checks keep fewer than SKID_DEPTH words in it, so a pop meets the
+  // pending write only on the word pushed in the cycle before, which the bypass
+  // supplies. No collision logic is built.
   (* no_rw_check *) logic [32:0] skid [SKID_DEPTH];
   logic [8:0] skid_write_pointer;
   logic [8:0] skid_read_pointer;
   logic [9:0] skid_count;
   logic skid_push;
   logic [32:0] skid_push_data;
+  logic skid_write;
+  logic [8:0] skid_write_address;
+  logic [32:0] skid_write_data;
+  logic skid_bypass;
+  logic skid_bypass_r;
+  logic [32:0] skid_bypass_data;
+  logic [32:0] skid_bypass_data_r;
+  logic [32:0] skid_word;
   logic skid_pop;
   logic [32:0] skid_q;
   logic [32:0] skid_r;
@@ -259,16 +268,33 @@ module read_dma
   assign consume = out_write && (queue[0][32] || skid_high);
   assign out_data = skid_high ? queue[0][31:16] : queue[0][15:0];
 
+  // The push is registered beside the ram and written a cycle later. A pop of
+  // the word still being written reads the ram's old contents, so that word is
+  // taken from a bypass beside skid_r instead, which keeps the ram's output
+  // free of logic.
+  always_ff @(posedge clk_sdram) begin
+    skid_write         <= skid_push;
+    skid_write_address <= skid_write_pointer;
+    skid_write_data    <= skid_push_data;
+  end
+
   always_ff @(posedge clk_sdram)
-    if (skid_push)
-      skid[skid_write_pointer] <= skid_push_data;
+    if (skid_write)
+      skid[skid_write_address] <= skid_write_data;
 
   always_ff @(posedge clk_sdram)
     if (skid_pop)
       skid_q <= skid[skid_read_pointer];
 
-  always_ff @(posedge clk_sdram)
-    skid_r <= skid_q;
+  always_ff @(posedge clk_sdram) begin
+    skid_bypass        <= skid_pop && skid_write && skid_read_pointer == skid_write_address;
+    skid_bypass_data   <= skid_write_data;
+    skid_bypass_r      <= skid_bypass;
+    skid_bypass_data_r <= skid_bypass_data;
+    skid_r             <= skid_q;
+  end
+
+  assign skid_word = skid_bypass_r ? skid_bypass_data_r : skid_r;
 
   always_ff @(posedge clk_sdram) begin
     full_q <= out_full;
@@ -298,10 +324,10 @@ module read_dma
       if (consume) begin
         queue[0] <= queue[1];
         if (skid_arriving)
-          queue[queue_count - 1'b1] <= skid_r;
+          queue[queue_count - 1'b1] <= skid_word;
         queue_count <= queue_count - 1'b1 + skid_arriving;
       end else if (skid_arriving) begin
-        queue[queue_count[0]] <= skid_r;
+        queue[queue_count[0]] <= skid_word;
         queue_count <= queue_count + 1'b1;
       end
 
@@ -314,7 +340,8 @@ module read_dma
 `ifndef SYNTHESIS
   always_ff @(posedge clk_sdram)
     if (!rst_sdram)
-      assert (!(skid_push && skid_pop && skid_write_pointer == skid_read_pointer))
+      assert (!(skid_write && skid_pop && skid_write_address == skid_read_pointer &&
+                skid_count != 10'd1))
         else $error("skid buffer read and write at one address");
 
   always_ff @(posedge clk_sdram)

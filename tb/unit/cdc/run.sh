@@ -34,9 +34,15 @@ build() {
 build tb_cdc_async_fifo "$rtl/cdc_async_fifo.sv" || echo "build of tb_cdc_async_fifo failed"
 build tb_cdc_pulse_handshake "$rtl/cdc_pulse.sv $rtl/cdc_handshake.sv" || echo "build of tb_cdc_pulse_handshake failed"
 
+# the handshake again with a load flop for every 4 bits, as a copy wider than LOAD_W has
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cdc_pulse_handshake -GLOAD_W=4 \
+  -Mdir "$out/obj_tb_cdc_wide_handshake" -o Vtb_cdc_wide_handshake $library $rtl/cdc_pulse.sv $rtl/cdc_handshake.sv \
+  "$bench/tb_cdc_pulse_handshake.sv" > "$out/build_tb_cdc_wide_handshake.log" 2>&1 ||
+  echo "build of tb_cdc_wide_handshake failed"
+
 clocks="3.55:5.15 6.85:2.45 5.0:5.0065 2.1:17.3 17.3:2.1"
 seed=1
-for bench_top in tb_cdc_async_fifo tb_cdc_pulse_handshake; do
+for bench_top in tb_cdc_async_fifo tb_cdc_pulse_handshake tb_cdc_wide_handshake; do
   for pair in $clocks; do
     name="${bench_top#tb_cdc_}_${pair/:/_}"
     log="$out/$name.log"

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tb_cdc_pulse_handshake;
+module tb_cdc_pulse_handshake #(
+  parameter int LOAD_W = 64
+);
 
   localparam int W = 16;
 
@@ -48,7 +50,7 @@ module tb_cdc_pulse_handshake;
     .pulse_dst (pulse_dst)
   );
 
-  cdc_handshake #(.W(W)) u_handshake (
+  cdc_handshake #(.W(W), .LOAD_W(LOAD_W)) u_handshake (
     .clk_src (clk_src),
     .rst_src (rst_src),
     .req     (req),

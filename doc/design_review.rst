@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work and once more when the floorplan changed after the first full-device runs (rows F1 to F3), each time from the requirements and the plan alone, by working concrete cases through it. The table keeps every fault that held, in the project's terms, with the fix taken and the test or run that covers it. A case whose test does not exist yet says so.
+The plan was reviewed twice before design work once more when the floorplan changed after the first full-device runs (rows F1 to F3), and once more on the plan of the shape trigger upgrade and its second bank (rows G1 to G5), each time from the requirements and the plan alone, by working concrete cases through it. The table keeps every fault that held, in the project's terms, with the fix taken and the test or run that covers it. A case whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed twice before design work and once more when the floorplan 
      - medium
      - The left strip is 38 columns wide and the right one 20, with the bands shifted right of centre.
      - r14 seed 1: left strip 35% of its LUTs in release 1 and 44% in the trial, area 31% with all 84 multipliers in the trial. r16 seed 1: left strip 35% and 39%, area 31% (per-part tables in the run records, placement pictures of r16 in runs/).
+   * - G1
+     - A clk_sys reset alone clears the filters' working sets, while the configuration copy after it carries thresholds and baselines but not the coefficients, so every filter output is 0 and the shape trigger is silently off while the coefficient registers still read back the template.
+     - high
+     - The configuration copy after a clk_sys reset replays the coefficient stream and its load, and triggers stay off until both have arrived.
+     - Not built yet (release 2). Top-level test to come: shape triggers firing, clk_sys reset alone in mid-traffic, and the next template-shaped pulse fires again with the model's decision.
+   * - G2
+     - With the first tap as reference and a first-sample rule, a boxcar template (c = 1,000, T = 2,188) and a pulse of 1,450 on all three photomultipliers at s0 give a shape condition at s0 - 27 and T1 at s0, two triggers 27 cycles apart, and a shape timestamp that walks with amplitude.
+     - high
+     - A shape hit is a local maximum of the filter output above threshold, stretched for the coincidence as T1's, so a template-shaped pulse is referenced at its own first sample at any amplitude.
+     - Not built yet (release 2). Top-level tests to come: template-shaped pulses over a 100:1 amplitude range, each one trigger at the pulse's first sample, and a pulse above both the T1 and the shape thresholds.
+   * - G3
+     - The live rule looked only at sample n while the filter output uses n to n + 27, so a bipolar template (+2,000 then -2,000, b = 50, 256 T = 256,000) fires on every retrain of a chip, and a retrain of all three chips meets the twofold coincidence.
+     - medium
+     - A photomultiplier counts in the shape coincidence only when it was live over all 28 samples of its window.
+     - Not built yet (release 2). Top-level test to come: one chip and then all three retrained under a bipolar template, with no shape trigger.
+   * - G4
+     - A coefficient store in bus-side RAM keeps a written value across a bus reset, against the reset value of 0, and a coefficient write during the 28-cycle stream is taken into the set being loaded or gives undefined data from a dual-clock EBR.
+     - medium
+     - A valid flag per coefficient word in flip-flops, cleared by a clk_bus reset, so an invalid word reads and streams as 0, and a write waits with the bus wait until the stream has ended.
+     - Not built yet (release 2). Top-level tests to come: a bus reset followed by a first-cycle coefficient read, and a coefficient write in the cycle after SHAPE_LOAD, each against the model.
+   * - G5
+     - nextpnr limits the legaliser's attempts per cell to the square of the cell count over 8, computed in 32 bits, which wraps above 46,341 cells, so the trial build (and release 2) got 10,000 attempts and trial seed 3 of r16 stopped in placement, while release 1 sits 49 cells under the edge.
+     - medium
+     - The options file gives ``--placer-heap-cell-placement-timeout 0`` (no attempt limit) for every build, with the reason in the clocks section's option table, and the flow stops a run that has not finished after three hours.
+     - The constraints check compares the option with the table. Release run of release 1.0: release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed.

@@ -1,5 +1,4 @@
 # nextpnr pre-place script: keeps release-1 logic out of the shape-trigger area
-# FLOORPLAN_PARTS=1 also holds each release-1 unit in its part of the ring,
 # FLOORPLAN_TRIAL=1 holds each trial filter in its own share of the area, and
 # FLOORPLAN_SHARED=1 with it holds all three filters in the whole area instead.
 
@@ -8,11 +7,10 @@ import os
 import sys
 
 sys.path.insert(0, os.environ.get("FLOW_DIR", os.path.join(os.getcwd(), "flow")))
-from floorplan_regions import filters, parts, reserved, units  # noqa: E402
+from floorplan_regions import filters, reserved  # noqa: E402
 
 placeable = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
 trial = os.environ.get("FLOORPLAN_TRIAL") == "1"
-by_part = os.environ.get("FLOORPLAN_PARTS") == "1"
 shared = os.environ.get("FLOORPLAN_SHARED") == "1"
 trial_prefix = "u_shape_trial."
 transport = (".transport_in.", ".transport_out.", ".pad.", ".decision_late", ".bank")
@@ -57,10 +55,6 @@ def target_of(label):
             if f"{trial_prefix}pmt[{index}]." in label:
                 return "shape" if shared else f"filter{index}"
         return None
-    if by_part:
-        matches = [prefix for prefix in units if label.startswith(prefix)]
-        if matches:
-            return units[max(matches, key=len)]
     return "release1"
 
 
@@ -84,9 +78,6 @@ for name, cell in ctx.cells:
 # release-1 space
 area = list(reserved.values())
 open_bels = region("release1", area, keep=False)
-if by_part:
-    for part, box in parts.items():
-        region(part, [box], keep=True)
 if trial:
     if shared:
         region("shape", area, keep=True)

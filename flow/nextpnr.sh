@@ -24,9 +24,11 @@ case "$mode" in
     nextpnr-ecp5 "${args[@]}" --json "$json" --lpf "$lpf" --pack-only --log "$out/pack.log"
     ;;
   route)
+    # the placer's attempt limit is off (options file), so a run that cannot place is
+    # stopped by the clock instead
     export PNR_OUT="$out"
-    nextpnr-ecp5 "${args[@]}" --json "$json" --lpf "$lpf" \
-      --pre-place flow/floorplan.py --post-route flow/post_route.py \
+    timeout "${PNR_TIME_LIMIT:-10800}" nextpnr-ecp5 "${args[@]}" --json "$json" --lpf "$lpf" \
+      --pre-place flow/floorplan.py --pre-route flow/place_copies.py --post-route flow/post_route.py \
       --textcfg "$out/digitizer_top.config" --report "$out/report.json" --detailed-timing-report \
       --placed-svg "$out/placement.svg" --log "$out/pnr.log"
     ;;

@@ -105,26 +105,46 @@ step() {
 
 step synth run make synth
 
-# four seeds side by side, one core each
+# three groups side by side once synthesis is done: both builds' seeds with the
+# checks of their routed runs, the simulations, and the full-length run, which
+# takes longest. The seeds take one core each, the simulations four.
 # a dry run judges the folders of RELEASE_DRY_BUILD, a release those of its clone
 runs=build
 [ $dry_run -eq 1 ] && runs=$build
 release1=$(for seed in $seeds; do printf '%s/pnr/seed%s ' "$runs" $seed; done)
-step pnr-seeds seeds make pnr-seeds SEEDS="$seeds"
-step pnr-judge judge python3 scripts/release_summary.py judge release1 --committed $committed $release1
-
 trial=$(for seed in $seeds; do printf '%s/trial/seed%s ' "$runs" $seed; done)
-step pnr-trial-seeds seeds make pnr-trial-seeds SEEDS="$seeds"
-step trial-judge judge python3 scripts/release_summary.py judge trial --committed $committed $trial
 
-# the committed seed's run as it is: pnr is not redone, and its timing verdict is the judge's
-step crossings run make -o pnr crossings SEED=$committed
-step flash run make -o pnr flash SEED=$committed
+implementation() {
+  step pnr-seeds seeds make pnr-seeds SEEDS="$seeds" &
+  step pnr-trial-seeds seeds make pnr-trial-seeds SEEDS="$seeds" &
+  wait
+  step pnr-judge judge python3 scripts/release_summary.py judge release1 --committed $committed $release1
+  step trial-judge judge python3 scripts/release_summary.py judge trial --committed $committed $trial
 
-step gatesim run make gatesim
-step xcheck run make xcheck
-step cover run make cover
+  # every routed run of both builds; pnr is not redone, and its timing verdict is the judge's
+  step crossings run bash -c 'status=0; for run in "$@"; do
+      if python3 scripts/crossings.py "$run" > "$run/crossings.txt" 2>&1; then echo "crossings: $run: PASS"
+      else echo "crossings: $run: FAIL"; tail -5 "$run/crossings.txt"; status=1; fi; done; exit $status' \
+    crossings $release1 $trial
+  step io-budget run make -o pnr io-budget SEED=$committed
+  step flash run make -o pnr flash SEED=$committed
+}
+
+simulations() {
+  step gatesim run make gatesim
+  step xcheck run make xcheck
+  step cover run env TBTOP_JOBS=4 make cover
+}
+
+implementation > "$logs/implementation.out" 2>&1 &
+group_implementation=$!
+simulations > "$logs/simulations.out" 2>&1 &
+group_simulations=$!
 step full-run run make full-run
+wait $group_implementation
+wait $group_simulations
+cat "$logs/implementation.out" "$logs/simulations.out"
+grep -q $'\tFAIL\t' "$steps" && failed=1
 
 # summary
 if ! (cd "$work" && python3 scripts/release_summary.py write --steps "$steps" --logs "$logs" --build "$build" \

@@ -176,9 +176,10 @@ def write(args):
             out.append("")
             out += [f"- {problem.replace(build.rstrip('/') + '/', 'build/')}" for problem in problems]
 
-    sections = (("crossings", "Clock crossings, committed seed"), ("flash", "Bitstream and flash image"),
+    sections = (("crossings", "Clock crossings, every routed run"), ("flash", "Bitstream and flash image"),
                 ("gatesim", "Gate-level smoke test"), ("xcheck", "Four-state run"),
-                ("cover", "Line coverage"), ("full-run", "Full-length run"))
+                ("cover", "Line coverage"), ("full-run", "Full-length run"),
+                ("io-budget", "Interface timing budgets, committed seed"))
     for name, title in sections:
         out.append("")
         out.append(f"## {title}")
@@ -188,6 +189,10 @@ def write(args):
             lines = read(log)
             body = [line for line in lines or [] if re.match(r"^(from|clk_|aux_|unsynchronized|crossings:)", line)]
             lines = body or ["(no crossing table in the log)"]
+        elif name == "io-budget":
+            lines = read(log) or []
+            start = next((i for i, line in enumerate(lines) if line.startswith("Worst margin")), None)
+            lines = lines[start:start + 10] if start is not None else ["(no worst-margin table in the log)"]
         elif name == "cover":
             lines = [line for line in read(log) or ["(no log)"]
                      if re.match(r"^(total|PASS coverage|FAIL coverage|\d+ passed)", line)] or ["(no coverage figure in the log)"]

@@ -383,7 +383,9 @@ The pinning is needed because the area holds exactly 84 multiplier sites. With e
 Place and route
 ---------------
 
-``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. With ``FLOORPLAN_PARTS=1`` each release-1 unit is held in its part of the ring. With ``FLOORPLAN_TRIAL=1`` each filter is held in its share, and with ``FLOORPLAN_SHARED=1`` as well the three filters share the whole area; in both the trial's multipliers are pinned as described above. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run.
+``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. With ``FLOORPLAN_TRIAL=1`` each filter is held in its share, and with ``FLOORPLAN_SHARED=1`` as well the three filters share the whole area; in both the trial's multipliers are pinned as described above. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run. After placement ``flow/place_copies.py`` moves each replicated reset flop to the middle of its loads (resets section).
+
+The units are not held in their parts. An option that held every unit in the part the derivation gives it never found a legal placement (r14, seeds 1 and 2, a write DMA cell in the bottom band's share), and the routed runs show why: in r16 the placer put most of the muon unit and the event store in the two inner strips and spread the triggers over the left strip and the bottom band, so the parts hold the load that the derivation expects only in sum. The option was removed, and each run record gives the occupancy of every part as placed.
 
 .. list-table:: Commands
    :header-rows: 1

@@ -13,11 +13,11 @@ STAGE := python3 flow/stage.py
 RTL_SOURCES := $(patsubst ../%,%,$(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null | grep -v '^\s*[-+]'))
 
 .PHONY: test ci-checks-units ci-sim ci-implement ci-planted lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash flash-test \
-        model cover gatesim xcheck crossings crossings-test planted release clean pnr-trial pnr-trial-seeds
+        model cover gatesim xcheck crossings crossings-test handoff-test io-budget io-budget-test planted release clean pnr-trial pnr-trial-seeds
 
 # ci list: four groups side by side, each step with its own log under build/ci
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := lint refmodel-test pins-test constraints crossings-test flash-test unit sim synth pack planted
+CI_STEPS := lint refmodel-test pins-test handoff-test constraints crossings-test io-budget-test flash-test unit sim synth pack planted
 CORES := $(shell nproc)
 
 # one core for the checks, synthesis and packing, a quarter for the units, a
@@ -52,8 +52,8 @@ test:
 	[ $$failed = 0 ] && echo "ci list complete" || { echo "ci list FAILED"; exit 1; }
 
 ci-checks-units:
-	@$(call ci_step,lint); $(call ci_step,refmodel-test); $(call ci_step,pins-test); $(call ci_step,constraints); \
-	  $(call ci_step,crossings-test); $(call ci_step,flash-test); $(call ci_step,unit,UNIT_JOBS=$(CI_UNIT_JOBS))
+	@$(call ci_step,lint); $(call ci_step,refmodel-test); $(call ci_step,pins-test); $(call ci_step,handoff-test); $(call ci_step,constraints); \
+	  $(call ci_step,crossings-test); $(call ci_step,io-budget-test); $(call ci_step,flash-test); $(call ci_step,unit,UNIT_JOBS=$(CI_UNIT_JOBS))
 
 ci-sim:
 	@$(call ci_step,sim,TBTOP_JOBS=$(CI_SIM_JOBS))
@@ -83,6 +83,9 @@ pins:
 pins-test:
 	bash tests/test_pinplan.sh
 
+handoff-test:
+	bash tests/test_handoff.sh
+
 constraints:
 	python3 scripts/check_constraints.py
 	bash tests/test_constraints.sh
@@ -106,7 +109,7 @@ pack: synth
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) --name pnr$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/post_route.py \
+	$(STAGE) --name pnr$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/place_copies.py flow/post_route.py \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/report.json $(BUILD)/pnr/seed$(SEED)/drivers.tsv -- \
 	  bash flow/nextpnr.sh route $(BUILD)/pnr/seed$(SEED) $(SEED)
 	python3 scripts/timing_summary.py $(BUILD)/pnr/seed$(SEED)
@@ -125,7 +128,7 @@ $(TRIAL)/synth/$(TOP).json: FORCE
 
 pnr-trial: $(TRIAL)/synth/$(TOP).json
 	mkdir -p $(TRIAL)/seed$(SEED)
-	$(STAGE) --name trial-pnr$(SEED) --inputs $(TRIAL)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/trial/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/post_route.py \
+	$(STAGE) --name trial-pnr$(SEED) --inputs $(TRIAL)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/trial/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/place_copies.py flow/post_route.py \
 	  --outputs $(TRIAL)/seed$(SEED)/$(TOP).config $(TRIAL)/seed$(SEED)/report.json $(TRIAL)/seed$(SEED)/drivers.tsv -- \
 	  bash flow/trial/nextpnr.sh $(TRIAL)/seed$(SEED) $(SEED)
 	python3 scripts/ring_utilisation.py --trial $(TRIAL)/seed$(SEED)
@@ -163,6 +166,12 @@ crossings: pnr
 
 crossings-test:
 	bash tests/test_crossings.sh
+
+io-budget: pnr
+	python3 scripts/io_budget.py $(BUILD)/pnr/seed$(SEED)
+
+io-budget-test:
+	bash tests/test_io_budget.sh
 
 planted:
 	python3 scripts/planted_bugs.py check

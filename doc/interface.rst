@@ -29,7 +29,7 @@ single-ended port is LVCMOS33.
      - in
      - 3
      - LVDS 2.5 V, DIFFRESISTOR=100
-     - 7 or 6 (A), 6 (B), 3 (C)
+     - 7 (A), 6 (B), 3 (C)
      - ADC output clock, 120 MHz, into PLL1 to PLL3
    * - ``adc_lane[0..35]``
      - in
@@ -113,7 +113,7 @@ single-ended port is LVCMOS33.
      - out
      - 1
      - LVCMOS33
-     - 1 or 2
+     - 1
      - clk_sdram through ODDRX1F
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - out

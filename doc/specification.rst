@@ -52,4 +52,5 @@ The design follows the architecture except where the table below says otherwise,
 .. include:: spec/crossings.rst
 .. include:: spec/resets.rst
 .. include:: spec/budgets.rst
+.. include:: spec/io_budgets.rst
 .. include:: spec/floorplan.rst

@@ -68,10 +68,20 @@ PLL1 to PLL3
 PLL k+1 locks to ``adc_dco[k]`` and delivers ``clk_adc[k]`` (net ``clk_adc0``,
 ``clk_adc1``, ``clk_adc2``). ``adc_dco[2]`` enters on LRC_GPLL0T_IN, so PLL3 is
 placed at the lower-right corner (EHXPLL_LR). ``adc_dco[0]`` and ``adc_dco[1]``
-enter on PCLK balls of banks 7 and 6, because the GPLL inputs near them lie
-outside the LVDS rows, and they reach PLL1 (EHXPLL_UR) and PLL2 (EHXPLL_LL)
-through the primary clock network. The feedback is CLKOP through the clock tree,
-so each ``clk_adc`` is aligned to its DCO pin.
+enter on the PCLK balls N6 (bank 7) and H2 (bank 6), because the GPLL inputs
+near them lie outside the LVDS rows. In the routed release-1 runs of r16
+(commit 989277f, seeds 1 to 4) neither is promoted to the primary clock network.
+``adc_dco[1]`` reaches PLL2 (EHXPLL_LL) on that PLL's dedicated reference input
+from H2, and ``adc_dco[0]`` goes from N6 on the left edge to PLL1 (EHXPLL_UR) at
+the upper-right corner over general routing across the device, because the PLL
+with a dedicated input from N6 is the upper-left one, which PLL0 takes. The
+feedback path is CLKOP, but CLKFB is routed from the PLL's own CLKOP output
+through three or four general routing switches ahead of the clock buffer, so the
+loop contains neither the clock tree nor the route from the pad to CLKI. No
+``clk_adc`` is therefore aligned to its DCO pin. Each lags its DCO ball by its
+input path and its clock tree, less the short feedback route, and the input
+path of ``clk_adc0`` is a fabric route that nextpnr does not time and that
+changes with every placement.
 
 .. table:: PLL1 to PLL3 settings
 
@@ -144,14 +154,25 @@ an unconstrained port or an ignored loop is accepted.
 
 .. table:: Place and route options
 
-   =========  ========================
-   option     value
-   =========  ========================
-   --85k      none
-   --package  CABGA554
-   --speed    8
-   --seed     1
-   =========  ========================
+   ======================================  ========
+   option                                  value
+   ======================================  ========
+   --85k                                   none
+   --package                               CABGA554
+   --speed                                 8
+   --seed                                  1
+   --placer-heap-cell-placement-timeout    0
+   ======================================  ========
+
+The placer's legaliser gives up on a cell after a number of attempts that nextpnr
+computes as the square of the cell count over the option's value, in a 32-bit
+integer. Above 46,341 cells the product wraps, and the limit falls to its floor
+of 10,000 attempts. Release 1 has 46,292 cells (r14), 49 under the edge, and
+gets about 268 million attempts, while the trial build is above the edge and
+got 10,000, which stopped its seed 3 in r16. The value 0 removes the limit,
+which is what the default gives release 1 in practice, and the flow stops a
+run that has not finished after three hours instead (``PNR_TIME_LIMIT`` in
+seconds). A run stopped by that limit is a seed that did not place.
 
 scripts/check_constraints.py compares both tables with the LPF, the pin table
 and the flow's options file, and fails on any difference.

@@ -284,6 +284,9 @@ the data sheets of the fitted parts and the board layout.
    * - board trace each way, t
      - 0.4 to 0.6 ns
      - assumed
+   * - DQ input delay D, 60 ``DELAYG`` taps
+     - 1.5 ns
+     - assumed, 25 ps a tap as in the capture section
 
 Commands and write data leave on the edge L and are sampled by the SDRAM on
 its clock edge at L + T/2 + c + t, with T = 10 ns. The clock and the data pass
@@ -318,18 +321,19 @@ later.
      - margin
      - value
    * - read data setup at the FPGA, capture at L + 4T
-     - 1.5T - e - d_max - tAC - tSU
-     - 2.4 ns
+     - 1.5T - e - d_max - tAC - tSU - D
+     - 0.9 ns
    * - read data hold at the FPGA, capture at L + 4T
-     - d_min + tOH - T/2 - e - tH
-     - -0.5 ns
+     - d_min + tOH + D - T/2 - e - tH
+     - 1.0 ns
 
-The read hold is not met with the assumed figures. The window at the FPGA is
+Without the input delay the read hold is not met with the assumed figures
+(setup 2.4 ns, hold -0.5 ns). The window at the FPGA is
 only 2.9 ns wide once the 3.4 ns spread of the round trip is taken off, and the
-fast corner puts its end exactly on the capture edge. A delay of about 1.5 ns
-in the DQ input path (a ``DELAYG`` on each DQ input) would give 0.9 ns of setup
-and 1.0 ns of hold margin. It is not yet in the design, and the capture is
-listed as an open issue until the real figures are known.
+fast corner puts its end exactly on the capture edge. The design therefore has a
+``DELAYG`` of 60 taps on each DQ input ahead of the input register, which moves
+the window D later and gives the margins in the table. The tap delay is assumed,
+and the capture is listed as a known issue until the real figures are known.
 
 Verification
 ------------

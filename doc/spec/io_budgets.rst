@@ -1,0 +1,488 @@
+Interface timing budgets
+------------------------
+
+The SDRAM and the configuration flash have their timing budgets in their own sections. This section gives the budget of every other external interface: the ADC lanes, the forwarded sample clock with the round trip that it starts, the auxiliary inputs, the PPS input, the host bus, the trigger output and the ADC serial control port.
+
+Each budget combines three kinds of figure. Routed delays and clock insertion delays come from a routed run. The delays of the pad buffers, the IOLOGIC registers and the fabric flops come from the Project Trellis timing database for speed grade 8, whose fabric figures nextpnr-ecp5 also uses. nextpnr itself gives a pad no delay and every IOLOGIC register fixed figures (0.1 ns setup, no hold, 0.5 ns clock to output), so its figures for these cells are not used. Board and external-part figures are assumed. They are listed with their meaning in ``scripts/io_budget_assumed.tsv``, none of them is taken from a data sheet, and each must be checked against the fitted parts and the board layout. In the tables a range runs from the fast to the slow figure, and the source column marks every figure as taken from the run, from the database, derived or assumed.
+
+Routed delays
+~~~~~~~~~~~~~
+
+The post-route step of the flow (``flow/post_route.py``) writes ``io_delays.tsv`` into the run folder. Each row is one routed connection, with the fast and the slow delay summed over the pips of its route, because the nextpnr bindings give only the slow one.
+
+.. list-table:: Rows of ``io_delays.tsv``
+   :header-rows: 1
+
+   * - kind
+     - connection
+   * - ``input``
+     - from a pad's input to each cell that it drives, and on through up to one LUT (``hop`` 2)
+   * - ``output``, ``enable``
+     - from the cell that drives a pad's data or tri-state input, and back through up to one LUT
+   * - ``clock``
+     - from the PLL output or clock pin through the global buffers to the clock pin of every register in the rows above, and from the reference ball to each PLL's CLKI and from its output to its CLKFB
+
+The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port, a line that it cannot parse or a delay that differs from the report. ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on three faulty copies of it (a port left out, a truncated line, no report), each of which must be rejected.
+
+The tables below were printed by ``python3 scripts/io_budget.py build/io_budget/seed1_final`` and pasted. The run ``build/io_budget/seed1_final`` placed and routed the release-1 netlist of ``build/synth`` (MD5 6e79cab8a0d9) with seed 1, the place and route options and flow script of commit ac70a0f and the post-route step described here. Every clock met its target in that run, and 72 of the 489 connections were checked against the timer's report. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ.
+
+PLL compensation
+~~~~~~~~~~~~~~~~
+
+nextpnr does not model the feedback compensation of a PLL. The budgets assume that every PLL holds its CLKFB pin in phase with its CLKI pin, within a static phase offset and jitter of 0.2 ns either way. A clock then reaches its registers after the edge at its reference ball by the input buffer, the route from the ball to CLKI and the route from the PLL output to the registers, less the route from the PLL output to CLKFB. In the run every CLKFB is fed from the PLL output ahead of its global buffer through general routing (0.58 to 0.77 ns), so the compensation removes that route and not the insertion delay of the clock tree (0.25 to 0.28 ns). The clocks section has the feedback taken after the primary clock buffer, which the routed design does not do. clk_bus therefore reaches the bus flops 0.48 to 1.02 ns after the edge at the ``bus_clk`` ball.
+
+ADC lanes
+~~~~~~~~~
+
+Every lane passes its LVDS buffer and DELAYF to an IDDRX1F clocked by ``clk_adc[k]``, which PLL k+1 locks to the chip's DCO. DCO B and DCO C reach their PLL reference pins on dedicated paths (0.25 ns). DCO A enters on a PCLK ball of bank 7 and reaches PLL1 at the upper right corner through general routing across the device (6.29 to 6.82 ns), so the capture clock of chip A follows its DCO edge by 6.09 to 7.12 ns, against at most 0.56 ns on chips B and C.
+
+The lane delays are trained, so the budget follows the eye-centre rule of the capture section over the whole range of lane skew, capture clock phase and tap delay, and takes the largest distance between the delay that the rule chooses and the nearest eye centre. At the nominal tap of 25 ps the centre lies beyond the last tap for some skews on chip A, and the rule then takes a candidate half a bit from the edge that it saw. The largest distances come from the rule's fixed choices at the ends of the tap delay range: tap 64 when no edge is seen and 83 taps from a single edge. Each margin is half a bit less that distance, the IDDRX1F setup or hold and half the assumed eye closure.
+
+.. list-table:: ADC lanes at the IDDRX1F, per chip
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - chip A: DCO ball to PLL reference pin
+     - 6.29 to 6.82
+     - run
+   * - chip A: PLL output to the IDDRX1F clocks
+     - 0.25
+     - run
+   * - chip A: PLL output to its feedback pin
+     - 0.59 to 0.70
+     - run
+   * - chip A: capture clock after the DCO edge at the ball
+     - 6.09 to 7.12
+     - derived, with LVDS input buffer and PLL phase error
+   * - chip A: lane ball to IDDRX1F route
+     - 0.05
+     - run
+   * - chip A: farthest sample from the eye centre
+     - 0.82
+     - derived, eye-centre rule
+   * - chip B: DCO ball to PLL reference pin
+     - 0.25
+     - run
+   * - chip B: PLL output to the IDDRX1F clocks
+     - 0.25
+     - run
+   * - chip B: PLL output to its feedback pin
+     - 0.66 to 0.70
+     - run
+   * - chip B: capture clock after the DCO edge at the ball
+     - 0.04 to 0.48
+     - derived, with LVDS input buffer and PLL phase error
+   * - chip B: lane ball to IDDRX1F route
+     - 0.05
+     - run
+   * - chip B: farthest sample from the eye centre
+     - 0.80
+     - derived, eye-centre rule
+   * - chip C: DCO ball to PLL reference pin
+     - 0.25
+     - run
+   * - chip C: PLL output to the IDDRX1F clocks
+     - 0.25
+     - run
+   * - chip C: PLL output to its feedback pin
+     - 0.58 to 0.65
+     - run
+   * - chip C: capture clock after the DCO edge at the ball
+     - 0.09 to 0.56
+     - derived, with LVDS input buffer and PLL phase error
+   * - chip C: lane ball to IDDRX1F route
+     - 0.05
+     - run
+   * - chip C: farthest sample from the eye centre
+     - 0.80
+     - derived, eye-centre rule
+   * - LVDS input buffer
+     - 0.44
+     - database
+   * - IDDRX1F setup, hold
+     - 0.30, 0.20
+     - database
+   * - lane transition against the DCO edge
+     - -1.00 to 1.00
+     - assumed: lane transition against the DCO edge at the FPGA balls, ADC output skew and trace difference together (capture section)
+   * - eye closure at the balls
+     - 0.60
+     - assumed: closure of each lane's eye at the balls by jitter, duty cycle error of the DCO and intersymbol interference, taken half from each side
+   * - DELAYF tap delay
+     - 0.02 to 0.03
+     - assumed: DELAYF tap delay over process, voltage and temperature (capture section, nominal 0.025)
+   * - PLL phase error
+     - -0.20 to 0.20
+     - assumed: static phase offset and jitter of a PLL output at its registers against its reference pin, beyond the routed delays
+   * - eye centre at the nominal tap
+     - out of range for some skews on chip A
+     - derived, eye-centre rule
+   * - margin: setup, worst lane
+     - 0.66
+     - half bit less offset, setup and half the eye loss
+   * - margin: hold, worst lane
+     - 0.76
+     - half bit less offset, hold and half the eye loss
+
+Forwarded sample clock and round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while ``ROUND_TRIP`` lies within 3/8 cycle less d of every chip's R, and ``ROUND_TRIP`` is one register for all three chips. The device's share of R is the forwarded clock output and the capture clock phase of the lane budget.
+
+.. list-table:: Forwarded sample clock and the round trip of each chip
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - clk_sys to the ODDRX1F
+     - 0.25
+     - run
+   * - ODDRX1F clock to output
+     - 0.74
+     - database
+   * - ODDRX1F to the ball
+     - 0.10
+     - run
+   * - LVDS output buffer
+     - 0.96
+     - database
+   * - clk_sys at a fabric flop (trig_out register)
+     - 0.27 to 0.28
+     - run
+   * - sample_clk_out edge after clk_sys at the flops
+     - 1.76 to 1.78
+     - derived
+   * - ADC pipeline
+     - 75.00
+     - assumed: ADC pipeline from the sampling clock edge to the DCO edge that starts the sample (capture section)
+   * - splitter delay
+     - 0.80 to 1.60
+     - assumed: board clock splitter from its input to the ADC's clock output
+   * - sample clock trace
+     - 0.60 to 1.00
+     - assumed: forwarded clock traces from the FPGA ball through the splitter to the ADC clock input
+   * - adc clock to dco
+     - 2.00 to 4.00
+     - assumed: ADC clock input edge to its DCO output edge
+   * - dco trace
+     - 0.30 to 0.50
+     - assumed: DCO trace from the ADC to the FPGA ball
+   * - sampler uncertainty
+     - 0.20
+     - assumed: d of the capture section, aperture and skew of the four phase sampling clocks
+   * - round trip R, chip A
+     - 86.55 to 91.00
+     - derived, with the capture clock of the lane budget
+   * - round trip R, chip B
+     - 80.50 to 84.36
+     - derived, with the capture clock of the lane budget
+   * - round trip R, chip C
+     - 80.55 to 84.44
+     - derived, with the capture clock of the lane budget
+   * - ROUND_TRIP reset value 76
+     - 79.17
+     - capture section
+   * - margin: chip A against ROUND_TRIP 76
+     - -8.91
+     - 3/8 cycle less d less the farther end of R from 9.5 cycles
+   * - margin: chip B against ROUND_TRIP 76
+     - -2.26
+     - 3/8 cycle less d less the farther end of R from 9.5 cycles
+   * - margin: chip C against ROUND_TRIP 76
+     - -2.35
+     - 3/8 cycle less d less the farther end of R from 9.5 cycles
+   * - margin: one ROUND_TRIP for all three chips
+     - -2.32
+     - 3/8 cycle less d less half the spread of R over the chips
+   * - margin: one ROUND_TRIP for chips B and C
+     - 0.96
+     - as above, chip A left out
+
+Every margin of this budget except the last is negative. With the assumed board figures R lies 1.3 to 5.3 ns above the reset value of 9.5 cycles on chips B and C, which a ``ROUND_TRIP`` written for the board covers, with a margin of 0.96 ns for one value on both. No single value covers chip A together with B and C. The 6.3 to 6.8 ns route of DCO A to its PLL makes chip A's R about 0.75 cycle longer than the others' for equal board delays, and the tolerance window is 0.70 cycle wide, so chip A's samples leave capture a cycle away from those of B and C at any setting. A per-chip round trip register, or a DCO A ball and PLL with a dedicated reference path, would remove the difference. Neither is in the design.
+
+Auxiliary inputs
+~~~~~~~~~~~~~~~~
+
+``aux_clk`` is taken from its PCLKT2 ball through a DCC onto the primary clock network without a PLL, so the input flops see the clock at the ball delayed by its buffer and the clock tree (0.37 to 0.38 ns). The 24 data inputs go through their buffers and general routing to fabric flops on the rising edge. The sensor is assumed to change its data 2 to 6 ns after the rising edge of its clock, and each bit is taken on the next rising edge.
+
+.. list-table:: Auxiliary inputs against aux_clk
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - LVCMOS33 input buffer
+     - 0.92 to 0.97
+     - database
+   * - aux_clk ball through the primary clock network to the input flops
+     - 0.37 to 0.38
+     - run
+   * - aux_data ball to its input flop
+     - 0.97 to 2.29
+     - run
+   * - input flop setup, hold
+     - 0.00, 0.23
+     - database
+   * - sensor data change after its clock edge
+     - 2.00 to 6.00
+     - assumed: sensor ADC data change after the rising edge of its clock, both at its pins
+   * - data trace less clock trace
+     - -0.30 to 0.30
+     - assumed: auxiliary data trace delay less the aux_clk trace delay
+   * - margin: setup, worst aux_data1[0]
+     - 1.74
+     - 10 ns less data arrival, plus clock arrival
+   * - margin: hold, worst aux_data1[2]
+     - 2.01
+     - data arrival less clock arrival and hold
+
+PPS input
+~~~~~~~~~
+
+``gps_pps`` is asynchronous. It reaches the first flop of a two-flop synchronizer in ``clk_sys`` (timestamp) and one in ``clk_aux`` (auxiliary capture). Setup and hold do not apply, and the metastability failure rate is not computed. The budget checks that the pulse is seen by both synchronizers and that the spread of the pin delay over the corners and both paths stays well inside one sample, so the stamp resolves the PPS to a sample as the timestamp section states. The constant part of the delay is a fixed latency.
+
+.. list-table:: PPS input
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - LVCMOS33 input buffer
+     - 0.92 to 0.97
+     - database
+   * - ball to the first synchronizer flop in clk_sys
+     - 2.26 to 2.52
+     - run
+   * - ball to the first synchronizer flop in clk_aux
+     - 2.48 to 2.77
+     - run
+   * - PPS high time
+     - 1000.00
+     - assumed: shortest high time of the GPS receiver's pulse at the ball
+   * - margin: pulse width against two periods of clk_aux
+     - 980.00
+     - high time less two 10 ns periods
+   * - margin: spread of the pin delay against one sample
+     - 7.77
+     - 8.33 ns less the spread over corners and both synchronizers
+
+Host bus
+~~~~~~~~
+
+The controller is assumed to launch its outputs 2 to 8 ns after its clock edge and to sample the FPGA's outputs with 3 ns setup and 1 ns hold. The FPGA takes every bus input in a fabric flop on ``clk_bus``, and ``bus_cs_n`` also reaches the ``bus_ad_oe`` flop through one LUT. ``bus_ad_out``, ``bus_wait_n`` and ``bus_ad_oe`` are fabric flops. nextpnr places an inverting LUT between ``bus_ad_oe`` and each pad's tri-state input, which the enable path includes. The first word of a read is taken at edge k + 2, so its output setup uses the later of the data and the enable, both launched at edge k + 1. The two turn-around margins are the gaps between one driver's release and the other's start, at the start of a read (the controller releases after edge k, the FPGA drives after edge k + 1) and at its end (the FPGA releases after edge j, the controller drives after edge j + 1). The pad's enable figure of the database is used for both turning on and releasing.
+
+.. list-table:: Host bus against bus_clk
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - LVCMOS33 input buffer
+     - 0.92 to 0.97
+     - database
+   * - bus_clk ball to the PLL0 reference pin
+     - 0.25
+     - run
+   * - PLL0 output to the bus flops
+     - 0.27 to 0.28
+     - run
+   * - PLL0 output to its feedback pin
+     - 0.69 to 0.77
+     - run
+   * - clk_bus at the flops after the edge at the bus_clk ball
+     - 0.48 to 1.02
+     - derived, PLL0 aligning CLKFB to CLKI
+   * - input ball to flop, with a LUT on the bus_cs_n enable path
+     - 0.97 to 3.34
+     - run and database
+   * - flop clock to output
+     - 0.33 to 0.40
+     - database
+   * - output flop to ball
+     - 1.74 to 3.07
+     - run
+   * - LVCMOS33 output buffer
+     - 1.82 to 2.19
+     - database
+   * - enable flop to ball through the inverting LUT
+     - 1.83 to 2.89
+     - run and database
+   * - LVCMOS33 output enable and release
+     - 2.11 to 2.54
+     - database
+   * - data and wait at the ball after the edge at the bus_clk ball
+     - 4.37 to 6.67
+     - derived
+   * - bus_ad driven or released at the ball after the edge at the bus_clk ball
+     - 4.76 to 6.85
+     - derived
+   * - bus clock trace
+     - 0.50 to 1.00
+     - assumed: bus clock trace from the controller's clock pin to the bus_clk ball
+   * - bus trace
+     - 0.50 to 1.00
+     - assumed: trace of each bus signal between the controller and the FPGA
+   * - controller output delay
+     - 2.00 to 8.00
+     - assumed: controller output valid after its clock edge
+   * - controller setup
+     - 3.00
+     - assumed: controller input setup before its clock edge
+   * - controller hold
+     - 1.00
+     - assumed: controller input hold after its clock edge
+   * - controller release
+     - 1.00 to 8.00
+     - assumed: controller bus_ad outputs high impedance after its clock edge
+   * - controller drive
+     - 2.00 to 8.00
+     - assumed: controller bus_ad outputs driving again after its clock edge
+   * - margin: input setup, worst bus_ale
+     - 12.67
+     - 25 ns plus clock arrival less controller output, trace, buffer and route
+   * - margin: input hold, worst bus_ad[10]
+     - 2.14
+     - controller output, trace, buffer and route less clock arrival and hold
+   * - margin: output setup at the controller, worst bus_ad[10]
+     - 13.15
+     - 25 ns less the later of data and enable at the controller, less its setup
+   * - margin: output hold at the controller
+     - 4.37
+     - earliest data change at the controller less its hold
+   * - margin: turn-around into a read, controller off to FPGA on
+     - 21.26
+     - FPGA drives after edge k + 1, controller released after edge k
+   * - margin: turn-around after a read, FPGA off to controller on
+     - 18.15
+     - FPGA releases after edge j, controller drives after edge j + 1
+
+Trigger output
+~~~~~~~~~~~~~~
+
+``trig_out`` comes from a fabric flop on ``clk_sys``. ``clk_sys`` and ``clk_bus`` leave PLL0 with coincident edges, so the pin is referred to the edge at the ``bus_clk`` ball in the same way as the bus. A trigger is a pulse of four ``clk_sys`` cycles, and the receiver is assumed to sample it on the 40 MHz bus clock.
+
+.. list-table:: Trigger output
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - PLL0 output to the trig_out flop
+     - 0.27 to 0.28
+     - run
+   * - clk_sys at the flop after the edge at the bus_clk ball
+     - 0.48 to 1.02
+     - derived, as for the host bus
+   * - flop clock to output
+     - 0.33 to 0.40
+     - database
+   * - flop to ball
+     - 1.36 to 1.60
+     - run
+   * - LVCMOS33 output buffer
+     - 1.82 to 2.19
+     - database
+   * - trig_out edge after the clk_sys edge at the bus_clk ball
+     - 3.99 to 5.21
+     - derived
+   * - output width distortion
+     - 0.50
+     - assumed: rising against falling delay of a 3.3 V output with its trace, which narrows a pulse
+   * - trigger receiver period
+     - 25.00
+     - assumed: trig_out sampled by a receiver on the 40 MHz bus clock
+   * - trigger receiver setup
+     - 3.00
+     - assumed: setup of the trig_out receiver
+   * - trigger receiver hold
+     - 1.00
+     - assumed: hold of the trig_out receiver
+   * - margin: pin delay spread against one cycle of fixed latency
+     - 7.11
+     - 8.33 ns less the spread of the pin delay
+   * - margin: shortest pulse seen by a 40 MHz receiver
+     - 3.83
+     - 4 cycles less distortion, one receiver period, setup and hold
+
+ADC serial control port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``adc_sclk``, ``adc_sdata`` and ``adc_csb`` are fabric flops on ``clk_sys``, and ``adc_sclk`` runs at ``clk_sys``/16. Data and select change with the falling ``adc_sclk``, eight cycles before the next rise, and ``adc_csb`` rises one cycle after the last fall, so the margins are large.
+
+.. list-table:: ADC serial control port
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - figure
+     - ns
+     - source
+   * - adc_sclk at the ball after clk_sys at the PLL output
+     - 5.81 to 6.77
+     - run and database
+   * - adc_sdata at the ball after clk_sys at the PLL output
+     - 6.13 to 7.14
+     - run and database
+   * - adc_csb[0] at the ball after clk_sys at the PLL output
+     - 4.49 to 5.25
+     - run and database
+   * - adc_csb[1] at the ball after clk_sys at the PLL output
+     - 4.63 to 5.40
+     - run and database
+   * - adc_csb[2] at the ball after clk_sys at the PLL output
+     - 4.69 to 5.47
+     - run and database
+   * - serial trace skew
+     - -0.30 to 0.30
+     - assumed: adc_sdata or adc_csb trace delay less the adc_sclk trace delay
+   * - adc serial setup
+     - 2.00
+     - assumed: ADC serial port data setup before the rising adc_sclk
+   * - adc serial hold
+     - 2.00
+     - assumed: ADC serial port data hold after the rising adc_sclk
+   * - adc select setup
+     - 2.00
+     - assumed: adc_csb low before the first rising adc_sclk
+   * - adc select hold
+     - 2.00
+     - assumed: adc_csb held low after the last rising adc_sclk
+   * - margin: adc_sdata setup
+     - 63.03
+     - 8 cycles from the falling to the rising adc_sclk
+   * - margin: adc_sdata hold
+     - 63.72
+     - 8 cycles from the rising to the falling adc_sclk
+   * - margin: adc_csb setup
+     - 64.71
+     - 8 cycles from adc_csb low to the first rising adc_sclk
+   * - margin: adc_csb hold
+     - 70.41
+     - 9 cycles from the last rising adc_sclk to adc_csb high
+
+Negative margins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - margin
+     - what covers it
+   * - chip A against ``ROUND_TRIP`` 76
+     - -8.91 ns
+     - not covered, see the round trip budget
+   * - chips B and C against ``ROUND_TRIP`` 76
+     - -2.26 and -2.35 ns
+     - ``ROUND_TRIP`` written for the board, 0.96 ns for one value on both
+   * - one ``ROUND_TRIP`` for all three chips
+     - -2.32 ns
+     - not covered, see the round trip budget

@@ -296,9 +296,11 @@ Registered pins
 ``bus_ad`` is presented by the bus unit as ``bus_ad_in``, ``bus_ad_out`` and
 one enable ``bus_ad_oe``, and the top level places the tri-state buffers.
 ``bus_ad_out``, ``bus_ad_oe``, ``bus_wait_n``, ``bus_irq_n``, ``flash_cs_n``,
-``flash_sclk`` and ``flash_mosi`` are flop outputs without logic after them,
-so they can go into the I/O cells, with ``bus_ad_oe`` replicated once per
-pad. ``bus_cs_n``, ``bus_ale``, ``bus_rnw`` and ``bus_ad_in`` go first into a
+``flash_sclk`` and ``flash_mosi`` are flop outputs without logic after them
+in the RTL, with ``bus_ad_oe`` replicated once per pad. The pad's tri-state
+input releases the pad when high, so each ``bus_ad_oe`` reaches it through an
+inverting LUT (seen in the routed runs, and counted in the interface timing
+budgets). ``bus_cs_n``, ``bus_ale``, ``bus_rnw`` and ``bus_ad_in`` go first into a
 flop each and can be input registers. ``bus_cs_n`` also reaches the
 ``bus_ad_oe`` flop through one LUT, so that the bus is released in the cycle
 in which ``bus_cs_n`` is seen high, and ``flash_miso`` goes into the receive

@@ -90,19 +90,6 @@ module clock_reset #(
 
   // one capture pll per adc chip, locked to its dco
   logic [2:0] clk_adc;
-  logic [2:0] dco_reference;
-
-  // Chip A's dco ball is a PCLK input whose own PLL input belongs to PLL0, so
-  // without a clock buffer the router takes it to PLL1 over general routing
-  // (6.3 to 6.8 ns in r16, different in every placement). The buffer puts it on
-  // the primary network, whose delay does not depend on the placement.
-  DCCA dco_a_buffer (
-    .CLKI(adc_dco[0]),
-    .CE(1'b1),
-    .CLKO(dco_reference[0])
-  );
-
-  assign dco_reference[2:1] = adc_dco[2:1];
 
   assign clk_adc0 = clk_adc[0];
   assign clk_adc1 = clk_adc[1];
@@ -127,7 +114,7 @@ module clock_reset #(
       .CLKOP_CPHASE(2),
       .CLKOP_FPHASE(0)
     ) pll_capture (
-      .CLKI(dco_reference[chip]),
+      .CLKI(adc_dco[chip]),
       .CLKFB(clk_adc[chip]),
       .PHASESEL1(1'b0),
       .PHASESEL0(1'b0),

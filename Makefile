@@ -13,7 +13,7 @@ STAGE := python3 flow/stage.py
 RTL_SOURCES := $(patsubst ../%,%,$(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null | grep -v '^\s*[-+]'))
 
 .PHONY: test ci-checks-units ci-sim ci-implement ci-planted lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash flash-test \
-        model cover gatesim xcheck crossings crossings-test handoff-test io-budget io-budget-test planted release clean pnr-trial pnr-trial-seeds
+        model cover gatesim xcheck crossings crossings-all crossings-test handoff-test io-budget io-budget-test planted release clean pnr-trial pnr-trial-seeds
 
 # ci list: four groups side by side, each step with its own log under build/ci
 CI_LOGS := $(BUILD)/ci
@@ -163,6 +163,13 @@ xcheck:
 
 crossings: pnr
 	python3 scripts/crossings.py $(BUILD)/pnr/seed$(SEED)
+
+# every routed run of both builds, each report beside its run
+crossings-all:
+	status=0; for run in $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s) $(TRIAL)/seed$(s)); do \
+	  if python3 scripts/crossings.py $$run > $$run/crossings.txt 2>&1; then echo "crossings: $$run: PASS"; \
+	  else echo "crossings: $$run: FAIL"; tail -n 5 $$run/crossings.txt; status=1; fi; \
+	done; exit $$status
 
 crossings-test:
 	bash tests/test_crossings.sh

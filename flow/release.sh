@@ -122,10 +122,7 @@ implementation() {
   step trial-judge judge python3 scripts/release_summary.py judge trial --committed $committed $trial
 
   # every routed run of both builds; pnr is not redone, and its timing verdict is the judge's
-  step crossings run bash -c 'status=0; for run in "$@"; do
-      if python3 scripts/crossings.py "$run" > "$run/crossings.txt" 2>&1; then echo "crossings: $run: PASS"
-      else echo "crossings: $run: FAIL"; tail -5 "$run/crossings.txt"; status=1; fi; done; exit $status' \
-    crossings $release1 $trial
+  step crossings run make crossings-all SEEDS="$seeds"
   step io-budget run make -o pnr io-budget SEED=$committed
   step flash run make -o pnr flash SEED=$committed
 }

@@ -273,6 +273,9 @@ out again. The event data port waits up to 1,024 edges for a word and then
 gives 0xDEAD with ACCESS_ERROR and ERROR_ADDR 0x400, and it keeps waiting for
 the next word.
 
+In release 2 an access also waits while a coefficient stream of the shape
+trigger is in flight, as the shape trigger registers below state.
+
 Interrupt
 ~~~~~~~~~
 
@@ -629,6 +632,10 @@ words in address order gives one coherent value.
    * - 0x116
      - AUX_STATUS
      - 0 auxiliary window locked, 1 auxiliary channels dead
+   * - 0x117, 0x118
+     - SHAPE_COUNT
+     - accepted triggers with type bit 5, as TRIGGER_COUNT. Reading 0x117
+       latches 0x118. Release 2, 0 in release 1.
    * - 0x120..0x143
      - LANE_TAP[0..35]
      - 6:0 tap, 9:8 slip
@@ -788,6 +795,125 @@ the 0xDEAD time-out, by a clk_bus reset or because the controller ends the
 access before it takes the word, has already popped its entry or advanced
 the stream, and that word is lost.
 
+Shape trigger registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shape trigger registers exist in release 2. Release 1 does not list them,
+so there they read 0x0000 without wait and ignore writes. They are clk_bus
+registers. The coefficient words belong to the coefficient store of the
+specification's shape trigger section, and the other registers are held in
+the register file. ``p`` runs from 0 to 2 for PMT1 to PMT3 and ``k`` from 0
+to 27, tap 0 multiplying the earliest sample.
+
+.. list-table:: Shape trigger registers, 0x2000..0x20FF (release 2)
+   :header-rows: 1
+   :widths: 18 18 8 10 46
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields and side effects
+   * - 0x2000 + 0x40 p + 2 k
+     - SHAPE_COEFF[p][k] LO
+     - RW
+     - 0x0000
+     - 15:0, bits 15:0 of coefficient ``c_k`` of ``p``. Waits while a stream
+       is in flight.
+   * - 0x2001 + 0x40 p + 2 k
+     - SHAPE_COEFF[p][k] HI
+     - RW
+     - 0x0000
+     - 1:0, bits 17:16 of ``c_k``, bit 17 being the sign of the 18-bit two's
+       complement value. Waits while a stream is in flight.
+   * - 0x2038 + 0x40 p, 0x2039 + 0x40 p
+     - SHAPE_THRESHOLD[p] LO, HI
+     - RW
+     - 0x7FFFFFFF
+     - LO 15:0, HI 15:0, 32-bit two's complement
+   * - 0x203A + 0x40 p, 0x203B + 0x40 p
+     - SHAPE_BASELINE[p] LO, HI
+     - RW
+     - 0
+     - LO 15:0, HI 1:0, merged-sample code
+   * - 0x20C0
+     - SHAPE_COINC
+     - RW
+     - 2
+     - 1:0, used as 1..3
+   * - 0x20C1
+     - SHAPE_LOAD
+     - WO, reads 0
+     -
+     - any write starts a coefficient stream that ends in one load of all
+       three filters. Waits while a stream is in flight.
+   * - 0x20C2
+     - SHAPE_STRETCH
+     - RW
+     - 4
+     - 6:0, used as 1..64
+   * - 0x20C3
+     - SHAPE_STATUS
+     - RO
+     - 0x0000
+     - 0 LOAD_PENDING
+
+SHAPE_THRESHOLD, SHAPE_BASELINE, SHAPE_COINC and SHAPE_STRETCH belong to the
+configuration. They act only through a copy, and clk_sys limits them as "used
+as" states (a coincidence of 0 gives 1, a stretch of 0 gives 1 and values
+above 64 give 64). The coefficients act only through a coefficient stream,
+which a write of SHAPE_LOAD starts and which a clk_sys leaving reset repeats.
+A coefficient write without SHAPE_LOAD does not reach the filters, and
+neither SHAPE_LOAD nor APPLY carries what the other one carries.
+
+Every coefficient register word has a valid flag that the clk_bus reset
+clears, so every coefficient word reads 0x0000 from the first access after a
+clk_bus reset, including a read whose address phase is on the first edge
+after the release. A SHAPE_LOAD then loads 0 for every word not written since
+the reset. The filters keep their working sets across a clk_bus reset until
+the next SHAPE_LOAD.
+
+A coefficient stream is in flight from the clk_bus cycle ``s`` in which the
+FPGA takes a SHAPE_LOAD word, or starts the replay after a clk_sys reset, up
+to and including the cycle ``f`` in which its load is confirmed or the stream
+is dropped. ``f`` is at most ``s + 37`` while clk_sys stays out of reset and
+at most ``s + 41`` in any case, as the specification derives. Cycle ``c`` is
+the period after edge ``c``. The stream's effect on ``bus_wait_n`` is as
+follows.
+
+* A write word presented at data edge ``e`` waits, with ``bus_wait_n`` low at
+  ``e``, when the stream was in flight in cycle ``e - 2`` and either ``e`` is
+  the first data edge of its access or the word is for a SHAPE_COEFF word or
+  SHAPE_LOAD. The first word of a write to any other address is therefore
+  taken one edge late. A coefficient or SHAPE_LOAD word is taken at edge
+  ``f + 3``, no later than edge ``s + 40``, or ``s + 44`` when clk_sys enters
+  reset during the stream.
+* A read of a SHAPE_COEFF word gives its word at the first data edge ``e``
+  for which the stream was not in flight in cycle ``e - 2``, with
+  ``bus_wait_n`` low at the data edges before it.
+* Outside an access ``bus_wait_n`` is low in cycle ``c`` when the stream was
+  in flight in cycle ``c - 1``.
+
+The first data edge of a write waits whatever its address, because
+``bus_wait_n`` is a flop and the address phase is registered, so the wait for
+that edge is set before the address is known. Reads of the other shape
+registers never wait.
+
+LOAD_PENDING reads 1 in cycle ``c`` when a stream was in flight in cycle
+``c - 1`` or clk_bus saw clk_sys without a loaded coefficient set in cycle
+``c - 1``. A read whose address phase is at edge ``s + 1`` or later returns
+1, and one whose address phase is at edge ``f + 2`` or later returns 0 unless
+clk_sys has been reset since, so no coefficient access waits after a read
+that returns 0. From the fourth clk_bus edge after clk_sys enters reset at
+the latest, it reads 1 until the replay's load is confirmed.
+
+In release 2 SYS_READY (STATUS bit 1) and CONFIG_STATUS bit 0 are high only
+when clk_sys also holds a coefficient set loaded since its last reset, and
+every trigger stays off until then. Header word 25 bits 2:0 carry the
+photomultipliers of a shape trigger (bit 0 PMT1), as the specification's
+shape trigger section states, and read 0 in release 1 and in every trigger
+without type bit 5. VERSION bits 15:8 read 2 in release 2.
+
 Concurrent requests
 -------------------
 
@@ -863,3 +989,25 @@ Concurrent requests
    * - status reads of a wide value whose low word is read while the value
        changes
      - the words read after the low word belong to the same value
+   * - a write of a SHAPE_COEFF word or SHAPE_LOAD while a coefficient
+       stream is in flight, including in the cycle after the SHAPE_LOAD
+     - the word waits until the stream has left flight and is then taken, so
+       it is not part of the set being loaded. A SHAPE_LOAD taken then starts
+       a new stream of the store as it is then.
+   * - a clk_sys reset while a coefficient stream is in flight
+     - the stream is dropped without a load. The replay after the reset loads
+       the store as it is then, including words written meanwhile.
+   * - a clk_bus reset while a coefficient stream is in flight
+     - the stream stops and the filters keep their working sets, unless the
+       stream's last entry had already reached clk_sys, in which case the
+       whole stream is loaded
+   * - a SHAPE_LOAD while clk_sys is in reset
+     - the word is taken by the rules above, the stream is dropped in its
+       first entry cycle, and the replay after the reset loads the store
+   * - APPLY and SHAPE_LOAD with their copy and stream in flight together
+     - both act independently, and the order in which the copy and the load
+       arrive in clk_sys is free
+   * - a shape candidate and a T1, TOT or MULT candidate of one pulse
+     - one trigger with both type bits when their reference cycles are equal,
+       the later candidate merged into the earlier trigger within 3 cycles,
+       and two triggers otherwise

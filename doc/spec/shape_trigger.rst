@@ -2,68 +2,239 @@ Shape trigger
 =============
 
 The shape trigger of release 2 correlates each photomultiplier's merged
-samples with a programmable 28-sample template and fires when the correlation
-exceeds a threshold. Each photomultiplier has its own template filter, and the
-three decisions join the trigger merge on its reserved shape input, where the
-coincidence and first-sample rules of the other types apply. Release 1 carries
-one filter as a tested unit (``template_filter``) outside the image, and the
-trial build places three of them in the reserved area.
+samples with a programmable template of 28 samples. A photomultiplier hits
+where the correlation has a local maximum above its threshold and its chip was
+live over the whole template window. The hits are stretched, counted in a
+coincidence and reduced to the first sample of the condition as for T1, and
+the result joins the trigger merge on its reserved shape input, so a shape
+trigger reaches ``trig_out`` at L_TRIG = 64 cycles after its reference cycle,
+as every type does. Every release-1 type keeps its latency. The coefficients
+are written over the bus into a store in clk_bus and reach the three filters
+in clk_sys as a stream, which one SHAPE_LOAD starts and which ends in one
+coefficient load for all three filters.
 
-Filter arithmetic
------------------
+Release 1 carries one filter (``template_filter``) as a tested unit outside
+the image, and the trial build of release 1 placed three of them in the
+reserved area. One top-level parameter builds release 1 or release 2 from the
+same sources (Releases, below). The register addresses and bit fields are in
+the interface manual. Release 2 is specified here and not yet built, so no
+figure below comes from a run.
+
+Filter output
+-------------
 
 For photomultiplier ``p`` with merged sample ``m(s)`` (18 bits, 0 to 262143),
-baseline ``b`` (SHAPE_BASELINE), coefficients ``c_0`` to ``c_27``
-(SHAPE_COEFF, 18-bit two's complement) and threshold ``T`` (SHAPE_THRESHOLD,
-32-bit two's complement):
+the output for reference sample ``n`` is
 
 .. code-block:: text
 
-   x(s) = min(max(m(s) - b, -131072), 131071)      18 bits signed
-   y(n) = sum over k = 0 .. 27 of c_k x(n + k)      40 bits signed, exact
-   d(n) = y(n) > 256 T
+   x(s) = min(max(m(s) - b(s), -131072), 131071)          18 bits signed
+   y(n) = sum over k = 0 .. 27 of c_k(n) x(n + k)          40 bits signed, exact
 
 Tap 0 multiplies the earliest sample, so the reference sample of ``y(n)`` is
-``n``, the first tap of the template. Every product lies within
+``n``, the first tap of the template. ``b(s)`` is the SHAPE_BASELINE in effect
+for sample ``s`` and ``c_k(n)`` the coefficients of the working set that forms
+``y(n)`` (Coefficient load, below). Every product lies within
 ``-2^34 + 2^17 .. 2^34`` and the sum of 28 within ``-2^39 .. 2^39 - 1``, so
-``y`` is exact in 40 bits and is never saturated. The comparison is strict and
-exact, with ``256 T`` formed in 40 bits. Both multiplier operands are signed,
-so each product fits one MULT18X18D in its signed mode.
+``y`` is exact in 40 bits and never saturates. Both multiplier operands are
+signed, so each product fits one MULT18X18D in its signed mode. A dead chip
+delivers merged samples of 0, which gives ``x = -b`` clamped.
 
-A photomultiplier that is dead delivers merged samples of 0, which gives
-``x = -b`` clamped. The trigger merge drops dead photomultipliers from the
-shape coincidence with the same live rule as the other types, so a dead
-channel's decisions are ignored.
+Hit rule
+--------
 
-Decision and trigger merge
---------------------------
+Photomultiplier ``p`` hits at reference ``n`` when all of the following
+hold:
 
-The filter's decision ``d_p(n)`` reaches the trigger merge's input
-``shape_candidate[p]`` in cycle ``n + L_CAP + SHAPE_IN``, with SHAPE_IN = 48,
-the reserve of the trigger budget. There the shape condition is that the
-number of live photomultipliers with ``d_p(n)`` reaches ``required(n)`` for
-SHAPE_COINC, and the trigger fires on the first sample of the condition, as
-for T1. A shape trigger therefore reaches ``trig_out`` at L_TRIG after its
-reference cycle, the same latency as every release-1 type. The trigger type
-bit is 5 and TRIG_MASK bit 5 enables it.
+#. ``y(n) > 256 T``, with ``T`` the SHAPE_THRESHOLD in effect for output
+   ``n`` and ``256 T`` formed exactly in 40 bits.
+#. ``y(n) > y(n - 1)`` and ``y(n) >= y(n + 1)``, so ``n`` is a local maximum.
+   On a plateau the first sample is the maximum.
+#. ``y(n - 1)``, ``y(n)`` and ``y(n + 1)`` were formed with the working set of
+   one coefficient load, and all three are defined (``output_valid``, under
+   Template filter).
+#. ``p`` is shape-live at ``n``, that is ``cap_dead[p]`` is low in every cycle
+   from ``c_ref`` to ``c_ref + 27``, with ``c_ref = n + L_CAP``. These are the
+   cycles in which samples ``n`` to ``n + 27`` leave capture, and the dead
+   flags of these cycles alone count.
 
-The last tap of ``y(n)`` is sample ``n + 27``, whose merged value is on the
-merge output in cycle ``n + 27 + L_CAP + L_MERGE``. The decision is due 48 -
-27 - 4 = 17 cycles later. These 17 cycles are shared as
+Rule 4 is applied in the trigger merge, which holds the dead flags. Rules 1 to
+3 are formed in the filter. The compare with ``y(n + 1)`` uses sample
+``n + 28``, which is outside the live window, so a chip that goes dead at
+``n + 28`` does not stop a hit at ``n``. A template-shaped pulse starting at
+sample ``s0`` has its correlation maximum at ``n = s0`` whatever its
+amplitude, so it hits once, referenced at its own first sample.
+
+Shape condition
+---------------
+
+The condition follows the T1 rule of the Triggers section, with the live rule
+replaced by shape-live and T1's registers by the shape registers. With
+``S`` the SHAPE_STRETCH in effect and ``L_S(n)`` the number of shape-live
+photomultipliers at ``n``:
 
 .. code-block:: text
 
-   T_IN + L_FILTER + T_OUT + T_PAD = 17
+   on_p(n)     = some s in n - S + 1 .. n has a hit of p at s
+   required(n) = max(1, min(SHAPE_COINC, L_S(n)))
+   condition   = L_S(n) > 0 and the number of p shape-live at n with on_p(n) >= required(n)
 
-where ``T_IN`` is the number of registered transport stages from the merge
-output to the filter's sample input, ``L_FILTER`` the filter's own latency
-from its sample input to its decision output, ``T_OUT`` the registered stages
-back to the trigger merge and ``T_PAD`` a delay that makes the sum exact.
-``L_FILTER`` is a parameter of the unit and its value is fixed by the
-implementation. The trial build uses T_IN = 3 and T_OUT = 3.
+The type fires on the first sample of its condition, when the condition holds
+at ``n`` and did not hold at ``n - 1``. A hit at ``s`` therefore keeps its
+photomultiplier on for exactly SHAPE_STRETCH samples, ``s`` included. The
+candidate's reference cycle is ``c_ref = n + L_CAP``, and it is enabled by
+TRIG_MASK bit 5, CONTROL.RUN and a valid clk_sys configuration in that cycle,
+as every type is (Triggers, Conditions).
 
-Filter ports
-------------
+The hit is stretched by a register of its own, not by T1_STRETCH. A shape hit
+is one sample of a pulse, while a T1 hit lasts as long as the pulse stays
+above its threshold, so the two coincidences need different stretches, and a
+shared register would give T1_STRETCH a second meaning in release 2.
+
+.. table:: Shape registers as used in clk_sys
+
+   ==================  =======================  ===========  ==============================
+   register            range                    reset        clamp of the held value
+   ==================  =======================  ===========  ==============================
+   SHAPE_THRESHOLD[p]  -2^31 .. 2^31 - 1        0x7FFFFFFF   none
+   SHAPE_BASELINE[p]   0 .. 262143              0            none
+   SHAPE_COINC         1 .. 3                   2            0 gives 1
+   SHAPE_STRETCH       1 .. 64                  4            0 gives 1, above 64 gives 64
+   SHAPE_COEFF[p][k]   18-bit two's complement  0            none
+   ==================  =======================  ===========  ==============================
+
+``y(n)`` is below ``256 x (2^31 - 1)`` for every input, so the reset threshold
+can never be exceeded and the type is off until it is programmed.
+SHAPE_THRESHOLD, SHAPE_BASELINE, SHAPE_COINC and SHAPE_STRETCH travel with
+the configuration copy (APPLY, and the copy that a domain leaving reset
+requests), and the coefficients travel only by a coefficient load.
+
+Restart on a configuration copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy that arrives in cycle ``c_a`` restarts the shape condition at sample
+``n_a = c_a - L_CAP``, as the Triggers section states for every
+photomultiplier type. The new values apply exactly as follows.
+
+* SHAPE_BASELINE applies to every sample ``s >= n_a``, so ``y(n)`` for
+  ``n_a - 27 <= n < n_a`` mixes the old and new baselines, and ``y(n)`` for
+  ``n >= n_a`` uses the new one alone.
+* SHAPE_THRESHOLD applies to every output ``n >= n_a``.
+* SHAPE_COINC and SHAPE_STRETCH apply to the condition at every ``n >= n_a``.
+* Hits at references before ``n_a`` never count after the restart, and the
+  previous condition is false at ``n_a``. The peak compare at ``n_a`` uses
+  ``y(n_a - 1)`` as formed by the rule above.
+
+Latency
+-------
+
+Sample ``n + 27``, the last of the window, leaves the merge in cycle
+``c_ref + 27 + L_MERGE = c_ref + 31``, and the hit is due at the trigger
+merge's shape input ``SHAPE_IN = 48`` cycles after ``c_ref``. The 17 cycles
+between them are shared as
+
+.. code-block:: text
+
+   T_IN + L_FILTER + 1 + T_OUT + T_PAD = 3 + 6 + 1 + 3 + 4 = 17
+
+``T_IN`` counts the registered stages from the merge output to the filter's
+sample input, ``L_FILTER`` the filter from its sample input to ``sum`` and
+``decision``, and the 1 the peak compare, which gives the hit in the cycle in
+which the filter forms ``y(n + 1)``. ``T_OUT`` counts the registered stages
+from the filter to the trigger merge and ``T_PAD`` a delay that makes the sum
+exact. The last of the ``T_IN`` stages and the filter's copies of baseline and
+threshold sit in the filter's band, as in the trial build.
+
+.. table:: Shape path of reference sample ``n``
+
+   ==================================================  ==================
+   step                                                cycle
+   ==================================================  ==================
+   sample ``n`` leaves capture                         ``c_ref``
+   sample ``n + 27`` leaves the merge                  ``c_ref + 31``
+   sample ``n + 27`` on the filter's ``sample``        ``c_ref + 34``
+   ``y(n)`` on ``sum``, ``d(n)`` on ``decision``       ``c_ref + 40``
+   hit of ``n`` on the filter's ``hit``                ``c_ref + 41``
+   hit of ``n`` after the output stages                ``c_ref + 44``
+   hit of ``n`` on ``shape_candidate[p]``              ``c_ref + 48``
+   ``trig_accept``                                     ``c_ref + 63``
+   ``trig_out``                                        ``c_ref + 64`` to ``+ 67``
+   ==================================================  ==================
+
+The dead flag of cycle ``c_ref + 27`` reaches the trigger merge in cycle
+``c_ref + 33``, well before the hit, so the live window needs no extra
+stage. From its shape input the merge forms the condition and the candidate
+in the same four stages in which T1 forms them from its compare, and it pads
+the candidate to the alignment stage of every type. The Triggers section
+gives ``trig_accept`` and ``trig_out`` for every type from that stage, so a
+shape trigger and every release-1 type keep L_TRIG.
+
+Shape and other types on one pulse
+----------------------------------
+
+A pulse that passes the shape rule and the T1, TOT or MULT rule gives one
+candidate of each type, and the trigger merge of the Triggers section combines
+them. Candidates with the same reference cycle form one trigger whose type
+mask has both bits. A candidate up to 3 cycles after an accepted trigger is
+merged into it, with word 4 bit 13 set and HOLDOFF_COUNT counting it. A
+candidate 4 or more cycles later is a trigger of its own. A template-shaped
+pulse referenced at its first sample and a T1 hit on that same first sample
+therefore give one trigger.
+
+The worked example uses a boxcar template (every ``c_k = 1000``),
+SHAPE_BASELINE 50 on all three photomultipliers, SHAPE_THRESHOLD 2188
+(``256 T = 560,128``), SHAPE_COINC 2, SHAPE_STRETCH 4, T1_THRESHOLD 1000,
+T1_STRETCH 4, T1_COINC 3 and TRIG_MASK 0x21. Every photomultiplier's merged sample is 50, except 1450
+(``x = 1400``) for samples ``s0`` to ``s0 + 27``.
+
+* ``y(s0 - j) = 1,400,000 x (28 - j)`` for ``j = 0 .. 27``, so ``y`` rises
+  from 1,400,000 at ``s0 - 27`` to 39,200,000 at ``s0`` and falls the same
+  way after it. The only hit of each photomultiplier is at ``s0``, and the
+  shape condition holds from ``s0`` to ``s0 + 3``.
+* Every merged sample from ``s0`` is above 1000, so T1 fires at ``s0``.
+* Both candidates have ``c_ref = s0 + 16``. The pulse gives one trigger with
+  type mask 0x21, ``trig_out`` high in cycles ``s0 + 80`` to ``s0 + 83``,
+  word 4 bit 13 clear, HOLDOFF_COUNT unchanged, word 25 equal to 0x0007, and
+  TRIGGER_COUNT and SHAPE_COUNT each one higher.
+
+With the template 250, 500, then 26 taps of 1000, and the pulse
+``x = 350, 700`` then 26 samples of 1400 (merged 400, 750, 1450), the shape
+hit stays at ``s0`` (``y(s0) = 36,837,500``, ``y(s0 - 1) = y(s0 + 1) =
+35,875,000``) while T1 fires at ``s0 + 2``. The T1 candidate is merged into
+the shape trigger at ``c_ref = s0 + 16``, which gives type mask 0x21, word 4
+bit 13 set and HOLDOFF_COUNT one higher.
+
+Event header and counter
+------------------------
+
+.. table:: Header word set by the shape trigger
+
+   =========  ===================================================================
+   word       content
+   =========  ===================================================================
+   25 [2:0]   photomultipliers shape-live and on (``on_p(n)``) at the reference
+              ``n`` of a shape candidate of this trigger (bit 0 PMT1), ORed over
+              the accepted candidate and every candidate merged into it. 0 when
+              the type mask has no bit 5.
+   25 [15:3]  0
+   =========  ===================================================================
+
+Release 1 writes 0 into word 25. The trigger merge hands the three bits to
+the event store with ``trig_accept``.
+
+SHAPE_COUNT counts accepted triggers whose type mask has bit 5, 32 bits
+wrapping, visible from ``c_ref + 64`` as TRIGGER_COUNT, and cleared by
+CLEAR_COUNTERS by the rule of the trigger counters. The station controller
+reads only the events it requests, so the headers cannot give the rate of
+shape triggers, and in particular of shape triggers that no other type
+joined, while the threshold is tuned with every type enabled. One counter
+beside TRIGGER_COUNT gives it.
+
+Template filter
+---------------
+
+Each photomultiplier has one ``template_filter``. Release 2 adds the peak
+compare and the outputs ``hit`` and ``hit_tag`` to the unit of release 1.
 
 .. table:: template_filter ports (clk_sys)
 
@@ -73,32 +244,31 @@ Filter ports
    clk_sys               1          clock
    rst_sys               1          synchronous reset
    sample                18         merged sample ``m(s)``, one per cycle
-   sample_tag            8          tag of ``sample``, carried to the decision
-   baseline              18         SHAPE_BASELINE, held
-   threshold             32         SHAPE_THRESHOLD, held
-   coefficient[0..27]    28 x 18    coefficient bank, held
+   sample_tag            8          tag of ``sample``, carried to the outputs
+   baseline              18         ``b`` for the sample on ``sample`` in this cycle
+   threshold             32         ``T`` for the output on ``sum`` in the next cycle
+   coefficient[0..27]    28 x 18    coefficient bank
    coefficient_load      1          load the bank into the working set
    sum                   40         ``y(n)``
-   decision              1          ``d(n)``
-   decision_tag          8          ``sample_tag`` of the reference sample ``n``
+   decision              1          ``y(n) > 256 T``
+   decision_tag          8          ``sample_tag`` of sample ``n``
+   hit                   1          rules 1 to 3 of the hit rule for ``n - 1``
+   hit_tag               8          ``sample_tag`` of sample ``n - 1``
    output_valid          1          ``sum`` and ``decision`` are defined
    ====================  =========  ===================================================
 
 A sample is taken in every clk_sys cycle. If sample ``n + 27`` is on
 ``sample`` in cycle ``t``, then ``sum`` and ``decision`` for ``y(n)`` are on
-the outputs in cycle ``t + L_FILTER``, with ``decision_tag`` equal to the tag
-that sample ``n`` carried. The bus side holds ``baseline``, ``threshold`` and
-the bank stable between configuration copies. L_FILTER is 6.
+the outputs in cycle ``t + L_FILTER`` with ``decision_tag`` equal to the tag
+that sample ``n`` carried, and ``hit`` for ``n`` is on its output in cycle
+``t + L_FILTER + 1`` with that tag on ``hit_tag``. L_FILTER is 6.
 
-Filter pipeline
----------------
-
-The clamped sample goes straight into the A input register of tap 27 and
-into a 27-stage delay line that feeds the A input registers of the other
-taps. The working coefficient set is held in the B input registers and each
-product in the multiplier's output register, with the pipeline register
-bypassed. Taps 0 to 13 and taps 14 to 27 form two rows, each summed in three
-registered levels, and a last level adds the two rows.
+The clamped sample goes straight into the A input register of tap 27 and into
+a 27-stage delay line that feeds the A input registers of the other taps. The
+working coefficient set is held in the B input registers and each product in
+the multiplier's output register, with the pipeline register bypassed. Taps
+0 to 13 and taps 14 to 27 form two rows, each summed in three registered
+levels, and a last level adds the two rows.
 
 .. table:: template_filter pipeline
 
@@ -110,90 +280,305 @@ registered levels, and a last level adds the two rows.
    row level 1, 7 sums a row        1       2
    row level 2, 3 sums a row        1       3, 2 and 2
    row level 3, the row sum         1       3
-   ``sum`` and ``decision``         1       2 and 3
+   last level                       1       2, 3 and 3
    L_FILTER                         6
    ===============================  ======  ============================
 
-No adder takes more than three operands, so each one is at most one rank of
-3:2 compressors ahead of a single carry chain. The decision is the sign of
-``256 T - y(n)``, formed in 41 bits from ``T`` and the two row sums, so no
-compare follows the last level. The threshold enters the pipeline only at
-that level.
+No adder takes more than three operands. The last level forms three values
+from the two row sums of ``n`` in one cycle: ``sum`` (two operands), the
+decision as the sign of ``256 T - y(n)`` (three operands with ``T``) and the
+rise ``r(n) = y(n) > y(n - 1)`` as the sign of ``y(n - 1) - y(n)`` (three
+operands with the ``sum`` register, which still holds ``y(n - 1)``). The same
+level registers
 
-Coefficient loading
--------------------
+.. code-block:: text
 
-The working coefficient set changes only on ``coefficient_load``, so one
-output never mixes two sets. If ``coefficient_load`` is high in cycle ``c``,
-the bank as it is in cycle ``c + 1`` becomes the working set for every output
-whose last tap is on ``sample`` in cycle ``c + 1`` or later. Outputs whose
-last tap is on ``sample`` in cycle ``c`` or earlier use the previous set. The
-bank is taken a cycle after the strobe because the multipliers' own input
-registers hold the working set. Loads in consecutive cycles are allowed and
-each one follows the rule. A load in a cycle with ``rst_sys`` high is ignored,
-and the working set is all zero after ``rst_sys``.
+   hit(n - 1) = d(n - 1) and r(n - 1) and not r(n) and rule 3 of the hit rule
 
-A change of ``baseline`` or ``threshold`` is in effect for every output from
-``L_FILTER + 27`` cycles after the change, and the outputs before that may use
-either value.
+from the registered ``d(n - 1)`` and ``r(n - 1)`` and the rise it forms, so
+``y(n - 1) >= y(n)`` needs no compare of its own and the peak compare costs
+one cycle. The threshold enters the pipeline only at the last level. The
+three-operand rise and the gate behind it have not been timed out of context
+yet, and the filter is to be timed again in the band in which it is placed.
+
+Coefficient load
+~~~~~~~~~~~~~~~~
+
+The working set changes only on ``coefficient_load``, so one output never
+mixes two sets. If ``coefficient_load`` is high in cycle ``l``, the bank as it
+is in cycle ``l + 1`` becomes the working set for every output whose last tap
+is on ``sample`` in cycle ``l + 1`` or later, and outputs whose last tap is on
+``sample`` in cycle ``l`` or earlier use the previous set. The bank is taken a
+cycle after the strobe because the multipliers' own input registers hold the
+working set. Loads in consecutive cycles are allowed and each one follows the
+rule. A load in a cycle with ``rst_sys`` high is ignored, and the working set
+is all zero after ``rst_sys``. With ``T_IN = 3`` the last tap of ``y(n)`` is
+on ``sample`` in cycle ``n + 50``, so a load in cycle ``l`` first applies to
+reference ``n = l - 49``, and rule 3 of the hit rule drops references
+``l - 50`` and ``l - 49``.
 
 Reset
------
+~~~~~
 
 The sample path has no reset, because it is refilled within 28 cycles.
 ``output_valid`` is low in the cycle after ``rst_sys`` and stays low until
 the first output whose 28 taps were all taken after the reset, and it is high
-from then on. ``decision`` is low while ``output_valid`` is low.
+from then on. ``decision`` is low while ``output_valid`` is low, and ``hit``
+is low for ``n`` unless ``output_valid`` was high for ``y(n - 1)``.
 
-Registers
----------
+Coefficient store
+-----------------
 
-The shape registers belong to release 2 and read 0 in release 1.
+The store holds the 84 coefficients in clk_bus, with the register words of
+the interface manual: SHAPE_COEFF[p][k] LO holds bits 15:0 and HI bits 17:16
+of coefficient ``c_k`` of photomultiplier ``p``. It is a distributed RAM of 32
+entries of 3 x 18 bits, entry ``k`` holding coefficient ``k`` of the three
+photomultipliers, written with one enable per 4 bits (four for a LO word, one
+for a HI word). Each of the 168 register words has a valid flag in a
+flip-flop. A write sets the word's flag, and the clk_bus reset clears every
+flag asynchronously. A word whose flag is clear reads as 0 and streams as 0,
+so every coefficient register reads its reset value 0 from the first cycle
+after a clk_bus reset, whatever the RAM still holds.
 
-.. list-table:: Shape trigger registers
+The RAM has one read port, which bus reads and the stream share, so bus
+accesses to the coefficient words wait while a stream is in flight. A
+distributed RAM reads without a clock, so a coefficient read answers without
+wait otherwise, as every clk_bus register does.
+
+Coefficient stream
+------------------
+
+A stream carries the whole store to clk_sys in 28 entries, entry ``k``
+holding coefficient ``k`` of the three photomultipliers, and ends in one
+coefficient load in the same clk_sys cycle for all three filters. A write of
+SHAPE_LOAD starts a stream, and so does a clk_sys that has no loaded set
+(Replay, below). A coefficient write without SHAPE_LOAD changes nothing in
+clk_sys until the next stream.
+
+Bus side
+~~~~~~~~
+
+Let ``s`` be the clk_bus cycle in which the SHAPE_LOAD word is taken
+(``access_write`` high), or in which a replay starts. The stream is in flight
+from cycle ``s``. Entry ``k`` is read from the store and written into the
+crossing FIFO in cycle ``s + 2 + k``, so the last entry, which carries the
+``last`` flag, is written in cycle ``s + 29``. The two cycles before the first
+read cover the words that the bus takes before the stream can hold them
+(the interface manual, Shape trigger registers), so the stream carries the
+store as it is in cycle ``s + 2`` and no write lands while the store is read.
+
+The stream stays in flight until its load is confirmed. clk_sys sends a pulse
+in the cycle of each coefficient load, and the level ``coefficients_ready``,
+and the stream leaves flight in the cycle ``f`` in which clk_bus has seen the
+pulse and the level high. If the FIFO shows ``full`` while the stream is in
+flight, the clk_sys end is in reset, and the stream is dropped in that cycle
+``f`` without a load. The replay after that reset loads the store. A new
+stream starts only after ``f``, so at most one stream is in flight.
+
+.. table:: Bound on a stream in flight (clk_sys out of reset)
+
+   ==============================================  ============================
+   step                                            bound
+   ==============================================  ============================
+   last entry written into the FIFO                clk_bus edge ``s + 30``
+   entry visible to the reader and read            4 clk_sys edges
+   transport, bank and ``coefficient_load``        4 clk_sys cycles, then its pulse
+   pulse and level seen in clk_bus                 3 clk_bus edges, 1 register
+   ``f``                                           at most ``s + 37``
+   ==============================================  ============================
+
+clk_sys runs at three times the clk_bus frequency from PLL0, so the clk_sys
+part from edge ``s + 30`` to the pulse is 9 clk_sys cycles, or 3 clk_bus
+cycles. When ``rst_sys`` asserts during a stream, the FIFO's writer sees
+``full`` from the third clk_bus edge after it and ``f`` follows in the next
+cycle, so ``f`` is at most ``s + 41`` in any case.
+
+The crossing is a ``cdc_async_fifo`` of 32 entries of 55 bits (coefficients of
+PMT1 to PMT3 in bits 17:0, 35:18 and 53:36, ``last`` in bit 54), whose two
+ends reset together. A stream writes one entry a clk_bus cycle and the reader
+takes up to three in that time, so the writer's ``full`` can be high only
+while the clk_sys end is in reset or in the reset handshake. The pulse
+crosses in a ``cdc_pulse`` whose ends reset together, and
+``coefficients_ready`` in a ``cdc_sync``.
+
+clk_sys side
+~~~~~~~~~~~~
+
+The FIFO's reader presents every entry it reads on the stream port for one
+cycle, in order, at most one a cycle, and never in the cycle after an entry
+with ``last``. The shape unit carries an entry on the port in cycle ``q``
+through ``T_LOAD = 3`` registered stages into every filter's bank, which holds
+it from cycle ``q + 4``. For an entry with ``last`` it raises
+``coefficient_load`` in cycle ``l = q + 4`` for all three filters and
+``load_done`` in the same cycle, and no entry enters a bank at the end of
+cycle ``l``. The bank after 28 entries holds coefficient ``k`` of the stream
+at position ``k``. ``rst_sys`` clears the entries in transport, so no entry
+from before a reset reaches a bank after it.
+
+A stream cut by a reset of either end loads nothing, because its ``last``
+entry never reaches clk_sys, unless the ``last`` entry was already visible to
+the reader. The FIFO delivers a prefix of the stream in order, so a load then
+takes the complete stream. The banks may hold part of a cut stream, which the
+next stream overwrites entirely.
+
+Replay and resets
+-----------------
+
+clk_sys keeps ``coefficients_ready``, which ``rst_sys`` clears and which is set
+from cycle ``l + 1`` of the first coefficient load after the reset. The bus
+side starts a replay in a cycle in which no stream is in flight, the FIFO is
+not ``full`` and it sees ``coefficients_ready`` low. The replay streams the
+store as it is, including coefficients written without SHAPE_LOAD, as the
+configuration copy after a reset carries registers written without APPLY.
+The replay and the configuration copy run independently and may arrive in
+either order.
+
+In release 2 the clk_sys configuration is valid only when both a
+configuration copy and a coefficient load have arrived since the last clk_sys
+reset, counting the load from cycle ``l + 1``. Every trigger type stays off
+until then, because a type gives a candidate only with a valid configuration
+in its reference cycle, and SYS_READY (STATUS bit 1) and CONFIG_STATUS bit 0
+show the same valid level. A candidate needs a valid configuration in its
+reference cycle, which then comes after ``l``, so its reference sample is
+``l - 15`` or later, while the new set applies from reference ``l - 49``. No
+trigger after a reset therefore uses an output formed with the cleared set.
+
+.. table:: Reset of one domain alone
+
+   ==========  ====================================================  ==========================================
+   domain      stream and store                                      filters
+   ==========  ====================================================  ==========================================
+   clk_sys     A stream in flight is dropped. The store is kept.     Working sets all zero, every trigger off.
+               A replay starts once the FIFO's clk_sys end has left  The replayed load and a configuration copy
+               the reset handshake.                                  turn triggers on again.
+   clk_bus     A stream in flight stops, and no flag, state or       The working sets are kept until the next
+               wait of it survives. Every valid flag is cleared,     SHAPE_LOAD, which then loads 0 for every
+               so every coefficient reads 0 from the first access    coefficient not written since the reset.
+               after the reset.
+   ==========  ====================================================  ==========================================
+
+``coefficients_ready`` crosses into clk_bus through a synchronizer that the
+clk_bus reset does not clear. A cleared synchronizer would show an unloaded
+clk_sys after a clk_bus reset alone and start a replay, which would load the
+cleared store into filters that must keep their working sets. The level also
+reaches clk_bus up to a cycle apart from the load pulse, so the bus side
+leaves a replay only when it has seen both, and it never takes a level from
+before the load as a new request.
+
+Unit ports
+----------
+
+The shape trigger is two modules. ``shape_store`` holds the store and the
+stream controller in clk_bus and both ends of the crossing. ``shape_trigger``
+holds the three filters, their transport and the stream's clk_sys side. The
+thresholds, baselines, SHAPE_COINC and SHAPE_STRETCH are held in the register
+file with the rest of the configuration and reach clk_sys in its copy.
+
+.. table:: shape_trigger ports (clk_sys)
+
+   =====================  =========  ======================================================
+   port                   width      meaning
+   =====================  =========  ======================================================
+   clk_sys                1          clock
+   rst_sys                1          the unit's copy of the clk_sys reset
+   merged                 3 x 18     merged samples, sample ``s`` in cycle ``s + L_CAP + 4``
+   sample_tag             8          tag of ``merged``, returned with the hits
+   baseline               3 x 18     SHAPE_BASELINE of PMT1 to PMT3, from the copy
+   threshold              3 x 32     SHAPE_THRESHOLD of PMT1 to PMT3, from the copy
+   config_update          1          one cycle, the copy arrives (``c_a``, the cycle of the
+                                     trigger merge's update)
+   coefficient_valid      1          stream port, an entry is on the port
+   coefficient_entry      3 x 18     stream port, coefficient ``k`` of PMT1 to PMT3
+   coefficient_last       1          stream port, the entry is ``k = 27``
+   load_done              1          high in the cycle of ``coefficient_load``
+   shape_hit              3          rules 1 to 3 of the hit rule for ``n`` in cycle
+                                     ``c_ref + 48``, to the trigger merge's
+                                     ``shape_candidate``
+   hit_tag                8          ``sample_tag`` of sample ``n``, with ``shape_hit``
+   =====================  =========  ======================================================
+
+.. table:: shape_store ports
+
+   =====================  =========  ========  ==============================================
+   port                   width      clock     meaning
+   =====================  =========  ========  ==============================================
+   clk_bus, rst_bus       1, 1       clk_bus   clock and the unit's copy of the clk_bus reset
+   access_address         16         clk_bus   address of the word being read
+   read_data              16         clk_bus   that word in the same cycle, 0 outside the
+                                               coefficient words and SHAPE_STATUS
+   access_write           1          clk_bus   a word is taken
+   access_write_address   16         clk_bus   its address
+   access_write_data      16         clk_bus   its data
+   in_flight              1          clk_bus   a stream is in flight, for the bus wait
+   load_pending           1          clk_bus   SHAPE_STATUS bit 0
+   ready_seen             1          clk_bus   ``coefficients_ready`` as seen in clk_bus
+   clk_sys, rst_sys       1, 1       clk_sys   clock and the unit's copy of the clk_sys reset
+   coefficient_valid      1          clk_sys   stream port
+   coefficient_entry      3 x 18     clk_sys   stream port
+   coefficient_last       1          clk_sys   stream port
+   load_done              1          clk_sys   from ``shape_trigger``
+   coefficients_ready     1          clk_sys   a load has arrived since ``rst_sys``
+   =====================  =========  ========  ==============================================
+
+The trigger merge takes ``shape_hit`` on its ``shape_candidate`` input,
+SHAPE_COINC and SHAPE_STRETCH from the copy, and ``coefficients_ready`` into
+its configuration valid. It applies the shape-live rule and hands word 25's
+three bits with ``trig_accept``.
+
+Releases
+--------
+
+``digitizer_top`` has the parameter ``RELEASE``, 1 or 2, and both images build
+from the same sources. Release 2 is the field image and release 1 the
+fallback image. In release 1 neither shape module is built, the trigger
+merge's shape input is 0 and ``coefficients_ready`` is tied high. Every shape
+register then reads 0 and ignores writes, as an address that the interface
+manual does not list for release 1, no access waits for a stream, header word 25
+is 0 and SHAPE_COUNT reads 0. Every release-1 register keeps its address and
+meaning in release 2, and the latency test of every type runs unchanged on
+both. The trial build and its ``SHAPE_TRIAL`` parameter are retired when
+release 2 lands, and the release-2 flow places the filters in the three bands
+as the trial did.
+
+Release 3 adds a second stored coefficient set to each filter, not a second
+filter. Each photomultiplier's active set is chosen by register and changes
+only at a coefficient load, so no output mixes sets, and the event header
+records the set in use. The store then needs a second RAM of 32 entries.
+
+Worked examples
+---------------
+
+The examples are the cases for the release-2 top-level tests, none of which
+has been run yet, and their figures are exact arithmetic of the rules above.
+Unity gain and zero pedestals make the merged value equal to the raw high-gain code, the
+photomultipliers sit at 50 between pulses, SHAPE_BASELINE is 50, SHAPE_COINC
+2, SHAPE_STRETCH 4, TRIG_MASK 0x20 and RUN 1 unless a row says otherwise.
+A pulse of amplitude ``A`` at ``s0`` adds ``A`` to the merged samples
+``s0`` onward for the length given, on all three photomultipliers unless a
+row says otherwise.
+
+.. list-table:: Worked shape examples
    :header-rows: 1
+   :widths: 45 55
 
-   * - register
-     - address
-     - range
-     - reset
-     - meaning
-   * - SHAPE_COEFF[p][k] LO, HI
-     - 0x2000 + 0x40 p + 2 k, + 1
-     - 18-bit signed
-     - 0
-     - coefficient ``c_k`` of ``p``
-   * - SHAPE_THRESHOLD[p] LO, HI
-     - 0x2038 + 0x40 p, + 1
-     - 32-bit signed
-     - 0x7FFFFFFF
-     - threshold ``T``
-   * - SHAPE_BASELINE[p] LO, HI
-     - 0x203A + 0x40 p, + 1
-     - 0 .. 262143
-     - 0
-     - baseline ``b``
-   * - SHAPE_COINC
-     - 0x20C0
-     - 1 .. 3
-     - 2
-     - coincidence, as T1_COINC
-   * - SHAPE_LOAD
-     - 0x20C1
-     - write only
-     -
-     - any write loads all three banks
+   * - setting and input
+     - result
+   * - Boxcar template, every ``c_k = 1000``, SHAPE_THRESHOLD 2188. 28-sample pulses of ``A = 100``, 1,000 and 10,000 (100:1), at least 200 samples apart.
+     - One trigger a pulse, ``c_ref = s0 + 16``, type mask 0x20, word 25 = 0x0007. The peaks ``y(s0)`` are 2,800,000, 28,000,000 and 280,000,000, each the only hit. ``y(s0 - 27) = 1,000 A`` stays below ``256 T = 560,128`` for ``A = 100``.
+   * - Boxcar template, SHAPE_THRESHOLD 62,500 (``256 T = 16,000,000``). A 28-sample pulse of 1,000 and a 4-sample pulse of 1,000.
+     - One trigger at ``s0`` for the 28-sample pulse (peak 28,000,000). No shape trigger for the 4-sample pulse, whose ``y`` is at most 4,000,000, a plateau from ``s0 - 24`` to ``s0``.
+   * - Bipolar template, ``c_k = 2000`` for ``k <= 13`` and ``-2000`` above, SHAPE_THRESHOLD 1000 (``256 T = 256,000``). TRAIN_A at sample ``D``, later TRAIN_A, TRAIN_B and TRAIN_C in one COMMAND write.
+     - No shape trigger. Chip A dead from sample ``D`` gives ``y_A(n) = 100,000 min(D - n, 28 - D + n)`` for ``D - 27 <= n <= D - 1``, above ``256 T`` for ``n = D - 25 .. D - 3`` with a peak of 1,400,000 at ``D - 14``, but none of these windows is live. A returning chip gives ``y <= 0``.
+   * - Template ``c_k = 1000`` except SHAPE_COEFF[1][5] = 0, SHAPE_THRESHOLD 11,500 (``256 T = 2,944,000``), SHAPE_COINC 1. SHAPE_LOAD taken at edge ``d``, then a write of 0x1234 to SHAPE_COEFF[1][5] LO (0x204A) with its address phase at edge ``d + 1``.
+     - The word waits from edge ``d + 2`` and is taken at edge ``f + 3 <= d + 40``. A 28-sample pulse of 100 on PMT2 alone gives no trigger (``y(s0) = 2,700,000``), and the register reads 0x1234. After a second SHAPE_LOAD the same pulse gives one trigger with ``y(s0) = 3,166,000`` and word 25 = 0x0002.
+   * - The set of the row above loaded with 0x1234, ``bus_reset_n`` low, then a read of 0x204A with its address phase on the first edge after the reset is released.
+     - 0x204A and 0x204B read 0x0000. The same pulse still gives one trigger with ``y(s0) = 3,166,000``, because clk_sys keeps its set and its copy. After a SHAPE_LOAD with no new write the pulse gives none, every coefficient being 0.
+   * - Boxcar template, SHAPE_THRESHOLD 2188, pulses of 1,000 every 2,000 samples, COMMAND.RESET_SYS in mid-traffic.
+     - Triggers again from the first reference after both the configuration copy and the replayed load, each with ``y(s0) = 28,000,000`` as before the reset. LOAD_PENDING reads 1 from the reset until the replay is confirmed.
 
-Photomultiplier ``p`` runs from 0 to 2. Coefficient ``k`` takes bits 15:0
-in its LO word and bits 17:16 in its HI word, whose other bits are ignored,
-and the baseline's HI word likewise holds bits 17:16. A write of SHAPE_LOAD moves the three
-banks to clk_sys with the configuration copy and raises ``coefficient_load``
-in one cycle for all three filters. The reset threshold can never be exceeded,
-so the type is off until it is programmed.
-
-Second template bank
---------------------
-
-Release 3 adds a second coefficient bank to each filter, selected per output,
-which is expected to grow the unit by under a tenth. The reserved area is
-sized for three filters plus that tenth.
+In the 4-sample row the plateau's first sample ``s0 - 24`` meets the peak rule,
+so a threshold below 15,625 would give a hit there. In the 0x204A rows the
+filter without coefficient 5 also has a lower local maximum of 2,200,000 at
+``s0 - 6``, below the threshold. The reference model takes the cycle of every
+``coefficient_load`` from the testbench, because the stream crosses between
+unrelated clocks.

@@ -1101,3 +1101,20 @@ is a step of ``make test``.
 
 The script fails on each bad case above, and the harness was seen to fail
 when the expected exit of ``two_input_lut`` was set to 0.
+
+``make crossings-all`` runs the script on every routed run of both builds, and
+the release run calls it for the eight runs of seeds 1 to 4.
+
+Interface budget and hand-off checks
+------------------------------------
+
+``tests/test_io_budget.sh`` runs ``scripts/io_budget.py`` on a run folder cut
+from a routed run by ``tests/cases/io_budget/make_cases.py`` and on three
+faulty copies of it (a port left out of ``io_delays.tsv``, a truncated line, no
+``report.json``), each of which must be rejected with its message.
+``tests/test_handoff.sh`` runs ``scripts/handoff_pins.py --check`` on the
+committed hand-off pin table and on five bad inputs in ``tests/cases/handoff``
+(a port without a ball, without a standard, without a known bank voltage, with
+a standard that its bank's VCCIO does not supply, and a hand-edited table).
+Both are steps of ``make test``, and each harness was seen to fail on a wrong
+expected line.

@@ -45,11 +45,13 @@ inside both VCO limits.
    CLKOS3_FPHASE  2         a further 2/8 VCO period
    =============  ========  ============================================
 
-The feedback is taken from the ``clk_bus`` net after its primary clock buffer,
-and CLKFB is connected to that net. The PLL therefore removes the insertion
-delay of the clock tree, and ``clk_bus`` at the registers is phase-aligned to
-``bus_clk`` at the pin. Note that nextpnr does not model this compensation, so
-the bus interface timing budget accounts for it separately.
+CLKFB is connected to the ``clk_bus`` net. nextpnr routes it from the PLL's
+CLKOS2 output ahead of the primary clock buffer, through general routing of
+0.58 to 0.77 ns in r16, so the loop removes that route and not the insertion
+delay of the clock tree, and ``clk_bus`` reaches the bus flops 0.48 to 1.02 ns
+after the edge at the ``bus_clk`` ball. nextpnr does not model the
+compensation at all, so the host bus budget in the section "Interface timing
+budgets" derives the clock from the routed delays.
 
 The coarse phase (CPHASE) counts VCO periods and the fine phase (FPHASE) eighths
 of a VCO period. Outputs with equal settings have coincident rising edges at

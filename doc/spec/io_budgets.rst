@@ -24,17 +24,17 @@ The post-route step of the flow (``flow/post_route.py``) writes ``io_delays.tsv`
 
 The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port, a line that it cannot parse or a delay that differs from the report. ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on three faulty copies of it (a port left out, a truncated line, no report), each of which must be rejected.
 
-The tables below were printed by ``python3 scripts/io_budget.py build/io_budget/seed1_final`` and pasted. The run ``build/io_budget/seed1_final`` placed and routed the release-1 netlist of ``build/synth`` (MD5 6e79cab8a0d9) with seed 1, the place and route options and flow script of commit ac70a0f and the post-route step described here. Every clock met its target in that run, and 72 of the 489 connections were checked against the timer's report. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ.
+The tables below were printed by ``make io-budget`` (``python3 scripts/io_budget.py build/pnr/seed1``) in the release run of release 1.0 (commit af8fcd6, seed 1, the committed seed) and pasted. Every clock met its target in that run. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ, chip A's DCO route among them.
 
 PLL compensation
 ~~~~~~~~~~~~~~~~
 
-nextpnr does not model the feedback compensation of a PLL. The budgets assume that every PLL holds its CLKFB pin in phase with its CLKI pin, within a static phase offset and jitter of 0.2 ns either way. A clock then reaches its registers after the edge at its reference ball by the input buffer, the route from the ball to CLKI and the route from the PLL output to the registers, less the route from the PLL output to CLKFB. In the run every CLKFB is fed from the PLL output ahead of its global buffer through general routing (0.58 to 0.77 ns), so the compensation removes that route and not the insertion delay of the clock tree (0.25 to 0.28 ns). The clocks section has the feedback taken after the primary clock buffer, which the routed design does not do. clk_bus therefore reaches the bus flops 0.48 to 1.02 ns after the edge at the ``bus_clk`` ball.
+nextpnr does not model the feedback compensation of a PLL. The budgets assume that every PLL holds its CLKFB pin in phase with its CLKI pin, within a static phase offset and jitter of 0.2 ns either way. A clock then reaches its registers after the edge at its reference ball by the input buffer, the route from the ball to CLKI and the route from the PLL output to the registers, less the route from the PLL output to CLKFB. In the run every CLKFB is fed from the PLL output ahead of its global buffer through general routing (0.58 to 0.77 ns), so the compensation removes that route and not the insertion delay of the clock tree (0.25 to 0.37 ns), as the clocks section states. clk_bus therefore reaches the bus flops 0.48 to 1.02 ns after the edge at the ``bus_clk`` ball.
 
 ADC lanes
 ~~~~~~~~~
 
-Every lane passes its LVDS buffer and DELAYF to an IDDRX1F clocked by ``clk_adc[k]``, which PLL k+1 locks to the chip's DCO. DCO B and DCO C reach their PLL reference pins on dedicated paths (0.25 ns). DCO A enters on a PCLK ball of bank 7 and reaches PLL1 at the upper right corner through general routing across the device (6.29 to 6.82 ns), so the capture clock of chip A follows its DCO edge by 6.09 to 7.12 ns, against at most 0.56 ns on chips B and C.
+Every lane passes its LVDS buffer and DELAYF to an IDDRX1F clocked by ``clk_adc[k]``, which PLL k+1 locks to the chip's DCO. DCO B and DCO C reach their PLL reference pins on dedicated paths (0.25 ns). DCO A enters on a PCLK ball of bank 7 and reaches PLL1 at the upper right corner through general routing across the device (6.52 to 7.06 ns), so the capture clock of chip A follows its DCO edge by 6.31 to 7.36 ns, against at most 0.56 ns on chips B and C.
 
 The lane delays are trained, so the budget follows the eye-centre rule of the capture section over the whole range of lane skew, capture clock phase and tap delay, and takes the largest distance between the delay that the rule chooses and the nearest eye centre. At the nominal tap of 25 ps the centre lies beyond the last tap for some skews on chip A, and the rule then takes a candidate half a bit from the edge that it saw. The largest distances come from the rule's fixed choices at the ends of the tap delay range: tap 64 when no edge is seen and 83 taps from a single edge. Each margin is half a bit less that distance, the IDDRX1F setup or hold and half the assumed eye closure.
 
@@ -46,7 +46,7 @@ The lane delays are trained, so the budget follows the eye-centre rule of the ca
      - ns
      - source
    * - chip A: DCO ball to PLL reference pin
-     - 6.29 to 6.82
+     - 6.52 to 7.06
      - run
    * - chip A: PLL output to the IDDRX1F clocks
      - 0.25
@@ -55,7 +55,7 @@ The lane delays are trained, so the budget follows the eye-centre rule of the ca
      - 0.59 to 0.70
      - run
    * - chip A: capture clock after the DCO edge at the ball
-     - 6.09 to 7.12
+     - 6.31 to 7.36
      - derived, with LVDS input buffer and PLL phase error
    * - chip A: lane ball to IDDRX1F route
      - 0.05
@@ -176,7 +176,7 @@ Forwarded sample clock and round trip
      - 0.20
      - assumed: d of the capture section, aperture and skew of the four phase sampling clocks
    * - round trip R, chip A
-     - 86.55 to 91.00
+     - 86.77 to 91.24
      - derived, with the capture clock of the lane budget
    * - round trip R, chip B
      - 80.50 to 84.36
@@ -188,7 +188,7 @@ Forwarded sample clock and round trip
      - 79.17
      - capture section
    * - margin: chip A against ROUND_TRIP 76
-     - -8.91
+     - -9.15
      - 3/8 cycle less d less the farther end of R from 9.5 cycles
    * - margin: chip B against ROUND_TRIP 76
      - -2.26
@@ -197,13 +197,13 @@ Forwarded sample clock and round trip
      - -2.35
      - 3/8 cycle less d less the farther end of R from 9.5 cycles
    * - margin: one ROUND_TRIP for all three chips
-     - -2.32
+     - -2.45
      - 3/8 cycle less d less half the spread of R over the chips
    * - margin: one ROUND_TRIP for chips B and C
      - 0.96
      - as above, chip A left out
 
-Every margin of this budget except the last is negative. With the assumed board figures R lies 1.3 to 5.3 ns above the reset value of 9.5 cycles on chips B and C, which a ``ROUND_TRIP`` written for the board covers, with a margin of 0.96 ns for one value on both. No single value covers chip A together with B and C. The 6.3 to 6.8 ns route of DCO A to its PLL makes chip A's R about 0.75 cycle longer than the others' for equal board delays, and the tolerance window is 0.70 cycle wide, so chip A's samples leave capture a cycle away from those of B and C at any setting. A per-chip round trip register, or a DCO A ball and PLL with a dedicated reference path, would remove the difference. Neither is in the design.
+Every margin of this budget except the last is negative. With the assumed board figures R lies 1.3 to 5.3 ns above the reset value of 9.5 cycles on chips B and C, which a ``ROUND_TRIP`` written for the board covers, with a margin of 0.96 ns for one value on both. No single value covers chip A together with B and C. The 6.5 to 7.1 ns route of DCO A to its PLL makes chip A's R about 0.75 cycle longer than the others' for equal board delays, and the tolerance window is 0.70 cycle wide, so chip A's samples leave capture a cycle away from those of B and C at any setting. A per-chip round trip register, or a DCO A ball and PLL with a dedicated reference path, would remove the difference. Neither is in the design.
 
 Auxiliary inputs
 ~~~~~~~~~~~~~~~~
@@ -224,7 +224,7 @@ Auxiliary inputs
      - 0.37 to 0.38
      - run
    * - aux_data ball to its input flop
-     - 0.97 to 2.29
+     - 0.93 to 2.06
      - run
    * - input flop setup, hold
      - 0.00, 0.23
@@ -235,11 +235,11 @@ Auxiliary inputs
    * - data trace less clock trace
      - -0.30 to 0.30
      - assumed: auxiliary data trace delay less the aux_clk trace delay
-   * - margin: setup, worst aux_data1[0]
-     - 1.74
+   * - margin: setup, worst aux_data1[11]
+     - 1.97
      - 10 ns less data arrival, plus clock arrival
-   * - margin: hold, worst aux_data1[2]
-     - 2.01
+   * - margin: hold, worst aux_data0[6]
+     - 1.97
      - data arrival less clock arrival and hold
 
 PPS input
@@ -258,10 +258,10 @@ PPS input
      - 0.92 to 0.97
      - database
    * - ball to the first synchronizer flop in clk_sys
-     - 2.26 to 2.52
+     - 1.13 to 1.31
      - run
    * - ball to the first synchronizer flop in clk_aux
-     - 2.48 to 2.77
+     - 1.39 to 1.62
      - run
    * - PPS high time
      - 1000.00
@@ -270,7 +270,7 @@ PPS input
      - 980.00
      - high time less two 10 ns periods
    * - margin: spread of the pin delay against one sample
-     - 7.77
+     - 7.79
      - 8.33 ns less the spread over corners and both synchronizers
 
 Host bus
@@ -301,28 +301,28 @@ The controller is assumed to launch its outputs 2 to 8 ns after its clock edge a
      - 0.48 to 1.02
      - derived, PLL0 aligning CLKFB to CLKI
    * - input ball to flop, with a LUT on the bus_cs_n enable path
-     - 0.97 to 3.34
+     - 0.70 to 2.45
      - run and database
    * - flop clock to output
      - 0.33 to 0.40
      - database
    * - output flop to ball
-     - 1.74 to 3.07
+     - 0.81 to 2.56
      - run
    * - LVCMOS33 output buffer
      - 1.82 to 2.19
      - database
    * - enable flop to ball through the inverting LUT
-     - 1.83 to 2.89
+     - 1.22 to 2.81
      - run and database
    * - LVCMOS33 output enable and release
      - 2.11 to 2.54
      - database
    * - data and wait at the ball after the edge at the bus_clk ball
-     - 4.37 to 6.67
+     - 3.44 to 6.17
      - derived
    * - bus_ad driven or released at the ball after the edge at the bus_clk ball
-     - 4.76 to 6.85
+     - 4.14 to 6.77
      - derived
    * - bus clock trace
      - 0.50 to 1.00
@@ -345,23 +345,23 @@ The controller is assumed to launch its outputs 2 to 8 ns after its clock edge a
    * - controller drive
      - 2.00 to 8.00
      - assumed: controller bus_ad outputs driving again after its clock edge
-   * - margin: input setup, worst bus_ale
-     - 12.67
+   * - margin: input setup, worst bus_ad[0]
+     - 13.56
      - 25 ns plus clock arrival less controller output, trace, buffer and route
-   * - margin: input hold, worst bus_ad[10]
-     - 2.14
+   * - margin: input hold, worst bus_ad[12]
+     - 1.88
      - controller output, trace, buffer and route less clock arrival and hold
-   * - margin: output setup at the controller, worst bus_ad[10]
-     - 13.15
+   * - margin: output setup at the controller, worst bus_ad[13]
+     - 13.23
      - 25 ns less the later of data and enable at the controller, less its setup
    * - margin: output hold at the controller
-     - 4.37
+     - 3.44
      - earliest data change at the controller less its hold
    * - margin: turn-around into a read, controller off to FPGA on
-     - 21.26
+     - 20.64
      - FPGA drives after edge k + 1, controller released after edge k
    * - margin: turn-around after a read, FPGA off to controller on
-     - 18.15
+     - 18.23
      - FPGA releases after edge j, controller drives after edge j + 1
 
 Trigger output
@@ -386,13 +386,13 @@ Trigger output
      - 0.33 to 0.40
      - database
    * - flop to ball
-     - 1.36 to 1.60
+     - 0.77 to 0.96
      - run
    * - LVCMOS33 output buffer
      - 1.82 to 2.19
      - database
    * - trig_out edge after the clk_sys edge at the bus_clk ball
-     - 3.99 to 5.21
+     - 3.40 to 4.56
      - derived
    * - output width distortion
      - 0.50
@@ -407,7 +407,7 @@ Trigger output
      - 1.00
      - assumed: hold of the trig_out receiver
    * - margin: pin delay spread against one cycle of fixed latency
-     - 7.11
+     - 7.17
      - 8.33 ns less the spread of the pin delay
    * - margin: shortest pulse seen by a 40 MHz receiver
      - 3.83
@@ -426,19 +426,19 @@ ADC serial control port
      - ns
      - source
    * - adc_sclk at the ball after clk_sys at the PLL output
-     - 5.81 to 6.77
+     - 4.83 to 5.65
      - run and database
    * - adc_sdata at the ball after clk_sys at the PLL output
-     - 6.13 to 7.14
+     - 5.30 to 6.19
      - run and database
    * - adc_csb[0] at the ball after clk_sys at the PLL output
-     - 4.49 to 5.25
+     - 3.81 to 4.51
      - run and database
    * - adc_csb[1] at the ball after clk_sys at the PLL output
-     - 4.63 to 5.40
+     - 4.05 to 4.83
      - run and database
    * - adc_csb[2] at the ball after clk_sys at the PLL output
-     - 4.69 to 5.47
+     - 4.01 to 4.73
      - run and database
    * - serial trace skew
      - -0.30 to 0.30
@@ -456,16 +456,16 @@ ADC serial control port
      - 2.00
      - assumed: adc_csb held low after the last rising adc_sclk
    * - margin: adc_sdata setup
-     - 63.03
+     - 63.01
      - 8 cycles from the falling to the rising adc_sclk
    * - margin: adc_sdata hold
-     - 63.72
+     - 64.02
      - 8 cycles from the rising to the falling adc_sclk
    * - margin: adc_csb setup
-     - 64.71
+     - 64.37
      - 8 cycles from adc_csb low to the first rising adc_sclk
    * - margin: adc_csb hold
-     - 70.41
+     - 70.86
      - 9 cycles from the last rising adc_sclk to adc_csb high
 
 Negative margins
@@ -478,11 +478,11 @@ Negative margins
      - margin
      - what covers it
    * - chip A against ``ROUND_TRIP`` 76
-     - -8.91 ns
+     - -9.15 ns
      - not covered, see the round trip budget
    * - chips B and C against ``ROUND_TRIP`` 76
      - -2.26 and -2.35 ns
      - ``ROUND_TRIP`` written for the board, 0.96 ns for one value on both
    * - one ``ROUND_TRIP`` for all three chips
-     - -2.32 ns
+     - -2.45 ns
      - not covered, see the round trip budget

@@ -487,7 +487,11 @@ testbench forces the capture outputs with the samples they would have
 delivered, so everything from the capture outputs on is the real RTL.
 ``run.sh rate_check`` builds the real capture with the same comparison of
 the capture outputs against the expected samples, which shows that the forced
-stream is the one that trained capture delivers. To save time steps the rate
+stream is the one that trained capture delivers. Its 0.4 ms window at 10,000
+triggers a second holds a random number of triggers, and its limit of 6,000 us
+of simulated time leaves room to read about twelve events; the release run of
+commit af8fcd6 stopped at the earlier limit of 2,000 us with five events
+written, two of them not yet read. To save time steps the rate
 variant also drives the reference, clk_sys, clk_sdram and clk_bus from one
 process on the PLL's grid with the system PLL held (``+pll_clocks`` gives the
 PLL model back), changes the auxiliary data on the falling edge, and gives

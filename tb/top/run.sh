@@ -171,7 +171,10 @@ case "$list" in
     # run.sh rate TEST... runs the named tests in the rate build instead of the list's
     if [ $# -gt 1 ]; then shift; tests=$(printf '%s\n' "$@"); else tests=$(grep -E '^rate_run( |$)' "$here/tests_full.list"); fi ;;
   rate_directed) tests=$(grep '^rate_run_' "$here/tests_full.list") ;;
-  rate_check) tests="rate_run +rate_ms=0.4 +rate_hz=10000 +timeout_us=2000" ;;
+  # The number of triggers in the 0.4 ms window depends on how many random
+  # draws the bring-up used, and each event takes about 0.45 ms to read out, so
+  # the limit leaves room for twelve; 2,000 us ran out at five.
+  rate_check) tests="rate_run +rate_ms=0.4 +rate_hz=10000 +timeout_us=6000" ;;
   loopback) tests=$(cat "$here/tests_loopback.list") ;;
   selfcheck) tests=$(cat "$here/tests_selfcheck.list") ;;
   *) tests=$(printf '%s\n' "$@") ;;

@@ -28,9 +28,12 @@ $(BUILD)/api_test: tests/api_test.c refmodel.h $(BUILD)/librefmodel.a
 	$(CC) $(CFLAGS) -I. -c $< -o $(BUILD)/api_test.o
 	$(CXX) $(BUILD)/api_test.o $(BUILD)/librefmodel.a -o $@
 
+$(BUILD)/shape_consistency: tests/shape_consistency.cpp refmodel.h $(BUILD)/librefmodel.a
+	$(CXX) $(CXXFLAGS) -I. $< $(BUILD)/librefmodel.a -o $@
+
 # a failed dpi build leaves no result file, which run_tests.sh counts as a failure
-test: $(BUILD)/refmodel_cli $(BUILD)/api_test
-	@rm -f $(DPI)/result.txt
+test: $(BUILD)/refmodel_cli $(BUILD)/api_test $(BUILD)/shape_consistency
+	@rm -f $(DPI)/result.txt $(DPI)/dpi_smoke
 	@-$(MAKE) --no-print-directory dpi > $(BUILD)/dpi.log 2>&1
 	sh tests/run_tests.sh $(BUILD) $(CASES)
 

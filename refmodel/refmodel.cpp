@@ -7,6 +7,7 @@
 #include <cstring>
 #include <iterator>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -73,6 +74,12 @@ std::vector<Register> make_registers()
   table.push_back({"AUX_PPS_WINDOW", 16, range, 0, 65535, 10000});
   table.push_back({"ROUND_TRIP", 16, range, 0, 255, 76});
   table.push_back({"STABLE_TIME", 32, range, 0, (1 << 24) - 1, 0x100000});
+  for (int i = 0; i < 3; ++i)
+    table.push_back({"SHAPE_THRESHOLD" + std::to_string(i), 32, mask, 0, 0xffffffffLL, 0x7fffffff});
+  for (int i = 0; i < 3; ++i)
+    table.push_back({"SHAPE_BASELINE" + std::to_string(i), 32, mask, 0, merged_max, 0});
+  table.push_back({"SHAPE_COINC", 16, range, 1, 3, 2});
+  table.push_back({"SHAPE_STRETCH", 16, range, 1, 64, 4});
   return table;
 }
 
@@ -96,6 +103,7 @@ struct Config {
   int aux_threshold, aux_enable, trig_mask, run;
   int trace_len, pretrig_len;
   long long pps_period, pps_window, aux_pps_period, aux_pps_window;
+  int shape_threshold[3], shape_baseline[3], shape_coinc, shape_stretch;
   bool valid;
 };
 
@@ -108,6 +116,10 @@ long long held(const std::vector<long long>& staged, const char* name)
     return value & reg.high;
   if (reg.name == "TRACE_LEN")
     value &= ~0xFLL;
+  if (reg.name == "SHAPE_COINC")
+    value &= 0x3;
+  if (reg.name == "SHAPE_STRETCH")
+    value &= 0x7f;
   return clamp(value, reg.low, reg.high);
 }
 
@@ -139,6 +151,12 @@ Config make_config(const std::vector<long long>& staged, bool valid)
   config.pps_window = held(staged, "PPS_WINDOW");
   config.aux_pps_period = held(staged, "AUX_PPS_PERIOD");
   config.aux_pps_window = held(staged, "AUX_PPS_WINDOW");
+  for (int i = 0; i < 3; ++i) {
+    config.shape_threshold[i] = int(uint32_t(held(staged, ("SHAPE_THRESHOLD" + std::to_string(i)).c_str())));
+    config.shape_baseline[i] = int(held(staged, ("SHAPE_BASELINE" + std::to_string(i)).c_str()));
+  }
+  config.shape_coinc = int(held(staged, "SHAPE_COINC"));
+  config.shape_stretch = int(held(staged, "SHAPE_STRETCH"));
   config.valid = valid;
   return config;
 }
@@ -170,6 +188,24 @@ int merge(int raw_hg, int raw_lg, int ped_hg, int ped_lg, int gain_hg, int gain_
 int calibrate_aux(int raw, int ped, int gain)
 {
   return int(clamp(calibrate_hg(raw, ped, gain), 0, 4095));
+}
+
+// template filter arithmetic
+
+int signed18(int value)
+{
+  value &= 0x3ffff;
+  return value >= 0x20000 ? value - 0x40000 : value;
+}
+
+int shape_clamp(int sample, int baseline)
+{
+  return int(clamp((long long)(sample & 0x3ffff) - (baseline & 0x3ffff), -131072, 131071));
+}
+
+int shape_decision(long long sum, int threshold)
+{
+  return sum > 256LL * threshold;
 }
 
 // pps window
@@ -390,6 +426,7 @@ struct Trigger {
   int dead;
   int trace_len;
   int pretrig;
+  int shape_bits = 0;
 };
 
 struct Event {
@@ -479,6 +516,32 @@ struct Model {
   long long drops_pending = 0;
   std::vector<long long> dropped_visible, sys_resets;
 
+  // shape trigger
+  int release = 1;
+  struct Load {
+    long long cycle;
+    int set[3][RM_SHAPE_TAPS];
+  };
+  struct ResetSpan {
+    long long from, to;
+  };
+  struct Correlation {
+    long long n = LLONG_MIN;
+    long long y[3] = {0, 0, 0};
+    long long set = LLONG_MIN;
+  };
+  int staged_set[3][RM_SHAPE_TAPS];
+  std::vector<Load> loads;
+  std::vector<ResetSpan> shape_resets;
+  std::vector<Correlation> correlations = std::vector<Correlation>(64);
+  std::map<long long, int> shape_candidate_bits;
+  std::vector<long long> shape_visible;
+  long long next_shape_n = LLONG_MIN;
+  size_t shape_epoch = 0;
+  long long last_shape_hit[3];
+  bool shape_previous = false;
+  bool flushing = false;
+
   void reset()
   {
     staged.clear();
@@ -535,6 +598,18 @@ struct Model {
     drops_pending = 0;
     dropped_visible.clear();
     sys_resets.clear();
+    release = 1;
+    std::memset(staged_set, 0, sizeof staged_set);
+    loads.clear();
+    shape_resets.clear();
+    for (Correlation& c : correlations)
+      c = Correlation();
+    shape_candidate_bits.clear();
+    shape_visible.clear();
+    next_shape_n = LLONG_MIN;
+    shape_epoch = 0;
+    restart_shape();
+    flushing = false;
   }
 
   void error(const std::string& text)
@@ -629,6 +704,153 @@ struct Model {
     t1_previous = tot_previous = mult_previous = false;
   }
 
+  // shape trigger of release 2
+
+  void restart_shape()
+  {
+    for (long long& hit : last_shape_hit)
+      hit = LLONG_MIN / 2;
+    shape_previous = false;
+  }
+
+  bool in_reset(long long low, long long high) const
+  {
+    for (const ResetSpan& span : shape_resets)
+      if (span.from <= high && span.to - 1 >= low)
+        return true;
+    return false;
+  }
+
+  bool load_taken(const Load& load) const
+  {
+    return !in_reset(load.cycle, load.cycle);
+  }
+
+  // a load after the last clk_sys reset ended, counted from the cycle after it
+  bool loaded(long long cycle) const
+  {
+    long long from = LLONG_MIN;
+    for (const ResetSpan& span : shape_resets)
+      if (span.from <= cycle)
+        from = span.to;
+    for (const Load& load : loads)
+      if (load.cycle >= from && load.cycle + 1 <= cycle && load_taken(load))
+        return true;
+    return false;
+  }
+
+  // The working set of an output whose last tap reaches the filter in cycle F is the set of
+  // the last load l with l + 1 <= F, unless a reset cycle r with r + 1 <= F cleared it since.
+  const Load* working_set(long long last_tap, long long& set) const
+  {
+    const Load* chosen = nullptr;
+    long long effect = LLONG_MIN;
+    for (const Load& load : loads)
+      if (load.cycle + 1 <= last_tap && load.cycle + 1 > effect && load_taken(load)) {
+        chosen = &load;
+        effect = load.cycle + 1;
+      }
+    for (const ResetSpan& span : shape_resets) {
+      long long cleared = std::min(span.to - 1, last_tap - 1);
+      if (span.from <= cleared && cleared + 1 >= effect) {
+        chosen = nullptr;
+        effect = cleared + 1;
+      }
+    }
+    set = chosen ? 2 * effect + 1 : effect == LLONG_MIN ? LLONG_MIN : 2 * effect;
+    return chosen;
+  }
+
+  // y(n), with sample n + 27 on the filter's sample input in c_ref + 34 and y(n) on sum in c_ref + 40.
+  // A missing sample counts as dead.
+  const Correlation& correlation(long long n)
+  {
+    Correlation& c = correlations[size_t(((n % 64) + 64) % 64)];
+    if (c.n == n)
+      return c;
+    c = Correlation();
+    c.n = n;
+    long long c_ref = n + RM_L_CAP;
+    const Load* load = working_set(c_ref + 34, c.set);
+    for (int p = 0; p < 3; ++p) {
+      long long y = 0;
+      for (int k = 0; k < RM_SHAPE_TAPS && load; ++k) {
+        PmtSample* sample = pmt_at(n + k);
+        int merged = sample ? sample->merged[p] : 0;
+        int x = shape_clamp(merged, config_at(n + k + RM_L_CAP).shape_baseline[p]);
+        y += (long long)load->set[p][k] * x;
+      }
+      c.y[p] = y;
+    }
+    return c;
+  }
+
+  void shape_advance()
+  {
+    if (next_shape_n == LLONG_MIN)
+      return;
+    // reference n waits until every load and reset up to n + 50, the last cycle that can change
+    // the working set of y(n + 1), has been given
+    while ((flushing || next_shape_n + 51 <= watermark) && next_shape_n + RM_SHAPE_TAPS <= last_n) {
+      long long n = next_shape_n++;
+      long long c_ref = n + RM_L_CAP;
+      size_t index = epoch_index(c_ref);
+      const Config& config = epochs[index].second;
+      if (index != shape_epoch) {
+        shape_epoch = index;
+        restart_shape();
+      }
+      const Correlation before = correlation(n - 1);
+      const Correlation peak = correlation(n);
+      const Correlation after = correlation(n + 1);
+      // Rule 3 with output_valid needs no reset from the first tap of y(n - 1) in n + 22
+      // until y(n + 1) is on sum in n + 57, and the output stages after it lose the hit
+      // in a reset up to c_ref + 47. Before the first clk_sys reset the filters count as started.
+      bool formed = before.set == peak.set && peak.set == after.set && !in_reset(n + 22, c_ref + 47);
+
+      int live = 0, on = 0, bits = 0;
+      for (int p = 0; p < 3; ++p) {
+        bool shape_live = true;
+        for (long long s = n; s < n + RM_SHAPE_TAPS && shape_live; ++s) {
+          PmtSample* sample = pmt_at(s);
+          shape_live = sample && !((sample->dead >> p) & 1);
+        }
+        if (!shape_live)
+          continue;
+        ++live;
+        long long y = peak.y[p];
+        if (formed && y > 256LL * config.shape_threshold[p] && y > before.y[p] && y >= after.y[p])
+          last_shape_hit[p] = n;
+        if (last_shape_hit[p] >= n - config.shape_stretch + 1) {
+          ++on;
+          bits |= 1 << p;
+        }
+      }
+      bool condition = live >= 1 && on >= required(config.shape_coinc, live);
+
+      // a candidate whose trig_accept falls behind a clk_sys reset is lost in the pipeline
+      if (condition && !shape_previous && !in_reset(c_ref + 1, c_ref + RM_L_TRIG - 1) &&
+          candidate(c_ref, 5, config))
+        shape_candidate_bits[c_ref] |= bits;
+      shape_previous = condition;
+    }
+  }
+
+  void shape_load(long long cycle)
+  {
+    if (release != 2) {
+      error("coefficient load in cycle " + std::to_string(cycle) + " in release 1");
+      return;
+    }
+    if (late(cycle, "coefficient load"))
+      return;
+    advance(cycle);
+    Load load{cycle, {}};
+    std::memcpy(load.set, staged_set, sizeof staged_set);
+    loads.push_back(load);
+    pump();
+  }
+
   PmtSample* pmt_at(long long n)
   {
     PmtSample& s = pmt[size_t(((n % history) + history) % history)];
@@ -648,11 +870,14 @@ struct Model {
     return std::max(1, std::min(programmed, live));
   }
 
-  void candidate(long long cycle, int type, const Config& config)
+  bool candidate(long long cycle, int type, const Config& config)
   {
     if (!config.valid || !config.run || !(config.trig_mask & (1 << type)))
-      return;
+      return false;
+    if (release == 2 && !loaded(cycle))
+      return false;
     candidates[cycle] |= 1 << type;
+    return true;
   }
 
   void sample(long long n, const int raw[6], int dead_mask)
@@ -669,6 +894,8 @@ struct Model {
       for (long long gap = last_n + 1; gap < n; ++gap)
         process_sample(gap, zero, 7);
     }
+    if (next_shape_n == LLONG_MIN)
+      next_shape_n = n;
     process_sample(n, raw, dead_mask);
     pump();
   }
@@ -845,13 +1072,33 @@ struct Model {
 
   // trigger merge and slots
 
+  // In release 2 a candidate waits until the shape decision of its reference cycle is known,
+  // so that the holdoff sees every type of one cycle together. SHAPE_COUNT counts a trigger
+  // from the cycle of its first candidate with type bit 5, plus L_TRIG, also when that
+  // candidate is merged into a trigger accepted earlier.
   void pump()
   {
-    while (!candidates.empty() && candidates.begin()->first < watermark) {
+    long long cutoff = watermark;
+    if (release == 2 && !flushing) {
+      shape_advance();
+      if (next_shape_n != LLONG_MIN)
+        cutoff = std::min(cutoff, next_shape_n + RM_L_CAP);
+      else
+        cutoff = LLONG_MIN;
+    } else if (release == 2) {
+      shape_advance();
+    }
+    while (!candidates.empty() && candidates.begin()->first < cutoff) {
       long long cycle = candidates.begin()->first;
       int mask = candidates.begin()->second;
       candidates.erase(candidates.begin());
-      accept_candidate(cycle, mask);
+      int bits = 0;
+      auto shape = shape_candidate_bits.find(cycle);
+      if (shape != shape_candidate_bits.end()) {
+        bits = shape->second;
+        shape_candidate_bits.erase(shape);
+      }
+      accept_candidate(cycle, mask, bits);
     }
     resolve_events();
     while (claim_i < triggers.size() && triggers[claim_i].accept < watermark) {
@@ -861,11 +1108,14 @@ struct Model {
     }
   }
 
-  void accept_candidate(long long cycle, int mask)
+  void accept_candidate(long long cycle, int mask, int shape_bits)
   {
     if (!triggers.empty() && cycle - triggers.back().ref <= RM_TRIG_HOLDOFF) {
+      if ((mask & 0x20) && !(triggers.back().mask & 0x20))
+        shape_visible.push_back(cycle + RM_L_TRIG);
       triggers.back().mask |= mask;
       triggers.back().merged = 1;
+      triggers.back().shape_bits |= shape_bits;
       holdoff_visible.push_back(cycle + RM_L_TRIG);
       return;
     }
@@ -883,8 +1133,11 @@ struct Model {
     trigger.mult = s ? s->mult : 0;
     for (int p = 0; p < 3; ++p)
       trigger.merged_value[p] = s ? s->merged[p] : 0;
+    trigger.shape_bits = shape_bits;
     triggers.push_back(trigger);
     accepted_visible.push_back(cycle + RM_L_TRIG);
+    if (mask & 0x20)
+      shape_visible.push_back(cycle + RM_L_TRIG);
   }
 
   void claim(Trigger& trigger)
@@ -1094,7 +1347,8 @@ struct Model {
     w[22] = uint16_t(now.rejected_reg);
     w[23] = uint16_t(now.missing_reg);
     w[24] = uint16_t(ev.aux_filled);
-    for (int i = 25; i < 31; ++i)
+    w[25] = uint16_t(trigger.mask & 0x20 ? trigger.shape_bits & 7 : 0);
+    for (int i = 26; i < 31; ++i)
       w[i] = 0;
     uint16_t sum = 0;
     for (int i = 0; i < 31; ++i)
@@ -1174,7 +1428,10 @@ struct Model {
     sys_down = true;
     has_claimed = false;
     last_claimed_ref = 0;
-    for (std::vector<long long>* list : {&accepted_visible, &lost_visible, &holdoff_visible})
+    shape_candidate_bits.clear();
+    if (shape_resets.empty() || shape_resets.back().to != never)
+      shape_resets.push_back({cycle, never});
+    for (std::vector<long long>* list : {&accepted_visible, &lost_visible, &holdoff_visible, &shape_visible})
       while (!list->empty() && list->back() > cycle)
         list->pop_back();
     clears.push_back(cycle);
@@ -1188,6 +1445,8 @@ struct Model {
     advance(cycle);
     const Config& config = config_at(cycle);
     sys_pps.reset(cycle, config.pps_period, config.pps_window);
+    if (!shape_resets.empty() && shape_resets.back().to == never)
+      shape_resets.back().to = cycle;
     if (sys_down) {
       sys_down = false;
       relink(cycle);
@@ -1256,7 +1515,9 @@ struct Model {
   void flush()
   {
     advance(never);
+    flushing = true;
     pump();
+    flushing = false;
   }
 
   long long visible(const std::vector<long long>& list, long long cycle) const
@@ -1322,22 +1583,6 @@ int stream(long long k, long long written, std::vector<uint16_t>& out)
 
 // template filter
 
-int signed18(int value)
-{
-  value &= 0x3ffff;
-  return value >= 0x20000 ? value - 0x40000 : value;
-}
-
-int shape_clamp(int sample, int baseline)
-{
-  return int(clamp((long long)(sample & 0x3ffff) - (baseline & 0x3ffff), -131072, 131071));
-}
-
-int shape_decision(long long sum, int threshold)
-{
-  return sum > 256LL * threshold;
-}
-
 struct ShapeOutput {
   long long sum;
   int decision;
@@ -1398,6 +1643,458 @@ struct ShapeFilter {
 
 ShapeFilter shape_filters[RM_SHAPE_FILTERS];
 
+// shape trigger unit in clk_sys
+
+constexpr int shape_t_in = 3;
+constexpr int shape_l_filter = 6;
+constexpr int shape_t_load = 3;
+constexpr int shape_out_stages = 7;
+constexpr int threshold_reset = 0x7fffffff;
+
+struct FilterOutput {
+  long long sum = 0;
+  int tag = 0;
+  int threshold = threshold_reset;
+  long long set = 0;
+};
+
+struct Entry {
+  bool valid = false;
+  int value[RM_SHAPE_FILTERS] = {0, 0, 0};
+  bool last = false;
+};
+
+struct Hit {
+  int mask = 0;
+  int tag = 0;
+};
+
+struct Pending {
+  long long cycle;
+  int baseline[RM_SHAPE_FILTERS];
+  int threshold[RM_SHAPE_FILTERS];
+};
+
+struct ShapeTriggerUnit {
+  bool started = false;
+  long long cycle = 0;
+
+  // The baseline and threshold ports are taken only in a config_update cycle c_a, so the model
+  // does not depend on when the copy registers change. The new baseline applies to samples on
+  // merged from c_a + 4 (sample n_a = c_a - L_CAP on) and the new threshold to references from
+  // that sample. After rst_sys both hold their reset values until the next copy.
+  int baseline[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int threshold[RM_SHAPE_FILTERS] = {threshold_reset, threshold_reset, threshold_reset};
+  std::vector<Pending> pending;
+
+  // sample path, no reset
+  int x_in[shape_t_in][RM_SHAPE_FILTERS] = {};
+  int tag_in[shape_t_in] = {};
+  int threshold_in[shape_t_in][RM_SHAPE_FILTERS] = {};
+  int x[RM_SHAPE_FILTERS][RM_SHAPE_TAPS] = {};
+  int tags[RM_SHAPE_TAPS] = {};
+  int thresholds[RM_SHAPE_TAPS][RM_SHAPE_FILTERS] = {};
+
+  // coefficient transport and bank
+  Entry transport[shape_t_load];
+  bool load = false;
+  int bank[RM_SHAPE_FILTERS][RM_SHAPE_TAPS] = {};
+  int working[RM_SHAPE_FILTERS][RM_SHAPE_TAPS] = {};
+  bool load_pending = false;
+  long long set = 0;
+  bool previous_last = false;
+
+  // filter pipeline to sum, output_valid and hit
+  long long clean = 0;
+  FilterOutput line[RM_SHAPE_FILTERS][shape_l_filter];
+  FilterOutput on_sum[RM_SHAPE_FILTERS][3];
+  int valid_history[3] = {0, 0, 0};
+  Hit out[shape_out_stages];
+
+  void init()
+  {
+    *this = ShapeTriggerUnit();
+    started = true;
+  }
+
+  int step(bool reset, const int merged[], int sample_tag, const int baseline_port[], const int threshold_port[],
+           bool config_update, bool entry_valid, const int entry[], bool entry_last, int& load_done, int& shape_hit,
+           int& hit_tag)
+  {
+    if (!started)
+      init();
+
+    // a load in a reset cycle is ignored, so load_done does not report it either
+    load_done = load && !reset;
+    shape_hit = out[0].mask;
+    hit_tag = out[0].tag;
+    int valid = clean >= shape_l_filter + RM_SHAPE_TAPS - 1;
+
+    // the sum register of this cycle and the two before it, for the rise and the peak
+    for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+      on_sum[p][0] = on_sum[p][1];
+      on_sum[p][1] = on_sum[p][2];
+      on_sum[p][2] = line[p][0];
+    }
+    valid_history[0] = valid_history[1];
+    valid_history[1] = valid_history[2];
+    valid_history[2] = valid;
+
+    // the hit register of n is loaded while y(n + 1) is formed, so it shows with y(n + 1) on sum
+    Hit hit;
+    if (valid_history[0] && valid_history[1] && valid_history[2]) {
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+        const FilterOutput& before = on_sum[p][0];
+        const FilterOutput& peak = on_sum[p][1];
+        const FilterOutput& after = on_sum[p][2];
+        bool one_set = before.set == peak.set && peak.set == after.set;
+        if (one_set && peak.sum > 256LL * peak.threshold && peak.sum > before.sum && peak.sum >= after.sum)
+          hit.mask |= 1 << p;
+      }
+      hit.tag = on_sum[0][1].tag;
+    }
+    if (reset)
+      hit = Hit();
+
+    // Output stages are cleared by rst_sys like the coefficient transport, so no hit
+    // from before a reset leaves the unit after it.
+    std::copy(out + 1, out + shape_out_stages, out);
+    out[shape_out_stages - 1] = hit;
+    if (reset)
+      std::fill(out, out + shape_out_stages, Hit());
+
+    // a load in the previous cycle takes the bank as it is in this one
+    if (load_pending) {
+      std::copy(&bank[0][0], &bank[0][0] + RM_SHAPE_FILTERS * RM_SHAPE_TAPS, &working[0][0]);
+      ++set;
+    }
+    load_pending = load && !reset;
+
+    // filter input, one sample a cycle from the last T_IN stage
+    for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+      std::copy(x[p] + 1, x[p] + RM_SHAPE_TAPS, x[p]);
+      x[p][RM_SHAPE_TAPS - 1] = x_in[0][p];
+    }
+    std::copy(tags + 1, tags + RM_SHAPE_TAPS, tags);
+    tags[RM_SHAPE_TAPS - 1] = tag_in[0];
+    std::copy(&thresholds[1][0], &thresholds[0][0] + RM_SHAPE_TAPS * RM_SHAPE_FILTERS, &thresholds[0][0]);
+    for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+      thresholds[RM_SHAPE_TAPS - 1][p] = threshold_in[0][p];
+    for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+      long long sum = 0;
+      for (int k = 0; k < RM_SHAPE_TAPS; ++k)
+        sum += (long long)working[p][k] * x[p][k];
+      std::copy(line[p] + 1, line[p] + shape_l_filter, line[p]);
+      line[p][shape_l_filter - 1] = {sum, tags[0], thresholds[0][p], set};
+    }
+    if (reset) {
+      std::fill(&working[0][0], &working[0][0] + RM_SHAPE_FILTERS * RM_SHAPE_TAPS, 0);
+      ++set;
+    }
+    clean = reset ? 0 : clean + 1;
+
+    // copy values and the sample entering T_IN
+    if (reset) {
+      pending.clear();
+      std::fill(baseline, baseline + RM_SHAPE_FILTERS, 0);
+      std::fill(threshold, threshold + RM_SHAPE_FILTERS, threshold_reset);
+    } else if (config_update) {
+      Pending next{cycle + 4, {}, {}};
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+        next.baseline[p] = baseline_port[p] & 0x3ffff;
+        next.threshold[p] = int(uint32_t(threshold_port[p]));
+      }
+      pending.push_back(next);
+    }
+    while (!pending.empty() && pending.front().cycle <= cycle) {
+      std::copy(pending.front().baseline, pending.front().baseline + RM_SHAPE_FILTERS, baseline);
+      std::copy(pending.front().threshold, pending.front().threshold + RM_SHAPE_FILTERS, threshold);
+      pending.erase(pending.begin());
+    }
+    std::copy(&x_in[1][0], &x_in[0][0] + shape_t_in * RM_SHAPE_FILTERS, &x_in[0][0]);
+    std::copy(&threshold_in[1][0], &threshold_in[0][0] + shape_t_in * RM_SHAPE_FILTERS, &threshold_in[0][0]);
+    std::copy(tag_in + 1, tag_in + shape_t_in, tag_in);
+    for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+      x_in[shape_t_in - 1][p] = shape_clamp(merged[p], baseline[p]);
+      threshold_in[shape_t_in - 1][p] = threshold[p];
+    }
+    tag_in[shape_t_in - 1] = sample_tag & 0xff;
+
+    // coefficient transport into the bank, cleared by rst_sys
+    int result = 0;
+    if (entry_valid && previous_last && !reset) {
+      get().error("shape stream entry in cycle " + std::to_string(cycle) + " directly after a last entry");
+      result = -1;
+    }
+    previous_last = entry_valid && entry_last && !reset;
+    // The bank shifts, so the last 28 entries sit at positions 0 to 27 and a stream cut
+    // short is overwritten whole by the next one. Nothing enters it in a reset cycle.
+    const Entry& arriving = transport[0];
+    if (arriving.valid && !reset)
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+        std::copy(bank[p] + 1, bank[p] + RM_SHAPE_TAPS, bank[p]);
+        bank[p][RM_SHAPE_TAPS - 1] = signed18(arriving.value[p]);
+      }
+    load = arriving.valid && arriving.last && !reset;
+    std::copy(transport + 1, transport + shape_t_load, transport);
+    Entry incoming;
+    if (entry_valid && !reset) {
+      incoming.valid = true;
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+        incoming.value[p] = entry[p] & 0x3ffff;
+      incoming.last = entry_last;
+    }
+    transport[shape_t_load - 1] = incoming;
+    if (reset)
+      std::fill(transport, transport + shape_t_load, Entry());
+
+    ++cycle;
+    return result;
+  }
+};
+
+ShapeTriggerUnit shape_unit;
+long long unit_sum[RM_SHAPE_FILTERS] = {0, 0, 0};
+int unit_valid = 0;
+
+// shape store, bus end in clk_bus and stream end in clk_sys
+
+constexpr int shape_base = 0x2000;
+constexpr int shape_load_address = 0x20C1;
+constexpr int shape_status_address = 0x20C3;
+constexpr int stream_first_read = 2;
+
+struct StreamEntry {
+  int value[RM_SHAPE_FILTERS];
+  bool last;
+  long long stream;
+};
+
+struct ShapeStore {
+  bool started = false;
+  long long bus_cycle = 0;
+  long long sys_cycle = 0;
+
+  // store words, each with its valid flag
+  int word[RM_SHAPE_FILTERS][RM_SHAPE_TAPS][2] = {};
+  bool valid[RM_SHAPE_FILTERS][RM_SHAPE_TAPS][2] = {};
+
+  // stream controller
+  bool flight = false;
+  long long start = 0;
+  long long stream = 0;
+  bool pulse = false;
+  bool in_flight_history[2] = {false, false};
+  int load_pending = 0;
+
+  // entries written and not yet presented to clk_sys, and the streams that a reset cut
+  std::vector<StreamEntry> queue;
+  std::set<long long> cut;
+  bool previous_last = false;
+
+  // clk_sys end
+  int ready = 0;
+
+  void init()
+  {
+    *this = ShapeStore();
+    started = true;
+  }
+
+  // the LO word holds bits 15:0 and the HI word bits 17:16, and a word without its flag reads 0
+  static bool decode(int address, int& p, int& k, int& half)
+  {
+    int offset = (address & 0xffff) - shape_base;
+    if (offset < 0 || offset >= 0x40 * RM_SHAPE_FILTERS)
+      return false;
+    p = offset >> 6;
+    int within = offset & 0x3f;
+    if (within >= 2 * RM_SHAPE_TAPS)
+      return false;
+    k = within >> 1;
+    half = within & 1;
+    return true;
+  }
+
+  int read_word(int p, int k, int half) const
+  {
+    return valid[p][k][half] ? word[p][k][half] : 0;
+  }
+
+  int coefficient(int p, int k) const
+  {
+    return read_word(p, k, 0) | (read_word(p, k, 1) << 16);
+  }
+
+  // A reset of the FIFO's reader or writer end discards every entry in it. What the stream
+  // in flight writes after it may or may not arrive, depending on the reset handshake.
+  void discard()
+  {
+    queue.clear();
+    cut.insert(stream);
+  }
+
+  int bus_step(bool reset, int access_address, bool access_write, int write_address, int write_data,
+               bool writer_reset, bool full, bool pulse_seen, bool ready_sync, int& read_data, int& in_flight,
+               int& pending, int& ready_seen, int& fifo_write, int fifo_entry[], int& fifo_last)
+  {
+    if (!started)
+      init();
+    int result = 0;
+    long long c = bus_cycle++;
+    read_data = 0;
+    in_flight = 0;
+    pending = load_pending;
+    ready_seen = ready_sync;
+    fifo_write = 0;
+    fifo_last = 0;
+    std::fill(fifo_entry, fifo_entry + RM_SHAPE_FILTERS, 0);
+
+    if (writer_reset)
+      discard();
+
+    // A clk_bus reset stops the stream, whose entries already visible to the reader may still be
+    // loaded. LOAD_PENDING follows its rule across the reset, so it reads 1 in the first cycle
+    // after it when clk_sys has no loaded set.
+    if (reset) {
+      std::memset(valid, 0, sizeof valid);
+      if (flight)
+        cut.insert(stream);
+      flight = false;
+      pulse = false;
+      in_flight_history[0] = in_flight_history[1] = false;
+      load_pending = !ready_sync;
+      return 0;
+    }
+
+    // A coefficient word reads as stored even while the stream owns the read port,
+    // because the bus waits and never takes the word then.
+    int p = 0, k = 0, half = 0;
+    bool coefficient_word = decode(access_address, p, k, half);
+    if (coefficient_word)
+      read_data = read_word(p, k, half);
+    else if ((access_address & 0xffff) == shape_status_address)
+      read_data = load_pending;
+
+    // a coefficient or SHAPE_LOAD word must have waited while a stream was in flight two cycles before
+    bool write_coefficient = access_write && decode(write_address, p, k, half);
+    bool write_load = access_write && (write_address & 0xffff) == shape_load_address;
+    if ((write_coefficient || write_load) && in_flight_history[0]) {
+      get().error("shape store write to " + std::to_string(write_address) + " in clk_bus cycle " + std::to_string(c) +
+                  " while a stream was in flight two cycles before");
+      result = -1;
+    }
+
+    // start of a stream, by SHAPE_LOAD or by a replay
+    // A SHAPE_LOAD taken in the cycle after a replay started has not waited, and the replay
+    // already carries the store as it is in s + 2, so the word joins that stream.
+    bool opening = false;
+    if (write_load && flight && c > start + 1) {
+      get().error("SHAPE_LOAD in clk_bus cycle " + std::to_string(c) + " with a stream in flight");
+      result = -1;
+    } else if (!flight && (write_load || (!full && !ready_sync))) {
+      opening = true;
+      start = c;
+      ++stream;
+    }
+
+    if (flight || opening) {
+      in_flight = 1;
+      long long entry = c - start - stream_first_read;
+
+      // The stream ends in the cycle after the load pulse at the earliest, because clk_bus
+      // registers the pulse, and a pulse before the last entry has been written cannot
+      // belong to it. Full is looked at from the first entry cycle s + 2, so a SHAPE_LOAD
+      // taken while clk_sys is in reset is dropped in that cycle.
+      if (entry >= 0 && full) {
+        flight = false;
+        cut.insert(stream);
+      } else if (entry >= 0 && entry < RM_SHAPE_TAPS) {
+        StreamEntry written{{}, entry == RM_SHAPE_TAPS - 1, stream};
+        for (int q = 0; q < RM_SHAPE_FILTERS; ++q) {
+          written.value[q] = coefficient(q, int(entry));
+          fifo_entry[q] = written.value[q];
+        }
+        fifo_write = 1;
+        fifo_last = written.last;
+        queue.push_back(written);
+      } else if (entry >= RM_SHAPE_TAPS && pulse && ready_sync) {
+        flight = false;
+      }
+      if (pulse_seen && entry >= RM_SHAPE_TAPS)
+        pulse = true;
+      if (opening) {
+        flight = true;
+        pulse = false;
+      }
+    }
+
+    // words taken in this cycle read back from the next one
+    if (write_coefficient) {
+      word[p][k][half] = write_data & (half ? 0x3 : 0xffff);
+      valid[p][k][half] = true;
+    }
+
+    load_pending = in_flight || !ready_sync;
+    in_flight_history[0] = in_flight_history[1];
+    in_flight_history[1] = in_flight;
+    return result;
+  }
+
+  int sys_step(bool reset, bool entry_valid, const int entry[], bool entry_last, bool load_done, int& coefficients_ready,
+               int& load_pulse)
+  {
+    if (!started)
+      init();
+    int result = 0;
+    long long t = sys_cycle++;
+    coefficients_ready = ready;
+    load_pulse = load_done && !reset;
+
+    if (reset) {
+      discard();
+      ready = 0;
+      previous_last = false;
+      return 0;
+    }
+    if (load_done)
+      ready = 1;
+
+    if (entry_valid) {
+      if (previous_last) {
+        get().error("shape stream entry in clk_sys cycle " + std::to_string(t) + " directly after a last entry");
+        result = -1;
+      }
+
+      // The cycle of each entry depends on the FIFO's synchronizers and comes from the
+      // caller. A stream cut by a reset delivers a prefix, and the rest of it is dropped
+      // when an entry of the next stream arrives.
+      int value[RM_SHAPE_FILTERS];
+      for (int q = 0; q < RM_SHAPE_FILTERS; ++q)
+        value[q] = entry[q] & 0x3ffff;
+      auto same = [&](const StreamEntry& e) {
+        return std::equal(value, value + RM_SHAPE_FILTERS, e.value) && e.last == entry_last;
+      };
+      while (!queue.empty() && cut.count(queue.front().stream) && !same(queue.front())) {
+        long long dropped = queue.front().stream;
+        queue.erase(std::remove_if(queue.begin(), queue.end(),
+                                   [&](const StreamEntry& e) { return e.stream == dropped; }),
+                    queue.end());
+      }
+      if (queue.empty() || !same(queue.front())) {
+        get().error("shape stream entry in clk_sys cycle " + std::to_string(t) + " is not the next entry written");
+        result = -1;
+      } else {
+        queue.erase(queue.begin());
+      }
+    }
+    previous_last = entry_valid && entry_last;
+    return result;
+  }
+};
+
+ShapeStore shape_store;
+
 }
 
 extern "C" {
@@ -1407,12 +2104,27 @@ void rm_reset(void)
   get().reset();
   for (ShapeFilter& filter : shape_filters)
     filter.init(0);
+  shape_unit = ShapeTriggerUnit();
+  shape_store = ShapeStore();
 }
 
 int rm_config(const char* name, long long value)
 {
   Model& m = get();
   std::string key = name ? name : "";
+  if (key == "RELEASE") {
+    // release is chosen before any stream input and not by a copy
+    if (value != 1 && value != 2) {
+      m.error("release " + std::to_string(value) + " is not 1 or 2");
+      return -1;
+    }
+    if (m.last_n != LLONG_MIN || m.watermark > 0) {
+      m.error("release chosen after stream input");
+      return -1;
+    }
+    m.release = int(value);
+    return 0;
+  }
   if (key == "RUN") {
     int i = register_index("CONTROL");
     m.staged[size_t(i)] = (m.staged[size_t(i)] & ~1LL) | (value & 1);
@@ -1771,6 +2483,87 @@ int rm_shape_cycle(int filter, int reset, int sample, int tag, int baseline, int
   *decision = out.decision;
   *decision_tag = out.tag;
   return valid;
+}
+
+void rm_shape_trigger_init(void)
+{
+  shape_unit.init();
+}
+
+int rm_shape_trigger_cycle(int reset, const int merged[RM_SHAPE_FILTERS], int sample_tag,
+                           const int baseline[RM_SHAPE_FILTERS], const int threshold[RM_SHAPE_FILTERS],
+                           int config_update, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                           int coefficient_last, int* load_done, int* shape_hit, int* hit_tag)
+{
+  int result = shape_unit.step(reset != 0, merged, sample_tag, baseline, threshold, config_update != 0,
+                               coefficient_valid != 0, coefficient_entry, coefficient_last != 0, *load_done, *shape_hit,
+                               *hit_tag);
+  for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+    unit_sum[p] = shape_unit.on_sum[p][2].sum;
+  unit_valid = shape_unit.valid_history[2];
+  return result;
+}
+
+int rm_shape_trigger_sum(int filter, long long* sum, int* output_valid)
+{
+  if (filter < 0 || filter >= RM_SHAPE_FILTERS) {
+    *sum = *output_valid = 0;
+    get().error("no shape filter " + std::to_string(filter));
+    return -1;
+  }
+  *sum = unit_sum[filter];
+  *output_valid = unit_valid;
+  return 0;
+}
+
+void rm_shape_store_init(void)
+{
+  shape_store.init();
+}
+
+int rm_shape_store_bus_cycle(int reset, int access_address, int access_write, int access_write_address,
+                             int access_write_data, int writer_reset, int full, int load_pulse_seen, int ready_sync,
+                             int* read_data, int* in_flight, int* load_pending, int* ready_seen, int* fifo_write,
+                             int fifo_entry[RM_SHAPE_FILTERS], int* fifo_last)
+{
+  return shape_store.bus_step(reset != 0, access_address, access_write != 0, access_write_address, access_write_data,
+                              writer_reset != 0, full != 0, load_pulse_seen != 0, ready_sync != 0, *read_data,
+                              *in_flight, *load_pending, *ready_seen, *fifo_write, fifo_entry, *fifo_last);
+}
+
+int rm_shape_store_sys_cycle(int reset, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                             int coefficient_last, int load_done, int* coefficients_ready, int* load_pulse)
+{
+  return shape_store.sys_step(reset != 0, coefficient_valid != 0, coefficient_entry, coefficient_last != 0,
+                              load_done != 0, *coefficients_ready, *load_pulse);
+}
+
+void rm_shape_coefficient(int filter, int tap, int value)
+{
+  if (filter < 0 || filter >= RM_SHAPE_FILTERS || tap < 0 || tap >= RM_SHAPE_TAPS) {
+    get().error("no shape coefficient " + std::to_string(filter) + " " + std::to_string(tap));
+    return;
+  }
+  get().staged_set[filter][tap] = signed18(value);
+}
+
+void rm_shape_load(long long cycle)
+{
+  get().shape_load(cycle);
+}
+
+void rm_shape_count(long long cycle, long long* count)
+{
+  Model& m = get();
+  *count = m.release == 2 ? m.visible(m.shape_visible, cycle) & 0xffffffffLL : 0;
+}
+
+int rm_sys_ready(long long cycle)
+{
+  Model& m = get();
+  if (m.in_reset(cycle, cycle) || !m.config_at(cycle).valid)
+    return 0;
+  return m.release == 1 || m.loaded(cycle);
 }
 
 }

@@ -80,6 +80,30 @@ void rm_shape_init(int filter, int latency);
 int rm_shape_cycle(int filter, int reset, int sample, int tag, int baseline, int threshold,
                    const int coefficient[RM_SHAPE_TAPS], int load, long long* sum, int* decision, int* decision_tag);
 
+/* shape trigger unit (release 2), one call per clk_sys cycle; the result is 0, or -1 on a protocol error */
+void rm_shape_trigger_init(void);
+int rm_shape_trigger_cycle(int reset, const int merged[RM_SHAPE_FILTERS], int sample_tag,
+                           const int baseline[RM_SHAPE_FILTERS], const int threshold[RM_SHAPE_FILTERS],
+                           int config_update, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                           int coefficient_last, int* load_done, int* shape_hit, int* hit_tag);
+int rm_shape_trigger_sum(int filter, long long* sum, int* output_valid);
+
+/* shape store, one call per clk_bus cycle for its bus end and one per clk_sys cycle for its clk_sys end;
+   the values that cross between them come from the caller, because their cycles depend on the synchronizers */
+void rm_shape_store_init(void);
+int rm_shape_store_bus_cycle(int reset, int access_address, int access_write, int access_write_address,
+                             int access_write_data, int writer_reset, int full, int load_pulse_seen, int ready_sync,
+                             int* read_data, int* in_flight, int* load_pending, int* ready_seen, int* fifo_write,
+                             int fifo_entry[RM_SHAPE_FILTERS], int* fifo_last);
+int rm_shape_store_sys_cycle(int reset, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                             int coefficient_last, int load_done, int* coefficients_ready, int* load_pulse);
+
+/* shape trigger at the trigger merge (release 2, chosen with rm_config("RELEASE", 2)) */
+void rm_shape_coefficient(int filter, int tap, int value);
+void rm_shape_load(long long cycle);
+void rm_shape_count(long long cycle, long long* count);
+int rm_sys_ready(long long cycle);
+
 #ifdef __cplusplus
 }
 #endif

@@ -25,7 +25,11 @@ struct Action {
   size_t sequence;
   Line line;
   std::vector<std::pair<std::string, long long>> configs;
+  std::vector<int> set = {};
 };
+
+// coefficients staged for the next load line, PMT p tap k at 28 p + k
+std::vector<int> staged_set(3 * RM_SHAPE_TAPS, 0);
 
 struct Run {
   std::string file;
@@ -127,6 +131,10 @@ void feed(Run& run, const Action& action)
     rm_sdram_release(action.cycle);
   } else if (op == "release") {
     rm_slot_release(action.cycle, int(arg(run, line, 2)));
+  } else if (op == "load") {
+    for (int i = 0; i < 3 * RM_SHAPE_TAPS; ++i)
+      rm_shape_coefficient(i / RM_SHAPE_TAPS, i % RM_SHAPE_TAPS, action.set[size_t(i)]);
+    rm_shape_load(action.cycle);
   }
 }
 
@@ -137,7 +145,7 @@ int order_of(const std::string& op)
   if (op == "auxreset" || op == "auxstate" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" ||
       op == "sdramrelease")
     return 1;
-  if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear" || op == "release")
+  if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear" || op == "release" || op == "load")
     return 2;
   if (op == "soft")
     return 3;
@@ -179,6 +187,19 @@ void expand(Run& run, const Line& line, std::vector<Action>& actions, std::vecto
         one.words.push_back(line.words[9]);
       actions.push_back({n + RM_L_CAP, 5, actions.size(), one, {}});
     }
+  } else if (op == "load") {
+    need(run, line, 2);
+    action.cycle = arg(run, line, 1);
+    action.set = staged_set;
+    actions.push_back(action);
+  } else if (op == "coefficient") {
+    need(run, line, 4);
+    long long p = arg(run, line, 1), k = arg(run, line, 2), value = arg(run, line, 3);
+    if (p < -1 || p > 2 || k < -1 || k >= RM_SHAPE_TAPS)
+      fatal(run, line, "no coefficient " + line.words[1] + " " + line.words[2]);
+    for (int i = 0; i < 3 * RM_SHAPE_TAPS; ++i)
+      if ((p < 0 || i / RM_SHAPE_TAPS == p) && (k < 0 || i % RM_SHAPE_TAPS == k))
+        staged_set[size_t(i)] = int(value);
   } else if (op == "auxlost" || op == "release") {
     need(run, line, 3);
     action.cycle = arg(run, line, 1);
@@ -373,6 +394,436 @@ void shape_evaluate(Run& run, const Line& line)
       result(run, line, name + field[i - 3], arg(run, line, i), got[i - 3]);
 }
 
+// shape trigger unit and shape store stimulus, replayed cycle by cycle
+
+struct UnitOutput {
+  int load_done = 0;
+  int hit = 0;
+  int tag = 0;
+  long long sum[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int valid = 0;
+};
+
+struct StoreOutput {
+  int read_data = 0;
+  int in_flight = 0;
+  int load_pending = 0;
+  int ready_seen = 0;
+  int fifo_write = 0;
+  int entry[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int last = 0;
+};
+
+struct SysOutput {
+  int ready = 0;
+  int pulse = 0;
+  int entry_valid = 0;
+  int entry[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int last = 0;
+};
+
+struct UnitRun {
+  std::vector<Line> unit_lines, store_lines;
+  bool link = false;
+  std::map<long long, UnitOutput> unit;
+  std::map<long long, StoreOutput> store;
+  std::map<long long, SysOutput> sys;
+};
+
+UnitRun units;
+
+bool unit_command(const Run& run, const Line& line)
+{
+  static const std::map<std::string, size_t> fields = {
+      {"unitreset", 3},     {"unitmerged", 6},  {"unitadd", 6},        {"unitcopy", 8},      {"unitentry", 6},
+      {"unitstream", 5},    {"storereset", 3},  {"storeread", 4},      {"storewrite", 4},    {"storewreset", 3},
+      {"storefull", 3},     {"storepulse", 2},  {"storeready", 3},     {"storesysreset", 3}, {"storeentry", 6},
+      {"storeloaddone", 2}, {"storelink", 1},   {"storefill", 4}};
+  const std::string& op = line.words[0];
+  auto field = fields.find(op);
+  if (field == fields.end())
+    return false;
+  need(run, line, field->second);
+  for (size_t i = 1; i < line.words.size(); ++i)
+    arg(run, line, i);
+  if (op == "storelink")
+    units.link = true;
+  else if (op.compare(0, 4, "unit") == 0)
+    units.unit_lines.push_back(line);
+  else
+    units.store_lines.push_back(line);
+  return true;
+}
+
+bool in_range(const Run& run, const Line& line, long long cycle, bool ranged)
+{
+  long long from = arg(run, line, 1);
+  return ranged ? cycle >= from && cycle <= arg(run, line, 2) : cycle == from;
+}
+
+struct UnitInputs {
+  int reset = 0;
+  int merged[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int baseline[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int threshold[RM_SHAPE_FILTERS] = {0x7fffffff, 0x7fffffff, 0x7fffffff};
+  int update = 0;
+  int entry_valid = 0;
+  int entry[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int last = 0;
+};
+
+// the copy ports hold their values after the update cycle, and later lines win
+void unit_inputs(const Run& run, long long cycle, UnitInputs& in)
+{
+  in.reset = in.update = in.entry_valid = in.last = 0;
+  std::fill(in.merged, in.merged + RM_SHAPE_FILTERS, 0);
+  for (const Line& line : units.unit_lines) {
+    const std::string& op = line.words[0];
+    if (op == "unitreset" && in_range(run, line, cycle, true))
+      in.reset = 1;
+    else if (op == "unitmerged" && in_range(run, line, cycle, true))
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+        in.merged[p] = int(arg(run, line, size_t(3 + p)));
+    else if (op == "unitadd" && in_range(run, line, cycle, true))
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+        in.merged[p] += int(arg(run, line, size_t(3 + p)));
+    else if (op == "unitcopy" && in_range(run, line, cycle, false)) {
+      in.update = 1;
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
+        in.baseline[p] = int(arg(run, line, size_t(2 + p)));
+        in.threshold[p] = int(arg(run, line, size_t(5 + p)));
+      }
+    } else if (op == "unitstream") {
+      long long k = cycle - arg(run, line, 1);
+      if (k >= 0 && k < RM_SHAPE_TAPS) {
+        in.entry_valid = 1;
+        in.last = k == RM_SHAPE_TAPS - 1;
+        for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+          in.entry[p] = int(arg(run, line, size_t(2 + p)));
+      }
+    } else if (op == "unitentry" && in_range(run, line, cycle, false)) {
+      in.entry_valid = 1;
+      in.last = int(arg(run, line, 2));
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+        in.entry[p] = int(arg(run, line, size_t(3 + p)));
+    }
+  }
+}
+
+UnitOutput unit_step(long long cycle, const UnitInputs& in)
+{
+  UnitOutput out;
+  rm_shape_trigger_cycle(in.reset, in.merged, int(cycle & 0xff), in.baseline, in.threshold, in.update, in.entry_valid,
+                         in.entry, in.last, &out.load_done, &out.hit, &out.tag);
+  for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+    rm_shape_trigger_sum(p, &out.sum[p], &out.valid);
+  return out;
+}
+
+long long last_named(const Run& run, const std::vector<Line>& lines, const std::vector<Line>& expects,
+                     const std::vector<std::string>& kinds, long long& first)
+{
+  long long last = -never_cycle;
+  first = never_cycle;
+  for (const Line& line : lines) {
+    const std::string& op = line.words[0];
+    long long from = arg(run, line, 1);
+    bool ranged = op == "unitreset" || op == "unitmerged" || op == "unitadd" || op == "storereset" ||
+                  op == "storeread" || op == "storewreset" || op == "storefull" || op == "storesysreset";
+    long long to = ranged                ? arg(run, line, 2)
+                   : op == "unitstream" ? from + RM_SHAPE_TAPS - 1
+                   : op == "storefill"  ? from + 2 * RM_SHAPE_TAPS - 1
+                                        : from;
+    first = std::min(first, from);
+    last = std::max(last, to);
+  }
+  for (const Line& line : expects)
+    if (line.words.size() > 2 && std::find(kinds.begin(), kinds.end(), line.words[1]) != kinds.end()) {
+      long long at = arg(run, line, 2);
+      if (line.words[1] == "unithitcount" || line.words[1] == "storeflight")
+        at = arg(run, line, 3) + 1;
+      last = std::max(last, at);
+    }
+  return last;
+}
+
+struct BusInputs {
+  int reset = 0, address = 0, write = 0, write_address = 0, write_data = 0;
+  int writer_reset = 0, full = 0, pulse = 0, ready = 0;
+};
+
+void bus_inputs(const Run& run, long long cycle, BusInputs& in)
+{
+  in.reset = in.write = in.write_address = in.write_data = in.writer_reset = in.full = in.pulse = 0;
+  in.address = 0;
+  for (const Line& line : units.store_lines) {
+    const std::string& op = line.words[0];
+    if (op == "storereset" && in_range(run, line, cycle, true))
+      in.reset = 1;
+    else if (op == "storeread" && in_range(run, line, cycle, true))
+      in.address = int(arg(run, line, 3));
+    else if (op == "storewrite" && in_range(run, line, cycle, false)) {
+      in.write = 1;
+      in.write_address = int(arg(run, line, 2));
+      in.write_data = int(arg(run, line, 3));
+    } else if (op == "storewreset" && in_range(run, line, cycle, true))
+      in.writer_reset = 1;
+    else if (op == "storefull" && in_range(run, line, cycle, true))
+      in.full = 1;
+    else if (op == "storefill") {
+      long long word = cycle - arg(run, line, 1);
+      if (word >= 0 && word < 2 * RM_SHAPE_TAPS) {
+        long long value = arg(run, line, 3);
+        in.write = 1;
+        in.write_address = int(0x2000 + 0x40 * arg(run, line, 2) + word);
+        in.write_data = int(word & 1 ? (value >> 16) & 0x3 : value & 0xffff);
+      }
+    } else if (op == "storepulse" && in_range(run, line, cycle, false))
+      in.pulse = 1;
+    else if (op == "storeready" && cycle >= arg(run, line, 1))
+      in.ready = int(arg(run, line, 2));
+  }
+}
+
+StoreOutput bus_step(const BusInputs& in)
+{
+  StoreOutput out;
+  rm_shape_store_bus_cycle(in.reset, in.address, in.write, in.write_address, in.write_data, in.writer_reset, in.full,
+                           in.pulse, in.ready, &out.read_data, &out.in_flight, &out.load_pending, &out.ready_seen,
+                           &out.fifo_write, out.entry, &out.last);
+  return out;
+}
+
+// The linked run closes the crossing with fixed synchronizer timing of its own, with
+// clk_sys at three times clk_bus and edge 3c of clk_sys on edge c of clk_bus. An entry
+// written in bus cycle c is on the stream port from clk_sys cycle 3c + 6, a clk_sys level
+// or pulse of cycle t is seen in bus cycle (t + 7) / 3 rounded down, and a clk_sys reset
+// shows full, with the writer end in reset, in bus cycles c where 3c - 7 .. 3c - 4 hold it.
+// These figures are the test's own choice.
+void link_replay(const Run& run, long long first, long long last)
+{
+  struct Presented {
+    long long from;
+    int entry[RM_SHAPE_FILTERS];
+    int last;
+  };
+  std::vector<Presented> fifo;
+  std::map<long long, int> ready_at, pulse_at, reset_at;
+  int last_presented = 0;
+  long long reader = 3 * first;
+  UnitInputs unit;
+  BusInputs bus;
+  for (long long c = first; c <= last; ++c) {
+    bus_inputs(run, c, bus);
+    bus.ready = ready_at.count(3 * c - 4) ? ready_at[3 * c - 4] : 0;
+    bus.pulse = 0;
+    for (long long t = 3 * c - 7; t <= 3 * c - 5; ++t)
+      bus.pulse |= pulse_at.count(t) ? pulse_at[t] : 0;
+    int sys_reset = 0;
+    for (long long t = 3 * c - 7; t <= 3 * c - 4; ++t)
+      sys_reset |= reset_at.count(t) ? reset_at[t] : 0;
+    bus.full = bus.full || sys_reset;
+    bus.writer_reset = bus.writer_reset || sys_reset;
+    StoreOutput store = bus_step(bus);
+    units.store[c] = store;
+    if (bus.writer_reset)
+      fifo.clear();
+    else if (store.fifo_write) {
+      Presented entry{3 * c + 6, {}, store.last};
+      std::copy(store.entry, store.entry + RM_SHAPE_FILTERS, entry.entry);
+      fifo.push_back(entry);
+    }
+
+    for (long long t = 3 * c; t < 3 * c + 3; ++t) {
+      unit_inputs(run, t, unit);
+      if (unit.reset)
+        fifo.clear();
+      unit.entry_valid = unit.last = 0;
+      if (!unit.reset && !last_presented && !fifo.empty() && fifo.front().from <= t && t >= reader) {
+        unit.entry_valid = 1;
+        unit.last = fifo.front().last;
+        std::copy(fifo.front().entry, fifo.front().entry + RM_SHAPE_FILTERS, unit.entry);
+        fifo.erase(fifo.begin());
+      }
+      last_presented = unit.entry_valid && unit.last;
+      UnitOutput out = unit_step(t, unit);
+      units.unit[t] = out;
+      SysOutput sys;
+      rm_shape_store_sys_cycle(unit.reset, unit.entry_valid, unit.entry, unit.last, out.load_done, &sys.ready,
+                               &sys.pulse);
+      sys.entry_valid = unit.entry_valid;
+      std::copy(unit.entry, unit.entry + RM_SHAPE_FILTERS, sys.entry);
+      sys.last = unit.last;
+      units.sys[t] = sys;
+      ready_at[t] = sys.ready;
+      pulse_at[t] = sys.pulse;
+      reset_at[t] = unit.reset;
+    }
+  }
+}
+
+void units_replay(const Run& run, const std::vector<Line>& expects)
+{
+  if (units.unit_lines.empty() && units.store_lines.empty())
+    return;
+  rm_shape_trigger_init();
+  rm_shape_store_init();
+  long long first = 0;
+  if (units.link) {
+    // the crossing closes inside the linked run, so its inputs must not be given as well
+    for (const std::vector<Line>* lines : {&units.store_lines, &units.unit_lines})
+      for (const Line& line : *lines) {
+        const std::string& op = line.words[0];
+        if (op == "storepulse" || op == "storeready" || op == "storesysreset" || op == "storeentry" ||
+            op == "storeloaddone" || op == "unitentry" || op == "unitstream")
+          fatal(run, line, op + " in a linked run");
+      }
+    std::vector<Line> lines = units.store_lines;
+    long long unit_first = 0;
+    long long unit_last = last_named(run, units.unit_lines, expects, {"unit", "unitsum", "unithitcount", "storesys"},
+                                     unit_first);
+    long long last = last_named(run, lines, expects, {"store", "storeentry", "storeflight"}, first);
+    last = std::max(last, unit_last / 3 + 1);
+    first = std::min(first, unit_first / 3);
+    link_replay(run, first, last);
+    return;
+  }
+
+  long long last = last_named(run, units.unit_lines, expects, {"unit", "unitsum", "unithitcount"}, first);
+  UnitInputs unit;
+  for (long long t = first; t <= last && !units.unit_lines.empty(); ++t) {
+    unit_inputs(run, t, unit);
+    units.unit[t] = unit_step(t, unit);
+  }
+
+  std::vector<Line> bus_lines, sys_lines;
+  for (const Line& line : units.store_lines) {
+    const std::string& op = line.words[0];
+    bool sys_side = op == "storesysreset" || op == "storeentry" || op == "storeloaddone";
+    (sys_side ? sys_lines : bus_lines).push_back(line);
+  }
+  long long bus_first = 0, sys_first = 0;
+  long long bus_last = last_named(run, bus_lines, expects, {"store", "storeentry", "storeflight"}, bus_first);
+  long long sys_last = last_named(run, sys_lines, expects, {"storesys"}, sys_first);
+  if (!sys_lines.empty()) {
+    bus_first = std::min(bus_first, sys_first / 3);
+    bus_last = std::max(bus_last, sys_last / 3);
+  }
+  BusInputs bus;
+  for (long long c = bus_first; c <= bus_last; ++c) {
+    bus_inputs(run, c, bus);
+    units.store[c] = bus_step(bus);
+
+    // the clk_sys end runs three cycles for each bus cycle, after it
+    for (long long t = 3 * c; t < 3 * c + 3 && !sys_lines.empty(); ++t) {
+      if (t < sys_first || t > sys_last)
+        continue;
+      SysOutput sys;
+      int reset = 0, load_done = 0;
+      for (const Line& line : sys_lines) {
+        const std::string& op = line.words[0];
+        if (op == "storesysreset" && in_range(run, line, t, true))
+          reset = 1;
+        else if (op == "storeloaddone" && in_range(run, line, t, false))
+          load_done = 1;
+        else if (op == "storeentry" && in_range(run, line, t, false)) {
+          sys.entry_valid = 1;
+          sys.last = int(arg(run, line, 2));
+          for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+            sys.entry[p] = int(arg(run, line, size_t(3 + p)));
+        }
+      }
+      rm_shape_store_sys_cycle(reset, sys.entry_valid, sys.entry, sys.last, load_done, &sys.ready, &sys.pulse);
+      units.sys[t] = sys;
+    }
+  }
+}
+
+template <typename T>
+const T* output_at(Run& run, const Line& line, const std::map<long long, T>& outputs, long long cycle,
+                   const std::string& name)
+{
+  auto out = outputs.find(cycle);
+  if (out == outputs.end()) {
+    result(run, line, name + " present", 1, 0);
+    return nullptr;
+  }
+  return &out->second;
+}
+
+void check_fields(Run& run, const Line& line, size_t from, const std::string& name, const std::vector<const char*>& field,
+                  const std::vector<long long>& got)
+{
+  for (size_t i = from; i < line.words.size() && i - from < got.size(); ++i)
+    if (line.words[i] != "x")
+      result(run, line, name + " " + field[i - from], arg(run, line, i), got[i - from]);
+}
+
+bool units_evaluate(Run& run, const Line& line)
+{
+  const std::string& what = line.words[1];
+  if (what == "unit") {
+    need(run, line, 4);
+    long long t = arg(run, line, 2);
+    std::string name = "shape unit in cycle " + std::to_string(t);
+    if (const UnitOutput* out = output_at(run, line, units.unit, t, name))
+      check_fields(run, line, 3, name, {"load_done", "shape_hit", "hit_tag"}, {out->load_done, out->hit, out->tag});
+  } else if (what == "unitsum") {
+    need(run, line, 5);
+    long long t = arg(run, line, 2);
+    int p = int(arg(run, line, 3));
+    if (p < 0 || p >= RM_SHAPE_FILTERS)
+      fatal(run, line, "no filter " + line.words[3]);
+    std::string name = "shape unit filter " + std::to_string(p) + " in cycle " + std::to_string(t);
+    if (const UnitOutput* out = output_at(run, line, units.unit, t, name))
+      check_fields(run, line, 4, name, {"sum", "output_valid"}, {out->sum[p], out->valid});
+  } else if (what == "unithitcount") {
+    need(run, line, 5);
+    long long from = arg(run, line, 2), to = arg(run, line, 3);
+    long long count = 0;
+    for (long long t = from; t <= to; ++t) {
+      auto out = units.unit.find(t);
+      count += out != units.unit.end() && out->second.hit != 0;
+    }
+    result(run, line, "shape unit cycles with a hit in " + std::to_string(from) + ".." + std::to_string(to),
+           arg(run, line, 4), count);
+  } else if (what == "store") {
+    need(run, line, 4);
+    long long c = arg(run, line, 2);
+    std::string name = "shape store in bus cycle " + std::to_string(c);
+    if (const StoreOutput* out = output_at(run, line, units.store, c, name))
+      check_fields(run, line, 3, name, {"read_data", "in_flight", "load_pending", "ready_seen", "fifo_write", "last"},
+                   {out->read_data, out->in_flight, out->load_pending, out->ready_seen, out->fifo_write, out->last});
+  } else if (what == "storeentry") {
+    need(run, line, 7);
+    long long c = arg(run, line, 2);
+    std::string name = "shape store entry in bus cycle " + std::to_string(c);
+    if (const StoreOutput* out = output_at(run, line, units.store, c, name))
+      check_fields(run, line, 3, name, {"PMT1", "PMT2", "PMT3", "last"},
+                   {out->entry[0], out->entry[1], out->entry[2], out->last});
+  } else if (what == "storesys") {
+    need(run, line, 4);
+    long long t = arg(run, line, 2);
+    std::string name = "shape store clk_sys end in cycle " + std::to_string(t);
+    if (const SysOutput* out = output_at(run, line, units.sys, t, name))
+      check_fields(run, line, 3, name, {"coefficients_ready", "load_pulse", "entry_valid", "last"},
+                   {out->ready, out->pulse, out->entry_valid, out->last});
+  } else if (what == "storeflight") {
+    need(run, line, 4);
+    long long s = arg(run, line, 2), f = arg(run, line, 3);
+    std::string name = "shape stream in flight";
+    for (long long c = s - 1; c <= f + 1; ++c) {
+      const StoreOutput* out = output_at(run, line, units.store, c, name + " in bus cycle " + std::to_string(c));
+      if (!out)
+        return true;
+      result(run, line, name + " in bus cycle " + std::to_string(c), c >= s && c <= f, out->in_flight);
+    }
+  } else {
+    return false;
+  }
+  return true;
+}
+
 void evaluate(Run& run, const Line& line)
 {
   const std::vector<std::string>& w = line.words;
@@ -380,6 +831,7 @@ void evaluate(Run& run, const Line& line)
   const std::string& what = w[1];
   if (what == "shape" || what == "clamp" || what == "decision") {
     shape_evaluate(run, line);
+  } else if (units_evaluate(run, line)) {
   } else if (what == "merge") {
     need(run, line, 10);
     int got = rm_merge(int(arg(run, line, 2)), int(arg(run, line, 3)), int(arg(run, line, 4)), int(arg(run, line, 5)),
@@ -506,6 +958,14 @@ void evaluate(Run& run, const Line& line)
     std::vector<unsigned short> buffer(RM_HEADER_WORDS + 8 * 2048 + 2);
     result(run, line, "stream length", arg(run, line, 4),
            rm_stream_words(arg(run, line, 2), arg(run, line, 3), buffer.data(), int(buffer.size())));
+  } else if (what == "shapecount") {
+    need(run, line, 4);
+    long long count = -1;
+    rm_shape_count(arg(run, line, 2), &count);
+    result(run, line, "SHAPE_COUNT at " + line.words[2], arg(run, line, 3), count);
+  } else if (what == "sysready") {
+    need(run, line, 4);
+    result(run, line, "SYS_READY at " + line.words[2], arg(run, line, 3), rm_sys_ready(arg(run, line, 2)));
   } else if (what == "errors") {
     need(run, line, 3);
     result(run, line, "input errors", arg(run, line, 2), rm_errors());
@@ -539,11 +999,13 @@ void finish(Run& run, std::vector<Action>& actions, std::vector<Line>& expects,
   if (!run.check)
     report();
   shape_replay(run, expects);
+  units_replay(run, expects);
   for (const Line& line : expects)
     evaluate(run, line);
   actions.clear();
   expects.clear();
   shape = ShapeRun();
+  units = UnitRun();
 }
 
 }
@@ -578,6 +1040,7 @@ int main(int argc, char** argv)
     std::vector<Line> expects;
     std::vector<std::pair<std::string, long long>> configs;
     rm_reset();
+    std::fill(staged_set.begin(), staged_set.end(), 0);
     std::string text;
     int number_of_line = 0;
     while (std::getline(input, text)) {
@@ -595,6 +1058,11 @@ int main(int argc, char** argv)
       if (op == "reset") {
         finish(run, actions, expects, configs);
         rm_reset();
+        std::fill(staged_set.begin(), staged_set.end(), 0);
+      } else if (op == "modelrelease") {
+        need(run, line, 2);
+        if (rm_config("RELEASE", arg(run, line, 1)) != 0)
+          fatal(run, line, "release must be 1 or 2");
       } else if (op == "config") {
         need(run, line, 3);
         configs.push_back({line.words[1], arg(run, line, 2)});
@@ -605,6 +1073,7 @@ int main(int argc, char** argv)
         rm_give_releases();
       } else if (op == "expect") {
         expects.push_back(line);
+      } else if (unit_command(run, line)) {
       } else if (op.compare(0, 5, "shape") == 0) {
         shape_line(run, line);
       } else {

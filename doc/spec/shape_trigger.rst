@@ -490,7 +490,8 @@ file with the rest of the configuration and reach clk_sys in its copy.
    coefficient_valid      1          stream port, an entry is on the port
    coefficient_entry      3 x 18     stream port, coefficient ``k`` of PMT1 to PMT3
    coefficient_last       1          stream port, the entry is ``k = 27``
-   load_done              1          high in the cycle of ``coefficient_load``
+   load_done              1          high in the cycle of ``coefficient_load``, low in a
+                                     cycle with ``rst_sys`` high, whose load is ignored
    shape_hit              3          rules 1 to 3 of the hit rule for ``n`` in cycle
                                      ``c_ref + 48``, to the trigger merge's
                                      ``shape_candidate``

@@ -120,6 +120,29 @@ int main(void)
     check("no input errors", 0, rm_errors());
   }
 
+  /* release choice and shape inputs that the model refuses */
+  rm_reset();
+  check("release 3 refused", -1, rm_config("RELEASE", 3));
+  rm_shape_load(10);
+  check("load in release 1 refused", 2, rm_errors());
+  rm_shape_coefficient(3, 0, 1);
+  rm_shape_coefficient(0, 28, 1);
+  check("coefficient out of range", 4, rm_errors());
+  rm_reset();
+  check("release 2", 0, rm_config("RELEASE", 2));
+  rm_config("TRIG_MASK", 0x20);
+  rm_config("RUN", 1);
+  rm_apply(0);
+  check("SYS_READY waits for a load", 0, rm_sys_ready(5));
+  rm_shape_load(5);
+  check("SYS_READY after the load", 1, rm_sys_ready(6));
+  check("SYS_READY not in the load cycle", 0, rm_sys_ready(5));
+  baseline(0, 20);
+  rm_shape_load(3);
+  check("late load counted", 1, rm_errors());
+  check("release after input refused", -1, rm_config("RELEASE", 1));
+  check("release error counted", 2, rm_errors());
+
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

@@ -40,6 +40,38 @@ module dpi_smoke;
     if (rm_shape_decision(2560, 10) != 0 || rm_shape_decision(2561, 10) != 1) failures++;
     if (rm_errors() != 0) failures++;
 
+    // shape store and unit, arrays both ways
+    rm_shape_store_init();
+    rm_shape_trigger_init();
+    for (int c = 0; c < 8; c++) begin
+      int data, flight, pending, seen, fifo_write, fifo_last;
+      int fifo_entry[3];
+      void'(rm_shape_store_bus_cycle(int'(c == 0), 'h2000, int'(c == 2 || c == 3), c == 2 ? 'h2000 : 'h20C1, 7, 0, 0, 0, 1,
+                                     data, flight, pending, seen, fifo_write, fifo_entry, fifo_last));
+      if (c == 3 && (data != 7 || flight != 1)) failures++;
+      if (c == 5 && (fifo_write != 1 || fifo_entry[0] != 7 || fifo_entry[1] != 0 || fifo_last != 0)) failures++;
+    end
+    for (int t = 0; t < 16; t++) begin
+      int merged[3], baseline[3], threshold[3], entry[3];
+      int load_done, hit, tag, ready, pulse;
+      foreach (merged[i]) begin
+        merged[i] = 50;
+        baseline[i] = 50;
+        threshold[i] = 0;
+        entry[i] = i == 0 ? 7 : 0;
+      end
+      void'(rm_shape_trigger_cycle(int'(t == 0), merged, t, baseline, threshold, int'(t == 2), int'(t == 10), entry,
+                                   int'(t == 10), load_done,
+                                   hit, tag));
+      if (load_done != (t == 14 ? 1 : 0)) failures++;
+      if (rm_shape_store_sys_cycle(0, int'(t == 10), entry, 0, load_done, ready, pulse) != 0) failures++;
+      if (ready != (t == 15 ? 1 : 0)) failures++;
+    end
+    rm_reset();
+    if (rm_config("RELEASE", 2) != 0) failures++;
+    rm_shape_count(0, count);
+    if (count != 0 || rm_sys_ready(0) != 0) failures++;
+
     if (failures == 0) $display("dpi smoke passed");
     else $display("dpi smoke failed: %0d", failures);
     $finish;

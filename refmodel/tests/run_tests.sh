@@ -37,10 +37,12 @@ if [ $count -eq 0 ]; then
   failed=$((failed + 1))
 fi
 
-output=$("$build/api_test" 2>&1)
-printf '%s\n' "$output" | grep -v ' passed, ' || true
-add "$output" api_test
-echo "api_test: $(printf '%s\n' "$output" | tail -n 1)"
+for program in api_test shape_consistency; do
+  output=$("$build/$program" 2>&1)
+  printf '%s\n' "$output" | grep -v ' passed, ' || true
+  add "$output" $program
+  echo "$program: $(printf '%s\n' "$output" | tail -n 1)"
+done
 
 if grep -q "dpi smoke passed" "$build/dpi/result.txt" 2>/dev/null; then
   passed=$((passed + 1))

@@ -12,6 +12,8 @@ module template_filter #(
   output logic signed [39:0]  sum,
   output logic                decision,
   output logic [7:0]          decision_tag,
+  output logic                hit,
+  output logic [7:0]          hit_tag,
   output logic                output_valid
 );
 
@@ -170,6 +172,33 @@ module template_filter #(
       decision <= threshold_term - 41'(row_sum[0]) - 41'(row_sum[1]) < 41'sd0;
   end
 
+  // marks the last level's first output of a new working set
+  logic [LATENCY - 2:0] set_change;
+  logic set_change_last;
+
+  always_ff @(posedge clk_sys) begin
+    set_change <= {set_change[LATENCY - 3:0], load_late};
+    set_change_last <= set_change[LATENCY - 2];
+  end
+
+  // peak compare
+  // the sum register still holds y(n - 1), so the rise is the sign of a three-operand sum like the decision
+  logic rise_now, rise;
+  logic valid_before;
+
+  assign rise_now = 41'(sum) - 41'(row_sum[0]) - 41'(row_sum[1]) < 41'sd0;
+
+  always_ff @(posedge clk_sys) begin
+    rise <= rise_now;
+    if (rst_sys) begin
+      valid_before <= 1'b0;
+      hit <= 1'b0;
+    end else begin
+      valid_before <= output_valid;
+      hit <= decision && rise && !rise_now && valid_before && !set_change[LATENCY - 2] && !set_change_last;
+    end
+  end
+
   // tags
   logic [7:0] tag_line [TAG_DELAY];
 
@@ -180,5 +209,8 @@ module template_filter #(
   end
 
   assign decision_tag = tag_line[TAG_DELAY - 1];
+
+  always_ff @(posedge clk_sys)
+    hit_tag <= decision_tag;
 
 endmodule

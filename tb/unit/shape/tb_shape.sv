@@ -35,7 +35,9 @@ module tb_shape;
     .sum(sum),
     .decision(decision),
     .decision_tag(decision_tag),
-    .output_valid(output_valid)
+    .output_valid(output_valid),
+    .hit(),
+    .hit_tag()
   );
 
   always #5 clk_sys = ~clk_sys;

@@ -1,0 +1,3 @@
+../rtl/shape/template_filter.sv
+../rtl/shape/shape_trigger.sv
+../rtl/shape/shape_store.sv

@@ -284,6 +284,32 @@ with the arithmetic in the case's comments. A run on 12 million samples with
    total             1463    1463 passed, 0 failed
    ================  ======  ==========================================================
 
+Release 2 adds the case files ``shape_unit`` (150 checks: the boxcar template
+over a 100:1 amplitude range, the four-sample pulse and its threshold edge,
+the bipolar retrain, load timing and the one-load rule, resets, the restart
+on a copy), ``shape_store`` (505: valid flags, reads, writes, SHAPE_LOAD, the
+stream, in_flight, LOAD_PENDING, the drop on a full FIFO), ``shape_link``
+(328: store and unit together, a write after SHAPE_LOAD, a bus reset then a
+first-cycle read, the replay after a clk_sys reset) and ``shape_merge`` (167:
+the release-2 trigger merge, a shape hit and T1 on one pulse, retrains), and
+``tests/shape_consistency.cpp``, which runs the unit and the merge model on
+the same random stimulus over ten seeds and requires equal triggers. With
+them ``make refmodel-test`` gives 2,634 passed, 0 failed (commit 39c6a56),
+and a wrong expected filter output (2,800,001 for 2,800,000) gave one
+failure.
+
+``tb/unit/shape_unit`` checks ``shape_trigger`` and ``shape_store`` against
+the model in every cycle, with clk_sys at 120 MHz and clk_bus at 40 MHz, each
+drifting by up to 1.5%, random bus stalls and resets of each domain. Its
+twelve tests cover the worked examples of the shape section, loads in
+mid-traffic, a write in the cycles after SHAPE_LOAD, a bus reset with a
+first-cycle read and in mid-stream, a clk_sys reset with the replay, back to
+back loads, the restart on a copy and a random run of 60,000 cycles; 14 of
+14 steps pass on commit 39c6a56. ``faults.sh`` plants 25 faults in copies of
+the RTL and three wrong expectations, and requires every check that passes
+on the clean run to fail under at least one of them (28 caught). It is run by
+hand, not in ``make test``.
+
 The checks were seen to fail on bad input. A wrong expected merged value
 (3900 for the switch-over case whose value is 3904) gave ``990 passed,
 1 failed`` and a non-zero exit, and a ``longint`` dead mask in the DPI import

@@ -12,6 +12,8 @@ import sys
 import tempfile
 
 TABLE = "tests/planted_bugs.tsv"
+# rows shown equivalent to the design, with the reasoning; they stay in the table and are not run
+EQUIVALENT = "tests/planted_equivalent.tsv"
 FIELDS = ["id", "file", "occurrence", "line", "operator", "before", "after", "check"]
 
 # fixed list of fault operators: name, pattern, replacement, files it applies to
@@ -39,6 +41,7 @@ CHECKS = {
     "rtl/sdram/": "bash tb/unit/sdram/run.sh",
     "rtl/bus/": "bash tb/unit/bus/run.sh",
     "rtl/common/cdc": "bash tb/unit/cdc/run.sh",
+    "rtl/shape/shape_": "bash tb/unit/shape_unit/run.sh",
     "constraints/": "python3 scripts/check_constraints.py",
     "flow/pnr_options.txt": "python3 scripts/check_constraints.py",
 }
@@ -159,12 +162,32 @@ def run_row(row, files):
             return "time-out"
 
 
+def read_equivalent(rows):
+    equivalent = {}
+    if not os.path.isfile(EQUIVALENT):
+        return equivalent
+    ids = {row["id"] for row in rows}
+    for number, line in enumerate(open(EQUIVALENT), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        values = line.rstrip("\n").split("\t")
+        if len(values) != 2 or values[0] not in ids or not values[1].strip():
+            sys.exit(f"planted: malformed line {number} in {EQUIVALENT}: {line!r}")
+        equivalent[values[0]] = values[1]
+    return equivalent
+
+
 def check(selected, jobs):
     rows = read_table()
     if not rows:
         sys.exit(f"planted: {TABLE} has no rows")
+    equivalent = read_equivalent(rows)
+    for row in rows:
+        if row["id"] in equivalent and (not selected or row["id"] in selected):
+            print(f"planted {row['id']}: equivalent, not run ({row['operator']} in {row['file']}: "
+                  f"{row['line'][:60]}; {equivalent[row['id']]})", flush=True)
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    rows = [row for row in rows if not selected or row["id"] in selected]
+    rows = [row for row in rows if (not selected or row["id"] in selected) and row["id"] not in equivalent]
 
     # rows run side by side, the first row of every check ahead of the second,
     # and their lines keep the order of the table
@@ -187,7 +210,7 @@ def check(selected, jobs):
             else:
                 missed += 1
                 print(f"planted {row['id']}: MISSED ({row['operator']} in {row['file']}: {row['line'][:60]})", flush=True)
-    print(f"{caught} passed, {missed} failed")
+    print(f"{caught} passed, {missed} failed, {len([i for i in equivalent if not selected or i in selected])} equivalent")
     return 1 if missed else 0
 
 

@@ -24,7 +24,7 @@ The post-route step of the flow (``flow/post_route.py``) writes ``io_delays.tsv`
 
 The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port, a line that it cannot parse or a delay that differs from the report. ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on three faulty copies of it (a port left out, a truncated line, no report), each of which must be rejected.
 
-The tables below were printed by ``make io-budget`` (``python3 scripts/io_budget.py build/pnr/seed1``) in the release run of release 1.0 (commit af8fcd6, seed 1, the committed seed) and pasted. Every clock met its target in that run. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ, chip A's DCO route among them.
+The tables below were printed by ``make io-budget`` (``python3 scripts/io_budget.py build/pnr/seed1``) in the release run of release 1.0 (commit 35521b5, seed 1, the committed seed) and pasted. Every clock met its target in that run. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ, chip A's DCO route among them.
 
 PLL compensation
 ~~~~~~~~~~~~~~~~

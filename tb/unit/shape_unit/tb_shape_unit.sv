@@ -315,6 +315,28 @@ module tb_shape_unit;
       check("hit_tag = model", hit_tag === 8'(tag),
             $sformatf("cycle %0d: hit_tag %0d, model %0d", sys_cycle, hit_tag, tag));
 
+    // each filter's y and output_valid inside the unit, against the model's filter output
+    begin
+      longint model_sum;
+      int model_valid;
+      logic signed [39:0] rtl_sum [3];
+      logic rtl_valid [3];
+      rtl_sum[0] = dut_trigger.pmt[0].sum;
+      rtl_sum[1] = dut_trigger.pmt[1].sum;
+      rtl_sum[2] = dut_trigger.pmt[2].sum;
+      rtl_valid[0] = dut_trigger.pmt[0].output_valid;
+      rtl_valid[1] = dut_trigger.pmt[1].output_valid;
+      rtl_valid[2] = dut_trigger.pmt[2].output_valid;
+      for (int p = 0; p < 3; p++) begin
+        void'(rm_shape_trigger_sum(p, model_sum, model_valid));
+        check("filter output_valid = model", rtl_valid[p] === 1'(model_valid),
+              $sformatf("cycle %0d PMT%0d: output_valid %b, model %0d", sys_cycle, p + 1, rtl_valid[p], model_valid));
+        if (model_valid == 1)
+          check("filter y = model", longint'(rtl_sum[p]) == model_sum,
+                $sformatf("cycle %0d PMT%0d: y %0d, model %0d", sys_cycle, p + 1, rtl_sum[p], model_sum));
+      end
+    end
+
     // the store's clk_sys end, with the stream port as the FIFO's reader drives it
     status = rm_shape_store_sys_cycle(int'(reset), int'(coefficient_valid), model_entry, int'(coefficient_last),
                                       int'(load_done), ready, pulse);

@@ -304,8 +304,9 @@ drifting by up to 1.5%, random bus stalls and resets of each domain. Its
 twelve tests cover the worked examples of the shape section, loads in
 mid-traffic, a write in the cycles after SHAPE_LOAD, a bus reset with a
 first-cycle read and in mid-stream, a clk_sys reset with the replay, back to
-back loads, the restart on a copy and a random run of 60,000 cycles; 14 of
-14 steps pass on commit 39c6a56. ``faults.sh`` plants 25 faults in copies of
+back loads, the restart on a copy and a random run of 60,000 cycles, and every
+filter's y and output_valid are compared with the model in every cycle; 14 of
+14 steps pass on commit 82feaae. ``faults.sh`` plants 25 faults in copies of
 the RTL and three wrong expectations, and requires every check that passes
 on the clean run to fail under at least one of them (28 caught). It is run by
 hand, not in ``make test``.

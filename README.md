@@ -70,21 +70,21 @@ A later clean clone (commit 7284b32, all 15 cores, with other simulations and a 
 
 ## Release 1.0
 
-Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty), and its generated summary and step excerpts are in `runs/release-35521b5e950b/` with the record `runs/r19-release-1.0.md`. The commits after it change documents, run records and the release-2 work that is not part of the release-1 image (README section "Status" says which).
+Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty), and its generated summary and step excerpts are in `runs/release-35521b5e950b/` with the record `runs/r19-release-1.0.md`. The commits after it change documents and run records, the reference model (release 1 unchanged, its 1,435 release-1 checks pass), the unit testbenches, the planted-fault table and the release-2 units, none of which is in the release-1 image. The trial build elaborates the template filter, whose new hit outputs it leaves unconnected, so its netlist after 35521b5 is not the one signed off here.
 
 | step | result |
 |---|---|
 | release 1 with the area reserved, seeds 1 (committed) to 4 | every clock met with hold on all four seeds, every seed placed and routed: clk_sys 134.30 / 137.36 / 146.22 / 136.07 MHz, clk_sdram 105.24 / 114.89 / 118.19 / 122.59, clk_aux 164.42 / 166.50 / 145.52 / 144.20, clk_bus 91.22 to 96.45, clk_adc0 to 2 at least 420.70, worst hold +0.027 ns; judge PASS, 3 of 3 others |
 | trial build, three template filters in the area, seeds 1 to 4 | every clock met with hold on all four seeds, every seed placed and routed: clk_sys 138.27 / 123.05 / 137.59 / 137.55 MHz, clk_sdram 125.68 / 125.47 / 123.69 / 132.64, clk_aux 140.53 to 177.15, clk_bus 89.46 to 97.39, worst hold +0.016 ns; judge PASS, 3 of 3 others |
-| clock crossings of all eight routed runs | PASS on every run; worst routed delay into clk_sys 5.28 ns against 8.33 ns, clk_sdram 5.98 ns against 10 ns (both the asynchronous assertion of a reset copy), clk_aux 3.16 ns, clk_bus 3.43 ns, capture sampler hop 1.16 ns against 2.083 ns |
+| clock crossings of all eight routed runs | PASS on every run; worst routed delay into clk_sys 5.28 ns against 8.33 ns, clk_sdram 5.98 ns against 10 ns (both the asynchronous assertion of a reset copy), clk_aux 4.11 ns, clk_bus 3.43 ns, capture sampler hop 1.16 ns against 2.083 ns |
 | interface timing budgets, committed seed | every budget positive but the round trip: ADC lanes 0.66 ns, auxiliary inputs 1.97, PPS 7.79, host bus 1.88, trigger output 3.83, ADC serial port 63.01; round trip of chip A -9.15 ns against the reset value of ROUND_TRIP and -2.45 ns for one value on all three chips (known issue 10) |
 | bitstream and flash image | 947,996-byte bitstream; every layout and content check of `make flash` passes |
-| smoke test on the synthesized netlist | PASS (944 s) |
+| smoke test on the synthesized netlist | PASS |
 | four-state run | 14 passed, 0 failed |
-| line coverage | COVERXXX |
-| full-length run | FULLRUNXXX |
+| line coverage | 98.8% (3,756 of 3,803 lines, 7 excluded) over the 33 tests of the CI and full lists, every unit 97.3% or above, all 33 tests passing |
+| full-length run | 2,150 ms at 1,000 Poisson events a second: 2,161 events (443 auxiliary), one ring wrap, 0 lost (model 0), 2,431 streams equal to the model, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 9,869 s for the step; rate check (real capture, 200,000 capture cycles, none different) and the three slot-release tests pass |
 
-Release 1.0 meets every clock target with hold in both builds on all four seeds, every crossing is bounded, coverage, the netlist smoke test, the four-state run, the bitstream and the flash image pass. It does not meet the round-trip budget of chip A (known issue 10), and the known issues below hold for it.
+Release 1.0 meets every clock target with hold in both builds on all four seeds, every crossing is bounded, and coverage, the netlist smoke test, the four-state run, the full-length run, the bitstream and the flash image pass; `release_summary.py` gives PASS for every step. It does not meet the round-trip budget of chip A (known issue 10), and the known issues below hold for it.
 
 ## Status
 
@@ -105,20 +105,20 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | the reserved area sized from a real template filter | sized from 1,554 LUTs, 1,780 FFs, 28 multipliers (r06); the filter now takes 1,455 LUTs and 1,624 FFs | r06, r15, `make ooc-filter` |
 | template filter at the unit rule of 160 MHz out of context | 161.94 to 179.92 MHz free and split, 214.73 and 225.07 MHz in its band, seeds 1 and 2 | r15, `make ooc-filter` |
 | template filter bit for bit against the model, coefficient loads in mid-stream | 35 checks pass | `tb/unit/shape/run.sh` |
-| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | FULLRUNROWXXX | release run of 35521b5, `make full-run`; r17 and r13 gave the same on 989277f and 1e48131 |
+| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | 2,150 ms at 1,000 Poisson events a second: 2,161 events (443 auxiliary), one ring wrap, 0 lost (model 0), 2,431 streams equal to the model, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 9,869 s for the step; rate check (real capture, 200,000 capture cycles, none different) and the three slot-release tests pass | | release run of 35521b5, `make full-run`; r17 and r13 gave the same on 989277f and 1e48131 |
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI list 22 of 22 on 2662272; full list and CI list in the coverage build of the release run | `make sim`, release run |
+| top-level testbench against the reference model | CI list 22 of 22 and full list 11 of 11 in the coverage build of the release run; CI list 22 of 22 in every CI run since | `make cover` in the release run of 35521b5, `make sim` |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: 8 of 8 on 2662272 | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
-| line coverage of the RTL by the top-level testbench, 90% | COVERROWXXX | release run of 35521b5 |
+| line coverage of the RTL by the top-level testbench, 90% | 98.8% over the 33 tests of the CI and full lists, every unit 97.3% or above | release run of 35521b5 |
 | four-state run, no unknown control output after reset | 14 passed, 0 failed | release run of 35521b5 |
 | smoke test on the synthesized netlist | PASS | release run of 35521b5 |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of the committed seed | release run of 35521b5 |
-| planted faults caught | 6 of 6 | `make planted` |
-| CI within about twenty minutes | CIXXX | `.ci/run` |
+| planted faults caught | 11 rows: 9 run and caught, 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`), two of the 9 in the constraints | `make planted`, commit 82feaae |
+| CI within about twenty minutes | 6 min 45 s for `.ci/run` on a clean clone of commit 82feaae (15 cores, a release run beside it): lint 6 s, reference model 18 s, pin plan 3 s, hand-off 1 s, constraints 6 s, crossing cases 1 s, budget cases 1 s, flash check 20 s, ten unit testbenches 349 s, top-level CI list 263 s (22 of 22), synthesis 92 s, packing 7 s, planted faults 143 s (9 caught, 2 equivalent) | `.ci/run` |
 
 **Open**
 
@@ -142,4 +142,4 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 10. Chip A's DCO reaches PLL1 over 6.5 to 7.1 ns of general routing (release run, seed 1), because ball N6's dedicated PLL input belongs to PLL0, so chip A's round trip is about 0.75 cycle longer than chips B and C's for equal board delays. No single ROUND_TRIP value keeps all three chips within the capture's tolerance (-2.45 ns), so on a board chip A's samples would leave capture a cycle away from those of B and C, and the route changes with every placement. A DCCA on the DCO, tried in r18, was promoted but left unrouted by nextpnr 0.11 and was removed. Not covered: a round-trip register per chip, or a clock path with a fixed delay, is needed. Chips B and C alone are covered by writing ROUND_TRIP for the board (+0.96 ns).
 11. Every PLL's feedback pin is fed from the PLL's output ahead of its clock buffer (0.58 to 0.77 ns of general routing), so the PLLs do not compensate the clock tree; the budgets count it. At the nominal 25 ps DELAYF tap the eye centre of some lane skews on chip A lies beyond the delay range, and the eye-centre rule then takes a candidate half a bit from the one edge it saw (lane budget). Every board and external-part figure of the budgets is assumed, none from a data sheet, and only the committed seed of release 1 was budgeted.
 12. The registered read enable of the asynchronous FIFO is proved equal to the old one by induction for AW up to 5 only; the readout FIFO (AW = 10) rests on 1.17 billion edges of side-by-side simulation. The read DMA's skid change rests on side-by-side simulation alone.
-13. Release 2 is not in the image. Built and tested as units (commit 39c6a56): `shape_trigger` and `shape_store` (`rtl/shape`, `flow/release2_files.f`), the reference model of both units and of the release-2 trigger merge (2,634 model checks), and `tb/unit/shape_unit` (14 of 14 against the model, 28 planted faults caught by its own `faults.sh`). Not done: the units in `digitizer_top` behind a release parameter, the register file's shape registers and bus wait, the trigger merge's shape input with the 28-sample live rule and SHAPE_STRETCH, header word 25 and SHAPE_COUNT, the top-level tests of G1 to G4, the release-2 flow and its sign-off, the planted-fault rows of the shape unit, and the flash upgrade test. The unit's out-of-context timing (162.05 to 166.67 MHz in the bands on four seeds, the new peak compare the worst path with 0.08 ns to spare on seed 1, 161.00 MHz free on seed 1 and seed 2 unrouted after 76 minutes) came from a scratch placement script that is not committed. Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary (a registered version would miss the wait in cycle s + 1).
+13. Release 2 is not in the image. Built and tested as units (commit 39c6a56): `shape_trigger` and `shape_store` (`rtl/shape`, `flow/release2_files.f`), the reference model of both units and of the release-2 trigger merge (2,634 model checks), and `tb/unit/shape_unit` (14 of 14 against the model, every filter's y compared in every cycle, 28 planted faults caught by its own `faults.sh`); five planted-fault rows of the CI table lie in the shape units (three caught, two shown equivalent). Not done: the units in `digitizer_top` behind a release parameter, the register file's shape registers and bus wait, the trigger merge's shape input with the 28-sample live rule and SHAPE_STRETCH, header word 25 and SHAPE_COUNT, the top-level tests of G1 to G4, the release-2 flow and its sign-off, and the flash upgrade test. The unit's out-of-context timing (162.05 to 166.67 MHz in the bands on four seeds, the new peak compare the worst path with 0.08 ns to spare on seed 1, 161.00 MHz free on seed 1 and seed 2 unrouted after 76 minutes) came from a scratch placement script that is not committed. Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary (a registered version would miss the wait in cycle s + 1).

@@ -43,7 +43,25 @@ The registered skid push of r18 moved the read DMA's state default from line 239
 
 ## Third run, commit 35521b5
 
-RELEASEXXX
+Every step passed (`runs/release-summary.md`, generated):
+
+```
+synth            PASS      82 s
+pnr-seeds        PASS     407 s
+pnr-trial-seeds  PASS     878 s
+pnr-judge        PASS       2 s
+trial-judge      PASS       7 s
+crossings        PASS       7 s
+io-budget        PASS       0 s
+flash            PASS      20 s
+gatesim          PASS     195 s
+xcheck           PASS      62 s
+cover            PASS    1028 s
+full-run         PASS    9869 s
+release 35521b5e950b: PASS
+```
+
+Both builds met every clock with hold on all four seeds, and every seed placed and routed (release 1 clk_sys 134.30 to 146.22 MHz, clk_sdram 105.24 to 122.59, clk_aux 144.20 to 166.50; trial clk_sys 123.05 to 138.27, clk_sdram 123.69 to 132.64; worst hold +0.016 ns). The crossings of all eight runs passed, coverage reached 98.8% over 33 passing tests, the four-state run gave 14 of 14, and the full-length run gave 2,161 events in 2,150 ms with one ring wrap, 0 lost, 2,431 streams equal to the model, 270 of 270 inside requests complete and 61 of 61 outside refused, at 33.00 MB/s written and 37.13 MB/s read, the same figures as r17 and r13.
 
 ## Smallest margins before and after
 

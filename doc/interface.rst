@@ -209,9 +209,11 @@ Write
    next       ``cs_n`` 1, or a new address phase          access ends
    =========  ==========================================  ================================
 
-A word is taken on each edge at which ``bus_wait_n`` was high. Writes never
-wait in this release, so a single write costs two cycles when the next address
-phase follows at once and three with ``bus_cs_n`` high between accesses. A
+A word is taken on each edge at which ``bus_wait_n`` was high. Release 1
+never makes a write wait, and release 2 only while a coefficient stream of the
+shape trigger is in flight (Shape trigger registers, below). A single write
+therefore costs two cycles when the next address phase follows at once and
+three with ``bus_cs_n`` high between accesses. A
 register holds the new value from the edge after the one that took the word,
 and a read in a following access returns it.
 
@@ -882,22 +884,24 @@ the period after edge ``c``. The stream's effect on ``bus_wait_n`` is as
 follows.
 
 * A write word presented at data edge ``e`` waits, with ``bus_wait_n`` low at
-  ``e``, when the stream was in flight in cycle ``e - 2`` and either ``e`` is
-  the first data edge of its access or the word is for a SHAPE_COEFF word or
-  SHAPE_LOAD. The first word of a write to any other address is therefore
-  taken one edge late. A coefficient or SHAPE_LOAD word is taken at edge
-  ``f + 3``, no later than edge ``s + 40``, or ``s + 44`` when clk_sys enters
-  reset during the stream.
+  ``e``, when the stream was in flight in cycle ``e - 2``, whatever its
+  address. A word that waits is taken at edge ``f + 3``, no later than edge
+  ``s + 40``, or ``s + 44`` when clk_sys enters reset during the stream.
 * A read of a SHAPE_COEFF word gives its word at the first data edge ``e``
   for which the stream was not in flight in cycle ``e - 2``, with
   ``bus_wait_n`` low at the data edges before it.
 * Outside an access ``bus_wait_n`` is low in cycle ``c`` when the stream was
   in flight in cycle ``c - 1``.
 
-The first data edge of a write waits whatever its address, because
-``bus_wait_n`` is a flop and the address phase is registered, so the wait for
-that edge is set before the address is known. Reads of the other shape
-registers never wait.
+Every write word waits, not only those for the coefficient store, because
+``bus_wait_n`` is a flop. The wait for data edge ``e`` is set in cycle
+``e - 2``, and when the address phase of the next access follows the last
+word of a write at once, the first word of that access is at edge ``e`` while
+its address is known only from cycle ``e - 1``. A stream is in flight for at
+most 42 cycles after a SHAPE_LOAD or a clk_sys reset, so the delay to other
+writes is small. Reads wait only for SHAPE_COEFF words, whose address is
+known in cycle ``e - 2``, and reads of the other shape registers never
+wait.
 
 LOAD_PENDING reads 1 in cycle ``c`` when a stream was in flight in cycle
 ``c - 1`` or clk_bus saw clk_sys without a loaded coefficient set in cycle

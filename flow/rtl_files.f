@@ -41,6 +41,9 @@
 ../rtl/bus/sdram_status_regs.sv
 ../rtl/bus/aux_status_regs.sv
 ../rtl/bus/timestamp.sv
+../rtl/shape/template_filter.sv
+../rtl/shape/shape_trigger.sv
+../rtl/shape/shape_store.sv
 ../rtl/bus/bus_unit.sv
 ../rtl/top/clock_reset.sv
 ../rtl/top/digitizer_top.sv

@@ -13,12 +13,11 @@ are written over the bus into a store in clk_bus and reach the three filters
 in clk_sys as a stream, which one SHAPE_LOAD starts and which ends in one
 coefficient load for all three filters.
 
-Release 1 carries one filter (``template_filter``) as a tested unit outside
-the image, and the trial build of release 1 placed three of them in the
-reserved area. One top-level parameter builds release 1 or release 2 from the
-same sources (Releases, below). The register addresses and bit fields are in
-the interface manual. Release 2 is specified here and not yet built, so no
-figure below comes from a run.
+One top-level parameter builds release 1 or release 2 from the same sources
+(Releases, below). The register addresses and bit fields are in the interface
+manual. The figures in this section are exact arithmetic of its rules, and
+the runs that test them are named in the verification manual and the review
+table.
 
 Filter output
 -------------
@@ -521,10 +520,39 @@ file with the rest of the configuration and reach clk_sys in its copy.
    coefficients_ready     1          clk_sys   a load has arrived since ``rst_sys``
    =====================  =========  ========  ==============================================
 
-The trigger merge takes ``shape_hit`` on its ``shape_candidate`` input,
-SHAPE_COINC and SHAPE_STRETCH from the copy, and ``coefficients_ready`` into
-its configuration valid. It applies the shape-live rule and hands word 25's
-three bits with ``trig_accept``.
+``shape_store`` sits in the bus unit, beside the register file whose access
+port it shares, and ``shape_trigger`` in ``digitizer_top`` between the merge
+and the trigger merge. The trigger merge takes ``shape_hit`` on its
+``shape_candidate`` input, SHAPE_COINC and SHAPE_STRETCH from the copy
+(``shape_coinc`` and ``shape_stretch``) and ``load_done`` on
+``shape_load_done``. It applies the shape-live rule and hands word 25's three
+bits on ``trig_shape`` with ``trig_accept``, and it counts SHAPE_COUNT on
+``shape_count``.
+
+Trigger merge in release 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shape-live flag of each photomultiplier comes from a counter of
+consecutive live cycles of its dead flag behind the merge's input stages,
+held at 28. The counter reads 28 in cycle ``c_ref + 34`` exactly when the dead
+flags of cycles ``c_ref`` to ``c_ref + 27`` were all low, and the flag is
+registered and delayed to ``c_ref + 48``, where it masks the hit. The hit is
+registered at ``SHAPE_IN + 1``, stretched at ``+ 2``, counted at ``+ 3`` and
+reduced to its first sample at ``DECIDE_SHAPE = SHAPE_IN + 4 = 52``, the four
+stages of T1 from its compare, with SHAPE_STRETCH loaded on
+``restart[SHAPE_IN]`` and SHAPE_COINC on ``restart[SHAPE_IN + 1]``. The three
+bits ``on_p(n)`` of a shape candidate travel with it to the alignment stage
+and are ORed in the holdoff merge as the type bits are.
+
+A type that decides in cycle ``c_ref + D`` gives a candidate only when a
+coefficient load ``l`` came before its reference cycle, ``l + 1 <= c_ref``.
+The trigger merge sets its own ready flop from ``shape_load_done`` and counts
+the cycles since, and each type takes the rule from a register loaded a cycle
+ahead with ``age >= D - 2``. The soft trigger, whose reference cycle is the
+cycle of its command, takes the ready flop itself. ``reset_candidate``, the
+merge's copy of ``rst_sys``, clears the ready flop, so no type gives a
+candidate after a clk_sys reset until the replay's load. In release 1 the
+rule is tied true.
 
 Releases
 --------
@@ -537,9 +565,10 @@ register then reads 0 and ignores writes, as an address that the interface
 manual does not list for release 1, no access waits for a stream, header word 25
 is 0 and SHAPE_COUNT reads 0. Every release-1 register keeps its address and
 meaning in release 2, and the latency test of every type runs unchanged on
-both. The trial build and its ``SHAPE_TRIAL`` parameter are retired when
-release 2 lands, and the release-2 flow places the filters in the three bands
-as the trial did.
+both. In release 2 the clk_sys reset has a thirteenth copy for the shape
+unit, and the release-2 flow places the filters in the three bands as the
+trial build of release 1 did. The trial build and its ``SHAPE_TRIAL``
+parameter are retired.
 
 Release 3 adds a second stored coefficient set to each filter, not a second
 filter. Each photomultiplier's active set is chosen by register and changes

@@ -37,7 +37,8 @@ package bus_pkg;
 
   // register reset values
   localparam logic [15:0] ID_VALUE = 16'hFEB0;
-  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [7:0] VERSION_MINOR = 8'h00;
+  localparam logic [15:0] VERSION_VALUE = {8'd1, VERSION_MINOR};
   localparam logic [2:0] CONTROL_RESET = 3'b110;
   localparam logic [15:0] GAIN_RESET = 16'h8000;
   localparam logic [11:0] SWITCH_RESET = 12'd3900;
@@ -62,6 +63,16 @@ package bus_pkg;
   localparam logic [17:0] MUON_THRESHOLD_RESET = 18'd200;
   localparam logic [15:0] MUON_WINDOW_RESET = 16'h4004;
   localparam logic [15:0] MUON_SHIFT_RESET = 16'h0103;
+  localparam logic [31:0] SHAPE_THRESHOLD_RESET = 32'h7FFF_FFFF;
+  localparam logic [1:0] SHAPE_COINC_RESET = 2'd2;
+  localparam logic [6:0] SHAPE_STRETCH_RESET = 7'd4;
+
+  // shape trigger registers, release 2
+  localparam logic [15:0] SHAPE_BASE = 16'h2000;
+  localparam logic [15:0] REG_SHAPE_COINC = 16'h20C0;
+  localparam logic [15:0] REG_SHAPE_LOAD = 16'h20C1;
+  localparam logic [15:0] REG_SHAPE_STRETCH = 16'h20C2;
+  localparam logic [15:0] REG_SHAPE_STATUS = 16'h20C3;
 
   function automatic sys_config_t sys_config_reset();
     sys_config_t config_value;
@@ -107,6 +118,24 @@ package bus_pkg;
     config_value.charge_shift = MUON_SHIFT_RESET[3:0];
     config_value.peak_shift = MUON_SHIFT_RESET[11:8];
     return config_value;
+  endfunction
+
+  function automatic shape_config_t shape_config_reset();
+    shape_config_t config_value;
+    config_value.threshold = {3{SHAPE_THRESHOLD_RESET}};
+    config_value.baseline = '0;
+    config_value.coinc = SHAPE_COINC_RESET;
+    config_value.stretch = SHAPE_STRETCH_RESET;
+    return config_value;
+  endfunction
+
+  function automatic shape_config_t shape_config_clamp(input shape_config_t raw);
+    shape_config_t clamped;
+    clamped = raw;
+    if (raw.coinc == 0) clamped.coinc = 2'd1;
+    if (raw.stretch == 0) clamped.stretch = 7'd1;
+    else if (raw.stretch > 64) clamped.stretch = 7'd64;
+    return clamped;
   endfunction
 
   // range limits applied where the copy lands in clk_sys

@@ -2,7 +2,8 @@ module bus_unit
   import digitizer_pkg::*;
   import bus_pkg::*;
 #(
-  parameter bit IMAGE = 1'b0
+  parameter bit IMAGE = 1'b0,
+  parameter int RELEASE = 1
 ) (
   input  logic        clk_bus,
   input  logic        rst_bus,
@@ -43,8 +44,10 @@ module bus_unit
 
   // clk_sys
   output sys_config_t sys_config,
+  output shape_config_t shape_config,
   output muon_pkg::muon_config_t muon_config,
   output logic        cfg_valid,
+  output logic        cfg_ready,
   output logic        cfg_loaded,
   output logic [7:0]  cfg_copies,
   output logic        trig_out_enable,
@@ -86,7 +89,13 @@ module bus_unit
   input  logic [15:0] aux_read_data,
   output logic        muon_read_strobe,
   output logic [11:0] muon_read_address,
-  input  logic [15:0] muon_read_data
+  input  logic [15:0] muon_read_data,
+
+  // coefficient stream of the shape trigger, clk_sys, release 2
+  output logic        coefficient_valid,
+  output logic [PMTS-1:0][MERGED_W-1:0] coefficient_entry,
+  output logic        coefficient_last,
+  input  logic        load_done
 );
 
   // access port
@@ -102,6 +111,11 @@ module bus_unit
   logic        event_timeout;
   logic        irq;
   logic [15:0] flash_read_data;
+
+  // coefficient store of the shape trigger
+  logic        shape_in_flight;
+  logic [15:0] shape_read_data;
+  logic        coefficients_ready;
 
   // synchronized status
   logic        sys_in_reset;
@@ -140,11 +154,43 @@ module bus_unit
     .event_rdata          (event_rdata),
     .event_empty          (event_empty),
     .sdram_in_reset       (sdram_in_reset || !event_link_up),
-    .event_timeout        (event_timeout)
+    .event_timeout        (event_timeout),
+    .shape_in_flight      (shape_in_flight)
   );
+
+  // coefficient store of the shape trigger, release 2
+  if (RELEASE == 2) begin : shape
+    shape_store u_shape_store (
+      .clk_bus              (clk_bus),
+      .rst_bus              (rst_bus),
+      .access_address       (access_address),
+      .read_data            (shape_read_data),
+      .access_write         (access_write),
+      .access_write_address (access_write_address),
+      .access_write_data    (access_write_data),
+      .in_flight            (shape_in_flight),
+      .load_pending         (),
+      .ready_seen           (),
+      .clk_sys              (clk_sys),
+      .rst_sys              (rst_sys),
+      .coefficient_valid    (coefficient_valid),
+      .coefficient_entry    (coefficient_entry),
+      .coefficient_last     (coefficient_last),
+      .load_done            (load_done),
+      .coefficients_ready   (coefficients_ready)
+    );
+  end else begin : no_shape
+    assign shape_in_flight = 1'b0;
+    assign shape_read_data = '0;
+    assign coefficients_ready = 1'b1;
+    assign coefficient_valid = 1'b0;
+    assign coefficient_entry = '0;
+    assign coefficient_last = 1'b0;
+  end
 
   // register file
   sys_config_t sys_config_bus;
+  shape_config_t shape_config_bus;
   aux_config_t aux_config_bus;
   muon_pkg::muon_config_t muon_config_bus;
   logic        trig_out_enable_bus;
@@ -182,7 +228,7 @@ module bus_unit
   logic        event_written_bus;
   logic        readout_done_bus;
 
-  register_file #(.IMAGE(IMAGE)) u_registers (
+  register_file #(.IMAGE(IMAGE), .RELEASE(RELEASE)) u_registers (
     .clk_bus              (clk_bus),
     .rst_bus              (rst_bus),
     .access_address       (access_address),
@@ -196,6 +242,8 @@ module bus_unit
     .access_write_data    (access_write_data),
     .event_timeout        (event_timeout),
     .flash_read_data      (flash_read_data),
+    .shape_read_data      (shape_read_data),
+    .shape_config         (shape_config_bus),
     .irq                  (irq),
     .sys_start            (sys_start),
     .sdram_start          (sdram_start),
@@ -263,16 +311,41 @@ module bus_unit
 
   // configuration copies, the muon registers travel with the clk_sys copy
   localparam int MUON_CONFIG_W = $bits(muon_pkg::muon_config_t);
-  localparam int SYS_COPY_W = $bits(sys_config_t) + MUON_CONFIG_W;
+  localparam int SHAPE_CONFIG_W = RELEASE == 2 ? $bits(shape_config_t) : 0;
+  localparam int SYS_COPY_W = $bits(sys_config_t) + MUON_CONFIG_W + SHAPE_CONFIG_W;
 
-  logic [SYS_COPY_W-1:0] sys_copy;
+  logic [SYS_COPY_W-1:0] sys_copy, copy_data;
+
+  if (RELEASE == 2) begin : shape_copy
+    assign copy_data = {shape_config_bus, muon_config_bus, sys_config_bus};
+
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys)
+        shape_config <= shape_config_reset();
+      else if (cfg_loaded)
+        shape_config <= shape_config_clamp(shape_config_t'(sys_copy[SYS_COPY_W-1:SYS_COPY_W-SHAPE_CONFIG_W]));
+  end else begin : no_shape_copy
+    assign copy_data = {muon_config_bus, sys_config_bus};
+    assign shape_config = shape_config_reset();
+  end
+
+  // release 2 counts the configuration valid only with a coefficient set loaded as well
+  if (RELEASE == 2) begin : ready_level
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys)
+        cfg_ready <= 1'b0;
+      else
+        cfg_ready <= cfg_valid && coefficients_ready;
+  end else begin : copy_level
+    assign cfg_ready = cfg_valid;
+  end
   logic [$bits(aux_config_t)-1:0] aux_copy;
 
   config_copy #(.W(SYS_COPY_W)) u_sys_copy (
     .clk_bus (clk_bus),
     .rst_bus (rst_bus),
     .apply   (apply),
-    .data    ({muon_config_bus, sys_config_bus}),
+    .data    (copy_data),
     .pending (sys_pending),
     .clk_dst (clk_sys),
     .rst_dst (rst_sys),
@@ -288,7 +361,7 @@ module bus_unit
       muon_config <= muon_config_reset();
     end else if (cfg_loaded) begin
       sys_config <= sys_config_clamp(sys_config_t'(sys_copy[$bits(sys_config_t)-1:0]));
-      muon_config <= muon_pkg::muon_config_t'(sys_copy[SYS_COPY_W-1:$bits(sys_config_t)]);
+      muon_config <= muon_pkg::muon_config_t'(sys_copy[$bits(sys_config_t)+MUON_CONFIG_W-1:$bits(sys_config_t)]);
     end
 
   config_copy #(.W($bits(aux_config_t))) u_aux_copy (
@@ -380,7 +453,7 @@ module bus_unit
     .clk (clk_bus),
     .rst (rst_bus),
     .d   ({rst_sys, rst_sdram, pll0_lock, chip_trained, chip_dead, aux_dead, aux_alive,
-           cfg_valid, sdram_ready, readout_busy}),
+           cfg_ready, sdram_ready, readout_busy}),
     .q   ({sys_in_reset, sdram_in_reset, pll0_lock_seen, chip_trained_seen, chip_dead_seen,
            aux_dead_seen, aux_alive_seen, cfg_valid_seen, sdram_ready_seen, readout_busy_seen})
   );

@@ -30,7 +30,9 @@ module host_bus
   input  logic [15:0] event_rdata,
   input  logic        event_empty,
   input  logic        sdram_in_reset,
-  output logic        event_timeout
+  output logic        event_timeout,
+
+  input  logic        shape_in_flight
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -108,6 +110,11 @@ module host_bus
     if (fetch_pending)
       queue_data[2'(queue_head + queue_count)] <= event_rdata;
 
+  // coefficient words of the shape trigger, release 2
+  function automatic logic coefficient_word(input logic [15:0] value);
+    return value[15:8] == SHAPE_BASE[15:8] && value[7:6] != 2'd3 && value[5:1] < 5'd28;
+  endfunction
+
   // next word
   function automatic logic [15:0] step(input logic [15:0] value);
     return (value == EVENT_DATA_PORT) ? value : value + 1'b1;
@@ -178,7 +185,8 @@ module host_bus
       if (!read_cycle) begin
         offered <= 1'b0;
         offered_queue <= 1'b0;
-        bus_wait_n <= 1'b1;
+        // every write word waits while a coefficient stream is in flight
+        bus_wait_n <= !shape_in_flight;
         stall <= '0;
         if (cs_n_q || start) begin
           slow_wait <= 1'b0;
@@ -229,6 +237,13 @@ module host_bus
           if (access_slow_start)
             slow_wait <= 1'b1;
         end
+      end else if (shape_in_flight && coefficient_word(decide_address)) begin
+        offered <= 1'b0;
+        offered_queue <= 1'b0;
+        bus_wait_n <= 1'b0;
+        slow_wait <= 1'b0;
+        shown <= '0;
+        stall <= '0;
       end else begin
         bus_ad_out <= access_read_data;
         offered <= 1'b1;

@@ -2,7 +2,8 @@ module register_file
   import digitizer_pkg::*;
   import bus_pkg::*;
 #(
-  parameter bit IMAGE = 1'b0
+  parameter bit IMAGE = 1'b0,
+  parameter int RELEASE = 1
 ) (
   input  logic        clk_bus,
   input  logic        rst_bus,
@@ -38,7 +39,10 @@ module register_file
   input  logic        muon_error,
   input  logic [15:0] muon_data,
 
+  input  logic [15:0] shape_read_data,
+
   output sys_config_t sys_config,
+  output shape_config_t shape_config,
   output aux_config_t aux_config,
   output muon_pkg::muon_config_t muon_config,
   output logic        trig_out_enable,
@@ -355,6 +359,67 @@ module register_file
     muon_config.peak_shift = muon_peak_shift;
   end
 
+  // shape trigger registers, release 2
+  // The coefficient words and SHAPE_STATUS belong to the coefficient store, which answers in
+  // shape_read_data and gives 0 at every other address.
+  logic [15:0] shape_word;
+
+  if (RELEASE == 2) begin : shape
+    logic [2:0][31:0] threshold;
+    logic [2:0][17:0] baseline;
+    logic [1:0] coinc;
+    logic [6:0] stretch;
+    logic [1:0] write_pmt, read_pmt;
+
+    assign write_pmt = access_write_address[7:6];
+    assign read_pmt = access_address[7:6];
+
+    always_ff @(posedge clk_bus or posedge rst_bus)
+      if (rst_bus) begin
+        threshold <= {3{SHAPE_THRESHOLD_RESET}};
+        baseline <= '0;
+        coinc <= SHAPE_COINC_RESET;
+        stretch <= SHAPE_STRETCH_RESET;
+      end else if (access_write && access_write_address[15:8] == SHAPE_BASE[15:8]) begin
+        if (write_pmt != 2'd3)
+          case (access_write_address[5:0])
+            6'h38: threshold[write_pmt][15:0] <= access_write_data;
+            6'h39: threshold[write_pmt][31:16] <= access_write_data;
+            6'h3A: baseline[write_pmt][15:0] <= access_write_data;
+            6'h3B: baseline[write_pmt][17:16] <= access_write_data[1:0];
+            default: ;
+          endcase
+        if (access_write_address == REG_SHAPE_COINC)
+          coinc <= access_write_data[1:0];
+        if (access_write_address == REG_SHAPE_STRETCH)
+          stretch <= access_write_data[6:0];
+      end
+
+    always_comb begin
+      shape_word = shape_read_data;
+      if (read_pmt != 2'd3)
+        case (access_address[5:0])
+          6'h38: shape_word = threshold[read_pmt][15:0];
+          6'h39: shape_word = threshold[read_pmt][31:16];
+          6'h3A: shape_word = baseline[read_pmt][15:0];
+          6'h3B: shape_word = 16'(baseline[read_pmt][17:16]);
+          default: ;
+        endcase
+      else if (access_address == REG_SHAPE_COINC)
+        shape_word = 16'(coinc);
+      else if (access_address == REG_SHAPE_STRETCH)
+        shape_word = 16'(stretch);
+    end
+
+    assign shape_config.threshold = threshold;
+    assign shape_config.baseline = baseline;
+    assign shape_config.coinc = coinc;
+    assign shape_config.stretch = stretch;
+  end else begin : no_shape
+    assign shape_word = '0;
+    assign shape_config = shape_config_reset();
+  end
+
   // read mux
   logic [15:0] status_word;
   assign status_word = {sys_in_reset, sdram_in_reset, apply_pending, readout_busy,
@@ -367,7 +432,7 @@ module register_file
     register_word = '0;
     case (access_address[6:0])
       REG_ID[6:0]: register_word = ID_VALUE;
-      REG_VERSION[6:0]: register_word = VERSION_VALUE;
+      REG_VERSION[6:0]: register_word = {8'(RELEASE), VERSION_VALUE[7:0]};
       REG_IMAGE[6:0]: register_word = 16'(IMAGE);
       REG_SCRATCH[6:0]: register_word = scratch;
       REG_CONTROL[6:0]: register_word = 16'(control);
@@ -428,7 +493,8 @@ module register_file
   assign muon_window = access_address[15:12] == MUON_BASE[15:12];
   assign access_slow = (access_address >= SYS_BASE && access_address < EVENT_DATA_PORT) || muon_window;
   assign access_read_data = (access_address[15:7] == 0) ? register_word
-                          : (access_address[15:8] == FLASH_BASE[15:8]) ? flash_read_data : 16'h0000;
+                          : (access_address[15:8] == FLASH_BASE[15:8]) ? flash_read_data
+                          : (access_address[15:8] == SHAPE_BASE[15:8]) ? shape_word : 16'h0000;
 
   // cross-domain reads
   logic [2:0]  access_target;

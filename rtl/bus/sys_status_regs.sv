@@ -13,6 +13,7 @@ module sys_status_regs (
   input  logic [15:0]      pps_reacquired_in,
   input  logic             pps_locked_in,
   input  logic [31:0]      trigger_count_in,
+  input  logic [31:0]      shape_count_in,
   input  logic [15:0]      lost_count_in,
   input  logic [15:0]      holdoff_count_in,
   input  logic [3:0][2:0]  slot_state_in,
@@ -44,6 +45,7 @@ module sys_status_regs (
   logic [15:0] pps_reacquired_far;
   logic pps_locked_far;
   logic [31:0] trigger_count_far;
+  logic [31:0] shape_count_far;
   logic [15:0] lost_count_far;
   logic [15:0] holdoff_count_far;
   logic [3:0][2:0] slot_state_far;
@@ -70,6 +72,7 @@ module sys_status_regs (
   logic [15:0] pps_reacquired;
   logic pps_locked;
   logic [31:0] trigger_count;
+  logic [31:0] shape_count;
   logic [15:0] lost_count;
   logic [15:0] holdoff_count;
   logic [3:0][2:0] slot_state;
@@ -98,6 +101,7 @@ module sys_status_regs (
     pps_reacquired_far <= pps_reacquired_in;
     pps_locked_far <= pps_locked_in;
     trigger_count_far <= trigger_count_in;
+    shape_count_far <= shape_count_in;
     lost_count_far <= lost_count_in;
     holdoff_count_far <= holdoff_count_in;
     slot_state_far <= slot_state_in;
@@ -127,6 +131,7 @@ module sys_status_regs (
     pps_reacquired <= pps_reacquired_far;
     pps_locked <= pps_locked_far;
     trigger_count <= trigger_count_far;
+    shape_count <= shape_count_far;
     lost_count <= lost_count_far;
     holdoff_count <= holdoff_count_far;
     slot_state <= slot_state_far;
@@ -152,10 +157,11 @@ module sys_status_regs (
   logic [26:0] count_snapshot;
   logic [10:0] latch_high;
   logic [15:0] trigger_high;
+  logic [15:0] shape_high;
 
   // read pipeline of SYS_STATUS_LATENCY cycles, the address registered with the
   // strobe, then words picked in groups of four, then one group
-  localparam int MAIN_GROUPS = 6;
+  localparam int MAIN_GROUPS = 7;
   localparam int LANE_GROUPS = 9;
   localparam int GROUPS = MAIN_GROUPS + LANE_GROUPS;
 
@@ -166,6 +172,7 @@ module sys_status_regs (
   logic [1:0]        take_second;
   logic              take_latch;
   logic              take_trigger;
+  logic              take_shape;
 
   // address stage, the entry select copied per group to keep its fanout low
   always_ff @(posedge clk_sys or posedge rst_sys)
@@ -176,6 +183,7 @@ module sys_status_regs (
     address <= read_address;
     take_latch <= read_strobe && read_address == 8'h04;
     take_trigger <= read_strobe && read_address == 8'h0A;
+    take_shape <= read_strobe && read_address == 8'h17;
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : take_copy
@@ -197,6 +205,7 @@ module sys_status_regs (
       count_snapshot <= '0;
       latch_high <= '0;
       trigger_high <= '0;
+      shape_high <= '0;
     end else begin
       if (take_second[0])
         second_high <= ts_second[31:16];
@@ -206,6 +215,8 @@ module sys_status_regs (
         latch_high <= pps_latch[26:16];
       if (take_trigger)
         trigger_high <= trigger_count[31:16];
+      if (take_shape)
+        shape_high <= shape_count[31:16];
     end
 
   // words by group and entry, main words from 0x00 and lane words from 0x20
@@ -225,7 +236,8 @@ module sys_status_regs (
     main_words[2] = {trigger_high, trigger_count[15:0], 16'(pps_locked), pps_reacquired};
     main_words[3] = {{config_copies, 7'd0, config_valid}, 16'(slot_state), holdoff_count, lost_count};
     main_words[4] = chip_words;
-    main_words[5] = {16'd0, {14'd0, aux_dead, aux_locked}, retrain_count[2], retrain_count[1]};
+    main_words[5] = {shape_count[15:0], {14'd0, aux_dead, aux_locked}, retrain_count[2], retrain_count[1]};
+    main_words[6] = {48'd0, shape_high};
 
     for (int lane = 0; lane < 4 * LANE_GROUPS; lane++)
       lane_words[lane / 4][lane % 4] = {6'd0, lane_slip[lane], 1'b0, lane_tap[lane]};

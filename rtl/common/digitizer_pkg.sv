@@ -68,6 +68,14 @@ package digitizer_pkg;
     logic auto_retrain;
   } sys_config_t;
 
+  // shape trigger configuration, copied to clk_sys with sys_config_t in release 2
+  typedef struct packed {
+    logic [2:0][31:0] threshold;
+    logic [2:0][17:0] baseline;
+    logic [1:0] coinc;
+    logic [6:0] stretch;
+  } shape_config_t;
+
   // configuration copied to clk_aux
   typedef struct packed {
     logic [26:0] pps_period;

@@ -2,7 +2,8 @@ module trigger_unit
   import digitizer_pkg::*;
 #(
   parameter int INPUT_STAGES = 0,
-  parameter int PIN_STAGES = 0
+  parameter int PIN_STAGES = 0,
+  parameter int RELEASE = 1
 ) (
   input  logic                          clk_sys,
   input  logic                          rst_sys,
@@ -18,11 +19,14 @@ module trigger_unit
   input  logic                          soft_trigger,
   input  logic [PMTS-1:0]               shape_candidate,
   input  logic [1:0]                    shape_coinc,
+  input  logic [6:0]                    shape_stretch,
+  input  logic                          shape_load_done,
   input  logic                          trig_out_enable,
   input  logic                          counters_clear,
 
   output logic                          trig_accept,
   output logic [5:0]                    trig_type,
+  output logic [PMTS-1:0]               trig_shape,
   output logic                          trig_holdoff,
   output logic [PMTS-1:0][MERGED_W-1:0] trig_merged,
   output logic [1:0]                    trig_mult,
@@ -32,6 +36,7 @@ module trigger_unit
   output logic [10:0]                   trig_pretrig_len,
   output logic                          trig_out,
   output logic [31:0]                   trigger_count,
+  output logic [31:0]                   shape_count,
   output logic [15:0]                   holdoff_count
 );
 
@@ -49,7 +54,8 @@ module trigger_unit
   localparam int DECIDE_MULT = MERGE_IN + 4;
   localparam int DECIDE_TOT = MERGE_IN + 5;
   localparam int SHAPE_IN = SHAPE_RESERVE;
-  localparam int DECIDE_SHAPE = SHAPE_IN + 3;
+  localparam int DECIDE_SHAPE = SHAPE_IN + 4;
+  localparam int SHAPE_TAPS = 28;
   localparam int ALIGN_STAGE = L_TRIG - TRIG_HOLDOFF - 2 - PIN_STAGES;
   localparam int REFERENCE_IN = MERGE_IN + 2;
 
@@ -245,6 +251,45 @@ module trigger_unit
         enable_shape <= cfg.run && cfg.trig_mask[TYPE_SHAPE];
     end
 
+  // coefficient set of release 2
+  // A type gives a candidate only when a coefficient load l came before its reference cycle,
+  // l + 1 <= c_ref. ready is high from l + 1 and age counts the cycles since, so the type that
+  // decides in cycle c_ref + D checks age >= D - 1 a cycle ahead in a register of its own.
+  logic ready_soft, ready_aux, ready_t1, ready_tot, ready_shape;
+
+  if (RELEASE == 2) begin : coefficient_ready
+    logic ready;
+    logic [5:0] age;
+
+    always_ff @(posedge clk_sys)
+      if (reset_candidate) begin
+        ready <= 1'b0;
+        age <= '0;
+        ready_aux <= 1'b0;
+        ready_t1 <= 1'b0;
+        ready_tot <= 1'b0;
+        ready_shape <= 1'b0;
+      end else begin
+        if (shape_load_done)
+          ready <= 1'b1;
+        if (ready && age != 6'h3F)
+          age <= age + 6'd1;
+        ready_aux <= ready && age >= 6'(DECIDE_AUX - 2);
+        ready_t1 <= ready && age >= 6'(DECIDE_T1 - 2);
+        ready_tot <= ready && age >= 6'(DECIDE_TOT - 2);
+        ready_shape <= ready && age >= 6'(DECIDE_SHAPE - 2);
+      end
+
+    assign ready_soft = ready;
+  end else begin : no_coefficients
+    // verilator lint_off UNUSEDSIGNAL
+    logic load_unused;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign load_unused = shape_load_done;
+    assign {ready_soft, ready_aux, ready_t1, ready_tot, ready_shape} = '1;
+  end
+
   // threshold compares, offset MERGE_IN + 1
   logic [PMTS-1:0] hit_t1, hit_tot, hit_mult, live_compare;
   logic aux_hit, aux_sample_valid;
@@ -393,38 +438,92 @@ module trigger_unit
       candidate_tot <= 1'b0;
       candidate_aux <= 1'b0;
     end else begin
-      candidate_t1 <= enable_t1 && t1_cond && !t1_before;
-      candidate_mult <= enable_mult && mult_cond && !mult_before;
-      candidate_tot <= enable_tot && tot_cond && !tot_before;
-      candidate_aux <= enable_aux && aux_sample_valid && aux_hit && !aux_before;
+      candidate_t1 <= enable_t1 && ready_t1 && t1_cond && !t1_before;
+      candidate_mult <= enable_mult && ready_t1 && mult_cond && !mult_before;
+      candidate_tot <= enable_tot && ready_tot && tot_cond && !tot_before;
+      candidate_aux <= enable_aux && ready_aux && aux_sample_valid && aux_hit && !aux_before;
     end
 
     if (rst_sys)
       candidate_soft <= 1'b0;
     else
-      candidate_soft <= soft_trigger && cfg_valid && cfg.run && cfg.trig_mask[TYPE_SOFT];
+      candidate_soft <= soft_trigger && cfg_valid && ready_soft && cfg.run && cfg.trig_mask[TYPE_SOFT];
   end
 
   // shape decisions, release 2
-  logic [PMTS-1:0] live_shape_in, live_shape, shape_hit;
+  // A photomultiplier is shape-live for c_ref when its dead flag was low in every cycle from c_ref
+  // to c_ref + 27. live_run counts the live flags in a row as they leave the input stages, so in
+  // cycle c_ref + MERGE_IN + 28 it covers exactly those 28 cycles, and the flag waits for the hit.
+  localparam int LIVE_READY = MERGE_IN + SHAPE_TAPS + 1;
+
+  logic [PMTS-1:0] live_window, live_shape_in, hit_shape, live_hit, on_shape, live_on;
+  logic [PMTS-1:0][4:0] live_run;
+  logic [PMTS-1:0][5:0] shape_left;
+  logic [PMTS-1:0] shape_on_bits, candidate_bits;
+  logic [5:0] shape_stretch_last;
+  logic [1:0] coinc_shape;
   logic shape_cond, shape_last, candidate_shape;
 
-  pipe_delay #(.WIDTH(PMTS), .DEPTH(SHAPE_IN - MERGE_IN)) shape_live_delay (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .d(~pmt_dead_in), .q(live_shape_in)
+  always_ff @(posedge clk_sys)
+    for (int p = 0; p < PMTS; p++)
+      if (rst_sys || pmt_dead_in[p])
+        live_run[p] <= '0;
+      else if (live_run[p] != 5'(SHAPE_TAPS))
+        live_run[p] <= live_run[p] + 5'd1;
+
+  always_ff @(posedge clk_sys)
+    for (int p = 0; p < PMTS; p++)
+      live_window[p] <= live_run[p] == 5'(SHAPE_TAPS);
+
+  pipe_delay #(.WIDTH(PMTS), .DEPTH(SHAPE_IN - LIVE_READY)) shape_live_delay (
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .d(live_window), .q(live_shape_in)
   );
 
   always_ff @(posedge clk_sys) begin
+    logic [6:0] stretch;
+
+    if (rst_sys || restart[SHAPE_IN]) begin
+      stretch = shape_stretch;
+      if (stretch == 7'd0)
+        stretch = 7'd1;
+      else if (stretch > 7'd64)
+        stretch = 7'd64;
+      shape_stretch_last <= 6'(stretch - 7'd1);
+    end
+
+    if (rst_sys || restart[SHAPE_IN+1])
+      coinc_shape <= shape_coinc;
+  end
+
+  // hit, stretch, condition and candidate at SHAPE_IN + 1 to SHAPE_IN + 4, as T1 from its compare
+  always_ff @(posedge clk_sys) begin
     logic shape_before;
 
-    shape_hit <= shape_candidate & live_shape_in;
-    live_shape <= live_shape_in;
-    shape_cond <= coincidence(shape_hit, live_shape, shape_coinc);
+    hit_shape <= shape_candidate & live_shape_in;
+    live_hit <= live_shape_in;
+
+    for (int p = 0; p < PMTS; p++) begin
+      logic [5:0] previous;
+      previous = restart[SHAPE_IN+1] ? 6'd0 : shape_left[p];
+      on_shape[p] <= hit_shape[p] || previous != 6'd0;
+      if (hit_shape[p])
+        shape_left[p] <= shape_stretch_last;
+      else if (previous != 6'd0)
+        shape_left[p] <= previous - 6'd1;
+      else
+        shape_left[p] <= 6'd0;
+    end
+    live_on <= live_hit;
+
+    shape_cond <= coincidence(on_shape, live_on, coinc_shape);
+    shape_on_bits <= on_shape & live_on;
     shape_before = !restart[DECIDE_SHAPE-1] && shape_last;
     shape_last <= shape_cond;
+    candidate_bits <= shape_on_bits;
     if (reset_candidate)
       candidate_shape <= 1'b0;
     else
-      candidate_shape <= enable_shape && shape_cond && !shape_before;
+      candidate_shape <= enable_shape && ready_shape && shape_cond && !shape_before;
   end
 
   // latency padding up to ALIGN_STAGE, one chain per type
@@ -445,8 +544,11 @@ module trigger_unit
   pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_SOFT), .DIRECT_ENDS(1'b0)) pad_soft (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_soft), .q(candidate[TYPE_SOFT])
   );
-  pipe_delay #(.WIDTH(1), .DEPTH(ALIGN_STAGE - DECIDE_SHAPE), .DIRECT_ENDS(1'b0)) pad_shape (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .d(candidate_shape), .q(candidate[TYPE_SHAPE])
+  logic [PMTS-1:0] candidate_pmts;
+
+  pipe_delay #(.WIDTH(1 + PMTS), .DEPTH(ALIGN_STAGE - DECIDE_SHAPE), .DIRECT_ENDS(1'b0)) pad_shape (
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .d({candidate_shape, candidate_shape ? candidate_bits : 3'd0}),
+    .q({candidate[TYPE_SHAPE], candidate_pmts})
   );
 
   // reference sample data, delayed to the accept cycle
@@ -477,26 +579,31 @@ module trigger_unit
   // complete mask.
   logic [1:0] holdoff_left;
   logic [5:0] gathered_type;
+  logic [PMTS-1:0] gathered_pmts;
   logic gathered_merge;
   logic accept_early, holdoff_early;
   logic [5:0] type_early;
+  logic [PMTS-1:0] pmts_early;
 
   always_ff @(posedge clk_sys)
     if (reset_candidate) begin
       holdoff_left <= '0;
       gathered_type <= '0;
+      gathered_pmts <= '0;
       gathered_merge <= 1'b0;
     end else begin
       if (holdoff_left == 2'd0) begin
         if (candidate != '0) begin
           holdoff_left <= 2'(TRIG_HOLDOFF);
           gathered_type <= candidate;
+          gathered_pmts <= candidate_pmts;
           gathered_merge <= 1'b0;
         end
       end else begin
         holdoff_left <= holdoff_left - 2'd1;
         if (candidate != '0) begin
           gathered_type <= gathered_type | candidate;
+          gathered_pmts <= gathered_pmts | candidate_pmts;
           gathered_merge <= 1'b1;
         end
       end
@@ -506,23 +613,25 @@ module trigger_unit
     if (rst_sys) begin
       accept_early <= 1'b0;
       type_early <= '0;
+      pmts_early <= '0;
       holdoff_early <= 1'b0;
     end else begin
       accept_early <= holdoff_left == 2'd1;
       if (holdoff_left == 2'd1) begin
         type_early <= gathered_type | candidate;
+        pmts_early <= gathered_pmts | candidate_pmts;
         holdoff_early <= gathered_merge || candidate != '0;
       end
     end
 
   // accept fields delayed to L_TRIG - 1
   if (PIN_STAGES == 0) begin : accept_direct
-    assign {trig_accept, trig_type, trig_holdoff} = {accept_early, type_early, holdoff_early};
+    assign {trig_accept, trig_type, trig_holdoff, trig_shape} = {accept_early, type_early, holdoff_early, pmts_early};
   end else begin : accept_delay
-    pipe_delay #(.WIDTH(8), .DEPTH(PIN_STAGES)) fields (
+    pipe_delay #(.WIDTH(8 + PMTS), .DEPTH(PIN_STAGES)) fields (
       .clk_sys(clk_sys), .rst_sys(rst_sys),
-      .d({accept_early, type_early, holdoff_early}),
-      .q({trig_accept, trig_type, trig_holdoff})
+      .d({accept_early, type_early, holdoff_early, pmts_early}),
+      .q({trig_accept, trig_type, trig_holdoff, trig_shape})
     );
   end
 
@@ -540,12 +649,18 @@ module trigger_unit
   always_ff @(posedge clk_sys)
     if (reset_count) begin
       trigger_count <= '0;
+      shape_count <= '0;
       holdoff_count <= '0;
     end else begin
       if (counters_clear)
         trigger_count <= 32'(trig_accept);
       else
         trigger_count <= trigger_count + 32'(trig_accept);
+
+      if (counters_clear)
+        shape_count <= 32'(trig_accept && trig_type[TYPE_SHAPE]);
+      else
+        shape_count <= shape_count + 32'(trig_accept && trig_type[TYPE_SHAPE]);
 
       if (counters_clear)
         holdoff_count <= 16'(merge_visible);

@@ -19,6 +19,7 @@ module event_store
   input  logic                 aux_dead,
   input  logic                 trig_accept,
   input  logic [5:0]           trig_type,
+  input  logic [2:0]           trig_shape,
   input  logic [2:0][17:0]     trig_merged,
   input  logic [1:0]           trig_mult,
   input  logic                 trig_holdoff,
@@ -135,6 +136,7 @@ module event_store
   // the difference and every trace keeps its reference sample.
   typedef struct packed {
     logic [5:0] trig_type;
+    logic [2:0] trig_shape;
     logic [2:0][17:0] trig_merged;
     logic [1:0] trig_mult;
     logic trig_holdoff;
@@ -168,7 +170,7 @@ module event_store
   assign aux_valid_stage[0] = aux_valid;
   assign accept_stage[0] = trig_accept;
   assign cfg_valid_stage[0] = cfg_valid;
-  assign trigger_stage[0] = '{trig_type, trig_merged, trig_mult, trig_holdoff, trig_dead, ts_second,
+  assign trigger_stage[0] = '{trig_type, trig_shape, trig_merged, trig_mult, trig_holdoff, trig_dead, ts_second,
                               ts_count, aux_ref_count, pps_missing, pps_rejected, ts_unlocked,
                               aux_ts_unlocked, pps_rejected_count, pps_missing_count, trace_len,
                               pretrig_len};
@@ -236,6 +238,7 @@ module event_store
     .aux_dead           (aux_dead_stage[SAMPLE_STAGES]),
     .trig_accept        (accept_stage[TRIGGER_STAGES]),
     .trig_type          (trigger_late.trig_type),
+    .trig_shape         (trigger_late.trig_shape),
     .trig_merged        (trigger_late.trig_merged),
     .trig_mult          (trigger_late.trig_mult),
     .trig_holdoff       (trigger_late.trig_holdoff),

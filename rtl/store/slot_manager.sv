@@ -16,6 +16,7 @@ module slot_manager
 
   input  logic                   trig_accept,
   input  logic [5:0]             trig_type,
+  input  logic [2:0]             trig_shape,
   input  logic [2:0][17:0]       trig_merged,
   input  logic [1:0]             trig_mult,
   input  logic                   trig_holdoff,
@@ -67,6 +68,7 @@ module slot_manager
   logic dead_now;
   logic trigger;
   logic [5:0] type_q;
+  logic [2:0] shape_q;
   logic [2:0][17:0] merged_q;
   logic [1:0] mult_q;
   logic holdoff_q;
@@ -91,6 +93,7 @@ module slot_manager
     for (int c = 0; c < 2; c++)
       aux_word[c] <= {aux_dead, aux_dead ? 12'd0 : aux_sample[c]};
     type_q <= trig_type;
+    shape_q <= trig_shape;
     merged_q <= trig_merged;
     mult_q <= trig_mult;
     holdoff_q <= trig_holdoff;
@@ -450,6 +453,7 @@ module slot_manager
   typedef struct packed {
     logic [1:0] slot;
     logic [5:0] trig_type;
+    logic [2:0] shape;
     logic [3:0] dead;
     logic pps_missing;
     logic pps_rejected;
@@ -480,6 +484,7 @@ module slot_manager
     aux_before <= {1'b0, aux_recorded[chosen]} - 13'(aux_lag);
     entry_q.slot <= chosen;
     entry_q.trig_type <= type_q;
+    entry_q.shape <= shape_q;
     entry_q.dead <= dead_q;
     entry_q.pps_missing <= missing_q;
     entry_q.pps_rejected <= rejected_q;
@@ -502,6 +507,7 @@ module slot_manager
   always_comb begin
     header_entry.slot = entry_q.slot;
     header_entry.trig_type = entry_q.trig_type;
+    header_entry.shape = entry_q.shape;
     header_entry.dead = entry_q.dead;
     header_entry.pps_missing = entry_q.pps_missing;
     header_entry.pps_rejected = entry_q.pps_rejected;

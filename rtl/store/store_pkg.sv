@@ -10,6 +10,7 @@ package store_pkg;
   typedef struct packed {
     logic [1:0] slot;
     logic [5:0] trig_type;
+    logic [2:0] shape;
     logic [3:0] dead;
     logic pps_missing;
     logic pps_rejected;

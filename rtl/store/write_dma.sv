@@ -341,6 +341,7 @@ module write_dma
     header_words[22] = entry.pps_rejected_count;
     header_words[23] = entry.pps_missing_count;
     header_words[24] = {5'd0, entry.aux_filled};
+    header_words[25] = {13'd0, entry.shape};
     checksum = '0;
     for (int i = 0; i < 31; i++)
       checksum = checksum ^ header_words[i];

@@ -2,7 +2,7 @@ module digitizer_top
   import digitizer_pkg::*;
 #(
   parameter bit IMAGE = 1'b0,
-  parameter bit SHAPE_TRIAL = 1'b0,
+  parameter int RELEASE = 1,
   parameter int SDRAM_POWER_UP_CYCLES = 20000
 ) (
   // adc chips
@@ -71,7 +71,8 @@ module digitizer_top
   localparam int RESET_STORE = 9;
   localparam int RESET_BUS = 10;
   localparam int RESET_MANAGER = 11;
-  localparam int SYS_COPIES = 12;
+  localparam int RESET_SHAPE = 12;
+  localparam int SYS_COPIES = RELEASE == 2 ? 13 : 12;
 
   logic [SYS_COPIES-1:0] rst_sys_copy;
   logic [2:0] rst_sdram_copy;
@@ -81,9 +82,16 @@ module digitizer_top
   assign rst_sys_bus = rst_sys_copy[RESET_BUS];
   assign rst_sdram_bus = rst_sdram_copy[2];
 
-  // index by copy: slot manager, bus, store, time, muon, trigger, merge, aux, serial, chips 2 to 0
-  localparam logic [SYS_COPIES-1:0][7:0] SYS_PART = {BOTTOM_BAND, TOP_BAND, BOTTOM_BAND, TOP_BAND, TOP_BAND,
+  // index by copy: shape unit (release 2), slot manager, bus, store, time, muon, trigger, merge, aux,
+  // serial, chips 2 to 0
+  localparam logic [11:0][7:0] RELEASE1_PART = {BOTTOM_BAND, TOP_BAND, BOTTOM_BAND, TOP_BAND, TOP_BAND,
     BOTTOM_BAND, LEFT_STRIP, RIGHT_STRIP, TOP_BAND, RIGHT_STRIP, LEFT_STRIP, LEFT_STRIP};
+  localparam logic [12:0][7:0] RELEASE2_PART = {BOTTOM_BAND, RELEASE1_PART};
+  localparam logic [SYS_COPIES-1:0][7:0] SYS_PART = (SYS_COPIES * 8)'(RELEASE2_PART);
+
+  if (RELEASE != 1 && RELEASE != 2) begin : bad_release
+    $error("digitizer_top builds release 1 or release 2");
+  end
 
   clock_reset #(
     .PARTS(4),
@@ -129,9 +137,10 @@ module digitizer_top
 
   // configuration and commands from the register file
   sys_config_t sys_config;
+  shape_config_t shape_config;
   aux_config_t aux_config;
   muon_pkg::muon_config_t muon_config;
-  logic cfg_valid, cfg_loaded, cfg_update, aux_cfg_valid, aux_cfg_loaded;
+  logic cfg_valid, cfg_ready, cfg_loaded, cfg_update, aux_cfg_valid, aux_cfg_loaded;
   logic [7:0] cfg_copies;
   logic trig_out_enable, soft_trigger, clear_counters, hist_swap, second_arm;
   logic [2:0] train;
@@ -142,6 +151,7 @@ module digitizer_top
   localparam int CONFIG_STAGES = 2;
 
   sys_config_t [CONFIG_STAGES-1:0] merge_config, trigger_config;
+  shape_config_t [CONFIG_STAGES-1:0] shape_config_stage;
   muon_pkg::muon_config_t [CONFIG_STAGES-1:0] muon_config_stage;
   logic [CONFIG_STAGES-1:0][23:0] aux_stable_time;
   logic [CONFIG_STAGES-1:0] trigger_valid, trigger_update, store_valid;
@@ -154,6 +164,7 @@ module digitizer_top
   always_ff @(posedge clk_sys) begin
     merge_config[0] <= sys_config;
     trigger_config[0] <= sys_config;
+    shape_config_stage[0] <= shape_config;
     muon_config_stage[0] <= muon_config;
     aux_stable_time[0] <= sys_config.stable_time;
     trigger_valid[0] <= cfg_valid;
@@ -168,6 +179,7 @@ module digitizer_top
     for (int stage = 1; stage < CONFIG_STAGES; stage++) begin
       merge_config[stage] <= merge_config[stage-1];
       trigger_config[stage] <= trigger_config[stage-1];
+      shape_config_stage[stage] <= shape_config_stage[stage-1];
       muon_config_stage[stage] <= muon_config_stage[stage-1];
       aux_stable_time[stage] <= aux_stable_time[stage-1];
       trigger_valid[stage] <= trigger_valid[stage-1];
@@ -294,30 +306,42 @@ module digitizer_top
   logic [11:0] trig_trace_len;
   logic [10:0] trig_pretrig_len;
 
-  // shape-trigger trial build, three filters in the reserved area
-  logic [2:0] shape_candidate;
-  logic [1:0] shape_coinc;
+  logic [2:0] trig_shape;
+  logic [31:0] shape_count;
 
-  if (SHAPE_TRIAL) begin : trial
-    shape_trial u_shape_trial (
+  // shape trigger of release 2, three filters in the bands
+  logic [2:0] shape_candidate;
+  logic coefficient_valid, coefficient_last, load_done;
+  logic [2:0][17:0] coefficient_entry;
+  shape_config_t shape_config_trigger;
+
+  assign shape_config_trigger = shape_config_stage[CONFIG_STAGES-1];
+
+  if (RELEASE == 2) begin : release2
+    shape_trigger u_shape_trigger (
       .clk_sys,
-      .rst_sys,
+      .rst_sys(rst_sys_copy[RESET_SHAPE]),
       .merged,
-      .coefficient_shift(soft_trigger),
-      .coefficient_load(cfg_update),
-      .baseline(sys_config.mult_threshold),
-      .threshold({14'd0, sys_config.tot_threshold}),
-      .shape_candidate
+      .sample_tag(8'd0),
+      .baseline(shape_config_trigger.baseline),
+      .threshold(shape_config_trigger.threshold),
+      .config_update(cfg_update_trigger),
+      .coefficient_valid,
+      .coefficient_entry,
+      .coefficient_last,
+      .load_done,
+      .shape_hit(shape_candidate),
+      .hit_tag()
     );
-    assign shape_coinc = 2'd1;
   end else begin : release1
     assign shape_candidate = '0;
-    assign shape_coinc = 2'd0;
+    assign load_done = 1'b0;
   end
 
   trigger_unit #(
     .INPUT_STAGES(2),
-    .PIN_STAGES(2)
+    .PIN_STAGES(2),
+    .RELEASE(RELEASE)
   ) u_dsp_trigger (
     .clk_sys,
     .rst_sys(rst_sys_copy[RESET_TRIGGER]),
@@ -331,11 +355,14 @@ module digitizer_top
     .aux_cal_dead,
     .soft_trigger(trigger_soft[CONFIG_STAGES-1]),
     .shape_candidate,
-    .shape_coinc,
+    .shape_coinc(shape_config_trigger.coinc),
+    .shape_stretch(shape_config_trigger.stretch),
+    .shape_load_done(load_done),
     .trig_out_enable(trigger_enable[CONFIG_STAGES-1]),
     .counters_clear(trigger_clear[CONFIG_STAGES-1]),
     .trig_accept,
     .trig_type,
+    .trig_shape,
     .trig_holdoff,
     .trig_merged,
     .trig_mult,
@@ -345,6 +372,7 @@ module digitizer_top
     .trig_pretrig_len,
     .trig_out(trig_pin),
     .trigger_count,
+    .shape_count,
     .holdoff_count
   );
 
@@ -457,6 +485,7 @@ module digitizer_top
     .aux_dead(aux_dead_copy[0]),
     .trig_accept,
     .trig_type,
+    .trig_shape,
     .trig_merged,
     .trig_mult,
     .trig_holdoff,
@@ -572,7 +601,7 @@ module digitizer_top
   logic [35:0][6:0] status_lane_tap;
   logic [35:0][1:0] status_lane_slip;
   logic status_aux_dead;
-  logic [31:0] status_trigger_count;
+  logic [31:0] status_trigger_count, status_shape_count;
   logic [15:0] status_holdoff_count;
 
   always_ff @(posedge clk_sys) begin
@@ -589,6 +618,7 @@ module digitizer_top
     status_lane_slip <= cap_lane_slip;
     status_aux_dead <= aux_dead_copy[1];
     status_trigger_count <= trigger_count;
+    status_shape_count <= shape_count;
     status_holdoff_count <= holdoff_count;
   end
 
@@ -602,7 +632,7 @@ module digitizer_top
   logic [7:0] sys_read_address, sdram_read_address, aux_read_address;
   logic [15:0] sys_read_data, sdram_read_data, aux_read_data;
 
-  bus_unit #(.IMAGE(IMAGE)) u_bus (
+  bus_unit #(.IMAGE(IMAGE), .RELEASE(RELEASE)) u_bus (
     .clk_bus,
     .rst_bus(rst_bus_copy[0]),
     .clk_sys,
@@ -632,8 +662,10 @@ module digitizer_top
     .event_request,
     .event_request_number,
     .sys_config,
+    .shape_config,
     .muon_config,
     .cfg_valid,
+    .cfg_ready,
     .cfg_loaded(cfg_update),
     .cfg_copies,
     .trig_out_enable,
@@ -669,7 +701,11 @@ module digitizer_top
     .aux_read_data,
     .muon_read_strobe,
     .muon_read_address,
-    .muon_read_data
+    .muon_read_data,
+    .coefficient_valid,
+    .coefficient_entry,
+    .coefficient_last,
+    .load_done
   );
 
   assign bus_ad = bus_ad_oe ? bus_ad_out : 'z;
@@ -712,10 +748,11 @@ module digitizer_top
     .pps_reacquired_in(pps_reacquired),
     .pps_locked_in(ts_locked),
     .trigger_count_in(status_trigger_count),
+    .shape_count_in(status_shape_count),
     .lost_count_in(lost_count_last),
     .holdoff_count_in(status_holdoff_count),
     .slot_state_in(slot_state_status),
-    .config_valid_in(cfg_valid),
+    .config_valid_in(cfg_ready),
     .config_copies_in(cfg_copies),
     .chip_trained_in(status_trained),
     .chip_training_in(status_training),

@@ -27,8 +27,8 @@ record() {
   else failed=$((failed + 1)); echo "FAIL $1"; fi
 }
 
-# sources from the design's file list and the release-2 additions, read from the RTL under test
-sources=$(cat "$root/flow/rtl_files.f" "$root/flow/release2_files.f" |
+# sources from the design's file list, read from the RTL under test
+sources=$(cat "$root/flow/rtl_files.f" |
   sed -e 's/#.*//' -e '/^ *$/d' -e "s#^\.\./rtl/#$rtl/#" -e "s#^\.\./#$root/#" | awk '!seen[$0]++' | tr '\n' ' ')
 prims=$(sed "s#^#$root/#" "$root/sim/prims/prims.f" | tr '\n' ' ')
 

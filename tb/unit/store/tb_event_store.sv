@@ -34,6 +34,7 @@ module tb_event_store #(
   logic aux_dead = 0;
   logic trig_accept;
   logic [5:0] trig_type;
+  logic [2:0] trig_shape = '0;
   logic [2:0][17:0] trig_merged;
   logic [1:0] trig_mult;
   logic trig_holdoff;

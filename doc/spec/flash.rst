@@ -141,3 +141,49 @@ and it stays high for six clk_bus cycles (150 ns) between transactions.
    margin for the ``flash_miso`` sample      11.0 ns
    ``flash_cs_n`` high between transactions  150 ns     50 ns minimum assumed
    ========================================  =========  ====================
+
+Field upgrade
+~~~~~~~~~~~~~
+
+An upgrade writes the field region and nothing else. The station controller
+takes the first 4 MiB of the flash image that ``make flash`` builds with the
+new field bitstream, whose boot address word points at the fallback, and
+sends every page that is not blank. After every command it polls
+FLASH_STATUS until BUSY is low, and it requires REFUSED, IGNORED and TIMEOUT
+clear and a status byte of 0x00 after PAGE_PROGRAM and SECTOR_ERASE.
+
+.. table:: Upgrade procedure
+
+   ====  ================================================================
+   step  action
+   ====  ================================================================
+   1     READ_ID returns the part's identification
+   2     SECTOR_ERASE of all 64 field sectors, in ascending order
+   3     PAGE_PROGRAM of every page that is not blank, except the first,
+         which holds the bitstream preamble
+   4     READ of every programmed page, compared with the image
+   5     PAGE_PROGRAM and READ of the preamble page, only when steps 3
+         and 4 passed
+   ====  ================================================================
+
+All 64 sectors are erased, not only those that the new image takes, so the
+region holds the new image followed by 0xFF and no byte of the old image
+survives behind a shorter one. Until step 5 the region has no preamble, so a
+power loss or a failed step leaves a field image that does not configure and
+the device loads the fallback. A failed upgrade starts again at step 2. The
+flash status does not show a program that never happened, so the read-back
+of step 4 is part of the procedure.
+
+``make flash-test`` plays the procedure through the bus unit's pins on a
+model of the flash preloaded with a flash image of two small test bitstreams,
+checks that every protected program and erase is refused with no SPI
+traffic, and compares the flash afterwards: the field region equals the new
+image followed by 0xFF, and the fallback region, the free region and the jump
+table sector equal the old image byte for byte. The same test on a copy of
+the bridge with its protection removed fails on the fallback region and the
+jump table. ``make flash-upgrade-test FLASH_OLD=... FIELD_BIT=...`` runs the
+same procedure on a full-size flash image and field bitstream. The model's
+program and erase times are 10 us and 100 us, so the test says nothing about
+the station's upgrade time. With the common data-sheet figures of 0.7 ms a
+page and 150 ms a sector (assumed, not measured) a 2.1 MB image takes about
+17 s.

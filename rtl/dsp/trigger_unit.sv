@@ -183,6 +183,51 @@ module trigger_unit
 
   assign restart = {restart_pipe, cfg_update};
 
+  // late fields
+  // Fields used 48 or more cycles after their copy arrives would be read from a port that a
+  // later copy may already have changed, since copies can arrive about 10 cycles apart. Each
+  // copy's late fields therefore wait in a queue, and every user reads its own entry when its
+  // restart bit fires. Eight entries cover copies down to 9 cycles apart over L_TRIG - 2.
+  localparam int LATE_QUEUE = 8;
+
+  logic late_enable_queue [LATE_QUEUE];
+  logic [6:0] late_stretch_queue [LATE_QUEUE];
+  logic [1:0] late_coinc_queue [LATE_QUEUE];
+  logic [22:0] late_trace_queue [LATE_QUEUE];
+  logic [2:0] late_write, late_stretch, late_coinc, late_enable, late_trace;
+  logic late_enable_value;
+  logic [6:0] late_stretch_value;
+  logic [1:0] late_coinc_value;
+  logic [22:0] late_trace_value;
+
+  always_ff @(posedge clk_sys)
+    if (cfg_update) begin
+      late_enable_queue[late_write] <= cfg.run && cfg.trig_mask[TYPE_SHAPE];
+      late_stretch_queue[late_write] <= shape_stretch;
+      late_coinc_queue[late_write] <= shape_coinc;
+      late_trace_queue[late_write] <= {cfg.trace_len, cfg.pretrig_len};
+    end
+
+  assign late_enable_value = late_enable_queue[late_enable];
+  assign late_stretch_value = late_stretch_queue[late_stretch];
+  assign late_coinc_value = late_coinc_queue[late_coinc];
+  assign late_trace_value = late_trace_queue[late_trace];
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys) begin
+      late_write <= '0;
+      late_stretch <= '0;
+      late_coinc <= '0;
+      late_enable <= '0;
+      late_trace <= '0;
+    end else begin
+      late_write <= late_write + 3'(cfg_update);
+      late_stretch <= late_stretch + 3'(restart[SHAPE_IN]);
+      late_coinc <= late_coinc + 3'(restart[SHAPE_IN+1]);
+      late_enable <= late_enable + 3'(restart[DECIDE_SHAPE-2]);
+      late_trace <= late_trace + 3'(restart[L_TRIG-2]);
+    end
+
   logic [17:0] threshold_t1, threshold_tot, threshold_mult;
   logic [11:0] threshold_aux;
   logic [1:0] aux_enable;
@@ -224,9 +269,11 @@ module trigger_unit
     if (rst_sys || restart[MERGE_IN+2])
       coinc_tot <= cfg.tot_coinc;
 
-    if (rst_sys || restart[L_TRIG-2]) begin
+    if (rst_sys) begin
       trig_trace_len <= cfg.trace_len;
       trig_pretrig_len <= cfg.pretrig_len;
+    end else if (restart[L_TRIG-2]) begin
+      {trig_trace_len, trig_pretrig_len} <= late_trace_value;
     end
   end
 
@@ -248,7 +295,7 @@ module trigger_unit
       if (restart[DECIDE_TOT-2])
         enable_tot <= cfg.run && cfg.trig_mask[TYPE_TOT];
       if (restart[DECIDE_SHAPE-2])
-        enable_shape <= cfg.run && cfg.trig_mask[TYPE_SHAPE];
+        enable_shape <= late_enable_value;
     end
 
   // coefficient set of release 2
@@ -262,7 +309,7 @@ module trigger_unit
     logic [5:0] age;
 
     always_ff @(posedge clk_sys)
-      if (reset_candidate) begin
+      if (rst_sys) begin
         ready <= 1'b0;
         age <= '0;
         ready_aux <= 1'b0;
@@ -483,7 +530,7 @@ module trigger_unit
     logic [6:0] stretch;
 
     if (rst_sys || restart[SHAPE_IN]) begin
-      stretch = shape_stretch;
+      stretch = rst_sys ? shape_stretch : late_stretch_value;
       if (stretch == 7'd0)
         stretch = 7'd1;
       else if (stretch > 7'd64)
@@ -492,7 +539,7 @@ module trigger_unit
     end
 
     if (rst_sys || restart[SHAPE_IN+1])
-      coinc_shape <= shape_coinc;
+      coinc_shape <= rst_sys ? shape_coinc : late_coinc_value;
   end
 
   // hit, stretch, condition and candidate at SHAPE_IN + 1 to SHAPE_IN + 4, as T1 from its compare

@@ -1,5 +1,8 @@
-module tb_dsp_xcheck;
+module tb_dsp_xcheck
   import digitizer_pkg::*;
+#(
+  parameter int RELEASE = 1
+);
 
   logic clk_sys = 1'b0;
   logic rst_sys;
@@ -12,17 +15,20 @@ module tb_dsp_xcheck;
   logic soft_trigger, trig_out_enable, counters_clear;
   logic [2:0] shape_candidate;
   logic [1:0] shape_coinc;
+  logic [6:0] shape_stretch;
+  logic shape_load_done;
 
   logic [5:0][11:0] raw_sample;
   logic [1:0][11:0] aux_raw;
   logic trig_accept, trig_holdoff, trig_ref_aux, trig_out;
   logic [5:0] trig_type;
+  logic [2:0] trig_shape;
   logic [2:0][17:0] trig_merged;
   logic [1:0] trig_mult;
   logic [3:0] trig_dead;
   logic [11:0] trig_trace_len;
   logic [10:0] trig_pretrig_len;
-  logic [31:0] trigger_count;
+  logic [31:0] trigger_count, shape_count;
   logic [15:0] holdoff_count;
 
   integer cycle;
@@ -35,7 +41,7 @@ module tb_dsp_xcheck;
     return (^value) === 1'bx;
   endfunction
 
-  dsp_timing_top dut (.*);
+  dsp_timing_top #(.RELEASE(RELEASE)) dut (.*);
 
   function automatic sys_config_t run_config();
     sys_config_t c;
@@ -75,6 +81,8 @@ module tb_dsp_xcheck;
     soft_trigger = 1'b0;
     shape_candidate = 3'b000;
     shape_coinc = 2'd1;
+    shape_stretch = 7'd4;
+    shape_load_done = 1'b0;
     trig_out_enable = 1'b1;
     counters_clear = 1'b0;
     unknown_control = 0;
@@ -100,22 +108,24 @@ module tb_dsp_xcheck;
       end
       soft_trigger = cycle % 151 == 0;
       shape_candidate = (cycle % 131 == 0) ? 3'b011 : 3'b000;
+      shape_load_done = cycle == 60 || cycle == 500;
       counters_clear = cycle == 900;
       #3;
-      if (unknown({trig_accept, trig_out, trigger_count, holdoff_count, dut.pmt_dead,
+      if (unknown({trig_accept, trig_out, trigger_count, shape_count, holdoff_count, dut.pmt_dead,
                    dut.aux_cal_valid, dut.aux_cal_dead})) begin
         if (unknown_control < 5)
-          $display("  cycle %0d: unknown control output %b %b %h %h %b %b %b", cycle, trig_accept, trig_out,
-                   trigger_count, holdoff_count, dut.pmt_dead, dut.aux_cal_valid, dut.aux_cal_dead);
+          $display("  cycle %0d: unknown control output %b %b %h %h %h %b %b %b", cycle, trig_accept, trig_out,
+                   trigger_count, shape_count, holdoff_count, dut.pmt_dead, dut.aux_cal_valid, dut.aux_cal_dead);
         unknown_control++;
       end
       if (trig_accept === 1'b1) begin
         accepts++;
-        if (unknown({trig_type, trig_holdoff, trig_mult, trig_dead, trig_ref_aux, trig_merged, trig_trace_len, trig_pretrig_len}))
+        if (unknown({trig_type, trig_shape, trig_holdoff, trig_mult, trig_dead, trig_ref_aux, trig_merged, trig_trace_len,
+                     trig_pretrig_len}))
           begin
             if (unknown_accepted < 3)
-              $display("  cycle %0d: type %b holdoff %b mult %b dead %b aux %b merged %h", cycle, trig_type,
-                       trig_holdoff, trig_mult, trig_dead, trig_ref_aux, trig_merged);
+              $display("  cycle %0d: type %b shape %b holdoff %b mult %b dead %b aux %b merged %h", cycle, trig_type,
+                       trig_shape, trig_holdoff, trig_mult, trig_dead, trig_ref_aux, trig_merged);
             unknown_accepted++;
           end
       end
@@ -123,13 +133,15 @@ module tb_dsp_xcheck;
     end
 
     if (unknown_control == 0)
-      $display("PASS four-state / no unknown control output after reset (1200 cycles)");
+      $display("PASS four-state / release %0d, no unknown control output after reset (1200 cycles)", RELEASE);
     else
-      $display("FAIL four-state / no unknown control output after reset (%0d cycles unknown)", unknown_control);
+      $display("FAIL four-state / release %0d, no unknown control output after reset (%0d cycles unknown)", RELEASE,
+               unknown_control);
     if (accepts > 10 && unknown_accepted == 0)
-      $display("PASS four-state / accepted triggers carry known fields (%0d triggers)", accepts);
+      $display("PASS four-state / release %0d, accepted triggers carry known fields (%0d triggers)", RELEASE, accepts);
     else
-      $display("FAIL four-state / accepted triggers carry known fields (%0d triggers, %0d unknown)", accepts, unknown_accepted);
+      $display("FAIL four-state / release %0d, accepted triggers carry known fields (%0d triggers, %0d unknown)", RELEASE,
+               accepts, unknown_accepted);
     $finish;
   end
 

@@ -99,5 +99,103 @@ case_of boot_address_wrong "field image equals its input except its boot address
 images = open(sys.argv[2].replace("boot_address_wrong.bin", "boot_images.bin"), "rb").read()
 data[:0x800000] = images + b"\xff" * (0x800000 - len(images))'
 
+# upgrade of the good image's field region through the flash bridge, and the same
+# upgrade through a copy of the bridge whose protection is removed
+upgrade=build/flash_upgrade
+mkdir -p "$upgrade"
+ecppack --compress --input tests/cases/flash_upgrade/field_new.config --bit "$work/field_new.bit" > "$work/field_new.ecppack.log" 2>&1 ||
+  { echo "FAIL flash test: ecppack could not pack field_new.config"; echo "$passed passed, $((failed + 1)) failed"; exit 1; }
+sed 's/^  assign command_refused = .*/  assign command_refused = 1'"'"'b0;/' rtl/bus/flash_bridge.sv > "$upgrade/unprotected_bridge.sv"
+if cmp -s rtl/bus/flash_bridge.sv "$upgrade/unprotected_bridge.sv"; then
+  echo "FAIL flash test: the protection edit did not apply to flash_bridge.sv"
+  echo "$passed passed, $((failed + 1)) failed"
+  exit 1
+fi
+
+FLASH_UPGRADE_OBJ=$upgrade/obj_unprotected FLASH_UPGRADE_BRIDGE=$upgrade/unprotected_bridge.sv \
+  bash tb/unit/flash_upgrade/run_upgrade.sh "$flash/flash.bin" "$work/field_new.bit" "$upgrade/unprotected" \
+  > "$upgrade/unprotected.log" 2>&1 &
+unprotected=$!
+bash tb/unit/flash_upgrade/run_upgrade.sh "$flash/flash.bin" "$work/field_new.bit" "$upgrade/ci" > "$upgrade/ci.log" 2>&1
+status=$?
+wait $unprotected
+unprotected_status=$?
+
+if [ $status -eq 0 ] && grep -q "^flash upgrade: checked" "$upgrade/ci.log"; then
+  echo "PASS upgrade through the flash bridge: $(grep -c '^PASS' "$upgrade/ci.log") checks, $(grep '^flash upgrade: build' "$upgrade/ci.log")"
+  passed=$((passed + 1))
+else
+  sed 's/^/  /' "$upgrade/ci.log"
+  echo "FAIL upgrade through the flash bridge (exit $status, log $upgrade/ci.log)"
+  failed=$((failed + 1))
+fi
+
+missing=""
+for expected in "^FAIL .*SECTOR_ERASE in the fallback region at 0x400000 REFUSED" \
+                "^FAIL .*PAGE_PROGRAM of the jump table page at 0xffff00 REFUSED" \
+                "^FAIL .*none outside the field region" \
+                "^PASS field region" "^FAIL fallback region" "^PASS free region" "^FAIL jump table sector"; do
+  grep -q "$expected" "$upgrade/unprotected.log" || missing="$missing '$expected'"
+done
+if [ $unprotected_status -ne 0 ] && [ -z "$missing" ]; then
+  echo "PASS unprotected bridge caught: $(grep -m1 '^FAIL fallback region' "$upgrade/unprotected.log")"
+  passed=$((passed + 1))
+else
+  sed 's/^/  /' "$upgrade/unprotected.log"
+  echo "FAIL unprotected bridge not caught as expected (exit $unprotected_status, lines missing:$missing)"
+  failed=$((failed + 1))
+fi
+
+# the field region must not depend on the fallback that make flash places beside it,
+# because the upgrade takes it from a run with the new bitstream in both places
+ecpmulti --flashsize 128 --input "$work/field_new.bit" --input "$work/fallback.bit" --address 0x400000 \
+  --output "$work/new_images.bin" > "$work/new_images.log" 2>&1
+if [ -s "$upgrade/ci/field_region.bin" ] &&
+   cmp -s <(head -c $((4 << 20)) "$work/new_images.bin") <(head -c $((4 << 20)) "$upgrade/ci/field_region.bin"); then
+  echo "PASS field region equal with the fallback bitstream or the new one beside it"
+  passed=$((passed + 1))
+else
+  echo "FAIL field region differs with the fallback bitstream beside it, or was not written"
+  failed=$((failed + 1))
+fi
+
+# bad copies of the upgraded flash
+# upgrade_case NAME EXPECTED PYTHON: the python lines edit bytearray data, a copy of the
+# upgraded flash, and check_flash_upgrade.py must fail with the expected line
+upgrade_case() {
+  local name=$1 expected=$2 edit=$3
+  python3 - "$upgrade/ci/result.bin" "$work/$name.bin" <<PY
+import sys
+data = bytearray(open(sys.argv[1], "rb").read())
+$edit
+open(sys.argv[2], "wb").write(data)
+PY
+  python3 scripts/check_flash_upgrade.py "$upgrade/ci/old.bin" "$work/$name.bin" "$upgrade/ci/field_region.bin" \
+    > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 1 ] && grep -q "^FAIL $expected" "$work/$name.log"; then
+    echo "PASS $name rejected: $(grep -m1 "^FAIL $expected" "$work/$name.log")"
+    passed=$((passed + 1))
+  else
+    sed 's/^/  /' "$work/$name.log"
+    echo "FAIL $name not rejected as expected (exit $status, wanted a line FAIL $expected)"
+    failed=$((failed + 1))
+  fi
+}
+
+if [ -s "$upgrade/ci/result.bin" ]; then
+  upgrade_case programmed_byte_flipped "field region" '
+data[0x12345] ^= 0x10'
+  upgrade_case field_tail_not_erased "field region" '
+data[0x3FFF00:0x400000] = bytes(range(256))'
+  upgrade_case fallback_page_programmed "fallback region" '
+data[0x7FFF00:0x800000] = b"\x00" * 0x100'
+  upgrade_case jump_table_erased "jump table sector" '
+data[0xFFFF00:] = b"\xff" * 0x100'
+else
+  echo "FAIL bad copies of the upgraded flash (no upgraded flash was written)"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -13,11 +13,13 @@ STAGE := python3 flow/stage.py
 RTL_SOURCES := $(patsubst ../%,%,$(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null | grep -v '^\s*[-+]'))
 
 .PHONY: test ci-checks-units ci-sim ci-implement ci-planted lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash flash-test \
-        model cover gatesim xcheck crossings crossings-all crossings-test handoff-test io-budget io-budget-test planted release clean pnr-trial pnr-trial-seeds
+        model cover gatesim xcheck crossings crossings-all crossings-test handoff-test io-budget io-budget-test planted release clean \
+        synth-release2 pack-release2 pnr-release2 pnr-release2-seeds bit-release2 flash-release2 release-summary-test
 
 # ci list: four groups side by side, each step with its own log under build/ci
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := lint refmodel-test pins-test handoff-test constraints crossings-test io-budget-test flash-test unit sim synth pack planted
+CI_STEPS := lint refmodel-test pins-test handoff-test constraints crossings-test io-budget-test flash-test release-summary-test \
+  unit sim synth pack synth-release2 pack-release2 planted
 CORES := $(shell nproc)
 
 # one core for the checks, synthesis and packing, a quarter for the units, a
@@ -53,13 +55,14 @@ test:
 
 ci-checks-units:
 	@$(call ci_step,lint); $(call ci_step,refmodel-test); $(call ci_step,pins-test); $(call ci_step,handoff-test); $(call ci_step,constraints); \
-	  $(call ci_step,crossings-test); $(call ci_step,io-budget-test); $(call ci_step,flash-test); $(call ci_step,unit,UNIT_JOBS=$(CI_UNIT_JOBS))
+	  $(call ci_step,crossings-test); $(call ci_step,io-budget-test); $(call ci_step,flash-test); $(call ci_step,release-summary-test); \
+	  $(call ci_step,unit,UNIT_JOBS=$(CI_UNIT_JOBS))
 
 ci-sim:
 	@$(call ci_step,sim,TBTOP_JOBS=$(CI_SIM_JOBS))
 
 ci-implement:
-	@$(call ci_step,synth); $(call ci_step,pack)
+	@$(call ci_step,synth); $(call ci_step,pack); $(call ci_step,synth-release2); $(call ci_step,pack-release2)
 
 ci-planted:
 	@$(call ci_step,planted,PLANTED_JOBS=$(CI_PLANTED_JOBS))
@@ -69,10 +72,13 @@ ci_step = begun=$$(date +%s); status=0; \
   $(2) $(MAKE) --no-print-directory -j 1 $(1) > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
   echo "$$status $$(( $$(date +%s) - begun ))" > $(CI_LOGS)/$(1).status
 
+# both images, release 1 (the fallback) and release 2 (the field image)
 lint:
-	verilator --lint-only -Wall --timescale 1ps/1ps -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -Wno-PROCASSINIT -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET \
-	  --top-module $(TOP) -f sim/prims/prims.f $(RTL_SOURCES)
+	for release in 1 2; do \
+	  verilator --lint-only -Wall --timescale 1ps/1ps -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    -Wno-PROCASSINIT -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET \
+	    --top-module $(TOP) -GRELEASE=$$release -f sim/prims/prims.f $(RTL_SOURCES) || exit 1; \
+	done
 
 refmodel-test:
 	$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel
@@ -104,37 +110,45 @@ $(BUILD)/synth/$(TOP).json: FORCE
 
 pack: synth
 	mkdir -p $(BUILD)/pack
-	$(STAGE) --name pack --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt --outputs $(BUILD)/pack/pack.log -- \
-	  bash flow/nextpnr.sh pack $(BUILD)/pack
+	$(STAGE) --name pack --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh --outputs $(BUILD)/pack/pack.log -- \
+	  bash flow/nextpnr.sh pack 1 $(BUILD)/synth/$(TOP).json $(BUILD)/pack
+
+PNR_SCRIPTS := flow/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/multiplier_sites.py flow/place_copies.py flow/post_route.py
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) --name pnr$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/place_copies.py flow/post_route.py \
+	$(STAGE) --name pnr$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt $(PNR_SCRIPTS) \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/report.json $(BUILD)/pnr/seed$(SEED)/drivers.tsv -- \
-	  bash flow/nextpnr.sh route $(BUILD)/pnr/seed$(SEED) $(SEED)
+	  bash flow/nextpnr.sh route 1 $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed$(SEED) $(SEED)
 	python3 scripts/timing_summary.py $(BUILD)/pnr/seed$(SEED)
 
 pnr-seeds: synth
 	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s & done; wait
 	python3 scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
-# trial build: release 1 with three template filters in the reserved area
-TRIAL := $(BUILD)/trial
+# release 2, the field image: the same sources with RELEASE=2 and the shape trigger in the area
+RELEASE2 := $(BUILD)/release2
 
-$(TRIAL)/synth/$(TOP).json: FORCE
-	mkdir -p $(TRIAL)/synth
-	$(STAGE) --name trial-synth --inputs $(RTL_FILES) flow/trial/rtl_files.f flow/trial/synth.tcl flow/ecp5_io_cells.v --outputs $@ -- \
-	  yosys -q -l $(TRIAL)/synth/yosys.log -c flow/trial/synth.tcl
+synth-release2: $(RELEASE2)/synth/$(TOP).json
+$(RELEASE2)/synth/$(TOP).json: FORCE
+	mkdir -p $(RELEASE2)/synth
+	$(STAGE) --name release2-synth --inputs $(RTL_FILES) flow/synth_release2.tcl flow/ecp5_io_cells.v --outputs $@ -- \
+	  yosys -q -l $(RELEASE2)/synth/yosys.log -c flow/synth_release2.tcl
 
-pnr-trial: $(TRIAL)/synth/$(TOP).json
-	mkdir -p $(TRIAL)/seed$(SEED)
-	$(STAGE) --name trial-pnr$(SEED) --inputs $(TRIAL)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh flow/trial/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/place_copies.py flow/post_route.py \
-	  --outputs $(TRIAL)/seed$(SEED)/$(TOP).config $(TRIAL)/seed$(SEED)/report.json $(TRIAL)/seed$(SEED)/drivers.tsv -- \
-	  bash flow/trial/nextpnr.sh $(TRIAL)/seed$(SEED) $(SEED)
-	python3 scripts/ring_utilisation.py --trial $(TRIAL)/seed$(SEED)
+pack-release2: synth-release2
+	mkdir -p $(RELEASE2)/pack
+	$(STAGE) --name release2-pack --inputs $(RELEASE2)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh --outputs $(RELEASE2)/pack/pack.log -- \
+	  bash flow/nextpnr.sh pack 2 $(RELEASE2)/synth/$(TOP).json $(RELEASE2)/pack
 
-pnr-trial-seeds: $(TRIAL)/synth/$(TOP).json
-	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr-trial SEED=$$s & done; wait
+pnr-release2: synth-release2
+	mkdir -p $(RELEASE2)/pnr/seed$(SEED)
+	$(STAGE) --name release2-pnr$(SEED) --inputs $(RELEASE2)/synth/$(TOP).json $(LPF) flow/pnr_options.txt $(PNR_SCRIPTS) \
+	  --outputs $(RELEASE2)/pnr/seed$(SEED)/$(TOP).config $(RELEASE2)/pnr/seed$(SEED)/report.json $(RELEASE2)/pnr/seed$(SEED)/drivers.tsv -- \
+	  bash flow/nextpnr.sh route 2 $(RELEASE2)/synth/$(TOP).json $(RELEASE2)/pnr/seed$(SEED) $(SEED)
+	python3 scripts/ring_utilisation.py --release 2 $(RELEASE2)/pnr/seed$(SEED)
+
+pnr-release2-seeds: synth-release2
+	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr-release2 SEED=$$s & done; wait
 
 bit: pnr
 	mkdir -p $(BUILD)/bit
@@ -144,8 +158,23 @@ bit: pnr
 flash: bit
 	bash flow/flash.sh $(BUILD)
 
+# the field image is release 2, and release 1 of the same seed is its fallback
+bit-release2: pnr-release2
+	mkdir -p $(RELEASE2)/bit
+	$(STAGE) --name release2-bit --inputs $(RELEASE2)/pnr/seed$(SEED)/$(TOP).config --outputs $(RELEASE2)/bit/$(TOP).bit -- \
+	  ecppack --compress --input $(RELEASE2)/pnr/seed$(SEED)/$(TOP).config --bit $(RELEASE2)/bit/$(TOP).bit
+
+flash-release2: bit-release2 bit
+	FALLBACK_BIT=$(BUILD)/bit/$(TOP).bit bash flow/flash.sh $(RELEASE2)
+
 flash-test:
 	bash tests/test_flash.sh
+
+# upgrade of an old flash image's field region through the flash bridge, outside CI
+.PHONY: flash-upgrade-test
+flash-upgrade-test:
+	@[ -n "$(FLASH_OLD)" ] && [ -n "$(FIELD_BIT)" ] || { echo "usage: make flash-upgrade-test FLASH_OLD=FLASH.bin FIELD_BIT=FIELD.bit"; exit 1; }
+	bash tb/unit/flash_upgrade/run_upgrade.sh "$(FLASH_OLD)" "$(FIELD_BIT)" $(BUILD)/flash_upgrade/full
 
 model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
@@ -164,9 +193,9 @@ xcheck:
 crossings: pnr
 	python3 scripts/crossings.py $(BUILD)/pnr/seed$(SEED)
 
-# every routed run of both builds, each report beside its run
+# every routed run of both releases, each report beside its run
 crossings-all:
-	status=0; for run in $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s) $(TRIAL)/seed$(s)); do \
+	status=0; for run in $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s) $(RELEASE2)/pnr/seed$(s)); do \
 	  if python3 scripts/crossings.py $$run > $$run/crossings.txt 2>&1; then echo "crossings: $$run: PASS"; \
 	  else echo "crossings: $$run: FAIL"; tail -n 5 $$run/crossings.txt; status=1; fi; \
 	done; exit $$status
@@ -199,6 +228,9 @@ ooc-filter:
 
 release:
 	bash flow/release.sh
+
+release-summary-test:
+	bash tests/test_release_summary.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,20 +1,23 @@
-# nextpnr pre-place script: keeps release-1 logic out of the shape-trigger area
-# FLOORPLAN_TRIAL=1 holds each trial filter in its own share of the area, and
-# FLOORPLAN_SHARED=1 with it holds all three filters in the whole area instead.
+# nextpnr pre-place script: keeps release-1 logic out of the shape-trigger area, and with
+# FLOORPLAN_RELEASE=2 holds the shape trigger in it
 
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.environ.get("FLOW_DIR", os.path.join(os.getcwd(), "flow")))
 from floorplan_regions import filters, reserved  # noqa: E402
+from multiplier_sites import sites  # noqa: E402
 
 placeable = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
-trial = os.environ.get("FLOORPLAN_TRIAL") == "1"
-shared = os.environ.get("FLOORPLAN_SHARED") == "1"
-trial_prefix = "u_shape_trial."
-transport = (".transport_in.", ".transport_out.", ".pad.", ".decision_late", ".bank")
 outputs = ("F", "Q", "OFX", "FCO", "DO0", "P0")
+shape_prefix = "release2.u_shape_trigger."
+multiplier_name = re.compile(r"^release2\.u_shape_trigger\.pmt\[(\d)\]\.u_filter\..*tap\[(\d+)\]")
+
+release = os.environ.get("FLOORPLAN_RELEASE", "")
+if release not in ("1", "2"):
+    raise RuntimeError(f"floorplan: FLOORPLAN_RELEASE must be 1 or 2, not '{release}'")
 
 
 def inside(loc, boxes):
@@ -47,43 +50,45 @@ def hierarchy_name(name, cell):
     return nets[0][1] if nets else name
 
 
+# the whole shape unit, its coefficient transport and banks with it, shares the area
 def target_of(label):
-    if trial_prefix in label:
-        if not trial or any(stage in label for stage in transport):
-            return "release1"
-        for index in range(len(filters)):
-            if f"{trial_prefix}pmt[{index}]." in label:
-                return "shape" if shared else f"filter{index}"
-        return None
-    return "release1"
+    return "shape" if label.startswith(shape_prefix) else "release1"
 
 
-# carry chains stay in one region
-chain = {}
+# cells that nextpnr keeps in one slice stay in one region: carry chains, a flop with the
+# LUT on its DI input, and distributed RAM with its write port
+group = {}
 
 
 def root(key):
-    while chain.get(key, key) != key:
-        key = chain[key]
+    while group.get(key, key) != key:
+        key = group[key]
     return key
 
 
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_COMB":
-        continue
-    for port, info in cell.ports:
-        if port in ("FCI", "FCO") and info.net is not None:
-            chain[root(name)] = root("net " + info.net.name)
+def join(first, second):
+    group[root(first)] = root(second)
 
-# release-1 space
+
+ram_ports = ("WAD0", "WAD1", "WAD2", "WAD3", "WD")
+for name, cell in ctx.cells:
+    for port, info in cell.ports:
+        if info.net is None:
+            continue
+        driver = info.net.driver.cell
+        if cell.type == "TRELLIS_COMB" and port in ("FCI", "FCO"):
+            join(name, "net " + info.net.name)
+        elif cell.type == "TRELLIS_FF" and port == "DI" and driver is not None and driver.type == "TRELLIS_COMB":
+            join(name, driver.name)
+        elif cell.type == "TRELLIS_COMB" and port in ram_ports and driver is not None and driver.type == "TRELLIS_RAMW":
+            join(name, driver.name)
+
+
+# regions
 area = list(reserved.values())
 open_bels = region("release1", area, keep=False)
-if trial:
-    if shared:
-        region("shape", area, keep=True)
-    else:
-        for name, boxes in filters.items():
-            region(name, boxes, keep=True)
+if release == "2":
+    region("shape", area, keep=True)
 
 targets = {}
 votes = collections.defaultdict(collections.Counter)
@@ -94,36 +99,44 @@ for name, cell in ctx.cells:
     votes[root(name)][targets[name]] += 1
 
 # the region of every cell goes beside the run for the utilisation report
+# A group split evenly goes to the ring, so the shape unit's first register after a
+# release-1 LUT sits beside that LUT, and the area takes no release-1 logic.
 counts = collections.Counter()
 record = open(os.path.join(os.environ.get("PNR_OUT", "."), "floorplan_cells.tsv"), "w")
-for name, target in targets.items():
-    target = votes[root(name)].most_common(1)[0][0]
-    counts[target or "free"] += 1
-    record.write(f"{name}\t{target or 'free'}\n")
-    if target is not None:
-        ctx.constrainCellToRegion(name, target)
+for name in targets:
+    vote = votes[root(name)]
+    target = "shape" if vote["shape"] > vote["release1"] else "release1"
+    counts[target] += 1
+    record.write(f"{name}\t{target}\n")
+    ctx.constrainCellToRegion(name, target)
 record.close()
 
-# the trial's multipliers go on the sites of the filter's own out-of-context band run,
-# one band per photomultiplier, because the placer's refinement did not finish with
-# every multiplier site of the area in use and free to move
-if trial:
-    import re
-    from trial.multiplier_sites import sites
+if release == "1" and counts["shape"]:
+    raise RuntimeError(f"floorplan: {counts['shape']} cells of {shape_prefix} in a release-1 netlist")
+if release == "2" and not counts["shape"]:
+    raise RuntimeError(f"floorplan: no cell of {shape_prefix} in a release-2 netlist")
 
-    bands = [box for name, box in sorted(reserved.items())]
-    pinned = 0
+# The multipliers go on the sites of the filter's own out-of-context band run, one band per
+# photomultiplier, because the placer's refinement did not finish with every multiplier
+# site of the area in use and free to move.
+if release == "2":
+    pinned = set()
     for name, cell in ctx.cells:
-        found = re.search(r"u_shape_trial\.pmt\[(\d)\]\..*tap\[(\d+)\]", name)
-        if cell.type != "MULT18X18D" or found is None:
+        if cell.type != "MULT18X18D" or not name.startswith(shape_prefix):
             continue
-        x0, y0, x1, y1 = bands[int(found.group(1))]
+        found = multiplier_name.search(name)
+        if found is None:
+            raise RuntimeError(f"floorplan: shape multiplier {name} has no photomultiplier or tap index")
+        pmt, tap = int(found.group(1)), int(found.group(2))
+        if f"filter{pmt}" not in filters or tap not in sites or (pmt, tap) in pinned:
+            raise RuntimeError(f"floorplan: shape multiplier {name} has no site of its own")
+        x0, y0, x1, y1 = filters[f"filter{pmt}"][0]
         row = next(y for y in (10, 34, 58) if y0 <= y <= y1)
-        column, index = sites[int(found.group(2))]
+        column, index = sites[tap]
         cell.setAttr("BEL", f"X{column}/Y{row}/MULT18_{index}")
-        pinned += 1
-    if pinned != 84:
-        raise RuntimeError(f"floorplan: {pinned} trial multipliers pinned, expected 84")
+        pinned.add((pmt, tap))
+    if len(pinned) != len(filters) * len(sites):
+        raise RuntimeError(f"floorplan: {len(pinned)} shape multipliers pinned, expected {len(filters) * len(sites)}")
 
 summary = ", ".join(f"{k} {v}" for k, v in sorted(counts.items()))
-print(f"floorplan: area {area}, {open_bels} bels open to release 1; cells by region: {summary}")
+print(f"floorplan: release {release}, area {area}, {open_bels} bels open to release 1; cells by region: {summary}")

@@ -398,7 +398,7 @@ def write_regions(path, chosen, counts, source):
         "reserved = {",
     ]
     lines += [f'    "{k}": {v},' for k, v in chosen["area"].items()]
-    lines += ["}", "", "# share of the area for each photomultiplier's filter in the trial build", "filters = {"]
+    lines += ["}", "", "# band of each photomultiplier's filter", "filters = {"]
     lines += [f'    "{k}": {v},' for k, v in chosen["filters"].items()]
     lines += ["}", "", "# release-1 ring", "parts = {"]
     lines += [f'    "{part}": {box},' for part, box, *_ in chosen["parts"]]

@@ -9,7 +9,7 @@ reserved = {
     "shape_band2": (40, 55, 104, 61),
 }
 
-# share of the area for each photomultiplier's filter in the trial build
+# band of each photomultiplier's filter
 filters = {
     "filter0": [(40, 7, 104, 13)],
     "filter1": [(40, 31, 104, 46)],

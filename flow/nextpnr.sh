@@ -2,11 +2,18 @@
 set -eo pipefail
 
 mode=$1
-out=$2
-seed=${3:-}
-json=${PNR_JSON:-build/synth/digitizer_top.json}
+release=$2
+json=$3
+out=$4
+seed=${5:-}
 lpf=constraints/digitizer.lpf
 mapfile -t options < <(grep -v '^\s*#' flow/pnr_options.txt | grep -v '^\s*$')
+
+case "$release" in
+  1|2) ;;
+  *) echo "nextpnr.sh: release must be 1 or 2, not '$release'" >&2; exit 2 ;;
+esac
+[ -s "$json" ] || { echo "nextpnr.sh: netlist $json is missing" >&2; exit 2; }
 
 # the committed seed is in the options; a run with another seed replaces it
 if [ -n "$seed" ]; then
@@ -27,6 +34,7 @@ case "$mode" in
     # the placer's attempt limit is off (options file), so a run that cannot place is
     # stopped by the clock instead
     export PNR_OUT="$out"
+    export FLOORPLAN_RELEASE="$release"
     timeout "${PNR_TIME_LIMIT:-10800}" nextpnr-ecp5 "${args[@]}" --json "$json" --lpf "$lpf" \
       --pre-place flow/floorplan.py --pre-route flow/place_copies.py --post-route flow/post_route.py \
       --textcfg "$out/digitizer_top.config" --report "$out/report.json" --detailed-timing-report \

@@ -3,9 +3,10 @@
 # The analytical placer weighs a net by one over its fanout, so a flop that drives a whole
 # unit from one input lands beside that input, which is the shared flop it copies. Each
 # copy is moved here to the centre of its loads' bounding box, which halves its longest
-# route, and each shared flop to the centre of its copies. Only free flop sites outside
-# the reserved area are taken, and a site whose slice rejects the flop's clock, enable
-# or reset is passed over.
+# route, and each shared flop to the centre of its copies. Only free flop sites on the
+# flop's own side of the reserved area's edge are taken, because the shape trigger's
+# copies are held in the area and release 1's outside it, and a site whose slice rejects
+# the flop's clock, enable or reset is passed over.
 
 import os
 import re
@@ -51,12 +52,14 @@ def centre(cells):
 
 def move(cell, x, y):
     old = cell.bel
+    start = ctx.getBelLocation(old)
+    side = in_area(start.x, start.y)
     ctx.unbindBel(old)
     for radius in range(search_radius + 1):
         ring = [(x + dx, y + dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                 if max(abs(dx), abs(dy)) == radius]
         for tx, ty in ring:
-            if tx < 2 or ty < 2 or in_area(tx, ty):
+            if tx < 2 or ty < 2 or in_area(tx, ty) != side:
                 continue
             for slice_name in "ABCD":
                 for index in (0, 1):

@@ -103,28 +103,51 @@ step() {
   printf '%-16s %-5s %6d s\n' "$name" "$result" $((SECONDS - start))
 }
 
-step synth run make synth
+step synth run make synth &
+step synth-release2 run make synth-release2 &
+wait
 
-# three groups side by side once synthesis is done: both builds' seeds with the
+# three groups side by side once synthesis is done: both releases' seeds with the
 # checks of their routed runs, the simulations, and the full-length run, which
 # takes longest. The seeds take one core each, the simulations four.
 # a dry run judges the folders of RELEASE_DRY_BUILD, a release those of its clone
 runs=build
 [ $dry_run -eq 1 ] && runs=$build
 release1=$(for seed in $seeds; do printf '%s/pnr/seed%s ' "$runs" $seed; done)
-trial=$(for seed in $seeds; do printf '%s/trial/seed%s ' "$runs" $seed; done)
+release2=$(for seed in $seeds; do printf '%s/release2/pnr/seed%s ' "$runs" $seed; done)
+
+# placement picture of a routed run, small enough for the record
+picture() {
+  local run=$1 png=$2 size
+  python3 scripts/placement_png.py "$run/placement.tsv" "$png" || { echo "FAIL placement picture of $run"; return 1; }
+  size=$(stat -c %s "$png")
+  if [ "$size" -ge 300000 ]; then
+    echo "FAIL placement picture ${png#$root/} is $size bytes, 300000 at most"
+    return 1
+  fi
+  echo "PASS placement picture ${png#$root/} of $run, $size bytes"
+}
+
+pictures() {
+  local status=0
+  picture "$runs/pnr/seed$committed" "$record/placement-release1.png" || status=1
+  picture "$runs/release2/pnr/seed$committed" "$record/placement-release2.png" || status=1
+  return $status
+}
 
 implementation() {
   step pnr-seeds seeds make pnr-seeds SEEDS="$seeds" &
-  step pnr-trial-seeds seeds make pnr-trial-seeds SEEDS="$seeds" &
+  step pnr-release2-seeds seeds make pnr-release2-seeds SEEDS="$seeds" &
   wait
   step pnr-judge judge python3 scripts/release_summary.py judge release1 --committed $committed $release1
-  step trial-judge judge python3 scripts/release_summary.py judge trial --committed $committed $trial
+  step release2-judge judge python3 scripts/release_summary.py judge release2 --committed $committed $release2
+  step placement judge pictures
 
-  # every routed run of both builds; pnr is not redone, and its timing verdict is the judge's
+  # every routed run of both releases; pnr is not redone, and its timing verdict is the judge's
   step crossings run make crossings-all SEEDS="$seeds"
   step io-budget run make -o pnr io-budget SEED=$committed
   step flash run make -o pnr flash SEED=$committed
+  step flash-release2 run make -o pnr -o pnr-release2 flash-release2 SEED=$committed
 }
 
 simulations() {

@@ -27,7 +27,7 @@ FILTER_LINE = (200, 0, 0)
 
 
 def unit_of(name):
-    if "u_shape_trial." in name:
+    if name.startswith("release2.u_shape_trigger."):
         return "shape"
     for unit in order:
         if f"u_{unit}" in name:
@@ -56,13 +56,13 @@ def outline(pixels, box, colour):
 
 
 def main(dump, png):
-    # the trial's pre-place script records which cells it gave to the filters
+    # the pre-place script records which cells it gave to the shape trigger
     shape_cells = set()
     record = os.path.join(os.path.dirname(dump), "floorplan_cells.tsv")
     if os.path.isfile(record):
         for line in open(record):
             name, target = line.rstrip("\n").split("\t")
-            if target.startswith("filter") or target in ("shape", "free"):
+            if target == "shape":
                 shape_cells.add(name)
     counts = {}
     for line in open(dump):

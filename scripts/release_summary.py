@@ -2,14 +2,18 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, "scripts")
+from ring_utilisation import measure  # noqa: E402
 from timing_summary import check_run, clock_targets, hold_figures  # noqa: E402
 
-BUILDS = {"release1": "pnr", "trial": "trial"}
+BUILDS = {"release1": "pnr", "release2": "release2/pnr"}
+RELEASES = {"release1": 1, "release2": 2}
+TITLES = {"release1": "release 1", "release2": "release 2"}
 RESULT_LINE = re.compile(r"^(PASS|FAIL|KNOWN MISS|release:|flash:) |^\d+ passed, \d+ failed|known misses")
+PLACED_LINES = ("Info: SA placement time", "Info: Routing globals")
+KINDS = ("lut", "ff", "ebr", "mult")
 
 
 def seed_of(folder):
@@ -19,29 +23,70 @@ def seed_of(folder):
     return int(match.group(1))
 
 
-def routed(folder):
+def log_has(folder, starts):
     log = os.path.join(folder, "pnr.log")
-    return os.path.isfile(log) and any(line.startswith("Info: Program finished normally") for line in open(log))
+    return os.path.isfile(log) and any(line.startswith(starts) for line in open(log, errors="replace"))
+
+
+def placed(folder):
+    return log_has(folder, PLACED_LINES)
+
+
+def routed(folder):
+    return log_has(folder, "Info: Program finished normally")
 
 
 def judge_seed(build, folder, targets, holds):
     problems, result = check_run(folder, targets, holds)
-    if build == "trial":
-        # the filters sit in the area by design, the area check is ring_utilisation's
-        inside = result.get("reserved_cells")
-        problems = [p for p in problems if p != f"{folder}: {inside} cells placed inside the reserved regions"]
-        area = subprocess.run([sys.executable, "scripts/ring_utilisation.py", "--trial", folder],
-                              capture_output=True, text=True)
-        if area.returncode != 0:
-            lines = (area.stderr or area.stdout).strip().splitlines()
-            problems.append(f"{folder}: area check failed: {lines[0] if lines else f'exit {area.returncode}'}")
-        result["area"] = "no release-1 cell" if area.returncode == 0 else "FAIL"
+
+    # the area is ring_utilisation's check, which tells the shape trigger's cells from release 1's
+    inside = result.get("reserved_cells")
+    problems = [p for p in problems if p != f"{folder}: {inside} cells placed inside the reserved regions"]
+    try:
+        area = measure(folder, RELEASES[build])
+    except SystemExit as stop:
+        problems.append(f"{folder}: area check could not run: {stop.code}")
+        result["area"] = "no check"
     else:
-        inside = result.get("reserved_cells")
-        result["area"] = "-" if inside is None else f"{inside} cells"
-    if not routed(folder):
+        problems += [f"{folder}: {problem}" for problem, _ in area["problems"]]
+        if area["problems"]:
+            result["area"] = "FAIL"
+        else:
+            result["area"] = "shape trigger only" if build == "release2" else "empty"
+        result["regions"] = area["rows"]
+
+    if not placed(folder):
+        problems.insert(0, f"{folder}: nextpnr did not finish placement")
+    elif not routed(folder):
         problems.insert(0, f"{folder}: nextpnr did not finish normally (unrouted or stopped)")
     return problems, result
+
+
+def utilisation_lines(rows):
+    """One row a part or band, one column a seed, each cell the LUT, FF, EBR and multiplier use."""
+    regions = []
+    for _, _, result, _ in rows:
+        for region, *_ in result.get("regions", []):
+            if region not in regions:
+                regions.append(region)
+    if not regions:
+        return ["No utilisation, the area check ran on no seed."]
+    heads = [f"seed {seed}" for seed, *_ in rows]
+    lines = ["Use of each part of the ring and each band of the area in percent (LUT / FF / EBR / MULT, "
+             "'-' where the region has none of that kind).", "",
+             "| region | " + " | ".join(heads) + " |", "|---|" + "---|" * len(rows)]
+    for region in regions:
+        cells = []
+        for _, _, result, _ in rows:
+            found = {name: (used, available) for name, used, available in result.get("regions", [])}
+            if region not in found:
+                cells.append("no check")
+                continue
+            used, available = found[region]
+            cells.append(" / ".join(f"{100 * used[kind] / available[kind]:.0f}" if available[kind] else "-"
+                                    for kind in KINDS))
+        lines.append(f"| {region} | " + " | ".join(cells) + " |")
+    return lines
 
 
 def judge(build, committed, folders):
@@ -77,9 +122,11 @@ def judge(build, committed, folders):
     holds_row = [f"{r['hold_worst'][0]:+.3f}" if r.get("hold_worst") else "-" for _, _, r, _ in rows]
     lines.append("| worst hold slack ns | 0 | " + " | ".join(holds_row) + " |")
     lines.append("| shape-trigger area | | " + " | ".join(r.get("area", "-") for _, _, r, _ in rows) + " |")
+    lines.append("| placed | | " + " | ".join("yes" if placed(f) else "no" for _, f, _, _ in rows) + " |")
     lines.append("| routed | | " + " | ".join("yes" if routed(f) else "no" for _, f, _, _ in rows) + " |")
     lines.append("| verdict | | " + " | ".join("met" if met[seed] else "MISS" for seed, *_ in rows) + " |")
 
+    # the committed seed and one of three others meet everything, and every seed places
     rule = []
     if committed not in seeds:
         rule.append(f"the committed seed {committed} was not run")
@@ -89,11 +136,18 @@ def judge(build, committed, folders):
         rule.append(f"{len(others)} other seeds were run, 3 are needed")
     elif not any(met[seed] for seed in others):
         rule.append("none of the three other seeds meets every clock and hold")
+    unplaced = [str(seed) for seed, folder in seeds.items() if not placed(folder)]
+    if unplaced:
+        rule.append(f"seed {', '.join(unplaced)} did not place")
     verdict = "PASS" if not rule else "FAIL"
     others_met = sum(met[seed] for seed in others)
     lines.append("")
+    reason = f" ({'; '.join(rule)})" if rule else ""
     lines.append(f"{verdict} {build}: committed seed {committed} {'met' if met.get(committed) else 'missed'}, "
-                 f"{others_met} of {len(others)} other seeds met" + (f" ({'; '.join(rule)})" if rule else ""))
+                 f"{others_met} of {len(others)} other seeds met, "
+                 f"{len(seeds) - len(unplaced)} of {len(seeds)} seeds placed{reason}")
+    lines.append("")
+    lines += utilisation_lines(rows)
     return verdict == "PASS", lines, problems_all
 
 
@@ -154,20 +208,25 @@ def write(args):
     out.append("")
     out.append("## Synthesis")
     out.append("")
-    stat = read(os.path.join(build, "synth", "utilization.txt"))
-    if stat is None:
-        out.append("No utilization report (build/synth/utilization.txt).")
-    else:
-        out.append("| cell | count |")
-        out.append("|---|---|")
-        for line in stat:
+    counts = {}
+    for key in BUILDS:
+        folder = "synth" if key == "release1" else os.path.join("release2", "synth")
+        for line in read(os.path.join(build, folder, "utilization.txt")) or []:
             match = re.match(r"\s+(\d+)\s+(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|EHXPLLL)\s*$", line)
             if match:
-                out.append(f"| {match.group(2)} | {int(match.group(1)):,} |")
+                counts.setdefault(match.group(2), {})[key] = int(match.group(1))
+    if not counts:
+        out.append("No utilization report (build/synth/utilization.txt, build/release2/synth/utilization.txt).")
+    else:
+        out.append("| cell | release 1 | release 2 |")
+        out.append("|---|---|---|")
+        for cell in sorted(counts):
+            figures = [f"{counts[cell][key]:,}" if key in counts[cell] else "no report" for key in BUILDS]
+            out.append(f"| {cell} | " + " | ".join(figures) + " |")
 
-    for key, title in (("release1", "Place and route, release 1"), ("trial", "Place and route, trial build")):
+    for key in BUILDS:
         out.append("")
-        out.append(f"## {title}")
+        out.append(f"## Place and route, {TITLES[key]}")
         out.append("")
         folders = [os.path.join(build, BUILDS[key], f"seed{seed}") for seed in args.seeds]
         _, lines, problems = judge(key, args.committed, folders)
@@ -176,7 +235,9 @@ def write(args):
             out.append("")
             out += [f"- {problem.replace(build.rstrip('/') + '/', 'build/')}" for problem in problems]
 
-    sections = (("crossings", "Clock crossings, every routed run"), ("flash", "Bitstream and flash image"),
+    sections = (("crossings", "Clock crossings, every routed run"), ("flash", "Fallback image, release 1"),
+                ("flash-release2", "Field image, release 2, with the release-1 fallback"),
+                ("placement", "Placement pictures, committed seed"),
                 ("gatesim", "Gate-level smoke test"), ("xcheck", "Four-state run"),
                 ("cover", "Line coverage"), ("full-run", "Full-length run"),
                 ("io-budget", "Interface timing budgets, committed seed"))
@@ -198,10 +259,11 @@ def write(args):
                      if re.match(r"^(total|PASS coverage|FAIL coverage|\d+ passed)", line)] or ["(no coverage figure in the log)"]
         else:
             lines = result_lines(log)
-        if name == "flash":
-            bit = os.path.join(build, "bit", "digitizer_top.bit")
+        if name.startswith("flash"):
+            folder = "bit" if name == "flash" else os.path.join("release2", "bit")
+            bit = os.path.join(build, folder, "digitizer_top.bit")
             size = f"{os.path.getsize(bit):,} bytes" if os.path.isfile(bit) else "missing"
-            out.append(f"Bitstream build/bit/digitizer_top.bit: {size}.")
+            out.append(f"Bitstream build/{folder}/digitizer_top.bit: {size}.")
             out.append("")
         out.append("```")
         out += lines[:60]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilisation of each part of the release-1 ring and of the shape-trigger area in a routed run."""
+"""Utilisation of each part of the release-1 ring and of each band of the shape-trigger area in a routed run."""
 import argparse
 import json
 import os
@@ -7,10 +7,11 @@ import sys
 
 sys.path.insert(0, "flow")
 from floorplan_derive import count, device, inside  # noqa: E402
-from floorplan_regions import filters, parts, reserved  # noqa: E402
+from floorplan_regions import parts, reserved  # noqa: E402
 
-TRIAL_PREFIX = "u_shape_trial."
+SHAPE_PREFIX = "release2.u_shape_trigger."
 KINDS = {"TRELLIS_COMB": "lut", "TRELLIS_FF": "ff", "DP16KD": "ebr", "MULT18X18D": "mult"}
+PLACEABLE = tuple(KINDS) + ("TRELLIS_RAMW", "ALU54B")
 
 
 def capacity(dev, boxes, minus=()):
@@ -41,17 +42,19 @@ def read_placement(folder):
     return cells
 
 
-def trial_cells(folder):
-    """Cells that the trial floorplan gave to the filters or left free, as its pre-place script recorded them."""
+def read_regions(folder):
+    """Region of every cell as the pre-place script gave it, because packed cells are
+    named after nets and the name alone does not tell the shape trigger from release 1."""
     path = os.path.join(folder, "floorplan_cells.tsv")
     if not os.path.isfile(path):
-        sys.exit(f"ring_utilisation: {path} is missing, so trial cells cannot be told from release-1 cells")
-    cells = set()
-    for line in open(path):
-        name, target = line.rstrip("\n").split("\t")
-        if target.startswith("filter") or target in ("shape", "free"):
-            cells.add(name)
-    return cells
+        sys.exit(f"ring_utilisation: {path} is missing, so shape-trigger cells cannot be told from release-1 cells")
+    regions = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2 or fields[1] not in ("release1", "shape"):
+            sys.exit(f"ring_utilisation: {path}:{number}: expected a cell and release1 or shape")
+        regions[fields[0]] = fields[1]
+    return regions
 
 
 def fmax(folder):
@@ -62,62 +65,89 @@ def fmax(folder):
     return {clock: (v["achieved"], v["constraint"]) for clock, v in report.get("fmax", {}).items()}
 
 
+def measure(folder, release):
+    """Use of every part and band, and the placement problems of the run."""
+    dev = device()
+    cells = read_placement(folder)
+    regions = read_regions(folder)
+    area = list(reserved.values())
+    groups = {f"part {name}": ([box], area) for name, box in parts.items()}
+    groups["area"] = (area, ())
+    groups.update({f"area {name}": ([box], ()) for name, box in reserved.items()})
+
+    used = {group: dict.fromkeys(KINDS.values(), 0) for group in groups}
+    intruders = []
+    outside = []
+    unrecorded = []
+    shape_cells = 0
+    for name, kind, x, y in cells:
+        if kind not in PLACEABLE:
+            continue
+        region = regions.get(name)
+        if region is None:
+            unrecorded.append(name)
+        in_area = any(inside(x, y, box) for box in area)
+        if region == "shape" or name.startswith(SHAPE_PREFIX):
+            shape_cells += 1
+        if in_area and region != "shape":
+            intruders.append((name, kind, x, y))
+        if region == "shape" and not in_area:
+            outside.append((name, kind, x, y))
+        if kind in KINDS:
+            for group, (boxes, _) in groups.items():
+                if any(inside(x, y, box) for box in boxes):
+                    used[group][KINDS[kind]] += 1
+
+    rows = []
+    for group, (boxes, minus) in groups.items():
+        rows.append((group, used[group], capacity(dev, boxes, minus)))
+
+    problems = []
+    if unrecorded:
+        problems.append((f"{len(unrecorded)} placed cells are missing from floorplan_cells.tsv, "
+                         "which was written for another netlist", []))
+    if release == 1 and shape_cells:
+        problems.append((f"{shape_cells} shape-trigger cells in a release-1 run", []))
+    if release == 2 and not shape_cells:
+        problems.append(("no shape-trigger cell in a release-2 run", []))
+    if intruders:
+        problems.append((f"{len(intruders)} release-1 cells inside the shape-trigger area", intruders))
+    if outside:
+        problems.append((f"{len(outside)} shape-trigger cells outside the shape-trigger area", outside))
+    return {"rows": rows, "shape_cells": shape_cells, "problems": problems, "fmax": fmax(folder)}
+
+
+def share(used, available):
+    return f"{used / available:.0%}" if available else "-"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folder", help="routed run with placement.tsv (and report.json)")
-    parser.add_argument("--trial", action="store_true", help="the run holds the trial filters")
+    parser.add_argument("folder", help="routed run with placement.tsv, floorplan_cells.tsv (and report.json)")
+    parser.add_argument("--release", type=int, choices=(1, 2), default=1, help="release of the run's netlist")
     args = parser.parse_args()
 
-    dev = device()
-    cells = read_placement(args.folder)
-    area = list(reserved.values())
-    groups = {f"part {name}": ([box], False) for name, box in parts.items()}
-    groups["area"] = (area, True)
-    if args.trial:
-        groups.update({f"area {name}": (boxes, True) for name, boxes in filters.items()})
-
-    shape_cells = trial_cells(args.folder) if args.trial else set()
-    used = {g: dict.fromkeys(KINDS.values(), 0) for g in groups}
-    intruders = []
-    trial_outside = 0
-    for name, kind, x, y in cells:
-        if kind not in KINDS and kind not in ("TRELLIS_RAMW", "ALU54B"):
-            continue
-        in_area = any(inside(x, y, b) for b in area)
-        trial_cell = name in shape_cells or (args.trial and TRIAL_PREFIX in name)
-        if in_area and not trial_cell:
-            intruders.append((name, kind, x, y))
-        if trial_cell and not in_area:
-            trial_outside += 1
-        if kind not in KINDS:
-            continue
-        for group, (boxes, _) in groups.items():
-            if any(inside(x, y, b) for b in boxes):
-                used[group][KINDS[kind]] += 1
-
+    result = measure(args.folder, args.release)
     print(f"{'part':28s} {'LUT':>15s} {'FF':>15s} {'EBR':>11s} {'MULT':>9s}")
-    for group, (boxes, _) in groups.items():
-        cap = capacity(dev, boxes, () if group.startswith("area") else area)
-        row = []
-        for kind in ("lut", "ff", "ebr", "mult"):
-            share = f"{used[group][kind] / cap[kind]:.0%}" if cap[kind] else "-"
-            row.append(f"{used[group][kind]}/{cap[kind]} {share}")
+    for group, used, available in result["rows"]:
+        row = [f"{used[kind]}/{available[kind]} {share(used[kind], available[kind])}"
+               for kind in ("lut", "ff", "ebr", "mult")]
         print(f"{group:28s} {row[0]:>15s} {row[1]:>15s} {row[2]:>11s} {row[3]:>9s}")
+    print(f"shape-trigger cells: {result['shape_cells']}")
+    for clock, (achieved, target) in sorted((result["fmax"] or {}).items()):
+        verdict = "met" if achieved >= target else "MISSED"
+        print(f"fmax {clock:32s} {achieved:8.2f} MHz against {target:.2f} MHz, {verdict}")
 
-    if args.trial:
-        print(f"trial cells outside the area (transport and pad stages): {trial_outside}")
-    clocks = fmax(args.folder)
-    if clocks:
-        for clock, (achieved, target) in sorted(clocks.items()):
-            verdict = "met" if achieved >= target else "MISSED"
-            print(f"fmax {clock:32s} {achieved:8.2f} MHz against {target:.2f} MHz, {verdict}")
-
-    if intruders:
-        print(f"ring_utilisation: {len(intruders)} release-1 cells inside the shape-trigger area", file=sys.stderr)
-        for name, kind, x, y in intruders[:10]:
-            print(f"  {kind} {name} at ({x}, {y})", file=sys.stderr)
+    if result["problems"]:
+        for problem, examples in result["problems"]:
+            print(f"ring_utilisation: {problem}", file=sys.stderr)
+            for name, kind, x, y in examples[:10]:
+                print(f"  {kind} {name} at ({x}, {y})", file=sys.stderr)
         return 1
-    print("no release-1 cell inside the shape-trigger area")
+    if args.release == 2:
+        print("no release-1 cell inside the shape-trigger area, no shape-trigger cell outside it")
+    else:
+        print("no release-1 cell inside the shape-trigger area")
     return 0
 
 

@@ -48,27 +48,39 @@ for expect in tests/cases/constraints/*.expect; do
 done
 [ $count -ge 4 ] || report "only $count bad copies in tests/cases/constraints"
 
-# floorplan: regions as derived, and no release-1 cell in the area
+# floorplan: regions as derived, and every cell on its own side of the area edge
 if python3 flow/floorplan_derive.py --check flow/floorplan_regions.py > "$work/derive.log" 2>&1; then
     echo "pass: floorplan regions match their derivation"
 else
     cat "$work/derive.log"
     report "floorplan regions differ from their derivation"
 fi
-if python3 scripts/ring_utilisation.py --trial tests/cases/floorplan/clean > "$work/ring.log" 2>&1; then
-    echo "pass: clean placement accepted"
-else
-    cat "$work/ring.log"
-    report "clean placement rejected"
-fi
-python3 scripts/ring_utilisation.py --trial tests/cases/floorplan/inside > "$work/ring.log" 2>&1
-status=$?
-if [ $status -eq 1 ] && grep -qF "1 release-1 cells inside the shape-trigger area" "$work/ring.log"; then
-    echo "pass: release-1 cell inside the area rejected"
-else
-    cat "$work/ring.log"
-    report "release-1 cell inside the area: exit status $status, expected 1 with its message"
-fi
+for release in 1 2; do
+    if python3 scripts/ring_utilisation.py --release $release tests/cases/floorplan/release$release > "$work/ring.log" 2>&1; then
+        echo "pass: clean release-$release placement accepted"
+    else
+        cat "$work/ring.log"
+        report "clean release-$release placement rejected"
+    fi
+done
+
+# bad placements: release, case, expected message
+while IFS='|' read -r release case expected; do
+    python3 scripts/ring_utilisation.py --release "$release" "tests/cases/floorplan/$case" > "$work/ring.log" 2>&1
+    status=$?
+    if [ $status -eq 1 ] && grep -qF "$expected" "$work/ring.log"; then
+        echo "pass: $case as release $release rejected: $expected"
+    else
+        cat "$work/ring.log"
+        report "$case as release $release: exit status $status, expected 1 with: $expected"
+    fi
+done <<'CASES'
+2|inside|1 release-1 cells inside the shape-trigger area
+2|outside|1 shape-trigger cells outside the shape-trigger area
+2|unrecorded|1 placed cells are missing from floorplan_cells.tsv
+2|release1|no shape-trigger cell in a release-2 run
+1|release2|2 shape-trigger cells in a release-1 run
+CASES
 
 if [ $failures -ne 0 ]; then
     echo "test_constraints: $failures failures"

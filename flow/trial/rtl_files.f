@@ -1,2 +1,0 @@
-../../rtl/shape/template_filter.sv
-../../rtl/shape/shape_trial.sv

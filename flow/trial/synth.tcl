@@ -1,7 +1,0 @@
-yosys -import
-
-set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang $cells flow/ecp5_io_cells.v -F flow/rtl_files.f -F flow/trial/rtl_files.f -G SHAPE_TRIAL=1 --top digitizer_top
-hierarchy -top digitizer_top
-synth_ecp5 -top digitizer_top -nowidelut -json build/trial/synth/digitizer_top.json
-tee -o build/trial/synth/utilization.txt stat

@@ -170,8 +170,10 @@ The placer's legaliser gives up on a cell after a number of attempts that nextpn
 computes as the square of the cell count over the option's value, in a 32-bit
 integer. Above 46,341 cells the product wraps, and the limit falls to its floor
 of 10,000 attempts. Release 1 has 46,292 cells (r14), 49 under the edge, and
-gets about 268 million attempts, while the trial build is above the edge and
-got 10,000, which stopped its seed 3 in r16. The value 0 removes the limit,
+gets about 268 million attempts, while the trial build of release 1, three
+filters in the area as timing stimulus before release 2 was built, was above
+the edge and got 10,000, which stopped its seed 3 in r16. Release 2 is above
+the edge as well. The value 0 removes the limit,
 which is what the default gives release 1 in practice, and the flow stops a
 run that has not finished after three hours instead (``PNR_TIME_LIMIT`` in
 seconds). A run stopped by that limit is a seed that did not place.

@@ -350,40 +350,39 @@ A crossing is a signal group between units, measured as the shortest path in til
 
 Some groups stay inside one part but are long: the merged samples of photomultiplier 1 to the muon buffer (44 tiles, 2 stages), the raw samples of chips B and C to the slots (52 and 75 tiles, 2 and 3 stages) and the muon reads to the register file (34 tiles, 1 stage). The stages on the merged samples and on the trigger line count in ``L_TRIG`` and come out of the trigger unit's padding, so no trigger latency changes. The PPS input is asynchronous and reaches each synchronizer without registered stages.
 
-Trial build
------------
+Release-2 placement
+-------------------
 
-The trial build is release 1 with ``SHAPE_TRIAL = 1`` on ``digitizer_top``, which places ``shape_trial`` between the merged samples and the trigger unit's ``shape_candidate`` input and ties ``shape_coinc`` to 1. ``shape_trial`` carries three ``template_filter`` instances, one a photomultiplier, each with its transport stages.
+Release 2 places the whole shape unit, ``release2.u_shape_trigger`` with its
+coefficient transport, banks and filters, in the area, and every other cell
+of the image in the ring. The place-and-route script pins each filter's 28
+multipliers on the multiplier row of its own band, at the columns and tile
+positions that the filter took when it was placed alone in one band
+(``flow/multiplier_sites.py``, written by ``flow/make_multiplier_sites.py``
+from the out-of-context band run of seed 2 made for r09), and the filters' other
+cells share the whole area.
 
-.. code-block:: text
+The pinning is needed because the area holds exactly 84 multiplier sites.
+With every site in use and every multiplier free to move, the placer's
+annealing refinement made no progress for more than 12 minutes after the
+analytic placement in the trial build of release 1, which carried three
+filters in the area as timing stimulus (r09 to r18), and the runs were
+stopped. With the multipliers pinned, the refinement finishes.
 
-   T_IN + L_FILTER + T_OUT + T_PAD = 3 + 6 + 3 + 5 = 17
-
-.. table:: shape_trial ports (clk_sys)
-
-   ====================  =========  ====================================================
-   port                  width      meaning
-   ====================  =========  ====================================================
-   clk_sys               1          clock
-   rst_sys               1          synchronous reset
-   merged                3 x 18     merged samples as they leave the merge
-   coefficient_shift     1          shift every bank by one coefficient
-   coefficient_load      1          load the banks into the filters' working sets
-   baseline              18         baseline of every filter
-   threshold             32         threshold of every filter
-   shape_candidate       3          decision for reference sample n in cycle n + L_CAP + 48
-   ====================  =========  ====================================================
-
-The trial has no register path to the coefficient banks. Each bank is a 28-word shift chain that takes its photomultiplier's own transported sample on ``coefficient_shift``, driven by the soft-trigger command, and the banks load on ``coefficient_load``, driven by the configuration update. The baseline is the MULT_THRESHOLD field and the threshold the zero-extended TOT_THRESHOLD field. Every coefficient and compare input therefore depends on live data or configuration, so synthesis keeps all 84 multipliers. The trial's decisions are timing stimulus only and are not checked against the model.
-
-In trial mode the place-and-route script holds the three filters in the area and pins each filter's 28 multipliers on the multiplier row of its own band, at the columns and tile positions that the filter took when it was placed alone in one band (``flow/trial/multiplier_sites.py``, written by ``flow/trial/make_multiplier_sites.py`` from the out-of-context band run of seed 2). The transport and pad stages and the banks are held in the ring with release 1, because a free stage packed into one slice with a release-1 flop took that flop into the area (two flops in the area on seed 4 of run r10), and every release-1 cell stays outside the area. The last of the T_IN stages and a copy of the baseline and threshold are registers of the filter's own and sit in its band, so the clamp that feeds tap 27 starts beside the multipliers instead of across the ring's edge (the trial's worst group of r11, 8.48 ns into the tap 27 input).
-
-The pinning is needed because the area holds exactly 84 multiplier sites. With every site in use and every multiplier free to move, the placer's annealing refinement made no progress for more than 12 minutes after the analytic placement, and the runs were stopped. Holding each filter in a share of its own did not place either: nextpnr limits its attempts to legalise a cell to the larger of 10,000 and the square of the cell count over 8, computed in a 32-bit integer, which overflows above 46,341 cells, so for the trial's 50,000 cells the limit is 10,000 and the placer gave up on a filter's carry chain. With the multipliers pinned, the three filters' other cells share the whole area and the refinement finishes. Release 2 has the trial's cell count and its multiplier count, so its flow pins the multipliers the same way.
+Cells that nextpnr keeps in one slice stay in one region: the cells of a
+carry chain, a flop with the LUT that feeds its data input, and a distributed
+RAM with its write port. The coefficient store in the bus unit feeds two flops
+of photomultiplier 2's coefficient transport from LUTs, and with the LUT in
+the ring and the flop in the area the placer retried the pair without end in
+its first pass (more than 25 minutes, against 27 s for the trial). A pair
+that is split evenly goes to the ring. The release-2 runs of the working tree
+after commit fe73e8c place on all four seeds, with 11,310 cells in the area
+and two transport flops in the ring (``build/release2/pnr``).
 
 Place and route
 ---------------
 
-``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. With ``FLOORPLAN_TRIAL=1`` each filter is held in its share, and with ``FLOORPLAN_SHARED=1`` as well the three filters share the whole area; in both the trial's multipliers are pinned as described above. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run. After placement ``flow/place_copies.py`` moves each replicated reset flop to the middle of its loads (resets section).
+``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. ``FLOORPLAN_RELEASE`` names the build. With 2 the shape unit is held in the area and its multipliers are pinned as described above, and the script stops when a multiplier has no site, when fewer or more than 84 are pinned, or when the netlist is of the other release. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run. After placement ``flow/place_copies.py`` moves each replicated reset flop to the middle of its loads (resets section), on its own side of the area's edge, so the shape unit's copies stay in the area and release 1's outside it.
 
 The units are not held in their parts. An option that held every unit in the part the derivation gives it never found a legal placement (r14, seeds 1 and 2, a write DMA cell in the bottom band's share), and the routed runs show why: in r16 the placer put most of the muon unit and the event store in the two inner strips and spread the triggers over the left strip and the bottom band, so the parts hold the load that the derivation expects only in sum. The option was removed, and each run record gives the occupancy of every part as placed.
 
@@ -396,16 +395,16 @@ The units are not held in their parts. An option that held every unit in the par
      - derives both shapes, prints the comparison, parts and crossings, writes the chosen shape
    * - ``python3 flow/floorplan_derive.py --check flow/floorplan_regions.py``
      - fails when the regions file differs from a fresh derivation from its own inputs
-   * - ``make pnr-trial SEED=n``
-     - synthesizes the trial build into ``build/trial/synth``, routes it into ``build/trial/seedn`` with the options of ``flow/pnr_options.txt`` and prints its utilisation
-   * - ``python3 scripts/ring_utilisation.py [--trial] RUN``
-     - prints the use of every part, of the area and of each share, and the fmax of every clock, and fails when a release-1 cell lies in the area
+   * - ``make pnr-release2 SEED=n``, ``make pnr-release2-seeds``
+     - synthesizes release 2 into ``build/release2/synth``, routes it into ``build/release2/pnr/seedn`` with the options of ``flow/pnr_options.txt`` and prints its utilisation
+   * - ``python3 scripts/ring_utilisation.py --release 1|2 RUN``
+     - prints the use of every part, of the area and of each band, and the fmax of every clock, and fails when a release-1 cell lies in the area, a shape-unit cell outside it, or the run is of the other release
    * - ``python3 scripts/placement_png.py RUN/placement.tsv PNG``
-     - draws the placement with the area, the parts and, for a trial run, the shares outlined
+     - draws the placement with the area, the parts and the bands outlined
 
-The constraints test runs the regions check and the utilisation check on ``tests/cases/floorplan``, where the clean placement must pass and the placement with one release-1 cell in the area must fail.
+The constraints test runs the regions check and the utilisation check on ``tests/cases/floorplan``, where the placements of release 1 and release 2 must pass, and a release-1 cell in the area, a shape-unit cell outside it, a run judged as the other release and a run without its region record must fail.
 
 Sign-off builds
 ---------------
 
-The floorplan is judged by sign-off on two builds, release 1 with the area reserved and the trial build, each on the committed seed and at least one of three others, with every clock and hold met and a seed that does not finish routing counted as a miss. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Both builds sign off in r12 and again in r14, on all four seeds, after the logic-depth round cut every clk_sys register input of the named groups to five LUT levels or fewer; in r14 no clk_sys input of the full netlist is deeper than five. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart), r11 (the round that showed depth, not distance, as the limit), r12 (the logic-depth round), r14 and r16 (the closing rounds). In r16 release 1 signs off on all four seeds and the trial on the committed seed and two of three others, its seed 3 stopping at the placer's legalisation attempt limit. The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.
+The floorplan is judged by sign-off on two builds, release 1 with the area reserved and release 2 with the shape unit in it, each on the committed seed and at least one of three others, with every clock and hold met and every seed placed. ``make release`` runs both and ``scripts/release_summary.py`` judges them. Until release 2 was built, the second build was the trial build named above, and the rounds below judged it. Both builds sign off in r12 and again in r14, on all four seeds, after the logic-depth round cut every clk_sys register input of the named groups to five LUT levels or fewer; in r14 no clk_sys input of the full netlist is deeper than five. The figures and the worst paths of each round are in the run records: r09 (the first round with the bands), r10 (the replicated copies kept apart), r11 (the round that showed depth, not distance, as the limit), r12 (the logic-depth round), r14 and r16 (the closing rounds). In r16 release 1 signs off on all four seeds and the trial on the committed seed and two of three others, its seed 3 stopping at the placer's legalisation attempt limit. The first runs of this shape, made before the filter's out-of-context record existed, compared the two shapes on seed 1 only: release 1 reached 100.35 MHz with bands one row taller than these and 106.17 MHz with the block (columns 22 to 115, rows 34 to 58), and the block needed 1,331 s of routing against 158 s.

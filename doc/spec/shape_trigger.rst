@@ -142,7 +142,7 @@ sample input, ``L_FILTER`` the filter from its sample input to ``sum`` and
 which the filter forms ``y(n + 1)``. ``T_OUT`` counts the registered stages
 from the filter to the trigger merge and ``T_PAD`` a delay that makes the sum
 exact. The last of the ``T_IN`` stages and the filter's copies of baseline and
-threshold sit in the filter's band, as in the trial build.
+threshold sit in the filter's band, with the rest of the shape unit.
 
 .. table:: Shape path of reference sample ``n``
 

@@ -99,8 +99,10 @@ constraints:
 unit:
 	bash tests/run_units.sh
 
+# the CI lists of both releases
 sim:
-	TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh ci
+	status=0; TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh ci || status=1; \
+	TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh --release 2 ci || status=1; exit $$status
 
 synth: $(BUILD)/synth/$(TOP).json
 $(BUILD)/synth/$(TOP).json: FORCE
@@ -245,3 +247,11 @@ full-run:
 	TBTOP_BUILD=$(abspath $(BUILD))/fullrun TBTOP_THREADS=$${TBTOP_THREADS:-1} sh tb/top/run.sh rate_directed || directed=1; \
 	TBTOP_BUILD=$(abspath $(BUILD))/fullrun TBTOP_THREADS=$${TBTOP_THREADS:-1} sh tb/top/run.sh rate || run=1; \
 	[ $$check -eq 0 ] && [ $$directed -eq 0 ] && [ $$run -eq 0 ]
+
+# the same run on release 2, with shape triggers enabled among the others
+.PHONY: full-run-release2
+full-run-release2:
+	check=0; run=0; \
+	TBTOP_BUILD=$(abspath $(BUILD))/fullrun-r2 sh tb/top/run.sh --release 2 rate_check || check=1; \
+	TBTOP_BUILD=$(abspath $(BUILD))/fullrun-r2 TBTOP_THREADS=$${TBTOP_THREADS:-1} sh tb/top/run.sh --release 2 rate || run=1; \
+	[ $$check -eq 0 ] && [ $$run -eq 0 ]

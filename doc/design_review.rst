@@ -111,24 +111,24 @@ The plan was reviewed twice before design work once more when the floorplan chan
      - A clk_sys reset alone clears the filters' working sets, while the configuration copy after it carries thresholds and baselines but not the coefficients, so every filter output is 0 and the shape trigger is silently off while the coefficient registers still read back the template.
      - high
      - The configuration copy after a clk_sys reset replays the coefficient stream and its load, and triggers stay off until both have arrived.
-     - Not built yet (release 2). Top-level test to come: shape triggers firing, clk_sys reset alone in mid-traffic, and the next template-shaped pulse fires again with the model's decision.
+     - Top-level test r2_reset_sys (release-2 CI list): COMMAND.RESET_SYS during template-shaped pulses every 2,000 samples; LOAD_PENDING reads 1 from the fourth edge after the reset until the replay is confirmed, STATUS and CONFIG_STATUS never show ready before the replayed load, a soft trigger before the replay is dropped and one after it fires, and the pulses trigger again with y = 28,000,000, every event equal to the model. The trigger unit's testbench checks the rule l + 1 <= c_ref for every type after a reset.
    * - G2
      - With the first tap as reference and a first-sample rule, a boxcar template (c = 1,000, T = 2,188) and a pulse of 1,450 on all three photomultipliers at s0 give a shape condition at s0 - 27 and T1 at s0, two triggers 27 cycles apart, and a shape timestamp that walks with amplitude.
      - high
      - A shape hit is a local maximum of the filter output above threshold, stretched for the coincidence as T1's, so a template-shaped pulse is referenced at its own first sample at any amplitude.
-     - Not built yet (release 2). Top-level tests to come: template-shaped pulses over a 100:1 amplitude range, each one trigger at the pulse's first sample, and a pulse above both the T1 and the shape thresholds.
+     - Top-level tests r2_shape_amplitude (pulses of 100, 1,000 and 10,000 under a boxcar template, each filter's y equal to the worked figures, one hit at the pulse's first sample and one trigger each; a 4-sample pulse under a threshold between the two correlations gives none) and r2_shape_t1 (both worked examples of a shape and a T1 candidate on one pulse: one trigger with type mask 0x21, and the later T1 candidate merged with word 4 bit 13 and HOLDOFF_COUNT), release-2 CI list, against the model.
    * - G3
      - The live rule looked only at sample n while the filter output uses n to n + 27, so a bipolar template (+2,000 then -2,000, b = 50, 256 T = 256,000) fires on every retrain of a chip, and a retrain of all three chips meets the twofold coincidence.
      - medium
      - A photomultiplier counts in the shape coincidence only when it was live over all 28 samples of its window.
-     - Not built yet (release 2). Top-level test to come: one chip and then all three retrained under a bipolar template, with no shape trigger.
+     - Top-level tests r2_shape_retrain (TRAIN_A, then TRAIN_A, TRAIN_B and TRAIN_C in one COMMAND write, under the bipolar template: the dead window's y follows the worked formula and the filter hits at D - 14, but no shape trigger, while a control pulse triggers) and r2_shape_dead (chip B stopped: PMT1 and PMT3 still trigger with word 25 = 0x5, PMT1 alone does not), release-2 CI list. The trigger unit's testbench places dead flags at every offset of the 28-cycle window.
    * - G4
      - A coefficient store in bus-side RAM keeps a written value across a bus reset, against the reset value of 0, and a coefficient write during the 28-cycle stream is taken into the set being loaded or gives undefined data from a dual-clock EBR.
      - medium
      - A valid flag per coefficient word in flip-flops, cleared by a clk_bus reset, so an invalid word reads and streams as 0, and a write waits with the bus wait until the stream has ended.
-     - Not built yet (release 2). Top-level tests to come: a bus reset followed by a first-cycle coefficient read, and a coefficient write in the cycle after SHAPE_LOAD, each against the model.
+     - Top-level tests r2_coefficient_wait (a write whose address phase is on the edge after SHAPE_LOAD waits from d + 2, is taken at f + 3 and is not in the loaded set; a read of 0x204A with its address phase on the first edge after a bus reset gives 0, the filters keep their set, and a SHAPE_LOAD then loads zeros) and r2_coefficient_traffic (six sets written and loaded during pulses), release-2 CI list, every load's stream entries compared with a mirror of the store.
    * - G5
      - nextpnr limits the legaliser's attempts per cell to the square of the cell count over 8, computed in 32 bits, which wraps above 46,341 cells, so the trial build (and release 2) got 10,000 attempts and trial seed 3 of r16 stopped in placement, while release 1 sits 49 cells under the edge.
      - medium
      - The options file gives ``--placer-heap-cell-placement-timeout 0`` (no attempt limit) for every build, with the reason in the clocks section's option table, and the flow stops a run that has not finished after three hours.
-     - The constraints check compares the option with the table. r18: trial seed 3, which stopped in r16, placed and met every clock in two rounds. Release run of release 1.0 (commit 35521b5): release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed and routed, every clock met with hold. Release 2 on four seeds is still to come.
+     - The constraints check compares the option with the table. r18: trial seed 3, which stopped in r16, placed and met every clock in two rounds. Release run of release 1.0 (commit 35521b5): release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed and routed, every clock met with hold. Release 2 on seeds 1 to 4 (working tree after commit fe73e8c, build/release2/pnr): every seed placed and routed with every clock and hold met. A release run of release 2 is still to come.

@@ -160,7 +160,12 @@ implementation > "$logs/implementation.out" 2>&1 &
 group_implementation=$!
 simulations > "$logs/simulations.out" 2>&1 &
 group_simulations=$!
-step full-run run make full-run
+step full-run run make full-run &
+full_run=$!
+step full-run-release2 run make full-run-release2 &
+full_run_release2=$!
+wait $full_run
+wait $full_run_release2
 wait $group_implementation
 wait $group_simulations
 cat "$logs/implementation.out" "$logs/simulations.out"

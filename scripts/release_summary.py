@@ -240,6 +240,7 @@ def write(args):
                 ("placement", "Placement pictures, committed seed"),
                 ("gatesim", "Gate-level smoke test"), ("xcheck", "Four-state run"),
                 ("cover", "Line coverage"), ("full-run", "Full-length run"),
+                ("full-run-release2", "Full-length run, release 2 with shape triggers"),
                 ("io-budget", "Interface timing budgets, committed seed"))
     for name, title in sections:
         out.append("")

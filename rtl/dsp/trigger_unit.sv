@@ -200,8 +200,9 @@ module trigger_unit
   logic [1:0] late_coinc_value;
   logic [22:0] late_trace_value;
 
+  // the copy's values are on cfg from the cycle after cfg_update, as restart[1] is
   always_ff @(posedge clk_sys)
-    if (cfg_update) begin
+    if (restart[1]) begin
       late_enable_queue[late_write] <= cfg.run && cfg.trig_mask[TYPE_SHAPE];
       late_stretch_queue[late_write] <= shape_stretch;
       late_coinc_queue[late_write] <= shape_coinc;
@@ -221,7 +222,7 @@ module trigger_unit
       late_enable <= '0;
       late_trace <= '0;
     end else begin
-      late_write <= late_write + 3'(cfg_update);
+      late_write <= late_write + 3'(restart[1]);
       late_stretch <= late_stretch + 3'(restart[SHAPE_IN]);
       late_coinc <= late_coinc + 3'(restart[SHAPE_IN+1]);
       late_enable <= late_enable + 3'(restart[DECIDE_SHAPE-2]);

@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import sys
 
 TARGET = 90.0
 UNITS = ["rtl/capture", "rtl/dsp", "rtl/store", "rtl/sdram", "rtl/bus", "rtl/muon", "rtl/common", "rtl/top"]
-EXCLUSIONS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "coverage_exclusions.txt")
+RELEASE2_UNITS = ["rtl/shape"]
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# the first list holds for both images, the second for the field image alone
+EXCLUSIONS = {1: ["coverage_exclusions.txt"], 2: ["coverage_exclusions.txt", "coverage_exclusions_r2.txt"]}
 
 # lcov records that verilator_coverage writes and this script reads or skips
 SKIPPED = ("TN:", "BRDA:", "BRF:", "BRH:", "LF:", "LH:", "FN:", "FNDA:", "FNF:", "FNH:")
@@ -57,10 +62,9 @@ def read_info(path, root):
 
 
 # one exclusion a line: path:line<TAB>source text of that line<TAB>reason
-def read_exclusions(path, root, lines):
-    excluded = {}
+def read_exclusions(path, root, lines, excluded):
     if not os.path.exists(path):
-        return excluded
+        raise Malformed(f"{path} is missing")
     for number, text in enumerate(open(path), 1):
         text = text.rstrip("\n")
         if not text.strip() or text.startswith("#"):
@@ -82,8 +86,9 @@ def read_exclusions(path, root, lines):
             raise Malformed(f"{path}:{number}: {fields[0]} is not a line of the coverage data")
         if lines[key]:
             raise Malformed(f"{path}:{number}: {fields[0]} is covered, so its exclusion is wrong")
+        if key in excluded:
+            raise Malformed(f"{path}:{number}: {fields[0]} is listed twice")
         excluded[key] = fields[2].strip()
-    return excluded
 
 
 def uncovered_blocks(lines):
@@ -100,15 +105,31 @@ def uncovered_blocks(lines):
     return sorted(blocks, key=lambda block: -block[3])
 
 
-def main(info, root, uncovered_out):
+def file_table(lines, excluded):
+    files = {}
+    for (source, _), count in lines.items():
+        hit, total = files.get(source, (0, 0))
+        files[source] = (hit + (count > 0), total + 1)
+    rows = [f"{'file':40} {'lines':>7} {'covered':>8} {'percent':>8} {'excluded':>9}"]
+    for source in sorted(files):
+        hit, total = files[source]
+        count = sum(1 for name, _ in excluded if name == source)
+        rows.append(f"{source:40} {total:7d} {hit:8d} {100.0 * hit / total:7.1f}% {count:9d}")
+    return rows
+
+
+def main(info, root, release, uncovered_out, files_out):
     if not os.path.isfile(info):
         print(f"FAIL coverage: {info} is missing")
         return 1
+    required = UNITS + (RELEASE2_UNITS if release == 2 else [])
+    excluded = {}
     try:
         lines = {key: count for key, count in read_info(info, root).items() if key[0].startswith("rtl/")}
         if not lines:
             raise Malformed("no line of rtl/ in the coverage data")
-        excluded = read_exclusions(EXCLUSIONS, root, lines)
+        for name in EXCLUSIONS[release]:
+            read_exclusions(os.path.join(HERE, name), root, lines, excluded)
     except (Malformed, UnicodeDecodeError) as problem:
         print(f"FAIL coverage: {problem}")
         return 1
@@ -120,11 +141,12 @@ def main(info, root, uncovered_out):
         unit = os.path.dirname(source)
         hit, total = units.get(unit, (0, 0))
         units[unit] = (hit + (count > 0), total + 1)
-    missing = [unit for unit in UNITS if unit not in units]
-    others = sorted(unit for unit in units if unit not in UNITS)
+    missing = [unit for unit in required if unit not in units]
+    others = sorted(unit for unit in units if unit not in required)
 
+    print(f"release {release}")
     print(f"{'unit':16} {'lines':>7} {'covered':>8} {'percent':>8} {'excluded':>9}")
-    for unit in UNITS + others:
+    for unit in required + others:
         if unit not in units:
             continue
         hit, total = units[unit]
@@ -142,6 +164,9 @@ def main(info, root, uncovered_out):
         with open(uncovered_out, "w") as out:
             for source, number in sorted(key for key, count in lines.items() if not count):
                 out.write(f"{source}:{number}\n")
+    if files_out:
+        with open(files_out, "w") as out:
+            out.write("\n".join(file_table(lines, excluded)) + "\n")
 
     if missing:
         print(f"\nFAIL coverage: no line of {', '.join(missing)} in the coverage data")
@@ -154,12 +179,11 @@ def main(info, root, uncovered_out):
 
 
 if __name__ == "__main__":
-    arguments = sys.argv[1:]
-    uncovered_out = None
-    if len(arguments) == 4 and arguments[2] == "--uncovered":
-        uncovered_out = arguments[3]
-        arguments = arguments[:2]
-    if len(arguments) != 2:
-        print("usage: coverage_report.py MERGED.info ROOT [--uncovered FILE]")
-        sys.exit(2)
-    sys.exit(main(arguments[0], arguments[1], uncovered_out))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("info", metavar="MERGED.info")
+    parser.add_argument("root", metavar="ROOT")
+    parser.add_argument("--release", type=int, choices=sorted(EXCLUSIONS), default=1)
+    parser.add_argument("--uncovered", metavar="FILE", help="every uncovered line, path:line")
+    parser.add_argument("--files", metavar="FILE", help="lines, covered lines and exclusions of every file")
+    options = parser.parse_args()
+    sys.exit(main(options.info, options.root, options.release, options.uncovered, options.files))

@@ -1,26 +1,34 @@
 #!/bin/sh
-# usage: run.sh [--coverage | --gate NETLIST.json] [ci|full|rate [TEST...]|rate_directed|rate_check|loopback|selfcheck|TEST...]
+# usage: run.sh [--release 1|2] [--coverage | --gate NETLIST.json] [ci|full|rate [TEST...]|rate_directed|rate_check|loopback|selfcheck|TEST...]
+# --release 2 builds the field image in build/tbtop-r2, where ci, full and selfcheck take the release-2 lists
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${TBTOP_BUILD:-$root/build/tbtop}
 jobs=${TBTOP_JOBS:-2}
 
 mode=rtl
-case "${1:-}" in
-  --coverage) mode=coverage; shift ;;
-  --gate)
-    mode=gate
-    if [ $# -lt 2 ]; then
-      echo "FAIL gate: --gate needs the synthesized netlist (build/synth/digitizer_top.json)"
-      echo "0 passed, 1 failed"
-      exit 1
-    fi
-    netlist=$(cd "$(dirname "$2")" 2>/dev/null && pwd)/$(basename "$2")
-    shift 2
-    ;;
-esac
+release=1
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --release)
+      release=${2:-}
+      shift $(($# < 2 ? 1 : 2))
+      ;;
+    --coverage) mode=coverage; shift ;;
+    --gate)
+      mode=gate
+      if [ $# -lt 2 ]; then
+        echo "FAIL gate: --gate needs the synthesized netlist (build/synth/digitizer_top.json)"
+        echo "0 passed, 1 failed"
+        exit 1
+      fi
+      netlist=$(cd "$(dirname "$2")" 2>/dev/null && pwd)/$(basename "$2")
+      shift 2
+      ;;
+    *) break ;;
+  esac
+done
 
 if [ "$mode" = gate ]; then
   list=${1:-smoke}
@@ -28,10 +36,28 @@ else
   list=${1:-ci}
 fi
 
+# the field image has its own objects and lists; its probes name the shape
+# unit, which neither the netlist nor the loopback build carries
+case "$release:$mode:$list" in
+  1:*) build=${TBTOP_BUILD:-$root/build/tbtop}; list_prefix=tests ;;
+  2:gate:*|2:*:loopback)
+    echo "FAIL release 2: $mode $list runs on release 1 only"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+  2:*) build=${TBTOP_BUILD:-$root/build/tbtop-r2}; list_prefix=tests_r2 ;;
+  *)
+    echo "FAIL release: --release takes 1 or 2, not '$release'"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+
 case "$mode:$list" in
   coverage:*) variant=coverage ;;
   gate:*) variant=gate ;;
-  *:loopback|*:selfcheck) variant=loopback ;;
+  *:loopback) variant=loopback ;;
+  *:selfcheck) [ "$release" = 2 ] && variant=ci || variant=loopback ;;
   rtl:rate|rtl:rate_directed) variant=rate ;;
   rtl:rate_check) variant=ratecheck ;;
   rtl:ci) variant=ci ;;
@@ -123,10 +149,11 @@ else
   # the rate run forces the capture outputs and leaves the chips silent,
   # the rate check builds the real capture with the same probes
   variant_options=""
+  [ "$release" = 2 ] && variant_options="-DRELEASE2 -DDUT_RELEASE=2"
   case "$variant" in
-    rate) variant_options="-DFAST_FRONT -DRATE_PROBES -O3 -CFLAGS -O2 --threads ${TBTOP_THREADS:-1}" ;;
-    ratecheck) variant_options="-DRATE_PROBES -O3 -CFLAGS -O2" ;;
-    ci) variant_options="-DSDRAM_POWER_UP_CYCLES=${TBTOP_POWER_UP_CYCLES:-2000}" ;;
+    rate) variant_options="$variant_options -DFAST_FRONT -DRATE_PROBES -O3 -CFLAGS -O2 --threads ${TBTOP_THREADS:-1}" ;;
+    ratecheck) variant_options="$variant_options -DRATE_PROBES -O3 -CFLAGS -O2" ;;
+    ci) variant_options="$variant_options -DSDRAM_POWER_UP_CYCLES=${TBTOP_POWER_UP_CYCLES:-2000}" ;;
   esac
   if [ -n "$variant_options" ]; then
     for file in DP16KD MULT18X18D; do
@@ -165,8 +192,8 @@ fi
 # test list, the default of a mode counts as a named test
 [ $# -eq 0 ] && set -- "$list"
 case "$list" in
-  ci) tests=$(cat "$here/tests_ci.list") ;;
-  full) tests=$(grep -v '^rate_run' "$here/tests_full.list") ;;
+  ci) tests=$(cat "$here/${list_prefix}_ci.list") ;;
+  full) tests=$(grep -v '^rate_run' "$here/${list_prefix}_full.list") ;;
   rate)
     # run.sh rate TEST... runs the named tests in the rate build instead of the list's
     if [ $# -gt 1 ]; then shift; tests=$(printf '%s\n' "$@"); else tests=$(grep -E '^rate_run( |$)' "$here/tests_full.list"); fi ;;
@@ -176,7 +203,7 @@ case "$list" in
   # the limit leaves room for twelve; 2,000 us ran out at five.
   rate_check) tests="rate_run +rate_ms=0.4 +rate_hz=10000 +timeout_us=6000" ;;
   loopback) tests=$(cat "$here/tests_loopback.list") ;;
-  selfcheck) tests=$(cat "$here/tests_selfcheck.list") ;;
+  selfcheck) tests=$(cat "$here/${list_prefix}_selfcheck.list") ;;
   *) tests=$(printf '%s\n' "$@") ;;
 esac
 
@@ -240,9 +267,11 @@ if [ "$variant" = coverage ]; then
       echo "FAIL coverage: verilator_coverage could not merge the data"
       exit 1
     }
-  python3 "$here/coverage_report.py" "$coverage_data/merged.info" "$root" > "$coverage_data/summary.txt"
+  python3 "$here/coverage_report.py" "$coverage_data/merged.info" "$root" --release "$release" \
+    --files "$coverage_data/files.txt" --uncovered "$coverage_data/uncovered.txt" > "$coverage_data/summary.txt"
   coverage_status=$?
   cat "$coverage_data/summary.txt"
+  echo "figures of every file in $coverage_data/files.txt"
   [ $failed -eq 0 ] && [ $coverage_status -eq 0 ]
   exit
 fi

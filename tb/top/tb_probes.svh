@@ -39,3 +39,77 @@
   wire        probe_rst_sdram = `PROBE_RST_SDRAM;
   wire        probe_rst_aux = `PROBE_RST_AUX;
 `endif
+
+  // release 2: the shape unit's stream port, load and filter outputs, and
+  // the store's flight
+`ifdef RELEASE2
+`ifdef GATE_NETLIST
+  // the netlist keeps these nets under escaped hierarchical names, which the
+  // braces close; the store's stream valid and flight registers lose their
+  // names in synthesis, so the valid is rebuilt below and the flight is
+  // unknown, which fails the tests that follow it
+  `define PROBE_LOAD_DONE dut.load_done
+  `define PROBE_STREAM_VALID gate_stream_valid
+  `define PROBE_STREAM_ENTRY dut.coefficient_entry
+  `define PROBE_STREAM_LAST dut.coefficient_last
+  `define PROBE_SUM0 {dut.\release2.u_shape_trigger.pmt[0].u_filter.sum }
+  `define PROBE_SUM1 {dut.\release2.u_shape_trigger.pmt[1].u_filter.sum }
+  `define PROBE_SUM2 {dut.\release2.u_shape_trigger.pmt[2].u_filter.sum }
+  `define PROBE_HIT0 {dut.\release2.u_shape_trigger.pmt[0].u_filter.hit }
+  `define PROBE_HIT1 {dut.\release2.u_shape_trigger.pmt[1].u_filter.hit }
+  `define PROBE_HIT2 {dut.\release2.u_shape_trigger.pmt[2].u_filter.hit }
+  `define PROBE_IN_FLIGHT 1'bx
+`endif
+`ifndef PROBE_LOAD_DONE
+  `define PROBE_LOAD_DONE dut.release2.u_shape_trigger.load_done
+  `define PROBE_STREAM_VALID dut.release2.u_shape_trigger.coefficient_valid
+  `define PROBE_STREAM_ENTRY dut.release2.u_shape_trigger.coefficient_entry
+  `define PROBE_STREAM_LAST dut.release2.u_shape_trigger.coefficient_last
+  `define PROBE_SUM0 dut.release2.u_shape_trigger.pmt[0].u_filter.sum
+  `define PROBE_SUM1 dut.release2.u_shape_trigger.pmt[1].u_filter.sum
+  `define PROBE_SUM2 dut.release2.u_shape_trigger.pmt[2].u_filter.sum
+  `define PROBE_HIT0 dut.release2.u_shape_trigger.pmt[0].u_filter.hit
+  `define PROBE_HIT1 dut.release2.u_shape_trigger.pmt[1].u_filter.hit
+  `define PROBE_HIT2 dut.release2.u_shape_trigger.pmt[2].u_filter.hit
+  `define PROBE_IN_FLIGHT dut.u_bus.shape.u_shape_store.in_flight
+`endif
+  wire        probe_load_done = `PROBE_LOAD_DONE;
+  wire        probe_stream_valid = `PROBE_STREAM_VALID;
+  wire [53:0] probe_stream_entry = `PROBE_STREAM_ENTRY;
+  wire        probe_stream_last = `PROBE_STREAM_LAST;
+  wire [39:0] probe_sum [3];
+  assign probe_sum[0] = `PROBE_SUM0;
+  assign probe_sum[1] = `PROBE_SUM1;
+  assign probe_sum[2] = `PROBE_SUM2;
+  wire [2:0]  probe_filter_hit = {`PROBE_HIT2, `PROBE_HIT1, `PROBE_HIT0};
+  wire        probe_in_flight = `PROBE_IN_FLIGHT;
+
+`ifdef GATE_NETLIST
+  // stream valid from the store's read enable and reset, as its register
+  // takes them; every cycle it must match the filter's registered copy
+  wire  gate_read_enable = {dut.\u_bus.shape.u_shape_store.read_enable };
+  wire  gate_store_reset = {dut.\u_bus.shape.u_shape_store.rst_sys };
+  wire  gate_valid_copy = {dut.\release2.u_shape_trigger.pmt[0].valid_line [0]};
+  wire  gate_shape_reset = {dut.\release2.u_shape_trigger.rst_sys };
+  logic gate_stream_valid = 1'b0;
+  logic gate_valid_expected = 1'b0;
+  int   gate_valid_edges = 0;
+  int   gate_valid_errors = 0;
+
+  always @(posedge probe_clk_sys or posedge gate_store_reset)
+    if (gate_store_reset) gate_stream_valid <= 1'b0;
+    else gate_stream_valid <= gate_read_enable;
+
+  // from the third edge, when both registers have taken a known input
+  always @(posedge probe_clk_sys) begin
+    gate_valid_expected <= gate_stream_valid && !gate_shape_reset;
+    if (gate_valid_edges < 3) gate_valid_edges++;
+    else if (gate_valid_copy !== gate_valid_expected) begin
+      gate_valid_errors++;
+      if (gate_valid_errors <= 5)
+        error($sformatf("stream valid rebuilt as %b, the filter's copy of it is %b", gate_valid_expected,
+                        gate_valid_copy));
+    end
+  end
+`endif
+`endif

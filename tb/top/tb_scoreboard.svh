@@ -322,5 +322,8 @@
                       model_accepted, model_holdoff));
     note($sformatf("counters: accepted %0d lost %0d holdoff %0d, model lost %0d", accepted, lost, holdoff,
                    model_lost));
+`ifdef RELEASE2
+    check_shape_count();
+`endif
     check_accounting_body();
   endtask

@@ -302,6 +302,28 @@
     end
   endtask
 
+`ifdef RELEASE2
+  // release 2: a template of six equal taps and zeros finds the flat top of every coincidence
+  // pulse at its first sample, where T1 fires too, so a photomultiplier trigger carries both type
+  // bits and the event rate stays the one planned
+  localparam int RATE_TAP = 100;
+  localparam int RATE_TAPS_USED = 6;
+  localparam int RATE_SHAPE_THRESHOLD = 2110;
+
+  task automatic rate_shape_setup();
+    longint quiet = sys_cycle - 400;
+    for (int p = 0; p < 3; p++) begin
+      int baseline = rm_merged(quiet, p);
+      if (baseline < 0) error($sformatf("rate: the model has no merged sample %0d of PMT%0d", quiet, p + 1));
+      configure($sformatf("SHAPE_BASELINE%0d", p), baseline < 0 ? 0 : baseline);
+      configure($sformatf("SHAPE_THRESHOLD%0d", p), RATE_SHAPE_THRESHOLD);
+    end
+    foreach (coefficient_set[p, k]) coefficient_set[p][k] = k < RATE_TAPS_USED ? RATE_TAP : 0;
+    write_coefficients();
+    shape_load("rate: coefficient load");
+  endtask
+`endif
+
   task automatic test_rate_run();
     longint first, last, written;
     logic [31:0] accepted;
@@ -320,7 +342,12 @@
 `endif
     bring_up(2048, 640);
     configure("AUX_ENABLE", 3);
+`ifdef RELEASE2
+    rate_shape_setup();
+    configure("TRIG_MASK", (1 << TYPE_AUX) | (1 << TYPE_T1) | (1 << TYPE_SHAPE));
+`else
     configure("TRIG_MASK", (1 << TYPE_AUX) | (1 << TYPE_T1));
+`endif
     apply();
     wait_cycles(3000);
 
@@ -363,6 +390,17 @@
                    rate_outside_requests));
     note($sformatf("rate result: events compared %0d, failed %0d, port words %0d", events_compared, events_failed,
                    rate_port_words));
+`ifdef RELEASE2
+    begin
+      logic [31:0] shape_accepted;
+      longint model_shape;
+      read_wide(SHAPE_COUNT_WORD, shape_accepted);
+      rm_shape_count(sys_cycle - LAG, model_shape);
+      note($sformatf("rate result: shape triggers %0d (model %0d) of %0d accepted", shape_accepted, model_shape,
+                     accepted));
+      if (shape_accepted == 0) error("rate: no shape trigger in the run");
+    end
+`endif
     note($sformatf("rate result: write %.2f MB/s, read %.2f MB/s, bus selected %.1f%% of %0d cycles", write_mbs,
                    read_mbs, 100.0 * rate_bus_selected / (rate_bus_cycles > 0 ? rate_bus_cycles : 1), rate_bus_cycles));
 `ifdef RATE_PROBES

@@ -38,9 +38,14 @@ module tb_top;
   // checks the same wait
 `ifdef SDRAM_POWER_UP_CYCLES
   localparam int POWER_UP_CYCLES = `SDRAM_POWER_UP_CYCLES;
-  `DUT_MODULE #(.SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
 `else
   localparam int POWER_UP_CYCLES = 20000;
+`endif
+`ifdef DUT_RELEASE
+  `DUT_MODULE #(.RELEASE(`DUT_RELEASE), .SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
+`elsif SDRAM_POWER_UP_CYCLES
+  `DUT_MODULE #(.SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
+`else
   `DUT_MODULE dut (.*);
 `endif
 
@@ -210,7 +215,7 @@ module tb_top;
   // inputs known only later (a soft trigger seen at the pin) stay in order
   typedef enum int {FEED_SAMPLE, FEED_AUX, FEED_AUX_LOST, FEED_AUX_PPS, FEED_AUX_RESET, FEED_AUX_STATE, FEED_PPS,
                     FEED_SOFT, FEED_CONFIG, FEED_APPLY, FEED_ARM, FEED_CLEAR, FEED_SYS_RESET,
-                    FEED_SYS_RELEASE, FEED_SDRAM_RESET, FEED_SDRAM_RELEASE} feed_kind_t;
+                    FEED_SYS_RELEASE, FEED_SDRAM_RESET, FEED_SDRAM_RELEASE, FEED_SHAPE_LOAD} feed_kind_t;
   typedef struct {
     longint stamp;
     feed_kind_t kind;
@@ -222,6 +227,9 @@ module tb_top;
   } feed_t;
   feed_t feed_queue [$];
   longint fed_cycle = -1;
+
+  // coefficient sets of the loads in feed order, 84 words each
+  int shape_set_words [$];
 
   task automatic feed(feed_t item);
     int at = feed_queue.size();
@@ -298,6 +306,10 @@ module tb_top;
       FEED_APPLY: rm_apply(item.stamp);
       FEED_ARM: rm_second_arm(item.stamp, item.value);
       FEED_CLEAR: rm_clear_counters(item.stamp);
+      FEED_SHAPE_LOAD: begin
+        for (int i = 0; i < 84; i++) rm_shape_coefficient(i / 28, i % 28, shape_set_words.pop_front());
+        rm_shape_load(item.stamp);
+      end
       default: ;
     endcase
   endtask
@@ -530,6 +542,12 @@ module tb_top;
     register_of["AUX_PPS_WINDOW"] = REG_AUX_PPS_WINDOW;
     register_of["ROUND_TRIP"] = REG_ROUND_TRIP;
     register_of["STABLE_TIME"] = REG_STABLE_TIME_LO;
+    for (int i = 0; i < 3; i++) begin
+      register_of[$sformatf("SHAPE_THRESHOLD%0d", i)] = 'h2038 + 'h40 * i;
+      register_of[$sformatf("SHAPE_BASELINE%0d", i)] = 'h203A + 'h40 * i;
+    end
+    register_of["SHAPE_COINC"] = 'h20C0;
+    register_of["SHAPE_STRETCH"] = 'h20C2;
     foreach (register_of[name]) register_wide[name] = 0;
     register_wide["T1_THRESHOLD"] = 1;
     register_wide["TOT_THRESHOLD"] = 1;
@@ -537,6 +555,10 @@ module tb_top;
     register_wide["PPS_PERIOD"] = 1;
     register_wide["AUX_PPS_PERIOD"] = 1;
     register_wide["STABLE_TIME"] = 1;
+    for (int i = 0; i < 3; i++) begin
+      register_wide[$sformatf("SHAPE_THRESHOLD%0d", i)] = 1;
+      register_wide[$sformatf("SHAPE_BASELINE%0d", i)] = 1;
+    end
   end
 
   string staged_names [$];
@@ -752,6 +774,9 @@ module tb_top;
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
   `include "tb_tests_aux_history.svh"
+`ifdef RELEASE2
+  `include "tb_release2.svh"
+`endif
 
   // test selection
   string test_name;

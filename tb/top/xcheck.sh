@@ -1,9 +1,9 @@
 #!/bin/bash
+# usage: xcheck.sh [--release 1|2] [PLUSARG...]
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${XCHECK_BUILD:-$root/build/xcheck}
 cd "$root" || exit 1
 
 fail() {
@@ -11,6 +11,19 @@ fail() {
   echo "0 passed, 1 failed"
   exit 1
 }
+
+release=1
+if [ "${1:-}" = --release ]; then
+  release=${2:-}
+  shift $(($# < 2 ? 1 : 2))
+fi
+
+# the field image also checks the shape unit's outputs
+case "$release" in
+  1) build=${XCHECK_BUILD:-$root/build/xcheck}; release_options="" ;;
+  2) build=${XCHECK_BUILD:-$root/build/xcheck-r2}; release_options="-DRELEASE2" ;;
+  *) fail "--release takes 1 or 2, not '$release'" ;;
+esac
 
 for tool in yosys yosys-config iverilog vvp; do
   command -v $tool > /dev/null || fail "$tool is not installed"
@@ -26,7 +39,7 @@ mkdir -p "$build"
 # multiplexers there, which propagate an unknown select where an if would
 # take its else branch.
 TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
-  read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -F flow/rtl_files.f --top digitizer_top
+  read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=$release --top digitizer_top
   hierarchy -top digitizer_top
   proc
   bwmuxmap
@@ -34,12 +47,13 @@ TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
   write_verilog -noattr $build/digitizer_top_elaborated.v" > /dev/null 2>&1 ||
   fail "yosys could not elaborate the rtl, see $build/elaborate.log"
 
-iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb $(cat sim/prims/prims.f) \
+iverilog -g2012 $release_options -o "$build/xcheck.vvp" -s xcheck_tb $(cat sim/prims/prims.f) \
   "$build/digitizer_top_elaborated.v" tb/top/xcheck_tb.sv > "$build/iverilog.log" 2>&1 ||
   fail "iverilog could not build the testbench, see $build/iverilog.log"
 
 vvp -n "$build/xcheck.vvp" "$@" > "$build/xcheck.log" 2>&1
 status=$?
-grep -E "^(PASS|FAIL) |passed, .* failed" "$build/xcheck.log"
+echo "release $release"
+grep -E "^(PASS|FAIL) |^shape unit: |passed, .* failed" "$build/xcheck.log"
 grep -qE "^[0-9]+ passed, 0 failed$" "$build/xcheck.log" || status=1
 exit $status

@@ -65,11 +65,46 @@ module xcheck_tb;
     #3.7 forever #4.1667 adc_dco[2] = ~adc_dco[2];
   end
 
+`ifdef RELEASE2
+  // shape unit, its outputs and the coefficient store's stream, by their
+  // names in the elaborated netlist; the stream's entry and last flag count
+  // only with its valid
+  wire [2:0]  shape_hit = dut.\release2.u_shape_trigger.shape_hit ;
+  wire        load_done = dut.\release2.u_shape_trigger.load_done ;
+  wire        coefficient_valid = dut.\u_bus.shape.u_shape_store.coefficient_valid ;
+  wire [53:0] coefficient_entry = dut.\u_bus.shape.u_shape_store.coefficient_entry ;
+  wire        coefficient_last = dut.\u_bus.shape.u_shape_store.coefficient_last ;
+  wire        in_flight = dut.\u_bus.shape.u_shape_store.in_flight ;
+  wire        load_pending = dut.\u_bus.shape.u_shape_store.load_pending ;
+
+  // the replayed load after clk_sys leaves reset runs the stream
+  int loads = 0;
+  int entries = 0;
+  real load_time = 0.0;
+  always @(posedge dut.clk_sys) begin
+    if (load_done === 1'b1) begin
+      loads++;
+      load_time = $realtime / 1000.0;
+    end
+    if (coefficient_valid === 1'b1) entries++;
+  end
+`endif
+
   // control outputs
-  localparam int OUTPUTS = 14;
+  localparam int PINS = 14;
+`ifdef RELEASE2
+  localparam int OUTPUTS = PINS + 6;
+`else
+  localparam int OUTPUTS = PINS;
+`endif
   string names [OUTPUTS] = '{"trig_out", "bus_wait_n", "bus_irq_n", "bus_ad", "adc_sclk", "adc_sdata",
                              "adc_csb", "sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n",
-                             "sdram_we_n", "flash_cs_n", "sample_clk_out"};
+                             "sdram_we_n", "flash_cs_n", "sample_clk_out"
+`ifdef RELEASE2
+                             , "shape_hit", "load_done", "coefficient_valid", "coefficient_entry", "in_flight",
+                             "load_pending"
+`endif
+                             };
   int unknown [OUTPUTS];
   real first [OUTPUTS];
   logic [OUTPUTS-1:0] known;
@@ -90,6 +125,14 @@ module xcheck_tb;
     known[11] = !$isunknown(sdram_we_n);
     known[12] = !$isunknown(flash_cs_n);
     known[13] = !$isunknown(sample_clk_out);
+`ifdef RELEASE2
+    known[14] = !$isunknown(shape_hit);
+    known[15] = !$isunknown(load_done);
+    known[16] = !$isunknown(coefficient_valid);
+    known[17] = coefficient_valid === 1'b0 || !$isunknown({coefficient_last, coefficient_entry});
+    known[18] = !$isunknown(in_flight);
+    known[19] = !$isunknown(load_pending);
+`endif
   end
 
   real reset_release_us = 2.0;
@@ -98,6 +141,20 @@ module xcheck_tb;
   bit checking = 0;
   int passed = 0;
   int failed = 0;
+
+`ifdef RELEASE2
+  // +plant_unknown_sample makes the shape unit's input samples unknown from
+  // 10 us into the check, so that the check is seen to fail; the registers
+  // are forced because the port is only an alias in the elaborated netlist
+  initial
+    if ($test$plusargs("plant_unknown_sample")) begin
+      wait (checking);
+      #10000.0;
+      force dut.\release2.u_shape_trigger.pmt[0].sample_line = 'x;
+      force dut.\release2.u_shape_trigger.pmt[1].sample_line = 'x;
+      force dut.\release2.u_shape_trigger.pmt[2].sample_line = 'x;
+    end
+`endif
 
   initial begin
     void'($value$plusargs("run_us=%f", run_us));
@@ -110,6 +167,14 @@ module xcheck_tb;
     #(run_us * 1000.0);
     checking = 0;
 
+`ifdef RELEASE2
+    $display("shape unit: %0d coefficient loads, the last at %0.3f us, %0d stream entries", loads, load_time,
+             entries);
+    if (loads == 0) begin
+      $display("FAIL load_done never high, the replayed load did not run");
+      failed++;
+    end
+`endif
     for (int i = 0; i < OUTPUTS; i++) begin
       if (unknown[i] == 0) begin
         $display("PASS %s", names[i]);

@@ -810,6 +810,83 @@ without it: 32 of 32 in ``flash_bridge``, 13 of 13 in ``reset_bus``, 16 of
 ``reset_aux_clock`` and in each ``reset_adc`` test. The timing checks inside the flash model
 reach the test only as one count and were not seen to fail one by one.
 
+Release 2
+---------
+
+``sh tb/top/run.sh --release 2 ci|full|selfcheck|TEST...`` builds the
+top-level testbench with ``digitizer_top`` at ``RELEASE = 2`` in
+``build/tbtop-r2`` and tells the model ``rm_config("RELEASE", 2)``. Release 1
+stays the default, and its lists and tests are unchanged. ``make sim`` runs
+the CI lists of both releases.
+
+The testbench keeps a mirror of the coefficient store from the words that
+the pins show taken, clears its valid flags on a bus reset, and at every
+``load_done`` of the shape unit (probe ``release2.u_shape_trigger.load_done``)
+checks the 28 entries that reached the unit's stream port against the mirror
+and the load four cycles after the last entry, then gives the model the
+mirror as its staged set and calls ``rm_shape_load`` with that cycle. The
+model takes the cycle of every load from the testbench because the stream
+crosses between unrelated clocks. Each filter's ``sum`` is compared with the
+worked figures of the specification where a test names them, and every
+filter hit is checked to fall on a pulse's first sample.
+
+.. table:: Release-2 top-level tests (``tb/top/tb_release2.svh``)
+
+   ========================  ==============================================================
+   test                      stimulus and checks
+   ========================  ==============================================================
+   r2_shape_amplitude        boxcar template, pulses of 100, 1,000 and 10,000: peaks, one
+                             hit and one trigger each at ``s0 + 80``; a 4-sample pulse
+                             under the higher threshold gives none; VERSION reads 0x0200
+   r2_shape_t1               both examples of a shape and a T1 candidate on one pulse:
+                             type mask 0x21, word 4 bit 13, TRIGGER_COUNT, HOLDOFF_COUNT
+                             and SHAPE_COUNT
+   r2_shape_retrain          bipolar template, TRAIN_A, then TRAIN_A, B and C in one
+                             write: the dead window's y as worked, no trigger, a control
+                             pulse triggers; ``+coinc_one`` repeats it with SHAPE_COINC 1
+   r2_shape_dead             chip B stopped: PMT1 and PMT3 trigger with word 25 = 0x5,
+                             PMT1 alone does not
+   r2_coefficient_wait       a write with its address phase after SHAPE_LOAD waits from
+                             ``d + 2`` to ``f + 3`` and is not loaded; bus reset, then a
+                             first-edge read of 0x204A gives 0; SHAPE_LOAD loads zeros
+   r2_coefficient_traffic    six sets written and loaded among random pulses
+   r2_reset_sys              RESET_SYS among pulses every 2,000 samples: LOAD_PENDING,
+                             STATUS and CONFIG_STATUS until the replayed load, soft
+                             triggers before and after it, triggers again with the same y
+   r2_latency                the unchanged latency test of every release-1 type, then a
+                             shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
+   ========================  ==============================================================
+
+The release-2 full list adds the release-1 tests that hold for release 2
+and further seeds; ``smoke`` and ``cover_registers`` stay out of it because
+they expect VERSION 0x0100. ``--release 2 selfcheck`` passes only when each
+of its tests fails: ``+plant_word25`` expects word 25 = 0x0006 where the
+example gives 0x0007, and ``+plant_mirror`` flips one coefficient of the
+mirror, and both were seen to fail (4 and 5 errors). The copy side of the
+SYS_READY rule is not seen at the pins, because in every run the copy arrives
+before the replayed load.
+
+The trigger unit's testbench (``tb/unit/dsp``) runs both releases with 0 and
+2 input stages and checks the shape-live window (a dead flag at offsets 0, 1,
+14 and 27 of the window blocks the hit, one at -1 or 28 does not),
+SHAPE_STRETCH 0, 1, 4, 64 and 100 with every coincidence, copies between hits
+and copies less than 48 cycles apart, ``trig_shape`` and ``shape_count`` at
+every accept, and in release 2 the rule ``l + 1 <= c_ref`` for every type
+around loads and resets, against its own model written from the
+specification. ``--bad-stretch`` makes the expected stretch one sample long
+and must be caught in all four builds. It found two faults of the first
+integration, both fixed: a copy less than 48 cycles after another gave its
+SHAPE_COINC and SHAPE_STRETCH to the earlier copy's references, and a load in
+the first cycle after a clk_sys reset was lost.
+
+``make full-run-release2`` runs the full-length run on release 2 with the
+shape trigger enabled beside T1 and AUX: a template of six equal taps and
+zeros, SHAPE_BASELINE at each photomultiplier's merged baseline and
+SHAPE_THRESHOLD 2,110, so that every coincidence pulse's flat top gives a
+shape hit at its first sample, where T1 fires as well, and the planned rate
+of events is kept. The run reports SHAPE_COUNT against the model and fails
+when no shape trigger was accepted.
+
 Line coverage
 -------------
 

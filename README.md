@@ -1,6 +1,6 @@
 # Front-end digitizer for ground-array detector stations
 
-FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. Three thin bands around the multiplier rows, sized from the first template filter of the next release's shape trigger, are kept empty, and a trial build fills them with three such filters. Release 1.0 is commit 35521b5 (section "Release 1.0" below). The shape trigger of release 2 is specified, and its two units, their unit testbench and the reference model are built; they are not yet in the image.
+FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2 is built, tested and placed and routed on four seeds (section "Release 2" below), and its release run has not been made.
 
 The reference manual is in `doc/`: `specification.rst` (with its sections in `doc/spec/`), `interface.rst` (ports, bus protocol, register map), `design_review.rst` (review findings and the tests that cover them), `verification.rst` (reference model, testbenches, test list) and `handoff.rst` (board hand-off: pin and bank plan with the generated `handoff_pins.rst`, clock and reset plan, floorplan). The interface timing budgets are a section of the specification (`doc/spec/io_budgets.rst`).
 
@@ -8,7 +8,7 @@ The reference manual is in `doc/`: `specification.rst` (with its sections in `do
 
 | folder | contents |
 |---|---|
-| `rtl/` | synthesizable SystemVerilog, one folder per unit (`capture`, `dsp`, `store`, `sdram`, `bus`, `muon`, `common`, `top`), and `shape` with the template filter, the trial wrapper and the release-2 units `shape_trigger` and `shape_store`, which are outside the release-1 image |
+| `rtl/` | synthesizable SystemVerilog, one folder per unit (`capture`, `dsp`, `store`, `sdram`, `bus`, `muon`, `common`, `top`), and `shape` with the template filter and the release-2 units `shape_trigger` and `shape_store`, which only release 2 builds |
 | `sim/prims/` | the project's simulation models of the ECP5 primitives, used only in simulation |
 | `refmodel/` | the C++ reference model, shared by its own tests and the top-level testbench through DPI-C |
 | `tb/unit/`, `tb/top/` | unit testbenches and the self-checking top-level testbench with its board models |
@@ -27,27 +27,31 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints the whole design with Verilator, runs the reference model's tests, the pin-plan, constraints and crossing-report checks, every unit testbench, the top-level testbench's CI list against the reference model, synthesizes the whole design, packs it for the device and runs the planted-fault check.
+It lints both releases with Verilator, runs the reference model's tests, the pin-plan, constraints, crossing-report, flash and release-summary checks, every unit testbench, the top-level testbench's CI lists of both releases against the reference model, synthesizes and packs both images for the device and runs the planted-fault check.
 
 | target | step |
 |---|---|
-| `make lint` | Verilator `-Wall` lint of the whole design |
+| `make lint` | Verilator `-Wall` lint of the whole design, release 1 and release 2 |
 | `make refmodel-test` | reference model against the hand-worked cases |
 | `make pins-test`, `make handoff-test`, `make constraints`, `make crossings-test`, `make io-budget-test` | pin plan, hand-off pin table, constraints, crossing-report and interface-budget checks, with their bad inputs |
 | `make unit` | every unit testbench |
-| `make sim` | top-level testbench, CI list |
-| `make synth`, `make pack` | yosys `synth_ecp5` of the whole design, nextpnr packing |
-| `make pnr SEED=n` | full place and route with the committed options and the given seed, then the timing summary |
+| `make sim` | top-level testbench, CI lists of both releases (`sh tb/top/run.sh [--release 2] ci`) |
+| `make synth`, `make pack` | yosys `synth_ecp5` of release 1, nextpnr packing |
+| `make synth-release2`, `make pack-release2` | the same for release 2 |
+| `make pnr SEED=n` | full place and route of release 1 with the committed options and the given seed, then the timing summary |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
-| `make pnr-trial SEED=n`, `make pnr-trial-seeds` | the trial build, release 1 with three template filters in the reserved bands |
+| `make pnr-release2 SEED=n`, `make pnr-release2-seeds` | release 2, with the shape unit held in the bands and its multipliers pinned |
 | `make ooc-filter` | the template filter alone out of context at 160 MHz, free, split over two rows and in one band |
 | `make crossings`, `make crossings-all` | every clock-domain crossing of a routed run (of every routed run of both builds) with its routed delay and its driver |
 | `make io-budget SEED=n` | the interface timing budgets from a routed run's I/O delays |
-| `make bit`, `make flash`, `make flash-test` | bitstream, the flash image with the fallback, and the flash check against eight bad images |
+| `make bit`, `make flash`, `make flash-test` | bitstream, the flash image with the fallback, and the flash check against eight bad images with an upgrade of the field region through the flash bridge |
+| `make bit-release2`, `make flash-release2` | the release-2 bitstream and the flash image with release 2 in the field region and release 1 as the fallback |
+| `make flash-upgrade-test FLASH_OLD=... FIELD_BIT=...` | the upgrade procedure on a full-size flash image and field bitstream |
 | `make model` | Murphi models of the event store, with their broken variants |
 | `make cover`, `make gatesim`, `make xcheck` | line coverage, netlist smoke test, four-state run |
-| `make full-run` | the full-length run at 1,000 events a second with the capture outputs forced |
-| `make release` | every full-size step from a clean clone of the current commit, figures into `runs/`: synthesis, then both builds on seeds 1 to 4 with the crossings of every routed run, the budgets and the flash image, side by side with the netlist smoke test, the four-state run, coverage and the full-length run |
+| `make full-run`, `make full-run-release2` | the full-length run at 1,000 events a second with the capture outputs forced, release 1, and release 2 with shape triggers among the others |
+| `python3 scripts/resource_record.py RUN` | LUTs, flip-flops, EBRs and multipliers of a routed release-2 run against the architecture's estimates |
+| `make release` | every full-size step from a clean clone of the current commit, figures into `runs/`: synthesis, then both releases on seeds 1 to 4 with the crossings of every routed run, the budgets, both flash images and the placement pictures, side by side with the netlist smoke test, the four-state run, coverage and the full-length runs of both releases |
 
 Each stage is redone only when the content of its inputs changes.
 
@@ -85,6 +89,22 @@ Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it 
 | full-length run | 2,150 ms at 1,000 Poisson events a second: 2,161 events (443 auxiliary), one ring wrap, 0 lost (model 0), 2,431 streams equal to the model, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 9,869 s for the step; rate check (real capture, 200,000 capture cycles, none different) and the three slot-release tests pass |
 
 Release 1.0 meets every clock target with hold in both builds on all four seeds, every crossing is bounded, and coverage, the netlist smoke test, the four-state run, the full-length run, the bitstream and the flash image pass; `release_summary.py` gives PASS for every step. It does not meet the round-trip budget of chip A (known issue 10), and the known issues below hold for it.
+
+## Release 2
+
+Release 2 is built from the same sources with `RELEASE = 2` on `digitizer_top`, on the pins, clocks and constraints of release 1 (the constraints check reads the same LPF and options for both, and `flow/synth_release2.tcl` differs from `flow/synth.tcl` only in the parameter). The figures below are of commit 05a868c (run record `runs/r20-release-2-in-the-image.md`, placement picture `runs/placement-release2.png`), made from the working tree and not from a clean clone; `make release` has not been run on release 2.
+
+| step | result |
+|---|---|
+| release 2, seeds 1 (committed) to 4 | every clock met with hold on all four seeds, every seed placed and routed: clk_sys 133.49 / 141.90 / 122.65 / 131.10 MHz, clk_sdram 105.50 / 106.84 / 111.86 / 105.34, aux_clk 165.21 to 193.27, clk_bus 74.83 to 78.94, clk_adc0 to 2 at least 364.83, worst hold +0.027 ns; judge PASS, 3 of 3 others |
+| release 1 on the same commit, seeds 1 to 4 | every clock met with hold: clk_sys 137.01 / 130.92 / 138.35 / 135.76 MHz, clk_sdram 119.01 / 132.80 / 128.70 / 106.20, worst hold +0.027 ns; judge PASS, 3 of 3 others |
+| clock crossings of all eight routed runs | PASS on every run |
+| shape unit in the bands | 11,310 cells held in the area, none outside it but two transport flops fed by the coefficient store's LUTs; bands 0 and 2 at 52 to 53% of their LUTs, band 1 at 22 to 23%, all 84 multipliers pinned; no release-1 cell in the area |
+| resources, seed 1 | shape trigger 5,932 LUTs (4,887 in the area, 1,045 in the store), 6,630 flip-flops, 0 EBRs, 84 multipliers against the estimate of 19,500 / 12 / 84; whole image 28,825 LUTs, 31,687 flip-flops, 92 EBRs, 92 multipliers against the units' sum of 45,500 / 112 / 92 (34.6% of the device's LUTs) |
+| field image | 1,088,534-byte bitstream; the flash image with release 2 in the field region (ends at 0x20AC31, inside its 4 MiB) and release 1 as the fallback passes every layout and content check |
+| top-level tests | release-2 CI list 8 of 8 (G1 to G4 of the review table, the latency test of every type with shape at L_TRIG = 64), release-1 CI list 22 of 22 |
+| trigger unit testbench, both releases | 716 passed, 0 failed |
+| rate check on release 2 | 7 of 7 triggers with the shape bit, SHAPE_COUNT equal to the model, every event equal to the model |
 
 ## Status
 

@@ -74,7 +74,7 @@ A later clean clone (commit 7284b32, all 15 cores, with other simulations and a 
 
 ## Release 1.0
 
-Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty), and its generated summary and step excerpts are in `runs/release-35521b5e950b/` with the record `runs/r19-release-1.0.md`. The commits after it change documents and run records, the reference model (release 1 unchanged, its 1,435 release-1 checks pass), the unit testbenches, the planted-fault table and the release-2 units, none of which is in the release-1 image. The trial build elaborates the template filter, whose new hit outputs it leaves unconnected, so its netlist after 35521b5 is not the one signed off here.
+Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty), and its generated summary and step excerpts are in `runs/release-35521b5e950b/` with the record `runs/r19-release-1.0.md`. The commits after it change the release-1 image as well: the release parameter, the trigger unit's queue of late configuration fields (which also corrects TRACE_LEN and PRETRIG_LEN for copies less than 62 cycles apart), SHAPE_COUNT and header word 25 (both 0 in release 1), and the write wait of release 2 in the host bus (never active in release 1). Release 1 at those commits is therefore not the image signed off here; r20 places and routes it again on four seeds (commit 05a868c), and its CI list passes. The trial build is retired.
 
 | step | result |
 |---|---|
@@ -146,20 +146,23 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 |---|---|---|
 | round trip of chip A within the capture's tolerance of ROUND_TRIP | -9.15 ns against the reset value, -2.45 ns for one value on all three chips | known issue 10 |
 | event store out of context at 133 MHz in clk_sdram on every seed | 133.12 / 135.46 / 123.89 / 128.82 MHz on seeds 1 to 4 (commit 2662272) | known issue 2 |
-| release 2, the shape trigger in the image | specified (fc1f33a); units, model and unit testbench built (39c6a56); not in the image | known issue 13 |
+| release 2 signed off by `make release` from a clean clone, with its full-length run, coverage, netlist smoke test and four-state run | built, every clock met on four seeds (r20, commit 05a868c); the rest in the section "Release 2" | known issue 13 |
 
 ## Known issues
 
 1. About 2,000 triggers of the full-length run cannot measure a loss rate near 1e-4; the figure that counts is the derivation of the event-store section. The rate build bypasses capture and training, and its second is 12,000 cycles.
 2. The event store out of context (`tb/unit/store/timing.sh`, the store RTL of commit 2662272) reaches clk_sdram 133.12, 135.46, 123.89 and 128.82 MHz on seeds 1 to 4, so seeds 3 and 4 miss the 133 MHz unit rule. Registering the read DMA's skid push (r18) removed the skid path from the top of every seed; all four now end on the write DMA's staging path, the slot RAM's read data through `even_sample` into the staging EBR, with 4.3 to 4.7 ns on its last hop to where the placer put that EBR out of context. In the whole design clk_sdram meets 100 MHz on every routed seed of both builds, and this path is not its worst.
 3. The smallest margins of the release run have causes that were read but not changed. clk_sys 123.05 MHz on trial seed 2 and 134.30 MHz on release seed 1: chip C's capture samples on the right edge cross the device to photomultiplier 3's merge at the left, whose multipliers the placer put in the left columns of rows 10 and 34 because the bands take the middle, 3.45 and 3.28 ns of routing around one subtractor. clk_sdram 105.24 MHz on release seed 1: the read DMA's availability compare, 3.18 ns of logic in a carry chain and six LUT levels. Pinning photomultiplier 3's merge multipliers to the right-hand multiplier columns would shorten the first; release 2 will fill the bands between these paths.
-4. The lower inner strip is 82% full in release 1 and 84% in the trial, while the bottom band holds 18% and 6% (release run, seed 1).
+4. The lower inner strip is 82% full in release 1 and 84% in the trial, while the bottom band holds 18% and 6% (release run, seed 1). On commit 05a868c (r20) it holds 83 to 95% of its LUTs in release 1 and 58 to 72% in release 2, and the bottom band 18 to 22%.
 5. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured, and the budget is nominal (no tap spread).
-6. Resource use differs from the specification's estimates, which stay as they are: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,455 LUTs, 0 EBRs, r15) a quarter of the shape trigger's per-photomultiplier estimate. The reserved area stays derived from r06's filter counts (1,554 LUTs, 1,780 FFs), so the trial's filters fill a little less of it than the floorplan section gives.
+6. Resource use differs from the specification's estimates, which stay as they are. Release 2 (r20, seed 1): the shape trigger takes 5,932 LUTs, 0 EBRs and 84 multipliers against 19,500 / 12 / 84, and the image 28,825 LUTs, 92 EBRs and 92 multipliers against the units' sum of 45,500 / 112 / 92 (`scripts/resource_record.py`, arithmetic in the run record). Release 1: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,455 LUTs, 0 EBRs, r15) a quarter of the shape trigger's per-photomultiplier estimate. The reserved area stays derived from r06's filter counts (1,554 LUTs, 1,780 FFs), so the trial's filters fill a little less of it than the floorplan section gives.
 7. The gate-level smoke test's build takes about 15 minutes, so it is a release step, not a CI step.
 8. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
 9. Every reset copy is moved before routing to the centre of its loads (`flow/place_copies.py`), but the loads of most copies span 50 to 100 tiles, because the placer spreads a unit over several parts of the ring, so the move halves a copy's longest route rather than making it short. The asynchronous assertion of the moved copies now takes up to 5.98 ns from the reset gate. The RTL's four part labels of the reset tree (top band, bottom band, left and right strip) do not match the six parts of the ring; the placement no longer depends on them.
 10. Chip A's DCO reaches PLL1 over 6.5 to 7.1 ns of general routing (release run, seed 1), because ball N6's dedicated PLL input belongs to PLL0, so chip A's round trip is about 0.75 cycle longer than chips B and C's for equal board delays. No single ROUND_TRIP value keeps all three chips within the capture's tolerance (-2.45 ns), so on a board chip A's samples would leave capture a cycle away from those of B and C, and the route changes with every placement. A DCCA on the DCO, tried in r18, was promoted but left unrouted by nextpnr 0.11 and was removed. Not covered: a round-trip register per chip, or a clock path with a fixed delay, is needed. Chips B and C alone are covered by writing ROUND_TRIP for the board (+0.96 ns).
 11. Every PLL's feedback pin is fed from the PLL's output ahead of its clock buffer (0.58 to 0.77 ns of general routing), so the PLLs do not compensate the clock tree; the budgets count it. At the nominal 25 ps DELAYF tap the eye centre of some lane skews on chip A lies beyond the delay range, and the eye-centre rule then takes a candidate half a bit from the one edge it saw (lane budget). Every board and external-part figure of the budgets is assumed, none from a data sheet, and only the committed seed of release 1 was budgeted.
 12. The registered read enable of the asynchronous FIFO is proved equal to the old one by induction for AW up to 5 only; the readout FIFO (AW = 10) rests on 1.17 billion edges of side-by-side simulation. The read DMA's skid change rests on side-by-side simulation alone.
-13. Release 2 is not in the image. Built and tested as units (commit 39c6a56): `shape_trigger` and `shape_store` (`rtl/shape`, `flow/release2_files.f`), the reference model of both units and of the release-2 trigger merge (2,634 model checks), and `tb/unit/shape_unit` (14 of 14 against the model, every filter's y compared in every cycle, 28 planted faults caught by its own `faults.sh`); five planted-fault rows of the CI table lie in the shape units (three caught, two shown equivalent). Not done: the units in `digitizer_top` behind a release parameter, the register file's shape registers and bus wait, the trigger merge's shape input with the 28-sample live rule and SHAPE_STRETCH, header word 25 and SHAPE_COUNT, the top-level tests of G1 to G4, the release-2 flow and its sign-off, and the flash upgrade test. The unit's out-of-context timing (162.05 to 166.67 MHz in the bands on four seeds, the new peak compare the worst path with 0.08 ns to spare on seed 1, 161.00 MHz free on seed 1 and seed 2 unrouted after 76 minutes) came from a scratch placement script that is not committed. Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary (a registered version would miss the wait in cycle s + 1).
+13. Release 2 is built and placed and routed (r20, commit 05a868c) but not released. Not done: `make release` on release 2 from a clean clone (so no release-2 figure comes from a clean checkout); the full-length run with shape triggers (its status is in the section "Release 2"); the line coverage, netlist smoke test and four-state run of release 2 (status in the section "Release 2"). Smallest release-2 margin: clk_sys 122.65 MHz on seed 3, where the trigger unit's reset copy (4.25 ns across the device) selects between the port and the queue ahead of SHAPE_STRETCH's clamp; registering both clamped values and letting the reset choose between the registers would remove it, and it was left because the seed meets 120 MHz and the full-length run of the commit was running. Two flops of photomultiplier 2's coefficient transport are fed from LUTs of the coefficient store and stay in the ring with them. One scratch run of an earlier, hand-patched release-2 netlist stalled in routing (about 75,600 arcs left for 14 minutes) and was stopped; the committed netlists did not show it on eight seeds, and its cause is not known. Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary.
+14. The reference model and the RTL disagree on the auxiliary fields of an event whose reference cycle falls after a clk_sys reset but before the auxiliary channels are back (header word 4 bit 11, word 9 and the auxiliary trace samples): the RTL treats the auxiliary samples from before the reset as gone and the model keeps them, and the specification does not say whether an auxiliary reference survives a clk_sys reset. Seen in a development run of `r2_reset_sys` (a soft trigger at c_ref 32669 with STABLE_TIME 1500); the test now sets STABLE_TIME to 64 so that the channels are back before its soft trigger. The same holds for release 1.
+15. The specification gives no value of TRIGGER_COUNT, HOLDOFF_COUNT or SHAPE_COUNT at a clk_sys reset; the trigger unit's testbench keeps triggers and counts clear of each reset and checks that with a self-check instead.
+16. The flash upgrade test drives release 1's bus unit with the other clock domains stopped, so a flash access beside running domains, and in release 2 beside a coefficient stream (during which every write waits), is not covered; the model's program and erase times are short, so the station's upgrade time is an estimate from assumed data-sheet figures.

@@ -131,6 +131,16 @@ module trigger_unit
     return 1'((19'(limit) - 19'(value)) >> 18);
   endfunction
 
+  // one step of a hit stretch: {on, samples left}, a hit restarting the count
+  function automatic logic [6:0] stretch_step(input logic hit, input logic [5:0] previous, input logic [5:0] last);
+    if (hit)
+      return {1'b1, last};
+    else if (previous != 6'd0)
+      return {1'b1, previous - 6'd1};
+    else
+      return 7'd0;
+  endfunction
+
   function automatic logic [9:0] clamp_length(input logic [9:0] value);
     if (value == 10'd0)
       return 10'd1;
@@ -365,13 +375,7 @@ module trigger_unit
     for (int p = 0; p < PMTS; p++) begin
       logic [5:0] previous;
       previous = restart[MERGE_IN+1] ? 6'd0 : stretch_left[p];
-      on_t1[p] <= hit_t1[p] || previous != 6'd0;
-      if (hit_t1[p])
-        stretch_left[p] <= stretch_last;
-      else if (previous != 6'd0)
-        stretch_left[p] <= previous - 6'd1;
-      else
-        stretch_left[p] <= 6'd0;
+      {on_t1[p], stretch_left[p]} <= stretch_step(hit_t1[p], previous, stretch_last);
     end
 
   // time-over-threshold window
@@ -527,17 +531,29 @@ module trigger_unit
     .clk_sys(clk_sys), .rst_sys(rst_sys), .d(live_window), .q(live_shape_in)
   );
 
-  always_ff @(posedge clk_sys) begin
-    logic [6:0] stretch;
+  // SHAPE_STRETCH less one, clamped, from the port and from the queue's head in registers of
+  // their own, so that the reset only chooses between two registers. The head is read a
+  // cycle before its restart bit and does not change in between, and the port holds the
+  // reset value for many cycles of a reset.
+  function automatic logic [5:0] stretch_less_one(input logic [6:0] value);
+    if (value == 7'd0)
+      return 6'd0;
+    else if (value > 7'd64)
+      return 6'd63;
+    else
+      return 6'(value - 7'd1);
+  endfunction
 
-    if (rst_sys || restart[SHAPE_IN]) begin
-      stretch = rst_sys ? shape_stretch : late_stretch_value;
-      if (stretch == 7'd0)
-        stretch = 7'd1;
-      else if (stretch > 7'd64)
-        stretch = 7'd64;
-      shape_stretch_last <= 6'(stretch - 7'd1);
-    end
+  logic [5:0] stretch_port, stretch_queued;
+
+  always_ff @(posedge clk_sys) begin
+    stretch_port <= stretch_less_one(shape_stretch);
+    stretch_queued <= stretch_less_one(late_stretch_value);
+
+    if (rst_sys)
+      shape_stretch_last <= stretch_port;
+    else if (restart[SHAPE_IN])
+      shape_stretch_last <= stretch_queued;
 
     if (rst_sys || restart[SHAPE_IN+1])
       coinc_shape <= rst_sys ? shape_coinc : late_coinc_value;
@@ -553,13 +569,7 @@ module trigger_unit
     for (int p = 0; p < PMTS; p++) begin
       logic [5:0] previous;
       previous = restart[SHAPE_IN+1] ? 6'd0 : shape_left[p];
-      on_shape[p] <= hit_shape[p] || previous != 6'd0;
-      if (hit_shape[p])
-        shape_left[p] <= shape_stretch_last;
-      else if (previous != 6'd0)
-        shape_left[p] <= previous - 6'd1;
-      else
-        shape_left[p] <= 6'd0;
+      {on_shape[p], shape_left[p]} <= stretch_step(hit_shape[p], previous, shape_stretch_last);
     end
     live_on <= live_hit;
 

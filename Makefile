@@ -13,7 +13,7 @@ STAGE := python3 flow/stage.py
 RTL_SOURCES := $(patsubst ../%,%,$(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null | grep -v '^\s*[-+]'))
 
 .PHONY: test ci-checks-units ci-sim ci-implement ci-planted lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash flash-test \
-        model cover gatesim xcheck crossings crossings-all crossings-test handoff-test io-budget io-budget-test planted release clean \
+        model cover cover-release2 gatesim gatesim-release2 xcheck xcheck-release2 crossings crossings-all crossings-test handoff-test io-budget io-budget-test planted release clean \
         synth-release2 pack-release2 pnr-release2 pnr-release2-seeds bit-release2 flash-release2 release-summary-test
 
 # ci list: four groups side by side, each step with its own log under build/ci
@@ -186,11 +186,22 @@ cover:
 	tests=$$(cat tb/top/tests_ci.list; grep -v '^rate_run' tb/top/tests_full.list); \
 	  IFS=$$'\n'; set -f; TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh --coverage $$tests
 
+# the same on the field image: its CI list and full list, the rate run left out
+cover-release2:
+	tests=$$(cat tb/top/tests_r2_ci.list tb/top/tests_r2_full.list); \
+	  IFS=$$'\n'; set -f; TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh --release 2 --coverage $$tests
+
 gatesim: synth
 	sh tb/top/run.sh --gate $(BUILD)/synth/$(TOP).json
 
+gatesim-release2: synth-release2
+	sh tb/top/run.sh --release 2 --gate $(RELEASE2)/synth/$(TOP).json
+
 xcheck:
 	bash tb/top/xcheck.sh
+
+xcheck-release2:
+	bash tb/top/xcheck.sh --release 2
 
 crossings: pnr
 	python3 scripts/crossings.py $(BUILD)/pnr/seed$(SEED)
@@ -231,8 +242,9 @@ ooc-filter:
 release:
 	bash flow/release.sh
 
+# the release run's judges: the seed judge and the pin comparison with release 1.0
 release-summary-test:
-	bash tests/test_release_summary.sh
+	status=0; bash tests/test_release_summary.sh || status=1; bash tests/test_same_pins.sh || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -11,6 +11,9 @@ for tool in git make python3 yosys yosys-config nextpnr-ecp5 ecppack ecpmulti ec
 done
 
 commit=$(git -C "$root" rev-parse --short=12 HEAD) || exit 1
+# release 1.0, whose flash image the upgrade starts from and whose constraints
+# and pin plan release 2 keeps
+release1_commit=35521b5e950b
 record=$root/runs/release-$commit
 summary=$root/runs/release-summary.md
 if [ $dry_run -eq 1 ]; then
@@ -136,9 +139,13 @@ pictures() {
 }
 
 implementation() {
+  # release 1.0's flash image, built in its own clone at its own committed seed
+  step release1.0-flash run bash flow/release1_flash.sh $release1_commit build/release1.0 &
+  local old_flash=$!
   step pnr-seeds seeds make pnr-seeds SEEDS="$seeds" &
+  local seeds_release1=$!
   step pnr-release2-seeds seeds make pnr-release2-seeds SEEDS="$seeds" &
-  wait
+  wait $seeds_release1 $!
   step pnr-judge judge python3 scripts/release_summary.py judge release1 --committed $committed $release1
   step release2-judge judge python3 scripts/release_summary.py judge release2 --committed $committed $release2
   step placement judge pictures
@@ -148,18 +155,49 @@ implementation() {
   step io-budget run make -o pnr io-budget SEED=$committed
   step flash run make -o pnr flash SEED=$committed
   step flash-release2 run make -o pnr -o pnr-release2 flash-release2 SEED=$committed
+
+  # release 2 on release 1.0's pins, the utilisation of the ring and the bands,
+  # the resources against the estimates, and the upgrade of a release-1.0 flash
+  # image once that image is built
+  step pins judge python3 scripts/same_pins.py --base $release1_commit "$runs/pnr/seed$committed/pnr.log" \
+    "$runs/release2/pnr/seed$committed/pnr.log"
+  step ring judge rings
+  step resources judge python3 scripts/resource_record.py "$runs/release2/pnr/seed$committed"
+  wait $old_flash
+  step flash-upgrade run make flash-upgrade-test FLASH_OLD=build/release1.0/flash.bin \
+    FIELD_BIT=build/release2/bit/digitizer_top.bit
+}
+
+# ring and band utilisation of every seed of both releases
+rings() {
+  local status=0 seed
+  for seed in $seeds; do
+    echo "release 1, seed $seed"
+    python3 scripts/ring_utilisation.py --release 1 "$runs/pnr/seed$seed" || status=1
+    echo "release 2, seed $seed"
+    python3 scripts/ring_utilisation.py --release 2 "$runs/release2/pnr/seed$seed" || status=1
+  done
+  return $status
 }
 
 simulations() {
   step gatesim run make gatesim
   step xcheck run make xcheck
-  step cover run env TBTOP_JOBS=4 make cover
+  step cover run env TBTOP_JOBS=3 make cover
+}
+
+simulations_release2() {
+  step gatesim-release2 run make gatesim-release2
+  step xcheck-release2 run make xcheck-release2
+  step cover-release2 run env TBTOP_JOBS=3 make cover-release2
 }
 
 implementation > "$logs/implementation.out" 2>&1 &
 group_implementation=$!
 simulations > "$logs/simulations.out" 2>&1 &
 group_simulations=$!
+simulations_release2 > "$logs/simulations_release2.out" 2>&1 &
+group_simulations_release2=$!
 step full-run run make full-run &
 full_run=$!
 step full-run-release2 run make full-run-release2 &
@@ -168,7 +206,8 @@ wait $full_run
 wait $full_run_release2
 wait $group_implementation
 wait $group_simulations
-cat "$logs/implementation.out" "$logs/simulations.out"
+wait $group_simulations_release2
+cat "$logs/implementation.out" "$logs/simulations.out" "$logs/simulations_release2.out"
 grep -q $'\tFAIL\t' "$steps" && failed=1
 
 # summary

@@ -238,10 +238,19 @@ def write(args):
     sections = (("crossings", "Clock crossings, every routed run"), ("flash", "Fallback image, release 1"),
                 ("flash-release2", "Field image, release 2, with the release-1 fallback"),
                 ("placement", "Placement pictures, committed seed"),
-                ("gatesim", "Gate-level smoke test"), ("xcheck", "Four-state run"),
-                ("cover", "Line coverage"), ("full-run", "Full-length run"),
+                ("release1.0-flash", "Flash image of release 1.0, built from its own commit"),
+                ("flash-upgrade", "Field upgrade of the release-1.0 flash image to release 2 through the flash bridge"),
+                ("pins", "Constraints and pin plan of release 2 against release 1.0"),
+                ("resources", "Resources of release 2 against the estimates, committed seed"),
+                ("ring", "Utilisation of the ring's parts and the shape bands, every seed"),
+                ("gatesim", "Gate-level smoke test"), ("gatesim-release2", "Gate-level smoke test, release 2"),
+                ("xcheck", "Four-state run"), ("xcheck-release2", "Four-state run, release 2"),
+                ("cover", "Line coverage"), ("cover-release2", "Line coverage, release 2"),
+                ("full-run", "Full-length run"),
                 ("full-run-release2", "Full-length run, release 2 with shape triggers"),
                 ("io-budget", "Interface timing budgets, committed seed"))
+    # steps whose whole log is the record: tables and the diff
+    whole = ("pins", "resources", "ring")
     for name, title in sections:
         out.append("")
         out.append(f"## {title}")
@@ -255,7 +264,11 @@ def write(args):
             lines = read(log) or []
             start = next((i for i, line in enumerate(lines) if line.startswith("Worst margin")), None)
             lines = lines[start:start + 10] if start is not None else ["(no worst-margin table in the log)"]
-        elif name == "cover":
+        elif name in whole:
+            lines = read(log) or ["(no log)"]
+            if name == "ring":
+                lines = [line for line in lines if not line.startswith("Info")]
+        elif name in ("cover", "cover-release2"):
             lines = [line for line in read(log) or ["(no log)"]
                      if re.match(r"^(total|PASS coverage|FAIL coverage|\d+ passed)", line)] or ["(no coverage figure in the log)"]
         else:
@@ -267,9 +280,10 @@ def write(args):
             out.append(f"Bitstream build/{folder}/digitizer_top.bit: {size}.")
             out.append("")
         out.append("```")
-        out += lines[:60]
-        if len(lines) > 60:
-            out.append(f"... {len(lines) - 60} more lines in the log")
+        limit = 200 if name in whole else 60
+        out += lines[:limit]
+        if len(lines) > limit:
+            out.append(f"... {len(lines) - limit} more lines in the log")
         out.append("```")
 
     text = "\n".join(out) + "\n"

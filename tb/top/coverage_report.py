@@ -120,7 +120,7 @@ def file_table(lines, excluded):
 
 def main(info, root, release, uncovered_out, files_out):
     if not os.path.isfile(info):
-        print(f"FAIL coverage: {info} is missing")
+        print(f"FAIL coverage: {info} is missing, release {release}")
         return 1
     required = UNITS + (RELEASE2_UNITS if release == 2 else [])
     excluded = {}
@@ -131,7 +131,7 @@ def main(info, root, release, uncovered_out, files_out):
         for name in EXCLUSIONS[release]:
             read_exclusions(os.path.join(HERE, name), root, lines, excluded)
     except (Malformed, UnicodeDecodeError) as problem:
-        print(f"FAIL coverage: {problem}")
+        print(f"FAIL coverage: {problem}, release {release}")
         return 1
     for key in excluded:
         del lines[key]
@@ -169,12 +169,12 @@ def main(info, root, release, uncovered_out, files_out):
             out.write("\n".join(file_table(lines, excluded)) + "\n")
 
     if missing:
-        print(f"\nFAIL coverage: no line of {', '.join(missing)} in the coverage data")
+        print(f"\nFAIL coverage: no line of {', '.join(missing)} in the coverage data of release {release}")
         return 1
     if percent < TARGET:
-        print(f"\nFAIL coverage: {percent:.1f}% of rtl/ lines, below the {TARGET:.0f}% target")
+        print(f"\nFAIL coverage: {percent:.1f}% of rtl/ lines in release {release}, below the {TARGET:.0f}% target")
         return 1
-    print(f"\nPASS coverage: {percent:.1f}% of rtl/ lines")
+    print(f"\nPASS coverage: {percent:.1f}% of rtl/ lines in release {release}")
     return 0
 
 

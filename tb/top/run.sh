@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: run.sh [--release 1|2] [--coverage | --gate NETLIST.json] [ci|full|rate [TEST...]|rate_directed|rate_check|loopback|selfcheck|TEST...]
 # --release 2 builds the field image in build/tbtop-r2, where ci, full and selfcheck take the release-2 lists
+# --gate runs smoke in release 1 and r2_shape_amplitude in release 2 unless tests are named
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -30,17 +31,19 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-if [ "$mode" = gate ]; then
+if [ "$mode" = gate ] && [ "$release" = 2 ]; then
+  list=${1:-r2_shape_amplitude}
+elif [ "$mode" = gate ]; then
   list=${1:-smoke}
 else
   list=${1:-ci}
 fi
 
 # the field image has its own objects and lists; its probes name the shape
-# unit, which neither the netlist nor the loopback build carries
+# unit, which the loopback build does not carry
 case "$release:$mode:$list" in
   1:*) build=${TBTOP_BUILD:-$root/build/tbtop}; list_prefix=tests ;;
-  2:gate:*|2:*:loopback)
+  2:*:loopback)
     echo "FAIL release 2: $mode $list runs on release 1 only"
     echo "0 passed, 1 failed"
     exit 1
@@ -111,12 +114,28 @@ elif [ "$variant" = gate ]; then
     exit 1
   fi
 
+  # the field image's probes are named in tb_probes.svh, those inside the
+  # shape unit and the store by their escaped hierarchical names
+  release_options=""
+  plain_nets=""
+  escaped_nets=""
+  if [ "$release" = 2 ]; then
+    release_options="-DRELEASE2 -DGATE_NETLIST"
+    plain_nets="load_done coefficient_entry coefficient_last"
+    escaped_nets="u_bus.shape.u_shape_store.read_enable u_bus.shape.u_shape_store.rst_sys
+      release2.u_shape_trigger.rst_sys release2.u_shape_trigger.pmt[0].valid_line"
+    for pmt in 0 1 2; do
+      escaped_nets="$escaped_nets release2.u_shape_trigger.pmt[$pmt].u_filter.sum
+        release2.u_shape_trigger.pmt[$pmt].u_filter.hit"
+    done
+  fi
+
   # the flattened netlist keeps the probed nets as top-level wires, the
   # auxiliary words as one 24-bit vector
   # the domain resets themselves drive nothing in the design, so synthesis
   # leaves them undriven and the probes take each domain's first unit copy,
   # which releases on the same edge
-  for net in clk_sys aux_valid aux_sample aux_count cap_dead cap_sample aux_dead rst_bus_copy rst_sys_copy rst_sdram_copy rst_aux; do
+  for net in clk_sys aux_valid aux_sample aux_count cap_dead cap_sample aux_dead rst_bus_copy rst_sys_copy rst_sdram_copy rst_aux $plain_nets; do
     if ! grep -qE "^ *wire( \[[0-9]+:0\])? $net;" "$gate_netlist"; then
       echo "FAIL gate: probe net $net is not in the netlist"
       echo "0 passed, 1 failed"
@@ -128,13 +147,27 @@ elif [ "$variant" = gate ]; then
       exit 1
     fi
   done
+  set -f
+  for net in $escaped_nets; do
+    if ! grep -F " \\$net ;" "$gate_netlist" | grep -qE "^ *wire "; then
+      echo "FAIL gate: probe net $net is not in the netlist"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    if grep -F "assign \\$net " "$gate_netlist" | grep -qE "^ *assign [^=]*= [0-9]*'h?x"; then
+      echo "FAIL gate: probe net $net is not driven in the netlist"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+  set +f
   verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_top -I"$here" -I"$root/refmodel" -I"$root/rtl/common" -I"$cells" \
     -DPROBE_CLK_SYS=dut.clk_sys -DPROBE_AUX_VALID=dut.aux_valid \
     -DPROBE_AUX_DATA0='dut.aux_sample[11:0]' -DPROBE_AUX_DATA1='dut.aux_sample[23:12]' \
     -DPROBE_AUX_COUNT=dut.aux_count -DPROBE_CAP_DEAD=dut.cap_dead -DPROBE_CAP_SAMPLE=dut.cap_sample -DPROBE_AUX_DEAD=dut.aux_dead \
     -DPROBE_RST_BUS='dut.rst_bus_copy[0]' -DPROBE_RST_SYS='dut.rst_sys_copy[0]' -DPROBE_RST_SDRAM='dut.rst_sdram_copy[0]' \
-    -DPROBE_RST_AUX=dut.rst_aux \
+    -DPROBE_RST_AUX=dut.rst_aux $release_options \
     --Mdir "$build/$variant/obj" -o tb_top \
     sim/prims/TRELLIS_IO.v "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/prims/DP16KD.v sim/prims/MULT18X18D.v \
     -f sim/prims/prims.f "$gate_netlist" \

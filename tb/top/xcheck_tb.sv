@@ -77,10 +77,21 @@ module xcheck_tb;
   wire        in_flight = dut.\u_bus.shape.u_shape_store.in_flight ;
   wire        load_pending = dut.\u_bus.shape.u_shape_store.load_pending ;
 
-  // the replayed load after clk_sys leaves reset runs the stream
-  int loads = 0;
-  int entries = 0;
+  // the shape unit's outputs are checked from the end of its first reset,
+  // because its replayed load after that reset comes before the pins' check
+  wire shape_reset = dut.\release2.u_shape_trigger.rst_sys ;
+  bit  shape_released = 0;
+  real release_time = 0.0;
+  int  loads = 0;
+  int  entries = 0;
   real load_time = 0.0;
+
+  always @(negedge shape_reset)
+    if (!shape_released) begin
+      shape_released = 1;
+      release_time = $realtime / 1000.0;
+    end
+
   always @(posedge dut.clk_sys) begin
     if (load_done === 1'b1) begin
       loads++;
@@ -88,6 +99,8 @@ module xcheck_tb;
     end
     if (coefficient_valid === 1'b1) entries++;
   end
+`else
+  bit shape_released = 0;
 `endif
 
   // control outputs
@@ -126,10 +139,13 @@ module xcheck_tb;
     known[12] = !$isunknown(flash_cs_n);
     known[13] = !$isunknown(sample_clk_out);
 `ifdef RELEASE2
+
+    // one call a signal, because Icarus does not wake always_comb for the
+    // operands of a concatenation inside a system function
     known[14] = !$isunknown(shape_hit);
     known[15] = !$isunknown(load_done);
     known[16] = !$isunknown(coefficient_valid);
-    known[17] = coefficient_valid === 1'b0 || !$isunknown({coefficient_last, coefficient_entry});
+    known[17] = coefficient_valid === 1'b0 || !($isunknown(coefficient_last) || $isunknown(coefficient_entry));
     known[18] = !$isunknown(in_flight);
     known[19] = !$isunknown(load_pending);
 `endif
@@ -139,6 +155,7 @@ module xcheck_tb;
   real settle_us = 5.0;
   real run_us = 50.0;
   bit checking = 0;
+  bit finished = 0;
   int passed = 0;
   int failed = 0;
 
@@ -166,10 +183,11 @@ module xcheck_tb;
     checking = 1;
     #(run_us * 1000.0);
     checking = 0;
+    finished = 1;
 
 `ifdef RELEASE2
-    $display("shape unit: %0d coefficient loads, the last at %0.3f us, %0d stream entries", loads, load_time,
-             entries);
+    $display("shape unit: reset released at %0.3f us, %0d coefficient loads, the last at %0.3f us, %0d stream entries",
+             release_time, loads, load_time, entries);
     if (loads == 0) begin
       $display("FAIL load_done never high, the replayed load did not run");
       failed++;
@@ -197,9 +215,8 @@ module xcheck_tb;
   always @(known) #0 sample();
 
   task automatic sample();
-    if (!checking) return;
     for (int i = 0; i < OUTPUTS; i++)
-      if (!known[i]) begin
+      if (!known[i] && (i < PINS ? checking : shape_released && !finished)) begin
         if (unknown[i] == 0) first[i] = $realtime / 1000.0;
         unknown[i]++;
       end

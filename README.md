@@ -27,7 +27,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints both releases with Verilator, runs the reference model's tests, the pin-plan, constraints, crossing-report, flash and release-summary checks, every unit testbench, the top-level testbench's CI lists of both releases against the reference model, synthesizes and packs both images for the device and runs the planted-fault check.
+It lints both releases with Verilator, runs the reference model's tests, the pin-plan, constraints, crossing-report, flash, release-summary and pin-comparison checks, every unit testbench, the top-level testbench's CI lists of both releases against the reference model, synthesizes and packs both images for the device and runs the planted-fault check.
 
 | target | step |
 |---|---|
@@ -48,10 +48,11 @@ It lints both releases with Verilator, runs the reference model's tests, the pin
 | `make bit-release2`, `make flash-release2` | the release-2 bitstream and the flash image with release 2 in the field region and release 1 as the fallback |
 | `make flash-upgrade-test FLASH_OLD=... FIELD_BIT=...` | the upgrade procedure on a full-size flash image and field bitstream |
 | `make model` | Murphi models of the event store, with their broken variants |
-| `make cover`, `make gatesim`, `make xcheck` | line coverage, netlist smoke test, four-state run |
+| `make cover`, `make gatesim`, `make xcheck` | line coverage, netlist smoke test, four-state run, release 1 |
+| `make cover-release2`, `make gatesim-release2`, `make xcheck-release2` | the same on release 2: coverage over its CI and full lists with the shape unit required, the smoke test on its netlist with the shape unit's nets probed, the four-state run with the shape unit's outputs |
 | `make full-run`, `make full-run-release2` | the full-length run at 1,000 events a second with the capture outputs forced, release 1, and release 2 with shape triggers among the others |
 | `python3 scripts/resource_record.py RUN` | LUTs, flip-flops, EBRs and multipliers of a routed release-2 run against the architecture's estimates |
-| `make release` | every full-size step from a clean clone of the current commit, figures into `runs/`: synthesis, then both releases on seeds 1 to 4 with the crossings of every routed run, the budgets, both flash images and the placement pictures, side by side with the netlist smoke test, the four-state run, coverage and the full-length runs of both releases |
+| `make release` | every full-size step from a clean clone of the current commit, figures into `runs/`: synthesis, then both releases on seeds 1 to 4 with the crossings of every routed run, the budgets, both flash images, the placement pictures, the pins of both routed releases against release 1.0's constraints (`scripts/same_pins.py`), the ring and band utilisation, the resources against the estimates, and the upgrade of release 1.0's own flash image (built from its commit by `flow/release1_flash.sh`) to release 2, side by side with the netlist smoke tests, the four-state runs, coverage of both releases and the full-length runs of both releases |
 
 Each stage is redone only when the content of its inputs changes.
 

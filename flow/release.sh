@@ -34,6 +34,12 @@ note=""
 if [ -n "$(git -C "$root" status --porcelain --untracked-files=no)" ]; then
   note="$note The working tree had uncommitted changes, which the release does not contain."
 fi
+if [ -n "${RELEASE_FULL_RUN_SECONDS:-}" ]; then
+  case "$RELEASE_FULL_RUN_SECONDS" in
+    ''|*[!0-9]*) echo "release: RELEASE_FULL_RUN_SECONDS must be a number of seconds" >&2; exit 1 ;;
+  esac
+  note="$note Each full-length run was limited to $RELEASE_FULL_RUN_SECONDS s (RELEASE_FULL_RUN_SECONDS) and fails if it was stopped there."
+fi
 work=${RELEASE_WORK:-/tmp/release-$commit}
 if [ $dry_run -eq 1 ]; then
   work=$root
@@ -90,7 +96,7 @@ step() {
     echo "command: $*"
     echo "exit: $status"
     echo
-    grep -E '^(PASS|FAIL|KNOWN MISS|ERROR|problem|release|stage|crossings|flash|[0-9]+ passed)|^\| |^Info: Max frequency|Max frequency|    [0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C)$' "$log" | head -120
+    grep -E '^(PASS|FAIL|KNOWN MISS|ERROR|problem|release|stage|crossings|flash|last progress|[0-9]+ passed)|^\| |^Info: Max frequency|Max frequency|    [0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C)$' "$log" | head -120
     echo
     echo "last lines:"
     tail -15 "$log"
@@ -198,9 +204,28 @@ simulations > "$logs/simulations.out" 2>&1 &
 group_simulations=$!
 simulations_release2 > "$logs/simulations_release2.out" 2>&1 &
 group_simulations_release2=$!
-step full-run run make full-run &
+# full-length run: RELEASE_FULL_RUN_SECONDS bounds each one, so that a release
+# on a slow host still ends with its record; a bounded run that is stopped
+# fails, with its last progress line in the log
+full_length() {
+  local folder=$1 status
+  shift
+  if [ -n "${RELEASE_FULL_RUN_SECONDS:-}" ]; then
+    timeout --kill-after=60 "$RELEASE_FULL_RUN_SECONDS" "$@"
+    status=$?
+    [ $status -eq 124 ] && echo "FAIL full-length run: stopped at the release's limit of $RELEASE_FULL_RUN_SECONDS s"
+  else
+    "$@"
+    status=$?
+  fi
+  local progress=$(grep -h "rate: .* triggers planned" "$folder"/rate/logs/1-rate_run.log 2>/dev/null | tail -1)
+  echo "last progress: ${progress:-none}"
+  return $status
+}
+
+step full-run run full_length build/fullrun make full-run &
 full_run=$!
-step full-run-release2 run make full-run-release2 &
+step full-run-release2 run full_length build/fullrun-r2 make full-run-release2 &
 full_run_release2=$!
 wait $full_run
 wait $full_run_release2

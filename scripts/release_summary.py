@@ -11,7 +11,7 @@ from timing_summary import check_run, clock_targets, hold_figures  # noqa: E402
 BUILDS = {"release1": "pnr", "release2": "release2/pnr"}
 RELEASES = {"release1": 1, "release2": 2}
 TITLES = {"release1": "release 1", "release2": "release 2"}
-RESULT_LINE = re.compile(r"^(PASS|FAIL|KNOWN MISS|release:|flash:) |^\d+ passed, \d+ failed|known misses")
+RESULT_LINE = re.compile(r"^(PASS|FAIL|KNOWN MISS|release:|flash:|last progress:) |^\d+ passed, \d+ failed|known misses")
 PLACED_LINES = ("Info: SA placement time", "Info: Routing globals")
 KINDS = ("lut", "ff", "ebr", "mult")
 

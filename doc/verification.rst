@@ -887,6 +887,32 @@ shape hit at its first sample, where T1 fires as well, and the planned rate
 of events is kept. The run reports SHAPE_COUNT against the model and fails
 when no shape trigger was accepted.
 
+Release 2 has its own coverage, netlist and four-state runs, which ``make
+release`` runs beside those of release 1:
+
+- ``make cover-release2`` runs every line of the release-2 CI and full lists
+  in the instrumented build of release 2 and requires 90% of the lines of
+  ``rtl/`` with at least one line of ``rtl/shape``; the exclusions are those
+  of release 1 and ``tb/top/coverage_exclusions_r2.txt``, which has no row.
+  On the RTL and testbench of commit 2561ce8 the 44 tests pass and give
+  98.2% (4,078 of 4,151 lines, 7 excluded; the release run of ae2d8b7 gave
+  the same), ``rtl/shape`` 100.0% (205 of
+  205 lines), ``rtl/dsp`` 95.3%, every other unit 97.3% or above.
+- ``make gatesim-release2`` runs ``r2_shape_amplitude`` on the release-2
+  netlist. The shape unit's nets are probed by their escaped hierarchical
+  names, and the coefficient stream's valid, whose register synthesis
+  renames, is rebuilt from the store's read enable and reset and compared in
+  every cycle with the filter's registered copy of it. On the netlist of
+  commit 2561ce8 it passes: 4 events accepted, none lost, SHAPE_COUNT 4,
+  0 SDRAM timing violations. Given the release-1 netlist it fails on the
+  first shape-unit probe (``u_bus.shape.u_shape_store.read_enable is not in
+  the netlist``).
+- ``make xcheck-release2`` adds the shape unit's hit, load, stream and
+  store-flight outputs to the pins' list and checks them from the end of the
+  shape unit's first reset, because its replayed load comes before the pins'
+  window. On commit 2561ce8 it passes 20 of 20, with one load 3.0 us into
+  the run and 28 stream entries.
+
 Line coverage
 -------------
 

@@ -15,7 +15,7 @@ commit=$(git -C "$root" rev-parse --short=12 HEAD) || exit 1
 # and pin plan release 2 keeps
 release1_commit=35521b5e950b
 record=$root/runs/release-$commit
-summary=$root/runs/release-summary.md
+summary=$record/summary.md
 if [ $dry_run -eq 1 ]; then
   record=$root/build/release_dry_run/release-$commit
   summary=$record/summary.md

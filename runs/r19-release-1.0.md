@@ -43,7 +43,7 @@ The registered skid push of r18 moved the read DMA's state default from line 239
 
 ## Third run, commit 35521b5
 
-Every step passed (`runs/release-summary.md`, generated):
+Every step passed (`runs/release-35521b5e950b/summary.md`, generated; the release run wrote it as `runs/release-summary.md`, which later release runs replaced, so it now stands in its own folder):
 
 ```
 synth            PASS      82 s

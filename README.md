@@ -143,8 +143,8 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | four-state run, no unknown control output after reset | 14 passed, 0 failed | release run of 35521b5 |
 | smoke test on the synthesized netlist | PASS | release run of 35521b5 |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of the committed seed | release run of 35521b5 |
-| planted faults caught | 11 rows: 9 run and caught, 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`), two of the 9 in the constraints | `make planted`, commit 82feaae |
-| CI within about twenty minutes | 6 min 45 s for `.ci/run` on a clean clone of commit 82feaae (15 cores, a release run beside it): lint 6 s, reference model 18 s, pin plan 3 s, hand-off 1 s, constraints 6 s, crossing cases 1 s, budget cases 1 s, flash check 20 s, ten unit testbenches 349 s, top-level CI list 263 s (22 of 22), synthesis 92 s, packing 7 s, planted faults 143 s (9 caught, 2 equivalent) | `.ci/run` |
+| planted faults caught | 13 rows: 11 run and caught (two of them in the coefficient store, two in the constraints), 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`) | `make planted`, CI on commit 3c44019 |
+| CI within about twenty minutes | 18 min 28 s (1,108 s) for `.ci/run` on a clean clone of commit 3c44019 (15 cores, two full-length runs beside it): lint 28 s, reference model 44 s, pin plan 3 s, hand-off 1 s, constraints 18 s, crossing cases 5 s, budget cases 3 s, flash check 176 s, release-summary and pin-comparison cases 19 s, unit testbenches 810 s, top-level CI lists of both releases 814 s, synthesis 253 s and 239 s, packing 16 s and 17 s, planted faults 579 s (11 caught, 2 equivalent) | `.ci/run` |
 
 **Open**
 

@@ -109,8 +109,8 @@ Release 2 is built from the same sources with `RELEASE = 2` on `digitizer_top`, 
 | netlist smoke test, four-state run | `r2_shape_amplitude` PASS on the release-2 netlist; 20 of 20 outputs known, the shape unit's included; release 1 PASS and 14 of 14 |
 | top-level tests | release-2 CI list 8 of 8 (G1 to G4 of the review table, the latency test of every type with shape at L_TRIG = 64), release-1 CI list 22 of 22 (CI on a clean clone of 2561ce8) |
 | rate check on release 2 | PASS (every event equal to the model) |
-| full-length run, release 2 | not finished: 310 ms of 2,150 ms in the release's 90 minutes with 0 failures; the run from this checkout's working tree on the same RTL and testbench is in known issue 17 |
-| full-length run, release 1 | not finished in the release: 520 ms in 90 minutes with 0 failures, rate check and the three directed slot tests PASS; the working-tree run is in known issue 17 |
+| full-length run, release 2 | not finished: 310 ms of 2,150 ms in the release's 90 minutes with 0 failures; the run from the working tree on the same RTL and testbench reached 1,430 ms with 0 failures (known issue 17) |
+| full-length run, release 1 | not finished in the release: 520 ms in 90 minutes with 0 failures, rate check and the three directed slot tests PASS; the run from the working tree on the same RTL and testbench passed the whole 2,150 ms with the figures of release 1.0 (known issue 17, r21) |
 
 ## Status
 
@@ -173,4 +173,4 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 14. The reference model and the RTL disagree on the auxiliary fields of an event whose reference cycle falls after a clk_sys reset but before the auxiliary channels are back (header word 4 bit 11, word 9 and the auxiliary trace samples): the RTL treats the auxiliary samples from before the reset as gone and the model keeps them, and the specification does not say whether an auxiliary reference survives a clk_sys reset. Seen in a development run of `r2_reset_sys` (a soft trigger at c_ref 32669 with STABLE_TIME 1500); the test now sets STABLE_TIME to 64 so that the channels are back before its soft trigger. The same holds for release 1.
 15. The specification gives no value of TRIGGER_COUNT, HOLDOFF_COUNT or SHAPE_COUNT at a clk_sys reset; the trigger unit's testbench keeps triggers and counts clear of each reset and checks that with a self-check instead.
 16. The flash upgrade test drives release 1's bus unit with the other clock domains stopped, so a flash access beside running domains, and in release 2 beside a coefficient stream (during which every write waits), is not covered; the model's program and erase times are short, so the station's upgrade time is an estimate from assumed data-sheet figures.
-17. The full-length run at 1,000 events a second has not finished on release 2, and not on release 1 since release 1.0. On the current host the rate build simulates 3 to 5.1 ms a minute on release 2 and 5 to 7.8 ms a minute on release 1 (the release-1.0 host did the whole release-1 step in 9,869 s), so 2,150 ms take about 7 to 12 and 4.6 to 7 hours, longer than a release run can wait in a session; the release run of ae2d8b7 bounded both to 90 minutes (release 1: 520 ms, 557 events, 625 streams compared, 0 failed; release 2: 310 ms, 290 events, 325 streams, 0 failed). Runs of `make full-run` and `make full-run-release2` from this checkout's working tree, whose RTL and testbench are those of ae2d8b7, started before the release run: at 10:15 UTC on 2026-12-23 release 1 had reached 1,340 ms (1,360 events, 1,530 streams compared, 0 failed) and release 2 840 ms (854 events, 959 streams compared, 0 failed, shape triggers among them); at about 5 ms a minute release 2 cannot end before the session does. A `--threads 4` build was slower than one thread; a gprof build shows the time in the evaluation of about 16 distinct event times per clk_sys cycle (r21), so the next attempt is to put the auxiliary clock and the SDRAM read-data delays of the rate build on the clock grid, or to save and restore the run across sessions (Verilator `--savable`).
+17. The full-length run at 1,000 events a second has not finished on release 2, and not on release 1 since release 1.0. On the current host the rate build simulates 3 to 5.1 ms a minute on release 2 and 5 to 7.8 ms a minute on release 1 (the release-1.0 host did the whole release-1 step in 9,869 s), so 2,150 ms take about 7 to 12 and 4.6 to 7 hours, longer than a release run can wait in a session; the release run of ae2d8b7 bounded both to 90 minutes (release 1: 520 ms, 557 events, 625 streams compared, 0 failed; release 2: 310 ms, 290 events, 325 streams, 0 failed). Runs of `make full-run` and `make full-run-release2` from this checkout's working tree, whose RTL and testbench are those of ae2d8b7, started at 06:35 UTC before the release run. Release 1 passed every step (rate check, three directed slot tests, and the 2,150 ms run in 19,167 s: 2,161 events, 443 auxiliary, one ring wrap, 0 lost, 2,431 streams equal to the model, 270 of 270 inside requests complete, 61 of 61 outside refused, the figures of release 1.0), so the full-length run holds for release 1 on ae2d8b7's RTL, though not from a clean clone. Release 2 had reached 1,430 ms at 12:18 UTC (1,465 events, 1,648 streams compared, 0 failed, shape triggers among them) and at about 5 ms a minute cannot end before the session does. A `--threads 4` build was slower than one thread; a gprof build shows the time in the evaluation of about 16 distinct event times per clk_sys cycle (r21), so the next attempt is to put the auxiliary clock and the SDRAM read-data delays of the rate build on the clock grid, or to save and restore the run across sessions (Verilator `--savable`).

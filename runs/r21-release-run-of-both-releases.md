@@ -74,4 +74,18 @@ Both full-length runs were also started at 06:35 and 06:36 (`make full-run`, `ma
 | release 1, 09:40 | 1,080 ms of 2,150 | 1,108 / 1,108 / 1,107 | 1,245 | 0 |
 | release 2, 09:40 | 670 ms of 2,150 | 667 / 667 / 665 | 748 | 0 |
 
-The README gives their final state.
+Release 1 finished before 12:18 UTC and passed: rate check, the three directed slot tests, and the 2,150 ms run (19,167 s wall time, 117.96 us/s):
+
+```
+rate result: window 2150.053 ms, triggers planned 2161 (443 auxiliary), accepted 2161, holdoff 0
+rate result: events written 2161, ring wraps 1, lost 0 (model 0), loss ratio 0.00e+00
+rate result: sequential reads 2161 complete, 0 failed; inside requests 270 of 270 complete; outside requests 61 of 61 refused
+rate result: events compared 2431, failed 0, port words 39912219
+rate result: write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5% of 86002138 cycles
+rate result: copies 2161, mean 99.7 us, longest 120.9 us; sdram copy 10.0%, read 46.3% of cycles
+rate result: longest request to first word 0.47 us, to first header word 1.82 us (event 500)
+sdram: 298480 activates, 19953648 reads, 17737488 writes, 286690 refreshes, 0 violations
+PASS rate_run
+```
+
+These are the figures of release 1.0's run, event for event. Release 2 had reached 1,430 ms at 12:18 UTC (1,465 events planned and in the model, 1,465 read, 1,648 streams compared, 0 failed) and cannot finish inside the session.

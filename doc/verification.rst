@@ -522,7 +522,35 @@ written, two of them not yet read. To save time steps the rate
 variant also drives the reference, clk_sys, clk_sdram and clk_bus from one
 process on the PLL's grid with the system PLL held (``+pll_clocks`` gives the
 PLL model back), changes the auxiliary data on the falling edge, and gives
-the silent chips no clock. In the rate builds the model takes every slot's
+the silent chips no clock. Every further time step of its own costs a pass of
+the scheduler, so the rate variant also puts the auxiliary clock on the same
+grid in the phase of the clk_sdram edges, takes the forwarded-edge samples on
+the falling clk_sys edge instead of 1 ps after the rising one, drives the bus
+outputs five grid slots (4.17 ns instead of 2 ns) after the rising clk_bus
+edge, where clk_sys has an edge, and passes the SDRAM data pads through the
+DELAYG model without delay while the SDRAM model adds the design's 60 taps of
+25 ps to its read data, so that the captured word and its capture edge stay
+those of the delayed path (the testbench stops if the design's tap count is
+not 60). Two changes to the primitive models, which serve every build, take
+out work that the scheduler repeated in every pass: each MULT18X18D register
+is clocked by the CLKn pin that its parameter names instead of a bit of a
+vector of the four, which had made each of the 92 multipliers a clock of its
+own, and the PLL model waits for its start on an event control instead of a
+``wait``, which the simulator tested in every pass. Together these raised the
+rate variant of release 2 from 4.6 to 12.4 ms of simulated time a minute on
+the same 40 ms run. The rate variant is also built with
+``--no-sched-zero-delay``, which leaves out Verilator's scheduling of ``#0``
+delays (supported since 5.046, at a cost): every delay that the rate build
+runs is a positive constant or a computed delay that is positive, namely the
+clock process's next grid slot, the auxiliary clock's next half period (six
+grid slots), the bus model's alignment (at least 0.67 ps, which rounds to
+1 ps), the SDRAM model's data delays, the rate test's waits and the run
+time-out; the chip and PLL models, whose computed delays can round to zero,
+do not run in it. That raised the same run to 16.9 ms a minute, with every
+design figure of the run unchanged and two testbench-side figures moved by
+the order of processes in one time step (the bus cycle count by one, the
+longest request to the first header word from 1.12 to 1.10 us). Run record
+r22 has the figures. In the rate builds the model takes every slot's
 release from the design (see Slot model); ``run.sh rate_directed`` runs
 ``rate_run_aux_history``, a claim about 20 cycles after a refill as in event
 235 of run r07, and the two claim sweeps, which move a second pulse across the

@@ -11,6 +11,11 @@ module DELAYG #(
   output Z
 );
 
+`ifdef FAST_FRONT
+  // the rate build passes the pad straight through and its SDRAM model adds this delay to its read
+  // data instead, because the 32 delay processes cost a scheduler pass each time any signal changed
+  assign Z = A;
+`else
   reg delayed = 1'b0;
 
   // transport delay
@@ -32,5 +37,6 @@ module DELAYG #(
 `endif
 
   assign Z = delayed;
+`endif
 
 endmodule

@@ -186,8 +186,9 @@ module EHXPLLL #(
 
   // a reference that stays away for more than two periods stops the loop
   always begin
-    if (!running)
-      wait (running);
+    // an event control rather than a wait, which the simulator would test in every scheduler pass
+    while (running !== 1'b1)
+      @(running);
     #(2.0 * reference_period);
     if (running && $realtime - reference_last > 2.5 * reference_period)
       stop_loop();
@@ -205,7 +206,8 @@ module EHXPLLL #(
       real delay;
       if (!running) begin
         level[index] = 1'b0;
-        wait (running);
+        while (running !== 1'b1)
+          @(running);
       end
       seen = generation;
       half = divider(index) / 2.0;

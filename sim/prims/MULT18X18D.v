@@ -58,9 +58,13 @@ module MULT18X18D #(
       $fatal(1, "MULT18X18D %m: unsupported RESETMODE");
   end
 
-  wire [3:0] clocks = {CLK3, CLK2, CLK1, CLK0};
-  wire [3:0] enables = {CE3, CE2, CE1, CE0};
-  wire [3:0] resets = {RST3, RST2, RST1, RST0};
+  // each register's clock, enable and reset are picked here by constant selection, so that the
+  // simulator sees a register clocked by the net on CLKn itself rather than by a bit of a vector,
+  // which would make every instance a clock of its own
+
+`define MULT18X18D_CLOCK(NAME) (NAME == "CLK1" ? CLK1 : NAME == "CLK2" ? CLK2 : NAME == "CLK3" ? CLK3 : CLK0)
+`define MULT18X18D_ENABLE(NAME) (NAME == "CE1" ? CE1 : NAME == "CE2" ? CE2 : NAME == "CE3" ? CE3 : CE0)
+`define MULT18X18D_RESET(NAME) (NAME == "RST1" ? RST1 : NAME == "RST2" ? RST2 : NAME == "RST3" ? RST3 : RST0)
 
   // operands, SOURCEA and SOURCEB pick the shift inputs
   wire [17:0] a = SOURCEA ? {SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0} : {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
@@ -73,13 +77,13 @@ module MULT18X18D #(
 
   MULT18X18D_stage #(.WIDTH(19), .CLOCK(REG_INPUTA_CLK), .ENABLE(REG_INPUTA_CE), .RESET(REG_INPUTA_RST),
                      .RESETMODE(RESETMODE)) input_a (
-    .clocks(clocks), .enables(enables), .resets(resets), .d({SIGNEDA, a}), .q(a_q));
+    .clock(`MULT18X18D_CLOCK(REG_INPUTA_CLK)), .enable(`MULT18X18D_ENABLE(REG_INPUTA_CE)), .reset(`MULT18X18D_RESET(REG_INPUTA_RST)), .d({SIGNEDA, a}), .q(a_q));
   MULT18X18D_stage #(.WIDTH(19), .CLOCK(REG_INPUTB_CLK), .ENABLE(REG_INPUTB_CE), .RESET(REG_INPUTB_RST),
                      .RESETMODE(RESETMODE)) input_b (
-    .clocks(clocks), .enables(enables), .resets(resets), .d({SIGNEDB, b}), .q(b_q));
+    .clock(`MULT18X18D_CLOCK(REG_INPUTB_CLK)), .enable(`MULT18X18D_ENABLE(REG_INPUTB_CE)), .reset(`MULT18X18D_RESET(REG_INPUTB_RST)), .d({SIGNEDB, b}), .q(b_q));
   MULT18X18D_stage #(.WIDTH(18), .CLOCK(REG_INPUTC_CLK), .ENABLE(REG_INPUTC_CE), .RESET(REG_INPUTC_RST),
                      .RESETMODE(RESETMODE)) input_c (
-    .clocks(clocks), .enables(enables), .resets(resets), .d(c), .q(c_q));
+    .clock(`MULT18X18D_CLOCK(REG_INPUTC_CLK)), .enable(`MULT18X18D_ENABLE(REG_INPUTC_CE)), .reset(`MULT18X18D_RESET(REG_INPUTC_RST)), .d(c), .q(c_q));
 
   // an operand is signed when its SIGNED pin is high, the product is signed when either is
   wire signed [18:0] a_value = {a_q[18] & a_q[17], a_q[17:0]};
@@ -89,10 +93,10 @@ module MULT18X18D #(
 
   MULT18X18D_stage #(.WIDTH(37), .CLOCK(REG_PIPELINE_CLK), .ENABLE(REG_PIPELINE_CE), .RESET(REG_PIPELINE_RST),
                      .RESETMODE(RESETMODE)) pipeline (
-    .clocks(clocks), .enables(enables), .resets(resets), .d({a_q[18] | b_q[18], product[35:0]}), .q(pipeline_q));
+    .clock(`MULT18X18D_CLOCK(REG_PIPELINE_CLK)), .enable(`MULT18X18D_ENABLE(REG_PIPELINE_CE)), .reset(`MULT18X18D_RESET(REG_PIPELINE_RST)), .d({a_q[18] | b_q[18], product[35:0]}), .q(pipeline_q));
   MULT18X18D_stage #(.WIDTH(37), .CLOCK(REG_OUTPUT_CLK), .ENABLE(REG_OUTPUT_CE), .RESET(REG_OUTPUT_RST),
                      .RESETMODE(RESETMODE)) result (
-    .clocks(clocks), .enables(enables), .resets(resets), .d(pipeline_q), .q(output_q));
+    .clock(`MULT18X18D_CLOCK(REG_OUTPUT_CLK)), .enable(`MULT18X18D_ENABLE(REG_OUTPUT_CE)), .reset(`MULT18X18D_RESET(REG_OUTPUT_RST)), .d(pipeline_q), .q(output_q));
 
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a_q[17:0];
   assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b_q[17:0];
@@ -101,9 +105,13 @@ module MULT18X18D #(
   assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = c_q;
   assign {SIGNEDP, P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = output_q;
 
+`undef MULT18X18D_CLOCK
+`undef MULT18X18D_ENABLE
+`undef MULT18X18D_RESET
+
 endmodule
 
-// one optional register with its clock, enable and reset picked from the four
+// one optional register on the clock, enable and reset that its parent picked
 module MULT18X18D_stage #(
   parameter WIDTH = 18,
   parameter CLOCK = "NONE",
@@ -111,30 +119,33 @@ module MULT18X18D_stage #(
   parameter RESET = "RST0",
   parameter RESETMODE = "SYNC"
 ) (
-  input  [3:0] clocks,
-  input  [3:0] enables,
-  input  [3:0] resets,
+  input  clock,
+  input  enable,
+  input  reset,
   input  [WIDTH-1:0] d,
   output [WIDTH-1:0] q
 );
 
-  localparam integer CLOCK_INDEX = CLOCK == "CLK0" ? 0 : CLOCK == "CLK1" ? 1 : CLOCK == "CLK2" ? 2 :
-                                   CLOCK == "CLK3" ? 3 : -1;
-  localparam integer ENABLE_INDEX = ENABLE == "CE1" ? 1 : ENABLE == "CE2" ? 2 : ENABLE == "CE3" ? 3 : 0;
-  localparam integer RESET_INDEX = RESET == "RST1" ? 1 : RESET == "RST2" ? 2 : RESET == "RST3" ? 3 : 0;
+  localparam bit REGISTERED = CLOCK == "CLK0" || CLOCK == "CLK1" || CLOCK == "CLK2" || CLOCK == "CLK3";
 
   generate
-    if (CLOCK_INDEX < 0) begin : bypass
+    if (!REGISTERED) begin : bypass
       assign q = d;
     end else begin : register
       reg [WIDTH-1:0] state = {WIDTH{1'b0}};
-      wire clear = RESETMODE == "ASYNC" && resets[RESET_INDEX] === 1'b1;
-
-      always @(posedge clocks[CLOCK_INDEX] or posedge clear)
-        if (clear || resets[RESET_INDEX])
-          state <= {WIDTH{1'b0}};
-        else if (enables[ENABLE_INDEX])
-          state <= d;
+      if (RESETMODE == "ASYNC") begin : asynchronous
+        always @(posedge clock or posedge reset)
+          if (reset)
+            state <= {WIDTH{1'b0}};
+          else if (enable)
+            state <= d;
+      end else begin : synchronous
+        always @(posedge clock)
+          if (reset)
+            state <= {WIDTH{1'b0}};
+          else if (enable)
+            state <= d;
+      end
 
       assign q = state;
     end

@@ -42,12 +42,22 @@ module aux_adc (
     aux_clk = 1'b0;
     data0 = 12'd0;
     data1 = 12'd0;
+`ifdef FAST_FRONT
+    // the rate build puts the edges on the clock grid (1/1200 us), in the
+    // phase of the clk_sdram edges, so they add no time step of their own
+    next_time = 2.5;
+`else
     next_time = 1.234;
+`endif
     forever begin
       phase = 2.0 * 3.14159265358979 * next_time / (wander_period_us * 1000.0);
       half = AUX_PERIOD / 2.0 * (1.0 + 1.0e-6 * (ppm + wander_ppm * $sin(phase)));
       next_time += half;
+`ifdef FAST_FRONT
+      #($floor(next_time / (BUS_PERIOD / 30.0) + 0.5) * (BUS_PERIOD / 30.0) - $realtime);
+`else
       #(next_time - $realtime);
+`endif
       if (stopped)
         aux_clk = 1'b0;
       else

@@ -13,7 +13,13 @@ module bus_bfm (
 
   import tb_pkg::*;
 
+`ifdef FAST_FRONT
+  // the rate build drives five grid slots (1/1200 us) after the rising
+  // edge, where clk_sys has an edge, so the bus adds no time step of its own
+  localparam real OUTPUT_DELAY = BUS_PERIOD / 6.0;
+`else
   localparam real OUTPUT_DELAY = 2.0;
+`endif
   localparam int REGISTER_TIMEOUT = 64 + 8;
 
   logic [15:0] ad_drive = '0;

@@ -180,11 +180,13 @@ else
   [ "$variant" = coverage ] && coverage_options=--coverage-line
 
   # the rate run forces the capture outputs and leaves the chips silent,
-  # the rate check builds the real capture with the same probes
+  # the rate check builds the real capture with the same probes; every delay
+  # that the rate build runs is positive (doc/verification.rst), so it drops
+  # the zero-delay scheduling pass with --no-sched-zero-delay
   variant_options=""
   [ "$release" = 2 ] && variant_options="-DRELEASE2 -DDUT_RELEASE=2"
   case "$variant" in
-    rate) variant_options="$variant_options -DFAST_FRONT -DRATE_PROBES -O3 -CFLAGS -O2 --threads ${TBTOP_THREADS:-1}" ;;
+    rate) variant_options="$variant_options -DFAST_FRONT -DRATE_PROBES --no-sched-zero-delay -O3 -CFLAGS -O2 --threads ${TBTOP_THREADS:-1}" ;;
     ratecheck) variant_options="$variant_options -DRATE_PROBES -O3 -CFLAGS -O2" ;;
     ci) variant_options="$variant_options -DSDRAM_POWER_UP_CYCLES=${TBTOP_POWER_UP_CYCLES:-2000}" ;;
   esac

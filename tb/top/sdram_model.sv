@@ -42,7 +42,13 @@ module sdram_model #(
 
   // board traces, assumed
   real clock_delay = 0.5;
+`ifdef FAST_FRONT
+  // the rate build's DELAYG passes the pad through, so the read data carry
+  // the design's fixed input delay (60 taps of 25 ps) from here
+  real data_delay = 0.5 + 1.5;
+`else
   real data_delay = 0.5;
+`endif
   bit strict_data_window = 1;
 
   typedef enum int {CMD_NOP, CMD_ACTIVE, CMD_READ, CMD_WRITE, CMD_BST,

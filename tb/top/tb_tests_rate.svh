@@ -41,6 +41,9 @@
   logic [71:0] fast_sample = '0;
 
   initial begin
+    // the SDRAM model carries the read delay that the rate build's DELAYG leaves out
+    if (dut.u_sdram.READ_DELAY_TAPS != 60)
+      $fatal(1, "rate build: the SDRAM model adds 60 taps of read delay, the design has %0d", dut.u_sdram.READ_DELAY_TAPS);
     chip_a.stop_clock();
     chip_b.stop_clock();
     chip_c.stop_clock();

@@ -184,10 +184,18 @@ module tb_top;
   wire forwarded_clock = sample_clk_out;
 `endif
 
+`ifdef FAST_FRONT
+  // the rate build takes its samples on the falling edge, a time step that
+  // exists anyway, where sys_cycle already counts the rising edge
+  always @(negedge forwarded_clock) begin
+    longint n;
+    int high, low;
+`else
   always @(posedge forwarded_clock) begin
     longint n;
     int high, low;
     #0.001;
+`endif
     n = sys_cycle;
     if (next_sample >= 0) begin
       if (n != next_sample) sample_gaps++;

@@ -131,4 +131,4 @@ The plan was reviewed twice before design work once more when the floorplan chan
      - nextpnr limits the legaliser's attempts per cell to the square of the cell count over 8, computed in 32 bits, which wraps above 46,341 cells, so the trial build (and release 2) got 10,000 attempts and trial seed 3 of r16 stopped in placement, while release 1 sits 49 cells under the edge.
      - medium
      - The options file gives ``--placer-heap-cell-placement-timeout 0`` (no attempt limit) for every build, with the reason in the clocks section's option table, and the flow stops a run that has not finished after three hours.
-     - The constraints check compares the option with the table. r18: trial seed 3, which stopped in r16, placed and met every clock in two rounds. Release run of release 1.0 (commit 35521b5): release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed and routed, every clock met with hold. Release 2 on seeds 1 to 4 (working tree after commit fe73e8c, build/release2/pnr): every seed placed and routed with every clock and hold met. A release run of release 2 is still to come.
+     - The constraints check compares the option with the table. r18: trial seed 3, which stopped in r16, placed and met every clock in two rounds. Release run of release 1.0 (commit 35521b5): release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed and routed, every clock met with hold. Release 2 on seeds 1 to 4 (working tree after commit fe73e8c, build/release2/pnr): every seed placed and routed with every clock and hold met. Release runs of ae2d8b7 (r21) and of release 2.0, commit 489c6e1 (r23): both releases on seeds 1 to 4, every seed placed and routed, every clock met with hold.

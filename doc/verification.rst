@@ -913,7 +913,10 @@ zeros, SHAPE_BASELINE at each photomultiplier's merged baseline and
 SHAPE_THRESHOLD 2,110, so that every coincidence pulse's flat top gives a
 shape hit at its first sample, where T1 fires as well, and the planned rate
 of events is kept. The run reports SHAPE_COUNT against the model and fails
-when no shape trigger was accepted.
+when no shape trigger was accepted. In the release run of commit 489c6e1
+(r23) it passed: 2,150 ms, 2,092 events, 1,680 of them with a shape trigger
+(the model 1,680), one ring wrap, none lost, 2,353 streams equal to the
+model, every inside request complete and every outside request refused.
 
 Release 2 has its own coverage, netlist and four-state runs, which ``make
 release`` runs beside those of release 1:
@@ -923,8 +926,8 @@ release`` runs beside those of release 1:
   ``rtl/`` with at least one line of ``rtl/shape``; the exclusions are those
   of release 1 and ``tb/top/coverage_exclusions_r2.txt``, which has no row.
   On the RTL and testbench of commit 2561ce8 the 44 tests pass and give
-  98.2% (4,078 of 4,151 lines, 7 excluded; the release run of ae2d8b7 gave
-  the same), ``rtl/shape`` 100.0% (205 of
+  98.2% (4,078 of 4,151 lines, 7 excluded; the release runs of ae2d8b7 and
+  489c6e1 gave the same), ``rtl/shape`` 100.0% (205 of
   205 lines), ``rtl/dsp`` 95.3%, every other unit 97.3% or above.
 - ``make gatesim-release2`` runs ``r2_shape_amplitude`` on the release-2
   netlist. The shape unit's nets are probed by their escaped hierarchical

@@ -1,6 +1,6 @@
 # Front-end digitizer for ground-array detector stations
 
-FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2 has had its release run on commit ae2d8b7 (section "Release 2" below): every step passes except the two full-length runs, which the run bounded to 90 minutes because on the current host they take longer than a session; release 2 is therefore not released.
+FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2.0 is commit 489c6e1, whose release run passed every step, the full-length runs of both releases included (section "Release 2.0" below).
 
 The reference manual is in `doc/`: `specification.rst` (with its sections in `doc/spec/`), `interface.rst` (ports, bus protocol, register map), `design_review.rst` (review findings and the tests that cover them), `verification.rst` (reference model, testbenches, test list) and `handoff.rst` (board hand-off: pin and bank plan with the generated `handoff_pins.rst`, clock and reset plan, floorplan). The interface timing budgets are a section of the specification (`doc/spec/io_budgets.rst`).
 
@@ -75,7 +75,7 @@ A later clean clone (commit 7284b32, all 15 cores, with other simulations and a 
 
 ## Release 1.0
 
-Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty), and its generated summary and step excerpts are in `runs/release-35521b5e950b/` with the record `runs/r19-release-1.0.md`. The commits after it change the release-1 image as well: the release parameter, the trigger unit's queue of late configuration fields (which also corrects TRACE_LEN and PRETRIG_LEN for copies less than 62 cycles apart), SHAPE_COUNT and header word 25 (both 0 in release 1), and the write wait of release 2 in the host bus (never active in release 1). Release 1 at those commits is therefore not the image signed off here; r20 places and routes it again on four seeds (commit 05a868c), and the release run of ae2d8b7 (r21) passes every release-1 step but the bounded full-length run. The trial build is retired.
+Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty), and its generated summary and step excerpts are in `runs/release-35521b5e950b/` with the record `runs/r19-release-1.0.md`. The commits after it change the release-1 image as well: the release parameter, the trigger unit's queue of late configuration fields (which also corrects TRACE_LEN and PRETRIG_LEN for copies less than 62 cycles apart), SHAPE_COUNT and header word 25 (both 0 in release 1), and the write wait of release 2 in the host bus (never active in release 1). Release 1 at those commits is therefore not the image signed off here; r20 places and routes it again on four seeds (commit 05a868c), the release run of ae2d8b7 (r21) passes every release-1 step but the bounded full-length run, and the release run of 489c6e1 (r23), which signs off release 2.0, passes every release-1 step including the full-length run. The trial build is retired.
 
 | step | result |
 |---|---|
@@ -91,26 +91,27 @@ Release 1.0 is commit 35521b5. `make release` ran once from a clean clone of it 
 
 Release 1.0 meets every clock target with hold in both builds on all four seeds, every crossing is bounded, and coverage, the netlist smoke test, the four-state run, the full-length run, the bitstream and the flash image pass; `release_summary.py` gives PASS for every step. It does not meet the round-trip budget of chip A (known issue 10), and the known issues below hold for it.
 
-## Release 2
+## Release 2.0
 
-Release 2 is built from the same sources with `RELEASE = 2` on `digitizer_top`, on the pins, clocks and constraints of release 1.0. `make release` ran once on commit ae2d8b7 from a clean clone in `/var/cache` with every build folder empty and `RELEASE_FULL_RUN_SECONDS=5400`; its generated summary and step excerpts are in `runs/release-ae2d8b77f9cb/` (placement pictures `placement-release1.png` and `placement-release2.png` there), and the record is `runs/r21-release-run-of-both-releases.md`. ae2d8b7 has the RTL of ccc9325. Every step passes except the two full-length runs, which were stopped at the bound without a failure, so the release run fails and release 2 is not released.
+Release 2.0 is commit 489c6e1: release 2, the field image, built from the same sources with `RELEASE = 2` on `digitizer_top`, on the pins, clocks and constraints of release 1.0, with release 1 from the same commit as the fallback. `make release` ran once from a clean clone of it (flow/release.sh, its own clone in `/var/cache`, every build folder empty, `RELEASE_FULL_RUN_SECONDS=16000`, which neither full-length run came near) and ended with `release 489c6e1d75c9: PASS`; its generated summary, the step excerpts and the placement pictures (`placement-release1.png`, `placement-release2.png`) are in `runs/release-489c6e1d75c9/`, and the record is `runs/r23-release-2.0.md`. 489c6e1 has the RTL of ae2d8b7, whose release run (r21) gave the same place-and-route figures; it differs in the rate build of the testbench and two primitive models, which made the full-length runs fit in the release run (r22).
 
 | step | result |
 |---|---|
 | release 2, seeds 1 (committed) to 4 | every clock met with hold, every seed placed and routed: clk_sys 131.56 / 129.05 / 137.16 / 137.08 MHz, clk_sdram 130.16 / 121.95 / 122.61 / 114.38, aux_clk 170.68 to 194.06, clk_bus 71.92 to 80.70, clk_adc0 to 2 at least 364.03, worst hold +0.016 ns; judge PASS, 3 of 3 others |
-| release 1 on the same commit, seeds 1 to 4 | every clock met with hold: clk_sys 143.78 / 137.10 / 136.18 / 140.43 MHz, clk_sdram 129.18 / 124.36 / 133.74 / 107.50, worst hold +0.108 ns; judge PASS, 3 of 3 others |
+| release 1 (fallback) on the same commit, seeds 1 to 4 | every clock met with hold: clk_sys 143.78 / 137.10 / 136.18 / 140.43 MHz, clk_sdram 129.18 / 124.36 / 133.74 / 107.50, aux_clk 148.04 to 168.35, clk_bus 91.73 to 96.54, worst hold +0.108 ns; judge PASS, 3 of 3 others |
 | clock crossings of all eight routed runs | PASS on every run |
 | constraints and pin plan | `constraints/` equal to release 1.0's (empty `git diff 35521b5e950b HEAD -- constraints/`), all 155 pins on the same bels in both routed releases (`scripts/same_pins.py`) |
-| shape unit in the bands | bands 0 and 2 at 51 to 54% of their LUTs, band 1 at 22 to 23%, all 84 multipliers pinned on every seed; no release-1 cell in the area; ring parts per seed in the summary |
-| resources, seed 1 | shape trigger 5,965 LUTs (4,887 in the area, 1,078 in the store), 6,624 flip-flops, 0 EBRs, 84 multipliers against the estimate of 19,500 / 12 / 84; whole image 28,857 LUTs, 31,699 flip-flops, 92 EBRs, 92 multipliers against the units' sum of 45,500 / 112 / 92 (34.5% of the device's LUTs); arithmetic in r21 |
+| shape unit in the bands | bands 0 and 2 at 51 to 54% of their LUTs, band 1 at 22 to 23%, all 84 multipliers pinned on every seed; no release-1 cell in the area and no shape-trigger cell outside it; ring parts per seed in the summary |
+| resources, seed 1 | shape trigger 5,965 LUTs (4,887 in the area, 1,078 in the store), 6,624 flip-flops, 0 EBRs, 84 multipliers against the estimate of 19,500 / 12 / 84; whole image 28,857 LUTs, 31,699 flip-flops, 92 EBRs, 92 multipliers against the units' sum of 45,500 / 112 / 92 (34.5% of the device's LUTs); arithmetic in r23 |
 | field image | 1,088,696-byte bitstream; the flash image with release 2 in the field region (ends at 0x20AC31, inside its 4 MiB) and release 1 as the fallback passes every layout and content check |
-| field upgrade | release 1.0's own flash image, built from 35521b5 by `flow/release1_flash.sh` (its seed 1 again at clk_sys 134.30 MHz), upgraded to release 2 through the flash bridge: 64 field sectors erased and 8,364 pages programmed, fallback region, free region and jump table equal to the old image |
-| line coverage | 98.2% (4,078 of 4,151 lines, 7 excluded) over the 44 tests of the release-2 CI and full lists, all passing, `rtl/shape` 100% (commit 2561ce8, same RTL and testbench); release 1 98.3% over 33 tests |
+| field upgrade | release 1.0's own flash image, built from 35521b5 by `flow/release1_flash.sh`, upgraded to release 2 through the flash bridge: 64 field sectors erased and 8,364 pages programmed, fallback region, free region and jump table equal to the old image |
+| full-length run, release 2 | 2,150 ms at 1,000 Poisson triggers a second with shape triggers enabled beside T1 and the auxiliary triggers: 2,092 events (412 auxiliary planned), 1,680 of them with a shape trigger (model 1,680), one ring wrap, 0 lost (model 0), 2,353 streams equal to the model, 261 of 261 inside requests complete, 55 of 55 outside refused, counters equal to the model's, write 31.94 MB/s, read 35.93 MB/s, bus selected 47.0%, longest request to first header word 1.75 us; rate check with the real capture PASS; 155.9 minutes for the step |
+| full-length run, release 1 | 2,150 ms: 2,138 events, one ring wrap, 0 lost, 2,405 streams equal to the model, 267 of 267 inside requests complete, 58 of 58 outside refused; rate check and the three directed slot tests PASS; 125.5 minutes for the step |
+| line coverage | release 2 98.2% (4,078 of 4,151 lines, 7 excluded) over the 44 tests of its CI and full lists, all passing, `rtl/shape` included; release 1 98.3% over 33 tests |
 | netlist smoke test, four-state run | `r2_shape_amplitude` PASS on the release-2 netlist; 20 of 20 outputs known, the shape unit's included; release 1 PASS and 14 of 14 |
-| top-level tests | release-2 CI list 8 of 8 (G1 to G4 of the review table, the latency test of every type with shape at L_TRIG = 64), release-1 CI list 22 of 22 (CI on a clean clone of 2561ce8) |
-| rate check on release 2 | PASS (every event equal to the model) |
-| full-length run, release 2 | not finished: 310 ms of 2,150 ms in the release's 90 minutes with 0 failures; the run from the working tree on the same RTL and testbench reached 1,430 ms with 0 failures (known issue 17) |
-| full-length run, release 1 | not finished in the release: 520 ms in 90 minutes with 0 failures, rate check and the three directed slot tests PASS; the run from the working tree on the same RTL and testbench passed the whole 2,150 ms with the figures of release 1.0 (known issue 17, r21) |
+| top-level tests | release-2 CI list 8 of 8 (G1 to G4 of the review table, the latency test of every type with shape at L_TRIG = 64), release-1 CI list 22 of 22 (CI on a clean clone of 489c6e1, 24 min 41 s beside the release run) |
+
+Release 2.0 meets every clock target with hold in both images on all four seeds, every crossing is bounded, its pins and constraints are release 1.0's, the field image fits the field region and upgrades release 1.0's flash image through the flash bridge, and coverage, the netlist smoke tests, the four-state runs and the full-length runs of both images pass; `release_summary.py` gives PASS for every step. It does not meet the round-trip budget of chip A (known issue 10), and the known issues below hold for it.
 
 ## Status
 
@@ -144,6 +145,8 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | smoke test on the synthesized netlist | PASS | release run of 35521b5 |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of the committed seed | release run of 35521b5 |
 | planted faults caught | 13 rows: 11 run and caught (two of them in the coefficient store, two in the constraints), 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`) | `make planted`, CI on commit 3c44019 |
+| release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
+| full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,092 events, 1,680 with a shape trigger (model 1,680), one ring wrap, 0 lost, 2,353 streams equal to the model | release run of 489c6e1, `make full-run-release2` |
 | CI within about twenty minutes | 18 min 28 s (1,108 s) for `.ci/run` on a clean clone of commit 3c44019 (15 cores, two full-length runs beside it): lint 28 s, reference model 44 s, pin plan 3 s, hand-off 1 s, constraints 18 s, crossing cases 5 s, budget cases 3 s, flash check 176 s, release-summary and pin-comparison cases 19 s, unit testbenches 810 s, top-level CI lists of both releases 814 s, synthesis 253 s and 239 s, packing 16 s and 17 s, planted faults 579 s (11 caught, 2 equivalent) | `.ci/run` |
 
 **Open**
@@ -152,8 +155,6 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 |---|---|---|
 | round trip of chip A within the capture's tolerance of ROUND_TRIP | -9.15 ns against the reset value, -2.45 ns for one value on all three chips | known issue 10 |
 | event store out of context at 133 MHz in clk_sdram on every seed | 133.12 / 135.46 / 123.89 / 128.82 MHz on seeds 1 to 4 (commit 2662272) | known issue 2 |
-| release 2 signed off by `make release` from a clean clone | every step of the release run of ae2d8b7 passes but the two full-length runs, bounded to 90 minutes (r21) | known issues 13 and 17 |
-| full-length run at 1,000 events a second with shape triggers, every event equal to the model | see known issue 17 | known issue 17 |
 
 ## Known issues
 
@@ -162,15 +163,15 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 3. The smallest margins of the release run have causes that were read but not changed. clk_sys 123.05 MHz on trial seed 2 and 134.30 MHz on release seed 1: chip C's capture samples on the right edge cross the device to photomultiplier 3's merge at the left, whose multipliers the placer put in the left columns of rows 10 and 34 because the bands take the middle, 3.45 and 3.28 ns of routing around one subtractor. clk_sdram 105.24 MHz on release seed 1: the read DMA's availability compare, 3.18 ns of logic in a carry chain and six LUT levels. Pinning photomultiplier 3's merge multipliers to the right-hand multiplier columns would shorten the first; release 2 will fill the bands between these paths.
 4. The lower inner strip is 82% full in release 1 and 84% in the trial, while the bottom band holds 18% and 6% (release run, seed 1). On commit 05a868c (r20) it holds 83 to 95% of its LUTs in release 1 and 58 to 72% in release 2, and the bottom band 18 to 22%.
 5. The SDRAM read-data hold margin is negative with the assumed board and device figures unless the 60-tap input delay is used, which the design does; the figures are assumptions until the board is measured, and the budget is nominal (no tap spread).
-6. Resource use differs from the specification's estimates, which stay as they are. Release 2 (release run of ae2d8b7, seed 1, r21): the shape trigger takes 5,965 LUTs, 0 EBRs and 84 multipliers against 19,500 / 12 / 84, and the image 28,857 LUTs, 92 EBRs and 92 multipliers against the units' sum of 45,500 / 112 / 92 (`scripts/resource_record.py`, arithmetic in the run record). Release 1: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,455 LUTs, 0 EBRs, r15) a quarter of the shape trigger's per-photomultiplier estimate. The reserved area stays derived from r06's filter counts (1,554 LUTs, 1,780 FFs), so the trial's filters fill a little less of it than the floorplan section gives.
+6. Resource use differs from the specification's estimates, which stay as they are. Release 2 (release runs of ae2d8b7 and 489c6e1, seed 1, r21 and r23, the same figures): the shape trigger takes 5,965 LUTs, 0 EBRs and 84 multipliers against 19,500 / 12 / 84, and the image 28,857 LUTs, 92 EBRs and 92 multipliers against the units' sum of 45,500 / 112 / 92 (`scripts/resource_record.py`, arithmetic in the run record). Release 1: capture, the muon unit and the bus unit are above theirs, calibration and merge and the triggers far below, and the template filter (1,455 LUTs, 0 EBRs, r15) a quarter of the shape trigger's per-photomultiplier estimate. The reserved area stays derived from r06's filter counts (1,554 LUTs, 1,780 FFs), so the trial's filters fill a little less of it than the floorplan section gives.
 7. The gate-level smoke test's build takes about 15 minutes, so it is a release step, not a CI step.
 8. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
 9. Every reset copy is moved before routing to the centre of its loads (`flow/place_copies.py`), but the loads of most copies span 50 to 100 tiles, because the placer spreads a unit over several parts of the ring, so the move halves a copy's longest route rather than making it short. The asynchronous assertion of the moved copies now takes up to 5.98 ns from the reset gate. The RTL's four part labels of the reset tree (top band, bottom band, left and right strip) do not match the six parts of the ring; the placement no longer depends on them.
 10. Chip A's DCO reaches PLL1 over 6.5 to 7.1 ns of general routing (release run, seed 1), because ball N6's dedicated PLL input belongs to PLL0, so chip A's round trip is about 0.75 cycle longer than chips B and C's for equal board delays. No single ROUND_TRIP value keeps all three chips within the capture's tolerance (-2.45 ns), so on a board chip A's samples would leave capture a cycle away from those of B and C, and the route changes with every placement. A DCCA on the DCO, tried in r18, was promoted but left unrouted by nextpnr 0.11 and was removed. Not covered: a round-trip register per chip, or a clock path with a fixed delay, is needed. Chips B and C alone are covered by writing ROUND_TRIP for the board (+0.96 ns).
 11. Every PLL's feedback pin is fed from the PLL's output ahead of its clock buffer (0.58 to 0.77 ns of general routing), so the PLLs do not compensate the clock tree; the budgets count it. At the nominal 25 ps DELAYF tap the eye centre of some lane skews on chip A lies beyond the delay range, and the eye-centre rule then takes a candidate half a bit from the one edge it saw (lane budget). Every board and external-part figure of the budgets is assumed, none from a data sheet, and only the committed seed of release 1 was budgeted.
 12. The registered read enable of the asynchronous FIFO is proved equal to the old one by induction for AW up to 5 only; the readout FIFO (AW = 10) rests on 1.17 billion edges of side-by-side simulation. The read DMA's skid change rests on side-by-side simulation alone.
-13. Release 2 is not released: its release run on ae2d8b7 (r21) passes every step but the two full-length runs (known issue 17). Two flops of photomultiplier 2's coefficient transport are fed from LUTs of the coefficient store and stay in the ring with them. Seed 3 of release 2 routes slowly on the committed netlist: 3,913 s in the router in the release run and 5,923 s in a working-tree run of the same netlist, against 502 to 645 s for the other seeds, most of it in the last 3,000 iterations with 34 to 90 overused wires; it finishes and meets every clock, and its cause is not known (an earlier, hand-patched netlist stalled the same way and was stopped). Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary.
+13. Two flops of photomultiplier 2's coefficient transport are fed from LUTs of the coefficient store and stay in the ring with them. Seed 3 of release 2 routes slowly on the committed netlist: 3,913 s in the router in the release run of ae2d8b7 (its seed step took 92.5 minutes in the release run of 489c6e1) and 5,923 s in a working-tree run of the same netlist, against 502 to 645 s for the other seeds, most of it in the last 3,000 iterations with 34 to 90 overused wires; it finishes and meets every clock, and its cause is not known (an earlier, hand-patched netlist stalled the same way and was stopped). Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary.
 14. The reference model and the RTL disagree on the auxiliary fields of an event whose reference cycle falls after a clk_sys reset but before the auxiliary channels are back (header word 4 bit 11, word 9 and the auxiliary trace samples): the RTL treats the auxiliary samples from before the reset as gone and the model keeps them, and the specification does not say whether an auxiliary reference survives a clk_sys reset. Seen in a development run of `r2_reset_sys` (a soft trigger at c_ref 32669 with STABLE_TIME 1500); the test now sets STABLE_TIME to 64 so that the channels are back before its soft trigger. The same holds for release 1.
 15. The specification gives no value of TRIGGER_COUNT, HOLDOFF_COUNT or SHAPE_COUNT at a clk_sys reset; the trigger unit's testbench keeps triggers and counts clear of each reset and checks that with a self-check instead.
 16. The flash upgrade test drives release 1's bus unit with the other clock domains stopped, so a flash access beside running domains, and in release 2 beside a coefficient stream (during which every write waits), is not covered; the model's program and erase times are short, so the station's upgrade time is an estimate from assumed data-sheet figures.
-17. The full-length run at 1,000 events a second has not finished on release 2, and not on release 1 since release 1.0. On the current host the rate build simulates 3 to 5.1 ms a minute on release 2 and 5 to 7.8 ms a minute on release 1 (the release-1.0 host did the whole release-1 step in 9,869 s), so 2,150 ms take about 7 to 12 and 4.6 to 7 hours, longer than a release run can wait in a session; the release run of ae2d8b7 bounded both to 90 minutes (release 1: 520 ms, 557 events, 625 streams compared, 0 failed; release 2: 310 ms, 290 events, 325 streams, 0 failed). Runs of `make full-run` and `make full-run-release2` from this checkout's working tree, whose RTL and testbench are those of ae2d8b7, started at 06:35 UTC before the release run. Release 1 passed every step (rate check, three directed slot tests, and the 2,150 ms run in 19,167 s: 2,161 events, 443 auxiliary, one ring wrap, 0 lost, 2,431 streams equal to the model, 270 of 270 inside requests complete, 61 of 61 outside refused, the figures of release 1.0), so the full-length run holds for release 1 on ae2d8b7's RTL, though not from a clean clone. Release 2 had reached 1,430 ms at 12:18 UTC (1,465 events, 1,648 streams compared, 0 failed, shape triggers among them) and at about 5 ms a minute cannot end before the session does. A `--threads 4` build was slower than one thread; a gprof build shows the time in the evaluation of about 16 distinct event times per clk_sys cycle (r21), so the next attempt is to put the auxiliary clock and the SDRAM read-data delays of the rate build on the clock grid, or to save and restore the run across sessions (Verilator `--savable`).
+17. The full-length runs fit in a release run only since the rate build was made faster (r22): on the current host it simulated 3 to 5.1 ms a minute on release 2 and 5 to 7.8 ms a minute on release 1, so the release run of ae2d8b7 stopped both at its 90-minute bound (r21); 489c6e1 runs at 276.7 and 345.9 us a second (16.6 and 20.8 ms a minute) in the release run beside the place and route, and both passed (r23). The rate build now departs further from the board: besides bypassing capture and training, it drives the auxiliary clock on the clock grid in the phase of clk_sdram, drives the bus outputs 4.17 ns instead of 2 ns after the clock, and moves the SDRAM read delay from the DELAYG pads into the SDRAM model; the rate check (real capture, PLL and pads) runs only 0.4 ms. It is built with `--no-sched-zero-delay`, which rests on the reasoning in the verification section that none of its delays is zero; no run checks that at run time. In both full-length runs of 489c6e1 one planned trigger gave no event of its own (2,093 planned, 2,092 accepted in release 2), and release 2 counts 1,203 triggers in holdoff against 0 in release 1; the design equals the model in both, and neither was broken down further.

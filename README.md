@@ -147,7 +147,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | planted faults caught | 13 rows: 11 run and caught (two of them in the coefficient store, two in the constraints), 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`) | `make planted`, CI on commit 3c44019 |
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
 | full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,092 events, 1,680 with a shape trigger (model 1,680), one ring wrap, 0 lost, 2,353 streams equal to the model | release run of 489c6e1, `make full-run-release2` |
-| CI within about twenty minutes | 18 min 28 s (1,108 s) for `.ci/run` on a clean clone of commit 3c44019 (15 cores, two full-length runs beside it): lint 28 s, reference model 44 s, pin plan 3 s, hand-off 1 s, constraints 18 s, crossing cases 5 s, budget cases 3 s, flash check 176 s, release-summary and pin-comparison cases 19 s, unit testbenches 810 s, top-level CI lists of both releases 814 s, synthesis 253 s and 239 s, packing 16 s and 17 s, planted faults 579 s (11 caught, 2 equivalent) | `.ci/run` |
+| CI within about twenty minutes | 18 min 46 s (1,125 s) for `.ci/run` on a clean clone of commit 69de9e6 (15 cores, nothing else running): lint 25 s, reference model 44 s, pin plan 4 s, hand-off 2 s, constraints 22 s, crossing cases 6 s, budget cases 4 s, flash check 185 s, release-summary and pin-comparison cases 21 s, unit testbenches 812 s, top-level CI lists of both releases 874 s, synthesis 250 s and 254 s, packing 17 s and 21 s, planted faults 586 s (11 caught, 2 equivalent); on 489c6e1, beside the release run, 24 min 41 s | `.ci/run` |
 
 **Open**
 

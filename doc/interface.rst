@@ -336,8 +336,8 @@ are in clk_bus and answer without wait.
    * - 0x001
      - VERSION
      - RO
-     - 0x0100
-     - 15:8 release, 7:0 revision
+     - 0x0101
+     - 15:8 release, 7:0 revision (1 from the per-chip round-trip correction on, 0x0201 in release 2)
    * - 0x002
      - IMAGE
      - RO
@@ -510,6 +510,11 @@ are in clk_bus and answer without wait.
      - RW
      - 0x100000
      - LO 15:0, HI 7:0, clk_sys cycles
+   * - 0x03E
+     - ROUND_TRIP_CHIP
+     - RW
+     - 0x0006
+     - 4:0 chip A, 9:5 chip B, 14:10 chip C, each a signed correction in 1/8 clk_sys cycles added to ROUND_TRIP for that chip's training
    * - 0x040
      - MUON_CONTROL
      - RW
@@ -547,7 +552,7 @@ are in clk_bus and answer without wait.
      - 0x0000
      -
 
-The registers 0x004 (RUN, AUTO_RETRAIN), 0x010 to 0x03D and 0x040 to 0x048
+The registers 0x004 (RUN, AUTO_RETRAIN), 0x010 to 0x03E and 0x040 to 0x048
 form the configuration. They act only through a copy, which APPLY starts and
 which a domain leaving reset requests. clk_sys receives ``sys_config_t`` and
 ``muon_config_t`` in one copy, and clk_aux receives AUX_PPS_PERIOD and

@@ -13,7 +13,13 @@ Lane ``lane_in[12k + 6g + j]`` carries bits 2j+1 and 2j of channel g (0 high gai
 Round trip
 ~~~~~~~~~~
 
-Sample n is the one taken on the forwarded clock edge launched by ``clk_sys`` rising edge n. The round trip R is the time from ``clk_sys`` edge n to the rising ``clk_adc`` edge that coincides with the DCO edge starting the first bit of sample n, in ``clk_sys`` periods. It contains the forwarded clock output, the ADC pipeline (9 cycles, assumed), the ADC output delay and both trace lengths. The register ``ROUND_TRIP`` holds R in 1/8 cycles. Its reset value 76 (9.5 cycles) is a board estimate and is assumed.
+Sample n is the one taken on the forwarded clock edge launched by ``clk_sys`` rising edge n. The round trip R is the time from ``clk_sys`` edge n to the rising ``clk_adc`` edge that coincides with the DCO edge starting the first bit of sample n, in ``clk_sys`` periods. It contains the forwarded clock output, the ADC pipeline (9 cycles, assumed), the ADC output delay, both trace lengths and the route of the chip's DCO inside the device from its ball to its PLL. The register ``ROUND_TRIP`` holds R in 1/8 cycles for a chip whose DCO reaches its PLL on a dedicated clock input path, as those of chips B and C do. Its reset value 76 (9.5 cycles) is a board estimate and is assumed.
+
+DCO A enters on a PCLK ball whose dedicated PLL input belongs to PLL0, so it reaches PLL1 over general routing, whose delay (about 6.8 ns, pin section) depends on the placement. Chip A's R is therefore about 0.8 cycle longer than B's and C's for equal board delays, more than the tolerance below. Each chip k has its own correction ``ROUND_TRIP_CHIP`` field k, a signed count of 1/8 cycles, and chip k is trained with
+
+  RT_k = ROUND_TRIP + correction k,
+
+held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample. The reset values (chip A +6, chips B and C 0) are the difference of each chip's capture clock from those of chips B and C, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so on a board they capture chip A one sample away from chips B and C at every ``ROUND_TRIP`` value. Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -60,7 +66,7 @@ The write pointer (Gray code) is sampled at 0, 1/4, 1/2 and 3/4 of each ``clk_sy
 
 The integer part of the round trip is
 
-  I = floor((ROUND_TRIP + 3 - 2q) / 8),
+  I = floor((RT_k + 3 - 2q) / 8),
 
 which is round(R/8 - q/4 - 1/8) without ties. The safe pointer sample is registered once more as P, four cycles after the instant it was taken, and the read address is loaded with P + I + e (mod 8) and then advances by one every cycle. Sample n is then on ``cap_sample`` in the ``clk_sys`` cycle after rising edge n + 16, for every chip and every training.
 
@@ -70,9 +76,9 @@ Derivation. The pair that completes sample n is written at the ``clk_adc`` edge 
 
 less the write-to-read delay on the upper side and the hold time on the lower side. L_CAP = 16 gives the window 5 < R < 13 centred on 9, next to the 9.5-cycle board estimate.
 
-Tolerance. The training gives the right latency whenever ``|R - ROUND_TRIP/8 - (phi - phi_est)| < 1/2`` cycle, where phi is the true phase and phi_est = q/4 + 1/8. The error of phi_est is at most 1/8 cycle plus the sampler uncertainty d (aperture and skew between the four sampling clocks), so the register must lie within 3/8 cycle - d of the real round trip. At 120 MHz this is 3.125 ns - d. Note that this is narrower than the half cycle that a phase measurement without quantization would allow.
+Tolerance. The training gives the right latency whenever ``|R - RT_k/8 - (phi - phi_est)| < 1/2`` cycle, where phi is the true phase and phi_est = q/4 + 1/8. The error of phi_est is at most 1/8 cycle plus the sampler uncertainty d (aperture and skew between the four sampling clocks), so RT_k must lie within 3/8 cycle - d of chip k's real round trip. At 120 MHz this is 3.125 ns - d, the tolerance of every round-trip budget. Note that this is narrower than the half cycle that a phase measurement without quantization would allow.
 
-Fill. The fill F = P - read address + e + 4 (mod 8, 0 meaning 8) is 13 - I right after training and steps by one whenever the real round trip moves by a cycle. Training accepts F of 2 to 6, so the usable round trip at training is 7 <= R < 12 cycles (ROUND_TRIP 56 to 95 within the tolerance). ``fill_warning`` is set for F of 7, 0 or 1, which happens when the round trip has moved by more than 2 cycles from its training value. With ``AUTO_RETRAIN`` set the chip is then retrained. Note that a retrain keeps L_CAP only when ``ROUND_TRIP`` is still within the tolerance, so a warning in the field means that the register no longer matches the board.
+Fill. The fill F = P - read address + e + 4 (mod 8, 0 meaning 8) is 13 - I right after training and steps by one whenever the real round trip moves by a cycle. Training accepts F of 2 to 6, so the usable round trip at training is 7 <= R < 12 cycles (RT_k 56 to 95 within the tolerance). ``fill_warning`` is set for F of 7, 0 or 1, which happens when the round trip has moved by more than 2 cycles from its training value. With ``AUTO_RETRAIN`` set the chip is then retrained. Note that a retrain keeps L_CAP only when RT_k is still within the tolerance, so a warning in the field means that the registers no longer match the board.
 
 Drift. The read offset never moves while a chip runs. The PLL follows the ADC's clock drift, so a round trip drifting across a cycle boundary moves only the instant at which the buffer is written, and the latency stays n + 16 as long as the fill stays in 2 to 6.
 
@@ -164,6 +170,11 @@ Ports
      - 8
      - sys
      - ``ROUND_TRIP`` in 1/8 cycles
+   * - ``round_trip_chip``
+     - in
+     - 3 x 5
+     - sys
+     - ``ROUND_TRIP_CHIP``, signed correction of chip k in 1/8 cycles
    * - ``stable_time``
      - in
      - 24

@@ -37,7 +37,7 @@ package bus_pkg;
 
   // register reset values
   localparam logic [15:0] ID_VALUE = 16'hFEB0;
-  localparam logic [7:0] VERSION_MINOR = 8'h00;
+  localparam logic [7:0] VERSION_MINOR = 8'h01;
   localparam logic [15:0] VERSION_VALUE = {8'd1, VERSION_MINOR};
   localparam logic [2:0] CONTROL_RESET = 3'b110;
   localparam logic [15:0] GAIN_RESET = 16'h8000;
@@ -59,6 +59,8 @@ package bus_pkg;
   localparam logic [26:0] AUX_PPS_PERIOD_RESET = 27'd100_000_000;
   localparam logic [15:0] AUX_PPS_WINDOW_RESET = 16'd10_000;
   localparam logic [7:0] ROUND_TRIP_RESET = 8'd76;
+  // chip A's dco reaches its pll over general routing (capture section)
+  localparam logic [2:0][4:0] ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd6};
   localparam logic [23:0] STABLE_TIME_RESET = 24'h100000;
   localparam logic [17:0] MUON_THRESHOLD_RESET = 18'd200;
   localparam logic [15:0] MUON_WINDOW_RESET = 16'h4004;
@@ -97,6 +99,7 @@ package bus_pkg;
     config_value.pps_period = PPS_PERIOD_RESET;
     config_value.pps_window = PPS_WINDOW_RESET;
     config_value.round_trip = ROUND_TRIP_RESET;
+    config_value.round_trip_chip = ROUND_TRIP_CHIP_RESET;
     config_value.stable_time = STABLE_TIME_RESET;
     config_value.auto_retrain = CONTROL_RESET[1];
     return config_value;

@@ -108,6 +108,7 @@ module register_file
   logic [26:0] aux_pps_period;
   logic [15:0] aux_pps_window;
   logic [7:0]  round_trip;
+  logic [2:0][4:0] round_trip_chip;
   logic [23:0] stable_time;
   logic        muon_enable;
   logic [2:0][17:0] muon_threshold;
@@ -179,6 +180,7 @@ module register_file
       aux_pps_period <= AUX_PPS_PERIOD_RESET;
       aux_pps_window <= AUX_PPS_WINDOW_RESET;
       round_trip <= ROUND_TRIP_RESET;
+      round_trip_chip <= ROUND_TRIP_CHIP_RESET;
       stable_time <= STABLE_TIME_RESET;
       muon_enable <= 1'b0;
       muon_threshold <= {3{MUON_THRESHOLD_RESET}};
@@ -227,6 +229,7 @@ module register_file
           REG_AUX_PPS_PERIOD_HI[6:0]: aux_pps_period[26:16] <= access_write_data[10:0];
           REG_AUX_PPS_WINDOW[6:0]: aux_pps_window <= access_write_data;
           REG_ROUND_TRIP[6:0]: round_trip <= access_write_data[7:0];
+          REG_ROUND_TRIP_CHIP[6:0]: round_trip_chip <= access_write_data[14:0];
           REG_STABLE_TIME_LO[6:0]: stable_time[15:0] <= access_write_data;
           REG_STABLE_TIME_HI[6:0]: stable_time[23:16] <= access_write_data[7:0];
           7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17:
@@ -347,6 +350,7 @@ module register_file
     sys_config.pps_period = pps_period;
     sys_config.pps_window = pps_window;
     sys_config.round_trip = round_trip;
+    sys_config.round_trip_chip = round_trip_chip;
     sys_config.stable_time = stable_time;
     sys_config.auto_retrain = control[1];
     aux_config.pps_period = aux_pps_period;
@@ -468,6 +472,7 @@ module register_file
       REG_AUX_PPS_PERIOD_HI[6:0]: register_word = 16'(aux_pps_period[26:16]);
       REG_AUX_PPS_WINDOW[6:0]: register_word = aux_pps_window;
       REG_ROUND_TRIP[6:0]: register_word = 16'(round_trip);
+      REG_ROUND_TRIP_CHIP[6:0]: register_word = 16'(round_trip_chip);
       REG_STABLE_TIME_LO[6:0]: register_word = stable_time[15:0];
       REG_STABLE_TIME_HI[6:0]: register_word = 16'(stable_time[23:16]);
       7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17:

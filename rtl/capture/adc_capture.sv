@@ -15,6 +15,7 @@ module adc_capture #(
   input  logic [12*CHIPS-1:0]         lane_in,
 
   input  logic [7:0]                  round_trip,
+  input  logic [CHIPS-1:0][4:0]       round_trip_chip,
   input  logic [23:0]                 stable_time,
   input  logic                        auto_retrain,
   input  logic [CHIPS-1:0]            train_cmd,
@@ -91,9 +92,19 @@ module adc_capture #(
     logic [11:0][1:0] slip_local;
 
     // keep on the process, because yosys merges equal flops of the three chips
+    // own correction, signed eighths, the sum held at 0 and 255
+    logic [9:0] round_trip_total;
+
+    assign round_trip_total = {2'b00, round_trip} + {{5{round_trip_chip[chip][4]}}, round_trip_chip[chip]};
+
     (* keep *)
     always_ff @(posedge clk_sys) begin
-      round_trip_q[0] <= round_trip;
+      if (round_trip_total[9])
+        round_trip_q[0] <= 8'd0;
+      else if (round_trip_total[8])
+        round_trip_q[0] <= 8'd255;
+      else
+        round_trip_q[0] <= round_trip_total[7:0];
       stable_time_q[0] <= stable_time;
       auto_retrain_q[0] <= auto_retrain;
       train_q[0] <= train_cmd[chip] && !rst_chip[chip];

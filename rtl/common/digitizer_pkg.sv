@@ -64,6 +64,7 @@ package digitizer_pkg;
     logic [26:0] pps_period;
     logic [15:0] pps_window;
     logic [7:0] round_trip;
+    logic [2:0][4:0] round_trip_chip;
     logic [23:0] stable_time;
     logic auto_retrain;
   } sys_config_t;
@@ -126,6 +127,7 @@ package digitizer_pkg;
   localparam logic [15:0] REG_ROUND_TRIP = 16'h003B;
   localparam logic [15:0] REG_STABLE_TIME_LO = 16'h003C;
   localparam logic [15:0] REG_STABLE_TIME_HI = 16'h003D;
+  localparam logic [15:0] REG_ROUND_TRIP_CHIP = 16'h003E;
 
   // other domains, read through the request/acknowledge bridge
   localparam logic [15:0] SYS_BASE = 16'h0100;

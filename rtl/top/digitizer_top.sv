@@ -220,6 +220,7 @@ module digitizer_top
     .adc_lock,
     .lane_in(adc_lane),
     .round_trip(sys_config.round_trip),
+    .round_trip_chip(sys_config.round_trip_chip),
     .stable_time(sys_config.stable_time),
     .auto_retrain(sys_config.auto_retrain),
     .train_cmd(train),

@@ -15,6 +15,7 @@ module adc_capture #(
   input  logic [12*CHIPS-1:0]         lane_in,
 
   input  logic [7:0]                  round_trip,
+  input  logic [2:0][4:0]             round_trip_chip,
   input  logic [23:0]                 stable_time,
   input  logic                        auto_retrain,
   input  logic [CHIPS-1:0]            train_cmd,

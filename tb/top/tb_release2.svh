@@ -445,7 +445,7 @@
     int amplitudes [3] = '{100, 1000, 10000};
     shape_bring_up();
     read_register(REG_VERSION, value);
-    if (value != 16'h0200) error($sformatf("VERSION reads 0x%04h in release 2", value));
+    if (value != 16'h0201) error($sformatf("VERSION reads 0x%04h in release 2", value));
     template_flat(1000);
     write_coefficients();
     shape_threshold(2188);

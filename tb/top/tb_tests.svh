@@ -151,7 +151,7 @@
     bring_up(128, 32);
 
     read_register(REG_VERSION, value);
-    if (value != 16'h0100) error($sformatf("VERSION reads 0x%04h", value));
+    if (value != 16'h0101) error($sformatf("VERSION reads 0x%04h", value));
     bfm.write(REG_SCRATCH, 16'h5AC3);
     read_register(REG_SCRATCH, value);
     if (value != 16'h5AC3) error($sformatf("SCRATCH reads 0x%04h", value));

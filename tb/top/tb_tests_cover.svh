@@ -13,21 +13,21 @@
                   'h018, 'h019, 'h01A, 'h01B, 'h01C, 'h01D, 'h01E, 'h01F,
                   'h020, 'h021, 'h022, 'h024, 'h025, 'h026, 'h027, 'h028, 'h029, 'h02A, 'h02B, 'h02C,
                   'h02D, 'h02E, 'h02F, 'h030, 'h031, 'h032, 'h033, 'h034, 'h035, 'h036, 'h037,
-                  'h038, 'h039, 'h03A, 'h03B, 'h03C, 'h03D,
+                  'h038, 'h039, 'h03A, 'h03B, 'h03C, 'h03D, 'h03E,
                   'h040, 'h041, 'h042, 'h043, 'h044, 'h045, 'h046, 'h047, 'h048};
     resets = '{'h0000, 'h0006, 'h0000, 'h0000, 'h0000, 'h0000, 'h0000,
                0, 0, 0, 0, 0, 0, 0, 0,
                'h8000, 'h8000, 'h8000, 'h8000, 'h8000, 'h8000, 'h8000, 'h8000,
                3900, 3900, 3900, 1000, 0, 4, 3, 200, 0, 120, 13, 2,
                1000, 0, 2, 4095, 0, 0, 2048, 640, 'h0E00, 'h0727, 12000,
-               'hE100, 'h05F5, 10000, 76, 'h0000, 'h0010,
+               'hE100, 'h05F5, 10000, 76, 'h0000, 'h0010, 'h0006,
                0, 200, 0, 200, 0, 200, 0, 'h4004, 'h0103};
     masks = '{'hFFFF, 'h0007, 'h007F, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF,
               'h3FFF, 'h3FFF, 'h3FFF, 'h3FFF, 'h3FFF, 'h3FFF, 'h3FFF, 'h3FFF,
               'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF,
               'h0FFF, 'h0FFF, 'h0FFF, 'hFFFF, 'h0003, 'h007F, 'h0003, 'hFFFF, 'h0003, 'h03FF, 'h03FF, 'h0003,
               'hFFFF, 'h0003, 'h0003, 'h0FFF, 'h0003, 'h003F, 'h0FFF, 'h07FF, 'hFFFF, 'h07FF, 'hFFFF,
-              'hFFFF, 'h07FF, 'hFFFF, 'h00FF, 'hFFFF, 'h00FF,
+              'hFFFF, 'h07FF, 'hFFFF, 'h00FF, 'hFFFF, 'h00FF, 'h7FFF,
               'h0001, 'hFFFF, 'h0003, 'hFFFF, 'h0003, 'hFFFF, 'h0003, 'h7F0F, 'h0F0F};
   endtask
 
@@ -45,7 +45,7 @@
       return;
     end
     if (words[0] != 16'hFEB0) error($sformatf("%s: ID 0x%04h", what, words[0]));
-    if (words[1] != 16'h0100) error($sformatf("%s: VERSION 0x%04h", what, words[1]));
+    if (words[1] != 16'h0101) error($sformatf("%s: VERSION 0x%04h", what, words[1]));
     if (words[2] > 1) error($sformatf("%s: IMAGE 0x%04h", what, words[2]));
     if (words[5] != 0) error($sformatf("%s: COMMAND reads 0x%04h", what, words[5]));
     if (words[7][15:7] != 0) error($sformatf("%s: IRQ_STATUS 0x%04h has unlisted bits", what, words[7]));

@@ -80,6 +80,7 @@ module capture_tb;
 
   // unit under test
   logic [7:0] round_trip = 8'd76;
+  logic [CHIPS-1:0][4:0] round_trip_chip = '0;
   logic [23:0] stable_time = 24'd3000;
   logic auto_retrain = 1'b0;
   logic [CHIPS-1:0] train_cmd = '0;
@@ -95,7 +96,8 @@ module capture_tb;
   adc_capture dut (
     .clk_sys(clk_sys), .clk_sys90(clk_sys90), .rst_sys(rst_sys), .rst_chip({CHIPS{rst_sys}}),
     .clk_adc(clk_adc), .adc_lock(adc_lock), .lane_in(lane_in),
-    .round_trip(round_trip), .stable_time(stable_time), .auto_retrain(auto_retrain), .train_cmd(train_cmd),
+    .round_trip(round_trip), .round_trip_chip(round_trip_chip), .stable_time(stable_time),
+    .auto_retrain(auto_retrain), .train_cmd(train_cmd),
     .cap_sample(cap_sample), .cap_dead(cap_dead),
     .cap_trained(cap_trained), .cap_training(cap_training), .cap_train_failed(cap_train_failed),
     .cap_phase(cap_phase), .cap_read_offset(cap_read_offset), .cap_fill(cap_fill),

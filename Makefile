@@ -219,6 +219,10 @@ crossings-test:
 io-budget: pnr
 	python3 scripts/io_budget.py $(BUILD)/pnr/seed$(SEED)
 
+# the per-chip round trip over every routed run of both builds
+round-trip-budget:
+	python3 scripts/round_trip_budget.py $(foreach s,$(SEEDS),release1-seed$(s)=$(BUILD)/pnr/seed$(s) release2-seed$(s)=$(RELEASE2)/pnr/seed$(s))
+
 io-budget-test:
 	bash tests/test_io_budget.sh
 

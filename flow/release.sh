@@ -159,6 +159,7 @@ implementation() {
   # every routed run of both releases; pnr is not redone, and its timing verdict is the judge's
   step crossings run make crossings-all SEEDS="$seeds"
   step io-budget run make -o pnr io-budget SEED=$committed
+  step round-trip run make round-trip-budget SEEDS="$seeds"
   step flash run make -o pnr flash SEED=$committed
   step flash-release2 run make -o pnr -o pnr-release2 flash-release2 SEED=$committed
 

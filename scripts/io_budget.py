@@ -135,6 +135,18 @@ def read_assumed(path):
     return assumed
 
 
+def read_corrections(path):
+    """Reset value of ROUND_TRIP_CHIP from the bus package in eighths, chip A first."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    match = re.search(r"ROUND_TRIP_CHIP_RESET\s*=\s*\{\s*5'd(\d+)\s*,\s*5'd(\d+)\s*,\s*5'd(\d+)\s*\}",
+                      open(path).read())
+    if match is None:
+        fail(f"{path} has no ROUND_TRIP_CHIP_RESET of three 5-bit fields")
+    fields = [int(value) for value in reversed(match.groups())]
+    return [value - 32 if value >= 16 else value for value in fields]
+
+
 def read_cells(path):
     if path is None:
         found = sorted(glob.glob(CELLS_PATTERN))
@@ -219,10 +231,11 @@ class Budget:
 
 
 class Design:
-    def __init__(self, rows, cells, assumed):
+    def __init__(self, rows, cells, assumed, corrections=(0, 0, 0)):
         self.rows = rows
         self.cells = cells
         self.assumed = assumed
+        self.corrections = corrections
 
     def select(self, kind, port, **match):
         return [row for row in self.rows
@@ -405,19 +418,19 @@ def round_trip(design, budgets, phases):
     reset = ROUND_TRIP_RESET * T_SYS
     totals = []
     for chip, phase in enumerate(phases):
-        low = pipeline + out_low + sum(item[0] for item in board) + phase[0]
-        high = pipeline + out_high + sum(item[1] for item in board) + phase[1]
+        shift = design.corrections[chip] * T_SYS / 8
+        low = pipeline + out_low + sum(item[0] for item in board) + phase[0] - shift
+        high = pipeline + out_high + sum(item[1] for item in board) + phase[1] - shift
         totals.append((low, high))
-        budget.item(f"round trip R, chip {'ABC'[chip]}", low, high, "derived, with the capture clock of the lane budget")
+        budget.item(f"round trip R, chip {'ABC'[chip]}, less its correction of {design.corrections[chip]}/8 cycle",
+                    low, high, "derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value")
     budget.item("ROUND_TRIP reset value 76", reset, reset, "capture section")
     for chip, (low, high) in enumerate(totals):
         budget.margin(f"chip {'ABC'[chip]} against ROUND_TRIP 76", window - max(abs(high - reset), abs(low - reset)),
                       "3/8 cycle less d less the farther end of R from 9.5 cycles")
-    common = window - (max(high for _, high in totals) - min(low for low, _ in totals)) / 2
+    common = window - (max(high for _, high in totals) - min(low for low, _ in totals)) / 2 - T_SYS / 16
     budget.margin("one ROUND_TRIP for all three chips", common,
-                  "3/8 cycle less d less half the spread of R over the chips")
-    pair = window - (max(high for _, high in totals[1:]) - min(low for low, _ in totals[1:])) / 2
-    budget.margin("one ROUND_TRIP for chips B and C", pair, "as above, chip A left out")
+                  "3/8 cycle less d less half the spread of R over the chips and half an eighth")
     budgets.append(budget)
 
 
@@ -622,13 +635,15 @@ def main():
     parser.add_argument("--assumed", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "io_budget_assumed.tsv"))
     parser.add_argument("--cells", default=None, help="Trellis speed 8 cells.json")
+    parser.add_argument("--package", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                           "rtl", "bus", "bus_pkg.sv"))
     args = parser.parse_args()
 
     rows = read_delays(args.run)
     clocks = read_log(args.run)
     cells = read_cells(args.cells)
     checked = read_report(args.run, rows, cells)
-    design = Design(rows, cells, read_assumed(args.assumed))
+    design = Design(rows, cells, read_assumed(args.assumed), read_corrections(args.package))
 
     budgets = []
     phases = adc_lanes(design, budgets)

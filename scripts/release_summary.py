@@ -248,9 +248,11 @@ def write(args):
                 ("cover", "Line coverage"), ("cover-release2", "Line coverage, release 2"),
                 ("full-run", "Full-length run"),
                 ("full-run-release2", "Full-length run, release 2 with shape triggers"),
-                ("io-budget", "Interface timing budgets, committed seed"))
+                ("io-budget", "Interface timing budgets, committed seed"),
+                ("round-trip", "Round trip of each chip, every routed run of both releases"))
+    whole_round_trip = ("round-trip",)
     # steps whose whole log is the record: tables and the diff
-    whole = ("pins", "resources", "ring")
+    whole = ("pins", "resources", "ring") + whole_round_trip
     for name, title in sections:
         out.append("")
         out.append(f"## {title}")

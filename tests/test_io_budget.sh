@@ -27,6 +27,27 @@ for folder in tests/cases/io_budget/*/; do
     fi
 done
 
+# the per-chip round-trip budget on the good run, with the design's corrections and two bad ones
+good=tests/cases/io_budget/good
+sed "s/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd6}/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd7}/" rtl/bus/bus_pkg.sv > "$work/seven.sv"
+sed "s/ROUND_TRIP_CHIP_RESET/ROUND_TRIP_OTHER/" rtl/bus/bus_pkg.sv > "$work/none.sv"
+for case in "design rtl/bus/bus_pkg.sv 0 PASS" "seven $work/seven.sv 1 the runs give corrections [6, 0, 0]" \
+            "none $work/none.sv 1 has no ROUND_TRIP_CHIP_RESET"; do
+    set -- $case
+    name=round_trip_$1 package=$2 expected=$3
+    shift 3
+    count=$((count + 1))
+    python3 scripts/round_trip_budget.py --package "$package" "$good" > "$work/$name.log" 2>&1
+    status=$?
+    if [ "$status" != "$expected" ] || ! grep -qF -- "$*" "$work/$name.log"; then
+        cat "$work/$name.log"
+        echo "FAIL: $name: exit status $status, expected $expected with '$*'"
+        failures=$((failures + 1))
+    else
+        echo "pass: $name"
+    fi
+done
+
 [ $count -gt 0 ] || { echo "FAIL: no io_budget cases found"; failures=$((failures + 1)); }
 echo "$((count - failures)) passed, $failures failed"
 [ $failures -eq 0 ]

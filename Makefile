@@ -13,7 +13,7 @@ STAGE := python3 flow/stage.py
 RTL_SOURCES := $(patsubst ../%,%,$(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null | grep -v '^\s*[-+]'))
 
 .PHONY: test ci-checks-units ci-sim ci-implement ci-planted lint unit refmodel-test pins pins-test constraints sim synth pack pnr pnr-seeds bit flash flash-test \
-        model cover cover-release2 gatesim gatesim-release2 xcheck xcheck-release2 crossings crossings-all crossings-test handoff-test io-budget io-budget-test planted release clean \
+        model cover cover-release2 gatesim gatesim-release2 xcheck xcheck-release2 crossings crossings-all crossings-test handoff-test io-budget round-trip-budget io-budget-test planted release clean \
         synth-release2 pack-release2 pnr-release2 pnr-release2-seeds bit-release2 flash-release2 release-summary-test
 
 # ci list: four groups side by side, each step with its own log under build/ci

@@ -36,7 +36,7 @@ case "$mode" in
     export PNR_OUT="$out"
     export FLOORPLAN_RELEASE="$release"
     timeout "${PNR_TIME_LIMIT:-10800}" nextpnr-ecp5 "${args[@]}" --json "$json" --lpf "$lpf" \
-      --pre-place flow/floorplan.py --pre-route flow/place_copies.py --post-route flow/post_route.py \
+      --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/post_route.py \
       --textcfg "$out/digitizer_top.config" --report "$out/report.json" --detailed-timing-report \
       --placed-svg "$out/placement.svg" --log "$out/pnr.log"
     ;;

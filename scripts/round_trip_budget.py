@@ -29,6 +29,19 @@ def run_figures(folder, cells, assumed):
     sampler = design.clock_to("trig_out", design.register_rows("trig_out", "output")[0][1])
     out_low = oddr_clock["min"] + cells["oddr_q"][0] + forward["min"] + cells["lvds_out"][0] - sampler["max"]
     out_high = oddr_clock["max"] + cells["oddr_q"][1] + forward["max"] + cells["lvds_out"][1] - sampler["min"]
+    # the locked route of the pre-route step must be the one that was routed
+    record = os.path.join(folder, "dco_route.tsv")
+    if not os.path.isfile(record):
+        fail(f"{record} is missing, so DCO A's route was not locked")
+    lines = open(record).read().splitlines()
+    if len(lines) < 3 or lines[1] != "pip\tmin_ns\tmax_ns":
+        fail(f"{record} cannot be parsed")
+    try:
+        locked = sum(float(line.split("\t")[2]) for line in lines[2:])
+    except (ValueError, IndexError):
+        fail(f"{record} cannot be parsed")
+    if abs(locked - routes[0]["max"]) > 0.002 * (len(lines) - 1):
+        fail(f"{folder}: DCO A routed in {routes[0]['max']:.3f} ns, its locked route gives {locked:.3f} ns")
     return {"phases": phases, "routes": [(row["min"], row["max"]) for row in routes], "out": (out_low, out_high)}
 
 

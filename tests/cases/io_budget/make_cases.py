@@ -11,6 +11,7 @@ os.makedirs(good, exist_ok=True)
 
 # the routed delays as written, and only the log lines and net timings that the budget reads
 shutil.copy(os.path.join(run, "io_delays.tsv"), good)
+shutil.copy(os.path.join(run, "dco_route.tsv"), good)
 lines = open(os.path.join(run, "pnr.log")).read().splitlines()
 after = lines[lines.index("Info: Routing complete."):]
 kept = ["Info: Routing complete."] + [line for line in after if line.startswith("Info: Max frequency for clock")]

@@ -15,11 +15,11 @@ Round trip
 
 Sample n is the one taken on the forwarded clock edge launched by ``clk_sys`` rising edge n. The round trip R is the time from ``clk_sys`` edge n to the rising ``clk_adc`` edge that coincides with the DCO edge starting the first bit of sample n, in ``clk_sys`` periods. It contains the forwarded clock output, the ADC pipeline (9 cycles, assumed), the ADC output delay, both trace lengths and the route of the chip's DCO inside the device from its ball to its PLL. The register ``ROUND_TRIP`` holds R in 1/8 cycles for a chip whose DCO reaches its PLL on a dedicated clock input path, as those of chips B and C do. Its reset value 76 (9.5 cycles) is a board estimate and is assumed.
 
-DCO A enters on a PCLK ball whose dedicated PLL input belongs to PLL0, so it reaches PLL1 over general routing, whose delay (about 6.8 ns, pin section) depends on the placement. Chip A's R is therefore about 0.8 cycle longer than B's and C's for equal board delays, more than the tolerance below. Each chip k has its own correction ``ROUND_TRIP_CHIP`` field k, a signed count of 1/8 cycles, and chip k is trained with
+DCO A enters on a PCLK ball whose dedicated PLL input belongs to PLL0, so it reaches PLL1 over general routing. The router's own path took 6.3 to 7.1 ns and changed with the placement, so a step before routing locks the fastest path of the device graph from ball N6 to PLL1 (clocks section), which takes 6.26 to 6.75 ns in every build. Chip A's R is therefore about 0.75 cycle longer than B's and C's for equal board delays, more than the tolerance below. Each chip k has its own correction ``ROUND_TRIP_CHIP`` field k, a signed count of 1/8 cycles, and chip k is trained with
 
   RT_k = ROUND_TRIP + correction k,
 
-held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample. The reset values (chip A +6, chips B and C 0) are the difference of each chip's capture clock from those of chips B and C, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so on a board they capture chip A one sample away from chips B and C at every ``ROUND_TRIP`` value. Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
+held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample. The reset values (chip A +6, chips B and C 0) are the difference of each chip's capture clock from the middle of those of chips B and C, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so on a board they capture chip A one sample away from chips B and C at every ``ROUND_TRIP`` value. Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~

@@ -81,9 +81,15 @@ feedback path is CLKOP, but CLKFB is routed from the PLL's own CLKOP output
 through three or four general routing switches ahead of the clock buffer, so the
 loop contains neither the clock tree nor the route from the pad to CLKI. No
 ``clk_adc`` is therefore aligned to its DCO pin. Each lags its DCO ball by its
-input path and its clock tree, less the short feedback route, and the input
-path of ``clk_adc0`` is a fabric route that nextpnr does not time and that
-changes with every placement.
+input path and its clock tree, less the short feedback route. The input path
+of ``clk_adc0`` is a fabric route that nextpnr does not time. Left to the
+router it took 6.29 to 7.08 ns over the four seeds of both releases at commit
+60d6b15, so ``flow/dco_route.py`` routes it before the router runs, on the
+path of least delay from the pad's output wire to PLL1's CLKI in the device
+graph (39 pips, 6.26 to 6.75 ns), and locks it. The path depends only on the
+ball, the PLL site and the device, so every build and seed has the same delay.
+The script writes the path to ``dco_route.tsv`` beside the run, and the
+round-trip budget checks that the routed delay equals it.
 
 .. table:: PLL1 to PLL3 settings
 

@@ -421,6 +421,7 @@ struct Trigger {
   long long event = -1;
   long long n_ref;
   long long j_ref;
+  long long aux_first;
   int mult;
   int merged_value[3];
   int dead;
@@ -490,6 +491,8 @@ struct Model {
   bool aux_previous = false;
   int mismatches = 0;
   std::vector<std::pair<long long, int>> aux_dead_changes;
+  // aux samples from before the last clk_sys reset belong to no later event
+  long long aux_floor = 0;
 
   PpsTimeline sys_pps, aux_pps;
 
@@ -568,6 +571,7 @@ struct Model {
     last_aux_cycle = LLONG_MIN;
     aux_epoch = 0;
     aux_previous = false;
+    aux_floor = 0;
     mismatches = 0;
     aux_dead_changes.clear();
     aux_dead_changes.push_back({LLONG_MIN, 1});
@@ -857,6 +861,12 @@ struct Model {
     return s.n == n ? &s : nullptr;
   }
 
+  // an aux sample as an event sees it, none from before the reset preceding its trigger
+  AuxSample* aux_of(const Trigger& trigger, long long j)
+  {
+    return j < trigger.aux_first ? nullptr : aux_at(j);
+  }
+
   AuxSample* aux_at(long long j)
   {
     if (j < 0 || j >= aux_received)
@@ -1031,6 +1041,10 @@ struct Model {
       ++mismatches;
     aux_dead_change(cycle, s.dead);
 
+    // a sample on the aux output while clk_sys is in reset never reaches the store
+    if (sys_down)
+      aux_floor = aux_received;
+
     bool condition = ((config.aux_enable & 1) && s.calibrated[0] > config.aux_threshold) ||
                      ((config.aux_enable & 2) && s.calibrated[1] > config.aux_threshold);
     if (condition && !aux_previous)
@@ -1125,6 +1139,7 @@ struct Model {
     trigger.accept = cycle + RM_L_TRIG - 1;
     trigger.n_ref = cycle - RM_L_CAP;
     trigger.j_ref = aux_last_at(cycle);
+    trigger.aux_first = aux_floor;
     const Config& config = config_at(cycle);
     trigger.trace_len = config.trace_len;
     trigger.pretrig = config.pretrig_len;
@@ -1276,7 +1291,7 @@ struct Model {
         for (int ch = 0; ch < 2; ++ch)
           for (int i = 0; i < length; ++i) {
             long long j = trigger.j_ref - pre + i;
-            AuxSample* s = aux_at(j);
+            AuxSample* s = aux_of(trigger, j);
             uint16_t word = 0x8000;
             if (s && s->cycle <= ev.aux_done && !s->dead)
               word = uint16_t(s->raw[ch] | ((s->raw[ch] == 0 || s->raw[ch] == 4095) ? 0x4000 : 0));
@@ -1304,7 +1319,7 @@ struct Model {
       missing_before = before.missing;
       rejected_before = before.rejected;
     }
-    AuxSample* aux_ref = aux_at(trigger.j_ref);
+    AuxSample* aux_ref = aux_of(trigger, trigger.j_ref);
     long long aux_count = aux_ref ? aux_ref->count : 0;
     int aux_locked = aux_ref ? aux_ref->locked : 0;
 
@@ -1408,8 +1423,8 @@ struct Model {
   }
 
   // clk_sys reset: the configuration is invalid until the next copy, triggers
-  // in the pipeline are lost, the counters restart, and the auxiliary stream
-  // and the written events are kept
+  // in the pipeline are lost, the counters restart, the written events are
+  // kept, and the auxiliary samples so far are kept for the aux counts only
   void sys_reset(long long cycle)
   {
     if (late(cycle, "clk_sys reset"))
@@ -1425,6 +1440,7 @@ struct Model {
     triggers.resize(claim_i);
     sys_resets.push_back(cycle + 1);
     drop_unwritten(cycle, !sdram_down);
+    aux_floor = aux_received;
     sys_down = true;
     has_claimed = false;
     last_claimed_ref = 0;

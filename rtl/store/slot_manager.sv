@@ -108,6 +108,20 @@ module slot_manager
     missing_count_q <= pps_missing_count;
   end
 
+  // The sweep waits at its start from a reset until the slots first record, so its
+  // first write puts the dead word at the position before the first sample in every slot.
+  logic sweeping;
+  logic sweep_next;
+  logic starting;
+
+  assign sweep_next = sweeping || starting;
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys)
+      sweeping <= 1'b0;
+    else
+      sweeping <= sweep_next;
+
   // only a sample from the fifo is an auxiliary position, a dead cycle writes fill
   always_ff @(posedge clk_sys)
     if (rst_sys) begin
@@ -122,9 +136,9 @@ module slot_manager
       fifo_full <= 1'b1;
     end else begin
       aux_strobe <= aux_valid;
-      fill_strobe <= aux_dead && !aux_valid;
+      fill_strobe <= aux_dead && !aux_valid && sweep_next;
       aux_strobe_inverse <= !aux_valid;
-      fill_strobe_inverse <= !(aux_dead && !aux_valid);
+      fill_strobe_inverse <= !(aux_dead && !aux_valid && sweep_next);
       dead_now <= aux_dead;
       trigger <= trig_accept;
       valid_q <= cfg_valid;
@@ -298,7 +312,6 @@ module slot_manager
   logic [1:0] chosen;
   logic claim_gate;
   logic gate_next;
-  logic starting;
 
   logic claim;
   logic lost;
@@ -724,8 +737,8 @@ module slot_manager
       fill_restart <= 1'b0;
       fill_step <= 1'b0;
     end else begin
-      fill_restart <= aux_valid || (aux_dead && fill_first_next);
-      fill_step <= aux_dead && !aux_valid && !fill_first_next;
+      fill_restart <= aux_valid || (aux_dead && sweep_next && fill_first_next);
+      fill_step <= aux_dead && !aux_valid && sweep_next && !fill_first_next;
     end
 
   always_comb begin

@@ -924,9 +924,9 @@
     shape_threshold(2188);
     configure("TRIG_MASK", (1 << TYPE_SHAPE) | (1 << TYPE_SOFT));
 
-    // the auxiliary domain is reset with clk_sys and the model keeps the
-    // auxiliary samples from before the reset, so a short STABLE_TIME brings
-    // the auxiliary channels back before the soft trigger after the load
+    // the auxiliary domain is reset with clk_sys, and a short STABLE_TIME
+    // brings the auxiliary channels back before the soft trigger after the
+    // load, so that its auxiliary reference is a sample after the reset
     configure("STABLE_TIME", 64);
     apply();
     shape_load("boxcar template");

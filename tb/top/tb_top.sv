@@ -637,8 +637,9 @@ module tb_top;
   bit follow_sys_reset = 0;
 
   // the model resets its clk_sys part where the design did, keeps the
-  // auxiliary stream and the events already complete, and takes the copy
-  // that the design requests when clk_sys leaves reset
+  // events already complete, leaves the auxiliary samples so far out of
+  // later events, and takes the copy that the design requests when clk_sys
+  // leaves reset
   always @(negedge probe_clk_sys) begin
     if (probe_rst_sys === 1'b1 && rst_sys_previous !== 1'b1) begin
       rst_sys_rise = sys_cycle;

@@ -611,13 +611,15 @@ words in address order gives one coherent value.
      - 0 locked
    * - 0x10A, 0x10B
      - TRIGGER_COUNT
-     - accepted triggers. Reading 0x10A latches 0x10B.
+     - accepted triggers. Reading 0x10A latches 0x10B. Cleared by a clk_sys
+       reset and by CLEAR_COUNTERS.
    * - 0x10C
      - LOST_COUNT
-     - triggers that found no slot
+     - triggers that found no slot. Cleared by a clk_sys reset and by
+       CLEAR_COUNTERS.
    * - 0x10D
      - HOLDOFF_COUNT
-     - merged triggers
+     - merged triggers. Cleared by a clk_sys reset and by CLEAR_COUNTERS.
    * - 0x10E
      - SLOT_STATE
      - three bits per slot, slot 0 in 2:0
@@ -637,10 +639,16 @@ words in address order gives one coherent value.
    * - 0x117, 0x118
      - SHAPE_COUNT
      - accepted triggers with type bit 5, as TRIGGER_COUNT. Reading 0x117
-       latches 0x118. Release 2, 0 in release 1.
+       latches 0x118. Cleared by a clk_sys reset and by CLEAR_COUNTERS.
+       Release 2, 0 in release 1.
    * - 0x120..0x143
      - LANE_TAP[0..35]
      - 6:0 tap, 9:8 slip
+
+A clk_sys reset, by RESET_SYS or by PLL0 losing lock, clears TRIGGER_COUNT,
+LOST_COUNT, HOLDOFF_COUNT and SHAPE_COUNT to 0. Reads of them during the reset
+return 0xDEAD, and from the first read after the reset ends each reads 0 until
+its first count after the reset. None keeps its value across the reset.
 
 Status of clk_sdram and clk_aux
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,9 +701,15 @@ available, and the address does not advance. After EVENT_REQUEST the stream
 of one request is a status word (0x5A00 OK, 0x5A01 not available, 0x5A02
 clk_sdram in reset, 0x5A03 busy), and for OK the 32 header words, 8 x
 TRACE_LEN sample words and the trailer 0x5AF0 (complete) or 0x5AF1 (aborted by
-an overwrite). While clk_sdram is in reset every word read is 0x5A02 without
-wait. When clk_sdram enters reset the readout FIFO is emptied with both its
-sides, and at most the four words already fetched by the bus unit and the
+an overwrite). The header words are defined in the specification's trigger
+and timestamp sections. An event whose reference cycle comes after a clk_sys
+reset and before the first auxiliary sample after that reset has no
+auxiliary sample. Its header has word 4 bits 3 and 11 set and words 9, 10 and
+24 equal to 0. Its auxiliary sample words read 0xA000 at index PRETRIG_LEN,
+hold the samples after the reset from index PRETRIG_LEN + 1 on, as the
+trigger section states, and are not specified below index PRETRIG_LEN. While
+clk_sdram is in reset every word read is 0x5A02 without wait. When clk_sdram
+enters reset the readout FIFO is emptied with both its sides, and at most the four words already fetched by the bus unit and the
 words of the two to three cycles before it sees the reset can precede the
 first 0x5A02. Words from before a reset never follow a 0x5A02.
 

@@ -190,7 +190,15 @@ simplifications are these:
   until both domains are out of reset and the kept copy has ended, and the
   dropped events are counted then. The first event claimed after ``rm_reset``
   and after each reset has the link reset flag. The copy start is the model's
-  own estimate, so a test must not reset within a few cycles of one.
+  own estimate, so a test must not reset within a few cycles of one. The
+  auxiliary samples given before ``rm_sys_reset`` and up to ``rm_sys_release``
+  belong to no later event, as the trigger section states for the design.
+- Without releases mode the auxiliary part of the claim rule is waived only
+  when the auxiliary channels are dead in ``a``, while in the design it stays
+  waived once they were dead after the slot's refill (event store section,
+  Recording and claim). When the channels come back after the refill and
+  fewer than PRETRIG_LEN samples have arrived since the release by ``a``, the
+  model loses the trigger and the design claims it.
 - A change of AUX_PPS_PERIOD or AUX_PPS_WINDOW takes effect at the first
   auxiliary sample that leaves the FIFO after the copy arrives in clk_sys,
   not at the copy's arrival in clk_aux.
@@ -267,10 +275,13 @@ with the arithmetic in the case's comments. A run on 12 million samples with
    startup           119     trace window and lost triggers after reset
    config            79      register clamps, configuration epoch of a sample,
                              restart on a copy, RUN
-   resets            168     clk_sys, clk_sdram and both reset with events written,
+   resets            254     clk_sys, clk_sdram and both reset with events written,
                              being copied, waiting for the DMA and in their
                              post-trigger time, word 11, numbering, link reset
-                             flag, DROPPED_BY_RESET, counters, stream
+                             flag, DROPPED_BY_RESET, counters, stream; events
+                             after a clk_sys reset before, across and after the
+                             first auxiliary sample, and a sample in the reset's
+                             first cycle
    release           104     releases mode: one cycle before and at the
                              photomultiplier and auxiliary claim limits, the
                              release edge, the dead waiver at both edges, the
@@ -281,7 +292,7 @@ with the arithmetic in the case's comments. A run on 12 million samples with
    C interface       27      C linkage, buffers, rejected inputs, and a random run in
                              which events and lost triggers add up to the triggers
    dpi               1       Verilator build and prototype check
-   total             1463    1463 passed, 0 failed
+   total             1549    1549 passed, 0 failed
    ================  ======  ==========================================================
 
 Release 2 adds the case files ``shape_unit`` (150 checks: the boxcar template
@@ -294,9 +305,11 @@ first-cycle read, the replay after a clk_sys reset) and ``shape_merge`` (167:
 the release-2 trigger merge, a shape hit and T1 on one pulse, retrains), and
 ``tests/shape_consistency.cpp``, which runs the unit and the merge model on
 the same random stimulus over ten seeds and requires equal triggers. With
-them ``make refmodel-test`` gives 2,634 passed, 0 failed (commit 39c6a56),
+them ``make refmodel-test`` gave 2,634 passed, 0 failed (commit 39c6a56),
 and a wrong expected filter output (2,800,001 for 2,800,000) gave one
-failure.
+failure. With the auxiliary cases of ``resets`` it gives 2,720 passed, 0
+failed (commit 3b79d45), and the model of the commit before, which kept the
+auxiliary samples from before a clk_sys reset, fails 8 of them.
 
 ``tb/unit/shape_unit`` checks ``shape_trigger`` and ``shape_store`` against
 the model in every cycle, with clk_sys at 120 MHz and clk_bus at 40 MHz, each

@@ -84,8 +84,10 @@ the reference sample was on ``cap_sample``. It claims the lowest FREE slot. At
 that moment the slot has already recorded 63 samples after the reference, so it
 records TRACE_LEN - PRETRIG_LEN - 1 - 63 further PMT samples (none if the
 post-trigger length is shorter). The auxiliary reference is the last auxiliary
-sample that left the FIFO in or before cycle ref. The store counts the
-auxiliary samples of the last 63 cycles, so the auxiliary group records
+sample that left the FIFO in or before cycle ref, or, when none has left it
+since the last ``clk_sys`` reset, the position before the first sample after
+the reset. The store counts the auxiliary samples of the last 63 cycles, so
+the auxiliary group records
 TRACE_LEN - PRETRIG_LEN - 1 further samples after its reference. The PMT trace
 starts PRETRIG_LEN addresses before the reference address and the auxiliary
 trace PRETRIG_LEN auxiliary addresses before its own.
@@ -121,6 +123,18 @@ overwrites the fill in order. Every recording slot takes the fill. A claimed
 slot with an open or closed auxiliary group takes it only from the start of a
 sweep up to the end of its own window, because further on the ring holds its
 oldest pretrigger samples.
+
+A ``clk_sys`` reset sets both write addresses to 0, the last sample to the
+dead word and the sweep to its start, and the sweep waits there until the
+slots first record after the reset. Its first write then puts the dead word
+at the position before the first sample after the reset in every slot, which
+is the reference position of an event taken before that sample, and it has
+filled the TRACE_LEN - PRETRIG_LEN - 1 positions after it TRACE_LEN -
+PRETRIG_LEN cycles later, which is before the photomultiplier group of any
+event claimed after the reset is complete. Without the wait, a sweep that
+began before the slots recorded left older data at the reference position
+whenever the channels came back within TRACE_LEN - PRETRIG_LEN cycles of the
+slots' start.
 
 A closed slot is handed over once its window has been swept since its last
 sample. This is the close itself when the channels were dead long enough
@@ -337,7 +351,7 @@ Resets of one domain alone
      - Afterwards
    * - clk_sys
      - The headers in the FIFO are discarded. A copy in progress completes and is written, and every slot is held without recording until the write DMA is idle. Every other claimed event is dropped and counted as given under Lost events.
-     - The next event header has the link reset flag (word 4 bit 14) and the lost field of Lost events. Numbering continues.
+     - The next event header has the link reset flag (word 4 bit 14) and the lost field of Lost events. Numbering continues. ``lost_count`` (LOST_COUNT) and ``dropped_count`` restart at 0, and no auxiliary sample from before the reset belongs to a later event.
    * - clk_sdram
      - The DMAs stop and a copy in progress is abandoned. Every claimed event that is not written is dropped and counted as given under Lost events. The ring is empty.
      - Numbering restarts at 0, and event 0 has the link reset flag. The port shows 0x5A02 meanwhile.

@@ -223,11 +223,11 @@ the event store with ``trig_accept``.
 
 SHAPE_COUNT counts accepted triggers whose type mask has bit 5, 32 bits
 wrapping, visible from ``c_ref + 64`` as TRIGGER_COUNT, and cleared by
-CLEAR_COUNTERS by the rule of the trigger counters. The station controller
-reads only the events it requests, so the headers cannot give the rate of
-shape triggers, and in particular of shape triggers that no other type
-joined, while the threshold is tuned with every type enabled. One counter
-beside TRIGGER_COUNT gives it.
+CLEAR_COUNTERS and by a clk_sys reset by the rules of the trigger counters.
+The station controller reads only the events it requests, so the headers
+cannot give the rate of shape triggers, and in particular of shape triggers
+that no other type joined, while the threshold is tuned with every type
+enabled. One counter beside TRIGGER_COUNT gives it.
 
 Template filter
 ---------------

@@ -156,6 +156,11 @@ that were lost pass their flags on to the next event. For the first event
 after a reset the interval starts at the reset. Bits 8 and 9 do not depend on
 CLEAR_COUNTERS.
 
+No auxiliary sample from before a clk_sys reset is ``j_ref`` of a later event.
+An event whose ``c_ref`` comes after a clk_sys reset and before the first
+auxiliary sample after it therefore has word 4 bit 11 set and words 9 and 10
+equal to 0, whatever the auxiliary window showed before the reset.
+
 Auxiliary timestamp
 -------------------
 

@@ -143,7 +143,10 @@ configuration copy.
 
 LOST_COUNT and HOLDOFF_COUNT saturate at 65535. CLEAR_COUNTERS in cycle ``k``
 makes every counter read 0 in ``k + 1``, and a count that falls in the same
-cycle is kept (the counter reads 1).
+cycle is kept (the counter reads 1). A clk_sys reset, by RESET_SYS or by PLL0
+losing lock, clears every counter of the table and SHAPE_COUNT to 0, and
+each reads 0 from the first access after the reset ends until its first
+count after the reset.
 
 Event fields set by the trigger
 -------------------------------
@@ -153,7 +156,7 @@ trace length and pretrigger length of the event are those in effect in
 ``c_ref``. Every header field below refers to the reference sample
 ``n_ref = c_ref - L_CAP``, also for auxiliary and soft triggers, and to the
 auxiliary reference ``j_ref``, the last auxiliary sample on the aux capture
-output in a cycle at or before ``c_ref``.
+output in a cycle at or before ``c_ref`` since the last clk_sys reset.
 
 .. table:: Header words set by the trigger
 
@@ -194,6 +197,41 @@ the claim rule (PRETRIG_LEN auxiliary samples since release) is waived while
 the auxiliary channels are dead in the claim cycle. Auxiliary positions in the
 pretrigger that the slot did not record since its release (the first
 ``PRETRIG_LEN - word 24`` of them) hold earlier data and are not specified.
+
+A clk_sys reset discards the auxiliary samples that left the FIFO before it or
+during it, and none of them is ``j_ref`` or a trace sample of an event taken
+after the reset. An event whose ``c_ref`` comes before the first auxiliary
+sample that leaves the FIFO after the reset has no auxiliary sample. Its
+``j_ref`` stands for the position just before that first sample, so the
+samples after the reset fill the positions after the reference index in order,
+under the rules above. Such an event has the fields below in both releases.
+
+.. list-table:: Event without an auxiliary sample after a clk_sys reset
+   :header-rows: 1
+
+   * - field
+     - content
+   * - word 4 [3]
+     - 1, the auxiliary channels are dead in ``c_ref``
+   * - word 4 [11]
+     - 1
+   * - words 9, 10
+     - 0
+   * - word 24
+     - 0
+   * - channels 6 and 7, index PRETRIG_LEN
+     - 0xA000
+   * - channels 6 and 7, index ``i`` above PRETRIG_LEN
+     - the ``(i - PRETRIG_LEN)``-th sample after the reset when it arrived
+       before the auxiliary group was complete, else 0x8000. The first sample
+       after the reset arrives with the channels dead and reads 0x8000.
+   * - channels 6 and 7, indices below PRETRIG_LEN
+     - not specified
+
+The event store starts its fill sweep when the slots first record after the
+reset (event store section, Dead auxiliary channels), so the reference index
+and every later position that no sample reached read as dead, never as older
+data.
 
 Worked examples
 ---------------

@@ -1884,6 +1884,7 @@ struct ShapeStore {
   long long start = 0;
   long long stream = 0;
   bool pulse = false;
+  bool replay_due = false;
   bool in_flight_history[2] = {false, false};
   int load_pending = 0;
 
@@ -1962,19 +1963,26 @@ struct ShapeStore {
         cut.insert(stream);
       flight = false;
       pulse = false;
+      replay_due = false;
       in_flight_history[0] = in_flight_history[1] = false;
       load_pending = !ready_sync;
       return 0;
     }
 
-    // A coefficient word reads as stored even while the stream owns the read port,
-    // because the bus waits and never takes the word then.
+    // The stream owns the read port while it reads entries s + 2 .. s + 29, so a coefficient
+    // word shows the stream's entry then. The bus waits and never takes the word in those cycles.
     int p = 0, k = 0, half = 0;
     bool coefficient_word = decode(access_address, p, k, half);
-    if (coefficient_word)
+    long long reading = c - start - stream_first_read;
+    if (coefficient_word && flight && reading >= 0 && reading < RM_SHAPE_TAPS)
+      read_data = read_word(p, int(reading), half);
+    else if (coefficient_word)
       read_data = read_word(p, k, half);
     else if ((access_address & 0xffff) == shape_status_address)
       read_data = load_pending;
+
+    // the unit's in_flight is registered: a stream in flight, or a replay due in this cycle
+    in_flight = flight || replay_due;
 
     // a coefficient or SHAPE_LOAD word must have waited while a stream was in flight two cycles before
     bool write_coefficient = access_write && decode(write_address, p, k, half);
@@ -1985,21 +1993,21 @@ struct ShapeStore {
       result = -1;
     }
 
-    // start of a stream, by SHAPE_LOAD or by a replay
+    // start of a stream, by SHAPE_LOAD or by a replay due from the cycle before
     // A SHAPE_LOAD taken in the cycle after a replay started has not waited, and the replay
     // already carries the store as it is in s + 2, so the word joins that stream.
     bool opening = false;
     if (write_load && flight && c > start + 1) {
       get().error("SHAPE_LOAD in clk_bus cycle " + std::to_string(c) + " with a stream in flight");
       result = -1;
-    } else if (!flight && (write_load || (!full && !ready_sync))) {
+    } else if (!flight && (write_load || replay_due)) {
       opening = true;
       start = c;
       ++stream;
     }
 
-    if (flight || opening) {
-      in_flight = 1;
+    bool active = flight || opening;
+    if (active) {
       long long entry = c - start - stream_first_read;
 
       // The stream ends in the cycle after the load pulse at the earliest, because clk_bus
@@ -2035,9 +2043,10 @@ struct ShapeStore {
       valid[p][k][half] = true;
     }
 
-    load_pending = in_flight || !ready_sync;
+    load_pending = active || !ready_sync;
+    replay_due = !flight && !full && !ready_sync;
     in_flight_history[0] = in_flight_history[1];
-    in_flight_history[1] = in_flight;
+    in_flight_history[1] = active;
     return result;
   }
 

@@ -407,6 +407,7 @@ struct UnitOutput {
 struct StoreOutput {
   int read_data = 0;
   int in_flight = 0;
+  int stream = 0;
   int load_pending = 0;
   int ready_seen = 0;
   int fifo_write = 0;
@@ -591,6 +592,9 @@ StoreOutput bus_step(const BusInputs& in)
   rm_shape_store_bus_cycle(in.reset, in.address, in.write, in.write_address, in.write_data, in.writer_reset, in.full,
                            in.pulse, in.ready, &out.read_data, &out.in_flight, &out.load_pending, &out.ready_seen,
                            &out.fifo_write, out.entry, &out.last);
+
+  // the stream in flight as the host bus forms it, in_flight or a SHAPE_LOAD word of this cycle
+  out.stream = out.in_flight || (!in.reset && in.write && (in.write_address & 0xffff) == 0x20C1);
   return out;
 }
 
@@ -816,7 +820,7 @@ bool units_evaluate(Run& run, const Line& line)
       const StoreOutput* out = output_at(run, line, units.store, c, name + " in bus cycle " + std::to_string(c));
       if (!out)
         return true;
-      result(run, line, name + " in bus cycle " + std::to_string(c), c >= s && c <= f, out->in_flight);
+      result(run, line, name + " in bus cycle " + std::to_string(c), c >= s && c <= f, out->stream);
     }
   } else {
     return false;

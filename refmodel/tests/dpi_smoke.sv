@@ -48,7 +48,8 @@ module dpi_smoke;
       int fifo_entry[3];
       void'(rm_shape_store_bus_cycle(int'(c == 0), 'h2000, int'(c == 2 || c == 3), c == 2 ? 'h2000 : 'h20C1, 7, 0, 0, 0, 1,
                                      data, flight, pending, seen, fifo_write, fifo_entry, fifo_last));
-      if (c == 3 && (data != 7 || flight != 1)) failures++;
+      if (c == 3 && (data != 7 || flight != 0)) failures++;
+      if (c == 4 && flight != 1) failures++;
       if (c == 5 && (fifo_write != 1 || fifo_entry[0] != 7 || fifo_entry[1] != 0 || fifo_last != 0)) failures++;
     end
     for (int t = 0; t < 16; t++) begin

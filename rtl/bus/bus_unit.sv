@@ -129,7 +129,7 @@ module bus_unit
   logic        sdram_ready_seen;
   logic        readout_busy_seen;
 
-  host_bus u_host_bus (
+  host_bus #(.RELEASE(RELEASE)) u_host_bus (
     .clk_bus              (clk_bus),
     .rst_bus              (rst_bus),
     .bus_cs_n             (bus_cs_n),

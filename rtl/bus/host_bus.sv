@@ -1,6 +1,9 @@
 module host_bus
   import digitizer_pkg::*;
   import bus_pkg::*;
+#(
+  parameter int RELEASE = 1
+)
 (
   input  logic        clk_bus,
   input  logic        rst_bus,
@@ -144,6 +147,11 @@ module host_bus
   assign access_write_address = address;
   assign access_write_data = ad_q;
 
+  // The store's in_flight is a flop and cannot show a stream that a SHAPE_LOAD word starts in
+  // this cycle, so that word is decoded here.
+  logic shape_busy;
+  assign shape_busy = shape_in_flight || (RELEASE == 2 && access_write && address == REG_SHAPE_LOAD);
+
   mode_t mode_next;
   always_comb begin
     mode_next = mode;
@@ -186,7 +194,7 @@ module host_bus
         offered <= 1'b0;
         offered_queue <= 1'b0;
         // every write word waits while a coefficient stream is in flight
-        bus_wait_n <= !shape_in_flight;
+        bus_wait_n <= !shape_busy;
         stall <= '0;
         if (cs_n_q || start) begin
           slow_wait <= 1'b0;
@@ -237,7 +245,7 @@ module host_bus
           if (access_slow_start)
             slow_wait <= 1'b1;
         end
-      end else if (shape_in_flight && coefficient_word(decide_address)) begin
+      end else if (shape_busy && coefficient_word(decide_address)) begin
         offered <= 1'b0;
         offered_queue <= 1'b0;
         bus_wait_n <= 1'b0;

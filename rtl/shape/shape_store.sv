@@ -104,14 +104,22 @@ module shape_store
   logic full;
   logic load_seen;
   logic flight, opening, sent, confirmed;
-  logic load_word, replay, start, drop, finish;
+  logic load_word, replay, start, drop, finish, active;
 
   assign load_word = access_write && access_write_address == SHAPE_LOAD;
   assign replay = !full && !ready_seen;
-  assign start = !flight && (load_word || replay);
+  assign start = !flight && (load_word || in_flight);
   assign drop = flight && !opening && full;
   assign finish = confirmed && ready_seen;
-  assign in_flight = flight || start;
+  assign active = flight || start;
+
+  // in_flight leaves the unit from a flop, so a replay starts in the cycle after its condition.
+  // The host bus adds a SHAPE_LOAD word of the current cycle itself.
+  always_ff @(posedge clk_bus or posedge rst_bus)
+    if (rst_bus)
+      in_flight <= 1'b0;
+    else
+      in_flight <= (active && !drop && !finish) || replay;
 
   always_ff @(posedge clk_bus or posedge rst_bus)
     if (rst_bus) begin
@@ -150,7 +158,7 @@ module shape_store
   logic pending = 1'b0;
 
   always_ff @(posedge clk_bus)
-    pending <= in_flight || !ready_seen;
+    pending <= active || !ready_seen;
 
   assign load_pending = pending;
 

@@ -41,7 +41,8 @@
 `endif
 
   // release 2: the shape unit's stream port, load and filter outputs, and
-  // the store's flight
+  // the store's stream in flight (its registered in_flight or the SHAPE_LOAD
+  // word of the cycle, as the host bus forms the wait)
 `ifdef RELEASE2
 `ifdef GATE_NETLIST
   // the netlist keeps these nets under escaped hierarchical names, which the
@@ -71,7 +72,7 @@
   `define PROBE_HIT0 dut.release2.u_shape_trigger.pmt[0].u_filter.hit
   `define PROBE_HIT1 dut.release2.u_shape_trigger.pmt[1].u_filter.hit
   `define PROBE_HIT2 dut.release2.u_shape_trigger.pmt[2].u_filter.hit
-  `define PROBE_IN_FLIGHT dut.u_bus.shape.u_shape_store.in_flight
+  `define PROBE_IN_FLIGHT dut.u_bus.shape.u_shape_store.active
 `endif
   wire        probe_load_done = `PROBE_LOAD_DONE;
   wire        probe_stream_valid = `PROBE_STREAM_VALID;

@@ -499,9 +499,11 @@ module tb_shape_unit;
     bus_cycle++;
   end
 
+  bit load_started_before = 1'b0;
+
   task automatic bus_check();
     int data, flight, pending, seen, fifo_write, fifo_last, status;
-    bit reset, taken_load, write_now;
+    bit reset, taken_load, write_now, busy;
     int address;
 
     reset = rst_bus;
@@ -510,6 +512,9 @@ module tb_shape_unit;
     write_now = access_write === 1'b1 && !reset;
     taken_load = write_now && access_write_address == LOAD_ADDRESS;
 
+    // the stream in flight as the host bus forms it from the registered in_flight and the word taken
+    busy = !reset && (in_flight === 1'b1 || taken_load);
+
     status = rm_shape_store_bus_cycle(int'(reset), int'(access_address), int'(access_write),
                                       int'(access_write_address), int'(access_write_data),
                                       int'(`CROSS_WRITER_RESET), int'(`CROSS_FULL), int'(`CROSS_PULSE_SEEN),
@@ -517,9 +522,8 @@ module tb_shape_unit;
                                       model_fifo_entry, fifo_last);
     check("model accepts clk_bus cycles", status == 0, $sformatf("cycle %0d: %s", bus_cycle, rm_last_error()));
     if (!reset) begin
-      // a coefficient word is read only when no stream was in flight two cycles before
-      if (!is_coefficient(int'(access_address)) || !flight_history[1])
-        check("read_data = model", read_data === 16'(data),
+      // every cycle, the stream's entries on the shared read port included
+      check("read_data = model", read_data === 16'(data),
             $sformatf("cycle %0d: read 0x%04x gives 0x%04x, model 0x%04x", bus_cycle, access_address, read_data,
                       data));
       check("in_flight = model", in_flight === 1'(flight),
@@ -567,29 +571,31 @@ module tb_shape_unit;
             $sformatf("cycle %0d: 0x%04x reads 0x%04x, expected 0x%04x", bus_cycle, current.address, read_data,
                       current.expect_data));
 
-    // in_flight: from the cycle that takes SHAPE_LOAD, never over a reset, bounded
+    // in flight: from the cycle that takes SHAPE_LOAD, in_flight registered from the cycle after it,
+    // a replay from the cycle after its condition, never over a reset, bounded
     if (!reset) begin
       if (bus_reset_history[0])
-        check("no wait after bus reset", in_flight === 1'b0 || taken_load || ready_history[0] == 1'b0,
+        check("no wait after bus reset", in_flight === 1'b0,
               $sformatf("cycle %0d: in_flight %b in the first cycle after reset", bus_cycle, in_flight));
-      if (taken_load && !flight_history[0])
+      if (load_started_before)
         check("in flight from SHAPE_LOAD", in_flight === 1'b1,
-              $sformatf("cycle %0d: SHAPE_LOAD taken, in_flight %b", bus_cycle, in_flight));
+              $sformatf("cycle %0d: SHAPE_LOAD taken in the cycle before, in_flight %b", bus_cycle, in_flight));
       // a stream dropped on full can be followed at once by a replay, with no cycle of in_flight low between
-      if (in_flight === 1'b1 && (!flight_history[0] || (full_before && bus_cycle - 1 >= stream_start + 2))) begin
-        check("stream starts on SHAPE_LOAD or replay", taken_load || !ready_history[0] || ready_seen !== 1'b1,
-              $sformatf("cycle %0d: in_flight rises with no SHAPE_LOAD and ready_seen %b", bus_cycle, ready_seen));
+      if (busy && (!flight_history[0] || (full_before && bus_cycle - 1 >= stream_start + 2))) begin
+        check("stream starts on SHAPE_LOAD or replay", taken_load || (!ready_history[0] && !full_before),
+              $sformatf("cycle %0d: in flight with no SHAPE_LOAD, ready_seen %b and full %b in the cycle before",
+                        bus_cycle, ready_history[0], full_before));
         stream_start = bus_cycle;
         stream_saw_sys_reset = rst_sys;
         snapshot_due = bus_cycle + 1;
         streams_started++;
         if (!taken_load) replays_started++;
       end
-      if (in_flight === 1'b1 && stream_start >= 0)
+      if (busy && stream_start >= 0)
         check("stream in flight bound", bus_cycle - stream_start <= (stream_saw_sys_reset ? 41 : 37),
               $sformatf("cycle %0d: in flight since %0d, clk_sys reset seen %b", bus_cycle, stream_start,
                         stream_saw_sys_reset));
-      if (in_flight !== 1'b1 && flight_history[0]) last_flight_end = bus_cycle - 1;
+      if (!busy && flight_history[0]) last_flight_end = bus_cycle - 1;
 
       // load_pending is in_flight or not ready_seen of the cycle before
       if (!bus_reset_history[0])
@@ -639,7 +645,8 @@ module tb_shape_unit;
       bus_reset_history[i] = bus_reset_history[i - 1];
       ready_history[i] = ready_history[i - 1];
     end
-    flight_history[0] = !reset && in_flight === 1'b1;
+    flight_history[0] = busy;
+    load_started_before = taken_load && !flight_history[1];
     bus_reset_history[0] = reset;
     ready_history[0] = ready_seen === 1'b1;
     full_before = `CROSS_FULL === 1'b1 && !reset;

@@ -820,14 +820,15 @@ to 27, tap 0 multiplying the earliest sample.
      - SHAPE_COEFF[p][k] LO
      - RW
      - 0x0000
-     - 15:0, bits 15:0 of coefficient ``c_k`` of ``p``. Waits while a stream
-       is in flight.
+     - 15:0, bits 15:0 of coefficient ``c_k`` of ``p``. Reads and writes
+       wait for a stream in flight as stated below.
    * - 0x2001 + 0x40 p + 2 k
      - SHAPE_COEFF[p][k] HI
      - RW
      - 0x0000
      - 1:0, bits 17:16 of ``c_k``, bit 17 being the sign of the 18-bit two's
-       complement value. Waits while a stream is in flight.
+       complement value. Reads and writes wait for a stream in flight as
+       stated below.
    * - 0x2038 + 0x40 p, 0x2039 + 0x40 p
      - SHAPE_THRESHOLD[p] LO, HI
      - RW
@@ -848,7 +849,8 @@ to 27, tap 0 multiplying the earliest sample.
      - WO, reads 0
      -
      - any write starts a coefficient stream that ends in one load of all
-       three filters. Waits while a stream is in flight.
+       three filters, except one that joins a replay as stated below. Waits
+       for a stream in flight as stated below.
    * - 0x20C2
      - SHAPE_STRETCH
      - RW
@@ -857,8 +859,8 @@ to 27, tap 0 multiplying the earliest sample.
    * - 0x20C3
      - SHAPE_STATUS
      - RO
-     - 0x0000
-     - 0 LOAD_PENDING
+     -
+     - 0 LOAD_PENDING, no reset value (below)
 
 SHAPE_THRESHOLD, SHAPE_BASELINE, SHAPE_COINC and SHAPE_STRETCH belong to the
 configuration. They act only through a copy, and clk_sys limits them as "used
@@ -880,16 +882,35 @@ FPGA takes a SHAPE_LOAD word, or starts the replay after a clk_sys reset, up
 to and including the cycle ``f`` in which its load is confirmed or the stream
 is dropped. ``f`` is at most ``s + 37`` while clk_sys stays out of reset and
 at most ``s + 41`` in any case, as the specification derives. Cycle ``c`` is
-the period after edge ``c``. The stream's effect on ``bus_wait_n`` is as
-follows.
+the period after edge ``c``. A replay starts in cycle ``s`` when, in cycle
+``s - 1``, clk_bus was out of reset, no stream was in flight and clk_bus saw
+clk_sys without a loaded coefficient set and the stream's crossing out of
+reset, as the specification states. No stream starts in cycle ``f + 1``. The
+FPGA sets ``bus_wait_n`` for data edge ``e`` in cycle ``e - 2``, and the
+stream's effect on it is as follows.
 
 * A write word presented at data edge ``e`` waits, with ``bus_wait_n`` low at
   ``e``, when the stream was in flight in cycle ``e - 2``, whatever its
-  address. A word that waits is taken at edge ``f + 3``, no later than edge
-  ``s + 40``, or ``s + 44`` when clk_sys enters reset during the stream.
-* A read of a SHAPE_COEFF word gives its word at the first data edge ``e``
-  for which the stream was not in flight in cycle ``e - 2``, with
-  ``bus_wait_n`` low at the data edges before it.
+  address. A word presented at an edge from ``s + 2`` to ``f + 2`` is
+  therefore taken at edge ``f + 3``, no later than edge ``s + 40``, or
+  ``s + 44`` when clk_sys enters reset during the stream. The first word of a
+  write whose address phase is at edge ``k`` is presented at edge ``k + 1``.
+* Words presented at edges ``s`` and ``s + 1`` are not held by the stream,
+  and it carries every word taken up to edge ``s + 1``. After a
+  SHAPE_LOAD taken at edge ``s`` the word at ``s + 1`` can only be the next
+  word of its burst (0x20C2). After a replay start it can be any word: a
+  coefficient word is part of the set that the replay loads, and a SHAPE_LOAD
+  joins the replay, whose load serves it, and starts no stream of its own.
+* A read word of a SHAPE_COEFF register that is due at data edge ``e``, the
+  first word of a read whose address phase is at edge ``e - 2`` or a later
+  word of a burst, is given at ``e`` when the stream was not in flight in
+  cycle ``e - 2``, with the value that the register holds in that cycle.
+  Otherwise ``bus_wait_n`` is low at ``e`` and the word is due at ``e + 1``
+  by the same rule. A read whose address phase is at an edge ``k`` from ``s``
+  to ``f``, the first edges ``s``, ``s + 1`` and ``s + 2`` and the last
+  ``f`` included, therefore has ``bus_wait_n`` low at edges ``k + 2`` to
+  ``f + 2`` and gives its first word at edge ``f + 3``. Every word that a
+  read gives is the addressed word, never an entry of the stream.
 * Outside an access ``bus_wait_n`` is low in cycle ``c`` when the stream was
   in flight in cycle ``c - 1``.
 
@@ -905,11 +926,22 @@ wait.
 
 LOAD_PENDING reads 1 in cycle ``c`` when a stream was in flight in cycle
 ``c - 1`` or clk_bus saw clk_sys without a loaded coefficient set in cycle
-``c - 1``. A read whose address phase is at edge ``s + 1`` or later returns
-1, and one whose address phase is at edge ``f + 2`` or later returns 0 unless
-clk_sys has been reset since, so no coefficient access waits after a read
-that returns 0. From the fourth clk_bus edge after clk_sys enters reset at
-the latest, it reads 1 until the replay's load is confirmed.
+``c - 1``, and a read whose address phase is at edge ``k`` returns its value
+of cycle ``k``. A read whose address phase is at an edge from ``s + 1`` to
+``f + 1`` returns 1, and one whose address phase is at edge ``f + 2`` or
+later returns 0 unless clk_sys has been reset since or a new stream has
+started. No coefficient access waits after a read that returns 0 until the
+controller writes SHAPE_LOAD or clk_sys is reset. From the fourth clk_bus
+edge after clk_sys enters reset at the latest, LOAD_PENDING reads 1 until
+the replay's load is confirmed.
+
+LOAD_PENDING has no reset value, and the rule above holds during and after a
+clk_bus reset. No stream is in flight in a cycle of the reset or in the first
+cycle after its release, so a read whose address phase is on the first edge
+after the release returns 1 when clk_bus saw clk_sys without a loaded
+coefficient set in the cycle before that edge, and 0 when it saw a loaded
+set. A fixed reset value of 0 would hide the replay that starts after a
+clk_bus reset when clk_sys has no set.
 
 In release 2 SYS_READY (STATUS bit 1) and CONFIG_STATUS bit 0 are high only
 when clk_sys also holds a coefficient set loaded since its last reset, and
@@ -993,18 +1025,31 @@ Concurrent requests
    * - status reads of a wide value whose low word is read while the value
        changes
      - the words read after the low word belong to the same value
-   * - a write of a SHAPE_COEFF word or SHAPE_LOAD while a coefficient
-       stream is in flight, including in the cycle after the SHAPE_LOAD
-     - the word waits until the stream has left flight and is then taken, so
-       it is not part of the set being loaded. A SHAPE_LOAD taken then starts
-       a new stream of the store as it is then.
+   * - a write of a SHAPE_COEFF word or SHAPE_LOAD presented at a data edge
+       from ``s + 2`` to ``f + 2`` of a coefficient stream, including the
+       first word of a write whose address phase is on the edge after the
+       SHAPE_LOAD word
+     - the word waits and is taken at edge ``f + 3``, so it is not part of
+       the set being loaded. A SHAPE_LOAD taken then starts a new stream of
+       the store as it is then.
+   * - a write of a SHAPE_COEFF word or SHAPE_LOAD taken at edge ``s`` or
+       ``s + 1`` of a replay
+     - the word is taken without wait. A coefficient word is part of the set
+       that the replay loads. A SHAPE_LOAD joins the replay and starts no
+       stream of its own, so one load follows, with every word taken up to
+       edge ``s + 1``.
+   * - a read of a SHAPE_COEFF word with its address phase at an edge ``k``
+       from ``s`` to ``f`` of a coefficient stream
+     - ``bus_wait_n`` is low from edge ``k + 2`` to ``f + 2``, and the
+       addressed word, as the register holds it in cycle ``f + 1``, is given
+       at edge ``f + 3``
    * - a clk_sys reset while a coefficient stream is in flight
      - the stream is dropped without a load. The replay after the reset loads
        the store as it is then, including words written meanwhile.
    * - a clk_bus reset while a coefficient stream is in flight
      - the stream stops and the filters keep their working sets, unless the
        stream's last entry had already reached clk_sys, in which case the
-       whole stream is loaded
+       whole stream is loaded. LOAD_PENDING keeps its rule through the reset.
    * - a SHAPE_LOAD while clk_sys is in reset
      - the word is taken by the rules above, the stream is dropped in its
        first entry cycle, and the replay after the reset loads the store

@@ -41,8 +41,8 @@ The design follows the architecture except where the table below says otherwise,
      - An asynchronous FIFO of 32 entries whose two ends reset together carries the stream, and a pulse and a level carry the load's confirmation back to clk_bus
      - A request/acknowledge transfer takes 8 to 10 clk_bus cycles, as a status read does, so 28 of them would hold the bus wait for over 200 cycles, while the FIFO takes one entry a clk_bus cycle (shape trigger section).
    * - A coefficient write that arrives while a stream runs waits with the bus wait until the stream has ended, and nothing that release 1 shows at its pins moves
-     - Coefficient accesses and SHAPE_LOAD wait until the stream's load is confirmed in clk_bus, and while a stream is in flight the first data edge of every write waits one edge
-     - bus_wait_n is a flop and the address phase is registered, so the wait at a write's first data edge is set before its address is known. Waiting for the confirmation keeps one stream in flight, so LOAD_PENDING low means that the set is in use.
+     - Coefficient accesses and SHAPE_LOAD wait until the stream's load is confirmed in clk_bus, and while a stream is in flight the first data edge of every write waits one edge. Words taken in the first two cycles of a replay are not held, and the replay carries them, a SHAPE_LOAD among them joining it.
+     - bus_wait_n is a flop and the address phase is registered, so the wait at a write's first data edge is set before its address is known, and the wait of a replay's second cycle before the store's registered in_flight shows the replay. Waiting for the confirmation keeps one stream in flight, so LOAD_PENDING low means that the set is in use.
    * - The bank store keeps each filter's coefficients in RAM whose depth already holds a second set, so release 3 adds no memory
      - A distributed RAM of 32 entries holds the one set of release 2, and release 3 adds a second RAM of 32 entries
      - The register words of 16 and 2 bits need a write enable per 4 bits and reads without wait, which distributed RAM gives and the 9-bit byte lanes and registered reads of a DP16KD do not. Distributed RAM comes in steps of 16 words, so a second set's depth in release 2 would be unused logic.

@@ -287,16 +287,20 @@ with the arithmetic in the case's comments. A run on 12 million samples with
 Release 2 adds the case files ``shape_unit`` (150 checks: the boxcar template
 over a 100:1 amplitude range, the four-sample pulse and its threshold edge,
 the bipolar retrain, load timing and the one-load rule, resets, the restart
-on a copy), ``shape_store`` (505: valid flags, reads, writes, SHAPE_LOAD, the
-stream, in_flight, LOAD_PENDING, the drop on a full FIFO), ``shape_link``
+on a copy), ``shape_store`` (563: valid flags, reads, writes, SHAPE_LOAD, the
+stream, the registered in_flight, the replay a cycle after its condition, a
+SHAPE_LOAD and a coefficient word taken in the cycle after a replay starts,
+the shared read port during a stream, LOAD_PENDING, the drop on a full
+FIFO), ``shape_link``
 (328: store and unit together, a write after SHAPE_LOAD, a bus reset then a
 first-cycle read, the replay after a clk_sys reset) and ``shape_merge`` (167:
 the release-2 trigger merge, a shape hit and T1 on one pulse, retrains), and
 ``tests/shape_consistency.cpp``, which runs the unit and the merge model on
 the same random stimulus over ten seeds and requires equal triggers. With
-them ``make refmodel-test`` gives 2,634 passed, 0 failed (commit 39c6a56),
-and a wrong expected filter output (2,800,001 for 2,800,000) gave one
-failure.
+them ``make refmodel-test`` gives 2,692 passed, 0 failed (commit 777ab36).
+A wrong expected filter output (2,800,001 for 2,800,000) gave one failure,
+and so did a wrong entry (8 for 9) in the case of a coefficient word taken in
+the cycle after a replay starts.
 
 ``tb/unit/shape_unit`` checks ``shape_trigger`` and ``shape_store`` against
 the model in every cycle, with clk_sys at 120 MHz and clk_bus at 40 MHz, each
@@ -304,12 +308,20 @@ drifting by up to 1.5%, random bus stalls and resets of each domain. Its
 twelve tests cover the worked examples of the shape section, loads in
 mid-traffic, a write in the cycles after SHAPE_LOAD, a bus reset with a
 first-cycle read and in mid-stream, a clk_sys reset with the replay, back to
-back loads, the restart on a copy and a random run of 60,000 cycles, and every
-filter's y and output_valid are compared with the model in every cycle; 14 of
-14 steps pass on commit 82feaae. ``faults.sh`` plants 25 faults in copies of
-the RTL and three wrong expectations, and requires every check that passes
-on the clean run to fail under at least one of them (28 caught). It is run by
-hand, not in ``make test``.
+back loads, the restart on a copy and a random run of 60,000 cycles. Every
+filter's y and output_valid and the store's ``read_data``, ``in_flight`` and
+``load_pending`` are compared with the model in every cycle, the cycles in
+which the stream owns the store's read port included. The testbench forms
+the bus wait as the host bus does, from ``in_flight`` and a SHAPE_LOAD word
+of the cycle, and does not contain the host bus itself. 14 of 14 steps pass
+on commit 777ab36, and the random test also passes with seeds 2, 3 and 4.
+``faults.sh`` plants 28 faults in copies of the RTL and three wrong
+expectations, and requires every check that passes on the clean run to fail
+under at least one of them. On the working tree of the commit that adds its
+faults ``in_flight_kept_in_bus_reset`` and ``valid_early``, all 31 were
+caught and every check was seen failing (83 passed, 0 failed). Before those
+two were added, ``no wait after bus reset`` and ``filter output_valid =
+model`` were never seen failing. It is run by hand, not in ``make test``.
 
 The checks were seen to fail on bad input. A wrong expected merged value
 (3900 for the switch-over case whose value is 3904) gave ``990 passed,
@@ -884,6 +896,12 @@ filter hit is checked to fall on a pulse's first sample.
    r2_latency                the unchanged latency test of every release-1 type, then a
                              shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
    ========================  ==============================================================
+
+No top-level test yet reads a coefficient word during a stream, takes a
+SHAPE_LOAD or coefficient word in the cycle after a replay starts, or reads
+SHAPE_STATUS on the first edge after a clk_bus reset. The interface manual
+states those outcomes with their edges (Shape trigger registers, Concurrent
+requests).
 
 The release-2 full list adds the release-1 tests that hold for release 2
 and further seeds; ``smoke`` and ``cover_registers`` stay out of it because

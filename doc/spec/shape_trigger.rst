@@ -339,10 +339,16 @@ flag asynchronously. A word whose flag is clear reads as 0 and streams as 0,
 so every coefficient register reads its reset value 0 from the first cycle
 after a clk_bus reset, whatever the RAM still holds.
 
-The RAM has one read port, which bus reads and the stream share, so bus
-accesses to the coefficient words wait while a stream is in flight. A
-distributed RAM reads without a clock, so a coefficient read answers without
-wait otherwise, as every clk_bus register does.
+The RAM has one read port, which bus reads and the stream share. In cycle
+``s + 2 + k`` of a stream (Bus side, below) the port reads entry ``k``, and
+``read_data`` shows that entry's word of the addressed photomultiplier and
+half instead of the addressed word. The host bus never gives a coefficient
+word that it reads in a cycle in which a stream is in flight. Such a read
+waits with ``bus_wait_n`` until the stream has left flight, as writes do, so
+every coefficient read returns the addressed word (the interface manual,
+Shape trigger registers). A distributed RAM reads without a clock, so a
+coefficient read outside a stream answers without wait, as every clk_bus
+register does.
 
 Coefficient stream
 ------------------
@@ -358,20 +364,39 @@ Bus side
 ~~~~~~~~
 
 Let ``s`` be the clk_bus cycle in which the SHAPE_LOAD word is taken
-(``access_write`` high), or in which a replay starts. The stream is in flight
-from cycle ``s``. Entry ``k`` is read from the store and written into the
-crossing FIFO in cycle ``s + 2 + k``, so the last entry, which carries the
-``last`` flag, is written in cycle ``s + 29``. The two cycles before the first
-read cover the words that the bus takes before the stream can hold them
-(the interface manual, Shape trigger registers), so the stream carries the
-store as it is in cycle ``s + 2`` and no write lands while the store is read.
+(``access_write`` high), or in which a replay starts (Replay and resets,
+below). The stream is in flight from cycle ``s`` to cycle ``f``. Entry ``k``
+is read from the store and written into the crossing FIFO in cycle
+``s + 2 + k``, so the last entry, which carries the ``last`` flag, is written
+in cycle ``s + 29``. The bus wait of a data edge ``e`` is set in cycle
+``e - 2``, so the stream holds no word at edges ``s`` and ``s + 1`` and every
+word at edges ``s + 2`` to ``f + 2`` (the interface manual, Shape trigger
+registers). A word taken in cycle ``s + 1`` is in the RAM from edge
+``s + 2``, so the stream carries the store as it is in cycle ``s + 2``,
+which holds every word taken up to cycle ``s + 1``, and no write lands while
+the store is read.
+
+A replay can therefore meet a SHAPE_LOAD word taken in its cycle ``s`` or
+``s + 1``. A word taken in cycle ``s`` starts the same stream as the replay,
+and a word taken in cycle ``s + 1`` joins the stream in flight and starts no
+stream of its own. In both cases the replay's load carries every word taken
+up to cycle ``s + 1``, which is the set that a stream of the SHAPE_LOAD's own
+would carry, and no second load follows. After a stream started by
+SHAPE_LOAD the word at edge ``s + 1`` can only be the next word of the same
+burst, at 0x20C2, so it is never a SHAPE_LOAD or a coefficient word. A
+SHAPE_LOAD presented at any later edge up to ``f + 2`` waits and is taken at
+edge ``f + 3``, where it starts a new stream.
 
 The stream stays in flight until its load is confirmed. clk_sys sends a pulse
 in the cycle of each coefficient load, and the level ``coefficients_ready``,
 and the stream leaves flight in the cycle ``f`` in which clk_bus has seen the
-pulse and the level high. If the FIFO shows ``full`` while the stream is in
-flight, the clk_sys end is in reset, and the stream is dropped in that cycle
-``f`` without a load. The replay after that reset loads the store. A new
+pulse and the level high. The stream looks at the FIFO's ``full`` in every
+cycle from ``s + 2`` to ``f`` and in no other. ``full`` in one of these
+cycles means that the clk_sys end is in reset or in the reset handshake, and
+the stream is dropped in that cycle, which is then ``f``, without writing that
+cycle's entry and without a load. ``full`` in cycles ``s`` and ``s + 1`` has
+no effect, because a clk_sys end that is out of the handshake by ``s + 2``
+takes the whole stream. The replay after the reset loads the store. A new
 stream starts only after ``f``, so at most one stream is in flight.
 
 .. table:: Bound on a stream in flight (clk_sys out of reset)
@@ -425,12 +450,17 @@ Replay and resets
 
 clk_sys keeps ``coefficients_ready``, which ``rst_sys`` clears and which is set
 from cycle ``l + 1`` of the first coefficient load after the reset. The bus
-side starts a replay in a cycle in which no stream is in flight, the FIFO is
-not ``full`` and it sees ``coefficients_ready`` low. The replay streams the
-store as it is, including coefficients written without SHAPE_LOAD, as the
-configuration copy after a reset carries registers written without APPLY.
-The replay and the configuration copy run independently and may arrive in
-either order.
+side starts a replay in cycle ``s`` when, in cycle ``s - 1``, clk_bus was out
+of reset, no stream was in flight, the FIFO was not ``full`` and
+``ready_seen`` (``coefficients_ready`` as clk_bus sees it) was low. The
+replay starts whatever these signals show in cycle ``s`` itself. The
+condition is taken a cycle ahead because ``in_flight`` leaves the store from
+a flop (Unit ports, below), which must be high in cycle ``s`` for the bus
+wait. A replay therefore starts no earlier than the second cycle after a
+clk_bus reset is released. The replay streams the store as it is, including
+coefficients written without SHAPE_LOAD, as the configuration copy after a
+reset carries registers written without APPLY. The replay and the
+configuration copy run independently and may arrive in either order.
 
 In release 2 the clk_sys configuration is valid only when both a
 configuration copy and a coefficient load have arrived since the last clk_sys
@@ -453,7 +483,8 @@ trigger after a reset therefore uses an output formed with the cleared set.
    clk_bus     A stream in flight stops, and no flag, state or       The working sets are kept until the next
                wait of it survives. Every valid flag is cleared,     SHAPE_LOAD, which then loads 0 for every
                so every coefficient reads 0 from the first access    coefficient not written since the reset.
-               after the reset.
+               after the reset. LOAD_PENDING has no reset and
+               keeps its rule.
    ==========  ====================================================  ==========================================
 
 ``coefficients_ready`` crosses into clk_bus through a synchronizer that the
@@ -463,6 +494,14 @@ cleared store into filters that must keep their working sets. The level also
 reaches clk_bus up to a cycle apart from the load pulse, so the bus side
 leaves a replay only when it has seen both, and it never takes a level from
 before the load as a new request.
+
+LOAD_PENDING is a flop without reset, loaded in every clk_bus cycle with
+``in flight or not ready_seen``, during a clk_bus reset as at any other time.
+No stream is in flight in a cycle of the reset or in the first cycle after
+its release, so LOAD_PENDING in the first cycle after the release is the
+inverse of ``ready_seen`` in the last cycle of the reset. A reset value of 0
+would show an idle store while a replay is about to start, and a read that
+returns 0 would no longer mean that no coefficient access waits.
 
 Unit ports
 ----------
@@ -505,12 +544,16 @@ file with the rest of the configuration and reach clk_sys in its copy.
    clk_bus, rst_bus       1, 1       clk_bus   clock and the unit's copy of the clk_bus reset
    access_address         16         clk_bus   address of the word being read
    read_data              16         clk_bus   that word in the same cycle, 0 outside the
-                                               coefficient words and SHAPE_STATUS
+                                               coefficient words and SHAPE_STATUS, and for
+                                               a coefficient word the stream's entry in
+                                               cycles ``s + 2`` to ``s + 29``
    access_write           1          clk_bus   a word is taken
    access_write_address   16         clk_bus   its address
    access_write_data      16         clk_bus   its data
-   in_flight              1          clk_bus   a stream is in flight, for the bus wait
-   load_pending           1          clk_bus   SHAPE_STATUS bit 0
+   in_flight              1          clk_bus   flop, a stream is in flight in this cycle,
+                                               except in cycle ``s`` of a stream that a
+                                               SHAPE_LOAD word starts
+   load_pending           1          clk_bus   SHAPE_STATUS bit 0, flop without reset
    ready_seen             1          clk_bus   ``coefficients_ready`` as seen in clk_bus
    clk_sys, rst_sys       1, 1       clk_sys   clock and the unit's copy of the clk_sys reset
    coefficient_valid      1          clk_sys   stream port
@@ -521,10 +564,13 @@ file with the rest of the configuration and reach clk_sys in its copy.
    =====================  =========  ========  ==============================================
 
 ``shape_store`` sits in the bus unit, beside the register file whose access
-port it shares, and ``shape_trigger`` in ``digitizer_top`` between the merge
-and the trigger merge. The trigger merge takes ``shape_hit`` on its
-``shape_candidate`` input, SHAPE_COINC and SHAPE_STRETCH from the copy
-(``shape_coinc`` and ``shape_stretch``) and ``load_done`` on
+port it shares. The host bus forms the stream's wait from ``in_flight`` and
+from a SHAPE_LOAD word that it takes in the same cycle, which it decodes
+itself in release 2, so no path runs from the access port through the store
+and back to ``bus_wait_n``. ``shape_trigger`` sits in ``digitizer_top``
+between the merge and the trigger merge. The trigger merge takes
+``shape_hit`` on its ``shape_candidate`` input, SHAPE_COINC and SHAPE_STRETCH
+from the copy (``shape_coinc`` and ``shape_stretch``) and ``load_done`` on
 ``shape_load_done``. It applies the shape-live rule and hands word 25's three
 bits on ``trig_shape`` with ``trig_accept``, and it counts SHAPE_COUNT on
 ``shape_count``.

@@ -61,6 +61,23 @@ module bus_bfm (
   int posted = 0;
   int finished = 0;
 
+  // tests with several controller processes share the bus access by access,
+  // in the order in which they asked for it
+  int ticket_next = 0;
+  int ticket_served = 0;
+
+  task automatic claim();
+    int ticket = ticket_next;
+    ticket_next++;
+    // a wait on an expression with a local in it is tested by Verilator in
+    // every time step, which made flash_traffic 3.6 times slower
+    while (ticket_served != ticket) @(ticket_served);
+  endtask
+
+  task automatic unclaim();
+    ticket_served++;
+  endtask
+
   task automatic post(operation_t kind);
     operation = kind;
     response_data.delete();
@@ -217,52 +234,67 @@ module bus_bfm (
   // requests
 
   task automatic idle(int cycles = 1);
+    claim();
     request_count = cycles;
     post(DO_IDLE);
+    unclaim();
   endtask
 
   task automatic reset(int cycles = 16);
+    claim();
     request_count = cycles;
     post(DO_RESET);
+    unclaim();
   endtask
 
   task automatic sync();
+    claim();
     post(DO_SYNC);
+    unclaim();
   endtask
 
   task automatic write_burst(logic [15:0] address, logic [15:0] data [$]);
+    claim();
     request_address = address;
     request_data = data;
     post(DO_WRITE);
+    unclaim();
   endtask
 
   task automatic write(logic [15:0] address, logic [15:0] data);
+    claim();
     request_address = address;
     request_data.delete();
     request_data.push_back(data);
     post(DO_WRITE);
+    unclaim();
   endtask
 
   task automatic write32(logic [15:0] address, logic [31:0] data);
+    claim();
     request_address = address;
     request_data.delete();
     request_data.push_back(data[15:0]);
     request_data.push_back(data[31:16]);
     post(DO_WRITE);
+    unclaim();
   endtask
 
   // read count words; each may wait up to limit cycles
   task automatic read_stream(logic [15:0] address, int count, int limit,
                              ref logic [15:0] data [$], output bit timed_out);
+    claim();
     request_address = address;
     request_count = count;
     request_limit = limit;
     post(DO_READ);
     foreach (response_data[i]) data.push_back(response_data[i]);
     timed_out = response_timed_out;
+    unclaim();
   endtask
 
   task automatic read(logic [15:0] address, output logic [15:0] data);
+    claim();
     request_address = address;
     request_count = 1;
     request_limit = REGISTER_TIMEOUT;
@@ -273,10 +305,12 @@ module bus_bfm (
       data = 16'hXXXX;
     end else
       data = response_data[0];
+    unclaim();
   endtask
 
   // registers made of two words, low word first
   task automatic read32(logic [15:0] address, output logic [31:0] data);
+    claim();
     request_address = address;
     request_count = 2;
     request_limit = REGISTER_TIMEOUT;
@@ -287,10 +321,12 @@ module bus_bfm (
       data = 'x;
     end else
       data = {response_data[1], response_data[0]};
+    unclaim();
   endtask
 
   task automatic read_port(int count, int burst, int stall_min, int stall_max,
                            ref logic [15:0] data [$], output bit timed_out);
+    claim();
     request_count = count;
     request_burst = burst;
     request_stall_min = stall_min;
@@ -298,12 +334,15 @@ module bus_bfm (
     post(DO_PORT);
     foreach (response_data[i]) data.push_back(response_data[i]);
     timed_out = response_timed_out;
+    unclaim();
   endtask
 
   task automatic wait_irq(int limit, output bit seen);
+    claim();
     request_limit = limit;
     post(DO_IRQ);
     seen = !response_timed_out;
+    unclaim();
   endtask
 
 endmodule

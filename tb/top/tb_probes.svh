@@ -13,6 +13,8 @@
   wire        probe_rst_sys = 1'b0;
   wire        probe_rst_sdram = 1'b0;
   wire        probe_rst_aux = 1'b0;
+  wire        probe_event_empty = 1'b1;
+  wire        probe_flash_busy = 1'b0;
 `else
 `ifndef PROBE_CLK_SYS
   `define PROBE_CLK_SYS dut.clk_sys
@@ -26,6 +28,12 @@
   `define PROBE_RST_SYS dut.rst_sys
   `define PROBE_RST_SDRAM dut.rst_sdram
   `define PROBE_RST_AUX dut.rst_aux
+  `define PROBE_EVENT_EMPTY dut.event_empty
+  `define PROBE_FLASH_BUSY dut.u_bus.u_flash.busy
+`endif
+`ifndef PROBE_EVENT_EMPTY
+  `define PROBE_EVENT_EMPTY 1'bx
+  `define PROBE_FLASH_BUSY 1'bx
 `endif
   wire        probe_clk_sys = `PROBE_CLK_SYS;
   wire        probe_aux_valid = `PROBE_AUX_VALID;
@@ -38,6 +46,8 @@
   wire        probe_rst_sys = `PROBE_RST_SYS;
   wire        probe_rst_sdram = `PROBE_RST_SDRAM;
   wire        probe_rst_aux = `PROBE_RST_AUX;
+  wire        probe_event_empty = `PROBE_EVENT_EMPTY;
+  wire        probe_flash_busy = `PROBE_FLASH_BUSY;
 `endif
 
   // release 2: the shape unit's stream port, load and filter outputs, and

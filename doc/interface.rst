@@ -753,6 +753,8 @@ The flash bridge is described in the specification, with the flash layout.
        It reads 0 while BUSY.
 
 Writes to any flash bridge register while BUSY are ignored and set IGNORED.
+The bridge runs its SPI transactions behind the bus, so a command in progress
+delays no access, as the table of concurrent requests states.
 
 Muon buffer and histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -983,6 +985,16 @@ Concurrent requests
        completes
    * - a flash PAGE_PROGRAM or SECTOR_ERASE in a protected sector
      - refused, REFUSED set, no SPI traffic
+   * - flash bridge accesses between the bursts of an event data stream,
+       while a flash command runs, and in release 2 while a coefficient
+       stream is in flight
+     - the flash bridge never holds ``bus_wait_n`` low, so its reads are
+       taken without wait, the event data port waits only while the readout
+       FIFO is empty, and event words fetched but not taken before a flash
+       bridge access come first in the next read of the port. In release 2 a
+       flash bridge write waits while a coefficient stream is in flight, as
+       every write does, and neither flash bridge reads nor event data port
+       reads wait for the stream.
    * - two triggers in one clk_sys cycle
      - one trigger whose type mask has both bits
    * - TRAIN for a chip while capture runs

@@ -371,7 +371,8 @@ Board models
                  hold, read data contention, the 200 us power-up, the
                  initialization sequence, the mode register and refresh.
    bus_bfm       single and burst reads and writes, event data port bursts with
-                 stalls, interrupt service and time-outs.
+                 stalls, interrupt service and time-outs. Several test processes
+                 share it access by access, in the order in which they ask.
    ============  ==============================================================
 
 .. table:: Assumed board figures
@@ -627,6 +628,9 @@ Test list
    bus_stalls      none        register bursts, readout bursts of 64 to 300 words with
                                stalls of 50 to 900 cycles and status reads between them
    bus_errors      none        undefined address, requests for events not written
+   flash_traffic   none        field upgrade through the flash bridge in miniature while
+                               triggers arrive and every event is read, see Flash bridge
+                               below
    full_length     R2          TRACE_LEN 2048 with PMT and auxiliary events, outside CI
    ==============  ==========  ===========================================================
 
@@ -800,6 +804,91 @@ the command and no SPI transaction, and the protected pages keep their
 contents. Erases of the last field sector (0x3F0000) and the first free
 sector (0x800000) are accepted and clear REFUSED.
 
+The test ``flash_traffic`` plays the upgrade procedure of the specification's
+flash section in miniature while the station takes data, with every clock
+domain running. Photomultiplier coincidences and auxiliary pulses (one in
+five) arrive at 8,000 a second, the first at once and the others at Poisson
+intervals (``+upgrade_rate_hz`` changes the rate). With traces of 256 samples
+that loads the SDRAM and the bus as 1,000 events of 2,048 samples a second do.
+One controller process reads every event as soon as EVENTS_WRITTEN shows it,
+in bursts of 64 to 160 words, and compares it with the model. A second one
+starts the flash steps once the first event is being read and polls BUSY
+every 40 bus cycles without holding the bus, so the two share the bus access
+by access. The flash model starts with an old image in sectors 0 and 1,
+pages of the fallback at 0x400000, 0x5A1200 and 0x7FFF00, the jump table page
+and one byte of the free region.
+
+.. table:: Steps of ``flash_traffic``
+
+   ====  ====================================================================
+   step  action
+   ====  ====================================================================
+   1     READ_ID
+   2     SECTOR_ERASE of 0x000000 and 0x010000, in that order
+   3     PAGE_PROGRAM at 0x400000, 0x7FFF00 and 0xFFFF00 and SECTOR_ERASE at
+         0x5A1234 and 0xFF0000, each refused
+   4     PAGE_PROGRAM of page 0x000200 and of 96 bytes at 0x010000, the last
+         page of the image
+   5     READ of both, then PAGE_PROGRAM and READ of the preamble page
+         0x000100, page 0x000000 staying blank
+   6     READ of 64 bytes of the fallback at 0x400000
+   ====  ====================================================================
+
+In release 2 the shape trigger runs beside T1 and AUX with the rate run's
+template. Between the two erases a new coefficient set is written and a
+SHAPE_LOAD follows, queued so that its next accesses are a burst read of the
+five flash registers and a SECTOR_ERASE at 0x400000, which is refused.
+Between steps 4 and 5 another set is written and a SHAPE_LOAD is queued while
+the readout is in the middle of an event, so that its next data port burst
+follows the load. The model takes both sets at their loads.
+
+.. table:: Checks of ``flash_traffic``
+
+   ======================  ==================================================
+   check                   rule
+   ======================  ==================================================
+   flash steps             READ_ID bytes, REFUSED, IGNORED and TIMEOUT clear
+                           and the status byte 0x00 after every erase and
+                           program, each read-back equal to the bytes
+                           programmed
+   flash contents          every byte that the model holds or held: the new
+                           image in sectors 0 and 1 with 0xFF elsewhere
+                           there, every other byte as before
+   protection              each refused command sets REFUSED with BUSY clear,
+                           FLASH_COMMAND showing it and no SPI transaction,
+                           and the fallback reads back as it was
+   flash bridge reads      no word waits, also in a coefficient flight
+   writes                  in release 1 no word waits, in release 2 a word
+                           waits at data edge ``e`` exactly when the
+                           coefficient stream was in flight in cycle
+                           ``e - 2`` (probe of the store's flight)
+   data port               a wait at data edge ``e`` only when the readout
+                           FIFO was empty in one of the cycles ``e - 6`` to
+                           ``e - 2`` (probe ``dut.event_empty``)
+   meeting                 more than 1,000 data port words taken while the
+                           bridge was busy (probe of its BUSY), and in
+                           release 2 at least one flash write that waited,
+                           one flash read word and one data port word in a
+                           coefficient flight
+   readout                 at least 4 events, each read and equal to the
+                           model, no ACCESS_ERROR, no bus time-out, the
+                           counters as in every test, SHAPE_COUNT in
+                           release 2
+   SPI                     no violation in the flash model
+   ======================  ==================================================
+
+The model's program and erase times (20 us and 40 us) are short, while the
+SPI transfers run at the bridge's 20 MHz as on the board. With the flash
+section's assumed figures of 0.7 ms a page and 150 ms a sector, the test's
+three programs and two erases would keep a real flash busy for about 302 ms
+instead of 140 us. The BUSY phases, in which the bus carries only the
+FLASH_STATUS polls, are therefore about 2,000 times longer on the board, and
+the sequence would take about 0.3 s instead of about 0.8 ms. The test shows
+how every kind of access meets the readout, not the duration of an upgrade,
+which the flash section estimates at about 17 s for a 2.1 MB image. It erases
+two of the 64 field sectors, because the old image of the test fills only
+those two.
+
 Results
 ~~~~~~~
 
@@ -837,6 +926,40 @@ without it: 32 of 32 in ``flash_bridge``, 13 of 13 in ``reset_bus``, 16 of
 ``reset_sdram_command`` and 12 of 12 in
 ``reset_aux_clock`` and in each ``reset_adc`` test. The timing checks inside the flash model
 reach the test only as one count and were not seen to fail one by one.
+
+``flash_traffic`` was run on seed 1 in both releases with ``TBTOP_JOBS=3``
+beside other jobs on the shared machine, and it passes in both. It is in the
+CI lists of both releases.
+
+.. table:: ``flash_traffic``, seed 1
+
+   ==================================  ==============  ==============
+   figure                              release 1       release 2
+   ==================================  ==============  ==============
+   wall time                           142 s           188 s
+   simulated time                      1.15 ms         1.18 ms
+   flash steps                         779 us          896 us
+   checks                              33, all pass    35, all pass
+   events read and equal to the model  7               9 (8 shape)
+   data port words                     14,574          18,738
+   of them while the bridge was busy   9,253           12,795
+   of them in a coefficient flight     0               35
+   data port waits                     0               52, each after
+                                                       an empty FIFO
+   write words that waited             0               28, each in a
+                                                       flight
+   flash read words in a flight        0               5, none waited
+   SPI transactions                    170             170
+   ==================================  ==============  ==============
+
+``+plant_flash_word`` expects one byte of page 0x000200 with its low bit
+flipped, and the read-back and the flash content check then fail (2 errors
+in each release). ``+plant_wait`` counts every wait at the pins as a fault
+and fails release 2 with 12 errors (the write and data port rules among
+them), while in release 1 no access waits, so it cannot fail there.
+``+invert_reset_checks`` fails all 33 checks in release 1 and all 35 in
+release 2. In release 1 the data port never waited on this seed, so its wait
+rule was exercised only in release 2.
 
 Release 2
 ---------
@@ -883,6 +1006,9 @@ filter hit is checked to fall on a pulse's first sample.
                              triggers before and after it, triggers again with the same y
    r2_latency                the unchanged latency test of every release-1 type, then a
                              shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
+   flash_traffic             the release-1 test with the shape trigger on and two
+                             coefficient sets loaded among the flash steps (Flash
+                             bridge, above)
    ========================  ==============================================================
 
 The release-2 full list adds the release-1 tests that hold for release 2
@@ -890,7 +1016,8 @@ and further seeds; ``smoke`` and ``cover_registers`` stay out of it because
 they expect VERSION 0x0100. ``--release 2 selfcheck`` passes only when each
 of its tests fails: ``+plant_word25`` expects word 25 = 0x0006 where the
 example gives 0x0007, and ``+plant_mirror`` flips one coefficient of the
-mirror, and both were seen to fail (4 and 5 errors). The copy side of the
+mirror, and both were seen to fail (4 and 5 errors). It also runs
+``flash_traffic +plant_flash_word``. The copy side of the
 SYS_READY rule is not seen at the pins, because in every run the copy arrives
 before the replayed load.
 

@@ -785,6 +785,7 @@ module tb_top;
 `ifdef RELEASE2
   `include "tb_release2.svh"
 `endif
+  `include "tb_tests_flash.svh"
 
   // test selection
   string test_name;

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work once more when the floorplan changed after the first full-device runs (rows F1 to F3), and once more on the plan of the shape trigger upgrade and its second bank (rows G1 to G5), each time from the requirements and the plan alone, by working concrete cases through it. The table keeps every fault that held, in the project's terms, with the fix taken and the test or run that covers it. A case whose test does not exist yet says so.
+The plan was reviewed twice before design work once more when the floorplan changed after the first full-device runs (rows F1 to F3), once more on the plan of the shape trigger upgrade and its second bank (rows G1 to G5), and once more on the second bank, the shared store port and a per-chip round-trip correction (rows H1 to H5), each time from the requirements and the plan alone, by working concrete cases through it. The table keeps every fault that held, in the project's terms, with the fix taken and the test or run that covers it. A case whose test does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,28 @@ The plan was reviewed twice before design work once more when the floorplan chan
      - medium
      - The options file gives ``--placer-heap-cell-placement-timeout 0`` (no attempt limit) for every build, with the reason in the clocks section's option table, and the flow stops a run that has not finished after three hours.
      - The constraints check compares the option with the table. r18: trial seed 3, which stopped in r16, placed and met every clock in two rounds. Release run of release 1.0 (commit 35521b5): release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed and routed, every clock met with hold. Release 2 on seeds 1 to 4 (working tree after commit fe73e8c, build/release2/pnr): every seed placed and routed with every clock and hold met. Release runs of ae2d8b7 (r21) and of release 2.0, commit 489c6e1 (r23): both releases on seeds 1 to 4, every seed placed and routed, every clock met with hold.
+   * - H1
+     - Chip A's round trip is 0.78 to 0.85 cycle longer than those of chips B and C, because DCO A reaches PLL1 over general routing, and the tolerance window is at most 0.75 cycle wide, so releases 1.0 and 2.0 capture chip A one sample away from B and C at the board's ROUND_TRIP. A trigger referenced on chip A, its timestamp and chip A's traces move by 8.33 ns between those images and the corrected ones.
+     - high
+     - Each chip has its own signed correction in eighths of a cycle (ROUND_TRIP_CHIP, chip A +6 at reset), added to ROUND_TRIP at its training. The capture section states the offset of releases 1.0 and 2.0, and VERSION's revision (1 and above) tells the corrected images from them.
+     - Top-level test round_trip_chips (CI lists of both releases): chip A's DCO delayed by its routed 6.8 ns in the board model, ROUND_TRIP written for chips B and C; one pulse on all three photomultipliers gives every chip's sample on the same cycle, merged samples and coincidences equal to the model, a retrain of chip A alone keeps L_CAP, and photomultiplier 1 alone triggers at L_TRIG. It fails on the design of commit 489c6e1 (run record r25).
+   * - H2
+     - The header took the bank latched at the load, while y(n) is computed when sample n + 27 reaches the multipliers, so a load between a reference and its window's end gives y(n) under one bank and a header naming the other, and a peak compare across a load can form a hit that neither set forms.
+     - medium
+     - Every filter output carries the tag of the load that computed it (its bank and a load count bit), the header takes the bank of the deciding outputs, and a compare over outputs of different tags gives no hit.
+     - Specified and in the reference model (shape trigger section, cases shape_bank and shape_bank_store). The release-3 design and its top-level test of a load and a bank switch at every offset of the window do not exist yet.
+   * - H3
+     - The capture paragraph allowed half a cycle while the built capture allows 3/8 cycle less d. One correction for every image leaves chip A a residual of the eighth-cycle rounding, the route's spread between images (6.5 to 7.1 ns) and the board's difference between chips, which a half-cycle check would pass while the real tolerance does not.
+     - medium
+     - The tolerance is stated once, as 3/8 cycle less d, in the capture section. Chip A's residual is budgeted line by line over every routed seed of both images (``scripts/round_trip_budget.py``). The router's own route spread by 0.78 ns between the images and left chip A 0.11 ns outside the tolerance, so DCO A now takes a route that is locked before routing and does not depend on the placement.
+     - ``make round-trip-budget`` on every routed run of both releases, a step of ``make release``; run record r26 (router's route -0.11 ns, locked route on the four seeds of both releases in the same record).
+   * - H4
+     - "About 600 LUTs" let a growth of 598 LUTs pass against under a tenth of 5,965, and the baseline was named two ways.
+     - low
+     - The bars are at most 596 LUTs, 662 flip-flops and 0 EBRs over release 2.0 as built, and under a tenth against release 2 rebuilt from the same commit.
+     - Resource record of the release-3 release run, which does not exist yet.
+   * - H5
+     - The pin section said DCO A reaches PLL1 on the primary clock network, while the built design routes it over 6.5 to 7.1 ns of general routing, so a correction derived from the pin plan would assume a short route.
+     - low
+     - The pin and clocks sections state the built route, now locked before routing (6.26 to 6.75 ns).
+     - ``round_trip_budget.py`` reports DCO A's route on every routed seed of both releases and fails a run whose routed delay differs from the locked path (run record r26).

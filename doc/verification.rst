@@ -296,7 +296,10 @@ the release-2 trigger merge, a shape hit and T1 on one pulse, retrains), and
 the same random stimulus over ten seeds and requires equal triggers. With
 them ``make refmodel-test`` gives 2,634 passed, 0 failed (commit 39c6a56),
 and a wrong expected filter output (2,800,001 for 2,800,000) gave one
-failure.
+failure. The case file ``rate_pairs`` (36 checks) holds the two pulse pairs of the
+release runs of 489c6e1 that gave one trigger each, in both releases, and
+the fast pulse whose T1 candidate precedes its shape candidate by a cycle
+(r24). With it the same target gives 2,670 passed, 0 failed.
 
 ``tb/unit/shape_unit`` checks ``shape_trigger`` and ``shape_store`` against
 the model in every cycle, with clk_sys at 120 MHz and clk_bus at 40 MHz, each
@@ -907,15 +910,40 @@ integration, both fixed: a copy less than 48 cycles after another gave its
 SHAPE_COINC and SHAPE_STRETCH to the earlier copy's references, and a load in
 the first cycle after a clk_sys reset was lost.
 
+The full-length run matches every planned trigger with the model's accepted
+trigger whose reference cycle lies in the pulse's window: ``at + L_CAP`` and
+the cycle after it for a photomultiplier pulse starting at sample ``at``, and
+2 to 6 cycles after ``at`` for an auxiliary pulse. The model equals the
+design at ``trig_out`` in every cycle. The Poisson schedule can put two pulses
+a few cycles apart, and the trigger merge then makes one trigger of them, so
+a planned trigger without a trigger of its own is counted as joined to the
+trigger before it, by the distance from that trigger's reference cycle to its
+own first candidate cycle. A distance of 0 or less is the same reference
+cycle, 1 to 3 is the holdoff, and 4 to 64 after a photomultiplier trigger is
+the first-sample rule, because the earlier pulse still held the T1 condition.
+The run fails on any other planned trigger without a trigger, on an accepted
+trigger that no pulse planned, and when TRIGGER_COUNT differs from the number
+of planned triggers with a trigger of their own. The distance names the case
+without evaluating the rules, so a pulse that starts within the holdoff while
+the T1 condition already holds is counted under the holdoff. The run also
+counts the accepted triggers with a merged candidate by pulse kind. The
+release runs of 489c6e1 each planned one trigger that was joined in this way
+(r24).
+
 ``make full-run-release2`` runs the full-length run on release 2 with the
 shape trigger enabled beside T1 and AUX: a template of six equal taps and
 zeros, SHAPE_BASELINE at each photomultiplier's merged baseline and
-SHAPE_THRESHOLD 2,110, so that every coincidence pulse's flat top gives a
-shape hit at its first sample, where T1 fires as well, and the planned rate
-of events is kept. The run reports SHAPE_COUNT against the model and fails
-when no shape trigger was accepted. In the release run of commit 489c6e1
+SHAPE_THRESHOLD 2,110, so that every coincidence pulse gives a shape hit and
+the planned rate of events is kept. A flat pulse (40 samples, a quarter of
+the photomultiplier pulses) gives its hit at its first sample, where T1 fires
+as well. A fast pulse starts at a quarter of its peak, and its hit comes one
+sample later. When its first sample passes T1_THRESHOLD, T1 is accepted a
+cycle before the shape candidate, which is merged into that trigger and
+counted in HOLDOFF_COUNT. This accounts for all of the run's holdoff count,
+while release 1 counts none. The run reports SHAPE_COUNT against the model
+and fails when no shape trigger was accepted. In the release run of commit 489c6e1
 (r23) it passed: 2,150 ms, 2,092 events, 1,680 of them with a shape trigger
-(the model 1,680), one ring wrap, none lost, 2,353 streams equal to the
+(the model 1,680), 1,203 merged candidates, one ring wrap, none lost, 2,353 streams equal to the
 model, every inside request complete and every outside request refused.
 
 Release 2 has its own coverage, netlist and four-state runs, which ``make

@@ -24,6 +24,19 @@
   real rate_window_start = 0.0;
   real rate_window_end = 0.0;
 
+  // planned triggers and the cycles in which their candidates can fall
+  typedef struct {
+    longint index;
+    longint at;
+    bit aux;
+    logic [2:0] pattern;
+    int amplitude;
+    int width;
+    longint low;
+    longint high;
+  } rate_plan_t;
+  rate_plan_t rate_plan [$];
+
   // bus occupancy, every clk_bus cycle of the window
   bit rate_counting = 0;
   longint rate_bus_cycles = 0;
@@ -180,10 +193,22 @@
       rate_wait_until(at - 400);
       if ($urandom_range(99) < rate_aux_percent) begin
         longint j = aux_pin + (at - sys_cycle) * 100 / 120;
+        rate_plan_t plan;
         if ($urandom_range(1)) aux.source0.add_pulse(j, $urandom_range(3000, 1200), 3);
         else aux.source1.add_pulse(j, $urandom_range(3000, 1200), 3);
         rate_planned_aux++;
+        plan.index = rate_planned;
+        plan.at = at;
+        plan.aux = 1;
+        plan.pattern = 3'b000;
+        plan.amplitude = aux.source0.pulses.size() > 0 && aux.source0.pulses[$].start == j ?
+                         aux.source0.pulses[$].amplitude : aux.source1.pulses[$].amplitude;
+        plan.width = 3;
+        plan.low = at + 2;
+        plan.high = at + 6;
+        rate_plan.push_back(plan);
       end else begin
+        rate_plan_t plan;
         logic [2:0] pattern;
         case ($urandom_range(3))
           0: pattern = 3'b011;
@@ -192,6 +217,15 @@
           default: pattern = 3'b111;
         endcase
         coincidence(at, $urandom_range(30000, 1800), pattern, $urandom_range(3) == 0 ? 40 : 0);
+        plan.index = rate_planned;
+        plan.at = at;
+        plan.aux = 0;
+        plan.pattern = pattern;
+        plan.amplitude = pmt[pattern[0] ? 0 : 1].pulses[$].amplitude;
+        plan.width = pmt[pattern[0] ? 0 : 1].pulses[$].width;
+        plan.low = at + L_CAP;
+        plan.high = at + L_CAP + 1;
+        rate_plan.push_back(plan);
       end
       rate_planned++;
 
@@ -305,10 +339,75 @@
     end
   endtask
 
+  // Each planned trigger is matched with the model's accepted trigger in its
+  // window, the model being equal to the design at the pin in every cycle. A
+  // planned trigger without one must have been joined to the trigger of an
+  // earlier pulse by the trigger merge: on the same reference cycle, within
+  // the 3-cycle holdoff, or later while the earlier pulse still held the
+  // photomultiplier condition, which then has no first sample.
+  longint rate_own = 0;
+  longint rate_joined [3];
+  longint rate_merged_kind [3];
+
+  task automatic rate_plan_check(longint first, longint accepted);
+    string rule [3] = '{"same reference cycle", "within the holdoff", "condition already true"};
+    string kind [3] = '{"auxiliary", "fast photomultiplier", "flat photomultiplier"};
+    longint reference, event_number, last_reference;
+    int mask, merged, slot;
+    int count = rm_trigger_count();
+    int t = 0;
+    int last_kind = -1;
+    rate_plan.sort(plan) with (plan.low);
+    while (t < count) begin
+      void'(rm_trigger_get(t, reference, mask, merged, slot, event_number));
+      if (reference >= first) break;
+      t++;
+    end
+    foreach (rate_plan[i]) begin
+      int plan_kind = rate_plan[i].aux ? 0 : rate_plan[i].width == 0 ? 1 : 2;
+      if (t < count) void'(rm_trigger_get(t, reference, mask, merged, slot, event_number));
+      while (t < count && reference < rate_plan[i].low) begin
+        error($sformatf("rate: trigger at reference cycle %0d, type mask 0x%02h, was not planned", reference, mask));
+        t++;
+        if (t < count) void'(rm_trigger_get(t, reference, mask, merged, slot, event_number));
+      end
+      if (t < count && reference >= rate_plan[i].low && reference <= rate_plan[i].high) begin
+        rate_own++;
+        if (merged) rate_merged_kind[plan_kind]++;
+        last_reference = reference;
+        last_kind = plan_kind;
+        t++;
+      end else begin
+        longint distance = rate_plan[i].low - last_reference;
+        int joined = distance <= 0 ? 0 : distance <= 3 ? 1 : 2;
+        if (last_kind < 0 || distance > 64 || (joined == 2 && (rate_plan[i].aux || last_kind == 0))) begin
+          error($sformatf("rate: planned trigger %0d (%s, cycle %0d) gave no trigger", rate_plan[i].index,
+                          kind[plan_kind], rate_plan[i].at));
+          continue;
+        end
+        rate_joined[joined]++;
+        note($sformatf("rate: planned trigger %0d (%s, pattern %b, amplitude %0d, cycle %0d) joined the trigger at reference cycle %0d, %0d cycles before its own first candidate cycle: %s",
+                       rate_plan[i].index, kind[plan_kind], rate_plan[i].pattern, rate_plan[i].amplitude,
+                       rate_plan[i].at, last_reference, distance, rule[joined]));
+      end
+    end
+    for (; t < count; t++) begin
+      void'(rm_trigger_get(t, reference, mask, merged, slot, event_number));
+      error($sformatf("rate: trigger at reference cycle %0d, type mask 0x%02h, was not planned", reference, mask));
+    end
+    note($sformatf("rate result: planned %0d = own trigger %0d + joined %0d (%s %0d, %s %0d, %s %0d); accepted %0d",
+                   rate_planned, rate_own, rate_joined[0] + rate_joined[1] + rate_joined[2], rule[0], rate_joined[0],
+                   rule[1], rate_joined[1], rule[2], rate_joined[2], accepted));
+    note($sformatf("rate result: triggers with a merged candidate: %0d of %s, %0d of %s, %0d of %s pulses",
+                   rate_merged_kind[1], kind[1], rate_merged_kind[2], kind[2], rate_merged_kind[0], kind[0]));
+    if (rate_own != accepted)
+      error($sformatf("rate: %0d planned triggers have a trigger of their own, %0d accepted", rate_own, accepted));
+  endtask
+
 `ifdef RELEASE2
-  // release 2: a template of six equal taps and zeros finds the flat top of every coincidence
-  // pulse at its first sample, where T1 fires too, so a photomultiplier trigger carries both type
-  // bits and the event rate stays the one planned
+  // release 2: a template of six equal taps and zeros peaks at the first sample of a flat pulse,
+  // where T1 fires too, and a sample after the first of a fast pulse; T1 fires on that first
+  // sample when it passes the threshold, and the shape candidate then merges into its trigger
   localparam int RATE_TAP = 100;
   localparam int RATE_TAPS_USED = 6;
   localparam int RATE_SHAPE_THRESHOLD = 2110;
@@ -381,6 +480,7 @@
     read_register(SYS_BASE + 16'h000C, lost);
     read_register(SYS_BASE + 16'h000D, holdoff);
     rm_counters(sys_cycle - LAG, model_accepted, model_lost, model_holdoff);
+    if (!rate_stalled) rate_plan_check(first + L_CAP, accepted);
     span_ms = (rate_window_end - rate_window_start) / 1.0e6;
     write_mbs = real'(written) * (8 * 2048 * 2 + 64) / (span_ms * 1.0e3);
     read_mbs = real'(rate_port_words) * 2.0 / (span_ms * 1.0e3);

@@ -18,6 +18,7 @@ module tb_top;
   wire  [15:0] bus_ad;
   wire         bus_wait_n, bus_irq_n;
   wire  [2:0]  adc_dco;
+  wire  [2:0]  dco_ball;
   wire  [35:0] adc_lane;
   wire         sample_clk_out;
   wire         adc_sclk, adc_sdata;
@@ -70,14 +71,43 @@ module tb_top;
 `endif
 
   adc_chip #(0) chip_a (.sample_clk(chip_sample_clock), .code_high(code_high[0]), .code_low(code_low[0]),
-                        .dco(adc_dco[0]), .lane(adc_lane[11:0]),
+                        .dco(dco_ball[0]), .lane(adc_lane[11:0]),
                         .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[0]));
   adc_chip #(1) chip_b (.sample_clk(chip_sample_clock), .code_high(code_high[1]), .code_low(code_low[1]),
-                        .dco(adc_dco[1]), .lane(adc_lane[23:12]),
+                        .dco(dco_ball[1]), .lane(adc_lane[23:12]),
                         .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[1]));
   adc_chip #(2) chip_c (.sample_clk(chip_sample_clock), .code_high(code_high[2]), .code_low(code_low[2]),
-                        .dco(adc_dco[2]), .lane(adc_lane[35:24]),
+                        .dco(dco_ball[2]), .lane(adc_lane[35:24]),
                         .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[2]));
+
+  // DCO A reaches PLL1 over general routing inside the device, which the
+  // rtl lacks, so the routed figure is added between its ball and the
+  // design; chip A's reset correction assumes it. Set dco_route (ns) only
+  // while DCO A is stopped or not yet running. The rate build's chips are
+  // silent and the loopback stand-in has no device route.
+  real dco_route = 6.8;
+  logic dco_routed = 1'b0;
+
+  initial void'($value$plusargs("dco_route_ns=%f", dco_route));
+
+`ifdef FAST_FRONT
+  assign adc_dco = dco_ball;
+`elsif LOOPBACK
+  assign adc_dco = dco_ball;
+`else
+  // a thread per edge, because the route is longer than a half period
+  task automatic route_edge(logic level);
+    fork
+      begin
+        #(dco_route);
+        dco_routed = level;
+      end
+    join_none
+  endtask
+
+  always @(dco_ball[0]) route_edge(dco_ball[0]);
+  assign adc_dco = {dco_ball[2:1], dco_routed};
+`endif
 
   aux_adc aux (.aux_clk(aux_clk), .data0(aux_data0), .data1(aux_data1));
 

@@ -55,9 +55,17 @@ module xcheck_tb;
   // clocks
   always #12.5 bus_clk = ~bus_clk;
   always #5.0 aux_clk = ~aux_clk;
+
+  // DCO A over its route inside the device, as in the top-level testbench
+  real dco_route = 6.8;
+  logic dco_ball_a = 1'b0;
+
+  initial void'($value$plusargs("dco_route_ns=%f", dco_route));
   initial begin
-    #1.1 forever #4.1667 adc_dco[0] = ~adc_dco[0];
+    #1.1 forever #4.1667 dco_ball_a = ~dco_ball_a;
   end
+  always @(dco_ball_a) adc_dco[0] <= #(dco_route) dco_ball_a;
+
   initial begin
     #2.3 forever #4.1667 adc_dco[1] = ~adc_dco[1];
   end

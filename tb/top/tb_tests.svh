@@ -10,9 +10,32 @@
   longint events_by_start [$];
   logic [15:0] event_headers [$][$];
 
+  // ROUND_TRIP_CHIP, signed eighths per chip, at its reset value after
+  // every bus reset; the address is the register map's
+  localparam logic [15:0] ROUND_TRIP_CHIP_ADDRESS = 16'h003E;
+  localparam logic [15:0] ROUND_TRIP_CHIP_RESET = 16'h0006;
+  int round_trip_correction [3] = '{6, 0, 0};
+
+  // chip k trains with RT_k, held at 0 and 255
+  function automatic int chip_round_trip_register(int k);
+    int total = round_trip_register + round_trip_correction[k];
+    return total < 0 ? 0 : total > 255 ? 255 : total;
+  endfunction
+
+  task automatic write_round_trip_chip(int a, int b, int c);
+    round_trip_correction = '{a, b, c};
+    bfm.write(ROUND_TRIP_CHIP_ADDRESS, {1'b0, 5'(c), 5'(b), 5'(a)});
+  endtask
+
+  // real round trip R in cycles, DCO A's route inside the device included;
+  // the chip model holds the part up to the ball
+  function automatic real chip_route(int k);
+    return k == 0 ? dco_route : 0.0;
+  endfunction
+
   task automatic chip_round_trip(int k, real cycles);
     case (k)
-      0: chip_a.round_trip = cycles * SYS_PERIOD;
+      0: chip_a.round_trip = cycles * SYS_PERIOD - chip_route(0);
       1: chip_b.round_trip = cycles * SYS_PERIOD;
       default: chip_c.round_trip = cycles * SYS_PERIOD;
     endcase
@@ -28,7 +51,7 @@
 
   function automatic real chip_cycles(int k);
     case (k)
-      0: return chip_a.round_trip / SYS_PERIOD;
+      0: return (chip_a.round_trip + chip_route(0)) / SYS_PERIOD;
       1: return chip_b.round_trip / SYS_PERIOD;
       default: return chip_c.round_trip / SYS_PERIOD;
     endcase
@@ -78,6 +101,7 @@
   task automatic bring_up_body(int length = 128, int pretrig = 32);
     bit ok;
     logic [15:0] value;
+    logic [15:0] correction;
     trace_len = length;
     pretrig_len = pretrig;
     rm_reset();
@@ -88,10 +112,14 @@
     // first access in the first bus cycle after the bus reset ends
     bfm.reset(20);
     wait_release(0, 400);
+    round_trip_correction = '{6, 0, 0};
     bfm.read(REG_ID, value);
     if (value != 16'hFEB0) error($sformatf("ID reads 0x%04h in the first cycle after the bus reset", value));
 
     default_config();
+    if ($value$plusargs("round_trip_chip=%h", correction))
+      write_round_trip_chip(int'($signed(correction[4:0])), int'($signed(correction[9:5])),
+                            int'($signed(correction[14:10])));
     apply();
     bfm.write(REG_IRQ_ENABLE, 16'h007F);
 
@@ -196,17 +224,17 @@
     check_counters();
   endtask
 
-  // three chips straddling the cycle boundary of the round trip register;
-  // every training must see round trips within the specification's tolerance
-  // of the register, 3/8 cycle less the sampler uncertainty (taken as 0.05)
+  // every training must see each chip's real round trip within the
+  // specification's tolerance of its RT_k, 3/8 cycle less the sampler
+  // uncertainty (taken as 0.05)
   localparam real ROUND_TRIP_TOLERANCE = 0.375 - 0.05;
 
   task automatic check_tolerance(string when);
     for (int k = 0; k < 3; k++)
-      if (chip_cycles(k) - round_trip_register / 8.0 >= ROUND_TRIP_TOLERANCE ||
-          round_trip_register / 8.0 - chip_cycles(k) >= ROUND_TRIP_TOLERANCE)
-        error($sformatf("%s: chip %0d round trip %.3f cycles is outside the tolerance of ROUND_TRIP %0d", when, k,
-                        chip_cycles(k), round_trip_register));
+      if (chip_cycles(k) - chip_round_trip_register(k) / 8.0 >= ROUND_TRIP_TOLERANCE ||
+          chip_round_trip_register(k) / 8.0 - chip_cycles(k) >= ROUND_TRIP_TOLERANCE)
+        error($sformatf("%s: chip %0d round trip %.3f cycles is outside the tolerance of RT %0d", when, k,
+                        chip_cycles(k), chip_round_trip_register(k)));
   endtask
 
   task automatic note_chips(string when);
@@ -217,16 +245,19 @@
         note($sformatf("%s: CHIP_STATUS of chip %0d read 0x%04h, read again", when, k, value));
         read_register(SYS_BASE + 16'h0010 + k, value);
       end
-      note($sformatf("%s: chip %0d round trip %.3f, CHIP_STATUS 0x%04h (phase %0d, read offset %0d, fill %0d)", when,
-                     k, chip_cycles(k), value, value[6:5], value[10:8], value[14:11]));
+      note($sformatf("%s: chip %0d round trip %.3f, RT %0d, CHIP_STATUS 0x%04h (phase %0d, read offset %0d, fill %0d)",
+                     when, k, chip_cycles(k), chip_round_trip_register(k), value, value[6:5], value[10:8],
+                     value[14:11]));
     end
   endtask
 
   task automatic test_r3_boundary();
     longint start, want, seen;
     bit ok;
-    chip_round_trip(0, 9.97);
-    chip_round_trip(1, 10.03);
+    // chip A against its RT of 86 across the boundary at 11 cycles, chips
+    // B and C against 80 across the one at 10
+    chip_round_trip(0, 11.03);
+    chip_round_trip(1, 9.97);
     chip_round_trip(2, 10.00);
     round_trip_register = 80;
     check_tolerance("first training");
@@ -241,9 +272,9 @@
     wait_until(start + 400);
     expect_rise(start, "three chips across the boundary");
 
-    // A drifts up and B down across the boundary, both staying in the tolerance
-    chip_drift(0, 0.0048 * SYS_PERIOD);
-    chip_drift(1, -0.0048 * SYS_PERIOD);
+    // A drifts down and B up across their boundaries, both staying in the tolerance
+    chip_drift(0, -0.0048 * SYS_PERIOD);
+    chip_drift(1, 0.0048 * SYS_PERIOD);
     for (int i = 0; i < 2; i++) begin
       start = ahead(1200);
       coincidence(start, 2200, 3'b111);
@@ -252,7 +283,7 @@
     end
     chip_drift(0, 0.0);
     chip_drift(1, 0.0);
-    if (chip_cycles(0) < 10.25 || chip_cycles(1) > 9.75)
+    if (chip_cycles(0) > 10.75 || chip_cycles(1) < 10.25)
       error($sformatf("round trips A %.3f and B %.3f did not cross the boundary far enough", chip_cycles(0),
                       chip_cycles(1)));
 

@@ -116,9 +116,9 @@
       fill = value[14:11] == 0 ? 8 : int'(value[14:11]);
       if (value[4:0] != 5'b00001 || value[7] || value[15])
         error($sformatf("CHIP_STATUS %0d reads 0x%04h, trained and live expected", k, value));
-      if (fill < 2 || fill > 6 || fill != 13 - (round_trip_register + 3 - 2 * quarter) / 8)
-        error($sformatf("CHIP_STATUS %0d: fill %0d with phase %0d and ROUND_TRIP %0d", k, fill, quarter,
-                        round_trip_register));
+      if (fill < 2 || fill > 6 || fill != 13 - (chip_round_trip_register(k) + 3 - 2 * quarter) / 8)
+        error($sformatf("CHIP_STATUS %0d: fill %0d with phase %0d and RT %0d", k, fill, quarter,
+                        chip_round_trip_register(k)));
       read_register(SYS_BASE + 16'h0013 + k, value);
       retrain[k] = int'(value);
       if (value < 1 || value > 255) error($sformatf("RETRAIN_COUNT %0d reads %0d after start-up", k, value));

@@ -8,6 +8,7 @@
   wire [11:0] probe_aux_data1 = 12'd0;
   wire [26:0] probe_aux_count = 27'd0;
   wire [2:0]  probe_cap_dead = 3'b000;
+  wire [71:0] probe_cap_sample = 72'd0;
   wire        probe_aux_dead = 1'b0;
   wire        probe_rst_bus = !bus_reset_n;
   wire        probe_rst_sys = 1'b0;
@@ -21,6 +22,7 @@
   `define PROBE_AUX_DATA1 dut.aux_sample[1]
   `define PROBE_AUX_COUNT dut.aux_count
   `define PROBE_CAP_DEAD dut.cap_dead
+  `define PROBE_CAP_SAMPLE dut.cap_sample
   `define PROBE_AUX_DEAD dut.aux_dead
   `define PROBE_RST_BUS dut.rst_bus
   `define PROBE_RST_SYS dut.rst_sys
@@ -33,6 +35,7 @@
   wire [11:0] probe_aux_data1 = `PROBE_AUX_DATA1;
   wire [26:0] probe_aux_count = `PROBE_AUX_COUNT;
   wire [2:0]  probe_cap_dead = `PROBE_CAP_DEAD;
+  wire [71:0] probe_cap_sample = `PROBE_CAP_SAMPLE;
   wire        probe_aux_dead = `PROBE_AUX_DEAD;
   wire        probe_rst_bus = `PROBE_RST_BUS;
   wire        probe_rst_sys = `PROBE_RST_SYS;

@@ -1124,3 +1124,4 @@
   `TB_TEST("r2_coefficient_traffic", test_r2_coefficient_traffic)
   `TB_TEST("r2_reset_sys", test_r2_reset_sys)
   `TB_TEST("r2_latency", test_r2_latency)
+  `TB_TEST("round_trip_chips", test_round_trip_chips)

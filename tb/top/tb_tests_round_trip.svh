@@ -126,7 +126,6 @@
     round_trip_register = 77;
     note($sformatf("DCO A route %.2f ns, round trips A %.3f, B %.3f, C %.3f cycles, ROUND_TRIP %0d", dco_route,
                    chip_cycles(0), chip_cycles(1), chip_cycles(2), round_trip_register));
-    check_tolerance("first training");
 `ifdef RELEASE2
     shape_bring_up();
     template_flat(1000);
@@ -138,6 +137,7 @@
     bring_up(128, 32);
 `endif
 
+    check_tolerance("first training");
     read_register(REG_VERSION, value);
     if (value != ROUND_TRIP_VERSION)
       error($sformatf("VERSION reads 0x%04h, 0x%04h expected", value, ROUND_TRIP_VERSION));
@@ -146,6 +146,14 @@
       error($sformatf("ROUND_TRIP_CHIP reads 0x%04h after the bus reset, 0x%04h expected", value,
                       ROUND_TRIP_CHIP_RESET));
     note_chips("first training");
+    for (int k = 0; k < 3; k++) begin
+      string taps = "";
+      for (int lane = 12 * k; lane < 12 * k + 12; lane++) begin
+        read_register(SYS_BASE + 16'h0020 + lane, value);
+        taps = {taps, $sformatf(" %0d/%0d", value[6:0], value[9:8])};
+      end
+      note($sformatf("chip %0d lane tap/slip:%s", k, taps));
+    end
 
     // threefold coincidence of every type
     round_trip_coincidence(3);

@@ -348,6 +348,16 @@ Board models
                  length, direction bits, csb gap, sclk rate and sdata timing, and
                  applies register 0x0D (0x00, 0x04 checkerboard, 0x07 word
                  toggle) 4 to 64 samples after a transfer strobe to 0xFF.
+   DCO A route   chip A's DCO reaches ``adc_dco[0]`` of the design
+                 ``dco_route`` ns after its ball (6.8 by default,
+                 ``+dco_route_ns=N``), a transport delay with one thread per
+                 edge. It stands for DCO A's general-routing path to PLL1
+                 (pin section), which the RTL does not have. The lanes and the
+                 DCOs of chips B and C are not delayed. Every test runs with
+                 it. The rate build, whose chips are silent, and the loopback
+                 stand-in, which has no device route, take the ball's DCO,
+                 and the four-state run delays its free-running DCO A in the
+                 same way.
    pmt_source    one analogue signal per photomultiplier in high-gain codes,
                  giving the high gain (baseline, noise, pulse) and the low gain
                  at 1/64 of it, so the high gain saturates at 4095 and the low
@@ -394,6 +404,16 @@ Board models
 The refresh bookkeeping restarts at the next mode register write after a
 clk_sdram reset, because the ring is empty after it.
 
+A chip's round trip in the testbench is its real round trip R of the capture
+section, so chip A's is the ADC model's round trip to the ball plus
+``dco_route``. Each training must see every chip's R within 3/8 cycle less
+0.05 (the sampler uncertainty taken) of its RT_k, the sum of ROUND_TRIP and
+the chip's ROUND_TRIP_CHIP field held at 0 and 255, and the CHIP_STATUS fill
+is checked against RT_k. The testbench takes the fields at their reset values
+(+6, 0, 0) after every bus reset. ``+round_trip_chip=N`` writes
+ROUND_TRIP_CHIP with the hexadecimal value N before the bring-up's APPLY, so
+that any test can run with other corrections.
+
 Reference model feed
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -426,6 +446,8 @@ The pins cannot give these, so they are read hierarchically. All paths are in
                                                                      words and its count
    capture dead flags      ``dut.cap_dead``                          dead mask of each sample, and the
                                                                      512-cycle detection bound
+   capture outputs         ``dut.cap_sample``                        sample ``n`` of every chip in cycle
+                                                                     ``n + 16``
    auxiliary dead flag     ``dut.aux_dead``                          auxiliary dead state in clk_sys
    domain resets           ``dut.rst_bus``, ``dut.rst_sys``,         the first bus cycle after a
                            ``dut.rst_sdram``, ``dut.rst_aux``        reset ends
@@ -580,55 +602,70 @@ Test list
 
 .. table:: Tests
 
-   ==============  ==========  ===========================================================
-   test            review row  content
-   ==============  ==========  ===========================================================
-   smoke           all         train every chip, ID, VERSION and SCRATCH, three events
-                               (one with the high gain saturated), read out and compare,
-                               counters
-   r1_overlap      R1          triggers 1 us apart and inside the post-trigger time of
-                               another, four slots busy and one trigger lost, a later
-                               event with the lost count, traces sample for sample
-   r3_boundary     R3          round trips of 9.97, 10.03 and 10.00 cycles against a
-                               ROUND_TRIP of 80, threefold coincidences while two chips
-                               drift across the boundary in opposite directions to
-                               about 10.3 and 9.7 (inside the specification's
-                               tolerance), a retraining of all three on the far side,
-                               then chip C retrained at 9.4 cycles, outside the
-                               tolerance, which must move its latency (model off)
-   r4_relock       R4, S4      chip B stopped and restarted while A and C trigger, dead
-                               within 512 cycles, a threefold coincidence with PMT2 dead,
-                               relock with L_CAP unchanged
-   r5_aux_drift    R5          auxiliary clock at +70 ppm with 40 ppm wander, auxiliary
-                               counts against the model, pin latency spread against the
-                               auxiliary sample clock within one clk_sys cycle
-   r6_pps          R6, S1      glitch 0.4 into a second, early and late pulses outside
-                               the window, stamps against the nominal edges and the model,
-                               then a phase jump reacquired on the third edge
-   pps_missing     R6, S1      one and then two missing pulses, stamps exact
-   r7_aux_stop     R7, S5      clk_aux stopped during auxiliary traffic, AUX_COUNT read
-                               while stopped returns 0xDEAD with ACCESS_ERROR, restart, an
-                               access in the first bus cycle after the clk_aux reset, no
-                               stale FIFO word
-   r8_sdram_reset  R7, R8      RESET_SDRAM while an event is copied, 0x5A02 from the
-                               data port during the reset, an access in the first bus
-                               cycle after it, events after it, and every claimed event
-                               written, dropped or read
-   r8_sys_reset    R8          RESET_SYS with a threshold of 2600 in use, 0xDEAD during
-                               the reset, an access in the first bus cycle after it, then
-                               a pulse of 2000 must not trigger and one of 3000 must
-   r9_latency      R9          T1, TOT, MULT, AUX and soft triggers alone, two types in
-                               one cycle, a holdoff merge, counters
-   slot_reuse      S2          four slots busy, a trigger on the first slot freed, new
-                               pre-trigger samples
-   one_edge        S3          lane skews that leave one eye edge or none in the delay
-                               range, with jitter, then events compared
-   aux_full_trace  S6          an auxiliary trigger recording 2,048 auxiliary samples
-   bus_stalls      none        register bursts, readout bursts of 64 to 300 words with
-                               stalls of 50 to 900 cycles and status reads between them
-   bus_errors      none        undefined address, requests for events not written
-   full_length     R2          TRACE_LEN 2048 with PMT and auxiliary events, outside CI
-   ==============  ==========  ===========================================================
+   ================  ==========  ===========================================================
+   test              review row  content
+   ================  ==========  ===========================================================
+   smoke             all         train every chip, ID, VERSION and SCRATCH, three events
+                                 (one with the high gain saturated), read out and compare,
+                                 counters
+   r1_overlap        R1          triggers 1 us apart and inside the post-trigger time of
+                                 another, four slots busy and one trigger lost, a later
+                                 event with the lost count, traces sample for sample
+   r3_boundary       R3          round trips of 11.03 (chip A, its DCO route included),
+                                 9.97 and 10.00 cycles against a ROUND_TRIP of 80 with the
+                                 reset corrections (RT 86, 80 and 80), threefold
+                                 coincidences while chip A drifts down across 11 cycles
+                                 and chip B up across 10 to about 10.7 and 10.3 (inside
+                                 the specification's tolerance), a retraining of all
+                                 three on the far side, then chip C retrained at 9.4
+                                 cycles, outside the tolerance, which must move its
+                                 latency (model off)
+   r4_relock         R4, S4      chip B stopped and restarted while A and C trigger, dead
+                                 within 512 cycles, a threefold coincidence with PMT2 dead,
+                                 relock with L_CAP unchanged
+   r5_aux_drift      R5          auxiliary clock at +70 ppm with 40 ppm wander, auxiliary
+                                 counts against the model, pin latency spread against the
+                                 auxiliary sample clock within one clk_sys cycle
+   r6_pps            R6, S1      glitch 0.4 into a second, early and late pulses outside
+                                 the window, stamps against the nominal edges and the model,
+                                 then a phase jump reacquired on the third edge
+   pps_missing       R6, S1      one and then two missing pulses, stamps exact
+   r7_aux_stop       R7, S5      clk_aux stopped during auxiliary traffic, AUX_COUNT read
+                                 while stopped returns 0xDEAD with ACCESS_ERROR, restart, an
+                                 access in the first bus cycle after the clk_aux reset, no
+                                 stale FIFO word
+   r8_sdram_reset    R7, R8      RESET_SDRAM while an event is copied, 0x5A02 from the
+                                 data port during the reset, an access in the first bus
+                                 cycle after it, events after it, and every claimed event
+                                 written, dropped or read
+   r8_sys_reset      R8          RESET_SYS with a threshold of 2600 in use, 0xDEAD during
+                                 the reset, an access in the first bus cycle after it, then
+                                 a pulse of 2000 must not trigger and one of 3000 must
+   r9_latency        R9          T1, TOT, MULT, AUX and soft triggers alone, two types in
+                                 one cycle, a holdoff merge, counters
+   slot_reuse        S2          four slots busy, a trigger on the first slot freed, new
+                                 pre-trigger samples
+   one_edge          S3          lane skews that leave one eye edge or none in the delay
+                                 range, with jitter, then events compared
+   aux_full_trace    S6          an auxiliary trigger recording 2,048 auxiliary samples
+   bus_stalls        none        register bursts, readout bursts of 64 to 300 words with
+                                 stalls of 50 to 900 cycles and status reads between them
+   bus_errors        none        undefined address, requests for events not written
+   full_length       R2          TRACE_LEN 2048 with PMT and auxiliary events, outside CI
+   round_trip_chips  H1, R4      chip A's DCO over its route, equal board round trips of
+                                 9.6 cycles (10.42 for chip A with the route), ROUND_TRIP
+                                 77 and the corrections at reset: a pulse on all three
+                                 photomultipliers with T1, TOT and MULT at a threefold
+                                 coincidence puts sample ``n`` of every chip on the
+                                 capture outputs in cycle ``n + 16`` (300 samples with
+                                 baseline noise), the model's trigger carries the three
+                                 types and ``trig_out`` rises at ``n + 80``; TRAIN_A alone
+                                 among ten pulses (RETRAIN_COUNT of chip A alone + 1),
+                                 then the same checks; PMT1 alone at a coincidence of 1,
+                                 ``trig_out`` at ``n + 80``; every event against the model;
+                                 VERSION 0x0101, ROUND_TRIP_CHIP 0x0006 after the bus reset,
+                                 its read-back of 0x7866 and of 0xFFFF as 0x7FFF
+   ================  ==========  ===========================================================
 
 Before its first request the testbench reads the data port once, because
 the port gives one 0x5A02 after its link has been down, and it issues a
@@ -682,6 +719,15 @@ run is not in the full list's run.
    cover_errors         40
    cover_aux_overflow   5
    ===================  ====  ====================  ====
+
+Since DCO A's route was added to the board model, chip A's samples leave
+capture one cycle early on the design with ROUND_TRIP_CHIP at its reset value,
+and every test that compares chip A's samples or a trigger referenced on chip
+A with the model fails. Run record r25 has the cause, the runs of both
+designs and the corrections that align chip A. These tests are listed in
+``tb/top/known_misses.list``, 18 of the release-1 CI list and 8 of the
+release-2 CI list, and the loopback test is listed for a PPS edge that its
+stand-in misses. The full lists were not run with the route.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -865,7 +911,7 @@ filter hit is checked to fall on a pulse's first sample.
    ========================  ==============================================================
    r2_shape_amplitude        boxcar template, pulses of 100, 1,000 and 10,000: peaks, one
                              hit and one trigger each at ``s0 + 80``; a 4-sample pulse
-                             under the higher threshold gives none; VERSION reads 0x0200
+                             under the higher threshold gives none; VERSION reads 0x0201
    r2_shape_t1               both examples of a shape and a T1 candidate on one pulse:
                              type mask 0x21, word 4 bit 13, TRIGGER_COUNT, HOLDOFF_COUNT
                              and SHAPE_COUNT
@@ -883,11 +929,14 @@ filter hit is checked to fall on a pulse's first sample.
                              triggers before and after it, triggers again with the same y
    r2_latency                the unchanged latency test of every release-1 type, then a
                              shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
+   round_trip_chips          the release-1 test with boxcar pulses of 1,400 under a boxcar
+                             template (T1, TOT, MULT and shape at the same coincidence),
+                             VERSION 0x0201
    ========================  ==============================================================
 
 The release-2 full list adds the release-1 tests that hold for release 2
 and further seeds; ``smoke`` and ``cover_registers`` stay out of it because
-they expect VERSION 0x0100. ``--release 2 selfcheck`` passes only when each
+they expect VERSION 0x0101. ``--release 2 selfcheck`` passes only when each
 of its tests fails: ``+plant_word25`` expects word 25 = 0x0006 where the
 example gives 0x0007, and ``+plant_mirror`` flips one coefficient of the
 mirror, and both were seen to fail (4 and 5 errors). The copy side of the

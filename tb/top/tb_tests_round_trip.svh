@@ -1,5 +1,4 @@
-  // per-chip round trip: chip A's DCO over its device route, one board
-  // setting of ROUND_TRIP and the corrections at their reset values
+  // per-chip round trip with chip A's DCO over its device route
 
   // capture output of every cycle
   logic [71:0] capture_ring [RING];

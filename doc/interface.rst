@@ -513,7 +513,7 @@ are in clk_bus and answer without wait.
    * - 0x03E
      - ROUND_TRIP_CHIP
      - RW
-     - 0x0006
+     - 0x001E
      - 4:0 chip A, 9:5 chip B, 14:10 chip C, each a signed correction in 1/8 clk_sys cycles added to ROUND_TRIP for that chip's training
    * - 0x040
      - MUON_CONTROL

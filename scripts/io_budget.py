@@ -135,6 +135,24 @@ def read_assumed(path):
     return assumed
 
 
+# training takes a chip's lanes one cycle early when its capture clock lags its DCO ball by
+# 4.0 to 8.0 ns and on their own cycle below 3.0 ns (capture section, simulated at those lags)
+FOLD_NONE_BELOW = 3.0
+FOLD_ONE_FROM = 4.0
+FOLD_ONE_TO = 8.0
+
+
+def folded_cycles(phase):
+    """Whole cycles that training takes off a chip's round trip for its capture clock's lag."""
+    middle = (phase[0] + phase[1]) / 2
+    if phase[1] < FOLD_NONE_BELOW:
+        return 0
+    if FOLD_ONE_FROM <= phase[0] and phase[1] <= FOLD_ONE_TO:
+        return 1
+    fail(f"a capture clock {fmt(phase[0])} to {fmt(phase[1])} ns after its DCO ball lies outside the lags "
+         f"whose sample the capture section gives (below {FOLD_NONE_BELOW} ns, or {FOLD_ONE_FROM} to {FOLD_ONE_TO} ns)")
+
+
 def read_corrections(path):
     """Reset value of ROUND_TRIP_CHIP from the bus package in eighths, chip A first."""
     if not os.path.isfile(path):
@@ -418,11 +436,12 @@ def round_trip(design, budgets, phases):
     reset = ROUND_TRIP_RESET * T_SYS
     totals = []
     for chip, phase in enumerate(phases):
-        shift = design.corrections[chip] * T_SYS / 8
+        shift = design.corrections[chip] * T_SYS / 8 + folded_cycles(phase) * T_SYS
         low = pipeline + out_low + sum(item[0] for item in board) + phase[0] - shift
         high = pipeline + out_high + sum(item[1] for item in board) + phase[1] - shift
         totals.append((low, high))
-        budget.item(f"round trip R, chip {'ABC'[chip]}, less its correction of {design.corrections[chip]}/8 cycle",
+        budget.item(f"round trip R, chip {'ABC'[chip]}, less {folded_cycles(phase)} cycle taken by training "
+                    f"and its correction of {design.corrections[chip]}/8 cycle",
                     low, high, "derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value")
     budget.item("ROUND_TRIP reset value 76", reset, reset, "capture section")
     for chip, (low, high) in enumerate(totals):

@@ -76,11 +76,17 @@ def main():
     def middle(interval):
         return (interval[0] + interval[1]) / 2
 
+    # each chip's capture clock against the middle of chips B and C's, less the cycle that
+    # training takes off a long lag
     offsets = {chip: [] for chip in range(3)}
+    raw = []
     for _, figures in runs:
         reference = (middle(figures["phases"][1]) + middle(figures["phases"][2])) / 2
+        raw.append(middle(figures["phases"][0]) - reference)
         for chip in range(3):
-            offsets[chip].append(middle(figures["phases"][chip]) - reference)
+            folds = base.folded_cycles(figures["phases"][chip]) - \
+                round((base.folded_cycles(figures["phases"][1]) + base.folded_cycles(figures["phases"][2])) / 2)
+            offsets[chip].append(middle(figures["phases"][chip]) - reference - folds * base.T_SYS)
     derived = [round((min(values) + max(values)) / 2 / T_EIGHTH) for values in offsets.values()]
 
     print(f"Round trip of each chip over {len(runs)} routed runs, corrections {corrections} eighths "
@@ -88,11 +94,12 @@ def main():
     print()
     print("DCO ball to PLL reference pin (ns)")
     print()
-    print("| run | " + " | ".join(f"chip {name}" for name in CHIPS) + " | chip A offset |")
-    print("|---|---|---|---|---|")
-    for (label, figures), offset in zip(runs, offsets[0]):
+    print("| run | " + " | ".join(f"chip {name}" for name in CHIPS) + " | chip A capture clock after B and C's |"
+          " chip A offset less the cycle taken by training |")
+    print("|---|---|---|---|---|---|")
+    for (label, figures), offset, lag in zip(runs, offsets[0], raw):
         cells_text = " | ".join(base.fmt_range(*route) for route in figures["routes"])
-        print(f"| {label} | {cells_text} | {base.fmt(offset)} |")
+        print(f"| {label} | {cells_text} | {base.fmt(lag)} | {base.fmt(offset)} |")
     print()
 
     # corrected round trip of each chip on each run
@@ -100,7 +107,7 @@ def main():
     for label, figures in runs:
         row = []
         for chip in range(3):
-            shift = corrections[chip] * T_EIGHTH
+            shift = corrections[chip] * T_EIGHTH + base.folded_cycles(figures["phases"][chip]) * base.T_SYS
             low = pipeline + figures["out"][0] + board_low + figures["phases"][chip][0] - shift
             high = pipeline + figures["out"][1] + board_high + figures["phases"][chip][1] - shift
             row.append((low, high))
@@ -150,6 +157,24 @@ def main():
         margins = [window - max(abs(high - setting * T_EIGHTH), abs(low - setting * T_EIGHTH)) for low, high in row]
         worst = min(margins) if worst is None else min(worst, min(margins))
         print(f"| {label} | " + " | ".join(base.fmt(value) for value in margins) + " |")
+    print()
+
+    # releases 1.0 and 2.0: no correction, so chip A is 2/8 cycle off the others
+    plain = []
+    for label, figures in runs:
+        row = []
+        for chip in range(3):
+            shift = base.folded_cycles(figures["phases"][chip]) * base.T_SYS
+            row.append((pipeline + figures["out"][0] + board_low + figures["phases"][chip][0] - shift,
+                        pipeline + figures["out"][1] + board_high + figures["phases"][chip][1] - shift))
+        plain.append(row)
+    plain_low = min(low for row in plain for low, _ in row)
+    plain_high = max(high for row in plain for _, high in row)
+    plain_setting = round((plain_low + plain_high) / 2 / T_EIGHTH)
+    plain_worst = min(window - max(abs(high - plain_setting * T_EIGHTH), abs(low - plain_setting * T_EIGHTH))
+                      for row in plain for low, high in row)
+    print(f"Without corrections (releases 1.0 and 2.0), best ROUND_TRIP {plain_setting}: worst chip margin "
+          f"{base.fmt(plain_worst)} ns")
     print()
     problems = []
     if derived != corrections:

@@ -29,9 +29,9 @@ done
 
 # the per-chip round-trip budget on the good run, with the design's corrections and two bad ones
 good=tests/cases/io_budget/good
-sed "s/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd6}/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd7}/" rtl/bus/bus_pkg.sv > "$work/seven.sv"
+sed "s/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd30}/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd31}/" rtl/bus/bus_pkg.sv > "$work/seven.sv"
 sed "s/ROUND_TRIP_CHIP_RESET/ROUND_TRIP_OTHER/" rtl/bus/bus_pkg.sv > "$work/none.sv"
-for case in "design rtl/bus/bus_pkg.sv 0 PASS" "seven $work/seven.sv 1 the runs give corrections [6, 0, 0]" \
+for case in "design rtl/bus/bus_pkg.sv 0 PASS" "seven $work/seven.sv 1 the runs give corrections [-2, 0, 0]" \
             "none $work/none.sv 1 has no ROUND_TRIP_CHIP_RESET"; do
     set -- $case
     name=round_trip_$1 package=$2 expected=$3

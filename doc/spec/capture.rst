@@ -13,13 +13,17 @@ Lane ``lane_in[12k + 6g + j]`` carries bits 2j+1 and 2j of channel g (0 high gai
 Round trip
 ~~~~~~~~~~
 
-Sample n is the one taken on the forwarded clock edge launched by ``clk_sys`` rising edge n. The round trip R is the time from ``clk_sys`` edge n to the rising ``clk_adc`` edge that coincides with the DCO edge starting the first bit of sample n, in ``clk_sys`` periods. It contains the forwarded clock output, the ADC pipeline (9 cycles, assumed), the ADC output delay, both trace lengths and the route of the chip's DCO inside the device from its ball to its PLL. The register ``ROUND_TRIP`` holds R in 1/8 cycles for a chip whose DCO reaches its PLL on a dedicated clock input path, as those of chips B and C do. Its reset value 76 (9.5 cycles) is a board estimate and is assumed.
+Sample n is the one taken on the forwarded clock edge launched by ``clk_sys`` rising edge n. The round trip R is the time from ``clk_sys`` edge n to the DCO edge starting the first bit of sample n at the FPGA ball, plus the lag of the chip's ``clk_adc`` behind that edge less any cycle that training takes off it (below), in ``clk_sys`` periods. It contains the forwarded clock output, the ADC pipeline (9 cycles, assumed), the ADC output delay, both trace lengths and the capture clock's path inside the device. The register ``ROUND_TRIP`` holds R in 1/8 cycles for chips B and C, whose DCOs reach their PLLs on dedicated clock input paths. Its reset value 76 (9.5 cycles) is a board estimate and is assumed.
 
-DCO A enters on a PCLK ball whose dedicated PLL input belongs to PLL0, so it reaches PLL1 over general routing. The router's own path took 6.3 to 7.1 ns and changed with the placement, so a step before routing locks the fastest path of the device graph from ball N6 to PLL1 (clocks section), which takes 6.26 to 6.75 ns in every build. Chip A's R is therefore about 0.75 cycle longer than B's and C's for equal board delays, more than the tolerance below. Each chip k has its own correction ``ROUND_TRIP_CHIP`` field k, a signed count of 1/8 cycles, and chip k is trained with
+DCO A enters on a PCLK ball whose dedicated PLL input belongs to PLL0, so it reaches PLL1 over general routing. The router's own path took 6.3 to 7.1 ns and changed with the placement, so a step before routing locks the fastest path of the device graph from ball N6 to PLL1 (clocks section), which takes 6.26 to 6.75 ns in every build. ``clk_adc[0]`` therefore lags chip A's lanes by about 6.3 ns more than ``clk_adc[1]`` and ``clk_adc[2]`` lag theirs (6.05 to 7.05 ns after the DCO ball against 0.04 to 0.56 ns, interface timing budgets).
+
+Training centres every lane within the delay range and then fixes the slips (below), so a capture clock that lags its lanes by L takes the chip's bits on the ``clk_adc`` edges that follow them, not on those that L alone would give. For L from 4.0 to 8.0 ns the lanes are taken one cycle early, and the chip behaves as one whose round trip is R + L - T with its capture clock on time. For L below 3.0 ns they are taken on their own cycle. Both were run in the top-level testbench (L of 3.0, 4.0, 5.0, 5.5, 6.0, 6.3, 6.5, 6.8, 7.1, 7.5 and 8.0 ns). Chip A's round trip in the capture's terms is therefore about 2.1 ns (a quarter of a cycle) shorter than those of chips B and C for equal board delays, not 0.75 cycle longer.
+
+Each chip k has its own correction, field k of ``ROUND_TRIP_CHIP``, a signed count of 1/8 cycles, and chip k is trained with
 
   RT_k = ROUND_TRIP + correction k,
 
-held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample. The reset values (chip A +6, chips B and C 0) are the difference of each chip's capture clock from the middle of those of chips B and C, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so on a board they capture chip A one sample away from chips B and C at every ``ROUND_TRIP`` value. Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
+held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample with the tolerance below for each. The reset values (chip A -2, chips B and C 0) are the difference of each chip's capture clock from the middle of those of chips B and C, less the cycle taken by training, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so chip A's round trip sits a quarter of a cycle below those of B and C at every ``ROUND_TRIP`` value. With the assumed board figures that leaves chip A within the tolerance on a board at their middle, but not at their ends, where releases 1.0 and 2.0 can capture chip A one sample away from chips B and C (-0.26 ns of margin, round-trip budget). Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~

@@ -60,7 +60,7 @@ package bus_pkg;
   localparam logic [15:0] AUX_PPS_WINDOW_RESET = 16'd10_000;
   localparam logic [7:0] ROUND_TRIP_RESET = 8'd76;
   // chip A's dco reaches its pll over general routing (capture section)
-  localparam logic [2:0][4:0] ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd6};
+  localparam logic [2:0][4:0] ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd30};
   localparam logic [23:0] STABLE_TIME_RESET = 24'h100000;
   localparam logic [17:0] MUON_THRESHOLD_RESET = 18'd200;
   localparam logic [15:0] MUON_WINDOW_RESET = 16'h4004;

@@ -427,6 +427,7 @@ struct Trigger {
   int trace_len;
   int pretrig;
   int shape_bits = 0;
+  int shape_banks = 0;
 };
 
 struct Event {
@@ -520,6 +521,7 @@ struct Model {
   int release = 1;
   struct Load {
     long long cycle;
+    int banks;
     int set[3][RM_SHAPE_TAPS];
   };
   struct ResetSpan {
@@ -528,17 +530,20 @@ struct Model {
   struct Correlation {
     long long n = LLONG_MIN;
     long long y[3] = {0, 0, 0};
-    long long set = LLONG_MIN;
+    int tag[3] = {0, 0, 0};
   };
-  int staged_set[3][RM_SHAPE_TAPS];
+  int staged_set[RM_SHAPE_BANKS][3][RM_SHAPE_TAPS];
+  int bank_register = 0;
+  int load_banks = 0;
   std::vector<Load> loads;
   std::vector<ResetSpan> shape_resets;
   std::vector<Correlation> correlations = std::vector<Correlation>(64);
-  std::map<long long, int> shape_candidate_bits;
+  std::map<long long, int> shape_candidate_bits, shape_candidate_banks;
   std::vector<long long> shape_visible;
   long long next_shape_n = LLONG_MIN;
   size_t shape_epoch = 0;
   long long last_shape_hit[3];
+  int last_shape_bank[3];
   bool shape_previous = false;
   bool flushing = false;
 
@@ -600,11 +605,14 @@ struct Model {
     sys_resets.clear();
     release = 1;
     std::memset(staged_set, 0, sizeof staged_set);
+    bank_register = 0;
+    load_banks = 0;
     loads.clear();
     shape_resets.clear();
     for (Correlation& c : correlations)
       c = Correlation();
     shape_candidate_bits.clear();
+    shape_candidate_banks.clear();
     shape_visible.clear();
     next_shape_n = LLONG_MIN;
     shape_epoch = 0;
@@ -704,12 +712,14 @@ struct Model {
     t1_previous = tot_previous = mult_previous = false;
   }
 
-  // shape trigger of release 2
+  // shape trigger of releases 2 and 3
 
   void restart_shape()
   {
     for (long long& hit : last_shape_hit)
       hit = LLONG_MIN / 2;
+    for (int& bank : last_shape_bank)
+      bank = 0;
     shape_previous = false;
   }
 
@@ -740,29 +750,36 @@ struct Model {
   }
 
   // The working set of an output whose last tap reaches the filter in cycle F is the set of
-  // the last load l with l + 1 <= F, unless a reset cycle r with r + 1 <= F cleared it since.
-  const Load* working_set(long long last_tap, long long& set) const
+  // the last load l with l + 1 <= F, unless a reset cycle r with l <= r and r + 1 <= F cleared it.
+  // The load count bit toggles with every load taken since that reset.
+  const Load* working_set(long long last_tap, int& count) const
   {
-    const Load* chosen = nullptr;
-    long long effect = LLONG_MIN;
-    for (const Load& load : loads)
-      if (load.cycle + 1 <= last_tap && load.cycle + 1 > effect && load_taken(load)) {
-        chosen = &load;
-        effect = load.cycle + 1;
-      }
+    long long cleared = LLONG_MIN;
     for (const ResetSpan& span : shape_resets) {
-      long long cleared = std::min(span.to - 1, last_tap - 1);
-      if (span.from <= cleared && cleared + 1 >= effect) {
-        chosen = nullptr;
-        effect = cleared + 1;
-      }
+      long long last = std::min(span.to - 1, last_tap - 1);
+      if (span.from <= last)
+        cleared = std::max(cleared, last + 1);
     }
-    set = chosen ? 2 * effect + 1 : effect == LLONG_MIN ? LLONG_MIN : 2 * effect;
+    const Load* chosen = nullptr;
+    count = 0;
+    for (const Load& load : loads)
+      if (load.cycle + 1 <= last_tap && load.cycle + 1 > cleared && load_taken(load)) {
+        chosen = &load;
+        count ^= 1;
+      }
     return chosen;
   }
 
-  // y(n), with sample n + 27 on the filter's sample input in c_ref + 34 and y(n) on sum in c_ref + 40.
-  // A missing sample counts as dead.
+  // the banks of y(n), bit p for PMT p + 1
+  int banks_at(long long n) const
+  {
+    int count = 0;
+    const Load* load = working_set(n + RM_L_CAP + 34, count);
+    return load ? load->banks : 0;
+  }
+
+  // y(n), with sample n + 27 on the filter's sample input in c_ref + 34 and y(n) on sum in c_ref + 40,
+  // and its tag, the bank in bit 1 and the load count in bit 0. A missing sample counts as dead.
   const Correlation& correlation(long long n)
   {
     Correlation& c = correlations[size_t(((n % 64) + 64) % 64)];
@@ -771,8 +788,10 @@ struct Model {
     c = Correlation();
     c.n = n;
     long long c_ref = n + RM_L_CAP;
-    const Load* load = working_set(c_ref + 34, c.set);
+    int count = 0;
+    const Load* load = working_set(c_ref + 34, count);
     for (int p = 0; p < 3; ++p) {
+      c.tag[p] = (load ? ((load->banks >> p) & 1) << 1 : 0) | count;
       long long y = 0;
       for (int k = 0; k < RM_SHAPE_TAPS && load; ++k) {
         PmtSample* sample = pmt_at(n + k);
@@ -806,7 +825,7 @@ struct Model {
       // Rule 3 with output_valid needs no reset from the first tap of y(n - 1) in n + 22
       // until y(n + 1) is on sum in n + 57, and the output stages after it lose the hit
       // in a reset up to c_ref + 47. Before the first clk_sys reset the filters count as started.
-      bool formed = before.set == peak.set && peak.set == after.set && !in_reset(n + 22, c_ref + 47);
+      bool started = !in_reset(n + 22, c_ref + 47);
 
       int live = 0, on = 0, bits = 0;
       for (int p = 0; p < 3; ++p) {
@@ -819,8 +838,11 @@ struct Model {
           continue;
         ++live;
         long long y = peak.y[p];
-        if (formed && y > 256LL * config.shape_threshold[p] && y > before.y[p] && y >= after.y[p])
+        bool formed = started && before.tag[p] == peak.tag[p] && peak.tag[p] == after.tag[p];
+        if (formed && y > 256LL * config.shape_threshold[p] && y > before.y[p] && y >= after.y[p]) {
           last_shape_hit[p] = n;
+          last_shape_bank[p] = peak.tag[p] >> 1;
+        }
         if (last_shape_hit[p] >= n - config.shape_stretch + 1) {
           ++on;
           bits |= 1 << p;
@@ -828,27 +850,62 @@ struct Model {
       }
       bool condition = live >= 1 && on >= required(config.shape_coinc, live);
 
+      // a photomultiplier that is on gives the bank of its hit, any other the bank of y(n)
+      int banks = 0;
+      for (int p = 0; p < 3; ++p)
+        banks |= ((bits >> p) & 1 ? last_shape_bank[p] : peak.tag[p] >> 1) << p;
+
       // a candidate whose trig_accept falls behind a clk_sys reset is lost in the pipeline
       if (condition && !shape_previous && !in_reset(c_ref + 1, c_ref + RM_L_TRIG - 1) &&
-          candidate(c_ref, 5, config))
+          candidate(c_ref, 5, config)) {
         shape_candidate_bits[c_ref] |= bits;
+        shape_candidate_banks[c_ref] = banks;
+      }
       shape_previous = condition;
     }
   }
 
+  // a load takes, for each photomultiplier, the staged set of the bank that the last SHAPE_LOAD word recorded
   void shape_load(long long cycle)
   {
-    if (release != 2) {
+    if (release < 2) {
       error("coefficient load in cycle " + std::to_string(cycle) + " in release 1");
       return;
     }
     if (late(cycle, "coefficient load"))
       return;
     advance(cycle);
-    Load load{cycle, {}};
-    std::memcpy(load.set, staged_set, sizeof staged_set);
+    Load load{cycle, load_banks, {}};
+    for (int p = 0; p < 3; ++p)
+      std::memcpy(load.set[p], staged_set[(load_banks >> p) & 1][p], sizeof load.set[p]);
     loads.push_back(load);
     pump();
+  }
+
+  bool bank_release(const char* what)
+  {
+    if (release == 3)
+      return true;
+    error(std::string(what) + " in release " + std::to_string(release));
+    return false;
+  }
+
+  void shape_bank_write(int banks)
+  {
+    if (bank_release("SHAPE_BANK write"))
+      bank_register = banks & 7;
+  }
+
+  // SHAPE_BANK as the SHAPE_LOAD word finds it, kept across a clk_bus reset
+  void shape_load_word()
+  {
+    load_banks = bank_register;
+  }
+
+  void shape_bus_reset()
+  {
+    std::memset(staged_set, 0, sizeof staged_set);
+    bank_register = 0;
   }
 
   PmtSample* pmt_at(long long n)
@@ -874,7 +931,7 @@ struct Model {
   {
     if (!config.valid || !config.run || !(config.trig_mask & (1 << type)))
       return false;
-    if (release == 2 && !loaded(cycle))
+    if (release >= 2 && !loaded(cycle))
       return false;
     candidates[cycle] |= 1 << type;
     return true;
@@ -1079,26 +1136,33 @@ struct Model {
   void pump()
   {
     long long cutoff = watermark;
-    if (release == 2 && !flushing) {
+    if (release >= 2 && !flushing) {
       shape_advance();
       if (next_shape_n != LLONG_MIN)
         cutoff = std::min(cutoff, next_shape_n + RM_L_CAP);
       else
         cutoff = LLONG_MIN;
-    } else if (release == 2) {
+    } else if (release >= 2) {
       shape_advance();
     }
     while (!candidates.empty() && candidates.begin()->first < cutoff) {
       long long cycle = candidates.begin()->first;
       int mask = candidates.begin()->second;
       candidates.erase(candidates.begin());
-      int bits = 0;
+      int bits = 0, banks = 0;
       auto shape = shape_candidate_bits.find(cycle);
       if (shape != shape_candidate_bits.end()) {
         bits = shape->second;
         shape_candidate_bits.erase(shape);
       }
-      accept_candidate(cycle, mask, bits);
+      auto bank = shape_candidate_banks.find(cycle);
+      if (bank != shape_candidate_banks.end()) {
+        banks = bank->second;
+        shape_candidate_banks.erase(bank);
+      } else if (release == 3) {
+        banks = banks_at(cycle - RM_L_CAP);
+      }
+      accept_candidate(cycle, mask, bits, banks);
     }
     resolve_events();
     while (claim_i < triggers.size() && triggers[claim_i].accept < watermark) {
@@ -1108,14 +1172,18 @@ struct Model {
     }
   }
 
-  void accept_candidate(long long cycle, int mask, int shape_bits)
+  // A merged candidate gives the bank of each photomultiplier whose bit of word 25 it sets first.
+  void accept_candidate(long long cycle, int mask, int shape_bits, int shape_banks)
   {
     if (!triggers.empty() && cycle - triggers.back().ref <= RM_TRIG_HOLDOFF) {
-      if ((mask & 0x20) && !(triggers.back().mask & 0x20))
+      Trigger& last = triggers.back();
+      if ((mask & 0x20) && !(last.mask & 0x20))
         shape_visible.push_back(cycle + RM_L_TRIG);
-      triggers.back().mask |= mask;
-      triggers.back().merged = 1;
-      triggers.back().shape_bits |= shape_bits;
+      int fresh = shape_bits & ~last.shape_bits;
+      last.shape_banks = (last.shape_banks & ~fresh) | (shape_banks & fresh);
+      last.mask |= mask;
+      last.merged = 1;
+      last.shape_bits |= shape_bits;
       holdoff_visible.push_back(cycle + RM_L_TRIG);
       return;
     }
@@ -1134,6 +1202,7 @@ struct Model {
     for (int p = 0; p < 3; ++p)
       trigger.merged_value[p] = s ? s->merged[p] : 0;
     trigger.shape_bits = shape_bits;
+    trigger.shape_banks = shape_banks;
     triggers.push_back(trigger);
     accepted_visible.push_back(cycle + RM_L_TRIG);
     if (mask & 0x20)
@@ -1347,7 +1416,7 @@ struct Model {
     w[22] = uint16_t(now.rejected_reg);
     w[23] = uint16_t(now.missing_reg);
     w[24] = uint16_t(ev.aux_filled);
-    w[25] = uint16_t(trigger.mask & 0x20 ? trigger.shape_bits & 7 : 0);
+    w[25] = uint16_t((trigger.mask & 0x20 ? trigger.shape_bits & 7 : 0) | (release == 3 ? (trigger.shape_banks & 7) << 3 : 0));
     for (int i = 26; i < 31; ++i)
       w[i] = 0;
     uint16_t sum = 0;
@@ -1429,6 +1498,7 @@ struct Model {
     has_claimed = false;
     last_claimed_ref = 0;
     shape_candidate_bits.clear();
+    shape_candidate_banks.clear();
     if (shape_resets.empty() || shape_resets.back().to != never)
       shape_resets.push_back({cycle, never});
     for (std::vector<long long>* list : {&accepted_visible, &lost_visible, &holdoff_visible, &shape_visible})
@@ -1587,6 +1657,7 @@ struct ShapeOutput {
   long long sum;
   int decision;
   int tag;
+  int bank;
 };
 
 // taps are indexed by age, so x[0] is the first tap of the output being formed
@@ -1598,17 +1669,18 @@ struct ShapeFilter {
   int x[RM_SHAPE_TAPS] = {};
   int tags[RM_SHAPE_TAPS] = {};
   int working[RM_SHAPE_TAPS] = {};
+  int working_bank = 0;
   std::vector<ShapeOutput> line;
 
   void init(int cycles)
   {
     *this = ShapeFilter();
     latency = std::max(cycles, 0);
-    line.assign(size_t(latency) + 1, ShapeOutput{0, 0, 0});
+    line.assign(size_t(latency) + 1, ShapeOutput{0, 0, 0, 0});
   }
 
-  int cycle(bool reset, int sample, int tag, int baseline, int threshold, const int bank[RM_SHAPE_TAPS], bool load,
-            ShapeOutput& out)
+  int cycle(bool reset, int sample, int tag, int baseline, int threshold, const int bank[RM_SHAPE_TAPS],
+            int bank_number, bool load, ShapeOutput& out)
   {
     int valid = !started ? -1 : clean >= latency + RM_SHAPE_TAPS - 1;
 
@@ -1617,20 +1689,24 @@ struct ShapeFilter {
     x[RM_SHAPE_TAPS - 1] = shape_clamp(sample, baseline);
     tags[RM_SHAPE_TAPS - 1] = tag & 0xff;
 
-    // a load in the previous cycle takes the bank as it is now
-    if (pending)
+    // a load in the previous cycle takes the bank and its number as they are now
+    if (pending) {
       for (int k = 0; k < RM_SHAPE_TAPS; ++k)
         working[k] = signed18(bank[k]);
+      working_bank = bank_number & 1;
+    }
     pending = load && !reset;
 
     long long sum = 0;
     for (int k = 0; k < RM_SHAPE_TAPS; ++k)
       sum += (long long)working[k] * x[k];
     std::copy(line.begin() + 1, line.end(), line.begin());
-    line.back() = {sum, shape_decision(sum, threshold), tags[0]};
+    line.back() = {sum, shape_decision(sum, threshold), tags[0], working_bank};
 
-    if (reset)
+    if (reset) {
       std::fill(working, working + RM_SHAPE_TAPS, 0);
+      working_bank = 0;
+    }
     clean = reset ? 0 : clean + 1;
     started = started || reset;
 
@@ -1651,22 +1727,25 @@ constexpr int shape_t_load = 3;
 constexpr int shape_out_stages = 7;
 constexpr int threshold_reset = 0x7fffffff;
 
+// set_tag is the tag of the working set, its bank in bit 1 and the load count in bit 0
 struct FilterOutput {
   long long sum = 0;
   int tag = 0;
   int threshold = threshold_reset;
-  long long set = 0;
+  int set_tag = 0;
 };
 
 struct Entry {
   bool valid = false;
   int value[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int bank = 0;
   bool last = false;
 };
 
 struct Hit {
   int mask = 0;
   int tag = 0;
+  int bank = 0;
 };
 
 struct Pending {
@@ -1699,9 +1778,10 @@ struct ShapeTriggerUnit {
   Entry transport[shape_t_load];
   bool load = false;
   int bank[RM_SHAPE_FILTERS][RM_SHAPE_TAPS] = {};
+  int bank_number = 0;
   int working[RM_SHAPE_FILTERS][RM_SHAPE_TAPS] = {};
+  int set_tag[RM_SHAPE_FILTERS] = {0, 0, 0};
   bool load_pending = false;
-  long long set = 0;
   bool previous_last = false;
 
   // filter pipeline to sum, output_valid and hit
@@ -1718,8 +1798,8 @@ struct ShapeTriggerUnit {
   }
 
   int step(bool reset, const int merged[], int sample_tag, const int baseline_port[], const int threshold_port[],
-           bool config_update, bool entry_valid, const int entry[], bool entry_last, int& load_done, int& shape_hit,
-           int& hit_tag)
+           bool config_update, bool entry_valid, const int entry[], int entry_bank, bool entry_last, int& load_done,
+           int& shape_hit, int& hit_tag, int& hit_bank)
   {
     if (!started)
       init();
@@ -1728,6 +1808,7 @@ struct ShapeTriggerUnit {
     load_done = load && !reset;
     shape_hit = out[0].mask;
     hit_tag = out[0].tag;
+    hit_bank = out[0].bank;
     int valid = clean >= shape_l_filter + RM_SHAPE_TAPS - 1;
 
     // the sum register of this cycle and the two before it, for the rise and the peak
@@ -1740,14 +1821,17 @@ struct ShapeTriggerUnit {
     valid_history[1] = valid_history[2];
     valid_history[2] = valid;
 
-    // the hit register of n is loaded while y(n + 1) is formed, so it shows with y(n + 1) on sum
+    // the hit register of n is loaded while y(n + 1) is formed, so it shows with y(n + 1) on sum;
+    // the bank of y(n) goes with it whether n hits or not
     Hit hit;
+    for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+      hit.bank |= (on_sum[p][1].set_tag >> 1) << p;
     if (valid_history[0] && valid_history[1] && valid_history[2]) {
       for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
         const FilterOutput& before = on_sum[p][0];
         const FilterOutput& peak = on_sum[p][1];
         const FilterOutput& after = on_sum[p][2];
-        bool one_set = before.set == peak.set && peak.set == after.set;
+        bool one_set = before.set_tag == peak.set_tag && peak.set_tag == after.set_tag;
         if (one_set && peak.sum > 256LL * peak.threshold && peak.sum > before.sum && peak.sum >= after.sum)
           hit.mask |= 1 << p;
       }
@@ -1763,10 +1847,11 @@ struct ShapeTriggerUnit {
     if (reset)
       std::fill(out, out + shape_out_stages, Hit());
 
-    // a load in the previous cycle takes the bank as it is in this one
+    // a load in the previous cycle takes the bank and its number as they are in this one
     if (load_pending) {
       std::copy(&bank[0][0], &bank[0][0] + RM_SHAPE_FILTERS * RM_SHAPE_TAPS, &working[0][0]);
-      ++set;
+      for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
+        set_tag[p] = (((bank_number >> p) & 1) << 1) | ((set_tag[p] & 1) ^ 1);
     }
     load_pending = load && !reset;
 
@@ -1785,11 +1870,11 @@ struct ShapeTriggerUnit {
       for (int k = 0; k < RM_SHAPE_TAPS; ++k)
         sum += (long long)working[p][k] * x[p][k];
       std::copy(line[p] + 1, line[p] + shape_l_filter, line[p]);
-      line[p][shape_l_filter - 1] = {sum, tags[0], thresholds[0][p], set};
+      line[p][shape_l_filter - 1] = {sum, tags[0], thresholds[0][p], set_tag[p]};
     }
     if (reset) {
       std::fill(&working[0][0], &working[0][0] + RM_SHAPE_FILTERS * RM_SHAPE_TAPS, 0);
-      ++set;
+      std::fill(set_tag, set_tag + RM_SHAPE_FILTERS, 0);
     }
     clean = reset ? 0 : clean + 1;
 
@@ -1830,11 +1915,13 @@ struct ShapeTriggerUnit {
     // The bank shifts, so the last 28 entries sit at positions 0 to 27 and a stream cut
     // short is overwritten whole by the next one. Nothing enters it in a reset cycle.
     const Entry& arriving = transport[0];
-    if (arriving.valid && !reset)
+    if (arriving.valid && !reset) {
       for (int p = 0; p < RM_SHAPE_FILTERS; ++p) {
         std::copy(bank[p] + 1, bank[p] + RM_SHAPE_TAPS, bank[p]);
         bank[p][RM_SHAPE_TAPS - 1] = signed18(arriving.value[p]);
       }
+      bank_number = arriving.bank;
+    }
     load = arriving.valid && arriving.last && !reset;
     std::copy(transport + 1, transport + shape_t_load, transport);
     Entry incoming;
@@ -1842,6 +1929,7 @@ struct ShapeTriggerUnit {
       incoming.valid = true;
       for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
         incoming.value[p] = entry[p] & 0x3ffff;
+      incoming.bank = entry_bank & 7;
       incoming.last = entry_last;
     }
     transport[shape_t_load - 1] = incoming;
@@ -1862,10 +1950,13 @@ int unit_valid = 0;
 constexpr int shape_base = 0x2000;
 constexpr int shape_load_address = 0x20C1;
 constexpr int shape_status_address = 0x20C3;
+constexpr int shape_bank_address = 0x20C4;
+constexpr int shape_bank_page = 0x100;
 constexpr int stream_first_read = 2;
 
 struct StreamEntry {
   int value[RM_SHAPE_FILTERS];
+  int bank;
   bool last;
   long long stream;
 };
@@ -1875,9 +1966,13 @@ struct ShapeStore {
   long long bus_cycle = 0;
   long long sys_cycle = 0;
 
-  // store words, each with its valid flag
-  int word[RM_SHAPE_FILTERS][RM_SHAPE_TAPS][2] = {};
-  bool valid[RM_SHAPE_FILTERS][RM_SHAPE_TAPS][2] = {};
+  // store words of both banks, each with its valid flag
+  int word[RM_SHAPE_BANKS][RM_SHAPE_FILTERS][RM_SHAPE_TAPS][2] = {};
+  bool valid[RM_SHAPE_BANKS][RM_SHAPE_FILTERS][RM_SHAPE_TAPS][2] = {};
+
+  // SHAPE_BANK, and the banks that the last SHAPE_LOAD word took from it, which the clk_bus reset keeps
+  int bank_register = 0;
+  int load_banks = 0;
 
   // stream controller
   bool flight = false;
@@ -1901,10 +1996,21 @@ struct ShapeStore {
     started = true;
   }
 
+  // bank 1, SHAPE_BANK and the banks in SHAPE_STATUS exist in release 3 only
+  static bool banked()
+  {
+    return get().release == 3;
+  }
+
   // the LO word holds bits 15:0 and the HI word bits 17:16, and a word without its flag reads 0
-  static bool decode(int address, int& p, int& k, int& half)
+  static bool decode(int address, int& b, int& p, int& k, int& half)
   {
     int offset = (address & 0xffff) - shape_base;
+    b = 0;
+    if (banked() && offset >= shape_bank_page && offset < 2 * shape_bank_page) {
+      b = 1;
+      offset -= shape_bank_page;
+    }
     if (offset < 0 || offset >= 0x40 * RM_SHAPE_FILTERS)
       return false;
     p = offset >> 6;
@@ -1916,14 +2022,14 @@ struct ShapeStore {
     return true;
   }
 
-  int read_word(int p, int k, int half) const
+  int read_word(int b, int p, int k, int half) const
   {
-    return valid[p][k][half] ? word[p][k][half] : 0;
+    return valid[b][p][k][half] ? word[b][p][k][half] : 0;
   }
 
-  int coefficient(int p, int k) const
+  int coefficient(int b, int p, int k) const
   {
-    return read_word(p, k, 0) | (read_word(p, k, 1) << 16);
+    return read_word(b, p, k, 0) | (read_word(b, p, k, 1) << 16);
   }
 
   // A reset of the FIFO's reader or writer end discards every entry in it. What the stream
@@ -1936,7 +2042,7 @@ struct ShapeStore {
 
   int bus_step(bool reset, int access_address, bool access_write, int write_address, int write_data,
                bool writer_reset, bool full, bool pulse_seen, bool ready_sync, int& read_data, int& in_flight,
-               int& pending, int& ready_seen, int& fifo_write, int fifo_entry[], int& fifo_last)
+               int& pending, int& ready_seen, int& fifo_write, int fifo_entry[], int& fifo_bank, int& fifo_last)
   {
     if (!started)
       init();
@@ -1947,6 +2053,7 @@ struct ShapeStore {
     pending = load_pending;
     ready_seen = ready_sync;
     fifo_write = 0;
+    fifo_bank = 0;
     fifo_last = 0;
     std::fill(fifo_entry, fifo_entry + RM_SHAPE_FILTERS, 0);
 
@@ -1958,6 +2065,7 @@ struct ShapeStore {
     // after it when clk_sys has no loaded set.
     if (reset) {
       std::memset(valid, 0, sizeof valid);
+      bank_register = 0;
       if (flight)
         cut.insert(stream);
       flight = false;
@@ -1967,19 +2075,22 @@ struct ShapeStore {
       return 0;
     }
 
-    // A coefficient word reads as stored even while the stream owns the read port,
-    // because the bus waits and never takes the word then.
-    int p = 0, k = 0, half = 0;
-    bool coefficient_word = decode(access_address, p, k, half);
+    // A coefficient word or SHAPE_BANK reads as stored even while the stream owns the read
+    // port, because the bus waits and never takes the word then.
+    int b = 0, p = 0, k = 0, half = 0;
+    bool coefficient_word = decode(access_address, b, p, k, half);
     if (coefficient_word)
-      read_data = read_word(p, k, half);
+      read_data = read_word(b, p, k, half);
     else if ((access_address & 0xffff) == shape_status_address)
-      read_data = load_pending;
+      read_data = load_pending | (banked() ? load_banks << 4 : 0);
+    else if (banked() && (access_address & 0xffff) == shape_bank_address)
+      read_data = bank_register;
 
-    // a coefficient or SHAPE_LOAD word must have waited while a stream was in flight two cycles before
-    bool write_coefficient = access_write && decode(write_address, p, k, half);
+    // a coefficient, SHAPE_LOAD or SHAPE_BANK word must have waited while a stream was in flight two cycles before
+    bool write_coefficient = access_write && decode(write_address, b, p, k, half);
     bool write_load = access_write && (write_address & 0xffff) == shape_load_address;
-    if ((write_coefficient || write_load) && in_flight_history[0]) {
+    bool write_bank = banked() && access_write && (write_address & 0xffff) == shape_bank_address;
+    if ((write_coefficient || write_load || write_bank) && in_flight_history[0]) {
       get().error("shape store write to " + std::to_string(write_address) + " in clk_bus cycle " + std::to_string(c) +
                   " while a stream was in flight two cycles before");
       result = -1;
@@ -2010,12 +2121,13 @@ struct ShapeStore {
         flight = false;
         cut.insert(stream);
       } else if (entry >= 0 && entry < RM_SHAPE_TAPS) {
-        StreamEntry written{{}, entry == RM_SHAPE_TAPS - 1, stream};
+        StreamEntry written{{}, load_banks, entry == RM_SHAPE_TAPS - 1, stream};
         for (int q = 0; q < RM_SHAPE_FILTERS; ++q) {
-          written.value[q] = coefficient(q, int(entry));
+          written.value[q] = coefficient((load_banks >> q) & 1, q, int(entry));
           fifo_entry[q] = written.value[q];
         }
         fifo_write = 1;
+        fifo_bank = written.bank;
         fifo_last = written.last;
         queue.push_back(written);
       } else if (entry >= RM_SHAPE_TAPS && pulse && ready_sync) {
@@ -2029,11 +2141,16 @@ struct ShapeStore {
       }
     }
 
-    // words taken in this cycle read back from the next one
+    // words taken in this cycle read back from the next one, and a SHAPE_LOAD word records SHAPE_BANK
+    // as it is in its own cycle for the entries from the next cycle on
     if (write_coefficient) {
-      word[p][k][half] = write_data & (half ? 0x3 : 0xffff);
-      valid[p][k][half] = true;
+      word[b][p][k][half] = write_data & (half ? 0x3 : 0xffff);
+      valid[b][p][k][half] = true;
     }
+    if (write_load)
+      load_banks = bank_register;
+    if (write_bank)
+      bank_register = write_data & 7;
 
     load_pending = in_flight || !ready_sync;
     in_flight_history[0] = in_flight_history[1];
@@ -2041,8 +2158,8 @@ struct ShapeStore {
     return result;
   }
 
-  int sys_step(bool reset, bool entry_valid, const int entry[], bool entry_last, bool load_done, int& coefficients_ready,
-               int& load_pulse)
+  int sys_step(bool reset, bool entry_valid, const int entry[], int entry_bank, bool entry_last, bool load_done,
+               int& coefficients_ready, int& load_pulse)
   {
     if (!started)
       init();
@@ -2073,7 +2190,8 @@ struct ShapeStore {
       for (int q = 0; q < RM_SHAPE_FILTERS; ++q)
         value[q] = entry[q] & 0x3ffff;
       auto same = [&](const StreamEntry& e) {
-        return std::equal(value, value + RM_SHAPE_FILTERS, e.value) && e.last == entry_last;
+        return std::equal(value, value + RM_SHAPE_FILTERS, e.value) && e.bank == (entry_bank & 7) &&
+               e.last == entry_last;
       };
       while (!queue.empty() && cut.count(queue.front().stream) && !same(queue.front())) {
         long long dropped = queue.front().stream;
@@ -2114,8 +2232,8 @@ int rm_config(const char* name, long long value)
   std::string key = name ? name : "";
   if (key == "RELEASE") {
     // release is chosen before any stream input and not by a copy
-    if (value != 1 && value != 2) {
-      m.error("release " + std::to_string(value) + " is not 1 or 2");
+    if (value < 1 || value > 3) {
+      m.error("release " + std::to_string(value) + " is not 1, 2 or 3");
       return -1;
     }
     if (m.last_n != LLONG_MIN || m.watermark > 0) {
@@ -2473,15 +2591,26 @@ void rm_shape_init(int filter, int latency)
 int rm_shape_cycle(int filter, int reset, int sample, int tag, int baseline, int threshold,
                    const int coefficient[RM_SHAPE_TAPS], int load, long long* sum, int* decision, int* decision_tag)
 {
+  int bank = 0;
+  return rm_shape_cycle_bank(filter, reset, sample, tag, baseline, threshold, coefficient, 0, load, sum, decision,
+                             decision_tag, &bank);
+}
+
+int rm_shape_cycle_bank(int filter, int reset, int sample, int tag, int baseline, int threshold,
+                        const int coefficient[RM_SHAPE_TAPS], int coefficient_bank, int load, long long* sum,
+                        int* decision, int* decision_tag, int* decision_bank)
+{
   if (filter < 0 || filter >= RM_SHAPE_FILTERS) {
     get().error("no shape filter " + std::to_string(filter));
     return -1;
   }
-  ShapeOutput out{0, 0, 0};
-  int valid = shape_filters[filter].cycle(reset != 0, sample, tag, baseline, threshold, coefficient, load != 0, out);
+  ShapeOutput out{0, 0, 0, 0};
+  int valid = shape_filters[filter].cycle(reset != 0, sample, tag, baseline, threshold, coefficient, coefficient_bank,
+                                          load != 0, out);
   *sum = out.sum;
   *decision = out.decision;
   *decision_tag = out.tag;
+  *decision_bank = out.bank;
   return valid;
 }
 
@@ -2495,9 +2624,20 @@ int rm_shape_trigger_cycle(int reset, const int merged[RM_SHAPE_FILTERS], int sa
                            int config_update, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
                            int coefficient_last, int* load_done, int* shape_hit, int* hit_tag)
 {
+  int bank = 0;
+  return rm_shape_trigger_cycle_bank(reset, merged, sample_tag, baseline, threshold, config_update, coefficient_valid,
+                                     coefficient_entry, 0, coefficient_last, load_done, shape_hit, hit_tag, &bank);
+}
+
+int rm_shape_trigger_cycle_bank(int reset, const int merged[RM_SHAPE_FILTERS], int sample_tag,
+                                const int baseline[RM_SHAPE_FILTERS], const int threshold[RM_SHAPE_FILTERS],
+                                int config_update, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                                int coefficient_bank, int coefficient_last, int* load_done, int* shape_hit, int* hit_tag,
+                                int* hit_bank)
+{
   int result = shape_unit.step(reset != 0, merged, sample_tag, baseline, threshold, config_update != 0,
-                               coefficient_valid != 0, coefficient_entry, coefficient_last != 0, *load_done, *shape_hit,
-                               *hit_tag);
+                               coefficient_valid != 0, coefficient_entry, coefficient_bank, coefficient_last != 0,
+                               *load_done, *shape_hit, *hit_tag, *hit_bank);
   for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
     unit_sum[p] = shape_unit.on_sum[p][2].sum;
   unit_valid = shape_unit.valid_history[2];
@@ -2526,25 +2666,75 @@ int rm_shape_store_bus_cycle(int reset, int access_address, int access_write, in
                              int* read_data, int* in_flight, int* load_pending, int* ready_seen, int* fifo_write,
                              int fifo_entry[RM_SHAPE_FILTERS], int* fifo_last)
 {
-  return shape_store.bus_step(reset != 0, access_address, access_write != 0, access_write_address, access_write_data,
-                              writer_reset != 0, full != 0, load_pulse_seen != 0, ready_sync != 0, *read_data,
-                              *in_flight, *load_pending, *ready_seen, *fifo_write, fifo_entry, *fifo_last);
+  int bank = 0;
+  return rm_shape_store_bus_cycle_bank(reset, access_address, access_write, access_write_address, access_write_data,
+                                       writer_reset, full, load_pulse_seen, ready_sync, read_data, in_flight,
+                                       load_pending, ready_seen, fifo_write, fifo_entry, &bank, fifo_last);
 }
 
 int rm_shape_store_sys_cycle(int reset, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
                              int coefficient_last, int load_done, int* coefficients_ready, int* load_pulse)
 {
-  return shape_store.sys_step(reset != 0, coefficient_valid != 0, coefficient_entry, coefficient_last != 0,
-                              load_done != 0, *coefficients_ready, *load_pulse);
+  return rm_shape_store_sys_cycle_bank(reset, coefficient_valid, coefficient_entry, 0, coefficient_last, load_done,
+                                       coefficients_ready, load_pulse);
+}
+
+int rm_shape_store_bus_cycle_bank(int reset, int access_address, int access_write, int access_write_address,
+                                  int access_write_data, int writer_reset, int full, int load_pulse_seen, int ready_sync,
+                                  int* read_data, int* in_flight, int* load_pending, int* ready_seen, int* fifo_write,
+                                  int fifo_entry[RM_SHAPE_FILTERS], int* fifo_bank, int* fifo_last)
+{
+  return shape_store.bus_step(reset != 0, access_address, access_write != 0, access_write_address, access_write_data,
+                              writer_reset != 0, full != 0, load_pulse_seen != 0, ready_sync != 0, *read_data,
+                              *in_flight, *load_pending, *ready_seen, *fifo_write, fifo_entry, *fifo_bank, *fifo_last);
+}
+
+int rm_shape_store_sys_cycle_bank(int reset, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                                  int coefficient_bank, int coefficient_last, int load_done, int* coefficients_ready,
+                                  int* load_pulse)
+{
+  return shape_store.sys_step(reset != 0, coefficient_valid != 0, coefficient_entry, coefficient_bank,
+                              coefficient_last != 0, load_done != 0, *coefficients_ready, *load_pulse);
 }
 
 void rm_shape_coefficient(int filter, int tap, int value)
 {
-  if (filter < 0 || filter >= RM_SHAPE_FILTERS || tap < 0 || tap >= RM_SHAPE_TAPS) {
-    get().error("no shape coefficient " + std::to_string(filter) + " " + std::to_string(tap));
+  rm_shape_coefficient_bank(0, filter, tap, value);
+}
+
+void rm_shape_coefficient_bank(int bank, int filter, int tap, int value)
+{
+  Model& m = get();
+  if (bank < 0 || bank >= RM_SHAPE_BANKS || filter < 0 || filter >= RM_SHAPE_FILTERS || tap < 0 ||
+      tap >= RM_SHAPE_TAPS) {
+    m.error("no shape coefficient " + std::to_string(bank) + " " + std::to_string(filter) + " " + std::to_string(tap));
     return;
   }
-  get().staged_set[filter][tap] = signed18(value);
+  if (bank == 1 && !m.bank_release("bank 1 coefficient"))
+    return;
+  m.staged_set[bank][filter][tap] = signed18(value);
+}
+
+void rm_shape_bank_write(int banks)
+{
+  get().shape_bank_write(banks);
+}
+
+void rm_shape_load_word(void)
+{
+  get().shape_load_word();
+}
+
+void rm_shape_bus_reset(void)
+{
+  get().shape_bus_reset();
+}
+
+void rm_shape_banks(int* bank_register, int* load_banks)
+{
+  Model& m = get();
+  *bank_register = m.bank_register;
+  *load_banks = m.load_banks;
 }
 
 void rm_shape_load(long long cycle)
@@ -2555,7 +2745,7 @@ void rm_shape_load(long long cycle)
 void rm_shape_count(long long cycle, long long* count)
 {
   Model& m = get();
-  *count = m.release == 2 ? m.visible(m.shape_visible, cycle) & 0xffffffffLL : 0;
+  *count = m.release >= 2 ? m.visible(m.shape_visible, cycle) & 0xffffffffLL : 0;
 }
 
 int rm_sys_ready(long long cycle)

@@ -15,7 +15,8 @@ enum {
   RM_HEADER_WORDS = 32,
   RM_REQUEST_WINDOW = 1024,
   RM_SHAPE_TAPS = 28,
-  RM_SHAPE_FILTERS = 3
+  RM_SHAPE_FILTERS = 3,
+  RM_SHAPE_BANKS = 2
 };
 
 /* configuration */
@@ -79,6 +80,9 @@ int rm_shape_decision(long long sum, int threshold);
 void rm_shape_init(int filter, int latency);
 int rm_shape_cycle(int filter, int reset, int sample, int tag, int baseline, int threshold,
                    const int coefficient[RM_SHAPE_TAPS], int load, long long* sum, int* decision, int* decision_tag);
+int rm_shape_cycle_bank(int filter, int reset, int sample, int tag, int baseline, int threshold,
+                        const int coefficient[RM_SHAPE_TAPS], int coefficient_bank, int load, long long* sum,
+                        int* decision, int* decision_tag, int* decision_bank);
 
 /* shape trigger unit (release 2), one call per clk_sys cycle; the result is 0, or -1 on a protocol error */
 void rm_shape_trigger_init(void);
@@ -86,6 +90,11 @@ int rm_shape_trigger_cycle(int reset, const int merged[RM_SHAPE_FILTERS], int sa
                            const int baseline[RM_SHAPE_FILTERS], const int threshold[RM_SHAPE_FILTERS],
                            int config_update, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
                            int coefficient_last, int* load_done, int* shape_hit, int* hit_tag);
+int rm_shape_trigger_cycle_bank(int reset, const int merged[RM_SHAPE_FILTERS], int sample_tag,
+                                const int baseline[RM_SHAPE_FILTERS], const int threshold[RM_SHAPE_FILTERS],
+                                int config_update, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                                int coefficient_bank, int coefficient_last, int* load_done, int* shape_hit, int* hit_tag,
+                                int* hit_bank);
 int rm_shape_trigger_sum(int filter, long long* sum, int* output_valid);
 
 /* shape store, one call per clk_bus cycle for its bus end and one per clk_sys cycle for its clk_sys end;
@@ -97,9 +106,22 @@ int rm_shape_store_bus_cycle(int reset, int access_address, int access_write, in
                              int fifo_entry[RM_SHAPE_FILTERS], int* fifo_last);
 int rm_shape_store_sys_cycle(int reset, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
                              int coefficient_last, int load_done, int* coefficients_ready, int* load_pulse);
+int rm_shape_store_bus_cycle_bank(int reset, int access_address, int access_write, int access_write_address,
+                                  int access_write_data, int writer_reset, int full, int load_pulse_seen, int ready_sync,
+                                  int* read_data, int* in_flight, int* load_pending, int* ready_seen, int* fifo_write,
+                                  int fifo_entry[RM_SHAPE_FILTERS], int* fifo_bank, int* fifo_last);
+int rm_shape_store_sys_cycle_bank(int reset, int coefficient_valid, const int coefficient_entry[RM_SHAPE_FILTERS],
+                                  int coefficient_bank, int coefficient_last, int load_done, int* coefficients_ready,
+                                  int* load_pulse);
 
-/* shape trigger at the trigger merge (release 2, chosen with rm_config("RELEASE", 2)) */
+/* shape trigger at the trigger merge (release 2 or 3, chosen with rm_config("RELEASE", n));
+   coefficients, SHAPE_BANK, SHAPE_LOAD words and clk_bus resets are staged in call order between loads */
 void rm_shape_coefficient(int filter, int tap, int value);
+void rm_shape_coefficient_bank(int bank, int filter, int tap, int value);
+void rm_shape_bank_write(int banks);
+void rm_shape_load_word(void);
+void rm_shape_bus_reset(void);
+void rm_shape_banks(int* bank_register, int* load_banks);
 void rm_shape_load(long long cycle);
 void rm_shape_count(long long cycle, long long* count);
 int rm_sys_ready(long long cycle);

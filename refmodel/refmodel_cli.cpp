@@ -28,8 +28,9 @@ struct Action {
   std::vector<int> set = {};
 };
 
-// coefficients staged for the next load line, PMT p tap k at 28 p + k
-std::vector<int> staged_set(3 * RM_SHAPE_TAPS, 0);
+// coefficients staged for the next load line, bank b PMT p tap k at 84 b + 28 p + k
+std::vector<int> staged_set(RM_SHAPE_BANKS * 3 * RM_SHAPE_TAPS, 0);
+int model_release = 1;
 
 struct Run {
   std::string file;
@@ -132,9 +133,17 @@ void feed(Run& run, const Action& action)
   } else if (op == "release") {
     rm_slot_release(action.cycle, int(arg(run, line, 2)));
   } else if (op == "load") {
-    for (int i = 0; i < 3 * RM_SHAPE_TAPS; ++i)
-      rm_shape_coefficient(i / RM_SHAPE_TAPS, i % RM_SHAPE_TAPS, action.set[size_t(i)]);
+    int banks = model_release == 3 ? RM_SHAPE_BANKS : 1;
+    for (int i = 0; i < banks * 3 * RM_SHAPE_TAPS; ++i)
+      rm_shape_coefficient_bank(i / (3 * RM_SHAPE_TAPS), i / RM_SHAPE_TAPS % 3, i % RM_SHAPE_TAPS,
+                                action.set[size_t(i)]);
     rm_shape_load(action.cycle);
+  } else if (op == "bankwrite") {
+    rm_shape_bank_write(int(arg(run, line, 2)));
+  } else if (op == "loadword") {
+    rm_shape_load_word();
+  } else if (op == "busreset") {
+    rm_shape_bus_reset();
   }
 }
 
@@ -145,7 +154,8 @@ int order_of(const std::string& op)
   if (op == "auxreset" || op == "auxstate" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" ||
       op == "sdramrelease")
     return 1;
-  if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear" || op == "release" || op == "load")
+  if (op == "pps" || op == "auxpps" || op == "arm" || op == "clear" || op == "release" || op == "load" ||
+      op == "bankwrite" || op == "loadword" || op == "busreset")
     return 2;
   if (op == "soft")
     return 3;
@@ -192,14 +202,27 @@ void expand(Run& run, const Line& line, std::vector<Action>& actions, std::vecto
     action.cycle = arg(run, line, 1);
     action.set = staged_set;
     actions.push_back(action);
-  } else if (op == "coefficient") {
-    need(run, line, 4);
-    long long p = arg(run, line, 1), k = arg(run, line, 2), value = arg(run, line, 3);
-    if (p < -1 || p > 2 || k < -1 || k >= RM_SHAPE_TAPS)
+  } else if (op == "coefficient" || op == "bankcoefficient") {
+    // coefficient p k value stages bank 0, bankcoefficient b p k value either bank
+    size_t first = op == "coefficient" ? 1 : 2;
+    need(run, line, first + 3);
+    long long b = first == 2 ? arg(run, line, 1) : 0;
+    long long p = arg(run, line, first), k = arg(run, line, first + 1), value = arg(run, line, first + 2);
+    if (b < 0 || b >= RM_SHAPE_BANKS || p < -1 || p > 2 || k < -1 || k >= RM_SHAPE_TAPS)
       fatal(run, line, "no coefficient " + line.words[1] + " " + line.words[2]);
     for (int i = 0; i < 3 * RM_SHAPE_TAPS; ++i)
       if ((p < 0 || i / RM_SHAPE_TAPS == p) && (k < 0 || i % RM_SHAPE_TAPS == k))
-        staged_set[size_t(i)] = int(value);
+        staged_set[size_t(b * 3 * RM_SHAPE_TAPS + i)] = int(value);
+  } else if (op == "busreset") {
+    // the store's words go back to 0 from here in the file, and the model clears SHAPE_BANK in its cycle order
+    need(run, line, 2);
+    std::fill(staged_set.begin(), staged_set.end(), 0);
+    action.cycle = arg(run, line, 1);
+    actions.push_back(action);
+  } else if (op == "bankwrite") {
+    need(run, line, 3);
+    action.cycle = arg(run, line, 1);
+    actions.push_back(action);
   } else if (op == "auxlost" || op == "release") {
     need(run, line, 3);
     action.cycle = arg(run, line, 1);
@@ -232,7 +255,8 @@ void expand(Run& run, const Line& line, std::vector<Action>& actions, std::vecto
       actions.push_back({c, 4, actions.size(), one, {}});
     }
   } else if (op == "auxstate" || op == "auxreset" || op == "soft" || op == "pps" || op == "auxpps" || op == "arm" ||
-             op == "clear" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" || op == "sdramrelease") {
+             op == "clear" || op == "sysreset" || op == "sysrelease" || op == "sdramreset" || op == "sdramrelease" ||
+             op == "loadword") {
     need(run, line, 2);
     action.cycle = arg(run, line, 1);
     actions.push_back(action);
@@ -278,6 +302,7 @@ struct ShapeOutput {
   long long sum;
   int decision;
   int tag;
+  int bank;
 };
 
 struct ShapeRun {
@@ -299,7 +324,8 @@ void shape_line(const Run& run, const Line& line)
   static const std::map<std::string, size_t> fields = {{"shapebaseline", 3}, {"shapethreshold", 3},
                                                        {"shapecoeff", 4},    {"shapebank", 3},
                                                        {"shapebankfill", 3}, {"shapeload", 2},
-                                                       {"shapereset", 3},    {"shapesample", 4}};
+                                                       {"shapereset", 3},    {"shapesample", 4},
+                                                       {"shapenumber", 3}};
   auto field = fields.find(op);
   if (field == fields.end())
     fatal(run, line, "unknown command " + op);
@@ -329,7 +355,7 @@ void shape_replay(const Run& run, const std::vector<Line>& expects)
       last = std::max(last, arg(run, line, 2));
 
   int bank[RM_SHAPE_TAPS] = {};
-  int baseline = 0, threshold = 0;
+  int baseline = 0, threshold = 0, number = 0;
   rm_shape_init(0, shape.latency);
   for (long long cycle = first; cycle <= last; ++cycle) {
     int sample = 0, tag = int(cycle & 0xff), reset = 0, load = 0;
@@ -350,6 +376,8 @@ void shape_replay(const Run& run, const std::vector<Line>& expects)
           bank[k] = size_t(2 + k) < line.words.size() ? int(arg(run, line, size_t(2 + k))) : 0;
       else if (op == "shapebankfill")
         std::fill(bank, bank + RM_SHAPE_TAPS, int(arg(run, line, 2)));
+      else if (op == "shapenumber")
+        number = int(arg(run, line, 2));
       else if (op == "shapeload")
         load = 1;
       else if (op == "shapereset")
@@ -360,8 +388,9 @@ void shape_replay(const Run& run, const std::vector<Line>& expects)
           tag = int(arg(run, line, 4));
       }
     }
-    ShapeOutput out{0, 0, 0, 0};
-    out.valid = rm_shape_cycle(0, reset, sample, tag, baseline, threshold, bank, load, &out.sum, &out.decision, &out.tag);
+    ShapeOutput out{0, 0, 0, 0, 0};
+    out.valid = rm_shape_cycle_bank(0, reset, sample, tag, baseline, threshold, bank, number, load, &out.sum,
+                                    &out.decision, &out.tag, &out.bank);
     shape.outputs[cycle] = out;
   }
 }
@@ -387,9 +416,10 @@ void shape_evaluate(Run& run, const Line& line)
     result(run, line, name + " present", 1, 0);
     return;
   }
-  const long long got[] = {out->second.valid, out->second.sum, out->second.decision, out->second.tag};
-  const char* field[] = {" valid", " sum", " decision", " tag"};
-  for (size_t i = 3; i < line.words.size() && i < 7; ++i)
+  const long long got[] = {out->second.valid, out->second.sum, out->second.decision, out->second.tag,
+                           out->second.bank};
+  const char* field[] = {" valid", " sum", " decision", " tag", " bank"};
+  for (size_t i = 3; i < line.words.size() && i < 8; ++i)
     if (line.words[i] != "x")
       result(run, line, name + field[i - 3], arg(run, line, i), got[i - 3]);
 }
@@ -400,6 +430,7 @@ struct UnitOutput {
   int load_done = 0;
   int hit = 0;
   int tag = 0;
+  int bank = 0;
   long long sum[RM_SHAPE_FILTERS] = {0, 0, 0};
   int valid = 0;
 };
@@ -411,6 +442,7 @@ struct StoreOutput {
   int ready_seen = 0;
   int fifo_write = 0;
   int entry[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int bank = 0;
   int last = 0;
 };
 
@@ -419,6 +451,7 @@ struct SysOutput {
   int pulse = 0;
   int entry_valid = 0;
   int entry[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int bank = 0;
   int last = 0;
 };
 
@@ -469,13 +502,14 @@ struct UnitInputs {
   int update = 0;
   int entry_valid = 0;
   int entry[RM_SHAPE_FILTERS] = {0, 0, 0};
+  int bank = 0;
   int last = 0;
 };
 
 // the copy ports hold their values after the update cycle, and later lines win
 void unit_inputs(const Run& run, long long cycle, UnitInputs& in)
 {
-  in.reset = in.update = in.entry_valid = in.last = 0;
+  in.reset = in.update = in.entry_valid = in.last = in.bank = 0;
   std::fill(in.merged, in.merged + RM_SHAPE_FILTERS, 0);
   for (const Line& line : units.unit_lines) {
     const std::string& op = line.words[0];
@@ -500,12 +534,14 @@ void unit_inputs(const Run& run, long long cycle, UnitInputs& in)
         in.last = k == RM_SHAPE_TAPS - 1;
         for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
           in.entry[p] = int(arg(run, line, size_t(2 + p)));
+        in.bank = line.words.size() > 5 ? int(arg(run, line, 5)) : 0;
       }
     } else if (op == "unitentry" && in_range(run, line, cycle, false)) {
       in.entry_valid = 1;
       in.last = int(arg(run, line, 2));
       for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
         in.entry[p] = int(arg(run, line, size_t(3 + p)));
+      in.bank = line.words.size() > 6 ? int(arg(run, line, 6)) : 0;
     }
   }
 }
@@ -513,8 +549,8 @@ void unit_inputs(const Run& run, long long cycle, UnitInputs& in)
 UnitOutput unit_step(long long cycle, const UnitInputs& in)
 {
   UnitOutput out;
-  rm_shape_trigger_cycle(in.reset, in.merged, int(cycle & 0xff), in.baseline, in.threshold, in.update, in.entry_valid,
-                         in.entry, in.last, &out.load_done, &out.hit, &out.tag);
+  rm_shape_trigger_cycle_bank(in.reset, in.merged, int(cycle & 0xff), in.baseline, in.threshold, in.update,
+                              in.entry_valid, in.entry, in.bank, in.last, &out.load_done, &out.hit, &out.tag, &out.bank);
   for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
     rm_shape_trigger_sum(p, &out.sum[p], &out.valid);
   return out;
@@ -571,11 +607,13 @@ void bus_inputs(const Run& run, long long cycle, BusInputs& in)
     else if (op == "storefull" && in_range(run, line, cycle, true))
       in.full = 1;
     else if (op == "storefill") {
+      // storefill cycle p value [bank] writes the 56 words of PMT p, one a cycle
       long long word = cycle - arg(run, line, 1);
       if (word >= 0 && word < 2 * RM_SHAPE_TAPS) {
         long long value = arg(run, line, 3);
+        long long page = line.words.size() > 4 ? 0x100 * arg(run, line, 4) : 0;
         in.write = 1;
-        in.write_address = int(0x2000 + 0x40 * arg(run, line, 2) + word);
+        in.write_address = int(0x2000 + page + 0x40 * arg(run, line, 2) + word);
         in.write_data = int(word & 1 ? (value >> 16) & 0x3 : value & 0xffff);
       }
     } else if (op == "storepulse" && in_range(run, line, cycle, false))
@@ -588,9 +626,9 @@ void bus_inputs(const Run& run, long long cycle, BusInputs& in)
 StoreOutput bus_step(const BusInputs& in)
 {
   StoreOutput out;
-  rm_shape_store_bus_cycle(in.reset, in.address, in.write, in.write_address, in.write_data, in.writer_reset, in.full,
-                           in.pulse, in.ready, &out.read_data, &out.in_flight, &out.load_pending, &out.ready_seen,
-                           &out.fifo_write, out.entry, &out.last);
+  rm_shape_store_bus_cycle_bank(in.reset, in.address, in.write, in.write_address, in.write_data, in.writer_reset,
+                                in.full, in.pulse, in.ready, &out.read_data, &out.in_flight, &out.load_pending,
+                                &out.ready_seen, &out.fifo_write, out.entry, &out.bank, &out.last);
   return out;
 }
 
@@ -605,6 +643,7 @@ void link_replay(const Run& run, long long first, long long last)
   struct Presented {
     long long from;
     int entry[RM_SHAPE_FILTERS];
+    int bank;
     int last;
   };
   std::vector<Presented> fifo;
@@ -629,7 +668,7 @@ void link_replay(const Run& run, long long first, long long last)
     if (bus.writer_reset)
       fifo.clear();
     else if (store.fifo_write) {
-      Presented entry{3 * c + 6, {}, store.last};
+      Presented entry{3 * c + 6, {}, store.bank, store.last};
       std::copy(store.entry, store.entry + RM_SHAPE_FILTERS, entry.entry);
       fifo.push_back(entry);
     }
@@ -638,10 +677,11 @@ void link_replay(const Run& run, long long first, long long last)
       unit_inputs(run, t, unit);
       if (unit.reset)
         fifo.clear();
-      unit.entry_valid = unit.last = 0;
+      unit.entry_valid = unit.last = unit.bank = 0;
       if (!unit.reset && !last_presented && !fifo.empty() && fifo.front().from <= t && t >= reader) {
         unit.entry_valid = 1;
         unit.last = fifo.front().last;
+        unit.bank = fifo.front().bank;
         std::copy(fifo.front().entry, fifo.front().entry + RM_SHAPE_FILTERS, unit.entry);
         fifo.erase(fifo.begin());
       }
@@ -649,10 +689,11 @@ void link_replay(const Run& run, long long first, long long last)
       UnitOutput out = unit_step(t, unit);
       units.unit[t] = out;
       SysOutput sys;
-      rm_shape_store_sys_cycle(unit.reset, unit.entry_valid, unit.entry, unit.last, out.load_done, &sys.ready,
-                               &sys.pulse);
+      rm_shape_store_sys_cycle_bank(unit.reset, unit.entry_valid, unit.entry, unit.bank, unit.last, out.load_done,
+                                    &sys.ready, &sys.pulse);
       sys.entry_valid = unit.entry_valid;
       std::copy(unit.entry, unit.entry + RM_SHAPE_FILTERS, sys.entry);
+      sys.bank = unit.bank;
       sys.last = unit.last;
       units.sys[t] = sys;
       ready_at[t] = sys.ready;
@@ -731,9 +772,11 @@ void units_replay(const Run& run, const std::vector<Line>& expects)
           sys.last = int(arg(run, line, 2));
           for (int p = 0; p < RM_SHAPE_FILTERS; ++p)
             sys.entry[p] = int(arg(run, line, size_t(3 + p)));
+          sys.bank = line.words.size() > 6 ? int(arg(run, line, 6)) : 0;
         }
       }
-      rm_shape_store_sys_cycle(reset, sys.entry_valid, sys.entry, sys.last, load_done, &sys.ready, &sys.pulse);
+      rm_shape_store_sys_cycle_bank(reset, sys.entry_valid, sys.entry, sys.bank, sys.last, load_done, &sys.ready,
+                                    &sys.pulse);
       units.sys[t] = sys;
     }
   }
@@ -767,7 +810,8 @@ bool units_evaluate(Run& run, const Line& line)
     long long t = arg(run, line, 2);
     std::string name = "shape unit in cycle " + std::to_string(t);
     if (const UnitOutput* out = output_at(run, line, units.unit, t, name))
-      check_fields(run, line, 3, name, {"load_done", "shape_hit", "hit_tag"}, {out->load_done, out->hit, out->tag});
+      check_fields(run, line, 3, name, {"load_done", "shape_hit", "hit_tag", "hit_bank"},
+                   {out->load_done, out->hit, out->tag, out->bank});
   } else if (what == "unitsum") {
     need(run, line, 5);
     long long t = arg(run, line, 2);
@@ -799,15 +843,15 @@ bool units_evaluate(Run& run, const Line& line)
     long long c = arg(run, line, 2);
     std::string name = "shape store entry in bus cycle " + std::to_string(c);
     if (const StoreOutput* out = output_at(run, line, units.store, c, name))
-      check_fields(run, line, 3, name, {"PMT1", "PMT2", "PMT3", "last"},
-                   {out->entry[0], out->entry[1], out->entry[2], out->last});
+      check_fields(run, line, 3, name, {"PMT1", "PMT2", "PMT3", "last", "bank"},
+                   {out->entry[0], out->entry[1], out->entry[2], out->last, out->bank});
   } else if (what == "storesys") {
     need(run, line, 4);
     long long t = arg(run, line, 2);
     std::string name = "shape store clk_sys end in cycle " + std::to_string(t);
     if (const SysOutput* out = output_at(run, line, units.sys, t, name))
-      check_fields(run, line, 3, name, {"coefficients_ready", "load_pulse", "entry_valid", "last"},
-                   {out->ready, out->pulse, out->entry_valid, out->last});
+      check_fields(run, line, 3, name, {"coefficients_ready", "load_pulse", "entry_valid", "last", "bank"},
+                   {out->ready, out->pulse, out->entry_valid, out->last, out->bank});
   } else if (what == "storeflight") {
     need(run, line, 4);
     long long s = arg(run, line, 2), f = arg(run, line, 3);
@@ -963,6 +1007,12 @@ void evaluate(Run& run, const Line& line)
     long long count = -1;
     rm_shape_count(arg(run, line, 2), &count);
     result(run, line, "SHAPE_COUNT at " + line.words[2], arg(run, line, 3), count);
+  } else if (what == "shapebanks") {
+    need(run, line, 4);
+    int bank_register = -1, load_banks = -1;
+    rm_shape_banks(&bank_register, &load_banks);
+    result(run, line, "SHAPE_BANK", arg(run, line, 2), bank_register);
+    result(run, line, "banks of the last SHAPE_LOAD", arg(run, line, 3), load_banks);
   } else if (what == "sysready") {
     need(run, line, 4);
     result(run, line, "SYS_READY at " + line.words[2], arg(run, line, 3), rm_sys_ready(arg(run, line, 2)));
@@ -1041,6 +1091,7 @@ int main(int argc, char** argv)
     std::vector<std::pair<std::string, long long>> configs;
     rm_reset();
     std::fill(staged_set.begin(), staged_set.end(), 0);
+    model_release = 1;
     std::string text;
     int number_of_line = 0;
     while (std::getline(input, text)) {
@@ -1059,10 +1110,12 @@ int main(int argc, char** argv)
         finish(run, actions, expects, configs);
         rm_reset();
         std::fill(staged_set.begin(), staged_set.end(), 0);
+        model_release = 1;
       } else if (op == "modelrelease") {
         need(run, line, 2);
         if (rm_config("RELEASE", arg(run, line, 1)) != 0)
-          fatal(run, line, "release must be 1 or 2");
+          fatal(run, line, "release must be 1, 2 or 3");
+        model_release = int(arg(run, line, 1));
       } else if (op == "config") {
         need(run, line, 3);
         configs.push_back({line.words[1], arg(run, line, 2)});

@@ -58,6 +58,10 @@ import "DPI-C" function int rm_shape_cycle(input int filter, input int reset, in
                                           input int baseline, input int threshold, input int coefficient[28],
                                           input int load, output longint sum, output int decision,
                                           output int decision_tag);
+import "DPI-C" function int rm_shape_cycle_bank(input int filter, input int reset, input int sample, input int tag,
+                                               input int baseline, input int threshold, input int coefficient[28],
+                                               input int coefficient_bank, input int load, output longint sum,
+                                               output int decision, output int decision_tag, output int decision_bank);
 
 import "DPI-C" function void rm_shape_trigger_init();
 import "DPI-C" function int rm_shape_trigger_cycle(input int reset, input int merged[3], input int sample_tag,
@@ -65,6 +69,12 @@ import "DPI-C" function int rm_shape_trigger_cycle(input int reset, input int me
                                                   input int config_update, input int coefficient_valid,
                                                   input int coefficient_entry[3], input int coefficient_last,
                                                   output int load_done, output int shape_hit, output int hit_tag);
+import "DPI-C" function int rm_shape_trigger_cycle_bank(input int reset, input int merged[3], input int sample_tag,
+                                                       input int baseline[3], input int threshold[3],
+                                                       input int config_update, input int coefficient_valid,
+                                                       input int coefficient_entry[3], input int coefficient_bank,
+                                                       input int coefficient_last, output int load_done,
+                                                       output int shape_hit, output int hit_tag, output int hit_bank);
 import "DPI-C" function int rm_shape_trigger_sum(input int filter, output longint sum, output int output_valid);
 
 import "DPI-C" function void rm_shape_store_init();
@@ -79,8 +89,25 @@ import "DPI-C" function int rm_shape_store_sys_cycle(input int reset, input int 
                                                     input int coefficient_entry[3], input int coefficient_last,
                                                     input int load_done, output int coefficients_ready,
                                                     output int load_pulse);
+import "DPI-C" function int rm_shape_store_bus_cycle_bank(input int reset, input int access_address,
+                                                         input int access_write, input int access_write_address,
+                                                         input int access_write_data, input int writer_reset,
+                                                         input int full, input int load_pulse_seen, input int ready_sync,
+                                                         output int read_data, output int in_flight,
+                                                         output int load_pending, output int ready_seen,
+                                                         output int fifo_write, output int fifo_entry[3],
+                                                         output int fifo_bank, output int fifo_last);
+import "DPI-C" function int rm_shape_store_sys_cycle_bank(input int reset, input int coefficient_valid,
+                                                         input int coefficient_entry[3], input int coefficient_bank,
+                                                         input int coefficient_last, input int load_done,
+                                                         output int coefficients_ready, output int load_pulse);
 
 import "DPI-C" function void rm_shape_coefficient(input int filter, input int tap, input int value);
+import "DPI-C" function void rm_shape_coefficient_bank(input int bank, input int filter, input int tap, input int value);
+import "DPI-C" function void rm_shape_bank_write(input int banks);
+import "DPI-C" function void rm_shape_load_word();
+import "DPI-C" function void rm_shape_bus_reset();
+import "DPI-C" function void rm_shape_banks(output int bank_register, output int load_banks);
 import "DPI-C" function void rm_shape_load(input longint cycle);
 import "DPI-C" function void rm_shape_count(input longint cycle, output longint count);
 import "DPI-C" function int rm_sys_ready(input longint cycle);

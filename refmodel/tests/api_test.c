@@ -122,7 +122,7 @@ int main(void)
 
   /* release choice and shape inputs that the model refuses */
   rm_reset();
-  check("release 3 refused", -1, rm_config("RELEASE", 3));
+  check("release 4 refused", -1, rm_config("RELEASE", 4));
   rm_shape_load(10);
   check("load in release 1 refused", 2, rm_errors());
   rm_shape_coefficient(3, 0, 1);

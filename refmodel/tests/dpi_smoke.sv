@@ -72,6 +72,28 @@ module dpi_smoke;
     rm_shape_count(0, count);
     if (count != 0 || rm_sys_ready(0) != 0) failures++;
 
+    // release 3: SHAPE_BANK through the store and the banks on the stream
+    rm_reset();
+    if (rm_config("RELEASE", 3) != 0) failures++;
+    rm_shape_store_init();
+    for (int c = 0; c < 8; c++) begin
+      int data, flight, pending, seen, fifo_write, fifo_bank, fifo_last;
+      int fifo_entry[3];
+      void'(rm_shape_store_bus_cycle_bank(int'(c == 0), 'h20C3, int'(c == 1 || c == 2), c == 1 ? 'h20C4 : 'h20C1, 5, 0,
+                                          0, 0, 1, data, flight, pending, seen, fifo_write, fifo_entry, fifo_bank,
+                                          fifo_last));
+      if (c == 3 && data != 'h51) failures++;
+      if (c == 4 && (fifo_write != 1 || fifo_bank != 5)) failures++;
+    end
+    begin
+      int bank_register, load_banks;
+      rm_shape_bank_write(6);
+      rm_shape_load_word();
+      rm_shape_bank_write(1);
+      rm_shape_banks(bank_register, load_banks);
+      if (bank_register != 1 || load_banks != 6) failures++;
+    end
+
     if (failures == 0) $display("dpi smoke passed");
     else $display("dpi smoke failed: %0d", failures);
     $finish;

@@ -229,6 +229,16 @@ io-budget-test:
 planted:
 	python3 scripts/planted_bugs.py check
 
+# the coefficient store alone, for the release-3 growth estimate of the shape trigger section
+.PHONY: ooc-store
+ooc-store:
+	mkdir -p $(BUILD)/ooc_store
+	yosys -q -l $(BUILD)/ooc_store/yosys.log -c flow/ooc/shape_store.tcl
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(BUILD)/ooc_store/shape_store.json \
+	  --pack-only --log $(BUILD)/ooc_store/pack_store.log > /dev/null 2>&1
+	grep -A 5 "Logic utilisation before packing" $(BUILD)/ooc_store/pack_store.log
+	python3 scripts/flop_cones.py $(BUILD)/ooc_store/shape_store.json shape_store pmt
+
 .PHONY: ooc-filter
 ooc-filter:
 	mkdir -p $(BUILD)/ooc_filter

@@ -210,8 +210,8 @@ Write
    =========  ==========================================  ================================
 
 A word is taken on each edge at which ``bus_wait_n`` was high. Release 1
-never makes a write wait, and release 2 only while a coefficient stream of the
-shape trigger is in flight (Shape trigger registers, below). A single write
+never makes a write wait, and releases 2 and 3 only while a coefficient stream
+of the shape trigger is in flight (Shape trigger registers, below). A single write
 therefore costs two cycles when the next address phase follows at once and
 three with ``bus_cs_n`` high between accesses. A
 register holds the new value from the edge after the one that took the word,
@@ -275,8 +275,8 @@ out again. The event data port waits up to 1,024 edges for a word and then
 gives 0xDEAD with ACCESS_ERROR and ERROR_ADDR 0x400, and it keeps waiting for
 the next word.
 
-In release 2 an access also waits while a coefficient stream of the shape
-trigger is in flight, as the shape trigger registers below state.
+In releases 2 and 3 an access also waits while a coefficient stream of the
+shape trigger is in flight, as the shape trigger registers below state.
 
 Interrupt
 ~~~~~~~~~
@@ -337,7 +337,7 @@ are in clk_bus and answer without wait.
      - VERSION
      - RO
      - 0x0101
-     - 15:8 release, 7:0 revision (1 from the per-chip round-trip correction on, 0x0201 in release 2)
+     - 15:8 release, 7:0 revision (1 from the per-chip round-trip correction on, 0x0201 in release 2, 0x0300 in release 3)
    * - 0x002
      - IMAGE
      - RO
@@ -642,7 +642,7 @@ words in address order gives one coherent value.
    * - 0x117, 0x118
      - SHAPE_COUNT
      - accepted triggers with type bit 5, as TRIGGER_COUNT. Reading 0x117
-       latches 0x118. Release 2, 0 in release 1.
+       latches 0x118. Releases 2 and 3, 0 in release 1.
    * - 0x120..0x143
      - LANE_TAP[0..35]
      - 6:0 tap, 9:8 slip
@@ -805,14 +805,16 @@ the stream, and that word is lost.
 Shape trigger registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The shape trigger registers exist in release 2. Release 1 does not list them,
-so there they read 0x0000 without wait and ignore writes. They are clk_bus
+The shape trigger registers exist in releases 2 and 3, and the bank-1 page,
+SHAPE_BANK and SHAPE_STATUS bits 6:4 in release 3 only. A release that does
+not list a register reads it as 0x0000 without wait and ignores writes to
+it. They are clk_bus
 registers. The coefficient words belong to the coefficient store of the
 specification's shape trigger section, and the other registers are held in
 the register file. ``p`` runs from 0 to 2 for PMT1 to PMT3 and ``k`` from 0
 to 27, tap 0 multiplying the earliest sample.
 
-.. list-table:: Shape trigger registers, 0x2000..0x20FF (release 2)
+.. list-table:: Shape trigger registers, 0x2000..0x21FF
    :header-rows: 1
    :widths: 18 18 8 10 46
 
@@ -833,6 +835,16 @@ to 27, tap 0 multiplying the earliest sample.
      - 0x0000
      - 1:0, bits 17:16 of ``c_k``, bit 17 being the sign of the 18-bit two's
        complement value. Waits while a stream is in flight.
+   * - 0x2100 + 0x40 p + 2 k
+     - SHAPE_COEFF1[p][k] LO
+     - RW
+     - 0x0000
+     - release 3. Bank 1, fields and waits as SHAPE_COEFF[p][k] LO.
+   * - 0x2101 + 0x40 p + 2 k
+     - SHAPE_COEFF1[p][k] HI
+     - RW
+     - 0x0000
+     - release 3. Bank 1, fields and waits as SHAPE_COEFF[p][k] HI.
    * - 0x2038 + 0x40 p, 0x2039 + 0x40 p
      - SHAPE_THRESHOLD[p] LO, HI
      - RW
@@ -863,7 +875,15 @@ to 27, tap 0 multiplying the earliest sample.
      - SHAPE_STATUS
      - RO
      - 0x0000
-     - 0 LOAD_PENDING
+     - 0 LOAD_PENDING, 6:4 LOAD_BANKS (release 3), the banks that the last
+       SHAPE_LOAD recorded, bit 4 PMT1
+   * - 0x20C4
+     - SHAPE_BANK
+     - RW
+     - 0x0000
+     - release 3. 2:0, bit ``p`` the bank (0 or 1) that the filter of
+       PMT ``p + 1`` takes at the next SHAPE_LOAD. Waits while a stream is in
+       flight.
 
 SHAPE_THRESHOLD, SHAPE_BASELINE, SHAPE_COINC and SHAPE_STRETCH belong to the
 configuration. They act only through a copy, and clk_sys limits them as "used
@@ -873,12 +893,22 @@ which a write of SHAPE_LOAD starts and which a clk_sys leaving reset repeats.
 A coefficient write without SHAPE_LOAD does not reach the filters, and
 neither SHAPE_LOAD nor APPLY carries what the other one carries.
 
-Every coefficient register word has a valid flag that the clk_bus reset
-clears, so every coefficient word reads 0x0000 from the first access after a
-clk_bus reset, including a read whose address phase is on the first edge
-after the release. A SHAPE_LOAD then loads 0 for every word not written since
-the reset. The filters keep their working sets across a clk_bus reset until
-the next SHAPE_LOAD.
+Every coefficient register word of either bank reads 0x0000 from the first
+access after a clk_bus reset until it is written, including a read whose
+address phase is on the first edge after the release, and the clk_bus reset
+returns SHAPE_BANK to 0 in the same way. A SHAPE_LOAD then loads 0 for every
+word not written since the reset. The filters keep their working sets, and in
+release 3 their banks, across a clk_bus reset until the next SHAPE_LOAD, and
+LOAD_BANKS keeps its value.
+
+In release 3 a SHAPE_LOAD loads, for each photomultiplier ``p``, the bank that
+bit ``p`` of SHAPE_BANK names in the cycle in which the SHAPE_LOAD word is
+taken, and LOAD_BANKS records that value. A replay after a clk_sys reset
+loads the banks of LOAD_BANKS, not a SHAPE_BANK value written since without
+a SHAPE_LOAD. A read whose address phase is at edge ``s + 1`` or later
+returns the new LOAD_BANKS. Once LOAD_PENDING reads 0, LOAD_BANKS are the
+banks that the filters run, except after a clk_bus reset during a stream,
+which the filters may or may not have loaded.
 
 A coefficient stream is in flight from the clk_bus cycle ``s`` in which the
 FPGA takes a SHAPE_LOAD word, or starts the replay after a clk_sys reset, up
@@ -892,9 +922,10 @@ follows.
   ``e``, when the stream was in flight in cycle ``e - 2``, whatever its
   address. A word that waits is taken at edge ``f + 3``, no later than edge
   ``s + 40``, or ``s + 44`` when clk_sys enters reset during the stream.
-* A read of a SHAPE_COEFF word gives its word at the first data edge ``e``
-  for which the stream was not in flight in cycle ``e - 2``, with
-  ``bus_wait_n`` low at the data edges before it.
+* A read of a SHAPE_COEFF word, and in release 3 of a SHAPE_COEFF1 word or
+  SHAPE_BANK, gives its word at the first data edge ``e`` for which the
+  stream was not in flight in cycle ``e - 2``, with ``bus_wait_n`` low at the
+  data edges before it.
 * Outside an access ``bus_wait_n`` is low in cycle ``c`` when the stream was
   in flight in cycle ``c - 1``.
 
@@ -904,9 +935,10 @@ Every write word waits, not only those for the coefficient store, because
 word of a write at once, the first word of that access is at edge ``e`` while
 its address is known only from cycle ``e - 1``. A stream is in flight for at
 most 42 cycles after a SHAPE_LOAD or a clk_sys reset, so the delay to other
-writes is small. Reads wait only for SHAPE_COEFF words, whose address is
-known in cycle ``e - 2``, and reads of the other shape registers never
-wait.
+writes is small. Reads wait only for SHAPE_COEFF words and, in release 3,
+for the bank-1 words and SHAPE_BANK, whose addresses are known in cycle
+``e - 2``, so every read returns the addressed word. Reads of the other shape
+registers never wait.
 
 LOAD_PENDING reads 1 in cycle ``c`` when a stream was in flight in cycle
 ``c - 1`` or clk_bus saw clk_sys without a loaded coefficient set in cycle
@@ -916,12 +948,27 @@ clk_sys has been reset since, so no coefficient access waits after a read
 that returns 0. From the fourth clk_bus edge after clk_sys enters reset at
 the latest, it reads 1 until the replay's load is confirmed.
 
-In release 2 SYS_READY (STATUS bit 1) and CONFIG_STATUS bit 0 are high only
-when clk_sys also holds a coefficient set loaded since its last reset, and
-every trigger stays off until then. Header word 25 bits 2:0 carry the
-photomultipliers of a shape trigger (bit 0 PMT1), as the specification's
+In releases 2 and 3 SYS_READY (STATUS bit 1) and CONFIG_STATUS bit 0 are
+high only when clk_sys also holds a coefficient set loaded since its last
+reset, and every trigger stays off until then. Header word 25 bits 2:0 carry
+the photomultipliers of a shape trigger (bit 0 PMT1), as the specification's
 shape trigger section states, and read 0 in release 1 and in every trigger
-without type bit 5. VERSION bits 15:8 read 2 in release 2.
+without type bit 5. In release 3 word 25 bits 5:3 carry, for every trigger,
+the bank of each photomultiplier's filter outputs that decided (bit 3 PMT1):
+the bank of the hit for a photomultiplier set in bits 2:0, and the bank of its
+output at the trigger's reference sample for any other. They read 0 in
+releases 1 and 2. VERSION reads 0x0201 in release 2 and 0x0300 in release 3.
+
+.. table:: Header word 25
+
+   ==========  ===========================================================  =========
+   bits        content                                                      releases
+   ==========  ===========================================================  =========
+   2:0         photomultipliers shape-live and on at the reference of a     2, 3
+               shape candidate of this trigger, 0 without type bit 5
+   5:3         bank of the deciding outputs of each photomultiplier         3
+   15:6        0
+   ==========  ===========================================================  =========
 
 Concurrent requests
 -------------------
@@ -1009,7 +1056,27 @@ Concurrent requests
    * - a clk_bus reset while a coefficient stream is in flight
      - the stream stops and the filters keep their working sets, unless the
        stream's last entry had already reached clk_sys, in which case the
-       whole stream is loaded
+       whole stream is loaded, in release 3 with the banks it carries
+   * - a write of SHAPE_BANK while a coefficient stream is in flight,
+       including in the access directly after the SHAPE_LOAD
+     - release 3. The word waits until the stream has left flight and is
+       taken at edge ``f + 3``, so the stream keeps the banks it started with
+       and the next SHAPE_LOAD takes the new value
+   * - a write of SHAPE_BANK and a SHAPE_LOAD
+     - release 3. The load takes SHAPE_BANK as it is in the cycle in which
+       the SHAPE_LOAD word is taken, which includes a SHAPE_BANK word taken
+       on an earlier edge and never one taken later
+   * - a read of SHAPE_BANK or of a coefficient word of either bank while a
+       coefficient stream is in flight
+     - the read waits until the stream has left flight and returns the
+       addressed word (SHAPE_BANK and bank 1 in release 3)
+   * - a clk_sys reset after a SHAPE_BANK write and before its SHAPE_LOAD
+     - release 3. The replay loads LOAD_BANKS, the banks of the last
+       SHAPE_LOAD, and SHAPE_BANK keeps the written value for the next one
+   * - a coefficient load and a shape peak in one filter's three compared
+       outputs
+     - no hit when the outputs come from different loads, whatever their
+       banks (releases 2 and 3)
    * - a SHAPE_LOAD while clk_sys is in reset
      - the word is taken by the rules above, the stream is dropped in its
        first entry cycle, and the replay after the reset loads the store

@@ -44,8 +44,11 @@ The design follows the architecture except where the table below says otherwise,
      - Coefficient accesses and SHAPE_LOAD wait until the stream's load is confirmed in clk_bus, and while a stream is in flight the first data edge of every write waits one edge
      - bus_wait_n is a flop and the address phase is registered, so the wait at a write's first data edge is set before its address is known. Waiting for the confirmation keeps one stream in flight, so LOAD_PENDING low means that the set is in use.
    * - The bank store keeps each filter's coefficients in RAM whose depth already holds a second set, so release 3 adds no memory
-     - A distributed RAM of 32 entries holds the one set of release 2, and release 3 adds a second RAM of 32 entries
+     - A distributed RAM of 32 entries holds the one set of release 2, and release 3 doubles its depth to 64 entries
      - The register words of 16 and 2 bits need a write enable per 4 bits and reads without wait, which distributed RAM gives and the 9-bit byte lanes and registered reads of a DP16KD do not. Distributed RAM comes in steps of 16 words, so a second set's depth in release 2 would be unused logic.
+   * - Release 3 doubles the valid flags, one per word
+     - Release 3 keeps one valid flag per coefficient and bank, 168 in all, and the first write of a coefficient after a clk_bus reset writes 0 into its other word
+     - Every word reads and streams as a flag per word would give, and flags per word for both banks would take the store's growth to about 660 LUTs against the 596 allowed (shape trigger section, Release 3, Growth).
    * - Every release-1 register keeps its address and meaning
      - In release 2 SYS_READY and CONFIG_STATUS bit 0 also wait for the coefficient load after a clk_sys reset
      - Both report that clk_sys may trigger, and in release 2 every trigger stays off until the load has arrived (design review, G1).

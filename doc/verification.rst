@@ -298,6 +298,54 @@ them ``make refmodel-test`` gives 2,634 passed, 0 failed (commit 39c6a56),
 and a wrong expected filter output (2,800,001 for 2,800,000) gave one
 failure.
 
+Release 3 adds ``shape_bank`` (732 checks: a bank switch at every offset of
+the window around a template-shaped pulse in release 3, and the same loads
+with alternating sets in release 2, banks per photomultiplier in word 25 for
+shape, T1-only and merged triggers, the replay with the recorded banks after
+a clk_sys reset, a clk_bus reset) and ``shape_bank_store`` (532: bank-1 words,
+SHAPE_BANK, the banks on the stream and in SHAPE_STATUS, a SHAPE_BANK write
+after SHAPE_LOAD, the linked replay and bus reset with first-cycle reads, the
+bank number in the filter), and ``shape_consistency`` runs ten more seeds in
+release 3 with random banks and compares word 25 as well. Every release-1 and
+release-2 result is unchanged, and only the C interface test's refused
+release moved from 3 to 4. A release-3 test feeds the model as release 2 does
+and adds the calls below, which act in call order between loads.
+
+.. table:: Release-3 interface of the reference model
+
+   ==========================================================  ==============================================
+   function                                                    purpose
+   ==========================================================  ==============================================
+   ``rm_config("RELEASE", 3)``                                 release 3, before any stream input
+   ``rm_shape_coefficient_bank(bank, filter, tap, value)``     stage a coefficient of bank 0 or 1
+                                                               (``rm_shape_coefficient`` is bank 0)
+   ``rm_shape_bank_write(banks)``                              SHAPE_BANK takes a written value
+   ``rm_shape_load_word()``                                    a SHAPE_LOAD word is taken and records
+                                                               SHAPE_BANK for every later load
+   ``rm_shape_bus_reset()``                                    clk_bus reset: SHAPE_BANK and the staged
+                                                               words of both banks to 0
+   ``rm_shape_banks(&bank_register, &load_banks)``             SHAPE_BANK and the recorded banks
+   ``rm_shape_load(cycle)``                                    unchanged, the load takes the recorded banks
+   ``rm_shape_cycle_bank(..., coefficient_bank, load, &sum,``  template filter with its bank number
+   ``&decision, &decision_tag, &decision_bank)``
+   ``rm_shape_trigger_cycle_bank(..., coefficient_entry,``     shape unit with the stream's banks and the
+   ``coefficient_bank, coefficient_last, &load_done,``         bank of every output
+   ``&shape_hit, &hit_tag, &hit_bank)``
+   ``rm_shape_store_bus_cycle_bank(..., fifo_entry,``          store bus end with the entry's banks
+   ``&fifo_bank, &fifo_last)``
+   ``rm_shape_store_sys_cycle_bank(..., coefficient_entry,``   store clk_sys end, checking the banks
+   ``coefficient_bank, coefficient_last, ...)``
+   ==========================================================  ==============================================
+
+The store model takes the bank-1 page, SHAPE_BANK and SHAPE_STATUS bits 6:4
+only after ``rm_config("RELEASE", 3)``. The earlier functions keep their
+signatures and pass bank 0. The stimulus files add ``bankcoefficient B P K
+V``, ``bankwrite C V``, ``loadword C``, ``busreset C``, ``expect shapebanks
+REGISTER RECORDED``, a bank field at the end of ``unitstream``,
+``unitentry``, ``storeentry``, ``expect unit``, ``expect storeentry`` and
+``expect storesys``, a bank argument of ``storefill``, ``shapenumber C B``
+and a bank field of ``expect shape``.
+
 ``tb/unit/shape_unit`` checks ``shape_trigger`` and ``shape_store`` against
 the model in every cycle, with clk_sys at 120 MHz and clk_bus at 40 MHz, each
 drifting by up to 1.5%, random bus stalls and resets of each domain. Its

@@ -13,8 +13,9 @@ are written over the bus into a store in clk_bus and reach the three filters
 in clk_sys as a stream, which one SHAPE_LOAD starts and which ends in one
 coefficient load for all three filters.
 
-One top-level parameter builds release 1 or release 2 from the same sources
-(Releases, below). The register addresses and bit fields are in the interface
+One top-level parameter builds release 1, 2 or 3 from the same sources
+(Releases, below), and release 3 adds a second coefficient bank (Release 3,
+below). The register addresses and bit fields are in the interface
 manual. The figures in this section are exact arithmetic of its rules, and
 the runs that test them are named in the verification manual and the review
 table.
@@ -50,8 +51,8 @@ hold:
 #. ``y(n) > y(n - 1)`` and ``y(n) >= y(n + 1)``, so ``n`` is a local maximum.
    On a plateau the first sample is the maximum.
 #. ``y(n - 1)``, ``y(n)`` and ``y(n + 1)`` were formed with the working set of
-   one coefficient load, and all three are defined (``output_valid``, under
-   Template filter).
+   one coefficient load, that is they carry the same tag (Release 3, Tags),
+   and all three are defined (``output_valid``, under Template filter).
 #. ``p`` is shape-live at ``n``, that is ``cap_dead[p]`` is low in every cycle
    from ``c_ref`` to ``c_ref + 27``, with ``c_ref = n + L_CAP``. These are the
    cycles in which samples ``n`` to ``n + 27`` leave capture, and the dead
@@ -215,7 +216,10 @@ Event header and counter
               ``n`` of a shape candidate of this trigger (bit 0 PMT1), ORed over
               the accepted candidate and every candidate merged into it. 0 when
               the type mask has no bit 5.
-   25 [15:3]  0
+   25 [5:3]   release 3: the banks of the outputs that decided (bit 3 PMT1), for
+              every trigger (Release 3, Header bank field). 0 in releases 1
+              and 2.
+   25 [15:6]  0
    =========  ===================================================================
 
 Release 1 writes 0 into word 25. The trigger merge hands the three bits to
@@ -310,8 +314,9 @@ is on ``sample`` in cycle ``l + 1`` or later, and outputs whose last tap is on
 ``sample`` in cycle ``l`` or earlier use the previous set. The bank is taken a
 cycle after the strobe because the multipliers' own input registers hold the
 working set. Loads in consecutive cycles are allowed and each one follows the
-rule. A load in a cycle with ``rst_sys`` high is ignored, and the working set
-is all zero after ``rst_sys``. With ``T_IN = 3`` the last tap of ``y(n)`` is
+rule. The tag of the set (Release 3, Tags) changes with it. A load in a cycle
+with ``rst_sys`` high is ignored, and the working set is all zero after
+``rst_sys``. With ``T_IN = 3`` the last tap of ``y(n)`` is
 on ``sample`` in cycle ``n + 50``, so a load in cycle ``l`` first applies to
 reference ``n = l - 49``, and rule 3 of the hit rule drops references
 ``l - 50`` and ``l - 49``.
@@ -557,9 +562,10 @@ rule is tied true.
 Releases
 --------
 
-``digitizer_top`` has the parameter ``RELEASE``, 1 or 2, and both images build
-from the same sources. Release 2 is the field image and release 1 the
-fallback image. In release 1 neither shape module is built, the trigger
+``digitizer_top`` has the parameter ``RELEASE``, 1, 2 or 3, and every image
+builds from the same sources. Release 3 replaces release 2 as the field
+image, release 1 stays the fallback image, and release 2 still builds with
+the results of its own release. In release 1 neither shape module is built, the trigger
 merge's shape input is 0 and ``coefficients_ready`` is tied high. Every shape
 register then reads 0 and ignores writes, as an address that the interface
 manual does not list for release 1, no access waits for a stream, header word 25
@@ -570,10 +576,8 @@ unit, and the release-2 flow places the filters in the three bands as the
 trial build of release 1 did. The trial build and its ``SHAPE_TRIAL``
 parameter are retired.
 
-Release 3 adds a second stored coefficient set to each filter, not a second
-filter. Each photomultiplier's active set is chosen by register and changes
-only at a coefficient load, so no output mixes sets, and the event header
-records the set in use. The store then needs a second RAM of 32 entries.
+Release 3 builds everything of release 2 and adds the second bank of the
+Release 3 section. VERSION reads 0x0300 in release 3.
 
 Worked examples
 ---------------
@@ -612,3 +616,318 @@ filter without coefficient 5 also has a lower local maximum of 2,200,000 at
 ``s0 - 6``, below the threshold. The reference model takes the cycle of every
 ``coefficient_load`` from the testbench, because the stream crosses between
 unrelated clocks.
+
+Release 3
+---------
+
+Release 3 gives each photomultiplier's filter a second stored coefficient
+set. The filters, their timing and the shape rules of release 2 stay as they
+are. The store holds bank 0 and bank 1 for every photomultiplier, SHAPE_BANK
+names the bank that each photomultiplier's next load takes, and a load streams
+the chosen bank's coefficients with the bank numbers beside them. Each filter
+takes the bank number with its set, every output carries the tag of the load
+that formed it, a peak compare over outputs of different tags gives no hit,
+and header word 25 reports the banks of the outputs that decided. Switching
+banks is one SHAPE_BANK write and one SHAPE_LOAD, and the filters run the old
+sets until the load. The register addresses are in the interface manual.
+
+Bank store
+~~~~~~~~~~
+
+The store keeps, for each photomultiplier and each of its five columns of 4
+bits (four for the LO word, one for the 2 bits of the HI word), one
+distributed RAM of 64 entries addressed by bank (bit 5) and tap. This is the
+RAM of release 2 doubled in depth, 32 entries for each bank. Bank 0 is the
+set of release 2 at its addresses, and bank 1 has the same fields in the page
+above it.
+
+Release 3 keeps one valid flag in a flip-flop for each coefficient of each
+bank, 168 flags, where release 2 keeps one for each register word of its one
+bank. The clk_bus reset clears every flag asynchronously. A flag that is
+clear gates all 18 bits of its coefficient to 0 on the read port. A write of
+either word of a coefficient whose flag is clear writes 0 into the other word
+in the same cycle and sets the flag. Every register word of both banks
+therefore reads 0 until it is written after a clk_bus reset, and streams as
+0, exactly as a flag per word would give. The flag of the written coefficient
+comes from the read port's flag select, which requires ``access_address`` to
+equal ``access_write_address`` in every cycle in which ``access_write`` is
+high. The host bus as built presents the write address on both in that cycle.
+Release 2 keeps its store as built.
+
+Bank register and recorded banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SHAPE_BANK is held in ``shape_store``. Bit ``p`` names the bank that the
+filter of photomultiplier ``p + 1`` takes at the next load. The clk_bus reset
+clears it asynchronously, like the valid flags.
+
+The recorded banks are a 3-bit register in ``shape_store`` that takes
+SHAPE_BANK as it is in the cycle in which a SHAPE_LOAD word is taken and holds
+it from the next cycle. A replay leaves it unchanged. The clk_bus reset does
+not clear it, because it describes what clk_sys runs, so its only initial
+value is 0 from configuration, as for the LOAD_PENDING flop. SHAPE_STATUS
+bits 6:4 read it. Once LOAD_PENDING reads 0 after a stream, bits 6:4 are the
+banks of the working sets, except after a clk_bus reset during a stream,
+which the filters may or may not have loaded (Resets, below).
+
+Stream with banks
+~~~~~~~~~~~~~~~~~
+
+Entry ``k`` of a stream holds, for each photomultiplier ``p``, coefficient
+``k`` of the bank that bit ``p`` of the recorded banks names, and every entry
+carries the recorded banks. A SHAPE_LOAD word can be taken while a stream is
+in flight only in the stream's own cycle ``s``, or in ``s + 1`` when it joins
+a replay that started in ``s``, so the stream carries the store and the
+recorded banks as they are in cycle ``s + 2`` and all 28 entries carry the
+same banks. A clk_sys reset replays the store as it is with the recorded
+banks, which are those of the last SHAPE_LOAD, never a SHAPE_BANK value
+written since without a SHAPE_LOAD.
+
+The crossing FIFO has 32 entries of 58 bits: the coefficients of PMT1 to PMT3
+in bits 17:0, 35:18 and 53:36, the banks in bits 56:54 (bit 54 PMT1) and
+``last`` in bit 57. ``shape_trigger`` carries the banks with each entry
+through the ``T_LOAD`` stages and holds the banks of the last entry that
+entered the coefficient banks, which reach filter ``p`` as bit ``p`` on its
+``coefficient_bank``. The filter takes ``coefficient_bank`` with the bank, as
+it is in cycle ``l + 1`` for a load in cycle ``l``.
+
+Tags
+~~~~
+
+Each filter keeps the tag of its working set, a bank bit and a load count bit.
+A coefficient load in cycle ``l`` sets the bank bit to ``coefficient_bank`` of
+cycle ``l + 1`` and toggles the count bit, and the new tag applies from the
+same output as the new set. ``rst_sys`` sets the tag to bank 0 and count 0
+with the all-zero set, and a load in a cycle with ``rst_sys`` high changes
+nothing.
+
+Every output ``y(n)`` carries the tag of the working set in the multipliers'
+B input registers in the cycle in which sample ``n + 27`` is in their A input
+registers. Sample ``n + 27`` is on the filter's ``sample`` in cycle
+``c_ref + 34`` and in the A registers in ``c_ref + 35``, and a load in cycle
+``l`` holds its set in the B registers from ``l + 2``. ``y(n)`` therefore
+carries the tag of the last coefficient load ``l`` with
+``l <= c_ref + 33 = n + 49``, and a load in cycle ``l`` gives its tag to every
+output from reference ``n = l - 49`` until the next load. The tag travels with
+the sum through the five stages after the multipliers' input registers, as
+the sample tag does, so it is on the filter's outputs with ``y(n)`` in
+``c_ref + 40``, with the hit of ``n`` in ``c_ref + 41``, and on the unit's
+``hit_bank`` with ``shape_hit`` in ``c_ref + 48``. A load in unit cycle ``l``
+changes ``hit_bank`` from cycle ``l + 15``.
+
+Peak compare over different tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rule 3 of the hit rule requires equal tags on ``y(n - 1)``, ``y(n)`` and
+``y(n + 1)``, for every load, in release 2 and in release 3, so a load never
+forms a hit that neither set would form. One load at most takes effect between
+two consecutive outputs, because there is one load a cycle, and each load
+toggles the count bit, so three consecutive tags are equal exactly when no
+load took effect between them. A load in cycle ``l`` drops references
+``l - 50`` and ``l - 49`` whatever its banks, a load of unchanged banks and a
+load of release 2 included. This is release 2's rule 3 as it stood, so
+release 2 forms the same hits as before, and the reference model's release-2
+cases give the same results with the tag rule.
+
+.. table:: A load near a pulse at ``s0`` whose correlation peaks at ``s0`` in both sets (boundary ``n_b = l - 49``)
+
+   ======================  ==============================================================
+   boundary                result for the pulse
+   ======================  ==============================================================
+   ``n_b <= s0 - 1``       hit at ``s0`` with the new set and its bank
+   ``n_b = s0``            no hit, every compare that could peak spans the boundary
+   ``n_b = s0 + 1``        no hit, as above
+   ``n_b >= s0 + 2``       hit at ``s0`` with the old set and its bank
+   ======================  ==============================================================
+
+A step of ``y`` at the boundary can be a local maximum above threshold that
+neither set forms, for example ``y(n_b)`` after a switch to a larger template
+on the falling side. Its compare spans the boundary and gives no hit.
+
+Header bank field
+~~~~~~~~~~~~~~~~~
+
+The unit gives the trigger merge, with ``shape_hit`` of reference ``n``, the
+bank of ``y(n)`` of each filter on ``hit_bank``, for every ``n`` whether it
+hits or not. The trigger merge keeps, for each photomultiplier, the bank of
+its last hit, loaded with each hit. A candidate of any type with reference
+sample ``n`` carries, for each photomultiplier ``p``, bit ``p`` of
+
+.. code-block:: text
+
+   bank_p = p is shape-live and on at n ? bank of p's last hit : bank of y_p(n)
+
+which travels with the candidate as the three bits of word 25 [2:0] do. The
+last hit is the one that keeps ``p`` on at ``n``, so the bank is that of the
+outputs that decided. In the holdoff merge a merged candidate replaces the
+bank bit of each photomultiplier whose bit of word 25 [2:0] it sets and the
+trigger did not have, so the bank always belongs to the candidate that set
+the bit, and the other bits stay those of the accepted candidate's
+reference. Word 25 [5:3] holds ``bank_p`` in bit ``3 + p``.
+
+Release 3 fills bits 5:3 for every trigger, also for one without type bit 5,
+whose bits 2:0 stay 0. Every type gives a candidate only after a coefficient
+load since the last clk_sys reset (``l + 1 <= c_ref``), so its reference
+sample ``n = c_ref - 16 >= l - 15`` has an output of a loaded set and a
+defined bank. Releases 1 and 2 write 0 into bits 5:3, so every release-2
+header word keeps its value.
+
+Resets and first accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Release-3 bank state at a reset of one domain
+
+   ================================  =====================================================
+   event                             outcome
+   ================================  =====================================================
+   clk_bus reset                     SHAPE_BANK and all 168 valid flags clear at once,
+                                     the recorded banks are kept, and a stream in flight
+                                     stops. The filters keep their sets and tags until
+                                     the next load.
+   clk_bus reset during a stream     As in release 2, the stream is loaded whole, with
+                                     the banks that it carries, only when its last entry
+                                     was already visible to the reader. SHAPE_STATUS
+                                     bits 6:4 show the cut stream's banks in either case.
+   first access after a clk_bus      A read of SHAPE_BANK or of any coefficient word of
+   reset                             either bank with its address phase on the first edge
+                                     after the release returns 0x0000. It waits only
+                                     while a replay is in flight.
+   clk_sys reset                     Every working set is zero, its tag bank 0 and count
+                                     0, and ``hit_bank`` reads 0 until cycle ``l + 15``
+                                     of the replay's load ``l``. The replay streams the
+                                     store as it is with the recorded banks.
+   clk_sys reset between a           The replay loads the recorded banks of the last
+   SHAPE_BANK write and its          SHAPE_LOAD. SHAPE_BANK keeps the written value, and
+   SHAPE_LOAD                        the next SHAPE_LOAD takes it.
+   first access after a clk_sys      SHAPE_BANK and every coefficient word read their
+   reset                             values, after waiting while the replay is in
+                                     flight.
+   SHAPE_BANK written in the access  Its data edge ``d + 2`` waits, because the stream
+   after a SHAPE_LOAD taken at       was in flight in cycle ``d``, and it is taken at
+   edge ``d``                        ``f + 3``. The load takes the SHAPE_BANK value from
+                                     before the SHAPE_LOAD, and the next SHAPE_LOAD takes
+                                     the new one.
+   ================================  =====================================================
+
+Ports in release 3
+~~~~~~~~~~~~~~~~~~
+
+.. table:: Ports added in release 3
+
+   ===============  ====================  =====  =========================================
+   module           port                  width  meaning
+   ===============  ====================  =====  =========================================
+   template_filter  coefficient_bank      1      bank number of ``coefficient``, taken
+                                                 with it at a load
+   template_filter  decision_bank         1      bank of ``y(n)``, with ``decision``
+   template_filter  hit_bank              1      bank of ``y(n - 1)``, with ``hit``
+   shape_trigger    coefficient_bank      3      stream port, the banks of the entry
+   shape_trigger    hit_bank              3      bank of ``y(n)`` of each filter, with
+                                                 ``shape_hit`` in ``c_ref + 48``
+   shape_store      coefficient_bank      3      stream port, clk_sys
+   trigger merge    shape_candidate_bank  3      ``hit_bank`` of the unit
+   trigger merge    trig_shape            6      word 25 bits 5:0, with ``trig_accept``
+   ===============  ====================  =====  =========================================
+
+``shape_store`` answers on ``read_data`` for the bank-1 page, SHAPE_BANK and
+SHAPE_STATUS bits 6:4 as well. The host bus makes a read of SHAPE_BANK or of
+a coefficient word of either bank wait while a stream is in flight (interface
+manual, Shape trigger registers). In release 2 every new port is absent or
+tied to 0, and ``trig_shape`` keeps its 3 bits.
+
+Growth
+~~~~~~
+
+The architecture allows the shape unit (``shape_trigger`` in the area and
+``shape_store`` in the bus unit) to grow by at most 596 LUTs, 662
+flip-flops and 0 EBRs over release 2.0 as built (5,965, 6,624 and 0, a tenth
+rounded down), and by under a tenth against release 2 rebuilt from the same
+commit. The estimate below counts LUTs as the resource record does, one
+TRELLIS_COMB cell each. A 16 x 4 distributed RAM cell is one slice pair of
+RAM, 4 LUTs, plus the slice that holds its write port, 2 more. Wide
+multiplexers are off in synthesis (``-nowidelut``), so a select of 1 of ``N``
+costs ``N - 1`` LUT4. The release-2 store alone gave 686 logic LUT4, 58 RAM
+cells and 321 flip-flops (r24), and its flags take 251 LUT4 to set and 165 to
+select on the read port.
+
+.. table:: Estimated growth of the shape unit, release 3 over release 2
+
+   =====================================================  ==========  ==========
+   source                                                 LUTs        flip-flops
+   =====================================================  ==========  ==========
+   coefficient RAM, 30 more cells (3 photomultipliers     180         0
+   x 5 columns x 2), 6 LUTs each
+   read port, 4 cells and the flag gate a bit instead of  108         0
+   2, 3 LUT4 a bit for 54 bits instead of 1
+   flags, 168 per coefficient and bank instead of 168     4           0
+   per word, selects of 1 of 56 for 3 photomultipliers
+   instead of 1 of 28 for 6, bank in the decode
+   first write of a coefficient, write data gate (18),    26          0
+   write enables (6) and the written flag (2)
+   bank bit of each photomultiplier's stream address      3           0
+   SHAPE_BANK, recorded banks, their decode and read      8           6
+   data
+   crossing FIFO of 58 bits, 2 more cells, read select    15          3
+   stream banks through ``T_LOAD`` and the banks of the   0           12
+   last entry
+   filter tags, 17 flip-flops a filter for the tag        9           33
+   through the pipeline, the two outputs before it and
+   the hit's bank, less the 6 set-change flops of
+   release 2, 3 filters
+   ``hit_bank`` through the 7 output stages               0           21
+   total                                                  about 353   about 75
+   =====================================================  ==========  ==========
+
+The estimate is 59% of the LUT bar and 11% of the flip-flop bar, with 0
+EBRs, and it is arithmetic on these figures, not a synthesis of release-3
+RTL. A flag for each word of both banks, as release 2 keeps them, would cost
+about 168 more LUTs to set and 165 more to select, about 660 LUTs in all,
+over the bar, so release 3 keeps one flag per coefficient and bank. The
+trigger merge's bank bits (about 40 flip-flops and 10 LUTs) and the host
+bus's wait decode (about 3 LUTs) lie outside the unit and its bar. Release 2
+keeps its own store, so the two comparisons differ only by what the rebuild
+of release 2 changes.
+
+Release-3 cases
+~~~~~~~~~~~~~~~
+
+The reference model's own cases carry these examples. No release-3 RTL or
+top-level test exists yet. Bank 0 is the boxcar of 1,000 and bank 1 the
+boxcar of 2,000, SHAPE_BASELINE is 50 and SHAPE_THRESHOLD 62,500
+(``256 T = 16,000,000``), and a pulse adds 1,000 to 28 merged samples.
+
+.. list-table:: Worked release-3 examples
+   :header-rows: 1
+   :widths: 45 55
+
+   * - setting and input
+     - result
+   * - 57 pulses at ``s = 300 + 200 i``, each followed by a load at
+       ``l = s + 49 + d``, ``d = i - 28``, that switches every photomultiplier
+       to the other bank.
+     - 55 triggers at ``c_ref = s + 16``. None for ``d = 0`` and ``d = 1``.
+       Word 25 = 0x3F when the bank after the load is 1 and ``d <= -1``, or
+       the bank before it is 1 and ``d >= 2``, and 0x07 otherwise. The same
+       pulses in release 2 give the same triggers with word 25 = 0x07.
+   * - Banks 0b010. A pulse on all three at 300, with TRIG_MASK 0x31.
+     - One trigger with type mask 0x21, word 25 = 0x17.
+   * - One sample of 1,500 on all three at 600.
+     - A T1 trigger alone, word 25 = 0x10.
+   * - Banks 0 until a load at 1051 gives 0b111 from reference 1002. PMT1
+       pulses at 1000, PMT2 at 1003.
+     - One shape trigger at ``c_ref = 1019`` with word 25 = 0x33: PMT1 holds
+       its hit's bank 0, PMT2 its hit's bank 1, PMT3 the bank of its output at
+       1003.
+   * - A soft trigger in cycle 1314 and a pulse at 1300, with banks 0 from
+       reference 1299 after 0b111 before.
+     - The shape and T1 candidates at 1316 merge into the soft trigger (type
+       mask 0x31), and word 25 = 0x07 takes the banks of the shape hits.
+   * - Banks 0b010 loaded, SHAPE_BANK written with 0b101 without SHAPE_LOAD,
+       then a clk_sys reset.
+     - The replay loads 0b010, word 25 = 0x17. After a SHAPE_LOAD, 0x2F.
+   * - Banks 0b101 loaded, a clk_bus reset, bank 0 written again, then a
+       clk_sys reset.
+     - Before the clk_sys reset the filters keep 0b101 (0x2F). The replay
+       takes 0b101 with bank 1 now 0, PMT2 alone hits and the twofold
+       coincidence fails. SHAPE_BANK reads 0, so the next SHAPE_LOAD loads
+       bank 0 everywhere (0x07).

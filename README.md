@@ -167,11 +167,13 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 7. The gate-level smoke test's build takes about 15 minutes, so it is a release step, not a CI step.
 8. ecpmulti 1.4-12 needs a two-run workaround for the jump table (flash section).
 9. Every reset copy is moved before routing to the centre of its loads (`flow/place_copies.py`), but the loads of most copies span 50 to 100 tiles, because the placer spreads a unit over several parts of the ring, so the move halves a copy's longest route rather than making it short. The asynchronous assertion of the moved copies now takes up to 5.98 ns from the reset gate. The RTL's four part labels of the reset tree (top band, bottom band, left and right strip) do not match the six parts of the ring; the placement no longer depends on them.
-10. Chip A's DCO reaches PLL1 over 6.5 to 7.1 ns of general routing (release run, seed 1), because ball N6's dedicated PLL input belongs to PLL0, so chip A's round trip is about 0.75 cycle longer than chips B and C's for equal board delays. No single ROUND_TRIP value keeps all three chips within the capture's tolerance (-2.45 ns), so on a board chip A's samples would leave capture a cycle away from those of B and C, and the route changes with every placement. A DCCA on the DCO, tried in r18, was promoted but left unrouted by nextpnr 0.11 and was removed. Not covered: a round-trip register per chip, or a clock path with a fixed delay, is needed. Chips B and C alone are covered by writing ROUND_TRIP for the board (+0.96 ns).
+10. The round trip of chip A is corrected per chip from release 1.1 on (ROUND_TRIP_CHIP, chip A -2 eighths at reset), and DCO A's general-routing path to PLL1 is locked before routing on the fastest path of the device graph, 6.26 to 6.75 ns in every build (r26). The earlier reading of this issue, that chip A's round trip is 0.75 cycle longer than the others' and that releases 1.0 and 2.0 capture it a sample away, was wrong: training takes chip A's lanes one cycle early, so its round trip in the capture's terms is a quarter of a cycle shorter (r25, where `round_trip_chips` passes on 489c6e1's design at a 6.8 ns route and a correction of +6 put chip A a sample early). What remains: the rule that training takes one cycle for a capture-clock lag of 4.0 to 8.0 ns and none below 3.0 ns was established by simulation at 3.0 to 8.0 ns, not derived, and the budgets rest on it; every board figure is assumed; without the correction (releases 1.0 and 2.0) the worst case of the assumed board figures leaves chip A 0.26 ns outside the tolerance, so such a board can capture chip A a sample away from B and C in those images. The round-trip margins are in section "Release 1.1" below.
 11. Every PLL's feedback pin is fed from the PLL's output ahead of its clock buffer (0.58 to 0.77 ns of general routing), so the PLLs do not compensate the clock tree; the budgets count it. At the nominal 25 ps DELAYF tap the eye centre of some lane skews on chip A lies beyond the delay range, and the eye-centre rule then takes a candidate half a bit from the one edge it saw (lane budget). Every board and external-part figure of the budgets is assumed, none from a data sheet, and only the committed seed of release 1 was budgeted.
 12. The registered read enable of the asynchronous FIFO is proved equal to the old one by induction for AW up to 5 only; the readout FIFO (AW = 10) rests on 1.17 billion edges of side-by-side simulation. The read DMA's skid change rests on side-by-side simulation alone.
-13. Two flops of photomultiplier 2's coefficient transport are fed from LUTs of the coefficient store and stay in the ring with them. Seed 3 of release 2 routes slowly on the committed netlist: 3,913 s in the router in the release run of ae2d8b7 (its seed step took 92.5 minutes in the release run of 489c6e1) and 5,923 s in a working-tree run of the same netlist, against 502 to 645 s for the other seeds, most of it in the last 3,000 iterations with 34 to 90 overused wires; it finishes and meets every clock, and its cause is not known (an earlier, hand-patched netlist stalled the same way and was stopped). Open points of the specification found by the model and the RTL: when the FIFO's full flag counts during a stream (taken from s + 2), a SHAPE_LOAD taken at s + 1 (joins the stream in flight), LOAD_PENDING after a bus reset (follows its rule, not the table's reset value), a coefficient read during a stream (the shared read port shows the stream's word), and `in_flight` from a LUT at the unit's boundary.
-14. The reference model and the RTL disagree on the auxiliary fields of an event whose reference cycle falls after a clk_sys reset but before the auxiliary channels are back (header word 4 bit 11, word 9 and the auxiliary trace samples): the RTL treats the auxiliary samples from before the reset as gone and the model keeps them, and the specification does not say whether an auxiliary reference survives a clk_sys reset. Seen in a development run of `r2_reset_sys` (a soft trigger at c_ref 32669 with STABLE_TIME 1500); the test now sets STABLE_TIME to 64 so that the channels are back before its soft trigger. The same holds for release 1.
-15. The specification gives no value of TRIGGER_COUNT, HOLDOFF_COUNT or SHAPE_COUNT at a clk_sys reset; the trigger unit's testbench keeps triggers and counts clear of each reset and checks that with a self-check instead.
-16. The flash upgrade test drives release 1's bus unit with the other clock domains stopped, so a flash access beside running domains, and in release 2 beside a coefficient stream (during which every write waits), is not covered; the model's program and erase times are short, so the station's upgrade time is an estimate from assumed data-sheet figures.
-17. The full-length runs fit in a release run only since the rate build was made faster (r22): on the current host it simulated 3 to 5.1 ms a minute on release 2 and 5 to 7.8 ms a minute on release 1, so the release run of ae2d8b7 stopped both at its 90-minute bound (r21); 489c6e1 runs at 276.7 and 345.9 us a second (16.6 and 20.8 ms a minute) in the release run beside the place and route, and both passed (r23). The rate build now departs further from the board: besides bypassing capture and training, it drives the auxiliary clock on the clock grid in the phase of clk_sdram, drives the bus outputs 4.17 ns instead of 2 ns after the clock, and moves the SDRAM read delay from the DELAYG pads into the SDRAM model; the rate check (real capture, PLL and pads) runs only 0.4 ms. It is built with `--no-sched-zero-delay`, which rests on the reasoning in the verification section that none of its delays is zero; no run checks that at run time. In both full-length runs of 489c6e1 one planned trigger gave no event of its own (2,093 planned, 2,092 accepted in release 2), and release 2 counts 1,203 triggers in holdoff against 0 in release 1; the design equals the model in both, and neither was broken down further.
+13. Two flops of photomultiplier 2's coefficient transport are fed from LUTs of the coefficient store and stay in the ring with them. Seed 3 of release 2 routed several times slower than the other seeds in the release runs of ae2d8b7 and 489c6e1 (3,913 s in the router, its seed step 92.5 minutes); the cause is not known. The coefficient store's open points are closed (interface manual, "Shape trigger registers"): a coefficient read waits on every cycle of a stream and returns the addressed word, a SHAPE_LOAD taken at s or s + 1 of a replay joins it, LOAD_PENDING has no reset value and keeps its rule through a clk_bus reset, the FIFO's full flag counts from s + 2 to f, and `in_flight` is registered, which starts a replay one clk_bus cycle after its condition. A stale-condition corner remains: after a clk_bus reset with no loaded set in clk_sys, a stream cut by that reset whose last entry loads just after the replay becomes due makes the replay reload the cleared store.
+14. An auxiliary sample from before a clk_sys reset is no event's sample after it, in the design and the model (resets and trigger sections), and the slot manager's dead-channel fill now waits for the slots' first recording after a reset, which fixes the index PRETRIG_LEN of such an event (development run: 0x2147 and 0x2224 there before). The RTL takes header word 4 bit 11 from the auxiliary window's lock state at the claim, about c_ref + 64, while the specification and the model take it from sample j_ref; they differ only when an auxiliary PPS locks the window in the roughly 60 cycles between c_ref and the first sample after a reset. The model, outside the releases mode, can lose a trigger that the design keeps when the auxiliary channels return after a slot's refill with fewer than PRETRIG_LEN samples before the claim; the tests keep their claims clear of it.
+15. TRIGGER_COUNT, LOST_COUNT, HOLDOFF_COUNT and SHAPE_COUNT are cleared by a clk_sys reset alone and read 0 from the first access after it (interface manual). DROPPED_BY_RESET is counted in clk_sys, and the clk_sdram status registers appear to read it without a synchronizer (from a reading of the RTL, not a check), while the interface manual and the event-store section describe it differently; it was not examined further.
+16. The flash upgrade beside running traffic is covered by `flash_traffic` in both CI lists (every domain running, triggers at 8,000 a second on 256-sample traces, every event read and equal to the model, and in release 2 two coefficient loads among the flash steps); it erases 2 of the 64 field sectors, the flash model's program and erase times (20 and 40 us) are about 2,000 times shorter than the assumed data-sheet figures, and the station's upgrade time is an estimate. The testbench's bus model starts the next address phase one cycle earlier after a read than the interface manual's read table allows (no contention in simulation, because the FPGA releases the bus first). The new probes are not in the netlist, so this test does not run at gate level.
+17. The full-length runs fit in a release run only since the rate build was made faster (r22). The rate build departs further from the board than the other builds: besides bypassing capture and training, it drives the auxiliary clock on the clock grid in the phase of clk_sdram, drives the bus outputs 4.17 ns instead of 2 ns after the clock, and moves the SDRAM read delay from the DELAYG pads into the SDRAM model; the rate check (real capture, PLL and pads) runs only 0.4 ms. It is built with `--no-sched-zero-delay`, which rests on the reasoning in the verification section that none of its delays is zero; no run checks that at run time. The one planned trigger without an event of its own in each full-length run of 489c6e1 is a second pulse joined to the trigger of the pulse before it by the first-sample rule (release 1) or the holdoff merge (release 2), as the trigger section gives, and the 1,203 holdoffs of release 2 are the shape candidates one cycle after the T1 trigger of a fast pulse (r24); the rate test now accounts for every planned trigger by rule. No full-length run has been made since.
+18. The loopback test (`sh tb/top/run.sh loopback`, not in CI or the release run) fails with "pps: 6 edges seen, 7 sent" on 60d6b15 as well; it is listed as a known miss and the cause was not found. The self-check list built on it therefore passes without showing that its planted faults are caught.
+19. Release 3 (the second template bank) is specified and in the reference model (shape trigger section, interface manual, cases `shape_bank` and `shape_bank_store`), but its RTL, tests, builds and sign-off do not exist yet. The store departs from the architecture with one valid flag per coefficient and bank instead of one per word, to stay under the growth bar (specification, departures); its growth of about 353 LUTs and 75 flip-flops is an estimate (r27), not a build.

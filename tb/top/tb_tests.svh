@@ -13,8 +13,9 @@
   // ROUND_TRIP_CHIP, signed eighths per chip, at its reset value after
   // every bus reset; the address is the register map's
   localparam logic [15:0] ROUND_TRIP_CHIP_ADDRESS = 16'h003E;
-  localparam logic [15:0] ROUND_TRIP_CHIP_RESET = 16'h0006;
-  int round_trip_correction [3] = '{6, 0, 0};
+  localparam logic [15:0] ROUND_TRIP_CHIP_RESET = 16'h001E;
+  localparam int ROUND_TRIP_CORRECTION_RESET [3] = '{-2, 0, 0};
+  int round_trip_correction [3] = ROUND_TRIP_CORRECTION_RESET;
 
   // chip k trains with RT_k, held at 0 and 255
   function automatic int chip_round_trip_register(int k);
@@ -27,17 +28,27 @@
     bfm.write(ROUND_TRIP_CHIP_ADDRESS, {1'b0, 5'(c), 5'(b), 5'(a)});
   endtask
 
-  // real round trip R in cycles, DCO A's route inside the device included;
-  // the chip model holds the part up to the ball
-  function automatic real chip_route(int k);
-    return k == 0 ? dco_route : 0.0;
+  // training takes the lanes one cycle early when the capture clock lags
+  // them by 4.0 to 8.0 ns and on their own cycle below 3.0 ns (capture
+  // section); other lags have no rule, so the run stops on them
+  function automatic bit dco_route_ruled(real route);
+    return (route >= 0.0 && route < 3.0) || (route >= 4.0 && route <= 8.0);
   endfunction
 
+  // lag of chip k's capture clock in the capture's terms, in cycles
+  function automatic real chip_lag(int k);
+    real route = k == 0 ? dco_route : 0.0;
+    if (!dco_route_ruled(route)) error($sformatf("chip %0d capture clock %.2f ns late, outside the rule", k, route));
+    return (route >= 4.0 ? route - SYS_PERIOD : route) / SYS_PERIOD;
+  endfunction
+
+  // round trip of chip k in the capture's terms, R + L - T for a long lag;
+  // the chip model holds the board part up to the ball
   task automatic chip_round_trip(int k, real cycles);
     case (k)
-      0: chip_a.round_trip = cycles * SYS_PERIOD - chip_route(0);
-      1: chip_b.round_trip = cycles * SYS_PERIOD;
-      default: chip_c.round_trip = cycles * SYS_PERIOD;
+      0: chip_a.round_trip = (cycles - chip_lag(0)) * SYS_PERIOD;
+      1: chip_b.round_trip = (cycles - chip_lag(1)) * SYS_PERIOD;
+      default: chip_c.round_trip = (cycles - chip_lag(2)) * SYS_PERIOD;
     endcase
   endtask
 
@@ -51,9 +62,9 @@
 
   function automatic real chip_cycles(int k);
     case (k)
-      0: return (chip_a.round_trip + chip_route(0)) / SYS_PERIOD;
-      1: return chip_b.round_trip / SYS_PERIOD;
-      default: return chip_c.round_trip / SYS_PERIOD;
+      0: return chip_a.round_trip / SYS_PERIOD + chip_lag(0);
+      1: return chip_b.round_trip / SYS_PERIOD + chip_lag(1);
+      default: return chip_c.round_trip / SYS_PERIOD + chip_lag(2);
     endcase
   endfunction
 
@@ -112,7 +123,7 @@
     // first access in the first bus cycle after the bus reset ends
     bfm.reset(20);
     wait_release(0, 400);
-    round_trip_correction = '{6, 0, 0};
+    round_trip_correction = ROUND_TRIP_CORRECTION_RESET;
     bfm.read(REG_ID, value);
     if (value != 16'hFEB0) error($sformatf("ID reads 0x%04h in the first cycle after the bus reset", value));
 
@@ -224,9 +235,9 @@
     check_counters();
   endtask
 
-  // every training must see each chip's real round trip within the
-  // specification's tolerance of its RT_k, 3/8 cycle less the sampler
-  // uncertainty (taken as 0.05)
+  // every training must see each chip's round trip in the capture's terms
+  // within the specification's tolerance of its RT_k, 3/8 cycle less the
+  // sampler uncertainty (taken as 0.05)
   localparam real ROUND_TRIP_TOLERANCE = 0.375 - 0.05;
 
   task automatic check_tolerance(string when);
@@ -254,9 +265,9 @@
   task automatic test_r3_boundary();
     longint start, want, seen;
     bit ok;
-    // chip A against its RT of 86 across the boundary at 11 cycles, chips
-    // B and C against 80 across the one at 10
-    chip_round_trip(0, 11.03);
+    // chip A against its RT of 78 and chips B and C against 80, all
+    // across the boundary at 10 cycles
+    chip_round_trip(0, 10.03);
     chip_round_trip(1, 9.97);
     chip_round_trip(2, 10.00);
     round_trip_register = 80;
@@ -283,7 +294,7 @@
     end
     chip_drift(0, 0.0);
     chip_drift(1, 0.0);
-    if (chip_cycles(0) > 10.75 || chip_cycles(1) < 10.25)
+    if (chip_cycles(0) > 9.75 || chip_cycles(1) < 10.25)
       error($sformatf("round trips A %.3f and B %.3f did not cross the boundary far enough", chip_cycles(0),
                       chip_cycles(1)));
 

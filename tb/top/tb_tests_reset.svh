@@ -205,7 +205,7 @@
   task automatic config_reset_values();
     config_value["STABLE_TIME"] = 'h100000;
     config_value["ROUND_TRIP"] = 76;
-    round_trip_correction = '{6, 0, 0};
+    round_trip_correction = ROUND_TRIP_CORRECTION_RESET;
     config_value["PPS_PERIOD"] = 120000000;
     config_value["PPS_WINDOW"] = 12000;
     config_value["AUX_PPS_PERIOD"] = 100000000;

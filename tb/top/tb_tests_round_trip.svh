@@ -119,12 +119,12 @@
     // equal board round trips of 9.6 cycles to the balls, ROUND_TRIP for
     // chips B and C
     for (int k = 0; k < 3; k++) begin
-      chip_round_trip(k, 9.6 + chip_route(k) / SYS_PERIOD);
+      chip_round_trip(k, 9.6 + chip_lag(k));
       pmt[k].noise = 2;
     end
     round_trip_register = 77;
-    note($sformatf("DCO A route %.2f ns, round trips A %.3f, B %.3f, C %.3f cycles, ROUND_TRIP %0d", dco_route,
-                   chip_cycles(0), chip_cycles(1), chip_cycles(2), round_trip_register));
+    note($sformatf("DCO A route %.2f ns, round trips in the capture's terms A %.3f, B %.3f, C %.3f cycles, ROUND_TRIP %0d",
+                   dco_route, chip_cycles(0), chip_cycles(1), chip_cycles(2), round_trip_register));
 `ifdef RELEASE2
     shape_bring_up();
     template_flat(1000);

@@ -81,11 +81,14 @@ module tb_top;
                         .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[2]));
 
   // DCO A reaches PLL1 over general routing inside the device, which the
-  // rtl lacks, so the routed figure is added between its ball and the
-  // design; chip A's reset correction assumes it. Set dco_route (ns) only
-  // while DCO A is stopped or not yet running. The rate build's chips are
-  // silent and the loopback stand-in has no device route.
-  real dco_route = 6.8;
+  // rtl lacks, so chip A's capture clock is delayed between its ball and the
+  // design. The default is the routed difference between chip A's capture
+  // clock and those of chips B and C (the locked route, 6.26 to 6.75 ns,
+  // against 0.04 to 0.56 ns after their balls), which chip A's reset
+  // correction assumes. Set dco_route (ns) only while DCO A is stopped or
+  // not yet running. The rate build's chips are silent and the loopback
+  // stand-in has no device route.
+  real dco_route = 6.3;
   logic dco_routed = 1'b0;
 
   initial void'($value$plusargs("dco_route_ns=%f", dco_route));
@@ -837,7 +840,10 @@ module tb_top;
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d", test_name, seed));
     #1;
-    if (!test_names.exists(test_name)) error($sformatf("no test named %s", test_name));
+    if (!dco_route_ruled(dco_route))
+      error($sformatf("DCO A route %.2f ns: the capture section gives no sample for it, so no check can follow it",
+                      dco_route));
+    else if (!test_names.exists(test_name)) error($sformatf("no test named %s", test_name));
     else begin
       test_started = 1;
       wait (test_done);

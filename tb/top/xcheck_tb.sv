@@ -57,7 +57,7 @@ module xcheck_tb;
   always #5.0 aux_clk = ~aux_clk;
 
   // DCO A over its route inside the device, as in the top-level testbench
-  real dco_route = 6.8;
+  real dco_route = 6.3;
   logic dco_ball_a = 1'b0;
 
   initial void'($value$plusargs("dco_route_ns=%f", dco_route));

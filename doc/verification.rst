@@ -381,15 +381,21 @@ Board models
                  applies register 0x0D (0x00, 0x04 checkerboard, 0x07 word
                  toggle) 4 to 64 samples after a transfer strobe to 0xFF.
    DCO A route   chip A's DCO reaches ``adc_dco[0]`` of the design
-                 ``dco_route`` ns after its ball (6.8 by default,
+                 ``dco_route`` ns after its ball (6.3 by default,
                  ``+dco_route_ns=N``), a transport delay with one thread per
                  edge. It stands for DCO A's general-routing path to PLL1
-                 (pin section), which the RTL does not have. The lanes and the
-                 DCOs of chips B and C are not delayed. Every test runs with
-                 it. The rate build, whose chips are silent, and the loopback
-                 stand-in, which has no device route, take the ball's DCO,
-                 and the four-state run delays its free-running DCO A in the
-                 same way.
+                 (pin section), which the RTL does not have. The default is
+                 the routed difference between chip A's capture clock and
+                 those of chips B and C, whose DCOs arrive 0.04 to 0.56 ns
+                 after their balls against 6.26 to 6.75 ns on DCO A's locked
+                 route. The lanes and the DCOs of chips B and C are not
+                 delayed. Every test runs with it. A route below 0, from 3.0
+                 to 4.0 ns or above 8.0 ns stops the test with an error
+                 before it starts, because the capture section gives no
+                 rule for it. The rate build, whose chips are silent, and
+                 the loopback stand-in, which has no device route, take the
+                 ball's DCO, and the four-state run delays its free-running
+                 DCO A in the same way.
    pmt_source    one analogue signal per photomultiplier in high-gain codes,
                  giving the high gain (baseline, noise, pulse) and the low gain
                  at 1/64 of it, so the high gain saturates at 4095 and the low
@@ -437,15 +443,20 @@ Board models
 The refresh bookkeeping restarts at the next mode register write after a
 clk_sdram reset, because the ring is empty after it.
 
-A chip's round trip in the testbench is its real round trip R of the capture
-section, so chip A's is the ADC model's round trip to the ball plus
-``dco_route``. Each training must see every chip's R within 3/8 cycle less
-0.05 (the sampler uncertainty taken) of its RT_k, the sum of ROUND_TRIP and
-the chip's ROUND_TRIP_CHIP field held at 0 and 255, and the CHIP_STATUS fill
-is checked against RT_k. The testbench takes the fields at their reset values
-(+6, 0, 0) after every bus reset. ``+round_trip_chip=N`` writes
-ROUND_TRIP_CHIP with the hexadecimal value N before the bring-up's APPLY, so
-that any test can run with other corrections.
+A chip's round trip in the testbench is its round trip R in the capture's
+terms (capture section). It is the ADC model's round trip to the ball plus
+the lag L of the chip's capture clock, less one cycle when L is 4.0 to
+8.0 ns, because training then takes the lanes one cycle early. Chip A's L is
+``dco_route`` and chips B and C have none, so at the default route chip A's R
+is 0.244 cycle below its round trip to the ball. Tests set and read every
+round trip in these terms. Each training must see every chip's R within 3/8
+cycle less 0.05 (the sampler uncertainty taken) of its RT_k, the sum of
+ROUND_TRIP and the chip's ROUND_TRIP_CHIP field held at 0 and 255, and the
+CHIP_STATUS fill is checked against RT_k and the measured phase. The
+testbench takes the fields at their reset values (-2, 0, 0) after every bus
+reset. ``+round_trip_chip=N`` writes ROUND_TRIP_CHIP with the hexadecimal
+value N before the bring-up's APPLY, so that any test can run with other
+corrections.
 
 Reference model feed
 ~~~~~~~~~~~~~~~~~~~~
@@ -644,15 +655,15 @@ Test list
    r1_overlap        R1          triggers 1 us apart and inside the post-trigger time of
                                  another, four slots busy and one trigger lost, a later
                                  event with the lost count, traces sample for sample
-   r3_boundary       R3          round trips of 11.03 (chip A, its DCO route included),
-                                 9.97 and 10.00 cycles against a ROUND_TRIP of 80 with the
-                                 reset corrections (RT 86, 80 and 80), threefold
-                                 coincidences while chip A drifts down across 11 cycles
-                                 and chip B up across 10 to about 10.7 and 10.3 (inside
-                                 the specification's tolerance), a retraining of all
-                                 three on the far side, then chip C retrained at 9.4
-                                 cycles, outside the tolerance, which must move its
-                                 latency (model off)
+   r3_boundary       R3          round trips of 10.03 (chip A), 9.97 and 10.00 cycles in
+                                 the capture's terms against a ROUND_TRIP of 80 with the
+                                 reset corrections (RT 78, 80 and 80), threefold
+                                 coincidences while chip A drifts down and chip B up
+                                 across 10 cycles to 9.69 and 10.31 (inside the
+                                 specification's tolerance), a retraining of all three
+                                 on the far side, then chip C retrained at 9.4 cycles,
+                                 outside the tolerance, which must move its latency
+                                 (model off)
    r4_relock         R4, S4      chip B stopped and restarted while A and C trigger, dead
                                  within 512 cycles, a threefold coincidence with PMT2 dead,
                                  relock with L_CAP unchanged
@@ -689,8 +700,9 @@ Test list
                                  below
    full_length       R2          TRACE_LEN 2048 with PMT and auxiliary events, outside CI
    round_trip_chips  H1, R4      chip A's DCO over its route, equal board round trips of
-                                 9.6 cycles (10.42 for chip A with the route), ROUND_TRIP
-                                 77 and the corrections at reset: a pulse on all three
+                                 9.6 cycles to the balls (9.36 for chip A in the capture's
+                                 terms at 6.3 ns), ROUND_TRIP 77 and the corrections at
+                                 reset (RT 75, 77 and 77): a pulse on all three
                                  photomultipliers with T1, TOT and MULT at a threefold
                                  coincidence puts sample ``n`` of every chip on the
                                  capture outputs in cycle ``n + 16`` (300 samples with
@@ -699,7 +711,7 @@ Test list
                                  among ten pulses (RETRAIN_COUNT of chip A alone + 1),
                                  then the same checks; PMT1 alone at a coincidence of 1,
                                  ``trig_out`` at ``n + 80``; every event against the model;
-                                 VERSION 0x0101, ROUND_TRIP_CHIP 0x0006 after the bus reset,
+                                 VERSION 0x0101, ROUND_TRIP_CHIP 0x001E after the bus reset,
                                  its read-back of 0x7866 and of 0xFFFF as 0x7FFF
    ================  ==========  ===========================================================
 
@@ -756,14 +768,17 @@ run is not in the full list's run.
    cover_aux_overflow   5
    ===================  ====  ====================  ====
 
-Since DCO A's route was added to the board model, chip A's samples leave
-capture one cycle early on the design with ROUND_TRIP_CHIP at its reset value,
-and every test that compares chip A's samples or a trigger referenced on chip
-A with the model fails. Run record r25 has the cause, the runs of both
-designs and the corrections that align chip A. These tests are listed in
-``tb/top/known_misses.list``, 18 of the release-1 CI list and 8 of the
-release-2 CI list, and the loopback test is listed for a PPS edge that its
-stand-in misses. The full lists were not run with the route.
+With DCO A's route in the board model at 6.3 ns and ROUND_TRIP_CHIP at its
+reset value (-2, 0, 0), the design of f2194ea passes the release-1 CI list
+except ``flash_traffic`` (23 passed, 1 failed, 638 s with the build) and the
+release-2 CI list (10 passed, 444 s), each with ``TBTOP_JOBS=4`` on the shared
+machine. ``flash_traffic`` in release 1 fails on seed 1 only because its
+Poisson schedule plans 3 triggers where the test needs at least 4, and it is
+listed in ``tb/top/known_misses.list``. ``round_trip_chips`` passes at the
+ends of the locked route (6.26 and 6.75 ns) in both releases, and a route of
+3.0 ns stops it before it starts. Run record r25 has these runs. The loopback
+test stays listed for a PPS edge that its stand-in misses. The full lists
+were not run with the route.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~

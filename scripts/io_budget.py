@@ -136,8 +136,8 @@ def read_assumed(path):
 
 
 # training takes a chip's lanes one cycle early when its capture clock lags its DCO ball by
-# 4.0 to 8.0 ns and on their own cycle below 3.0 ns (capture section, simulated at those lags)
-FOLD_NONE_BELOW = 3.0
+# 4.0 to 8.0 ns and on their own cycle up to 2.5 ns (capture section, simulated at those lags)
+FOLD_NONE_BELOW = 2.5
 FOLD_ONE_FROM = 4.0
 FOLD_ONE_TO = 8.0
 
@@ -145,12 +145,12 @@ FOLD_ONE_TO = 8.0
 def folded_cycles(phase):
     """Whole cycles that training takes off a chip's round trip for its capture clock's lag."""
     middle = (phase[0] + phase[1]) / 2
-    if phase[1] < FOLD_NONE_BELOW:
+    if phase[1] <= FOLD_NONE_BELOW:
         return 0
     if FOLD_ONE_FROM <= phase[0] and phase[1] <= FOLD_ONE_TO:
         return 1
     fail(f"a capture clock {fmt(phase[0])} to {fmt(phase[1])} ns after its DCO ball lies outside the lags "
-         f"whose sample the capture section gives (below {FOLD_NONE_BELOW} ns, or {FOLD_ONE_FROM} to {FOLD_ONE_TO} ns)")
+         f"whose sample the capture section gives (up to {FOLD_NONE_BELOW} ns, or {FOLD_ONE_FROM} to {FOLD_ONE_TO} ns)")
 
 
 def read_corrections(path):

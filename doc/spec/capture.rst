@@ -17,7 +17,7 @@ Sample n is the one taken on the forwarded clock edge launched by ``clk_sys`` ri
 
 DCO A enters on a PCLK ball whose dedicated PLL input belongs to PLL0, so it reaches PLL1 over general routing. The router's own path took 6.3 to 7.1 ns and changed with the placement, so a step before routing locks the fastest path of the device graph from ball N6 to PLL1 (clocks section), which takes 6.26 to 6.75 ns in every build. ``clk_adc[0]`` therefore lags chip A's lanes by about 6.3 ns more than ``clk_adc[1]`` and ``clk_adc[2]`` lag theirs (6.05 to 7.05 ns after the DCO ball against 0.04 to 0.56 ns, interface timing budgets).
 
-Training centres every lane within the delay range and then fixes the slips (below), so a capture clock that lags its lanes by L takes the chip's bits on the ``clk_adc`` edges that follow them, not on those that L alone would give. For L from 4.0 to 8.0 ns the lanes are taken one cycle early, and the chip behaves as one whose round trip is R + L - T with its capture clock on time. For L below 3.0 ns they are taken on their own cycle. Both were run in the top-level testbench (L of 3.0, 4.0, 5.0, 5.5, 6.0, 6.3, 6.5, 6.8, 7.1, 7.5 and 8.0 ns). Chip A's round trip in the capture's terms is therefore about 2.1 ns (a quarter of a cycle) shorter than those of chips B and C for equal board delays, not 0.75 cycle longer.
+Training centres every lane within the delay range and then fixes the slips (below), so a capture clock that lags its lanes by L takes the chip's bits on the ``clk_adc`` edges that follow them, not on those that L alone would give. For L from 4.0 to 8.0 ns the lanes are taken one cycle early, and the chip behaves as one whose round trip is R + L - T with its capture clock on time. For L up to 2.5 ns they are taken on their own cycle. The rule was found in the top-level testbench, not derived: one cycle early at L of 2.9, 4.0, 5.0, 5.5, 6.0, 6.26, 6.3, 6.5, 6.75, 6.8, 7.1, 7.5 and 8.0 ns, on their own cycle at 1.0, 2.0 and 2.5 ns. Between 2.5 and 4.0 ns the specification gives no rule, and the budgets and the testbench refuse such a lag. Chip A's round trip in the capture's terms is therefore about 2.1 ns (a quarter of a cycle) shorter than those of chips B and C for equal board delays, not 0.75 cycle longer.
 
 Each chip k has its own correction, field k of ``ROUND_TRIP_CHIP``, a signed count of 1/8 cycles, and chip k is trained with
 

@@ -29,10 +29,10 @@
   endtask
 
   // training takes the lanes one cycle early when the capture clock lags
-  // them by 4.0 to 8.0 ns and on their own cycle below 3.0 ns (capture
+  // them by 4.0 to 8.0 ns and on their own cycle up to 2.5 ns (capture
   // section); other lags have no rule, so the run stops on them
   function automatic bit dco_route_ruled(real route);
-    return (route >= 0.0 && route < 3.0) || (route >= 4.0 && route <= 8.0);
+    return (route >= 0.0 && route <= 2.5) || (route >= 4.0 && route <= 8.0);
   endfunction
 
   // lag of chip k's capture clock in the capture's terms, in cycles

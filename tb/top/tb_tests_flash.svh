@@ -440,7 +440,9 @@
     note($sformatf("flash sequence took %.1f us: %0d SPI transactions, %0d programs, %0d sector erases",
                    (flash_end - flash_start) / 1000.0, flash.transactions, flash.programs, flash.erases));
 
-    // the readout finishes every event of the triggers
+    // the readout finishes every event of the triggers; a short Poisson draw
+    // runs on until four triggers are planned
+    while (upgrade_planned < 4) wait_until(sys_cycle + 1000);
     upgrade_traffic = 0;
     wait_until(upgrade_last + 3000);
     wait_model();

@@ -130,7 +130,7 @@ The lane delays are trained, so the budget follows the eye-centre rule of the ca
 Forwarded sample clock and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while ``ROUND_TRIP`` lies within 3/8 cycle less d of every chip's R, and ``ROUND_TRIP`` is one register for all three chips. The device's share of R is the forwarded clock output and the capture clock phase of the lane budget.
+``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while RT_k, ``ROUND_TRIP`` plus the chip's own correction, lies within 3/8 cycle less d of chip k's R, with the cycle that training takes off chip A's long capture-clock lag (capture section). The device's share of R is the forwarded clock output and the capture clock phase of the lane budget. The table is of release 1, seed 1, at commit f2194ea.
 
 .. list-table:: Forwarded sample clock and the round trip of each chip
    :header-rows: 1
@@ -175,20 +175,20 @@ Forwarded sample clock and round trip
    * - sampler uncertainty
      - 0.20
      - assumed: d of the capture section, aperture and skew of the four phase sampling clocks
-   * - round trip R, chip A
-     - 86.77 to 91.24
-     - derived, with the capture clock of the lane budget
-   * - round trip R, chip B
+   * - round trip R, chip A, less 1 cycle taken by training and its correction of -2/8 cycle
+     - 80.27 to 84.68
+     - derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value
+   * - round trip R, chip B, less 0 cycle taken by training and its correction of 0/8 cycle
      - 80.50 to 84.36
-     - derived, with the capture clock of the lane budget
-   * - round trip R, chip C
+     - derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value
+   * - round trip R, chip C, less 0 cycle taken by training and its correction of 0/8 cycle
      - 80.55 to 84.44
-     - derived, with the capture clock of the lane budget
+     - derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value
    * - ROUND_TRIP reset value 76
      - 79.17
      - capture section
    * - margin: chip A against ROUND_TRIP 76
-     - -9.15
+     - -2.59
      - 3/8 cycle less d less the farther end of R from 9.5 cycles
    * - margin: chip B against ROUND_TRIP 76
      - -2.26
@@ -197,13 +197,10 @@ Forwarded sample clock and round trip
      - -2.35
      - 3/8 cycle less d less the farther end of R from 9.5 cycles
    * - margin: one ROUND_TRIP for all three chips
-     - -2.45
-     - 3/8 cycle less d less half the spread of R over the chips
-   * - margin: one ROUND_TRIP for chips B and C
-     - 0.96
-     - as above, chip A left out
+     - 0.20
+     - 3/8 cycle less d less half the spread of R over the chips and half an eighth
 
-Every margin of this budget except the last is negative. With the assumed board figures R lies 1.3 to 5.3 ns above the reset value of 9.5 cycles on chips B and C, which a ``ROUND_TRIP`` written for the board covers, with a margin of 0.96 ns for one value on both. No single value covers chip A together with B and C. The 6.5 to 7.1 ns route of DCO A to its PLL makes chip A's R about 0.75 cycle longer than the others' for equal board delays, and the tolerance window is 0.70 cycle wide, so chip A's samples leave capture a cycle away from those of B and C at any setting. A per-chip round trip register, or a DCO A ball and PLL with a dedicated reference path, would remove the difference. Neither is in the design.
+The margins against the reset value of ``ROUND_TRIP`` are negative because the assumed board figures put R 1.1 to 5.3 ns above 9.5 cycles; a ``ROUND_TRIP`` written for the board covers that. The margin that counts is that of one ``ROUND_TRIP`` for all three chips with their corrections, 0.20 ns here, which includes half an eighth for the setting's own rounding. ``scripts/round_trip_budget.py`` (``make round-trip-budget``) computes the same budget over every routed run of both releases, with chip A's residual line by line (the correction's rounding, the spread of DCO A's route over the runs, chip A's capture and forwarded clocks within a run, the board difference between chips), every chip's margin on every run against the best common setting, and the margin without corrections that releases 1.0 and 2.0 have. DCO A's route is locked before routing (clocks section), so its delay is the same 6.26 to 6.75 ns in every run, and the script fails a run in which it is not.
 
 Auxiliary inputs
 ~~~~~~~~~~~~~~~~
@@ -477,12 +474,12 @@ Negative margins
    * - budget
      - margin
      - what covers it
-   * - chip A against ``ROUND_TRIP`` 76
-     - -9.15 ns
-     - not covered, see the round trip budget
-   * - chips B and C against ``ROUND_TRIP`` 76
-     - -2.26 and -2.35 ns
-     - ``ROUND_TRIP`` written for the board, 0.96 ns for one value on both
-   * - one ``ROUND_TRIP`` for all three chips
-     - -2.45 ns
-     - not covered, see the round trip budget
+   * - chips A, B and C against ``ROUND_TRIP`` 76
+     - -2.59, -2.26 and -2.35 ns
+     - ``ROUND_TRIP`` written for the board, with the reset corrections
+   * - one ``ROUND_TRIP`` for all three chips, with the corrections
+     - 0.20 ns (release 1, seed 1), see the round-trip budget over every run
+     - covered
+   * - one ``ROUND_TRIP`` for all three chips, without corrections (releases 1.0 and 2.0)
+     - -0.26 ns (``make round-trip-budget``)
+     - not covered; chip A can be captured a sample away from B and C on a board at the ends of the assumed figures

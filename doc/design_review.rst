@@ -133,10 +133,10 @@ The plan was reviewed twice before design work once more when the floorplan chan
      - The options file gives ``--placer-heap-cell-placement-timeout 0`` (no attempt limit) for every build, with the reason in the clocks section's option table, and the flow stops a run that has not finished after three hours.
      - The constraints check compares the option with the table. r18: trial seed 3, which stopped in r16, placed and met every clock in two rounds. Release run of release 1.0 (commit 35521b5): release 1 and the trial build on seeds 1 to 4 with the committed options, every seed placed and routed, every clock met with hold. Release 2 on seeds 1 to 4 (working tree after commit fe73e8c, build/release2/pnr): every seed placed and routed with every clock and hold met. Release runs of ae2d8b7 (r21) and of release 2.0, commit 489c6e1 (r23): both releases on seeds 1 to 4, every seed placed and routed, every clock met with hold.
    * - H1
-     - Chip A's round trip is 0.78 to 0.85 cycle longer than those of chips B and C, because DCO A reaches PLL1 over general routing, and the tolerance window is at most 0.75 cycle wide, so releases 1.0 and 2.0 capture chip A one sample away from B and C at the board's ROUND_TRIP. A trigger referenced on chip A, its timestamp and chip A's traces move by 8.33 ns between those images and the corrected ones.
+     - Chip A's round trip was taken to be 0.78 to 0.85 cycle longer than those of chips B and C, because DCO A reaches PLL1 over general routing, against a tolerance window at most 0.75 cycle wide, so that releases 1.0 and 2.0 would capture chip A one sample away from B and C at the board's ROUND_TRIP, and a trigger referenced on chip A would move by 8.33 ns between those images and corrected ones.
      - high
-     - Each chip has its own signed correction in eighths of a cycle (ROUND_TRIP_CHIP, chip A +6 at reset), added to ROUND_TRIP at its training. The capture section states the offset of releases 1.0 and 2.0, and VERSION's revision (1 and above) tells the corrected images from them.
-     - Top-level test round_trip_chips (CI lists of both releases): chip A's DCO delayed by its routed 6.8 ns in the board model, ROUND_TRIP written for chips B and C; one pulse on all three photomultipliers gives every chip's sample on the same cycle, merged samples and coincidences equal to the model, a retrain of chip A alone keeps L_CAP, and photomultiplier 1 alone triggers at L_TRIG. It fails on the design of commit 489c6e1 (run record r25).
+     - Each chip has its own signed correction in eighths of a cycle (ROUND_TRIP_CHIP), added to ROUND_TRIP at its training, and VERSION's revision (1 and above) tells the corrected images from releases 1.0 and 2.0. The test showed that training takes chip A's lanes one cycle early, so chip A's round trip in the capture's terms is a quarter of a cycle shorter than the others', not 0.8 longer: releases 1.0 and 2.0 align chip A at the board figures' middle but not at their ends (-0.26 ns in the round-trip budget), and chip A's correction is -2 eighths, not the +6 first derived. The capture section states the rule and the offset of releases 1.0 and 2.0.
+     - Top-level test round_trip_chips (CI lists of both releases): chip A's capture clock 6.3 ns late in the board model, ROUND_TRIP written for chips B and C; one pulse on all three photomultipliers gives every chip's sample on the same cycle, merged samples and coincidences equal to the model, a retrain of chip A alone keeps L_CAP, and photomultiplier 1 alone triggers at L_TRIG; passing, also at 6.26 and 6.75 ns. It passes on the design of 489c6e1 at a 6.8 ns route and fails with a correction of +6 (run record r25).
    * - H2
      - The header took the bank latched at the load, while y(n) is computed when sample n + 27 reaches the multipliers, so a load between a reference and its window's end gives y(n) under one bank and a header naming the other, and a peak compare across a load can form a hit that neither set forms.
      - medium
@@ -145,8 +145,8 @@ The plan was reviewed twice before design work once more when the floorplan chan
    * - H3
      - The capture paragraph allowed half a cycle while the built capture allows 3/8 cycle less d. One correction for every image leaves chip A a residual of the eighth-cycle rounding, the route's spread between images (6.5 to 7.1 ns) and the board's difference between chips, which a half-cycle check would pass while the real tolerance does not.
      - medium
-     - The tolerance is stated once, as 3/8 cycle less d, in the capture section. Chip A's residual is budgeted line by line over every routed seed of both images (``scripts/round_trip_budget.py``). The router's own route spread by 0.78 ns between the images and left chip A 0.11 ns outside the tolerance, so DCO A now takes a route that is locked before routing and does not depend on the placement.
-     - ``make round-trip-budget`` on every routed run of both releases, a step of ``make release``; run record r26 (router's route -0.11 ns, locked route on the four seeds of both releases in the same record).
+     - The tolerance is stated once, as 3/8 cycle less d, in the capture section. Chip A's residual is budgeted line by line over every routed seed of both images (``scripts/round_trip_budget.py``). The router's own route spread by 0.78 ns between the images and, with the correction then derived, left chip A 0.11 ns outside the tolerance, so DCO A now takes a route that is locked before routing and does not depend on the placement.
+     - ``make round-trip-budget`` on every routed run of both releases, a step of ``make release``; run record r26.
    * - H4
      - "About 600 LUTs" let a growth of 598 LUTs pass against under a tenth of 5,965, and the baseline was named two ways.
      - low

@@ -45,3 +45,42 @@ Release 1 met clk_sys 145.71 MHz, clk_sdram 104.59, clk_bus 78.17, aux_clk 155.7
 | worst chip margin against one ROUND_TRIP | -0.11 ns | 0.53 ns (2 runs) |
 
 The final runs of the fixed sources on all four seeds of both releases are below.
+
+## Correction of the correction
+
+The top-level test written for the per-chip correction (r25) showed that training takes chip A's lanes one cycle early when its capture clock lags them by several nanoseconds, so chip A's round trip in the capture's terms is R + L - T, a quarter of a cycle shorter than those of chips B and C, not 0.75 cycle longer. Commit f2194ea sets chip A's reset correction to -2 eighths, derived from the runs with that cycle taken off, and `round_trip_budget.py` takes it off for a lag of 4.0 to 8.0 ns (no cycle up to 2.5 ns, and no rule between), as the capture section now states.
+
+## Final runs (commit f2194ea, both releases, seeds 1 to 4)
+
+| run | clk_sys MHz | clk_sdram MHz | aux_clk MHz | clk_bus MHz | worst hold ns | verdict |
+|---|---|---|---|---|---|---|
+| release 1, seed 1 (committed) | 140.39 | 115.41 | 146.58 | 83.31 | +0.108 | met |
+| release 1, seed 2 | 139.02 | 127.11 | 158.78 | 91.14 | +0.108 | met |
+| release 1, seed 3 | 126.77 | 110.71 | 146.56 | 88.66 | +0.108 | met |
+| release 1, seed 4 | 144.07 | 129.38 | 147.54 | 94.49 | +0.108 | met |
+| release 2, seed 2 | 121.74 | 99.44 | 170.42 | 73.59 | +0.108 | clk_sdram missed by 0.06 ns |
+| release 2, seed 3 | 136.18 | 112.07 | 187.90 | 76.77 | +0.027 | met |
+| release 2, seed 4 | 129.27 | 106.86 | 172.24 | 78.81 | +0.108 | met |
+
+clk_adc0 to 2 are above 358 MHz on every run. `crossings.py` passes on all seven. Release 2's seed 2 misses clk_sdram: its worst path is the read DMA's availability compare (known issue 3), from `request_number_held` through the carry chain of `available` in `rtl/store/read_dma.sv` line 96, 3.16 ns of logic and 6.90 ns of routing, with hops of 1.54 and 1.10 ns between (73,15), (75,6) and (91,14). The same path set the smallest clk_sdram margin of release 1.0 (105.24 MHz); registering the compare's operands would shorten it and was not done here.
+
+`make round-trip-budget` over these seven runs:
+
+```
+Round trip of each chip over 7 routed runs, corrections [-2, 0, 0] eighths (ROUND_TRIP_CHIP reset value), derived [-2, 0, 0]
+| release1-seed1 | 6.26 to 6.75 | 0.25 | 0.25 | 6.26 | -2.07 |
+...
+| release2-seed4 | 6.26 to 6.75 | 0.25 | 0.25 | 6.26 | -2.07 |
+| correction rounded to 1/8 cycle | 0.01 | middle of chip A's offset from chips B and C over the runs less -2/8 cycle |
+| DCO A route spread over the runs | 0.00 | half the range of chip A's offset |
+| ROUND_TRIP against chips B and C | 0.17 | their middle less 79/8 cycle, toward chip A |
+| chip A's capture clock and forwarded clock within a run | 0.51 | half their min-to-max width, PLL phase error included |
+| board difference between chips | 1.70 | half the width of the assumed board figures |
+| residual | 2.39 | sum |
+| tolerance, 3/8 cycle less d | 2.92 | d = 0.20 ns assumed |
+| margin | 0.53 | |
+Without corrections (releases 1.0 and 2.0), best ROUND_TRIP 78: worst chip margin -0.26 ns
+worst chip margin 0.53 ns, chip A line-by-line margin 0.53 ns: PASS
+```
+
+Every chip's margin is the same on every run (chip A 0.53, B 0.86, C 0.78 ns), because the only figure that changed with the placement was DCO A's route. The board figures are assumed, and the rule of the cycle taken by training was found by simulation (capture section).

@@ -60,6 +60,8 @@
   `define PROBE_HIT1 {dut.\release2.u_shape_trigger.pmt[1].u_filter.hit }
   `define PROBE_HIT2 {dut.\release2.u_shape_trigger.pmt[2].u_filter.hit }
   `define PROBE_IN_FLIGHT 1'bx
+  `define PROBE_STORE_FLIGHT 1'bx
+  `define PROBE_STORE_FULL 1'bx
 `endif
 `ifndef PROBE_LOAD_DONE
   `define PROBE_LOAD_DONE dut.release2.u_shape_trigger.load_done
@@ -73,6 +75,8 @@
   `define PROBE_HIT1 dut.release2.u_shape_trigger.pmt[1].u_filter.hit
   `define PROBE_HIT2 dut.release2.u_shape_trigger.pmt[2].u_filter.hit
   `define PROBE_IN_FLIGHT dut.u_bus.shape.u_shape_store.active
+  `define PROBE_STORE_FLIGHT dut.u_bus.shape.u_shape_store.in_flight
+  `define PROBE_STORE_FULL dut.u_bus.shape.u_shape_store.full
 `endif
   wire        probe_load_done = `PROBE_LOAD_DONE;
   wire        probe_stream_valid = `PROBE_STREAM_VALID;
@@ -84,6 +88,12 @@
   assign probe_sum[2] = `PROBE_SUM2;
   wire [2:0]  probe_filter_hit = {`PROBE_HIT2, `PROBE_HIT1, `PROBE_HIT0};
   wire        probe_in_flight = `PROBE_IN_FLIGHT;
+
+  // the store's registered in_flight, high in cycle s of a replay and low in
+  // cycle s of a stream that a SHAPE_LOAD word starts, and the FIFO's full
+  // as the stream's writer sees it
+  wire        probe_store_flight = `PROBE_STORE_FLIGHT;
+  wire        probe_store_full = `PROBE_STORE_FULL;
 
 `ifdef GATE_NETLIST
   // stream valid from the store's read enable and reset, as its register

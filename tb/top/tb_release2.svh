@@ -118,6 +118,7 @@
   longint load_cycles [$];
   longint load_bus_edges [$];
   int loaded_set [3][TEMPLATE_TAPS];
+  int streamed_set [3][TEMPLATE_TAPS];
 
   always @(negedge probe_clk_sys) if (sys_cycle >= 0) begin
     for (int p = 0; p < 3; p++) begin
@@ -166,6 +167,8 @@
       if (wrong > 0) begin
         error($sformatf("coefficient load in cycle %0d: %0d stream entries differ from the store", cycle, wrong));
       end
+      for (int k = 0; k < TEMPLATE_TAPS; k++)
+        for (int p = 0; p < 3; p++) streamed_set[p][k] = stream_codes[3 * (first + k) + p];
     end
     for (int p = 0; p < 3; p++)
       for (int k = 0; k < TEMPLATE_TAPS; k++) loaded_set[p][k] = mirror_coefficient(p, k);
@@ -1116,6 +1119,721 @@
     check_counters();
   endtask
 
+  // coefficient store during a stream
+
+  // +plant_check=NAME gives the named check of the stream tests a wrong
+  // expectation, so that it is seen to fail
+  string plant_check = "";
+  initial void'($value$plusargs("plant_check=%s", plant_check));
+
+  function automatic bit planted(string name);
+    return plant_check == name;
+  endfunction
+
+  // bus_wait_n that edge e shows at the pins, and the store's full,
+  // registered in_flight and the clk_sys reset in cycle c
+  localparam int BUS_RING = 16384;
+  logic pin_wait [BUS_RING];
+  logic full_ring [BUS_RING];
+  logic store_flight_ring [BUS_RING];
+  logic sys_reset_ring [BUS_RING];
+
+  always @(negedge bus_clk) begin
+    pin_wait[int'((bus_edge + 1) % BUS_RING)] = bus_wait_n;
+    full_ring[int'(bus_edge % BUS_RING)] = probe_store_full;
+    store_flight_ring[int'(bus_edge % BUS_RING)] = probe_store_flight;
+    sys_reset_ring[int'(bus_edge % BUS_RING)] = probe_rst_sys;
+  end
+
+  // one access driven at the pins with its address phase on edge phase;
+  // hold leaves the bus selected after the last word, so that the next
+  // address phase can follow on the next edge
+  task automatic pin_access(logic [15:0] address, bit read, longint phase, logic [15:0] data [$], int count,
+                            bit hold, output logic [15:0] words [$], output longint edges [$], output longint at);
+    int waited;
+    words.delete();
+    edges.delete();
+    bfm.align();
+    bfm.bus_cs_n = 1'b1;
+    bfm.bus_ale = 1'b0;
+    bfm.ad_enable = 0;
+    if (phase <= bus_edge) begin
+      error($sformatf("access to 0x%04h planned for edge %0d, the bus is at edge %0d", address, phase, bus_edge));
+      phase = bus_edge + 1;
+    end
+    while (bus_edge < phase - 1) bfm.step();
+    bfm.bus_cs_n = 1'b0;
+    bfm.bus_ale = 1'b1;
+    bfm.bus_rnw = read;
+    bfm.ad_drive = address;
+    bfm.ad_enable = 1;
+    bfm.step();
+    at = bus_edge;
+    bfm.bus_ale = 1'b0;
+    if (read) begin
+      bfm.ad_enable = 0;
+      bfm.step();
+    end
+    for (int i = 0; i < count; i++) begin
+      if (!read) bfm.ad_drive = data[i];
+      waited = 0;
+      do begin
+        bfm.step();
+        waited++;
+      end while (bfm.sampled_wait !== 1'b1 && waited < 80);
+      words.push_back(bfm.sampled_ad);
+      edges.push_back(bfm.sampled_wait === 1'b1 ? bus_edge : -1);
+      if (bfm.sampled_wait !== 1'b1) break;
+    end
+    if (hold) return;
+    bfm.bus_cs_n = 1'b1;
+    bfm.ad_enable = 0;
+    bfm.step();
+    bfm.step();
+  endtask
+
+  function automatic bit flight_in(longint cycle);
+    foreach (flight_from[i])
+      if (cycle >= flight_from[i] && (i >= flight_to.size() || cycle <= flight_to[i])) return 1;
+    return 0;
+  endfunction
+
+  // index of the first stream that starts after cycle from
+  function automatic int stream_after(longint from);
+    foreach (flight_from[i]) if (flight_from[i] > from) return i;
+    return -1;
+  endfunction
+
+  function automatic int loads_between(longint from, longint to);
+    int count = 0;
+    foreach (load_bus_edges[i]) if (load_bus_edges[i] >= from && load_bus_edges[i] <= to) count++;
+    return count;
+  endfunction
+
+  // the register words of the shape page that the stream tests read
+  function automatic logic [15:0] register_word(logic [15:0] address);
+    int p = int'(address[7:6]);
+    string threshold_name = $sformatf("SHAPE_THRESHOLD%0d", p);
+    string baseline_name = $sformatf("SHAPE_BASELINE%0d", p);
+    longint threshold = config_value.exists(threshold_name) ? config_value[threshold_name] : 64'h7FFFFFFF;
+    longint baseline = config_value.exists(baseline_name) ? config_value[baseline_name] : 0;
+    if (coefficient_address(address))
+      return mirror_valid[p][address[5:1]][address[0]] ? mirror_word[p][address[5:1]][address[0]] : 16'h0000;
+    if (address[15:8] != 8'h20 || p == 3) return 16'h0000;
+    case (address[5:0])
+      6'h38: return threshold[15:0];
+      6'h39: return threshold[31:16];
+      6'h3A: return baseline[15:0];
+      6'h3B: return {14'd0, baseline[17:16]};
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // a read at the pins against the rule of the shape trigger registers: a
+  // coefficient word due at edge e is given at e unless the stream was in
+  // flight in cycle e - 2, and then bus_wait_n is low at e and the word is
+  // due at e + 1; other words are given when due. SHAPE_STATUS values are
+  // left to the caller.
+  task automatic check_read(string what, logic [15:0] address, longint phase, logic [15:0] words [$],
+                            longint edges [$], int count);
+    longint due = phase + 2;
+    for (int i = 0; i < count; i++) begin
+      logic [15:0] word_address = address + 16'(i);
+      logic [15:0] want;
+      longint given = due;
+      while (coefficient_address(word_address) && flight_in(given - 2)) given++;
+      if (planted("read_edge") && i == 0) given++;
+      for (longint e = due; e < given; e++)
+        if (pin_wait[int'(e % BUS_RING)] !== 1'b0) begin
+          error($sformatf("%s: word %0d (0x%04h) of the read at edge %0d: bus_wait_n high at %0d, low expected to %0d",
+                          what, i, word_address, phase, e, given - 1));
+          break;
+        end
+      if (i >= edges.size() || edges[i] != given) begin
+        error($sformatf("%s: word %0d (0x%04h) of the read at edge %0d given at edge %0d, the rule gives edge %0d", what,
+                        i, word_address, phase, i < edges.size() ? edges[i] : -1, given));
+        if (i >= edges.size() || edges[i] < 0) return;
+      end
+      if (word_address != SHAPE_STATUS_WORD) begin
+        want = register_word(word_address);
+        if (planted("read_word")) want ^= 16'h0001;
+        if (words[i] !== want)
+          error($sformatf("%s: word %0d of the read at edge %0d is 0x%04h at edge %0d, 0x%04h holds 0x%04h", what, i, phase,
+                          words[i], edges[i], word_address, want));
+      end
+      due = edges[i] + 1;
+    end
+  endtask
+
+  // a stream from s to f ends in one load, unless full is high in a cycle
+  // from s + 2 on, which is then f, and no load follows; f is at most s + 37
+  // while clk_sys stays out of reset
+  task automatic check_stream(string what, longint s, longint f);
+    int loads = loads_between(s, f);
+    longint drop = -1;
+    longint bound = s + 37;
+    for (longint c = s; c <= f; c++) if (sys_reset_ring[int'(c % BUS_RING)] !== 1'b0) bound = s + 41;
+    if (planted("flight_bound")) bound = s + 20;
+    for (longint c = s + 2; c <= f && drop < 0; c++) if (full_ring[int'(c % BUS_RING)] === 1'b1) drop = c;
+    if (planted("drop_edge") && drop >= 0) drop++;
+    if (f > bound) error($sformatf("%s: stream in flight from %0d to %0d, beyond s + %0d", what, s, f, bound - s));
+    if (drop >= 0 && (f != drop || loads != 0))
+      error($sformatf("%s: full in cycle %0d of the stream from %0d, which ended in %0d with %0d loads", what, drop, s, f,
+                      loads));
+    if (drop < 0 && loads != (planted("stream_load") ? 2 : 1))
+      error($sformatf("%s: the stream from %0d to %0d, full low from s + 2, ended with %0d loads", what, s, f, loads));
+  endtask
+
+  // every LO word different, HI words 0 and 1 in turn
+  task automatic template_distinct();
+    foreach (coefficient_set[p, k])
+      coefficient_set[p][k] = 65536 * ((k + p) % 2) + 1000 + 37 * (TEMPLATE_TAPS * p + k);
+  endtask
+
+  function automatic longint signed18(int value);
+    return (value & 'h20000) != 0 ? longint'(value) - 'h40000 : longint'(value);
+  endfunction
+
+  // y(s0 + j) of a 28-sample pulse of amplitude a under the loaded set
+  function automatic longint pulse_y(int p, int j, int amplitude);
+    longint sum = 0;
+    for (int k = 0; k < TEMPLATE_TAPS; k++)
+      if (k + j >= 0 && k + j < TEMPLATE_TAPS) sum += signed18(loaded_set[p][k]);
+    return sum * amplitude;
+  endfunction
+
+  // a template-shaped pulse on PMT2 and PMT3, PMT1 at its baseline
+  task automatic loaded_set_pulse(string what);
+    longint start = ahead(400);
+    boxcars(3'b110, start, 100);
+    plan(start, 6'h20, 0, 6);
+    wait_until(start + 400);
+    expect_rise(start, what);
+    expect_pin_window(start, what);
+    for (int p = 0; p < 3; p++)
+      for (int j = -30; j <= 30; j++) begin
+        longint want = p == 0 ? 0 : pulse_y(p, j, 100);
+        if (planted("peak") && j == 0) want++;
+        expect_y(p, start + j, want, what);
+      end
+    expect_only_hit(3'b110, start, what);
+    if (hits_in(0, start - 60, start + 60) != 0) error($sformatf("%s: PMT1 hits without a pulse", what));
+  endtask
+
+  // SHAPE_LOAD, then one read at s + d for every d, a coefficient word in one
+  // pass and SHAPE_STATUS in the other, then bursts that wait for a stream
+  task automatic test_r2_coefficient_read_stream();
+    logic [15:0] words [$], data [$], one [$], value;
+    longint edges [$];
+    longint taken, phase, s, f;
+    int index, flights, shortest = 1000;
+    bit offset_seen [2][64];
+    bit late_seen [2][3];
+    one.push_back(16'h0001);
+    shape_bring_up();
+    template_distinct();
+    write_coefficients();
+    shape_threshold(100000);
+    apply();
+    shape_load("distinct set");
+    wait_cycles(400);
+
+    foreach (coefficient_set[p, k])
+      if (mirror_coefficient(p, k) != (planted("read_word") && p == 0 && k == 0 ? coefficient_set[p][k] ^ 1 :
+                                       coefficient_set[p][k]))
+        error($sformatf("SHAPE_COEFF[%0d][%0d] taken as 0x%05h, written 0x%05h", p, k, mirror_coefficient(p, k),
+                        coefficient_set[p][k]));
+    for (int p = 0; p < 3; p++) begin
+      pin_access(SHAPE_COEFF_BASE + 16'(64 * p), 1, bus_edge + 2, data, 2 * TEMPLATE_TAPS, 0, words, edges, phase);
+      check_read($sformatf("PMT%0d's coefficients without a stream", p + 1), SHAPE_COEFF_BASE + 16'(64 * p), phase,
+                 words, edges, 2 * TEMPLATE_TAPS);
+    end
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int d = 1; d <= 44; d++) begin
+        logic [15:0] address = pass == 1 ? SHAPE_STATUS_WORD :
+                               SHAPE_COEFF_BASE + 16'(64 * (d % 3) + 2 * ((5 * d + 3) % TEMPLATE_TAPS) + (d / 3) % 2);
+        string what;
+        pin_access(SHAPE_LOAD_WORD, 0, bus_edge + 2, one, 1, 1, words, edges, phase);
+        taken = edges[0];
+        pin_access(address, 1, taken + d, data, 1, 0, words, edges, phase);
+        bfm.idle(60);
+        index = stream_after(taken - 1);
+        if (index < 0 || index >= flight_to.size()) begin
+          error($sformatf("no stream in flight after the SHAPE_LOAD word taken at edge %0d", taken));
+          continue;
+        end
+        s = flight_from[index];
+        f = flight_to[index];
+        what = $sformatf("read of 0x%04h at s + %0d (s %0d, f %0d)", address, phase - s, s, f);
+        if (s != (planted("stream_start") ? taken + 1 : taken))
+          error($sformatf("%s: the SHAPE_LOAD word was taken at edge %0d", what, taken));
+        check_stream(what, s, f);
+        check_read(what, address, phase, words, edges, 1);
+
+        // between the two accesses bus_wait_n follows the stream of the cycle before
+        for (longint e = taken + 2; e <= phase; e++) begin
+          logic want = !flight_in(e - 2);
+          if (planted("idle_wait") && e == taken + 2) want = !want;
+          if (pin_wait[int'(e % BUS_RING)] !== want) begin
+            error($sformatf("%s: bus_wait_n %b at edge %0d outside an access, %b expected", what,
+                            pin_wait[int'(e % BUS_RING)], e, want));
+            break;
+          end
+        end
+        if (pass == 1 && words.size() > 0) begin
+          logic [15:0] want = {15'd0, flight_in(phase - 1)};
+          if (planted("pending")) want ^= 16'h0001;
+          if (words[0] !== want) error($sformatf("%s: SHAPE_STATUS reads 0x%04h, LOAD_PENDING %0d expected", what, words[0],
+                                                 want));
+        end
+        if (phase > s && phase <= f && phase - s < 64) offset_seen[pass][phase - s] = 1;
+        if (phase == f + 1) late_seen[pass][1] = 1;
+        if (phase == f + 2) late_seen[pass][2] = 1;
+        if (f - s < shortest) shortest = int'(f - s);
+      end
+    if (planted("stream_start")) offset_seen[1][1] = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      string kind = pass == 1 ? "SHAPE_STATUS" : "coefficient";
+      for (int j = 1; j <= shortest && j < 64; j++)
+        if (!offset_seen[pass][j]) error($sformatf("no %s read had its address phase at s + %0d", kind, j));
+      if (!late_seen[pass][1] || !late_seen[pass][2])
+        error($sformatf("no %s read had its address phase at f + 1 and f + 2", kind));
+    end
+    note($sformatf("reads at every edge from s + 1 to f + 2, the shortest flight s to s + %0d", shortest));
+
+    // a burst from SHAPE_THRESHOLD[0], whose first eight words do not wait,
+    // into the coefficient words of PMT2, which wait for the end of the
+    // stream; then a burst with its address phase in mid-stream
+    for (int b = 0; b < 2; b++) begin
+      logic [15:0] address = b == 0 ? SHAPE_COEFF_BASE + 16'h0038 : SHAPE_COEFF_BASE;
+      int count = b == 0 ? 68 : 2 * TEMPLATE_TAPS;
+      string what;
+      pin_access(SHAPE_LOAD_WORD, 0, bus_edge + 2, one, 1, 1, words, edges, phase);
+      taken = edges[0];
+      pin_access(address, 1, taken + (b == 0 ? 1 : 20), data, count, 0, words, edges, phase);
+      bfm.idle(60);
+      index = stream_after(taken - 1);
+      if (index < 0 || index >= flight_to.size()) begin
+        error($sformatf("no stream in flight after the SHAPE_LOAD word taken at edge %0d", taken));
+        continue;
+      end
+      s = flight_from[index];
+      f = flight_to[index];
+      what = $sformatf("burst of %0d words from 0x%04h at s + %0d (s %0d, f %0d)", count, address, phase - s, s, f);
+      check_stream(what, s, f);
+      check_read(what, address, phase, words, edges, count);
+      if (b == 0 && (edges.size() < 9 || edges[7] > f || edges[8] <= f || planted("stream_start")))
+        error($sformatf("%s: did not cross the stream", what));
+      if (b == 0 && edges.size() > 8) note($sformatf("%s: words 0 to 7 at edges %0d to %0d, word 8 at %0d", what, edges[0],
+                                                      edges[7], edges[8]));
+    end
+
+    loaded_set_pulse("set loaded by the streams");
+    check_plan();
+    check_counters();
+
+    // bus reset with a loaded set in clk_sys
+    flights = flight_from.size();
+    bfm.reset(20);
+    wait_release(0, 400);
+    read_register(SHAPE_STATUS_WORD, value);
+    if (read_phase_edge != bus_release_edge + 1)
+      error($sformatf("the read's address phase is at edge %0d, the bus reset was released at edge %0d", read_phase_edge,
+                      bus_release_edge));
+    if (value != (planted("pending_reset") ? 16'h0001 : 16'h0000))
+      error($sformatf("SHAPE_STATUS reads 0x%04h on the first edge after a bus reset, clk_sys holding a set", value));
+    bfm.idle(200);
+    if (flight_from.size() != (planted("pending_reset") ? flights + 1 : flights))
+      error($sformatf("%0d streams after the bus reset, clk_sys holding a loaded set", flight_from.size() - flights));
+  endtask
+
+  // clk_sys reset by RESET_SYS at the pins, its word taken at edge taken
+  task automatic reset_sys_pins(output longint taken);
+    logic [15:0] words [$], data [$];
+    longint edges [$];
+    longint at;
+    data.push_back(16'(1 << CMD_RESET_SYS));
+    pin_access(REG_COMMAND, 0, bus_edge + 2, data, 1, 0, words, edges, at);
+    taken = edges[0];
+  endtask
+
+  // RESET_SYS and its replay, which sets the offset from the RESET_SYS word
+  // to the replay's cycle s
+  int replay_offset = 0;
+
+  task automatic calibrate_replay(output longint taken, output int index);
+    int loads = shape_loads;
+    reset_sys_pins(taken);
+    bfm.idle(200);
+    index = stream_after(taken);
+    if (index < 0 || index >= flight_to.size()) begin
+      error($sformatf("no stream after the RESET_SYS word taken at edge %0d", taken));
+      index = -1;
+      return;
+    end
+    check_stream("replay after RESET_SYS", flight_from[index], flight_to[index]);
+    if (store_flight_ring[int'(flight_from[index] % BUS_RING)] !== (planted("replay_flag") ? 1'b0 : 1'b1))
+      error($sformatf("the stream from %0d after RESET_SYS did not start as a replay", flight_from[index]));
+    if (flight_from.size() != index + 1 || shape_loads != loads + 1)
+      error($sformatf("%0d streams and %0d loads after RESET_SYS", flight_from.size() - index, shape_loads - loads));
+    replay_offset = int'(flight_from[index] - taken);
+    note($sformatf("RESET_SYS taken at edge %0d, replay in flight from %0d (s = word + %0d) to %0d", taken,
+                   flight_from[index], replay_offset, flight_to[index]));
+  endtask
+
+  typedef enum int {AIM_LOAD, AIM_COEFFICIENT, AIM_READ, AIM_BURST} aim_t;
+  int replay_serial = 0;
+
+  // RESET_SYS, then one access whose first word (a write) or address phase
+  // (a read) is aimed at the replay's cycle s + target; hit tells where it
+  // fell, -1000 before the replay
+  task automatic replay_episode(aim_t aim, int target, int delta, string what, output int hit);
+    logic [15:0] words [$], data [$], carried [$], address;
+    longint edges [$];
+    longint taken, key, at, presented, s, f, want_taken;
+    int index, loads = shape_loads, streams, want_streams, want_loads, tap, carried_value, old_value, new_value;
+    bit replay;
+    string case_text;
+    hit = -1000;
+
+    // a word written before the reset, which the replay must carry
+    tap = replay_serial % TEMPLATE_TAPS;
+    carried.push_back(16'h8000 + 16'(replay_serial * 'h111));
+    pin_access(SHAPE_COEFF_BASE + 16'h0080 + 16'(2 * tap), 0, bus_edge + 2, carried, 1, 0, words, edges, at);
+    carried_value = (mirror_coefficient(2, tap) & 'h30000) | int'(carried[0]);
+    old_value = mirror_coefficient(1, tap);
+    new_value = (old_value & 'h30000) | ('h9000 + replay_serial);
+    replay_serial++;
+
+    reset_sys_pins(taken);
+    key = taken + replay_offset + target + delta;
+    case (aim)
+      AIM_LOAD: begin
+        address = SHAPE_LOAD_WORD;
+        data.push_back(16'h0001);
+        pin_access(address, 0, key - 1, data, 1, 0, words, edges, at);
+      end
+      AIM_COEFFICIENT: begin
+        address = SHAPE_COEFF_BASE + 16'h0040 + 16'(2 * tap);
+        data.push_back(16'(new_value));
+        pin_access(address, 0, key - 1, data, 1, 0, words, edges, at);
+      end
+      AIM_READ: begin
+        address = SHAPE_COEFF_BASE + 16'h0052;
+        pin_access(address, 1, key, data, 1, 0, words, edges, at);
+      end
+      default: begin
+        address = SHAPE_COEFF_BASE + 16'h0080;
+        pin_access(address, 1, key, data, 48, 0, words, edges, at);
+      end
+    endcase
+    presented = at + 1;
+    bfm.idle(200);
+
+    index = stream_after(taken);
+    if (index < 0 || index >= flight_to.size() || edges.size() == 0) begin
+      error($sformatf("%s: no replay or no answer after the RESET_SYS word taken at edge %0d", what, taken));
+      return;
+    end
+    s = flight_from[index];
+    f = flight_to[index];
+    streams = flight_from.size() - index;
+    for (int i = index; i < flight_from.size(); i++)
+      if (i < flight_to.size()) check_stream($sformatf("%s, stream %0d after RESET_SYS", what, i - index), flight_from[i],
+                                             flight_to[i]);
+    replay = store_flight_ring[int'(s % BUS_RING)] === 1'b1;
+    want_streams = 1;
+    want_loads = 1;
+    case (aim)
+      AIM_LOAD, AIM_COEFFICIENT: begin
+        if (replay) hit = int'(presented - s);
+        want_taken = presented < s + 2 || presented > f + 2 ? presented : f + 3;
+        if (aim == AIM_LOAD && replay && presented >= s + 2) begin
+          want_streams = 2;
+          want_loads = 2;
+          if (index + 1 < flight_from.size() && flight_from[index + 1] != edges[0] + (planted("join_taken") ? 1 : 0))
+            error($sformatf("%s: the second stream starts in cycle %0d, the waiting SHAPE_LOAD was taken at edge %0d", what,
+                            flight_from[index + 1], edges[0]));
+        end
+        if (aim == AIM_COEFFICIENT && replay == planted("replay_flag"))
+          error($sformatf("%s: the stream from %0d after RESET_SYS did not start as a replay", what, s));
+        if (planted("join_taken")) want_taken++;
+        if (edges[0] != want_taken)
+          error($sformatf("%s: the word presented at edge %0d (%s, f %0d) was taken at edge %0d, the rule gives %0d",
+                          what, presented, from_s(presented - s), f, edges[0], want_taken));
+        if (streamed_set[2][tap] != (planted("join_set") ? carried_value ^ 1 : carried_value))
+          error($sformatf("%s: the load carries 0x%05h as SHAPE_COEFF[2][%0d], written before the reset as 0x%05h", what,
+                          streamed_set[2][tap], tap, carried_value));
+        if (aim == AIM_COEFFICIENT) begin
+          int want = presented <= s + 1 ? new_value : old_value;
+          if (planted("join_set")) want ^= 1;
+          if (streamed_set[1][tap] != want)
+            error($sformatf("%s: the replay carries 0x%05h as SHAPE_COEFF[1][%0d], the word 0x%05h was presented at %s",
+                            what, streamed_set[1][tap], tap, new_value, from_s(presented - s)));
+        end
+        case_text = $sformatf("word presented at edge %0d, %s, taken at %0d", presented, from_s(presented - s), edges[0]);
+      end
+      AIM_READ: begin
+        hit = int'(at - s);
+        check_read(what, address, at, words, edges, 1);
+        case_text = $sformatf("address phase at %s, word at edge %0d", from_s(at - s), edges[0]);
+      end
+      default: begin
+        check_read(what, address, at, words, edges, 48);
+        if (edges.size() == 48 && edges[0] <= s + 1 && edges[47] >= f + 3) hit = target;
+        else hit = int'(at - s);
+        case_text = $sformatf("address phase at %s, first word at edge %0d, last at %0d", from_s(at - s), edges[0],
+                              edges.size() > 0 ? edges[edges.size() - 1] : -1);
+      end
+    endcase
+    if (planted("join_loads")) want_loads++;
+    if (streams != want_streams || shape_loads - loads != want_loads)
+      error($sformatf("%s: %0d streams and %0d loads after RESET_SYS, the rule gives %0d and %0d (%s)", what, streams,
+                      shape_loads - loads, want_streams, want_loads, case_text));
+    if (!replay) case_text = {case_text, ", the stream started by the SHAPE_LOAD"};
+    note($sformatf("%s: in flight from %0d to %0d, %s", what, s, f, case_text));
+  endtask
+
+  function automatic string from_s(longint offset);
+    return offset < 0 ? $sformatf("s - %0d", -offset) : $sformatf("s + %0d", offset);
+  endfunction
+
+  task automatic aim_replay(aim_t aim, int target, string what);
+    int deltas [5] = '{0, 1, -1, 2, -2};
+    int hit = -1000;
+    for (int i = 0; i < 5 && hit != target; i++) replay_episode(aim, target, deltas[i], what, hit);
+    if (planted("replay_flag")) hit = target + 100;
+    if (hit != target) error($sformatf("%s: no attempt hit the replay's cycle %s", what, from_s(target)));
+  endtask
+
+  // SHAPE_LOAD and coefficient words around a replay's first cycles, a read
+  // and a burst across a replay, LOAD_PENDING after a bus reset with clk_sys
+  // holding no set
+  task automatic test_r2_coefficient_replay_join();
+    logic [15:0] value;
+    longint taken;
+    int index, loads;
+    bit ok;
+    shape_bring_up();
+    template_distinct();
+    write_coefficients();
+    shape_threshold(100000);
+    apply();
+    shape_load("distinct set");
+    wait_cycles(400);
+    follow_sys_reset = 1;
+    relaxed_numbering = 1;
+
+    calibrate_replay(taken, index);
+    aim_replay(AIM_LOAD, 0, "SHAPE_LOAD in the replay's cycle s");
+    aim_replay(AIM_LOAD, 1, "SHAPE_LOAD in the replay's cycle s + 1");
+    aim_replay(AIM_LOAD, 2, "SHAPE_LOAD in the replay's cycle s + 2");
+    aim_replay(AIM_COEFFICIENT, 1, "coefficient word in the replay's cycle s + 1");
+    aim_replay(AIM_COEFFICIENT, 2, "coefficient word in the replay's cycle s + 2");
+    aim_replay(AIM_READ, 0, "coefficient read at the replay's cycle s");
+    aim_replay(AIM_BURST, -12, "burst across a replay");
+
+    poll(REG_STATUS, 16'h03F0, 16'h0070, 3000, "chips retrained", ok);
+    while (probe_aux_dead === 1'b1) wait_cycles(100);
+    wait_cycles(600);
+    loaded_set_pulse("set of the last replay");
+    check_plan();
+    check_counters_model();
+
+    // clk_sys without a set through a bus reset: LOAD_PENDING on the first
+    // edge after it, then the replay of the cleared store
+    loads = shape_loads;
+    reset_sys_pins(taken);
+    bfm.reset(20);
+    wait_release(0, 400);
+    read_register(SHAPE_STATUS_WORD, value);
+    if (read_phase_edge != bus_release_edge + 1)
+      error($sformatf("the read's address phase is at edge %0d, the bus reset was released at edge %0d", read_phase_edge,
+                      bus_release_edge));
+    if (value != (planted("pending_reset") ? 16'h0000 : 16'h0001))
+      error($sformatf("SHAPE_STATUS reads 0x%04h on the first edge after a bus reset, clk_sys without a set", value));
+    bfm.idle(200);
+    index = stream_after(taken);
+    if (index < 0 || index >= flight_to.size())
+      error("no replay after the bus reset");
+    else begin
+      if (flight_from[index] < bus_release_edge + (planted("pending_reset") ? 20 : 2))
+        error($sformatf("replay from cycle %0d, the bus reset was released at edge %0d", flight_from[index],
+                        bus_release_edge));
+      check_stream("replay after the bus reset", flight_from[index], flight_to[index]);
+      note($sformatf("bus reset released at edge %0d, replay in flight from %0d to %0d", bus_release_edge,
+                     flight_from[index], flight_to[index]));
+    end
+    if (shape_loads != loads + (planted("pending_reset") ? 2 : 1))
+      error($sformatf("%0d loads after RESET_SYS and the bus reset", shape_loads - loads));
+    foreach (streamed_set[p, k])
+      if (streamed_set[p][k] != (planted("pending_reset") && p == 0 && k == 0 ? 1 : 0)) begin
+        error($sformatf("the replay after the bus reset carries 0x%05h as SHAPE_COEFF[%0d][%0d]", streamed_set[p][k], p, k));
+        break;
+      end
+    read_register(SHAPE_STATUS_WORD, value);
+    if (value != (planted("pending_reset") ? 16'h0001 : 16'h0000))
+      error($sformatf("SHAPE_STATUS reads 0x%04h after the replay", value));
+  endtask
+
+  // streams dropped by full: a SHAPE_LOAD around the end of a clk_sys reset,
+  // and RESET_SYS in a replay's second cycle; then triggers of the replayed set
+  task automatic test_r2_coefficient_replay_drop();
+    logic [15:0] words [$], data [$], one [$], reset_word [$];
+    longint edges [$];
+    longint taken, calibrated, at, s, f, full_from, full_to;
+    int index, loads, streams, dropped = 0, kept = 0, in_reset = 0, hit = -1000;
+    bit ok;
+    one.push_back(16'h0001);
+    reset_word.push_back(16'(1 << CMD_RESET_SYS));
+    shape_bring_up();
+    template_distinct();
+    write_coefficients();
+    shape_threshold(100000);
+    apply();
+    shape_load("distinct set");
+    wait_cycles(400);
+    follow_sys_reset = 1;
+    relaxed_numbering = 1;
+
+    calibrate_replay(calibrated, index);
+    if (index < 0) return;
+    full_from = -1;
+    full_to = -1;
+    for (longint c = calibrated; c < flight_from[index]; c++)
+      if (full_ring[int'(c % BUS_RING)] === 1'b1) begin
+        if (full_from < 0) full_from = c;
+        full_to = c;
+      end
+    if (full_from < 0) begin
+      error("full never high between RESET_SYS and its replay");
+      return;
+    end
+    note($sformatf("full high from RESET_SYS + %0d to + %0d", full_from - calibrated, full_to - calibrated));
+
+    // a SHAPE_LOAD whose stream sees full in s + 2 is dropped there, one
+    // that sees it only in s or s + 1 loads; the first is taken with clk_sys
+    // in reset
+    for (int i = 0; i < 6; i++) begin
+      int offsets [6] = '{-14, -4, -3, -2, -1, 0};
+      int d = offsets[i];
+      bit early;
+      string what;
+      loads = shape_loads;
+      reset_sys_pins(taken);
+      pin_access(SHAPE_LOAD_WORD, 0, taken + (full_to - calibrated) + d - 1, one, 1, 0, words, edges, at);
+      bfm.idle(200);
+      index = stream_after(taken);
+      if (index < 0 || index >= flight_to.size()) begin
+        error($sformatf("no stream after the SHAPE_LOAD taken at edge %0d", edges[0]));
+        continue;
+      end
+      s = flight_from[index];
+      f = flight_to[index];
+      streams = flight_from.size() - index;
+      what = $sformatf("SHAPE_LOAD at full's last cycle %0s%0d (s %0d, f %0d)", d < 0 ? "- " : "+ ", d < 0 ? -d : d, s, f);
+      for (int i = index; i < flight_from.size(); i++)
+        if (i < flight_to.size()) check_stream($sformatf("%s, stream %0d", what, i - index), flight_from[i], flight_to[i]);
+      if (s != edges[0]) begin
+        note($sformatf("%s: the stream started in %0d, before the SHAPE_LOAD word at edge %0d", what, s, edges[0]));
+        continue;
+      end
+      early = full_ring[int'(s % BUS_RING)] === 1'b1 || full_ring[int'((s + 1) % BUS_RING)] === 1'b1;
+      if (sys_reset_ring[int'(s % BUS_RING)] === 1'b1) begin
+        in_reset++;
+        if (f != (planted("drop_edge") ? s + 3 : s + 2))
+          error($sformatf("%s: SHAPE_LOAD taken with clk_sys in reset, dropped in %s", what, from_s(f - s)));
+      end
+      if (f == s + 2 && full_ring[int'((s + 2) % BUS_RING)] === 1'b1) begin
+        dropped++;
+        if (streams != (planted("drop_loads") ? 3 : 2) ||
+            store_flight_ring[int'(flight_from[index + 1] % BUS_RING)] !== 1'b1)
+          error($sformatf("%s: dropped in s + 2, then %0d streams, the second not a replay or missing", what,
+                          streams - 1));
+      end else if (early) begin
+        kept++;
+        if (streams != (planted("drop_loads") ? 2 : 1))
+          error($sformatf("%s: full only in s or s + 1, then %0d streams", what, streams));
+      end
+      if (shape_loads - loads != (planted("drop_loads") ? 2 : 1))
+        error($sformatf("%s: %0d loads after RESET_SYS", what, shape_loads - loads));
+      note($sformatf("%s: full in s, s + 1, s + 2: %b %b %b, %0d streams, %0d loads", what,
+                     full_ring[int'(s % BUS_RING)], full_ring[int'((s + 1) % BUS_RING)],
+                     full_ring[int'((s + 2) % BUS_RING)], streams, shape_loads - loads));
+    end
+    if (planted("drop_cases")) kept = 0;
+    if (dropped == 0 || kept == 0 || in_reset == 0)
+      error($sformatf("%0d SHAPE_LOADs saw full in s + 2, %0d only in s or s + 1 and %0d were taken in reset", dropped,
+                      kept, in_reset));
+
+    // RESET_SYS taken in a replay's cycle s + 1 drops it, and LOAD_PENDING
+    // reads 1 until the next replay is confirmed
+    for (int i = 0; i < 5 && hit != 1; i++) begin
+      int deltas [5] = '{0, 1, -1, 2, -2};
+      longint phases [$];
+      logic [15:0] values [$];
+      longint second, s2, f2;
+      int ones = 0, zeros = 0;
+      loads = shape_loads;
+      reset_sys_pins(taken);
+      pin_access(REG_COMMAND, 0, taken + replay_offset + deltas[i], reset_word, 1, 0, words, edges, at);
+      second = edges[0];
+      for (int r = 0; r < 40; r++) begin
+        longint phase;
+        pin_access(SHAPE_STATUS_WORD, 1, bus_edge + 2, data, 1, 0, words, edges, phase);
+        phases.push_back(phase);
+        values.push_back(words[0]);
+      end
+      bfm.idle(100);
+      index = stream_after(taken);
+      if (index < 0 || index + 1 >= flight_to.size()) begin
+        error($sformatf("fewer than two streams after the RESET_SYS words taken at edges %0d and %0d", taken, second));
+        continue;
+      end
+      s = flight_from[index];
+      f = flight_to[index];
+      s2 = flight_from[index + 1];
+      f2 = flight_to[index + 1];
+      hit = store_flight_ring[int'(s % BUS_RING)] === 1'b1 ? int'(second - s) : -1000;
+      for (int j = index; j < flight_from.size(); j++)
+        if (j < flight_to.size()) check_stream($sformatf("RESET_SYS at s + %0d, stream %0d", hit, j - index), flight_from[j],
+                                               flight_to[j]);
+      note($sformatf("RESET_SYS words at edges %0d and %0d: streams %0d to %0d and %0d to %0d, %0d loads", taken, second,
+                     s, f, s2, f2, shape_loads - loads));
+      if (hit != 0 && hit != 1) continue;
+      if (second != at + (planted("drop_cases") ? 2 : 1)) error($sformatf("the RESET_SYS word at s + %0d waited", hit));
+      if (loads_between(s, f) != (planted("drop_loads") ? 1 : 0) || shape_loads - loads != 1 ||
+          store_flight_ring[int'(s2 % BUS_RING)] !== 1'b1) begin
+        string next_text = store_flight_ring[int'(s2 % BUS_RING)] === 1'b1 ? "a replay" : "not a replay";
+        error($sformatf("RESET_SYS at s + %0d: %0d loads in the stream from %0d to %0d, %0d in all, the next stream %s",
+                        hit, loads_between(s, f), s, f, shape_loads - loads, next_text));
+      end
+      foreach (phases[r]) begin
+        logic [15:0] want = phases[r] <= f2 + 1 ? 16'h0001 : 16'h0000;
+        if (planted("pending_drop") && phases[r] > f && phases[r] < s2) want = 16'h0000;
+        if (phases[r] <= s) continue;
+        if (values[r] != want)
+          error($sformatf("SHAPE_STATUS read at edge %0d is 0x%04h, 0x%04h expected (dropped stream %0d to %0d, replay %0d to %0d)",
+                          phases[r], values[r], want, s, f, s2, f2));
+        if (want == 1 && phases[r] > f) ones++;
+        if (want == 0) zeros++;
+      end
+      if (planted("pending_drop")) zeros = 0;
+      if (ones == 0 || zeros == 0)
+        error($sformatf("SHAPE_STATUS read %0d times between the drop and f + 1 of the replay, %0d times after", ones, zeros));
+    end
+    if ((hit != 1 && hit != 0) || planted("drop_cases"))
+      error("no RESET_SYS word was taken in cycle s or s + 1 of a replay");
+
+    poll(REG_STATUS, 16'h03F0, 16'h0070, 3000, "chips retrained", ok);
+    while (probe_aux_dead === 1'b1) wait_cycles(100);
+    wait_cycles(600);
+    loaded_set_pulse("set of the replay after the dropped streams");
+    check_plan();
+    check_counters_model();
+  endtask
+
   `TB_TEST("r2_shape_amplitude", test_r2_shape_amplitude)
   `TB_TEST("r2_shape_t1", test_r2_shape_t1)
   `TB_TEST("r2_shape_retrain", test_r2_shape_retrain)
@@ -1124,3 +1842,6 @@
   `TB_TEST("r2_coefficient_traffic", test_r2_coefficient_traffic)
   `TB_TEST("r2_reset_sys", test_r2_reset_sys)
   `TB_TEST("r2_latency", test_r2_latency)
+  `TB_TEST("r2_coefficient_read_stream", test_r2_coefficient_read_stream)
+  `TB_TEST("r2_coefficient_replay_join", test_r2_coefficient_replay_join)
+  `TB_TEST("r2_coefficient_replay_drop", test_r2_coefficient_replay_drop)

@@ -888,45 +888,54 @@ filter hit is checked to fall on a pulse's first sample.
 
 .. table:: Release-2 top-level tests (``tb/top/tb_release2.svh``)
 
-   ========================  ==============================================================
-   test                      stimulus and checks
-   ========================  ==============================================================
-   r2_shape_amplitude        boxcar template, pulses of 100, 1,000 and 10,000: peaks, one
-                             hit and one trigger each at ``s0 + 80``; a 4-sample pulse
-                             under the higher threshold gives none; VERSION reads 0x0200
-   r2_shape_t1               both examples of a shape and a T1 candidate on one pulse:
-                             type mask 0x21, word 4 bit 13, TRIGGER_COUNT, HOLDOFF_COUNT
-                             and SHAPE_COUNT
-   r2_shape_retrain          bipolar template, TRAIN_A, then TRAIN_A, B and C in one
-                             write: the dead window's y as worked, no trigger, a control
-                             pulse triggers; ``+coinc_one`` repeats it with SHAPE_COINC 1
-   r2_shape_dead             chip B stopped: PMT1 and PMT3 trigger with word 25 = 0x5,
-                             PMT1 alone does not
-   r2_coefficient_wait       a write with its address phase after SHAPE_LOAD waits from
-                             ``d + 2`` to ``f + 3`` and is not loaded; bus reset, then a
-                             first-edge read of 0x204A gives 0; SHAPE_LOAD loads zeros
-   r2_coefficient_traffic    six sets written and loaded among random pulses
-   r2_reset_sys              RESET_SYS among pulses every 2,000 samples: LOAD_PENDING,
-                             STATUS and CONFIG_STATUS until the replayed load, soft
-                             triggers before and after it, triggers again with the same y
-   r2_latency                the unchanged latency test of every release-1 type, then a
-                             shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
-   ========================  ==============================================================
-
-No top-level test yet reads a coefficient word during a stream, takes a
-SHAPE_LOAD or coefficient word in the cycle after a replay starts, or reads
-SHAPE_STATUS on the first edge after a clk_bus reset. The interface manual
-states those outcomes with their edges (Shape trigger registers, Concurrent
-requests).
+   ============================  ==============================================================
+   test                          stimulus and checks
+   ============================  ==============================================================
+   r2_shape_amplitude            boxcar template, pulses of 100, 1,000 and 10,000: peaks, one
+                                 hit and one trigger each at ``s0 + 80``; a 4-sample pulse
+                                 under the higher threshold gives none; VERSION reads 0x0200
+   r2_shape_t1                   both examples of a shape and a T1 candidate on one pulse:
+                                 type mask 0x21, word 4 bit 13, TRIGGER_COUNT, HOLDOFF_COUNT
+                                 and SHAPE_COUNT
+   r2_shape_retrain              bipolar template, TRAIN_A, then TRAIN_A, B and C in one
+                                 write: the dead window's y as worked, no trigger, a control
+                                 pulse triggers; ``+coinc_one`` repeats it with SHAPE_COINC 1
+   r2_shape_dead                 chip B stopped: PMT1 and PMT3 trigger with word 25 = 0x5,
+                                 PMT1 alone does not
+   r2_coefficient_wait           a write with its address phase after SHAPE_LOAD waits from
+                                 ``d + 2`` to ``f + 3`` and is not loaded; bus reset, then a
+                                 first-edge read of 0x204A gives 0; SHAPE_LOAD loads zeros
+   r2_coefficient_traffic        six sets written and loaded among random pulses
+   r2_reset_sys                  RESET_SYS among pulses every 2,000 samples: LOAD_PENDING,
+                                 STATUS and CONFIG_STATUS until the replayed load, soft
+                                 triggers before and after it, triggers again with the same y
+   r2_latency                    the unchanged latency test of every release-1 type, then a
+                                 shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
+   r2_coefficient_read_stream    one SHAPE_LOAD a read, the read's address phase at every edge
+                                 from ``s + 1`` to ``f + 2``, of a coefficient word and of
+                                 SHAPE_STATUS; two bursts that wait for a stream; a pulse on
+                                 PMT2 and PMT3; SHAPE_STATUS on the first edge after a bus
+                                 reset with a loaded set
+   r2_coefficient_replay_join    RESET_SYS, then a SHAPE_LOAD word at the replay's ``s``,
+                                 ``s + 1`` and ``s + 2``, a coefficient word at ``s + 1`` and
+                                 ``s + 2``, a read at ``s`` and a burst across the replay; a
+                                 pulse; SHAPE_STATUS on the first edge after a bus reset with
+                                 clk_sys in reset
+   r2_coefficient_replay_drop    SHAPE_LOAD words around the end of ``full`` after RESET_SYS,
+                                 RESET_SYS in a replay's cycle ``s + 1`` with SHAPE_STATUS read
+                                 until the next replay ends; a pulse
+   ============================  ==============================================================
 
 The release-2 full list adds the release-1 tests that hold for release 2
 and further seeds; ``smoke`` and ``cover_registers`` stay out of it because
 they expect VERSION 0x0100. ``--release 2 selfcheck`` passes only when each
 of its tests fails: ``+plant_word25`` expects word 25 = 0x0006 where the
 example gives 0x0007, and ``+plant_mirror`` flips one coefficient of the
-mirror, and both were seen to fail (4 and 5 errors). The copy side of the
-SYS_READY rule is not seen at the pins, because in every run the copy arrives
-before the replayed load.
+mirror, and both were seen to fail (4 and 5 errors). The stream tests below
+take ``+plant_check=NAME``, which gives the checks of one kind a wrong
+expectation, and the self-check list has one row for each of their 18 names.
+The copy side of the SYS_READY rule is not seen at the pins, because in every
+run the copy arrives before the replayed load.
 
 The trigger unit's testbench (``tb/unit/dsp``) runs both releases with 0 and
 2 input stages and checks the shape-live window (a dead flag at offsets 0, 1,
@@ -977,6 +986,94 @@ release`` runs beside those of release 1:
   shape unit's first reset, because its replayed load comes before the pins'
   window. On commit 2561ce8 it passes 20 of 20, with one load 3.0 us into
   the run and 28 stream entries.
+
+Coefficient store during a stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three ``r2_coefficient_read_stream``, ``_replay_join`` and
+``_replay_drop`` tests check the rules of the interface manual for accesses
+that meet a coefficient stream (Shape trigger registers, Concurrent requests)
+edge by edge. They drive the bus pins from the test itself, so that an
+address phase or a write word falls on a chosen edge, and they take the
+stream's cycles from three probes of ``shape_store``: the stream in flight
+(``active``, high from ``s`` to ``f``), the registered ``in_flight``, which is
+high in cycle ``s`` of a replay and low in cycle ``s`` of a stream that a
+SHAPE_LOAD word starts, and the crossing FIFO's ``full``. A monitor records
+``bus_wait_n`` at every edge.
+
+Every read is checked against the rule that a coefficient word due at edge
+``e`` is given at ``e`` unless the stream was in flight in cycle ``e - 2``,
+when ``bus_wait_n`` is low at ``e`` and the word is due at ``e + 1``. Every
+other word is given when due, and every word must equal the word that its
+register holds. Every stream is checked to end in exactly one load, or, when
+``full`` is high in a cycle from ``s + 2`` on, to end in the first such cycle
+without a load, and to end by ``s + 37`` (``s + 41`` when clk_sys is reset
+during it). Each test measures the offset of a replay's cycle ``s`` from its
+RESET_SYS word once and aims its accesses from it, trying the offsets around
+it when an access misses and checking each attempt by the rule of the cycle
+that it hit.
+
+The coefficient set of these tests holds a different value in every LO word
+(1,000 + 37 (28 p + k)) and 0 or 1 in the HI words, so a stream entry given
+in place of a LO word is always seen, and one in place of a HI word only when
+its bit differs. Pulses are put on PMT2 and PMT3 only, with SHAPE_COINC 2,
+and each filter's ``y`` is compared with the sums of the loaded set.
+
+.. list-table:: Coefficient store tests and what they reach
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - cases
+   * - r2_coefficient_read_stream
+     - a coefficient read with its address phase at every edge from ``s + 1``
+       to ``f + 2`` of a SHAPE_LOAD stream (one stream a read, 44 streams),
+       and a SHAPE_STATUS read at the same edges (LOAD_PENDING 1 from
+       ``s + 1`` to ``f + 1`` and 0 from ``f + 2``, never a wait);
+       ``bus_wait_n`` between the SHAPE_LOAD word and the read; a 68-word
+       burst from 0x2038 at ``s + 1``, whose eight words outside the
+       coefficients are given during the stream and whose coefficient words
+       wait for ``f + 3``; a 56-word burst at ``s + 20``; a pulse; SHAPE_STATUS
+       0 on the first edge after a bus reset with a loaded set, and no stream
+       after it
+   * - r2_coefficient_replay_join
+     - RESET_SYS with a new coefficient word written before it, then a
+       SHAPE_LOAD word at the replay's ``s``, ``s + 1`` (one stream, one load)
+       and ``s + 2`` (taken at ``f + 3``, a second stream from ``f + 3``, two
+       loads), a coefficient word at ``s + 1`` (in the replay's set) and
+       ``s + 2`` (taken at ``f + 3``, not in it), a coefficient read at ``s``
+       and a 48-word burst from ``s - 12`` across the replay; a pulse after the
+       replays; RESET_SYS and a bus reset at once: SHAPE_STATUS 1 on the first
+       edge after the bus reset, a replay from the sixth cycle after it that
+       loads zeros
+   * - r2_coefficient_replay_drop
+     - SHAPE_LOAD words after RESET_SYS: with clk_sys in reset and with
+       ``full`` high in ``s + 2`` (dropped in ``s + 2``, the replay loads), with
+       ``full`` high in ``s`` and ``s + 1`` or in ``s`` alone (loaded, no
+       replay); RESET_SYS in a replay's cycle ``s + 1`` (the replay dropped
+       when ``full`` rises, the next replay loads once) with SHAPE_STATUS read
+       every sixth edge until after the next replay; a pulse
+
+The release-2 CI list was run on commit 1537a0a with Verilator 5.046, three
+tests at a time, and the three tests passed in 68, 61 and 67 s of wall time
+(433, 379 and 369 us simulated). Every replay of these runs started 26 edges
+after its RESET_SYS word, so every aimed access hit its cycle at the first
+attempt and the other offsets of the search were not run. SHAPE_LOAD streams
+and replays were in flight from ``s`` to ``s + 36``, ``full`` was high from
+the third to the 24th cycle after the RESET_SYS word, and the replay that
+RESET_SYS dropped in its cycle ``s + 1`` ended in ``s + 4``. The self-check
+list passed 20 of 20, each planted run failing with 2 to 337 errors of its
+own check. In the same CI run 7 of the other 8 release-2 tests failed, each on
+chip A's samples, which were captured one sample early, because the board
+model of that commit gives DCO A no route delay while the reset value of
+ROUND_TRIP_CHIP corrects for one. Only ``r2_coefficient_wait`` passed.
+
+These tests do not reach a read with its address phase in cycle ``s`` of a
+SHAPE_LOAD stream, which is the edge of the SHAPE_LOAD word itself, or a
+clk_sys reset during a SHAPE_LOAD stream, which no bus write can start
+because every word from ``s + 2`` waits. A clk_bus reset during a stream is
+not tested. The netlist build gives the three probes as unknown, so the tests
+run on the RTL only.
 
 Line coverage
 -------------

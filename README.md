@@ -113,6 +113,18 @@ Release 2.0 is commit 489c6e1: release 2, the field image, built from the same s
 
 Release 2.0 meets every clock target with hold in both images on all four seeds, every crossing is bounded, its pins and constraints are release 1.0's, the field image fits the field region and upgrades release 1.0's flash image through the flash bridge, and coverage, the netlist smoke tests, the four-state runs and the full-length runs of both images pass; `release_summary.py` gives PASS for every step. It does not meet the round-trip budget of chip A (known issue 10), and the known issues below hold for it.
 
+## Release 1.1
+
+Release 1.1 is release 1 from the current sources, the fallback image for every station built from now on. It corrects the round trip of each chip (ROUND_TRIP_CHIP, chip A -2 eighths at reset, with DCO A's route locked before routing), states the outcome of every meeting of requests at the coefficient store, keeps no auxiliary sample across a clk_sys reset, clears the trigger counters at a clk_sys reset, and reads VERSION 0x0101 (0x0201 for release 2 from the same sources). Its full sign-off, with the full-length runs, coverage, the netlist smoke test and the four-state run, belongs to the release run of release 3.0 and has not been made. The place-and-route figures below are of commit f2194ea (run record r26), built in a clean worktree; the commits after it change only tests, documents and the reference model's release-3 part.
+
+| step | result |
+|---|---|
+| release 1, seeds 1 (committed) to 4 | every clock met with hold: clk_sys 140.39 / 139.02 / 126.77 / 144.07 MHz, clk_sdram 115.41 / 127.11 / 110.71 / 129.38, aux_clk 146.56 to 158.78, clk_bus 83.31 to 94.49, clk_adc0 to 2 above 358, worst hold +0.108 ns; judge PASS, 3 of 3 others |
+| release 2, seeds 1 (committed) to 4 | committed seed and seeds 3 and 4 met with hold, seed 2 misses clk_sdram: clk_sys 134.28 / 121.74 / 136.18 / 129.27 MHz, clk_sdram 108.20 / 99.44 (miss) / 112.07 / 106.86, aux_clk 170.42 to 187.90, clk_bus 73.59 to 78.81, clk_adc0 to 2 above 434, worst hold +0.027 ns; judge PASS, 2 of 3 others; seed 1 spent 2,806 s in the router (known issue 13) |
+| clock crossings | PASS on every routed run |
+| round trip of each chip, all eight runs | DCO A's locked route 6.26 to 6.75 ns on every run, chip A's correction derived as -2 eighths from every run, margins 0.53 / 0.86 / 0.78 ns (chips A / B / C) on every run, -0.26 ns without corrections (releases 1.0 and 2.0) |
+| top-level tests | CI lists of both releases on the merged tree (section "Status", CI row) |
+
 ## Status
 
 Figures come from the runs recorded in `runs/`, each named with its commit. The release run of 35521b5 is the closing place-and-route round (r19 records it with the two earlier release runs on af8fcd6 and bfa5a9a, whose place-and-route figures it repeats exactly), and r18 the round before it.
@@ -139,6 +151,10 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | top-level testbench against the reference model | CI list 22 of 22 and full list 11 of 11 in the coverage build of the release run; CI list 22 of 22 in every CI run since | `make cover` in the release run of 35521b5, `make sim` |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: 8 of 8 on 2662272 | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
+| field upgrade beside running traffic | erase, program and read-back of field sectors through the flash bridge with every domain running, triggers at 8,000 a second, every event read and equal to the model, the fallback untouched, in release 2 with two coefficient loads among the flash steps | `flash_traffic` in both CI lists |
+| one ROUND_TRIP for all three chips within the capture's tolerance | every chip's margin 0.53 / 0.86 / 0.78 ns (chips A / B / C) on every routed run of commit f2194ea, with ROUND_TRIP_CHIP's reset corrections and DCO A's locked route; 0.20 ns in the single-run budget with half an eighth for the setting | r26, `make round-trip-budget`, `make io-budget` |
+| all three chips on one sample with chip A's DCO delayed by its route | `round_trip_chips` in both CI lists: same-cycle samples, merged samples and coincidences equal to the model, a retrain of chip A alone keeps L_CAP, PMT1 alone at L_TRIG | r25 |
+| coefficient store outcomes where requests meet | a read on every cycle of a stream, SHAPE_LOAD at s, s + 1 and s + 2 of a replay, LOAD_PENDING after a bus reset, the full flag: `r2_coefficient_read_stream`, `r2_coefficient_replay_join`, `r2_coefficient_replay_drop` in the release-2 CI list, each check seen to fail in the self-check list | verification section "Coefficient store during a stream" |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
 | line coverage of the RTL by the top-level testbench, 90% | 98.8% over the 33 tests of the CI and full lists, every unit 97.3% or above | release run of 35521b5 |
 | four-state run, no unknown control output after reset | 14 passed, 0 failed | release run of 35521b5 |
@@ -153,7 +169,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 
 | item | best figure | limit |
 |---|---|---|
-| round trip of chip A within the capture's tolerance of ROUND_TRIP | -9.15 ns against the reset value, -2.45 ns for one value on all three chips | known issue 10 |
+| release 2 from the sources of release 1.1 on every seed | seed 2 of commit f2194ea misses clk_sdram at 99.44 MHz on the read DMA's availability compare (the committed seed and seeds 3 and 4 met) | known issue 3, r26 |
 | event store out of context at 133 MHz in clk_sdram on every seed | 133.12 / 135.46 / 123.89 / 128.82 MHz on seeds 1 to 4 (commit 2662272) | known issue 2 |
 
 ## Known issues

@@ -58,13 +58,14 @@ The top-level test written for the per-chip correction (r25) showed that trainin
 | release 1, seed 2 | 139.02 | 127.11 | 158.78 | 91.14 | +0.108 | met |
 | release 1, seed 3 | 126.77 | 110.71 | 146.56 | 88.66 | +0.108 | met |
 | release 1, seed 4 | 144.07 | 129.38 | 147.54 | 94.49 | +0.108 | met |
+| release 2, seed 1 (committed) | 134.28 | 108.20 | 178.99 | 77.15 | +0.108 | met |
 | release 2, seed 2 | 121.74 | 99.44 | 170.42 | 73.59 | +0.108 | clk_sdram missed by 0.06 ns |
 | release 2, seed 3 | 136.18 | 112.07 | 187.90 | 76.77 | +0.027 | met |
 | release 2, seed 4 | 129.27 | 106.86 | 172.24 | 78.81 | +0.108 | met |
 
-clk_adc0 to 2 are above 358 MHz on every run. `crossings.py` passes on all seven. Release 2's seed 2 misses clk_sdram: its worst path is the read DMA's availability compare (known issue 3), from `request_number_held` through the carry chain of `available` in `rtl/store/read_dma.sv` line 96, 3.16 ns of logic and 6.90 ns of routing, with hops of 1.54 and 1.10 ns between (73,15), (75,6) and (91,14). The same path set the smallest clk_sdram margin of release 1.0 (105.24 MHz); registering the compare's operands would shorten it and was not done here.
+clk_adc0 to 2 are above 358 MHz on every run. `crossings.py` passes on all eight. Release 2's seed 1 spent 2,806 s in the router, most of it in a long tail of a few overused wires, as seed 3 did in earlier release runs (known issue 13). Release 2's seed 2 misses clk_sdram: its worst path is the read DMA's availability compare (known issue 3), from `request_number_held` through the carry chain of `available` in `rtl/store/read_dma.sv` line 96, 3.16 ns of logic and 6.90 ns of routing, with hops of 1.54 and 1.10 ns between (73,15), (75,6) and (91,14). The same path set the smallest clk_sdram margin of release 1.0 (105.24 MHz); registering the compare's operands would shorten it and was not done here.
 
-`make round-trip-budget` over these seven runs:
+`make round-trip-budget` over seven of the runs gave the lines below, and over all eight, once release 2's seed 1 had finished, the same figures and PASS:
 
 ```
 Round trip of each chip over 7 routed runs, corrections [-2, 0, 0] eighths (ROUND_TRIP_CHIP reset value), derived [-2, 0, 0]

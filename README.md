@@ -1,6 +1,6 @@
 # Front-end digitizer for ground-array detector stations
 
-FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2.0 is commit 489c6e1, whose release run passed every step, the full-length runs of both releases included (section "Release 2.0" below).
+FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2.0 is commit 489c6e1, whose release run passed every step, the full-length runs of both releases included (section "Release 2.0" below). The current sources are release 1.1 and its release 2, with each chip's own round-trip correction and the outcomes of the coefficient store, the clk_sys reset and the field upgrade beside traffic stated and tested; they are placed and routed but not yet signed off (section "Release 1.1"). Release 3, the second template bank, is specified and modelled but not built (known issue 19).
 
 The reference manual is in `doc/`: `specification.rst` (with its sections in `doc/spec/`), `interface.rst` (ports, bus protocol, register map), `design_review.rst` (review findings and the tests that cover them), `verification.rst` (reference model, testbenches, test list) and `handoff.rst` (board hand-off: pin and bank plan with the generated `handoff_pins.rst`, clock and reset plan, floorplan). The interface timing budgets are a section of the specification (`doc/spec/io_budgets.rst`).
 

@@ -593,55 +593,60 @@ Test list
 
 .. table:: Tests
 
-   ==============  ==========  ===========================================================
-   test            review row  content
-   ==============  ==========  ===========================================================
-   smoke           all         train every chip, ID, VERSION and SCRATCH, three events
-                               (one with the high gain saturated), read out and compare,
-                               counters
-   r1_overlap      R1          triggers 1 us apart and inside the post-trigger time of
-                               another, four slots busy and one trigger lost, a later
-                               event with the lost count, traces sample for sample
-   r3_boundary     R3          round trips of 9.97, 10.03 and 10.00 cycles against a
-                               ROUND_TRIP of 80, threefold coincidences while two chips
-                               drift across the boundary in opposite directions to
-                               about 10.3 and 9.7 (inside the specification's
-                               tolerance), a retraining of all three on the far side,
-                               then chip C retrained at 9.4 cycles, outside the
-                               tolerance, which must move its latency (model off)
-   r4_relock       R4, S4      chip B stopped and restarted while A and C trigger, dead
-                               within 512 cycles, a threefold coincidence with PMT2 dead,
-                               relock with L_CAP unchanged
-   r5_aux_drift    R5          auxiliary clock at +70 ppm with 40 ppm wander, auxiliary
-                               counts against the model, pin latency spread against the
-                               auxiliary sample clock within one clk_sys cycle
-   r6_pps          R6, S1      glitch 0.4 into a second, early and late pulses outside
-                               the window, stamps against the nominal edges and the model,
-                               then a phase jump reacquired on the third edge
-   pps_missing     R6, S1      one and then two missing pulses, stamps exact
-   r7_aux_stop     R7, S5      clk_aux stopped during auxiliary traffic, AUX_COUNT read
-                               while stopped returns 0xDEAD with ACCESS_ERROR, restart, an
-                               access in the first bus cycle after the clk_aux reset, no
-                               stale FIFO word
-   r8_sdram_reset  R7, R8      RESET_SDRAM while an event is copied, 0x5A02 from the
-                               data port during the reset, an access in the first bus
-                               cycle after it, events after it, and every claimed event
-                               written, dropped or read
-   r8_sys_reset    R8          RESET_SYS with a threshold of 2600 in use, 0xDEAD during
-                               the reset, an access in the first bus cycle after it, then
-                               a pulse of 2000 must not trigger and one of 3000 must
-   r9_latency      R9          T1, TOT, MULT, AUX and soft triggers alone, two types in
-                               one cycle, a holdoff merge, counters
-   slot_reuse      S2          four slots busy, a trigger on the first slot freed, new
-                               pre-trigger samples
-   one_edge        S3          lane skews that leave one eye edge or none in the delay
-                               range, with jitter, then events compared
-   aux_full_trace  S6          an auxiliary trigger recording 2,048 auxiliary samples
-   bus_stalls      none        register bursts, readout bursts of 64 to 300 words with
-                               stalls of 50 to 900 cycles and status reads between them
-   bus_errors      none        undefined address, requests for events not written
-   full_length     R2          TRACE_LEN 2048 with PMT and auxiliary events, outside CI
-   ==============  ==========  ===========================================================
+   ====================  ==========  ===========================================================
+   test                  review row  content
+   ====================  ==========  ===========================================================
+   smoke                 all         train every chip, ID, VERSION and SCRATCH, three events
+                                     (one with the high gain saturated), read out and compare,
+                                     counters
+   r1_overlap            R1          triggers 1 us apart and inside the post-trigger time of
+                                     another, four slots busy and one trigger lost, a later
+                                     event with the lost count, traces sample for sample
+   r3_boundary           R3          round trips of 9.97, 10.03 and 10.00 cycles against a
+                                     ROUND_TRIP of 80, threefold coincidences while two chips
+                                     drift across the boundary in opposite directions to
+                                     about 10.3 and 9.7 (inside the specification's
+                                     tolerance), a retraining of all three on the far side,
+                                     then chip C retrained at 9.4 cycles, outside the
+                                     tolerance, which must move its latency (model off)
+   r4_relock             R4, S4      chip B stopped and restarted while A and C trigger, dead
+                                     within 512 cycles, a threefold coincidence with PMT2 dead,
+                                     relock with L_CAP unchanged
+   r5_aux_drift          R5          auxiliary clock at +70 ppm with 40 ppm wander, auxiliary
+                                     counts against the model, pin latency spread against the
+                                     auxiliary sample clock within one clk_sys cycle
+   r6_pps                R6, S1      glitch 0.4 into a second, early and late pulses outside
+                                     the window, stamps against the nominal edges and the model,
+                                     then a phase jump reacquired on the third edge
+   pps_missing           R6, S1      one and then two missing pulses, stamps exact
+   r7_aux_stop           R7, S5      clk_aux stopped during auxiliary traffic, AUX_COUNT read
+                                     while stopped returns 0xDEAD with ACCESS_ERROR, restart, an
+                                     access in the first bus cycle after the clk_aux reset, no
+                                     stale FIFO word
+   r8_sdram_reset        R7, R8      RESET_SDRAM while an event is copied, 0x5A02 from the
+                                     data port during the reset, an access in the first bus
+                                     cycle after it, events after it, and every claimed event
+                                     written, dropped or read
+   r8_sys_reset          R8          RESET_SYS with a threshold of 2600 in use, 0xDEAD during
+                                     the reset, an access in the first bus cycle after it, then
+                                     a pulse of 2000 must not trigger and one of 3000 must
+   aux_after_sys_reset   R7, R8      RESET_SYS with auxiliary samples flowing and the
+                                     auxiliary window locked, a soft trigger claimed before
+                                     the auxiliary channels return and one after they are back,
+                                     the event fields of the trigger section (Resets of one
+                                     domain, below)
+   r9_latency            R9          T1, TOT, MULT, AUX and soft triggers alone, two types in
+                                     one cycle, a holdoff merge, counters
+   slot_reuse            S2          four slots busy, a trigger on the first slot freed, new
+                                     pre-trigger samples
+   one_edge              S3          lane skews that leave one eye edge or none in the delay
+                                     range, with jitter, then events compared
+   aux_full_trace        S6          an auxiliary trigger recording 2,048 auxiliary samples
+   bus_stalls            none        register bursts, readout bursts of 64 to 300 words with
+                                     stalls of 50 to 900 cycles and status reads between them
+   bus_errors            none        undefined address, requests for events not written
+   full_length           R2          TRACE_LEN 2048 with PMT and auxiliary events, outside CI
+   ====================  ==========  ===========================================================
 
 Before its first request the testbench reads the data port once, because
 the port gives one 0x5A02 after its link has been down, and it issues a
@@ -740,16 +745,21 @@ clk_bus, clk_sys and clk_sdram together.
        without ACCESS_ERROR, retraining, the rest of the stream, the event in
        its post-trigger time not written, DROPPED_BY_RESET after the first
        reset, and word 11, number and link reset flag of the next event, each
-       equal to the model's
+       equal to the model's, then the trigger counters across a third reset
+       (below)
    * - clk_sys, clk_sdram, clk_bus
      - PLL0 out of lock, from the ninth word of a data port burst
      - reset_sys_pll
-     - as for clk_bus while in reset, ID in the first cycle after the relock,
+     - as for clk_bus while in reset,
        clk_sys and clk_sdram reset too, ``trig_out`` low, PLL0_LOCK, registers
        at their reset values and the copy of them in clk_sys, the ring empty
        after the board is programmed again, the lost event counted in word 11
        of the first event after, which with its number, its link reset flag and
-       DROPPED_BY_RESET equals the model's
+       DROPPED_BY_RESET equals the model's; TRIGGER_COUNT, LOST_COUNT and
+       HOLDOFF_COUNT above 0 and equal to the model's before the lock loss, the
+       four counters 0 in a burst that starts in the first bus cycle after
+       clk_bus and clk_sys have both left reset (ID follows in the next
+       access), and equal to the model's after a T1 and MULT merge that follows
    * - clk_sdram
      - COMMAND.RESET_SDRAM while an event is copied
      - reset_sdram_command
@@ -785,6 +795,79 @@ clk_bus, clk_sys and clk_sdram together.
 In the clk_bus reset and the PLL0 lock loss, the controller drives a pattern
 on ``bus_ad`` while the design is in reset, and the bus model reports any
 other level as contention, so a design that keeps driving the bus fails.
+
+The trigger counters are checked across a clk_sys reset alone at the end of
+``reset_sys_command`` and ``r2_reset_sys``. A T1 trigger with a MULT candidate
+two samples later merged into it, and five coincidences 30 samples apart of
+which the last find no free slot, make TRIGGER_COUNT, LOST_COUNT and
+HOLDOFF_COUNT (and SHAPE_COUNT in ``r2_reset_sys``) count. Once every slot is
+FREE, so that no copy is in progress, the four counters must equal the
+model's and be above 0. RESET_SYS follows, and a 15-word burst from 0x10A,
+started in the first bus cycle after the reset ends, must read 0 in
+TRIGGER_COUNT, LOST_COUNT, HOLDOFF_COUNT and SHAPE_COUNT with no 0xDEAD word
+and no ACCESS_ERROR. Four further RESET_SYS commands each hold a read of one
+counter, started while clk_sys is in reset, which must give 0xDEAD. After the
+chips have retrained, one more merge must leave TRIGGER_COUNT and
+HOLDOFF_COUNT (and SHAPE_COUNT in release 2) above 0 and all four equal to
+the model's, whose counters restart at the reset, and its event is compared
+with the model. A clk_sys reset cuts a serial frame to the ADCs in progress,
+which the capture section states and the ADC ignores, so the chip model
+ignores a short frame when clk_sys entered reset during it and reports every
+other short frame as an error.
+
+``aux_after_sys_reset`` (``r2_aux_after_sys_reset`` in release 2, which loads
+a template first so that the reset replays it) uses TRACE_LEN 512,
+PRETRIG_LEN 64 and STABLE_TIME 1,500. With the auxiliary window locked it
+takes a soft trigger (event 0), waits until every slot is FREE and sends
+RESET_SYS. The next soft trigger is placed so that its claim, in
+``c_ref + 63``, comes 100 cycles before 256 + STABLE_TIME cycles after clk_sys
+leaves reset, the earliest time at which the auxiliary domain can leave
+reset, so the claim falls while the auxiliary channels are dead. The
+testbench keeps every word that leaves the auxiliary FIFO with its cycle,
+codes, dead flag and count. The test fails when event 1 is not claimed
+between the release and the first auxiliary word after the reset, and when
+that word comes within 40 cycles of the photomultiplier group's completion,
+because the expected auxiliary words are then not decided. Event 2 is a soft
+trigger after the auxiliary window has locked again and every slot is FREE.
+Every event is compared with the model word for word, the auxiliary positions
+below PRETRIG_LEN - word 24 excepted, and the fields below are checked
+against the FIFO words.
+
+.. list-table:: Checks of ``aux_after_sys_reset``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - expected
+   * - ``aux_normal_reference`` (events 0 and 2)
+     - word 4 bits 3 and 11 clear, word 24 = PRETRIG_LEN, words 9 and 10 the
+       count of the last FIFO word at or before ``c_ref`` (after the reset for
+       event 2), channels 6 and 7 at PRETRIG_LEN that word's code with bit 13
+   * - ``aux_dead_flag``, ``aux_unlocked_flag`` (event 1)
+     - word 4 bit 3 set, word 4 bit 11 set
+   * - ``aux_count_zero``, ``aux_history_zero`` (event 1)
+     - words 9 and 10 are 0, word 24 is 0
+   * - ``aux_reference_dead`` (event 1)
+     - channels 6 and 7 read 0xA000 at index PRETRIG_LEN
+   * - ``aux_after_reset`` (event 1)
+     - channels 6 and 7 at index ``i`` above PRETRIG_LEN: 0x8000 for the first
+       sample after the reset, which arrives with the channels dead, then the
+       ``(i - PRETRIG_LEN)``-th FIFO word after the reset (code, bit 14 for
+       0 and 4095) when the channels returned at least 40 cycles before the
+       photomultiplier group's completion, or 0x8000 throughout when they
+       returned at least 40 cycles after it. Indices below PRETRIG_LEN are not
+       checked.
+   * - ``link_reset_flag`` (event 1)
+     - word 4 bit 14 set
+   * - ``aux_return_time``
+     - the first auxiliary word after the reset leaves the FIFO at least
+       256 + STABLE_TIME cycles after clk_sys leaves reset
+
+The plusarg ``+plant_check=NAME`` reverses the check of that name in these
+tests and in the counter checks (``counters_before``,
+``counters_before_nonzero``, ``counters_first_cycle``, ``counters_in_reset``,
+``counters_after``, ``counters_after_nonzero``), and ``+plant_check=all``
+reverses every one of them, so that each is seen to fail with its own message.
 
 Flash bridge
 ~~~~~~~~~~~~
@@ -893,7 +976,10 @@ filter hit is checked to fall on a pulse's first sample.
    r2_coefficient_traffic    six sets written and loaded among random pulses
    r2_reset_sys              RESET_SYS among pulses every 2,000 samples: LOAD_PENDING,
                              STATUS and CONFIG_STATUS until the replayed load, soft
-                             triggers before and after it, triggers again with the same y
+                             triggers before and after it, triggers again with the same
+                             y, then the four trigger counters across a further RESET_SYS
+   r2_aux_after_sys_reset    ``aux_after_sys_reset`` with a flat template loaded before
+                             the reset, so that its replay carries a set
    r2_latency                the unchanged latency test of every release-1 type, then a
                              shape pulse whose ``trig_out`` rises at ``s0 + L_CAP + 64``
    ========================  ==============================================================

@@ -40,6 +40,11 @@ module adc_chip #(
   int frames = 0;
   int frame_errors = 0;
 
+  // the testbench sets this when clk_sys enters reset, which cuts a frame
+  // in progress; the chip ignores the cut frame
+  bit cut_by_reset = 0;
+  int frames_cut = 0;
+
   initial begin
     dco = 1'b0;
     lane = '0;
@@ -147,6 +152,7 @@ module adc_chip #(
       frame_error($sformatf("csb high for %.1f ns, under 2 sclk periods", $realtime - csb_rise_time));
     bit_count = 0;
     shift = '0;
+    cut_by_reset = 0;
   end
 
   always @(posedge sclk) begin
@@ -171,7 +177,10 @@ module adc_chip #(
   always @(posedge csb) begin
     csb_rise_time = $realtime;
     if (!in_frame) ;
-    else if (bit_count != 24)
+    else if (bit_count != 24 && cut_by_reset) begin
+      frames_cut++;
+      note($sformatf("adc %0d serial: frame of %0d bits cut by a clk_sys reset, ignored", CHIP, bit_count));
+    end else if (bit_count != 24)
       frame_error($sformatf("frame of %0d bits", bit_count));
     else if (shift[23] || shift[22:21] != 2'b00)
       frame_error($sformatf("frame 0x%06h is not a write", shift));

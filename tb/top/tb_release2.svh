@@ -1084,6 +1084,22 @@
     relaxed_numbering = 1;
     readout_all(rm_event_count());
     check_counters_model();
+
+    // every counter above 0, then RESET_SYS with nothing in flight
+    counters_across_sys_reset("RESET_SYS", 4'b1111, 4'b1101);
+    report_checks();
+  endtask
+
+  // the set that a clk_sys reset replays
+  task automatic load_replayed_template();
+    template_flat(1000);
+    write_coefficients();
+    shape_load("set replayed after the clk_sys reset");
+  endtask
+
+  task automatic test_r2_aux_after_sys_reset();
+    aux_reset_template = 1;
+    test_aux_after_sys_reset();
   endtask
 
   // latency of every type unchanged, then the shape type at L_TRIG
@@ -1124,3 +1140,4 @@
   `TB_TEST("r2_coefficient_traffic", test_r2_coefficient_traffic)
   `TB_TEST("r2_reset_sys", test_r2_reset_sys)
   `TB_TEST("r2_latency", test_r2_latency)
+  `TB_TEST("r2_aux_after_sys_reset", test_r2_aux_after_sys_reset)

@@ -20,6 +20,24 @@
                    reset_invert ? " (inverted)" : ""));
   endtask
 
+  // +plant_check=NAME reverses the named check of the counter and auxiliary
+  // checks below, and +plant_check=all every one of them, so that each is
+  // seen to fail with its own message
+  string plant_check = "";
+  int planted_failures = 0;
+  initial begin
+    void'($value$plusargs("plant_check=%s", plant_check));
+    if (plant_check != "") error_limit = 500;
+  end
+
+  function automatic void require_named(string name, bit condition, string message);
+    bit reverse = plant_check == "all" || plant_check == name;
+    string text = {name, ": ", message};
+    if (reverse) text = {text, " (planted)"};
+    if (reverse && condition) planted_failures++;
+    require(condition ^ reverse, text);
+  endfunction
+
   // pins while a domain is in reset
   int bus_reset_cycles = 0;
   int bus_reset_pin_faults = 0;
@@ -201,6 +219,155 @@
             $sformatf("%s: DROPPED_BY_RESET %0d, model %0d", what, value, model_dropped));
   endtask
 
+  // every slot FREE, so that no copy is in progress
+  task automatic wait_slots_free();
+    bit ok;
+    poll(SYS_BASE + 16'h000E, 16'h0FFF, 16'h0492, 3000, "every slot free", ok);
+  endtask
+
+  // trigger counters of clk_sys
+
+  localparam logic [15:0] TRIGGER_COUNT_WORD = SYS_BASE + 16'h000A;
+  localparam logic [15:0] LOST_COUNT_WORD = SYS_BASE + 16'h000C;
+  localparam logic [15:0] HOLDOFF_COUNT_WORD = SYS_BASE + 16'h000D;
+  localparam logic [15:0] SHAPE_COUNT_ADDRESS = SYS_BASE + 16'h0017;
+
+  function automatic string counter_name(int i);
+    case (i)
+      0: return "TRIGGER_COUNT";
+      1: return "LOST_COUNT";
+      2: return "HOLDOFF_COUNT";
+      default: return "SHAPE_COUNT";
+    endcase
+  endfunction
+
+  function automatic string counter_list(longint counts [4]);
+    return $sformatf("TRIGGER_COUNT %0d, LOST_COUNT %0d, HOLDOFF_COUNT %0d, SHAPE_COUNT %0d", counts[0], counts[1],
+                     counts[2], counts[3]);
+  endfunction
+
+  task automatic read_trigger_counters(output longint counts [4]);
+    logic [31:0] wide;
+    logic [15:0] value;
+    read_wide(TRIGGER_COUNT_WORD, wide);
+    counts[0] = longint'(wide);
+    read_register(LOST_COUNT_WORD, value);
+    counts[1] = longint'(value);
+    read_register(HOLDOFF_COUNT_WORD, value);
+    counts[2] = longint'(value);
+    read_wide(SHAPE_COUNT_ADDRESS, wide);
+    counts[3] = longint'(wide);
+  endtask
+
+  // SHAPE_COUNT of the model is 0 in release 1
+  task automatic model_trigger_counters(output longint counts [4]);
+    rm_counters(sys_cycle - LAG, counts[0], counts[1], counts[2]);
+    rm_shape_count(sys_cycle - LAG, counts[3]);
+  endtask
+
+  // the four counters against the model at a quiet time, and those of
+  // nonzero (a bit per counter, TRIGGER_COUNT in bit 0) above 0
+  task automatic check_trigger_counters(string what, string name, logic [3:0] nonzero);
+    longint counts [4], model [4];
+    bit equal = 1;
+    wait_model();
+    read_trigger_counters(counts);
+    model_trigger_counters(model);
+    foreach (counts[i]) if (counts[i] != model[i]) equal = 0;
+    note($sformatf("%s: %s; model %s", what, counter_list(counts), counter_list(model)));
+    require_named(name, equal, $sformatf("%s: %s, the model has %s", what, counter_list(counts), counter_list(model)));
+    for (int i = 0; i < 4; i++)
+      if (nonzero[i])
+        require_named({name, "_nonzero"}, counts[i] != 0, $sformatf("%s: %s is 0, the traffic made it count", what,
+                                                                    counter_name(i)));
+  endtask
+
+  // a T1 trigger at s with a MULT candidate at s + 2 merged into it, and
+  // with lost set five coincidences 30 samples apart, the fifth finding
+  // every slot busy
+  task automatic counter_traffic(bit lost, output longint first);
+    longint mask = config_value["TRIG_MASK"] | (1 << TYPE_T1) | (1 << TYPE_MULT);
+    if (config_value["TRIG_MASK"] != mask) begin
+      configure("TRIG_MASK", mask);
+      apply();
+      wait_cycles(400);
+    end
+    first = ahead(300);
+    pulse(0, first, 1000, 2);
+    pulse(1, first, 1000, 2);
+    pulse(1, first + 2, 1800, 2);
+    pulse(2, first + 2, 1800, 2);
+    if (lost)
+      for (int i = 0; i < 5; i++) coincidence(first + 600 + 30 * i, 2000, 3'b011);
+    wait_until(first + (lost ? 1200 : 500));
+
+    // a shape trigger on the same pulses may come first and take the T1
+    if (!mask[TYPE_SHAPE]) expect_rise(first, "T1 with a MULT candidate merged two samples later");
+  endtask
+
+  // one burst from TRIGGER_COUNT to the end of SHAPE_COUNT, started in the
+  // current bus cycle: every counter reads 0 and no word is 0xDEAD
+  task automatic check_counters_cleared(string what);
+    logic [15:0] words [$];
+    logic [15:0] irq;
+    bit timed_out, cleared;
+    bfm.read_stream(TRIGGER_COUNT_WORD, 15, 200, words, timed_out);
+    read_register(REG_IRQ_STATUS, irq);
+    cleared = !timed_out && words.size() == 15;
+    if (cleared) begin
+      foreach (words[i]) if (words[i] == ACCESS_ERROR_WORD) cleared = 0;
+      foreach (words[i]) if (i inside {0, 1, 2, 3, 13, 14} && words[i] != 16'h0000) cleared = 0;
+    end
+    if (words.size() == 15)
+      note($sformatf("%s: TRIGGER_COUNT 0x%04h%04h, LOST_COUNT 0x%04h, HOLDOFF_COUNT 0x%04h, SHAPE_COUNT 0x%04h%04h, IRQ_STATUS 0x%04h",
+                     what, words[1], words[0], words[2], words[3], words[14], words[13], irq));
+    require_named("counters_first_cycle", cleared && !irq[4],
+                  $sformatf("%s: the counters burst gave %0d words (time-out %0d), IRQ_STATUS 0x%04h; every counter must read 0",
+                            what, words.size(), timed_out, irq));
+  endtask
+
+  // a read of each counter while a RESET_SYS of its own holds clk_sys in reset
+  task automatic check_counters_in_reset(string what);
+    logic [15:0] addresses [4] = '{TRIGGER_COUNT_WORD, LOST_COUNT_WORD, HOLDOFF_COUNT_WORD, SHAPE_COUNT_ADDRESS};
+    logic [15:0] value;
+    bit ok;
+    foreach (addresses[i]) begin
+      clear_access_error();
+      command(1 << CMD_RESET_SYS);
+      for (int wait_count = 0; wait_count < 40 && probe_rst_sys !== 1'b1; wait_count++) @(posedge bus_clk);
+      require(probe_rst_sys === 1'b1, $sformatf("%s: clk_sys not in reset before the read of %s", what,
+                                                 counter_name(i)));
+      read_register(addresses[i], value);
+      require_named("counters_in_reset", value == ACCESS_ERROR_WORD,
+                    $sformatf("%s: %s reads 0x%04h during the clk_sys reset, not 0xDEAD", what, counter_name(i),
+                              value));
+      poll(REG_STATUS, 16'h0002, 16'h0002, 500, "sys ready", ok);
+    end
+  endtask
+
+  // counters across a RESET_SYS with nothing in flight: nonzero before,
+  // 0 from the first cycle after, and from 0 with the model afterwards
+  task automatic counters_across_sys_reset(string what, logic [3:0] nonzero_before, logic [3:0] nonzero_after);
+    longint first, written;
+    bit ok;
+    counter_traffic(nonzero_before[1], first);
+    wait_slots_free();
+    check_trigger_counters({what, ", before the reset"}, "counters_before", nonzero_before);
+
+    clear_access_error();
+    command(1 << CMD_RESET_SYS);
+    wait_release(1, 100);
+    check_counters_cleared({what, ", first cycle after the reset"});
+    check_counters_in_reset(what);
+    poll(REG_STATUS, 16'h03F0, 16'h0070, 3000, "chips retrained", ok);
+
+    events_written(written);
+    counter_traffic(0, first);
+    check_trigger_counters({what, ", after the reset"}, "counters_after", nonzero_after);
+    wait_events(written + 1, 2000, ok);
+    read_events(written, written);
+  endtask
+
   // register reset values, which clk_bus takes on with PLL0 out of lock
   task automatic config_reset_values();
     config_value["STABLE_TIME"] = 'h100000;
@@ -363,6 +530,7 @@
     check_lost_header(1, 1, "first event after the clk_sys reset");
     require(last_event.size() > 4 && last_event[4][14], "first event after the clk_sys reset has no link reset flag");
     read_event(0, ok);
+    counters_across_sys_reset("RESET_SYS", 4'b0111, 4'b0101);
     report_checks();
   endtask
 
@@ -370,7 +538,7 @@
   task automatic test_reset_sys_pll();
     logic [15:0] value, status;
     logic [15:0] burst [$];
-    longint start, lost_start, written;
+    longint start, lost_start, written, first;
     bit ok, timed_out;
     int falls [4];
     int reads_before, sys_before;
@@ -382,6 +550,11 @@
     coincidence(start, 2000, 3'b011);
     wait_until(start + 400);
     wait_events(1, 500, ok);
+
+    // every trigger counter above 0 but SHAPE_COUNT
+    counter_traffic(1, first);
+    wait_slots_free();
+    check_trigger_counters("before the PLL0 lock loss", "counters_before", 4'b0111);
     stream_start(0, 40);
 
     // the copy that clk_sys requests on release carries the register reset values
@@ -404,9 +577,14 @@
       end
     join
     check_burst(burst, RELEASE_PATTERN, 8, "burst into the PLL0 lock loss");
+
+    // the counters in the first bus cycle after clk_bus and clk_sys have
+    // both left reset, ID in the access after it
     wait_release(0, 100);
+    if (probe_rst_sys === 1'b1) wait_release(1, 100);
+    check_counters_cleared("first cycle after the PLL0 relock");
     read_register(REG_ID, value);
-    require(value == 16'hFEB0, $sformatf("ID reads 0x%04h in the first cycle after the PLL0 relock", value));
+    require(value == 16'hFEB0, $sformatf("ID reads 0x%04h in the second access after the PLL0 relock", value));
     pattern_in_reset = 0;
     require(reset_falls[1] > falls[1] && reset_falls[2] > falls[2],
             "clk_sys or clk_sdram was not reset by the PLL0 lock loss");
@@ -439,6 +617,12 @@
     relaxed_numbering = 1;
     check_lost_header(0, 1, "first event after the PLL0 relock");
     check_dropped("after the PLL0 relock");
+
+    events_written(written);
+    counter_traffic(0, first);
+    check_trigger_counters("after the PLL0 relock", "counters_after", 4'b0101);
+    wait_events(written + 1, 2000, ok);
+    read_events(written, written);
     report_checks();
   endtask
 
@@ -580,6 +764,234 @@
     readout_all(4);
     check_accounting();
     require(aux_word_errors == 0, $sformatf("%0d auxiliary FIFO words did not follow the pins", aux_word_errors));
+    report_checks();
+  endtask
+
+  // clk_sys reset alone with auxiliary samples flowing and the auxiliary
+  // window locked: a soft trigger between the reset and the first auxiliary
+  // sample after it, and one after the channels are back
+
+  localparam int AUX_RESET_TRACE = 512;
+  localparam int AUX_RESET_PRETRIG = 64;
+  localparam int AUX_RESET_STABLE = 1500;
+
+  // the claim in c_ref + 63 comes this many cycles before the earliest
+  // return of the auxiliary domain
+  localparam int AUX_RESET_CLAIM_MARGIN = 100;
+
+  // auxiliary return and photomultiplier group completion closer than this
+  // leave the auxiliary words after the reference undecided
+  localparam int AUX_RESET_DECIDE = 40;
+
+  typedef struct {
+    longint cycle;
+    logic [11:0] code0;
+    logic [11:0] code1;
+    logic dead;
+    longint count;
+  } aux_word_t;
+
+  aux_word_t aux_words [$];
+  bit aux_words_kept = 0;
+  bit aux_reset_template = 0;
+
+  always @(negedge probe_clk_sys)
+    if (aux_words_kept && probe_aux_valid === 1'b1)
+      aux_words.push_back('{sys_cycle, probe_aux_data0, probe_aux_data1, probe_aux_dead, longint'(probe_aux_count)});
+
+  function automatic logic [15:0] aux_sample_word(aux_word_t word, int channel);
+    logic [11:0] code = channel == 0 ? word.code0 : word.code1;
+    if (word.dead) return 16'h8000;
+    return {1'b0, code == 12'h000 || code == 12'hFFF, 2'b00, code};
+  endfunction
+
+  // the last auxiliary word at or before cycle, if it left after from
+  function automatic int aux_reference_index(longint from, longint cycle);
+    for (int i = aux_words.size() - 1; i >= 0; i--)
+      if (aux_words[i].cycle <= cycle) return aux_words[i].cycle > from ? i : -1;
+    return -1;
+  endfunction
+
+  function automatic logic [15:0] event_sample(int channel, int index);
+    return last_event[HEADER_WORDS + channel * AUX_RESET_TRACE + index];
+  endfunction
+
+  // a soft trigger, with its reference cycle from the pin and its lead
+  // over the cycle of the call
+  task automatic soft_event(string what, output longint reference, output longint lead);
+    int earlier = soft_references.size();
+    longint called = sys_cycle;
+    soft_trigger();
+    while (soft_pending) @(posedge probe_clk_sys);
+    reference = -1;
+    lead = 0;
+    if (soft_references.size() == earlier) begin
+      error($sformatf("%s: the soft trigger did not fire", what));
+      return;
+    end
+    reference = soft_references[earlier];
+    lead = reference - called;
+    note($sformatf("%s: soft trigger with c_ref %0d, %0d cycles after the command was started", what, reference,
+                   lead));
+  endtask
+
+  // an event whose auxiliary reference is a live sample of the locked
+  // auxiliary window, against the words that left the FIFO
+  task automatic check_aux_reference(longint k, longint reference, longint from, string what);
+    int j = aux_reference_index(from, reference);
+    logic [26:0] count;
+    logic [15:0] want [2];
+    bit good;
+    if (last_event.size() < HEADER_WORDS + 8 * AUX_RESET_TRACE) begin
+      require_named("aux_normal_reference", 0, $sformatf("%s: event %0d could not be read", what, k));
+      return;
+    end
+    if (j < 0) begin
+      require_named("aux_normal_reference", 0, $sformatf("%s: no auxiliary word left the FIFO before c_ref %0d", what,
+                                                         reference));
+      return;
+    end
+    count = {last_event[10][10:0], last_event[9]};
+    for (int ch = 0; ch < 2; ch++) want[ch] = aux_sample_word(aux_words[j], ch) | 16'h2000;
+    good = !last_event[4][3] && !last_event[4][11] && last_event[24] == 16'(AUX_RESET_PRETRIG) &&
+           longint'(count) == aux_words[j].count && event_sample(6, AUX_RESET_PRETRIG) == want[0] &&
+           event_sample(7, AUX_RESET_PRETRIG) == want[1];
+    require_named("aux_normal_reference", good,
+                  $sformatf("%s: event %0d word 4 0x%04h, word 24 %0d, auxiliary count %0d, reference words 0x%04h 0x%04h; the word that left the FIFO in cycle %0d (c_ref %0d) gives count %0d, words 0x%04h 0x%04h, word 24 %0d and bits 3 and 11 clear",
+                            what, k, last_event[4], last_event[24], count, event_sample(6, AUX_RESET_PRETRIG),
+                            event_sample(7, AUX_RESET_PRETRIG), aux_words[j].cycle, reference, aux_words[j].count,
+                            want[0], want[1], AUX_RESET_PRETRIG));
+  endtask
+
+  // the event without an auxiliary sample after a clk_sys reset
+  task automatic check_no_aux_sample(longint k, longint reset_cycle, bit filled, string what);
+    aux_word_t later [$];
+    int bad = 0;
+    string first_bad = "";
+    if (last_event.size() < HEADER_WORDS + 8 * AUX_RESET_TRACE) begin
+      require_named("aux_dead_flag", 0, $sformatf("%s: event %0d could not be read", what, k));
+      return;
+    end
+    foreach (aux_words[i]) if (aux_words[i].cycle > reset_cycle) later.push_back(aux_words[i]);
+
+    require_named("aux_dead_flag", last_event[4][3] == 1'b1,
+                  $sformatf("%s: event %0d word 4 0x%04h, bit 3 (auxiliary channels dead) clear", what, k,
+                            last_event[4]));
+    require_named("aux_unlocked_flag", last_event[4][11] == 1'b1,
+                  $sformatf("%s: event %0d word 4 0x%04h, bit 11 (no auxiliary sample) clear", what, k,
+                            last_event[4]));
+    require_named("aux_count_zero", last_event[9] == 16'h0000 && last_event[10] == 16'h0000,
+                  $sformatf("%s: event %0d words 9 and 10 are 0x%04h 0x%04h, not 0", what, k, last_event[9],
+                            last_event[10]));
+    require_named("aux_history_zero", last_event[24] == 16'h0000,
+                  $sformatf("%s: event %0d word 24 is %0d, not 0", what, k, last_event[24]));
+    require_named("aux_reference_dead", event_sample(6, AUX_RESET_PRETRIG) == 16'hA000 &&
+                                        event_sample(7, AUX_RESET_PRETRIG) == 16'hA000,
+                  $sformatf("%s: event %0d channels 6 and 7 read 0x%04h 0x%04h at index PRETRIG_LEN, not 0xA000", what,
+                            k, event_sample(6, AUX_RESET_PRETRIG), event_sample(7, AUX_RESET_PRETRIG)));
+
+    // from PRETRIG_LEN + 1 on the samples after the reset in order, the
+    // first of them dead, or 0x8000 where none arrived before the group closed
+    for (int ch = 0; ch < 2; ch++)
+      for (int i = AUX_RESET_PRETRIG + 1; i < AUX_RESET_TRACE; i++) begin
+        int sample = i - AUX_RESET_PRETRIG;
+        logic [15:0] want = 16'h8000;
+        if (filled && sample > 1) want = sample <= later.size() ? aux_sample_word(later[sample - 1], ch) : 16'hXXXX;
+        if (event_sample(6 + ch, i) !== want) begin
+          if (bad == 0)
+            first_bad = $sformatf("channel %0d index %0d reads 0x%04h, sample %0d after the reset gives 0x%04h",
+                                  6 + ch, i, event_sample(6 + ch, i), sample, want);
+          bad++;
+        end
+      end
+    if (filled)
+      require_named("aux_after_reset", bad == 0,
+                    $sformatf("%s: event %0d has %0d auxiliary words from index PRETRIG_LEN + 1 on that are not the samples after the reset (%s)",
+                              what, k, bad, first_bad));
+    else
+      require_named("aux_after_reset", bad == 0,
+                    $sformatf("%s: event %0d has %0d auxiliary words from index PRETRIG_LEN + 1 on that are not 0x8000 (%s)",
+                              what, k, bad, first_bad));
+    require_named("link_reset_flag", last_event[4][14] == 1'b1,
+                  $sformatf("%s: event %0d word 4 0x%04h, the first event after the reset without the link reset flag",
+                            what, k, last_event[4]));
+  endtask
+
+  task automatic test_aux_after_sys_reset();
+    longint references [3];
+    longint lead, target, reset_cycle, release_cycle, back, completion;
+    bit ok, filled;
+    bring_up(AUX_RESET_TRACE, AUX_RESET_PRETRIG);
+    configure("STABLE_TIME", AUX_RESET_STABLE);
+    apply();
+    follow_sys_reset = 1;
+    relaxed_numbering = 1;
+    aux_words_kept = 1;
+`ifdef RELEASE2
+    if (aux_reset_template) load_replayed_template();
+`endif
+    poll(AUX_BASE + 16'h0002, 16'h0001, 16'h0001, 400, "auxiliary window locked", ok);
+    wait_cycles(4 * AUX_RESET_PRETRIG);
+
+    // event 0 with a live auxiliary reference, copied before the reset
+    soft_event("before the reset", references[0], lead);
+    wait_events(1, 1000, ok);
+    wait_slots_free();
+
+    // the claim of event 1 falls before the auxiliary domain can leave reset
+    command(1 << CMD_RESET_SYS);
+    wait_release(1, 100);
+    while (rst_sys_fall <= rst_sys_rise) @(negedge probe_clk_sys);
+    reset_cycle = rst_sys_rise;
+    release_cycle = rst_sys_fall;
+    target = release_cycle + 256 + AUX_RESET_STABLE - L_TRIG + 1 - AUX_RESET_CLAIM_MARGIN;
+    wait_until(target - lead);
+    soft_event("between the reset and the first auxiliary sample after it", references[1], lead);
+
+    // the first auxiliary word after the reset
+    back = -1;
+    for (int i = 0; i < 2000 && back < 0; i++) begin
+      foreach (aux_words[w]) if (back < 0 && aux_words[w].cycle > reset_cycle) back = aux_words[w].cycle;
+      if (back < 0) wait_cycles(20);
+    end
+    completion = references[1] + AUX_RESET_TRACE - AUX_RESET_PRETRIG - 1;
+    note($sformatf("clk_sys reset in cycles %0d to %0d, event 1 c_ref %0d, claim %0d, first auxiliary word %0d, photomultiplier group complete about %0d",
+                   reset_cycle, release_cycle, references[1], references[1] + L_TRIG - 1, back, completion));
+    if (back < 0) begin
+      error("no auxiliary word left the FIFO within 40,000 cycles of the clk_sys reset");
+      return;
+    end
+    if (references[1] <= release_cycle || references[1] + L_TRIG - 1 >= back)
+      error($sformatf("event 1 is not claimed between the reset and the first auxiliary word (c_ref %0d, release %0d, first word %0d)",
+                      references[1], release_cycle, back));
+    require_named("aux_return_time", back >= release_cycle + 256 + AUX_RESET_STABLE,
+                  $sformatf("the first auxiliary word after the reset left the FIFO %0d cycles after clk_sys left reset, less than 256 + STABLE_TIME",
+                            back - release_cycle));
+    filled = completion >= back + AUX_RESET_DECIDE;
+    if (!filled && back < completion + AUX_RESET_DECIDE)
+      error($sformatf("the first auxiliary word (%0d) is within %0d cycles of the photomultiplier group's completion (%0d), so its auxiliary words are not decided",
+                      back, AUX_RESET_DECIDE, completion));
+
+    // event 2 once the auxiliary window is locked again and the slots hold
+    // PRETRIG_LEN auxiliary samples
+    wait_events(2, 1000, ok);
+    poll(AUX_BASE + 16'h0002, 16'h0001, 16'h0001, 400, "auxiliary window locked again", ok);
+    wait_slots_free();
+    wait_cycles(4 * AUX_RESET_PRETRIG);
+    soft_event("after the auxiliary channels are back", references[2], lead);
+    wait_events(3, 1000, ok);
+
+    // every event against the model, and the fields the specification states
+    wait_model();
+    read_event(0, ok);
+    check_aux_reference(0, references[0], 0, "before the reset");
+    read_event(1, ok);
+    check_no_aux_sample(1, reset_cycle, filled, "no auxiliary sample after the reset");
+    read_event(2, ok);
+    check_aux_reference(2, references[2], reset_cycle, "after the auxiliary channels are back");
+    require(events_compared == 3 && events_failed == 0,
+            $sformatf("%0d of 3 events compared with the model, %0d differ", events_compared, events_failed));
+    if (plant_check != "") note($sformatf("%0d checks reversed by +plant_check=%s", planted_failures, plant_check));
     report_checks();
   endtask
 

@@ -79,6 +79,13 @@ module tb_top;
                         .dco(adc_dco[2]), .lane(adc_lane[35:24]),
                         .sclk(chip_sclk), .sdata(chip_sdata), .csb(chip_csb[2]));
 
+  // a clk_sys reset cuts a serial frame in progress
+  always @(posedge probe_rst_sys) begin
+    chip_a.cut_by_reset = 1;
+    chip_b.cut_by_reset = 1;
+    chip_c.cut_by_reset = 1;
+  end
+
   aux_adc aux (.aux_clk(aux_clk), .data0(aux_data0), .data1(aux_data1));
 
   pps_gen pps (.clk_sys(probe_clk_sys), .pps(gps_pps));

@@ -111,6 +111,12 @@ module tb_top;
   always @(dco_ball[0]) route_edge(dco_ball[0]);
   assign adc_dco = {dco_ball[2:1], dco_routed};
 `endif
+  // a clk_sys reset cuts a serial frame in progress
+  always @(posedge probe_rst_sys) begin
+    chip_a.cut_by_reset = 1;
+    chip_b.cut_by_reset = 1;
+    chip_c.cut_by_reset = 1;
+  end
 
   aux_adc aux (.aux_clk(aux_clk), .data0(aux_data0), .data1(aux_data1));
 

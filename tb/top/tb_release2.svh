@@ -1137,10 +1137,8 @@
 
   // coefficient store during a stream
 
-  // +plant_check=NAME gives the named check of the stream tests a wrong
-  // expectation, so that it is seen to fail
-  string plant_check = "";
-  initial void'($value$plusargs("plant_check=%s", plant_check));
+  // +plant_check=NAME (read in tb_tests_reset.svh) gives the named check of
+  // the stream tests a wrong expectation, so that it is seen to fail
 
   function automatic bit planted(string name);
     return plant_check == name;

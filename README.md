@@ -123,7 +123,7 @@ Release 1.1 is release 1 from the current sources, the fallback image for every 
 | release 2, seeds 1 (committed) to 4 | committed seed and seeds 3 and 4 met with hold, seed 2 misses clk_sdram: clk_sys 134.28 / 121.74 / 136.18 / 129.27 MHz, clk_sdram 108.20 / 99.44 (miss) / 112.07 / 106.86, aux_clk 170.42 to 187.90, clk_bus 73.59 to 78.81, clk_adc0 to 2 above 434, worst hold +0.027 ns; judge PASS, 2 of 3 others; seed 1 spent 2,806 s in the router (known issue 13) |
 | clock crossings | PASS on every routed run |
 | round trip of each chip, all eight runs | DCO A's locked route 6.26 to 6.75 ns on every run, chip A's correction derived as -2 eighths from every run, margins 0.53 / 0.86 / 0.78 ns (chips A / B / C) on every run, -0.26 ns without corrections (releases 1.0 and 2.0) |
-| top-level tests | CI lists of both releases on the merged tree (section "Status", CI row) |
+| top-level tests | release-1 CI list 25 of 25 and release-2 CI list 14 of 14 on a clean clone of ddcdafe (CI row of section "Status"); full lists, coverage, the netlist smoke tests, the four-state runs and the full-length runs not run on these sources |
 
 ## Status
 
@@ -148,7 +148,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI list 22 of 22 and full list 11 of 11 in the coverage build of the release run; CI list 22 of 22 in every CI run since | `make cover` in the release run of 35521b5, `make sim` |
+| top-level testbench against the reference model | CI list 22 of 22 and full list 11 of 11 in the coverage build of the release run of 35521b5; CI lists 25 of 25 and 14 of 14 on ddcdafe | `make cover` in the release run of 35521b5, `make sim` |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: 8 of 8 on 2662272 | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | field upgrade beside running traffic | erase, program and read-back of field sectors through the flash bridge with every domain running, triggers at 8,000 a second, every event read and equal to the model, the fallback untouched, in release 2 with two coefficient loads among the flash steps | `flash_traffic` in both CI lists |
@@ -163,7 +163,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | planted faults caught | 13 rows: 11 run and caught (two of them in the coefficient store, two in the constraints), 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`) | `make planted`, CI on commit 3c44019 |
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
 | full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,092 events, 1,680 with a shape trigger (model 1,680), one ring wrap, 0 lost, 2,353 streams equal to the model | release run of 489c6e1, `make full-run-release2` |
-| CI within about twenty minutes | 18 min 46 s (1,125 s) for `.ci/run` on a clean clone of commit 69de9e6 (15 cores, nothing else running): lint 25 s, reference model 44 s, pin plan 4 s, hand-off 2 s, constraints 22 s, crossing cases 6 s, budget cases 4 s, flash check 185 s, release-summary and pin-comparison cases 21 s, unit testbenches 812 s, top-level CI lists of both releases 874 s, synthesis 250 s and 254 s, packing 17 s and 21 s, planted faults 586 s (11 caught, 2 equivalent); on 489c6e1, beside the release run, 24 min 41 s | `.ci/run` |
+| CI within about twenty minutes | 19 min 15 s (1,155 s) for `.ci/run` on a clean clone of commit ddcdafe (15 cores, nothing else running but one idle place-and-route worktree): lint 24 s, reference model 47 s (4,088 passed), pin plan 6 s, hand-off 3 s, constraints 9 s, crossing cases 2 s, budget cases 3 s (7 of 7), flash check 143 s, release-summary and pin-comparison cases 22 s, unit testbenches 463 s, top-level CI lists 1,154 s (release 1 25 of 25, release 2 14 of 14), synthesis 205 s and 204 s, packing 18 s and 11 s, planted faults 365 s (11 caught, 2 equivalent); the top-level lists are the longest group and leave little room under twenty minutes | `.ci/run` |
 
 **Open**
 

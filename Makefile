@@ -100,9 +100,14 @@ unit:
 	bash tests/run_units.sh
 
 # the CI lists of both releases
+# both lists side by side, the longer release-1 list with three fifths of the jobs
 sim:
-	status=0; TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh ci || status=1; \
-	TBTOP_JOBS=$${TBTOP_JOBS:-8} sh tb/top/run.sh --release 2 ci || status=1; exit $$status
+	mkdir -p $(BUILD)/sim; jobs=$${TBTOP_JOBS:-8}; jobs1=$$(( jobs * 3 / 5 > 1 ? jobs * 3 / 5 : 1 )); \
+	jobs2=$$(( jobs - jobs1 > 1 ? jobs - jobs1 : 1 )); \
+	TBTOP_JOBS=$$jobs1 sh tb/top/run.sh ci > $(BUILD)/sim/release1.log 2>&1 & first=$$!; \
+	TBTOP_JOBS=$$jobs2 sh tb/top/run.sh --release 2 ci > $(BUILD)/sim/release2.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	echo "release 1 CI list"; cat $(BUILD)/sim/release1.log; echo "release 2 CI list"; cat $(BUILD)/sim/release2.log; exit $$status
 
 synth: $(BUILD)/synth/$(TOP).json
 $(BUILD)/synth/$(TOP).json: FORCE

@@ -35,7 +35,7 @@ It lints both releases with Verilator, runs the reference model's tests, the pin
 | `make refmodel-test` | reference model against the hand-worked cases |
 | `make pins-test`, `make handoff-test`, `make constraints`, `make crossings-test`, `make io-budget-test` | pin plan, hand-off pin table, constraints, crossing-report and interface-budget checks, with their bad inputs |
 | `make unit` | every unit testbench |
-| `make sim` | top-level testbench, CI lists of both releases (`sh tb/top/run.sh [--release 2] ci`) |
+| `make sim` | top-level testbench, CI lists of both releases side by side (`sh tb/top/run.sh [--release 2] ci`) |
 | `make synth`, `make pack` | yosys `synth_ecp5` of release 1, nextpnr packing |
 | `make synth-release2`, `make pack-release2` | the same for release 2 |
 | `make pnr SEED=n` | full place and route of release 1 with the committed options and the given seed, then the timing summary |

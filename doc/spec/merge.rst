@@ -25,9 +25,9 @@ Registers
                                                      switch-over, per PMT
    ============  =======  ============  ===========  ========================
 
-The bus holds every register as 16 bits. In clk_sys a value above the range is
-clamped to its upper end, so a PEDESTAL write of 0x4000 gives 16383 and a
-SWITCH write of 5000 gives 4095.
+Each register holds only the bits that the interface manual lists (PEDESTAL
+13:0, GAIN 15:0, SWITCH 11:0), and higher bits of a write are dropped, so a
+PEDESTAL write of 0x4000 gives 0 and a SWITCH write of 5000 gives 904.
 
 Arithmetic
 ----------

@@ -19,16 +19,16 @@ Registers
    ==============  ==========  ===========  ======================================
    register        range       reset        clamp of the held value
    ==============  ==========  ===========  ======================================
-   T1_THRESHOLD    0..262143   1000         above 262143 gives 262143
+   T1_THRESHOLD    0..262143   1000         none, 18 bits held
    T1_STRETCH      1..64       4            0 gives 1, above 64 gives 64
-   T1_COINC        1..3        3            0 gives 1, above 3 gives 3
+   T1_COINC        1..3        3            0 gives 1
    TOT_THRESHOLD   0..262143   200          as T1_THRESHOLD
    TOT_WINDOW      1..512      120          0 gives 1, above 512 gives 512
    TOT_OCCUPANCY   1..512      13           as TOT_WINDOW
    TOT_COINC       1..3        2            as T1_COINC
    MULT_THRESHOLD  0..262143   1000         as T1_THRESHOLD
    MULT_COINC      1..3        2            as T1_COINC
-   AUX_THRESHOLD   0..4095     4095         above 4095 gives 4095
+   AUX_THRESHOLD   0..4095     4095         none, 12 bits held
    AUX_ENABLE      bits 1:0    0            higher bits ignored
    TRIG_MASK       bits 5:0    0            higher bits ignored
    CONTROL.RUN     bit 0       0            copied with the configuration
@@ -36,11 +36,12 @@ Registers
    PRETRIG_LEN     0..2047     640          clamped to TRACE_LEN - 1
    ==============  ==========  ===========  ======================================
 
-The held value is the 16-bit register, or the 32-bit value of a LO/HI pair,
-and the clamp is applied when the copy arrives in clk_sys. A TRACE_LEN of 40
-gives 32 and a TRACE_LEN of 8 gives 16. A threshold of 262143 can never be
-exceeded, so it disables its type. TOT_OCCUPANCY above TOT_WINDOW also
-disables TOT. Type bit 5 (shape) has no source in release 1.
+The held value is the register's bits that the interface manual lists, or
+the 18-bit value of a LO/HI pair, and the clamp is applied when the copy
+arrives in clk_sys. A TRACE_LEN of 40 gives 32 and a TRACE_LEN of 8 gives
+16. A threshold of 262143 can never be exceeded, so it disables its type.
+TOT_OCCUPANCY above TOT_WINDOW also disables TOT. Type bit 5 (shape) has no
+source in release 1.
 
 Live photomultipliers
 ---------------------

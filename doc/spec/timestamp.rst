@@ -73,7 +73,8 @@ first matching rule applies:
    1     ``pps_rise``, unlocked                               accept, locked
    2     ``pps_rise``, ``|count[k] - P| <= W``                accept
    3     ``pps_rise``, two previous rejected edges spaced     accept, PPS_REACQUIRED + 1
-         ``P +- W`` and this edge ``P +- W`` after the later
+         ``P +- W`` and this edge ``P +- W`` after the later,
+         in the spacing defined below
    4     ``pps_rise``, otherwise                              reject, PPS_REJECTED + 1,
                                                               ``count = count[k] + 1``
    5     locked and ``count[k] = P + W``                      missing, ``count = count[k] + 1 - P``,
@@ -99,13 +100,15 @@ previous expected one. The window stays centred on the expected edge through
 any number of missing pulses, and a pulse that returns with the old phase is
 accepted with ``count = P - 1``.
 
-Rules 3 and 4 keep a run of consecutive rejected edges. A rejected edge that
-lies within ``P +- W`` cycles (between ``pps_rise`` pulses) of the previous
-rejected edge extends the run, and any other rejected edge starts a new run of
-one. Missing pulses do not break a run, and an accept ends it. The third edge
-of a run is accepted as a new first edge (rule 3) and is not counted as
-rejected. A GPS that moves its phase by more than the window is therefore
-followed after two seconds of rejections.
+Rules 3 and 4 keep a run of consecutive rejected edges. The spacing of two
+edges is counted as the window count is, the difference of their ``pps_rise``
+cycles less one, so an edge exactly ``P`` cycles after the previous rejected
+edge has spacing ``P - 1``. A rejected edge whose spacing from the previous
+rejected edge is within ``P +- W`` extends the run, and any other rejected
+edge starts a new run of one. Missing pulses do not break a run, and an
+accept ends it. The third edge of a run is accepted as a new first edge
+(rule 3) and is not counted as rejected. A GPS that moves its phase by more
+than the window is therefore followed after two seconds of rejections.
 
 SECOND_ARM is pending from the cycle in which the synchronized command arrives
 in clk_sys. It is used by the next accept of any kind, including a first edge
@@ -189,10 +192,12 @@ and window 10.
    first edge, ``e`` = 2000        2002      count 0, latch 2001, locked        1
    edge at ``e`` = 3000            3002      count 0, latch 999                 2
    glitch at ``e`` = 3400          3402      count 400, rejected 1              2
+   edge at ``e`` = 4000            4002      count 0, latch 999                 3
    no edge near 5000               5012      count 1010                         3
                                    5013      count 11, missing 1                4
    edge at ``e`` = 6000            6001      count 999, accepted                4
    no edges near 7000 and 8000     8013      count 11, missing 3                7
+   edges at ``e`` = 9000, 10000    10002     count 0, latch 999                 9
    edge at ``e`` = 11011           11012     count 1010, accepted (late limit)  9
    early edges at ``e`` = 12001    12003     count 990, rejected 2              10
    and 13001, each then missing    13024     count 11, rejected 3, missing 5    12

@@ -19,9 +19,9 @@ def sdram_copy_time(args):
     words = args.channels * args.trace_len // 2 + args.header_words
     bursts = math.ceil(words / args.burst_words)
 
-    # one write burst: activate, data, write recovery, precharge
-    burst_cycles = args.trcd + args.burst_words + args.twr + args.trp
-    refresh_share = args.refresh_cycles * args.refresh_count / (args.refresh_period * args.sdram_hz)
+    # one write burst, ACTIVE to the next ACTIVE: tRCD, the words, tWR after the last one, tRP
+    burst_cycles = args.trcd + args.burst_words - 1 + args.twr + args.trp
+    refresh_share = args.refresh_cycles / args.refresh_interval
     burst_throughput = 4 * args.sdram_hz * args.burst_words / burst_cycles * (1.0 - refresh_share)
 
     # the lower of the burst estimate and the usable figure, less the read DMA at the event rate
@@ -82,9 +82,8 @@ def main():
     parser.add_argument("--trcd", type=int, default=2)
     parser.add_argument("--twr", type=int, default=2)
     parser.add_argument("--trp", type=int, default=2)
-    parser.add_argument("--refresh-cycles", type=int, default=7, help="tRC in cycles")
-    parser.add_argument("--refresh-count", type=int, default=8192)
-    parser.add_argument("--refresh-period", type=float, default=64e-3)
+    parser.add_argument("--refresh-cycles", type=int, default=8, help="cycles a refresh takes from the controller")
+    parser.add_argument("--refresh-interval", type=int, default=750, help="cycles between refresh requests")
     parser.add_argument("--source-words-per-cycle", type=float, default=1.0,
                         help="32-bit words the DMA reads from the slot RAM per cycle")
     parser.add_argument("--triggers", type=int, default=20_000_000)

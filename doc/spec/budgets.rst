@@ -17,8 +17,8 @@ One event holds 8 channels of 2,048 samples in 16-bit words, 32,768 bytes, plus 
      - Share
    * - SDRAM, write and read together
      - 65.7 MB/s
-     - 389 MB/s on 256-word bursts with refresh (SDRAM controller)
-     - 17.8 % busy with row changes and refresh
+     - 382 MB/s on 128-word bursts with refresh (SDRAM controller)
+     - 18.1 % busy with row changes and refresh
    * - Station bus, event readout
      - 16.42 Mwords/s
      - 40 Mwords/s peak, 37.6 Mwords/s with 64-word bursts (host bus)
@@ -68,4 +68,4 @@ Memories
 Slot loss
 ~~~~~~~~~
 
-A slot is busy for its post-trigger time (at most 17.07 us for the photomultiplier channels and 20.47 us for the auxiliary channels), its wait for the single write DMA, its copy (84 us alone at the controller's burst throughput, at most 169 us when every write burst waits behind a read burst), and its refill of PRETRIG_LEN + L_TRIG samples after release. The event-store section derives the loss by Monte Carlo with ``scripts/slot_loss.py``. At 1,000 Poisson triggers a second the worst case is 4.6e-5, a factor 2.2 below the specification's 1e-4.
+A slot is busy for its post-trigger time (at most 17.07 us for the photomultiplier channels and 20.47 us for the auxiliary channels), its wait for the single write DMA, its copy (89 us alone, at most 176 us when every write burst waits behind a read burst, and 132.8 us in the derivation, from the usable 280 MB/s less the readout), and its refill of PRETRIG_LEN + L_TRIG samples after release. The event-store section derives the loss by Monte Carlo with ``scripts/slot_loss.py``. At 1,000 Poisson triggers a second the worst case is 4.6e-5, a factor 2.2 below the specification's 1e-4.

@@ -697,7 +697,7 @@ write DMA, the copy and the refill. The figure comes from
 The copy moves 8 x 2,048 x 2 bytes of samples and 64 bytes of header, which is
 8,208 words of 32 bits. Its rate is limited by the controller, because the
 write DMA supplies one word per cycle. The controller throughput is taken as
-the usable 280 MB/s given under Rates in the architecture, which is below the 379 MB/s that
+the usable 280 MB/s given under Rates in the architecture, which is below the 381 MB/s that
 128-word bursts with activate, write recovery, precharge and refresh would
 give. The read DMA takes 32.8 MB/s of it at the same event rate, so the copy
 runs at 247 MB/s and takes 132.8 us. The post-trigger time is taken as the

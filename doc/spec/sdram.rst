@@ -8,9 +8,9 @@ command is a burst of 1 to 256 words within one row. The device runs with burst
 length 1 and CAS latency 3, and the controller issues one READ or WRITE per
 cycle for successive columns, so a burst of any length costs no terminate
 command. Every burst opens its row with ACTIVE and closes it with PRECHARGE
-(closed-row policy). The two DMA streams use unrelated addresses and move whole
-rows in bursts of 256 words, so a row left open would almost never be hit
-again, and with every bank idle between bursts a refresh needs no precharge.
+(closed-row policy). The two DMA streams move bursts of up to 128 words, for
+which the row costs 5 cycles of a write burst and 4 of a read burst (under 4%),
+and with every bank idle between bursts a refresh needs no precharge.
 
 The core (``sdram_sequencer``) registers every pin value. The wrapper
 (``sdram_controller``) passes each pin through a register in its I/O cell
@@ -210,15 +210,20 @@ ACTIVE, and a read burst N + 4. A refresh takes 8 cycles in every 750, which is
      - 128 / 137 x 0.9893 = 0.924 words/cycle, 370 MB/s
      - 0.925 words/cycle, 370.1 MB/s
 
-One event is 8192 words of samples each way, which is 32 bursts of 256 words
-(two per 2 KiB row), plus a 16-word header. At 1,000 events a second the
-bursts take 32,000 x 261 + 32,000 x 260 = 16.67 M cycles, and the headers
-2 x 1,000 x 21 = 0.04 M cycles, so together with refresh the SDRAM is busy
-17.8% of the time. The controller carries the 32.8 MB/s in each direction with
-more than five times that load in reserve. The write DMA copies one 32 KiB slot
-in 32 x 261 = 8,352 cycles (84 us) alone and in at most 32 x 521 x 1.011 =
-16,860 cycles (169 us) when every write burst waits for a 256-word read burst,
-which is the copy time that the slot loss figure uses.
+One event is 8192 words of samples each way, which the write DMA and the read
+DMA move in 64 bursts of 128 words (four per 2 KiB row), plus a 16-word header.
+At 1,000 events a second the bursts take 64,000 x 133 + 64,000 x 132 =
+16.96 M cycles, and the headers 1,000 x (21 + 20) = 0.04 M cycles, so together
+with refresh the SDRAM is busy 18.1% of the time. Write and read bursts of 128
+words alternating give 256 / 265 x 0.9893 = 0.956 words/cycle (382 MB/s), more
+than five times the 65.7 MB/s of both directions together. The write DMA copies one
+32 KiB slot alone in about 8,880 cycles (89 us): the first staging half fills
+in about 260 cycles, then 64 write bursts of 133 cycles and the header burst
+follow without a gap, and refresh adds 1.1%. When every write burst and the
+header burst wait for a 128-word read burst, the copy takes at most
+8,880 + 65 x 132 x 1.011 = 17,550 cycles (176 us). The slot-loss derivation of
+the event store section takes the copy as 132.8 us, from the usable 280 MB/s
+less the readout at the event rate.
 
 Reset
 -----

@@ -95,7 +95,10 @@ AUX
 
 Soft
    The reference cycle is the cycle in which the synchronized SOFT_TRIGGER
-   command arrives in clk_sys.
+   command arrives in clk_sys, which is cycle ``e + 11`` for the clk_sys edge
+   ``e`` that coincides with the clk_bus edge taking the COMMAND word, unless
+   the spacing of a repeated command (interface manual, Concurrent requests)
+   delays the pulse.
 
 Every condition is evaluated whether or not its type is enabled. A type gives
 a candidate only when its TRIG_MASK bit is set, CONTROL.RUN is set and the
@@ -164,19 +167,25 @@ output in a cycle at or before ``c_ref`` since the last clk_sys reset.
    ========  ===================================================================
    word      content
    ========  ===================================================================
+   0         marker 0xEB01
    3         type mask of the accepted trigger and of every candidate merged
-             into it
+             into it, bit 0 T1, 1 TOT, 2 MULT, 3 AUX, 4 soft, 5 shape (as
+             TRIG_MASK)
    4 [2:0]   chip dead at ``n_ref`` (bit 0 PMT1)
    4 [3]     auxiliary channels dead in ``c_ref``
    4 [12]    word 11 is not zero
    4 [13]    at least one candidate was merged into this trigger
    11        accepted triggers that found no slot since the previous trigger
              that claimed one, saturating at 0xFFFF
+   12        TRACE_LEN in effect in ``c_ref``
+   13        PRETRIG_LEN in effect in ``c_ref``
    14        ``k(n_ref)`` with the MULT_THRESHOLD in effect, for every type
    15        slot index
    16..21    ``m_p(n_ref)`` for PMT1..3, low 16 bits then high 2 bits each
    24        number of the PRETRIG_LEN auxiliary positions before ``j_ref``
              that the slot recorded since its release or reset
+   26..30    0
+   31        XOR of words 0 to 30
    ========  ===================================================================
 
 The trace of photomultiplier channel ``ch`` holds samples

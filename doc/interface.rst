@@ -146,6 +146,12 @@ single-ended port is LVCMOS33.
      - 8
      - clk_bus
 
+The ADC serial port writes one ADC register in a frame of 24 bits, MSB first,
+with ``adc_csb`` of one chip low: R/W (0, write), W1:W0 = 00, the 13-bit
+register address and 8 data bits. ``adc_sclk`` runs at clk_sys / 16 during the
+frame and is low outside it. ``adc_sdata`` changes on its falling edge, and
+the ADC takes it on the rising edge.
+
 The flash clock has no port. It leaves on the configuration clock pin through
 ``USRMCLK``. The balls, PIO sites and clocks of every port are in the
 generated pin table.
@@ -367,14 +373,22 @@ are in clk_bus and answer without wait.
      - RO
      -
      - 0 PLL0_LOCK, 1 SYS_READY, 2 SDRAM_READY, 3 AUX_ALIVE, 6:4 CHIP_TRAINED
-       A..C, 9:7 CHIP_DEAD A..C, 10 AUX_DEAD, 11 ACCESS_ERROR, 12
+       A..C, 9:7 CHIP_DEAD A..C, 10 AUX_DEAD, 11 ACCESS_ERROR (IRQ_STATUS
+       bit 4, cleared with it), 12
        READOUT_BUSY, 13 APPLY_PENDING, 14 SDRAM_IN_RESET, 15 SYS_IN_RESET
    * - 0x007
      - IRQ_STATUS
      - RW1C
      - 0x0000
      - 0 EVENT, 1 PPS, 2 PPS_FAULT, 3 DEAD_CHANGE, 4 ACCESS_ERROR,
-       5 READOUT_DONE, 6 LOST. Writing 1 clears a bit.
+       5 READOUT_DONE, 6 LOST. Writing 1 clears a bit. Each bit is set by its
+       event: EVENT when an event record has been written to the ring, PPS on
+       an accepted PPS edge, PPS_FAULT on a rejected edge or a missing pulse
+       (both of the clk_sys window, timestamp section),
+       DEAD_CHANGE when a chip or the auxiliary channels die or return,
+       ACCESS_ERROR when a read is answered 0xDEAD, READOUT_DONE when the
+       event store has finished answering a request (READOUT_BUSY falls), and
+       LOST when a trigger finds no slot and LOST_COUNT counts it.
    * - 0x008
      - IRQ_ENABLE
      - RW
@@ -469,7 +483,7 @@ are in clk_bus and answer without wait.
      - TRIG_MASK
      - RW
      - 0
-     - 5:0, trigger type bits
+     - 5:0, type bits: 0 T1, 1 TOT, 2 MULT, 3 AUX, 4 soft, 5 shape
    * - 0x033
      - TRACE_LEN
      - RW
@@ -571,7 +585,11 @@ caused has arrived in clk_sys and clk_aux. A copy takes about 10 clk_bus
 cycles, and a copy to a stopped or reset clk_aux stays pending until that
 domain is back. SYS_READY is high when clk_sys is out of reset and holds a
 copy, and triggers stay off until then. RESET_SYS and RESET_SDRAM hold their
-domain in reset for 16 clk_bus cycles. EVENT_REQUEST hands EVENT_REQ to the
+domain in reset for 16 clk_bus cycles. A STATUS read whose address phase is on
+the third clk_bus edge after the COMMAND word, or later while the reset lasts,
+shows SYS_IN_RESET (SDRAM_IN_RESET) set and SYS_READY (SDRAM_READY) clear. A
+read on the first or second edge after it can show the state before the reset.
+EVENT_REQUEST hands EVENT_REQ to the
 event store, which keeps the number of its request. SECOND_ARM carries
 SECOND_SET as it is when the arm starts to cross, which is the second cycle
 after the COMMAND word. An arm is pending in clk_sys until the next accepted
@@ -761,8 +779,8 @@ The flash bridge is described in the specification, with the flash layout.
      - FLASH_LENGTH
      - RW
      - 256
-     - bytes of READ and PAGE_PROGRAM, 1..256. Writing 0 or more than 256
-       gives 256.
+     - bytes of READ and PAGE_PROGRAM, 1..256. A write of 0 or of more than
+       256 stores 256, and the register then reads 256.
    * - 0x580..0x5FF
      - FLASH_BUFFER
      - RW
@@ -1035,8 +1053,9 @@ Concurrent requests
    * - a write to a configuration register and APPLY
      - the copy carries the register values of the cycle in which it starts.
        With no copy in flight that is the second clk_bus cycle after the
-       APPLY word, so a write taken in the cycle directly after the APPLY
-       word is included and later writes wait for the next copy.
+       APPLY word, so the copy carries every write taken before the APPLY
+       word, and every configuration write taken after it waits for the next
+       copy.
    * - an APPLY while a copy is in flight
      - the copy in flight completes unchanged, and one more copy follows with
        the values at its own start. Any number of APPLYs during one flight

@@ -73,8 +73,8 @@ first matching rule applies:
    1     ``pps_rise``, unlocked                               accept, locked
    2     ``pps_rise``, ``|count[k] - P| <= W``                accept
    3     ``pps_rise``, two previous rejected edges spaced     accept, PPS_REACQUIRED + 1
-         ``P +- W`` and this edge ``P +- W`` after the later,
-         in the spacing defined below
+         ``P +- W`` and this edge ``P +- W`` after the
+         later, in the spacing defined below
    4     ``pps_rise``, otherwise                              reject, PPS_REJECTED + 1,
                                                               ``count = count[k] + 1``
    5     locked and ``count[k] = P + W``                      missing, ``count = count[k] + 1 - P``,

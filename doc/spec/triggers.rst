@@ -19,16 +19,16 @@ Registers
    ==============  ==========  ===========  ======================================
    register        range       reset        clamp of the held value
    ==============  ==========  ===========  ======================================
-   T1_THRESHOLD    0..262143   1000         above 262143 gives 262143
+   T1_THRESHOLD    0..262143   1000         none, 18 bits held
    T1_STRETCH      1..64       4            0 gives 1, above 64 gives 64
-   T1_COINC        1..3        3            0 gives 1, above 3 gives 3
+   T1_COINC        1..3        3            0 gives 1
    TOT_THRESHOLD   0..262143   200          as T1_THRESHOLD
    TOT_WINDOW      1..512      120          0 gives 1, above 512 gives 512
    TOT_OCCUPANCY   1..512      13           as TOT_WINDOW
    TOT_COINC       1..3        2            as T1_COINC
    MULT_THRESHOLD  0..262143   1000         as T1_THRESHOLD
    MULT_COINC      1..3        2            as T1_COINC
-   AUX_THRESHOLD   0..4095     4095         above 4095 gives 4095
+   AUX_THRESHOLD   0..4095     4095         none, 12 bits held
    AUX_ENABLE      bits 1:0    0            higher bits ignored
    TRIG_MASK       bits 5:0    0            higher bits ignored
    CONTROL.RUN     bit 0       0            copied with the configuration
@@ -36,11 +36,12 @@ Registers
    PRETRIG_LEN     0..2047     640          clamped to TRACE_LEN - 1
    ==============  ==========  ===========  ======================================
 
-The held value is the 16-bit register, or the 32-bit value of a LO/HI pair,
-and the clamp is applied when the copy arrives in clk_sys. A TRACE_LEN of 40
-gives 32 and a TRACE_LEN of 8 gives 16. A threshold of 262143 can never be
-exceeded, so it disables its type. TOT_OCCUPANCY above TOT_WINDOW also
-disables TOT. Type bit 5 (shape) has no source in release 1.
+The held value is the register's bits that the interface manual lists, or
+the 18-bit value of a LO/HI pair, and the clamp is applied when the copy
+arrives in clk_sys. A TRACE_LEN of 40 gives 32 and a TRACE_LEN of 8 gives
+16. A threshold of 262143 can never be exceeded, so it disables its type.
+TOT_OCCUPANCY above TOT_WINDOW also disables TOT. Type bit 5 (shape) has no
+source in release 1.
 
 Live photomultipliers
 ---------------------
@@ -94,7 +95,10 @@ AUX
 
 Soft
    The reference cycle is the cycle in which the synchronized SOFT_TRIGGER
-   command arrives in clk_sys.
+   command arrives in clk_sys, which is cycle ``e + 11`` for the clk_sys edge
+   ``e`` that coincides with the clk_bus edge taking the COMMAND word, unless
+   the spacing of a repeated command (interface manual, Concurrent requests)
+   delays the pulse.
 
 Every condition is evaluated whether or not its type is enabled. A type gives
 a candidate only when its TRIG_MASK bit is set, CONTROL.RUN is set and the
@@ -163,19 +167,25 @@ output in a cycle at or before ``c_ref`` since the last clk_sys reset.
    ========  ===================================================================
    word      content
    ========  ===================================================================
+   0         marker 0xEB01
    3         type mask of the accepted trigger and of every candidate merged
-             into it
+             into it, bit 0 T1, 1 TOT, 2 MULT, 3 AUX, 4 soft, 5 shape (as
+             TRIG_MASK)
    4 [2:0]   chip dead at ``n_ref`` (bit 0 PMT1)
    4 [3]     auxiliary channels dead in ``c_ref``
    4 [12]    word 11 is not zero
    4 [13]    at least one candidate was merged into this trigger
    11        accepted triggers that found no slot since the previous trigger
              that claimed one, saturating at 0xFFFF
+   12        TRACE_LEN in effect in ``c_ref``
+   13        PRETRIG_LEN in effect in ``c_ref``
    14        ``k(n_ref)`` with the MULT_THRESHOLD in effect, for every type
    15        slot index
    16..21    ``m_p(n_ref)`` for PMT1..3, low 16 bits then high 2 bits each
    24        number of the PRETRIG_LEN auxiliary positions before ``j_ref``
              that the slot recorded since its release or reset
+   26..30    0
+   31        XOR of words 0 to 30
    ========  ===================================================================
 
 The trace of photomultiplier channel ``ch`` holds samples

@@ -1,5 +1,6 @@
 # nextpnr post-route script: dumps every placed cell for the floorplan check and picture
 import os
+import re
 
 out = os.environ.get("PNR_OUT", ".")
 with open(os.path.join(out, "placement.tsv"), "w") as f:
@@ -10,6 +11,7 @@ with open(os.path.join(out, "placement.tsv"), "w") as f:
         f.write(f"{name}\t{cell.type}\t{loc.x}\t{loc.y}\t{loc.z}\n")
 
 # driver of every net, with each LUT's function and inputs, for the crossings check
+PASS_INPUTS = {"TRELLIS_RAMW": r"[ABCD][01]", "MULT18X18D": r"[AB][0-9]+", "TRELLIS_FF": r"CLK"}
 with open(os.path.join(out, "drivers.tsv"), "w") as f:
     for name, net in ctx.nets:
         driver = net.driver
@@ -29,6 +31,15 @@ with open(os.path.join(out, "drivers.tsv"), "w") as f:
             fields.append(str(params.get("MODE", "LOGIC")))
             fields.append(str(params.get("INITVAL", "")))
             fields += [f"{port}={connected[port]}" for port in sorted(connected) if port != driver.port]
+        elif cell.type in PASS_INPUTS:
+            # a RAM write slice passes its inputs on, an unregistered multiplier computes from
+            # them, and a flop whose inputs are all constant shows its clock nowhere else
+            for port, info in cell.ports:
+                if info.net is not None and re.fullmatch(PASS_INPUTS[cell.type], port):
+                    fields.append(f"{port}={info.net.name}")
+            for key, value in cell.params:
+                if key == "CLKMUX" and str(value).strip() == "INV":
+                    fields.append("CLKMUX=INV")
         f.write("\t".join(fields) + "\n")
 
 # routed delays of every top-level port to its first cells and of the clocks of its registers,

@@ -6,60 +6,29 @@ import re
 import sys
 
 sys.path.insert(0, "scripts")
-from timing_summary import base_name, clock_targets  # noqa: E402
+from launches import LUT_INPUTS, OUTPUT_INPUTS, Launches, clock_of, connections, domain_of, lut_support, read_drivers  # noqa: E402
+from timing_summary import clock_targets  # noqa: E402
 
 # a crossing must land on a synchronizer, on a register loaded under a synchronized
 # enable (xfer_), on the capture phase sampler, or on an asynchronous reset input
 SYNC_PATTERN = re.compile(r"(\.sync_meta|\.sync_stage|\.sync_reset|\.xfer_|\.sampler\.sample_)")
+FIRST_STAGE = re.compile(r"\.sync_meta")
+HELD_DATA = re.compile(r"\.xfer_")
 ASYNC_PORTS = {"LSR"}
 # the delay lines' controls are not sampled by the capture clock; training waits out their settling
 DELAY_PORTS = {"MOVE", "LOADN", "DIRECTION"}
-# an asynchronous reset input may be the OR of several reset sources, because a glitch there
-# can only come from a source that changes and the synchronizer behind it releases the domain
-# in its own clock. every other crossing must be driven by a flop, or by a LUT of one flop
-CONSTANT_NETS = {"$PACKER_GND_NET", "$PACKER_VCC_NET"}
-LUT_INPUTS = ("A", "B", "C", "D")
 # clk_sys90 is clk_sys shifted by a quarter period, so their edges are 2.083 ns apart at the closest
 RELATED_BOUND_NS = {("clk_sys90", "clk_sys"): 2.083, ("clk_sys", "clk_sys90"): 2.083}
 
 
-def clock_of(event):
-    if event == "<async>":
-        return None
-    return base_name(event.split(" ", 1)[1])
-
-
-def read_drivers(folder):
-    path = os.path.join(folder, "drivers.tsv")
-    if not os.path.isfile(path):
-        sys.exit(f"crossings: {path} is missing")
-    drivers = {}
-    for number, line in enumerate(open(path), 1):
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) < 4 or (fields[2] == "TRELLIS_COMB" and len(fields) < 6):
-            sys.exit(f"crossings: {path}:{number} cannot be parsed")
-        drivers[fields[0]] = fields
-    return drivers
-
-
-def lut_support(fields):
-    """Inputs that the LUT's output depends on, or None for anything but a plain LUT."""
-    mode, initval = fields[4], fields[5]
-    inputs = dict(item.split("=", 1) for item in fields[6:])
-    if mode != "LOGIC" or set(inputs) - set(LUT_INPUTS) or not re.fullmatch(r"[01]{16}", initval):
-        return None
-    table = [int(bit) for bit in reversed(initval)]
-    support = []
-    for index, port in enumerate(LUT_INPUTS):
-        if inputs.get(port) in (None, *CONSTANT_NETS):
-            continue
-        if any(table[row] != table[row ^ (1 << index)] for row in range(16)):
-            support.append(inputs[port])
-    return support
-
-
 def driver_problem(net, drivers):
-    """Why the driver of a crossing net can glitch, or None."""
+    """Why the driver of a crossing net can glitch, or None.
+
+    An asynchronous reset input may be the OR of several reset sources, because a glitch
+    there can only come from a source that changes and the synchronizer behind it releases
+    the domain in its own clock. Every other crossing must be driven by a flop, or by a LUT
+    of one flop.
+    """
     fields = drivers.get(net)
     if fields is None:
         return "no driver recorded"
@@ -69,13 +38,40 @@ def driver_problem(net, drivers):
         return f"driven by {fields[2]}.{fields[3]}"
     support = lut_support(fields)
     if support is None:
-        return "driven by a carry or RAM cell"
+        return "driven by a carry, mux or RAM output"
     if len(support) != 1:
         return f"LUT of {len(support)} inputs ({' '.join(support)})"
     source = drivers.get(support[0])
     if source is None or source[2] != "TRELLIS_FF":
         return f"LUT of {support[0]}, which no flop drives"
     return None
+
+
+def stored_word(net, source, drivers, launches, depth=3):
+    """True when the source clock reaches a net only through words of a LUT RAM addressed
+    in another clock, read directly or through a LUT that selects among them."""
+    fields = drivers.get(net)
+    if fields is None or fields[2] != "TRELLIS_COMB" or fields[3] not in OUTPUT_INPUTS:
+        return False
+    ports = connections(fields)
+    if fields[4] == "DPRAM" and fields[3] == "F":
+        return all(source not in {clock_of(domain) for domain in launches.of(ports[port])[0]}
+                   for port in LUT_INPUTS if port in ports)
+    if fields[4] != "LOGIC" or depth == 0:
+        return False
+    inputs = [ports[port] for port in OUTPUT_INPUTS[fields[3]] if port in ports]
+    carrying = [item for item in inputs if source in {clock_of(domain) for domain in launches.of(item)[0]}]
+    return bool(carrying) and all(stored_word(item, source, drivers, launches, depth - 1) for item in carrying)
+
+
+def endpoint_arrivals(net):
+    """Arrivals of a net per endpoint and capture event: (count, longest delay)."""
+    ends = {}
+    for end in net["endpoints"]:
+        key = (end["cell"], end["port"], end["event"])
+        count, longest = ends.get(key, (0, 0.0))
+        ends[key] = (count + 1, max(longest, end["delay"][1]))
+    return ends
 
 
 def main(folder, limit_fraction=1.0):
@@ -86,45 +82,77 @@ def main(folder, limit_fraction=1.0):
     if "detailed_net_timings" not in report:
         sys.exit("crossings: report has no detailed net timings")
     targets = clock_targets()
-    drivers = read_drivers(folder)
+    try:
+        drivers = read_drivers(folder)
+    except ValueError as error:
+        sys.exit(f"crossings: {error}")
+    nets = report["detailed_net_timings"]
+    launches = Launches(nets, drivers)
     groups = {}
     unsynchronized = []
     glitching = {}
     reset_gates = {}
-    for net in report["detailed_net_timings"]:
-        source = clock_of(net["event"])
-        for end in net["endpoints"]:
-            destination = clock_of(end["event"])
-            if source is None or destination is None or source == destination:
-                continue
-            key = (source, destination)
-            worst = groups.get(key, (0.0, "", 0))
-            count = worst[2] + 1
-            if end["delay"][1] > worst[0]:
-                worst = (end["delay"][1], f'{net["net"]} -> {end["cell"]}.{end["port"]}', count)
-            groups[key] = (worst[0], worst[1], count)
-            if (source, destination) in RELATED_BOUND_NS or end["port"] in DELAY_PORTS:
-                continue
-            problem = driver_problem(net["net"], drivers)
-            if end["port"] in ASYNC_PORTS:
-                if problem:
-                    reset_gates[net["net"]] = problem
-                continue
-            if problem:
-                glitching[(source, destination, net["net"])] = problem
-            if not SYNC_PATTERN.search(end["cell"]):
-                unsynchronized.append((source, destination, net["net"], end["cell"]))
+    unresolved = {}
+    mismatched = []
     failed = False
-    print(f"{'from':<12} {'to':<12} {'nets':>5} {'worst ns':>9} {'bound ns':>9}  worst connection")
-    for (source, destination), (delay, where, count) in sorted(groups.items()):
-        if destination not in targets:
-            print(f"crossings: no FREQUENCY for {destination}")
-            failed = True
+    for net in nets:
+        try:
+            changing, timed, open_nets = launches.of(net["net"])
+        except ValueError as error:
+            sys.exit(f"crossings: {error}")
+        if open_nets:
+            unresolved[net["net"]] = sorted(open_nets)
             continue
-        bound = RELATED_BOUND_NS.get((source, destination), 1000.0 / targets[destination] * limit_fraction)
+        for (cell, port, event), (count, delay) in sorted(endpoint_arrivals(net).items()):
+            # nextpnr reports one arrival per launch domain, so the netlist must give as many
+            if count != len(timed):
+                mismatched.append(f'{net["net"]} -> {cell}.{port}: {count} in the report, '
+                                  f'{len(timed)} from the netlist ({" ".join(sorted(timed)) or "none"})')
+            destination = clock_of(domain_of(event))
+            if destination is None:
+                continue
+            # the report does not say which launch an arrival belongs to, so an endpoint
+            # with several launches is given the longest of its arrivals
+            where = f'{net["net"]} -> {cell}.{port}' + (f" (longest of {count} arrivals)" if count > 1 else "")
+            for source in sorted({clock_of(domain) for domain in changing} - {None, destination}):
+                if source not in targets or destination not in targets:
+                    print(f"crossings: no FREQUENCY for {source if source not in targets else destination}")
+                    failed = True
+                    continue
+                if (source, destination) in RELATED_BOUND_NS:
+                    rule, bound = "related", RELATED_BOUND_NS[(source, destination)]
+                elif FIRST_STAGE.search(cell):
+                    rule = "sync_meta"
+                    bound = 1000.0 / max(targets[source], targets[destination]) * limit_fraction
+                else:
+                    rule, bound = "other", 1000.0 / targets[destination] * limit_fraction
+                key = (source, destination, rule)
+                worst, worst_where, number, _ = groups.get(key, (-1.0, "", 0, bound))
+                if delay > worst:
+                    worst, worst_where = delay, where
+                groups[key] = (worst, worst_where, number + 1, bound)
+                if rule == "related" or port in DELAY_PORTS:
+                    continue
+                problem = driver_problem(net["net"], drivers)
+                # a FIFO word in distributed RAM is held by the FIFO's protocol while it is read
+                if problem and HELD_DATA.search(cell) and stored_word(net["net"], source, drivers, launches):
+                    problem = None
+                if port in ASYNC_PORTS:
+                    if problem:
+                        reset_gates[net["net"]] = problem
+                    continue
+                if problem:
+                    glitching[(source, destination, net["net"])] = problem
+                if not SYNC_PATTERN.search(cell):
+                    unsynchronized.append((source, destination, net["net"], cell))
+    print(f"{'from':<12} {'to':<12} {'into':<9} {'ends':>5} {'worst ns':>9} {'bound ns':>9}  worst connection")
+    for (source, destination, rule), (delay, where, count, bound) in sorted(groups.items()):
         state = "" if delay <= bound else "  EXCEEDS"
         failed |= delay > bound
-        print(f"{source:<12} {destination:<12} {count:>5} {delay:>9.3f} {bound:>9.3f}  {where}{state}")
+        print(f"{source:<12} {destination:<12} {rule:<9} {count:>5} {delay:>9.3f} {bound:>9.3f}  {where}{state}")
+    if not groups:
+        print("crossings: no crossing found in the report")
+        failed = True
     for source, destination, net, cell in unsynchronized:
         print(f"unsynchronized: {source} -> {destination} {net} -> {cell}")
         failed = True
@@ -132,6 +160,12 @@ def main(folder, limit_fraction=1.0):
         print(f"reset gate: {net}, {problem}")
     for (source, destination, net), problem in sorted(glitching.items()):
         print(f"glitch-prone driver: {source} -> {destination} {net}, {problem}")
+        failed = True
+    for net, open_nets in sorted(unresolved.items()):
+        print(f"launch not found: {net}, through {', '.join(open_nets)}")
+        failed = True
+    for line in mismatched:
+        print(f"launch count differs: {line}")
         failed = True
     return 1 if failed else 0
 

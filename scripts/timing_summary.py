@@ -8,6 +8,9 @@ import sys
 sys.path.insert(0, "flow")
 from floorplan_regions import reserved  # noqa: E402
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from launches import ASYNC, Launches, base_name, domain_of, read_drivers  # noqa: E402
+
 LPF = "constraints/digitizer.lpf"
 CELLS = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 # nextpnr models the primary clock network without skew; this allowance stands in for it
@@ -23,13 +26,6 @@ def clock_targets():
     if not targets:
         sys.exit(f"timing: no FREQUENCY constraints found in {LPF}")
     return targets
-
-
-def base_name(net):
-    name = net.replace("$glbnet$", "")
-    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
-    name = re.sub(r"\$.*$", "", name)
-    return name
 
 
 def hold_figures():
@@ -52,6 +48,39 @@ def hold_of(holds, cell_type, port):
     if (kind, port) in holds:
         return holds[(kind, port)]
     return max(v for (k, _), v in holds.items() if k == kind)
+
+
+def worst_hold(nets, drivers, types, holds):
+    """Smallest hold slack over every endpoint that its own capture domain launches and changes.
+
+    The report does not say which launch an arrival belongs to, so an endpoint that other
+    domains reach as well is given the smallest of its arrivals.
+    """
+    launches = Launches(nets, drivers)
+    worst = None
+    count = 0
+    unresolved = {}
+    for net in nets:
+        changing, timed, open_nets = launches.of(net["net"])
+        arrivals = {}
+        for end in net["endpoints"]:
+            key = (end["cell"], end["port"], end["event"])
+            arrivals.setdefault(key, []).append(end["delay"][0])
+        for (cell, port, event), delays in arrivals.items():
+            if event == ASYNC:
+                continue
+            if domain_of(event) not in changing & timed:
+                if open_nets:
+                    unresolved[net["net"]] = sorted(open_nets)
+                continue
+            cell_type = types.get(cell, "TRELLIS_FF")
+            if cell_type in ("TRELLIS_COMB", "CCU2C", "TRELLIS_IO"):
+                continue
+            count += 1
+            slack = min(delays) - hold_of(holds, cell_type, port) - SKEW_ALLOWANCE_NS
+            if worst is None or slack < worst[0]:
+                worst = (slack, net["net"], cell, port, len(delays))
+    return {"slack": worst, "count": count, "unresolved": unresolved}
 
 
 def check_run(folder, targets, holds):
@@ -90,29 +119,26 @@ def check_run(folder, targets, holds):
             fields = line.rstrip("\n").split("\t")
             types[fields[0]] = fields[1]
 
-    # hold on every same-clock connection, from the routed minimum delays
+    # hold on every endpoint that a launch of its own capture clock reaches, through any
+    # logic, from the routed minimum delays
     nets = report.get("detailed_net_timings")
     if nets is None:
         problems.append(f"{folder}: report has no detailed net timings, hold can not be checked")
-    else:
-        worst = None
-        for net in nets:
-            # pad inputs are timed by training or by the interface budgets, not here
-            if types.get(net["driver"]) == "TRELLIS_IO" or net["port"] == "INDD":
-                continue
-            for end in net["endpoints"]:
-                if net["event"] == "<async>" or end["event"] != net["event"]:
-                    continue
-                cell_type = types.get(end["cell"], "TRELLIS_FF")
-                if cell_type in ("TRELLIS_COMB", "CCU2C", "TRELLIS_IO"):
-                    continue
-                hold = hold_of(holds, cell_type, end["port"])
-                slack = end["delay"][0] - hold - SKEW_ALLOWANCE_NS
-                if worst is None or slack < worst[0]:
-                    worst = (slack, net["net"], end["cell"], end["port"])
-        result["hold_worst"] = worst
-        if worst is not None and worst[0] < 0:
-            problems.append(f"{folder}: hold slack {worst[0]:.3f} ns on {worst[1]} -> {worst[2]}.{worst[3]}")
+    elif nets:
+        try:
+            worst = worst_hold(nets, read_drivers(folder), types, holds)
+        except ValueError as error:
+            problems.append(f"{folder}: {error}, hold can not be checked")
+        else:
+            result["hold_worst"] = worst["slack"]
+            result["hold_endpoints"] = worst["count"]
+            if worst["slack"] is not None and worst["slack"][0] < 0:
+                slack, net, cell, port, _ = worst["slack"]
+                problems.append(f"{folder}: hold slack {slack:.3f} ns on {net} -> {cell}.{port}")
+            if worst["unresolved"]:
+                net, open_nets = sorted(worst["unresolved"].items())[0]
+                problems.append(f"{folder}: launch of {len(worst['unresolved'])} nets not found, "
+                                f"the first {net} through {', '.join(open_nets)}")
 
     # nothing of release 1 inside the shape-trigger regions
     dump = os.path.join(folder, "placement.tsv")
@@ -147,8 +173,10 @@ def main(folders):
             shown = "-" if achieved is None else f"{achieved:.2f}"
             print(f"  clock {name:<12} {shown:>8} MHz  target {target:.2f}  {state}")
         if result.get("hold_worst"):
-            slack, net, cell, port = result["hold_worst"]
-            print(f"  hold worst slack {slack:.3f} ns ({net} -> {cell}.{port}, skew allowance {SKEW_ALLOWANCE_NS} ns)")
+            slack, net, cell, port, arrivals = result["hold_worst"]
+            shared = f", smallest of {arrivals} arrivals" if arrivals > 1 else ""
+            print(f"  hold worst slack {slack:.3f} ns ({net} -> {cell}.{port}{shared}, skew allowance "
+                  f"{SKEW_ALLOWANCE_NS} ns, {result['hold_endpoints']} endpoints)")
         for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL", "DCCA"):
             if kind in result.get("utilization", {}):
                 used, available = result["utilization"][kind]

@@ -24,8 +24,10 @@ Naming
 ------
 
 The synchronizer flops carry the ``keep`` attribute and fixed names, which
-survive synthesis as net names in the netlist. The crossing report finds every
-crossing from these names alone.
+survive synthesis as net names in the netlist. The crossing report follows
+every launch clock through the logic of the routed netlist to each register
+that it reaches, and a register reached from a clock other than its own must
+carry one of these names.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +51,9 @@ crossing from these names alone.
 
 The crossing report also reads the driver of every crossing net in the routed
 design and fails on any driver but a flop or a LUT that depends on one flop
-alone, other than into an asynchronous reset input, where it lists the gate.
+alone, other than into an asynchronous reset input, where it lists the gate,
+and into an ``xfer_`` register, which may also take a FIFO word from
+distributed RAM whose read address is in the register's own clock.
 
 The bound into ``sync_meta`` keeps the bits of two successive Gray codes
 apart at the destination, and it bounds the latency of levels and toggles.

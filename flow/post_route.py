@@ -1,5 +1,6 @@
 # nextpnr post-route script: dumps every placed cell for the floorplan check and picture
 import os
+import re
 
 out = os.environ.get("PNR_OUT", ".")
 with open(os.path.join(out, "placement.tsv"), "w") as f:
@@ -173,6 +174,30 @@ for port, cell in io_registers:
     row = clock_row(port, cell, "CLK")
     if row is not None:
         io_table.append(row)
+
+# each chip's write pointer into the first flops of its phase sampler, with the clocks of both,
+# for the round trip (the phase is taken where the pointer changes at these flops)
+sampler_name = re.compile(r"chip_capture\[(\d+)\]\.align\.sampler\.sample_(0|90|180|270)(_|$)")
+for name, cell in ctx.cells:
+    match = sampler_name.search(name)
+    if cell.type != "TRELLIS_FF" or match is None:
+        continue
+    port = f"adc_dco[{match.group(1)}]"
+    pointer_registers = [(port, cell)]
+    for data_port in ("M", "DI"):
+        data = cell_port_net(cell, data_port)
+        if data is None or data.name in CONSTANT_NETS:
+            continue
+        for user in data.users:
+            if user.cell.name == name and user.port == data_port:
+                fanin_rows("pointer", port, "-", "-", data, user, 1, io_table, pointer_registers)
+    for port, register in pointer_registers:
+        if (port, register.name) in clocked:
+            continue
+        clocked.add((port, register.name))
+        row = clock_row(port, register, "CLK")
+        if row is not None:
+            io_table.append(row)
 
 # each PLL's reference and feedback pins, for the phase that its compensation gives
 for name, cell in ctx.cells:

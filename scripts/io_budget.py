@@ -8,7 +8,7 @@ import sys
 
 COLUMNS = ["kind", "port", "site", "io_type", "hop", "net", "from_cell", "from_type", "from_port",
            "to_cell", "to_type", "to_port", "mode", "min_ns", "max_ns"]
-KINDS = {"input", "output", "enable", "clock"}
+KINDS = {"input", "output", "enable", "clock", "pointer"}
 ASSUMED_COLUMNS = ["name", "min", "max", "unit", "meaning"]
 CELLS_PATTERN = "/usr/*/share/trellis/database/ECP5/timing/speed_8/cells.json"
 
@@ -26,6 +26,8 @@ ROUND_TRIP_RESET = 76 / 8
 # each rise, and adc_csb rises one cycle after the last fall
 SERIAL_HALF = 8
 TRIGGER_PULSE = 4
+# the phase sampler takes 3 pointer bits at 4 phases of clk_sys
+SAMPLER_FLOPS = 12
 
 
 def fail(message):
@@ -332,6 +334,61 @@ class Design:
         return low, high, reference, feedback, buffer
 
 
+def lane_rows(design, chip):
+    return [design.need("input", f"adc_lane[{12 * chip + lane}]", hop=1)[0] for lane in range(12)]
+
+
+def lane_clock(design, chip):
+    """clk_adc[k] at the chip's IDDRX1F, fast and slow."""
+    return span([(row["min"], row["max"]) for row in
+                 (design.clock_to(row["port"], row["to_cell"]) for row in lane_rows(design, chip))])
+
+
+def pointer(design, chip):
+    """The write pointer at the phase sampler flops after clk_adc[k] at the IDDRX1F and clk_sys at the
+    trig_out flop: middle and half spread over the sampler flops, each at the fast and the slow corner."""
+    port = f"adc_dco[{chip}]"
+    rows = design.need("pointer", port)
+    flop = design.cells["flop_q"]
+    lut = design.cells["lut"]
+    lanes = lane_clock(design, chip)
+    reference = design.clock_to("trig_out", design.register_rows("trig_out", "output")[0][1])
+    paths = []
+    for first in [row for row in rows if row["hop"] == 1]:
+        if first["from_type"] == "TRELLIS_FF" and first["from_port"] == "Q":
+            sources = [(first["from_cell"], first["min"], first["max"])]
+        elif first["from_type"] == "TRELLIS_COMB":
+            sources = [(second["from_cell"], second["min"] + lut[0] + first["min"], second["max"] + lut[1] + first["max"])
+                       for second in rows if second["hop"] == 2 and second["to_cell"] == first["from_cell"]
+                       and second["from_type"] == "TRELLIS_FF"]
+        else:
+            sources = []
+        if not sources:
+            fail(f"io_delays.tsv: the pointer row of {port} into {first['to_cell']} starts at no flop")
+        sampler = design.clock_to(port, first["to_cell"])
+        for source, fast, slow in sources:
+            clock = design.clock_to(port, source)
+            paths.append((first["to_cell"], fast, slow,
+                          clock["min"] - lanes[0] + flop[0] + fast - (sampler["min"] - reference["min"]),
+                          clock["max"] - lanes[1] + flop[1] + slow - (sampler["max"] - reference["max"])))
+    samplers = {path[0] for path in paths}
+    if len(samplers) != SAMPLER_FLOPS:
+        fail(f"io_delays.tsv has pointer rows into {len(samplers)} sampler flops of {port}, not {SAMPLER_FLOPS}")
+    fast = [path[3] for path in paths]
+    slow = [path[4] for path in paths]
+    return {
+        "route": (min(path[1] for path in paths), max(path[2] for path in paths)),
+        "middle": ((min(fast) + max(fast)) / 2, (min(slow) + max(slow)) / 2),
+        "spread": max(max(fast) - min(fast), max(slow) - min(slow)) / 2,
+        "connections": len(paths),
+    }
+
+
+def measured(phase, pointer_figures):
+    """Phase that training measures: the capture clock at the IDDRX1F with the pointer's middle."""
+    return phase[0] + pointer_figures["middle"][0], phase[1] + pointer_figures["middle"][1]
+
+
 def adc_lanes(design, budgets):
     cells = design.cells
     skew = design.guess("adc_lane_skew")
@@ -343,11 +400,9 @@ def adc_lanes(design, budgets):
     worst_offset = 0.0
     unreachable = []
     for chip in range(3):
-        lanes = [f"adc_lane[{12 * chip + lane}]" for lane in range(12)]
-        data = [design.need("input", lane, hop=1)[0] for lane in lanes]
+        data = lane_rows(design, chip)
         data_route = (min(row["min"] for row in data), max(row["max"] for row in data))
-        insertion = span([(row["min"], row["max"]) for row in
-                          (design.clock_to(lane, row["to_cell"]) for lane, row in zip(lanes, data))])
+        insertion = lane_clock(design, chip)
         low, high, reference, feedback, buffer = design.compensated(f"adc_dco[{chip}]", "LVDS", insertion)
         phases.append((low, high))
         name = "ABC"[chip]
@@ -432,24 +487,39 @@ def round_trip(design, budgets, phases):
     design.add_assumed(budget, "adc_pipeline", "ADC pipeline", scale=T_SYS)
     for name in ("splitter_delay", "sample_clock_trace", "adc_clock_to_dco", "dco_trace", "sampler_uncertainty"):
         design.add_assumed(budget, name)
-    window = 3 * T_SYS / 8 - design.guess("sampler_uncertainty")[1]
+    budget.item("pointer flop clock to output", *cells["flop_q"], "database")
+    d = design.guess("sampler_uncertainty")[1]
     reset = ROUND_TRIP_RESET * T_SYS
     totals = []
+    windows = []
     for chip, phase in enumerate(phases):
+        name = "ABC"[chip]
+        figures = pointer(design, chip)
+        seen = measured(phase, figures)
+        windows.append(3 * T_SYS / 8 - d - figures["spread"])
+        budget.item(f"chip {name}: write pointer to the {SAMPLER_FLOPS} phase sampler flops, route", *figures["route"],
+                    "run")
+        budget.item(f"chip {name}: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle",
+                    *figures["middle"], "run and database, clock to output, route and the clocks of both flops")
+        budget.item(f"chip {name}: half the spread of the pointer change over the sampler flops",
+                    figures["spread"], figures["spread"], "run, the larger of the fast and the slow corner")
         shift = design.corrections[chip] * T_SYS / 8 + folded_cycles(phase) * T_SYS
-        low = pipeline + out_low + sum(item[0] for item in board) + phase[0] - shift
-        high = pipeline + out_high + sum(item[1] for item in board) + phase[1] - shift
+        low = pipeline + out_low + sum(item[0] for item in board) + seen[0] - shift
+        high = pipeline + out_high + sum(item[1] for item in board) + seen[1] - shift
         totals.append((low, high))
-        budget.item(f"round trip R, chip {'ABC'[chip]}, less {folded_cycles(phase)} cycle taken by training "
+        budget.item(f"round trip R, chip {name}, less {folded_cycles(phase)} cycle taken by training "
                     f"and its correction of {design.corrections[chip]}/8 cycle",
-                    low, high, "derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value")
+                    low, high, "derived, with the capture clock of the lane budget, the pointer's middle and the "
+                               "ROUND_TRIP_CHIP reset value")
     budget.item("ROUND_TRIP reset value 76", reset, reset, "capture section")
     for chip, (low, high) in enumerate(totals):
-        budget.margin(f"chip {'ABC'[chip]} against ROUND_TRIP 76", window - max(abs(high - reset), abs(low - reset)),
-                      "3/8 cycle less d less the farther end of R from 9.5 cycles")
-    common = window - (max(high for _, high in totals) - min(low for low, _ in totals)) / 2 - T_SYS / 16
+        budget.margin(f"chip {'ABC'[chip]} against ROUND_TRIP 76",
+                      windows[chip] - max(abs(high - reset), abs(low - reset)),
+                      "3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles")
+    common = min(windows) - (max(high for _, high in totals) - min(low for low, _ in totals)) / 2 - T_SYS / 16
     budget.margin("one ROUND_TRIP for all three chips", common,
-                  "3/8 cycle less d less half the spread of R over the chips and half an eighth")
+                  "3/8 cycle less d and the largest pointer spread, less half the spread of R over the chips "
+                  "and half an eighth")
     budgets.append(budget)
 
 

@@ -42,7 +42,10 @@ def run_figures(folder, cells, assumed):
         fail(f"{record} cannot be parsed")
     if abs(locked - routes[0]["max"]) > 0.002 * (len(lines) - 1):
         fail(f"{folder}: DCO A routed in {routes[0]['max']:.3f} ns, its locked route gives {locked:.3f} ns")
-    return {"phases": phases, "routes": [(row["min"], row["max"]) for row in routes], "out": (out_low, out_high)}
+    pointers = [base.pointer(design, chip) for chip in range(3)]
+    return {"phases": phases, "pointers": pointers, "seen": [base.measured(phase, figures) for phase, figures in
+                                                             zip(phases, pointers)],
+            "routes": [(row["min"], row["max"]) for row in routes], "out": (out_low, out_high)}
 
 
 def main():
@@ -70,23 +73,25 @@ def main():
     board_low = sum(item[0] for item in board)
     board_high = sum(item[1] for item in board)
     d = design.guess("sampler_uncertainty")[1]
-    window = 3 * base.T_SYS / 8 - d
+
+    def window(figures, chip):
+        return 3 * base.T_SYS / 8 - d - figures["pointers"][chip]["spread"]
 
     # chip offset against the middle of chips B and C in each run
     def middle(interval):
         return (interval[0] + interval[1]) / 2
 
-    # each chip's capture clock against the middle of chips B and C's, less the cycle that
-    # training takes off a long lag
+    # each chip's measured phase (capture clock and pointer middle) against the middle of chips
+    # B and C's, less the cycle that training takes off a long lag
     offsets = {chip: [] for chip in range(3)}
     raw = []
     for _, figures in runs:
-        reference = (middle(figures["phases"][1]) + middle(figures["phases"][2])) / 2
-        raw.append(middle(figures["phases"][0]) - reference)
+        reference = (middle(figures["seen"][1]) + middle(figures["seen"][2])) / 2
+        raw.append(middle(figures["phases"][0]) - (middle(figures["phases"][1]) + middle(figures["phases"][2])) / 2)
         for chip in range(3):
             folds = base.folded_cycles(figures["phases"][chip]) - \
                 round((base.folded_cycles(figures["phases"][1]) + base.folded_cycles(figures["phases"][2])) / 2)
-            offsets[chip].append(middle(figures["phases"][chip]) - reference - folds * base.T_SYS)
+            offsets[chip].append(middle(figures["seen"][chip]) - reference - folds * base.T_SYS)
     derived = [round((min(values) + max(values)) / 2 / T_EIGHTH) for values in offsets.values()]
 
     print(f"Round trip of each chip over {len(runs)} routed runs, corrections {corrections} eighths "
@@ -95,11 +100,21 @@ def main():
     print("DCO ball to PLL reference pin (ns)")
     print()
     print("| run | " + " | ".join(f"chip {name}" for name in CHIPS) + " | chip A capture clock after B and C's |"
-          " chip A offset less the cycle taken by training |")
+          " chip A measured phase after B and C's, less the cycle taken by training |")
     print("|---|---|---|---|---|---|")
     for (label, figures), offset, lag in zip(runs, offsets[0], raw):
         cells_text = " | ".join(base.fmt_range(*route) for route in figures["routes"])
         print(f"| {label} | {cells_text} | {base.fmt(lag)} | {base.fmt(offset)} |")
+    print()
+    print(f"Write pointer at the {base.SAMPLER_FLOPS} phase sampler flops of each chip (ns): route, pointer change "
+          f"after the capture clock at the IDDRX1F (middle, fast to slow corner, flop clock to output "
+          f"{base.fmt_range(*cells['flop_q'])} included) and half its spread over the flops")
+    print()
+    print("| run | " + " | ".join(f"chip {name} route | chip {name} middle | chip {name} spread" for name in CHIPS) + " |")
+    print("|---|" + "---|" * 9)
+    for label, figures in runs:
+        print(f"| {label} | " + " | ".join(f"{base.fmt_range(*item['route'])} | {base.fmt_range(*item['middle'])} | "
+                                           f"{base.fmt(item['spread'])}" for item in figures["pointers"]) + " |")
     print()
 
     # corrected round trip of each chip on each run
@@ -108,8 +123,8 @@ def main():
         row = []
         for chip in range(3):
             shift = corrections[chip] * T_EIGHTH + base.folded_cycles(figures["phases"][chip]) * base.T_SYS
-            low = pipeline + figures["out"][0] + board_low + figures["phases"][chip][0] - shift
-            high = pipeline + figures["out"][1] + board_high + figures["phases"][chip][1] - shift
+            low = pipeline + figures["out"][0] + board_low + figures["seen"][chip][0] - shift
+            high = pipeline + figures["out"][1] + board_high + figures["seen"][chip][1] - shift
             row.append((low, high))
         intervals.append((label, row))
     low_all = min(low for _, row in intervals for low, _ in row)
@@ -119,32 +134,36 @@ def main():
 
     # chip A's far end from the setting, line by line, worst over the runs
     nominal = [pipeline + (figures["out"][0] + figures["out"][1]) / 2 + (board_low + board_high) / 2 +
-               (middle(figures["phases"][1]) + middle(figures["phases"][2])) / 2 for _, figures in runs]
+               (middle(figures["seen"][1]) + middle(figures["seen"][2])) / 2 for _, figures in runs]
     rounding = (min(offsets[0]) + max(offsets[0])) / 2 - corrections[0] * T_EIGHTH
     spread = (max(offsets[0]) - min(offsets[0])) / 2
     placement = max(abs(rounding + spread), abs(rounding - spread)) - abs(rounding)
     setting_offset = max(nominal) - setting * T_EIGHTH
     if rounding < 0:
         setting_offset = setting * T_EIGHTH - min(nominal)
-    own = max((figures["phases"][0][1] - figures["phases"][0][0]) / 2 +
+    own = max((figures["seen"][0][1] - figures["seen"][0][0]) / 2 +
               (figures["out"][1] - figures["out"][0]) / 2 for _, figures in runs)
     chips = (board_high - board_low) / 2
     residual = abs(rounding) + placement + setting_offset + own + chips
+    spread_a = max(figures["pointers"][0]["spread"] for _, figures in runs)
+    window_a = 3 * base.T_SYS / 8 - d - spread_a
     print(f"Chip A's residual against ROUND_TRIP {setting} (ns)")
     print()
     print("| line | ns | source |")
     print("|---|---|---|")
     print(f"| correction rounded to 1/8 cycle | {base.fmt(abs(rounding))} | middle of chip A's offset from chips B and C "
           f"over the runs less {corrections[0]}/8 cycle |")
-    print(f"| DCO A route spread over the runs | {base.fmt(placement)} | half the range of chip A's offset |")
+    print(f"| DCO A route and pointer spread over the runs | {base.fmt(placement)} | half the range of chip A's "
+          f"offset |")
     print(f"| ROUND_TRIP against chips B and C | {base.fmt(setting_offset)} | their middle less {setting}/8 cycle, "
           f"toward chip A |")
-    print(f"| chip A's capture clock and forwarded clock within a run | {base.fmt(own)} | half their min-to-max width, "
-          f"PLL phase error included |")
+    print(f"| chip A's capture clock, pointer middle and forwarded clock within a run | {base.fmt(own)} | half their "
+          f"min-to-max width, PLL phase error included |")
     print(f"| board difference between chips | {base.fmt(chips)} | half the width of the assumed board figures |")
     print(f"| residual | {base.fmt(residual)} | sum |")
-    print(f"| tolerance, 3/8 cycle less d | {base.fmt(window)} | d = {base.fmt(d)} ns assumed |")
-    print(f"| margin | {base.fmt(window - residual)} | |")
+    print(f"| tolerance, 3/8 cycle less d | {base.fmt(window_a)} | d = {base.fmt(d)} ns assumed plus chip A's pointer "
+          f"spread of {base.fmt(spread_a)} ns (worst run) |")
+    print(f"| margin | {base.fmt(window_a - residual)} | |")
     print()
 
     print(f"Margin of each chip against one ROUND_TRIP of {setting} for every run "
@@ -153,8 +172,9 @@ def main():
     print("| run | " + " | ".join(f"chip {name}" for name in CHIPS) + " |")
     print("|---|---|---|---|")
     worst = None
-    for label, row in intervals:
-        margins = [window - max(abs(high - setting * T_EIGHTH), abs(low - setting * T_EIGHTH)) for low, high in row]
+    for (label, row), (_, figures) in zip(intervals, runs):
+        margins = [window(figures, chip) - max(abs(high - setting * T_EIGHTH), abs(low - setting * T_EIGHTH))
+                   for chip, (low, high) in enumerate(row)]
         worst = min(margins) if worst is None else min(worst, min(margins))
         print(f"| {label} | " + " | ".join(base.fmt(value) for value in margins) + " |")
     print()
@@ -165,14 +185,15 @@ def main():
         row = []
         for chip in range(3):
             shift = base.folded_cycles(figures["phases"][chip]) * base.T_SYS
-            row.append((pipeline + figures["out"][0] + board_low + figures["phases"][chip][0] - shift,
-                        pipeline + figures["out"][1] + board_high + figures["phases"][chip][1] - shift))
-        plain.append(row)
-    plain_low = min(low for row in plain for low, _ in row)
-    plain_high = max(high for row in plain for _, high in row)
+            row.append((pipeline + figures["out"][0] + board_low + figures["seen"][chip][0] - shift,
+                        pipeline + figures["out"][1] + board_high + figures["seen"][chip][1] - shift))
+        plain.append((figures, row))
+    plain_low = min(low for _, row in plain for low, _ in row)
+    plain_high = max(high for _, row in plain for _, high in row)
     plain_setting = round((plain_low + plain_high) / 2 / T_EIGHTH)
-    plain_worst = min(window - max(abs(high - plain_setting * T_EIGHTH), abs(low - plain_setting * T_EIGHTH))
-                      for row in plain for low, high in row)
+    plain_worst = min(window(figures, chip) - max(abs(high - plain_setting * T_EIGHTH),
+                                                  abs(low - plain_setting * T_EIGHTH))
+                      for figures, row in plain for chip, (low, high) in enumerate(row))
     print(f"Without corrections (releases 1.0 and 2.0), best ROUND_TRIP {plain_setting}: worst chip margin "
           f"{base.fmt(plain_worst)} ns")
     print()
@@ -181,9 +202,9 @@ def main():
         problems.append(f"the runs give corrections {derived}, the reset value is {corrections}")
     if worst < 0:
         problems.append(f"worst margin {base.fmt(worst)} ns")
-    if window - residual < 0:
-        problems.append(f"chip A's residual {base.fmt(residual)} ns exceeds {base.fmt(window)} ns")
-    print(f"worst chip margin {base.fmt(worst)} ns, chip A line-by-line margin {base.fmt(window - residual)} ns: "
+    if window_a - residual < 0:
+        problems.append(f"chip A's residual {base.fmt(residual)} ns exceeds {base.fmt(window_a)} ns")
+    print(f"worst chip margin {base.fmt(worst)} ns, chip A line-by-line margin {base.fmt(window_a - residual)} ns: "
           f"{'FAIL: ' + '; '.join(problems) if problems else 'PASS'}")
     sys.exit(1 if problems else 0)
 

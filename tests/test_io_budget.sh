@@ -27,17 +27,20 @@ for folder in tests/cases/io_budget/*/; do
     fi
 done
 
-# the per-chip round-trip budget on the good run, with the design's corrections and two bad ones
+# the per-chip round-trip budget on the good run, with the design's corrections and two bad ones,
+# and on the run whose chip A pointer reaches three of its sampler flops 1.5 ns late
 good=tests/cases/io_budget/good
+late=tests/cases/io_budget/late_pointer
 sed "s/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd30}/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd31}/" rtl/bus/bus_pkg.sv > "$work/seven.sv"
 sed "s/ROUND_TRIP_CHIP_RESET/ROUND_TRIP_OTHER/" rtl/bus/bus_pkg.sv > "$work/none.sv"
-for case in "design rtl/bus/bus_pkg.sv 0 PASS" "seven $work/seven.sv 1 the runs give corrections [-2, 0, 0]" \
-            "none $work/none.sv 1 has no ROUND_TRIP_CHIP_RESET"; do
+for case in "design $good rtl/bus/bus_pkg.sv 0 PASS" "seven $good $work/seven.sv 1 the runs give corrections [-2, 0, 0]" \
+            "none $good $work/none.sv 1 has no ROUND_TRIP_CHIP_RESET" \
+            "late $late rtl/bus/bus_pkg.sv 1 chip A's residual 3.05 ns exceeds 2.17 ns"; do
     set -- $case
-    name=round_trip_$1 package=$2 expected=$3
-    shift 3
+    name=round_trip_$1 run=$2 package=$3 expected=$4
+    shift 4
     count=$((count + 1))
-    python3 scripts/round_trip_budget.py --package "$package" "$good" > "$work/$name.log" 2>&1
+    python3 scripts/round_trip_budget.py --package "$package" "$run" > "$work/$name.log" 2>&1
     status=$?
     if [ "$status" != "$expected" ] || ! grep -qF -- "$*" "$work/$name.log"; then
         cat "$work/$name.log"

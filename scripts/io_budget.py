@@ -516,10 +516,14 @@ def round_trip(design, budgets, phases):
         budget.margin(f"chip {'ABC'[chip]} against ROUND_TRIP 76",
                       windows[chip] - max(abs(high - reset), abs(low - reset)),
                       "3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles")
-    common = min(windows) - (max(high for _, high in totals) - min(low for low, _ in totals)) / 2 - T_SYS / 16
+    # the best setting before rounding to an eighth, found on a 1 ps grid
+    low_all = min(low for low, _ in totals)
+    high_all = max(high for _, high in totals)
+    settings = [low_all + (high_all - low_all) * step / 10000 for step in range(10001)]
+    common = max(min(window - max(high - setting, setting - low) for window, (low, high) in zip(windows, totals))
+                 for setting in settings) - T_SYS / 16
     budget.margin("one ROUND_TRIP for all three chips", common,
-                  "3/8 cycle less d and the largest pointer spread, less half the spread of R over the chips "
-                  "and half an eighth")
+                  "the smallest margin of the three chips at the best setting, less half an eighth")
     budgets.append(budget)
 
 

@@ -21,8 +21,10 @@ The post-route step of the flow (``flow/post_route.py``) writes ``io_delays.tsv`
      - from the cell that drives a pad's data or tri-state input, and back through up to one LUT
    * - ``clock``
      - from the PLL output or clock pin through the global buffers to the clock pin of every register in the rows above, and from the reference ball to each PLL's CLKI and from its output to its CLKFB
+   * - ``pointer``
+     - from the write pointer flops of chip k to each first-stage flop of its phase sampler, and back through up to one LUT, under port ``adc_dco[k]``
 
-The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port, a line that it cannot parse or a delay that differs from the report. ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on three faulty copies of it (a port left out, a truncated line, no report), each of which must be rejected.
+The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port or pointer row, a line that it cannot parse or a delay that differs from the report. ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on four faulty copies of it (a port left out, the pointer rows of one chip left out, a truncated line, no report), each of which must be rejected, and runs the round-trip budget on the case, on two wrong reset values of ``ROUND_TRIP_CHIP`` and on a copy whose chip A pointer reaches three sampler flops 1.5 ns late, each of which must fail.
 
 The tables below were printed by ``make io-budget`` (``python3 scripts/io_budget.py build/pnr/seed1``) in the release run of release 1.0 (commit 35521b5, seed 1, the committed seed) and pasted. Every clock met its target in that run. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ, chip A's DCO route among them.
 
@@ -130,7 +132,7 @@ The lane delays are trained, so the budget follows the eye-centre rule of the ca
 Forwarded sample clock and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while RT_k, ``ROUND_TRIP`` plus the chip's own correction, lies within 3/8 cycle less d of chip k's R, with the cycle that training takes off chip A's long capture-clock lag (capture section). The device's share of R is the forwarded clock output and the capture clock phase of the lane budget. The table is of release 1, seed 1, at commit f2194ea.
+``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while RT_k, ``ROUND_TRIP`` plus the chip's own correction, lies within 3/8 cycle less d of chip k's R, with the cycle that training takes off chip A's long capture-clock lag (capture section). The device's share of R is the forwarded clock output, the capture clock phase of the lane budget and the middle of the pointer delay at the phase sampler flops, whose half spread adds to d chip by chip (capture section). The table is of release 1, seed 1, at commit 2dad4e1. That run was routed before the post-route step wrote the pointer rows, so they were rebuilt from its configuration text with the nextpnr device database, which reproduced every timed row of its ``io_delays.tsv`` and the timer's pointer arrivals exactly.
 
 .. list-table:: Forwarded sample clock and the round trip of each chip
    :header-rows: 1
@@ -174,33 +176,63 @@ Forwarded sample clock and round trip
      - assumed: DCO trace from the ADC to the FPGA ball
    * - sampler uncertainty
      - 0.20
-     - assumed: d of the capture section, aperture and skew of the four phase sampling clocks
+     - assumed: part of d of the capture section, aperture and skew of the four phase sampling clocks, to which each chip's pointer spread from the run is added
+   * - pointer flop clock to output
+     - 0.33 to 0.40
+     - database
+   * - chip A: write pointer to the 12 phase sampler flops, route
+     - 0.30 to 0.82
+     - run
+   * - chip A: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle
+     - 0.84 to 1.02
+     - run and database, clock to output, route and the clocks of both flops
+   * - chip A: half the spread of the pointer change over the sampler flops
+     - 0.22
+     - run, the larger of the fast and the slow corner
    * - round trip R, chip A, less 1 cycle taken by training and its correction of -2/8 cycle
-     - 80.27 to 84.68
-     - derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value
+     - 81.11 to 85.71
+     - derived, with the capture clock of the lane budget, the pointer's middle and the ROUND_TRIP_CHIP reset value
+   * - chip B: write pointer to the 12 phase sampler flops, route
+     - 0.31 to 0.94
+     - run
+   * - chip B: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle
+     - 0.91 to 1.09
+     - run and database, clock to output, route and the clocks of both flops
+   * - chip B: half the spread of the pointer change over the sampler flops
+     - 0.28
+     - run, the larger of the fast and the slow corner
    * - round trip R, chip B, less 0 cycle taken by training and its correction of 0/8 cycle
-     - 80.50 to 84.36
-     - derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value
+     - 81.41 to 85.45
+     - derived, with the capture clock of the lane budget, the pointer's middle and the ROUND_TRIP_CHIP reset value
+   * - chip C: write pointer to the 12 phase sampler flops, route
+     - 0.30 to 0.57
+     - run
+   * - chip C: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle
+     - 0.74 to 0.90
+     - run and database, clock to output, route and the clocks of both flops
+   * - chip C: half the spread of the pointer change over the sampler flops
+     - 0.10
+     - run, the larger of the fast and the slow corner
    * - round trip R, chip C, less 0 cycle taken by training and its correction of 0/8 cycle
-     - 80.55 to 84.44
-     - derived, with the capture clock of the lane budget and the ROUND_TRIP_CHIP reset value
+     - 81.29 to 85.34
+     - derived, with the capture clock of the lane budget, the pointer's middle and the ROUND_TRIP_CHIP reset value
    * - ROUND_TRIP reset value 76
      - 79.17
      - capture section
    * - margin: chip A against ROUND_TRIP 76
-     - -2.59
-     - 3/8 cycle less d less the farther end of R from 9.5 cycles
+     - -3.84
+     - 3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles
    * - margin: chip B against ROUND_TRIP 76
-     - -2.26
-     - 3/8 cycle less d less the farther end of R from 9.5 cycles
+     - -3.64
+     - 3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles
    * - margin: chip C against ROUND_TRIP 76
-     - -2.35
-     - 3/8 cycle less d less the farther end of R from 9.5 cycles
+     - -3.35
+     - 3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles
    * - margin: one ROUND_TRIP for all three chips
-     - 0.20
-     - 3/8 cycle less d less half the spread of R over the chips and half an eighth
+     - -0.12
+     - the smallest margin of the three chips at the best setting, less half an eighth
 
-The margins against the reset value of ``ROUND_TRIP`` are negative because the assumed board figures put R 1.1 to 5.3 ns above 9.5 cycles; a ``ROUND_TRIP`` written for the board covers that. The margin that counts is that of one ``ROUND_TRIP`` for all three chips with their corrections, 0.20 ns here, which includes half an eighth for the setting's own rounding. ``scripts/round_trip_budget.py`` (``make round-trip-budget``) computes the same budget over every routed run of both releases, with chip A's residual line by line (the correction's rounding, the spread of DCO A's route over the runs, chip A's capture and forwarded clocks within a run, the board difference between chips), every chip's margin on every run against the best common setting, and the margin without corrections that releases 1.0 and 2.0 have. DCO A's route is locked before routing (clocks section), so its delay is the same 6.26 to 6.75 ns in every run, and the script fails a run in which it is not.
+The margins against the reset value of ``ROUND_TRIP`` are negative because the assumed board figures put R 1.1 to 5.3 ns above 9.5 cycles; a ``ROUND_TRIP`` written for the board covers that. The margin of one ``ROUND_TRIP`` for all three chips with their corrections is the smallest chip margin at the best common setting less half an eighth for the setting's own rounding, -0.12 ns here (-0.09 ns on release 2, seed 1). At the setting that the round-trip budget derives from the runs (80) the rounding is 0.04 ns, and the chips' margins are 0.33, 0.53 and 0.78 ns. ``scripts/round_trip_budget.py`` (``make round-trip-budget``) computes the same budget over every routed run of both releases, with chip A's residual line by line (the correction's rounding, the spread of DCO A's route and pointer delay over the runs, chip A's capture clock, pointer delay and forwarded clock within a run, the board difference between chips) against its own tolerance, every chip's margin on every run against the best common setting, and the margin without corrections that releases 1.0 and 2.0 have. DCO A's route is locked before routing (clocks section), so its delay is the same 6.26 to 6.75 ns in every run, and the script fails a run in which it is not.
 
 Auxiliary inputs
 ~~~~~~~~~~~~~~~~
@@ -475,11 +507,11 @@ Negative margins
      - margin
      - what covers it
    * - chips A, B and C against ``ROUND_TRIP`` 76
-     - -2.59, -2.26 and -2.35 ns
+     - -3.84, -3.64 and -3.35 ns
      - ``ROUND_TRIP`` written for the board, with the reset corrections
-   * - one ``ROUND_TRIP`` for all three chips, with the corrections
-     - 0.20 ns (release 1, seed 1), see the round-trip budget over every run
-     - covered
+   * - one ``ROUND_TRIP`` for all three chips, with the corrections, at the best setting less half an eighth
+     - -0.12 ns (release 1, seed 1), -0.09 ns (release 2, seed 1)
+     - not covered for a board whose figures put the best setting half an eighth from the grid; at ``ROUND_TRIP`` 80, the setting for the assumed board figures, every chip keeps 0.33 ns or more on both runs (``make round-trip-budget``)
    * - one ``ROUND_TRIP`` for all three chips, without corrections (releases 1.0 and 2.0)
-     - -0.26 ns (``make round-trip-budget``)
+     - -0.57 ns (``make round-trip-budget``)
      - not covered; chip A can be captured a sample away from B and C on a board at the ends of the assumed figures

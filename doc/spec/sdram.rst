@@ -221,9 +221,14 @@ than five times the 65.7 MB/s of both directions together. The write DMA copies 
 in about 260 cycles, then 64 write bursts of 133 cycles and the header burst
 follow without a gap, and refresh adds 1.1%. When every write burst and the
 header burst wait for a 128-word read burst, the copy takes at most
-8,880 + 65 x 132 x 1.011 = 17,550 cycles (176 us). The slot-loss derivation of
-the event store section takes the copy as 132.8 us, from the usable 280 MB/s
-less the readout at the event rate.
+8,880 + 65 x 132 x 1.011 = 17,550 cycles (176 us). That bound is not reached,
+because read bursts wait for room in the readout buffers, which drain at the
+bus rate. Once the 512-word skid buffer and the 1,024-word readout FIFO are
+full (12 read bursts), a read burst can follow only every 340 cycles at 37.6
+Mwords/s, so a copy under a readout at the full bus rate takes about 15,000
+cycles (152 us). The slot-loss derivation of the event store section takes the
+copy as 132.8 us, from the usable 280 MB/s less the readout at the event rate,
+and its table gives a 164 us copy as the longer case.
 
 Reset
 -----

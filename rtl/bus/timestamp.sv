@@ -58,6 +58,9 @@ module timestamp
   logic reject;
   logic missing;
   logic reacquire;
+  logic reject_next;
+  logic missing_next;
+  logic reacquire_next;
 
   pps_window #(.COUNT_W(COUNT_W)) u_window (
     .clk              (clk_sys),
@@ -74,13 +77,16 @@ module timestamp
     .reject           (reject),
     .missing          (missing),
     .reacquire        (reacquire),
+    .reject_next      (reject_next),
+    .missing_next     (missing_next),
+    .reacquire_next   (reacquire_next),
     .latch            (pps_latch)
   );
 
   assign pps_accepted = accept;
   assign pps_fault = missing || reject;
 
-  // counters
+  // counters, each step in the cycle of its window flag
   // the carry out of the increment marks a saturated counter
   function automatic logic [15:0] bump(input logic [15:0] value, input logic clear, input logic event_seen);
     logic [16:0] sum;
@@ -96,9 +102,9 @@ module timestamp
       pps_missing <= '0;
       pps_reacquired <= '0;
     end else begin
-      pps_rejected <= bump(pps_rejected, clear_counters, reject);
-      pps_missing <= bump(pps_missing, clear_counters, missing);
-      pps_reacquired <= bump(pps_reacquired, clear_counters, reacquire);
+      pps_rejected <= bump(pps_rejected, clear_counters, reject_next);
+      pps_missing <= bump(pps_missing, clear_counters, missing_next);
+      pps_reacquired <= bump(pps_reacquired, clear_counters, reacquire_next);
     end
 
   // lagging copy of the window state, LAG cycles behind, so it shows cycle c_ref in the
@@ -169,15 +175,22 @@ module timestamp
       queue_locked[queue_write] <= locked;
     end
 
-  // window events and counter clears, LAG cycles late, the last stage once for the
-  // flags and once for each counter
+  // window decisions and counter clears, LAG cycles late, the last stage once for the
+  // flags and once for each counter. the flags take one stage more, because a flag
+  // marks the cycle after its decision
   logic [LAG-2:0][2:0] event_delay;
   logic [2:0][2:0]     event_late;
   logic                missing_late;
   logic                reject_late;
 
-  assign missing_late = event_late[0][2];
-  assign reject_late = event_late[0][1];
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
+      missing_late <= 1'b0;
+      reject_late <= 1'b0;
+    end else begin
+      missing_late <= event_late[0][2];
+      reject_late <= event_late[0][1];
+    end
 
   for (genvar copy = 0; copy < 3; copy++) begin : late_copy
     (* keep *)
@@ -192,7 +205,7 @@ module timestamp
       ref_pps_rejected <= '0;
       ref_pps_missing <= '0;
     end else begin
-      event_delay <= {event_delay[LAG-3:0], {missing, reject, clear_counters}};
+      event_delay <= {event_delay[LAG-3:0], {missing_next, reject_next, clear_counters}};
       ref_pps_rejected <= bump(ref_pps_rejected, event_late[1][0], event_late[1][1]);
       ref_pps_missing <= bump(ref_pps_missing, event_late[2][0], event_late[2][2]);
     end

@@ -144,6 +144,7 @@ module aux_capture #(
   logic locked_aux;
   logic [31:0] pps_second;
   logic pps_accept, pps_reject, pps_missing, pps_reacquire;
+  logic pps_reject_next, pps_missing_next, pps_reacquire_next;
   logic [COUNT_W-1:0] pps_latch;
 
   always_ff @(posedge clk_aux) begin
@@ -200,6 +201,9 @@ module aux_capture #(
     .reject(pps_reject),
     .missing(pps_missing),
     .reacquire(pps_reacquire),
+    .reject_next(pps_reject_next),
+    .missing_next(pps_missing_next),
+    .reacquire_next(pps_reacquire_next),
     .latch(pps_latch)
   );
 

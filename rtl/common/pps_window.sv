@@ -16,6 +16,9 @@ module pps_window #(
   output logic               reject,
   output logic               missing,
   output logic               reacquire,
+  output logic               reject_next,
+  output logic               missing_next,
+  output logic               reacquire_next,
   output logic [COUNT_W-1:0] latch
 );
 
@@ -78,14 +81,15 @@ module pps_window #(
   end
 
   // window state, copied per group of loads: count, gap, second low, second high, the
-  // missing decision and the other flags
+  // missing decision, the other flags and the decisions for the counters outside
   localparam int COUNT_COPY = 0;
   localparam int GAP_COPY = 1;
   localparam int LOW_COPY = 2;
   localparam int HIGH_COPY = 3;
   localparam int LATE_COPY = 4;
   localparam int FLAG_COPY = 5;
-  localparam int COPIES = 6;
+  localparam int EVENT_COPY = 6;
+  localparam int COPIES = 7;
 
   logic [COPIES-1:0] locked_copy;
   logic [COPIES-1:0] in_window_copy;
@@ -106,6 +110,11 @@ module pps_window #(
   logic due;
   logic in_window;
   logic gap_in_window;
+
+  // the decisions of this cycle, whose flags follow in the next
+  assign reject_next = !rst && reject_copy[EVENT_COPY];
+  assign missing_next = !rst && !take_copy[EVENT_COPY] && due_copy[EVENT_COPY];
+  assign reacquire_next = !rst && take_copy[EVENT_COPY] && locked_copy[EVENT_COPY] && !in_window_copy[EVENT_COPY];
 
   assign take = take_copy[FLAG_COPY];
   assign due = due_copy[FLAG_COPY];

@@ -658,9 +658,26 @@
   bit history_locked [int];
   logic [15:0] history_rejected [int];
   logic [15:0] history_missed [int];
+  bit history_clear [int];
   int last_claimed_ref = 0;
+  int counter_step_errors = 0;
+
+  // a counter steps in the cycle of its window flag, counting after a clear of the cycle before
+  function automatic logic [15:0] counted(input logic [15:0] previous, input bit clear, input bit flag);
+    if (clear) return 16'(flag);
+    return (flag && previous != 16'hFFFF) ? previous + 1'b1 : previous;
+  endfunction
 
   always @(negedge clk_sys) begin
+    history_clear[sys_cycle] = clear_counters;
+    if (!rst_sys && history_rejected.exists(sys_cycle - 1)
+        && (pps_rejected !== counted(history_rejected[sys_cycle - 1], history_clear[sys_cycle - 1], u_timestamp.reject)
+            || pps_missing !== counted(history_missed[sys_cycle - 1], history_clear[sys_cycle - 1], u_timestamp.missing))) begin
+      counter_step_errors++;
+      if (counter_step_errors < 5)
+        $display("pps counters %0d %0d at sys cycle %0d, flags %b%b", pps_rejected, pps_missing, sys_cycle,
+                 u_timestamp.reject, u_timestamp.missing);
+    end
     history_second[sys_cycle] = ts_second;
     history_count[sys_cycle] = ts_count;
     history_missing[sys_cycle] = u_timestamp.missing;
@@ -820,6 +837,7 @@
     accept_at(base + 12 * period + 700 + 61);
     check(pps_latch == 27'(period - 1), "locked on the new phase");
     check(model_errors == 0, $sformatf("timestamp follows the model in every cycle (%0d errors)", model_errors));
+    check(counter_step_errors == 0, $sformatf("pps counters step in the cycle of their flags (%0d errors)", counter_step_errors));
     check(pps_rejected == 16'(model_rejected) && pps_missing == 16'(model_missing)
           && pps_reacquired == 16'(model_reacquired), "pps counters follow the model");
 

@@ -268,11 +268,25 @@ module aux_capture #(
     else if (write_full && !write_stopped && aux_overflow != 16'hFFFF)
       aux_overflow <= aux_overflow + 1'b1;
 
+  // A stopped clk_aux keeps the window's locked flag through its reset, so the copy
+  // reads unlocked from a clk_sys reset until the first sample after it, which was
+  // written after the window had been reset.
+  logic locked_seen;
+  logic locked_blocked = 1'b1;
+
   cdc_sync #(.W(1), .STAGES(2)) locked_output (
     .clk(clk_sys),
     .rst(1'b0),
     .d(locked_aux),
-    .q(aux_locked)
+    .q(locked_seen)
   );
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys)
+      locked_blocked <= 1'b1;
+    else if (aux_valid)
+      locked_blocked <= 1'b0;
+
+  assign aux_locked = locked_seen && !locked_blocked;
 
 endmodule

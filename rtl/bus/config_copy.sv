@@ -27,8 +27,9 @@ module config_copy #(
   logic req_last;
   logic [2:0] guard;
 
+  // apply is in the bit because wanted rises only in the cycle after it
   assign req = wanted && !in_flight && !busy;
-  assign pending = wanted || in_flight;
+  assign pending = apply || wanted || in_flight;
 
   always_ff @(posedge clk_bus or posedge rst_bus)
     if (rst_bus) begin

@@ -8,8 +8,36 @@ module sdram_status_regs (
   input  logic [31:0] events_written,
   input  logic [15:0] read_status,
   input  logic        init_done,
-  input  logic [15:0] dropped_by_reset
+  input  logic [15:0] dropped_gray
 );
+
+  // DROPPED_BY_RESET comes from clk_sys as a Gray code, which steps by one except at
+  // a clk_sys reset, where it jumps to 0 once. A value is taken only when two
+  // successive samples agree, so a sample torn by the jump is never shown.
+  logic [15:0] dropped_seen;
+  logic [15:0] dropped_last = '0;
+  logic [15:0] dropped_by_reset = '0;
+
+  cdc_sync #(.W(16)) u_dropped_sync (
+    .clk (clk_sdram),
+    .rst (1'b0),
+    .d   (dropped_gray),
+    .q   (dropped_seen)
+  );
+
+  function automatic logic [15:0] from_gray(input logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  always_ff @(posedge clk_sdram) begin
+    dropped_last <= dropped_seen;
+    if (dropped_seen == dropped_last)
+      dropped_by_reset <= from_gray(dropped_last);
+  end
 
   logic [15:0] events_high;
 

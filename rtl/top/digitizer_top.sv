@@ -770,6 +770,12 @@ module digitizer_top
     .lane_slip_in(status_lane_slip)
   );
 
+  // DROPPED_BY_RESET crosses into clk_sdram as a Gray code
+  logic [15:0] dropped_gray = '0;
+
+  always_ff @(posedge clk_sys)
+    dropped_gray <= dropped_count ^ (dropped_count >> 1);
+
   sdram_status_regs u_bus_sdram_status (
     .clk_sdram,
     .rst_sdram(rst_sdram_bus),
@@ -779,7 +785,7 @@ module digitizer_top
     .events_written,
     .read_status({14'd0, read_status}),
     .init_done,
-    .dropped_by_reset(dropped_count)
+    .dropped_gray
   );
 
   aux_status_regs u_bus_aux_status (

@@ -308,7 +308,7 @@ module tb_bus;
     .events_written   (events_written),
     .read_status      (16'h5A00),
     .init_done        (1'b1),
-    .dropped_by_reset (16'd0)
+    .dropped_gray     (16'd0)
   );
 
   aux_status_regs u_aux_status (

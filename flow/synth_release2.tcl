@@ -1,7 +1,7 @@
 yosys -import
 
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang $cells flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=2 --top digitizer_top
+read_slang $cells flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=2 -G IMAGE=0 --top digitizer_top
 hierarchy -top digitizer_top
 synth_ecp5 -top digitizer_top -nowidelut -json build/release2/synth/digitizer_top.json
 tee -o build/release2/synth/utilization.txt stat

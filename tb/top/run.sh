@@ -39,6 +39,10 @@ else
   list=${1:-ci}
 fi
 
+# release 1 is built as the fallback image (IMAGE 1), release 2 as the field image
+image=1
+[ "$release" = 2 ] && image=0
+
 # the field image has its own objects and lists; its probes name the shape
 # unit, which the loopback build does not carry
 case "$release:$mode:$list" in
@@ -167,7 +171,7 @@ elif [ "$variant" = gate ]; then
     -DPROBE_AUX_DATA0='dut.aux_sample[11:0]' -DPROBE_AUX_DATA1='dut.aux_sample[23:12]' \
     -DPROBE_AUX_COUNT=dut.aux_count -DPROBE_CAP_DEAD=dut.cap_dead -DPROBE_CAP_SAMPLE=dut.cap_sample -DPROBE_AUX_DEAD=dut.aux_dead \
     -DPROBE_RST_BUS='dut.rst_bus_copy[0]' -DPROBE_RST_SYS='dut.rst_sys_copy[0]' -DPROBE_RST_SDRAM='dut.rst_sdram_copy[0]' \
-    -DPROBE_RST_AUX=dut.rst_aux $release_options \
+    -DPROBE_RST_AUX=dut.rst_aux -DDUT_IMAGE=$image $release_options \
     --Mdir "$build/$variant/obj" -o tb_top \
     sim/prims/TRELLIS_IO.v "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/prims/DP16KD.v sim/prims/MULT18X18D.v \
     -f sim/prims/prims.f "$gate_netlist" \
@@ -183,8 +187,8 @@ else
   # the rate check builds the real capture with the same probes; every delay
   # that the rate build runs is positive (doc/verification.rst), so it drops
   # the zero-delay scheduling pass with --no-sched-zero-delay
-  variant_options=""
-  [ "$release" = 2 ] && variant_options="-DRELEASE2 -DDUT_RELEASE=2"
+  variant_options="-DDUT_RELEASE=$release -DDUT_IMAGE=$image"
+  [ "$release" = 2 ] && variant_options="$variant_options -DRELEASE2"
   case "$variant" in
     rate) variant_options="$variant_options -DFAST_FRONT -DRATE_PROBES --no-sched-zero-delay -O3 -CFLAGS -O2 --threads ${TBTOP_THREADS:-1}" ;;
     ratecheck) variant_options="$variant_options -DRATE_PROBES -O3 -CFLAGS -O2" ;;

@@ -42,8 +42,16 @@ module tb_top;
 `else
   localparam int POWER_UP_CYCLES = 20000;
 `endif
+
+  // IMAGE of the build, which run.sh sets as the synthesis of the same release does
+`ifdef DUT_IMAGE
+  localparam bit BUILT_IMAGE = `DUT_IMAGE;
+`else
+  localparam bit BUILT_IMAGE = 1'b0;
+`endif
+
 `ifdef DUT_RELEASE
-  `DUT_MODULE #(.RELEASE(`DUT_RELEASE), .SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
+  `DUT_MODULE #(.RELEASE(`DUT_RELEASE), .IMAGE(BUILT_IMAGE), .SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
 `elsif SDRAM_POWER_UP_CYCLES
   `DUT_MODULE #(.SDRAM_POWER_UP_CYCLES(POWER_UP_CYCLES)) dut (.*);
 `else

@@ -342,7 +342,8 @@ are in clk_bus and answer without wait.
      - IMAGE
      - RO
      - build
-     - 0 field image, 1 fallback image
+     - 0 field image, 1 fallback image. Release 1 is built as the fallback and
+       reads 1, release 2 reads 0.
    * - 0x003
      - SCRATCH
      - RW
@@ -566,8 +567,10 @@ is limited to TRACE_LEN - 1 of the limited TRACE_LEN, and PPS_PERIOD 0 gives
 LENGTH 0 gives 1, values above 64 give 64, and PRE_SAMPLES is limited to
 LENGTH - 1 of the limited LENGTH.
 
-APPLY_PENDING is high from the cycle after an APPLY until every copy it
-caused has arrived in clk_sys and clk_aux. A copy takes about 10 clk_bus
+APPLY_PENDING is high from the cycle after the edge that took the APPLY word
+until every copy it caused has arrived in clk_sys and clk_aux. With the word
+taken at edge ``W``, every read whose address phase is at edge ``W + 1`` or
+later returns the bit set until then. A copy takes about 10 clk_bus
 cycles, and a copy to a stopped or reset clk_aux stays pending until that
 domain is back. SYS_READY is high when clk_sys is out of reset and holds a
 copy, and triggers stay off until then. RESET_SYS and RESET_SDRAM hold their
@@ -640,7 +643,9 @@ words in address order gives one coherent value.
      -
    * - 0x116
      - AUX_STATUS
-     - 0 auxiliary window locked, 1 auxiliary channels dead
+     - 0 auxiliary window locked, 1 auxiliary channels dead. Bit 0 reads 0
+       from a clk_sys reset until the first auxiliary sample after it, also
+       while clk_aux is stopped.
    * - 0x117, 0x118
      - SHAPE_COUNT
      - accepted triggers with type bit 5, as TRIGGER_COUNT. Reading 0x117
@@ -678,7 +683,12 @@ Status of clk_sdram and clk_aux
      - 0 initialization done
    * - 0x204
      - DROPPED_BY_RESET
-     - events dropped by a clk_sdram reset with their handover pending
+     - claimed events that a clk_sys or clk_sdram reset dropped before their
+       record was written, counted when the slot link runs again. Saturates
+       at 65,535 and is cleared by a clk_sys reset. The count is kept in
+       clk_sys, and a read returns a value that it held, which equals it in
+       every cycle after the sixth clk_sdram edge that follows its last
+       change.
 
 .. list-table:: clk_aux status, 0x300..0x3FF
    :header-rows: 1
@@ -1030,8 +1040,8 @@ Concurrent requests
    * - a write of 1 to an IRQ_STATUS bit and a hardware event of that bit in
        the same cycle
      - the bit stays set
-   * - CLEAR_COUNTERS and a counted event in the same clk_sys cycle
-     - the counter restarts at 1
+   * - CLEAR_COUNTERS and a counted event decided in the same clk_sys cycle
+     - the counter restarts at 1 in the next cycle
    * - a write to a configuration register and APPLY
      - the copy carries the register values of the cycle in which it starts.
        With no copy in flight that is the second clk_bus cycle after the

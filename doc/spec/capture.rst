@@ -119,7 +119,7 @@ Training command
 Auxiliary path
 ~~~~~~~~~~~~~~
 
-``aux_data0`` and ``aux_data1`` are registered on every ``clk_aux`` edge. The PPS pin passes a two-flop synchronizer into ``clk_aux`` and its rising edge drives a ``pps_window`` with the period and window of the aux registers (reset 100,000,000 and 10,000), copied into ``clk_aux`` by a request/acknowledge handshake after every aux reset and on every change. Each entry, both channels and the ``pps_window`` count of the cycle in which the input registers hold the sample, crosses into ``clk_sys`` through a 16-entry ``cdc_async_fifo`` and leaves as one ``aux_valid`` cycle, at the 100 MSps rate. The FIFO drops writes until its reset handshake has ended, so the ``pps_window`` is held in reset until the FIFO takes its first write, and that entry has count 0. ``aux_locked`` is the synchronized ``locked`` of the aux ``pps_window``.
+``aux_data0`` and ``aux_data1`` are registered on every ``clk_aux`` edge. The PPS pin passes a two-flop synchronizer into ``clk_aux`` and its rising edge drives a ``pps_window`` with the period and window of the aux registers (reset 100,000,000 and 10,000), copied into ``clk_aux`` by a request/acknowledge handshake after every aux reset and on every change. Each entry, both channels and the ``pps_window`` count of the cycle in which the input registers hold the sample, crosses into ``clk_sys`` through a 16-entry ``cdc_async_fifo`` and leaves as one ``aux_valid`` cycle, at the 100 MSps rate. The FIFO drops writes until its reset handshake has ended, so the ``pps_window`` is held in reset until the FIFO takes its first write, and that entry has count 0. ``aux_locked`` is the synchronized ``locked`` of the aux ``pps_window``, held low from a clk_sys reset until the first sample after it leaves the FIFO. A stopped ``clk_aux`` keeps the window's ``locked`` through its reset, and that sample was written after the window had been reset.
 
 A free-running ``clk_aux/16`` is monitored from ``clk_sys`` in the same way as a chip clock, with 12 to 15 edges per window of 256 cycles. While it is bad, and for ``STABLE_TIME`` cycles after it is good again, the aux domain is held in reset and the FIFO's read side is held with it, so both FIFO ends reset together. ``aux_dead`` is set at once and cleared by the first sample after the release, which is fresh. In the testbench ``aux_dead`` was set 48 cycles after the aux clock stopped.
 

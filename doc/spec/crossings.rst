@@ -17,6 +17,13 @@ crossing and the report does not list it. Single bits cross as levels or toggles
 counters cross as Gray codes, and wider data crosses only while it is held
 stable by a protocol whose control has been synchronized.
 
+DROPPED_BY_RESET, a clk_sys count that the clk_sdram status page reads, is
+the one Gray code that is reset. A flop in clk_sys holds its Gray code, and a
+``cdc_sync`` carries it into clk_sdram. The code steps by one except at a
+clk_sys reset, where it returns to 0 at once, so the reader takes a value only
+when two successive synchronized samples agree, and a sample torn by that jump
+is never shown.
+
 The crossing table of the design, with the routed delay of every path, is kept
 with the integration and is not repeated here.
 

@@ -211,9 +211,10 @@ reset of ``clk_sys``, of ``clk_sdram`` or of both dropped before their record
 was written, each with the lost field that it carried. The field saturates at
 65,535. Word 4 bit 12 is set when the field is not 0, and bit 14 (link reset
 flag) marks the first event that the write DMA takes after any link reset.
-``dropped_count`` (DROPPED_BY_RESET) counts the dropped events and is cleared
-by ``rst_sys``, so after a ``clk_sys`` reset it counts the events that this
-reset dropped.
+``dropped_count`` (DROPPED_BY_RESET) counts the dropped events of both
+resets and is cleared by ``rst_sys``, so after a ``clk_sys`` reset it counts
+the events that this reset dropped. The clk_sdram status page reads it
+through a Gray-coded crossing (section Clock crossings).
 
 The slot manager keeps one in-flight bit per slot, set at the claim and cleared
 when the free toggle of the commit of that slot arrives. With each bit it keeps

@@ -59,6 +59,12 @@ Until a release 1 image is tagged, the fallback is the same bitstream file as
 the field image (``build/bit/digitizer_top.bit``). ``FALLBACK_BIT`` names
 another file.
 
+The release 1 image is synthesized with IMAGE 1 (``flow/synth.tcl``) and the
+release 2 image with IMAGE 0 (``flow/synth_release2.tcl``), so the fallback
+region of every flash image reads IMAGE 1. ``make flash`` puts the release 1
+image in both regions, so its field region reads 1 as well, and
+``make flash-release2`` puts release 2 in the field region.
+
 .. table:: Flash image checks
 
    ==============================  ==================================================

@@ -48,7 +48,7 @@ The placer puts a flop that drives a whole unit from one input beside that input
    * - clk_sys
      - Samples in the capture elastic buffers, the merge and trigger pipelines and the trace slots are discarded. A copy that the write DMA has begun completes and its event is written. Every other claimed event is dropped, counted in DROPPED_BY_RESET and in the lost field of the next event header, with the link reset flag, by the rule of the event store section (Lost events). The auxiliary samples that left the FIFO before the reset or during it are discarded as well, and none of them is the auxiliary reference or a trace sample of a later event. TRIGGER_COUNT, LOST_COUNT, HOLDOFF_COUNT and SHAPE_COUNT are cleared to 0, as are the PPS counters and DROPPED_BY_RESET.
      - trig_out low. A status read of 0x1xx returns 0xDEAD with ACCESS_ERROR within 64 clk_bus cycles.
-     - clk_sys requests a full configuration copy and keeps every trigger off until it has arrived. The chips are retrained, because the elastic buffer offsets were lost. The auxiliary domain, whose only consumer is clk_sys, is reset with it and its PPS window starts unlocked. An event whose reference cycle comes before the first auxiliary sample after the reset has no auxiliary sample, as the trigger section states (Event fields set by the trigger). The four trigger counters read 0 from the first access after the release until their first count after it.
+     - clk_sys requests a full configuration copy and keeps every trigger off until it has arrived. The chips are retrained, because the elastic buffer offsets were lost. The auxiliary domain, whose only consumer is clk_sys, is reset with it and its PPS window starts unlocked, and clk_sys sees it unlocked (AUX_STATUS bit 0 clear) until the first auxiliary sample after the reset, even while clk_aux is stopped. An event whose reference cycle comes before the first auxiliary sample after the reset has no auxiliary sample, as the trigger section states (Event fields set by the trigger). The four trigger counters read 0 from the first access after the release until their first count after it.
    * - clk_sdram
      - The write DMA and read DMA stop, and a copy in progress is abandoned. Every claimed event that is not written is dropped and counted in DROPPED_BY_RESET and in the lost field of the next event header by the same rule. The ring is empty after release and event numbering restarts at 0. The readout FIFO is emptied with both its sides.
      - Every read of the event data port returns STREAM_SDRAM_RESET (0x5A02) without wait. A status read of 0x2xx returns 0xDEAD with ACCESS_ERROR.

@@ -46,9 +46,12 @@ values. A copy does not restart the window.
    PPS_STATE       bit 0 locked
    ==============  ================================================================
 
-CLEAR_COUNTERS in cycle ``k`` makes the three counters read 0 in ``k + 1``,
-and an event decided in cycle ``k`` is counted after the clear. PPS_LATCH and
-the second are not cleared.
+A counter steps in the cycle in which its event takes effect, so an edge
+rejected or a pulse found missing in cycle ``k`` (the window rules below) is
+counted in ``k + 1``. CLEAR_COUNTERS in cycle ``k`` makes the three counters
+read 0 in ``k + 1``, or 1 for a counter whose event is decided in cycle ``k``,
+because that event is counted after the clear. PPS_LATCH and the second are
+not cleared.
 
 Synchronizer
 ------------
@@ -151,8 +154,10 @@ line, provided it equals the count of cycle ``c_ref``.
    23        PPS_MISSING in ``c_ref``
    ========  ===================================================================
 
-The previous event is the previous trigger that claimed a slot, so triggers
-that were lost pass their flags on to the next event. For the first event
+A rejected edge or a missing pulse that takes effect in ``c_ref`` itself is
+therefore in word 22 or 23 and sets bit 9 or 8 of the same event. The previous
+event is the previous trigger that claimed a slot, so triggers that were lost
+pass their flags on to the next event. For the first event
 after a reset the interval starts at the reset. Bits 8 and 9 do not depend on
 CLEAR_COUNTERS.
 

@@ -35,6 +35,8 @@ module bus_unit
   input  logic [15:0] event_rdata,
   input  logic        event_empty,
   input  logic        event_link_up,
+  input  logic        event_status_owed,
+  output logic        event_status_taken,
 
   // clk_bus requests
   output logic        reset_sys_request,
@@ -154,6 +156,8 @@ module bus_unit
     .event_rdata          (event_rdata),
     .event_empty          (event_empty),
     .sdram_in_reset       (sdram_in_reset || !event_link_up),
+    .event_status_owed    (event_status_owed),
+    .event_status_taken   (event_status_taken),
     .event_timeout        (event_timeout),
     .shape_in_flight      (shape_in_flight)
   );

@@ -33,6 +33,8 @@ module host_bus
   input  logic [15:0] event_rdata,
   input  logic        event_empty,
   input  logic        sdram_in_reset,
+  input  logic        event_status_owed,
+  output logic        event_status_taken,
   output logic        event_timeout,
 
   input  logic        shape_in_flight
@@ -71,6 +73,8 @@ module host_bus
   logic        offered_last;
   logic        offered_queue;
   logic        offered_queue_last;
+  logic        offered_status;
+  logic        offered_status_last;
   logic        slow_wait;
   logic [1:0]  shown;
   logic [9:0]  stall;
@@ -84,6 +88,7 @@ module host_bus
   assign data_cycle = !cs_n_q && !ale_q;
   assign taken = offered_last && data_cycle && mode == READ;
   assign pop = taken && offered_queue_last;
+  assign event_status_taken = taken && offered_status_last;
 
   // readout prefetch queue
   logic [15:0] queue_data [QUEUE_DEPTH];
@@ -132,6 +137,11 @@ module host_bus
   assign shown_base = start ? 2'd0 : shown;
   assign stream = decide_address == EVENT_DATA_PORT;
 
+  // the store's owed 0x5A02 is never fetched, it is offered once the queue is empty and
+  // dropped in the store when taken, so a new request can remove it
+  logic status_ready;
+  assign status_ready = event_status_owed && (start || (!offered_status && !offered_status_last));
+
   logic        read_cycle;
   logic        slow_allowed;
   assign read_cycle = (start && rnw_q) || (data_cycle && mode == READ);
@@ -139,7 +149,7 @@ module host_bus
 
   assign access_slow_start = read_cycle && !stream && access_slow && slow_allowed;
   assign event_timeout = read_cycle && stream && !sdram_in_reset
-                         && {1'b0, shown_base} >= queue_count
+                         && {1'b0, shown_base} >= queue_count && !status_ready
                          && stall == 10'(EVENT_PORT_TIMEOUT - 1);
 
   // writes
@@ -171,6 +181,8 @@ module host_bus
       offered_last <= 1'b0;
       offered_queue <= 1'b0;
       offered_queue_last <= 1'b0;
+      offered_status <= 1'b0;
+      offered_status_last <= 1'b0;
       slow_wait <= 1'b0;
       shown <= '0;
       stall <= '0;
@@ -182,6 +194,8 @@ module host_bus
       mode <= mode_next;
       offered_last <= offered;
       offered_queue_last <= offered_queue;
+      offered_status <= 1'b0;
+      offered_status_last <= offered_status;
       bus_irq_n <= !irq;
 
       // the enable follows the raw select so the bus is released in the cycle cs_n is seen high
@@ -218,6 +232,12 @@ module host_bus
           offered_queue <= 1'b1;
           bus_wait_n <= 1'b1;
           shown <= shown_base - pop + 1'b1;
+          stall <= '0;
+        end else if (status_ready) begin
+          bus_ad_out <= STREAM_SDRAM_RESET;
+          offered <= 1'b1;
+          offered_status <= 1'b1;
+          bus_wait_n <= 1'b1;
           stall <= '0;
         end else if (event_timeout) begin
           bus_ad_out <= ACCESS_ERROR_WORD;

@@ -73,7 +73,9 @@ module event_store
   output logic [15:0]          event_data,
   output logic                 event_valid,
   output logic                 event_link_up,
-  input  logic                 event_read
+  input  logic                 event_read,
+  output logic                 event_status_owed,
+  input  logic                 event_status_taken
 );
 
   // slot link between clk_sys and clk_sdram
@@ -450,8 +452,6 @@ module event_store
   logic [15:0] fifo_data;
   logic fifo_empty;
   logic fifo_q_valid;
-  logic sdram_was_down;
-  logic link_seen_up;
 
   cdc_async_fifo #(.W(16), .AW(10)) u_readout_fifo (
     .wclk  (clk_sdram),
@@ -473,33 +473,42 @@ module event_store
   assign port_take = event_read && event_valid && bus_link_run && fifo_q_valid;
   assign fifo_read = !fifo_empty && bus_link_run && (!fifo_q_valid || port_take);
 
-  // a request that the handshake drops in a clk_sdram reset is answered here
   always_ff @(posedge clk_bus)
     if (rst_bus) begin
       fifo_q_valid <= 1'b0;
-      sdram_was_down <= 1'b0;
-      link_seen_up <= 1'b0;
       request_busy_last <= 1'b0;
     end else begin
       request_busy_last <= request_busy;
-      link_seen_up <= bus_link_run;
       if (!bus_link_run)
         fifo_q_valid <= 1'b0;
       else if (fifo_read)
         fifo_q_valid <= 1'b1;
       else if (port_take)
         fifo_q_valid <= 1'b0;
-
-      if ((link_seen_up && !bus_link_run) || (request_busy_last && !request_busy && !request_ack))
-        sdram_was_down <= 1'b1;
-      else if (request_take || (event_read && event_valid && !fifo_q_valid))
-        sdram_was_down <= 1'b0;
     end
 
+  // One more 0x5A02 is owed after a loss of the running link or a request that the
+  // handshake drops in a clk_sdram reset. A clk_bus reset is such a loss, so the two
+  // flops are kept through it and start at 0 only at power-up. The word is not a
+  // fifo word, so the bus offers it only when the controller reads the port.
+  logic status_owed = 1'b0;
+  logic link_seen_up = 1'b0;
+
+  always_ff @(posedge clk_bus) begin
+    link_seen_up <= bus_link_run;
+    if (request_take)
+      status_owed <= 1'b0;
+    else if ((link_seen_up && !bus_link_run) || (request_busy_last && !request_busy && !request_ack))
+      status_owed <= 1'b1;
+    else if (event_status_taken)
+      status_owed <= 1'b0;
+  end
+
   assign event_link_up = bus_link_run;
+  assign event_status_owed = status_owed && bus_link_run && !fifo_q_valid && !request_take;
 
   always_comb begin
-    event_valid = !bus_link_run || fifo_q_valid || sdram_was_down;
+    event_valid = !bus_link_run || fifo_q_valid;
     event_data = (bus_link_run && fifo_q_valid) ? fifo_data : STREAM_SDRAM_RESET;
   end
 

@@ -237,6 +237,7 @@ module read_dma
           end
         R_BUSY:
           if (single_push) begin
+            read_status <= 2'd3;
             busy_owed <= busy_owed - 1'b1;
             state <= R_IDLE;
           end

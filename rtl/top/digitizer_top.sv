@@ -471,6 +471,7 @@ module digitizer_top
   logic [31:0] event_request_number;
   logic [15:0] event_data;
   logic event_valid, event_read, event_link_up;
+  logic event_status_owed, event_status_taken;
 
   event_store #(
     .SAMPLE_STAGES(2),
@@ -536,7 +537,9 @@ module digitizer_top
     .event_data,
     .event_valid,
     .event_link_up,
-    .event_read
+    .event_read,
+    .event_status_owed,
+    .event_status_taken
   );
 
   // the loss pulse and the store's status cross to the bus side in registers
@@ -658,6 +661,8 @@ module digitizer_top
     .event_rdata,
     .event_empty,
     .event_link_up,
+    .event_status_owed,
+    .event_status_taken,
     .reset_sys_request,
     .reset_sdram_request,
     .event_request,

@@ -159,6 +159,8 @@ module tb_bus;
     .event_rdata          (event_rdata),
     .event_empty          (event_empty),
     .event_link_up        (1'b1),
+    .event_status_owed    (1'b0),
+    .event_status_taken   (),
     .reset_sys_request    (reset_sys_request),
     .reset_sdram_request  (reset_sdram_request),
     .event_request        (event_request),

@@ -78,6 +78,8 @@ module tb_flash_upgrade;
     .event_rdata          (16'h0000),
     .event_empty          (1'b1),
     .event_link_up        (1'b1),
+    .event_status_owed    (1'b0),
+    .event_status_taken   (),
     .reset_sys_request    (),
     .reset_sdram_request  (),
     .event_request        (),

@@ -83,6 +83,8 @@ module tb_event_store #(
   logic event_valid;
   logic event_read;
   logic event_link_up;
+  logic event_status_owed;
+  logic event_status_taken;
 
   event_store #(
     .RING           (RING),
@@ -244,10 +246,13 @@ module tb_event_store #(
   logic bus_hold = 0;
   logic [15:0] words [$];
   assign event_read = !bus_hold && !rst_bus;
+  assign event_status_taken = event_read && event_status_owed;
 
   always_ff @(posedge clk_bus)
     if (event_read && event_valid)
       words.push_back(event_data);
+    else if (event_status_taken)
+      words.push_back(STREAM_SDRAM_RESET);
 
   task automatic request(int unsigned number);
     wait (!event_request_busy);

@@ -672,7 +672,16 @@ Status of clk_sdram and clk_aux
        latches 0x201.
    * - 0x202
      - READ_STATUS
-     - status word of the last request
+     - 1:0 answer of the read DMA to the last request that it answered: 0
+       available (status word 0x5A00, and the stream is not aborted), 1 not
+       available (0x5A01), 2 aborted, because the ring overwrote the event
+       during its read (trailer 0x5AF1), 3 busy (0x5A03). The field is set
+       when the read DMA writes that word into the stream, so a read that
+       starts after the controller has taken the word returns its value or
+       that of a later answer. 0x5A02 is no answer of the read DMA and
+       leaves the field as it is, a clk_sdram reset sets it to 0, and a
+       stream dropped by a clk_bus reset keeps the 0 of its status word.
+       15:2 read 0.
    * - 0x203
      - SDRAM_STATUS
      - 0 initialization done
@@ -717,6 +726,21 @@ clk_sdram is in reset every word read is 0x5A02 without wait. When clk_sdram
 enters reset the readout FIFO is emptied with both its sides, and at most the four words already fetched by the bus unit and the
 words of the two to three cycles before it sees the reset can precede the
 first 0x5A02. Words from before a reset never follow a 0x5A02.
+
+Each clk_sdram reset and each clk_bus reset stops the readout link, which
+runs again at most 5 clk_bus edges after the later of the two resets is
+released (its reset handshake). Until then every read of 0x400 gets 0x5A02 without wait, as during
+a clk_sdram reset. Every stop of the link after it has first run following
+power-up makes the port owe one more 0x5A02, so none is owed after the
+power-up resets. Once the link runs, a read of 0x400 that finds no fetched
+word and no word in the readout FIFO gets the owed 0x5A02 without wait, in
+the place of its next word, and a further word of the same burst waits for
+the FIFO. The bus unit never fetches the owed word ahead. It stays owed
+until the controller takes it or until the event store takes an
+EVENT_REQUEST. A read of 0x400 that starts after the COMMAND write that
+carries the request, also one whose address phase follows that write at
+once, never gets it, so the stream of a request starts with its own status
+word.
 
 Flash bridge
 ~~~~~~~~~~~~
@@ -1060,6 +1084,10 @@ Concurrent requests
        with the domain before its next use
    * - a read of the event data port while clk_sdram is in reset
      - 0x5A02 without wait
+   * - an EVENT_REQUEST while the port owes one 0x5A02 after a stop of the
+       readout link
+     - the request removes the owed word, and the stream of the request
+       starts with its own status word
    * - an EVENT_REQUEST and a ring overwrite of the requested event
      - the writer has priority, and the stream ends with the abort trailer
        0x5AF1

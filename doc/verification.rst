@@ -768,8 +768,9 @@ Test list
                                     domain, below)
    ===================  ==========  ===========================================================
 
-Before its first request the testbench reads the data port once, because
-the port gives one 0x5A02 after its link has been down, and it issues a
+The testbench does not read the 0x5A02 that the data port owes after its
+link has stopped, because the next request removes it, so the first word of
+every stream it reads is the status word of its own request. It issues a
 request only while STATUS.READOUT_BUSY is clear.
 
 Every test runs with short traces (TRACE_LEN 64 to 256 except where stated),
@@ -1520,7 +1521,8 @@ muon registers were never written or read.
                                           one-sample windows 6 to 8 samples apart in one bin,
                                           CLEAR_COUNTERS
    cover_errors         CI     382 us     data port time-out with ERROR_ADDR 0x400, a request
-                                          during a stream answered 0x5A03, refused requests
+                                          during a stream answered 0x5A03 and READ_STATUS 3
+                                          after it, refused requests
    cover_aux_overflow   CI     78 us      AUX_OVERFLOW after start-up (a known miss)
    cover_muon_overflow  full   639 us     a full FIFO, two windows dropped, the next record
                                           with LOST, a window turned dead and discarded

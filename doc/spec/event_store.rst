@@ -301,7 +301,7 @@ answered after it with a busy word.
      - 0x5A01
    * - request during a stream
      - 0x5A03, after that stream
-   * - clk_sdram in reset, or a request lost in its reset
+   * - clk_sdram in reset, or owed after the readout link stopped (Readout port)
      - 0x5A02
 
 Status and trailer words have bit 12 set and sample words never do.
@@ -332,9 +332,22 @@ the bus). The port in ``clk_bus`` shows the next word on ``event_data`` with
 cycle. A second ``cdc_reset_pair`` (readout link, ``clk_sdram`` lead) tells the
 read DMA that ``clk_bus`` was reset, and the read DMA then drops the rest of the
 stream. While the readout link does not run, the port shows 0x5A02 without
-taking it. After the link has gone down once, or after a request was lost in a
-``clk_sdram`` reset, the port shows one more 0x5A02 when it has no word, until
-it is read or a new request is taken.
+taking it.
+
+Every stop of the readout link after it has first run, which each
+``clk_sdram`` reset and each ``clk_bus`` reset causes, and every request that
+the handshake drops in a ``clk_sdram`` reset make the port owe one more
+0x5A02. The two ``clk_bus`` flops that keep the debt (``status_owed`` and the
+link state of the cycle before) are not cleared by ``rst_bus``, because the
+stop that a ``clk_bus`` reset causes must be seen, and they start at 0 at
+power-up, so no word is owed before the link has first run. The owed word is
+not a port word and is never fetched ahead. ``event_status_owed`` is high
+while the word is owed, the link runs, no FIFO word is shown and no request
+is taken in that cycle. The debt ends on the edge after a cycle in which
+``event_status_taken`` is high (the controller took the word) or a request is
+taken. A stop in the cycle of a take keeps it, and a request taken in the
+cycle in which the handshake drops the previous one ends it. The stream of a
+request therefore starts with its own status word.
 
 ``event_request`` is taken only while ``event_request_busy`` is low. The port
 holds a taken request until the handshake accepts it, because the handshake
@@ -354,10 +367,10 @@ Resets of one domain alone
      - The next event header has the link reset flag (word 4 bit 14) and the lost field of Lost events. Numbering continues. ``lost_count`` (LOST_COUNT) and ``dropped_count`` restart at 0, and no auxiliary sample from before the reset belongs to a later event.
    * - clk_sdram
      - The DMAs stop and a copy in progress is abandoned. Every claimed event that is not written is dropped and counted as given under Lost events. The ring is empty.
-     - Numbering restarts at 0, and event 0 has the link reset flag. The port shows 0x5A02 meanwhile.
+     - Numbering restarts at 0, and event 0 has the link reset flag. The port shows 0x5A02 meanwhile and owes one more afterwards.
    * - clk_bus
      - The rest of a stream is dropped. The readout FIFO is emptied on both sides.
-     - The first request after the port takes one is served normally.
+     - The port owes one 0x5A02 if the link had run before the reset. The first request after the port takes one is served normally.
 
 Ports
 -----
@@ -452,7 +465,7 @@ Ports
    * - read_status
      - out
      - 2
-     - READ_STATUS of the last request (0 complete, 1 not available, 2 aborted)
+     - READ_STATUS, set with the answer last written to the stream: 0 available (0x5A00), 1 not available (0x5A01), 2 aborted by an overwrite (0x5AF1), 3 busy (0x5A03). 0 in reset.
    * - copy_active, read_active
      - out
      - 1, 1
@@ -477,6 +490,14 @@ Ports
      - out, out, in
      - 16, 1, 1
      - readout port, one word per cycle
+   * - event_link_up
+     - out
+     - 1
+     - readout link runs
+   * - event_status_owed, event_status_taken
+     - out, in
+     - 1, 1
+     - one more 0x5A02 owed (Readout port), and taken by the controller
 
 Each domain also has its clock and its active-high reset (``clk_sys`` and
 ``rst_sys``, ``clk_sdram`` and ``rst_sdram``, ``clk_bus`` and ``rst_bus``).

@@ -20,7 +20,11 @@ domains and behaves under reset.
      - function
    * - ``host_bus``
      - clk_bus
-     - pin protocol, four-word readout prefetch, register access port
+     - pin protocol, four-word readout prefetch, register access port. The
+       0x5A02 that the event store owes after its readout link stopped is
+       never fetched. It is offered when a read of the event data port finds
+       the queue empty, and ``event_status_taken`` tells the store that the
+       controller took it.
    * - ``register_file``
      - clk_bus
      - clk_bus registers, commands, STATUS and interrupts, routing of status and
@@ -267,7 +271,9 @@ idle.
 clk_sys and clk_aux keep the configuration they hold and stay valid, and the
 next APPLY copies the clk_bus reset values unless the registers are written
 first. A SECOND_ARM or command still crossing is dropped. The readout FIFO
-resets on both sides, so the stream of a request in progress is lost. The
+resets on both sides, so the stream of a request in progress is lost, and
+the event data port owes one 0x5A02 if the readout link had run before the
+reset (interface manual, Event data port). The
 first access after the reset is served normally, including one whose address
 phase falls on the first clk_bus edge after the release.
 

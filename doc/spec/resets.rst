@@ -44,7 +44,7 @@ The placer puts a flop that drives a whole unit from one input beside that input
    * - clk_bus
      - A bus access in progress is abandoned. The configuration registers return to their reset values, and clk_sys and clk_aux keep the copies they hold until the next APPLY.
      - bus_ad released, bus_wait_n high, bus_irq_n high, flash_cs_n high.
-     - The first access after release is served normally.
+     - The first access after release is served normally. The readout FIFO is emptied with both its sides, and the event data port owes one 0x5A02 if the readout link had run before the reset, as the interface manual states (Event data port).
    * - clk_sys
      - Samples in the capture elastic buffers, the merge and trigger pipelines and the trace slots are discarded. A copy that the write DMA has begun completes and its event is written. Every other claimed event is dropped, counted in DROPPED_BY_RESET and in the lost field of the next event header, with the link reset flag, by the rule of the event store section (Lost events). The auxiliary samples that left the FIFO before the reset or during it are discarded as well, and none of them is the auxiliary reference or a trace sample of a later event. TRIGGER_COUNT, LOST_COUNT, HOLDOFF_COUNT and SHAPE_COUNT are cleared to 0, as are the PPS counters and DROPPED_BY_RESET.
      - trig_out low. A status read of 0x1xx returns 0xDEAD with ACCESS_ERROR within 64 clk_bus cycles.
@@ -52,7 +52,7 @@ The placer puts a flop that drives a whole unit from one input beside that input
    * - clk_sdram
      - The write DMA and read DMA stop, and a copy in progress is abandoned. Every claimed event that is not written is dropped and counted in DROPPED_BY_RESET and in the lost field of the next event header by the same rule. The ring is empty after release and event numbering restarts at 0. The readout FIFO is emptied with both its sides.
      - Every read of the event data port returns STREAM_SDRAM_RESET (0x5A02) without wait. A status read of 0x2xx returns 0xDEAD with ACCESS_ERROR.
-     - The controller closes every row with PRECHARGE all and repeats the refreshes and the mode register load without the power-up wait, as the SDRAM controller section states, then event copying resumes.
+     - The controller closes every row with PRECHARGE all and repeats the refreshes and the mode register load without the power-up wait, as the SDRAM controller section states, then event copying resumes. The event data port owes one 0x5A02 if the readout link had run before the reset. READ_STATUS reads 0.
    * - clk_aux
      - The auxiliary FIFO is emptied on both sides. The auxiliary channels are marked dead, read as 0 with the dead bit, and leave every trigger.
      - A status read of 0x3xx returns 0xDEAD with ACCESS_ERROR.

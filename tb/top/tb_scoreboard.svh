@@ -113,13 +113,9 @@
     read_finished = read_posted;
   end
 
-  // after the readout link has been down the port gives one 0x5A02 when
-  // it has no word, and that word is taken here
-  task automatic drain_port();
-    logic [15:0] words [$];
-    bit timed_out;
-    bfm.read_port(1, 1, 0, 0, words, timed_out);
-    if (!timed_out) note($sformatf("data port drained: 0x%04h", words[0]));
+  // the next event read carries the link reset flag; the 0x5A02 that the port
+  // owes after the link stopped is not read, because the next request removes it
+  task automatic link_reset_seen();
     link_flag_expected = 1;
   endtask
 

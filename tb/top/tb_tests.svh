@@ -136,7 +136,7 @@
 
     poll_body(REG_STATUS, 16'h03F0, 16'h0070, 3000, "chips trained", ok);
     poll_body(REG_STATUS, 16'h0004, 16'h0004, 3000, "sdram ready", ok);
-    drain_port();
+    link_reset_seen();
     arm_second(1000);
 
     // the first edge follows the arm, so bring-up does not wait for a period
@@ -599,9 +599,9 @@
     note($sformatf("SDRAM_STATUS 0x%04h in the first bus cycle after the clk_sdram reset", value));
 
     // the SDRAM is initialized again, and the readout link was down, so the
-    // port owes one 0x5A02
+    // next event carries the link reset flag
     poll(REG_STATUS, 16'h0004, 16'h0004, 3000, "sdram ready again", ok);
-    drain_port();
+    link_reset_seen();
 
     start = ahead(400);
     coincidence(start, 2000, 3'b011);

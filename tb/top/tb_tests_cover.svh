@@ -668,7 +668,7 @@
       if (words[total] != STREAM_BUSY + cover_plant) error($sformatf("second request answered 0x%04h", words[total]));
     end
     read_register(SDRAM_BASE + 16'h0002, value);
-    note($sformatf("READ_STATUS %0d after a busy answer", value));
+    if (value != 16'h0003) error($sformatf("READ_STATUS %0d after a busy answer", value));
     events_written(written);
     read_event(written, ok);
     read_event(written + 2000, ok);

@@ -465,7 +465,7 @@
     expect_rise(during, "event during the bus reset");
     expect_rise(start, "twofold coincidence after the bus reset");
 
-    drain_port();
+    link_reset_seen();
     check_model_events(4);
     wait_events(4, 500, ok);
     events_written(written);
@@ -605,7 +605,7 @@
     poll(REG_STATUS, 16'h0004, 16'h0004, 3000, "sdram ready", ok);
     events_written(written);
     require(written == 0, $sformatf("EVENTS_WRITTEN %0d after the clk_sdram reset, the ring must be empty", written));
-    drain_port();
+    link_reset_seen();
     wait_cycles(2 * pps_period);
 
     start = ahead(300);
@@ -681,7 +681,7 @@
             $sformatf("event data port gave 0x%04h after the clk_sdram reset", words.size() > 0 ? words[0] : 0));
 
     poll(REG_STATUS, 16'h0004, 16'h0004, 3000, "sdram ready again", ok);
-    drain_port();
+    link_reset_seen();
     start = ahead(400);
     coincidence(start, 2000, 3'b011);
     coincidence(start + 2500, 2000, 3'b110);

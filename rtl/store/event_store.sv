@@ -333,7 +333,7 @@ module event_store
   logic [31:0] request_number;
   logic request_ack;
   logic request_busy;
-  logic request_busy_last;
+  logic request_busy_last = 1'b0;
   logic request_take;
   logic request_pending;
   logic [31:0] request_hold;

@@ -92,7 +92,63 @@ fifo_word = net("fifo_word", "clk_bus", [end("bus.fifo.xfer_rdata[0]", "DI", "cl
 buffer_word = net("fifo_word", "clk_bus", [end("capture.align.history[0]", "DI", "clk_bus", 3.0)])
 foreign_address = net("fifo_word", "clk_sys", [end("bus.fifo.xfer_rdata[0]", "DI", "clk_bus", 3.0)])
 
+
+
+def buffer_ram(name, chip, address, write_clock):
+    return "\t".join([name, f"capture.chip[{chip}].front.buffer.0.0$DPRAM_COMB0", "TRELLIS_COMB", "F", "DPRAM", "0" * 16,
+                      f"A={address}", f"WCK=$glbnet${write_clock}", "WD=buffer_write"])
+
+
+# a capture's elastic buffer, written in clk_adc0 and read at a clk_sys address, into its history
+# register and through the slip multiplexer into its sample register
+def elastic(delay, chip=0, address="capture.read_address", destination=0):
+    nets, drivers = toggles((address, "clk_adc0" if address == "capture.write_address" else "clk_sys"),
+                            ("capture.slip", "clk_sys"), ("capture.history_1", "clk_sys"))
+    align = f"capture.chip[{destination}].align"
+    nets += [net("capture.read_data[0]", "clk_sys", [end(f"{align}.history_1_TRELLIS_FF_Q", "DI", "clk_sys", 2.0)]),
+             net("capture.word[0]", "clk_sys", [end(f"{align}.sample_TRELLIS_FF_Q", "M", "clk_sys", delay,
+                                                    count=2 if address == "capture.write_address" else 1)])]
+    drivers += [buffer_ram("capture.read_data[0]", chip, address, "clk_adc0"),
+                lut("capture.word[0]", MUX_C, ["A=capture.read_data[0]", "B=capture.history_1", "C=capture.slip"])]
+    return clean_nets + nets, clean_drivers + drivers
+
+
+def netlist(drivers, names):
+    """A synthesized netlist with every flop of the drivers and the given names of shape_last's output."""
+    cells = {fields.split("\t")[1]: {"type": "TRELLIS_FF", "connections": {"Q": [index + 10]}}
+             for index, fields in enumerate(drivers) if fields.split("\t")[2] == "TRELLIS_FF"}
+    cells["shape_last_TRELLIS_FF_Q"] = {"type": "TRELLIS_FF", "connections": {"Q": [5]}}
+    return {"modules": {"top": {"attributes": {"top": "00000000000000000000000000000001"}, "cells": cells,
+                                "netnames": {name: {"bits": [5]} for name in names}}}}
+
+
+# a FIFO word whose register synthesis names after the port that the FIFO's output feeds
+alias_nets = clean_nets + fifo_nets + [net("fifo_word", "clk_bus", [end("shape_last_TRELLIS_FF_Q", "DI", "clk_bus", 3.0)])]
+alias_drivers = clean_drivers + fifo_drivers + [ram_read("fifo_word", "read_address", "clk_sys")]
+alias_names = ["shape_last", "bus.shape.stream.g_group[0].xfer_rdata", "bus.shape.stream.rdata"]
+netlists = {
+    "fifo_alias": netlist(alias_drivers, alias_names),
+    "fifo_alias_other": netlist(alias_drivers, ["shape_last", "bus.shape.stream.rdata"]),
+    "stale_netlist": netlist(alias_drivers[1:], alias_names),
+}
+
 cases = {
+    "elastic_buffer": (*elastic(6.0), ["status 0", "clk_adc0     clk_sys      elastic       2     6.717     8.333  "
+                                       "capture.word[0] -> capture.chip[0].align.sample_TRELLIS_FF_Q.M"]),
+    "elastic_slow": (*elastic(7.7), ["status 1", "clk_adc0     clk_sys      elastic       2     8.417     8.333  "
+                                     "capture.word[0] -> capture.chip[0].align.sample_TRELLIS_FF_Q.M  EXCEEDS"]),
+    "elastic_other_capture": (*elastic(6.0, destination=1),
+                              ["status 1", "unsynchronized: clk_adc0 -> clk_sys capture.word[0] -> capture.chip[1].align.sample_TRELLIS_FF_Q"]),
+    "elastic_write_address": (*elastic(6.0, address="capture.write_address"),
+                              ["status 1", "unsynchronized: clk_adc0 -> clk_sys capture.read_data[0] -> capture.chip[0].align.history_1_TRELLIS_FF_Q"]),
+    "fifo_alias": (alias_nets, alias_drivers,
+                   ["status 0", "synchronizer by net name: shape_last_TRELLIS_FF_Q as bus.shape.stream.g_group[0].xfer_rdata"]),
+    "fifo_alias_other": (alias_nets, alias_drivers,
+                         ["status 1", "unsynchronized: clk_sys -> clk_bus fifo_word -> shape_last_TRELLIS_FF_Q"]),
+    "no_netlist": (alias_nets, alias_drivers,
+                   ["status 1", "is missing, so no net name of a flop was read",
+                    "unsynchronized: clk_sys -> clk_bus fifo_word -> shape_last_TRELLIS_FF_Q"]),
+    "stale_netlist": (alias_nets, alias_drivers, ["status 1", "lacks 1 routed flops (copy_ready_TRELLIS_FF_Q, ...)"]),
     "clean": (clean_nets, clean_drivers,
               ["status 0",
                "reset gate: sys_arst, LUT of 2 inputs (reset_request pll_locked_n)",
@@ -160,5 +216,9 @@ for name, (nets, drivers, expect) in cases.items():
     if drivers is not None:
         with open(f"{name}/drivers.tsv", "w") as f:
             f.write("\n".join(drivers) + "\n")
+    if name in netlists:
+        with open(f"{name}/netlist.json", "w") as f:
+            json.dump(netlists[name], f, indent=1)
+            f.write("\n")
     with open(f"{name}/expect", "w") as f:
         f.write("\n".join(expect) + "\n")

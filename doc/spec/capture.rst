@@ -106,7 +106,7 @@ The quarter is taken where the pointer changes at the 12 first-stage sampler flo
      - 0.20, 0.21, 0.10
      - 0.40, 0.41, 0.30 Note that this is narrower than the half cycle that a phase measurement without quantization would allow.
 
-Fill. The fill F = P - read address + e + 4 (mod 8, 0 meaning 8) is 13 - I right after training and steps by one whenever the real round trip moves by a cycle. Training accepts F of 2 to 6, so the usable round trip at training is 7 <= R < 12 cycles (RT_k 56 to 95 within the tolerance). ``fill_warning`` is set for F of 7, 0 or 1, which happens when the round trip has moved by more than 2 cycles from its training value. With ``AUTO_RETRAIN`` set the chip is then retrained. Note that a retrain keeps L_CAP only when RT_k is still within the tolerance, so a warning in the field means that the registers no longer match the board.
+Fill. The fill F = P - read address + e + 4 (mod 8, 0 meaning 8) is 13 - I right after training and steps by one whenever the real round trip moves by a cycle. Training accepts F of 2 to 6, so the usable round trip at training is 7 <= R < 12 cycles (RT_k 56 to 95 within the tolerance). The upper side of the window then has one cycle of room (R < 12 against R < 13), so the routed delay from the ``clk_adc`` write edge through the buffer (its write clock to output), the slip multiplexer and into the ``clk_sys`` register must stay within one ``clk_sys`` period (8.33 ns), which the crossing report bounds; the lower side has two cycles (R >= 7 against R > 5), which no routed delay uses up. This covers every accepted training and any later drift that keeps R below 12. It does not cover a round trip that drifts later while the fill still reads 2: the fill steps only when the pointer change passes the sampling instant, so a chip trained in quarter 3 reaches about R = 12.25 before ``fill_warning``, where the window needs the delay below 3/4 of a period (6.25 ns), nor a chip running with ``fill_warning`` set. A drift earlier reaches no lower than about R = 6.5 before the warning. ``fill_warning`` is set for F of 7, 0 or 1, which happens when the round trip has moved by more than 2 cycles from its training value. With ``AUTO_RETRAIN`` set the chip is then retrained. Note that a retrain keeps L_CAP only when RT_k is still within the tolerance, so a warning in the field means that the registers no longer match the board.
 
 Drift. The read offset never moves while a chip runs. The PLL follows the ADC's clock drift, so a round trip drifting across a cycle boundary moves only the instant at which the buffer is written, and the latency stays n + 16 as long as the fill stays in 2 to 6.
 

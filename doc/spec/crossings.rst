@@ -27,7 +27,11 @@ The synchronizer flops carry the ``keep`` attribute and fixed names, which
 survive synthesis as net names in the netlist. The crossing report follows
 every launch clock through the logic of the routed netlist to each register
 that it reaches, and a register reached from a clock other than its own must
-carry one of these names.
+carry one of these names, as its cell name or as a name of its output net in
+the synthesized netlist (synthesis names a flop after one net that it drives,
+which can be a port that ``xfer_rdata`` feeds), or be a capture's elastic-buffer
+register. The report lists every register that it accepts by a net name, and
+it fails when the netlist is missing or lacks a routed flop.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +52,29 @@ carry one of these names.
      - data register loaded from a value held stable in the source clock
        (``xfer_rdata`` of the FIFO, ``xfer_q`` of the handshake)
      - one destination period
+   * - ``<capture>.align.*`` fed by ``<capture>.front.buffer``
+     - ``clk_sys`` register of a chip's capture that takes words of its elastic
+       buffer (distributed RAM written in the chip's ``clk_adc``, read at an
+       address that only ``clk_sys`` changes), directly or through the slip
+       multiplexer: ``history_1``, ``word_held``, ``sample``
+     - one destination period from the write edge: the report's arrival (which
+       times the read address) plus the RAM's write clock to output, 0.717 ns
+       at speed grade 8 (capture section, elastic buffer)
 
 The crossing report also reads the driver of every crossing net in the routed
 design and fails on any driver but a flop or a LUT that depends on one flop
 alone, other than into an asynchronous reset input, where it lists the gate,
-and into an ``xfer_`` register, which may also take a FIFO word from
-distributed RAM whose read address is in the register's own clock.
+into an ``xfer_`` register, which may also take a FIFO word from
+distributed RAM whose read address is in the register's own clock, and into an
+elastic-buffer register, which takes the buffer's words through the slip
+multiplexer.
 
 The bound into ``sync_meta`` keeps the bits of two successive Gray codes
 apart at the destination, and it bounds the latency of levels and toggles.
 The ``xfer_`` bound holds because the source value is stable for at least two
-destination edges before the load.
+destination edges before the load. The elastic-buffer bound is the one that the capture's
+window leaves at training: the read takes the entry a whole number of cycles
+after its write.
 
 Resets
 ------

@@ -1721,12 +1721,15 @@ Crossing report
 ``scripts/crossings.py`` reads a routed run's detailed net timings and the
 driver of every net, which the post-route step writes to ``drivers.tsv``. It
 fails on a crossing that lands on anything but a synchronizer, an ``xfer_``
-register, the capture sampler, a delay-line control or an asynchronous reset
-input, on a routed delay above the bound of the clock crossings section, and
-on a crossing net driven by anything but a flop or a LUT whose function
-depends on one flop alone. A LUT in front of an asynchronous reset input is
-listed as a reset gate. A missing report section or driver file, or a driver
-line that cannot be parsed, is a failure.
+register (by its cell name or a net name of its output in the synthesized
+netlist), a capture's elastic-buffer register, the capture sampler, a
+delay-line control or an asynchronous reset input, on a routed delay above
+the bound of the clock crossings section, and on a crossing net driven by
+anything but a flop or a LUT whose function depends on one flop alone. A LUT
+in front of an asynchronous reset input is listed as a reset gate. A missing
+report section or driver file, a driver line that cannot be parsed, or a
+synthesized netlist that is needed and missing or lacks a routed flop, is a
+failure.
 
 ``tests/test_crossings.sh`` runs the script on the cases in
 ``tests/cases/crossings``, written by ``make_cases.py`` beside them, and
@@ -1735,20 +1738,36 @@ is a step of ``make test``.
 
 .. table:: Crossing report cases
 
-   ===================  =====================================================  ======
-   case                 content                                                exit
-   ===================  =====================================================  ======
-   clean                flop, one-flop inverter, reset OR, ``xfer_`` data      0
-   two_input_lut        OR of two flops into a synchronizer                    1
-   carry_driver         carry cell into a synchronizer                         1
-   lut_of_lut           inverter of a LUT into a synchronizer                  1
-   unsynchronized       flop of another clock into an ordinary register        1
-   slow_route           routed delay above the bound                           1
-   missing_driver       crossing net without a driver line                     1
-   unparsed_driver      driver line of one field                               1
-   no_drivers           no ``drivers.tsv``                                     1
-   no_net_timings       report without detailed net timings                    1
-   ===================  =====================================================  ======
+   =====================  =====================================================  ======
+   case                   content                                                exit
+   =====================  =====================================================  ======
+   clean                  flop, one-flop inverter, reset OR, ``xfer_`` data      0
+   two_input_lut          OR of two flops into a synchronizer                    1
+   carry_driver           carry cell into a synchronizer                         1
+   lut_of_lut             inverter of a LUT into a synchronizer                  1
+   unsynchronized         flop of another clock into an ordinary register        1
+   slow_route             routed delay above the bound                           1
+   missing_driver         crossing net without a driver line                     1
+   unparsed_driver        driver line of one field                               1
+   no_drivers             no ``drivers.tsv``                                     1
+   no_net_timings         report without detailed net timings                    1
+   two_launch_lut         LUT of a clk_sys and a clk_sdram flop into clk_sdram   1
+   launch_count           report gives fewer arrivals than the netlist walk      1
+   unknown_clock          flop whose clock the report does not give              1
+   slow_first_stage       ``sync_meta`` above the smaller period                 1
+   fifo_word              FIFO word in distributed RAM into ``xfer_rdata``       0
+   fifo_two_words         LUT selecting two FIFO words into ``xfer_rdata``       0
+   buffer_word            RAM word into a register of no synchronizer name       1
+   foreign_address        FIFO word read at an address in the source clock       1
+   elastic_buffer         elastic buffer into ``align``, 6.717 ns                0
+   elastic_slow           elastic buffer into ``align``, 8.417 ns                1
+   elastic_other_capture  one chip's buffer into another chip's ``align``        1
+   elastic_write_address  elastic buffer read at a ``clk_adc0`` address          1
+   fifo_alias             FIFO word into a flop with an ``xfer_`` net name       0
+   fifo_alias_other       FIFO word into a flop without an ``xfer_`` net name    1
+   no_netlist             as ``fifo_alias`` without the synthesized netlist      1
+   stale_netlist          netlist lacking a routed flop                          1
+   =====================  =====================================================  ======
 
 The script fails on each bad case above, and the harness was seen to fail
 when the expected exit of ``two_input_lut`` was set to 0.

@@ -766,6 +766,15 @@ Test list
                                     the auxiliary channels return and one after they are back,
                                     the event fields of the trigger section (Resets of one
                                     domain, below)
+   readout_status       R7          a second request during the stream of the first, answered
+                                    with 0x5A03 after its trailer, then READ_STATUS busy; after
+                                    RESET_SDRAM with no request pending, with a request for an
+                                    event not yet written whose answer is not read, and with
+                                    such a request in the COMMAND word of the reset, the first
+                                    request's stream starts at once with 0x5A00 and equals the
+                                    model's event; a clk_bus reset after 10 words of a stream,
+                                    then one 0x5A02 without wait and 0xDEAD with ACCESS_ERROR
+                                    from the empty port, and the next request served
    ===================  ==========  ===========================================================
 
 Before its first request the testbench reads the data port once, because
@@ -1253,6 +1262,7 @@ filter hit is checked to fall on a pulse's first sample.
                                  VERSION 0x0201
    r2_aux_after_sys_reset        ``aux_after_sys_reset`` with a flat template loaded before
                                  the reset, so that its replay carries a set
+   readout_status                the release-1 test
    ============================  ==============================================================
 
 The release-2 full list adds the release-1 tests that hold for release 2

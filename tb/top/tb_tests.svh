@@ -876,6 +876,7 @@
   `include "tb_tests_cover.svh"
   `include "tb_tests_rate.svh"
   `include "tb_tests_round_trip.svh"
+  `include "tb_tests_readout.svh"
 
   // each test is a process of its own
   bit test_started = 0;
@@ -931,6 +932,7 @@
   `TB_TEST("cover_errors", test_cover_errors)
   `TB_TEST("cover_ring", test_cover_ring)
   `TB_TEST("cover_aux_overflow", test_cover_aux_overflow)
+  `TB_TEST("readout_status", test_readout_status)
 `ifndef RELEASE2
   `TB_TEST("round_trip_chips", test_round_trip_chips)
 `endif

@@ -70,7 +70,7 @@
   // after a clk_sdram reset the next request's stream comes first: with no
   // request pending (0), with a request for an event not yet written whose
   // answer is not read (1), and with that request in the same COMMAND word
-  // as the reset (2)
+  // as the reset (2), where the port is read at once after the request
   task automatic readout_after_sdram_reset(int variant);
     string what = $sformatf("clk_sdram reset, case %0d", variant);
     logic [15:0] words [$];
@@ -98,7 +98,7 @@
     wait_until(start + 300);
     wait_events(1, 500, ok);
     request_event(0);
-    bfm.idle(200);
+    if (variant < 2) bfm.idle(200);
     bfm.read_port(3, 3, 0, 0, words, timed_out);
     require_named("stream_first", !timed_out && words.size() == 3 && words[0] == STREAM_OK &&
                   words[1] == HEADER_MARKER && words[2] == 16'h0000,

@@ -30,6 +30,12 @@ module bus_bfm (
   logic [15:0] sampled_ad;
   longint cycle = 0;
 
+  // edges of the last address phase and of the last write word taken, as
+  // counts of cycle, and the time of that address phase
+  longint address_edge = -1;
+  longint write_edge = -1;
+  real address_time = 0.0;
+
   // waits allowed on the event data port before a word is declared lost
   int port_timeout = 20000;
   int reads = 0;
@@ -46,10 +52,11 @@ module bus_bfm (
 
   // one engine process runs every transfer, and the tasks below only post
   // a request and wait for it, which keeps the generated code small
-  typedef enum int {DO_IDLE, DO_RESET, DO_SYNC, DO_WRITE, DO_READ, DO_PORT, DO_IRQ} operation_t;
+  typedef enum int {DO_IDLE, DO_RESET, DO_SYNC, DO_WRITE, DO_READ, DO_PORT, DO_IRQ, DO_WRITE_READ} operation_t;
 
   operation_t operation;
   logic [15:0] request_address;
+  logic [15:0] request_read_address;
   int request_count;
   int request_limit;
   int request_burst;
@@ -137,10 +144,14 @@ module bus_bfm (
     ad_drive = address;
     ad_enable = 1;
     step();
+    address_edge = cycle;
+    address_time = last_rise;
     bus_ale = 1'b0;
   endtask
 
-  task automatic run_write();
+  // a chained write leaves cs_n low, so that the next address phase is the
+  // edge after the one that took its last word
+  task automatic run_write(bit chained = 0);
     int waited;
     address_phase(request_address, 0);
     foreach (request_data[i]) begin
@@ -156,9 +167,10 @@ module bus_bfm (
           break;
         end
       end
+      write_edge = cycle;
       writes++;
     end
-    release_bus(1);
+    if (!chained) release_bus(1);
   endtask
 
   // wait_n in the address and turnaround cycles of a read is ignored
@@ -225,6 +237,10 @@ module bus_bfm (
         DO_READ: run_read(request_address, request_count, request_limit);
         DO_PORT: run_port();
         DO_IRQ: run_irq();
+        DO_WRITE_READ: begin
+          run_write(1);
+          run_read(request_read_address, 1, REGISTER_TIMEOUT);
+        end
         default: ;
       endcase
       finished = posted;
@@ -277,6 +293,27 @@ module bus_bfm (
     request_data.push_back(data[15:0]);
     request_data.push_back(data[31:16]);
     post(DO_WRITE);
+    unclaim();
+  endtask
+
+  // one word written, then a read of one word whose address phase follows
+  // at once
+  task automatic write_read(logic [15:0] address, logic [15:0] data, logic [15:0] read_address,
+                            output logic [15:0] value);
+    claim();
+    request_address = address;
+    request_data.delete();
+    request_data.push_back(data);
+    request_read_address = read_address;
+    request_count = 1;
+    post(DO_WRITE_READ);
+    if (response_timed_out) begin
+      error($sformatf("bus read 0x%04h after the write of 0x%04h: no answer within %0d cycles", read_address,
+                      address, REGISTER_TIMEOUT));
+      timeouts++;
+      value = 16'hXXXX;
+    end else
+      value = response_data[0];
     unclaim();
   endtask
 

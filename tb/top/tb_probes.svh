@@ -16,6 +16,8 @@
   wire        probe_rst_aux = 1'b0;
   wire        probe_event_empty = 1'b1;
   wire        probe_flash_busy = 1'b0;
+  wire        probe_counter_clear = 1'b0;
+  wire [1:0]  probe_config_loaded = 2'b00;
 `else
 `ifndef PROBE_CLK_SYS
   `define PROBE_CLK_SYS dut.clk_sys
@@ -32,10 +34,14 @@
   `define PROBE_RST_AUX dut.rst_aux
   `define PROBE_EVENT_EMPTY dut.event_empty
   `define PROBE_FLASH_BUSY dut.u_bus.u_flash.busy
+  `define PROBE_COUNTER_CLEAR dut.u_bus_timestamp.clear_counters
+  `define PROBE_CONFIG_LOADED {dut.aux_cfg_loaded, dut.cfg_update}
 `endif
 `ifndef PROBE_EVENT_EMPTY
   `define PROBE_EVENT_EMPTY 1'bx
   `define PROBE_FLASH_BUSY 1'bx
+  `define PROBE_COUNTER_CLEAR 1'bx
+  `define PROBE_CONFIG_LOADED 2'bxx
 `endif
   wire        probe_clk_sys = `PROBE_CLK_SYS;
   wire        probe_aux_valid = `PROBE_AUX_VALID;
@@ -51,6 +57,11 @@
   wire        probe_rst_aux = `PROBE_RST_AUX;
   wire        probe_event_empty = `PROBE_EVENT_EMPTY;
   wire        probe_flash_busy = `PROBE_FLASH_BUSY;
+
+  // CLEAR_COUNTERS as the timestamp unit takes it, and the cycles in which
+  // a configuration copy is taken in clk_aux (bit 1) and clk_sys (bit 0)
+  wire        probe_counter_clear = `PROBE_COUNTER_CLEAR;
+  wire [1:0]  probe_config_loaded = `PROBE_CONFIG_LOADED;
 `endif
 
   // release 2: the shape unit's stream port, load and filter outputs, and

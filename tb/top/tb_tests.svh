@@ -522,6 +522,177 @@
     check_pps_counters();
   endtask
 
+  // PPS counters cycle by cycle: each rejected edge and missing pulse takes
+  // effect in a cycle known from the edges sent, each event's c_ref is
+  // placed against it, and words 22 and 23 and word 4 bits 8 and 9 follow
+  // from those cycles and the clears alone (timestamp section)
+  longint pps_effects [2][$];
+  longint pps_clears [$];
+  longint pps_references [$];
+  longint counter_clears_seen [$];
+  longint clear_latency = -1;
+
+  always @(negedge probe_clk_sys)
+    if (probe_counter_clear === 1'b1) counter_clears_seen.push_back(sys_cycle);
+
+  // a clear in cycle k makes a counter show the effects from k + 1 on;
+  // kind 0 rejected, 1 missing
+  function automatic int pps_counter_at(int kind, longint cycle);
+    longint cleared = -1;
+    int total = 0;
+    foreach (pps_clears[i]) if (pps_clears[i] < cycle && pps_clears[i] > cleared) cleared = pps_clears[i];
+    for (int i = 0; i < pps_effects[kind].size(); i++)
+      if (pps_effects[kind][i] > cleared && pps_effects[kind][i] <= cycle) total++;
+    return total;
+  endfunction
+
+  function automatic bit pps_effect_between(int kind, longint after, longint upto);
+    for (int i = 0; i < pps_effects[kind].size(); i++)
+      if (pps_effects[kind][i] > after && pps_effects[kind][i] <= upto) return 1;
+    return 0;
+  endfunction
+
+  // the clk_sys cycle at the start of a bus cycle
+  task automatic bus_cycle_start(output longint start);
+    bfm.sync();
+    start = sys_cycle;
+  endtask
+
+  // CLEAR_COUNTERS written from the bus cycle that began in cycle start, so
+  // that the timestamp unit takes it in cycle target; the first clear
+  // measures the latency and takes no target
+  task automatic clear_counters_at(longint start, longint target);
+    int count = counter_clears_seen.size();
+    longint seen;
+    if (clear_latency >= 0) begin
+      if (target < start + clear_latency || (target - start - clear_latency) % 3 != 0) begin
+        error($sformatf("clear in cycle %0d cannot be written from the bus cycle of cycle %0d", target, start));
+        return;
+      end
+      bfm.idle(int'((target - start - clear_latency) / 3));
+    end
+    command(1 << CMD_CLEAR_COUNTERS);
+    for (int i = 0; i < 300 && counter_clears_seen.size() == count; i++) @(negedge probe_clk_sys);
+    if (counter_clears_seen.size() == count) begin
+      error("CLEAR_COUNTERS did not reach the timestamp unit");
+      return;
+    end
+    seen = counter_clears_seen[count];
+    if (clear_latency < 0) begin
+      clear_latency = seen - start;
+      note($sformatf("CLEAR_COUNTERS reaches the timestamp unit %0d cycles after the start of its bus write",
+                     clear_latency));
+    end else if (seen != target)
+      error($sformatf("CLEAR_COUNTERS reached the timestamp unit in cycle %0d, planned %0d", seen, target));
+    pps_clears.push_back(seen);
+    feed_simple(FEED_CLEAR, seen);
+  endtask
+
+  // a pulse on two photomultipliers with its reference in cycle reference
+  task automatic pps_event_at(longint reference);
+    coincidence(reference - L_CAP, 2000, 3'b011);
+    pps_references.push_back(reference);
+  endtask
+
+  // a glitch launched in cycle g is sampled at e = g + 1, its pps_rise and
+  // decision are in g + 2 and it takes effect in g + 3
+  task automatic pps_glitch_decided(longint decision);
+    pps.glitch_at = decision - 2;
+    pps_effects[0].push_back(decision + 1);
+  endtask
+
+  task automatic pps_check_live(string what);
+    logic [15:0] rejected, missing;
+    read_register(SYS_BASE + 16'h0006, rejected);
+    read_register(SYS_BASE + 16'h0007, missing);
+    if (rejected != 16'(pps_counter_at(0, sys_cycle)) || missing != 16'(pps_counter_at(1, sys_cycle)))
+      error($sformatf("%s: PPS_REJECTED %0d PPS_MISSING %0d, expected %0d %0d", what, rejected, missing,
+                      pps_counter_at(0, sys_cycle), pps_counter_at(1, sys_cycle)));
+  endtask
+
+  task automatic test_pps_header_counters();
+    int offsets [3] = '{0, -1, 1};
+    longint start, target, accepted, effect;
+    logic [15:0] header [$];
+    int want_rejected, want_missing, want_flags;
+    pps_period = 1000;
+    pps_window = 10;
+    bring_up(64, 16);
+    bus_cycle_start(start);
+    clear_counters_at(start, 0);
+
+    // a glitch in the middle of a second, c_ref in its effect cycle, the
+    // cycle before and the cycle after
+    foreach (offsets[i]) begin
+      wait_until(pps.next_edge + 100);
+      pps_glitch_decided(pps.next_edge - pps_period / 2);
+      pps_event_at(pps_effects[0][$] + offsets[i]);
+    end
+
+    // a missing pulse decided at count P + W, e + 2 + P + W after the
+    // accepted accepted e
+    foreach (offsets[i]) begin
+      wait_until(pps.next_edge + 100);
+      accepted = pps.sampled_edges[$];
+      pps.plan(PPS_MISSING);
+      effect = accepted + 3 + pps_period + pps_window;
+      pps_effects[1].push_back(effect);
+      pps_event_at(effect + offsets[i]);
+      wait_until(effect + 100);
+    end
+
+    // CLEAR_COUNTERS in cycle k with a rejection decided in k - 1 and in k,
+    // and an event with c_ref k + 1
+    for (int decided = -1; decided <= 0; decided++) begin
+      wait_until(pps.next_edge + 100);
+      bus_cycle_start(start);
+      target = start + clear_latency + 3 * ((pps.next_edge - pps_period / 2 - start - clear_latency) / 3);
+      pps_glitch_decided(target + decided);
+      pps_event_at(target + 1);
+      clear_counters_at(start, target);
+      wait_until(target + 60);
+      pps_check_live($sformatf("clear in cycle k, rejection decided in k %0d", decided));
+    end
+
+    // the same with a missing pulse, in a second whose decision falls on a
+    // cycle that a bus write can reach
+    for (int decided = -1; decided <= 0; decided++) begin
+      do begin
+        wait_until(pps.next_edge + 100);
+        accepted = pps.sampled_edges[$];
+        bus_cycle_start(start);
+        target = accepted + 2 + pps_period + pps_window - decided;
+      end while ((target - start - clear_latency) % 3 != 0);
+      pps.plan(PPS_MISSING);
+      pps_effects[1].push_back(target + decided + 1);
+      pps_event_at(target + 1);
+      clear_counters_at(start, target);
+      wait_until(target + 60);
+      pps_check_live($sformatf("clear in cycle k, missing pulse decided in k %0d", decided));
+    end
+    wait_until(pps.next_edge + 100);
+
+    // every event against the model and against the cycles above
+    foreach (pps_references[i]) expect_rise(pps_references[i] - L_CAP, $sformatf("event %0d", i));
+    readout_keep(pps_references.size());
+    foreach (pps_references[i]) begin
+      longint previous = i == 0 ? 0 : pps_references[i - 1];
+      if (i >= event_headers.size() || event_headers[i].size() < HEADER_WORDS) continue;
+      header = event_headers[i];
+      want_rejected = pps_counter_at(0, pps_references[i]);
+      want_missing = pps_counter_at(1, pps_references[i]);
+      want_flags = (int'(pps_effect_between(0, previous, pps_references[i])) << 1) |
+                   int'(pps_effect_between(1, previous, pps_references[i]));
+      if (header[22] != 16'(want_rejected) || header[23] != 16'(want_missing) || header[4][9:8] != 2'(want_flags))
+        error($sformatf("event %0d with c_ref %0d: words 22 and 23 are %0d %0d and word 4 bits 9:8 %0d%0d, expected %0d %0d and %0d%0d",
+                        i, pps_references[i], header[22], header[23], header[4][9], header[4][8], want_rejected,
+                        want_missing, want_flags >> 1, want_flags & 1));
+    end
+    pps_check_live("at the end");
+    check_pps_counters();
+    check_counters();
+  endtask
+
   // auxiliary clock stopped and restarted in mid-traffic
   task automatic test_r7_aux_stop();
     logic [15:0] value, status;
@@ -903,6 +1074,7 @@
   `TB_TEST("r5_aux_drift", test_r5_aux_drift)
   `TB_TEST("r6_pps", test_r6_pps)
   `TB_TEST("pps_missing", test_pps_missing)
+  `TB_TEST("pps_header_counters", test_pps_header_counters)
   `TB_TEST("r7_aux_stop", test_r7_aux_stop)
   `TB_TEST("r8_sdram_reset", test_r8_sdram_reset)
   `TB_TEST("r8_sys_reset", test_r8_sys_reset)
@@ -918,6 +1090,7 @@
   `TB_TEST("reset_sys_command", test_reset_sys_command)
   `TB_TEST("reset_sys_pll", test_reset_sys_pll)
   `TB_TEST("aux_after_sys_reset", test_aux_after_sys_reset)
+  `TB_TEST("aux_stopped_sys_reset", test_aux_stopped_sys_reset)
   `TB_TEST("reset_sdram_command", test_reset_sdram_command)
   `TB_TEST("reset_aux_clock", test_reset_aux_clock)
   `TB_TEST("reset_adc_a", test_reset_adc_a)
@@ -931,6 +1104,8 @@
   `TB_TEST("cover_errors", test_cover_errors)
   `TB_TEST("cover_ring", test_cover_ring)
   `TB_TEST("cover_aux_overflow", test_cover_aux_overflow)
+  `TB_TEST("apply_pending_read", test_apply_pending_read)
+  `TB_TEST("image_register", test_image_register)
 `ifndef RELEASE2
   `TB_TEST("round_trip_chips", test_round_trip_chips)
 `endif

@@ -701,3 +701,99 @@
     if (value_status != 16'h0001) error($sformatf("READ_STATUS %0d after a refused request", value_status));
     check_counters();
   endtask
+
+  // the bus out of reset and clk_sys and clk_aux holding their copies,
+  // without training, SDRAM or PPS
+  task automatic bus_bring_up();
+    bit ok;
+    bfm.reset(20);
+    wait_release(0, 400);
+    configure("STABLE_TIME", 1500);
+    apply();
+    poll(REG_STATUS, 16'h200A, 16'h000A, 600, "clk_sys and clk_aux holding their copies", ok);
+  endtask
+
+  // APPLY_PENDING in a read whose address phase follows the APPLY word at
+  // once, and in every read until the copies have been taken in clk_sys and
+  // clk_aux (interface manual, configuration)
+  real config_taken [2] = '{-1.0, -1.0};
+  always @(negedge probe_clk_sys) if (probe_config_loaded[0] === 1'b1) config_taken[0] = $realtime + SYS_PERIOD / 2.0;
+  always @(negedge aux_clk) if (probe_config_loaded[1] === 1'b1) config_taken[1] = $realtime + AUX_PERIOD / 2.0;
+
+  task automatic test_apply_pending_read();
+    logic [15:0] value, config_status;
+    logic [15:0] seen [$];
+    longint edges [$];
+    real phase [$];
+    real taken;
+    longint word_edge;
+    int copies;
+    bit cleared = 0;
+    bus_bring_up();
+    read_register(SYS_BASE + 16'h000F, config_status);
+    copies = int'(config_status[15:8]);
+    config_taken = '{-1.0, -1.0};
+
+    bfm.write_read(REG_COMMAND, 16'(1 << CMD_APPLY), REG_STATUS, value);
+    word_edge = bfm.write_edge;
+    if (bfm.address_edge != word_edge + 1)
+      error($sformatf("the STATUS read's address phase is at edges W + %0d, not W + 1", bfm.address_edge - word_edge));
+    seen.push_back(value);
+    edges.push_back(bfm.address_edge);
+    phase.push_back(bfm.address_time);
+    for (int i = 0; i < 24; i++) begin
+      bfm.read(REG_STATUS, value);
+      seen.push_back(value);
+      edges.push_back(bfm.address_edge);
+      phase.push_back(bfm.address_time);
+    end
+
+    if (config_taken[0] < 0.0 || config_taken[1] < 0.0) begin
+      error($sformatf("the copy of the APPLY was not taken in %s", config_taken[0] < 0.0 ? "clk_sys" : "clk_aux"));
+      return;
+    end
+    taken = config_taken[0] > config_taken[1] ? config_taken[0] : config_taken[1];
+    foreach (seen[i]) begin
+      if (phase[i] <= taken && !seen[i][13])
+        error($sformatf("STATUS read with its address phase at W + %0d, before the copy was taken: 0x%04h, APPLY_PENDING clear",
+                        edges[i] - word_edge, seen[i]));
+      if (cleared && seen[i][13])
+        error($sformatf("STATUS read at W + %0d: 0x%04h, APPLY_PENDING set again", edges[i] - word_edge, seen[i]));
+      if (!seen[i][13]) cleared = 1;
+    end
+    note($sformatf("STATUS reads at W + %0d to W + %0d, APPLY_PENDING first clear in read %0d, copies taken %.1f ns after the first read's address phase",
+                   edges[0] - word_edge, edges[$] - word_edge, first_clear(seen), taken - phase[0]));
+    if (!cleared) error($sformatf("APPLY_PENDING still set at W + %0d", edges[$] - word_edge));
+    read_register(SYS_BASE + 16'h000F, config_status);
+    if (int'(config_status[15:8]) != (copies + 1) % 256)
+      error($sformatf("CONFIG_STATUS counts %0d copies after the APPLY, %0d before", config_status[15:8], copies));
+  endtask
+
+  function automatic int first_clear(logic [15:0] seen [$]);
+    foreach (seen[i]) if (!seen[i][13]) return i;
+    return -1;
+  endfunction
+
+  // IMAGE and VERSION of the image that this testbench builds: release 1
+  // is the fallback (IMAGE 1), release 2 the field image (IMAGE 0)
+`ifdef RELEASE2
+  localparam logic [15:0] BUILT_IMAGE = 16'h0000;
+  localparam logic [15:0] BUILT_VERSION = 16'h0201;
+`else
+  localparam logic [15:0] BUILT_IMAGE = 16'h0001;
+  localparam logic [15:0] BUILT_VERSION = 16'h0101;
+`endif
+
+  task automatic test_image_register();
+    logic [15:0] value;
+    bfm.reset(20);
+    wait_release(0, 400);
+    read_register(REG_IMAGE, value);
+    if (value != BUILT_IMAGE)
+      error($sformatf("IMAGE reads 0x%04h in the first cycle after the bus reset, expected 0x%04h", value, BUILT_IMAGE));
+    bfm.write(REG_IMAGE, ~BUILT_IMAGE);
+    read_register(REG_IMAGE, value);
+    if (value != BUILT_IMAGE) error($sformatf("IMAGE reads 0x%04h after a write, expected 0x%04h", value, BUILT_IMAGE));
+    read_register(REG_VERSION, value);
+    if (value != BUILT_VERSION) error($sformatf("VERSION reads 0x%04h, expected 0x%04h", value, BUILT_VERSION));
+  endtask

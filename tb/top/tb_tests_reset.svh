@@ -996,6 +996,80 @@
     report_checks();
   endtask
 
+  // word 4 bit 11 and AUX_STATUS of events without an auxiliary sample:
+  // clk_aux absent from power-up, then a clk_sys reset while clk_aux is
+  // stopped with its window locked (timestamp section)
+  task automatic check_without_aux_sample(longint k, string what);
+    if (last_event.size() < HEADER_WORDS) begin
+      require(0, $sformatf("%s: event %0d could not be read", what, k));
+      return;
+    end
+    require(last_event[4][11] && last_event[4][3] && last_event[9] == 16'h0000 && last_event[10] == 16'h0000,
+            $sformatf("%s: event %0d word 4 0x%04h, words 9 and 10 0x%04h 0x%04h; bits 3 and 11 set and words 9 and 10 equal to 0 expected",
+                      what, k, last_event[4], last_event[9], last_event[10]));
+  endtask
+
+  task automatic check_aux_status(logic [15:0] want, string what);
+    logic [15:0] value;
+    read_register(SYS_BASE + 16'h0016, value);
+    require(value == want, $sformatf("%s: AUX_STATUS 0x%04h, expected 0x%04h", what, value, want));
+  endtask
+
+  task automatic test_aux_stopped_sys_reset();
+    logic [15:0] value;
+    longint start [2];
+    bit ok;
+    aux.stop_clock();
+    bring_up(64, 16);
+    relaxed_numbering = 1;
+    configure("T1_COINC", 1);
+    configure("AUX_PPS_WINDOW", 3);
+    apply();
+    wait_cycles(400);
+
+    // clk_aux absent since power-up
+    check_aux_status(16'h0002, "clk_aux absent from power-up");
+    start[0] = ahead(300);
+    pulse(0, start[0], 2000);
+    wait_until(start[0] + 300);
+    expect_rise(start[0], "PMT1 with clk_aux absent from power-up");
+
+    // clk_aux starts, and one PPS edge, which the clk_sys window rejects,
+    // locks the auxiliary window
+    aux.restart_clock();
+    wait_release(3, 600);
+    poll(REG_STATUS, 16'h2400, 16'h0000, 500, "auxiliary channels alive with their copy", ok);
+    wait_cycles(200);
+    pps.glitch_at = sys_cycle + 20;
+    poll(AUX_BASE + 16'h0002, 16'h0001, 16'h0001, 100, "auxiliary window locked", ok);
+    check_aux_status(16'h0001, "auxiliary window locked");
+
+    // clk_aux stops, then a clk_sys reset
+    aux.stop_clock();
+    poll(REG_STATUS, 16'h0400, 16'h0400, 100, "AUX_DEAD with clk_aux stopped", ok);
+    follow_sys_reset = 1;
+    command(1 << CMD_RESET_SYS);
+    wait_release(1, 100);
+    poll(REG_STATUS, 16'h0002, 16'h0002, 500, "sys ready", ok);
+    poll(REG_STATUS, 16'h03F0, 16'h0070, 3000, "chips retrained", ok);
+    wait_cycles(400);
+    check_aux_status(16'h0002, "clk_sys reset with clk_aux stopped");
+    start[1] = ahead(300);
+    pulse(0, start[1], 2000);
+    wait_until(start[1] + 300);
+    expect_rise(start[1], "PMT1 after the clk_sys reset");
+
+    wait_model();
+    wait_events(2, 1000, ok);
+    read_event(0, ok);
+    check_without_aux_sample(0, "clk_aux absent from power-up");
+    read_event(1, ok);
+    check_without_aux_sample(1, "clk_sys reset with clk_aux stopped");
+    require(events_compared == 2 && events_failed == 0,
+            $sformatf("%0d of 2 events compared with the model, %0d differ", events_compared, events_failed));
+    report_checks();
+  endtask
+
   // each clk_adc by its DCO stopping, one chip at a time
   task automatic test_reset_adc(int chip);
     logic [15:0] value, status;

@@ -519,7 +519,9 @@ given in order. A soft trigger is the only such input: its reference cycle is
 inside the design, so the first ``trig_out`` rise within 40 cycles of the
 command supplies it as the rise minus 64, and its latency is checked only
 against that window. An APPLY, SECOND_ARM or CLEAR_COUNTERS is given 24 cycles
-after the bus write, and tests keep the inputs quiet around it.
+after the bus write, and tests keep the inputs quiet around it, except in
+``pps_header_counters``, which gives each CLEAR_COUNTERS in the probed cycle
+in which the timestamp unit takes it.
 
 Probes
 ~~~~~~
@@ -543,6 +545,9 @@ The pins cannot give these, so they are read hierarchically. All paths are in
    auxiliary dead flag     ``dut.aux_dead``                          auxiliary dead state in clk_sys
    domain resets           ``dut.rst_bus``, ``dut.rst_sys``,         the first bus cycle after a
                            ``dut.rst_sdram``, ``dut.rst_aux``        reset ends
+   counter clear           ``dut.u_bus_timestamp.clear_counters``    cycle ``k`` of CLEAR_COUNTERS
+   configuration taken     ``dut.cfg_update``,                       cycle in which a copy is taken
+                           ``dut.aux_cfg_loaded``                    in clk_sys and clk_aux
    ======================  ========================================  ===================================
 
 Checks
@@ -766,6 +771,23 @@ Test list
                                     the auxiliary channels return and one after they are back,
                                     the event fields of the trigger section (Resets of one
                                     domain, below)
+   pps_header_counters  R6          PPS_PERIOD 1000 and PPS_WINDOW 10, a glitch and a missing
+                                    pulse with an event's c_ref in the effect cycle, the
+                                    cycle before and the cycle after; CLEAR_COUNTERS reaching
+                                    the counters in cycle ``k`` (probed) against a rejection
+                                    and a missing pulse decided in ``k - 1`` and in ``k``, an
+                                    event at ``k + 1``; words 22 and 23, word 4 bits 8 and 9
+                                    and the live counters from those cycles and the model
+   aux_stop_sys_reset   R7, R8      clk_aux absent from power-up, then started, its window
+                                    locked by one PPS edge, stopped, and RESET_SYS; a PMT1
+                                    event in each state with word 4 bits 3 and 11 set and
+                                    words 9 and 10 equal to 0, AUX_STATUS 0x0002
+   apply_pending_read   none        APPLY taken at edge ``W`` and a STATUS read at ``W + 1``,
+                                    then reads until both copies are taken (probed), each
+                                    with APPLY_PENDING set
+   image_register       none        IMAGE 1 (fallback) in release 1 and 0 in release 2 in
+                                    the first cycle after the bus reset and after a write,
+                                    VERSION
    ===================  ==========  ===========================================================
 
 Before its first request the testbench reads the data port once, because
@@ -1253,6 +1275,10 @@ filter hit is checked to fall on a pulse's first sample.
                                  VERSION 0x0201
    r2_aux_after_sys_reset        ``aux_after_sys_reset`` with a flat template loaded before
                                  the reset, so that its replay carries a set
+   aux_stop_sys_reset            the release-1 tests
+   pps_header_counters
+   apply_pending_read
+   image_register                IMAGE 0 (field image) and VERSION 0x0201
    ============================  ==============================================================
 
 The release-2 full list adds the release-1 tests that hold for release 2

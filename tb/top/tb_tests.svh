@@ -1090,7 +1090,7 @@
   `TB_TEST("reset_sys_command", test_reset_sys_command)
   `TB_TEST("reset_sys_pll", test_reset_sys_pll)
   `TB_TEST("aux_after_sys_reset", test_aux_after_sys_reset)
-  `TB_TEST("aux_stopped_sys_reset", test_aux_stopped_sys_reset)
+  `TB_TEST("aux_stop_sys_reset", test_aux_stop_sys_reset)
   `TB_TEST("reset_sdram_command", test_reset_sdram_command)
   `TB_TEST("reset_aux_clock", test_reset_aux_clock)
   `TB_TEST("reset_adc_a", test_reset_adc_a)

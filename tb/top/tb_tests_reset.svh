@@ -1015,7 +1015,7 @@
     require(value == want, $sformatf("%s: AUX_STATUS 0x%04h, expected 0x%04h", what, value, want));
   endtask
 
-  task automatic test_aux_stopped_sys_reset();
+  task automatic test_aux_stop_sys_reset();
     logic [15:0] value;
     longint start [2];
     bit ok;

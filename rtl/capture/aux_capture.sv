@@ -144,6 +144,7 @@ module aux_capture #(
   logic locked_aux;
   logic [31:0] pps_second;
   logic pps_accept, pps_reject, pps_missing, pps_reacquire;
+  logic pps_reject_next, pps_missing_next, pps_reacquire_next;
   logic [COUNT_W-1:0] pps_latch;
 
   always_ff @(posedge clk_aux) begin
@@ -200,6 +201,9 @@ module aux_capture #(
     .reject(pps_reject),
     .missing(pps_missing),
     .reacquire(pps_reacquire),
+    .reject_next(pps_reject_next),
+    .missing_next(pps_missing_next),
+    .reacquire_next(pps_reacquire_next),
     .latch(pps_latch)
   );
 
@@ -264,11 +268,25 @@ module aux_capture #(
     else if (write_full && !write_stopped && aux_overflow != 16'hFFFF)
       aux_overflow <= aux_overflow + 1'b1;
 
+  // A stopped clk_aux keeps the window's locked flag through its reset, so the copy
+  // reads unlocked from a clk_sys reset until the first sample after it, which was
+  // written after the window had been reset.
+  logic locked_seen;
+  logic locked_blocked = 1'b1;
+
   cdc_sync #(.W(1), .STAGES(2)) locked_output (
     .clk(clk_sys),
     .rst(1'b0),
     .d(locked_aux),
-    .q(aux_locked)
+    .q(locked_seen)
   );
+
+  always_ff @(posedge clk_sys)
+    if (rst_sys)
+      locked_blocked <= 1'b1;
+    else if (aux_valid)
+      locked_blocked <= 1'b0;
+
+  assign aux_locked = locked_seen && !locked_blocked;
 
 endmodule

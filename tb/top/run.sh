@@ -39,9 +39,18 @@ else
   list=${1:-ci}
 fi
 
-# release 1 is built as the fallback image (IMAGE 1), release 2 as the field image
-image=1
-[ "$release" = 2 ] && image=0
+# IMAGE as the synthesis of the same release sets it, so that image_register
+# checks the value of the image that is built (1 fallback, 0 field image)
+case "$release" in
+  2) synth_script=$root/flow/synth_release2.tcl ;;
+  *) synth_script=$root/flow/synth.tcl ;;
+esac
+image=$(sed -n 's/^read_slang .* -G IMAGE=\([01]\) .*/\1/p' "$synth_script" 2>/dev/null)
+if [ "$(printf '%s\n' "$image" | grep -c .)" != 1 ]; then
+  echo "FAIL build: $synth_script does not set IMAGE once on its read_slang line"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # the field image has its own objects and lists; its probes name the shape
 # unit, which the loopback build does not carry

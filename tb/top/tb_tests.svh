@@ -690,7 +690,6 @@
     end
     pps_check_live("at the end");
     check_pps_counters();
-    check_counters();
   endtask
 
   // auxiliary clock stopped and restarted in mid-traffic

@@ -775,25 +775,31 @@
   endfunction
 
   // IMAGE and VERSION of the image that this testbench builds: release 1
-  // is the fallback (IMAGE 1), release 2 the field image (IMAGE 0)
+  // is the fallback (IMAGE 1), release 2 the field image (IMAGE 0);
+  // BUILT_IMAGE is the value that run.sh takes from the release's synthesis
 `ifdef RELEASE2
-  localparam logic [15:0] BUILT_IMAGE = 16'h0000;
-  localparam logic [15:0] BUILT_VERSION = 16'h0201;
+  localparam logic [15:0] RELEASE_IMAGE = 16'h0000;
+  localparam logic [15:0] RELEASE_VERSION = 16'h0201;
 `else
-  localparam logic [15:0] BUILT_IMAGE = 16'h0001;
-  localparam logic [15:0] BUILT_VERSION = 16'h0101;
+  localparam logic [15:0] RELEASE_IMAGE = 16'h0001;
+  localparam logic [15:0] RELEASE_VERSION = 16'h0101;
 `endif
 
   task automatic test_image_register();
     logic [15:0] value;
+    if (16'(BUILT_IMAGE) != RELEASE_IMAGE)
+      error($sformatf("the synthesis of this release sets IMAGE %0d, the interface manual gives %0d", BUILT_IMAGE,
+                      RELEASE_IMAGE));
     bfm.reset(20);
     wait_release(0, 400);
     read_register(REG_IMAGE, value);
-    if (value != BUILT_IMAGE)
-      error($sformatf("IMAGE reads 0x%04h in the first cycle after the bus reset, expected 0x%04h", value, BUILT_IMAGE));
-    bfm.write(REG_IMAGE, ~BUILT_IMAGE);
+    if (value != RELEASE_IMAGE)
+      error($sformatf("IMAGE reads 0x%04h in the first cycle after the bus reset, expected 0x%04h", value,
+                      RELEASE_IMAGE));
+    bfm.write(REG_IMAGE, ~RELEASE_IMAGE);
     read_register(REG_IMAGE, value);
-    if (value != BUILT_IMAGE) error($sformatf("IMAGE reads 0x%04h after a write, expected 0x%04h", value, BUILT_IMAGE));
+    if (value != RELEASE_IMAGE)
+      error($sformatf("IMAGE reads 0x%04h after a write, expected 0x%04h", value, RELEASE_IMAGE));
     read_register(REG_VERSION, value);
-    if (value != BUILT_VERSION) error($sformatf("VERSION reads 0x%04h, expected 0x%04h", value, BUILT_VERSION));
+    if (value != RELEASE_VERSION) error($sformatf("VERSION reads 0x%04h, expected 0x%04h", value, RELEASE_VERSION));
   endtask

@@ -615,6 +615,8 @@
     longint start, target, accepted, effect;
     logic [15:0] header [$];
     int want_rejected, want_missing, want_flags;
+    // the model's word errors come first, so the checks below stay in view
+    error_limit = 60;
     pps_period = 1000;
     pps_window = 10;
     bring_up(64, 16);

@@ -87,13 +87,14 @@ module timestamp
   assign pps_fault = missing || reject;
 
   // counters, each step in the cycle of its window flag
-  // the carry out of the increment marks a saturated counter
+  // the carry out of the increment marks a saturated counter. The event only selects
+  // the incremented value, so the window's decision does not enter the carry chain.
   function automatic logic [15:0] bump(input logic [15:0] value, input logic clear, input logic event_seen);
     logic [16:0] sum;
-    sum = {1'b0, value} + 17'(event_seen);
+    sum = {1'b0, value} + 17'd1;
     if (clear)
       return 16'(event_seen);
-    return sum[16] ? value : sum[15:0];
+    return (event_seen && !sum[16]) ? sum[15:0] : value;
   endfunction
 
   always_ff @(posedge clk_sys or posedge rst_sys)

@@ -111,10 +111,12 @@ module pps_window #(
   logic in_window;
   logic gap_in_window;
 
-  // the decisions of this cycle, whose flags follow in the next
-  assign reject_next = !rst && reject_copy[EVENT_COPY];
-  assign missing_next = !rst && !take_copy[EVENT_COPY] && due_copy[EVENT_COPY];
-  assign reacquire_next = !rst && take_copy[EVENT_COPY] && locked_copy[EVENT_COPY] && !in_window_copy[EVENT_COPY];
+  // The decisions of this cycle, whose flags follow in the next. They carry no reset
+  // term because their loads are reset with the window, and pps_rise and due are low
+  // in the first cycle after it.
+  assign reject_next = reject_copy[EVENT_COPY];
+  assign missing_next = !take_copy[EVENT_COPY] && due_copy[EVENT_COPY];
+  assign reacquire_next = take_copy[EVENT_COPY] && locked_copy[EVENT_COPY] && !in_window_copy[EVENT_COPY];
 
   assign take = take_copy[FLAG_COPY];
   assign due = due_copy[FLAG_COPY];

@@ -4,10 +4,12 @@
 # Training takes a chip's phase where the clk_adc write pointer changes at these twelve flops, so
 # the mean of the pointer's routes adds to the phase and half their spread to the sampling
 # uncertainty. The placer weighs each route as one small net and left them 0.30 to 0.94 ns. Each
-# sampler flop goes here to the free flop site, in the pointer's own tile or a tile next to it,
-# with the fastest path from the pointer's output in the routing graph. A site whose slice
-# rejects the flop's clock edge, enable or reset is passed over, and only sites on the flop's
-# own side of the reserved area's edge are taken. The pointer flops stay where they are, because
+# sampler flop goes here to the free flop site within two tiles of the pointer with the fastest
+# path from the pointer's output in the routing graph. A site whose slice or tile rejects the
+# flop's clock, clock edge, enable or reset is passed over, and only sites on the flop's own side
+# of the reserved area's edge are taken. The pointer's own tile and its neighbours alone are too
+# few, because the slices of a tile share their clock and reset wires, and the samplers need
+# clk_sys and clk_sys90 beside the pointer's clk_adc. The pointer flops stay where they are, because
 # each is packed with the LUT that feeds it and the top bit also addresses the buffer's writes.
 
 import heapq
@@ -22,7 +24,7 @@ sampler_name = re.compile(r"chip_capture\[(\d+)\]\.align\.sampler\.sample_(0|90|
 chips = 3
 flops_per_chip = 12
 # tiles either side of the pointer's own
-reach = 1
+reach = 2
 # the search stops past this delay, far beyond any hop to a neighbouring tile
 search_limit = 1.0
 
@@ -126,17 +128,21 @@ for chip, cell, pointer in samplers:
     before = reached.get(str(ctx.getBelPinWire(old, "M")))
     after = ctx.getBelLocation(chosen[1])
     pointer_place = ctx.getBelLocation(pointer.bel)
+    distance = max(abs(after.x - pointer_place.x), abs(after.y - pointer_place.y))
     rows.append(f"{chip}\t{cell.name}\t{pointer.name}\t{pointer_place.x},{pointer_place.y}\t{start.x},{start.y}\t"
-                f"{after.x},{after.y}\t{chosen[1]}\t"
+                f"{after.x},{after.y}\t{distance}\t{chosen[1]}\t"
                 f"{'-' if before is None else f'{before:.3f}'}\t{chosen[0]:.3f}")
 
 if failed:
     raise RuntimeError(f"place_samplers: no free flop site within {reach} tile of the pointer for {', '.join(failed)}")
 
 with open(os.path.join(os.environ.get("PNR_OUT", "."), "samplers.tsv"), "w") as record:
-    record.write("chip\tcell\tpointer\tpointer tile\tfrom\tto\tbel\tfastest before (ns)\tfastest after (ns)\n")
+    record.write("chip\tcell\tpointer\tpointer tile\tfrom\tto\ttiles away\tbel\tfastest before (ns)\t"
+                 "fastest after (ns)\n")
     record.write("\n".join(rows) + "\n")
 for chip in range(chips):
-    fastest = [float(row.split("\t")[-1]) for row in rows if row.startswith(f"{chip}\t")]
-    print(f"place_samplers: chip {chip}, {len(fastest)} sampler flops beside their pointer, fastest path "
-          f"{min(fastest):.3f} to {max(fastest):.3f} ns")
+    fields = [row.split("\t") for row in rows if row.startswith(f"{chip}\t")]
+    fastest = [float(field[-1]) for field in fields]
+    near = sum(1 for field in fields if int(field[6]) <= 1)
+    print(f"place_samplers: chip {chip}, {len(fields)} sampler flops placed, {near} in or next to their "
+          f"pointer's tile, fastest path {min(fastest):.3f} to {max(fastest):.3f} ns")

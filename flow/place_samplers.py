@@ -4,13 +4,14 @@
 # Training takes a chip's phase where the clk_adc write pointer changes at these twelve flops, so
 # the mean of the pointer's routes adds to the phase and half their spread to the sampling
 # uncertainty. The placer weighs each route as one small net and left them 0.30 to 0.94 ns. Each
-# sampler flop goes here to the free flop site within two tiles of the pointer with the fastest
+# sampler flop goes here to the free flop site within three tiles of the pointer with the fastest
 # path from the pointer's output in the routing graph. A site whose slice or tile rejects the
 # flop's clock, clock edge, enable or reset is passed over, and only sites on the flop's own side
-# of the reserved area's edge are taken. The pointer's own tile and its neighbours alone are too
-# few, because the slices of a tile share their clock and reset wires, and the samplers need
-# clk_sys and clk_sys90 beside the pointer's clk_adc. The pointer flops stay where they are, because
-# each is packed with the LUT that feeds it and the top bit also addresses the buffer's writes.
+# of the reserved area's edge are taken. Every flop of a tile shares one clock net, clock edge and
+# reset, so the pointer's own tile (clk_adc) takes none, each of the four sampling phases needs
+# tiles of its own, and the tiles next to the pointer alone are too few. The pointer flops stay
+# where they are, because each is packed with the LUT that feeds it and the top bit also
+# addresses the buffer's writes.
 
 import heapq
 import os
@@ -24,7 +25,7 @@ sampler_name = re.compile(r"chip_capture\[(\d+)\]\.align\.sampler\.sample_(0|90|
 chips = 3
 flops_per_chip = 12
 # tiles either side of the pointer's own
-reach = 2
+reach = 3
 # the search stops past this delay, far beyond any hop to a neighbouring tile
 search_limit = 1.0
 
@@ -98,14 +99,26 @@ for _, cell, _ in samplers:
     starts[cell.name] = (cell.bel, start)
     ctx.unbindBel(cell.bel)
 
-rows = []
-failed = []
+
+def valid_sites(cell, ranked):
+    found = []
+    for delay, bel in ranked:
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        if ctx.isBelLocationValid(bel, False):
+            found.append((delay, bel))
+        ctx.unbindBel(bel)
+    return found
+
+
+# sites by fastest path from the pointer
+pending = []
 for chip, cell, pointer in samplers:
     old, start = starts[cell.name]
-    side = in_area(start.x, start.y)
     reached = delays[pointer.name]
     ranked = []
-    for bel in candidates(pointer, side):
+    for bel in candidates(pointer, in_area(start.x, start.y)):
         try:
             if not ctx.checkBelAvail(bel):
                 continue
@@ -115,26 +128,36 @@ for chip, cell, pointer in samplers:
         if delay is not None:
             ranked.append((delay, bel))
     ranked.sort()
-    chosen = None
-    for delay, bel in ranked:
-        ctx.bindBel(bel, cell, STRENGTH_USER)
-        if ctx.isBelLocationValid(bel, False):
-            chosen = (delay, bel)
-            break
-        ctx.unbindBel(bel)
-    if chosen is None:
-        failed.append(cell.name)
-        continue
-    before = reached.get(str(ctx.getBelPinWire(old, "M")))
-    after = ctx.getBelLocation(chosen[1])
+    pending.append((chip, cell, pointer, ranked))
+
+# The flop with the fewest sites left goes first, because every flop of a tile must share one
+# clock net, clock edge and reset, so the first sampler in a tile closes it to the other three
+# phases.
+rows = []
+while pending:
+    choices = []
+    failed = []
+    for index, (chip, cell, pointer, ranked) in enumerate(pending):
+        sites = valid_sites(cell, ranked)
+        if not sites:
+            failed.append(cell.name)
+        else:
+            choices.append((len(sites), sites[0][0], index, sites[0]))
+    if failed:
+        raise RuntimeError(f"place_samplers: no free flop site within {reach} tiles of the pointer for "
+                           f"{', '.join(failed)}")
+    _, _, index, (delay, bel) = min(choices)
+    chip, cell, pointer, _ = pending.pop(index)
+    ctx.bindBel(bel, cell, STRENGTH_USER)
+    old, start = starts[cell.name]
+    before = delays[pointer.name].get(str(ctx.getBelPinWire(old, "M")))
+    after = ctx.getBelLocation(bel)
     pointer_place = ctx.getBelLocation(pointer.bel)
     distance = max(abs(after.x - pointer_place.x), abs(after.y - pointer_place.y))
     rows.append(f"{chip}\t{cell.name}\t{pointer.name}\t{pointer_place.x},{pointer_place.y}\t{start.x},{start.y}\t"
-                f"{after.x},{after.y}\t{distance}\t{chosen[1]}\t"
-                f"{'-' if before is None else f'{before:.3f}'}\t{chosen[0]:.3f}")
-
-if failed:
-    raise RuntimeError(f"place_samplers: no free flop site within {reach} tile of the pointer for {', '.join(failed)}")
+                f"{after.x},{after.y}\t{distance}\t{bel}\t"
+                f"{'-' if before is None else f'{before:.3f}'}\t{delay:.3f}")
+rows.sort()
 
 with open(os.path.join(os.environ.get("PNR_OUT", "."), "samplers.tsv"), "w") as record:
     record.write("chip\tcell\tpointer\tpointer tile\tfrom\tto\ttiles away\tbel\tfastest before (ns)\t"

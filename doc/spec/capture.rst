@@ -23,7 +23,7 @@ Each chip k has its own correction, field k of ``ROUND_TRIP_CHIP``, a signed cou
 
   RT_k = ROUND_TRIP + correction k,
 
-held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample with the tolerance below for each. The reset values (chip A -2, chips B and C 0) are the difference of each chip's measured phase (its capture clock with the middle of its pointer delay, see the tolerance below) from the middle of those of chips B and C, less the cycle taken by training, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so chip A's round trip sits a quarter of a cycle below those of B and C at every ``ROUND_TRIP`` value. With the assumed board figures that leaves chip A within the tolerance on a board at their middle, but not at their ends, where releases 1.0 and 2.0 can capture chip A one sample away from chips B and C (-0.57 ns of margin, round-trip budget). Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
+held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample with the tolerance below for each. The reset values (chip A -2, chips B and C 0) are the difference of each chip's measured phase (its capture clock with the middle of its pointer delay, see the tolerance below) from the middle of those of chips B and C, less the cycle taken by training, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so chip A's round trip sits a quarter of a cycle below those of B and C at every ``ROUND_TRIP`` value. With the assumed board figures that leaves chip A within the tolerance on a board at their middle, but not at their ends, where releases 1.0 and 2.0 can capture chip A one sample away from chips B and C (-0.56 ns of margin, round-trip budget). Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -80,11 +80,11 @@ Derivation. The pair that completes sample n is written at the ``clk_adc`` edge 
 
 less the write-to-read delay on the upper side and the hold time on the lower side. L_CAP = 16 gives the window 5 < R < 13 centred on 9, next to the 9.5-cycle board estimate.
 
-Tolerance. The training gives the right latency whenever ``|R - RT_k/8 - (phi - phi_est)| < 1/2`` cycle, where phi is the true phase and phi_est = q/4 + 1/8. The error of phi_est is at most 1/8 cycle plus the sampler uncertainty d, so RT_k must lie within 3/8 cycle - d of chip k's real round trip. At 120 MHz this is 3.125 ns - d, the tolerance of every round-trip budget.
+Tolerance. The training gives the right latency whenever ``|R - RT_k/8 - (phi - phi_est)| < 1/2`` cycle, where phi is the true phase and phi_est = q/4 + 1/8. The error of phi_est is at most 1/8 cycle plus the sampler uncertainty d, so RT_k must lie within 3/8 cycle - d of chip k's real round trip. At 120 MHz this is 3.125 ns - d, the tolerance of every round-trip budget. Note that this is narrower than the half cycle that a phase measurement without quantization would allow.
 
-The quarter is taken where the pointer changes at the 12 first-stage sampler flops (3 bits at 4 phases), which is the capture clock at the pointer flops plus their clock to output and the route to each sampler flop. This pointer delay differs from flop to flop. Its middle over the 12 flops delays the measured phase, so it counts in R as the budgets give it and in the derivation of the ``ROUND_TRIP_CHIP`` reset values. Half its spread counts in d, which is therefore the assumed aperture and skew of the four sampling clocks (0.2 ns) plus that half spread, chip by chip and taken from each routed run.
+The quarter is taken where the pointer changes at the 12 first-stage sampler flops (3 bits at 4 phases), which is the capture clock at the pointer flops plus their clock to output and the route to each sampler flop. This pointer delay differs from flop to flop. Its middle over the 12 flops delays the measured phase, so it counts in R as the budgets give it and in the derivation of the ``ROUND_TRIP_CHIP`` reset values. Half its spread counts in d, which is therefore the assumed aperture and skew of the four sampling clocks (0.2 ns) plus that half spread, chip by chip and taken from each routed run. The sampler flops are placed within three tiles of the pointer flop that drives them, on the sites with the fastest paths from it (floorplan section).
 
-.. list-table:: Pointer delay at the sampler flops in ns, seed 1 of both releases at commit 2dad4e1 (round-trip budget, clock to output of 0.33 to 0.40 ns included, fast to slow corner)
+.. list-table:: Pointer delay at the sampler flops in ns, seed 1 of both releases at commit c0d5903 (round-trip budget, clock to output of 0.33 to 0.40 ns included, fast to slow corner)
    :header-rows: 1
 
    * - run
@@ -95,16 +95,16 @@ The quarter is taken where the pointer changes at the 12 first-stage sampler flo
      - d
    * - release 1, seed 1
      - A, B, C
-     - 0.30 to 0.82, 0.31 to 0.94, 0.30 to 0.57
-     - 0.84 to 1.02, 0.91 to 1.09, 0.74 to 0.90
-     - 0.22, 0.28, 0.10
-     - 0.42, 0.48, 0.30
+     - 0.30 to 0.73, 0.30 to 0.94, 0.30 to 0.53
+     - 0.81 to 0.98, 0.90 to 1.08, 0.73 to 0.88
+     - 0.18, 0.29, 0.08
+     - 0.38, 0.49, 0.28
    * - release 2, seed 1
      - A, B, C
-     - 0.31 to 0.77, 0.31 to 0.79, 0.30 to 0.57
-     - 0.83 to 1.00, 0.83 to 1.01, 0.74 to 0.90
-     - 0.20, 0.21, 0.10
-     - 0.40, 0.41, 0.30 Note that this is narrower than the half cycle that a phase measurement without quantization would allow.
+     - 0.30 to 0.79, 0.30 to 0.62, 0.30 to 0.56
+     - 0.84 to 1.01, 0.76 to 0.92, 0.74 to 0.89
+     - 0.21, 0.13, 0.10
+     - 0.41, 0.33, 0.30
 
 Fill. The fill F = P - read address + e + 4 (mod 8, 0 meaning 8) is 13 - I right after training and steps by one whenever the real round trip moves by a cycle. Training accepts F of 2 to 6, so the usable round trip at training is 7 <= R < 12 cycles (RT_k 56 to 95 within the tolerance). ``fill_warning`` is set for F of 7, 0 or 1, which happens when the round trip has moved by more than 2 cycles from its training value. With ``AUTO_RETRAIN`` set the chip is then retrained. Note that a retrain keeps L_CAP only when RT_k is still within the tolerance, so a warning in the field means that the registers no longer match the board.
 

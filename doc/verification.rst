@@ -1592,6 +1592,11 @@ register found.
    store (free, filling)           the trigger unit unknown
    Gray event counts into clk_bus  source event unknown before the  the count only moves while the source
    and IRQ_STATUS                  source's first edge              domain is out of reset
+   events in flight and lost       claim and loss flags of the      the flags (``claim``, ``claim_slot``,
+   counts of the slot manager,     slot manager, which the counts   ``lost_refused``, ``lost_link``,
+   kept through every reset, and   take at the first clk_sys edge,  ``dropping``) start at their reset values
+   from them every slot state      unknown before the reset
+                                   clears them at that edge
    ==============================  ===============================  ==========================================
 
 After the fixes, a scan of every flop of the elaborated design 20 us and

@@ -353,6 +353,15 @@ module slot_manager
       carried[s] = '0;
       carried_more[s] = 17'd1;
     end
+
+    // These take the claim and loss flags at the first clk_sys edge after
+    // power-up, which is the edge at which the reset first clears the flags,
+    // so the flags need their reset values as power-on values too.
+    claim = 1'b0;
+    claim_slot = '0;
+    lost_refused = 1'b0;
+    lost_link = 1'b0;
+    dropping = '0;
   end
 
   // lowest free slot of the previous cycle, still free because claims are spaced

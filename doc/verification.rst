@@ -442,8 +442,8 @@ Board models
                  before it starts, because the capture section gives no
                  rule for it. The rate build, whose chips are silent, and
                  the loopback stand-in, which has no device route, take the
-                 ball's DCO, and the four-state run delays its free-running
-                 DCO A in the same way.
+                 ball's DCO, and the four-state run delays chip A's DCO in
+                 the same way.
    pmt_source    one analogue signal per photomultiplier in high-gain codes,
                  giving the high gain (baseline, noise, pulse) and the low gain
                  at 1/64 of it, so the high gain saturates at 4095 and the low
@@ -1373,11 +1373,8 @@ release`` runs beside those of release 1:
   0 SDRAM timing violations. Given the release-1 netlist it fails on the
   first shape-unit probe (``u_bus.shape.u_shape_store.read_enable is not in
   the netlist``).
-- ``make xcheck-release2`` adds the shape unit's hit, load, stream and
-  store-flight outputs to the pins' list and checks them from the end of the
-  shape unit's first reset, because its replayed load comes before the pins'
-  window. On commit 2561ce8 it passes 20 of 20, with one load 3.0 us into
-  the run and 28 stream entries.
+- ``make xcheck-release2`` runs the four-state run of release 2, which also
+  loads a template and checks the shape unit's outputs (Four-state check).
 
 Coefficient store during a stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1596,19 +1593,132 @@ Of the 53 lines still uncovered, these are known:
 Four-state check
 ----------------
 
-``tb/top/xcheck.sh`` elaborates the RTL with yosys, simulates the result in
-Icarus with every input quiet and no bus access, and fails when any control
-output is unknown in the 50 us after the 5 us that follow the release of
-``bus_reset_n``. Yosys turns an ``if`` into a multiplexer, so an unknown
-condition gives an unknown result where an event simulator would take the
-else branch.
+``tb/top/xcheck.sh`` (``make xcheck`` and ``make xcheck-release2``)
+elaborates the RTL of one release with yosys and simulates the result in
+Icarus with board models around it, and fails when a control output is
+unknown after reset. The elaboration takes the CI build's SDRAM power-up wait
+of 2,000 clk_sdram cycles (``XCHECK_POWER_UP_CYCLES``), as
+``tb/top/run.sh`` does. Yosys turns an ``if`` into a multiplexer, so an
+unknown condition gives an unknown result where an event simulator would take
+the else branch.
 
-A flop with an asynchronous reset is unknown until the first clock edge of its
-domain, because the synchronized reset starts high from its declared value and
-so has no rising edge. A flop without a reset that is enabled by such a flop
-samples an unknown enable on that first edge, and a toggle or a count keeps
-the unknown value for good. That was the cause of every unknown control
-register found.
+The testbench (``tb/top/xcheck_tb.sv``) has its own controller and SDRAM
+model, because Icarus does not compile those of the top-level testbench, and
+``tb/top/tb_pkg.sv`` leaves out its signal sources when ``XCHECK`` is
+defined, because Icarus takes no queue inside a class.
+
+.. table:: Board models of the four-state run
+
+   ================  ==========================================================
+   model             behaviour
+   ================  ==========================================================
+   ADC chips         the three models of the top-level testbench
+                     (``tb/top/adc_chip.sv``), test pattern set through the
+                     serial port, lane skews fixed within +-0.9 ns, DCO A
+                     delayed by its 6.3 ns route, baselines 200/170, 220/175
+                     and 240/180 codes
+   SDRAM             ``tb/top/xcheck_sdram.sv``, single bursts at CAS latency
+                     3, contents unknown until written, read data unknown
+                     outside the window from tAC after the previous edge to tOH
+                     after its own edge, masked bytes released. A command
+                     before the power-up wait or another mode fails the run.
+                     The timing checks stay with the top-level testbench's
+                     model.
+   controller        the bus cycles of the interface manual, outputs 2 ns after
+                     the rising edge, inputs taken at the falling edge,
+                     ``bus_ad`` driven again two cycles after a read
+   auxiliary ADC     a walking pattern on both channels, 100 MHz
+   PPS               a 1 us pulse every 100 us, from 10 us after the
+                     configuration
+   flash             ``flash_miso`` held low
+   ================  ==========================================================
+
+.. table:: Four-state run sequence
+
+   ====  ======================================================================
+   step  bus accesses and inputs
+   ====  ======================================================================
+   1     ``bus_reset_n`` low for 2 us, ID read in the first bus cycle after
+         clk_bus leaves reset, VERSION, IMAGE, SCRATCH written and read
+   2     configuration in bursts (STABLE_TIME 1,500, ROUND_TRIP 76, pedestals,
+         T1_THRESHOLD 800, T1_COINC 2, TRIG_MASK T1 and soft, TRACE_LEN 128,
+         PRETRIG_LEN 32, PPS_PERIOD 12,000, AUX_PPS_PERIOD 10,000), CONTROL 7,
+         MUON_CONTROL 1, APPLY, IRQ_ENABLE 0x7F, SECOND_SET and SECOND_ARM
+   3     release 2 only: 28 coefficients of each photomultiplier in one burst
+         each, SHAPE_LOAD, a write during its stream, SHAPE_STATUS polled
+         until LOAD_PENDING is 0
+   4     a status read of clk_sys, clk_sdram, clk_aux and the muon window,
+         STATUS polled until the three chips are trained and live and
+         SYS_READY and SDRAM_READY are set, AUX_COUNT, AUX_PPS_STATE and
+         SDRAM_STATUS
+   5     one read of the event data port, which gives 0xDEAD after 1,024
+         edges with ACCESS_ERROR
+   6     a step of 2,000 high-gain codes for six samples on chips A and B (a T1
+         coincidence), COMMAND SOFT_TRIGGER, IRQ_STATUS polled for EVENT and
+         cleared, EVENTS_WRITTEN polled until 2
+   7     EVENT_REQUEST for events 0 and 1, each stream read in bursts of at most
+         200 words with stalls and checked for the status word 0x5A00, the
+         header marker, the TRACE_LEN word and the trailer 0x5AF0,
+         READ_STATUS, IRQ_STATUS cleared
+   8     8 words of the muon status, HIST_SWAP, 8 words of the histogram
+         stream, FLASH_COMMAND READ_ID with FLASH_STATUS polled until it is
+         not busy, STATUS
+   ====  ======================================================================
+
+A step that does not complete (a word not given within its wait, a wrong ID,
+SCRATCH or stream word, a training or an event that does not come) fails the
+run, as does an error reported by the ADC or SDRAM model, and the run stops
+with a failure at 600 us (``+run_limit_us``).
+
+The check window starts when the last of the clk_bus, clk_sys and clk_sdram
+resets of power-up is released and ends with the last step.
+
+.. list-table:: Outputs of the four-state check
+   :header-rows: 1
+   :widths: 45 55
+
+   * - output
+     - rule in the check window
+   * - ``trig_out``, ``bus_wait_n``, ``bus_irq_n``, ``adc_sclk``,
+       ``adc_csb``, ``flash_cs_n``, the flash clock (``USRMCLK``),
+       ``sample_clk_out``, ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
+       ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``
+     - 0 or 1 at every instant, and every one except ``sdram_cke`` changes
+       at least once
+   * - ``bus_ad``
+     - released (every bit z) or every bit 0 or 1 at every instant, and every
+       bit 0 or 1 in every word that the controller takes
+   * - ``adc_sdata``
+     - 0 or 1 at every rising ``adc_sclk`` with an ``adc_csb`` low
+   * - ``flash_mosi``
+     - 0 or 1 at every rising flash clock with ``flash_cs_n`` low
+   * - ``sdram_ba``, ``sdram_a``
+     - the bits that the command takes, at every rising ``sdram_clk`` with a
+       command: all for ACTIVE and LOAD MODE, ``ba``, A10 and the column for
+       READ and WRITE, A10 and, for one bank, ``ba`` for PRECHARGE
+   * - ``sdram_dq``
+     - every byte that ``sdram_dqm`` does not mask, at every WRITE
+   * - release 2: ``shape_hit``, ``load_done``, ``coefficient_valid``,
+       ``coefficient_entry`` and ``coefficient_last`` while valid,
+       ``in_flight`` and ``load_pending`` of the coefficient store
+     - 0 or 1 from the end of the shape unit's first clk_sys reset to the last
+       step (internal nets, because the replayed load after that reset comes
+       before the window)
+
+A failure gives the number of times the output became unknown, the first
+time and the total time. The report also gives for every pin the time from
+which it has been known and its number of changes in the window, and for
+every qualified output the number of times it was taken.
+
+A flop is unknown until the first clock edge of its domain, whether its reset
+is asynchronous (the synchronized reset starts high from its declared value
+and so has no rising edge) or synchronous (the reset acts only at that edge).
+A flop without a reset that takes such a flop at that first edge, as an
+enable or as data, keeps the unknown value for good when it is a toggle or a
+count. On the device every flop starts at 0 or at its declared value, so the
+RTL declares the power-on value of every flop that a flop without a reset
+takes at that edge, equal to its reset value. That was the cause of every
+unknown control register found.
 
 .. table:: Unknown control registers and their fixes
 
@@ -1637,24 +1747,62 @@ register found.
                                    clears them at that edge
    ==============================  ===============================  ==========================================
 
-After the fixes, a scan of every flop of the elaborated design 20 us and
-50 us into the run finds unknown values only in data that was never written
-(handshake and FIFO payloads, the auxiliary calibration of samples that never
-arrived, event store entries) and in two units that this check does not
-cover: the capture alignment's training state, which runs only in training,
-and the muon channels and histograms.
+The slot manager's row showed only once the run had trained chips and a
+trigger. Without its fix both releases pulse ``trig_out`` for the T1 pulse and
+the soft trigger, but every trigger is lost with an unknown loss flag:
+IRQ_STATUS bit 6 (LOST) is unknown, so in release 1 84 words of IRQ_STATUS are
+taken unknown from 156.7 us and ``bus_irq_n`` is unknown twice after the
+interrupt is cleared (10.75 us in all), no word is written to the SDRAM and
+both requests answer 0x5A01.
 
-.. table:: Four-state check
+A scan of every register of the elaborated release-1 design at 234.5 us, after
+both events were read, finds unknown values only in data that was never loaded
+and that no valid flag passes on:
 
-   ======  ============================================  ===========================
-   run     trig_out                                      other 13 outputs
-   ======  ============================================  ===========================
-   before  unknown in all 100,000 samples from 7.000 us  known
-   after   known                                         known
-   ======  ============================================  ===========================
+- the muon channel and histogram registers of PMT3, which saw no pulse, and
+  the muon unit's copies of that channel's FIFO head,
+- the read address and output registers of the slots that were never read,
+- the trigger unit's register of the late shape stretch, which reads a queue
+  entry not yet written,
+- the skid registers of the read DMA, which hold released ``sdram_dq``, and
+  the SDRAM input registers between reads.
 
-The check passes 14 of 14 on commit 989277f, the RTL of the closing round
-r16, as it did on dcd9e16, the RTL of r14.
+Two plusargs plant an unknown, so that the check is seen to fail.
+``+plant_unknown_refresh`` (both releases) makes the SDRAM refresh timer
+unknown once both events have been read, as an unreset counter would be, and
+``+plant_unknown_sample`` (release 2) makes the shape unit's input samples
+unknown 10 us into the window.
+
+.. table:: Four-state runs
+
+   ===========================================  ==============================================================  ==========
+   run                                          result                                                          run time
+   ===========================================  ==============================================================  ==========
+   release 1                                    21 passed, 0 failed, window 2.062 to 240.565 us, two events     3 min 54 s
+                                                read (2 x 1,057 words), 2,376 words taken in all
+   release 2                                    27 passed, 0 failed, window 2.062 to 241.239 us, two events     4 min 45 s
+                                                read, 2 coefficient loads with 56 stream entries
+   release 1, ``+plant_unknown_refresh``        13 passed, 9 failed: ``sdram_cs_n``, ``sdram_ras_n``,
+                                                ``sdram_cas_n``, ``sdram_we_n`` and ``sdram_dqm`` unknown
+                                                from 230.488 us, ``sdram_ba`` and ``sdram_a`` in 504
+                                                commands, the STATUS word on ``bus_ad`` at 239.5 us, and the
+                                                SDRAM model's error on unknown command pins
+   release 2, ``+plant_unknown_refresh``        19 passed, 9 failed, the same outputs from 231.167 us
+   release 2, ``+plant_unknown_sample``         26 passed, 1 failed: ``shape_hit`` unknown from 12.179 us
+                                                to the end
+   ===========================================  ==============================================================  ==========
+
+The run times include the yosys elaboration and the Icarus build, with the two
+releases run side by side. In both releases every pin is known from 0.037 to
+0.048 us (``sample_clk_out`` and ``sdram_clk`` from 0), before any reset is
+released, and STATUS shows the three chips trained and SDRAM_READY set at
+128.6 us (release 1) and 129.3 us (release 2).
+
+The run does not reset a domain after power-up (RESET_SYS, RESET_SDRAM, a bus
+reset, a stopped ``aux_clk`` or ADC clock), so it does not show the outputs
+across such a reset, and it fires no trigger of the time-over-threshold,
+multiplicity, auxiliary or shape types and no PPS fault. The flash answers with
+``flash_miso`` held low, and no muon FIFO entry is popped.
 
 Gate-level models
 -----------------

@@ -16,6 +16,7 @@ module adc_chip #(
   import tb_pkg::*;
 
   localparam int PIPELINE = 9;
+  localparam real LANE_BASE = 1.5;
 
   // round trip from a forwarded edge at the FPGA pin to the DCO edge
   // that carries that sample back, pipeline included
@@ -111,7 +112,6 @@ module adc_chip #(
   // a delayed assignment reads its right-hand side only when the delay
   // ends in this simulator, so the word travels the round trip as a task
   // argument and the lanes add only their short skew to a stable value
-  localparam real LANE_BASE = 1.5;
   logic [11:0] stage_high, stage_low;
   bit stage_first;
   event stage;

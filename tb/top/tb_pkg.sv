@@ -44,6 +44,9 @@ package tb_pkg;
     endcase
   endfunction
 
+  // Icarus takes no queue inside a class, so the four-state run builds the
+  // package without the signal sources
+`ifndef XCHECK
   // flat-top pulse used for time over threshold
   typedef struct packed {
     longint start;
@@ -140,5 +143,6 @@ package tb_pkg;
       return clamp12(total);
     endfunction
   endclass
+`endif
 
 endpackage

@@ -28,10 +28,14 @@ esac
 for tool in yosys yosys-config iverilog vvp; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-for file in flow/rtl_files.f flow/ecp5_io_cells.v sim/prims/prims.f tb/top/xcheck_tb.sv; do
+tb_files="rtl/common/digitizer_pkg.sv tb/top/tb_pkg.sv tb/top/adc_chip.sv tb/top/xcheck_sdram.sv"
+for file in flow/rtl_files.f flow/ecp5_io_cells.v sim/prims/prims.f $tb_files tb/top/xcheck_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 mkdir -p "$build"
+
+# the ci build's SDRAM power-up wait (tb/top/run.sh), which the model checks
+power_up=${XCHECK_POWER_UP_CYCLES:-2000}
 
 # elaborated rtl
 # Icarus does not parse every construct of the rtl, so the slang front end
@@ -39,7 +43,8 @@ mkdir -p "$build"
 # multiplexers there, which propagate an unknown select where an if would
 # take its else branch.
 TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
-  read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=$release --top digitizer_top
+  read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=$release \
+    -G SDRAM_POWER_UP_CYCLES=$power_up --top digitizer_top
   hierarchy -top digitizer_top
   proc
   bwmuxmap
@@ -47,13 +52,13 @@ TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
   write_verilog -noattr $build/digitizer_top_elaborated.v" > /dev/null 2>&1 ||
   fail "yosys could not elaborate the rtl, see $build/elaborate.log"
 
-iverilog -g2012 $release_options -o "$build/xcheck.vvp" -s xcheck_tb $(cat sim/prims/prims.f) \
-  "$build/digitizer_top_elaborated.v" tb/top/xcheck_tb.sv > "$build/iverilog.log" 2>&1 ||
+iverilog -g2012 $release_options -DXCHECK -DSDRAM_POWER_UP_CYCLES=$power_up -o "$build/xcheck.vvp" -s xcheck_tb \
+  $(cat sim/prims/prims.f) $tb_files "$build/digitizer_top_elaborated.v" tb/top/xcheck_tb.sv > "$build/iverilog.log" 2>&1 ||
   fail "iverilog could not build the testbench, see $build/iverilog.log"
 
 vvp -n "$build/xcheck.vvp" "$@" > "$build/xcheck.log" 2>&1
 status=$?
 echo "release $release"
-grep -E "^(PASS|FAIL) |^shape unit: |passed, .* failed" "$build/xcheck.log"
+grep -E "^(PASS|FAIL) |^run: |^shape unit: |passed, .* failed" "$build/xcheck.log"
 grep -qE "^[0-9]+ passed, 0 failed$" "$build/xcheck.log" || status=1
 exit $status

@@ -37,13 +37,17 @@ mkdir -p "$build"
 # the ci build's SDRAM power-up wait (tb/top/run.sh), which the model checks
 power_up=${XCHECK_POWER_UP_CYCLES:-2000}
 
+# the image setting of the same release's synthesis
+image=1
+[ "$release" = 2 ] && image=0
+
 # elaborated rtl
 # Icarus does not parse every construct of the rtl, so the slang front end
 # elaborates it and the plain Verilog result is simulated. Processes become
 # multiplexers there, which propagate an unknown select where an if would
 # take its else branch.
 TMPDIR=/tmp yosys -q -l "$build/elaborate.log" -p "
-  read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=$release \
+  read_slang $(yosys-config --datdir)/ecp5/cells_bb.v flow/ecp5_io_cells.v -F flow/rtl_files.f -G RELEASE=$release -G IMAGE=$image \
     -G SDRAM_POWER_UP_CYCLES=$power_up --top digitizer_top
   hierarchy -top digitizer_top
   proc

@@ -60,11 +60,10 @@ def fastest_delays(source):
     return best
 
 
-def candidates(pointer, side, around=None, tiles=None):
-    place = ctx.getBelLocation(pointer.bel) if around is None else around
-    tiles = reach if tiles is None else tiles
-    for x in range(place.x - tiles, place.x + tiles + 1):
-        for y in range(place.y - tiles, place.y + tiles + 1):
+def candidates(pointer, side):
+    place = ctx.getBelLocation(pointer.bel)
+    for x in range(place.x - reach, place.x + reach + 1):
+        for y in range(place.y - reach, place.y + reach + 1):
             if x < 2 or y < 2 or in_area(x, y) != side:
                 continue
             for slice_name in "ABCD":
@@ -134,55 +133,56 @@ for chip, cell, pointer in samplers:
 # The flop with the fewest sites left goes first, because every flop of a tile must share one
 # clock net, clock edge and reset, so the first sampler in a tile closes it to the other three
 # phases.
-rows = []
-kept = []
-while pending:
-    choices = []
-    failed = []
-    for index, (chip, cell, pointer, ranked) in enumerate(pending):
-        sites = valid_sites(cell, ranked)
-        if not sites:
-            failed.append(cell.name)
-        else:
-            choices.append((len(sites), sites[0][0], index, sites[0]))
-    # A flop left without a site near its pointer goes back to the placer's site, or the
-    # nearest legal one to it, because its route is then only as long as the placer made it
-    # and the budgets take the routed delay.
-    if failed:
-        name = failed[0]
-        index = next(position for position, item in enumerate(pending) if item[1].name == name)
-        chip, cell, pointer, _ = pending.pop(index)
-        old, start = starts[cell.name]
-        side = in_area(start.x, start.y)
-        bel = None
-        for option in [old] + list(candidates(pointer, side, start, 2)):
-            try:
-                if not ctx.checkBelAvail(option):
-                    continue
-            except Exception:
-                continue
-            ctx.bindBel(option, cell, STRENGTH_USER)
-            if ctx.isBelLocationValid(option, False):
-                bel = option
-                break
-            ctx.unbindBel(option)
-        if bel is None:
-            raise RuntimeError(f"place_samplers: no free flop site near the pointer or near its own placement "
-                               f"for {name}")
-        delay = delays[pointer.name].get(str(ctx.getBelPinWire(bel, "M")))
-        kept.append(name)
-    else:
-        _, _, index, (delay, bel) = min(choices)
-        chip, cell, pointer, _ = pending.pop(index)
-        ctx.bindBel(bel, cell, STRENGTH_USER)
+def row(chip, cell, pointer, bel, delay):
     old, start = starts[cell.name]
     before = delays[pointer.name].get(str(ctx.getBelPinWire(old, "M")))
     after = ctx.getBelLocation(bel)
     pointer_place = ctx.getBelLocation(pointer.bel)
     distance = max(abs(after.x - pointer_place.x), abs(after.y - pointer_place.y))
-    rows.append(f"{chip}\t{cell.name}\t{pointer.name}\t{pointer_place.x},{pointer_place.y}\t{start.x},{start.y}\t"
-                f"{after.x},{after.y}\t{distance}\t{bel}\t"
-                f"{'-' if before is None else f'{before:.3f}'}\t{'-' if delay is None else f'{delay:.3f}'}")
+    return (f"{chip}\t{cell.name}\t{pointer.name}\t{pointer_place.x},{pointer_place.y}\t{start.x},{start.y}\t"
+            f"{after.x},{after.y}\t{distance}\t{bel}\t"
+            f"{'-' if before is None else f'{before:.3f}'}\t{'-' if delay is None else f'{delay:.3f}'}")
+
+
+def attempt(excluded):
+    work = [item for item in pending if item[0] not in excluded]
+    placed = []
+    while work:
+        choices = []
+        for index, (chip, cell, pointer, ranked) in enumerate(work):
+            sites = valid_sites(cell, ranked)
+            if not sites:
+                return placed, chip
+            choices.append((len(sites), sites[0][0], index, sites[0]))
+        _, _, index, (delay, bel) = min(choices)
+        chip, cell, pointer, _ = work.pop(index)
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        placed.append(row(chip, cell, pointer, bel, delay))
+    return placed, None
+
+
+# A chip with a flop left without a site keeps the placer's sites for all its samplers, which
+# were legal, and the other chips are placed again around them. The budgets take the routed
+# delays either way.
+excluded = set()
+while True:
+    placed, failed = attempt(excluded)
+    if failed is None:
+        break
+    excluded.add(failed)
+    for _, cell, _, _ in pending:
+        if cell.bel is not None:
+            ctx.unbindBel(cell.bel)
+    for chip, cell, _, _ in pending:
+        if chip in excluded:
+            ctx.bindBel(starts[cell.name][0], cell, STRENGTH_USER)
+            if not ctx.isBelLocationValid(starts[cell.name][0], False):
+                raise RuntimeError(f"place_samplers: {cell.name} does not fit back on its own site")
+rows = placed
+for chip, cell, pointer, _ in pending:
+    if chip in excluded:
+        bel = starts[cell.name][0]
+        rows.append(row(chip, cell, pointer, bel, delays[pointer.name].get(str(ctx.getBelPinWire(bel, "M")))))
 rows.sort()
 
 with open(os.path.join(os.environ.get("PNR_OUT", "."), "samplers.tsv"), "w") as record:
@@ -193,7 +193,7 @@ for chip in range(chips):
     fields = [row.split("\t") for row in rows if row.startswith(f"{chip}\t")]
     fastest = [float(field[-1]) for field in fields if field[-1] != "-"]
     near = sum(1 for field in fields if int(field[6]) <= 1)
-    back = sum(1 for field in fields if field[1] in kept)
     span = f"{min(fastest):.3f} to {max(fastest):.3f} ns" if fastest else "none within the search"
-    print(f"place_samplers: chip {chip}, {len(fields)} sampler flops placed, {near} in or next to their "
-          f"pointer's tile, {back} left at or beside the placer's site, fastest path {span}")
+    kept = ", left on the placer's sites" if chip in excluded else ""
+    print(f"place_samplers: chip {chip}, {len(fields)} sampler flops placed{kept}, {near} in or next to their "
+          f"pointer's tile, fastest path {span}")

@@ -135,7 +135,7 @@ The plan was reviewed twice before design work once more when the floorplan chan
    * - H1
      - Chip A's round trip was taken to be 0.78 to 0.85 cycle longer than those of chips B and C, because DCO A reaches PLL1 over general routing, against a tolerance window at most 0.75 cycle wide, so that releases 1.0 and 2.0 would capture chip A one sample away from B and C at the board's ROUND_TRIP, and a trigger referenced on chip A would move by 8.33 ns between those images and corrected ones.
      - high
-     - Each chip has its own signed correction in eighths of a cycle (ROUND_TRIP_CHIP), added to ROUND_TRIP at its training, and VERSION's revision (1 and above) tells the corrected images from releases 1.0 and 2.0. The test showed that training takes chip A's lanes one cycle early, so chip A's round trip in the capture's terms is a quarter of a cycle shorter than the others', not 0.8 longer: releases 1.0 and 2.0 align chip A at the board figures' middle but not at their ends (-0.26 ns in the round-trip budget), and chip A's correction is -2 eighths, not the +6 first derived. The capture section states the rule and the offset of releases 1.0 and 2.0.
+     - Each chip has its own signed correction in eighths of a cycle (ROUND_TRIP_CHIP), added to ROUND_TRIP at its training, and VERSION's revision (1 and above) tells the corrected images from releases 1.0 and 2.0. The test showed that training takes chip A's lanes one cycle early, so chip A's round trip in the capture's terms is a quarter of a cycle shorter than the others', not 0.8 longer: releases 1.0 and 2.0 align chip A at the board figures' middle but not at their ends (-0.55 ns in the round-trip budget with the write pointer's routes to the sampler flops counted, release run of 7dfb7cb), and chip A's correction is -2 eighths, not the +6 first derived. The capture section states the rule and the offset of releases 1.0 and 2.0.
      - Top-level test round_trip_chips (CI lists of both releases): chip A's capture clock 6.3 ns late in the board model, ROUND_TRIP written for chips B and C; one pulse on all three photomultipliers gives every chip's sample on the same cycle, merged samples and coincidences equal to the model, a retrain of chip A alone keeps L_CAP, and photomultiplier 1 alone triggers at L_TRIG; passing, also at 6.26 and 6.75 ns. It passes on the design of 489c6e1 at a 6.8 ns route and fails with a correction of +6 (run record r25).
    * - H2
      - The header took the bank latched at the load, while y(n) is computed when sample n + 27 reaches the multipliers, so a load between a reference and its window's end gives y(n) under one bank and a header naming the other, and a peak compare across a load can form a hit that neither set forms.

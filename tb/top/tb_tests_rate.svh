@@ -90,7 +90,7 @@
   real copy_started = 0.0;
   real copy_longest = 0.0;
   real copy_total = 0.0;
-  longint copies = 0;
+  longint copies_done = 0;
   longint sdram_cycles = 0;
   longint sdram_copy_cycles = 0;
   longint sdram_read_cycles = 0;
@@ -132,7 +132,7 @@
     if (dut.copy_active && !copy_last) copy_started = $realtime;
     if (!dut.copy_active && copy_last && copy_started > 0.0) begin
       took = $realtime - copy_started;
-      copies++;
+      copies_done++;
       copy_total += took;
       if (took > copy_longest) copy_longest = took;
     end
@@ -511,7 +511,7 @@
     note($sformatf("rate result: free slots at accept 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d", free_at_accept[0],
                    free_at_accept[1], free_at_accept[2], free_at_accept[3], free_at_accept[4]));
     note($sformatf("rate result: copies %0d, mean %.1f us, longest %.1f us; sdram copy %.1f%%, read %.1f%% of cycles",
-                   copies, copies > 0 ? copy_total / copies / 1000.0 : 0.0, copy_longest / 1000.0,
+                   copies_done, copies_done > 0 ? copy_total / copies_done / 1000.0 : 0.0, copy_longest / 1000.0,
                    100.0 * sdram_copy_cycles / (sdram_cycles > 0 ? sdram_cycles : 1),
                    100.0 * sdram_read_cycles / (sdram_cycles > 0 ? sdram_cycles : 1)));
     note($sformatf("rate result: data port time-outs %0d", port_timeouts));

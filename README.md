@@ -1,6 +1,6 @@
 # Front-end digitizer for ground-array detector stations
 
-FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2.0 is commit 489c6e1, whose release run passed every step, the full-length runs of both releases included (section "Release 2.0" below). The current sources are release 1.1 and its release 2, made by the release run of 7dfb7cb, in which release 2 routed on two of its four seeds (section "Release 1.1"). Release 3, the second template bank, is specified and modelled but not built (known issue 19).
+FPGA image for the station's front-end board on one LFE5U-85F-8 in the CABGA554 package. Three dual 12-bit ADCs deliver the high- and low-gain channels of three photomultipliers on 36 LVDS lanes with one output clock per chip, and a co-located sensor delivers two 12-bit channels on 3.3 V CMOS with its own clock. The design trains every lane, merges the two gains of each photomultiplier into an 18-bit sample, forms the threshold, time-over-threshold, multiplicity and auxiliary triggers at a fixed latency, stamps each trigger against the GPS PPS, records traces in four on-chip slots, copies every event into a 64 MB SDR SDRAM ring and serves events and registers over the station controller's 16-bit bus at 40 MHz. A muon buffer with double-buffered charge and peak histograms and a flash bridge that protects the fallback image complete the shipping image. One top-level parameter builds release 1, the fallback image, or release 2, the field image, from the same sources. Release 2 adds the shape trigger: three 28-tap template filters with 84 multipliers in three bands around the multiplier rows, which release 1 keeps empty, a coefficient store on the bus and a stream into clk_sys. Release 1.0 is commit 35521b5 (section "Release 1.0" below). Release 2.0 is commit 489c6e1, whose release run passed every step, the full-length runs of both releases included (section "Release 2.0" below). The current sources are release 1.1 and its release 2. The release run of 7dfb7cb placed, routed and checked both, and the steps it failed were mended after it (known issue 24), so they are not yet signed off by one release run (section "Release 1.1"). Release 3, the second template bank, is specified and modelled but not built (known issue 19).
 
 The reference manual is in `doc/`: `specification.rst` (with its sections in `doc/spec/`), `interface.rst` (ports, bus protocol, register map), `design_review.rst` (review findings and the tests that cover them), `verification.rst` (reference model, testbenches, test list) and `handoff.rst` (board hand-off: pin and bank plan with the generated `handoff_pins.rst`, clock and reset plan, floorplan). The interface timing budgets are a section of the specification (`doc/spec/io_budgets.rst`).
 
@@ -121,13 +121,13 @@ Release 1.1 is release 1 from the current sources, the fallback image for every 
 |---|---|
 | release 1, seeds 1 (committed) to 4 | every clock met with hold: clk_sys 146.99 / 141.38 / 141.50 / 134.90 MHz, clk_sdram 130.77 / 133.96 / 129.48 / 127.32, aux_clk 130.33 to 162.39, clk_bus 90.31 to 96.26, clk_adc0 to 2 above 425, worst hold +0.027 ns; judge PASS, 3 of 3 others |
 | release 2, seeds 1 (committed) and 2 | every clock met with hold: clk_sys 132.91 / 141.14 MHz, clk_sdram 100.88 / 112.73, aux_clk 164.77 / 180.12, clk_bus 75.20 / 75.63, clk_adc0 to 2 above 362, worst hold +0.027 ns; judge PASS, 1 of 3 others |
-| release 2, seeds 3 and 4 | stopped before routing in the release run: the sampler placement step found no site within three tiles for two flops (r28); RELEASE2_SEEDS_3_4_RESULT |
-| clock crossings | PASS on the six routed runs of the release with the check that follows every launch clock (the step failed on the two missing runs); RELEASE2_SEEDS_3_4_CROSSINGS |
-| round trip of each chip | DCO A 6.26 to 6.75 ns, pointer routes to the sampler flops 0.30 to 0.78 ns, chip margins 0.37 to 0.79 ns on the six routed runs, corrections derived -2 / 0 / 0; one ROUND_TRIP for all three chips with half an eighth for rounding -0.00 ns on the committed seed (known issue 21) |
+| release 2, seeds 3 and 4 | stopped before routing in the release run: the sampler placement step found no site within three tiles for two flops (r28). From a clean clone of 1de7b64, whose step keeps such a chip's samplers on the placer's sites, both met every clock with hold: clk_sys 139.86 / 139.88 MHz, clk_sdram 103.62 / 105.16, aux_clk 178.44 / 178.57, clk_bus 78.81 / 71.95, worst hold +0.108 ns; with them release 2 meets on all four seeds |
+| clock crossings | PASS on the six routed runs of the release with the check that follows every launch clock (the step failed on the two missing runs), and on release 2's seeds 3 and 4 of 1de7b64; worst elastic-buffer arrival 7.480 ns against 8.333 ns |
+| round trip of each chip | DCO A 6.26 to 6.75 ns, corrections derived -2 / 0 / 0 (the reset value) over all eight runs (the release's six and release 2's seeds 3 and 4 of 1de7b64), chip margins 0.14 to 0.79 ns, chip A line by line 0.14 ns; the smallest is release 2 seed 3, whose chip A samplers stayed on the placer's sites (pointer routes 0.43 to 1.01 ns against 0.30 to 0.80 ns elsewhere); one ROUND_TRIP for all three chips with half an eighth for rounding -0.00 ns on the committed seed (known issue 21) |
 | budgets, flash images, pins, resources | interface budgets of the committed seed as before (the round-trip line against the reset value ROUND_TRIP 76 is negative, known issue 10); both flash images pass every layout check; constraints equal to release 1.0's (empty diff) and all 155 pins on the same bels in both images; release 2 29,022 LUTs, 31,872 FFs, 92 EBRs, 92 multipliers, the shape trigger 6,015 LUTs |
 | field upgrade | release 1.0's own flash image upgraded to the release-2 field image, fallback and jump table unchanged |
 | netlist smoke tests, four-state runs | PASS in both releases; four-state run 21 of 21 (release 1) and 27 of 27 (release 2) with trained chips, bus accesses and an event copied and read |
-| coverage | COVERAGE_RESULT |
+| coverage | 98.4% of rtl/ lines in each release (41 and 55 tests of the CI and full lists, the shape unit 100%), from the release run's merged data reported again with two exclusion lines moved to their current line numbers (1b1c8ac); in the release run the report stopped at the first stale line |
 | full-length runs | FULL_RUN_RESULT |
 | top-level tests | CI lists 30 of 30 (release 1) and 19 of 19 (release 2) on a clean clone of 3f3b396, with the new tests `pps_header_counters`, `readout_status`, `apply_pending_read`, `aux_stop_sys_reset` and `image_register`, each failing on 2dad4e1 in release 1 and all but `image_register` in release 2, whose IMAGE was already right (r28) |
 
@@ -153,7 +153,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI lists 30 of 30 (release 1) and 19 of 19 (release 2) on a clean clone of 3f3b396; COVERAGE_LISTS | `make sim`, `make cover` and `make cover-release2` in the release run of 7dfb7cb |
+| top-level testbench against the reference model | CI lists 30 of 30 (release 1) and 19 of 19 (release 2) on a clean clone of 3f3b396; CI and full lists 41 of 41 (release 1) and 55 of 55 (release 2) in the coverage builds of the release run of 7dfb7cb | `make sim`, `make cover` and `make cover-release2` in the release run of 7dfb7cb |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: 8 of 8 on 2662272 | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | field upgrade beside running traffic | erase, program and read-back of field sectors through the flash bridge with every domain running, triggers at 8,000 a second, every event read and equal to the model, the fallback untouched, in release 2 with two coefficient loads among the flash steps | `flash_traffic` in both CI lists |
@@ -161,7 +161,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | all three chips on one sample with chip A's DCO delayed by its route | `round_trip_chips` in both CI lists: same-cycle samples, merged samples and coincidences equal to the model, a retrain of chip A alone keeps L_CAP, PMT1 alone at L_TRIG | r25 |
 | coefficient store outcomes where requests meet | a read on every cycle of a stream, SHAPE_LOAD at s, s + 1 and s + 2 of a replay, LOAD_PENDING after a bus reset, the full flag: `r2_coefficient_read_stream`, `r2_coefficient_replay_join`, `r2_coefficient_replay_drop` in the release-2 CI list, each check seen to fail in the self-check list | verification section "Coefficient store during a stream" |
 | flash image layout, seen to fail on bad images | 9 checks, eight bad images each rejected | `make flash-test` |
-| line coverage of the RTL by the top-level testbench, 90% | 98.8% over the 33 tests of the CI and full lists, every unit 97.3% or above | release run of 35521b5 |
+| line coverage of the RTL by the top-level testbench, 90% | 98.4% in release 1 (41 tests) and 98.4% in release 2 (55 tests, shape unit 100%), from the release run's merged data with two exclusion lines moved to their current line numbers | release run of 7dfb7cb, r28 |
 | four-state run, no unknown control output after reset | 21 of 21 (release 1) and 27 of 27 (release 2) with the CI power-up wait, trained chips, bus accesses and an event copied to the SDRAM and read | release run of 7dfb7cb |
 | smoke test on the synthesized netlist | PASS in both releases | release run of 7dfb7cb |
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of the committed seed | release run of 35521b5 |
@@ -174,7 +174,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 
 | item | best figure | limit |
 |---|---|---|
-| release 2 from the sources of release 1.1 on every seed | seeds 1 and 2 met in the release run of 7dfb7cb; seeds 3 and 4 stopped in the sampler placement step there; RELEASE2_OPEN_ROW | r28 |
+| release 2 from the sources of release 1.1 on every seed, in one release run | seeds 1 and 2 met in the release run of 7dfb7cb, seeds 3 and 4 stopped there in the sampler placement step and met from a clean clone of 1de7b64, which changes only that step; no single release run has all four | r28, known issue 21 |
 | every clock crossing synchronized, bounded in the routed delays and driven by a flop or a LUT of one flop | PASS on the six routed runs of the release run of 7dfb7cb with the check that follows every launch clock; the elastic buffer's drift case is not bounded by any check (known issue 20) | `make crossings-all`, r28 |
 | one ROUND_TRIP for all three chips with half an eighth for the setting's rounding | -0.00 ns on the committed seed of the release run of 7dfb7cb (-0.12 ns on seed 1 of the sources before the sampler placement step) | known issue 21, `make io-budget` |
 | event store out of context at 133 MHz in clk_sdram on every seed | 133.12 / 135.46 / 123.89 / 128.82 MHz on seeds 1 to 4 (commit 2662272) | known issue 2 |
@@ -204,3 +204,4 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 21. With the write pointer's clock-to-output and routes to the phase-sampler flops counted, one ROUND_TRIP setting for all three chips with half an eighth for the setting's rounding has a margin of -0.00 ns on the committed seed of the release run of 7dfb7cb (-0.12 ns in release 1 and -0.09 ns in release 2 on seed 1 before `flow/place_samplers.py`, -0.07 and -0.10 ns on its first trial). It goes below zero only for a board whose best setting lies half an eighth off the grid; at the assumed board's setting every chip keeps 0.37 ns or more. What limits it: nextpnr puts a flop in a logic tile only where every flop shares its clock, edge and reset, so the pointer's clk_adc tile takes no sampler and the four phases need tiles of their own near the device's left edge, and the spread of the routes (half of it into d) stays 0.08 to 0.20 ns. Three design changes are open: lock the twelve pointer-to-sampler routes before routing as DCO A's route is, clear the tiles beside each pointer for the samplers, or give the samplers a pointer copy of their own. In the release run the step stopped release 2's seeds 3 and 4 before routing when two flops found no site (r28); it now keeps such a flop beside the placer's site.
 22. An EVENT_REQUEST written while the previous request is still crossing into clk_sdram (a few bus cycles) or while the readout link is down is dropped without an answer, and the interface manual does not tell the controller so; READ_STATUS reads 0 while a stream is in progress and after a stream dropped by a clk_bus reset (stated in the interface manual). The tests issue a request only while READOUT_BUSY is clear.
 23. The four-state run does not exercise a domain reset after power-up, time-over-threshold, multiplicity, auxiliary or shape triggers, a PPS fault or muon FIFO pops, and holds the flash input low. The new top-level tests `pps_header_counters` and `apply_pending_read` read probes that are unknown at gate level, so they do not run on the netlist.
+24. The release run of 7dfb7cb ended FAIL on steps that later commits mend outside a release run: the full-length runs' rate-check build (82712c6; the rate checks then passed in both releases), both coverage reports at a stale exclusion line (1b1c8ac; the run's own data then gives 98.4% in each release), and release 2's seeds 3 and 4 stopped in the sampler placement step (1de7b64; both then met from a clean clone), with the crossing, ring and round-trip steps that take every seed. No release run has been made of a commit with all three mends, so releases 1.1 and 2 are not signed off by one clean-checkout run (r28).

@@ -115,7 +115,7 @@ Release 2.0 meets every clock target with hold in both images on all four seeds,
 
 ## Release 1.1
 
-Release 1.1 is release 1 from the current sources, the fallback image for every station built from now on, and release 2 from the same sources is its field image. Besides each chip's own round-trip correction (ROUND_TRIP_CHIP, chip A -2 eighths at reset, DCO A's route locked before routing) and the coefficient-store and reset outcomes, it counts PPS rejections and missing pulses in the cycle after the decision (header words 22 and 23 agree with word 4 bits 8 and 9), reads READ_STATUS 3 after a busy answer, owes exactly one 0x5A02 after any loss of the readout link and never queues it ahead of a stream, shows APPLY_PENDING in a read chained to APPLY, reads word 4 bit 11 set after a clk_sys reset until the first auxiliary sample, reads IMAGE 1 in the fallback image, and carries DROPPED_BY_RESET into clk_sdram as a Gray code. VERSION reads 0x0101 (0x0201 for release 2). The figures below are of the release run of commit 7dfb7cb (`runs/release-7dfb7cb5ccd7/`, run record r28), whose later commits change the pre-route sampler step's handling of a flop without a site (3f3b396), documents and run records.
+Release 1.1 is release 1 from the current sources, the fallback image for every station built from now on, and release 2 from the same sources is its field image. Besides each chip's own round-trip correction (ROUND_TRIP_CHIP, chip A -2 eighths at reset, DCO A's route locked before routing) and the coefficient-store and reset outcomes, it counts PPS rejections and missing pulses in the cycle after the decision (header words 22 and 23 agree with word 4 bits 8 and 9), reads READ_STATUS 3 after a busy answer, owes exactly one 0x5A02 after any loss of the readout link and never queues it ahead of a stream, shows APPLY_PENDING in a read chained to APPLY, reads word 4 bit 11 set after a clk_sys reset until the first auxiliary sample, reads IMAGE 1 in the fallback image, and carries DROPPED_BY_RESET into clk_sdram as a Gray code. VERSION reads 0x0101 (0x0201 for release 2). The figures below are of the release run of commit 7dfb7cb (`runs/release-7dfb7cb5ccd7/`, run record r28), whose later commits change no RTL: the sampler step's handling of a flop without a site (3f3b396, 1de7b64), a name in the rate check's testbench (82712c6), two coverage exclusion lines (1b1c8ac), documents and run records.
 
 | step | result |
 |---|---|
@@ -128,7 +128,7 @@ Release 1.1 is release 1 from the current sources, the fallback image for every 
 | field upgrade | release 1.0's own flash image upgraded to the release-2 field image, fallback and jump table unchanged |
 | netlist smoke tests, four-state runs | PASS in both releases; four-state run 21 of 21 (release 1) and 27 of 27 (release 2) with trained chips, bus accesses and an event copied and read |
 | coverage | 98.4% of rtl/ lines in each release (41 and 55 tests of the CI and full lists, the shape unit 100%), from the release run's merged data reported again with two exclusion lines moved to their current line numbers (1b1c8ac); in the release run the report stopped at the first stale line |
-| full-length runs | FULL_RUN_RESULT |
+| full-length runs | release 1: 2,150 ms at 1,000 Poisson events a second, 2,162 events (437 auxiliary), one ring wrap, 0 lost (model 0), 2,432 streams equal to the model, 270 of 270 inside requests complete, 60 of 60 outside refused, longest copy 121.0 us (5,814 s for the step); release 2: 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal, 267 of 267 and 58 of 58 (7,260 s); both steps FAIL because their rate check did not build (known issue 24), and the rate checks then passed on 82712c6 (200,000 capture cycles, none different, in each release) |
 | top-level tests | CI lists 30 of 30 (release 1) and 19 of 19 (release 2) on a clean clone of 3f3b396, with the new tests `pps_header_counters`, `readout_status`, `apply_pending_read`, `aux_stop_sys_reset` and `image_register`, each failing on 2dad4e1 in release 1 and all but `image_register` in release 2, whose IMAGE was already right (r28) |
 
 ## Status
@@ -149,7 +149,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | the reserved area sized from a real template filter | sized from 1,554 LUTs, 1,780 FFs, 28 multipliers (r06); the filter now takes 1,455 LUTs and 1,624 FFs | r06, r15, `make ooc-filter` |
 | template filter at the unit rule of 160 MHz out of context | 161.94 to 179.92 MHz free and split, 214.73 and 225.07 MHz in its band, seeds 1 and 2 | r15, `make ooc-filter` |
 | template filter bit for bit against the model, coefficient loads in mid-stream | 35 checks pass | `tb/unit/shape/run.sh` |
-| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | 2,150 ms at 1,000 Poisson events a second: 2,161 events (443 auxiliary), one ring wrap, 0 lost (model 0), 2,431 streams equal to the model, 270 of 270 inside requests complete, 61 of 61 outside refused, write 33.00 MB/s, read 37.13 MB/s, bus selected 48.5%, longest request to first header word 1.82 us, 9,869 s for the step; rate check (real capture, 200,000 capture cycles, none different) and the three slot-release tests pass | | release run of 35521b5, `make full-run`; r17 and r13 gave the same on 989277f and 1e48131 |
+| full-length run at 1,000 events a second: ring wrapped, every event read in order and equal to the model, requests inside and outside the latest 1,024 | 2,150 ms at 1,000 Poisson events a second: 2,162 events (437 auxiliary), one ring wrap, 0 lost (model 0), 2,432 streams equal to the model, 270 of 270 inside requests complete, 60 of 60 outside refused, write 33.01 MB/s, read 37.14 MB/s, bus selected 48.5%, longest request to first header word 1.75 us; the three slot-release tests pass; the rate check passed separately on 82712c6 | release run of 7dfb7cb (its step FAIL on the rate check's build, known issue 24), `make full-run` |
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
@@ -167,7 +167,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | flash image with the fallback and the jump table | every layout and content check passes on the bitstream of the committed seed | release run of 35521b5 |
 | planted faults caught | 13 rows: 11 run and caught (two of them in the coefficient store, two in the constraints), 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`) | `make planted`, CI on commit 3c44019 |
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
-| full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,092 events, 1,680 with a shape trigger (model 1,680), one ring wrap, 0 lost, 2,353 streams equal to the model | release run of 489c6e1, `make full-run-release2` |
+| full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal to the model; the rate check passed separately on 82712c6 | release run of 7dfb7cb (its step FAIL on the rate check's build, known issue 24), `make full-run-release2` |
 | CI within about twenty minutes | 18 min 4 s (1,084 s) for `.ci/run` on a clean clone of commit 3f3b396 (15 cores, with the release run's coverage and full-length runs and two place-and-route runs beside it): lint 17 s, reference model 47 s (4,088 passed), pin plan 7 s, hand-off 5 s, constraints 21 s, crossing cases 11 s (26 of 26), budget cases 10 s (10 of 10), flash check 141 s, release-summary and pin-comparison cases 17 s, unit testbenches 597 s, top-level CI lists side by side 1,079 s (release 1 30 of 30, release 2 19 of 19), synthesis 196 s and 238 s, packing 21 s and 18 s, planted faults 329 s (11 caught, 2 equivalent); the top-level lists are the longest group | `.ci/run` |
 
 **Open**

@@ -48,8 +48,6 @@ Release 2's area leaves fewer free flop sites near chips A and B's pointers at t
 
 `round_trip_budget.py` on the six routed runs of the release: pointer routes 0.30 to 0.78 ns (0.30 to 0.94 ns on seed 1 of 2dad4e1 without the placement step), every chip's margin 0.37 to 0.79 ns, chip A line by line 0.33 ns, corrections derived [-2, 0, 0] (the reset value), worst margin without corrections -0.55 ns. The single-run budget of the committed seed gives -0.00 ns for one ROUND_TRIP over all three chips with half an eighth for the setting's rounding, so that figure is not positive (README known issues).
 
-## Not run or not met
-
 ## Release 2, seeds 3 and 4 again
 
 From a clean clone of 3f3b396 seed 4 routed, but seed 3 stopped again: its flop's own site and every site within two tiles had been closed by samplers of other phases that had moved there. Commit 1de7b64 keeps the placer's sites, which were legal together, for every sampler of a chip that has a flop without a site, and places the other chips again around them; a seed on which every flop finds a site is placed as in 7dfb7cb. Seeds 3 and 4 from a clean clone of 1de7b64 (`make pnr-release2 SEED=3/4`, then `timing_summary.py` and `crossings.py`):
@@ -72,4 +70,22 @@ The full-length runs' rate check could not be built (Verilator: `Can't find defi
 
 Both coverage reports stopped at a stale exclusion line (`read_dma.sv:248 reads 'end'`; the slot manager's two lines had also moved). With the lines moved (1b1c8ac) the release run's merged data gives 98.4% of rtl/ lines in release 1 (41 tests, every test passing) and 98.4% in release 2 (55 tests, the shape unit 100%).
 
-FULL_RUNS
+## Full-length runs
+
+Both ran to their end inside the release run and failed only on the rate check's build:
+
+```
+release 1: window 2150.076 ms, triggers planned 2162 (437 auxiliary), accepted 2162
+           events written 2162, ring wraps 1, lost 0 (model 0)
+           sequential reads 2162 complete, 0 failed; inside requests 270 of 270 complete; outside requests 60 of 60 refused
+           events compared 2432, failed 0; copies 2162, mean 99.1 us, longest 121.0 us
+release 2: triggers planned 2140 (418 auxiliary), accepted 2140, holdoff 1193
+           events written 2140, ring wraps 1, lost 0 (model 0); shape triggers 1722 (model 1722)
+           events compared 2407, failed 0; inside 267 of 267, outside 58 of 58 refused
+```
+
+## Not run or not met
+
+- No release run has been made of a commit with the three mends above, so the release run of 7dfb7cb is the layout of record and its summary says FAIL.
+- The single-ROUND_TRIP margin with half an eighth of rounding is -0.00 ns on the committed seed, not above zero.
+- Release 2's seeds 3 and 4 are from 1de7b64 in a clean clone, outside the release run; the interface budgets, ring utilisation and the field flash image were not made of them.

@@ -129,7 +129,7 @@ Release 1.1 is release 1 from the current sources, the fallback image for every 
 | netlist smoke tests, four-state runs | PASS in both releases; four-state run 21 of 21 (release 1) and 27 of 27 (release 2) with trained chips, bus accesses and an event copied and read |
 | coverage | 98.4% of rtl/ lines in each release (41 and 55 tests of the CI and full lists, the shape unit 100%), from the release run's merged data reported again with two exclusion lines moved to their current line numbers (1b1c8ac); in the release run the report stopped at the first stale line |
 | full-length runs | release 1: 2,150 ms at 1,000 Poisson events a second, 2,162 events (437 auxiliary), one ring wrap, 0 lost (model 0), 2,432 streams equal to the model, 270 of 270 inside requests complete, 60 of 60 outside refused, longest copy 121.0 us (5,814 s for the step); release 2: 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal, 267 of 267 and 58 of 58 (7,260 s); both steps FAIL because their rate check did not build (known issue 24), and the rate checks then passed on 82712c6 (200,000 capture cycles, none different, in each release) |
-| top-level tests | CI lists 30 of 30 (release 1) and 19 of 19 (release 2) on a clean clone of 3f3b396, with the new tests `pps_header_counters`, `readout_status`, `apply_pending_read`, `aux_stop_sys_reset` and `image_register`, each failing on 2dad4e1 in release 1 and all but `image_register` in release 2, whose IMAGE was already right (r28) |
+| top-level tests | CI lists 30 of 30 (release 1) and 19 of 19 (release 2) on clean clones of 3f3b396 and 7ce01b5, with the new tests `pps_header_counters`, `readout_status`, `apply_pending_read`, `aux_stop_sys_reset` and `image_register`, each failing on 2dad4e1 in release 1 and all but `image_register` in release 2, whose IMAGE was already right (r28) |
 
 ## Status
 
@@ -168,7 +168,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | planted faults caught | 13 rows: 11 run and caught (two of them in the coefficient store, two in the constraints), 2 in the shape unit shown equivalent and listed with the reasoning (`tests/planted_equivalent.tsv`) | `make planted`, CI on commit 3c44019 |
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
 | full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal to the model; the rate check passed separately on 82712c6 | release run of 7dfb7cb (its step FAIL on the rate check's build, known issue 24), `make full-run-release2` |
-| CI within about twenty minutes | 18 min 4 s (1,084 s) for `.ci/run` on a clean clone of commit 3f3b396 (15 cores, with the release run's coverage and full-length runs and two place-and-route runs beside it): lint 17 s, reference model 47 s (4,088 passed), pin plan 7 s, hand-off 5 s, constraints 21 s, crossing cases 11 s (26 of 26), budget cases 10 s (10 of 10), flash check 141 s, release-summary and pin-comparison cases 17 s, unit testbenches 597 s, top-level CI lists side by side 1,079 s (release 1 30 of 30, release 2 19 of 19), synthesis 196 s and 238 s, packing 21 s and 18 s, planted faults 329 s (11 caught, 2 equivalent); the top-level lists are the longest group | `.ci/run` |
+| CI within about twenty minutes | 14 min 22 s (862 s) for `.ci/run` on a clean clone of commit 7ce01b5 (15 cores, nothing else running): lint 18 s, reference model 29 s (4,088 passed), pin plan 4 s, hand-off 4 s, constraints 15 s, crossing cases 11 s (26 of 26), budget cases 8 s (10 of 10), flash check 103 s, release-summary and pin-comparison cases 13 s, unit testbenches 457 s, top-level CI lists side by side 862 s (release 1 30 of 30, release 2 19 of 19), synthesis 126 s and 152 s, packing 12 s and 11 s, planted faults 370 s (11 caught, 2 equivalent); the top-level lists are the longest group. A clean clone of 3f3b396 took 18 min 4 s with the release run beside it | `.ci/run` |
 
 **Open**
 

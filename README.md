@@ -115,7 +115,7 @@ Release 2.0 meets every clock target with hold in both images on all four seeds,
 
 ## Release 1.1
 
-Release 1.1 is commit 93abffe: release 1 from the current sources, the fallback image for every station built from now on, with release 2 from the same commit as its field image. Besides each chip's own round-trip correction (ROUND_TRIP_CHIP, chip A -2 eighths at reset, DCO A's route locked before routing) and the coefficient-store and reset outcomes, it counts PPS rejections and missing pulses in the cycle after the decision (header words 22 and 23 agree with word 4 bits 8 and 9), reads READ_STATUS 3 after a busy answer, owes exactly one 0x5A02 after any loss of the readout link and never queues it ahead of a stream, shows APPLY_PENDING in a read chained to APPLY, reads word 4 bit 11 set after a clk_sys reset until the first auxiliary sample, reads IMAGE 1 in the fallback image, and carries DROPPED_BY_RESET into clk_sdram as a Gray code. VERSION reads 0x0101 (0x0201 for release 2). `make release` ran once from a clean clone of 93abffe (flow/release.sh, its own clone in `/var/cache`, every build folder empty, `RELEASE_FULL_RUN_SECONDS=10200`, which neither full-length run reached) and ended with `release 93abffe615f0: PASS`; its generated summary, the step excerpts and the placement pictures are in `runs/release-93abffe615f0/`, and the record is r29. The earlier release run of 7dfb7cb (r28) failed three steps that commits 82712c6, 1b1c8ac and 1de7b64 mended; 93abffe has the RTL of 7dfb7cb, and every place-and-route figure that both runs made is the same in both.
+Release 1.1 is commit 93abffe: release 1 from the current sources, the fallback image for every station built from now on, with release 2 from the same commit as its field image. Besides each chip's own round-trip correction (ROUND_TRIP_CHIP, chip A -2 eighths at reset, DCO A's route locked before routing) and the coefficient-store and reset outcomes, it counts PPS rejections and missing pulses in the cycle after the decision (header words 22 and 23 agree with word 4 bits 8 and 9), reads READ_STATUS 3 after a busy answer, owes exactly one 0x5A02 after any loss of the readout link and never queues it ahead of a stream, shows APPLY_PENDING in a read chained to APPLY, reads word 4 bit 11 set after a clk_sys reset until the first auxiliary sample, reads IMAGE 1 in the fallback image, and carries DROPPED_BY_RESET into clk_sdram as a Gray code. VERSION reads 0x0101 (0x0201 for release 2). `make release` ran once from a clean clone of 93abffe (flow/release.sh, its own clone in `/var/cache`, every build folder empty, `RELEASE_FULL_RUN_SECONDS=10200`, which neither full-length run reached) and ended with `release 93abffe615f0: PASS`; its generated summary, the step excerpts and the placement pictures are in `runs/release-93abffe615f0/`, and the record is r29. 93abffe has the RTL of 7dfb7cb, whose release run is recorded in r28.
 
 | step | result |
 |---|---|
@@ -204,6 +204,6 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 18. The loopback test (`sh tb/top/run.sh loopback`, not in CI or the release run) fails with "pps: 6 edges seen, 7 sent" on 60d6b15 as well; it is listed as a known miss and the cause was not found. The self-check list built on it therefore passes without showing that its planted faults are caught.
 19. Release 3 (the second template bank) is specified and in the reference model (shape trigger section, interface manual, cases `shape_bank` and `shape_bank_store`), but its RTL, tests, builds and sign-off do not exist yet. The store departs from the architecture with one valid flag per coefficient and bank instead of one per word, to stay under the growth bar (specification, departures); its growth of about 353 LUTs and 75 flip-flops is an estimate (r27), not a build.
 20. The crossing check follows every launch clock through the logic of the routed netlist. It passed on the eight routed runs of the release run of 93abffe, with the two reset OR gates listed and the release-2 register `coefficient_last` accepted as bit 54 of the coefficient stream FIFO's `xfer_rdata` by its net name in the synthesized netlist beside the run (`../../synth`), which the check matches to the run by its flops only. The elastic-buffer bound of one clk_sys period covers every accepted training but not a round trip that drifts later while the fill still reads 2, where the window needs 3/4 of a period (capture section, fill); no check bounds that case, and the worst elastic-buffer arrivals of the release run, 7.055 to 7.280 ns in release 1 and 7.102 to 7.480 ns in release 2, exceed 3/4 of a period (each the report's arrival, which times the read address, plus 0.717 ns, so an upper bound of the write-to-read delay). The hold check times every register that its own clock reaches through any logic; the worst hold slack of the release run is +0.027 ns (a muon buffer read pointer into its EBR address).
-21. With the write pointer's clock-to-output and routes to the phase-sampler flops counted, one ROUND_TRIP setting for all three chips with half an eighth for the setting's rounding has a margin of -0.00 ns on the committed seed of the release run of 93abffe, as in that of 7dfb7cb (-0.12 ns in release 1 and -0.09 ns in release 2 on seed 1 before `flow/place_samplers.py`, -0.07 and -0.10 ns on its first trial). It goes below zero only for a board whose best setting lies half an eighth off the grid; at the assumed board's setting every chip keeps 0.14 ns or more over the eight routed runs of the release run of 93abffe (0.34 ns or more for every chip whose samplers the step placed beside its pointer; 0.14 ns for chip A on release 2 seed 3, whose samplers stayed on the placer's sites). What limits it: nextpnr puts a flop in a logic tile only where every flop shares its clock, edge and reset, so the pointer's clk_adc tile takes no sampler and the four phases need tiles of their own near the device's left edge, and the spread of the routes (half of it into d) stays 0.08 to 0.20 ns. Three design changes are open: lock the twelve pointer-to-sampler routes before routing as DCO A's route is, clear the tiles beside each pointer for the samplers, or give the samplers a pointer copy of their own. In the release run of 7dfb7cb the step stopped release 2's seeds 3 and 4 before routing when two flops found no site (r28); since 1de7b64 it leaves a chip with such a flop on the placer's sites, which it did for release 2's seeds 3 and 4 in the release run of 93abffe.
+21. With the write pointer's clock-to-output and routes to the phase-sampler flops counted, one ROUND_TRIP setting for all three chips with half an eighth for the setting's rounding has a margin of -0.00 ns on the committed seed of the release run of 93abffe, as in that of 7dfb7cb (-0.12 ns in release 1 and -0.09 ns in release 2 on seed 1 before `flow/place_samplers.py`, -0.07 and -0.10 ns on its first trial). It goes below zero only for a board whose best setting lies half an eighth off the grid; at the assumed board's setting every chip keeps 0.14 ns or more over the eight routed runs of the release run of 93abffe (0.34 ns or more for every chip whose samplers the step placed beside its pointer; 0.14 ns for chip A on release 2 seed 3, whose samplers stayed on the placer's sites). What limits it: nextpnr puts a flop in a logic tile only where every flop shares its clock, edge and reset, so the pointer's clk_adc tile takes no sampler and the four phases need tiles of their own near the device's left edge, and the spread of the routes (half of it into d) stays 0.08 to 0.20 ns. Three design changes are open: lock the twelve pointer-to-sampler routes before routing as DCO A's route is, clear the tiles beside each pointer for the samplers, or give the samplers a pointer copy of their own. Where one of a chip's flops finds no free site within three tiles of its pointer, `flow/place_samplers.py` leaves all of that chip's samplers on the placer's sites, as on release 2's seeds 3 (chip A) and 4 (chip B).
 22. An EVENT_REQUEST written while the previous request is still crossing into clk_sdram (a few bus cycles) or while the readout link is down is dropped without an answer, and the interface manual does not tell the controller so; READ_STATUS reads 0 while a stream is in progress and after a stream dropped by a clk_bus reset (stated in the interface manual). The tests issue a request only while READOUT_BUSY is clear.
 23. The four-state run does not exercise a domain reset after power-up, time-over-threshold, multiplicity, auxiliary or shape triggers, a PPS fault or muon FIFO pops, and holds the flash input low. The new top-level tests `pps_header_counters` and `apply_pending_read` read probes that are unknown at gate level, so they do not run on the netlist.

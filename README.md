@@ -172,7 +172,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
 | release 1.1 and its release 2 signed off by `make release` from a clean clone | every step PASS, both images met on all four seeds, crossings on all eight routed runs, both full-length runs equal to the model | release run of 93abffe (r29), section "Release 1.1" |
 | full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal to the model; the rate check passes | release run of 93abffe, `make full-run-release2` |
-| CI within about twenty minutes | 14 min 22 s (862 s) for `.ci/run` on a clean clone of commit 7ce01b5 (15 cores, nothing else running): lint 18 s, reference model 29 s (4,088 passed), pin plan 4 s, hand-off 4 s, constraints 15 s, crossing cases 11 s (26 of 26), budget cases 8 s (10 of 10), flash check 103 s, release-summary and pin-comparison cases 13 s, unit testbenches 457 s, top-level CI lists side by side 862 s (release 1 30 of 30, release 2 19 of 19), synthesis 126 s and 152 s, packing 12 s and 11 s, planted faults 370 s (11 caught, 2 equivalent); the top-level lists are the longest group. A clean clone of 3f3b396 took 18 min 4 s with the release run beside it | `.ci/run` |
+| CI within about twenty minutes | 11 min 26 s (686 s) for `.ci/run` on a clean clone of commit 93abffe (15 cores, nothing else running): lint 15 s, reference model 27 s (4,088 passed), pin plan 4 s, hand-off 3 s, constraints 16 s, crossing cases 8 s (26 of 26), budget cases 7 s (10 of 10), flash check 84 s, release-summary and pin-comparison cases 10 s, unit testbenches 362 s, top-level CI lists side by side 685 s (release 1 30 of 30, release 2 19 of 19), synthesis 101 s and 109 s, packing 10 s and 8 s, planted faults 317 s (11 caught, 2 equivalent); the top-level lists are the longest group. A clean clone of 7ce01b5 took 14 min 22 s | `.ci/run` |
 
 **Open**
 

@@ -36,7 +36,9 @@ module event_store
   input  logic [11:0]          trace_len,
   input  logic [10:0]          pretrig_len,
   input  logic                 cfg_valid,
+  input  logic                 counters_clear,
   output logic [15:0]          lost_count,
+  output logic                 lost_counted,
   output logic [15:0]          dropped_count,
   output logic [11:0]          slot_state,
   output logic                 sys_protocol_error,
@@ -163,6 +165,7 @@ module event_store
   logic [SAMPLE_STAGES:0] aux_valid_stage;
   logic [TRIGGER_STAGES:0] accept_stage;
   logic [TRIGGER_STAGES:0] cfg_valid_stage;
+  logic [TRIGGER_STAGES:0] clear_stage;
   trigger_fields_t [TRIGGER_STAGES:0] trigger_stage;
 
   assign sample_stage[0] = cap_sample;
@@ -172,6 +175,7 @@ module event_store
   assign aux_valid_stage[0] = aux_valid;
   assign accept_stage[0] = trig_accept;
   assign cfg_valid_stage[0] = cfg_valid;
+  assign clear_stage[0] = counters_clear;
   assign trigger_stage[0] = '{trig_type, trig_shape, trig_merged, trig_mult, trig_holdoff, trig_dead, ts_second,
                               ts_count, aux_ref_count, pps_missing, pps_rejected, ts_unlocked,
                               aux_ts_unlocked, pps_rejected_count, pps_missing_count, trace_len,
@@ -193,6 +197,7 @@ module event_store
       trigger_stage[i] <= trigger_stage[i-1];
       accept_stage[i] <= accept_stage[i-1] && !rst_sys;
       cfg_valid_stage[i] <= cfg_valid_stage[i-1] && !rst_sys;
+      clear_stage[i] <= clear_stage[i-1] && !rst_sys;
     end
   end
 
@@ -257,6 +262,7 @@ module event_store
     .trace_len          (trigger_late.trace_len),
     .pretrig_len        (trigger_late.pretrig_len),
     .cfg_valid          (cfg_valid_stage[TRIGGER_STAGES]),
+    .lost_clear         (clear_stage[TRIGGER_STAGES]),
     .link_run           (sys_link_run),
     .full_toggle        (full_toggle),
     .free_seen          (free_seen),
@@ -270,6 +276,7 @@ module event_store
     .pmt_write          (pmt_write),
     .aux_write          (aux_write),
     .lost_total         (lost_count),
+    .lost_counted       (lost_counted),
     .dropped_total      (dropped_count),
     .slot_state         (slot_state_now),
     .protocol_error     (sys_protocol_error),
@@ -330,38 +337,64 @@ module event_store
   logic bus_link_run;
 
   logic request_valid;
+  logic request_busy_only;
   logic [31:0] request_number;
   logic request_ack;
   logic request_busy;
   logic request_busy_last = 1'b0;
   logic request_take;
-  logic request_pending;
-  logic [31:0] request_hold;
+  logic request_crossing;
+  logic send_valid;
+  logic send_busy_only;
+  logic [31:0] send_number;
+  logic [15:0] busy_waiting;
 
-  // the handshake ignores a request until its own reset pair runs, so the request is held
-  assign event_request_busy = request_pending || request_busy || !bus_link_run;
-  assign request_take = event_request && !event_request_busy;
+  // A request taken while an earlier one still crosses to the read DMA comes during that
+  // one's stream, so it is counted here and crosses as a busy request of its own. The
+  // handshake ignores a request until its own reset pair runs, so the next transfer is held.
+  assign request_crossing = send_valid || request_busy || busy_waiting != '0;
+  assign request_take = event_request && bus_link_run;
+  assign event_request_busy = request_crossing || !bus_link_run;
+
+  logic busy_load;
+  assign busy_load = !send_valid && !request_busy && busy_waiting != '0 && bus_link_run;
 
   always_ff @(posedge clk_bus)
-    if (rst_bus)
-      request_pending <= 1'b0;
-    else if (request_take) begin
-      request_pending <= 1'b1;
-      request_hold <= event_number;
-    end else if (request_busy)
-      request_pending <= 1'b0;
+    if (rst_bus) begin
+      send_valid <= 1'b0;
+      send_busy_only <= 1'b0;
+      busy_waiting <= '0;
+    end else begin
+      if (request_take && !request_crossing) begin
+        send_valid <= 1'b1;
+        send_busy_only <= 1'b0;
+        send_number <= event_number;
+      end else if (busy_load) begin
+        send_valid <= 1'b1;
+        send_busy_only <= 1'b1;
+      end else if (request_busy || (send_busy_only && !bus_link_run))
+        send_valid <= 1'b0;
 
-  cdc_handshake #(.W(32)) u_request (
+      // a stop of the readout link answers the waiting requests with the owed 0x5A02
+      if (!bus_link_run)
+        busy_waiting <= '0;
+      else if (request_take && request_crossing && !busy_load && busy_waiting != 16'hFFFF)
+        busy_waiting <= busy_waiting + 1'b1;
+      else if (busy_load && !(request_take && request_crossing))
+        busy_waiting <= busy_waiting - 1'b1;
+    end
+
+  cdc_handshake #(.W(33)) u_request (
     .clk_src (clk_bus),
     .rst_src (rst_bus),
-    .req     (request_pending && !request_busy),
-    .data    (request_hold),
+    .req     (send_valid && !request_busy),
+    .data    ({send_busy_only, send_number}),
     .busy    (request_busy),
     .ack     (request_ack),
     .clk_dst (clk_sdram),
     .rst_dst (rst_sdram),
     .valid   (request_valid),
-    .q       (request_number)
+    .q       ({request_busy_only, request_number})
   );
 
   // readout link, so a clk_bus reset drops the rest of a stream
@@ -392,6 +425,7 @@ module event_store
     .clk_sdram      (clk_sdram),
     .rst_sdram      (rst_sdram),
     .request_valid  (request_valid),
+    .request_busy_only (request_busy_only),
     .request_number (request_number),
     .out_run        (out_run),
     .written        (written_q),
@@ -488,19 +522,26 @@ module event_store
     end
 
   // One more 0x5A02 is owed after a loss of the running link or a request that the
-  // handshake drops in a clk_sdram reset. A clk_bus reset is such a loss, so the two
-  // flops are kept through it and start at 0 only at power-up. The word is not a
-  // fifo word, so the bus offers it only when the controller reads the port.
+  // handshake drops in a clk_sdram reset. A clk_bus reset is such a loss, so the flops
+  // are kept through it and start at 0 only at power-up. The word is not a fifo word,
+  // so the bus offers it only when the controller reads the port. The bus reports a take
+  // two cycles after the cycle in which it saw the word owed, so a loss in that cycle,
+  // the next or the take's own is a debt that the take did not pay.
   logic status_owed = 1'b0;
   logic link_seen_up = 1'b0;
+  logic owed_event;
+  logic [1:0] owed_event_last = '0;
+
+  assign owed_event = (link_seen_up && !bus_link_run) || (request_busy_last && !request_busy && !request_ack);
 
   always_ff @(posedge clk_bus) begin
     link_seen_up <= bus_link_run;
+    owed_event_last <= {owed_event_last[0], owed_event};
     if (request_take)
       status_owed <= 1'b0;
-    else if ((link_seen_up && !bus_link_run) || (request_busy_last && !request_busy && !request_ack))
+    else if (owed_event)
       status_owed <= 1'b1;
-    else if (event_status_taken)
+    else if (event_status_taken && owed_event_last == '0)
       status_owed <= 1'b0;
   end
 

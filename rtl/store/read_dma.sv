@@ -9,6 +9,7 @@ module read_dma
   input  logic          rst_sdram,
 
   input  logic          request_valid,
+  input  logic          request_busy_only,
   input  logic [31:0]   request_number,
   input  logic          out_run,
 
@@ -49,7 +50,9 @@ module read_dma
   logic [10:0] channel_words;
   logic [3:0] header_count;
   logic [8:0] outstanding;
-  logic [2:0] busy_owed;
+  logic [15:0] busy_owed;
+  logic busy_add;
+  logic busy_sent;
 
   // skid buffer, 32-bit words and single 16-bit status words
   // The space checks keep fewer than SKID_DEPTH words in it, so a pop meets the
@@ -167,13 +170,16 @@ module read_dma
       else if (rd_valid)
         outstanding <= outstanding - 1'b1;
 
-      // a request during a stream is answered after it, with a busy word
-      if (request_valid && state != R_IDLE && busy_owed != 3'd7)
+      // a request during a stream, or behind busy words still owed, is answered after them with
+      // a busy word, as is a request that the bus side already found busy
+      if (busy_add && !busy_sent && busy_owed != 16'hFFFF)
         busy_owed <= busy_owed + 1'b1;
+      else if (busy_sent && !busy_add)
+        busy_owed <= busy_owed - 1'b1;
 
       case (state)
         R_IDLE:
-          if (request_valid) begin
+          if (request_valid && !busy_add) begin
             request_number_held <= request_number;
             read_abort <= 1'b0;
             state <= R_CHECK;
@@ -238,7 +244,6 @@ module read_dma
         R_BUSY:
           if (single_push) begin
             read_status <= 2'd3;
-            busy_owed <= busy_owed - 1'b1;
             state <= R_IDLE;
           end
         R_FLUSH:
@@ -257,6 +262,9 @@ module read_dma
       if (!out_run && state == R_IDLE)
         busy_owed <= '0;
     end
+
+  assign busy_add = request_valid && (request_busy_only || state != R_IDLE || busy_owed != '0);
+  assign busy_sent = state == R_BUSY && single_push;
 
   assign busy = state != R_IDLE;
 

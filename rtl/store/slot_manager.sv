@@ -34,6 +34,7 @@ module slot_manager
   input  logic [11:0]            trace_len,
   input  logic [10:0]            pretrig_len,
   input  logic                   cfg_valid,
+  input  logic                   lost_clear,
 
   input  logic                   link_run,
   output logic [3:0]             full_toggle,
@@ -50,6 +51,7 @@ module slot_manager
   output logic [3:0]             aux_write,
 
   output logic [15:0]            lost_total,
+  output logic                   lost_counted,
   output logic [15:0]            dropped_total,
   output logic [11:0]            slot_state,
   output logic                   protocol_error,
@@ -317,6 +319,7 @@ module slot_manager
   logic lost;
   logic lost_refused;
   logic lost_link;
+  logic lost_clear_q;
   logic [16:0] drop_add;
   logic [16:0] drop_more;
   logic [1:0] run_age;
@@ -394,6 +397,7 @@ module slot_manager
       claim <= 1'b0;
       lost_refused <= 1'b0;
       lost_link <= 1'b0;
+      lost_clear_q <= 1'b0;
       claim_slot <= '0;
       starting <= 1'b0;
     end else begin
@@ -402,6 +406,7 @@ module slot_manager
       // the loss in two halves, without and with the link and fifo terms
       lost_refused <= trig_accept && cfg_valid && !(accept_any && claim_ready);
       lost_link <= trig_accept && cfg_valid && !link_open;
+      lost_clear_q <= lost_clear;
       for (int s = 0; s < 4; s++)
         claim_slot[s] <= accept_slot[s] && gate_next;
       // once the events left over from a link reset are counted
@@ -589,6 +594,7 @@ module slot_manager
       end
       run_age <= '0;
       lost_total <= '0;
+      lost_counted <= 1'b0;
       dropped_total <= '0;
       link_up <= 1'b0;
       protocol_error <= 1'b0;
@@ -649,9 +655,12 @@ module slot_manager
         end
       end
 
-      // count as lost
-      if (lost)
+      // count as lost, a loss in the cycle of the clear counts after it
+      if (lost_clear_q)
+        lost_total <= 16'(lost);
+      else if (lost)
         lost_total <= saturate_add(lost_total, 17'd1);
+      lost_counted <= lost && (lost_clear_q || lost_total != 16'hFFFF);
 
       // link age, the free toggles of a commit during a link reset arrive before it counts
       if (!run)

@@ -156,7 +156,7 @@ module digitizer_top
   logic [CONFIG_STAGES-1:0][23:0] aux_stable_time;
   logic [CONFIG_STAGES-1:0] trigger_valid, trigger_update, store_valid;
   logic [CONFIG_STAGES-1:0] trigger_enable, trigger_soft, trigger_clear;
-  logic [CONFIG_STAGES-1:0] muon_clear, muon_swap, time_clear;
+  logic [CONFIG_STAGES-1:0] muon_clear, muon_swap, time_clear, store_clear;
   logic cfg_valid_trigger, cfg_update_trigger, cfg_valid_store;
 
   // keep on the process, because yosys merges the equal copies whatever the signal's attributes
@@ -176,6 +176,7 @@ module digitizer_top
     muon_clear[0] <= clear_counters;
     muon_swap[0] <= hist_swap;
     time_clear[0] <= clear_counters;
+    store_clear[0] <= clear_counters;
     for (int stage = 1; stage < CONFIG_STAGES; stage++) begin
       merge_config[stage] <= merge_config[stage-1];
       trigger_config[stage] <= trigger_config[stage-1];
@@ -191,6 +192,7 @@ module digitizer_top
       muon_clear[stage] <= muon_clear[stage-1];
       muon_swap[stage] <= muon_swap[stage-1];
       time_clear[stage] <= time_clear[stage-1];
+      store_clear[stage] <= store_clear[stage-1];
     end
   end
 
@@ -461,6 +463,7 @@ module digitizer_top
   logic [8:0] cmd_len;
   logic [31:0] wr_data, rd_data;
   logic [15:0] lost_count, dropped_count;
+  logic lost_counted;
   logic [11:0] slot_state;
   logic sys_protocol_error, sdram_protocol_error;
   logic [31:0] events_written;
@@ -504,7 +507,9 @@ module digitizer_top
     .trace_len(trig_trace_len),
     .pretrig_len(trig_pretrig_len),
     .cfg_valid(cfg_valid_store),
+    .counters_clear(store_clear[CONFIG_STAGES-1]),
     .lost_count,
+    .lost_counted,
     .dropped_count,
     .slot_state,
     .sys_protocol_error,
@@ -555,7 +560,7 @@ module digitizer_top
     end else begin
       lost_count_last <= lost_count;
       slot_state_status <= slot_state;
-      lost_trigger <= lost_count != lost_count_last;
+      lost_trigger <= lost_counted;
     end
 
   // sdram controller

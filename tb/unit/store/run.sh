@@ -65,16 +65,16 @@ run() {
   fi
 }
 
-for test in basic r1_overlap refill lost sdram_reset_pending free_in_flight \
+for test in basic r1_overlap refill lost lost_clear sdram_reset_pending free_in_flight \
             sys_then_sdram_reset sys_reset_copy window abort bus_reset_stream \
             sdram_reset_stream first_cycle dropped_carry aux_dead sys_reset_recording \
-            sys_reset_handed sdram_reset_states pll_reset_states; do
+            sys_reset_handed sdram_reset_states pll_reset_states chained_requests; do
   run small "$test"
 done
 run sweep abort_sweep
 
 # transport stages on the inputs: every trace and header exactly as without them
-for test in basic r1_overlap refill lost aux_dead first_cycle; do
+for test in basic r1_overlap refill lost lost_clear aux_dead first_cycle; do
   run staged "$test" "staged_$test"
   run skewed "$test" "skewed_$test"
 done

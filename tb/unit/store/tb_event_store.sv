@@ -51,7 +51,9 @@ module tb_event_store #(
   logic [11:0] trace_len = 12'd256;
   logic [10:0] pretrig_len = 11'd64;
   logic cfg_valid = 1;
+  logic counters_clear;
   logic [15:0] lost_count;
+  logic lost_counted;
   logic [15:0] dropped_count;
   logic [11:0] slot_state;
   logic sys_protocol_error;
@@ -126,6 +128,15 @@ module tb_event_store #(
   // aux samples that left the fifo at or before each cycle
   always_ff @(posedge clk_sys)
     aux_upto[cycle % HISTORY] <= aux_index + (aux_valid ? 1 : 0);
+
+  // CLEAR_COUNTERS in the same cycle terms as trig_accept, and the loss pulses seen
+  int unsigned clear_cycle = '1;
+  int unsigned counted_pulses = 0;
+  assign counters_clear = cycle == clear_cycle;
+
+  always_ff @(posedge clk_sys)
+    if (lost_counted)
+      counted_pulses <= counted_pulses + 1;
 
   // triggers: accept pulse 63 cycles after the reference
   typedef struct {

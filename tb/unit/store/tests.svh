@@ -79,6 +79,80 @@
     read_event(4, id, 0, 2);
   endtask
 
+  // CLEAR_COUNTERS clears the lost count without a loss pulse, and a loss whose accept
+  // falls in the cycle of the clear counts after it, as TRIGGER_COUNT does
+  task automatic test_lost_clear();
+    int unsigned start;
+    int unsigned pulses;
+    sdram_hold = 1;
+    for (int i = 0; i < 6; i++)
+      trigger_in(400 + 400 * i);
+    wait (pending.size() == 0);
+    wait_sys(100);
+    if (lost_count != 2) fail($sformatf("lost count %0d, expected 2", lost_count));
+    if (counted_pulses != 2) fail($sformatf("%0d loss pulses, expected 2", counted_pulses));
+
+    pulses = counted_pulses;
+    clear_cycle = cycle + 10;
+    wait_sys(40);
+    if (lost_count != 0) fail($sformatf("lost count %0d after the clear, expected 0", lost_count));
+    if (counted_pulses != pulses) fail("the clear made a loss pulse");
+
+    // accept offset from the clear: -1 is cleared, 0 and +1 are kept
+    for (int offset = -1; offset <= 1; offset++) begin
+      start = cycle + 100;
+      trigger_at(start);
+      clear_cycle = start + 63 - offset;
+      wait_sys(200);
+      if (lost_count != (offset >= 0 ? 1 : 0))
+        fail($sformatf("lost count %0d with the accept %0d cycles after the clear, expected %0d",
+                       lost_count, offset, offset >= 0 ? 1 : 0));
+      clear_cycle = cycle + 10;
+      wait_sys(40);
+      if (lost_count != 0) fail($sformatf("lost count %0d after a clear alone", lost_count));
+    end
+    if (counted_pulses != pulses + 3) fail($sformatf("%0d loss pulses, expected %0d", counted_pulses, pulses + 3));
+    sdram_hold = 0;
+    wait_written(4);
+  endtask
+
+  // requests that follow one another while the first still crosses: the first stream,
+  // then one busy word for each further request, then a single request as usual
+  task automatic test_chained_requests();
+    int unsigned id;
+    logic [15:0] s [$];
+    logic [15:0] all [$];
+    trigger_in(400);
+    trigger_in(800);
+    wait_written(2);
+    for (int gap = 1; gap <= 4; gap++) begin
+      wait (!event_request_busy);
+      @(posedge clk_bus);
+      words.delete();
+      for (int r = 0; r < 3; r++) begin
+        event_number <= r == 0 ? 0 : 1;
+        event_request <= 1;
+        @(posedge clk_bus);
+        event_request <= 0;
+        repeat (gap - 1) @(posedge clk_bus);
+      end
+      collect(s);
+      repeat (2000) @(posedge clk_bus);
+      all = words;
+      if (all.size() < 3 || all[all.size()-1] != STREAM_BUSY || all[all.size()-2] != STREAM_BUSY ||
+          all[all.size()-3] != TRAILER_COMPLETE) begin
+        fail($sformatf("requests %0d edges apart: %0d words ending %h %h %h, two busy words after the trailer expected",
+                       gap, all.size(), all.size() > 2 ? all[all.size()-3] : 16'h0,
+                       all.size() > 1 ? all[all.size()-2] : 16'h0, all.size() > 0 ? all[all.size()-1] : 16'h0));
+        continue;
+      end
+      s = all[0:all.size()-3];
+      check_event(s, 0, id, 1);
+      if (read_status != 2'd3) fail($sformatf("read status %0d after the busy words", read_status));
+    end
+    read_event(1, id, 0, 0);
+  endtask
+
   // clk_sdram reset alone with two handovers pending
   task automatic test_sdram_reset_pending();
     int unsigned id;
@@ -528,6 +602,8 @@
       "r1_overlap": test_r1_overlap();
       "refill": test_refill();
       "lost": test_lost();
+      "lost_clear": test_lost_clear();
+      "chained_requests": test_chained_requests();
       "sdram_reset_pending": test_sdram_reset_pending();
       "free_in_flight": test_free_in_flight();
       "sys_then_sdram_reset": test_sys_then_sdram_reset();

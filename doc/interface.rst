@@ -389,7 +389,8 @@ are in clk_bus and answer without wait.
        DEAD_CHANGE when a chip or the auxiliary channels die or return,
        ACCESS_ERROR when a read is answered 0xDEAD, READOUT_DONE when the
        event store has finished answering a request (READOUT_BUSY falls), and
-       LOST when a trigger finds no slot and LOST_COUNT counts it.
+       LOST when a trigger finds no slot and LOST_COUNT counts it (a
+       CLEAR_COUNTERS raises none).
    * - 0x008
      - IRQ_ENABLE
      - RW
@@ -765,10 +766,22 @@ word and no word in the readout FIFO gets the owed 0x5A02 without wait, in
 the place of its next word, and a further word of the same burst waits for
 the FIFO. The bus unit never fetches the owed word ahead. It stays owed
 until the controller takes it or until the event store takes an
-EVENT_REQUEST. A read of 0x400 that starts after the COMMAND write that
+EVENT_REQUEST. Stops with no take of the owed word between them owe one
+word together. A stop of the link after the bus unit has offered the owed
+word and before the controller takes it leaves one more 0x5A02 owed after
+that read. A read of 0x400 that starts after the COMMAND write that
 carries the request, also one whose address phase follows that write at
 once, never gets it, so the stream of a request starts with its own status
 word.
+
+The event store takes an EVENT_REQUEST whenever the readout link runs,
+however close it follows the previous one. A request that comes while an
+earlier request is still crossing to the event store, or while the busy
+answers of such requests are, comes during the stream of that earlier request
+and is answered after it with 0x5A03, one for each such request and in their
+order. An EVENT_REQUEST while the link does not run is not taken: the
+controller gets 0x5A02 for it, without wait until the link runs and then as
+the owed word.
 
 Flash bridge
 ~~~~~~~~~~~~
@@ -1121,9 +1134,15 @@ Concurrent requests
      - the writer has priority, and the stream ends with the abort trailer
        0x5AF1
    * - an EVENT_REQUEST while the stream of the previous request is still
-       being produced
-     - answered by the event store as its section states, with the number
-       latched at this EVENT_REQUEST
+       being produced, also one whose COMMAND word follows the previous
+       request's at once
+     - answered by the event store as its section states (0x5A03 after that
+       stream), with the number latched at this EVENT_REQUEST
+   * - an EVENT_REQUEST while the readout link does not run
+     - not taken; the port gives 0x5A02 without wait until the link runs and
+       then owes one 0x5A02
+   * - a stop of the readout link while the controller reads the owed 0x5A02
+     - the read gets the owed word and one more 0x5A02 is owed
    * - HIST_SWAP and a histogram update
      - a HIST_SWAP accepted in clk_sys cycle ``s`` exchanges the banks at the
        end of cycle ``s + 1024``. Every update that enters the histogram

@@ -145,7 +145,12 @@ over at once, and its positions that were not swept hold older data.
 A trigger is counted as lost when no slot is FREE, when the slot link is not
 running, or when the header FIFO refuses the entry. ``lost_count`` counts all
 such triggers (saturating), and the next event header reports them as given
-under Lost events. ``trig_accept`` with ``cfg_valid`` low is ignored. Accept pulses must be at least 2 cycles apart, which the trigger
+under Lost events. ``counters_clear`` (CLEAR_COUNTERS, in the cycle in which
+the trigger unit clears its counters) travels with ``trig_accept``, so a
+trigger whose accept falls in the cycle of the clear or later is counted after
+it and an earlier one is cleared, as for TRIGGER_COUNT. ``lost_counted``
+pulses for each loss that the count takes, and not for a clear, so the LOST
+interrupt follows it. ``trig_accept`` with ``cfg_valid`` low is ignored. Accept pulses must be at least 2 cycles apart, which the trigger
 holdoff guarantees. The lost count is added a cycle late, and a simulation
 assertion checks the spacing.
 
@@ -286,8 +291,9 @@ last burst), ``read_abort`` is set. The arbiter grants no read command while
 stream with the abort trailer once the data of its granted commands has
 arrived. ``read_abort`` is cleared only when the next request is taken. Data
 before an abort trailer was read before the overwrite and is the requested
-event, but the event is incomplete. A request that arrives during a stream is
-answered after it with a busy word.
+event, but the event is incomplete. A request that arrives during a stream, or
+while busy words are still owed, is answered after them with a busy word
+(0x5A03). The read DMA counts up to 65,535 owed busy words.
 
 .. list-table:: Readout stream
    :header-rows: 1
@@ -338,21 +344,39 @@ taking it.
 Every stop of the readout link after it has first run, which each
 ``clk_sdram`` reset and each ``clk_bus`` reset causes, and every request that
 the handshake drops in a ``clk_sdram`` reset make the port owe one more
-0x5A02. The two ``clk_bus`` flops that keep the debt (``status_owed`` and the
-link state of the cycle before) are not cleared by ``rst_bus``, because the
-stop that a ``clk_bus`` reset causes must be seen, and they start at 0 at
-power-up, so no word is owed before the link has first run. The owed word is
-not a port word and is never fetched ahead. ``event_status_owed`` is high
-while the word is owed, the link runs, no FIFO word is shown and no request
-is taken in that cycle. The debt ends on the edge after a cycle in which
-``event_status_taken`` is high (the controller took the word) or a request is
-taken. A stop in the cycle of a take keeps it, and a request taken in the
-cycle in which the handshake drops the previous one ends it. The stream of a
-request therefore starts with its own status word.
+0x5A02. The ``clk_bus`` flops that keep the debt (``status_owed``, the link
+state of the cycle before and the last two cycles' stops and drops) are not
+cleared by ``rst_bus``, because the stop that a ``clk_bus`` reset causes must
+be seen, and they start at 0 at power-up, so no word is owed before the link
+has first run. The owed word is not a port word and is never fetched ahead.
+``event_status_owed`` is high while the word is owed, the link runs, no FIFO
+word is shown and no request is taken in that cycle. The bus unit offers the
+word on the edge after a cycle in which it sees ``event_status_owed`` high and
+reports the take with ``event_status_taken`` in the cycle after that edge
+(host bus section), so a stop or a dropped request in the cycle of the take or
+in one of the two cycles before it comes after the offer. The debt ends on
+the edge after a cycle in which a request is taken, or in which
+``event_status_taken`` is high and no stop or dropped request fell in that
+cycle or the two before it; otherwise the take leaves one word owed. Several
+stops or drops with no take between them owe one word. A request taken in the
+cycle in which the handshake drops the previous one ends the debt. The stream
+of a request therefore starts with its own status word.
 
-``event_request`` is taken only while ``event_request_busy`` is low. The port
-holds a taken request until the handshake accepts it, because the handshake
-ignores a request while its own reset pair is not running.
+``event_request`` is taken in every cycle in which the readout link runs.
+A request taken while no earlier request is still crossing goes into the
+handshake with its number. A request taken while an earlier one is still
+crossing (a transfer waits for the handshake, the handshake is busy, or busy
+requests wait) comes during the stream of that earlier request, which cannot
+have been produced yet, and is counted in ``busy_waiting`` (16 bits,
+saturating). Each counted request crosses on its own as a transfer marked
+busy, which the read DMA answers with 0x5A03 after the streams before it. The
+port holds each transfer until the handshake accepts it, because the handshake
+ignores a transfer while its own reset pair is not running. A stop of the link
+clears ``busy_waiting`` and drops a busy transfer not yet accepted, and a
+request while the link does not run is not taken: the controller gets 0x5A02
+for these, without wait while the link is down and as the owed word once it
+runs again. ``event_request_busy`` is high while a request taken now would be
+answered busy or not taken.
 
 Resets of one domain alone
 --------------------------
@@ -423,10 +447,18 @@ Ports
      - in
      - 12, 11, 1
      - configuration, clamped (16 to 2048, multiple of 16; below TRACE_LEN)
+   * - counters_clear
+     - in
+     - 1
+     - CLEAR_COUNTERS, in the trigger unit's cycle; clears lost_count
    * - lost_count, dropped_count
      - out
      - 16, 16
      - saturating counters (LOST_COUNT, DROPPED_BY_RESET)
+   * - lost_counted
+     - out
+     - 1
+     - pulse with each loss that lost_count takes
    * - slot_state
      - out
      - 12
@@ -486,7 +518,7 @@ Ports
    * - event_request, event_number, event_request_busy
      - in, in, out
      - 1, 32, 1
-     - request, taken while busy is low
+     - request, taken while the readout link runs; busy while an earlier request crosses or the link does not run
    * - event_data, event_valid, event_read
      - out, out, in
      - 16, 1, 1
@@ -520,14 +552,14 @@ Each domain also has its clock and its active-high reset (``clk_sys`` and
      - registers (0 to 3) on cap_sample, cap_dead, aux_valid, aux_sample and aux_dead before the slot manager
    * - TRIGGER_STAGES
      - 0
-     - registers (0 to 3) on trig_accept, the trigger, timestamp and PPS fields, trace_len, pretrig_len and cfg_valid before the slot manager
+     - registers (0 to 3) on trig_accept, the trigger, timestamp and PPS fields, trace_len, pretrig_len, cfg_valid and counters_clear before the slot manager
 
 The stages carry signals across the device and change no trace or header.
 The slot manager's accept delay is L_TRIG - 1 + TRIGGER_STAGES - SAMPLE_STAGES
 cycles, so trig_accept is still asserted in cycle ref + 63 at the ports and
 every trace keeps its reference sample. A reset drops a valid bit in flight
 (aux_valid, trig_accept, cfg_valid), as the first input register does. Only
-the claim outputs move: ``slot_claimed``, ``lost_count`` and the slot states
+the claim outputs move: ``slot_claimed``, ``lost_count``, ``lost_counted`` and the slot states
 follow trig_accept TRIGGER_STAGES cycles later than with no stages.
 
 Protocol models
@@ -788,6 +820,9 @@ LATEST 4, and ``abort_sweep`` uses LATEST 5.
    * - lost
      - two triggers lost with all slots busy, reported as 2 in the next header
      - pass
+   * - lost_clear
+     - ``counters_clear`` clears a lost count of 2 with no ``lost_counted`` pulse; a loss whose accept is 1 cycle before the clear is cleared, one in its cycle or the next is counted (reads 1)
+     - pass
    * - sdram_reset_pending
      - two handovers pending at a clk_sdram reset, dropped and reported
      - pass
@@ -809,6 +844,9 @@ LATEST 4, and ``abort_sweep`` uses LATEST 5.
    * - window
      - requests outside the latest 4 and not yet written are refused
      - pass
+   * - chained_requests
+     - three requests 1, 2, 3 and 4 ``clk_bus`` edges apart: the stream of the first, then two 0x5A03 and READ_STATUS 3; then a single request served
+     - pass
    * - abort, abort_sweep
      - overwrite during a read
      - pass (sweep: 50 complete, 9 aborted, 1 refused)
@@ -822,7 +860,7 @@ LATEST 4, and ``abort_sweep`` uses LATEST 5.
      - four triggers while the auxiliary channels are dead, a fifth in a slot released while dead (word 24 is 0), and the channels dying 100 cycles after a reference, each with word 24 and every auxiliary position exact
      - pass
    * - staged_*, skewed_*
-     - basic, r1_overlap, refill, lost, aux_dead and first_cycle with SAMPLE_STAGES and TRIGGER_STAGES of 2 and 2, and of 3 and 1
+     - basic, r1_overlap, refill, lost, lost_clear, aux_dead and first_cycle with SAMPLE_STAGES and TRIGGER_STAGES of 2 and 2, and of 3 and 1
      - pass
 
 The checks were seen to fail on planted faults in copies of the RTL. A free
@@ -830,7 +868,10 @@ toggle reset with ``rst_sdram`` (the R8 fault) fails ``free_in_flight`` and
 ``sdram_reset_stream``, and a write DMA that never sets ``read_abort`` fails
 ``abort`` and ``abort_sweep``. A free toggle synchronizer of 12 stages instead
 of 2 breaks the margin under Lost events, and the slot manager's assertion on
-free toggles stops ``sys_reset_copy`` and ``sys_reset_handed``.
+free toggles stops ``sys_reset_copy`` and ``sys_reset_handed``. A request
+take that drops a request while an earlier one crosses fails
+``chained_requests`` (one or no busy word), and a slot manager that ignores
+the clear fails ``lost_clear``.
 
 Unit timing
 -----------

@@ -23,8 +23,9 @@ domains and behaves under reset.
      - pin protocol, four-word readout prefetch, register access port. The
        0x5A02 that the event store owes after its readout link stopped is
        never fetched. It is offered when a read of the event data port finds
-       the queue empty, and ``event_status_taken`` tells the store that the
-       controller took it.
+       the queue empty, on the edge after a cycle with ``event_status_owed``
+       high, and ``event_status_taken`` tells the store, in the cycle after
+       that edge, that the controller took it.
    * - ``register_file``
      - clk_bus
      - clk_bus registers, commands, STATUS and interrupts, routing of status and

@@ -1109,6 +1109,9 @@
   `TB_TEST("readout_status", test_readout_status)
   `TB_TEST("apply_pending_read", test_apply_pending_read)
   `TB_TEST("image_register", test_image_register)
+  `TB_TEST("owed_word_stop", test_owed_word_stop)
+  `TB_TEST("request_chained", test_request_chained)
+  `TB_TEST("lost_count_clear", test_lost_count_clear)
 `ifndef RELEASE2
   `TB_TEST("round_trip_chips", test_round_trip_chips)
 `endif

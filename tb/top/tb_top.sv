@@ -830,6 +830,7 @@ module tb_top;
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
   `include "tb_tests_aux_history.svh"
+  `include "tb_tests_requests.svh"
 `ifdef RELEASE2
   `include "tb_release2.svh"
 `endif

@@ -797,6 +797,29 @@ Test list
    image_register       none        IMAGE 1 (fallback) in release 1 and 0 in release 2 in
                                     the first cycle after the bus reset and after a write,
                                     VERSION
+   owed_word_stop       R7          RESET_SDRAM, so that one 0x5A02 is owed, then RESET_SDRAM
+                                    taken at edge ``W`` and a read of four words of the data
+                                    port from ``W + 2``: four 0x5A02, then after SDRAM_READY
+                                    one owed 0x5A02 without wait and 0xDEAD with ACCESS_ERROR
+                                    from the empty port; the same with event 0's stream cut
+                                    after ten words by the first reset (its fetched words read
+                                    during that reset), and with the read at ``W + 1``,
+                                    ``W + 3``, ``W + 4`` and ``W + 5``, each edge checked at
+                                    the pins
+   request_chained      none        two events; EVENT_REQUEST taken at ``W`` with a second
+                                    request chained at ``W + 2``, with EVENT_REQ = 1 at
+                                    ``W + 2`` and ``W + 3`` and a second request at ``W + 5``,
+                                    and three requests at ``W``, ``W + 2`` and ``W + 4``: event
+                                    0's stream equal to the model's, then one 0x5A03 per
+                                    further request before the port's time-out, READ_STATUS 3;
+                                    a single request for event 1 then served with the model's
+                                    event
+   lost_count_clear     none        T1 alone (threshold 1000, stretch 1, coincidence 1) and
+                                    seven one-sample hits 10 cycles apart on the
+                                    photomultipliers in turn: TRIGGER_COUNT 7, LOST_COUNT 3 and
+                                    IRQ_STATUS.LOST; LOST cleared, CLEAR_COUNTERS, and 1 us
+                                    later every counter 0 with LOST still clear; a second burst
+                                    counts 7 and 3 again and sets LOST
    ===================  ==========  ===========================================================
 
 The testbench does not read the 0x5A02 that the data port owes after its
@@ -1289,6 +1312,9 @@ filter hit is checked to fall on a pulse's first sample.
    aux_stop_sys_reset
    pps_header_counters
    apply_pending_read
+   owed_word_stop
+   request_chained
+   lost_count_clear
    image_register                IMAGE 0 (field image) and VERSION 0x0201
    ============================  ==============================================================
 

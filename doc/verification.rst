@@ -822,9 +822,10 @@ Test list
                                     counts 7 and 3 again and sets LOST
    ===================  ==========  ===========================================================
 
-The testbench does not read the 0x5A02 that the data port owes after its
-link has stopped, because the next request removes it, so the first word of
-every stream it reads is the status word of its own request. It issues a
+Apart from ``readout_status``, ``owed_word_stop`` and ``request_chained``,
+the tests do not read the 0x5A02 that the data port owes after its link has
+stopped, because the next request removes it, so the first word of every
+stream they read is the status word of its own request, and they issue a
 request only while STATUS.READOUT_BUSY is clear.
 
 Every test runs with short traces (TRACE_LEN 64 to 256 except where stated),

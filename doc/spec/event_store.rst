@@ -879,9 +879,10 @@ Unit timing
 ``tb/unit/store/timing.sh`` runs ``synth_ecp5`` and ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 8 --out-of-context`` with ``clk_sys`` at 160 MHz,
 ``clk_sdram`` at 133 MHz and ``clk_bus`` at 53.3 MHz (``tb/unit/store/clocks.py``).
-The unit uses 2,484 LUT4, 551 CCU2C, 3,514 flip-flops, 66 distributed RAM
+The unit uses 2,745 LUT4, 603 CCU2C, 3,875 flip-flops, 69 distributed RAM
 cells for the header FIFO and 67 DP16KD (64 slots, staging RAM, skid buffer,
-readout FIFO). ``SEEDS="3 4"`` runs two further seeds.
+readout FIFO). ``SEEDS="3 4"`` runs two further seeds. The figures below are of
+run r30.
 
 .. list-table:: Maximum frequency, MHz
    :header-rows: 1
@@ -891,21 +892,31 @@ readout FIFO). ``SEEDS="3 4"`` runs two further seeds.
      - clk_sdram (133)
      - clk_bus (53.3)
    * - 1
-     - 161.1
-     - 149.7
-     - 172.9
+     - 177.5
+     - 126.4
+     - 198.9
    * - 2
-     - 171.5
-     - 146.6
-     - 169.9
+     - 172.5
+     - 125.6
+     - 187.1
    * - 3
-     - 172.0
-     - 153.3
-     - 184.4
+     - 177.9
+     - 114.3
+     - 183.7
    * - 4
-     - 160.0
-     - 153.1
-     - 186.6
+     - 174.5
+     - 123.7
+     - 170.6
+
+``clk_sdram`` misses the unit's 133 MHz on every seed. On each seed the worst
+path is the write DMA's staging write data (the reference-sample compare and
+the sample word mux, four to six LUT levels), with 4.1 to 4.5 ns of route to
+the staging EBR, which the placer puts at the device's far corner (69,70) when
+the unit is placed alone. The same script on the sources before the request
+and counter changes of r30 gave 133.2 and 131.4 MHz on seeds 1 and 3, with the
+same EBR site and one to two LUT levels fewer before it. In the full device
+the floorplan places the store and ``clk_sdram`` meets its 100 MHz (README
+status).
 
 The first build reached 113 MHz in ``clk_sys`` and 93 MHz in ``clk_sdram``. The
 slot read path, the claim and lost-count arithmetic, the header assembly, the

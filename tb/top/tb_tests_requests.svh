@@ -329,8 +329,8 @@
     rm_counters(sys_cycle - LAG, model_accepted, model_lost, model_holdoff);
     note($sformatf("model after the second burst: accepted %0d, lost %0d, holdoff %0d", model_accepted, model_lost,
                    model_holdoff));
-    require_named("model_counters", model_accepted == 7 && model_holdoff == 0,
-                  $sformatf("the model counts %0d accepted and %0d merged after the clear, 7 and 0 expected",
-                            model_accepted, model_holdoff));
+    require_named("model_counters", model_accepted == 7 && model_lost == 3 && model_holdoff == 0,
+                  $sformatf("the model counts %0d accepted, %0d lost and %0d merged after the clear, 7, 3 and 0 expected",
+                            model_accepted, model_lost, model_holdoff));
     report_checks();
   endtask

@@ -79,6 +79,7 @@ lint:
 	    -Wno-PROCASSINIT -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET \
 	    --top-module $(TOP) -GRELEASE=$$release -f sim/prims/prims.f $(RTL_SOURCES) || exit 1; \
 	done
+	python3 tb/top/coverage_report.py --texts .
 
 refmodel-test:
 	$(MAKE) -C refmodel test BUILD=$(abspath $(BUILD))/refmodel

@@ -1505,7 +1505,10 @@ list except the rate tests.
 Lines that no input can reach are listed with their reason in
 ``tb/top/coverage_exclusions.txt``, and the report fails when a listed line is
 covered or its text has changed. Its rows name the lines of the current
-tree, moved from those of d2b550a with the same text.
+tree, moved from those of d2b550a with the same text. ``make lint``, and so
+CI, runs ``coverage_report.py --texts``, which checks each row's text against
+the sources alone, so that an edit that moves an excluded line fails in CI
+rather than in a release run's coverage step.
 
 .. table:: Line coverage, commit 989277f, CI and full lists together
 

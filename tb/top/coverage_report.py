@@ -178,7 +178,47 @@ def main(info, root, release, uncovered_out, files_out):
     return 0
 
 
+# the exclusions' line texts against the sources alone, without coverage data, so that an
+# edit that moves an excluded line fails before a coverage run
+def check_texts(root):
+    status = 0
+    for names in EXCLUSIONS.values():
+        for name in names:
+            path = os.path.join(HERE, name)
+            if not os.path.exists(path):
+                print(f"FAIL exclusions: {path} is missing")
+                return 1
+    for name in sorted({name for names in EXCLUSIONS.values() for name in names}):
+        path = os.path.join(HERE, name)
+        count = 0
+        before = status
+        for number, text in enumerate(open(path), 1):
+            text = text.rstrip("\n")
+            if not text.strip() or text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if len(fields) != 3 or ":" not in fields[0] or not fields[0].rsplit(":", 1)[1].isdigit():
+                print(f"FAIL exclusions: {path}:{number}: needs path:line, source text and reason, tab separated")
+                status = 1
+                continue
+            source, line = fields[0].rsplit(":", 1)
+            try:
+                actual = open(os.path.join(root, source)).read().splitlines()[int(line) - 1].strip()
+            except (OSError, IndexError):
+                print(f"FAIL exclusions: {path}:{number}: {fields[0]} does not exist")
+                status = 1
+                continue
+            if actual != fields[1].strip():
+                print(f"FAIL exclusions: {path}:{number}: {fields[0]} reads '{actual}', not '{fields[1].strip()}'")
+                status = 1
+            count += 1
+        print(f"{'FAIL' if status != before else 'PASS'} exclusions: {name}, {count} lines")
+    return status
+
+
 if __name__ == "__main__":
+    if len(sys.argv) == 3 and sys.argv[1] == "--texts":
+        sys.exit(check_texts(sys.argv[2]))
     parser = argparse.ArgumentParser()
     parser.add_argument("info", metavar="MERGED.info")
     parser.add_argument("root", metavar="ROOT")

@@ -130,7 +130,7 @@ Release 1.1 is commit b806074: release 1 from the current sources, the fallback 
 | coverage | release 1 98.4% of rtl/ lines (3,909 of 3,974, 7 excluded) over the 44 tests of its CI and full lists; release 2 98.4% (4,173 of 4,240, 7 excluded) over 58 tests; every test passing |
 | full-length run, release 1 | 2,150 ms at 1,000 Poisson events a second: 2,162 events (437 auxiliary), one ring wrap, 0 lost (model 0), 2,432 streams equal to the model, 270 of 270 inside requests complete, 60 of 60 outside refused, write 33.01 MB/s, read 37.14 MB/s, bus selected 48.5%, longest copy 121.0 us, longest request to first header word 1.75 us; rate check (200,000 capture cycles, none different) and the three slot-release tests PASS; 71.8 minutes for the step |
 | full-length run, release 2 | 2,151 ms with shape triggers beside T1 and the auxiliary triggers: 2,140 events (418 auxiliary), 1,722 with a shape trigger (model 1,722), 1,193 holdoffs, one ring wrap, 0 lost (model 0), 2,407 streams equal to the model, 267 of 267 inside requests complete, 58 of 58 outside refused, write 32.66 MB/s, read 36.74 MB/s, longest request to first header word 1.80 us; rate check PASS; 84.2 minutes for the step |
-| top-level tests | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on clean clones of 68e2c8e and CICOMMIT, with `owed_word_stop`, `request_chained` and `lost_count_clear`, each failing on 636dd3c in both releases and passing after the mends (r30) |
+| top-level tests | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on clean clones of 68e2c8e and cc14a7f, with `owed_word_stop`, `request_chained` and `lost_count_clear`, each failing on 636dd3c in both releases and passing after the mends (r30) |
 
 Release 2 meets every clock target with hold on all four seeds and release 1 on its committed seed and two of three others, every crossing that the check takes is bounded, their pins and constraints are release 1.0's, the field image upgrades release 1.0's flash image, and coverage, the netlist smoke tests, the four-state runs and the full-length runs of both images pass; `release_summary.py` gives PASS for every step. Known issues 3, 20 and 21 (release 1 seed 4's clk_sdram, the elastic buffer's drift case, one ROUND_TRIP for all three chips) and the others below hold for them.
 
@@ -156,7 +156,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on a clean clone of CICOMMIT; CI and full lists 44 of 44 (release 1) and 58 of 58 (release 2) in the coverage builds of the release run of b806074 | `make sim`, `make cover` and `make cover-release2` in the release run of b806074 |
+| top-level testbench against the reference model | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on a clean clone of cc14a7f; CI and full lists 44 of 44 (release 1) and 58 of 58 (release 2) in the coverage builds of the release run of b806074 | `make sim`, `make cover` and `make cover-release2` in the release run of b806074 |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: 8 of 8 on 2662272 | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | field upgrade beside running traffic | erase, program and read-back of field sectors through the flash bridge with every domain running, triggers at 8,000 a second, every event read and equal to the model, the fallback untouched, in release 2 with two coefficient loads among the flash steps | `flash_traffic` in both CI lists |
@@ -172,7 +172,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
 | release 1.1 and its release 2 signed off by `make release` from a clean clone | every step PASS, release 2 met on all four seeds and release 1 on the committed seed and two of three others, crossings on all eight routed runs, both full-length runs equal to the model | release run of b806074 (r30), section "Release 1.1" |
 | full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal to the model; the rate check passes | release run of b806074, `make full-run-release2` |
-| CI within about twenty minutes | 11 min 26 s (686 s) for `.ci/run` on a clean clone of commit 93abffe (15 cores, nothing else running): lint 15 s, reference model 27 s (4,088 passed), pin plan 4 s, hand-off 3 s, constraints 16 s, crossing cases 8 s (26 of 26), budget cases 7 s (10 of 10), flash check 84 s, release-summary and pin-comparison cases 10 s, unit testbenches 362 s, top-level CI lists side by side 685 s (release 1 30 of 30, release 2 19 of 19), synthesis 101 s and 109 s, packing 10 s and 8 s, planted faults 317 s (11 caught, 2 equivalent); the top-level lists are the longest group. A clean clone of 7ce01b5 took 14 min 22 s | `.ci/run` |
+| CI within about twenty minutes | 10 min 55 s (655 s) for `.ci/run` on a clean clone of commit cc14a7f (15 cores, nothing else running): lint with the coverage-exclusion texts 12 s, reference model 23 s (4,088 passed), pin plan 3 s, hand-off 3 s, constraints 14 s, crossing cases 7 s (26 of 26), budget cases 4 s (10 of 10), flash check 64 s, release-summary and pin-comparison cases 8 s, unit testbenches 321 s (store 37 of 37), top-level CI lists side by side 654 s (release 1 33 of 33, release 2 22 of 22), synthesis 90 s and 97 s, packing 9 s and 13 s, planted faults 252 s (11 caught, 2 equivalent); the top-level lists are the longest group. A clean clone of 68e2c8e took 13 min 15 s | `.ci/run` |
 
 **Open**
 

@@ -879,10 +879,10 @@ Unit timing
 ``tb/unit/store/timing.sh`` runs ``synth_ecp5`` and ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 8 --out-of-context`` with ``clk_sys`` at 160 MHz,
 ``clk_sdram`` at 133 MHz and ``clk_bus`` at 53.3 MHz (``tb/unit/store/clocks.py``).
-The unit uses 2,745 LUT4, 603 CCU2C, 3,875 flip-flops, 69 distributed RAM
+The unit uses 2,715 LUT4, 614 CCU2C, 3,861 flip-flops, 69 distributed RAM
 cells for the header FIFO and 67 DP16KD (64 slots, staging RAM, skid buffer,
 readout FIFO). ``SEEDS="3 4"`` runs two further seeds. The figures below are of
-run r30.
+run r31.
 
 .. list-table:: Maximum frequency, MHz
    :header-rows: 1
@@ -892,31 +892,34 @@ run r30.
      - clk_sdram (133)
      - clk_bus (53.3)
    * - 1
-     - 177.5
-     - 126.4
-     - 198.9
-   * - 2
-     - 172.5
-     - 125.6
-     - 187.1
-   * - 3
      - 177.9
-     - 114.3
-     - 183.7
+     - 154.1
+     - 186.6
+   * - 2
+     - 174.1
+     - 146.4
+     - 157.1
+   * - 3
+     - 191.4
+     - 151.7
+     - 179.7
    * - 4
-     - 174.5
-     - 123.7
-     - 170.6
+     - 185.3
+     - 143.5
+     - 168.0
 
-``clk_sdram`` misses the unit's 133 MHz on every seed. On each seed the worst
-path is the write DMA's staging write data (the reference-sample compare and
-the sample word mux, four to six LUT levels), with 4.1 to 4.5 ns of route to
-the staging EBR, which the placer puts at the device's far corner (69,70) when
-the unit is placed alone. The same script on the sources before the request
-and counter changes of r30 gave 133.2 and 131.4 MHz on seeds 1 and 3, with the
-same EBR site and one to two LUT levels fewer before it. In the full device
-the floorplan places the store and ``clk_sdram`` meets its 100 MHz (README
-status).
+Every seed meets the unit's clocks. The write DMA compares the filler's
+sample index with the entry's pretrigger length on the address stage and
+carries the result down the slot read pipeline beside the read, so the data
+stage only sets the reference bit of the sample word; with the compare on the
+data stage this path (the compare and the sample word mux, four to six LUT
+levels, then 4.1 to 4.5 ns of route to the staging EBR that the placer puts at
+(69,70) when the unit is placed alone) was the worst of every seed and left
+``clk_sdram`` at 114 to 126 MHz. The worst ``clk_sdram`` paths are now the
+read DMA's request handling from the readout link (seeds 1 and 3), the write
+DMA's burst address (seed 2) and the skid buffer's EBR output (seed 4). In the
+full device the floorplan places the store and ``clk_sdram`` meets its 100 MHz
+(README status).
 
 The first build reached 113 MHz in ``clk_sys`` and 93 MHz in ``clk_sdram``. The
 slot read path, the claim and lost-count arithmetic, the header assembly, the

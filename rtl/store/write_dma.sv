@@ -97,7 +97,7 @@ module write_dma
   logic [LAST:0] stage_valid;
   logic [LAST:0] stage_odd;
   logic [LAST:0] stage_last;
-  logic [LAST:0][10:0] stage_sample;
+  logic [LAST:0] stage_reference;
   logic [LAST:0][6:0] stage_word;
   logic [LAST:0] stage_half;
   logic [1:0][15:0] low_half;
@@ -125,7 +125,9 @@ module write_dma
   logic [15:0] odd_sample;
   logic reference_sample;
 
-  assign reference_sample = stage_sample[LAST] == entry.pretrig_len;
+  // the reference-sample compare is made on the address stage's registers and follows the
+  // read down the pipeline, so the data stage only selects it
+  assign reference_sample = stage_reference[LAST];
   assign even_sample = sample_word(read_data[0], reference_sample);
   assign odd_sample = sample_word(read_data[1], reference_sample);
 
@@ -193,7 +195,8 @@ module write_dma
   always_ff @(posedge clk_sdram) begin
     stage_odd <= {stage_odd[LAST-1:0], filler_index[0]};
     stage_last <= {stage_last[LAST-1:0], filler_wrap};
-    stage_sample <= {stage_sample[LAST-1:0], {filler_block[2:0], filler_index}};
+    // the entry holds from the take to the commit, so its pretrigger length is steady here
+    stage_reference <= {stage_reference[LAST-1:0], {filler_block[2:0], filler_index} == entry.pretrig_len};
     stage_word <= {stage_word[LAST-1:0], filler_index[7:1]};
     stage_half <= {stage_half[LAST-1:0], filler_half};
 

@@ -121,7 +121,7 @@ pack: synth
 	$(STAGE) --name pack --inputs $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr_options.txt flow/nextpnr.sh --outputs $(BUILD)/pack/pack.log -- \
 	  bash flow/nextpnr.sh pack 1 $(BUILD)/synth/$(TOP).json $(BUILD)/pack
 
-PNR_SCRIPTS := flow/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/multiplier_sites.py flow/place_copies.py flow/place_samplers.py flow/pre_route.py flow/dco_route.py flow/post_route.py
+PNR_SCRIPTS := flow/nextpnr.sh flow/floorplan.py flow/floorplan_regions.py flow/multiplier_sites.py flow/place_copies.py flow/place_samplers.py flow/pre_route.py flow/dco_route.py flow/sampler_routes.py flow/post_route.py
 
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)

@@ -2000,13 +2000,18 @@ Interface budget and hand-off checks
 ------------------------------------
 
 ``tests/test_io_budget.sh`` runs ``scripts/io_budget.py`` on a run folder cut
-from a routed run by ``tests/cases/io_budget/make_cases.py`` and on four
+from a routed run by ``tests/cases/io_budget/make_cases.py`` and on five
 faulty copies of it (a port left out of ``io_delays.tsv``, the pointer rows of
-chip B left out, a truncated line, no ``report.json``), each of which must be
+chip B left out, a truncated line, no ``report.json``, and chip A's pointer
+reaching three of its sampler flops 1.5 ns late, in the rows, the timer's
+report and the locked routes alike, which puts the margin of one
+``ROUND_TRIP`` for all three chips below its floor), each of which must be
 rejected with its message. It runs ``scripts/round_trip_budget.py`` on the same
 folder with the design's ``ROUND_TRIP_CHIP`` reset value, which must pass, with
-a wrong value and with none, and on a copy whose chip A pointer reaches three
-of its sampler flops 1.5 ns late, each of which must fail with its message.
+a wrong value and with none, on the late copy, and on a copy without the
+pre-route step's record of the locked pointer routes (``sampler_routes.tsv``)
+and on one whose record differs from a routed delay by 0.1 ns, each of which
+must fail with its message.
 ``tests/test_handoff.sh`` runs ``scripts/handoff_pins.py --check`` on the
 committed hand-off pin table and on five bad inputs in ``tests/cases/handoff``
 (a port without a ball, without a standard, without a known bank voltage, with

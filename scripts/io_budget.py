@@ -28,6 +28,8 @@ SERIAL_HALF = 8
 TRIGGER_PULSE = 4
 # the phase sampler takes 3 pointer bits at 4 phases of clk_sys
 SAMPLER_FLOPS = 12
+# lowest margin of one ROUND_TRIP for all three chips that a routed run may give (ns, as printed)
+COMMON_ROUND_TRIP_FLOOR = -0.00
 
 
 def fail(message):
@@ -525,6 +527,7 @@ def round_trip(design, budgets, phases):
     budget.margin("one ROUND_TRIP for all three chips", common,
                   "the smallest margin of the three chips at the best setting, less half an eighth")
     budgets.append(budget)
+    return common
 
 
 def auxiliary(design, budgets):
@@ -740,7 +743,7 @@ def main():
 
     budgets = []
     phases = adc_lanes(design, budgets)
-    round_trip(design, budgets, phases)
+    common = round_trip(design, budgets, phases)
     auxiliary(design, budgets)
     pps(design, budgets)
     host_bus(design, budgets)
@@ -757,6 +760,11 @@ def main():
     for budget in budgets:
         flag = "  NEGATIVE" if budget.worst() < 0 else ""
         print(f"  {budget.title}: {fmt(budget.worst())}{flag}", file=sys.stderr)
+    # the margin of one ROUND_TRIP for all three chips must not fall below the figure that the
+    # layout kept before the pointer routes to the phase samplers were locked
+    if round(common, 2) < COMMON_ROUND_TRIP_FLOOR:
+        fail(f"one ROUND_TRIP for all three chips has a margin of {fmt(common)} ns, below the floor of "
+             f"{fmt(COMMON_ROUND_TRIP_FLOOR)} ns")
 
 
 if __name__ == "__main__":

@@ -13,6 +13,41 @@ def fail(message):
     sys.exit(f"round_trip_budget: {message}")
 
 
+# the routed delay of a locked sampler route may differ from the pre-route step's sum of pip
+# delays by the rounding of its figures (ns)
+ROUTE_TOLERANCE = 0.005
+
+
+def check_sampler_routes(folder, rows):
+    """The pre-route step's locked routes from the write pointers to the phase-sampler flops must be
+    the ones that were routed: one row for each of the 36 sampler flops, at its routed delay."""
+    record = os.path.join(folder, "sampler_routes.tsv")
+    if not os.path.isfile(record):
+        fail(f"{record} is missing, so the pointer routes to the phase samplers were not locked")
+    lines = open(record).read().splitlines()
+    if not lines or lines[0] != "chip\tnet\tsink cell\tport\tsink\tnew pips\tslow-corner arrival (ns)":
+        fail(f"{record} cannot be parsed")
+    locked = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[4] not in ("sampler", "other"):
+            fail(f"{record}:{number} cannot be parsed")
+        try:
+            arrival = float(fields[6])
+        except ValueError:
+            fail(f"{record}:{number} cannot be parsed")
+        if fields[4] == "sampler":
+            locked[fields[2]] = arrival
+    routed = {row["to_cell"]: row["max"] for row in rows if row["kind"] == "pointer" and row["hop"] == 1}
+    if len(locked) != 3 * base.SAMPLER_FLOPS or set(locked) != set(routed):
+        fail(f"{record} locks {len(locked)} sampler flops, the run's pointer rows reach {len(routed)}, "
+             f"and the two lists differ")
+    for cell, arrival in sorted(locked.items()):
+        if abs(routed[cell] - arrival) > ROUTE_TOLERANCE:
+            fail(f"{folder}: the pointer reaches {cell} in {routed[cell]:.3f} ns, its locked route gives "
+                 f"{arrival:.3f} ns")
+
+
 def run_figures(folder, cells, assumed):
     rows = base.read_delays(folder)
     clocks = base.read_log(folder)
@@ -42,6 +77,7 @@ def run_figures(folder, cells, assumed):
         fail(f"{record} cannot be parsed")
     if abs(locked - routes[0]["max"]) > 0.002 * (len(lines) - 1):
         fail(f"{folder}: DCO A routed in {routes[0]['max']:.3f} ns, its locked route gives {locked:.3f} ns")
+    check_sampler_routes(folder, rows)
     pointers = [base.pointer(design, chip) for chip in range(3)]
     return {"phases": phases, "pointers": pointers, "seen": [base.measured(phase, figures) for phase, figures in
                                                              zip(phases, pointers)],

@@ -28,14 +28,19 @@ for folder in tests/cases/io_budget/*/; do
 done
 
 # the per-chip round-trip budget on the good run, with the design's corrections and two bad ones,
-# and on the run whose chip A pointer reaches three of its sampler flops 1.5 ns late
+# on the run whose chip A pointer reaches three of its sampler flops 1.5 ns late, and on the run
+# whose pointer routes to the sampler flops were not locked or differ from the locked record
 good=tests/cases/io_budget/good
 late=tests/cases/io_budget/late_pointer
+unlocked=tests/cases/io_budget/unlocked_pointer
+moved=tests/cases/io_budget/moved_route
 sed "s/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd30}/ROUND_TRIP_CHIP_RESET = {5'd0, 5'd0, 5'd31}/" rtl/bus/bus_pkg.sv > "$work/seven.sv"
 sed "s/ROUND_TRIP_CHIP_RESET/ROUND_TRIP_OTHER/" rtl/bus/bus_pkg.sv > "$work/none.sv"
 for case in "design $good rtl/bus/bus_pkg.sv 0 PASS" "seven $good $work/seven.sv 1 the runs give corrections [-2, 0, 0]" \
             "none $good $work/none.sv 1 has no ROUND_TRIP_CHIP_RESET" \
-            "late $late rtl/bus/bus_pkg.sv 1 chip A's residual 3.05 ns exceeds 2.17 ns"; do
+            "late $late rtl/bus/bus_pkg.sv 1 chip A's residual 3.05 ns exceeds 2.17 ns" \
+            "unlocked $unlocked rtl/bus/bus_pkg.sv 1 sampler_routes.tsv is missing, so the pointer routes" \
+            "moved $moved rtl/bus/bus_pkg.sv 1 its locked route gives"; do
     set -- $case
     name=round_trip_$1 run=$2 package=$3 expected=$4
     shift 4

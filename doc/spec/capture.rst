@@ -82,7 +82,7 @@ less the write-to-read delay on the upper side and the hold time on the lower si
 
 Tolerance. The training gives the right latency whenever ``|R - RT_k/8 - (phi - phi_est)| < 1/2`` cycle, where phi is the true phase and phi_est = q/4 + 1/8. The error of phi_est is at most 1/8 cycle plus the sampler uncertainty d, so RT_k must lie within 3/8 cycle - d of chip k's real round trip. At 120 MHz this is 3.125 ns - d, the tolerance of every round-trip budget. Note that this is narrower than the half cycle that a phase measurement without quantization would allow.
 
-The quarter is taken where the pointer changes at the 12 first-stage sampler flops (3 bits at 4 phases), which is the capture clock at the pointer flops plus their clock to output and the route to each sampler flop. This pointer delay differs from flop to flop. Its middle over the 12 flops delays the measured phase, so it counts in R as the budgets give it and in the derivation of the ``ROUND_TRIP_CHIP`` reset values. Half its spread counts in d, which is therefore the assumed aperture and skew of the four sampling clocks (0.2 ns) plus that half spread, chip by chip and taken from each routed run. The sampler flops are placed within three tiles of the pointer flop that drives them, on the sites with the fastest paths from it (floorplan section).
+The quarter is taken where the pointer changes at the 12 first-stage sampler flops (3 bits at 4 phases), which is the capture clock at the pointer flops plus their clock to output and the route to each sampler flop. This pointer delay differs from flop to flop. Its middle over the 12 flops delays the measured phase, so it counts in R as the budgets give it and in the derivation of the ``ROUND_TRIP_CHIP`` reset values. Half its spread counts in d, which is therefore the assumed aperture and skew of the four sampling clocks (0.2 ns) plus that half spread, chip by chip and taken from each routed run. The sampler flops are placed within four tiles of the pointer flop that drives them, on the sites whose fastest paths from it spread least, and the pointer's routes to them are locked on those paths before routing (floorplan section).
 
 .. list-table:: Pointer delay at the sampler flops in ns, seed 1 of both releases at commit c0d5903 (round-trip budget, clock to output of 0.33 to 0.40 ns included, fast to slow corner)
    :header-rows: 1

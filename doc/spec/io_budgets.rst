@@ -24,7 +24,7 @@ The post-route step of the flow (``flow/post_route.py``) writes ``io_delays.tsv`
    * - ``pointer``
      - from the write pointer flops of chip k to each first-stage flop of its phase sampler, and back through up to one LUT, under port ``adc_dco[k]``
 
-The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port or pointer row, a line that it cannot parse or a delay that differs from the report. ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on four faulty copies of it (a port left out, the pointer rows of one chip left out, a truncated line, no report), each of which must be rejected, and runs the round-trip budget on the case, on two wrong reset values of ``ROUND_TRIP_CHIP`` and on a copy whose chip A pointer reaches three sampler flops 1.5 ns late, each of which must fail.
+The row also names the port, its ball and I/O standard, the net, both cells with their types and ports, and the IOLOGIC mode. ``scripts/io_budget.py`` reads the run folder (``io_delays.tsv``, ``pnr.log`` and ``report.json``), the database and the assumed figures, and prints the tables of this section in reStructuredText and the worst margin of each budget. It compares every connection that the timer also reports with ``report.json`` and fails on a missing file, a missing port or pointer row, a line that it cannot parse or a delay that differs from the report, and on a margin of one ``ROUND_TRIP`` for all three chips below -0.00 ns as printed (the figure that the committed seed kept before the pointer routes to the sampler flops were locked, release runs of 7dfb7cb and 93abffe). ``tests/test_io_budget.sh`` runs it on a case cut from a routed run by ``tests/cases/io_budget/make_cases.py`` and on five faulty copies of it (a port left out, the pointer rows of one chip left out, a truncated line, no report, chip A's pointer reaching three sampler flops 1.5 ns late), each of which must be rejected, and runs the round-trip budget on the case, on two wrong reset values of ``ROUND_TRIP_CHIP``, on the late copy, on a copy without the record of the locked pointer routes (``sampler_routes.tsv``) and on one whose record differs from a routed delay, each of which must fail.
 
 The tables below were printed by ``make io-budget`` (``python3 scripts/io_budget.py build/pnr/seed1``) in the release run of release 1.0 (commit 35521b5, seed 1, the committed seed) and pasted. Every clock met its target in that run. One seed and the release-1 netlist were budgeted. The trial and release-2 builds were not, and their routes of the same ports can differ, chip A's DCO route among them.
 

@@ -23,7 +23,7 @@ Each chip k has its own correction, field k of ``ROUND_TRIP_CHIP``, a signed cou
 
   RT_k = ROUND_TRIP + correction k,
 
-held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample with the tolerance below for each. The reset values (chip A -2, chips B and C 0) are the difference of each chip's measured phase (its capture clock with the middle of its pointer delay, see the tolerance below) from the middle of those of chips B and C, less the cycle taken by training, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so chip A's round trip sits a quarter of a cycle below those of B and C at every ``ROUND_TRIP`` value. With the assumed board figures that leaves chip A within the tolerance on a board at their middle, but not at their ends, where releases 1.0 and 2.0 can capture chip A one sample away from chips B and C (-0.56 ns of margin, round-trip budget). Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
+held at 0 below and 255 above. One ``ROUND_TRIP`` written for the board then puts all three chips on the same sample with the tolerance below for each. The reset values (chip A -2, chips B and C 0) are the difference of each chip's measured phase (its capture clock with the middle of its pointer delay, see the tolerance below) from the middle of those of chips B and C, less the cycle taken by training, rounded to 1/8 cycle, over every routed seed of both images (round-trip budget of the interface timing budgets, ``make round-trip-budget``, which fails when the routed runs give another value). A correction acts at the chip's next training, as ``ROUND_TRIP`` does. Releases 1.0 and 2.0 have no correction, so chip A's round trip sits a quarter of a cycle below those of B and C at every ``ROUND_TRIP`` value. With the assumed board figures that leaves chip A within the tolerance on a board at their middle, but not at their ends, where releases 1.0 and 2.0 can capture chip A one sample away from chips B and C (-0.43 ns of margin, round-trip budget of the release run of c786970). Release 1.1 and later correct it, and ``VERSION`` bits 7:0 (revision 1 and above for releases 1 and 2) tell these images from the earlier ones.
 
 Training sequence
 ~~~~~~~~~~~~~~~~~
@@ -84,7 +84,7 @@ Tolerance. The training gives the right latency whenever ``|R - RT_k/8 - (phi - 
 
 The quarter is taken where the pointer changes at the 12 first-stage sampler flops (3 bits at 4 phases), which is the capture clock at the pointer flops plus their clock to output and the route to each sampler flop. This pointer delay differs from flop to flop. Its middle over the 12 flops delays the measured phase, so it counts in R as the budgets give it and in the derivation of the ``ROUND_TRIP_CHIP`` reset values. Half its spread counts in d, which is therefore the assumed aperture and skew of the four sampling clocks (0.2 ns) plus that half spread, chip by chip and taken from each routed run. The sampler flops are placed within four tiles of the pointer flop that drives them, on the sites whose fastest paths from it spread least, and the pointer's routes to them are locked on those paths before routing (floorplan section).
 
-.. list-table:: Pointer delay at the sampler flops in ns, seed 1 of both releases at commit c0d5903 (round-trip budget, clock to output of 0.33 to 0.40 ns included, fast to slow corner)
+.. list-table:: Pointer delay at the sampler flops in ns, seed 1 of both releases in the release run of c786970 (round-trip budget, clock to output of 0.33 to 0.40 ns included, fast to slow corner)
    :header-rows: 1
 
    * - run
@@ -95,16 +95,16 @@ The quarter is taken where the pointer changes at the 12 first-stage sampler flo
      - d
    * - release 1, seed 1
      - A, B, C
-     - 0.30 to 0.73, 0.30 to 0.94, 0.30 to 0.53
-     - 0.81 to 0.98, 0.90 to 1.08, 0.73 to 0.88
-     - 0.18, 0.29, 0.08
-     - 0.38, 0.49, 0.28
+     - 0.44 to 0.60, 0.44 to 0.58, 0.44 to 0.56
+     - 0.82 to 0.99, 0.81 to 0.98, 0.81 to 0.97
+     - 0.04, 0.03, 0.02
+     - 0.24, 0.23, 0.22
    * - release 2, seed 1
      - A, B, C
-     - 0.30 to 0.79, 0.30 to 0.62, 0.30 to 0.56
-     - 0.84 to 1.01, 0.76 to 0.92, 0.74 to 0.89
-     - 0.21, 0.13, 0.10
-     - 0.41, 0.33, 0.30
+     - 0.44 to 0.58, 0.44 to 0.66, 0.44 to 0.58
+     - 0.82 to 0.98, 0.84 to 1.02, 0.81 to 0.98
+     - 0.03, 0.07, 0.03
+     - 0.23, 0.27, 0.23
 
 Fill. The fill F = P - read address + e + 4 (mod 8, 0 meaning 8) is 13 - I right after training and steps by one whenever the real round trip moves by a cycle. Training accepts F of 2 to 6, so the usable round trip at training is 7 <= R < 12 cycles (RT_k 56 to 95 within the tolerance). The upper side of the window then has one cycle of room (R < 12 against R < 13), so the routed delay from the ``clk_adc`` write edge through the buffer (its write clock to output), the slip multiplexer and into the ``clk_sys`` register must stay within one ``clk_sys`` period (8.33 ns), which the crossing report bounds; the lower side has two cycles (R >= 7 against R > 5), which no routed delay uses up. This covers every accepted training and any later drift that keeps R below 12. It does not cover a round trip that drifts later while the fill still reads 2: the fill steps only when the pointer change passes the sampling instant, so a chip trained in quarter 3 reaches about R = 12.25 before ``fill_warning``, where the window needs the delay below 3/4 of a period (6.25 ns), nor a chip running with ``fill_warning`` set. A drift earlier reaches no lower than about R = 6.5 before the warning. ``fill_warning`` is set for F of 7, 0 or 1, which happens when the round trip has moved by more than 2 cycles from its training value. With ``AUTO_RETRAIN`` set the chip is then retrained. Note that a retrain keeps L_CAP only when RT_k is still within the tolerance, so a warning in the field means that the registers no longer match the board.
 

@@ -132,7 +132,7 @@ The lane delays are trained, so the budget follows the eye-centre rule of the ca
 Forwarded sample clock and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while RT_k, ``ROUND_TRIP`` plus the chip's own correction, lies within 3/8 cycle less d of chip k's R, with the cycle that training takes off chip A's long capture-clock lag (capture section). The device's share of R is the forwarded clock output, the capture clock phase of the lane budget and the middle of the pointer delay at the phase sampler flops, whose half spread adds to d chip by chip (capture section). The sampler flops are placed near the pointer before routing (floorplan section). The table is of release 1, seed 1, at commit c0d5903.
+``sample_clk_out`` leaves an ODDRX1F on ``clk_sys`` through a true LVDS driver, 1.76 to 1.78 ns after ``clk_sys`` at the fabric flops. It starts the round trip R of each chip, which runs through the board splitter, the ADC's pipeline and DCO output and back to the capture clock at the IDDRX1F. The capture section gives the right L_CAP only while RT_k, ``ROUND_TRIP`` plus the chip's own correction, lies within 3/8 cycle less d of chip k's R, with the cycle that training takes off chip A's long capture-clock lag (capture section). The device's share of R is the forwarded clock output, the capture clock phase of the lane budget and the middle of the pointer delay at the phase sampler flops, whose half spread adds to d chip by chip (capture section). The sampler flops are placed near the pointer and the pointer's routes to them locked before routing (floorplan section). The table is of release 1, seed 1, in the release run of c786970 (r31).
 
 .. list-table:: Forwarded sample clock and the round trip of each chip
    :header-rows: 1
@@ -181,58 +181,58 @@ Forwarded sample clock and round trip
      - 0.33 to 0.40
      - database
    * - chip A: write pointer to the 12 phase sampler flops, route
-     - 0.30 to 0.73
+     - 0.44 to 0.60
      - run
    * - chip A: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle
-     - 0.81 to 0.98
+     - 0.82 to 0.99
      - run and database, clock to output, route and the clocks of both flops
    * - chip A: half the spread of the pointer change over the sampler flops
-     - 0.18
+     - 0.04
      - run, the larger of the fast and the slow corner
    * - round trip R, chip A, less 1 cycle taken by training and its correction of -2/8 cycle
-     - 81.08 to 85.66
+     - 81.09 to 85.67
      - derived, with the capture clock of the lane budget, the pointer's middle and the ROUND_TRIP_CHIP reset value
    * - chip B: write pointer to the 12 phase sampler flops, route
-     - 0.30 to 0.94
+     - 0.44 to 0.58
      - run
    * - chip B: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle
-     - 0.90 to 1.08
+     - 0.81 to 0.98
      - run and database, clock to output, route and the clocks of both flops
    * - chip B: half the spread of the pointer change over the sampler flops
-     - 0.29
+     - 0.03
      - run, the larger of the fast and the slow corner
    * - round trip R, chip B, less 0 cycle taken by training and its correction of 0/8 cycle
-     - 81.40 to 85.44
+     - 81.31 to 85.33
      - derived, with the capture clock of the lane budget, the pointer's middle and the ROUND_TRIP_CHIP reset value
    * - chip C: write pointer to the 12 phase sampler flops, route
-     - 0.30 to 0.53
+     - 0.44 to 0.56
      - run
    * - chip C: pointer change at the sampler flops after the capture clock at the IDDRX1F, middle
-     - 0.73 to 0.88
+     - 0.81 to 0.97
      - run and database, clock to output, route and the clocks of both flops
    * - chip C: half the spread of the pointer change over the sampler flops
-     - 0.08
+     - 0.02
      - run, the larger of the fast and the slow corner
    * - round trip R, chip C, less 0 cycle taken by training and its correction of 0/8 cycle
-     - 81.28 to 85.32
+     - 81.36 to 85.41
      - derived, with the capture clock of the lane budget, the pointer's middle and the ROUND_TRIP_CHIP reset value
    * - ROUND_TRIP reset value 76
      - 79.17
      - capture section
    * - margin: chip A against ROUND_TRIP 76
-     - -3.75
+     - -3.62
      - 3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles
    * - margin: chip B against ROUND_TRIP 76
-     - -3.63
+     - -3.27
      - 3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles
    * - margin: chip C against ROUND_TRIP 76
-     - -3.31
+     - -3.34
      - 3/8 cycle less d and the chip's pointer spread, less the farther end of R from 9.5 cycles
    * - margin: one ROUND_TRIP for all three chips
-     - -0.07
+     - 0.07
      - the smallest margin of the three chips at the best setting, less half an eighth
 
-The margins against the reset value of ``ROUND_TRIP`` are negative because the assumed board figures put R 1.1 to 5.3 ns above 9.5 cycles; a ``ROUND_TRIP`` written for the board covers that. The margin of one ``ROUND_TRIP`` for all three chips with their corrections is the smallest chip margin at the best common setting less half an eighth for the setting's own rounding, -0.07 ns here (-0.10 ns on release 2, seed 1). It stays negative because chip B's two ``clk_sys90`` falling-edge sampler flops of pointer bits 1 and 2 sit three tiles from the pointer on the fastest sites that nextpnr accepts for their clock and edge, and the router reached them in 0.94 ns where the fastest paths take 0.76 and 0.64 ns, so chip B's half spread is 0.29 ns (release 2: chip A's, 0.21 ns). At ``ROUND_TRIP`` 80, the setting that the round-trip budget derives from the runs, the chips' margins are 0.42, 0.53 and 0.79 ns (release 2: 0.36, 0.72 and 0.78 ns). ``scripts/round_trip_budget.py`` (``make round-trip-budget``) computes the same budget over every routed run of both releases, with chip A's residual line by line (the correction's rounding, the spread of DCO A's route and pointer delay over the runs, chip A's capture clock, pointer delay and forwarded clock within a run, the board difference between chips) against its own tolerance, every chip's margin on every run against the best common setting, and the margin without corrections that releases 1.0 and 2.0 have. DCO A's route is locked before routing (clocks section), so its delay is the same 6.26 to 6.75 ns in every run, and the script fails a run in which it is not.
+The margins against the reset value of ``ROUND_TRIP`` are negative because the assumed board figures put R 1.9 to 6.5 ns above 9.5 cycles (79.17 ns); a ``ROUND_TRIP`` written for the board covers that. The margin of one ``ROUND_TRIP`` for all three chips with their corrections is the smallest chip margin at the best common setting less half an eighth for the setting's own rounding, 0.07 ns here. In the release run of c786970 (r31) it is 0.07, 0.07, 0.06 and 0.08 ns on release 1's seeds 1 to 4 and 0.08, 0.03, -0.01 and -0.03 ns on release 2's; on release 2's seeds 3 and 4 two of chip A's sampler flops of the binary pointer bit find no free site near their pointer, so chip A's half spread is 0.12 and 0.14 ns there against 0.01 to 0.07 ns for every other chip and run. ``scripts/io_budget.py`` fails a run whose margin prints below -0.00 ns, the figure that the committed seed kept before the pointer routes were locked (release runs of 7dfb7cb and 93abffe). At ``ROUND_TRIP`` 80, the setting that the round-trip budget derives from the runs, the chips' margins are 0.55, 0.88 and 0.83 ns on release 1, seed 1 (release 2, seed 1: 0.56, 0.82 and 0.81 ns), and 0.31 ns or more for every chip of the eight runs. ``scripts/round_trip_budget.py`` (``make round-trip-budget``) computes the same budget over every routed run of both releases, with chip A's residual line by line (the correction's rounding, the spread of DCO A's route and pointer delay over the runs, chip A's capture clock, pointer delay and forwarded clock within a run, the board difference between chips) against its own tolerance, every chip's margin on every run against the best common setting, and the margin without corrections that releases 1.0 and 2.0 have. DCO A's route is locked before routing (clocks section), so its delay is the same 6.26 to 6.75 ns in every run, and the script fails a run in which it is not.
 
 Auxiliary inputs
 ~~~~~~~~~~~~~~~~
@@ -507,11 +507,11 @@ Negative margins
      - margin
      - what covers it
    * - chips A, B and C against ``ROUND_TRIP`` 76
-     - -3.75, -3.63 and -3.31 ns
+     - -3.62, -3.27 and -3.34 ns (release 1, seed 1, release run of c786970)
      - ``ROUND_TRIP`` written for the board, with the reset corrections
    * - one ``ROUND_TRIP`` for all three chips, with the corrections, at the best setting less half an eighth
-     - -0.07 ns (release 1, seed 1), -0.10 ns (release 2, seed 1)
-     - not covered for a board whose figures put the best setting half an eighth from the grid; at ``ROUND_TRIP`` 80, the setting for the assumed board figures, every chip keeps 0.36 ns or more on both runs (``make round-trip-budget``)
+     - -0.01 and -0.03 ns on release 2's seeds 3 and 4 of the release run of c786970; 0.07 ns on release 1's committed seed, 0.08 ns on release 2's, 0.03 to 0.08 ns on the other five runs
+     - not covered on those two runs for a board whose figures put the best setting half an eighth from the grid; at ``ROUND_TRIP`` 80, the setting for the assumed board figures, every chip keeps 0.31 ns or more on all eight runs (``make round-trip-budget``)
    * - one ``ROUND_TRIP`` for all three chips, without corrections (releases 1.0 and 2.0)
-     - -0.56 ns (``make round-trip-budget``)
+     - -0.43 ns (``make round-trip-budget``, release run of c786970)
      - not covered; chip A can be captured a sample away from B and C on a board at the ends of the assumed figures

@@ -382,7 +382,7 @@ and two transport flops in the ring (``build/release2/pnr``).
 Place and route
 ---------------
 
-``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. ``FLOORPLAN_RELEASE`` names the build. With 2 the shape unit is held in the area and its multipliers are pinned as described above, and the script stops when a multiplier has no site, when fewer or more than 84 are pinned, or when the netlist is of the other release. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run. After placement ``flow/place_copies.py`` moves each replicated reset flop to the middle of its loads (resets section), on its own side of the area's edge, so the shape unit's copies stay in the area and release 1's outside it. Then, with DCO A's route locked (clocks section), ``flow/place_samplers.py`` moves each of the 12 first-stage phase-sampler flops of every chip to a free flop site within four tiles of the write pointer flop that drives it, passing over sites whose slice or tile does not accept the flop's clock, clock edge, enable or reset (capture section). nextpnr places a flop in a logic tile only where every flop of the tile shares its clock net, clock edge and reset, so the pointer's own tile takes no sampler flop and each of the four sampling phases needs tiles of its own. Each site is ranked by the fastest path from the pointer's output over the wires that DCO A's route leaves free. For every delay that one of the chip's flops can reach, the step assigns the chip's 12 flops, the flop with the fewest legal sites left first, each to its legal site nearest that delay, and the chip takes the assignment whose fastest paths spread least, then the one whose slowest path is fastest, because half the spread of the pointer's arrival counts in the sampling uncertainty d. The step keeps to the flop's side of the area's edge and writes ``samplers.tsv`` beside the run. When no assignment places all 12 flops of a chip, they keep the placer's sites, which were legal. Then ``flow/sampler_routes.py`` routes the three pointer nets of every chip, the sampler flops of all nine nets first and then every other sink, each on the fastest free path from the part of its net already routed, and locks them, so the router leaves them as they are and the routed delays are the ones the step chose; it writes ``sampler_routes.tsv`` beside the run, and the round-trip budget fails a run whose pointer rows differ from it. The pointer flops stay where the placer put them, because each is packed with the LUT that feeds it and the top pointer bit also addresses the elastic buffer's writes.
+``flow/floorplan.py`` runs before placement. It builds a region of every placeable bel outside the area and holds every release-1 cell in it. Carry chains lose their hierarchy when nextpnr packs them, so a packed carry cell takes the name of its output net, and every cell of one chain goes to the region that most of the chain's cells belong to. ``FLOORPLAN_RELEASE`` names the build. With 2 the shape unit is held in the area and its multipliers are pinned as described above, and the script stops when a multiplier has no site, when fewer or more than 84 are pinned, or when the netlist is of the other release. The script writes the region of every cell to ``floorplan_cells.tsv`` beside the run. After placement ``flow/place_copies.py`` moves each replicated reset flop to the middle of its loads (resets section), on its own side of the area's edge, so the shape unit's copies stay in the area and release 1's outside it. Then, with DCO A's route locked (clocks section), ``flow/place_samplers.py`` moves each of the 12 first-stage phase-sampler flops of every chip to a free flop site within four tiles of the write pointer flop that drives it, passing over sites whose slice or tile does not accept the flop's clock, clock edge, enable or reset (capture section). nextpnr places a flop in a logic tile only where every flop of the tile shares its clock net, clock edge and reset, so the pointer's own tile takes no sampler flop and each of the four sampling phases needs tiles of its own. Each site is ranked by the fastest path from the pointer's output over the wires that DCO A's route leaves free. For every delay that one of the chip's flops can reach, the step assigns the chip's 12 flops, the flop with the fewest legal sites left first, each to its legal site nearest that delay, and the chip takes the assignment whose fastest paths spread least, then the one whose slowest path is fastest, because half the spread of the pointer's arrival counts in the sampling uncertainty d. The step keeps to the flop's side of the area's edge and writes ``samplers.tsv`` beside the run. When no assignment places all 12 flops of a chip, they keep the placer's sites, which were legal. Then ``flow/sampler_routes.py`` routes the three pointer nets of every chip, the sampler flops of all nine nets first and then every other sink, each on the fastest free path from the part of its net already routed, and locks them; where a sampler's route lies more than 30 ps from the middle of its chip's twelve (two nets can need one fast wire), the step tries the flop on up to six other valid sites nearest that middle, up to six times a chip, and keeps the site that gives the chip the smallest spread, writing each move to ``sampler_moves.tsv``; so the router leaves them as they are and the routed delays are the ones the step chose; it writes ``sampler_routes.tsv`` beside the run, and the round-trip budget fails a run whose pointer rows differ from it. The pointer flops stay where the placer put them, because each is packed with the LUT that feeds it and the top pointer bit also addresses the elastic buffer's writes.
 
 The units are not held in their parts. An option that held every unit in the part the derivation gives it never found a legal placement (r14, seeds 1 and 2, a write DMA cell in the bottom band's share), and the routed runs show why: in r16 the placer put most of the muon unit and the event store in the two inner strips and spread the triggers over the left strip and the bottom band, so the parts hold the load that the derivation expects only in sum. The option was removed, and each run record gives the occupancy of every part as placed.
 

@@ -131,7 +131,7 @@ Release 1.1 is commit c786970: release 1 from the current sources, the fallback 
 | full-length run, release 1 | 2,150 ms at 1,000 Poisson events a second: 2,162 events (437 auxiliary), one ring wrap, 0 lost (model 0), 2,432 streams equal to the model, 270 of 270 inside requests complete, 60 of 60 outside refused, write 33.01 MB/s, read 37.14 MB/s, bus selected 48.5%, longest copy 121.0 us, longest request to first header word 1.75 us; rate check and the three slot-release tests PASS; 94.3 minutes for the step |
 | full-length run, release 2 | 2,151 ms with shape triggers beside T1 and the auxiliary triggers: 2,140 events (418 auxiliary), 1,722 with a shape trigger (model 1,722), 1,193 holdoffs, one ring wrap, 0 lost (model 0), 2,407 streams equal to the model, 267 of 267 inside requests complete, 58 of 58 outside refused, write 32.66 MB/s, read 36.74 MB/s, longest request to first header word 1.80 us; rate check PASS; 128.6 minutes for the step |
 | event store out of context | `tb/unit/store/timing.sh`, seeds 1 to 4: clk_sdram 154.08 / 146.35 / 151.65 / 143.45 MHz against 133, clk_sys 174.13 to 191.42 against 160 (r31; 126.41 / 125.64 / 114.30 / 123.67 MHz on b806074) |
-| top-level tests | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) with the write DMA change, before the release run (r31) |
+| top-level tests | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on a clean clone of d468a6f (this run's commit with its record), and with the write DMA change before the release run (r31) |
 
 Release 1 meets every clock target with hold on all four seeds and release 2 on its committed seed and two of three others, every crossing that the check takes is bounded, their pins and constraints are release 1.0's, the field image upgrades release 1.0's flash image, and coverage, the netlist smoke tests, the four-state runs and the full-length runs of both images pass; `release_summary.py` gives PASS for every step. Known issues 3, 20 and 21 (release 2 seed 2's clk_sdram and release 1 seed 1's thin clk_sys, the elastic buffer's drift case, one ROUND_TRIP for all three chips on release 2's seeds 3 and 4) and the others below hold for them.
 
@@ -158,7 +158,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | slot loss at 1,000 Poisson triggers a second | 4.6e-5 worst case, 8.82e-5 with the copy at 164 us under a full-rate readout, against 1e-4 (Monte Carlo) | `scripts/slot_loss.py`, event-store section |
 | event-store protocol model-checked, broken variants caught | three models (1,667,551, 34,068 and 6,721 states) without error; seven broken variants give their counterexamples | `make model`, commit 8c87212 |
 | reference model against hand-worked cases | 1,359 passed, 0 failed | `make refmodel-test`, commit 23e0206 |
-| top-level testbench against the reference model | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on a clean clone of cc14a7f; CI and full lists 44 of 44 (release 1) and 58 of 58 (release 2) in the coverage builds of the release run of c786970 | `make sim`, `make cover` and `make cover-release2` in the release run of c786970 |
+| top-level testbench against the reference model | CI lists 33 of 33 (release 1) and 22 of 22 (release 2) on a clean clone of d468a6f; CI and full lists 44 of 44 (release 1) and 58 of 58 (release 2) in the coverage builds of the release run of c786970 | `make sim`, `make cover` and `make cover-release2` in the release run of c786970 |
 | each domain's reset alone in mid-traffic, with an access in the first cycle after it | clk_bus, clk_sys by command and by PLL0 lock, clk_sdram, clk_aux, each clk_adc: 8 of 8 on 2662272 | full list, verification section "Resets of one domain" |
 | flash bridge at the top level | identification, erase, program and read-back of the upgrade region, refused write into the fallback region | `flash_bridge` in the CI list |
 | field upgrade beside running traffic | erase, program and read-back of field sectors through the flash bridge with every domain running, triggers at 8,000 a second, every event read and equal to the model, the fallback untouched, in release 2 with two coefficient loads among the flash steps | `flash_traffic` in both CI lists |
@@ -174,7 +174,7 @@ Figures come from the runs recorded in `runs/`, each named with its commit. The 
 | release 2 signed off by `make release` from a clean clone, with release 1 as the fallback | every step PASS, both images met on four seeds | release run of 489c6e1 (r23), section "Release 2.0" |
 | release 1.1 and its release 2 signed off by `make release` from a clean clone | every step PASS, release 1 met on all four seeds and release 2 on the committed seed and two of three others, crossings on all eight routed runs, both full-length runs equal to the model | release run of c786970 (r31), section "Release 1.1" |
 | full-length run at 1,000 events a second with shape triggers, every event equal to the model | 2,140 events, 1,722 with a shape trigger (model 1,722), one ring wrap, 0 lost, 2,407 streams equal to the model; the rate check passes | release run of c786970, `make full-run-release2` |
-| CI within about twenty minutes | 10 min 55 s (655 s) for `.ci/run` on a clean clone of commit cc14a7f (15 cores, nothing else running): lint with the coverage-exclusion texts 12 s, reference model 23 s (4,088 passed), pin plan 3 s, hand-off 3 s, constraints 14 s, crossing cases 7 s (26 of 26), budget cases 4 s (10 of 10), flash check 64 s, release-summary and pin-comparison cases 8 s, unit testbenches 321 s (store 37 of 37), top-level CI lists side by side 654 s (release 1 33 of 33, release 2 22 of 22), synthesis 90 s and 97 s, packing 9 s and 13 s, planted faults 252 s (11 caught, 2 equivalent); the top-level lists are the longest group. A clean clone of 68e2c8e took 13 min 15 s | `.ci/run` |
+| CI within about twenty minutes | 12 min 23 s (743 s) for `.ci/run` on a clean clone of commit d468a6f (15 cores, nothing else running): lint with the coverage-exclusion texts 16 s, reference model 26 s (4,088 passed), pin plan 5 s, hand-off 3 s, constraints 14 s, crossing cases 11 s (26 of 26), budget cases 9 s (14 of 14), flash check 86 s, release-summary and pin-comparison cases 11 s, unit testbenches 354 s (store 37 of 37), top-level CI lists side by side 742 s (release 1 33 of 33, release 2 22 of 22), synthesis 113 s and 133 s, packing 13 s and 8 s, planted faults 305 s (11 caught, 2 equivalent); the top-level lists are the longest group | `.ci/run` |
 
 **Open**
 
